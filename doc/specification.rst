@@ -185,7 +185,11 @@ spare                  10     zero
 
 While the reference is lost, the block builder sends blocks with the data
 header, its own frame number, ``reference_lost`` set and every other body
-field zero.
+field zero. With the reference present, a frame for which no decision reaches
+the builder in time gets the same block with ``reference_lost`` clear and
+every ``link_unusable`` bit set instead. That happens during a core reset and
+until decisions come again after it, after a relock until the timing link
+locks, and when a decision misses its launch.
 
 Readout block
 ~~~~~~~~~~~~~
@@ -855,6 +859,33 @@ Reset               Asserted                                                    
 
 Configuration registers live in ``ctrl_clk`` and are not reset by a relock.
 
+The host can also hold one domain in reset with its ``SOFT_RESET`` bit. At the top level a
+``domain_reset_bridge`` per domain synchronizes the bit into the domain's clock and ORs it into the
+reset from the clock unit, and nothing else is reset with it. The clock unit, the dividers and
+the ring pointers do not see a soft reset, so no latency moves. While a domain is in reset the
+register file refuses its registers. Each reset alone does the following.
+
+==========  ====================================================  ==================================
+Domain      During and after the reset                            Decision link
+==========  ====================================================  ==================================
+core        Datapath, deskew reads, decision buffer and history   no-trigger blocks on the same
+            restart. The frame count restarts and is loaded       grid, decisions again from the
+            again by the next timing marker, at the old phase.    first frame read after the reset
+ctrl units  Table ports and the scrubber restart. Datapath reads  unchanged
+            go on.
+rx left     The left links retrain, the timing link among them.   decisions on the same grid, with
+            The core frame count runs on, so the frame phase and  the left links and the timing
+            ``timing_lead`` are kept.                             link unusable until they lock
+rx right    The right links retrain.                              decisions with the right links
+                                                                  unusable until they lock
+tx          The builders and the gearing are held, then restart   silent, then no-trigger blocks
+            their own frame count at phase 0. The first decision  until the first decision, which
+            entry moves it back to the decision grid.             may move the grid once
+==========  ====================================================  ==================================
+
+The no-trigger blocks are the builder's own (see Transmitters and the latency). None of these
+resets sets ``reference_lost``, which only a loss of the reference does.
+
 Crossings inside the clock unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1126,19 +1157,34 @@ one bit earlier. On ``core_clk`` the launch offset is
 the launch cycle, and its two low bits delay the output stream by 0 to 3 bits.
 ``TX_TARGET_BITS = 359`` holds the fixed chain (ring, builder, gearing) and was calibrated on the
 full top level with the clock tree and the models in ``sim/primitives``, so it must be checked
-again whenever those models or the clock tree change. The link unit testbench drives its own
-clocks and sees the block 4 bits later, so it measured 355. On the board ``output_trim`` takes up
-the difference. The offset only moves with the lead or the trim,
-and its division into frames and phase is spread over a few registers.
+again whenever those models or the clock tree change. The offset only moves with the lead or the
+trim, and its division into frames and phase is spread over a few registers.
+
+The constant depends on when the receive gearing hands its word to ``sclk_left``. The IDDRX2F
+model loads Q0 to Q3 on the edge clock edge at which SCLK rises. In the clock tree SCLK comes out
+of the CLKDIVF model, which raises it one simulation step after that edge, so the receiver's
+``sclk_left`` flops take the new word on the same edge. A testbench that raises SCLK in the same
+step as the edge clock makes them take it one cycle later. The timing strobe then comes 4 bits
+later and so does every decision, which is why the link unit testbench once needed 355. It now
+derives its SCLK through the CLKDIVF model like the clock tree, and both use 359. The device's
+own gearing latency is not known from the models, so on the board ``output_trim`` takes up any
+difference.
 
 A decision is framed, scrambled and given its CRC in the cycle it arrives, and the finished 76-bit
 link word waits in an eight-entry buffer indexed by ``decision_frame[2:0]``. Two cycles before the
 launch the target frame (``frame_number`` less the launch's whole frames) is taken, and one cycle
 before it the buffer entry is checked for that frame, with a decision arriving in that very cycle
 included. In the launch cycle the word, its shift and a flipped toggle go into the transmit ring
-directly, and also into the entry registers that the ring repeats until the next launch, provided
-the timing link is locked. So ``decision_valid`` can come as late as the cycle before the launch,
+directly, and also into the entry registers that the ring repeats until the next launch. So
+``decision_valid`` can come as late as the cycle before the launch,
 ``(TX_TARGET_BITS - timing_lead + output_trim) / 4 - 1`` cycles after phase 0 of the frame.
+
+Launches need frame timing. The core frame count has it from the first lock of the timing link
+after a core reset, and keeps it until the next core reset, because the count runs on with the
+reference while the timing link retrains and ``timing_lead`` holds its last value. Decisions
+therefore leave on the same grid through a loss of the timing link or a reset of ``sclk_left``,
+with the timing link's ``link_unusable`` bit and ``latency_unverified`` set. Without frame timing
+no entry is launched, and the builder sends its own blocks.
 
 The builder on ``sclk_tx`` counts frames of its own (triplicated) and sends a block from every
 phase 0. An entry from the ring marks phase 0, and one that arrives at another phase or with
@@ -1146,17 +1192,38 @@ another frame number moves the count a cycle later, the block itself starting at
 word comes straight from the ring and the rest of the block follows from a shift register, so no
 word is selected by phase and nothing is computed after the ring. The builder forwards the entry
 only if it arrived in this cycle and ``reference_good`` (synchronized here) is set. Otherwise it
-sends the no-trigger block, with the data header, its own frame number, ``reference_lost`` set and
-every other field zero. That block is built at phase 9 for the next frame.
+sends a no-trigger block with the data header and its own frame number, built at phase 9 for the
+next frame.
+
+=====================  ==============================  ===============================================
+``reference_good``     Body                            Sent
+=====================  ==============================  ===============================================
+clear                  ``reference_lost`` alone        during a reference loss and the clock switches
+set                    every ``link_unusable`` bit     without frame timing, during a core reset, or
+                                                       when a decision misses its launch
+=====================  ==============================  ===============================================
+
+Every other body field is zero. A block with the reference present never carries
+``reference_lost``, so a global trigger can tell a board without a reference from one whose image
+has no decision for the frame. Setting every ``link_unusable`` bit says that no link was used, and
+with the timing link's bit set the frame number is only the builder's own count. The
+synchronizer of ``reference_good`` has no reset, so a soft reset of ``sclk_tx`` does not make the
+builder report a loss.
 
 The ring starts its pointers two apart. The ring's ``sclk`` side is reset by a bridge of its own
 that ends two edges after the divider starts, and the ``core_clk`` side by a register of the
 divider reset (``left_divider_reset`` for the receive ring, ``tx_divider_reset`` for the transmit
-ring). The latency is then 3 cycles of the reading side in both directions, whatever the phase, and
-a soft reset of one ``sclk`` domain does not move it. The calculation assumes that ``sclk_tx`` and
-``sclk_left`` have the same divider phase, which ``divider_release`` checks after every lock. It
-repeats the release until both rise in the first half of the ``core_clk`` cycle. If that check were
-passed with ``sclk_tx`` on the other edge, the output would move by 2 bits with no flag.
+ring). The latency is then 3 cycles of the reading side in both directions, whatever the phase,
+and a soft reset of one ``sclk`` domain does not move it. The calculation assumes that ``sclk_tx``
+and ``sclk_left`` have the same divider phase, which ``divider_release`` checks after every lock.
+It repeats the release until both rise in the first half of the ``core_clk`` cycle. If that check
+were passed with ``sclk_tx`` on the other edge, the output would move by 2 bits with no flag.
+
+The decision and readout toggles in front of the transmit ring are reset with its write pointer and
+never by ``core_rst``. A toggle cleared by a core reset would look like a new entry to the builder,
+which would then start a block from a stale word at a random phase and move its grid. While
+``core_rst`` is asserted ``link_tx`` takes no decision and no readout body, and the waiting
+decisions are dropped.
 
 The latency budget
 ^^^^^^^^^^^^^^^^^^
@@ -1164,28 +1231,26 @@ The latency budget
 The 100 core cycles from the last bit of the timing block at the pin to the first bit of the
 decision block at the pin are spent as below. The example is the worst lead the receiver can
 report (18 bits, with ``sclk_left`` 1.4 ns after ``core_clk`` in the link testbench). The two steps
-at the pins together take 12 cycles there, and the lead and the ``sclk`` phase only move the split.
-On the full top level the same launch reaches the pin one cycle earlier, which is why the launch
-sits one cycle later there (``TX_TARGET_BITS`` 359 instead of 355) and the slack is 5 cycles.
+at the pins together take 11 cycles there, and the lead and the ``sclk`` phase only move the split.
 
 =========================================================  ======
 Step                                                        Cycles
 =========================================================  ======
-last timing bit at the pin to the timing strobe             5.47
+last timing bit at the pin to the timing strobe             4.47
 timing strobe to core phase 0 (marker ring and load)        4
 phase 0 to the read start (alignment point 30, plus one)    31
 deskew read to ``aligned.valid``                            7
 datapath                                                    36
 decision unit                                               5
 ``decision_valid`` into the buffer                          1
-slack                                                       4
+slack                                                       5
 launch cycle to the first bit at the pin                    6.53
 total                                                       100
 =========================================================  ======
 
 The launch chain holds the ring (3 cycles), the word register and ODDRX2F (one cycle each) and the
 bit shift, here one bit. The lead can take the values 14 to 18. Leads 14 and 15 put the launch a
-cycle later, with 5 cycles of slack. Before this budget the alignment point was 44,
+cycle later, with 6 cycles of slack. Before this budget the alignment point was 44,
 ``aligned.valid`` came 56 cycles after phase 0, and the launch chain took 5 cycles more
 (``TX_TARGET_BITS`` was 335), so the decision missed its launch by up to 19 cycles.
 
@@ -1283,11 +1348,13 @@ link_rx_tb      13 links at bit level, random bit phase and up to 16 bits of    
                 request, seven deskew upsets read in one cycle, a soft reset
                 of ``sclk_left`` alone in mid-traffic, and a core frame count
                 that must never jump
-link_tx_tb      timing link in, decision out at 400 bits, trim, a missing       12 passed,
+link_tx_tb      timing link in, decision out at 400 bits, trim, a missing       18 passed,
                 decision, ten frames of reference loss, the decision 41 cycles  seeds 1, 2, 3,
                 after the aligned frame with three cycles to spare, decisions   15, 19 and 36
                 exactly on the deadline and one cycle after it, readout bodies
-                at phases that change every 25 frames (70 % of the frames)
+                at phases that change every 25 frames (70 % of the frames),
+                two core resets of ten frames in mid-traffic, one with each
+                value of the entry toggle
 link_ring_tb    16 phases of the divided clock, both directions                 16 passed
 ==============  ==============================================================  ==============
 
@@ -1299,7 +1366,11 @@ decisions of even frames come exactly on the deadline and those of odd frames on
 Every even frame left at 800 ns and every odd frame left as a no-trigger block, counted as a miss
 (10 of each in every seed). The plusargs ``+decision_delay`` and ``+deadline_shift`` move the
 stand-in decision unit for checks by hand. The readout runs sent 110 to 124 bodies at phases 0, 7,
-4, 1, 8 and 5 in turn, and every body arrived once and in order.
+4, 1, 8 and 5 in turn, and every body arrived once and in order. Through each core reset every
+block stayed on the frame grid, 15 or 16 no-trigger blocks with every ``link_unusable`` bit set and
+none with ``reference_lost`` went out, and the next 20 decisions left at 800 ns again. With the
+entry toggle reset by ``core_rst``, as it was before, the reset with the toggle set puts all 15
+following blocks off the grid.
 
 The receive check that every pair samples at least 350 ps from a transition fails in both seeds
 (261 ps and 343 ps) since ``link_rx_all`` uses ``link_receiver_compact``. It failed the same way

@@ -96,10 +96,21 @@ module link_tx
   assign stored_hit = stored[8] && stored[7:0] == target;
   assign arriving = decision_valid && decision_frame[2:0] == target[2:0];
 
+  // The frame count has timing once the timing link has locked after a core reset. It keeps it
+  // while the timing link retrains, because the count runs on with the reference, so decisions
+  // go on leaving on the same grid with the timing link flagged unusable.
+  logic frame_timing;
+
+  always_ff @(posedge core_clk)
+    if (core_rst)
+      frame_timing <= 1'b0;
+    else if (timing_locked)
+      frame_timing <= 1'b1;
+
   always_ff @(posedge core_clk) begin
     if (frame_phase == ahead_phase)
       target <= frame_number - 8'(ahead_frames);
-    launching <= !core_rst && timing_locked && frame_phase == early_phase;
+    launching <= !core_rst && frame_timing && frame_phase == early_phase;
     hit <= arriving ? decision_frame == target : stored_hit;
   end
 
@@ -118,8 +129,19 @@ module link_tx
   assign next_word = take ? waiting[target[2:0]][75:0] : entry_word;
   assign next_shift = take ? launch_shift : entry_shift;
 
+  // The ring's read pointer is reset from the divider reset, not from sclk_tx_rst, so that a
+  // soft reset of the transmit domain alone cannot change the ring latency.
+  logic tx_divider_held;
+  logic ring_rst;
+
+  always_ff @(posedge core_clk)
+    tx_divider_held <= tx_divider_reset;
+
+  // Both toggles are reset with the ring's write pointer and never by core_rst. A toggle cleared
+  // by a core reset would reach the builder as a fresh entry at a random phase and move its
+  // frame grid.
   always_ff @(posedge core_clk) begin
-    if (core_rst)
+    if (tx_divider_held)
       entry_toggle <= 1'b0;
     else
       entry_toggle <= next_toggle;
@@ -130,23 +152,18 @@ module link_tx
   // readout body, held until the next one
   logic readout_toggle;
   logic [51:0] readout_held;
+  logic readout_taken;
+
+  assign readout_taken = readout_valid && !core_rst;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst)
+    if (tx_divider_held)
       readout_toggle <= 1'b0;
-    else if (readout_valid)
+    else if (readout_taken)
       readout_toggle <= !readout_toggle;
-    if (readout_valid)
+    if (readout_taken)
       readout_held <= readout_body;
   end
-
-  // The ring's read pointer is reset from the divider reset, not from sclk_tx_rst, so that a
-  // soft reset of the transmit domain alone cannot change the ring latency.
-  logic tx_divider_held;
-  logic ring_rst;
-
-  always_ff @(posedge core_clk)
-    tx_divider_held <= tx_divider_reset;
 
   link_divider_reset ring_reset (
     .clk(sclk_tx),

@@ -1,8 +1,9 @@
 // Block builders of the decision and readout links on sclk_tx. A decision entry from the ring is a
 // finished link word and goes out from the cycle it arrives in, which is phase 0 of the builder's
 // own frame count, delayed by its 0 to 3 bit shift. An entry at any other phase moves the count.
-// Without a fresh entry, or while the reference is not good, the decision link sends the
-// no-trigger block with reference_lost set, built here a cycle ahead from the frame count.
+// Without a fresh entry the decision link sends a no-trigger block, built here a cycle ahead from
+// the frame count. It has reference_lost set while the reference is not good and every
+// link_unusable bit set otherwise.
 // Readout bodies wait in a four-entry queue and leave one a frame on the readout link's own framing.
 module link_tx_builder
   import ztrig_pkg::*;
@@ -22,9 +23,11 @@ module link_tx_builder
 
   logic reference_synced;
 
+  // The synchronizer ignores the domain reset, so that a soft reset of sclk_tx with the
+  // reference present never sends a reference-lost block.
   link_sync reference_sync (
     .clk,
-    .rst,
+    .rst(1'b0),
     .in(reference_good),
     .out(reference_synced)
   );
@@ -75,21 +78,22 @@ module link_tx_builder
   );
 
   // no-trigger block of the frame that starts at the next phase 0
-  decision_t lost_body;
-  logic [75:0] lost_word;
+  decision_t empty_body;
+  logic [75:0] empty_word;
   logic [7:0] frame_after;
 
   always_comb begin
-    lost_body = '0;
-    lost_body.reference_lost = 1'b1;
+    empty_body = '0;
+    empty_body.reference_lost = !reference_synced;
+    empty_body.link_unusable = {ALL_LINKS{reference_synced}};
   end
 
   always_ff @(posedge clk) begin
     frame_after <= frame + 8'd1;
     if (rst)
-      lost_word <= tx_link_word(8'd0, lost_body);
+      empty_word <= tx_link_word(8'd0, empty_body);
     else if (phase == 4'd9)
-      lost_word <= tx_link_word(frame_after, lost_body);
+      empty_word <= tx_link_word(frame_after, empty_body);
   end
 
   // The first word of a block comes straight from the chosen link word, and the rest of the block
@@ -103,7 +107,7 @@ module link_tx_builder
   logic [1:0] shift_held;
   logic [1:0] shift;
 
-  assign chosen = forward ? entry_word : lost_word;
+  assign chosen = forward ? entry_word : empty_word;
   assign shift = arrival ? entry_shift : shift_held;
 
   always_comb

@@ -21,7 +21,7 @@ module link_tx_tb;
 
   logic core_clk = 0;
   logic ctrl_clk = 0;
-  logic sclk_left = 0;
+  logic sclk_left;
   logic edge_left = 0;
   int seed;
   int timing_start;
@@ -51,20 +51,26 @@ module link_tx_tb;
     end
   end
 
-  // sclk_left and sclk_tx share one divided clock, rising in the first half of the core cycle
+  // sclk_left and sclk_tx share one divided clock, rising in the first half of the core cycle.
+  // As in the clock tree it comes out of the CLKDIVF model, one simulation step after the edge
+  // clock. Raised in the same step as the edge clock, it would take every IDDRX2F word a cycle
+  // later and move the decisions 4 bits late.
   initial begin
     #1;
     #(4000 + left_delay - 1);
     forever begin
-      sclk_left = 1;
-      edge_left = 1;
-      #2000 edge_left = 0;
-      #2000 sclk_left = 0;
       edge_left = 1;
       #2000 edge_left = 0;
       #2000;
     end
   end
+
+  CLKDIVF #(.DIV("2.0")) divider (
+    .CLKI(edge_left),
+    .RST(1'b0),
+    .ALIGNWD(1'b0),
+    .CDIVX(sclk_left)
+  );
 
   logic core_rst = 1;
   logic ctrl_rst = 1;
@@ -370,17 +376,39 @@ module link_tx_tb;
   endtask
 
   // the latest frames whose decision block is awaited
+  localparam logic [51:0] LOST_BODY = 52'd1 << 12;
+  localparam logic [51:0] EMPTY_BODY = 52'h1FFF << 13;
+
   longint error_ps [int];
   logic [19:0] watch_frame = '0;
   bit watching = 0;
   int lost_blocks = 0;
   int flagged_blocks = 0;
-  int flagged_frame = -1;
-  bit flagged_set [int];
+  int empty_blocks = 0;
+  int empty_frame = -1;
+  bit empty_set [int];
+
+  // Every block found, decision or no-trigger, must start on one grid of whole frames once
+  // grid_ps is armed (-1). The first block found sets it.
+  longint grid_ps = -2;
+  int off_grid = 0;
+
+  function automatic void on_grid();
+    if (grid_ps == -2)
+      return;
+    if (grid_ps < 0)
+      grid_ps = sample_time;
+    else if ((sample_time - grid_ps) % FRAME_PS != 0) begin
+      off_grid++;
+      if (off_grid < 4)
+        $display("%0t: block off the frame grid", sample_time);
+    end
+  endfunction
 
   task automatic check_blocks();
     logic [113:0] word;
     logic [39:0] expected;
+    logic [7:0] field;
     if (!watching)
       return;
     for (int d = -1; d <= 1; d++) begin
@@ -390,14 +418,25 @@ module link_tx_tb;
       expected = pair_block(2, 0, HEADER_DATA, word);
       if (received[0] == expected) begin
         error_ps[int'(number - FIRST_FRAME)] = sample_time - 1000 - 39 * BIT_PS - last_bit_time(number) - 800000;
+        on_grid();
       end
-      word = encode_word(2, number[7:0], 90'(52'd1 << 12));
-      expected = pair_block(2, 0, HEADER_DATA, word);
-      if (received[0] == expected) begin
-        flagged_blocks++;
-        flagged_frame = int'(number - FIRST_FRAME);
-        flagged_set[flagged_frame] = 1;
-      end
+    end
+
+    // no-trigger blocks carry the builder's own frame number
+    field = received[0][37:30];
+    word = encode_word(2, field, 90'(LOST_BODY));
+    expected = pair_block(2, 0, HEADER_DATA, word);
+    if (received[0] == expected) begin
+      flagged_blocks++;
+      on_grid();
+    end
+    word = encode_word(2, field, 90'(EMPTY_BODY));
+    expected = pair_block(2, 0, HEADER_DATA, word);
+    if (received[0] == expected) begin
+      empty_blocks++;
+      empty_frame = int'(field);
+      empty_set[empty_frame] = 1;
+      on_grid();
     end
   endtask
 
@@ -449,20 +488,24 @@ module link_tx_tb;
     output_trim = 0;
     #(8 * FRAME_PS);
 
-    // a missing decision gives one flagged block
+    // a missing decision gives one no-trigger block with every link unusable
     flagged_blocks = 0;
+    empty_blocks = 0;
     skip_frame = int'(frame_number - FIRST_FRAME) + 3;
     #(16 * FRAME_PS);
-    check(flagged_blocks == 1 && flagged_frame == skip_frame, "missing decision sends one no-trigger block");
+    check(empty_blocks == 1 && empty_frame == int'(8'(FIRST_FRAME + 20'(skip_frame))) && flagged_blocks == 0,
+          "missing decision sends one no-trigger block without reference_lost");
 
     // reference loss for ten frames
     flagged_blocks = 0;
+    empty_blocks = 0;
     reference_good = 0;
     #(10 * FRAME_PS);
     reference_good = 1;
     #(4 * FRAME_PS);
     $display("%0d flagged blocks for the loss", flagged_blocks);
-    check(flagged_blocks >= 9 && flagged_blocks <= 11, "no-trigger blocks with reference_lost while the reference is lost");
+    check(flagged_blocks >= 9 && flagged_blocks <= 11 && empty_blocks == 0,
+          "no-trigger blocks with reference_lost while the reference is lost");
     measure(20, 0, "forwarding resumes at 800 ns");
 
     // The decision 41 cycles after the aligned frame must meet its launch with three cycles to
@@ -489,7 +532,7 @@ module link_tx_tb;
       deadline = deadline_for(int'(timing_lead), 0);
       #(16 * FRAME_PS);
       error_ps.delete();
-      flagged_set.delete();
+      empty_set.delete();
       #(20 * FRAME_PS);
       deadline = -1;
       on_time = 0;
@@ -501,7 +544,7 @@ module link_tx_tb;
         else
           wrong++;
       end
-      foreach (flagged_set[n]) begin
+      foreach (empty_set[n]) begin
         if (n % 2 == 1)
           misses++;
         else
@@ -523,6 +566,31 @@ module link_tx_tb;
     check(readout_sent > 60 && readout_received_count == readout_sent && readout_expected.size() == 0,
           "no readout body lost or repeated");
     check(readout_idle > 20, "idle readout blocks in frames without a body");
+
+    // Two core resets of ten frames in mid-traffic, one with the entry toggle set and one with it
+    // clear. The decision link keeps its frame grid, sends no-trigger blocks without
+    // reference_lost meanwhile and is back at 800 ns afterwards.
+    for (int k = 0; k < 2; k++) begin
+      #(4 * FRAME_PS);
+      grid_ps = -1;
+      off_grid = 0;
+      empty_blocks = 0;
+      flagged_blocks = 0;
+      #($urandom_range(0, FRAME_PS - 1));
+      @(posedge core_clk);
+      while (transmitters.entry_toggle != 1'(k))
+        @(posedge core_clk);
+      core_rst <= 1;
+      #(10 * FRAME_PS);
+      @(posedge core_clk);
+      core_rst <= 0;
+      #(12 * FRAME_PS);
+      measure(20, 0, "decision blocks leave 800 ns after a core reset");
+      $display("core reset with toggle %0d: %0d no-trigger blocks, %0d with reference_lost, %0d off the grid", k,
+               empty_blocks, flagged_blocks, off_grid);
+      check(off_grid == 0 && grid_ps >= 0, "the block grid survives a core reset");
+      check(empty_blocks >= 10 && flagged_blocks == 0, "no-trigger blocks without reference_lost during a core reset");
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -901,7 +901,10 @@ ECLKSYNCB         STOP synchronized on two falling edges, output stops and resta
 CLKDIVF           DIV 2.0 only. Starts high on the first CLKI rising edge after RST falls.
                   An ALIGNWD pulse slips the output by one CLKI period.
 ECLKBRIDGECS      A plain select, unknown (x) from a SEL change until the next rising edge of
-                  the new clock, because no glitch-free switch is documented.
+                  the new clock, because no glitch-free switch is documented. The output can
+                  be delayed by 0 to 7999 ps (``SIM_DELAY_PS`` or ``+eclkbridgecs_delay_ps``),
+                  a simulation hook that moves the transmit edge clock and ``sclk_tx``
+                  against ``core_clk``. Without it the output is the plain select.
 DCCA              CE taken while CLKI is low.
 DCSC              All DCSMODE values found in the Trellis database. The select is SEL0, and SEL1
                   must equal it. MODESEL high is a plain multiplexer. The Lattice sysCLOCK text
@@ -4251,7 +4254,8 @@ Scenario                 What it does                                           
                          ``OUTSIDE_THRESHOLD`` 1 written in mid-run
 ``readout``              an accept about every 200 frames for 1200 frames, and at    340 us  27 s
                          least one readout event must be checked
-``tx_phase_sweep``       not built, see below
+``tx_phase_sweep``       one run per bridge delay from 0 to 3.9 ns, ten in all,      200 us  16 s
+                         with the latency taken against the ``sclk_tx`` phase       each    each
 =======================  ==========================================================  ======  ======
 
 In ``reference_loss`` and ``relock_random_phase`` the first reference-lost
@@ -4282,6 +4286,27 @@ A tx reset may also stop the link for a while. Reference-lost blocks sent
 during either are counted and reported. A receive domain reset retrains only
 its own links, and the links of the other side must stay usable.
 
+``tx_phase_sweep`` moves ``edge_tx``, and with it ``sclk_tx``, against
+``core_clk`` through the delay hook of the ECLKBRIDGECS model. In a build both
+clocks come from one VCO edge, so their phase is the difference between the
+insertion delays of the two trees, which nextpnr does not report. Whatever it
+is, ``divider_release`` accepts only an ``sclk_tx`` that rises in the first
+half of the ``core_clk`` cycle and moves the divider by one edge clock period
+otherwise, so a build can give any phase from just after 0 to 4 ns. The edge
+clock repeats every 4 ns, so the bridge delays 0, 0.1, 0.5, 1, 1.5, 2, 2.5, 3,
+3.5 and 3.9 ns reach that whole range. Each is a run of its own with the same
+seeds. The testbench measures the time from every ``core_clk`` rising edge to
+the next ``sclk_tx`` rising edge. That phase must equal the bridge delay
+modulo 4 ns and stay the same through the run. The decision bits leave on the
+``sclk_tx`` grid, so the latency check takes the phase off the measured
+latency before it compares with 800 ns. A ring that slips shows as 8 ns, a
+divider on the wrong edge as 4 ns.
+
+With the zero-delay models a bridge delay of 0 starts the divider exactly on
+a ``core_clk`` edge. The first release then fails the check and the falling-edge
+release is used, as it is after every relock in the other scenarios. Every
+other delay passes the check with the rising-edge release.
+
 In ``config`` the three registers are written in one request. Decisions for
 frames from two before the request to twelve after its reply may follow
 either configuration. Earlier frames must follow the old one and later frames
@@ -4307,6 +4332,9 @@ non-zero on any failure.
 A scenario fails on a mismatch, a crash or missing result line, a time-out,
 or zero checked frames. ``--tests 'a b'`` runs a subset, and arguments after
 ``--`` go to every simulation. Logs are in ``build/tb/logs/NAME.log``.
+The steps of ``tx_phase_sweep`` are scheduled like scenarios, with logs named
+``tx_phase_sweep_DELAY.log``. The sweep gets one result line, which fails if
+any step fails, and the steps are listed indented below it.
 
 ``run.sh --coverage`` builds with ``--coverage-line`` into
 ``build/tb/obj_cov``, merges the runs with ``verilator_coverage`` and writes
@@ -4343,6 +4371,8 @@ Plusarg                        Meaning
 ``+verbose``                   print every block and body
 ``+relock_us=N``               time allowed for ``reference_good`` after a return
 ``+pll_seed=N``                PLL start phases (primitive model), set by run.sh
+``+eclkbridgecs_delay_ps=N``   ECLKBRIDGECS output delay (primitive model), set
+                               by run.sh for the steps of ``tx_phase_sweep``
 =============================  ==================================================
 
 The two inject plusargs exist to show that the checks fail. ``+inject_mismatch``
@@ -4352,10 +4382,21 @@ mismatch in every frame.
 Open points
 ~~~~~~~~~~~
 
-``tx_phase_sweep`` is listed but not built. Sweeping the phase between
-``core_clk`` and ``sclk_tx`` needs a hook that the pins do not offer, such as
-a simulation delay on the transmit divider, and none exists yet. The run
-lists it as failed until then.
+``tx_phase_sweep`` passes at a bridge delay of 0 and fails at every other
+step, where every decision leaves one ``core_clk`` cycle early (791.66 ns
+after the phase is taken off, against 799.66 ns at 0). The write pointer of the
+transmit ring starts from ``tx_divider_reset`` registered on the next
+``core_clk`` rising edge, which is the same edge for both release flops. A
+rising-edge release starts the divider before that edge and a falling-edge
+release after it. After a falling-edge release the read pointer therefore
+starts one cycle later against the write pointer, and the ring holds 3 cycles
+instead of 2. ``TX_TARGET_BITS`` was calibrated on the falling-edge case. In a build the release flop reaches the
+divider RST about 1.4 ns after its edge, so the falling-edge release is taken
+for phases below that delay and the rising-edge release above it, and the
+latency would differ by a cycle between builds. Taking ``tx_divider_reset``
+through a falling-edge flop before that register starts the write pointer one
+cycle later after a falling-edge release only. In a copy of the design with
+that flop and ``TX_TARGET_BITS`` 363 every step of the sweep passes.
 
 The result part of the readout records is not compared, because the model
 offers no lane results through its DPI layer.

@@ -132,32 +132,51 @@ mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.dat "$logs"/*.result
 
 run_one() {
-  local test=$1 log=$logs/$1.log result=$logs/$1.result
+  local test=$1 label=$2
+  shift 2
+  local log=$logs/$label.log result=$logs/$label.result
   local limit=${ZTRIG_TB_TIMEOUT:-900}
   local pll_seed=$(( $(printf '%s' "$test" | cksum | cut -d' ' -f1) % 1000000 ))
   timeout "$limit" "$obj/ztrig_tb" +test="$test" +tables="$tables" +pll_seed=$pll_seed \
-    +verilator+coverage+file+"$logs/$test.dat" "${extra[@]}" >"$log" 2>&1
+    +verilator+coverage+file+"$logs/$label.dat" "$@" "${extra[@]}" >"$log" 2>&1
   local status=$?
   local line
   line=$(grep -m1 '^RESULT ' "$log")
   if [ $status = 124 ]; then
-    echo "FAIL $test: time-out after ${limit}s" >"$result"
+    echo "FAIL $label: time-out after ${limit}s" >"$result"
   elif [ -z "$line" ]; then
-    echo "FAIL $test: no result line, exit status $status" >"$result"
+    echo "FAIL $label: no result line, exit status $status" >"$result"
   elif echo "$line" | grep -q ' PASS ' && [ $status = 0 ]; then
     if echo "$line" | grep -q ' checked=0 '; then
-      echo "FAIL $test: no frame checked" >"$result"
+      echo "FAIL $label: no frame checked" >"$result"
     else
-      echo "PASS $test: ${line#RESULT $test PASS }" >"$result"
+      echo "PASS $label: ${line#RESULT $test PASS }" >"$result"
     fi
   else
-    echo "FAIL $test: ${line#RESULT $test FAIL }" >"$result"
+    echo "FAIL $label: ${line#RESULT $test FAIL }" >"$result"
   fi
 }
 
-running=0
+# The phase sweep runs once per bridge delay, with one seed. The divider check keeps sclk_tx in
+# the first 4 ns of the core_clk cycle and the edge clock repeats every 4 ns, so these delays
+# reach every phase a build can give.
+sweep_delays="0 100 500 1000 1500 2000 2500 3000 3500 3900"
+
+runs=()
 for test in $tests; do
-  run_one "$test" &
+  if [ "$test" = tx_phase_sweep ]; then
+    for delay in $sweep_delays; do
+      runs+=("$test ${test}_$delay +eclkbridgecs_delay_ps=$delay")
+    done
+  else
+    runs+=("$test $test")
+  fi
+done
+
+running=0
+for run in "${runs[@]}"; do
+  # shellcheck disable=SC2086
+  run_one $run &
   running=$((running + 1))
   if [ $running -ge "$jobs" ]; then
     wait -n
@@ -166,10 +185,35 @@ for test in $tests; do
 done
 wait
 
+# one line for the whole sweep
+if echo " $tests " | grep -q ' tx_phase_sweep '; then
+  steps=0
+  bad=""
+  first=""
+  for delay in $sweep_delays; do
+    steps=$((steps + 1))
+    if ! grep -q '^PASS' "$logs/tx_phase_sweep_$delay.result"; then
+      bad="$bad $delay"
+      first=${first:-$(cat "$logs/tx_phase_sweep_$delay.result")}
+    fi
+  done
+  if [ -z "$bad" ]; then
+    echo "PASS tx_phase_sweep: $steps bridge delays, 0 to 3900 ps" >"$logs/tx_phase_sweep.result"
+  else
+    echo "FAIL tx_phase_sweep: bridge delays of$bad ps failed, first ${first#FAIL }" \
+      >"$logs/tx_phase_sweep.result"
+  fi
+fi
+
 passed=0
 failed=0
 for test in $tests; do
   cat "$logs/$test.result"
+  if [ "$test" = tx_phase_sweep ]; then
+    for delay in $sweep_delays; do
+      sed 's/^/  /' "$logs/tx_phase_sweep_$delay.result"
+    done
+  fi
   if grep -q '^PASS' "$logs/$test.result"; then
     passed=$((passed + 1))
   else

@@ -120,6 +120,7 @@ module ztrig_tb #(
   int latency_tolerance_ps = 1000;
   int inject_mismatch = -1;
   int inject_latency_ps = 0;
+  int bridge_delay_ps = 0;
   bit verbose = 0;
   bit [19:0] frame_base;
 
@@ -352,6 +353,11 @@ module ztrig_tb #(
         accept_period = 200;
         randomize_links(1, 2, 200, 0);
       end
+      "tx_phase_sweep": begin
+        kind_mode = KIND_PHYSICS;
+        run_frames = 150;
+        randomize_links(1, 2, 200, 0);
+      end
       "reference_loss",
       "relock_random_phase",
       "domain_reset",
@@ -580,6 +586,20 @@ module ztrig_tb #(
     return -1;
   endfunction
 
+  // sclk_tx phase, from a core_clk rising edge to the next sclk_tx rising edge
+  localparam longint EDGE_PERIOD_PS = 4000;
+  longint core_rise_ps = -1;
+  longint tx_phase_ps = -1;
+  longint tx_phase_low_ps = NEVER;
+  longint tx_phase_high_ps = -1;
+
+  always @(posedge dut.core_clk)
+    core_rise_ps = longint'($time);
+
+  always @(posedge dut.sclk_tx)
+    if (core_rise_ps >= 0)
+      tx_phase_ps = longint'($time) - core_rise_ps;
+
   // decision checking
   longint first_timing_usable = -1;
   longint last_decision_index = -1;
@@ -726,6 +746,15 @@ module ztrig_tb #(
 
     // latency, first bit of the decision against the start of the last timing bit
     latency = item.start_ps - last_timing_bit_ps(index) - inject_latency_ps;
+    // In the sweep the pins follow the sclk_tx grid, so the latency moves by its phase and by
+    // nothing else. A slip of the ring shows as a whole cycle, a wrong divider edge as 4 ns.
+    if (test_name == "tx_phase_sweep" && episode < 0) begin
+      latency -= tx_phase_ps;
+      if (tx_phase_ps < tx_phase_low_ps)
+        tx_phase_low_ps = tx_phase_ps;
+      if (tx_phase_ps > tx_phase_high_ps)
+        tx_phase_high_ps = tx_phase_ps;
+    end
     if (body[BODY_LATENCY_UNVERIFIED])
       last_latency_unverified = index;
     else if (episode < 0) begin
@@ -1295,6 +1324,17 @@ module ztrig_tb #(
         mismatch($sformatf("link %0d never became usable after frame %0d", l, clean_from[l]));
     if (last_latency_unverified >= 0 && last_latency_unverified > current_index() - run_frames / 2)
       mismatch($sformatf("latency_unverified still set in frame %0d", last_latency_unverified));
+    if (test_name == "tx_phase_sweep") begin
+      $display("sclk_tx phase %0d to %0d ps after core_clk with a bridge delay of %0d ps", tx_phase_low_ps,
+               tx_phase_high_ps, bridge_delay_ps);
+      if (tx_phase_high_ps < 0)
+        mismatch("no sclk_tx phase was measured");
+      else if (tx_phase_low_ps != tx_phase_high_ps)
+        mismatch($sformatf("sclk_tx phase moved between %0d and %0d ps", tx_phase_low_ps, tx_phase_high_ps));
+      else if (tx_phase_high_ps != bridge_delay_ps % EDGE_PERIOD_PS)
+        mismatch($sformatf("sclk_tx phase %0d ps, expected %0d ps from the bridge delay", tx_phase_high_ps,
+                           bridge_delay_ps % EDGE_PERIOD_PS));
+    end
     if (tolerated_flag_blocks > 0)
       $display("note: %0d reference-lost blocks were sent during domain resets", tolerated_flag_blocks);
   endfunction
@@ -1312,6 +1352,7 @@ module ztrig_tb #(
     void'($value$plusargs("inject_mismatch=%d", inject_mismatch));
     void'($value$plusargs("inject_latency_ps=%d", inject_latency_ps));
     void'($value$plusargs("relock_us=%d", relock_us));
+    void'($value$plusargs("eclkbridgecs_delay_ps=%d", bridge_delay_ps));
     verbose = $test$plusargs("verbose");
     rng_state = seed ^ 32'h2545f491;
     frame_base = 20'(random_next());

@@ -9,6 +9,11 @@ module tb_eclkbridgecs;
 
     ECLKBRIDGECS bridge (.CLK0(clk0), .CLK1(clk1), .SEL(select), .ECSOUT(out));
 
+    // delay hook, 3.5 ns, more than the half period
+    logic late;
+
+    ECLKBRIDGECS #(.SIM_DELAY_PS(3500)) delayed_bridge (.CLK0(clk0), .CLK1(clk1), .SEL(1'b0), .ECSOUT(late));
+
     task automatic check(input bit condition, input string message);
         if (!condition) begin
             errors++;
@@ -19,6 +24,9 @@ module tb_eclkbridgecs;
     initial begin
         #10_050 repeat (20) begin #100 if (out !== clk0) mismatches++; end
         check(mismatches == 0, "SEL low passes CLK0");
+        mismatches = 0;
+        repeat (40) begin #100 if (late !== 1'(($time - 3500) / 2000 % 2)) mismatches++; end
+        check(mismatches == 0, "SIM_DELAY_PS delays the output by 3.5 ns");
         select = 1;
 `ifndef VERILATOR
         #1 check(out === 1'bx, "output unknown right after a select change");

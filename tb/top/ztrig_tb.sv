@@ -722,9 +722,11 @@ module ztrig_tb #(
     unusable = body_unusable(body);
     estimate = (item.start_ps - LATENCY_PS - last_timing_bit_ps(0) + FRAME_PS / 2) / FRAME_PS;
     index = estimate + longint'($signed(8'(item.frame - int'(frame_number(estimate)))));
+    // Frames without the timing link are not compared, so the frame sequence starts again after them.
     if (unusable[TIMING_LINK]) begin
       if (first_timing_usable >= 0)
         check_mask(estimate, unusable);
+      last_decision_index = -1;
       return;
     end
     if (first_timing_usable < 0) begin

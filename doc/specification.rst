@@ -2863,7 +2863,7 @@ accepted frame into a readout buffer, and streams the buffered events to the
 readout link, one 52-bit block per frame. Everything runs on ``core_clk``
 (125 MHz, ten cycles a frame). The stored data is single and protected by
 SECDED. The pointers, the accept queue and the state machines are
-triplicated with ``tmr_register``.
+triplicated with ``readout_tmr`` (see `Protection`_).
 
 Frame records
 ~~~~~~~~~~~~~
@@ -2946,11 +2946,17 @@ is complete about five frames after its link part. A part that has not
 arrived 32 frames after the link part is sent as absent.
 
 Every bank registers its commands next to its EBRs, because the banks are
-spread over the device. A buffer bank returns its corrected word five cycles
-after a command reaches it. The stages are the command register, the EBR
-address register, the EBR output register, the syndrome registered beside
-the raw word, and the corrected word. A history bank has several EBRs and
-registers its EBR select before the syndrome, so it takes six. The writes of
+spread over the device. A buffer bank returns its raw word with its syndrome
+four cycles after a command reaches it. The stages are the command register,
+the EBR address register, the EBR output register, and the syndrome
+registered beside the raw word. The buffer is read one bank at a time, by
+the sender or by its sweep, so each of them picks the bank's word and
+syndrome into a register of its own and corrects it in the next stage. A
+history bank has several EBRs and registers its EBR select before the
+syndrome, so its word and syndrome take five cycles. The copy reads all
+fourteen history banks at once, so every history bank also corrects its
+word, in a sixth stage, while the history sweep picks the word and syndrome
+and corrects them itself like the buffer's readers. The writes of
 the part writers and the reads of the copy pass four more registers on the
 way, so that the scrub sweep can see them three cycles ahead (see
 `Scrubbing`_). The copy's writes into the buffer pass five, its own output
@@ -2959,14 +2965,18 @@ pass one register.
 
 .. table:: Read latency, from the request to the corrected word
 
-   ==============  =======  ======================================
+   ==============  =======  ===============================================
    Reader          Cycles   Path
-   ==============  =======  ======================================
+   ==============  =======  ===============================================
    copy, history   10       4 owner registers, history bank (6)
-   sender, buffer  6        1 register, buffer bank (5)
-   sweep, history  7        1 register, history bank (6)
-   sweep, buffer   6        1 register, buffer bank (5)
-   ==============  =======  ======================================
+   sender, buffer  6        1 register, buffer bank (4), sender's pick (1)
+   sweep, history  7        1 register, history bank (5), sweep's pick (1)
+   sweep, buffer   6        1 register, buffer bank (4), sweep's pick (1)
+   ==============  =======  ===============================================
+
+The correcting stage after a pick is the same as a history bank's, so we
+have 17 correcting stages (14 history banks, the sender and the two sweeps)
+in place of 28.
 
 Each syndrome bit is an XOR of up to nine word bits, two LUT levels. With
 the output register in use the EBR gives its data 0.72 ns after the clock,
@@ -3318,6 +3328,15 @@ Protection
    buffer sweep         19      stage, kill flag, bank, address
    total                504     1,512 flip-flops
    ===================  ======  =================================================
+
+Every one of these registers is a ``readout_tmr``, whose three copies load
+their input on every cycle. A register that holds its value, such as a queue
+entry or the sender state outside step 8, gets the hold in its next value,
+taken from the voted state, so a single upset is still gone a cycle later.
+We avoid ``tmr_register`` here because its copies vote their own feedback
+behind a write enable, and a constant enable does not reach into the kept
+copy modules in synthesis. Each of its bits then costs two LUTs a copy,
+about 2,700 LUTs in this unit.
 
 The capture registers of the writers, the command registers on the way to
 the banks, the read registers, the words set aside by the sender and the

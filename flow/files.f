@@ -73,6 +73,8 @@ rtl/readout/readout_part_writer.sv
 rtl/readout/readout_queue.sv
 rtl/readout/readout_sender.sv
 rtl/readout/readout_sweep.sv
+rtl/readout/readout_tmr.sv
+rtl/readout/readout_tmr_copy.sv
 rtl/regbus/regbus_cdc_fifo.sv
 rtl/regbus/regbus_core.sv
 rtl/regbus/regbus_ecc_read.sv

@@ -131,7 +131,7 @@ module readout
   logic [3:0]             buffer_bank;
   logic [9:0]             buffer_read_address;
   logic                   buffer_quiet;
-  bank_read_t [BANKS-1:0] buffer_results;
+  bank_check_t [BANKS-1:0] buffer_checks;
 
   readout_buffer #(
     .RAM_BASE(BUFFER_RAM_BASE)
@@ -145,7 +145,7 @@ module readout
     .send_bank(buffer_bank),
     .send_address(buffer_read_address),
     .send_quiet(buffer_quiet),
-    .send_results(buffer_results),
+    .send_checks(buffer_checks),
     .ecc_event(ecc_events[1])
   );
 
@@ -164,7 +164,7 @@ module readout
     .buffer_bank,
     .buffer_address(buffer_read_address),
     .buffer_quiet,
-    .buffer_results,
+    .buffer_checks,
     .readout_valid,
     .readout_body
   );

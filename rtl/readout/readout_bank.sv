@@ -4,7 +4,8 @@ module readout_bank
   import readout_pkg::*;
 #(
   parameter int RAMS = 4,
-  parameter int ADDRESS_BITS = 12
+  parameter int ADDRESS_BITS = 12,
+  parameter bit CORRECT = 1
 ) (
   input  logic                    core_clk,
 
@@ -14,6 +15,7 @@ module readout_bank
 
   input  logic                    read_enable,
   input  logic [ADDRESS_BITS-1:0] read_address,
+  output bank_check_t             read_check,
   output bank_read_t              read_result
 );
 
@@ -146,30 +148,17 @@ module readout_bank
 
   // The syndrome is registered beside the word. Its XORs of up to nine bits
   // take two LUT levels, which fit behind the EBR output register.
-  logic [17:0] word_held;
-  logic [5:0]  syndrome;
-
   always_ff @(posedge core_clk) begin
-    word_held <= selected;
-    syndrome <= selected[17:12] ^ secded_check(selected[11:0]);
+    read_check.word <= selected;
+    read_check.syndrome <= selected[17:12] ^ secded_check(selected[11:0]);
   end
 
-  // Correct by flipping the one bit that the syndrome names, which gives the
-  // repaired code word without encoding again. An uncorrectable word names no
-  // bit and passes unchanged.
-  logic [17:0] flip;
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 12; bit_index++)
-      flip[bit_index] = syndrome == hsiao_column(bit_index);
-    for (int bit_index = 0; bit_index < 6; bit_index++)
-      flip[12 + bit_index] = syndrome == 6'(1 << bit_index);
-  end
-
-  always_ff @(posedge core_clk) begin
-    read_result.word <= word_held ^ flip;
-    read_result.corrected <= |flip;
-    read_result.uncorrectable <= syndrome != '0 && flip == '0;
+  // A bank that is read one at a time leaves the correction to its reader.
+  if (CORRECT) begin : g_correct
+    always_ff @(posedge core_clk)
+      read_result <= corrected_read(read_check);
+  end else begin : g_raw
+    assign read_result = '0;
   end
 
 `ifndef SYNTHESIS

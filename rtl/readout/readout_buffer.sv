@@ -19,7 +19,7 @@ module readout_buffer
   input  logic [3:0]              send_bank,
   input  logic [9:0]              send_address,
   input  logic                    send_quiet,
-  output bank_read_t [BANKS-1:0]  send_results,
+  output bank_check_t [BANKS-1:0] send_checks,
 
   output ecc_event_t              ecc_event
 );
@@ -92,7 +92,7 @@ module readout_buffer
     .owner_write_address(owner_addresses),
     .owner_read('0),
     .owner_quiet(send_quiet),
-    .results(send_results),
+    .checks(send_checks),
     .sweep_read,
     .sweep_write,
     .sweep_bank,
@@ -132,7 +132,8 @@ module readout_buffer
 
     readout_bank #(
       .RAMS(1),
-      .ADDRESS_BITS(10)
+      .ADDRESS_BITS(10),
+      .CORRECT(1'b0)
     ) u_bank (
       .core_clk,
       .write_enable,
@@ -140,7 +141,8 @@ module readout_buffer
       .write_word,
       .read_enable,
       .read_address,
-      .read_result(send_results[bank])
+      .read_check(send_checks[bank]),
+      .read_result()
     );
   end
 

@@ -129,15 +129,13 @@ module readout_copy
   // that the flag has seen the new copy pointer.
   logic pending;
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH(1)
   ) u_pending (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(allocate_pointer != state.pointer),
-    .voted(pending),
-    .mismatch()
+    .voted(pending)
   );
 
   // The cycle counts that end a step are flagged a cycle ahead, so that the
@@ -245,15 +243,13 @@ module readout_copy
       state_next.pointer = state.pointer + 1'b1;
   end
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(state_next),
-    .voted(state),
-    .mismatch()
+    .voted(state)
   );
 
   assign copy_pointer = state.pointer;

@@ -136,6 +136,7 @@ module readout_history
   logic [3:0]             sweep_bank;
   logic [11:0]            sweep_address;
   logic [17:0]            sweep_word;
+  bank_check_t [BANKS-1:0] checks;
 
   readout_sweep #(
     .ADDRESS_BITS(12),
@@ -149,7 +150,7 @@ module readout_history
     .owner_write_address(owner[0].write_address),
     .owner_read({BANKS{owner[0].read}}),
     .owner_quiet(1'b1),
-    .results(copy_results),
+    .checks,
     .sweep_read,
     .sweep_write,
     .sweep_bank,
@@ -198,6 +199,7 @@ module readout_history
       .write_word,
       .read_enable,
       .read_address,
+      .read_check(checks[bank]),
       .read_result(copy_results[bank])
     );
   end

@@ -47,15 +47,13 @@ module readout_part_writer
     end
   end
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(state_next),
-    .voted(state),
-    .mismatch()
+    .voted(state)
   );
 
   assign newest = state.frame;

@@ -149,4 +149,26 @@ package readout_pkg;
     logic        uncorrectable;
   } bank_read_t;
 
+  // raw word of a bank read with its registered syndrome
+  typedef struct packed {
+    logic [17:0] word;
+    logic [5:0]  syndrome;
+  } bank_check_t;
+
+  // Correct by flipping the one bit that the syndrome names, which gives the
+  // repaired code word without encoding again. An uncorrectable word names no
+  // bit and passes unchanged.
+  function automatic bank_read_t corrected_read(bank_check_t check);
+    bank_read_t result;
+    logic [17:0] flip;
+    for (int bit_index = 0; bit_index < 12; bit_index++)
+      flip[bit_index] = check.syndrome == hsiao_column(bit_index);
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      flip[12 + bit_index] = check.syndrome == 6'(1 << bit_index);
+    result.word = check.word ^ flip;
+    result.corrected = |flip;
+    result.uncorrectable = check.syndrome != '0 && flip == '0;
+    return result;
+  endfunction
+
 endpackage

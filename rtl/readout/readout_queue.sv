@@ -93,16 +93,14 @@ module readout_queue
       pointers_next.send = pointers.send + 1'b1;
   end
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH($bits(pointers_t)),
     .RESET_VALUE(POINTERS_RESET)
   ) u_pointers (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(pointers_next),
-    .voted(pointers),
-    .mismatch()
+    .voted(pointers)
   );
 
   assign allocate_pointer = pointers.allocate;
@@ -118,27 +116,23 @@ module readout_queue
   always_ff @(posedge core_clk)
     entry_value <= {miss, accept_value};
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH(BUFFER_EVENTS)
   ) u_entry_write (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(allocate ? pointers.select : '0),
-    .voted(entry_write),
-    .mismatch()
+    .voted(entry_write)
   );
 
   for (genvar entry = 0; entry < BUFFER_EVENTS; entry++) begin : g_entry
-    tmr_register #(
+    readout_tmr #(
       .WIDTH(13)
     ) u_entry (
       .clk(core_clk),
       .rst(core_rst),
-      .write_enable(entry_write[entry]),
-      .write_data(entry_value),
-      .voted(entries[entry]),
-      .mismatch()
+      .write_data(entry_write[entry] ? entry_value : entries[entry]),
+      .voted(entries[entry])
     );
   end
 
@@ -179,15 +173,13 @@ module readout_queue
       skipped_next.since_header = skipped_next.since_header + 1'b1;
   end
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH($bits(skipped_t))
   ) u_skipped (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(skipped_next),
-    .voted(skipped),
-    .mismatch()
+    .voted(skipped)
   );
 
   assign skipped_count = skipped.total;

@@ -23,7 +23,7 @@ module readout_sender
   output logic [3:0]              buffer_bank,
   output logic [9:0]              buffer_address,
   output logic                    buffer_quiet,
-  input  bank_read_t [BANKS-1:0]  buffer_results,
+  input  bank_check_t [BANKS-1:0] buffer_checks,
 
   output logic                    readout_valid,
   output logic [READOUT_BODY-1:0] readout_body
@@ -157,25 +157,38 @@ module readout_sender
   always_ff @(posedge core_clk)
     buffer_quiet <= step >= 4'd2 && step <= 4'd7;
 
-  logic [5:0][3:0] bank_delay;
+  logic [4:0][3:0] bank_delay;
 
   assign buffer_read = read_wanted;
   assign buffer_bank = read_location.bank;
   assign buffer_address = {state.fetch_pointer[3:0], read_record, read_location.slot};
 
   always_ff @(posedge core_clk)
-    bank_delay <= {bank_delay[4:0], read_location.bank};
+    bank_delay <= {bank_delay[3:0], read_location.bank};
 
-  // corrected words of steps 5 to 8, set aside on step 9
+  // Data bits and syndrome of the bank read a cycle before, corrected into
+  // the words of steps 5 to 8 and set aside on step 9. The check bits are
+  // not needed past the syndrome.
+  logic [11:0]      picked_data;
+  logic [5:0]       picked_syndrome;
   logic [3:0][11:0] words;
   logic [3:0]       word_uncorrectable;
   logic [3:0][11:0] staged;
   logic [3:0]       staged_uncorrectable;
 
   always_ff @(posedge core_clk) begin
+    picked_data <= buffer_checks[bank_delay[4]].word[11:0];
+    picked_syndrome <= buffer_checks[bank_delay[4]].syndrome;
+  end
+
+  always_ff @(posedge core_clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    bank_read_t picked;
+    /* verilator lint_on UNUSEDSIGNAL */
+    picked = corrected_read('{word: {6'd0, picked_data}, syndrome: picked_syndrome});
     if (step >= 4'd5 && step <= 4'd8) begin
-      words[2'(step - 4'd5)] <= buffer_results[bank_delay[5]].word[11:0];
-      word_uncorrectable[2'(step - 4'd5)] <= buffer_results[bank_delay[5]].uncorrectable;
+      words[2'(step - 4'd5)] <= picked.word[11:0];
+      word_uncorrectable[2'(step - 4'd5)] <= picked.uncorrectable;
     end
     if (step == 4'd9) begin
       staged <= words;
@@ -250,15 +263,13 @@ module readout_sender
   // cycle late, so that the sender decides on local state.
   logic [4:0] copied;
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH(5)
   ) u_copied (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(copy_pointer),
-    .voted(copied),
-    .mismatch()
+    .voted(copied)
   );
 
   // next fetch position and block assembly on step 8
@@ -332,29 +343,25 @@ module readout_sender
   // the send position is already that of step 8.
   logic [1:0] pulses;
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH(2)
   ) u_pulses (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data({step == 4'd7 && state.send.mode == SEND_TRAILER,
                  step == 4'd7 && state.send.mode == SEND_HEADER}),
-    .voted(pulses),
-    .mismatch()
+    .voted(pulses)
   );
 
   assign {send_done, header_sent} = pulses;
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(step == 4'd8),
-    .write_data(state_next),
-    .voted(state),
-    .mismatch()
+    .write_data(step == 4'd8 ? state_next : state),
+    .voted(state)
   );
 
   // The block is formed a cycle early and only the skipped fields of a

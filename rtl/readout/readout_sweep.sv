@@ -22,7 +22,7 @@ module readout_sweep
   input  logic [BANKS-1:0][ADDRESS_BITS-1:0]  owner_write_address,
   input  logic [BANKS-1:0]                    owner_read,
   input  logic                                owner_quiet,
-  input  bank_read_t [BANKS-1:0]              results,
+  input  bank_check_t [BANKS-1:0]             checks,
 
   // sweep commands, reaching the banks in the next cycle
   output logic                                sweep_read,
@@ -83,22 +83,31 @@ module readout_sweep
     last_word <= 13'(state.address) == BANK_WORDS[state.bank] - 13'd1;
   end
 
-  // The checked word is selected by a plain copy of the bank, which keeps
-  // the voter off the wide multiplexer. The copy is compared with the voted
-  // bank, and an upset in it only skips the word.
+  // The word and syndrome are selected by a plain copy of the bank, which
+  // keeps the voter off the wide multiplexer, and corrected in the next
+  // cycle. The copy is compared with the voted bank, and an upset in it only
+  // skips the word.
+  logic [3:0]  result_bank;
+  logic        result_bank_ok;
+  bank_check_t picked;
+  bank_read_t  checked;
   logic [17:0] checked_word;
   logic        checked_uncorrectable;
   logic        repair_wanted;
-  logic [3:0]  result_bank;
-  logic        result_bank_ok;
 
   always_ff @(posedge core_clk) begin
     result_bank <= state.bank;
     result_bank_ok <= result_bank == state.bank;
+    picked <= checks[result_bank];
+  end
+
+  assign checked = corrected_read(picked);
+
+  always_ff @(posedge core_clk) begin
     if (state.stage == STAGE_CHECK) begin
-      checked_word <= results[result_bank].word;
-      checked_uncorrectable <= results[result_bank].uncorrectable;
-      repair_wanted <= results[result_bank].corrected && result_bank_ok;
+      checked_word <= checked.word;
+      checked_uncorrectable <= checked.uncorrectable;
+      repair_wanted <= checked.corrected && result_bank_ok;
     end
   end
 
@@ -173,15 +182,13 @@ module readout_sweep
     endcase
   end
 
-  tmr_register #(
+  readout_tmr #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(state_next),
-    .voted(state),
-    .mismatch()
+    .voted(state)
   );
 
   // The repaired word is held as a code word, so an upset in this register

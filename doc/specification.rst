@@ -1029,15 +1029,17 @@ That makes 21 EBRs for the thirteen links. With one EBR a stereo link would need
 its read two more cycles.
 
 The writer fills slot ``frame mod 8`` once per frame. It writes the rows in the order 1, 2, .., 0,
-one a cycle, so the frame word comes last. All rows are encoded on the strobe edge, and the first
-one goes into the registered write port on that edge. On the same edge the slot's 2-bit Gray count
-moves, so the count is a cycle ahead of the first EBR write. Every row after the first takes its
-slot from a register (``write_slot``), so an upset there moves the frame word into another slot and
-the frame is merely late. While the link is unlocked or masked the writer still writes a slot
-every frame, at local phase 0, with its own frame count and the complete flag clear. A frame with a
-bad header or CRC is written the same way. Every word is therefore rewritten every eight frames.
-A strobe that comes while rows are still going out is dropped, so a counted slot is always written
-whole.
+one a cycle, so the frame word comes last. On the strobe edge the rows are taken as plain data, the
+first into the write register (``store_row``) and the others into a short shift register that
+feeds it one row a cycle. One row encoder sits between ``store_row`` and the EBR write port, so the
+first row is written on the edge after the strobe and a link needs no encoder per row. On the
+strobe edge the slot's 2-bit Gray count also moves, so the count is a cycle ahead of the first EBR
+write. Every row after the first takes its slot from a register (``write_slot``), so an upset there
+moves the frame word into another slot and the frame is merely late. While the link is unlocked or
+masked the writer still writes a slot every frame, at local phase 0, with its own frame count and
+the complete flag clear. A frame with a bad header or CRC is written the same way. Every word is
+therefore rewritten every eight frames. A strobe that comes while rows are still going out is
+dropped, so a counted slot is always written whole.
 
 The reader on ``core_clk`` samples the slot's synchronized count when it starts and addresses the
 first row in the same cycle, straight from ``read_start``. It then reads the rows in the writer's
@@ -1047,11 +1049,15 @@ written. This works because both sides run at the same frequency and the writer 
 inside a slot.
 
 A row passes the EBR, its output register, a register of the syndromes and a register of the
-corrected words. The rows before the frame word are collected, and the frame word row goes
-straight into the output registers of ``link_deskew`` together with them. ``aligned`` is wired from
-those registers, with only its frame number held in ``link_rx_all``. A slot is usable when its
-count moved since the slot was last read, its stored frame number equals the expected one, its
-complete flag is set, no word of it was uncorrectable and the link is enabled and locked.
+corrected words. The correction relies on the shape of the Hsiao code. Every data column has
+weight three and contains one of the bit pairs 01, 02, 12 and 34, so the twelve flips share four
+pair terms. A syndrome of weight three is a column unless it contains bit 5 without bit 0 and one
+of bits 1 and 2. The link testbench compares this decoder with ``secded_decode`` on all 262,144
+words. The rows before the frame word are collected, and the frame word row goes straight into the
+output registers of ``link_deskew`` together with them. ``aligned`` is wired from those registers,
+with only its frame number held in ``link_rx_all``. A slot is usable when its count moved since the
+slot was last read, its stored frame number equals the expected one, its complete flag is set, no
+word of it was uncorrectable and the link is enabled and locked.
 Otherwise the link is late for that frame. One upset in ``write_slot`` moves the frame word, so
 frame N reads an old frame number and is late, and the slot that was written wrongly is rewritten
 before it is read. Exactly one frame is lost. The alignment read covers every used word once every

@@ -52,13 +52,6 @@ module link_deskew
   assign slot_frame = take ? frame_number : expected_frame;
   assign slot_body = (take && frame_data) ? PADDED_BITS'({frame_body, {(PADDED_BITS - BODY_BITS){1'b0}}}) : '0;
 
-  function automatic logic [RAM_BITS-1:0] encode_row(logic [ROW_BITS-1:0] value);
-    logic [RAM_BITS-1:0] row;
-    for (int i = 0; i < ROW_WORDS; i++)
-      row[18*i +: 18] = secded_encode(value[12*i +: 12]);
-    return row;
-  endfunction
-
   // row 0 carries the frame word and the first body words
   function automatic logic [ROW_BITS-1:0] row_value(int row, logic [7:0] frame, logic complete,
                                                     logic [PADDED_BITS-1:0] body);
@@ -75,14 +68,15 @@ module link_deskew
     return (order == 3'(ROWS - 1)) ? 3'd0 : order + 3'd1;
   endfunction
 
+  logic load;
   logic writing;
   logic [2:0] write_slot;
   logic [2:0] write_order;
-  logic [RAM_BITS-1:0] later_rows [ROWS-1];
+  logic [1:0] count [8];
   logic store_enable;
   logic [5:0] store_address;
-  logic [RAM_BITS-1:0] store_data;
-  logic [1:0] count [8];
+
+  assign load = !writing && trigger;
 
   always_ff @(posedge write_clk) begin
     if (write_rst) begin
@@ -91,26 +85,43 @@ module link_deskew
       store_enable <= 1'b0;
       for (int s = 0; s < 8; s++)
         count[s] <= '0;
-    end else if (!writing && trigger) begin
+    end else if (load) begin
       writing <= 1'b1;
       write_slot <= slot_frame[2:0];
       write_order <= 3'd1;
       expected_frame <= slot_frame + 8'd1;
       store_enable <= 1'b1;
       store_address <= {slot_frame[2:0], 3'd1};
-      store_data <= encode_row(row_value(1, slot_frame, take, slot_body));
-      for (int k = 1; k < ROWS; k++)
-        later_rows[k-1] <= encode_row(row_value((k + 1) % ROWS, slot_frame, take, slot_body));
       count[slot_frame[2:0]] <= {count[slot_frame[2:0]][0], !count[slot_frame[2:0]][1]};
     end else if (writing) begin
       store_address <= {write_slot, row_of(write_order)};
-      store_data <= later_rows[(ROWS > 2) ? 1'(write_order - 3'd1) : 1'b0];
       write_order <= write_order + 3'd1;
       if (write_order == 3'(ROWS - 1))
         writing <= 1'b0;
     end else
       store_enable <= 1'b0;
   end
+
+  // Rows are held plain and shift towards store_row, and one encoder sits between store_row and
+  // the EBR write port. Outside a slot the shift runs on with nothing written.
+  logic [ROW_BITS-1:0] store_row;
+  logic [ROW_BITS-1:0] later_rows [ROWS-1];
+  logic [RAM_BITS-1:0] store_data;
+
+  always_ff @(posedge write_clk)
+    if (load) begin
+      store_row <= row_value(1, slot_frame, take, slot_body);
+      for (int k = 1; k < ROWS; k++)
+        later_rows[k-1] <= row_value((k + 1) % ROWS, slot_frame, take, slot_body);
+    end else begin
+      store_row <= later_rows[0];
+      for (int k = 0; k < ROWS - 2; k++)
+        later_rows[k] <= later_rows[k+1];
+    end
+
+  always_comb
+    for (int i = 0; i < ROW_WORDS; i++)
+      store_data[18*i +: 18] = secded_encode(store_row[12*i +: 12]);
 
   // slot memory
   logic [5:0] read_address;
@@ -179,25 +190,31 @@ module link_deskew
   secded_result_t decoded [ROW_WORDS];
 
   // The decode takes two cycles, syndrome and then correction, because in one cycle it only
-  // just met 167 MHz.
+  // just met 167 MHz. Every data column of the Hsiao code has weight three and holds one of the
+  // bit pairs 01, 02, 12 or 34, so the flips share four pair terms. A weight-three syndrome is a
+  // column unless it holds bit 5 without bit 0 and one of bits 1 and 2.
   function automatic secded_result_t correct(logic [5:0] syndrome_value, logic [11:0] data);
     secded_result_t result;
-    result.data = data;
-    result.corrected = 1'b0;
-    result.uncorrectable = 1'b0;
-    if (syndrome_value != 6'd0) begin
-      if ($countones(syndrome_value) == 1)
-        result.corrected = 1'b1;
-      else begin
-        result.uncorrectable = 1'b1;
-        for (int k = 0; k < 12; k++)
-          if (syndrome_value == hsiao_column(k)) begin
-            result.data[k] = !data[k];
-            result.corrected = 1'b1;
-            result.uncorrectable = 1'b0;
-          end
-      end
-    end
+    logic three;
+    logic pair_01;
+    logic pair_02;
+    logic pair_12;
+    logic pair_34;
+    logic [11:0] flip;
+    logic column;
+    three = $countones(syndrome_value) == 3;
+    pair_01 = three && syndrome_value[0] && syndrome_value[1];
+    pair_02 = three && syndrome_value[0] && syndrome_value[2];
+    pair_12 = three && syndrome_value[1] && syndrome_value[2];
+    pair_34 = three && syndrome_value[3] && syndrome_value[4];
+    flip = {pair_02 && syndrome_value[5], pair_01 && syndrome_value[5], pair_34 && syndrome_value[2],
+            pair_34 && syndrome_value[1], pair_34 && syndrome_value[0], pair_12 && syndrome_value[4],
+            pair_02 && syndrome_value[4], pair_01 && syndrome_value[4], pair_12 && syndrome_value[3],
+            pair_02 && syndrome_value[3], pair_01 && syndrome_value[3], pair_01 && syndrome_value[2]};
+    column = three && (!syndrome_value[5] || (syndrome_value[0] && (syndrome_value[1] || syndrome_value[2])));
+    result.data = data ^ flip;
+    result.corrected = $countones(syndrome_value) == 1 || column;
+    result.uncorrectable = syndrome_value != '0 && !result.corrected;
     return result;
   endfunction
 

@@ -473,6 +473,14 @@ module link_rx_all
       right_reference <= (phase_count <= 4'd3) ? 4'd3 - phase_count : 4'd13 - phase_count;
   end
 
+  // Bit position less a whole-cycle reference on the 40-bit grid, modulo_40_difference(position,
+  // {cycle, 2'b00}) with the two low bits passed through and one borrow in place of a compare
+  function automatic logic [5:0] grid_difference(logic [5:0] position, logic [3:0] cycle);
+    logic [4:0] upper;
+    upper = {1'b0, position[5:2]} - {1'b0, cycle};
+    return {upper[4] ? upper[3:0] + 4'd10 : upper[3:0], position[1:0]};
+  endfunction
+
   // arrival phases
   logic [3:0] timing_phase_core;
   logic [3:0] left_reference;
@@ -490,7 +498,7 @@ module link_rx_all
                       ? timing_phase_core + 4'(MARKER_TO_FRAME) - 4'd10
                       : timing_phase_core + 4'(MARKER_TO_FRAME);
     for (int l = 0; l < LINKS; l++)
-      arrival[l] <= modulo_40_difference(pin_end_core[l], {on_right(l) ? right_reference : left_reference, 2'b00});
+      arrival[l] <= grid_difference(pin_end_core[l], on_right(l) ? right_reference : left_reference);
   end
 
   // stored phases, kept over relocks
@@ -533,7 +541,10 @@ module link_rx_all
   // Latency check. A link whose bits arrive close to the middle of a grid bit can report either of
   // two phases after a retrain, so every link may differ from its stored phase by one bit. The
   // right links may also share a common shift, so they only need to agree among themselves to
-  // within two bits.
+  // within two bits. The left links only need to know whether the modulo-40 difference is 39, 0
+  // or 1 (or 40 and 41, which the signed fold also passes), which we read from the raw 6-bit
+  // difference and its borrow. Only the right links form the signed difference.
+  logic [12:0] close;
   logic signed [5:0] difference [LINKS];
   logic left_match;
   logic right_match;
@@ -541,10 +552,15 @@ module link_rx_all
   logic signed [5:0] right_high;
 
   always_ff @(posedge core_clk)
-    for (int l = 0; l < LINKS; l++)
-      difference[l] <= (modulo_40_difference(arrival[l], stored[l]) >= 6'd20)
-                       ? $signed(modulo_40_difference(arrival[l], stored[l]) - 6'd40)
-                       : $signed(modulo_40_difference(arrival[l], stored[l]));
+    for (int l = 0; l < LINKS; l++) begin
+      logic [6:0] raw;
+      logic [5:0] wrapped;
+      raw = {1'b0, arrival[l]} - {1'b0, stored[l]};
+      close[l] <= raw[6] ? raw[5:0] inside {6'd0, 6'd1, 6'd24, 6'd25, 6'd63}
+                         : raw[5:0] inside {6'd0, 6'd1, 6'd39, 6'd40, 6'd41};
+      wrapped = raw[6] ? raw[5:0] + 6'd40 : raw[5:0];
+      difference[l] <= (wrapped >= 6'd20) ? $signed(wrapped - 6'd40) : $signed(wrapped);
+    end
 
   always_comb begin
     left_match = 1'b1;
@@ -553,7 +569,7 @@ module link_rx_all
     for (int l = 0; l < LINKS; l++)
       if (usable_now[l]) begin
         if (!on_right(l)) begin
-          if (difference[l] > 6'sd1 || difference[l] < -6'sd1)
+          if (!close[l])
             left_match = 1'b0;
         end else begin
           if (difference[l] < right_low)

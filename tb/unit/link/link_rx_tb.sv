@@ -408,6 +408,18 @@ module link_rx_tb;
     int target;
     clear_counts();
 
+    // deskew correction against the package decoder on every word
+    begin
+      int wrong = 0;
+      for (int w = 0; w < (1 << 18); w++) begin
+        logic [17:0] word;
+        word = 18'(w);
+        if (dut.g_link[0].deskew.correct(word[17:12] ^ secded_check(word[11:0]), word[11:0]) != secded_decode(word))
+          wrong++;
+      end
+      check(wrong == 0, "deskew correction equals secded_decode on every word");
+    end
+
     // training on empty frames
     wait_locked('1, 400, "all links lock on empty frames");
     begin

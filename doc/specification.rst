@@ -4351,7 +4351,7 @@ Scenario                 What it does                                           
 ``readout``              an accept about every 200 frames for 1200 frames, and at    340 us  27 s
                          least one readout event must be checked
 ``tx_phase_sweep``       one run per bridge delay from 0 to 3.9 ns, ten in all,      200 us  16 s
-                         with the latency taken against the ``sclk_tx`` phase       each    each
+                         with the latency taken against the ``sclk_tx`` phase        each    each
 =======================  ==========================================================  ======  ======
 
 In ``reference_loss`` and ``relock_random_phase`` the first reference-lost

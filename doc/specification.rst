@@ -1527,10 +1527,10 @@ Unit               Cycles  Work
 =================  ======  =====================================================
 queue              1       load the four tracks, lane 0 at the head
 phi prediction     6       table read (3), lane select, interpolate (2)
-crossbar           5       offsets, window test, pairwise compares, rank, pick
+crossbar           5       offsets, window test, pairs, halves, pick
 candidate z        2       multiply, shift and saturate
-selection          7       pair sums, contrasts, magnitudes, scores, two minimum
-                           stages, chosen points
+selection          7       sums, contrasts, magnitudes, best per group, group
+                           scores, group minimum, chosen points
 fit                11      from the chosen points (the determinant and its
                            reciprocal are ready by then)
 lane stagger       3       lane 3 finishes three cycles after lane 0
@@ -1548,11 +1548,14 @@ Segment phi
 ^^^^^^^^^^^
 
 ``segment_phi`` evaluates the specification's formula for all 32 segments in
-parallel. The products ``w * pitch[j]`` are built from shifts and adds, using
-``52429 = 4 * 3 * 4369 + 1`` and ``87381 = 5 * 4369 + 65536`` with
-``4369 = 0x1111``, so each takes four adders. ``pitch[2]`` is a shift. A
-segment is usable when its valid bit is set and its stereo link is not
-marked unusable.
+parallel. Each segment has two MULT18X18D, one for ``w * pitch[j]`` and one
+for ``d * gain[j]``. Adding 128 to the wire product changes nothing below bit
+8 except the carry out of bit 7, so the rounded ``wire_phi`` is
+``product[23:8] + product[7]``. The drift term is added or subtracted as
+``drift_phi ^ mask + !left``, where ``mask`` is all ones for a right
+segment, and Yosys builds the whole sum as one carry chain behind a row of
+LUTs. A segment is usable when its valid bit is set and its stereo link is
+not marked unusable.
 
 Phi prediction
 ^^^^^^^^^^^^^^
@@ -1572,11 +1575,32 @@ segment phis and tests each offset against the window by the signs of
 of the window test. Segments outside the window, invalid, on an unusable link, or
 facing a track without a valid reachable flag take no part.
 
-The in-window segments are ranked by ``abs(offset)`` with all 28 pairwise
-compares in one cycle. Segment ``m`` is candidate 0 when no other segment is
-ahead of it and candidate 1 when exactly one is. Segment ``a`` is ahead of
-``b`` when it is nearer, or equally near with ``a < b``. Because in-window
-offsets are below 4096, the compares use 12 bits.
+The window test uses ``x = offset ^ sign``, which is ``abs(offset) - 1`` for
+a negative offset. The offset is inside when ``x[15:12]`` is zero and
+``{x[11:0], sign} <= {window, 0}``, which holds exactly when
+``abs(offset) <= window`` for either sign. The test is written as the sign
+of a 14-bit difference, so it is one carry chain. The same stage forms the
+12-bit magnitude ``x[11:0] + sign``.
+
+Segment ``a`` is ahead of ``b`` when it is nearer, or equally near with
+``a < b``, and every segment outside the window comes after every segment
+inside it. This is a strict order, so the best two are the same whichever
+way they are found. We use a merge tree. The first stage sorts the pairs
+(0, 1), (2, 3), (4, 5) and (6, 7) with one compare each. The second merges
+two sorted pairs into the best two of four with three compares (the two
+heads, and each head against the other pair's second), and the third does
+the same for the two halves. The lower-numbered side wins every tie, which
+gives the index rule. Because in-window offsets are below 4096, the compares
+use 12 bits plus the outside flag. The tree carries each magnitude with the
+low 13 bits of its offset, which hold every in-window offset, so the last
+stage needs no negation. A candidate that is not found has offset and
+segment zero.
+
+Take a window of 100 with the eight offsets 40, -40, 7, 250, -7, 0, 41, 0.
+The pairs give (0, 1), (2, 3), (5, 4) and (7, 6), counted by segment. The
+halves give 2 then 0 (7 beats 40) and 5 then 7 (two zeros, the lower
+index first). The last stage gives segment 5 as candidate 0 and segment 7
+as candidate 1.
 
 Each superlayer has two window RAMs with the same content. Copy 0 serves lanes
 0 and 1, copy 1 lanes 2 and 3, and the copy is chosen by the lane of the slot
@@ -1594,14 +1618,30 @@ with full-range offsets.
 Candidate selection
 ^^^^^^^^^^^^^^^^^^^
 
-``candidate_select`` scores all 16 combinations at once. The contrast terms
-are built per distinct triple of choices, eight for each of the four contrasts
-(``z0 - 2 z1 + z2``, ``z1 - 2 z2 + z3``, ``2 z0 - 3 z1 + z3`` and
-``z0 - 3 z2 + 2 z3``), and each combination adds the one or two magnitudes that
-its hit mask uses. A combination that picks candidate 1 where there is none is
-marked invalid. The minimum of the 24-bit keys ``{invalid, score, index}`` is
-found four keys at a time with all six compares of a group in parallel, which
-gives the tie rule for free: equal scores leave the lower index.
+``candidate_select`` picks, for each slot, the combination with the lowest
+24-bit key ``{invalid, score, index}``, where a combination that picks
+candidate 1 where there is none is invalid. It scores the masks as in the
+section on candidate selection above, and any other mask gives combination
+0.
+
+We call the contrast that starts at superlayer 0 X and the one over
+superlayers 1 to 3 Y, so a mask uses X, Y or both (mask 1110 uses Y alone).
+X has the form ``x z0 - (x + y) zq + y zr``, and mask bits 1 and 2 choose
+``q``, ``r`` and the weights. With both bits set X is ``z0 - 2 z1 + z2``,
+with bit 2 clear it is ``2 z0 - 3 z1 + z3``, and with bit 1 clear it is
+``z0 - 3 z2 + 2 z3``, so one set of eight X values serves four masks. X is
+built as ``T - M`` with ``T = x z0 + y zr`` (four sums) and
+``M = (x + y) zq`` (two values), and Y as ``(z1 + z3) - 2 z2``.
+
+Fixing ``cq`` and ``cr``, the choices that X shares with Y for mask 1111,
+splits the 16 combinations into four groups. Within a group, X depends only
+on ``c0`` and Y only on ``c3``, so the lowest score of the group is the lower
+``abs(X)`` plus the lower ``abs(Y)``, and taking ``c0`` or ``c3`` as 1 only
+when that is strictly lower gives the lowest index among the group's equal
+scores. The lowest key of the four group winners, found with six compares
+in parallel, is therefore the lowest key of all 16 combinations. For masks
+1011 and 1101, ``r`` is 3 and ``c3`` is a group bit, and the missing
+superlayer's choice is 0.
 
 As an example, take the directed test case ``selection example``. Two tracks
 come from z = 40 cm with phi0 150 units apart, and two extra segments sit near
@@ -1700,26 +1740,28 @@ Resources
 ~~~~~~~~~
 
 The datapath uses 60 EBR, one per table RAM (32 phi, 8 window, 16 arc
-length, 4 reciprocal), and 31 MULT18X18D: four for the phi correction, eight
-for the candidate z values (two candidates in each of four superlayers per
-cycle) and 19 in the fit. Sharing one pipeline among the four lanes is what
-keeps the multiplier count this low, since a fit per lane would need 76.
+length, 4 reciprocal), and 95 MULT18X18D: 64 for the segment phi products,
+four for the phi correction, eight for the candidate z values (two
+candidates in each of four superlayers per cycle) and 19 in the fit.
+Sharing one pipeline among the four lanes is what keeps the fit at 19
+blocks, since a fit per lane would need 76.
 
-=================  =====  =====
-Unit               LUTs   FFs
-=================  =====  =====
-segment_phi        5,690  1,344
-phi_predict        2,497  1,450
-crossbar (each)    1,858    851
-candidate_z          162    192
-candidate_select   5,316  3,104
-track_fit          2,797  2,475
-=================  =====  =====
+=================  =====  =====  ===============  ======
+Unit               LUT4   CCU2C  LUT4 equivalent  FFs
+=================  =====  =====  ===============  ======
+segment_phi        1,024    256            1,536     609
+phi_predict        2,209     84            2,377   1,642
+crossbar (each)      747    262            1,271     836
+candidate_z          160      0              160     192
+candidate_select     815    584            1,983   2,111
+track_fit          2,095    309            2,713   2,563
+datapath           9,744  2,367           14,478  11,397
+=================  =====  =====  ===============  ======
 
-The figures come from the out-of-context runs, whose timing is recorded in
-the run record *Out-of-context timing of the datapath units*. Segment phi is
-the largest unit because its 24 constant multiplies are built from adders. If
-LUTs get short, 24 MULT18X18D can take the wire products instead.
+Each unit was synthesized alone with ``flow/synth.tcl``, and a CCU2C counts
+as two LUT4. The datapath row includes the frame record, the lane queue and
+the collection. Timing is recorded in the run record *Out-of-context timing
+of the datapath units*.
 
 Rules the specification leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,9 +1,10 @@
 // Candidate selection for one slot per cycle.
-// Each of the 16 combinations of candidate 0 or 1 per superlayer gets the
-// straight-line contrast score of the track's hit mask. The three-point sums
-// are built once per distinct triple of choices (8 for each contrast) and
-// shared between combinations. The lowest {score, index} is then found four
-// keys at a time, with all six compares of a group side by side.
+// A hit mask scores at most two contrasts, X over three superlayers with
+// superlayer 0 first and Y over 1, 2 and 3, so we build the 8 values of each
+// once, with the mask choosing X's inputs and weights. Fixing the two choices
+// that the terms share leaves four groups whose best member is found with one
+// compare per term, and the lowest {invalid, score, index} of the four groups
+// is the lowest of all 16 combinations, tie rule included.
 module candidate_select
   import ztrig_pkg::*;
   import datapath_pkg::*;
@@ -14,7 +15,7 @@ module candidate_select
   output point_t [SUPERLAYERS-1:0]          chosen
 );
 
-  localparam int COMBINATIONS = 16;
+  localparam int GROUPS = 4;
 
   typedef logic signed [18:0] sum_t;
   typedef struct packed {
@@ -37,73 +38,96 @@ module candidate_select
             lower[0] && lower[1] && lower[2]};
   endfunction
 
-  // pair sums and triples
+  function automatic sum_t z_of(logic signed [15:0] value);
+    return sum_t'(value);
+  endfunction
+
+  // X is A = z0 - 2 z1 + z2 for masks 1111 and 0111, E = 2 z0 - 3 z1 + z3 for
+  // 1011 and F = z0 - 3 z2 + 2 z3 for 1101, built as T - M with
+  // T = x z0 + y zr and M = (x + y) zq. The raw found bits pick the inputs, so
+  // other masks get some mix that is never scored.
+  logic [SUPERLAYERS-1:0] mask;
+
+  always_comb
+    for (int j = 0; j < SUPERLAYERS; j++)
+      mask[j] = point[j][0].found;
+
+  // outer sums, triples and the Y pair sums
   logic [SUPERLAYERS-1:0] mask_1;
   logic [SUPERLAYERS-1:0] second_1;
-  sum_t pair_a [2][2];
-  sum_t pair_b [2][2];
-  sum_t pair_e [2][2];
-  sum_t pair_f [2][2];
-  sum_t double_1 [2];
-  sum_t double_2 [2];
-  sum_t triple_1 [2];
-  sum_t triple_2 [2];
+  logic use_x_1;
+  logic use_y_1;
+  sum_t outer_1 [2][2];
+  sum_t triple_1 [2][2];
+  sum_t ends_1 [2][2];
   point_t [SUPERLAYERS-1:0][1:0] point_1;
 
   always_ff @(posedge core_clk) begin
-    for (int j = 0; j < SUPERLAYERS; j++) begin
-      mask_1[j] <= point[j][0].found;
+    for (int j = 0; j < SUPERLAYERS; j++)
       second_1[j] <= point[j][1].found;
-    end
     for (int x = 0; x < 2; x++) begin
-      for (int y = 0; y < 2; y++) begin
-        pair_a[x][y] <= sum_t'($signed(point[0][x].z)) + sum_t'($signed(point[2][y].z));
-        pair_b[x][y] <= sum_t'($signed(point[1][x].z)) + sum_t'($signed(point[3][y].z));
-        pair_e[x][y] <= (sum_t'($signed(point[0][x].z)) <<< 1) + sum_t'($signed(point[3][y].z));
-        pair_f[x][y] <= sum_t'($signed(point[0][x].z)) + (sum_t'($signed(point[3][y].z)) <<< 1);
+      sum_t first_term;
+      first_term = mask[2] ? z_of(point[0][x].z) : z_of(point[0][x].z) <<< 1;
+      for (int r = 0; r < 2; r++) begin
+        sum_t last_term;
+        if (!mask[2])
+          last_term = z_of(point[3][r].z);
+        else if (mask[1])
+          last_term = z_of(point[2][r].z);
+        else
+          last_term = z_of(point[3][r].z) <<< 1;
+        outer_1[x][r] <= first_term + last_term;
+        ends_1[x][r] <= z_of(point[1][x].z) + z_of(point[3][r].z);
       end
-      double_1[x] <= sum_t'($signed(point[1][x].z)) <<< 1;
-      double_2[x] <= sum_t'($signed(point[2][x].z)) <<< 1;
-      triple_1[x] <= (sum_t'($signed(point[1][x].z)) <<< 1) + sum_t'($signed(point[1][x].z));
-      triple_2[x] <= (sum_t'($signed(point[2][x].z)) <<< 1) + sum_t'($signed(point[2][x].z));
+      triple_1[0][x] <= (z_of(point[1][x].z) <<< 1) + z_of(point[1][x].z);
+      triple_1[1][x] <= (z_of(point[2][x].z) <<< 1) + z_of(point[2][x].z);
     end
+    mask_1 <= mask;
+    use_x_1 <= mask == 4'b1111 || mask == 4'b0111 || mask == 4'b1011 || mask == 4'b1101;
+    use_y_1 <= mask == 4'b1111 || mask == 4'b1110;
     point_1 <= point;
   end
 
-  // contrasts, indexed by the choices of the superlayers they use
+  // contrasts, X[c0][cq][cr] and Y[c1][c2][c3]
   logic [SUPERLAYERS-1:0] mask_2;
   logic [SUPERLAYERS-1:0] second_2;
-  sum_t contrast_a [2][2][2];
-  sum_t contrast_b [2][2][2];
-  sum_t contrast_e [2][2][2];
-  sum_t contrast_f [2][2][2];
+  logic use_x_2;
+  logic use_y_2;
+  sum_t contrast_x [2][2][2];
+  sum_t contrast_y [2][2][2];
   point_t [SUPERLAYERS-1:0][1:0] point_2;
 
   always_ff @(posedge core_clk) begin
-    for (int x = 0; x < 2; x++)
-      for (int y = 0; y < 2; y++)
-        for (int w = 0; w < 2; w++) begin
-          contrast_a[x][y][w] <= pair_a[x][w] - double_1[y];
-          contrast_b[x][y][w] <= pair_b[x][w] - double_2[y];
-          contrast_e[x][y][w] <= pair_e[x][w] - triple_1[y];
-          contrast_f[x][y][w] <= pair_f[x][w] - triple_2[y];
-        end
+    for (int q = 0; q < 2; q++) begin
+      sum_t middle;
+      if (!mask_1[2])
+        middle = triple_1[0][q];
+      else if (mask_1[1])
+        middle = z_of(point_1[1][q].z) <<< 1;
+      else
+        middle = triple_1[1][q];
+      for (int x = 0; x < 2; x++)
+        for (int r = 0; r < 2; r++)
+          contrast_x[x][q][r] <= outer_1[x][r] - middle;
+    end
+    for (int a = 0; a < 2; a++)
+      for (int b = 0; b < 2; b++)
+        for (int c = 0; c < 2; c++)
+          contrast_y[a][b][c] <= ends_1[a][c] - (z_of(point_1[2][b].z) <<< 1);
     mask_2 <= mask_1;
     second_2 <= second_1;
+    use_x_2 <= use_x_1;
+    use_y_2 <= use_y_1;
     point_2 <= point_1;
   end
 
-  // magnitudes, and the contrasts that the mask uses
+  // magnitudes
   logic [SUPERLAYERS-1:0] mask_3;
   logic [SUPERLAYERS-1:0] second_3;
-  logic use_a_3;
-  logic use_b_3;
-  logic use_e_3;
-  logic use_f_3;
-  logic [17:0] size_a [2][2][2];
-  logic [17:0] size_b [2][2][2];
-  logic [17:0] size_e [2][2][2];
-  logic [17:0] size_f [2][2][2];
+  logic use_x_3;
+  logic use_y_3;
+  logic [17:0] size_x [2][2][2];
+  logic [17:0] size_y [2][2][2];
   point_t [SUPERLAYERS-1:0][1:0] point_3;
 
   function automatic logic [17:0] magnitude(sum_t value);
@@ -111,104 +135,105 @@ module candidate_select
   endfunction
 
   always_ff @(posedge core_clk) begin
-    for (int x = 0; x < 2; x++)
-      for (int y = 0; y < 2; y++)
-        for (int w = 0; w < 2; w++) begin
-          size_a[x][y][w] <= magnitude(contrast_a[x][y][w]);
-          size_b[x][y][w] <= magnitude(contrast_b[x][y][w]);
-          size_e[x][y][w] <= magnitude(contrast_e[x][y][w]);
-          size_f[x][y][w] <= magnitude(contrast_f[x][y][w]);
+    for (int a = 0; a < 2; a++)
+      for (int b = 0; b < 2; b++)
+        for (int c = 0; c < 2; c++) begin
+          size_x[a][b][c] <= magnitude(contrast_x[a][b][c]);
+          size_y[a][b][c] <= magnitude(contrast_y[a][b][c]);
         end
     mask_3 <= mask_2;
     second_3 <= second_2;
+    use_x_3 <= use_x_2;
+    use_y_3 <= use_y_2;
     point_3 <= point_2;
-    use_a_3 <= mask_2 == 4'b1111 || mask_2 == 4'b0111;
-    use_b_3 <= mask_2 == 4'b1111 || mask_2 == 4'b1110;
-    use_e_3 <= mask_2 == 4'b1011;
-    use_f_3 <= mask_2 == 4'b1101;
   end
 
-  // scores per combination
-  key_t [COMBINATIONS-1:0] key_4;
+  // best c0 and c3 in each group, group g holding {cr, cq} for X and {c2, c1} for Y
   logic [SUPERLAYERS-1:0] mask_4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SUPERLAYERS-1:0] second_4;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [GROUPS-1:0] pick_x_4;
+  logic [GROUPS-1:0] pick_y_4;
+  logic [17:0] best_x_4 [GROUPS];
+  logic [17:0] best_y_4 [GROUPS];
   point_t [SUPERLAYERS-1:0][1:0] point_4;
 
-  for (genvar c = 0; c < COMBINATIONS; c++) begin : g_combination
-    localparam logic [3:0] CHOICE = 4'(c);
-
-    logic [17:0] first;
-    logic [17:0] second;
-
-    assign first = (use_a_3 ? size_a[CHOICE[0]][CHOICE[1]][CHOICE[2]] : 18'd0)
-                 | (use_e_3 ? size_e[CHOICE[0]][CHOICE[1]][CHOICE[3]] : 18'd0)
-                 | (use_f_3 ? size_f[CHOICE[0]][CHOICE[2]][CHOICE[3]] : 18'd0);
-    assign second = use_b_3 ? size_b[CHOICE[1]][CHOICE[2]][CHOICE[3]] : 18'd0;
-
-    always_ff @(posedge core_clk) begin
-      key_4[c].invalid <= (CHOICE & ~second_3) != '0;
-      key_4[c].score <= 19'(first) + 19'(second);
-      key_4[c].index <= CHOICE;
-    end
-  end
-
   always_ff @(posedge core_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic pick_x;
+      logic pick_y;
+      pick_x = use_x_3 && second_3[0] && size_x[1][g % 2][g / 2] < size_x[0][g % 2][g / 2];
+      pick_y = use_y_3 && second_3[3] && size_y[g % 2][g / 2][1] < size_y[g % 2][g / 2][0];
+      pick_x_4[g] <= pick_x;
+      pick_y_4[g] <= pick_y;
+      best_x_4[g] <= use_x_3 ? size_x[int'(pick_x)][g % 2][g / 2] : 18'd0;
+      best_y_4[g] <= use_y_3 ? size_y[g % 2][g / 2][int'(pick_y)] : 18'd0;
+    end
     mask_4 <= mask_3;
+    second_4 <= second_3;
     point_4 <= point_3;
   end
 
-  // minimum, sixteen to four to one
-  key_t [3:0] key_5;
-  logic [5:0] lower_6;
+  // group keys
+  key_t [GROUPS-1:0] key_5;
   logic [SUPERLAYERS-1:0] mask_5;
-  logic [SUPERLAYERS-1:0] mask_6;
   point_t [SUPERLAYERS-1:0][1:0] point_5;
 
   always_ff @(posedge core_clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      logic [3:0] wins;
-      key_t best;
-      wins = winner(compare_four(key_4[4 * quarter], key_4[4 * quarter + 1],
-                                 key_4[4 * quarter + 2], key_4[4 * quarter + 3]));
-      best = '0;
-      for (int member = 0; member < 4; member++)
-        best = best | (wins[member] ? key_4[4 * quarter + member] : '0);
-      key_5[quarter] <= best;
+    logic q_second;
+    logic r_third;
+    q_second = mask_4[2] && !mask_4[1];
+    r_third = !mask_4[2] || !mask_4[1];
+    for (int g = 0; g < GROUPS; g++) begin
+      logic cq;
+      logic cr;
+      cq = g % 2 == 1;
+      cr = g / 2 == 1;
+      key_5[g].invalid <= (cq && !(q_second ? second_4[2] : second_4[1]))
+                          || (cr && !(r_third ? second_4[3] : second_4[2]));
+      key_5[g].score <= 19'(best_x_4[g]) + 19'(best_y_4[g]);
+      key_5[g].index <= {r_third ? cr : pick_y_4[g],
+                         q_second ? cq : !r_third && cr,
+                         !q_second && cq,
+                         pick_x_4[g]};
     end
     mask_5 <= mask_4;
     point_5 <= point_4;
   end
 
-  // The points of each quarter's winner are picked while the last compares
-  // run, so the final cycle only has to choose between four.
-  point_t [3:0][SUPERLAYERS-1:0] option_6;
-
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_option
-    /* verilator lint_off UNUSEDSIGNAL */
-    key_t finalist;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign finalist = key_5[quarter];
-
-    for (genvar j = 0; j < SUPERLAYERS; j++) begin : g_superlayer
-      always_ff @(posedge core_clk)
-        option_6[quarter][j] <= mask_5[j] ? point_5[j][finalist.index[j]] : '0;
-    end
-  end
+  // minimum of the four groups
+  logic [5:0] lower_6;
+  logic [GROUPS-1:0][3:0] index_6;
+  logic [SUPERLAYERS-1:0] mask_6;
+  point_t [SUPERLAYERS-1:0][1:0] point_6;
 
   always_ff @(posedge core_clk) begin
+    logic scored;
+    scored = mask_5 == 4'b1111 || mask_5 == 4'b0111 || mask_5 == 4'b1110
+             || mask_5 == 4'b1011 || mask_5 == 4'b1101;
     lower_6 <= compare_four(key_5[0], key_5[1], key_5[2], key_5[3]);
+    for (int g = 0; g < GROUPS; g++)
+      index_6[g] <= scored ? key_5[g].index : 4'd0;
     mask_6 <= mask_5;
+    point_6 <= point_5;
   end
 
-  // chosen points
+  // chosen points, index 0 when fewer than three superlayers score
   logic [3:0] wins_6;
+  logic [3:0] index;
 
   assign wins_6 = winner(lower_6);
 
+  always_comb begin
+    index = '0;
+    for (int g = 0; g < GROUPS; g++)
+      index = index | (wins_6[g] ? index_6[g] : 4'd0);
+  end
+
   for (genvar j = 0; j < SUPERLAYERS; j++) begin : g_chosen
     always_ff @(posedge core_clk)
-      chosen[j] <= (wins_6[0] ? option_6[0][j] : '0) | (wins_6[1] ? option_6[1][j] : '0)
-                 | (wins_6[2] ? option_6[2][j] : '0) | (wins_6[3] ? option_6[3][j] : '0);
+      chosen[j] <= mask_6[j] ? point_6[j][index[j]] : '0;
   end
 
   always_ff @(posedge core_clk)

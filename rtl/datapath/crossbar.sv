@@ -1,8 +1,9 @@
 // Crossbar of one superlayer: its eight segments against one track per cycle.
-// Every in-window segment is ranked by abs(offset) with pairwise compares, the
-// lower segment index winning a tie, and the two best become candidates 0 and
-// 1. The window is read three cycles before the track arrives, from the copy
-// that serves the slot's lane.
+// In-window segments are ordered by abs(offset) and then by segment index, and
+// a merge tree keeps the best two of each pair, then of each half, then of all
+// eight, which become candidates 0 and 1. In-window offsets fit in 13 bits,
+// so the tree carries them beside the magnitudes. The window is read three cycles
+// before the track arrives, from the copy that serves the slot's lane.
 module crossbar
   import ztrig_pkg::*;
   import datapath_pkg::*;
@@ -61,11 +62,10 @@ module crossbar
     window_delay[3] <= window_delay[2];
   end
 
-  // window limits and offsets
+  // window and offsets
   logic                window_copy;
   logic [11:0]         window;
-  logic signed [16:0]  upper_1;
-  logic signed [16:0]  lower_1;
+  logic [11:0]         window_1;
   logic signed [15:0]  offset_1 [SEGMENTS];
   logic [SEGMENTS-1:0] eligible_1;
 
@@ -74,8 +74,7 @@ module crossbar
   assign window = window_copy ? window_data[1] : window_data[0];
 
   always_ff @(posedge core_clk) begin
-    upper_1 <= 17'(window);
-    lower_1 <= -17'(window);
+    window_1 <= window;
     for (int m = 0; m < SEGMENTS; m++) begin
       offset_1[m] <= segment_phi[m] - phi_pred;
       eligible_1[m] <= segment_usable[m] && track_active;
@@ -93,78 +92,86 @@ module crossbar
       ecc <= '0;
   end
 
-  // window test
-  logic [SEGMENTS-1:0] inside_2;
-  logic [11:0]         magnitude_2 [SEGMENTS];
-  logic signed [15:0]  offset_2 [SEGMENTS];
+  // ranking entry, ordered by {outside, magnitude} and then by segment
+  typedef struct packed {
+    logic        outside;
+    logic [11:0] magnitude;
+    logic [12:0] offset;
+    logic [2:0]  segment;
+  } entry_t;
 
-  // The bounds are tested as the signs of two differences, so that each maps
-  // onto one carry chain instead of a tree of LUTs.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic ahead(entry_t first, entry_t second);
+    logic [13:0] difference;
+    difference = {1'b0, second.outside, second.magnitude} - {1'b0, first.outside, first.magnitude};
+    return !difference[13];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // best two of two sorted pairs, every index of the first pair below the second
+  function automatic entry_t [1:0] merge(entry_t [1:0] low, entry_t [1:0] high);
+    entry_t [1:0] best;
+    if (ahead(low[0], high[0])) begin
+      best[0] = low[0];
+      best[1] = ahead(low[1], high[0]) ? low[1] : high[0];
+    end else begin
+      best[0] = high[0];
+      best[1] = ahead(low[0], high[1]) ? low[0] : high[1];
+    end
+    return best;
+  endfunction
+
+  // Window test on x = offset ^ sign, which is abs(offset) - 1 for a negative
+  // offset. {x, sign} <= {window, 0} then means abs(offset) <= window in both
+  // cases. It is written as the sign of a difference so that it maps onto one
+  // carry chain.
+  entry_t [SEGMENTS-1:0] entry_2;
+
   always_ff @(posedge core_clk)
     for (int m = 0; m < SEGMENTS; m++) begin
+      logic        negative;
+      logic [15:0] folded;
       /* verilator lint_off UNUSEDSIGNAL */
-      logic signed [17:0] room_above;
-      logic signed [17:0] room_below;
+      logic [13:0] room;
       /* verilator lint_on UNUSEDSIGNAL */
-      room_above = 18'(upper_1) - 18'(offset_1[m]);
-      room_below = 18'(offset_1[m]) - 18'(lower_1);
-      inside_2[m] <= eligible_1[m] && !room_above[17] && !room_below[17];
-      magnitude_2[m] <= 12'(offset_1[m] < 0 ? -offset_1[m] : offset_1[m]);
-      offset_2[m] <= offset_1[m];
+      negative = offset_1[m][15];
+      folded = offset_1[m] ^ {16{negative}};
+      room = {1'b0, window_1, 1'b0} - {1'b0, folded[11:0], negative};
+      entry_2[m].outside <= !(eligible_1[m] && folded[15:12] == 4'd0 && !room[13]);
+      entry_2[m].magnitude <= folded[11:0] + 12'(negative);
+      entry_2[m].offset <= offset_1[m][12:0];
+      entry_2[m].segment <= 3'(m);
     end
 
-  // pairwise compares, lower index wins a tie
-  logic [SEGMENTS-1:0]               not_worse_3 [SEGMENTS];
-  logic [SEGMENTS-1:0]               inside_3;
-  logic signed [15:0]                offset_3 [SEGMENTS];
+  // merge tree
+  entry_t [SEGMENTS/2-1:0][1:0] pair_3;
+  entry_t [1:0][1:0]            half_4;
 
   always_ff @(posedge core_clk) begin
-    for (int a = 0; a < SEGMENTS; a++)
-      for (int b = 0; b < SEGMENTS; b++)
-        not_worse_3[a][b] <= a < b ? magnitude_2[a] <= magnitude_2[b] : 1'b0;
-    inside_3 <= inside_2;
-    for (int m = 0; m < SEGMENTS; m++)
-      offset_3[m] <= offset_2[m];
+    for (int p = 0; p < SEGMENTS / 2; p++)
+      if (ahead(entry_2[2 * p], entry_2[2 * p + 1]))
+        pair_3[p] <= {entry_2[2 * p + 1], entry_2[2 * p]};
+      else
+        pair_3[p] <= {entry_2[2 * p], entry_2[2 * p + 1]};
+    for (int h = 0; h < 2; h++)
+      half_4[h] <= merge(pair_3[2 * h], pair_3[2 * h + 1]);
   end
 
-  // rank 0 and rank 1
-  logic [SEGMENTS-1:0] first_4;
-  logic [SEGMENTS-1:0] second_4;
-  logic signed [15:0]  offset_4 [SEGMENTS];
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic candidate_t as_candidate(entry_t value);
+    candidate_t converted;
+    converted.found = !value.outside;
+    converted.segment = value.outside ? 3'd0 : value.segment;
+    converted.offset = value.outside ? 16'sd0 : 16'($signed(value.offset));
+    return converted;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge core_clk) begin
-    for (int m = 0; m < SEGMENTS; m++) begin
-      logic [SEGMENTS-1:0] ahead;
-      for (int other = 0; other < SEGMENTS; other++) begin
-        if (other == m)
-          ahead[other] = 1'b0;
-        else if (other < m)
-          ahead[other] = inside_3[other] && (!inside_3[m] || not_worse_3[other][m]);
-        else
-          ahead[other] = inside_3[other] && (!inside_3[m] || !not_worse_3[m][other]);
-      end
-      first_4[m] <= inside_3[m] && ahead == '0;
-      second_4[m] <= inside_3[m] && $countones(ahead) == 1;
-      offset_4[m] <= offset_3[m];
-    end
-  end
-
-  // candidate words, rank vectors are one-hot
-  always_ff @(posedge core_clk) begin
-    candidate_t first;
-    candidate_t second;
-    first = '0;
-    second = '0;
-    for (int m = 0; m < SEGMENTS; m++) begin
-      candidate_t entry;
-      entry.found = 1'b1;
-      entry.segment = 3'(m);
-      entry.offset = offset_4[m];
-      first = first | (first_4[m] ? entry : '0);
-      second = second | (second_4[m] ? entry : '0);
-    end
-    candidate[0] <= first;
-    candidate[1] <= second;
+    entry_t [1:0] best;
+    best = merge(half_4[0], half_4[1]);
+    candidate[0] <= as_candidate(best[0]);
+    candidate[1] <= as_candidate(best[1]);
   end
 
 endmodule

@@ -57,16 +57,15 @@ module segment_phi
         end
       end
 
-      assign wire_phi = 16'((wire_product[23:0] + 24'd128) >> 8);
+      // Adding 128 below bit 8 only carries bit 7 upward, so the rounding is
+      // a 16-bit increment instead of a 24-bit add.
+      assign wire_phi = wire_product[23:8] + 16'(wire_product[7]);
       assign drift_phi = drift_product[17:8];
 
       // phi_seg
       always_ff @(posedge core_clk) begin
         if (load_registered) begin
-          if (left)
-            phi[j][m] <= wire_phi + 16'(drift_phi);
-          else
-            phi[j][m] <= wire_phi - 16'(drift_phi);
+          phi[j][m] <= wire_phi + (16'(drift_phi) ^ {16{!left}}) + 16'(!left);
           usable[j][m] <= present;
         end
       end

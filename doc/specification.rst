@@ -2985,7 +2985,7 @@ accepted frame into a readout buffer, and streams the buffered events to the
 readout link, one 52-bit block per frame. Everything runs on ``core_clk``
 (125 MHz, ten cycles a frame). The stored data is single and protected by
 SECDED. The pointers, the accept queue and the state machines are
-triplicated with ``readout_tmr`` (see `Protection`_).
+triplicated with ``tmr_load_register`` (see `Protection`_).
 
 Frame records
 ~~~~~~~~~~~~~
@@ -3451,7 +3451,7 @@ Protection
    total                504     1,512 flip-flops
    ===================  ======  =================================================
 
-Every one of these registers is a ``readout_tmr``, whose three copies load
+Every one of these registers is a ``tmr_load_register``, whose three copies load
 their input on every cycle. A register that holds its value, such as a queue
 entry or the sender state outside step 8, gets the hold in its next value,
 taken from the voted state, so a single upset is still gone a cycle later.

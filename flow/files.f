@@ -16,6 +16,7 @@ rtl/clocking/divider_release.sv
 rtl/clocking/reference_prescaler.sv
 rtl/clocking/supervisor_copy.sv
 rtl/common/ecc_table_ram.sv
+rtl/common/tmr_load_register.sv
 rtl/common/tmr_register.sv
 rtl/control/ctrl_phase.sv
 rtl/control/ecc_counters.sv
@@ -73,8 +74,6 @@ rtl/readout/readout_part_writer.sv
 rtl/readout/readout_queue.sv
 rtl/readout/readout_sender.sv
 rtl/readout/readout_sweep.sv
-rtl/readout/readout_tmr.sv
-rtl/readout/readout_tmr_copy.sv
 rtl/regbus/regbus_cdc_fifo.sv
 rtl/regbus/regbus_core.sv
 rtl/regbus/regbus_ecc_read.sv

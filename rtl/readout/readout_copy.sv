@@ -129,7 +129,7 @@ module readout_copy
   // that the flag has seen the new copy pointer.
   logic pending;
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH(1)
   ) u_pending (
     .clk(core_clk),
@@ -243,7 +243,7 @@ module readout_copy
       state_next.pointer = state.pointer + 1'b1;
   end
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),

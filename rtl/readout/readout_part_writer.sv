@@ -47,7 +47,7 @@ module readout_part_writer
     end
   end
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),

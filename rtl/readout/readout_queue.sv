@@ -93,7 +93,7 @@ module readout_queue
       pointers_next.send = pointers.send + 1'b1;
   end
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH($bits(pointers_t)),
     .RESET_VALUE(POINTERS_RESET)
   ) u_pointers (
@@ -116,7 +116,7 @@ module readout_queue
   always_ff @(posedge core_clk)
     entry_value <= {miss, accept_value};
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH(BUFFER_EVENTS)
   ) u_entry_write (
     .clk(core_clk),
@@ -126,7 +126,7 @@ module readout_queue
   );
 
   for (genvar entry = 0; entry < BUFFER_EVENTS; entry++) begin : g_entry
-    readout_tmr #(
+    tmr_load_register #(
       .WIDTH(13)
     ) u_entry (
       .clk(core_clk),
@@ -173,7 +173,7 @@ module readout_queue
       skipped_next.since_header = skipped_next.since_header + 1'b1;
   end
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH($bits(skipped_t))
   ) u_skipped (
     .clk(core_clk),

@@ -263,7 +263,7 @@ module readout_sender
   // cycle late, so that the sender decides on local state.
   logic [4:0] copied;
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH(5)
   ) u_copied (
     .clk(core_clk),
@@ -343,7 +343,7 @@ module readout_sender
   // the send position is already that of step 8.
   logic [1:0] pulses;
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH(2)
   ) u_pulses (
     .clk(core_clk),
@@ -355,7 +355,7 @@ module readout_sender
 
   assign {send_done, header_sent} = pulses;
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),

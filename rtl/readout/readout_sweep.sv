@@ -182,7 +182,7 @@ module readout_sweep
     endcase
   end
 
-  readout_tmr #(
+  tmr_load_register #(
     .WIDTH($bits(state_t))
   ) u_state (
     .clk(core_clk),

@@ -2,8 +2,8 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/rot/unit
 RTL := $(ROOT)/rtl/readout
-SOURCES := $(ROOT)/rtl/pkg/ztrig_pkg.sv $(RTL)/readout_tmr_copy.sv \
-	$(RTL)/readout_tmr.sv $(RTL)/readout_pkg.sv $(RTL)/readout_bank.sv $(RTL)/readout_part_writer.sv \
+SOURCES := $(ROOT)/rtl/pkg/ztrig_pkg.sv $(ROOT)/rtl/common/tmr_load_register.sv \
+	$(RTL)/readout_pkg.sv $(RTL)/readout_bank.sv $(RTL)/readout_part_writer.sv \
 	$(RTL)/readout_sweep.sv $(RTL)/readout_history.sv $(RTL)/readout_buffer.sv \
 	$(RTL)/readout_queue.sv $(RTL)/readout_copy.sv $(RTL)/readout_sender.sv $(RTL)/readout.sv
 VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2 --assert --timescale 1ns/1ps
@@ -63,5 +63,5 @@ $(OOC)/readout.json: $(SOURCES) $(RTL)/dp16kd_blackbox.sv
 	mkdir -p $(OOC)
 	yosys -q -l $(OOC)/yosys.log -p "read_slang -D SYNTHESIS --keep-hierarchy --top readout \
 		$(RTL)/dp16kd_blackbox.sv $(SOURCES); \
-		setattr -mod -set keep_hierarchy 1 readout_tmr_copy*; \
+		setattr -mod -set keep_hierarchy 1 tmr_load_copy*; \
 		synth_ecp5 -nowidelut -top readout -json $@; stat"

@@ -1368,14 +1368,17 @@ A pass is one turn of the rings, from phase 1 to phase 0. A sweep point is measu
 offset survived, whether the survivors meet the run mask, and how the run offsets fared (see below).
 The second updates the run and best masks. A tap is clean when any offset survives, a run keeps the
 intersection of its masks, and each pair settles on ``(first + last) / 2`` of its widest run, the
-first such run on a tie. The first pass counts two kinds of run offsets:
+first such run on a tie. The run offsets fall into rows of adjacent offsets, and only the lowest
+offset of each row votes in the first pass:
 
-* moved: the offset no longer survives, but the offset one above it does,
-* held: the offset still survives, and the offset one below it is not a moved one.
+* moved: the lowest offset no longer survives, but the offset one above it does,
+* held: the lowest offset still survives.
 
-The run goes on while the intersection is not empty and no more offsets moved than were held.
+The run goes on while the intersection is not empty and no more rows moved than were held.
 Otherwise the tap starts a new run. The tail nibble supplies the offset below the head and the next
-nibble the offset above it, so both counts are built four offsets a cycle.
+nibble the offset above it, so the votes are built four offsets a cycle. Two lowest offsets are
+never adjacent, so each half of a nibble carries one vote at most, and the balance of a pass stays
+within 20 rows either way.
 
 We count instead of using the shift rule of ``link_receiver`` (a run ends as soon as an offset one
 above a run offset appears) because idle frames carry false headers that come and go with the frame
@@ -1386,9 +1389,19 @@ such a pair into runs of two or three sweep points, and the middle of a short ru
 the edge. Here 37 moved and 34 and 36 were held, so the run goes on. At a real edge the true header
 and every static false header move together. For example a run of 12, 35 and 37 that sees 0, 13, 14,
 35, 36 and 38 has 12 and 37 moved and only 35 held, so the run ends there, although a false header
-now sits where the true one was. A tie counts as no edge, because a run that wrongly spans an edge
-has no true header left in its mask, so its lock check fails and the sweep starts again, whereas a
-wrongly cut run locks on a tap near the edge.
+now sits where the true one was. A tie counts as no edge, because a wrongly cut run locks on a tap
+near the edge.
+
+Only the lowest offset of a row votes because the upper offsets of a row survive a move anyway,
+each taking the place of the one below it. Empty frames as the links send them (data header, zero
+body) have constant bits right after the header on the last pair of a stereo link, so the true
+header there heads a row of three offsets. Take a row of 31, 32 and 33 that sees 32, 33, 34 and 35
+at the eye edge. When every offset voted, 31 moved and 33 was held, the tie kept the run going past
+the edge, and its mask lost the true header 31. The sweep then chose a tap near the edge with
+offsets 32 and 33, every lock check failed, and each new sweep repeated the same choice. Now the
+row casts one moved vote and the run ends at the edge. A row whose lowest offset is a false header
+that vanishes can still cut a run early in the sweep, while its mask still holds such headers,
+which moves the chosen tap by a tap or two.
 
 The lock check tries the offsets of the best masks in the same order as ``link_receiver``, pair 1
 fastest and pair 0 last, where a pair whose trial has one offset left reloads its mask and carries.
@@ -1429,8 +1442,8 @@ Differences from link_receiver
 * A trial in the lock check takes four to six frames instead of about three, so fewer trials fit
   into the 255 frames. With the masks seen in the tests (a few offsets a pair), all
   combinations still fit.
-* A run ends on a vote of moved against held offsets, where ``link_receiver`` ends it on the first
-  offset that appears one above a run offset. On empty frames the two therefore often settle on
+* A run ends on a vote of moved against held rows of run offsets, where ``link_receiver`` ends it on
+  the first offset that appears one above a run offset. On empty frames the two therefore often settle on
   different taps, and the compact choice is the one nearer the middle of the eye. On data frames,
   which leave only the true header after a few frames, they choose the same taps and offsets.
 * The loss history and the training step are single. An upset in the history moves the count of
@@ -1449,7 +1462,10 @@ the same word streams at word level, for 1, 2 and 3 pairs. Seeds 1 and 2 train w
 and a step of 4 taps, and seeds 3 and 4 with 12 frames and a step of 15, the settings of the link
 testbench. A DELAYF model moves each receiver's own tap. Its eye edges lie at a random tap from 0 to
 79 and every 80 taps after it, it samples at random within two taps of an edge, and it delays the
-stream by one bit past an edge. The run trains on empty frames with a random bit phase and up to 16
+stream by one bit past an edge. Seeds 5 to 8 run the full sweep at the reset values (16 frames, step
+1) with sharp eye edges, as the DELAYF model of the top-level testbench has, and send the empty
+frames with the data header and a zero body. Each run waits for a lock as long as the top-level
+training deadline, and at least 1000 frames. The run trains on empty frames with a random bit phase and up to 16
 bits of skew, sends data frames with one header and one CRC error, then seven bad frames in 16 (no
 loss), ten bad frames (loss and retrain) and a retrain request. Whenever both are locked with the
 same offsets, every cycle of strobe and error pulses and every delivered frame must agree. Otherwise

@@ -170,14 +170,14 @@ module link_receiver_compact
   logic move_slot;
   logic [PAIRS-1:0] need_move;
   logic [PAIRS-1:0] moving;
-  logic [6:0] target [PAIRS];
+  logic sweep_behind;
 
   assign loading = training && (step == LOAD || step == POSITION_LOAD);
   assign moving = (in_settle && settle_started && move_slot) ? need_move : '0;
 
-  always_comb
-    for (int k = 0; k < PAIRS; k++)
-      target[k] = (step == POSITION_SETTLE) ? chosen_tap[k] : sweep_tap[6:0];
+  // Every tap is cleared together and moved together during the sweep, so pair 0 stands for all
+  // of them there.
+  assign sweep_behind = taps[0] != sweep_tap[6:0];
 
   // The settle flag is registered to keep the mode vote out of the tap write path. It lags the
   // step by a cycle, which is harmless because a settle step only ends with no move pending.
@@ -186,7 +186,7 @@ module link_receiver_compact
     move_slot <= !rst && !move_slot;
     settle_started <= in_settle;
     for (int k = 0; k < PAIRS; k++)
-      need_move[k] <= taps[k] != target[k];
+      need_move[k] <= (step == POSITION_SETTLE) ? taps[k] != chosen_tap[k] : sweep_behind;
     delay_loadn <= loading ? '0 : '1;
     delay_move <= moving;
     delay_direction <= '0;

@@ -97,14 +97,18 @@ module link_rx_compact_pair #(
   logic [3:0] trial_head;
   logic [3:0] trial_lowest;
   logic [3:0] lost_next;
-  logic [3:0] lost_below_next;
-  logic [3:0] moved;
+  logic [3:0] run_below_next;
+  logic [3:0] bottom;
   logic [3:0] held;
+  logic [3:0] moved;
+  logic [1:0] up;
+  logic [1:0] down;
+  logic [2:0] vote;
   logic found;
   logic found_before;
   logic any_clean;
   logic any_common;
-  logic [6:0] balance;
+  logic [5:0] balance;
 
   assign survivor_head = survivors[3:0];
   assign run_head = run_mask[3:0];
@@ -112,16 +116,21 @@ module link_rx_compact_pair #(
   assign trial_head = trial[3:0];
   assign trial_lowest = trial_head & (~trial_head + 4'd1);
 
-  // Moved and held offsets of the next head nibble, registered a cycle ahead to keep them off
-  // the balance adder. The head bit below it may still lose its header check in this cycle.
+  // Votes of the next head nibble, registered a cycle ahead to keep them off the balance adder.
+  // Only the lowest offset of a row of adjacent run offsets votes, so each half of a nibble
+  // holds one vote at most.
   assign lost_next = run_mask[7:4] & ~survivors[7:4];
-  assign lost_below_next = {lost_next[2:0],
-                            run_mask[3] & !(survivors[3] && (!measure_enable || header_ok[3]))};
+  assign run_below_next = {run_mask[6:4], run_mask[3]};
+  assign bottom = run_mask[7:4] & ~run_below_next;
+  assign held = bottom & survivors[7:4];
+  assign moved = bottom & lost_next & {survivors[8], survivors[7:5]};
 
   always_ff @(posedge clk) begin
-    moved <= lost_next & {survivors[8], survivors[7:5]};
-    held <= run_mask[7:4] & survivors[7:4] & ~lost_below_next;
+    up <= {held[3] | held[2], held[1] | held[0]};
+    down <= {moved[3] | moved[2], moved[1] | moved[0]};
   end
+
+  assign vote = 3'(up[0]) + 3'(up[1]) - 3'(down[0]) - 3'(down[1]);
 
   // sweep decisions, steady over the update pass
   logic [7:0] run_length;
@@ -135,10 +144,11 @@ module link_rx_compact_pair #(
   logic take_new;
 
   // At a bit edge every offset of the run moves up by one. Idle frames also carry false headers
-  // that come and go with the frame number, so the run ends only when more of its offsets moved
-  // (lost, with the next offset up now surviving) than stayed without such a move below them.
-  // The balance counts held minus moved offsets, and its sign bit is the vote.
-  assign continues = run_length != 8'd0 && any_common && !balance[6];
+  // that come and go with the frame number, so the run ends only when more rows of adjacent run
+  // offsets moved (lowest offset lost, the one above it surviving) than held (lowest offset
+  // surviving). The upper offsets of a row survive a move anyway, so they do not vote. The
+  // balance counts held minus moved rows, and its sign bit is the vote.
+  assign continues = run_length != 8'd0 && any_common && !balance[5];
   assign extend = any_clean && continues;
   assign restart = any_clean && !continues;
   assign take_run = extend && run_length >= best_length;
@@ -187,10 +197,14 @@ module link_rx_compact_pair #(
   assign found_before = found && !pass_first;
 
   always_ff @(posedge clk) begin
-    if (pass_evaluate) begin
-      any_clean <= (any_clean && !pass_first) || survivor_head != '0;
-      any_common <= (any_common && !pass_first) || (survivor_head & run_head) != '0;
-      balance <= (pass_first ? 7'd0 : balance) + 7'($countones(held)) - 7'($countones(moved));
+    if (measure_clear) begin
+      any_clean <= 1'b0;
+      any_common <= 1'b0;
+      balance <= '0;
+    end else if (pass_evaluate) begin
+      any_clean <= any_clean || survivor_head != '0;
+      any_common <= any_common || (survivor_head & run_head) != '0;
+      balance <= balance + {{3{vote[2]}}, vote};
     end
 
     if (pass_lowest || pass_advance)
@@ -269,7 +283,7 @@ module link_rx_compact_pair #(
   assign crc_input = first_word ? aligned & 4'b0011 : aligned;
 
   always_comb begin
-    crc_next = first_word ? 16'd0 : crc_zeros(crc_state, 4);
+    crc_next = crc_zeros(crc_state, 4);
     for (int i = 0; i < 4; i++)
       if (crc_input[i])
         crc_next ^= INJECTION[i];
@@ -279,7 +293,9 @@ module link_rx_compact_pair #(
 
   always_ff @(posedge clk) begin
     collected <= {collected[31:0], aligned};
-    crc_state <= crc_next;
+    // The register restarts from zero through its reset, which keeps the first word off the
+    // XOR network.
+    crc_state <= block_end ? 16'd0 : crc_next;
     first_word <= block_end;
     if (block_end) begin
       data <= {collected[33:0], aligned};

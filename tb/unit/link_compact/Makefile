@@ -4,6 +4,7 @@ BUILD ?= $(ROOT)/build/rxc/tb
 JOBS ?= 2
 SEEDS ?= 1 2
 COARSE_SEEDS ?= 3 4
+FULL_SEEDS ?= 5 6 7 8
 PAIR_COUNTS ?= 1 2 3
 
 RTL := $(addprefix $(ROOT)/,rtl/pkg/ztrig_pkg.sv rtl/common/tmr_register.sv rtl/link/link_pkg.sv \
@@ -13,10 +14,12 @@ COMPACT := $(addprefix $(ROOT)/,rtl/pkg/ztrig_pkg.sv rtl/link/link_pkg.sv rtl/li
   rtl/link/link_rx_compact_tmr.sv rtl/link/link_rx_compact_pair.sv rtl/link/link_receiver_compact.sv)
 SIM := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style
 # p3_s1 runs at the testbench settings (16 frames, step 4), p3_c3 at 12 frames and step 15 as
-# in the link testbench
+# in the link testbench, and p3_f5 the full sweep at the reset values with sharp eye edges and
+# empty frames that carry the data header
 RUNS := $(foreach pairs,$(PAIR_COUNTS),$(foreach seed,$(SEEDS),p$(pairs)_s$(seed)) \
-  $(foreach seed,$(COARSE_SEEDS),p$(pairs)_c$(seed)))
+  $(foreach seed,$(COARSE_SEEDS),p$(pairs)_c$(seed)) $(foreach seed,$(FULL_SEEDS),p$(pairs)_f$(seed)))
 COARSE := +frames_per_tap=12 +tap_step=15
+FULL := +frames_per_tap=16 +tap_step=1 +noise_taps=0 +zero_bodies
 
 .PHONY: test lint broken
 
@@ -39,8 +42,8 @@ test:
 	-$(MAKE) -k $(foreach pairs,$(PAIR_COUNTS),$(BUILD)/p$(pairs)/Vlink_compact_tb)
 	@passed=0; failed=0; \
 	for run in $(RUNS); do \
-	  pairs=$${run%_*}; seed=$${run#*_[sc]}; log=$(BUILD)/$$run.log; \
-	  case $$run in *_c*) settings="$(COARSE)";; *) settings="";; esac; \
+	  pairs=$${run%_*}; seed=$${run#*_[scf]}; log=$(BUILD)/$$run.log; \
+	  case $$run in *_c*) settings="$(COARSE)";; *_f*) settings="$(FULL)";; *) settings="";; esac; \
 	  if [ -x $(BUILD)/$$pairs/Vlink_compact_tb ]; then \
 	    timeout 600 $(BUILD)/$$pairs/Vlink_compact_tb +seed=$$seed $$settings > $$log 2>&1; \
 	  fi; \

@@ -5,7 +5,7 @@ module link_compact_tb;
   parameter int PAIRS = `ifdef TB_PAIRS `TB_PAIRS `else 3 `endif;
   localparam int WORD_BITS = 38 * PAIRS;
   localparam int BODY_BITS = WORD_BITS - 24;
-  localparam int FRAMES = 6000;
+  localparam int FRAMES = 12000;
 
   int seed = 1;
   int passed = 0;
@@ -28,6 +28,9 @@ module link_compact_tb;
   bit bad_crc [FRAMES];
   int start_bit [PAIRS];
   int boundary [PAIRS];
+  int noise_taps = 3;
+  bit zero_bodies = 0;
+  int frames_used = 6000;
 
   function automatic logic [15:0] crc16(logic [WORD_BITS-1:0] word);
     logic [15:0] crc;
@@ -62,14 +65,15 @@ module link_compact_tb;
     if (position < 0)
       return 1'b0;
     j = int'(position / 40);
-    if (j >= FRAMES)
+    if (j >= frames_used)
       return 1'b0;
     return blocks[j][k][39 - int'(position % 40)];
   endfunction
 
   // Each DELAYF has eye edges at boundary[k] (0 to 79) and every 80 taps (one 2000 ps bit at
-  // 25 ps a tap) after it. Within two taps of an edge every sample is random, and past it the
-  // bit seen is one earlier.
+  // 25 ps a tap) after it. Within noise_taps - 1 taps of an edge every sample is random, and
+  // past it the bit seen is one earlier. With +noise_taps=0 the edge is sharp, as with the
+  // DELAYF model of the top-level testbench.
   function automatic bit sample(int k, longint n, int tap);
     int delay;
     int distance;
@@ -82,7 +86,7 @@ module link_compact_tb;
       if ((tap - edge_tap < 0 ? edge_tap - tap : tap - edge_tap) < distance)
         distance = tap - edge_tap < 0 ? edge_tap - tap : tap - edge_tap;
     end
-    noise = distance <= 2 && (((n * 2654435761 + longint'(tap) * 40503 + longint'(k) * 977) >> 7) & 1) == 1;
+    noise = distance < noise_taps && (((n * 2654435761 + longint'(tap) * 40503 + longint'(k) * 977) >> 7) & 1) == 1;
     return true_bit(k, n - delay) ^ noise;
   endfunction
 
@@ -295,6 +299,7 @@ module link_compact_tb;
   int first_data;
   int base_bit;
   int setting;
+  int lock_frames;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -303,24 +308,47 @@ module link_compact_tb;
       frames_per_tap = 5'(setting);
     if ($value$plusargs("tap_step=%d", setting))
       tap_step = 4'(setting);
+    void'($value$plusargs("noise_taps=%d", noise_taps));
+    zero_bodies = $test$plusargs("zero_bodies");
+
+    // Training deadline of the top-level testbench, at least 1000 frames. A full sweep at one tap
+    // a step needs the longer run.
+    lock_frames = (127 / (tap_step == 0 ? 1 : int'(tap_step)) + 1)
+                  * ((frames_per_tap == 0 ? 1 : int'(frames_per_tap)) + 5) + 260;
+    if (lock_frames < 1000)
+      lock_frames = 1000;
+    frames_used = 3 * lock_frames + 3000;
+    if (frames_used < 6000)
+      frames_used = 6000;
+    if (frames_used > FRAMES) begin
+      $display("FAIL: %0d frames needed, %0d built", frames_used, FRAMES);
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $finish;
+    end
 
     // frame content: idle frames first, then data with errors
-    first_data = 1000;
-    loss_frame = 2000;
-    for (int j = 0; j < FRAMES; j++) begin
+    first_data = lock_frames;
+    loss_frame = lock_frames + 1000;
+    for (int j = 0; j < frames_used; j++) begin
       data_frame[j] = j >= first_data && $urandom_range(0, 3) != 0;
       for (int b = 0; b < BODY_BITS; b++)
         bodies[j][b] = 1'($urandom_range(0, 1));
       bad_header[j] = 1'b0;
       bad_crc[j] = 1'b0;
     end
+    // Empty frames as the top-level testbench sends them, with the data header and a zero body
+    if (zero_bodies)
+      for (int j = 0; j < first_data; j++) begin
+        data_frame[j] = 1'b1;
+        bodies[j] = '0;
+      end
     bad_header[first_data + 300] = 1'b1;
     bad_crc[first_data + 500] = 1'b1;
     for (int i = 0; i < 7; i++)
       bad_crc[loss_frame - 100 + 2 * i] = 1'b1;
     for (int j = loss_frame; j < loss_frame + 10; j++)
       bad_crc[j] = 1'b1;
-    for (int j = 0; j < FRAMES; j++)
+    for (int j = 0; j < frames_used; j++)
       build_frame(j);
 
     // random bit phase per pair, up to 16 bits of skew, random eye edges
@@ -335,7 +363,7 @@ module link_compact_tb;
     rst = 0;
 
     // training on empty frames
-    wait_lock("on empty frames", 1000);
+    wait_lock("on empty frames", lock_frames);
     while (cycle < longint'(first_data) * 10)
       @(posedge clk);
     check_agreement("empty frames", 50);
@@ -366,7 +394,7 @@ module link_compact_tb;
     while (cycle < longint'(loss_frame + 12) * 10)
       @(posedge clk);
     check(lost[0] && lost[1], "both lose lock over ten bad frames");
-    wait_lock("after loss", 1500);
+    wait_lock("after loss", lock_frames + 500);
     run_frames(300);
     check_agreement("after loss", 200);
 
@@ -378,7 +406,7 @@ module link_compact_tb;
     retrain <= 1'b0;
     repeat (3) @(posedge clk);
     check(lost[0] && lost[1], "both leave lock on a retrain request");
-    wait_lock("after a retrain request", 1500);
+    wait_lock("after a retrain request", lock_frames + 500);
     run_frames(300);
     check_agreement("after a retrain request", 200);
 
@@ -387,7 +415,8 @@ module link_compact_tb;
   end
 
   initial begin
-    #(longint'(FRAMES - 100) * 80);
+    #1;
+    #(longint'(frames_used - 100) * 80);
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

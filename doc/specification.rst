@@ -213,9 +213,9 @@ header is not scrambled, and some keystream bits depend only on its upper
 bits and on the constant part of the seed, so two to six false offsets
 survive even 256 idle frames on every pair. A tap is therefore clean when
 any offset survives. A run of clean taps keeps the intersection of their
-masks, and it ends when the intersection is empty or when more of its
-offsets moved one position up than held their place, which is what a later
-delay does at the edge of the eye. Each pair settles on the middle tap of
+masks, and it ends when the intersection is empty or when more rows of
+adjacent offsets in it moved one position up than held their place, which is
+what a later delay does at the edge of the eye. Each pair settles on the middle tap of
 its widest run, and the lock check tries the offsets left in that run's mask
 until the CRC is good. The link chapter gives the details and worked
 examples.
@@ -4314,7 +4314,8 @@ settings that is 596 frames. Inside an episode (bring-up, a reference loss, a
 core or tx reset) the mask is not checked, but a usable link counts as trained,
 so the waits end as soon as every link works. A late link must be
 unusable in every frame. Frames in which the timing link is unusable are not
-compared, because their frame number is not known.
+compared, because their frame number is not known, and the check that
+decisions follow each other frame by frame starts again after them.
 
 Readout blocks must have valid framing and CRC. When events arrive, each is
 parsed and checked: the header names a frame that the timing link accepted,
@@ -4418,9 +4419,9 @@ block must start within 12 us of the removal, ``STATUS`` must show
 normal decisions must resume. Between the removal and the end of the relock the
 decision link may be silent or broken for at most eight blocks at each clock
 switch, and every block it does send must be a valid reference-lost block or
-a correct decision. The relock ends once every link has trained again, because
-the image has no frame timing before the timing link locks and sends
-reference-lost blocks until then, as at bring-up. The data links keep sending
+a correct decision. The relock ends once every link has trained again. Until
+the timing link locks the image has no frame timing and sends no-trigger
+blocks with every ``link_unusable`` bit set, as at bring-up. The data links keep sending
 throughout.
 
 In ``framing_loss`` the link comes back at another arrival phase, so
@@ -4554,16 +4555,6 @@ that flop and ``TX_TARGET_BITS`` 363 every step of the sweep passes.
 
 The result part of the readout records is not compared, because the model
 offers no lane results through its DPI layer.
-
-An ``rx left`` reset in ``domain_reset`` retrains the timing link, and until
-it locks again (about 460 frames) the builder sends reference-lost blocks with
-the reference present. The specification reserves ``reference_lost`` for a
-reference loss, so these blocks fail the run. Either the builder must send
-another no-trigger block while the timing link is down, or the specification
-must allow ``reference_lost`` whenever the image has no frame timing.
-
-In ``train_empty`` stereo links 0, 2 and 3 never lock with the full sweep on
-empty frames, while ``train_random_phase`` trains every link on data frames.
 
 In ``full``, ``empty`` and ``one_track`` the latency is 799.01, 800.49 and
 800.60 ns, so ``full`` is only 10 ps inside the window. The spread comes partly

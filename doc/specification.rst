@@ -2190,12 +2190,12 @@ Not triplicated, and why
 
 * The ``core_`` copies of configuration are resampled on every shared edge,
   so an upset there lasts at most two core cycles and can cost one frame.
-* The reply registers (``read_data``, ``error``), the registered domain check
-  and the registered clears hold one access for one cycle. An upset can spoil
-  that reply but not stored state.
-* The table port output registers. ``enable`` and ``write`` are separate
-  flops that fall back to zero, so one upset can start a read but never a
-  write.
+* The reply registers (``read_data``, ``error``), the registered domain check,
+  the read selects and the registered clears hold one access for one cycle. An
+  upset can spoil that reply but not stored state.
+* The table port output registers. The 60 enables and ``write`` are
+  separate flops that fall back to zero, so one upset can start a read but
+  never a write.
 * The word the table scrubber holds for its write-back. It keeps the raw
   code word and decodes it again when it writes, so an upset in it makes the
   word uncorrectable and the write-back is dropped. Its table and address
@@ -2211,13 +2211,22 @@ ECC
 ~~~
 
 ECC events (``ecc_event_t``) arrive on ``core_clk`` from any number of
-streams. They are registered, sorted into the eight units by RAM number and
+streams. They are registered, sorted into units 3 to 7 by RAM number and
 summed over the two core cycles of every ``ctrl_clk`` cycle, then counted in
-16-bit saturating counters. The table scrubber adds its own events on
-``ctrl_clk``. The last failure is the newest event, the lowest stream first
-among events of one cycle and the scrubber before the streams. The alarm is
-set by the first uncorrectable event of any source and stays set until
-``ECC_CLEAR``, and it reaches the decision as ``core_ecc_alarm``.
+16-bit saturating counters. The table scrubber counts its own events on
+``ctrl_clk`` in units 0 to 2. A stream event of a table is never counted and
+the scrubber only sees tables, so no counter takes both kinds of step. The
+scrubber reports at most one event a cycle, and the six table counters share
+one incrementer, which adds one to the counter of that event.
+
+The count of each unit in a core cycle is a tree of full adders with three
+mask bits at each leaf, about half the size of a plain count of ones. It
+takes two core cycles (slices of six streams, then their sum), and the last
+failure is chosen in two cycles as well (within groups of four streams, then
+between the groups). The last failure is the newest event, the lowest stream
+first among events of one cycle and the scrubber before the streams. The
+alarm is set by the first uncorrectable event of any source and stays set
+until ``ECC_CLEAR``, and it reaches the decision as ``core_ecc_alarm``.
 
 Scrubbing follows the scrubber document, with its rules for tables and
 histograms. The table scrubber shares the host's ``ctrl_clk`` port and counts
@@ -2278,8 +2287,12 @@ A random run then plants single-bit upsets while frames and host reads go
 on, and checks that every repair finds its error, that no write of a bin
 falls on or right after a host read of it, and that every bin ends clean
 and exact. ``tb_register_file.sv`` repairs a planted table error and races
-host writes against the table scrubber. ``check_mutants.py`` removes each
-rule once and requires the testbench to fail.
+host writes against the table scrubber. ``tb_ecc_counters.sv`` drives
+scrubber events of every table unit and stream events of every unit, and
+checks every count, the last failure among streams of one cycle and of two
+cycles, a clear in the cycle of a table step and the saturation of a table
+and a stream counter. ``check_mutants.py`` removes each rule once
+and requires the testbench to fail.
 
 Known issues
 ~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // ECC event counters per unit with the last failing RAM and the alarm.
 // Core events are sorted into units by RAM number and summed over the two core
-// cycles of each ctrl cycle, and the table scrubber adds its own on ctrl_clk.
+// cycles of each ctrl cycle, and the table scrubber counts its own on ctrl_clk.
 // Datapath reads of tables are not counted, because a bad word is read every
 // frame until the scrubber repairs it, but an uncorrectable one sets the alarm.
 module ecc_counters
@@ -76,6 +76,39 @@ module ecc_counters
     return low_failure.valid ? low_failure : first_failure(events, (low + high) / 2 + 1, high);
   endfunction
 
+  // The choice is split over two core cycles, first within groups of four
+  // streams and then between the groups, because one cycle was too short.
+  localparam int GROUP = 4;
+  localparam int GROUPS = (STREAMS + GROUP - 1) / GROUP;
+
+  function automatic failure_t first_group(failure_t [GROUPS-1:0] groups, int low, int high);
+    failure_t low_failure;
+    if (low == high)
+      return groups[low];
+    low_failure = first_group(groups, low, (low + high) / 2);
+    return low_failure.valid ? low_failure : first_group(groups, (low + high) / 2 + 1, high);
+  endfunction
+
+  // Only RAMs from 64 up (units 3 to 7) are counted from the core streams.
+  // The tables (units 0 to 2) are counted by the scrubber alone, whose RAM
+  // numbers are table numbers below 64, so the two never meet in one counter.
+  localparam int CORE_UNIT = 3;
+  localparam int CORE_UNITS = UNITS - CORE_UNIT;
+
+  // Number of ones as a tree of full adders, three bits at each leaf
+  function automatic logic [STEP_WIDTH-1:0] ones(logic [STREAMS-1:0] bits, int low, int high);
+    logic [2:0] group;
+    int         middle;
+    if (high - low < 3) begin
+      group = '0;
+      for (int index = low; index <= high; index++)
+        group[index - low] = bits[index];
+      return STEP_WIDTH'({(group[0] & group[1]) | (group[2] & (group[0] | group[1])), ^group});
+    end
+    middle = low + 3 * ((high - low + 6) / 6) - 1;
+    return ones(bits, low, middle) + ones(bits, middle + 1, high);
+  endfunction
+
   // input register
   ecc_event_t [STREAMS-1:0] events;
 
@@ -83,54 +116,86 @@ module ecc_counters
     events <= core_rst ? '0 : core_events;
 
   // sort the events by unit, registered
-  logic [UNITS-1:0][STREAMS-1:0] corrected_mask;
-  logic [UNITS-1:0][STREAMS-1:0] uncorrectable_mask;
-  failure_t                      failure_now;
-  logic                          alarm_now;
+  logic [CORE_UNITS-1:0][STREAMS-1:0] corrected_mask;
+  logic [CORE_UNITS-1:0][STREAMS-1:0] uncorrectable_mask;
+  failure_t [GROUPS-1:0]              failure_now;
+  logic                               alarm_now;
 
   always_ff @(posedge core_clk) begin
-    for (int unit = 0; unit < UNITS; unit++)
+    for (int unit = 0; unit < CORE_UNITS; unit++)
       for (int stream = 0; stream < STREAMS; stream++) begin
-        uncorrectable_mask[unit][stream] <= !core_rst && unit_of(events[stream].ram) == unit
-                                            && events[stream].ram >= 8'd64
+        uncorrectable_mask[unit][stream] <= !core_rst && unit_of(events[stream].ram) == CORE_UNIT + unit
                                             && events[stream].uncorrectable;
-        corrected_mask[unit][stream] <= !core_rst && unit_of(events[stream].ram) == unit
-                                        && events[stream].ram >= 8'd64
+        corrected_mask[unit][stream] <= !core_rst && unit_of(events[stream].ram) == CORE_UNIT + unit
                                         && events[stream].corrected && !events[stream].uncorrectable;
       end
-    failure_now <= core_rst ? '0 : first_failure(events, 0, STREAMS - 1);
+    for (int group = 0; group < GROUPS; group++)
+      failure_now[group] <= core_rst ? '0
+                            : first_failure(events, GROUP * group, GROUP * group + GROUP - 1 < STREAMS
+                                                                   ? GROUP * group + GROUP - 1 : STREAMS - 1);
     alarm_now <= 1'b0;
     for (int stream = 0; stream < STREAMS; stream++)
       if (events[stream].uncorrectable && !core_rst)
         alarm_now <= 1'b1;
   end
 
-  // Counts of one core cycle, registered. The failure and alarm wait a cycle
-  // with them, and the grouping into ctrl cycles below simply starts one core
-  // cycle later, which loses and doubles nothing.
-  logic [UNITS-1:0][STEP_WIDTH-1:0] corrected_now;
-  logic [UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_now;
-  failure_t                         failure_counted;
-  logic                             alarm_counted;
+  // Counts of one core cycle in two steps, slices of six streams and then
+  // their sum, because one cycle was too short. The failure and alarm wait
+  // with them, and the grouping into ctrl cycles below simply starts two core
+  // cycles later, which loses and doubles nothing.
+  localparam int SLICE = 6;
+  localparam int SLICES = (STREAMS + SLICE - 1) / SLICE;
+
+  logic [CORE_UNITS-1:0][SLICES-1:0][2:0] corrected_slice;
+  logic [CORE_UNITS-1:0][SLICES-1:0][2:0] uncorrectable_slice;
+  failure_t                               failure_chosen;
+  logic                                   alarm_chosen;
 
   always_ff @(posedge core_clk) begin
-    for (int unit = 0; unit < UNITS; unit++) begin
-      corrected_now[unit] <= STEP_WIDTH'($countones(corrected_mask[unit]));
-      uncorrectable_now[unit] <= STEP_WIDTH'($countones(uncorrectable_mask[unit]));
+    for (int unit = 0; unit < CORE_UNITS; unit++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        corrected_slice[unit][slice] <= 3'(ones(corrected_mask[unit], SLICE * slice,
+                                                SLICE * slice + SLICE - 1 < STREAMS ? SLICE * slice + SLICE - 1
+                                                                                    : STREAMS - 1));
+        uncorrectable_slice[unit][slice] <= 3'(ones(uncorrectable_mask[unit], SLICE * slice,
+                                                    SLICE * slice + SLICE - 1 < STREAMS ? SLICE * slice + SLICE - 1
+                                                                                        : STREAMS - 1));
+      end
+    failure_chosen <= first_group(failure_now, 0, GROUPS - 1);
+    alarm_chosen <= alarm_now;
+  end
+
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] corrected_now;
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_now;
+  failure_t                              failure_counted;
+  logic                                  alarm_counted;
+
+  always_ff @(posedge core_clk) begin
+    for (int unit = 0; unit < CORE_UNITS; unit++) begin
+      logic [STEP_WIDTH-1:0] corrected_sum;
+      logic [STEP_WIDTH-1:0] uncorrectable_sum;
+      corrected_sum = '0;
+      uncorrectable_sum = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        corrected_sum += STEP_WIDTH'(corrected_slice[unit][slice]);
+        uncorrectable_sum += STEP_WIDTH'(uncorrectable_slice[unit][slice]);
+      end
+      corrected_now[unit] <= corrected_sum;
+      uncorrectable_now[unit] <= uncorrectable_sum;
     end
-    failure_counted <= failure_now;
-    alarm_counted <= alarm_now;
+    failure_counted <= failure_chosen;
+    alarm_counted <= alarm_chosen;
   end
 
   // first core cycle held, second added on the shared edge
-  logic [UNITS-1:0][STEP_WIDTH-1:0] corrected_held;
-  logic [UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_held;
-  failure_t                         failure_held;
-  logic                             alarm_held;
-  logic [UNITS-1:0][STEP_WIDTH-1:0] corrected_handoff;
-  logic [UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_handoff;
-  failure_t                         failure_handoff;
-  logic                             alarm_handoff;
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] corrected_held;
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_held;
+  failure_t                              failure_held;
+  logic                                  alarm_held;
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] corrected_handoff;
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_handoff;
+  failure_t                              failure_handoff;
+  logic                                  alarm_handoff;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -143,7 +208,7 @@ module ecc_counters
       failure_handoff <= '0;
       alarm_handoff <= 1'b0;
     end else if (shared_edge) begin
-      for (int unit = 0; unit < UNITS; unit++) begin
+      for (int unit = 0; unit < CORE_UNITS; unit++) begin
         corrected_handoff[unit] <= corrected_held[unit] + corrected_now[unit];
         uncorrectable_handoff[unit] <= uncorrectable_held[unit] + uncorrectable_now[unit];
       end
@@ -157,47 +222,88 @@ module ecc_counters
     end
   end
 
-  // ctrl side of the crossing, with the scrubber's event added
-  logic [UNITS-1:0][STEP_WIDTH:0] corrected_step;
-  logic [UNITS-1:0][STEP_WIDTH:0] uncorrectable_step;
-  failure_t                       failure;
-  logic                           alarm_step;
+  // ctrl side of the crossing, and the scrubber's events
+  logic [CORE_UNIT-1:0]                  table_corrected;
+  logic [CORE_UNIT-1:0]                  table_uncorrectable;
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] corrected_step;
+  logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_step;
+  failure_t                              failure;
+  logic                                  alarm_step;
 
   always_ff @(posedge ctrl_clk) begin
-    for (int unit = 0; unit < UNITS; unit++) begin
-      corrected_step[unit] <= (STEP_WIDTH + 1)'(corrected_handoff[unit])
-                              + (STEP_WIDTH + 1)'(scrub_event.corrected && unit_of(scrub_event.ram) == unit);
-      uncorrectable_step[unit] <= (STEP_WIDTH + 1)'(uncorrectable_handoff[unit])
-                                  + (STEP_WIDTH + 1)'(scrub_event.uncorrectable
-                                                      && unit_of(scrub_event.ram) == unit);
+    for (int unit = 0; unit < CORE_UNIT; unit++) begin
+      table_corrected[unit] <= scrub_event.corrected && unit_of(scrub_event.ram) == unit;
+      table_uncorrectable[unit] <= scrub_event.uncorrectable && unit_of(scrub_event.ram) == unit;
     end
+    corrected_step <= corrected_handoff;
+    uncorrectable_step <= uncorrectable_handoff;
     failure <= scrub_event.corrected || scrub_event.uncorrectable ? failure_of(scrub_event) : failure_handoff;
     alarm_step <= alarm_handoff || scrub_event.uncorrectable;
   end
 
-  // counters
-  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
-    tmr_counter #(
-      .WIDTH(16),
-      .STEP_WIDTH(STEP_WIDTH + 1)
-    ) u_corrected (
-      .clk(ctrl_clk),
-      .rst(ctrl_rst),
-      .clear,
-      .step(corrected_step[unit]),
-      .count(corrected_count[unit])
-    );
+  // The scrubber reports one event a cycle at most, so the six table
+  // counters share one incrementer, which steps the counter of that event.
+  // Two steps in one cycle would add to the OR of both counts. A clear loads
+  // every counter with its own step.
+  localparam int TABLE_COUNTERS = 2 * CORE_UNIT;
 
-    tmr_counter #(
-      .WIDTH(16),
-      .STEP_WIDTH(STEP_WIDTH + 1)
-    ) u_uncorrectable (
+  logic [TABLE_COUNTERS-1:0]       table_step;
+  logic [TABLE_COUNTERS-1:0][15:0] table_count;
+  logic [15:0]                     stepped_count;
+  logic [16:0]                     table_sum;
+  logic [15:0]                     table_next;
+
+  assign table_step = {table_uncorrectable, table_corrected};
+
+  always_comb begin
+    stepped_count = '0;
+    for (int counter = 0; counter < TABLE_COUNTERS; counter++)
+      stepped_count |= table_step[counter] ? table_count[counter] : '0;
+    table_sum = {1'b0, stepped_count} + 17'd1;
+    table_next = clear ? 16'd0 : table_sum[15:0] | {16{table_sum[16]}};
+  end
+
+  for (genvar counter = 0; counter < TABLE_COUNTERS; counter++) begin : g_table_counter
+    tmr_register #(
+      .WIDTH(16)
+    ) u_count (
       .clk(ctrl_clk),
       .rst(ctrl_rst),
-      .clear,
-      .step(uncorrectable_step[unit]),
-      .count(uncorrectable_count[unit])
+      .write_enable(clear || table_step[counter]),
+      .write_data({table_next[15:1], clear ? table_step[counter] : table_next[0]}),
+      .voted(table_count[counter]),
+      .mismatch()
     );
+  end
+
+  // counters per unit
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+    if (unit < CORE_UNIT) begin : g_table
+      assign corrected_count[unit] = table_count[unit];
+      assign uncorrectable_count[unit] = table_count[CORE_UNIT + unit];
+    end else begin : g_core
+      tmr_counter #(
+        .WIDTH(16),
+        .STEP_WIDTH(STEP_WIDTH)
+      ) u_corrected (
+        .clk(ctrl_clk),
+        .rst(ctrl_rst),
+        .clear,
+        .step(corrected_step[unit - CORE_UNIT]),
+        .count(corrected_count[unit])
+      );
+
+      tmr_counter #(
+        .WIDTH(16),
+        .STEP_WIDTH(STEP_WIDTH)
+      ) u_uncorrectable (
+        .clk(ctrl_clk),
+        .rst(ctrl_rst),
+        .clear,
+        .step(uncorrectable_step[unit - CORE_UNIT]),
+        .count(uncorrectable_count[unit])
+      );
+    end
   end
 
   // last failure and alarm, a new event wins over a clear in the same cycle

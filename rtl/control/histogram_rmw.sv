@@ -119,22 +119,31 @@ module histogram_rmw
 
   // SECDED check from the stored word and its partial syndromes, which the
   // RAM wrapper registers beside the data. It gives the same result as
-  // secded_decode.
+  // secded_decode. The flags are read from a table of the 64 syndromes, which
+  // keeps synthesis from chaining them behind the bit corrections.
+  function automatic logic [63:0] single_errors();
+    logic [63:0] table_bits;
+    for (int syndrome = 0; syndrome < 64; syndrome++) begin
+      table_bits[syndrome] = $countones(6'(syndrome)) == 1;
+      for (int k = 0; k < 12; k++)
+        if (6'(syndrome) == hsiao_column(k))
+          table_bits[syndrome] = 1'b1;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] SINGLE_ERROR = single_errors();
+
   function automatic secded_result_t check_word(logic [17:0] word, logic [5:0][2:0] partial);
     secded_result_t outcome;
-    logic           column;
     logic [5:0]     syndrome;
 
     for (int row = 0; row < 6; row++)
       syndrome[row] = ^partial[row];
-    column = 1'b0;
-    outcome.data = word[11:0];
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 12; k++)
       outcome.data[k] = word[k] ^ (syndrome == hsiao_column(k));
-      column |= syndrome == hsiao_column(k);
-    end
-    outcome.corrected = column || $countones(syndrome) == 1;
-    outcome.uncorrectable = syndrome != 6'd0 && !outcome.corrected;
+    outcome.corrected = SINGLE_ERROR[syndrome];
+    outcome.uncorrectable = !SINGLE_ERROR[syndrome] && syndrome != 6'd0;
     return outcome;
   endfunction
 
@@ -383,15 +392,17 @@ module histogram_rmw
       port_address <= sweep_bin_next;
   end
 
+  // one encoder behind the choice of the count
+  logic [23:0] write_count;
+
   always_comb begin
-    port_write_data = '0;
-    if (port_from_result) begin
-      port_write_data[0] = secded_encode(result[0].count[11:0]);
-      port_write_data[1] = secded_encode(result[0].count[23:12]);
-    end else if (port_from_sweep) begin
-      port_write_data[0] = secded_encode(sweep_count[11:0]);
-      port_write_data[1] = secded_encode(sweep_count[23:12]);
-    end
+    write_count = '0;
+    if (port_from_result)
+      write_count = result[0].count;
+    else if (port_from_sweep)
+      write_count = sweep_count;
+    port_write_data[0] = secded_encode(write_count[11:0]);
+    port_write_data[1] = secded_encode(write_count[23:12]);
   end
 
   // host read result, three core edges after the read

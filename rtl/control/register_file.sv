@@ -530,66 +530,111 @@ module register_file
     .alarm(ecc_alarm)
   );
 
-  // per-link words, a link is masked while disabled or unlocked
-  logic [ALL_LINKS-1:0][7:0][31:0] link_word;
-  logic [ALL_LINKS-1:0]            link_masked;
+  // per-link words at offsets 0, 1, 2 and 4 to 6, a link is masked while
+  // disabled or unlocked
+  localparam int LINK_WORDS = 6;
+
+  logic [ALL_LINKS-1:0][LINK_WORDS-1:0][31:0] link_value;
+  logic [ALL_LINKS-1:0]                       link_masked;
 
   assign link_masked = ~link_enable | ~link_locked;
 
   for (genvar link = 0; link < ALL_LINKS; link++) begin : g_link_word
-    assign link_word[link][0] = {18'd0, arrival_phase[link], 6'd0, link_masked[link], link_locked[link]};
-    assign link_word[link][1] = 32'(stored_phase[link]);
-    assign link_word[link][2] = {8'd0, crc_count[link], 8'd0, header_count[link]};
-    assign link_word[link][3] = '0;
+    assign link_value[link][0] = {18'd0, arrival_phase[link], 6'd0, link_masked[link], link_locked[link]};
+    assign link_value[link][1] = 32'(stored_phase[link]);
+    assign link_value[link][2] = {8'd0, crc_count[link], 8'd0, header_count[link]};
     for (genvar pair = 0; pair < 3; pair++) begin : g_pair
       if (pair < pair_count(link)) begin : g_used
-        assign link_word[link][4 + pair] = {18'd0, pair_offset[first_pair(link) + pair], 1'b0,
-                                            pair_tap[first_pair(link) + pair]};
+        assign link_value[link][3 + pair] = {18'd0, pair_offset[first_pair(link) + pair], 1'b0,
+                                             pair_tap[first_pair(link) + pair]};
       end else begin : g_unused
-        assign link_word[link][4 + pair] = '0;
+        assign link_value[link][3 + pair] = '0;
       end
     end
-    assign link_word[link][7] = '0;
   end
 
-  // read multiplexer
+  // Read selects, one flop per readable word. They are decoded from the held
+  // address a cycle ahead, like the domain check, so the read multiplexer is
+  // a flat AND-OR of the values and no address compare sits in front of it.
+  localparam int PLAIN_WORDS = 22;
+
+  localparam logic [PLAIN_WORDS-1:0][7:0] PLAIN_ADDRESS = {
+    HISTOGRAM_FRAMES[7:0], HISTOGRAM_CONTROL[7:0], TABLE_ADDRESS[7:0], TABLE_SELECT[7:0],
+    ECC_LAST[7:0], IP_ADDRESS[7:0], MAC_LOW[7:0], MAC_HIGH[7:0], OUTSIDE_THRESHOLD[7:0],
+    INSIDE_THRESHOLD[7:0], Z_WINDOW[7:0], OUTPUT_TRIM[7:0], ALIGNMENT_POINT[7:0], TAP_STEP[7:0],
+    FRAMES_PER_TAP[7:0], LINK_ENABLE[7:0], SOFT_RESET[7:0], LINK_MASKED[7:0], LINK_LOCKED[7:0],
+    STATUS[7:0], VERSION_ADDRESS[7:0], IDENT[7:0]
+  };
+
+  localparam logic [LINK_WORDS-1:0][3:0] LINK_OFFSET = {4'd6, 4'd5, 4'd4, 4'd2, 4'd1, 4'd0};
+
+  logic [15:0]                                high_nibble;
+  logic [15:0]                                low_nibble;
+  logic                                       page_zero;
+  logic                                       link_page;
+  logic [PLAIN_WORDS-1:0]                     plain_select;
+  logic [ECC_UNITS-1:0]                       ecc_select;
+  logic [ALL_LINKS-1:0][LINK_WORDS-1:0]       link_select;
+
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      high_nibble[value] = request.address[7:4] == 4'(value);
+      low_nibble[value] = request.address[3:0] == 4'(value);
+    end
+    page_zero = request.address[15:8] == 8'h00;
+    link_page = request.address[15:8] == LINK_BASE[15:8];
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    for (int word = 0; word < PLAIN_WORDS; word++)
+      plain_select[word] <= page_zero && high_nibble[PLAIN_ADDRESS[word][7:4]]
+                            && low_nibble[PLAIN_ADDRESS[word][3:0]];
+    for (int unit = 0; unit < ECC_UNITS; unit++)
+      ecc_select[unit] <= page_zero && high_nibble[ECC_COUNT[7:4]] && low_nibble[ECC_COUNT[3:0] + 4'(unit)];
+    for (int link = 0; link < ALL_LINKS; link++)
+      for (int word = 0; word < LINK_WORDS; word++)
+        link_select[link][word] <= link_page && high_nibble[link] && low_nibble[LINK_OFFSET[word]];
+  end
+
+  // values of the words
+  logic [PLAIN_WORDS-1:0][31:0]               plain_value;
+
+  assign plain_value = {
+    histogram_frames,
+    {30'd0, clear_request || clear_done, histogram_enable},
+    32'(table_address),
+    {23'd0, table_auto_increment, 2'd0, table_number},
+    {last_valid, last_uncorrectable, 12'd0, last_ram, last_address},
+    ip_address,
+    mac_address[31:0],
+    32'(mac_address[47:32]),
+    32'(outside_threshold),
+    32'(inside_threshold),
+    32'(z_window),
+    32'(output_trim),
+    32'(alignment_point),
+    32'(tap_step),
+    32'(frames_per_tap),
+    32'(link_enable),
+    32'(soft_reset),
+    32'(link_masked),
+    32'(link_locked),
+    {19'd0, in_reset, 2'd0, ecc_alarm, latency_unverified_sync, clock_status_sync},
+    VERSION,
+    IDENT_VALUE
+  };
+
   logic [31:0] register_value;
 
   always_comb begin
-    logic [15:0] word;
-    word = request.address;
     register_value = '0;
-    case (word)
-      IDENT: register_value = IDENT_VALUE;
-      VERSION_ADDRESS: register_value = VERSION;
-      STATUS: register_value = {19'd0, in_reset, 2'd0, ecc_alarm, latency_unverified_sync,
-                                clock_status_sync};
-      LINK_LOCKED: register_value = 32'(link_locked);
-      LINK_MASKED: register_value = 32'(link_masked);
-      SOFT_RESET: register_value = 32'(soft_reset);
-      LINK_ENABLE: register_value = 32'(link_enable);
-      FRAMES_PER_TAP: register_value = 32'(frames_per_tap);
-      TAP_STEP: register_value = 32'(tap_step);
-      ALIGNMENT_POINT: register_value = 32'(alignment_point);
-      OUTPUT_TRIM: register_value = 32'(output_trim);
-      Z_WINDOW: register_value = 32'(z_window);
-      INSIDE_THRESHOLD: register_value = 32'(inside_threshold);
-      OUTSIDE_THRESHOLD: register_value = 32'(outside_threshold);
-      MAC_HIGH: register_value = 32'(mac_address[47:32]);
-      MAC_LOW: register_value = mac_address[31:0];
-      IP_ADDRESS: register_value = ip_address;
-      ECC_LAST: register_value = {last_valid, last_uncorrectable, 12'd0, last_ram, last_address};
-      TABLE_SELECT: register_value = {23'd0, table_auto_increment, 2'd0, table_number};
-      TABLE_ADDRESS: register_value = 32'(table_address);
-      HISTOGRAM_CONTROL: register_value = {30'd0, clear_request || clear_done, histogram_enable};
-      HISTOGRAM_FRAMES: register_value = histogram_frames;
-      default: begin
-        if (word >= ECC_COUNT && word < ECC_COUNT + 16'(ECC_UNITS))
-          register_value = {uncorrectable_count[word[2:0]], corrected_count[word[2:0]]};
-        if (word[15:8] == LINK_BASE[15:8] && word[7:4] < 4'(ALL_LINKS) && !word[3])
-          register_value = link_word[word[7:4]][word[2:0]];
-      end
-    endcase
+    for (int word = 0; word < PLAIN_WORDS; word++)
+      register_value |= plain_select[word] ? plain_value[word] : '0;
+    for (int unit = 0; unit < ECC_UNITS; unit++)
+      register_value |= ecc_select[unit] ? {uncorrectable_count[unit], corrected_count[unit]} : '0;
+    for (int link = 0; link < ALL_LINKS; link++)
+      for (int word = 0; word < LINK_WORDS; word++)
+        register_value |= link_select[link][word] ? link_value[link][word] : '0;
   end
 
   // reply registers

@@ -262,36 +262,42 @@ module table_access
   always_ff @(posedge ctrl_clk)
     host_age <= host == HOST_READING ? host_age + 3'd1 : 3'd0;
 
-  // Port registers. Enable and write are separate flops that fall back to
-  // zero, so one upset can start a read but never a write.
-  logic        enable_register;
-  logic        write_register;
-  logic [5:0]  select_register;
-  logic [9:0]  address_register;
-  logic [17:0] data_register;
-  logic [5:0]  select_at_ram;
+  // Port registers. The enables are one flop per table and the write is a
+  // separate flop, all falling back to zero, so one upset can start a read
+  // but never a write. The enable of a read moves on as the select of the
+  // read data.
+  logic [TABLE_RAMS-1:0] enable_register;
+  logic                  write_register;
+  logic [9:0]            address_register;
+  logic [17:0]           data_register;
+  logic [TABLE_RAMS-1:0] ram_selected;
 
   always_ff @(posedge ctrl_clk) begin
-    enable_register <= port_enable && !ctrl_rst;
+    for (int number = 0; number < TABLE_RAMS; number++)
+      enable_register[number] <= port_enable && port_select == 6'(number) && !ctrl_rst;
     write_register <= port_write && !ctrl_rst;
-    select_register <= port_select;
     address_register <= port_address;
     data_register <= port_data;
-    select_at_ram <= select_register;
+    ram_selected <= enable_register;
   end
 
   for (genvar number = 0; number < TABLE_RAMS; number++) begin : g_port
-    assign table_port[number].enable = enable_register && select_register == 6'(number);
+    assign table_port[number].enable = enable_register[number];
     assign table_port[number].write = write_register;
     assign table_port[number].address = address_register;
     assign table_port[number].write_data = data_register;
   end
 
-  // read data in the cycle after the RAM registers it
+  // Read data in the cycle after the RAM registers it. The select is one-hot,
+  // so the 60-way choice is an AND-OR, and a number above 59 reads zero.
   logic [17:0] ram_output;
   logic [17:0] ram_word;
 
-  assign ram_output = select_at_ram < 6'(TABLE_RAMS) ? table_read_data[select_at_ram] : '0;
+  always_comb begin
+    ram_output = '0;
+    for (int number = 0; number < TABLE_RAMS; number++)
+      ram_output |= ram_selected[number] ? table_read_data[number] : '0;
+  end
 
   always_ff @(posedge ctrl_clk) begin
     ram_word <= ram_output;

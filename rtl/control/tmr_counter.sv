@@ -10,16 +10,15 @@ module tmr_counter #(
   output logic [WIDTH-1:0]      count
 );
 
-  localparam logic [WIDTH:0] LIMIT = {1'b0, {WIDTH{1'b1}}};
-
   // A clear in the same cycle as a step leaves the step counted, so no event
-  // is lost across a clear.
+  // is lost across a clear. The carry out of the sum saturates the count,
+  // and the clear choice shares one LUT per bit with it.
   logic [WIDTH:0]   sum;
   logic [WIDTH-1:0] next;
 
   always_comb begin
-    sum = (clear ? '0 : {1'b0, count}) + (WIDTH + 1)'(step);
-    next = sum > LIMIT ? LIMIT[WIDTH-1:0] : sum[WIDTH-1:0];
+    sum = {1'b0, count} + (WIDTH + 1)'(step);
+    next = clear ? WIDTH'(step) : sum[WIDTH-1:0] | {WIDTH{sum[WIDTH]}};
   end
 
   tmr_register #(

@@ -19,13 +19,16 @@ lint:
 	yosys -q -p 'read_slang $(PACKAGE) $(DECISION) --top decision'
 	yosys -q -p 'read_slang $(PACKAGE) $(COMMON) $(CONTROL) --top register_file'
 
-test: $(BUILD)/tb_decision/tb_decision $(BUILD)/tb_histogram/tb_histogram $(BUILD)/tb_register_file/tb_register_file
+test: $(BUILD)/tb_decision/tb_decision $(BUILD)/tb_histogram/tb_histogram $(BUILD)/tb_register_file/tb_register_file \
+  $(BUILD)/tb_ecc_counters/tb_ecc_counters
 	$(BUILD)/tb_decision/tb_decision | tee $(BUILD)/tb_decision.log
 	grep -q '^PASS' $(BUILD)/tb_decision.log
 	$(BUILD)/tb_histogram/tb_histogram | tee $(BUILD)/tb_histogram.log
 	grep -q '^PASS' $(BUILD)/tb_histogram.log
 	$(BUILD)/tb_register_file/tb_register_file | tee $(BUILD)/tb_register_file.log
 	grep -q '^PASS' $(BUILD)/tb_register_file.log
+	$(BUILD)/tb_ecc_counters/tb_ecc_counters | tee $(BUILD)/tb_ecc_counters.log
+	grep -q '^PASS' $(BUILD)/tb_ecc_counters.log
 
 $(BUILD)/tb_decision/tb_decision: $(PACKAGE) $(DECISION) tb_decision.sv
 	$(VERILATOR_TB) -Mdir $(BUILD)/tb_decision --top-module tb_decision -o tb_decision $^
@@ -36,6 +39,10 @@ $(BUILD)/tb_histogram/tb_histogram: $(PACKAGE) $(ROOT)/rtl/common/tmr_register.s
 
 $(BUILD)/tb_register_file/tb_register_file: $(PACKAGE) $(COMMON) $(CONTROL) tb_register_file.sv
 	$(VERILATOR_TB) -Mdir $(BUILD)/tb_register_file --top-module tb_register_file -o tb_register_file $^
+
+$(BUILD)/tb_ecc_counters/tb_ecc_counters: $(PACKAGE) $(ROOT)/rtl/common/tmr_register.sv $(ROOT)/rtl/control/ctrl_phase.sv \
+  $(ROOT)/rtl/control/tmr_counter.sv $(ROOT)/rtl/control/ecc_counters.sv tb_ecc_counters.sv
+	$(VERILATOR_TB) -Mdir $(BUILD)/tb_ecc_counters --top-module tb_ecc_counters -o tb_ecc_counters $^
 
 # synthesis keeps every tmr_copy as its own module
 $(BUILD)/register_file.json: $(PACKAGE) $(COMMON) $(CONTROL)

@@ -15,6 +15,8 @@ CONTROL = sorted("rtl/control/" + name for name in os.listdir(os.path.join(ROOT,
 COMMON = ["rtl/common/tmr_register.sv", "rtl/common/ecc_table_ram.sv"]
 HISTOGRAM = ["rtl/common/tmr_register.sv", "rtl/control/ctrl_phase.sv", "rtl/control/histogram_ram.sv",
              "rtl/control/histogram_rmw.sv"]
+ECC = ["rtl/common/tmr_register.sv", "rtl/control/ctrl_phase.sv", "rtl/control/tmr_counter.sv",
+       "rtl/control/ecc_counters.sv"]
 
 # name, file, replacements, testbench, its sources
 MUTANTS = [
@@ -22,12 +24,16 @@ MUTANTS = [
      [("key[a] <= in_bin[a] ? {entries, ~bin[a]} : 9'd0;", "key[a] <= in_bin[a] ? {entries, bin[a]} : 9'd0;")],
      "tb_decision", PACKAGE + DECISION),
     ("clear drops the update of its cycle", "rtl/control/tmr_counter.sv",
-     [("sum = (clear ? '0 : {1'b0, count}) + (WIDTH + 1)'(step);",
-       "sum = clear ? '0 : {1'b0, count} + (WIDTH + 1)'(step);")],
+     [("next = clear ? WIDTH'(step) : sum[WIDTH-1:0] | {WIDTH{sum[WIDTH]}};",
+       "next = clear ? '0 : sum[WIDTH-1:0] | {WIDTH{sum[WIDTH]}};")],
      "tb_register_file", PACKAGE + COMMON + CONTROL),
     ("history RAMs counted as readout buffer", "rtl/control/ecc_counters.sv",
      [("    if (ram < 8'd136)", "    if (ram < 8'd137)")],
      "tb_register_file", PACKAGE + COMMON + CONTROL),
+    ("shared table counter wraps instead of saturating", "rtl/control/ecc_counters.sv",
+     [("table_next = clear ? 16'd0 : table_sum[15:0] | {16{table_sum[16]}};",
+       "table_next = clear ? 16'd0 : table_sum[15:0];")],
+     "tb_ecc_counters", PACKAGE + ECC),
     ("table write-back not killed by a host write", "rtl/control/table_access.sv",
      [("      scrub_next.killed = 1'b1;\n  end", "      scrub_next.killed = scrub.killed;\n  end")],
      "tb_register_file", PACKAGE + COMMON + CONTROL),

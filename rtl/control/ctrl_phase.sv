@@ -9,15 +9,13 @@ module ctrl_phase (
   // ctrl toggle, triplicated so that one upset cannot invert the phase for good
   logic toggle;
 
-  tmr_register #(
+  tmr_load_register #(
     .WIDTH(1)
   ) u_toggle (
     .clk(ctrl_clk),
     .rst(ctrl_rst),
-    .write_enable(1'b1),
     .write_data(~toggle),
-    .voted(toggle),
-    .mismatch()
+    .voted(toggle)
   );
 
   // The toggle is sampled on every core edge. It changes just after a shared

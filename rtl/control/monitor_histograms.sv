@@ -90,15 +90,13 @@ module monitor_histograms
     end
   end
 
-  tmr_register #(
+  tmr_load_register #(
     .WIDTH($bits(clear_state_t))
   ) u_clear_state (
     .clk(core_clk),
     .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(state_next),
-    .voted(state),
-    .mismatch()
+    .voted(state)
   );
 
   assign clear_done = state.done;

@@ -243,15 +243,13 @@ module register_file
     endcase
   end
 
-  tmr_register #(
+  tmr_load_register #(
     .WIDTH(3)
   ) u_state (
     .clk(ctrl_clk),
     .rst(ctrl_rst),
-    .write_enable(1'b1),
     .write_data(state_next),
-    .voted(state_bits),
-    .mismatch()
+    .voted(state_bits)
   );
 
   assign state = bus_state_t'(state_bits);
@@ -288,11 +286,10 @@ module register_file
     .write_data(request.data[ALL_LINKS-1:0]), .voted(link_enable), .mismatch()
   );
 
-  tmr_register #(.WIDTH(ALL_LINKS)) u_link_retrain (
+  tmr_load_register #(.WIDTH(ALL_LINKS)) u_link_retrain (
     .clk(ctrl_clk), .rst(ctrl_rst),
-    .write_enable(1'b1),
     .write_data(written(write_strobe, request.address, LINK_RETRAIN) ? request.data[ALL_LINKS-1:0] : '0),
-    .voted(link_retrain), .mismatch()
+    .voted(link_retrain)
   );
 
   tmr_register #(.WIDTH(5), .RESET_VALUE(5'd16)) u_frames_per_tap (
@@ -361,11 +358,10 @@ module register_file
 
   // The retrain and phase store pulses are written every cycle, so the vote
   // only masks an upset.
-  tmr_register #(.WIDTH(1)) u_phase_store (
+  tmr_load_register #(.WIDTH(1)) u_phase_store (
     .clk(ctrl_clk), .rst(ctrl_rst),
-    .write_enable(1'b1),
     .write_data(written(write_strobe, request.address, LINK_CONTROL) && request.data[1]),
-    .voted(phase_store), .mismatch()
+    .voted(phase_store)
   );
 
   tmr_register #(.WIDTH(1), .RESET_VALUE(1'b1)) u_histogram_enable (
@@ -676,11 +672,10 @@ module register_file
   // because a stray one-cycle value there would retrain a link or wipe the
   // histograms. The retrain copy is high for the one core cycle after a
   // shared edge.
-  tmr_register #(.WIDTH(ALL_LINKS)) u_core_retrain (
+  tmr_load_register #(.WIDTH(ALL_LINKS)) u_core_retrain (
     .clk(core_clk), .rst(core_rst),
-    .write_enable(1'b1),
     .write_data(core_ctrl_edge ? link_retrain : '0),
-    .voted(core_link_retrain), .mismatch()
+    .voted(core_link_retrain)
   );
 
   tmr_register #(.WIDTH(1)) u_core_clear_request (

@@ -235,28 +235,24 @@ module table_access
       scrub_next.killed = 1'b1;
   end
 
-  tmr_register #(
+  tmr_load_register #(
     .WIDTH(2)
   ) u_host_state (
     .clk(ctrl_clk),
     .rst(ctrl_rst),
-    .write_enable(1'b1),
     .write_data(host_next),
-    .voted(host_bits),
-    .mismatch()
+    .voted(host_bits)
   );
 
   assign host = host_state_t'(host_bits);
 
-  tmr_register #(
+  tmr_load_register #(
     .WIDTH($bits(scrub_state_t))
   ) u_scrub_state (
     .clk(ctrl_clk),
     .rst(ctrl_rst),
-    .write_enable(1'b1),
     .write_data(scrub_next),
-    .voted(scrub),
-    .mismatch()
+    .voted(scrub)
   );
 
   always_ff @(posedge ctrl_clk)

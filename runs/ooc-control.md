@@ -144,6 +144,26 @@ histogram EBRs. None of them was tried.
 nextpnr reports only the worst path, so we do not know which paths follow
 behind it.
 
+## Area rework
+
+The register file was cut with the rest of the image. Core ECC events now go only to the core
+units, because the table units are counted by the scrubber. Each unit's count is an adder tree
+over two core cycles and the last failure is chosen over two. The six table counters share one
+incrementer, the table read is an AND-OR behind one-hot enable flops, the link counters saturate
+from the carry out, and the histograms use one SECDED encoder and a table of syndrome flags. These
+runs used `flow/ooc.sh` (static placer, seed 1, every clock at 167 MHz, no bands), not the banded
+`ooc-register-file` target, so they compare with each other and not with runs A to M.
+
+| Netlist | LUT4 equivalent | FF | core_clk | ctrl_clk |
+|---|---|---|---|---|
+| before | 12,653 | 4,444 | 151.8 MHz | 102.3 MHz |
+| after | 11,445 | 4,595 | 162.9 MHz | 103.3 MHz |
+
+With the image's seven ECC streams the saving is 942 LUT4 equivalents (11,797 to 10,855). The
+worst core path is now the histogram sweep's write decision (`checked` to `port_write`, 6.14 ns,
+4.48 ns of it routing). The always-written triplicated registers were moved to
+`tmr_load_register` afterwards, about 370 LUT4 more, which was not timed alone.
+
 ## Placement of the copies
 
 Both placers leave some copy cells just outside their band. The static
@@ -164,8 +184,8 @@ passes.
 ## Not met and not checked
 
 - The core side of the register file reaches 141.9 MHz (seed 1) and
-  148.4 MHz (seed 2) in run M, above its real 125 MHz but below the 167 MHz
-  target. The histogram paths are gone, and the worst paths are now the
+  148.4 MHz (seed 2) in run M with bands, and 162.9 MHz without bands after
+  the area rework, above its real 125 MHz but below the 167 MHz target. The histogram paths are gone, and the worst paths are now the
   triplicated histogram clear state and the ECC event count.
 - Timing varies by about 10 % between runs of similar netlists (runs F to I).
 - The numbers are for the blocks alone. In the full design the bands must

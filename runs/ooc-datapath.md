@@ -161,3 +161,30 @@ ooc-track_fit ooc-phi_predict`, seed 1). The whole datapath was not run again.
 Info: Max frequency for clock 'core_clk': 171.38 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'core_clk': 173.64 MHz (PASS at 167.00 MHz)
 ```
+
+## Area rework
+
+The whole image did not fit the device, so the datapath was cut without changing its latency
+(36 cycles) or a result bit. Candidate selection builds eight X and eight Y contrasts and picks the
+best of four groups with one compare a term, then the lowest of four. The crossbar's window test
+is one carry chain and the nearest segment comes from a merge tree that carries each segment's
+offset, instead of 28 all-pairs compares. Segment phi rounds with a 16-bit increment. Each new
+module was compared with the old one cycle by cycle on biased random inputs (3,000,000 cycles for
+candidate selection, 899,982 for two crossbar units, no difference), with throwaway benches that
+are not kept.
+
+| Synthesized alone | LUT4 | CCU2C | LUT4 equivalent | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|
+| datapath before | 10,732 | 4,258 | 19,248 | 12,485 | 60 | 95 |
+| datapath after | 9,744 | 2,367 | 14,478 | 11,397 | 60 | 95 |
+
+| Unit (`flow/ooc.sh`, seed 1) | Fmax |
+|---|---|
+| candidate_select | 204.8 MHz |
+| crossbar | 177.6 MHz |
+| segment_phi | 190.5 MHz |
+| datapath (all units) | 146.1 MHz, fails 167 MHz |
+
+The whole datapath's worst path is candidate selection's last stage, from `lower_6` through the
+winner and the index select to `chosen`, four LUT levels. It was never timed whole after the RAM
+fix, so there is no before figure for it.

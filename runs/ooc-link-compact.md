@@ -39,6 +39,22 @@ LUT target in LUT4 for every pair count. For the thirteen receivers of `link_rx_
     check_tmr: 7 triplicated registers, 41 bits, 123 flip-flops
     check_tmr: PASS
 
+## Training on empty frames and area
+
+On empty frames with a zero body the true header heads a row of offsets that survive every
+frame, and the old vote let a tie carry a run past the eye edge and drop the true offset. Now
+only the lowest offset of each row of adjacent run offsets votes. The vote is stored two a nibble
+with a 6-bit balance, the CRC register restarts on `block_end`, and pair 0's tap stands for all
+taps during the sweep. Same flow and file lists as above, one seed:
+
+| Pairs | LUT4 equivalent before | after | FF before | after | Fmax after |
+|---|---|---|---|---|---|
+| 3 | 1,222 | 1,123 | 1,431 | 1,416 | 184.7 MHz |
+| 2 | 862 | 814 | 1,007 | 997 | 188.5 MHz |
+| 1 | 488 | 459 | 551 | 546 | not run |
+
+Over the thirteen receivers that is 13,622 to 12,699 LUT4 equivalents.
+
 ## Centring on idle frames
 
 With the compact receiver in `link_rx_all`, `make -C tb/unit/link test` gave 148 passed and 2

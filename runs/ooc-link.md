@@ -32,6 +32,12 @@ was timed whole for the first time. "Before" is the figure of the previous versi
 | link_tx, output stand-in | core_clk | | 192.1 MHz | 167 MHz, met | 1678 | 1366 | 0 | 0 |
 | link_tx, output stand-in | sclk_tx | | 190.4 MHz | 167 MHz, met | | | | |
 
+The deskew was cut later for area: rows are held plain and encoded one a cycle on their way to
+the RAM, and the correction uses the weight-three shape of the SECDED columns. `link_deskew`, 3
+pairs, then gave 264.1 MHz on `write_clk` and 195.7 MHz on `read_clk` with 381 LUT4 and 652 FF
+(from 640 and 667), and `link_rx_all` synthesized alone went from 22,892 to 19,953 LUT4
+equivalents. `link_ecc_merge` was not changed.
+
 ## Latency rework
 
 The first top-level simulation sent `reference_lost` in every decision block with the reference

@@ -39,6 +39,23 @@ make -C tb/unit/readout ooc SEED=2
 
 Runs 1 to 10 give nextpnr's counts before packing. From run 11 the LUT4 and FF columns are the packed `TRELLIS_COMB` and `TRELLIS_FF` counts of nextpnr, and two Fmax figures are seeds 1 and 2. Every run used 67 DP16KD.
 
+## Area rework
+
+The whole image did not fit the device, so the readout was cut next. Its triplicated registers
+that are written every cycle were `tmr_register` instances with the write enable tied high. The
+constant cannot reach into the kept copies, so every copy kept its feedback multiplexer, two LUT4 a
+bit. They are now `tmr_load_register` (`rtl/common`), whose copies load every cycle with the hold
+folded into the next value from the voted state. The buffer banks return the raw word and its
+syndrome, and each reader corrects the bank it picked, so one correcting stage serves a reader
+instead of one a bank.
+
+| Run | Change before the run | LUT4 | FF | Fmax (MHz) | Worst path |
+|---|---|---|---|---|---|
+| 19, weight 30 | always-loaded triplicated registers, buffer words corrected after the bank pick | 7,032 | 8,274 | 163.5, 161.1 | copy state through the voted step into the frame multiplexer, 0.13 ns over |
+
+Synthesized alone the unit went from 10,497 to 6,910 LUT4 equivalents (LUT4 plus twice CCU2C) with
+the same 67 DP16KD and no distributed RAM. The static placer was not run.
+
 ## Cause and fix
 
 The decode behind the buffer's EBR output register took seven LUT levels. The banks now register the syndrome beside the raw word and correct in the next stage. With the output register in use the EBR gives its data 0.72 ns after the clock, so the two XOR levels of the syndrome fit behind it (run 15; run 11 used partial syndromes as in the table RAMs, with one level there and five after). The extra cycle did not fit the sender's ten-cycle block schedule, so the sender now fetches one block ahead: it reads the next block's words on steps 9 to 2, sets them aside on step 9 and forms the previous block on step 8. Blocks leave one frame later than before and still in consecutive frames.
@@ -74,7 +91,7 @@ ERROR: Max frequency for clock 'core_clk': 154.61 MHz (FAIL at 167.00 MHz)
 
 ## Not met and not checked
 
-- 167 MHz is not met. The best figure is 154.6 MHz (seed 1) and 149.2 MHz (seed 2), both above the 125 MHz of `core_clk`. The remaining paths are triplicated loops of the copy and of both sweeps, voted state through two or three levels of next-state logic into copies that the placer puts apart, 0.3 to 0.6 ns over. In run 18 the copy pointer's voter sits 20 columns from the copies, pulled towards the queue and the sender, which read it.
+- 167 MHz is not met. The best figure is 163.5 MHz (seed 1) and 161.1 MHz (seed 2) in run 19, both above the 125 MHz of `core_clk`. The remaining paths are triplicated loops of the copy and of both sweeps, voted state through two or three levels of next-state logic into copies that the placer puts apart, 0.3 to 0.6 ns over. In run 18 the copy pointer's voter sits 20 columns from the copies, pulled towards the queue and the sender, which read it.
 - The static placer was not run again. It stalled on these `DP16KD` instances in runs 8 to 10, and why was not found. The heap result does not replace the required static run.
 - Hold is not reported by nextpnr out of context and was not checked. Only two seeds were run.
 - The endpoint counts above come from a script kept with the build products, which reads nextpnr's per-net figures with a simplified delay model. They guided the work and are not sign-off figures.

@@ -1158,7 +1158,7 @@ cycle. A DELAYF delay of 80 taps or more, one bit at the assumed 25 ps a tap, mo
 one bit earlier. On ``core_clk`` the launch offset is
 ``TX_TARGET_BITS - timing_lead + output_trim`` bits after phase 0 of frame N. Its upper bits give
 the launch cycle, and its two low bits delay the output stream by 0 to 3 bits.
-``TX_TARGET_BITS = 359`` holds the fixed chain (ring, builder, gearing) and was calibrated on the
+``TX_TARGET_BITS = 363`` holds the fixed chain (ring, builder, gearing) and was calibrated on the
 full top level with the clock tree and the models in ``sim/primitives``, so it must be checked
 again whenever those models or the clock tree change. The offset only moves with the lead or the
 trim, and its division into frames and phase is spread over a few registers.
@@ -1169,7 +1169,8 @@ of the CLKDIVF model, which raises it one simulation step after that edge, so th
 ``sclk_left`` flops take the new word on the same edge. A testbench that raises SCLK in the same
 step as the edge clock makes them take it one cycle later. The timing strobe then comes 4 bits
 later and so does every decision, which is why the link unit testbench once needed 355. It now
-derives its SCLK through the CLKDIVF model like the clock tree, and both use 359. The device's
+derives its SCLK through the CLKDIVF model like the clock tree, and releases that divider from a
+falling-edge flop, as the clock tree models release the left divider, so both use 363. The device's
 own gearing latency is not known from the models, so on the board ``output_trim`` takes up any
 difference.
 
@@ -1213,14 +1214,48 @@ with the timing link's bit set the frame number is only the builder's own count.
 synchronizer of ``reference_good`` has no reset, so a soft reset of ``sclk_tx`` does not make the
 builder report a loss.
 
-The ring starts its pointers two apart. The ring's ``sclk`` side is reset by a bridge of its own
-that ends two edges after the divider starts, and the ``core_clk`` side by a register of the
-divider reset (``left_divider_reset`` for the receive ring, ``tx_divider_reset`` for the transmit
-ring). The latency is then 3 cycles of the reading side in both directions, whatever the phase,
-and a soft reset of one ``sclk`` domain does not move it. The calculation assumes that ``sclk_tx``
-and ``sclk_left`` have the same divider phase, which ``divider_release`` checks after every lock.
-It repeats the release until both rise in the first half of the ``core_clk`` cycle. If that check
-were passed with ``sclk_tx`` on the other edge, the output would move by 2 bits with no flag.
+The transmit ring starts its pointers two apart. Its ``sclk_tx`` side is reset by a bridge of its
+own (``link_divider_reset``) that ends two edges after the divider starts. Its ``core_clk`` side
+takes ``tx_divider_reset`` on a falling edge of ``core_clk`` and then on a rising edge, and that
+register resets the write pointer. The falling edge is needed because the divider reset can be
+released from either edge. Take a rising-edge release at 0 ns. With the route to RST below 4 ns,
+``sclk_tx`` passes the phase check only if it starts between 0 and 4 ns, and the write pointer is
+held through the edge at 8 ns. A falling-edge release at 4 ns passes only if ``sclk_tx`` starts
+between 8 and 12 ns, the falling-edge register sees it at 12 ns, and the write pointer is held
+through the edge at 16 ns. In both cases the write pointer is held through the first rising edge
+after the one that opens the cycle in which ``sclk_tx`` starts.
+
+A word written on a ``core_clk`` edge is then read on the ``sclk_tx`` edge 2 cycles plus the
+``sclk_tx`` phase later, and its entry is overwritten 2 cycles less the phase after that read, so
+both margins are at least 12 ns. The latency is the same for every release edge and every phase
+that ``divider_release`` accepts, and a soft reset of ``sclk_tx`` does not move it. It holds for
+any release route below one edge clock period, which ``flow/clock_paths.py`` checks. A longer
+route could let a rising-edge release start the divider in the next cycle, one cycle short. With a
+rising-edge register alone the ring held 3 cycles after a falling-edge release and 2 after a
+rising-edge one. ``tb/unit/link/link_ring_tb.sv`` sweeps the edge clock phase in steps of 250 ps
+with release routes of 0, 1.5 and 3.5 ns, releasing from the falling edge whenever the rising edge
+fails the phase check, and requires the same latency in every case.
+
+The bridge is set asynchronously by the same divider reset. Its set must be released before the
+first ``sclk_tx`` edge reaches it, so its route must not be longer than the route to the CLKDIVF
+RST plus the ``sclk_tx`` clock tree delay. ``flow/clock_paths.py`` does not bound this route. The
+bridge starts set, because a simulator only sees the rising edge of the set, and the divider reset
+is already high at power-up.
+
+The calculation assumes that ``sclk_tx`` and ``sclk_left`` have the same divider phase, which
+``divider_release`` checks after every lock. It repeats the release until both rise in the first
+half of the ``core_clk`` cycle. If that check were passed with ``sclk_tx`` on the other edge, the
+output would move by 2 bits with no flag.
+
+The receive ring that carries the timing marker from ``sclk_left`` to ``core_clk`` has the same
+pointers and bridge, but its read pointer is reset by a rising-edge register of
+``left_divider_reset`` alone. A marker is therefore read 1 cycle less the ``sclk_left`` phase after
+it is written when the left divider took a falling-edge release, and 2 cycles less the phase after
+a rising-edge one, and the core frame phase and every decision move with it. On the clock tree
+models the left divider always takes the falling-edge release, which is the case that
+``MARKER_TO_FRAME`` and ``TX_TARGET_BITS`` assume, so ``tx_phase_sweep`` cannot show the
+difference. In that case the marker has only 4 ns of margin when ``sclk_left`` rises late in the
+first half of the cycle.
 
 The decision and readout toggles in front of the transmit ring are reset with its write pointer and
 never by ``core_rst``. A toggle cleared by a core reset would look like a new entry to the builder,
@@ -1234,7 +1269,7 @@ The latency budget
 The 100 core cycles from the last bit of the timing block at the pin to the first bit of the
 decision block at the pin are spent as below. The example is the worst lead the receiver can
 report (18 bits, with ``sclk_left`` 1.4 ns after ``core_clk`` in the link testbench). The two steps
-at the pins together take 11 cycles there, and the lead and the ``sclk`` phase only move the split.
+at the pins together take 10 cycles there, and the lead and the ``sclk`` phase only move the split.
 
 =========================================================  ======
 Step                                                        Cycles
@@ -1246,14 +1281,14 @@ deskew read to ``aligned.valid``                            7
 datapath                                                    36
 decision unit                                               5
 ``decision_valid`` into the buffer                          1
-slack                                                       5
-launch cycle to the first bit at the pin                    6.53
+slack                                                       6
+launch cycle to the first bit at the pin                    5.53
 total                                                       100
 =========================================================  ======
 
-The launch chain holds the ring (3 cycles), the word register and ODDRX2F (one cycle each) and the
+The launch chain holds the ring (2 cycles), the word register and ODDRX2F (one cycle each) and the
 bit shift, here one bit. The lead can take the values 14 to 18. Leads 14 and 15 put the launch a
-cycle later, with 6 cycles of slack. Before this budget the alignment point was 44,
+cycle later, with 7 cycles of slack. Before this budget the alignment point was 44,
 ``aligned.valid`` came 56 cycles after phase 0, and the launch chain took 5 cycles more
 (``TX_TARGET_BITS`` was 335), so the decision missed its launch by up to 19 cycles.
 

@@ -5,7 +5,11 @@ module link_divider_reset (
   output logic rst
 );
 
-  (* keep *) logic [1:0] chain;
+  // The set is level-sensitive in the device, but a simulator only sees its rising edge, and the
+  // divider reset is already high at power-up. The initial value keeps both in step.
+  /* verilator lint_off PROCASSINIT */
+  (* keep *) logic [1:0] chain = 2'b11;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or posedge divider_reset)
     if (divider_reset)

@@ -10,8 +10,8 @@ package link_pkg;
   localparam logic [6:0] ALIGNMENT_POINT_RESET = 7'd30;
 
   // Fixed part of the launch offset in bits, calibrated on the full top level with the clock
-  // tree and primitive models. The link unit testbench, with its own clocks, shows 4 bits more.
-  localparam int TX_TARGET_BITS = 359;
+  // tree and primitive models, where the left divider takes a falling-edge release
+  localparam int TX_TARGET_BITS = 363;
 
   // DELAYF taps in one bit period, at the assumed 25 ps a tap
   localparam int TAPS_PER_BIT = 80;

@@ -131,11 +131,19 @@ module link_tx
 
   // The ring's read pointer is reset from the divider reset, not from sclk_tx_rst, so that a
   // soft reset of the transmit domain alone cannot change the ring latency.
+  // The write pointer must be held through the rising edge after the one that opens the cycle in
+  // which sclk_tx starts, whichever core_clk edge released the divider. The divider reset is
+  // therefore taken on a falling edge first. A rising-edge register alone would free the write
+  // pointer a cycle early after a falling-edge release.
+  logic tx_divider_falling;
   logic tx_divider_held;
   logic ring_rst;
 
+  always_ff @(negedge core_clk)
+    tx_divider_falling <= tx_divider_reset;
+
   always_ff @(posedge core_clk)
-    tx_divider_held <= tx_divider_reset;
+    tx_divider_held <= tx_divider_falling;
 
   // Both toggles are reset with the ring's write pointer and never by core_rst. A toggle cleared
   // by a core reset would reach the builder as a fresh entry at a random phase and move its

@@ -26,6 +26,7 @@ module link_tx_tb;
   int seed;
   int timing_start;
   int left_delay;
+  int release_route;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -35,6 +36,7 @@ module link_tx_tb;
     void'($urandom(seed));
     timing_start = 200000 + $urandom_range(0, FRAME_PS - 1);
     left_delay = $urandom_range(100, 3900);
+    release_route = $urandom_range(left_delay + 50, 3950);
   end
 
   initial forever begin
@@ -65,9 +67,24 @@ module link_tx_tb;
     end
   end
 
+  // The divider is released by a falling-edge flop, as the left divider is on the clock tree
+  // models, because the marker ring's latency depends on that edge. The reset reaches the divider
+  // late enough for the edge clock to start sclk in the first half of the cycle. A flop is used
+  // because Verilator applies a nonblocking assignment in an initial block at once, which would
+  // let the ring registers see the release on the very edge that makes it.
+  logic divider_hold = 1;
+  logic divider_reset = 1;
+  logic divider_pin = 1;
+
+  always_ff @(negedge core_clk)
+    divider_reset <= divider_hold;
+
+  always @(divider_reset)
+    divider_pin <= #(release_route) divider_reset;
+
   CLKDIVF #(.DIV("2.0")) divider (
     .CLKI(edge_left),
-    .RST(1'b0),
+    .RST(divider_pin),
     .ALIGNWD(1'b0),
     .CDIVX(sclk_left)
   );
@@ -75,7 +92,6 @@ module link_tx_tb;
   logic core_rst = 1;
   logic ctrl_rst = 1;
   logic config_rst = 1;
-  logic divider_reset = 1;
   logic [1:0] chain = 2'b11;
   logic sclk_rst;
 
@@ -94,7 +110,7 @@ module link_tx_tb;
     @(posedge core_clk);
     core_rst <= 0;
     repeat (5) @(posedge core_clk);
-    divider_reset <= 0;
+    divider_hold <= 0;
   end
 
   // timing link

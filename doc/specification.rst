@@ -1113,7 +1113,7 @@ A good timing frame is written into a four-entry ring on ``sclk_left`` and read 
 loads the triplicated frame counter with phase 0 and the frame number on the next cycle. The low
 8 bits come from the frame field. The upper 12 bits come from ``value`` when ``accept`` is clear,
 and otherwise from the counter itself. Without markers the counter runs on. Phase 0 of the core
-frame is ``MARKER_TO_FRAME = 4`` cycles after the timing receiver's frame strobe. This figure comes
+frame is ``MARKER_TO_FRAME = 5`` cycles after the timing receiver's frame strobe. This figure comes
 from the RTL and was not measured separately. An accept is output as ``accept_valid`` with
 ``accept_frame`` (12 bits) one cycle after the marker.
 
@@ -1139,15 +1139,15 @@ skew after the timing link                             30
 bit phase rounding                                     1
 strobe to the count (it moves on the strobe edge)      1
 two-flop synchronizer and phase uncertainty            3
-less timing strobe to core phase 0                     -4
+less timing strobe to core phase 0                     -5
 read start after the alignment phase                   -1
 ====================================================  ======
 
-That totals 30, and we keep no margin on top. The rounding step already covers the sampling point
+That totals 29, so the reset value keeps one cycle on top. The rounding step already covers the sampling point
 and the DELAYF delay of the two links (one bit and at most 1.6 bits at 127 taps of 25 ps) with
 more than a bit to spare. A right link gets the full three cycles of the synchronizer only at its
-worst ``sclk_right`` phase, and a left link needs about two. In simulation the two links that end
-exactly three frames late (1 on the left, 6 on the right) are usable down to an alignment point of
+worst ``sclk_right`` phase, and a left link needs about two. In simulation, with the marker ring a cycle shorter than now, the two links that end
+exactly three frames late (1 on the left, 6 on the right) were usable down to an alignment point of
 28 and late at 27 with the testbench's seeds, which do not hit the worst bit and clock phases. A
 link may also run up to four frames ahead of the timing link before its slot is overwritten before
 the read. The testbench runs one link a frame ahead and the others 0 to 2 frames late, and every
@@ -1164,7 +1164,7 @@ cycle. A DELAYF delay of 80 taps or more, one bit at the assumed 25 ps a tap, mo
 one bit earlier. On ``core_clk`` the launch offset is
 ``TX_TARGET_BITS - timing_lead + output_trim`` bits after phase 0 of frame N. Its upper bits give
 the launch cycle, and its two low bits delay the output stream by 0 to 3 bits.
-``TX_TARGET_BITS = 363`` holds the fixed chain (ring, builder, gearing) and was calibrated on the
+``TX_TARGET_BITS = 359`` holds the fixed chain (ring, builder, gearing) and was calibrated on the
 full top level with the clock tree and the models in ``sim/primitives``, so it must be checked
 again whenever those models or the clock tree change. The offset only moves with the lead or the
 trim, and its division into frames and phase is spread over a few registers.
@@ -1176,7 +1176,7 @@ of the CLKDIVF model, which raises it one simulation step after that edge, so th
 step as the edge clock makes them take it one cycle later. The timing strobe then comes 4 bits
 later and so does every decision, which is why the link unit testbench once needed 355. It now
 derives its SCLK through the CLKDIVF model like the clock tree, and releases that divider from a
-falling-edge flop, as the clock tree models release the left divider, so both use 363. The device's
+falling-edge flop, as the clock tree models release the left divider, so both use 359. The device's
 own gearing latency is not known from the models, so on the board ``output_trim`` takes up any
 difference.
 
@@ -1253,15 +1253,13 @@ The calculation assumes that ``sclk_tx`` and ``sclk_left`` have the same divider
 half of the ``core_clk`` cycle. If that check were passed with ``sclk_tx`` on the other edge, the
 output would move by 2 bits with no flag.
 
-The receive ring that carries the timing marker from ``sclk_left`` to ``core_clk`` has the same
-pointers and bridge, but its read pointer is reset by a rising-edge register of
-``left_divider_reset`` alone. A marker is therefore read 1 cycle less the ``sclk_left`` phase after
-it is written when the left divider took a falling-edge release, and 2 cycles less the phase after
-a rising-edge one, and the core frame phase and every decision move with it. On the clock tree
-models the left divider always takes the falling-edge release, which is the case that
-``MARKER_TO_FRAME`` and ``TX_TARGET_BITS`` assume, so ``tx_phase_sweep`` cannot show the
-difference. In that case the marker has only 4 ns of margin when ``sclk_left`` rises late in the
-first half of the cycle.
+The receive ring that carries the timing marker from ``sclk_left`` to ``core_clk`` is built the same
+way. Its read pointer is released through a falling-edge and then a rising-edge register of
+``left_divider_reset``, so a marker is read 2 cycles less the ``sclk_left`` phase after it is written
+for either release edge of the left divider. With a rising-edge register alone it was read a cycle
+earlier after a falling-edge release than after a rising-edge one, which would have moved the core
+frame phase and every decision by 8 ns between builds. ``tx_phase_sweep`` moves only ``edge_tx``,
+so this side is covered by the transmit unit testbench, which releases its divider both ways.
 
 The decision and readout toggles in front of the transmit ring are reset with its write pointer and
 never by ``core_rst``. A toggle cleared by a core reset would look like a new entry to the builder,
@@ -1281,20 +1279,20 @@ at the pins together take 10 cycles there, and the lead and the ``sclk`` phase o
 Step                                                        Cycles
 =========================================================  ======
 last timing bit at the pin to the timing strobe             4.47
-timing strobe to core phase 0 (marker ring and load)        4
+timing strobe to core phase 0 (marker ring and load)        5
 phase 0 to the read start (alignment point 30, plus one)    31
 deskew read to ``aligned.valid``                            7
 datapath                                                    36
 decision unit                                               5
 ``decision_valid`` into the buffer                          1
-slack                                                       6
+slack                                                       5
 launch cycle to the first bit at the pin                    5.53
 total                                                       100
 =========================================================  ======
 
 The launch chain holds the ring (2 cycles), the word register and ODDRX2F (one cycle each) and the
 bit shift, here one bit. The lead can take the values 14 to 18. Leads 14 and 15 put the launch a
-cycle later, with 7 cycles of slack. Before this budget the alignment point was 44,
+cycle later, with 6 cycles of slack. Before this budget the alignment point was 44,
 ``aligned.valid`` came 56 cycles after phase 0, and the launch chain took 5 cycles more
 (``TX_TARGET_BITS`` was 335), so the decision missed its launch by up to 19 cycles.
 
@@ -4584,22 +4582,6 @@ mismatch in every frame.
 
 Open points
 ~~~~~~~~~~~
-
-``tx_phase_sweep`` passes at a bridge delay of 0 and fails at every other
-step, where every decision leaves one ``core_clk`` cycle early (791.66 ns
-after the phase is taken off, against 799.66 ns at 0). The write pointer of the
-transmit ring starts from ``tx_divider_reset`` registered on the next
-``core_clk`` rising edge, which is the same edge for both release flops. A
-rising-edge release starts the divider before that edge and a falling-edge
-release after it. After a falling-edge release the read pointer therefore
-starts one cycle later against the write pointer, and the ring holds 3 cycles
-instead of 2. ``TX_TARGET_BITS`` was calibrated on the falling-edge case. In a build the release flop reaches the
-divider RST about 1.4 ns after its edge, so the falling-edge release is taken
-for phases below that delay and the rising-edge release above it, and the
-latency would differ by a cycle between builds. Taking ``tx_divider_reset``
-through a falling-edge flop before that register starts the write pointer one
-cycle later after a falling-edge release only. In a copy of the design with
-that flop and ``TX_TARGET_BITS`` 363 every step of the sweep passes.
 
 The result part of the readout records is not compared, because the model
 offers no lane results through its DPI layer.

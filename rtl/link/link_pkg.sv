@@ -4,14 +4,14 @@ package link_pkg;
   import ztrig_pkg::keystream;
 
   // core cycles from the timing receiver's frame strobe to phase 0 of the core frame
-  localparam int MARKER_TO_FRAME = 4;
+  localparam int MARKER_TO_FRAME = 5;
 
   // three frames of skew after the timing link at the worst bit and clock phases, no margin
   localparam logic [6:0] ALIGNMENT_POINT_RESET = 7'd30;
 
   // Fixed part of the launch offset in bits, calibrated on the full top level with the clock
-  // tree and primitive models, where the left divider takes a falling-edge release
-  localparam int TX_TARGET_BITS = 363;
+  // tree and primitive models
+  localparam int TX_TARGET_BITS = 359;
 
   // DELAYF taps in one bit period, at the assumed 25 ps a tap
   localparam int TAPS_PER_BIT = 80;

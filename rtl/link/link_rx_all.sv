@@ -338,11 +338,17 @@ module link_rx_all
 
   // Both ring pointers are reset from the divider reset alone, so that a soft reset of sclk_left
   // cannot change the marker latency and with it the core frame phase.
+  // The release passes a falling-edge flop first, so that the read pointer starts at the end of
+  // the core cycle in which sclk_left starts, whichever core_clk edge released the divider.
+  logic left_divider_falling;
   logic left_divider_held;
   logic marker_write_rst;
 
+  always_ff @(negedge core_clk)
+    left_divider_falling <= left_divider_reset;
+
   always_ff @(posedge core_clk)
-    left_divider_held <= left_divider_reset;
+    left_divider_held <= left_divider_falling;
 
   link_divider_reset marker_reset (
     .clk(sclk_left),

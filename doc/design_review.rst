@@ -5,7 +5,8 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. Each
 row gives the failing case, its severity, the fix taken and what covers it.
 Rows R1 to R17 come from the first review of the plan, rows S1 to S6 from a
-second one. A cover named "not built yet" has no test yet, and the README
+second one, and rows V1 and V2 from faults that verification found later in
+parts of the plan that the reviews had covered. A cover named "not built yet" has no test yet, and the README
 lists it as open, as it lists every named test that fails at present
 (``tests/known_misses.txt``).
 
@@ -204,3 +205,35 @@ Second review
      - An idle-cycle sweep writes corrected words back through the existing
        write port, and each error is counted once, when it is repaired.
      - scrubber Murphi model (``make model``)
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The core side of the transmit and marker rings was released by a
+       rising-edge register of the divider reset. After a falling-edge
+       release of the divider the ring held a cycle more, so with sclk_tx
+       0.1 ns or more after core_clk every decision left 8 ns early.
+     - serious
+     - The release passes a falling-edge and then a rising-edge register,
+       which frees the read side at the end of the cycle in which the
+       divider starts, for either release edge.
+     - testbench scenario ``tx_phase_sweep``, ``link_ring_tb`` and
+       ``link_tx_tb``
+   * - V2
+     - On empty frames with a zero body the true header heads a row of
+       offsets that survive every frame, and a tie in the edge vote carried
+       a run past the eye edge, so three stereo links never locked.
+     - serious
+     - Only the lowest offset of each row of adjacent run offsets votes.
+     - testbench scenario ``train_empty`` and the full-sweep seeds of the
+       compact receiver testbench

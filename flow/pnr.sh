@@ -8,11 +8,14 @@ out=$3
 seed=${4:-1}
 mkdir -p "$out"
 export FLOW_DIR=$(dirname "$0")
+# the placement before routing, for a picture of a run whose routing does not finish
+export PLACEMENT_DUMP="$out/placed.json"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf "$lpf" \
-    --placer "${PLACER:-static}" --router "${ROUTER:-router2}" --seed "$seed" \
+    --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
     ${PRE_PLACE:+--pre-place "$PRE_PLACE" --pre-route "$PRE_PLACE"} \
+    --pre-route "$FLOW_DIR/placement_dump.py" \
     --post-route "$(dirname "$0")/post_route.py" \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 \

@@ -5,10 +5,11 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. Each
 row gives the failing case, its severity, the fix taken and what covers it.
 Rows R1 to R17 come from the first review of the plan, rows S1 to S6 from a
-second one, and rows V1 and V2 from faults that verification found later in
-parts of the plan that the reviews had covered. A cover named "not built yet" has no test yet, and the README
-lists it as open, as it lists every named test that fails at present
-(``tests/known_misses.txt``).
+second one, and rows V1 to V3 from faults that verification and the
+full-size runs found later in parts of the plan that the reviews had
+covered. A cover named "not built yet" has no test yet, and the README lists
+it as open, as it lists every named test that fails at present
+(``tests/known_misses.txt``) and every fix not made yet.
 
 First review
 ------------
@@ -237,3 +238,13 @@ Found in verification
      - Only the lowest offset of each row of adjacent run offsets votes.
      - testbench scenario ``train_empty`` and the full-sweep seeds of the
        compact receiver testbench
+   * - V3
+     - Ten clocks reach EBR, multiplier or DCSC pins, but nextpnr gives such
+       clocks only global lines 0 to 7, so in the first full routing
+       sclk_left, eth_rx_clk and eth_tx_clk had no global line.
+     - serious
+     - Not made yet: two fewer such clocks, by feeding the core switch's
+       backup input from the eth_tx_clk buffer and moving the register
+       bus's receive EBR port into the transmit clock domain.
+     - ``flow/check_routing.py`` after every full-size run
+       (``runs/full-size.md``, run 6g)

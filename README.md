@@ -60,9 +60,11 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 ## Status
 
 Each figure below names the run record it comes from, and each run record
-names the commit or working tree it was made from. The testbench results are
-those of commit c337fb4; the full-size figures come from netlist 3 of
-`runs/full-size.md`. What is met and what is open, in short:
+names the commit or netlist it was made from. The testbench results are those
+of commit ee06625 (`make lint`, the unit testbenches and the top-level
+testbench, run by hand before landing, and CI on the landed commit); the
+full-size figures come from netlist 5 of `runs/full-size.md` (commit 27bba47).
+What is met and what is open, in short:
 
 | Item | State |
 |---|---|
@@ -70,106 +72,116 @@ those of commit c337fb4; the full-size figures come from netlist 3 of
 | Murphi models | pass, `make model` in about a minute (`doc/specification.rst`, Scrubber and Register bus) |
 | Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
-| Units out of context at 167 MHz | met for the link blocks, crossbar, segment phi, candidate selection, decision path, register bus, peripherals; missed for the register file core side, the readout unit (see known issues) |
-| Top-level testbench against the model | 16 of 19 scenarios pass; 3 listed misses (`tests/known_misses.txt`) |
-| Full-size place and route | synthesized and placed at full size; routing did not converge (`runs/full-size.md`) |
-| 125 MHz on the full device, hold, four seeds | not met yet (see known issues) |
+| Units out of context at 167 MHz | met for the link blocks, crossbar, segment phi, candidate selection, decision path, register bus, peripherals; missed for the register file core side, the readout unit and the whole datapath (see known issues) |
+| Top-level testbench against the model | all 19 scenarios pass, no listed misses (`tests/known_misses.txt`) |
+| Full-size place and route | placed on seven runs; one run routed every net but three clocks, which nextpnr left without a global line, so there is no complete routing, bitstream or hold figure yet (`runs/full-size.md`, run 6g, with a placement picture) |
+| 125 MHz on the full device, hold, four seeds | not met (see known issues) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
-| Fault injection of protected state | all 6,039 protected flip-flop bits upset, none reached the pins; RAM words sampled in four of six kinds (`runs/fault-injection.md`) |
+| Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; 295 samples in CI on the current one (`runs/fault-injection.md`) |
 | Line coverage, netlist smoke test, four-state run | not met yet (see known issues) |
 
 ### Known issues
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image is not routed and does not close 125 MHz.** Netlist 3
-   fills 90 % of the logic cells. The placements estimate 55 MHz for
-   `core_clk`, 50 MHz for `ctrl_clk` and 69 MHz for `sclk_left`, router1 did
-   not finish and router2 stalled between 6,000 and 11,000 overused wires
-   (`runs/full-size.md`). The next steps there are area (item 2) and then
-   timing-driven placement with local copy regions (item 3). Hold, four
-   seeds and the bitstream of the full image are therefore not reported.
-2. **The device is fuller than the plan.** The last synthesis gives 70,315
-   LUT4 (56,823 LUT4 and 6,746 carry cells), 54,899 flip-flops, 155 DP16KD
-   and 95 MULT18X18D, which nextpnr packs into 84 % of the logic cells
-   against about two-thirds in the plan. The requirements' unit estimates and
-   the figures per unit are compared in `runs/full-size.md`. The link
-   receivers (about 20,500 LUT4 with deskew, 8,400 estimated) are the largest
-   overrun.
-3. **The triplicated copies are not yet placed in separate regions.** Three
-   attempts are recorded in `runs/full-size.md`: copies in three bands of a
-   third of the device (placed, but every voter spans the die), copies
-   constrained to interleaved four-row stripes (the annealing placer stalls),
-   and copies moved into stripes before routing (splits packed LUT and
-   flip-flop pairs and carry chains, which router2 cannot route). The run
-   recorded here has no regions, so `flow/check_tmr_sites.py` is not met.
-   `tools/check_tmr.py` does show three distinct flip-flops for every
-   protected bit after synthesis.
-4. **Top-level testbench.** Three scenarios fail and are listed with their
-   causes in `tests/known_misses.txt`: `train_empty` (three stereo links do
-   not lock with the full training sweep on empty frames), `domain_reset` (a
-   core reset clears the transmit entry toggles and breaks the 80 ns block
-   grid; a left receive reset sends reference-lost blocks with the reference
-   present) and `tx_phase_sweep`, which is not built because no pin reaches
-   the phase between `core_clk` and `sclk_tx`. The launch constant
-   `TX_TARGET_BITS` is 359, calibrated at the top level; the transmit unit
-   testbench measures the same decisions 8 ns late, so its six latency runs
-   are listed misses too. One seed (`full`) sits 10 ps inside the 799 to 801
-   ns window, and a one-bit step between seeds is not explained.
-5. **Units that miss 167 MHz out of context:** the register file's core side
-   (141.9 and 148.4 MHz, `runs/ooc-control.md`) and the readout unit (154.6
-   and 149.2 MHz with the heap placer, `runs/ooc-readout.md`). Both are above
-   125 MHz alone. The link receiver meets 167 MHz by 0.05 ns on seed 1.
-6. **Latency margin.** The link side of the budget leaves 4 to 5 cycles of
-   slack with the alignment point at its derived bound and no margin on top
+1. **The full image is not completely routed and does not close 125 MHz.**
+   In run 6g of `runs/full-size.md` router1 routed every arc of netlist 5,
+   but nextpnr gives clocks that reach EBR, multiplier or DCSC pins only
+   global lines 0 to 7, and the image has ten such clocks, so `sclk_left`,
+   `eth_rx_clk` and `eth_tx_clk` were left without a global line and the
+   routing check failed. The fix needs two fewer such clocks (the core
+   switch's backup input from the `eth_tx_clk` buffer, and the register
+   bus's receive EBR port in the transmit clock domain). The routed timing
+   of that run, without those three clock trees: `core_clk` 54.6 MHz,
+   `sclk_left` 86.0 MHz and `sclk_right` 108.8 MHz against 125 MHz, the
+   others met. Each worst path is a long route from one shared register to
+   many sinks, or the arrival-phase check of all links in one cycle. router2
+   diverged on every placement of netlists 4 and 5. Hold, four seeds and the
+   bitstream are not reported.
+2. **The device is fuller than the plan.** Netlist 5 gives 58,313 LUT4
+   equivalents (48,609 LUT4 and 4,852 carry cells), 54,827 flip-flops, 155
+   DP16KD and 95 MULT18X18D, against the requirements' estimate of 52,700
+   LUTs. nextpnr packs that into 74 % of the logic cells (62,289 of 83,640). The cut from
+   70,315 in netlist 3 is recorded unit by unit in `runs/full-size.md`. The
+   link receivers (19,700 with deskew, 8,400 estimated) are still the largest
+   overrun, and the compact receiver misses its own LUT targets
+   (`runs/ooc-link-compact.md`).
+3. **The triplicated copies are not placed in separate regions.** Four
+   attempts are recorded in `runs/full-size.md`: three bands of a third of
+   the device (every voter spans the die), interleaved four-row stripes as
+   regions (legalisation doubles the wire length and the annealing placer
+   stalls, seen again on netlist 4), stripes by moving cells before routing
+   (splits packed pairs and carry chains), and three small boxes per
+   register beside the register's place in an unconstrained run
+   (`flow/tmr_boxes.py`: on the clocking trial 8 of 2,079 copy cells ended
+   outside their boxes; at full size the static placer's legalisation did
+   not finish in 30 minutes). `tools/check_tmr.py` does show three distinct
+   flip-flops for every protected bit after synthesis.
+4. **Latency margin.** The link side of the budget leaves 5 cycles of slack,
+   and the alignment point keeps one cycle above its derived bound
    (`doc/specification.rst`, The latency budget). The worst bit and
-   `sclk_right` phases were not reached in simulation.
-7. **Distributed RAM.** Synthesis still maps 54 `TRELLIS_DPR16X4` cells, in
+   `sclk_right` phases were not reached in simulation. The latencies of
+   799.01, 800.49 and 800.60 ns quoted for `full`, `empty` and `one_track`
+   were measured before the ring release fix and not again.
+5. **Units that miss 167 MHz out of context:** the register file's core side
+   (162.9 MHz without copy bands, `runs/ooc-control.md`), the readout unit
+   (163.5 and 161.1 MHz with the heap placer, `runs/ooc-readout.md`) and the
+   whole datapath (146.1 MHz, candidate selection's last stage,
+   `runs/ooc-datapath.md`). All are above 125 MHz alone.
+6. **Distributed RAM.** Synthesis still maps 54 `TRELLIS_DPR16X4` cells, in
    the transmit and timing-marker rings and the transmit readout queue. They
    hold data for at most a few frames, but an upset in them is not
-   corrected.
-8. **Register bus.** It is not triplicated, so an upset in the master's
+   corrected. The readout unit has none.
+7. **Register bus.** It is not triplicated, so an upset in the master's
    flip-flops can corrupt a reply or issue a spurious write. Its request FIFO
    is not scrubbed, and repeat protection is lost after an Ethernet domain
    reset in the middle of a request, with more than four hosts, or for a
    packet delayed across a host program restart (`doc/specification.rst`,
    Register bus).
-9. **Static placer and DP16KD.** nextpnr's static placer stalls out of
-   context on the readout's DP16KD instances with registered outputs, and on
-   one seed of the full image; the heap placer and other seeds finish.
-10. **Clocking assumptions.** The right and local PLLs take their reference
-    over general routing (8.8 and 7.2 ns), not over the clock network. The
-    PLL lock time (15 ms), the DELAYF tap (25 ps) and the DCSC behaviour
-    during a switch are assumed figures, not read from the device data sheet
-    (ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL timing), which was not
-    available here. nextpnr does not time the 250 MHz edge-clock paths and
-    reports hold only as a count.
-11. **Fault injection** (`runs/fault-injection.md`). The free-running
-    reference prescalers (12 bits) do not heal after an upset, although no
-    loss is declared. Deskew rows beyond a link's word count are never
-    written or read, so an upset there is never repaired. The histogram and
-    register bus RAMs and 24 of 26 deskew samples were not covered by the
-    finished run, the RAM wait was 5 ms instead of 10 ms, and 45 history and
-    buffer words went back to their old value without a count, which the run
-    cannot tell from a rewrite.
-12. **Release items not yet met:** 90 % line coverage of the RTL by the
+8. **Static placer and DP16KD.** nextpnr's static placer stalls on RAM
+   legalisation on some seeds (out of context on the readout unit, and at
+   full size on netlist 5 with seed 6 at 15.5 % RAM overlap); other seeds and
+   the heap placer finish.
+9. **Clocking assumptions.** The right and local PLLs take their reference
+   over general routing (8.8 and 7.2 ns), not over the clock network. The
+   PLL lock time (15 ms), the DELAYF tap (25 ps) and the DCSC behaviour
+   during a switch are assumed figures, not read from the device data sheet
+   (ECP5 and ECP5-5G Family Data Sheet, sysCLOCK PLL timing), which was not
+   available here. nextpnr does not time the 250 MHz edge-clock paths and
+   reports hold only as a count. The asynchronous set route from a divider
+   reset to the ring bridges (`link_divider_reset`) is not bounded, and
+   `domain_reset_bridge` registers the clock unit's reset, so a domain whose
+   clock has stopped is not reset at once through it.
+10. **Fault injection** (`runs/fault-injection.md`). The full run of every
+    protected bit was made on an earlier netlist; after the area rework the
+    fault list holds 198 copy sets and 6,075 bits, of which CI upsets a
+    sample of 290 and five RAM words. The free-running reference prescalers
+    (12 bits) do not heal after an upset, although no loss is declared.
+    Deskew rows beyond a link's word count are never written or read, so an
+    upset there is never repaired. The histogram and register bus RAMs and
+    24 of 26 deskew samples were not covered by the finished run. The
+    transmit launch's frame-timing flag is a single flip-flop.
+11. **Release items not yet met:** 90 % line coverage of the RTL by the
     testbench (87.7 % on an earlier RTL), the smoke test on the synthesized
     netlist, and a clean four-state run under Icarus (the last run showed
     `decision_tx` and `led[2]` unknown for 20 us after reset).
-13. **Physics figures** rest on assumed detector figures and an assumed
+12. **Physics figures** rest on assumed detector figures and an assumed
     event mix (`runs/physics.md`); they were not compared with the RTL beyond
     the frames the testbench checks.
-14. **Stored arrival phases** are kept in the receivers, but the top level
+13. **Stored arrival phases** are kept in the receivers, but the top level
     does not bring them out, so `STORED_PHASE` reads zero.
-15. **Divider release path.** Its routed delay is bounded by
-    `flow/clock_paths.py` after routing, which so far ran only on the
-    clocking trial (1.7 ns against a 4 ns limit), not on the full image.
-16. **Repeated code.** The first link receiver (`rtl/link/link_receiver.sv`)
+14. **Divider release path.** Its routed delay is bounded by
+    `flow/clock_paths.py` after routing, which so far passed only on the
+    clocking trial (1.7 ns against a 4 ns limit). The ring release fix relies
+    on that bound.
+15. **Repeated code.** The first link receiver (`rtl/link/link_receiver.sv`)
     is kept only as the reference of the compact receiver's side-by-side
     test, several units carry their own copy of the triplicated-register
     pattern (`link_tmr_counter`, `link_rx_compact_copy`, `supervisor_copy`
-    beside `tmr_register`), and the history and buffer banks share their
-    decode stages line for line. They are not yet folded together.
-17. **CI time.** `make -j3 test` took 33 minutes in a trial run from a clean
-    clone, mostly the synthesis of the whole image (about 25 minutes), against
-    the aim of twenty.
+    beside `tmr_register` and `tmr_load_register`), and the history and
+    buffer banks share decode stages. The cycle-by-cycle comparisons of the
+    reworked datapath units against their earlier versions were one-off
+    benches and are not kept.
+16. **CI time.** `make -j3 test` took 38 minutes in the last CI run, mostly
+    the synthesis of the whole image (about 20 minutes), against the aim of
+    twenty.

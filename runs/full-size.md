@@ -108,20 +108,176 @@ separate regions. Three ways were tried, each with `flow/tmr_regions.py`:
    moved 1,019 cells but left 302 carry-chain cells, and it split packed LUT
    and flip-flop pairs, so router2 stopped on an arc from `F5` to `DI` that
    has no route.
+4. Three adjacent boxes per triplicated register, placed where an
+   unconstrained run of the same netlist put that register's copies
+   (`flow/tmr_boxes.py`, each box sized for a third of its tiles' cells).
+   Every copy then stays near its consumers and no two copies of a register
+   share a box. On the clocking trial both runs routed and every clock was
+   met, but the check after routing found 8 of 2,079 copy cells, LUTs beside
+   a box edge, outside their boxes:
 
-The script now constrains the copies to stripes before placement and, before
-routing, reports the cells left outside instead of moving them
-(`TMR_REPAIR=1` moves them). Runs without regions, such as run 4, are
-`make pnr TMR_REGIONS=0 PLACER=static SEED=2`. `flow/check_tmr_sites.py` checks the
-stripes after routing. The copies are separate flip-flops after synthesis
-(`tools/check_tmr.py`: 189 triplicated registers, 1,947 bits, 5,841
-flip-flops in netlist 3), but their placement in separate regions is not
+   ```
+   tmr_boxes: 2079 copy cells of 1 registers checked
+   tmr_boxes: clocks.supervision.g_copy[0].u_copy.next_LUT4_Z_32_B_LUT4_Z of copy 0 sits at X33/Y40 outside X17-32/Y36-52
+   tmr_boxes: FAIL, 8 errors
+   ```
+
+   On netlist 4 the static placer's strict legalisation of 193 registers'
+   boxes did not finish in 30 minutes (run 5d).
+
+The release flow still constrains the copies to stripes before placement
+and, before routing, reports the cells left outside instead of moving them
+(`TMR_REPAIR=1` moves them). Runs without regions, such as runs 4 and 6, are
+`make pnr TMR_REGIONS=0`. `flow/check_tmr_sites.py` checks the stripes after
+routing. The copies are separate flip-flops after synthesis
+(`tools/check_tmr.py`: 193 triplicated registers, 2,005 bits, 6,015
+flip-flops at commit ee06625), but their placement in separate regions is not
 met.
+
+## Area rework, netlists 4 and 5
+
+With the device 90 % full the router could not finish, so every unit was cut
+before the next run, without removing function. Each change kept its unit's
+ports, timing and results, passed its unit testbench and the top-level
+testbench, and is recorded in the unit's own run record. The largest single
+saving came from triplicated registers written every cycle: a constant write
+enable on `tmr_register` does not reach into its kept copies, so each copy
+kept a feedback multiplexer of two LUT4 a bit. Such registers are now
+`tmr_load_register` (`rtl/common`), which folds the hold into the next value
+from the voted state.
+
+| Unit | Netlist 3 | Netlist 5 | Change | Record |
+|---|---|---|---|---|
+| Link receivers, deskew, CRC | 22,778 | 19,688 | one deskew row encoder, shared correction terms, smaller training vote | `runs/ooc-link.md`, `runs/ooc-link-compact.md` |
+| Datapath | 18,904 | 14,470 | grouped candidate selection, merge-tree crossbar, narrower rounding | `runs/ooc-datapath.md` |
+| Register file | 10,942 | 9,866 | shared table counter, split ECC sort, one-hot table read, always-loaded copies | `runs/ooc-control.md` |
+| History and readout | 9,230 | 6,079 | always-loaded copies, one correcting stage per reader | `runs/ooc-readout.md` |
+| Register bus | 3,498 | 3,514 | none | |
+| Transmitters | 1,679 | 1,717 | ring release through a falling-edge flop | |
+| Clock unit | 1,691 | 1,693 | none | |
+| Decision, board services | 1,357 | 1,128 | none | |
+| Top level's own logic | 236 | 158 | | |
+| Total, LUT4 + 2 x CCU2C | 70,315 | 58,313 | | |
+
+Netlist 4 (commit 6a2bca0) held the link, readout and datapath changes and
+gave 60,431. Netlist 5 is commit 27bba47, synthesized in 18.5 minutes. It has
+48,609 LUT4, 4,852 CCU2C, 54,827 flip-flops, 155 DP16KD, 95 MULT18X18D and 54
+DPR16X4, which nextpnr packs into 62,289 of 83,640 logic cells (74 %). Two
+later commits change a few flip-flops of the ring releases (62bf4a3 and
+ee06625) and no other logic, and were not synthesized for place and route.
+The synthesis of the landed commit gives 58,562 LUT4 equivalents and 62,544
+packed logic cells.
+
+## Place and route of netlists 4 and 5
+
+Every run used the real LPF and `--85k --package CABGA381 --speed 8`. Runs 5
+were made on netlist 4 while netlist 5 was being cut, runs 6 on netlist 5.
+Runs 6f and 6g used `flow/pnr.sh` as committed in a827dc9, the others the
+`flow/pnr.sh` of 27bba47 with the placer, router and scripts named, or, for
+6b, 6c and 6e, the same nextpnr command with the options named.
+
+| Run | Netlist | Placer, router, copy regions, seed | Outcome |
+|---|---|---|---|
+| 5a | 4 | static, router2, none, 1 | placed (annealing 893 s); router2 fell to 1,953 overused wires at iteration 19 and rose to 6,852 by iteration 33, stopped |
+| 5b | 4 | static, router2, four-row stripes, 2 | legalisation into the stripes took the wire length from 542,000 to 998,000, then the annealing stayed at its first iteration for 25 minutes, stopped |
+| 5c | 4 | heap, router2, none, 3 | placed in about an hour; router2 fell to 7,273 at iteration 12 and rose to 10,013 by iteration 18, stopped |
+| 5d | 4 | static, router2, boxes from 5a's placement, 4 | 193 registers constrained; strict legalisation did not finish in 30 minutes, stopped |
+| 6a | 5 | static, router2, none, 1 | placed; 21,000 to 24,000 overused wires at iterations 7 to 11, stopped |
+| 6b | 5 | static, router2 with congestion maps, none, 5 | placed; 12,300 to 13,100 overused wires at iterations 9 to 13, stopped |
+| 6c | 5 | static, placement only, none, 6 | RAM legalisation stayed at 15.5 % overlap for 25 minutes, stopped |
+| 6d | 5 | static, router1, none, 7 | placed; router1 still had 97,500 of 263,800 arcs left after 82 minutes of routing, stopped |
+| 6e | 5 | heap with `--placer-heap-beta 0.75`, router2, none, 8 | placed in about 40 minutes; 24,300 overused wires at iteration 6, stopped |
+| 6f | 5 | static, router1, none, 9 | placed; 13,900 arcs left after 33 minutes of routing when this record was written |
+| 6g | 5 | static, router1, none, 10 | placed (annealing 650 s) and every arc routed in 1,654 s, 47 minutes in all; three clock nets had no global line, so the routing check failed and no routed netlist or bitstream was written |
+
+router2 lowers its overuse for ten to twenty iterations and then raises it
+again on every placement, with or without copy regions. Its congestion maps
+(run 6b, iteration 6) put most of the overuse in the middle of the die,
+columns 56 to 104 and rows 40 to 56, between the DSP and EBR rows where the
+datapath sits. By net, the datapath (7,949), the receivers (7,331), the
+readout (4,563) and the register file (4,195) share it, and the single
+worst net is `aligned.valid`, which enables about a thousand registers of
+the datapath and the history. router1 finished what router2 could not, on one of three placements (run
+6g), but the image is still not fully routed. nextpnr gives a global line
+between 0 and 7 to every clock that reaches a pin it does not count as a
+clock pin, which includes the clock pins of DP16KD and MULT18X18D and the
+inputs of DCSC, and when those eight lines are used up it skips the clock
+without a message. The image has ten such clocks: the four PLL outputs that
+the two DCSC switches take, `core_clk` and `ctrl_clk` (table and histogram
+EBRs, multipliers), `sclk_left` and `sclk_right` (deskew EBRs) and
+`eth_rx_clk` and `eth_tx_clk` (register bus FIFOs). `sclk_tx` took one of the
+eight lines as well, although it needs none. The last three in nextpnr's
+order were left out, and `flow/check_routing.py` caught them after routing:
+
+```
+Info:     routing clock net sclk_right using global 7
+Info:     routing clock net u_clocks.ref_global using global 8
+check_routing: net eth_rx_clk with 720 loads has no routing
+check_routing: net eth_tx_clk with 2210 loads has no routing
+check_routing: net sclk_left with 11569 loads has no routing
+check_routing: 3 unrouted nets
+```
+
+The clocking trial has the same clock nets, but without the EBRs and
+multipliers most of them reach no such pin, so it did not meet this. The fix must bring the count to eight: feeding the
+backup input of the core switch from the `eth_tx_clk` buffer, which carries
+the same local PLL output, saves one line, and moving the register bus's
+receive EBR port into the transmit clock domain behind a small flip-flop
+FIFO saves another. Neither was made in this round.
+
+Run 6g's timing is therefore without the clock tree of those three nets. It
+is the first full-size routed timing of the image:
+
+```
+ERROR: Max frequency for clock                'core_clk': 54.63 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock               'sclk_left': 85.97 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock              'sclk_right': 108.75 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                 'sclk_tx': 159.13 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock                'ctrl_clk': 75.94 MHz (PASS at 62.50 MHz)
+Info: Max frequency for clock              'eth_tx_clk': 128.14 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock              'eth_rx_clk': 141.34 MHz (PASS at 125.00 MHz)
+```
+
+| Clock | Worst path | Logic | Routing | Cause |
+|---|---|---|---|---|
+| core_clk | `locked_core` synchronizer to `latency_unverified` in `link_rx_all` | 6.76 ns | 11.54 ns | the arrival-phase check of all thirteen links in one cycle, through carry chains, for a flag that only has to settle within a few frames |
+| sclk_left | `left_phase_count` copy to the training enables of link 8's pairs | 1.84 ns | 9.80 ns | one shared phase counter drives the training logic of every left receiver across the left half |
+| sclk_right | `right_phase_count` copy to a deskew row reset of link 4 | 1.40 ns | 7.79 ns | the same on the right |
+| ctrl_clk | `table_select` copy to a fit table's port enable | 3.45 ns | 9.71 ns | the table select decoded once and sent to 60 table RAMs |
+
+All four are long routes from one shared register to many sinks, or a long
+cone for a slow flag. Registering the latency check over several cycles and
+giving each receiver its own copy of the phase count (or one more register
+stage near it) are the next changes. Hold is not reported, because nextpnr
+stopped at the failed routing check before its final report.
+
+The placer's estimates after placement hardly moved with the area:
+
+```
+                netlist 4, 5a   netlist 5, 6f   netlist 5, 6g
+core_clk        60.52 MHz       59.88 MHz       59.09 MHz       (125)
+ctrl_clk        48.95 MHz       68.08 MHz       73.29 MHz       (62.5)
+sclk_left       71.49 MHz       58.52 MHz       65.84 MHz       (125)
+sclk_right      95.25 MHz       70.84 MHz       74.81 MHz       (125)
+eth_rx_clk     108.26 MHz      114.47 MHz      104.68 MHz       (125)
+```
+
+So the slow paths are not a matter of fill alone, as the routed paths above show.
+
+![Placement of run 6g](full-size-placement.png)
+
+The picture is drawn by `flow/placement.py` from the sites that
+`flow/placement_dump.py` wrote before routing. Logic tiles are grey-blue,
+EBR orange, DSP purple, and copies 0, 1 and 2 of the triplicated registers
+red, green and blue. The logic fills the whole die, and the copies sit
+wherever their consumers pulled them.
 
 ## What was not run
 
-No full-size bitstream, routed timing, hold check, four-seed comparison or
-routed clock-crossing bound exists yet. There is no placement picture either:
-nextpnr writes the placement only when a run ends, and a placement-only run of
-netlist 3 (`--no-route --write`, static placer, seed 2) was still annealing
-when this record was written.
+No full-size bitstream, complete routing, hold figure, four-seed comparison
+or routed clock-crossing bound exists yet, because no run has passed the
+routing check. The copy regions were not used in any routed run. Run 6f was
+still routing when this record was written and has the same three clocks
+without a global line, since its netlist is the same. Netlist 5 does not hold
+the ring release fixes of commits 62bf4a3 and ee06625 (a few flip-flops);
+the synthesis in CI does.

@@ -1333,7 +1333,10 @@ by amounts that lie within two bits of each other, which removes a common shift.
 needed because a link whose bits arrive close to the middle of a grid bit can report either of two
 phases after a retrain (seen on link 0 with seed 2 after a left reset). The 2-bit move of a wrong
 divider edge still shows on every left link that is not on such a boundary. The flag is also set
-while the timing link is unlocked or nothing is stored.
+while the timing link is unlocked or nothing is stored. The match takes three register stages after
+the arrival phases (difference, per-link and per-pair compare, flag), because a single cycle for all
+thirteen links was the worst ``core_clk`` path of the first routed run and the flag only has to
+settle within a few frames.
 
 Registers and status
 ~~~~~~~~~~~~~~~~~~~~

@@ -550,14 +550,17 @@ module link_rx_all
   // within two bits. The left links only need to know whether the modulo-40 difference is 39, 0
   // or 1 (or 40 and 41, which the signed fold also passes), which we read from the raw 6-bit
   // difference and its borrow. Only the right links form the signed difference.
+  // The flag only has to settle within a few frames, so the check is spread over three register
+  // stages, and the right links compare every pair side by side instead of a running min and max.
   logic [12:0] close;
   logic signed [5:0] difference [LINKS];
+  logic [12:0] usable_held;
   logic left_match;
   logic right_match;
-  logic signed [5:0] right_low;
-  logic signed [5:0] right_high;
+  logic [LINKS-1:0][LINKS-1:0] pair_close;
 
-  always_ff @(posedge core_clk)
+  always_ff @(posedge core_clk) begin
+    usable_held <= usable_now;
     for (int l = 0; l < LINKS; l++) begin
       logic [6:0] raw;
       logic [5:0] wrapped;
@@ -567,25 +570,20 @@ module link_rx_all
       wrapped = raw[6] ? raw[5:0] + 6'd40 : raw[5:0];
       difference[l] <= (wrapped >= 6'd20) ? $signed(wrapped - 6'd40) : $signed(wrapped);
     end
-
-  always_comb begin
-    left_match = 1'b1;
-    right_low = 6'sd19;
-    right_high = -6'sd20;
-    for (int l = 0; l < LINKS; l++)
-      if (usable_now[l]) begin
-        if (!on_right(l)) begin
-          if (!close[l])
-            left_match = 1'b0;
-        end else begin
-          if (difference[l] < right_low)
-            right_low = difference[l];
-          if (difference[l] > right_high)
-            right_high = difference[l];
-        end
-      end
-    right_match = right_high <= right_low + 6'sd2;
   end
+
+  always_ff @(posedge core_clk) begin
+    left_match <= 1'b1;
+    for (int l = 0; l < LINKS; l++)
+      if (usable_held[l] && !on_right(l) && !close[l])
+        left_match <= 1'b0;
+    for (int i = 0; i < LINKS; i++)
+      for (int j = 0; j < LINKS; j++)
+        pair_close[i][j] <= !(on_right(i) && on_right(j) && usable_held[i] && usable_held[j])
+                            || ($signed(7'(difference[i])) - $signed(7'(difference[j])) <= 7'sd2);
+  end
+
+  assign right_match = &pair_close;
 
   always_ff @(posedge core_clk) begin
     timing_locked <= locked_core[TIMING_LINK];

@@ -95,7 +95,9 @@ Each item is open. The run or file that shows it is named.
    of that run, without those three clock trees: `core_clk` 54.6 MHz,
    `sclk_left` 86.0 MHz and `sclk_right` 108.8 MHz against 125 MHz, the
    others met. Each worst path is a long route from one shared register to
-   many sinks, or the arrival-phase check of all links in one cycle. router2
+   many sinks, or the arrival-phase check of all links in one cycle, which
+   has since been spread over three register stages but not yet placed and
+   routed. router2
    diverged on every placement of netlists 4 and 5. Hold, four seeds and the
    bitstream are not reported.
 2. **The device is fuller than the plan.** Netlist 5 gives 58,313 LUT4

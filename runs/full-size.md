@@ -246,9 +246,10 @@ Info: Max frequency for clock              'eth_rx_clk': 141.34 MHz (PASS at 125
 | ctrl_clk | `table_select` copy to a fit table's port enable | 3.45 ns | 9.71 ns | the table select decoded once and sent to 60 table RAMs |
 
 All four are long routes from one shared register to many sinks, or a long
-cone for a slow flag. Registering the latency check over several cycles and
-giving each receiver its own copy of the phase count (or one more register
-stage near it) are the next changes. Hold is not reported, because nextpnr
+cone for a slow flag. After this run the latency check was spread over three
+register stages, with the right links compared pair by pair; no full-size
+run has timed that yet. Giving each receiver its own copy of the phase count
+(or one more register stage near it) is the next change. Hold is not reported, because nextpnr
 stopped at the failed routing check before its final report.
 
 The placer's estimates after placement hardly moved with the area:

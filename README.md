@@ -61,9 +61,12 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 
 Each figure below names the run record it comes from, and each run record
 names the commit or netlist it was made from. The testbench results are those
-of commit ee06625 (`make lint`, the unit testbenches and the top-level
-testbench, run by hand before landing, and CI on the landed commit); the
-full-size figures come from netlist 5 of `runs/full-size.md` (commit 27bba47).
+of commit fad7c23 (lint, the link unit testbenches and all top-level
+scenarios were run on it by hand; the other unit testbenches, fault
+injection smoke test, synthesis checks and planted faults on a827dc9, which
+differs from it only in the latency check of `link_rx_all`), and CI runs the
+whole set on the landed commit. The full-size figures come from netlist 5 of
+`runs/full-size.md` (commit 27bba47).
 What is met and what is open, in short:
 
 | Item | State |

@@ -187,7 +187,7 @@ Runs 6f and 6g used `flow/pnr.sh` as committed in a827dc9, the others the
 | 6c | 5 | static, placement only, none, 6 | RAM legalisation stayed at 15.5 % overlap for 25 minutes, stopped |
 | 6d | 5 | static, router1, none, 7 | placed; router1 still had 97,500 of 263,800 arcs left after 82 minutes of routing, stopped |
 | 6e | 5 | heap with `--placer-heap-beta 0.75`, router2, none, 8 | placed in about 40 minutes; 24,300 overused wires at iteration 6, stopped |
-| 6f | 5 | static, router1, none, 9 | placed; 13,900 arcs left after 33 minutes of routing when this record was written |
+| 6f | 5 | static, router1, none, 9 | placed; 138 arcs left after 45 minutes of routing, still rerouting them when this record was written |
 | 6g | 5 | static, router1, none, 10 | placed (annealing 650 s) and every arc routed in 1,654 s, 47 minutes in all; three clock nets had no global line, so the routing check failed and no routed netlist or bitstream was written |
 
 router2 lowers its overuse for ten to twenty iterations and then raises it

@@ -62,10 +62,13 @@ check-pins: synth
 check-tmr: synth
 	python3 tools/check_tmr.py $(FULL)/$(FULL_TOP).json
 
+# The pack stops before placement, once the global lines are checked
 pack: synth
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(FULL)/$(FULL_TOP).json \
-	    --lpf constraints/ztrig.lpf --pack-only --log $(FULL)/pack.log > $(FULL)/pack.out 2>&1
+	CHECK_GLOBALS_ONLY=1 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(FULL)/$(FULL_TOP).json \
+	    --lpf constraints/ztrig.lpf --pre-place flow/check_globals.py --log $(FULL)/pack.log \
+	    > $(FULL)/pack.out 2>&1 || { grep -E "ERROR|check_globals" $(FULL)/pack.out; exit 1; }
 	grep -A40 "Device utilisation" $(FULL)/pack.log | head -45
+	grep "check_globals" $(FULL)/pack.out
 
 check-flow:
 	python3 tools/check_flow.py

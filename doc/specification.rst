@@ -662,13 +662,30 @@ local PLL outputs are on input 0 and the main PLL outputs on input 1. Input 0 is
 at power-up, when the main PLL is still held in reset, and a NEG-mode switch away from a clock
 that never falls would never finish.
 
-Only eight of the sixteen primary clocks can reach a pin that is not a clock pin, such as a PLL
-input or a DCSC input, and nextpnr hands out the global numbers in an order we cannot steer. When
-it runs out of such globals it leaves the net unrouted without an error. The clock tree therefore
-wires the PLL inputs straight from the pins (the right PLL through general routing, 8.8 ns, and
-the local PLL likewise, 7.2 ns), lets nextpnr buffer the four DCSC inputs, and buffers every other
-clock with its own DCCA. ``flow/check_routing.py`` runs after routing and fails on any net that
-has loads but no routing. The trial run record shows the case it caught.
+Only eight of the sixteen primary clocks (lines 0 to 7) can reach a pin that is not a flip-flop,
+distributed RAM or I/O register clock, such as an EBR or multiplier clock or a DCSC input.
+nextpnr hands out the lines in reverse order of the buffers' instance names, gives each of these
+clocks the lowest free line below eight and every other clock the lowest free line, and leaves a
+clock unrouted without an error when no low line is left. The image has eight such clocks:
+
+=====================================  ==================================================
+Clock                                  Pins that need a low line
+=====================================  ==================================================
+main PLL CLKOS, CLKOS2                 DCSC inputs (nextpnr inserts a buffer for each)
+local PLL CLKOS3                       DCSC input (likewise)
+``eth_tx_clk`` (local PLL CLKOS)       core DCSC input, register bus EBRs
+``core_clk``, ``ctrl_clk``             table, histogram and history EBRs, multipliers
+``sclk_left``, ``sclk_right``          deskew EBR write ports
+=====================================  ==================================================
+
+The local PLL's CLKOS reaches the core DCSC through the ``eth_tx_clk`` buffer, so it takes one
+line, not two. The register bus writes its request FIFO on ``eth_tx_clk`` (Register bus), so
+``eth_rx_clk`` needs no low line. The buffers of the clocks in the table are named ``fabric_*``
+and the others ``buffer_*``, so the first sort after the second and are served first. The PLL
+inputs are wired straight from the pins (the right PLL through general routing, 8.8 ns, and the
+local PLL likewise, 7.2 ns). ``flow/check_globals.py`` repeats nextpnr's allocation before
+placement and fails when a clock would get no line, and ``flow/check_routing.py`` runs after
+routing and fails on any net that has loads but no routing.
 
 Module clock_unit
 ~~~~~~~~~~~~~~~~~
@@ -2677,9 +2694,9 @@ The unit spans three clock domains.
 Clock          Logic
 =============  ==========================================================
 eth_rx_clk     RGMII receive (IDDRX1F), MAC receive with FCS check, frame
-               parser and checks, write side of the request FIFO
-eth_tx_clk     request engine, saved replies, ARP and reply builder, MAC
-               transmit with FCS, RGMII transmit (ODDRX1F)
+               parser and checks, write side of the event FIFO
+eth_tx_clk     request FIFO, request engine, saved replies, ARP and reply
+               builder, MAC transmit with FCS, RGMII transmit (ODDRX1F)
 ctrl_clk       register master
 =============  ==========================================================
 
@@ -2687,10 +2704,18 @@ The parser works on the fly and writes only the fields that the engine needs
 (client MAC, IP and port, session, sequence and the operations) into the
 request FIFO. A frame is committed to the FIFO three cycles after its last
 byte, once the FCS and every check have passed, and is rolled back otherwise,
-so the engine never sees part of a frame. The command FIFO carries one
-operation at a time to the register master and the response FIFO brings its
-status and read data back. All three FIFOs are dual-clock FIFOs with
-Gray-coded pointers and two-flop synchronizers.
+so the engine never sees part of a frame. The parser's frame start, byte
+and commit events cross into eth_tx_clk through a sixteen-entry event FIFO,
+and the request FIFO is written and read on eth_tx_clk. That keeps
+eth_rx_clk off the EBR clock pins, which only eight of the device's global
+lines can reach (Clock tree). Sixteen entries cover the eight-cycle round
+trip of its pointers at one event a cycle, and the two clocks differ by a few
+hundred ppm at most, so the event FIFO does not fill in normal operation. If it does, the event is
+lost and the rest of its frame is dropped up to the next frame start. The
+command FIFO carries one operation at a time to the register master and the
+response FIFO brings its status and read data back. The event, command and
+response FIFOs are dual-clock FIFOs with Gray-coded pointers and two-flop
+synchronizers.
 
 ===================  ========================================================
 Module               Job
@@ -2701,7 +2726,7 @@ regbus_rx            preamble, FCS, ARP, IPv4, UDP and request checks
 regbus_frame_fifo    request FIFO with commit and rollback, SECDED words
 regbus_engine        request handling, saved replies, reply RAM and its sweep
 regbus_tx            reply builder, IPv4 checksum, FCS, inter-frame gap
-regbus_cdc_fifo      command and response FIFOs in flip-flops
+regbus_cdc_fifo      event, command and response FIFOs in flip-flops
 regbus_master        register master with its timeout
 ===================  ========================================================
 
@@ -2872,7 +2897,7 @@ correction).
 =================  ===========  ====================  ===========================
 Memory             Size         Written by            Scrubbing
 =================  ===========  ====================  ===========================
-request FIFO       1024 words   eth_rx_clk, per byte  none, a record lives for
+request FIFO       1024 words   eth_tx_clk, per byte  none, a record lives for
                                                       microseconds and is read once
 reply RAM          2048 words   eth_tx_clk engine     one word every 256 idle
                                                       cycles, 4.2 ms a pass
@@ -2904,7 +2929,9 @@ Reset          Effect
 eth_rx_clk     the frame being received is dropped, the request FIFO empties,
                a request still being read from it is abandoned without a
                reply, and a frame whose start of frame delimiter arrives in
-               the 32 cycles after the reset is dropped
+               the 70 cycles after the reset is dropped (32 for the event
+               FIFO, then two for the synchronizer and 32 eth_tx_clk cycles
+               for the request FIFO's writer)
 eth_tx_clk     the saved replies are lost, a request being executed is
                abandoned without a reply, a frame being sent is cut short
 ctrl_clk       the register master stops, operations not yet sent get status

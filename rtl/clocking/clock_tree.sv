@@ -39,20 +39,22 @@ module clock_tree (
     logic right_edge, right_feedback;
     logic backup_edge, backup_core, backup_ctrl, local_feedback;
 
-    // Global buffers. Only eight of the sixteen globals can reach a PLL input or a clock switch,
-    // and nextpnr routes any buffered net that feeds such a pin over a whole global, in an order
-    // we cannot steer. So the PLL inputs and the clock switch inputs are wired straight from the
-    // pins and PLL outputs, and only nets with flip-flop loads are buffered.
+    // Global buffers. nextpnr hands out the sixteen global lines in reverse order of instance
+    // name, and only lines 0 to 7 reach the clock pins of EBRs, multipliers and the clock
+    // switches. Buffers whose clocks reach such pins are named fabric_* so that they sort after
+    // the buffer_* ones and are served first. Each switch input that has no buffer of its own
+    // takes a further low line, so the local PLL's 125 MHz output reaches the core switch
+    // through the eth_tx_clk buffer. flow/check_globals.py checks the count before placement.
     logic eth_tx_clk90_local, left_divided, right_divided, tx_divided;
 
-    DCCA osc_buffer (.CLKI(osc_clk), .CE(1'b1), .CLKO(osc_global));
-    DCCA ref_buffer (.CLKI(ref_clk), .CE(1'b1), .CLKO(ref_global));
-    DCCA backup_core_buffer (.CLKI(backup_core), .CE(1'b1), .CLKO(eth_tx_clk));
-    DCCA eth_tx_clk90_buffer (.CLKI(eth_tx_clk90_local), .CE(1'b1), .CLKO(eth_tx_clk90));
-    DCCA sclk_left_buffer (.CLKI(left_divided), .CE(1'b1), .CLKO(sclk_left));
-    DCCA sclk_right_buffer (.CLKI(right_divided), .CE(1'b1), .CLKO(sclk_right));
-    DCCA sclk_tx_buffer (.CLKI(tx_divided), .CE(1'b1), .CLKO(sclk_tx));
-    DCCA eth_rx_buffer (.CLKI(eth_rx_clk), .CE(1'b1), .CLKO(eth_rx_global));
+    DCCA buffer_osc (.CLKI(osc_clk), .CE(1'b1), .CLKO(osc_global));
+    DCCA buffer_ref (.CLKI(ref_clk), .CE(1'b1), .CLKO(ref_global));
+    DCCA buffer_eth_tx90 (.CLKI(eth_tx_clk90_local), .CE(1'b1), .CLKO(eth_tx_clk90));
+    DCCA buffer_sclk_tx (.CLKI(tx_divided), .CE(1'b1), .CLKO(sclk_tx));
+    DCCA buffer_eth_rx (.CLKI(eth_rx_clk), .CE(1'b1), .CLKO(eth_rx_global));
+    DCCA fabric_eth_tx (.CLKI(backup_core), .CE(1'b1), .CLKO(eth_tx_clk));
+    DCCA fabric_sclk_left (.CLKI(left_divided), .CE(1'b1), .CLKO(sclk_left));
+    DCCA fabric_sclk_right (.CLKI(right_divided), .CE(1'b1), .CLKO(sclk_right));
 
     // Main PLL (ULC): 62.5 MHz in, VCO 500 MHz, zero phase on every output
     (* BEL = "X1/Y4/EHXPLL_UL" *)
@@ -123,7 +125,7 @@ module clock_tree (
     // input 0, the one selected at power-up, because the main PLL is still held in reset then and
     // a switch away from it could never finish.
     DCSC #(.DCSMODE("NEG")) switch_core (
-        .CLK0(backup_core), .CLK1(main_core),
+        .CLK0(eth_tx_clk), .CLK1(main_core),
         .SEL0(!core_backup_select), .SEL1(!core_backup_select), .MODESEL(1'b0),
         .DCSOUT(core_clk)
     );

@@ -174,6 +174,7 @@ module link_rx_all
     logic sclk;
     logic sclk_rst;
     logic edge_clk;
+    logic [3:0] side_phase;
     logic [3:0] phase;
     logic enable;
     logic retrain;
@@ -184,7 +185,7 @@ module link_rx_all
       assign sclk = sclk_right;
       assign sclk_rst = sclk_right_rst;
       assign edge_clk = edge_right;
-      assign phase = right_phase;
+      assign side_phase = right_phase;
       assign enable = enable_right[l];
       assign retrain = retrain_right[l];
       assign training = training_right;
@@ -192,11 +193,20 @@ module link_rx_all
       assign sclk = sclk_left;
       assign sclk_rst = sclk_left_rst;
       assign edge_clk = (l < 4) ? edge_left_bank6 : edge_left_bank7;
-      assign phase = left_phase;
+      assign side_phase = left_phase;
       assign enable = enable_left[l];
       assign retrain = retrain_left[l];
       assign training = training_left;
     end
+
+    // Each link registers its own copy of the side's phase, one count ahead, because a single
+    // counter cannot reach every receiver of a side within one cycle. An upset in the copy lasts
+    // one cycle, since the copy is reloaded from the voted counter every cycle.
+    always_ff @(posedge sclk)
+      if (sclk_rst)
+        phase <= 4'd0;
+      else
+        phase <= (side_phase >= 4'd9) ? 4'd0 : side_phase + 4'd1;
 
     if (l < 8) begin : g_stereo_pins
       assign pins = stereo_rx[3*l +: 3];

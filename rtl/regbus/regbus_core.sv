@@ -72,7 +72,86 @@ module regbus_core (
     .truncate_length
   );
 
-  // request FIFO
+  // Receive events into eth_tx_clk. The request FIFO's RAM is written on eth_tx_clk, because
+  // eth_rx_clk would otherwise need one of the eight global lines that reach EBR clock pins.
+  // Sixteen entries cover the eight-cycle round trip of the pointers at one event a cycle, and
+  // the two clocks differ by a few hundred ppm at most. A lost entry drops its frame up to the
+  // next start, which the request FIFO then overwrites.
+  localparam int EVENT_BITS = 2 + 20;
+
+  logic [1:0]            event_code;
+  logic [19:0]           event_payload;
+  logic                  event_valid;
+  logic                  event_ready;
+  logic                  event_dropping;
+  logic                  event_taken;
+  logic [EVENT_BITS-1:0] event_word;
+  logic                  rx_side_alive;
+
+  always_comb begin
+    event_code = 2'd0;
+    event_payload = {12'd0, frame_byte};
+    if (frame_start) begin
+      event_code = 2'd3;
+    end else if (frame_commit) begin
+      event_code = 2'd2;
+      event_payload = {frame_truncate, truncate_length, frame_kind};
+    end else if (frame_write) begin
+      event_code = 2'd1;
+    end
+  end
+
+  assign event_valid = event_code != 2'd0 && (frame_start || !event_dropping);
+
+  always_ff @(posedge eth_rx_clk)
+    if (eth_rx_rst)
+      event_dropping <= 1'b0;
+    else if (frame_start)
+      event_dropping <= !event_ready;
+    else if (event_valid && !event_ready)
+      event_dropping <= 1'b1;
+
+  // The event FIFO's read side and the request FIFO's writer belong to the receive path, so
+  // they follow the eth_rx_clk reset, not the eth_tx_clk one, and a request that arrives just
+  // after an eth_tx_clk reset is still taken.
+  logic rx_reset_tx;
+
+  regbus_sync #(.WIDTH(1)) u_rx_reset (
+    .clk(eth_tx_clk),
+    .data_in(eth_rx_rst),
+    .data_out(rx_reset_tx)
+  );
+
+  regbus_cdc_fifo #(.WIDTH(EVENT_BITS), .DEPTH_BITS(4)) u_event_fifo (
+    .write_clk(eth_rx_clk),
+    .write_rst(eth_rx_rst),
+    .write_valid(event_valid),
+    .write_data({event_code, event_payload}),
+    .write_ready(event_ready),
+    .write_peer_alive(),
+    .read_clk(eth_tx_clk),
+    .read_rst(rx_reset_tx),
+    .read_valid(event_taken),
+    .read_data(event_word),
+    .read_ready(1'b1),
+    .read_peer_alive(rx_side_alive)
+  );
+
+  logic                  tx_frame_start;
+  logic                  tx_frame_write;
+  logic                  tx_frame_commit;
+  logic [7:0]            tx_frame_byte;
+  logic [7:0]            tx_frame_kind;
+  logic                  tx_frame_truncate;
+  logic [ADDRESS_BITS:0] tx_truncate_length;
+
+  assign tx_frame_start = event_taken && event_word[21:20] == 2'd3;
+  assign tx_frame_commit = event_taken && event_word[21:20] == 2'd2;
+  assign tx_frame_write = event_taken && event_word[21:20] == 2'd1;
+  assign tx_frame_byte = event_word[7:0];
+  assign {tx_frame_truncate, tx_truncate_length, tx_frame_kind} = event_word[19:0];
+
+  // request FIFO, both ports on eth_tx_clk, its writer in reset while the receive side is
   logic                  frame_peer_alive;
   logic                  frame_available;
   logic [ADDRESS_BITS:0] frame_head;
@@ -85,16 +164,16 @@ module regbus_core (
   logic                  frame_flush;
 
   regbus_frame_fifo #(.ADDRESS_BITS(ADDRESS_BITS)) u_frame_fifo (
-    .write_clk(eth_rx_clk),
-    .write_rst(eth_rx_rst),
+    .write_clk(eth_tx_clk),
+    .write_rst(rx_reset_tx || !rx_side_alive),
     .write_alive(),
-    .frame_start,
-    .frame_write,
-    .frame_byte,
-    .frame_commit,
-    .frame_kind,
-    .frame_truncate,
-    .truncate_length,
+    .frame_start(tx_frame_start),
+    .frame_write(tx_frame_write),
+    .frame_byte(tx_frame_byte),
+    .frame_commit(tx_frame_commit),
+    .frame_kind(tx_frame_kind),
+    .frame_truncate(tx_frame_truncate),
+    .truncate_length(tx_truncate_length),
     .frame_overflow(),
     .read_clk(eth_tx_clk),
     .read_rst(eth_tx_rst),

@@ -1,4 +1,4 @@
-// Request FIFO from eth_rx_clk to eth_tx_clk. The writer appends a frame's
+// Request FIFO of the register bus. The writer appends a frame's
 // bytes after a reserved kind byte and either commits the frame, filling in
 // the kind, or drops it, so the reader only ever sees whole records. Words
 // are SECDED protected. The writer side has the alive handshake of

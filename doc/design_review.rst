@@ -243,8 +243,10 @@ Found in verification
        clocks only global lines 0 to 7, so in the first full routing
        sclk_left, eth_rx_clk and eth_tx_clk had no global line.
      - serious
-     - Not made yet: two fewer such clocks, by feeding the core switch's
-       backup input from the eth_tx_clk buffer and moving the register
-       bus's receive EBR port into the transmit clock domain.
-     - ``flow/check_routing.py`` after every full-size run
-       (``runs/full-size.md``, run 6g)
+     - The core switch's backup input comes from the eth_tx_clk buffer and
+       the register bus writes its request FIFO on eth_tx_clk behind an
+       event FIFO, which leaves eight such clocks. Their buffers are named
+       to sort first in nextpnr's order.
+     - ``flow/check_globals.py`` before placement (fails on netlist 5),
+       ``flow/check_routing.py`` after routing, the register bus unit
+       testbench (``runs/full-size.md``, runs 6g and 7)

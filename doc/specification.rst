@@ -2929,9 +2929,10 @@ Reset          Effect
 eth_rx_clk     the frame being received is dropped, the request FIFO empties,
                a request still being read from it is abandoned without a
                reply, and a frame whose start of frame delimiter arrives in
-               the 70 cycles after the reset is dropped (32 for the event
-               FIFO, then two for the synchronizer and 32 eth_tx_clk cycles
-               for the request FIFO's writer)
+               the 58 cycles after the reset is dropped (32 for the event
+               FIFO's writer, two for the synchronizer and 32 eth_tx_clk
+               cycles for the request FIFO's writer, less the eight cycles
+               in which a frame start crosses the event FIFO)
 eth_tx_clk     the saved replies are lost, a request being executed is
                abandoned without a reply, a frame being sent is cut short
 ctrl_clk       the register master stops, operations not yet sent get status
@@ -2997,6 +2998,19 @@ reply frame field by field. The directed tests cover ARP, 64 writes in one
 request, reads, repeats, malformed packets of each kind, a domain in reset, a
 missing acknowledge, and a reset of each clock domain alone, both in
 mid-traffic and with a request sent in the first cycle after it ends.
+
+Three sweeps check the receive crossing. The frame start of a request is
+placed at every eth_rx_clk cycle from 1 to 110 after an eth_rx_clk reset, and
+every frame inside the window of the Resets table must be dropped without a
+register write, every later one answered. The same is done from 150 cycles
+before to 40 cycles after an eth_tx_clk reset. Bursts of long requests with
+the shortest inter-frame gap are sent with eth_rx_clk 5 % and 15 % faster
+than eth_tx_clk, where the request FIFO and, at 15 %, the event FIFO fill.
+The register write log must then hold whole requests only, each executed at
+most once, and every lost request must be answered on its repeat. At 15 %
+that holds for requests of up to 15 writes, because a longer request overruns
+the event FIFO even alone, and a longer one must be answered correctly or not
+executed at all.
 
 A short Icarus run (``make -C tb/unit/regbus xcheck``) holds every input at a
 known value, releases the resets and checks that req, the ECC pulses and the

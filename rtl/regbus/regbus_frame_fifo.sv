@@ -103,7 +103,7 @@ module regbus_frame_fifo
       committed <= '0;
       base <= '0;
       write_pointer <= '0;
-      frame_overflow <= 1'b0;
+      frame_overflow <= 1'b1;
     end else if (frame_start) begin
       base <= committed;
       write_pointer <= committed + 1'b1;

@@ -29,7 +29,9 @@ CASES := $(ROOT)/tests/cases/murphi_restarted_script.txt \
 
 all: lint sim xcheck
 
-test: all
+# Keep going after a failing target, so that lint and xcheck still report
+test:
+	$(MAKE) -k all
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) $(MODELS) --top-module regbus_top

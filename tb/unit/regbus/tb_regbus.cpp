@@ -4,6 +4,7 @@
 #include "verilated.h"
 #include "verilated_vcd_c.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -11,6 +12,7 @@
 #include <fstream>
 #include <functional>
 #include <map>
+#include <memory>
 #include <set>
 #include <sstream>
 #include <string>
@@ -163,6 +165,7 @@ struct RegisterFile {
     std::map<uint16_t, int> writes;
     std::set<uint16_t> in_reset;
     std::set<uint16_t> silent;
+    std::vector<std::pair<uint16_t, uint32_t>> log;
     int delay = 2;
     int waited = 0;
     bool acked = false;
@@ -176,13 +179,19 @@ public:
     RegisterFile registers;
 
     // clocks in ps
-    const uint64_t rx_period = 8000;
-    const uint64_t tx_period = 7999;
+    const uint64_t rx_period;
+    const uint64_t tx_period;
     const uint64_t ctrl_period = 16003;
     uint64_t next_rx = 1000;
     uint64_t next_tx = 500;
-    uint64_t next_tx90 = 500 + 7999 / 4;
+    uint64_t next_tx90;
     uint64_t next_ctrl = 3000;
+
+    // Rising edges of each Ethernet clock are counted. A release is the
+    // first rising edge that samples the reset low.
+    uint64_t rx_cycles = 0;
+    uint64_t rx_release = 0, tx_release_time = 0;
+    uint64_t sfd_cycle = 0, sfd_time = 0;
 
     // line to the board, one nibble per rx clock edge, a byte starting on
     // a rising edge
@@ -201,7 +210,8 @@ public:
     // reset controls, in cycles of each domain
     int hold_rx = 0, hold_tx = 0, hold_ctrl = 0;
 
-    Bench() {
+    explicit Bench(uint64_t rx = 8000, uint64_t tx = 7999)
+        : rx_period(rx), tx_period(tx), next_tx90(500 + tx / 4) {
         top.mac_address = BOARD_MAC;
         top.ip_address = BOARD_IP;
         top.eth_rx_rst = 1;
@@ -210,6 +220,10 @@ public:
         hold_rx = hold_tx = hold_ctrl = 20;
         top.eval();
     }
+
+    // The delimiter's first nibble is marked, so that the edge sampling it
+    // can be recorded. The mark is not driven on the pins.
+    static const uint8_t SFD_MARK = 0x20;
 
     void send_frame(const Bytes& frame, bool corrupt_fcs = false) {
         Bytes wire(7, 0x55);
@@ -222,7 +236,36 @@ public:
             line.push_back(0x10 | (value & 0xF));
             line.push_back(0x10 | (value >> 4));
         }
+        line[line.size() - 2 * wire.size() + 14] |= SFD_MARK;
         for (int k = 0; k < 24; k++) line.push_back(0);
+    }
+
+    // The delimiter of a frame sent on an idle line is sampled on the eighth
+    // rising rx edge from now, so idle cycles go first to place it later.
+    void send_frame_at(const Bytes& frame, uint64_t rising_edges_from_now) {
+        for (uint64_t k = 8; k < rising_edges_from_now; k++) {
+            line.push_back(0);
+            line.push_back(0);
+        }
+        send_frame(frame);
+    }
+
+    // time of the n-th rising edge of a clock from now, n from 1
+    uint64_t rx_rising_time(uint64_t n) const {
+        uint64_t first = top.eth_rx_clk ? next_rx + rx_period / 2 : next_rx;
+        return first + (n - 1) * rx_period;
+    }
+
+    uint64_t tx_rising_time(uint64_t n) const {
+        uint64_t first = top.eth_tx_clk ? next_tx + (tx_period - tx_period / 2) : next_tx;
+        return first + (n - 1) * tx_period;
+    }
+
+    // rising rx edges from now up to and including the first one after time t
+    uint64_t rx_edges_until_after(uint64_t t) const {
+        uint64_t n = 1;
+        while (rx_rising_time(n) <= t) n++;
+        return n;
     }
 
     void rx_edge(bool rising) {
@@ -240,7 +283,16 @@ public:
         top.rgmii_rx_ctl = (next >> 4) & 1;
         top.eval();
         top.eth_rx_clk = rising;
+        if (rising) {
+            rx_cycles++;
+            if (next & SFD_MARK) {
+                sfd_cycle = rx_cycles;
+                sfd_time = now;
+            }
+        }
         if (rising && hold_rx > 0 && --hold_rx == 0) top.eth_rx_rst = 0;
+        if (rising && !top.eth_rx_rst && !rx_release) rx_release = rx_cycles;
+        if (top.eth_rx_rst) rx_release = 0;
         top.eval();
     }
 
@@ -261,6 +313,7 @@ public:
                     if (top.write) {
                         r.value[top.address] = top.write_data;
                         r.writes[top.address]++;
+                        r.log.push_back({top.address, top.write_data});
                     } else {
                         top.read_data = r.value.count(top.address) ? r.value[top.address] : 0;
                     }
@@ -317,6 +370,8 @@ public:
         } else if (t == next_tx) {
             top.eth_tx_clk = !top.eth_tx_clk;
             if (top.eth_tx_clk && hold_tx > 0 && --hold_tx == 0) top.eth_tx_rst = 0;
+            if (top.eth_tx_clk && !top.eth_tx_rst && !tx_release_time) tx_release_time = now;
+            if (top.eth_tx_rst) tx_release_time = 0;
             top.eval();
             next_tx += top.eth_tx_clk ? tx_period / 2 : tx_period - tx_period / 2;
         } else if (t == next_tx90) {
@@ -734,6 +789,269 @@ static void test_resets(Bench& bench) {
     check(bench.bad_frames <= 1, "tx reset in mid-reply: at most the cut frame is bad");
 }
 
+// receive event crossing
+
+typedef std::vector<std::pair<uint16_t, uint32_t>> WriteLog;
+
+// Cuts a write log into executions of whole requests. Every request writes
+// its own addresses, so a run that is not exactly one request's writes, in
+// order, comes from a partial or mixed frame.
+static bool split_log(const WriteLog& log, const std::vector<std::vector<Operation>>& requests,
+                      std::vector<int>& executions, std::string& problem) {
+    std::map<uint16_t, size_t> first_address;
+    for (size_t k = 0; k < requests.size(); k++)
+        for (const Operation& op : requests[k])
+            if (op.write) {
+                first_address[op.address] = k;
+                break;
+            }
+    executions.assign(requests.size(), 0);
+    size_t at = 0;
+    while (at < log.size()) {
+        auto owner = first_address.find(log[at].first);
+        if (owner == first_address.end()) {
+            problem = "write to " + std::to_string(log[at].first) + " starts no request";
+            return false;
+        }
+        for (const Operation& op : requests[owner->second]) {
+            if (!op.write) continue;
+            if (at >= log.size() || log[at].first != op.address || log[at].second != op.data) {
+                problem = "request " + std::to_string(owner->second) + " executed in part";
+                return false;
+            }
+            at++;
+        }
+        executions[owner->second]++;
+    }
+    return true;
+}
+
+// An executed reply that matches its request in every operation
+static bool reply_matches(const Reply& r, uint32_t session, uint32_t sequence, const std::vector<Operation>& ops,
+                          const RegisterFile& registers) {
+    if (!r.ok || r.session != session || r.sequence != sequence || r.status != 0 || r.count != (int)ops.size())
+        return false;
+    std::map<uint16_t, uint32_t> written;
+    for (size_t i = 0; i < ops.size(); i++) {
+        const Operation& op = ops[i];
+        if (r.op_code[i] != (op.write ? 2 : 1) || r.op_address[i] != op.address || r.op_status[i] != 0) return false;
+        uint32_t expect = op.data;
+        if (op.write) {
+            written[op.address] = op.data;
+        } else if (written.count(op.address)) {
+            expect = written[op.address];
+        } else {
+            auto stored = registers.value.find(op.address);
+            expect = stored == registers.value.end() ? 0 : stored->second;
+        }
+        if (r.op_data[i] != expect) return false;
+    }
+    return true;
+}
+
+// Writes to addresses of their own, then a read of the first one
+static std::vector<Operation> burst_request(int index, int writes) {
+    std::vector<Operation> ops;
+    for (int i = 0; i < writes; i++)
+        ops.push_back({true, (uint16_t)(0x2000 + 64 * index + i), 0xA5000000u | (uint32_t)index << 12 | i});
+    ops.push_back({false, (uint16_t)(0x2000 + 64 * index), 0});
+    return ops;
+}
+
+// eth_rx_clk well above eth_tx_clk, far beyond the crystal tolerance, with
+// long requests back to back at the shortest inter-frame gap. Frames lost to
+// a full request FIFO or event FIFO come back through the host's repeat,
+// except those too long to pass the event FIFO at this rate on their own.
+static void test_fast_rx(uint64_t rx_period, const std::vector<int>& sizes, int longest_recovered) {
+    std::unique_ptr<Bench> fast(new Bench(rx_period, 8000));
+    Bench& bench = *fast;
+    bench.run_for(2000000);
+    Host host(bench);
+    host.clients["a"] = client_a;
+    std::string name = "fast-rx-" + std::to_string(rx_period) + ": ";
+
+    const int count = sizes.size();
+    std::vector<std::vector<Operation>> requests;
+    for (int k = 0; k < count; k++) requests.push_back(burst_request(k, sizes[k]));
+
+    // burst, one host program a request, each with its own session
+    for (int k = 0; k < count; k++) host.send("a", 0x7000 + k, 1, requests[k]);
+    std::vector<int> replies(count, 0);
+    bool well_formed = true, matching = true;
+    Bytes frame;
+    while (host.next_frame(frame, 200000000)) {
+        Reply r = parse_reply(frame, client_a);
+        int k = (int)r.session - 0x7000;
+        if (!r.ok || k < 0 || k >= count) {
+            well_formed = false;
+            continue;
+        }
+        replies[k]++;
+        if (!reply_matches(r, r.session, 1, requests[k], bench.registers)) matching = false;
+    }
+    int answered = 0;
+    for (int k = 0; k < count; k++) answered += replies[k] > 0;
+    std::printf("%s%d of %d back-to-back requests answered\n", name.c_str(), answered, count);
+    check(well_formed, name + "every reply well formed");
+    check(matching, name + "every reply matches its request");
+
+    std::vector<int> executions;
+    std::string problem;
+    bool whole = split_log(bench.registers.log, requests, executions, problem);
+    check(whole, name + "burst executed in whole requests" + (whole ? "" : " (" + problem + ")"));
+    bool once = true;
+    for (int k = 0; whole && k < count; k++) once = once && executions[k] == replies[k] && replies[k] <= 1;
+    check(whole && once, name + "answered requests executed once, lost ones never");
+
+    // the host repeats every lost request, one at a time
+    std::string unrecovered;
+    std::vector<bool> recovered(count, false);
+    int too_long_lost = 0;
+    for (int k = 0; k < count; k++) {
+        if (replies[k]) continue;
+        bool got = false;
+        for (int attempt = 0; attempt < 3 && !got; attempt++) {
+            host.send("a", 0x7000 + k, 1, requests[k]);
+            Bytes repeat;
+            if (!host.next_frame(repeat, 200000000)) continue;
+            got = reply_matches(parse_reply(repeat, client_a), 0x7000 + k, 1, requests[k], bench.registers);
+            check(got, name + "repeat of request " + std::to_string(k) + " answered correctly");
+        }
+        recovered[k] = got;
+        if (!got && sizes[k] <= longest_recovered) unrecovered += " " + std::to_string(k);
+        if (!got && sizes[k] > longest_recovered) too_long_lost++;
+    }
+    check(unrecovered.empty(), name + "lost requests answered on repeat (not" + unrecovered + ")");
+    if (longest_recovered < *std::max_element(sizes.begin(), sizes.end()))
+        check(too_long_lost > 0, name + "a long request is lost in the event FIFO on its own");
+    whole = split_log(bench.registers.log, requests, executions, problem);
+    once = whole;
+    for (int k = 0; whole && k < count; k++) once = once && executions[k] == (replies[k] || recovered[k] ? 1 : 0);
+    check(whole && once,
+          name + "every request executed once at most after repeats" + (whole ? "" : " (" + problem + ")"));
+
+    Reply r = transact(bench, client_a, 0x7100, 1, {{true, 0x2F00, 77}, {false, 0x2F00, 0}});
+    check(r.ok && r.status == 0 && r.count == 2 && r.op_data[1] == 77 && bench.registers.writes[0x2F00] == 1,
+          name + "normal request after the burst");
+    check(bench.bad_frames == 0, name + "no bad frame from the board");
+}
+
+// Delimiter positions after an eth_rx_clk reset, cycle 1 being the first
+// rising edge that samples the reset low. The Resets table drops a frame
+// whose delimiter arrives in the 58 cycles after the reset.
+static void test_rx_reset_window(Bench& bench) {
+    const int window = 58;
+    Host host(bench);
+    host.clients["a"] = client_a;
+    uint32_t sequence = 0;
+    std::string placement, broken;
+
+    // 0 dropped and not executed, 1 answered and executed once, -1 anything else
+    auto attempt = [&](int cycle) {
+        sequence++;
+        uint16_t address = 0x3000 + sequence;
+        std::vector<Operation> ops = {{true, address, sequence}, {false, address, 0}};
+        size_t logged = bench.registers.log.size();
+        const int hold = 20;
+        bench.reset_rx(hold);
+        bench.send_frame_at(udp_frame(client_a, request_payload(0xF1, sequence, ops)), hold + cycle - 1);
+        Bytes frame;
+        bool got = host.next_frame(frame, 60000000);
+        bench.run_for(20000000);
+        if (bench.sfd_cycle - bench.rx_release + 1 != (uint64_t)cycle) placement += " " + std::to_string(cycle);
+        WriteLog writes(bench.registers.log.begin() + logged, bench.registers.log.end());
+        int outcome = -1;
+        if (!got && writes.empty())
+            outcome = 0;
+        else if (got && bench.received.empty() && writes.size() == 1 && writes[0].first == address &&
+                 writes[0].second == sequence &&
+                 reply_matches(parse_reply(frame, client_a), 0xF1, sequence, ops, bench.registers))
+            outcome = 1;
+        if (outcome < 0) {
+            Reply r = got ? parse_reply(frame, client_a) : Reply();
+            std::string reply = !got ? "no reply" : r.ok ? "wrong reply" : "reply with bad " + r.problem;
+            broken += " " + std::to_string(cycle) + " (" + reply + ", " + std::to_string(writes.size()) + " writes)";
+        }
+        bench.received.clear();
+        return outcome;
+    };
+
+    int first_answered = 0;
+    bool single_boundary = true;
+    std::string inside_answered;
+    for (int cycle = 1; cycle <= 110; cycle++) {
+        int outcome = attempt(cycle);
+        if (outcome == 1 && cycle <= window) inside_answered += " " + std::to_string(cycle);
+        if (outcome == 1 && !first_answered) first_answered = cycle;
+        if (outcome != 1 && first_answered) single_boundary = false;
+    }
+    check(placement.empty(), "rx-window: delimiter placed as asked (off at" + placement + ")");
+    check(broken.empty(), "rx-window-partial: no frame executed in part or answered wrongly (at" + broken + ")");
+    check(inside_answered.empty(), "rx-window-length: delimiter in cycles 1 to " + std::to_string(window) + " dropped (answered at" +
+                                       inside_answered + ")");
+    check(single_boundary, "rx-window: every frame after the first answered one answered");
+    check(attempt(2 * window) == 1, "rx-window: delimiter at cycle " + std::to_string(2 * window) + " answered");
+    if (first_answered)
+        std::printf("rx-window: first answered delimiter at cycle %d after the reset\n", first_answered);
+}
+
+// Requests on the pins around the end of an eth_tx_clk reset. Offset 0 puts
+// the delimiter on the first rising rx edge after the release. A record
+// committed while the reader is in reset may be skipped, but a frame whose
+// last byte arrives after the release must be answered.
+static void test_tx_reset_first_cycle(Bench& bench) {
+    Host host(bench);
+    host.clients["a"] = client_a;
+    uint32_t sequence = 0;
+    std::string late_lost, broken, placement;
+    int early_answered = 0;
+
+    for (int offset = -150; offset <= 40; offset++) {
+        sequence++;
+        uint16_t address = 0x3800 + 4 * sequence;
+        std::vector<Operation> ops = {{true, address, sequence},
+                                      {true, (uint16_t)(address + 1), ~sequence},
+                                      {true, (uint16_t)(address + 2), sequence << 8},
+                                      {false, (uint16_t)(address + 1), 0}};
+        Bytes request = udp_frame(client_a, request_payload(0xF2, sequence, ops));
+        size_t logged = bench.registers.log.size();
+
+        const int hold = 200;
+        bench.reset_tx(hold);
+        uint64_t release = bench.tx_rising_time(hold);
+        uint64_t first = bench.rx_edges_until_after(release);
+        uint64_t arrival = bench.rx_rising_time(first + offset);
+        bench.send_frame_at(request, first + offset);
+        Bytes frame;
+        bool got = host.next_frame(frame, 100000000);
+        bench.run_for(20000000);
+        if (bench.tx_release_time != release || bench.sfd_time != arrival)
+            placement += " " + std::to_string(offset);
+
+        WriteLog writes(bench.registers.log.begin() + logged, bench.registers.log.end());
+        WriteLog expected;
+        for (const Operation& op : ops)
+            if (op.write) expected.push_back({op.address, op.data});
+        bool whole = got ? bench.received.empty() && writes == expected &&
+                               reply_matches(parse_reply(frame, client_a), 0xF2, sequence, ops, bench.registers)
+                         : writes.empty();
+        bench.received.clear();
+        if (!whole) broken += " " + std::to_string(offset);
+
+        // the last FCS byte is sampled this many edges after the delimiter
+        int last_byte = offset + (int)request.size() + 4;
+        if (!got && last_byte >= 0) late_lost += " " + std::to_string(offset);
+        if (got && offset < 0) early_answered++;
+        if (offset == 0) check(got && whole, "tx-release: request in the first rx cycle after answered");
+    }
+    check(placement.empty(), "tx-release: delimiter placed as asked (off at" + placement + ")");
+    check(broken.empty(), "tx-release: every request answered in full or not executed (not at" + broken + ")");
+    check(late_lost.empty(), "tx-release: every frame ending after the release answered (lost at" + late_lost + ")");
+    std::printf("tx-release: %d of 150 frames starting before the release answered\n", early_answered);
+    Reply r = transact(bench, client_a, 0xF2, sequence + 1, {{true, 0x37FF, 5}});
+    check(r.ok && r.status == 0 && bench.registers.writes[0x37FF] == 1, "tx-release: normal request afterwards");
+}
+
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
     Bench bench;
@@ -753,6 +1071,13 @@ int main(int argc, char** argv) {
     test_malformed(bench);
     test_domain_reset(bench);
     test_resets(bench);
+    test_rx_reset_window(bench);
+    test_tx_reset_first_cycle(bench);
+
+    // At 6800 ps requests of 31 writes were seen to pass the event FIFO on
+    // their own and 47 were not, so only the short ones must come back.
+    test_fast_rx(7600, {63, 40, 63, 24, 63, 63, 32, 63, 16, 63, 48, 63}, 63);
+    test_fast_rx(6800, {63, 15, 47, 8, 63, 31, 15, 63, 4, 47, 15, 63}, 15);
 
     if (bench.trace) bench.trace->close();
     std::printf("%d passed, %d failed\n", passed, failed);

@@ -2929,9 +2929,9 @@ Reset          Effect
 eth_rx_clk     the frame being received is dropped, the request FIFO empties,
                a request still being read from it is abandoned without a
                reply, and a frame whose start of frame delimiter arrives in
-               the 58 cycles after the reset is dropped (32 for the event
+               the 57 cycles after the reset is dropped (32 for the event
                FIFO's writer, two for the synchronizer and 32 eth_tx_clk
-               cycles for the request FIFO's writer, less the eight cycles
+               cycles for the request FIFO's writer, less the nine cycles
                in which a frame start crosses the event FIFO)
 eth_tx_clk     the saved replies are lost, a request being executed is
                abandoned without a reply, a frame being sent is cut short

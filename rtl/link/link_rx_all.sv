@@ -415,13 +415,24 @@ module link_rx_all
       timing_lead <= marker_lead;
   end
 
-  // alignment point
+  // Alignment point in frames and cycles. The division by ten takes two stages, the tens by
+  // compares and then the remainder, because in one cycle it does not meet core_clk. The point
+  // only changes with its register, so the extra cycle costs nothing.
+  logic [6:0] alignment_held;
   logic [3:0] alignment_phase;
   logic [2:0] alignment_frames;
 
+  function automatic logic [2:0] tens(logic [6:0] value);
+    tens = 3'd0;
+    for (int step = 1; step < 8; step++)
+      if (value >= 7'(10 * step))
+        tens = 3'(step);
+  endfunction
+
   always_ff @(posedge core_clk) begin
-    alignment_frames <= 3'(alignment_core / 7'd10);
-    alignment_phase <= 4'(alignment_core % 7'd10);
+    alignment_held <= alignment_core;
+    alignment_frames <= tens(alignment_core);
+    alignment_phase <= 4'(alignment_held - {alignment_frames, 3'b000} - {3'b000, alignment_frames, 1'b0});
     read_start <= !core_rst && phase_count == alignment_phase;
     read_frame <= frame_count - 20'(alignment_frames);
   end

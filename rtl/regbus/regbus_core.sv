@@ -88,25 +88,28 @@ module regbus_core (
   logic [EVENT_BITS-1:0] event_word;
   logic                  rx_side_alive;
 
-  always_comb begin
-    event_code = 2'd0;
-    event_payload = {12'd0, frame_byte};
-    if (frame_start) begin
-      event_code = 2'd3;
+  // events registered once, because the frame start decode sits right behind the I/O register
+  always_ff @(posedge eth_rx_clk) begin
+    event_code <= 2'd0;
+    event_payload <= {12'd0, frame_byte};
+    if (eth_rx_rst) begin
+      event_code <= 2'd0;
+    end else if (frame_start) begin
+      event_code <= 2'd3;
     end else if (frame_commit) begin
-      event_code = 2'd2;
-      event_payload = {frame_truncate, truncate_length, frame_kind};
+      event_code <= 2'd2;
+      event_payload <= {frame_truncate, truncate_length, frame_kind};
     end else if (frame_write) begin
-      event_code = 2'd1;
+      event_code <= 2'd1;
     end
   end
 
-  assign event_valid = event_code != 2'd0 && (frame_start || !event_dropping);
+  assign event_valid = event_code != 2'd0 && (event_code == 2'd3 || !event_dropping);
 
   always_ff @(posedge eth_rx_clk)
     if (eth_rx_rst)
       event_dropping <= 1'b0;
-    else if (frame_start)
+    else if (event_code == 2'd3)
       event_dropping <= !event_ready;
     else if (event_valid && !event_ready)
       event_dropping <= 1'b1;

@@ -938,9 +938,9 @@ static void test_fast_rx(uint64_t rx_period, const std::vector<int>& sizes, int 
 
 // Delimiter positions after an eth_rx_clk reset, cycle 1 being the first
 // rising edge that samples the reset low. The Resets table drops a frame
-// whose delimiter arrives in the 58 cycles after the reset.
+// whose delimiter arrives in the 57 cycles after the reset.
 static void test_rx_reset_window(Bench& bench) {
-    const int window = 58;
+    const int window = 57;
     Host host(bench);
     host.clients["a"] = client_a;
     uint32_t sequence = 0;

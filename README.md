@@ -61,12 +61,10 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 
 Each figure below names the run record it comes from, and each run record
 names the commit or netlist it was made from. The testbench results are those
-of commit fad7c23 (lint, the link unit testbenches and all top-level
-scenarios were run on it by hand; the other unit testbenches, fault
-injection smoke test, synthesis checks and planted faults on a827dc9, which
-differs from it only in the latency check of `link_rx_all`), and CI runs the
-whole set on the landed commit. The full-size figures come from netlist 5 of
-`runs/full-size.md` (commit 27bba47).
+of commit b9bf3d1 (lint, the register bus, link and link_compact unit
+testbenches and all top-level scenarios were run on it by hand), and CI runs
+the whole set on the landed commit. The full-size figures come from netlist 6
+of `runs/full-size.md` (commit 6c39027), run 7a.
 What is met and what is open, in short:
 
 | Item | State |
@@ -77,7 +75,7 @@ What is met and what is open, in short:
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the link blocks, crossbar, segment phi, candidate selection, decision path, register bus, peripherals; missed for the register file core side, the readout unit and the whole datapath (see known issues) |
 | Top-level testbench against the model | all 19 scenarios pass, no listed misses (`tests/known_misses.txt`) |
-| Full-size place and route | placed on seven runs; one run routed every net but three clocks, which nextpnr left without a global line, so there is no complete routing, bitstream or hold figure yet (`runs/full-size.md`, run 6g, with a placement picture) |
+| Full-size place and route | placed and completely routed on seed 1 (run 7a of `runs/full-size.md`, with a placement picture); hold met, setup failed on four clocks, so the flow stops before packing; five other seeds were still routing when the record was written |
 | 125 MHz on the full device, hold, four seeds | not met (see known issues) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; 295 samples in CI on the current one (`runs/fault-injection.md`) |
@@ -87,27 +85,26 @@ What is met and what is open, in short:
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image is not completely routed and does not close 125 MHz.**
-   In run 6g of `runs/full-size.md` router1 routed every arc of netlist 5,
-   but nextpnr gives clocks that reach EBR, multiplier or DCSC pins only
-   global lines 0 to 7, and the image has ten such clocks, so `sclk_left`,
-   `eth_rx_clk` and `eth_tx_clk` were left without a global line and the
-   routing check failed. The fix needs two fewer such clocks (the core
-   switch's backup input from the `eth_tx_clk` buffer, and the register
-   bus's receive EBR port in the transmit clock domain). The routed timing
-   of that run, without those three clock trees: `core_clk` 54.6 MHz,
-   `sclk_left` 86.0 MHz and `sclk_right` 108.8 MHz against 125 MHz, the
-   others met. Each worst path is a long route from one shared register to
-   many sinks, or the arrival-phase check of all links in one cycle, which
-   has since been spread over three register stages but not yet placed and
-   routed. router2
-   diverged on every placement of netlists 4 and 5. Hold, four seeds and the
-   bitstream are not reported.
-2. **The device is fuller than the plan.** Netlist 5 gives 58,313 LUT4
-   equivalents (48,609 LUT4 and 4,852 carry cells), 54,827 flip-flops, 155
+1. **The full image does not close 125 MHz.** Run 7a of
+   `runs/full-size.md` placed and routed netlist 6 completely on seed 1 in
+   84 minutes, with no hold violation, but setup fails: `core_clk` 99.3 MHz,
+   `sclk_left` 93.8 MHz, `sclk_right` 117.9 MHz and `eth_rx_clk` 116.0 MHz
+   against 125 MHz; `eth_tx_clk` (125.5 MHz), `sclk_tx` and `ctrl_clk` are
+   met. Without `--timing-allow-fail` nextpnr then exits with an error, so
+   `make full` produces no bitstream (ecppack on the routed configuration,
+   run by hand, packs). The `core_clk` and `eth_rx_clk` worst paths were
+   changed after the run (b9bf3d1) and not yet placed and routed. The
+   receiver worst paths are mostly routing inside one receiver's training
+   logic, which meets 167 MHz out of context. router1 spends a third of its
+   time on the last few hundred arcs in the congested middle of the die,
+   and five other seeds had not finished routing after 70 minutes; router2
+   diverged on every placement of netlists 4 and 5.
+2. **The device is fuller than the plan.** Netlist 6 gives 58,658 LUT4
+   equivalents (48,916 LUT4 and 4,871 carry cells), 55,168 flip-flops, 155
    DP16KD and 95 MULT18X18D, against the requirements' estimate of 52,700
-   LUTs. nextpnr packs that into 74 % of the logic cells (62,289 of 83,640). The cut from
-   70,315 in netlist 3 is recorded unit by unit in `runs/full-size.md`. The
+   LUTs. nextpnr packs that into 74.7 % of the logic cells (62,500 of
+   83,640). The cut from 70,315 in netlist 3 is recorded unit by unit in
+   `runs/full-size.md`. The
    link receivers (19,700 with deskew, 8,400 estimated) are still the largest
    overrun, and the compact receiver misses its own LUT targets
    (`runs/ooc-link-compact.md`).
@@ -175,10 +172,12 @@ Each item is open. The run or file that shows it is named.
     the frames the testbench checks.
 13. **Stored arrival phases** are kept in the receivers, but the top level
     does not bring them out, so `STORED_PHASE` reads zero.
-14. **Divider release path.** Its routed delay is bounded by
-    `flow/clock_paths.py` after routing, which so far passed only on the
-    clocking trial (1.7 ns against a 4 ns limit). The ring release fix relies
-    on that bound.
+14. **Divider release path.** The ring release fix relies on a routed
+    bound of the left and transmit divider releases, which
+    `flow/clock_paths.py` checks after each routing (1.88 and 1.55 ns
+    against 4 ns in run 7a). It has no bound of its own for the right
+    divider's release (5.92 ns in run 7a), because nothing on the right needs
+    a fixed phase (`doc/specification.rst`, Right receivers after a relock).
 15. **Repeated code.** The first link receiver (`rtl/link/link_receiver.sv`)
     is kept only as the reference of the compact receiver's side-by-side
     test, several units carry their own copy of the triplicated-register

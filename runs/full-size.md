@@ -273,12 +273,99 @@ EBR orange, DSP purple, and copies 0, 1 and 2 of the triplicated registers
 red, green and blue. The logic fills the whole die, and the copies sit
 wherever their consumers pulled them.
 
+## Complete routing, netlist 6
+
+Netlist 6 is commit 6c39027, synthesized in 17.9 minutes. It holds the
+three-stage latency check of fad7c23, the ring release fixes, the clock line
+fix below and a registered copy of the side's frame phase in each link. It
+has 48,916 LUT4 and 4,871 CCU2C (58,658 LUT4 equivalents), 55,168
+flip-flops, 155 DP16KD, 95 MULT18X18D and 54 DPR16X4, packed into 62,500 of
+83,640 logic cells (74.7 %).
+
+The clock line fix brings the clocks that reach EBR, multiplier or DCSC pins
+down to eight. The core switch's backup input now comes from the
+`eth_tx_clk` buffer, which carries the same local PLL output, and the
+register bus writes its request FIFO on `eth_tx_clk` behind an event FIFO.
+The buffers of those eight clocks are named so that nextpnr, which takes
+buffers in reverse order of name, serves them first. `flow/check_globals.py`
+repeats nextpnr's allocation before placement. On netlist 5 it failed with
+the same three clocks that run 6g lost (`nextpnr-ecp5 ... --json netlist 5
+--pre-place flow/check_globals.py`, exit code 1):
+
+```
+check_globals: clock sclk_left reaches DP16KD.CLKA but lines 0 to 7 are taken
+check_globals: clock eth_rx_clk reaches DP16KD.CLKA but lines 0 to 7 are taken
+check_globals: clock eth_tx_clk reaches DP16KD.CLKA, DP16KD.CLKB but lines 0 to 7 are taken
+check_globals: 14 clock buffers, 3 problems
+```
+
+On netlist 6 it passes, and nextpnr's own allocation in the runs below is
+the same:
+
+```
+check_globals: line  4 core_clk (fabric)
+check_globals: line  5 sclk_right (fabric)
+check_globals: line  6 sclk_left (fabric)
+check_globals: line  7 eth_tx_clk (fabric)
+check_globals: line  8 sclk_tx (clock pins only)
+check_globals: 13 clock buffers, 0 problems
+```
+
+Six seeds were started side by side with `flow/pnr.sh` of 6c39027 (static
+placer, router1, no copy regions).
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 7a | 1 | placed (annealing 888 s), routed in 3,393 s, 84 minutes in all; every net routed, hold met, setup failed on four clocks, so nextpnr exited with an error and `flow/pnr.sh` did not pack |
+| 7b | 2 | still routing after 70 minutes of routing, 14,900 arcs left |
+| 7c | 3 | still routing after 70 minutes of routing, 43,700 arcs left |
+| 7d | 4 | still routing after 71 minutes of routing, 8,900 arcs left |
+| 7e | 10 | still routing after 71 minutes of routing, 104,900 arcs left |
+| 7f | 11 | still routing after 72 minutes of routing, 61,400 arcs left |
+
+Run 7a is the first complete routing of the image. router1 needed about 40
+minutes for all but a few hundred arcs and 23 more for those, which fought
+over the congested middle of the die. `flow/check_routing.py` found no
+unrouted net and `flow/clock_paths.py` no failure. The routed timing
+against run 6g (which lacked three clock trees):
+
+| Clock | Target | Run 6g | Run 7a | Setup slack, run 7a |
+|---|---|---|---|---|
+| core_clk | 125 MHz | 54.63 MHz | 99.30 MHz | -2.07 ns |
+| sclk_left | 125 MHz | 85.97 MHz | 93.84 MHz | -2.66 ns |
+| sclk_right | 125 MHz | 108.75 MHz | 117.88 MHz | -0.48 ns |
+| eth_rx_clk | 125 MHz | 141.34 MHz | 116.05 MHz | -0.62 ns |
+| eth_tx_clk | 125 MHz | 128.14 MHz | 125.52 MHz | 0.03 ns |
+| sclk_tx | 125 MHz | 159.13 MHz | 168.86 MHz | 2.08 ns |
+| ctrl_clk | 62.5 MHz | 75.94 MHz | 79.67 MHz | 3.45 ns |
+
+nextpnr reports no hold violation. Without `--timing-allow-fail`, which the
+flow never uses, nextpnr ends with an error when setup fails, so the flow
+stops before ecppack. `ecppack --compress` on run 7a's `routed.config`, run
+by hand, packed a bitstream of 1,698,715 bytes; it is not committed and not
+a release result. The worst path of each failing clock:
+
+| Clock | Worst path | Logic | Routing | Cause and change |
+|---|---|---|---|---|
+| core_clk | `alignment_core` to `alignment_phase` in `link_rx_all` | 3.66 ns | 6.01 ns | the alignment point divided by ten in one cycle through carry chains; now a compare stage and a remainder stage (b9bf3d1) |
+| sclk_left | `run_length` to `best_end` in pair 1 of link 0 | 1.08 ns | 9.18 ns | five LUT levels of the training vote, with two hops of 3.6 and 3.2 ns inside one pair's logic; not changed |
+| eth_rx_clk | RGMII data register to the event FIFO | 1.44 ns | 6.78 ns | the frame start decode and the drop logic between the I/O register and the FIFO; the events are now registered once (b9bf3d1) |
+| sclk_right | link 4's phase copy to `best_end` in pair 1 | 1.26 ns | 6.83 ns | the phase decode into the pass logic of the training vote; not changed |
+
+Logic is the LUT and carry delay, without the 0.40 ns clock-to-output of
+the first flip-flop. The phase copies removed run 6g's shared-counter paths: the left and right
+worst paths now start inside one receiver. Their routing is still most of
+the delay, and the receiver alone reaches 177.7 MHz out of context
+(`runs/ooc-link-compact.md`), so the loss is in placement at full size. The
+routed clock crossings are all below 8.3 ns (`ctrl_clk` to `core_clk`), and
+the divider release paths are 1.88 ns (left) and 1.55 ns (transmit) against
+the 4 ns limit.
+
+![Placement of run 7a](full-size-placement-7a.png)
+
 ## What was not run
 
-No full-size bitstream, complete routing, hold figure, four-seed comparison
-or routed clock-crossing bound exists yet, because no run has passed the
-routing check. The copy regions were not used in any routed run. Run 6f was
-still routing when this record was written and has the same three clocks
-without a global line, since its netlist is the same. Netlist 5 does not hold
-the ring release fixes of commits 62bf4a3 and ee06625 (a few flip-flops);
-the synthesis in CI does.
+No run has met timing, so there is no release bitstream and no four-seed
+comparison. The copy regions were not used in any routed run. Netlist 6 does
+not hold the request FIFO writer fix of 725bd59 (one flip-flop's clear
+value) or the two timing changes of b9bf3d1.

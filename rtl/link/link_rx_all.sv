@@ -40,6 +40,7 @@ module link_rx_all
   output logic [12:0]           header_error,
   output logic [12:0]           crc_error,
   output logic [12:0][5:0]      arrival_phase,
+  output logic [12:0][5:0]      stored_phase,
   output logic                  latency_unverified_status,
 
   // core_clk
@@ -651,8 +652,10 @@ module link_rx_all
   always_ff @(posedge ctrl_clk) begin
     header_error <= header_error_left | header_error_right;
     crc_error <= crc_error_left | crc_error_right;
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINKS; l++) begin
       arrival_phase[l] <= arrival[l];
+      stored_phase[l] <= stored[l];
+    end
     latency_unverified_status <= latency_unverified;
   end
 

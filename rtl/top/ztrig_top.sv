@@ -104,6 +104,7 @@ module ztrig_top
   logic                      phase_store;
   logic signed [7:0]         output_trim;
   logic [ALL_LINKS-1:0][5:0] arrival_phase;
+  logic [ALL_LINKS-1:0][5:0] stored_phase;
   logic [32:0][6:0]          pair_tap;
   logic [32:0][5:0]          pair_offset;
   logic [ALL_LINKS-1:0]      header_error, crc_error;
@@ -148,7 +149,7 @@ module ztrig_top
     .link_enable, .retrain_request(link_retrain),
     .frames_per_tap, .tap_step, .alignment_point, .phase_store,
     .locked(link_locked), .pair_tap, .pair_offset, .header_error, .crc_error,
-    .arrival_phase, .latency_unverified_status,
+    .arrival_phase, .stored_phase, .latency_unverified_status,
     .aligned, .ecc_event(deskew_ecc), .accept_valid, .accept_frame,
     .frame_phase, .frame_number, .timing_locked, .timing_lead, .latency_unverified
   );
@@ -228,7 +229,7 @@ module ztrig_top
     .soft_reset, .domain_reset,
     .pll_locked(clock_status[2:0]), .reference_good(clock_status[3]),
     .latency_unverified(latency_unverified_status),
-    .link_locked, .arrival_phase, .pair_tap, .pair_offset, .stored_phase('0),
+    .link_locked, .arrival_phase, .pair_tap, .pair_offset, .stored_phase,
     .header_error, .crc_error,
     .link_enable, .link_retrain, .frames_per_tap, .tap_step, .alignment_point, .phase_store,
     .output_trim, .z_window(), .inside_threshold(), .outside_threshold(),

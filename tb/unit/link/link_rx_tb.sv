@@ -272,6 +272,7 @@ module link_rx_tb;
     .header_error,
     .crc_error,
     .arrival_phase,
+    .stored_phase(),
     .latency_unverified_status,
     .aligned,
     .ecc_event,

@@ -183,6 +183,7 @@ module link_tx_tb;
     .header_error,
     .crc_error,
     .arrival_phase,
+    .stored_phase(),
     .latency_unverified_status,
     .aligned,
     .ecc_event,

@@ -186,6 +186,6 @@ Each item is open. The run or file that shows it is named.
     buffer banks share decode stages. The cycle-by-cycle comparisons of the
     reworked datapath units against their earlier versions were one-off
     benches and are not kept.
-16. **CI time.** `make -j3 test` took 38 minutes in the last CI run, mostly
-    the synthesis of the whole image (about 20 minutes), against the aim of
-    twenty.
+16. **CI time.** The last CI run took 1,942 s (32 minutes), mostly the
+    synthesis of the whole image (about 18 minutes, of which `opt_expr`
+    and `memory_libmap` take 5 minutes), against the aim of twenty.

@@ -39,7 +39,8 @@ The test command, which CI runs through `.ci/run`:
 It lints the RTL, runs the model's unit tests and its DPI test, checks that the
 committed tables match their generator, runs the unit testbenches and the
 top-level testbench, synthesizes the whole image with Yosys, checks the pins
-and the triplicated flip-flops, packs the netlist for the device with nextpnr,
+and the triplicated flip-flops, packs the netlist for the device with nextpnr
+and checks its allocation of global clock lines (`flow/check_globals.py`),
 checks the flow settings and runs the planted faults of `tests/mutations.csv`.
 
 Outside CI:

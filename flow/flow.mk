@@ -41,7 +41,7 @@ trial:
 	    --output $(TRIAL)/clocking_trial.json -- env FLOW_TOP=clocking_trial FLOW_FILES=trial/clocking/files.f \
 	    FLOW_OUT=$(TRIAL) yosys -q -l $(TRIAL)/yosys.log -c flow/synth.tcl
 	$(STAGE) trial-pnr --stamp $(TRIAL)/pnr.stage --input $(TRIAL)/clocking_trial.json --input constraints/ztrig.lpf \
-	    --input flow/pnr.sh --input flow/check_globals.py --input flow/placement_dump.py --input flow/post_route.py --input flow/check_routing.py --input flow/clock_paths.py --input flow/tmr_regions.py --output $(TRIAL)/image.bit \
+	    --input flow/pnr.sh --input flow/check_globals.py --input flow/release_boxes.py --input flow/placement_dump.py --input flow/post_route.py --input flow/check_routing.py --input flow/clock_paths.py --input flow/tmr_regions.py --output $(TRIAL)/image.bit \
 	    -- env PRE_PLACE=flow/tmr_regions.py flow/pnr.sh $(TRIAL)/clocking_trial.json constraints/ztrig.lpf $(TRIAL) 1
 	python3 flow/report.py $(TRIAL)/report.json $(TRIAL)/nextpnr.log --title "Clocking trial" --output $(TRIAL)/summary.md
 	python3 flow/placement.py $(TRIAL)/routed.json $(TRIAL)/placement.png
@@ -57,7 +57,7 @@ synth:
 
 pnr: synth
 	$(STAGE) pnr-$(SEED) --stamp $(FULL)/seed$(SEED)/pnr.stage --input $(FULL)/$(FULL_TOP).json \
-	    --input constraints/ztrig.lpf --input flow/pnr.sh --input flow/check_globals.py --input flow/placement_dump.py --input flow/post_route.py --input flow/check_routing.py --input flow/clock_paths.py --input flow/tmr_regions.py \
+	    --input constraints/ztrig.lpf --input flow/pnr.sh --input flow/check_globals.py --input flow/release_boxes.py --input flow/placement_dump.py --input flow/post_route.py --input flow/check_routing.py --input flow/clock_paths.py --input flow/tmr_regions.py \
 	    --output $(FULL)/seed$(SEED)/image.bit -- env $(if $(filter 1,$(TMR_REGIONS)),PRE_PLACE=flow/tmr_regions.py) \
 	    flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(FULL)/seed$(SEED) $(SEED)
 

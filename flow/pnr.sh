@@ -14,13 +14,13 @@ export PLACEMENT_DUMP="$out/placed.json"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf "$lpf" \
     --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
-    --pre-place "$FLOW_DIR/check_globals.py" \
+    --pre-place "$FLOW_DIR/check_globals.py" --pre-place "$FLOW_DIR/release_boxes.py" \
     ${PRE_PLACE:+--pre-place "$PRE_PLACE" --pre-route "$PRE_PLACE"} \
     --pre-route "$FLOW_DIR/placement_dump.py" \
     --post-route "$(dirname "$0")/post_route.py" \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 \
-    || { grep -E "ERROR|check_globals|check_routing|clock_paths" "$out/nextpnr.out" >&2; exit 1; }
-grep -E "check_globals|check_routing|clock_paths" "$out/nextpnr.out"
+    || { grep -E "ERROR|check_globals|release_boxes|check_routing|clock_paths" "$out/nextpnr.out" >&2; exit 1; }
+grep -E "check_globals|release_boxes|check_routing|clock_paths" "$out/nextpnr.out"
 
 ecppack --compress "$out/routed.config" "$out/image.bit"

@@ -203,11 +203,12 @@ module link_rx_all
     // Each link registers its own copy of the side's phase, one count ahead, because a single
     // counter cannot reach every receiver of a side within one cycle. An upset in the copy lasts
     // one cycle, since the copy is reloaded from the voted counter every cycle.
-    always_ff @(posedge sclk)
-      if (sclk_rst)
-        phase <= 4'd0;
-      else
-        phase <= (side_phase >= 4'd9) ? 4'd0 : side_phase + 4'd1;
+    link_phase_copy phase_copy (
+      .clk(sclk),
+      .rst(sclk_rst),
+      .count(side_phase),
+      .ahead(phase)
+    );
 
     if (l < 8) begin : g_stereo_pins
       assign pins = stereo_rx[3*l +: 3];

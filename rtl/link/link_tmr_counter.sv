@@ -66,3 +66,24 @@ module link_tmr_counter_copy #(
   end
 
 endmodule
+
+// Registered copy of a voted modulo count, one count ahead. It is a module of its own so that
+// synthesis keeps one copy per user instead of merging them.
+(* keep_hierarchy *)
+module link_phase_copy #(
+  parameter int WIDTH = 4,
+  parameter int MODULUS = 10
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] count,
+  output logic [WIDTH-1:0] ahead
+);
+
+  always_ff @(posedge clk)
+    if (rst)
+      ahead <= '0;
+    else
+      ahead <= (count >= WIDTH'(MODULUS - 1)) ? '0 : count + 1'b1;
+
+endmodule

@@ -76,7 +76,7 @@ What is met and what is open, in short:
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the link blocks, crossbar, segment phi, candidate selection, decision path, register bus, peripherals; missed for the register file core side, the readout unit and the whole datapath (see known issues) |
 | Top-level testbench against the model | all 19 scenarios pass, no listed misses (`tests/known_misses.txt`) |
-| Full-size place and route | placed and completely routed on seed 1 (run 7a of `runs/full-size.md`, with a placement picture); hold met, setup failed on four clocks, so the flow stops before packing; five other seeds were still routing when the record was written |
+| Full-size place and route | netlist 6 placed and completely routed on seeds 1, 2 and 4 (runs 7a, 7b and 7d of `runs/full-size.md`, with a placement picture of 7a); no hold violation, setup failed on four clocks, so the flow stops before packing; three other seeds did not finish routing in 90 minutes |
 | 125 MHz on the full device, hold, four seeds | not met (see known issues) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; 295 samples in CI on the current one (`runs/fault-injection.md`) |
@@ -88,7 +88,8 @@ Each item is open. The run or file that shows it is named.
 
 1. **The full image does not close 125 MHz.** Run 7a of
    `runs/full-size.md` placed and routed netlist 6 completely on seed 1 in
-   84 minutes, with no hold violation, but setup fails: `core_clk` 99.3 MHz,
+   84 minutes, with no hold violation (seeds 2 and 4 also routed), but
+   setup fails: `core_clk` 99.3 MHz,
    `sclk_left` 93.8 MHz, `sclk_right` 117.9 MHz and `eth_rx_clk` 116.0 MHz
    against 125 MHz; `eth_tx_clk` (125.5 MHz), `sclk_tx` and `ctrl_clk` are
    met. Without `--timing-allow-fail` nextpnr then exits with an error, so
@@ -98,8 +99,11 @@ Each item is open. The run or file that shows it is named.
    receiver worst paths are mostly routing inside one receiver's training
    logic, which meets 167 MHz out of context. router1 spends a third of its
    time on the last few hundred arcs in the congested middle of the die,
-   and five other seeds had not finished routing after 70 minutes; router2
-   diverged on every placement of netlists 4 and 5.
+   and three of six seeds had not finished routing after 90 minutes;
+   router2 diverged on every placement of netlists 4 and 5. Netlist 6's
+   per-link phase copies were merged by synthesis, and run 7d's left
+   divider release failed its 4 ns bound; both are fixed in 53f9543 and
+   not yet placed and routed.
 2. **The device is fuller than the plan.** Netlist 6 gives 58,658 LUT4
    equivalents (48,916 LUT4 and 4,871 carry cells), 55,168 flip-flops, 155
    DP16KD and 95 MULT18X18D, against the requirements' estimate of 52,700

@@ -316,12 +316,12 @@ placer, router1, no copy regions).
 
 | Run | Seed | Outcome |
 |---|---|---|
-| 7a | 1 | placed (annealing 888 s), routed in 3,393 s, 84 minutes in all; every net routed, hold met, setup failed on four clocks, so nextpnr exited with an error and `flow/pnr.sh` did not pack |
-| 7b | 2 | still routing after 70 minutes of routing, 14,900 arcs left |
-| 7c | 3 | still routing after 70 minutes of routing, 43,700 arcs left |
-| 7d | 4 | still routing after 71 minutes of routing, 8,900 arcs left |
-| 7e | 10 | still routing after 71 minutes of routing, 104,900 arcs left |
-| 7f | 11 | still routing after 72 minutes of routing, 61,400 arcs left |
+| 7a | 1 | placed (annealing 888 s), routed in 3,393 s, 84 minutes in all; every net routed, no hold violation, setup failed on four clocks, so nextpnr exited with an error and `flow/pnr.sh` did not pack |
+| 7b | 2 | placed (annealing 751 s), routed in 5,227 s; every net routed, setup failed on four clocks |
+| 7c | 3 | stopped after 91 minutes of routing with 29,900 arcs left |
+| 7d | 4 | placed (annealing 721 s), routed in 4,866 s; `flow/clock_paths.py` failed the left divider release (4.44 ns against 4 ns), so no report was written |
+| 7e | 10 | stopped after 93 minutes of routing with 85,900 arcs left |
+| 7f | 11 | stopped after 92 minutes of routing with 46,700 arcs left |
 
 Run 7a is the first complete routing of the image. router1 needed about 40
 minutes for all but a few hundred arcs and 23 more for those, which fought
@@ -339,7 +339,8 @@ against run 6g (which lacked three clock trees):
 | sclk_tx | 125 MHz | 159.13 MHz | 168.86 MHz | 2.08 ns |
 | ctrl_clk | 62.5 MHz | 75.94 MHz | 79.67 MHz | 3.45 ns |
 
-nextpnr reports no hold violation. Without `--timing-allow-fail`, which the
+nextpnr reports no hold violation (it prints a count only when there is
+one). Without `--timing-allow-fail`, which the
 flow never uses, nextpnr ends with an error when setup fails, so the flow
 stops before ecppack. `ecppack --compress` on run 7a's `routed.config`, run
 by hand, packed a bitstream of 1,698,715 bytes; it is not committed and not
@@ -353,7 +354,38 @@ a release result. The worst path of each failing clock:
 | sclk_right | link 4's phase copy to `best_end` in pair 1 | 1.26 ns | 6.83 ns | the phase decode into the pass logic of the training vote; not changed |
 
 Logic is the LUT and carry delay, without the 0.40 ns clock-to-output of
-the first flip-flop. The phase copies removed run 6g's shared-counter paths: the left and right
+the first flip-flop.
+
+Runs 7b and 7d confirm the picture and add two findings:
+
+| Clock | Run 7a | Run 7b | Run 7d |
+|---|---|---|---|
+| core_clk | 99.30 MHz | 97.60 MHz | 94.05 MHz |
+| sclk_left | 93.84 MHz | 83.30 MHz | 100.62 MHz |
+| sclk_right | 117.88 MHz | 113.13 MHz | 116.04 MHz |
+| eth_rx_clk | 116.05 MHz | 101.09 MHz | 93.92 MHz |
+| eth_tx_clk | 125.52 MHz | 132.84 MHz | 132.15 MHz |
+| ctrl_clk | 79.67 MHz | 83.26 MHz | 81.66 MHz |
+
+In run 7b the worst `sclk_left` path starts at link 0's phase copy and ends
+in link 3's training logic. Synthesis had merged the per-link phase
+registers of each side into one, because their inputs are equal, so the
+copies did not exist in netlist 6. Each copy is now a kept module
+(`link_phase_copy`, 53f9543). In run 7d the left divider release took
+4.44 ns from a multiplexer 48 columns from the divider, which the placer had
+pulled towards the core logic, and `flow/clock_paths.py` failed the run as
+it should:
+
+```
+clock_paths: FAIL left_divider_reset -> u_clocks.tree.left_divider: 4.44 ns, limit 4.0 ns
+clock_paths: 10 paths, 1 failures
+```
+
+`flow/release_boxes.py` now constrains each release driver and its flops to
+a box beside the divider before placement. On the clocking trial the two
+releases then took 0.88 and 0.99 ns. nextpnr prints a hold line only when
+it finds a violation, after its critical path reports; the final reports of
+runs 7a, 7b and 7d have none. The phase copies removed run 6g's shared-counter paths: the left and right
 worst paths now start inside one receiver. Their routing is still most of
 the delay, and the receiver alone reaches 177.7 MHz out of context
 (`runs/ooc-link-compact.md`), so the loss is in placement at full size. The

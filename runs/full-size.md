@@ -312,7 +312,8 @@ check_globals: 13 clock buffers, 0 problems
 ```
 
 Six seeds were started side by side with `flow/pnr.sh` of 6c39027 (static
-placer, router1, no copy regions).
+placer, router1, no copy regions), the same command as `make pnr SEED=n
+TMR_REGIONS=0`.
 
 | Run | Seed | Outcome |
 |---|---|---|

@@ -4437,8 +4437,14 @@ reset values and train with the full sweep. Once every link is usable, the
 host stores the arrival phases with ``LINK_CONTROL`` bit 1. The link receivers
 also store them on their own after the first lock, so at bring-up this write
 only repeats them, but after a relock or a link that came back at another
-phase it is what clears ``latency_unverified``. ``STORED_PHASE`` is read only.
-The host writes no
+phase it is what clears ``latency_unverified``. The host reads ``LINK_STATUS``
+and ``STORED_PHASE`` of every link in one request before and after this
+write, after every relock and at the end of the run. Right after a store,
+automatic or written, every locked link must read its arrival phase (0 to
+39) back as stored. Between stores the stored phases must not change, even
+through a relock or a domain reset, and a link that was not disturbed must
+keep its lock and its arrival phase. In ``framing_loss`` the lost link must
+come back at an arrival phase other than its stored one. The host writes no
 ``ALIGNMENT_POINT`` or ``OUTPUT_TRIM``, so the latency check runs on their
 reset values.
 

@@ -172,6 +172,15 @@ module ztrig_tb #(
   bit seen_usable [ALL_LINKS];
   int recent_errors [ALL_LINKS][$];
 
+  // Arrival (LINK_STATUS[13:8]) and stored (STORED_PHASE[5:0]) phases as last read, and as
+  // left by the last store. A disturbed link may come back at another arrival phase.
+  bit read_locked [ALL_LINKS];
+  bit [5:0] read_arrival [ALL_LINKS];
+  bit [5:0] read_stored [ALL_LINKS];
+  bit [5:0] kept_arrival [ALL_LINKS];
+  bit [5:0] kept_stored [ALL_LINKS];
+  bit arrival_kept [ALL_LINKS];
+
   // results
   int mismatches = 0;
   string first_reason = "";
@@ -217,6 +226,7 @@ module ztrig_tb #(
   function automatic void disturb(int link);
     clean_from[link] = NEVER;
     seen_usable[link] = 0;
+    arrival_kept[link] = 0;
   endfunction
 
   function automatic void settle(int link, int budget);
@@ -240,6 +250,7 @@ module ztrig_tb #(
       clean_from[l] = 0;
       ready_by[l] = NEVER;
       seen_usable[l] = 0;
+      arrival_kept[l] = 0;
     end
     for (int p = 0; p < INPUT_PAIRS; p++) begin
       pair_phase[p] = 0;
@@ -1112,10 +1123,94 @@ module ztrig_tb #(
     end
   endtask
 
+  // phase reads, LINK_STATUS and STORED_PHASE of every link in one request
+  task automatic read_phases(input string when, output bit complete);
+    bit replied;
+    bit [15:0] base;
+    bit [31:0] status_word, stored_word;
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      base = REG_LINK_BASE + 16'(16 * l);
+      host.add_op(host.OP_READ, base, 0);
+      host.add_op(host.OP_READ, base + 16'h1, 0);
+    end
+    host.transact(replied);
+    complete = replied && host.reply_packet_status() == 0;
+    if (!complete) begin
+      mismatch($sformatf("no reply to the phase read %s", when));
+      return;
+    end
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      if (host.reply_status(2 * l) != STATUS_OK || host.reply_status(2 * l + 1) != STATUS_OK) begin
+        mismatch($sformatf("phase read of link %0d %s returned status %0d and %0d", l, when,
+                           host.reply_status(2 * l), host.reply_status(2 * l + 1)));
+        complete = 0;
+      end
+      status_word = host.reply_data(2 * l);
+      stored_word = host.reply_data(2 * l + 1);
+      read_locked[l] = status_word[0];
+      read_arrival[l] = status_word[13:8];
+      read_stored[l] = stored_word[5:0];
+    end
+    $write("phases %s at frame %0d, arrival/stored:", when, current_index());
+    for (int l = 0; l < ALL_LINKS; l++)
+      $write(" %0s%0d/%0d", read_locked[l] ? "" : "unlocked ", read_arrival[l], read_stored[l]);
+    $display("");
+  endtask
+
+  // Right after a store every locked link reads its arrival phase back as stored. The
+  // receivers store on their own only once every link is locked.
+  task automatic check_store(input string when, input bit automatic_store);
+    bit complete;
+    read_phases(when, complete);
+    if (!complete)
+      return;
+    if (automatic_store)
+      for (int l = 0; l < ALL_LINKS; l++)
+        if (!read_locked[l]) begin
+          $display("note: link %0d is not locked, so the automatic store is not checked", l);
+          return;
+        end
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      kept_stored[l] = read_stored[l];
+      kept_arrival[l] = read_arrival[l];
+      arrival_kept[l] = read_locked[l];
+      if (!read_locked[l]) begin
+        if (!always_late(l))
+          mismatch($sformatf("link %0d not locked %s", l, when));
+        continue;
+      end
+      if (read_arrival[l] > 39)
+        mismatch($sformatf("link %0d arrival phase %0d %s, beyond 39", l, read_arrival[l], when));
+      if (read_stored[l] != read_arrival[l])
+        mismatch($sformatf("link %0d STORED_PHASE %0d %s, arrival phase %0d", l, read_stored[l], when,
+                           read_arrival[l]));
+    end
+  endtask
+
+  // Stored phases change only on a store, and a link that was not disturbed keeps its lock
+  // and its arrival phase.
+  task automatic check_kept(input string when);
+    bit complete;
+    read_phases(when, complete);
+    if (!complete)
+      return;
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      if (read_stored[l] != kept_stored[l])
+        mismatch($sformatf("link %0d STORED_PHASE %0d %s, %0d after the last store", l, read_stored[l], when,
+                           kept_stored[l]));
+      if (arrival_kept[l] && !read_locked[l])
+        mismatch($sformatf("link %0d not locked %s", l, when));
+      else if (arrival_kept[l] && read_arrival[l] != kept_arrival[l])
+        mismatch($sformatf("link %0d arrival phase %0d %s, %0d at the last store", l, read_arrival[l], when,
+                           kept_arrival[l]));
+    end
+  endtask
+
   // The host confirms the arrival phases that the receivers report (LINK_CONTROL bit 1), which
   // clears latency_unverified.
   task automatic store_phases();
     write_register(REG_LINK_CONTROL, 32'h2);
+    check_store("after the host store", 0);
   endtask
 
   // scenario actions
@@ -1141,6 +1236,7 @@ module ztrig_tb #(
     episodes[episode].end_ps = longint'($time) + longint'(relock_frames) * FRAME_PS;
 
     // The arrival phases after a relock are unconfirmed until the host stores them.
+    check_kept("after the relock");
     store_phases();
     if (episodes[episode].first_lost_ps < 0)
       mismatch($sformatf("no reference-lost block after the removal at %0t", episodes[episode].start_ps));
@@ -1284,6 +1380,10 @@ module ztrig_tb #(
 
         // The link came back at another arrival phase, which latency_unverified reports until
         // the host stores the phases again.
+        check_kept("after the framing loss");
+        if (read_locked[loss_link] && read_arrival[loss_link] == read_stored[loss_link])
+          mismatch($sformatf("link %0d came back at its stored arrival phase %0d", loss_link,
+                             read_arrival[loss_link]));
         store_phases();
       end
       "reference_loss":
@@ -1385,11 +1485,13 @@ module ztrig_tb #(
     bring_up_host();
     wait_links_ready();
     episodes[0].end_ps = longint'($time);
+    check_store("after the automatic store", 1);
     store_phases();
     wait_frames(settle_frames);
     run_scenario(name);
     wait_frames(run_frames);
     wait_frames(14);
+    check_kept("at the end of the run");
     final_checks();
     if (mismatches == 0)
       $display("RESULT %s PASS checked=%0d latency=%0d lost=%0d events=%0d mismatches=0", name,

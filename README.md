@@ -175,8 +175,14 @@ Each item is open. The run or file that shows it is named.
 12. **Physics figures** rest on assumed detector figures and an assumed
     event mix (`runs/physics.md`); they were not compared with the RTL beyond
     the frames the testbench checks.
-13. **Stored arrival phases** are kept in the receivers, but the top level
-    does not bring them out, so `STORED_PHASE` reads zero.
+13. **Testbench weak points.** The stored-phase checks of the top-level
+    testbench compare `STORED_PHASE` with the arrival phase in
+    `LINK_STATUS` and over time, not with an expected value, and skip the
+    comparison after the automatic store if a link is not locked then (it
+    never was in the runs so far). The register bus reset-window sweep was
+    run at nominal clocks and one phase only, and the recovery limit of its
+    15 % clock-offset burst (requests of up to 15 writes) is measured, not
+    derived.
 14. **Divider release path.** The ring release fix relies on a routed
     bound of the left and transmit divider releases, which
     `flow/clock_paths.py` checks after each routing (1.88 and 1.55 ns

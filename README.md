@@ -62,7 +62,7 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 
 Each figure below names the run record it comes from, and each run record
 names the commit or netlist it was made from. The testbench results are those
-of commit b9bf3d1 (lint, the register bus, link and link_compact unit
+of commit 93d7b1a (lint, the register bus, link and link_compact unit
 testbenches and all top-level scenarios were run on it by hand), and CI runs
 the whole set on the landed commit. The full-size figures come from netlist 6
 of `runs/full-size.md` (commit 6c39027), run 7a.

@@ -2,12 +2,14 @@
 # The release must reach the divider within one edge clock period (flow/clock_paths.py), but the
 # placer pulls the release flops towards the core logic, and on one seed the last hop alone took
 # 4.44 ns across the die. The driver of each release net and the flops that feed it are
-# constrained to a box beside the divider.
+# constrained to a box beside the divider. The box is wide because the left receivers' logic
+# fills the edge, and with 8 columns and 6 rows the static placer's strict legalisation stalled
+# on three seeds of six.
 import os
 import re
 
-HALF_WIDTH = int(os.environ.get("RELEASE_BOX_COLUMNS", "8"))
-HALF_HEIGHT = int(os.environ.get("RELEASE_BOX_ROWS", "6"))
+HALF_WIDTH = int(os.environ.get("RELEASE_BOX_COLUMNS", "16"))
+HALF_HEIGHT = int(os.environ.get("RELEASE_BOX_ROWS", "12"))
 
 
 def entries(container):

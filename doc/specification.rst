@@ -4596,8 +4596,10 @@ the line coverage of every file under ``rtl/`` to
 (``iverilog -g2012``). Icarus 13 does not parse the design's SystemVerilog, so
 yosys first elaborates the design (``read_slang``, ``proc``, ``bwmuxmap``) and
 writes it out as Verilog with its processes and memories intact. The ECP5
-primitives come from ``sim/primitives/`` and the multiplier from
-``tb/top/xcheck_cells.v``. The harness holds the data links low, toggles the
+primitives come from ``sim/primitives/`` and the multiplier and block RAM
+from ``tb/top/xcheck_cells.v``. The block RAM model covers only the readout
+buffer's configuration (1024 x 18, port A writing, port B reading through
+its output register) and stops the run on any other. The harness holds the data links low, toggles the
 timing link, runs the clocks with ``+pll_lock_ps=5000000`` and samples every
 control output (``decision_tx``, ``readout_tx``, ``eth_txc``, ``eth_tx_ctl``,
 ``eth_txd``, ``led``, ``eth_mdc``, ``eth_reset_n``, ``flash_cs_n``,

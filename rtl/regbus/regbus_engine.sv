@@ -177,6 +177,12 @@ module regbus_engine
   // reply RAM, one byte per SECDED word, {slot, operation, byte}, read in
   // four cycles like the request FIFO
   logic [17:0]    reply_storage [2048];
+
+  // An EBR starts at zero, which is a valid codeword, and so does the model of it.
+  initial
+    for (int word = 0; word < 2048; word++)
+      reply_storage[word] = '0;
+
   logic           store_write;
   logic [10:0]    store_address;
   logic [7:0]     store_value;

@@ -43,6 +43,10 @@ module regbus_frame_fifo
 
   logic [17:0] storage [DEPTH];
 
+  initial
+    for (int word = 0; word < DEPTH; word++)
+      storage[word] = '0;
+
   // write side
   logic                    write_clear;
   logic [POINTER_BITS-1:0] committed;

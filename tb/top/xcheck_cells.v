@@ -1,4 +1,5 @@
-// Four-state model of the multiplier, which sim/primitives does not cover, for the Icarus run
+// Four-state models of the multiplier and the block RAM, which sim/primitives does not cover, for the
+// Icarus run
 `timescale 1ps/1ps
 
 // 18 x 18 multiplier. Each register stage takes the clock, enable and reset named by its
@@ -135,4 +136,69 @@ module xcheck_mult_register #(
       assign q = value;
     end
   endgenerate
+endmodule
+
+// Block RAM in the one configuration the image uses: 1024 x 18 on both ports, port A writing
+// with both byte enables (ADA0, ADA1) high, port B reading through its output register. The
+// array starts at zero, as a configured EBR does. Any other configuration stops the run.
+module DP16KD (
+  input  CLKA, CEA, OCEA, WEA, RSTA, CSA0, CSA1, CSA2,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  CLKB, CEB, OCEB, WEB, RSTB, CSB0, CSB1, CSB2,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+  parameter integer DATA_WIDTH_A = 18;
+  parameter integer DATA_WIDTH_B = 18;
+  parameter REGMODE_A = "NOREG";
+  parameter REGMODE_B = "NOREG";
+  parameter CSDECODE_A = "0b000";
+  parameter CSDECODE_B = "0b000";
+  parameter WRITEMODE_A = "NORMAL";
+  parameter WRITEMODE_B = "NORMAL";
+  parameter RESETMODE = "SYNC";
+  parameter ASYNC_RESET_RELEASE = "SYNC";
+  parameter CLKAMUX = "CLKA";
+  parameter CLKBMUX = "CLKB";
+  parameter GSR = "ENABLED";
+
+  reg [17:0] memory [0:1023];
+  reg [17:0] port_a_word = 18'd0;
+  reg [17:0] port_b_latch = 18'd0;
+  reg [17:0] port_b_word = 18'd0;
+  wire [9:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
+  wire [9:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4};
+  wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  integer word;
+
+  initial begin
+    if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18 || REGMODE_A != "NOREG" || REGMODE_B != "OUTREG"
+        || WRITEMODE_A != "NORMAL" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+      $fatal(1, "DP16KD model: configuration not modelled");
+    for (word = 0; word < 1024; word = word + 1)
+      memory[word] = 18'd0;
+  end
+
+  always @(posedge CLKA)
+    if (CEA && WEA) begin
+      if (!(ADA0 === 1'b1 && ADA1 === 1'b1))
+        $fatal(1, "DP16KD model: partial byte write not modelled");
+      memory[address_a] <= data_a;
+      port_a_word <= data_a;
+    end
+
+  always @(posedge CLKB) begin
+    if (WEB === 1'b1 && CEB === 1'b1)
+      $fatal(1, "DP16KD model: port B write not modelled");
+    if (CEB)
+      port_b_latch <= memory[address_b];
+    if (OCEB)
+      port_b_word <= port_b_latch;
+  end
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = port_a_word;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = port_b_word;
 endmodule

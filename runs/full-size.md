@@ -396,6 +396,46 @@ the 4 ns limit.
 
 ![Placement of run 7a](full-size-placement-7a.png)
 
+## Netlist 7
+
+Netlist 7 is commit b9bf3d1 (58,707 LUT4 equivalents, 55,184 flip-flops).
+It adds the two-stage alignment point and the registered receive events to
+netlist 6, and still has the merged phase copies. Its runs started before
+`flow/release_boxes.py` existed.
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 8a | 1 | routed in 1,872 s; `flow/clock_paths.py` failed both releases (left 4.14 ns, transmit 4.95 ns against 4 ns) |
+| 8b | 2 | routed in 2,207 s; every net routed, no hold violation, setup failed on three clocks |
+| 8c | 3 | stopped after 56 minutes of routing with 119,300 arcs left |
+| 8d | 4 | RESULT_8D |
+| 8e | 5 | stopped after 60 minutes of routing with 151,600 arcs left |
+| 8f | 7 | routed in 2,847 s; every net routed, no hold violation, setup failed on four clocks |
+
+| Clock | Run 8a | Run 8b | Run 8f |
+|---|---|---|---|
+| core_clk | 116.58 MHz | 117.84 MHz | 120.74 MHz |
+| sclk_left | 95.69 MHz | 98.87 MHz | 81.20 MHz |
+| sclk_right | 120.61 MHz | 110.80 MHz | 111.06 MHz |
+| eth_rx_clk | 107.47 MHz | 157.73 MHz | 99.13 MHz |
+| eth_tx_clk | 140.49 MHz | 127.73 MHz | 131.91 MHz |
+| ctrl_clk | 88.08 MHz | 89.49 MHz | 92.17 MHz |
+
+The alignment path is gone, and `core_clk` rose from 94 to 99 MHz on
+netlist 6 to 117 to 121 MHz. In run 8b its worst path runs from one copy of
+the core frame counter back into the same copy (1.94 ns logic, 6.15 ns
+routing), but through LUTs named after the readout sender's phase sum:
+synthesis shared the same compare of the frame phase between the two units,
+so the counter's next value takes a detour to wherever the sender sits. In
+run 8f it is a route between copies of the history sweep state (1.44 and
+6.45 ns). `eth_rx_clk` is met on one seed and misses on two,
+where the route from the RGMII input register to the MAC address compare
+takes up to 8.5 ns. The receivers' paths still run from the merged phase
+copy of each side into another link's logic. Every worst path of these runs
+is at least three quarters routing, so what is left is mostly placement:
+copies of one register, the pins and their first logic, and one side's
+receivers are placed far apart.
+
 ## What was not run
 
 No run has met timing, so there is no release bitstream and no four-seed

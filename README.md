@@ -65,7 +65,8 @@ names the commit or netlist it was made from. The testbench results are those
 of commit 93d7b1a (lint, the register bus, link and link_compact unit
 testbenches and all top-level scenarios were run on it by hand), and CI runs
 the whole set on the landed commit. The full-size figures come from netlist 6
-of `runs/full-size.md` (commit 6c39027), run 7a.
+of `runs/full-size.md` (commit 6c39027) and netlists 7 and 8 (commits
+b9bf3d1 and 53f9543), runs 7 to 9.
 What is met and what is open, in short:
 
 | Item | State |
@@ -76,7 +77,7 @@ What is met and what is open, in short:
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the link blocks, crossbar, segment phi, candidate selection, decision path, register bus, peripherals; missed for the register file core side, the readout unit and the whole datapath (see known issues) |
 | Top-level testbench against the model | all 19 scenarios pass, no listed misses (`tests/known_misses.txt`) |
-| Full-size place and route | netlist 6 placed and completely routed on seeds 1, 2 and 4 (runs 7a, 7b and 7d of `runs/full-size.md`, with a placement picture of 7a); no hold violation, setup failed on four clocks, so the flow stops before packing; three other seeds did not finish routing in 90 minutes |
+| Full-size place and route | netlists 6 to 8 placed and completely routed on eight seeds (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`); no hold violation, setup fails on two to five clocks, so the flow stops before packing |
 | 125 MHz on the full device, hold, four seeds | not met (see known issues) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; 295 samples in CI on the current one (`runs/fault-injection.md`) |
@@ -86,31 +87,29 @@ What is met and what is open, in short:
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image does not close 125 MHz.** Run 7a of
-   `runs/full-size.md` placed and routed netlist 6 completely on seed 1 in
-   84 minutes, with no hold violation (seeds 2 and 4 also routed), but
-   setup fails: `core_clk` 99.3 MHz,
-   `sclk_left` 93.8 MHz, `sclk_right` 117.9 MHz and `eth_rx_clk` 116.0 MHz
-   against 125 MHz; `eth_tx_clk` (125.5 MHz), `sclk_tx` and `ctrl_clk` are
-   met. Without `--timing-allow-fail` nextpnr then exits with an error, so
-   `make full` produces no bitstream (ecppack on the routed configuration,
-   run by hand, packs). The `core_clk` and `eth_rx_clk` worst paths were
-   changed after the run (b9bf3d1) and not yet placed and routed. The
-   receiver worst paths are mostly routing inside one receiver's training
-   logic, which meets 167 MHz out of context. router1 spends a third of its
-   time on the last few hundred arcs in the congested middle of the die,
-   and three of six seeds had not finished routing after 90 minutes;
-   router2 diverged on every placement of netlists 4 and 5. Netlist 6's
-   per-link phase copies were merged by synthesis, and run 7d's left
-   divider release failed its 4 ns bound; both are fixed in 53f9543 and
-   not yet placed and routed.
-2. **The device is fuller than the plan.** Netlist 6 gives 58,658 LUT4
-   equivalents (48,916 LUT4 and 4,871 carry cells), 55,168 flip-flops, 155
+1. **The full image does not close 125 MHz.** Netlists 6 to 8 of
+   `runs/full-size.md` were placed and completely routed on eight seeds in
+   all, every one without a hold violation, and every one fails setup. The
+   best figures are `core_clk` 121 MHz (run 8f), `sclk_left` 101 MHz and
+   `sclk_right` 122 MHz against 125 MHz; on netlist 8 (run 9a) they are
+   107, 101 and 111 MHz, and `eth_rx_clk`, `eth_tx_clk`, `sclk_tx` and
+   `ctrl_clk` are met. Without `--timing-allow-fail` nextpnr then exits
+   with an error, so `make full` produces no bitstream (ecppack on run 7a's
+   routed configuration, run by hand, packs). Every remaining worst path is
+   at least three quarters routing: single hops of 3 to 4 ns inside one
+   receiver's training vote, routes between copies of triplicated
+   registers, logic that synthesis shared between the frame counter and the
+   readout sender, and the datapath result into the decision unit. router1
+   spends much of its time on the last few hundred arcs in the congested
+   middle of the die, and 7 of 17 seeds did not finish routing within 90
+   minutes; router2 diverged on every placement of netlists 4 and 5.
+2. **The device is fuller than the plan.** Netlist 8 gives 58,905 LUT4
+   equivalents (49,155 LUT4 and 4,875 carry cells), 55,319 flip-flops, 155
    DP16KD and 95 MULT18X18D, against the requirements' estimate of 52,700
-   LUTs. nextpnr packs that into 74.7 % of the logic cells (62,500 of
+   LUTs. nextpnr packs that into 75 % of the logic cells (62,759 of
    83,640). The cut from 70,315 in netlist 3 is recorded unit by unit in
    `runs/full-size.md`. The
-   link receivers (19,700 with deskew, 8,400 estimated) are still the largest
+   link receivers (20,100 with deskew, 8,400 estimated) are still the largest
    overrun, and the compact receiver misses its own LUT targets
    (`runs/ooc-link-compact.md`).
 3. **The triplicated copies are not placed in separate regions.** Four

@@ -394,7 +394,7 @@ routed clock crossings are all below 8.3 ns (`ctrl_clk` to `core_clk`), and
 the divider release paths are 1.88 ns (left) and 1.55 ns (transmit) against
 the 4 ns limit.
 
-![Placement of run 7a](full-size-placement-7a.png)
+![Placement of run 7a](placement/run-7a.png)
 
 ## Netlist 7
 
@@ -408,21 +408,21 @@ netlist 6, and still has the merged phase copies. Its runs started before
 | 8a | 1 | routed in 1,872 s; `flow/clock_paths.py` failed both releases (left 4.14 ns, transmit 4.95 ns against 4 ns) |
 | 8b | 2 | routed in 2,207 s; every net routed, no hold violation, setup failed on three clocks |
 | 8c | 3 | stopped after 56 minutes of routing with 119,300 arcs left |
-| 8d | 4 | RESULT_8D |
+| 8d | 4 | routed in 5,260 s; every net routed, no hold violation, setup failed on five clocks (`eth_tx_clk` 113.01 MHz) |
 | 8e | 5 | stopped after 60 minutes of routing with 151,600 arcs left |
 | 8f | 7 | routed in 2,847 s; every net routed, no hold violation, setup failed on four clocks |
 
-| Clock | Run 8a | Run 8b | Run 8f |
-|---|---|---|---|
-| core_clk | 116.58 MHz | 117.84 MHz | 120.74 MHz |
-| sclk_left | 95.69 MHz | 98.87 MHz | 81.20 MHz |
-| sclk_right | 120.61 MHz | 110.80 MHz | 111.06 MHz |
-| eth_rx_clk | 107.47 MHz | 157.73 MHz | 99.13 MHz |
-| eth_tx_clk | 140.49 MHz | 127.73 MHz | 131.91 MHz |
-| ctrl_clk | 88.08 MHz | 89.49 MHz | 92.17 MHz |
+| Clock | Run 8a | Run 8b | Run 8d | Run 8f |
+|---|---|---|---|---|
+| core_clk | 116.58 MHz | 117.84 MHz | 112.42 MHz | 120.74 MHz |
+| sclk_left | 95.69 MHz | 98.87 MHz | 93.53 MHz | 81.20 MHz |
+| sclk_right | 120.61 MHz | 110.80 MHz | 122.17 MHz | 111.06 MHz |
+| eth_rx_clk | 107.47 MHz | 157.73 MHz | 99.77 MHz | 99.13 MHz |
+| eth_tx_clk | 140.49 MHz | 127.73 MHz | 113.01 MHz | 131.91 MHz |
+| ctrl_clk | 88.08 MHz | 89.49 MHz | 87.10 MHz | 92.17 MHz |
 
 The alignment path is gone, and `core_clk` rose from 94 to 99 MHz on
-netlist 6 to 117 to 121 MHz. In run 8b its worst path runs from one copy of
+netlist 6 to 112 to 121 MHz. In run 8b its worst path runs from one copy of
 the core frame counter back into the same copy (1.94 ns logic, 6.15 ns
 routing), but through LUTs named after the readout sender's phase sum:
 synthesis shared the same compare of the frame phase between the two units,
@@ -436,9 +436,51 @@ is at least three quarters routing, so what is left is mostly placement:
 copies of one register, the pins and their first logic, and one side's
 receivers are placed far apart.
 
+## Netlist 8
+
+Netlist 8 is commit 53f9543 (58,905 LUT4 equivalents, 49,155 LUT4 and 4,875
+CCU2C, 55,319 flip-flops, 155 DP16KD, 95 MULT18X18D, 54 DPR16X4). It adds
+the kept per-link phase copies and the stored phases to netlist 7, and its
+runs use `flow/release_boxes.py`. With boxes of 8 columns and 6 rows, the
+static placer's strict legalisation of seeds 1, 3 and 5 had not finished
+after 25 minutes; those three were stopped and started again with boxes of
+16 columns and 12 rows, the size now committed (78f0587), and all three
+legalised. Seeds 2, 4 and 6 kept the small boxes.
+
+| Run | Seed, box | Outcome |
+|---|---|---|
+| 9a | 1, 16 x 12 | placed (annealing 894 s), routed in 1,694 s; every net routed, no hold violation, setup failed on three clocks |
+| 9b | 2, 8 x 6 | placed (annealing 742 s), routed in 3,986 s; every net routed, no hold violation, setup failed on four clocks |
+RUNS_9
+
+| Clock | Run 9a | Run 9b |
+|---|---|---|
+| core_clk | 107.14 MHz | 103.27 MHz |
+| sclk_left | 100.98 MHz | 80.61 MHz |
+| sclk_right | 110.85 MHz | 117.55 MHz |
+| eth_rx_clk | 154.97 MHz | 140.19 MHz |
+| eth_tx_clk | 132.21 MHz | 121.95 MHz |
+| ctrl_clk | 87.18 MHz | 82.87 MHz |
+| sclk_tx | 162.89 MHz | 174.73 MHz |
+
+Both divider releases now stay inside their bound (left 1.29 and 1.20 ns,
+transmit 1.21 and 1.23 ns in runs 9a and 9b). The receivers' worst paths start at a link's own phase
+copy or inside one pair, and each has one hop of 3 to 4 ns onto the
+flip-flops of the training vote, which the placer put away from their
+logic (run 9a: link 8 on the left, 1.44 ns logic and 8.07 ns routing; link
+7 on the right, 1.26 and 7.37 ns). The `core_clk` worst path of run 9a runs
+from the datapath's result register into the z histogram's window compare
+of the decision unit (2.56 ns logic, 6.38 ns routing, no single long hop).
+
+![Placement of run 9a](placement/run-9a.png)
+
+Every run that reached placement has its picture in `runs/placement/`.
+
 ## What was not run
 
-No run has met timing, so there is no release bitstream and no four-seed
-comparison. The copy regions were not used in any routed run. Netlist 6 does
-not hold the request FIFO writer fix of 725bd59 (one flip-flop's clear
-value) or the two timing changes of b9bf3d1.
+No run has met timing, so there is no release bitstream and no comparison
+of four seeds that meet it. The copy regions were not used in any routed
+run, so these runs are `make pnr TMR_REGIONS=0`, not `make full`. Netlist 8
+does not hold the zero start of the register bus RAMs (29fc265), which
+only changes their initial contents. The routed clock crossings were read
+from the reports but not compared with a bound of their own.

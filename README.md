@@ -81,7 +81,8 @@ What is met and what is open, in short:
 | 125 MHz on the full device, hold, four seeds | not met (see known issues) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; 295 samples in CI on the current one (`runs/fault-injection.md`) |
-| Line coverage, netlist smoke test, four-state run | not met yet (see known issues) |
+| Four-state run under Icarus | passes, no unknown control output from 1400 to 1420 us (commit 29fc265) |
+| Line coverage, netlist smoke test | not met yet (see known issues) |
 
 ### Known issues
 
@@ -168,9 +169,12 @@ Each item is open. The run or file that shows it is named.
     24 of 26 deskew samples were not covered by the finished run. The
     transmit launch's frame-timing flag is a single flip-flop.
 11. **Release items not yet met:** 90 % line coverage of the RTL by the
-    testbench (87.7 % on an earlier RTL), the smoke test on the synthesized
-    netlist, and a clean four-state run under Icarus (the last run showed
-    `decision_tx` and `led[2]` unknown for 20 us after reset).
+    testbench (87.7 % on an earlier RTL) and the smoke test on the
+    synthesized netlist. The four-state run under Icarus
+    (`tb/top/run.sh --xcheck`, outside CI, 33 minutes) passes on 29fc265
+    with none of 20,000 samples unknown; before that commit it did not
+    build, and with the block RAM model alone `led[2]`, the ECC alarm, was
+    unknown in every sample.
 12. **Physics figures** rest on assumed detector figures and an assumed
     event mix (`runs/physics.md`); they were not compared with the RTL beyond
     the frames the testbench checks.

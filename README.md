@@ -77,7 +77,7 @@ What is met and what is open, in short:
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the link blocks, crossbar, segment phi, candidate selection, decision path, register bus, peripherals; missed for the register file core side, the readout unit and the whole datapath (see known issues) |
 | Top-level testbench against the model | all 19 scenarios pass, no listed misses (`tests/known_misses.txt`) |
-| Full-size place and route | netlists 6 to 8 placed and completely routed on eight seeds (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`); no hold violation, setup fails on two to five clocks, so the flow stops before packing |
+| Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`); no hold violation, setup fails on two to five clocks, so the flow stops before packing |
 | 125 MHz on the full device, hold, four seeds | not met (see known issues) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; 295 samples in CI on the current one (`runs/fault-injection.md`) |
@@ -89,21 +89,23 @@ What is met and what is open, in short:
 Each item is open. The run or file that shows it is named.
 
 1. **The full image does not close 125 MHz.** Netlists 6 to 8 of
-   `runs/full-size.md` were placed and completely routed on eight seeds in
-   all, every one without a hold violation, and every one fails setup. The
-   best figures are `core_clk` 121 MHz (run 8f), `sclk_left` 101 MHz and
-   `sclk_right` 122 MHz against 125 MHz; on netlist 8 (run 9a) they are
-   107, 101 and 111 MHz, and `eth_rx_clk`, `eth_tx_clk`, `sclk_tx` and
-   `ctrl_clk` are met. Without `--timing-allow-fail` nextpnr then exits
-   with an error, so `make full` produces no bitstream (ecppack on run 7a's
-   routed configuration, run by hand, packs). Every remaining worst path is
-   at least three quarters routing: single hops of 3 to 4 ns inside one
-   receiver's training vote, routes between copies of triplicated
-   registers, logic that synthesis shared between the frame counter and the
-   readout sender, and the datapath result into the decision unit. router1
-   spends much of its time on the last few hundred arcs in the congested
-   middle of the die, and 7 of 17 seeds did not finish routing within 90
-   minutes; router2 diverged on every placement of netlists 4 and 5.
+   `runs/full-size.md` were placed and completely routed on ten runs, every
+   one without a hold violation, and every one fails setup. The best
+   figures are `core_clk` 120.7 MHz (run 8f), `sclk_left` 101.0 MHz (run
+   9a) and `sclk_right` 122.2 MHz (run 8d) against 125 MHz. On netlist 8
+   (runs 9a to 9c) they are 103 to 107, 81 to 101 and 105 to 118 MHz,
+   `eth_tx_clk` misses on two of three seeds (122 MHz), and `eth_rx_clk`,
+   `ctrl_clk` and `sclk_tx` are met. Without `--timing-allow-fail` nextpnr
+   then exits with an error, so `make full` produces no bitstream (ecppack
+   on run 7a's routed configuration, run by hand, packs). Every remaining
+   worst path is at least three quarters routing: single hops of 3 to 4 ns
+   inside one receiver's training vote, routes between copies of
+   triplicated registers, logic that synthesis shared between the frame
+   counter and the readout sender, and the datapath result into the
+   decision unit. router1 spends much of its time on the last arcs in the
+   congested middle of the die, and 8 of 18 runs did not finish routing in
+   56 to 115 minutes; router2 diverged on every placement of netlists 4
+   and 5.
 2. **The device is fuller than the plan.** Netlist 8 gives 58,905 LUT4
    equivalents (49,155 LUT4 and 4,875 carry cells), 55,319 flip-flops, 155
    DP16KD and 95 MULT18X18D, against the requirements' estimate of 52,700

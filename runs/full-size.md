@@ -451,30 +451,41 @@ legalised. Seeds 2, 4 and 6 kept the small boxes.
 |---|---|---|
 | 9a | 1, 16 x 12 | placed (annealing 894 s), routed in 1,694 s; every net routed, no hold violation, setup failed on three clocks |
 | 9b | 2, 8 x 6 | placed (annealing 742 s), routed in 3,986 s; every net routed, no hold violation, setup failed on four clocks |
-RUNS_9
+| 9c | 3, 16 x 12 | placed (annealing 777 s), routed in 4,459 s; every net routed, no hold violation, setup failed on four clocks |
+| 9d | 4, 8 x 6 | stopped after 115 minutes of routing with 31,600 arcs left |
+| 9e | 5, 16 x 12 | stopped after 64 minutes of routing with 155,600 arcs left |
+| 9f | 6, 8 x 6 | stopped after 106 minutes of routing with 136,700 arcs left |
 
-| Clock | Run 9a | Run 9b |
-|---|---|---|
-| core_clk | 107.14 MHz | 103.27 MHz |
-| sclk_left | 100.98 MHz | 80.61 MHz |
-| sclk_right | 110.85 MHz | 117.55 MHz |
-| eth_rx_clk | 154.97 MHz | 140.19 MHz |
-| eth_tx_clk | 132.21 MHz | 121.95 MHz |
-| ctrl_clk | 87.18 MHz | 82.87 MHz |
-| sclk_tx | 162.89 MHz | 174.73 MHz |
+| Clock | Run 9a | Run 9b | Run 9c |
+|---|---|---|---|
+| core_clk | 107.14 MHz | 103.27 MHz | 105.90 MHz |
+| sclk_left | 100.98 MHz | 80.61 MHz | 97.36 MHz |
+| sclk_right | 110.85 MHz | 117.55 MHz | 104.56 MHz |
+| eth_rx_clk | 154.97 MHz | 140.19 MHz | 133.01 MHz |
+| eth_tx_clk | 132.21 MHz | 121.95 MHz | 122.79 MHz |
+| ctrl_clk | 87.18 MHz | 82.87 MHz | 91.49 MHz |
+| sclk_tx | 162.89 MHz | 174.73 MHz | 171.94 MHz |
 
-Both divider releases now stay inside their bound (left 1.29 and 1.20 ns,
-transmit 1.21 and 1.23 ns in runs 9a and 9b). The receivers' worst paths start at a link's own phase
-copy or inside one pair, and each has one hop of 3 to 4 ns onto the
+Both divider releases now stay inside their bound in every routed run
+(left 1.20 to 1.29 ns, transmit 1.15 to 1.23 ns in runs 9a to 9c). The
+receivers' worst paths start at a link's own phase copy or inside one pair, and each has one hop of 3 to 4 ns onto the
 flip-flops of the training vote, which the placer put away from their
 logic (run 9a: link 8 on the left, 1.44 ns logic and 8.07 ns routing; link
 7 on the right, 1.26 and 7.37 ns). The `core_clk` worst path of run 9a runs
 from the datapath's result register into the z histogram's window compare
 of the decision unit (2.56 ns logic, 6.38 ns routing, no single long hop).
 
+Netlist 8 is slower on `core_clk` than netlist 7 (103 to 107 MHz against
+112 to 121 MHz). It adds 135 flip-flops, in the phase copies and the stored
+phases, and run 9a's worst `core_clk` path does not pass through them, so
+we take the difference for placement spread between runs. The worst paths
+of runs 9b and 9c were not read, and the difference was not studied
+further.
+
 ![Placement of run 9a](placement/run-9a.png)
 
-Every run that reached placement has its picture in `runs/placement/`.
+Every run of netlists 6 to 8 that reached placement has its picture in
+`runs/placement/`.
 
 ## What was not run
 

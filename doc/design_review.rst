@@ -249,4 +249,4 @@ Found in verification
        to sort first in nextpnr's order.
      - ``flow/check_globals.py`` before placement (fails on netlist 5),
        ``flow/check_routing.py`` after routing, the register bus unit
-       testbench (``runs/full-size.md``, runs 6g and 7)
+       testbench (``runs/full-size.md``, runs 6g and 7a)

@@ -78,7 +78,7 @@ What is met and what is open, in short:
 | Units out of context at 167 MHz | met for the link blocks, crossbar, segment phi, candidate selection, decision path, register bus, peripherals; missed for the register file core side, the readout unit and the whole datapath (see known issues) |
 | Top-level testbench against the model | all 19 scenarios pass, no listed misses (`tests/known_misses.txt`) |
 | Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`); no hold violation, setup fails on two to five clocks, so the flow stops before packing |
-| 125 MHz on the full device, hold, four seeds | not met (see known issues) |
+| 125 MHz on the full device, four seeds | not met (see known issues); hold has no violation on any of the ten routed runs |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; 295 samples in CI on the current one (`runs/fault-injection.md`) |
 | Four-state run under Icarus | passes, no unknown control output from 1400 to 1420 us (commit 29fc265) |

@@ -208,17 +208,23 @@ frames and keeps a 40-bit mask of the bit offsets whose header was ``10`` or
 On pair 0 an offset also needs the frame number's low bit, nine positions
 after it, to toggle from frame to frame.
 
-Exactly one surviving offset cannot be required. The frame field beside the
-header is not scrambled, and some keystream bits depend only on its upper
-bits and on the constant part of the seed, so two to six false offsets
-survive even 256 idle frames on every pair. A tap is therefore clean when
-any offset survives. A run of clean taps keeps the intersection of their
+Exactly one surviving offset cannot be required, although the requirements
+ask for it, and they should follow the rule given here. The frame field
+beside the header is not scrambled, and some keystream bits depend only on
+its upper bits and on the constant part of the seed. For example, on a
+one-pair link with frames 0xA0 to 0xAF the bits after the header
+(``1010 0000``) contain static pairs such as ``10`` and ``01``, so three to
+ten offsets survive 16 frames, and a count over 256 idle frames still leaves
+two to six on every pair. A tap is therefore clean when any offset survives. A run of clean taps keeps the intersection of their
 masks, and it ends when the intersection is empty or when more rows of
 adjacent offsets in it moved one position up than held their place, which is
-what a later delay does at the edge of the eye. Each pair settles on the middle tap of
-its widest run, and the lock check tries the offsets left in that run's mask
-until the CRC is good. The link chapter gives the details and worked
-examples.
+what a later delay does at the edge of the eye. Each pair settles on the
+middle tap of its widest run, and the lock check tries the offsets left in
+that run's mask until the CRC is good. Once a combination has given 16 good
+frames, each pair is swept again with its offset held, and a tap is clean
+when every frame at it is good. The pair settles on the middle of its widest
+clean run, and a second lock check of 16 good frames locks the link. Shared
+link training gives the details and worked examples.
 
 A link is locked after 16 frames in a row in which every pair has a valid
 header and the link's CRC is good. A locked link that sees 8 bad frames
@@ -812,9 +818,8 @@ Gearing start-up and domain resets  0.1 ms  2.6 us switch, about 3 us a release,
 ==================================  ======  ==========================================
 
 A relock therefore takes about 16.13 ms to ``reference_good``, 0.02 ms more than these rows of the
-plan add up to and well inside the 50 ms limit. Link training and frame alignment follow. The
-training takes at most about 6.3 ms with the reset settings (Shared link training), so every link
-is back within about 22.4 ms. Each
+plan add up to and well inside the 50 ms limit. Link training and frame alignment follow, and
+Training time gives the whole recovery. Each
 clock switch stops ``edge_tx`` for about 5 us, and the decision and readout pairs hold their last
 bit in that time.
 
@@ -842,18 +847,17 @@ the wrong one sends every decision 4 ns early or late with no flag. The release 
 
 The routed delay from the flop to RST must stay below one edge clock period (4 ns), so that a
 release from the falling edge always lands one ``edge_tx`` edge after one from the rising edge.
-``flow/clock_paths.py`` checks this after routing (1.4 and 1.5 ns in the trial). After each release,
+``flow/clock_paths.py`` checks this after routing (Clock crossings). After each release,
 ``divider_release`` samples a toggle flop on ``sclk_tx`` with both edges of ``core_clk`` for 16
 cycles. Equal samples mean that ``sclk_tx`` rises in the first half of the ``core_clk`` cycle,
 which is the phase we want. Anything else holds the dividers again and the next release of the
 wrong one comes from the other edge. ``sclk_left`` has its own pair of release flops and its own
 edge choice and is checked the same way, since the left receivers carry the latency check. The
 two left dividers sit on different edge clock trees, so they may need different edges. After eight
-attempts the phase alarm is set, and the retries go on. In simulation on the primitive models the first release after power-up
-needs one retry, and the later releases pass at once.
+attempts the phase alarm is set, and the retries go on.
 
 The detector needs the ``sclk_tx`` toggle to reach its sampling flops away from both ``core_clk``
-edges. The sample routes are bounded to 1.5 ns (0.4 to 0.6 ns in the trial), but the offset between the
+edges. The sample routes are bounded to 1.5 ns, but the offset between the
 ``sclk_tx`` and ``core_clk`` clock trees is not reported by nextpnr, so that part is not checked.
 
 **Right receivers after a relock.** The right CLKDIVF is released from ``core_clk`` but not
@@ -960,45 +964,6 @@ is registered on ``osc_clk`` first, which delays it by one oscillator cycle (40 
 lock flag is a register that the link monitor loads from its next state. The reset requests
 still reach their bridges from the vote. nextpnr does not time paths between clocks, so every
 crossing needs its routed delay bounded by a post-route check like ``flow/clock_paths.py``.
-
-Primitive models
-~~~~~~~~~~~~~~~~
-
-``sim/primitives/`` holds behavioural models for Verilator 5 (``--timing``) and Icarus, written
-from the documented behaviour, with one self-checking testbench each under
-``sim/primitives/tests/`` (``sim/primitives/run_tests.sh`` runs them in both simulators).
-
-================  ==============================================================================
-Model             Behaviour and assumptions
-================  ==============================================================================
-EHXPLLL           Output frequencies from the dividers and feedback path, phase from CPHASE.
-                  LOCK after ``SIM_LOCK_TIME_PS`` (or ``+pll_lock_ps``). The start phase against
-                  the reference is drawn from ``+pll_seed`` at every lock, or only at the first
-                  with ``+pll_keep_phase``. Without a reference the VCO runs on
-                  and LOCK drops after four missing periods. FPHASE is not modelled.
-ECLKSYNCB         STOP synchronized on two falling edges, output stops and restarts low.
-CLKDIVF           DIV 2.0 only. Starts high on the first CLKI rising edge after RST falls.
-                  An ALIGNWD pulse slips the output by one CLKI period.
-ECLKBRIDGECS      A plain select, unknown (x) from a SEL change until the next rising edge of
-                  the new clock, because no glitch-free switch is documented. The output can
-                  be delayed by 0 to 7999 ps (``SIM_DELAY_PS`` or ``+eclkbridgecs_delay_ps``),
-                  a simulation hook that moves the transmit edge clock and ``sclk_tx``
-                  against ``core_clk``. Without it the output is the plain select.
-DCCA              CE taken while CLKI is low.
-DCSC              All DCSMODE values found in the Trellis database. The select is SEL0, and SEL1
-                  must equal it. MODESEL high is a plain multiplexer. The Lattice sysCLOCK text
-                  on SEL1 and MODESEL could not be found through the search tool, so these two
-                  rules are assumptions.
-IDDRX2F, ODDRX2F  4:1 gearing on both ECLK edges, word boundary at the ECLK edge where SCLK
-                  rises, bit 0 first. IDDRX2F ALIGNWD is not modelled.
-IDDRX1F, ODDRX1F  2:1 registers, Q0 and D0 on the rising edge.
-DELAYF            128 taps of an assumed 25 ps (no Lattice figure found), DIRECTION low adds
-                  delay, LOADN returns to DEL_VALUE, CFLAG at the end in the present direction,
-                  transport delay.
-USRMCLK           Exposes the CCLK level for a board model.
-================  ==============================================================================
-
-MULT18X18D and ALU54B have no model here. Yosys models the other cells the top level uses.
 
 Flow
 ~~~~
@@ -1154,57 +1119,6 @@ scrambled bits, so it is formed with one XOR network (``scrambled_crc_masks`` in
 same cycle as the descrambled word, and the next cycle only compares it. ``frame_strobe`` rises 4
 cycles after the phase at which the last pair's block completes.
 
-Training
-~~~~~~~~
-
-One training engine per side trains the links that are not locked, one link at a time, and
-sweeps the pairs of that link one after the other. At each sweep point it watches
-``frames_per_tap`` frames of the selected pair and keeps a 40-bit mask of the offsets whose header
-was ``10`` or ``01`` in every frame. The rule in the requirements, that a tap is clean when exactly
-one offset survives, never holds on idle frames. The frame field next to the header is not
-scrambled and its upper bits stay put for many frames, and in the scrambled part some bits depend
-only on those upper bits and the constant part of the seed. For example, on a one-pair link with
-frames 0xA0 to 0xAF, the bits after the header (``1010 0000``) contain static pairs such as ``10``
-and ``01``, so three to ten offsets survive 16 frames. A Python count over 256 frames still leaves
-two to six survivors on every pair. We therefore changed the rule as follows, and the requirements
-should follow:
-
-- Pair 0 keeps an offset only if the bit nine positions after it (the frame number's low bit)
-  toggles from frame to frame.
-- A tap is clean when any offset survives.
-- A run of clean taps carries the intersection of its masks. It ends when that intersection
-  becomes empty, or when more rows of adjacent run offsets moved one position up than held their
-  place, which is what a later delay does at the edge of the eye.
-- Each pair settles on the middle tap of its widest run, ``(first + last) / 2`` rounded down,
-  where ``first`` and ``last`` are the run's first and last sweep taps. The first widest run wins
-  a tie.
-- The lock check tries the offsets left in the runs' masks, one combination after the other
-  (pair 0 last). A bad frame moves to the next combination.
-- Once a combination has given 16 good frames, each pair is swept again with the offsets held,
-  and a tap is clean when every frame at it is good. The pair settles on the middle of its
-  widest clean run, and a second lock check of 16 good frames locks the link.
-
-The survivor rule alone can settle a pair off the middle of its eye on empty frames. The bits
-around a pair's header can stay the same for a whole sweep, so a row of offsets survives on both
-sides of an eye edge, the vote sees it held and the run spans the edge. The centring sweep does
-not depend on what the frames carry. With the offset held, moving the tap across an eye edge
-shifts the stream by one bit, and then the header and CRC check fails on any frame.
-
-The sweep keeps the last tap of the widest run next to its first tap, so the middle needs one
-8-bit addition and no product, and ``tap_step`` may take any value from 1 to 15. The engine, its
-queue and the training times are described in Shared link training.
-
-Lock, loss and masking
-~~~~~~~~~~~~~~~~~~~~~~
-
-A link locks after 16 good frames in a row, where a good frame has a valid header on every pair
-and a good CRC. A locked link keeps the good or bad state of its last 15 frames. When the current
-frame makes 8 bad frames out of 16, the link leaves lock and waits for its turn of training. The
-deskew writer stops marking its slots complete from that frame on, so the link is unusable from
-the next frame boundary. A retrain request or a cleared enable bit acts at once. A turn that does
-not lock the link within its sweep and 255 frames of lock check, or within its centring and 255
-frames of the second lock check, ends, and the link waits for its next turn.
-
 Deskew slots
 ~~~~~~~~~~~~
 
@@ -1257,8 +1171,7 @@ A row passes the EBR, its output register, a register of the syndromes and a reg
 corrected words. The correction relies on the shape of the Hsiao code. Every data column has
 weight three and contains one of the bit pairs 01, 02, 12 and 34, so the twelve flips share four
 pair terms. A syndrome of weight three is a column unless it contains bit 5 without bit 0 and one
-of bits 1 and 2. The link testbench compares this decoder with ``secded_decode`` on all 262,144
-words. The rows before the frame word are collected, and the frame word row goes straight into the
+of bits 1 and 2. The rows before the frame word are collected, and the frame word row goes straight into the
 output registers of ``link_deskew`` together with them. ``aligned`` is wired from those registers,
 with only its frame number held in ``link_rx_all``. A slot is usable when its count moved since the
 slot was last read, its stored frame number equals the expected one, its complete flag is set, no
@@ -1306,8 +1219,7 @@ from the RTL and was not measured separately. An accept is output as ``accept_va
 Both ring pointers are reset from ``left_divider_reset`` alone. The write side has its own reset
 bridge (``link_divider_reset``) that ends two ``sclk_left`` edges after the divider starts, like
 the domain reset. A soft reset of ``sclk_left`` therefore retrains the left links but leaves the
-marker latency, and with it the core frame phase, unchanged. The testbench checks that the core
-frame count never jumps through such a reset and that the right links stay usable meanwhile.
+marker latency, and with it the core frame phase, unchanged.
 
 The read of frame N starts one cycle after phase ``alignment_point mod 10`` of core frame
 ``N + alignment_point / 10``, and ``aligned.valid`` is high ``alignment_point + 8`` cycles after
@@ -1332,14 +1244,8 @@ read start after the alignment phase                   -1
 That totals 29, so the reset value keeps one cycle on top. The rounding step already covers the sampling point
 and the DELAYF delay of the two links (one bit and at most 1.6 bits at 127 taps of 25 ps) with
 more than a bit to spare. A right link gets the full three cycles of the synchronizer only at its
-worst ``sclk_right`` phase, and a left link needs about two. In simulation, with the marker ring a cycle shorter than now, the two links that end
-exactly three frames late (1 on the left, 6 on the right) were usable down to an alignment point of
-28 and late at 27 with the testbench's seeds, which did not hit the worst bit and clock phases. The
-top-level latency scenarios now run at the worst lead with a left and a right link three frames
-late, in both ``sclk_right`` halves, at the reset value only. A
-link may also run up to four frames ahead of the timing link before its slot is overwritten before
-the read. The testbench runs one link a frame ahead and the others 0 to 2 frames late, and every
-frame of every link is usable.
+worst ``sclk_right`` phase, and a left link needs about two. A link may also run up to four
+frames ahead of the timing link before its slot is overwritten before the read.
 
 Transmitters and the latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1362,10 +1268,8 @@ model loads Q0 to Q3 on the edge clock edge at which SCLK rises. In the clock tr
 of the CLKDIVF model, which raises it one simulation step after that edge, so the receiver's
 ``sclk_left`` flops take the new word on the same edge. A testbench that raises SCLK in the same
 step as the edge clock makes them take it one cycle later. The timing strobe then comes 4 bits
-later and so does every decision, which is why the link unit testbench once needed 355. It now
-derives its SCLK through the CLKDIVF model like the clock tree, and releases that divider from a
-falling-edge flop, as the clock tree models release the left divider, so both use 359. The device's
-own gearing latency is not known from the models, so on the board ``output_trim`` takes up any
+later and so does every decision, so every testbench must derive its SCLK through the CLKDIVF
+model and release that divider as the clock tree does. The device's own gearing latency is not known from the models, so on the board ``output_trim`` takes up any
 difference.
 
 A decision is framed, scrambled and given its CRC in the cycle it arrives, and the finished 76-bit
@@ -1428,13 +1332,11 @@ that ``divider_release`` accepts, and a soft reset of ``sclk_tx`` does not move 
 any release route below one edge clock period, which ``flow/clock_paths.py`` checks. A longer
 route could let a rising-edge release start the divider in the next cycle, one cycle short. With a
 rising-edge register alone the ring held 3 cycles after a falling-edge release and 2 after a
-rising-edge one. ``tb/unit/link/link_ring_tb.sv`` sweeps the edge clock phase in steps of 250 ps
-with release routes of 0, 1.5 and 3.5 ns, releasing from the falling edge whenever the rising edge
-fails the phase check, and requires the same latency in every case.
+rising-edge one.
 
 The bridge is set asynchronously by the same divider reset. Its set must be released before the
 first ``sclk_tx`` edge reaches it, so its route must not be longer than the route to the CLKDIVF
-RST plus the ``sclk_tx`` clock tree delay. ``flow/clock_paths.py`` does not bound this route. The
+RST plus the ``sclk_tx`` clock tree delay, which ``flow/clock_paths.py`` checks after routing. The
 bridge starts set, because a simulator only sees the rising edge of the set, and the divider reset
 is already high at power-up.
 
@@ -1448,8 +1350,7 @@ way. Its read pointer is released through a falling-edge and then a rising-edge 
 ``left_divider_reset``, so a marker is read 2 cycles less the ``sclk_left`` phase after it is written
 for either release edge of the left divider. With a rising-edge register alone it was read a cycle
 earlier after a falling-edge release than after a rising-edge one, which would have moved the core
-frame phase and every decision by 8 ns between builds. ``tx_phase_sweep`` moves only ``edge_tx``,
-so this side is covered by the transmit unit testbench, which releases its divider both ways.
+frame phase and every decision by 8 ns between builds.
 
 The decision and readout toggles in front of the transmit ring are reset with its write pointer and
 never by ``core_rst``. A toggle cleared by a core reset would look like a new entry to the builder,
@@ -1494,10 +1395,7 @@ in ``ztrig_top`` (``aligned_arrived``, ``decision_arrived``), one cycle each. Ev
 crossing would cost a cycle of the remaining slack, and the alignment point has no cycle to give,
 because it needs 29 of its 30 cycles for three frames of skew. The decision unit registers the
 datapath result on arrival as well, and its histograms were cut from four stages to three, so it
-still takes five cycles. ``link_tx_tb`` stands in for the datapath and decision with a delay of
-43 cycles after ``aligned.valid`` and requires three cycles of slack at every lead. Before this budget the alignment point was 44,
-``aligned.valid`` came 56 cycles after phase 0, and the launch chain took 5 cycles more
-(``TX_TARGET_BITS`` was 335), so the decision missed its launch by up to 19 cycles.
+still takes five cycles.
 
 Readout link
 ~~~~~~~~~~~~
@@ -1578,69 +1476,6 @@ for 12, as in ``link_unusable``. Pair ``3l + k`` belongs to stereo link ``l``, p
 ``24 + 2a + k`` to axial link ``a`` and pair 32 to the timing link. Tap and offset are
 synchronized level by level and are valid while the link is locked.
 
-Tests
-~~~~~
-
-The unit tests are in ``tb/unit/link`` and use the primitive models in ``sim/primitives``. They run
-with ``make -C tb/unit/link test`` (or ``make -f tb/unit/link/link.mk link-test`` from the checkout
-root), which builds three testbenches, runs nine simulations, prints one ``N passed, N failed``
-line per run and the total, and fails on any failed check or on a run without its result line.
-``make -C tb/unit/link lint`` runs Verilator ``-Wall`` on ``link_rx_all`` and ``link_tx`` and then
-elaborates both with the synthesis front end, which rejects some constructs that Verilator takes.
-
-==============  ==============================================================  ==============
-Testbench       Cases                                                           Result
-==============  ==============================================================  ==============
-link_rx_tb      13 links at bit level, random bit phase and up to 16 bits of    35 passed,
-                pair skew, random right-side phase, links 1 and 6 three frames  seeds 1 and 2
-                late and link 9 a frame early, training on empty frames, data
-                bodies, the aligned valid cycle, one header and one CRC error,
-                a write slot upset, loss and retrain of link 10, a retrain
-                request, seven deskew upsets read in one cycle, upsets in
-                unused deskew rows of four links (one double), a soft reset
-                of ``sclk_left`` alone in mid-traffic, and a core frame count
-                that must never jump
-link_tx_tb      timing link in, decision out at 400 bits, trim, a missing       18 passed,
-                decision, ten frames of reference loss, the decision 43 cycles  seeds 1, 2, 3,
-                after the aligned frame with three cycles to spare, decisions   15, 19 and 36
-                exactly on the deadline and one cycle after it, readout bodies
-                at phases that change every 25 frames (70 % of the frames),
-                two core resets of ten frames in mid-traffic, one with each
-                value of the entry toggle
-link_ring_tb    16 phases of the divided clock, both directions                 16 passed
-==============  ==============================================================  ==============
-
-The transmit seeds 19, 3, 1, 15 and 36 give the leads 14, 15, 16, 17 and 18, every value the
-receiver can report. The alignment point and the decision timing follow ``link_pkg``, so the
-testbench sees ``aligned.valid`` 38 cycles after phase 0 and the decision at cycle 81. The decision
-block started within half a bit of T + 800 ns in every measured frame. In the deadline test the
-decisions of even frames come exactly on the deadline and those of odd frames one cycle after it.
-Every even frame left at 800 ns and every odd frame left as a no-trigger block, counted as a miss
-(10 of each in every seed). The plusargs ``+decision_delay`` and ``+deadline_shift`` move the
-stand-in decision unit for checks by hand. The readout runs sent 110 to 124 bodies at phases 0, 7,
-4, 1, 8 and 5 in turn, and every body arrived once and in order. Through each core reset every
-block stayed on the frame grid, 15 or 16 no-trigger blocks with every ``link_unusable`` bit set and
-none with ``reference_lost`` went out, and the next 20 decisions left at 800 ns again. With the
-entry toggle reset by ``core_rst``, as it was before, the reset with the toggle set puts all 15
-following blocks off the grid.
-
-The testbench trains at 12 frames and a step of 15 taps, and waits 1,388 us for the left round
-of 17,343 frames (Shared link training). Before the centring (commit c73d667) the links locked
-after 344 us on both seeds, and the check that every pair samples at least 350 ps from a
-transition passed on seed 1 (405 ps) and failed on seed 2 (50 ps). On commit eeef005 the links
-lock after 695 and 683 us, and again 691 and 674 us after the reset of ``sclk_left``, and the
-smallest margins are 767 and 764 ps. Seeds 3 to 6, run by hand on ad01f43, lock after 664 to
-853 us with margins of 757 to 848 ps and pass every check.
-
-The unused-row case flips single bits in slot 5 row 6 of link 1, slot 2 row 3 of link 9 and slot 7
-row 2 of link 12, and two bits of one word in slot 0 row 7 of link 6. After 100 frames each link
-must have sent exactly one event (corrected, or uncorrectable on link 6) with the right address,
-no other link any, and the four rows must be zero again. With the writer's repair removed the
-second check fails (4 rows not zero), and with the unused-row events removed the first one fails
-(no corrected event). On eeef005, with the zeros that shift in behind the frame word row left
-out, the second check fails the same way (seed 1, 4 rows not zero).
-
-
 Shared link training
 --------------------
 
@@ -1666,8 +1501,7 @@ Module                    Contents
 
 ``frame_strobe`` rises 4 cycles after the phase at which the last pair's block completes, as
 before, and the frame outputs hold until the next strobe. The frame path has no stage added, so
-the deskew writer, the alignment point and the latency budget are unchanged (the link side keeps
-its 5 cycles of slack).
+the deskew writer, the alignment point and the latency budget are unchanged.
 
 Word stream and blocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1747,7 +1581,10 @@ A pass is one turn of the rings, from phase 1 to phase 0. After the measured fra
 takes two passes. The first collects whether any offset survived, whether the survivors meet the
 run mask, and how the run offsets fared. The second updates the run mask and the pair's best
 mask. A tap is clean when any offset survives, a run keeps the intersection of its masks, and the
-pair settles on ``(first + last) / 2`` of its widest run, the first such run on a tie. The run
+pair settles on ``(first + last) / 2``, rounded down, of its widest run, the first such run on a
+tie. ``first`` and ``last`` are the run's first and last sweep taps, and the sweep keeps ``last``
+next to ``first``, so the middle needs one 8-bit addition and no product, and ``tap_step`` may take
+any value from 1 to 15. The run
 offsets fall into rows of adjacent offsets, and only the lowest offset of each row votes in the
 first pass:
 
@@ -1772,6 +1609,12 @@ to the next pair. The best masks of the link's pairs (at most three) are kept fo
 
 Centring a pair
 ~~~~~~~~~~~~~~~
+
+The survivor rule alone can settle a pair off the middle of its eye on empty frames. The bits
+around a pair's header can stay the same for a whole sweep, so a row of offsets survives on both
+sides of an eye edge, the vote sees it held and the run spans the edge. The centring sweep does
+not depend on what the frames carry. With the offset held, moving the tap across an eye edge
+shifts the stream by one bit, and then the header and CRC check fails on any frame.
 
 When a combination of offsets has given 16 good frames, the engine sweeps each pair of the link
 once more, pair 0 first, with every offset held. The sweep takes steps of ``tap_step`` but at
@@ -1828,21 +1671,17 @@ so it restarts at C + 30 and its next block, at C + 40, is whole. A pair that en
 earlier restarts at C + 30 - d and is whole at C + 40 - d, as long as ``d`` is at most 9 (the
 link allows 6). The frame taken at C + 40 is therefore the first one judged, and a trial takes
 exactly four frames while the last pair stays the same. Three frames would need the offsets in
-force by C + 14, before the pass could have ended. 255 frames hold about 63 trials, against 36
-with the earlier pipeline (two passes and four skipped frame boundaries, about 7 frames a trial)
-and about 50 in the compact receiver. In the training testbench (commit 0b78674, 48 runs) the
-299 trials took 35 to 47 cycles, 40 on average. A trial that changes the last pair or its end
-phase moves the strobe by a few cycles.
+force by C + 14, before the pass could have ended. 255 frames hold about 63 trials. A trial that
+changes the last pair or its end phase moves the strobe by a few cycles.
 
-The engine watches the link's frame strobe, settled flag and good flag. A lock check passes
-after 16 good frames in a row, where a good frame has a valid header on every pair and a good
-CRC. ``header_error`` and ``crc_error`` are reported during the lock checks and while the link is
-locked.
+The engine watches the link's frame strobe, settled flag and good flag, and a lock check passes
+on the 16 good frames of Receiving and training. ``header_error`` and ``crc_error`` are reported
+during the lock checks and while the link is locked.
 
 A locked link keeps the good or bad state of its last 15 frames. When the current frame makes 8
 bad frames out of 16, the link leaves lock and asks for training. The deskew writer stops marking
 its slots complete from that frame on, so the link is unusable from the next frame boundary. A
-retrain request or a cleared enable acts at once.
+retrain request or a cleared enable bit acts at once.
 
 Register stages beside the links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1894,11 +1733,15 @@ right lock checks, 4 links      156 to 2,080                        12 to 166 us
 The two sides run in parallel, so all links are trained at most about 6.3 ms after their side
 starts. A relock then takes 16.13 ms to ``reference_good`` and at most about 6.3 ms of training,
 with the timing link trained in the first 0.32 ms of it, about 22.4 ms of the 50 ms recovery
-limit. The centring adds at most 1.3 ms to the left side and the second lock checks 0.19 ms. In
-the training testbench with the full sweep (run f7, commit 0b78674) the first round, in which
-the dead link 0 takes one pair sweep, took 59,022 frames (4.72 ms) against 51,531 frames
-(4.12 ms) on ``main`` before the centring. Of the 1,776 pairs centred in 48 runs of the same
-testbench, 365 (21 %) took a second sweep.
+limit. The centring adds at most 1.3 ms to the left side and the second lock checks 0.19 ms.
+
+The testbenches bound a whole left round, every pair with a second centring sweep and every lock
+check at its longest, by::
+
+    21 (ceil(128 / tap_step) (frames_per_tap + 5)
+        + 2 ceil(128 / max(8, tap_step)) (frames_per_tap + 8) + 60) + 9 x 520   frames
+
+which is 21 x 3,516 + 4,680 = 78,516 frames (6.28 ms) at the reset values.
 
 A link that drops while the others run waits at most for one turn of every other link of its
 side. With 3,516 frames a pair and 520 a link, a left stereo link waits for three stereo links,
@@ -1957,81 +1800,8 @@ cannot be triplicated. An upset there shows up as bit errors and, if they persis
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesized alone (``runs/ooc-link-training.md``, commit c73d667), a stereo link's receiver takes
-642 LUT4 equivalents and 688 flip-flops, an axial link's 450 and 476 and the timing link's 238
-and 246, of which each pair with its copies takes about 95 and 150. The left engine takes 494
-and 606, the right one 447 and 582. ``link_rx_all`` went from 19,592 to 14,731 LUT4 equivalents.
-With the centring (commit eeef005) the engines take 709 and 674 LUT4 equivalents and
-``link_rx_all`` 17,274, of which about 1,000 are the centring, the settled flags and the deskew
-writer's decisions a cycle ahead. Out of context it reaches 141.5 to 153.0 MHz on ``sclk_left``
-and 149.8 to 159.7 MHz on ``sclk_right`` (runs 7 and 8), against 155.2 and 143.2 MHz before.
-The deskew writer no longer holds the worst path of either clock. The monitor's last-pair search
-and the engine's step next-state logic do.
-
-Tests
-~~~~~
-
-``make -C tb/unit/link_train test`` runs the left side at word level: nine ``link_monitor``
-instances with the left pair counts and one ``link_training_engine``, connected as in
-``link_rx_all``. A DELAYF model moves each pair's tap. Its eye edges lie at a random tap from 0 to
-79 and every 80 taps after it, it samples at random within ``noise_taps - 1`` taps of an edge
-(two by default), and it delays the stream by one bit past an edge. Each link has a random bit
-phase and up to 16 bits of pair skew, and the empty frames carry the data header and a zero body,
-as in the top-level testbench (``+idle_empty`` sends them with the idle header).
-
-The testbench numbers the links as the left engine does: stereo links 0 to 3, axial links 0 to 3
-as 4 to 7 and the timing link as 8.
-
-==================================================  =============================================
-Case                                                Check
-==================================================  =============================================
-power-up with link 0 dead (no transitions)          every live link locked within one round,
-                                                    link 0 not locked
-turn order at power-up                              8 first, then 0 to 7 in order
-taps after every lock                               at least 24 taps (600 ps) from an eye edge,
-                                                    tap copies equal to the DELAYF model
-data frames on the locked links                     every good frame as sent, no error pulse,
-                                                    no loss of lock
-link 0 comes alive                                  link 0 locks within a round
-ten bad frames on link 5                            link 5 alone has a turn, the others stay
-                                                    locked and clean
-retrain request for links 2, 6 and 8 together       turns 8, 6, 2 (the pointer rests at 6)
-retrain request for link 3 in its turn              its sweep starts again
-link 4 disabled in its turn                         the turn ends
-==================================================  =============================================
-
-A round is ``21 (ceil(128 / tap_step) (frames_per_tap + 5) + 2 ceil(128 / max(8, tap_step))
-(frames_per_tap + 8) + 60) + 9 x 520`` frames. Runs s1 to s4 sweep 16 points of 8 frames, c5 and
-c6 take 9 points of 12 frames as the link testbench does, and f7 runs the full sweep at the reset
-values with sharp eye edges. Every run prints the lengths of the lock check trials and how many
-pairs took a second centring sweep. ``+trace_pair=N`` prints the
-sweep points of one pair. ``make -C tb/unit/link_train broken`` builds one copy of the engine whose
-pointer never moves after a turn and one without the timing link's priority, and passes only if
-both fail.
-
-On commit c73d667 s1 to s3 and f7 passed with 22 checks each, and s4, c5 and c6 failed only the
-tap margin, with the last pair of a stereo link 19, 12 and 15 taps from an edge. On these empty
-frames the bits around that pair's header did not change over the frames of a sweep point, so the
-survivor run spanned the edge. With the single-pass lock check alone (commit 8a7ec17) 19 of 48
-runs of seeds 1 to 24 in both settings failed the same check. With the centring (commit eeef005)
-all seven listed runs pass with 22 checks each, 154 in all, and so do the 48 runs of seeds 1 to
-24 in the s and c settings. In those 48 runs the 348 trials took 35 to 47 cycles, 40 on
-average, and 365 of 1,776 centred pairs took a second sweep. A link whose cable comes up during
-its own turn has dead points at the start of its sweep and may lock off-centre, so the testbench
-retrains link 0 once before it judges its taps. Both broken copies fail (the first locks only
-the timing link, the second trains link 0 first). Their edits were brought up to date with the
-engine's registered queue decisions (``own_pointer``, ``timing_waiting``), which they no longer
-matched.
-
-The top-level scenarios ran on commits 05f0ea7 and 8297a56. On 05f0ea7 all passed but two. ``slot_compare`` stored the
-arrival phase of a late link that was still training, which the testbench now avoids (commit
-7b3e206, where it passes with ``late_link`` and ``skew``). In ``train_empty`` stereo link 1 ran
-through its 255 lock-check frames in 36 trials of about 7 frames and got its second turn only
-after the other left links, past the deadline of one round. On 8297a56 the other 18 scenarios
-passed and ``train_empty`` failed the same way. With the four-frame trials and the centring,
-``train_empty``, ``train_random_phase``, ``framing_loss``, ``empty`` and ``full`` pass on
-commits 1e623d4 and eeef005 (the two training scenarios check 62,799 and 63,046 frames
-without a mismatch), and the other 14 scenarios were not run again.
+The area of the pairs, links and engines and the out-of-context timing of ``link_rx_all`` on
+``sclk_left`` and ``sclk_right``, run by run, are recorded in ``runs/ooc-link-training.md``.
 
 
 Track datapath
@@ -2318,22 +2088,8 @@ candidates in each of four superlayers per cycle) and 19 in the fit.
 Sharing one pipeline among the four lanes is what keeps the fit at 19
 blocks, since a fit per lane would need 76.
 
-=================  =====  =====  ===============  ======
-Unit               LUT4   CCU2C  LUT4 equivalent  FFs
-=================  =====  =====  ===============  ======
-segment_phi        1,024    256            1,536     609
-phi_predict        2,209     84            2,377   1,642
-crossbar (each)      747    262            1,271     836
-candidate_z          160      0              160     192
-candidate_select     815    584            1,983   2,111
-track_fit          2,095    309            2,713   2,563
-datapath           9,744  2,367           14,478  11,397
-=================  =====  =====  ===============  ======
-
-Each unit was synthesized alone with ``flow/synth.tcl``, and a CCU2C counts
-as two LUT4. The datapath row includes the frame record, the lane queue and
-the collection. Timing is recorded in the run record *Out-of-context timing
-of the datapath units*.
+The area of each unit and its out-of-context timing are recorded in
+``runs/ooc-datapath.md``.
 
 Rules the specification leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2349,35 +2105,6 @@ Rules the specification leaves open
 #. The arc length is the low 10 bits of the table word.
 #. Segments with a wire number of ``wires[j]`` or more go through the formula
    unchanged.
-
-Verification
-~~~~~~~~~~~~
-
-``make -C tb/unit/datapath`` lints every unit and runs two Verilator
-testbenches against ``dp_reference.py``, a Python rendering of the
-specification's datapath formulas that reads the same table hex files.
-
-``tb_datapath`` sends the directed cases (empty frame, one point, two points,
-the selection example, identical segments tying on offset and score, two
-segments at equal distance either side of the prediction, offsets that wrap
-past zero in both directions, a saturated ``cot_theta``, masked stereo and
-axial links, and a frame with every lane and segment busy) and 300 random
-frames, first at the frame rate and then with gaps of 10 to 16 cycles, with
-random data on the bus between frames. It checks every lane result, the frame
-number, the unusable mask and the 36-cycle latency. It then flips one or two
-bits of a phi, window, arc and reciprocal word through ``table_port`` and
-checks the reported event and the unchanged result.
-
-``tb_units`` drives ``candidate_z`` with full-range offsets, where z
-saturates, and ``track_fit`` with points up to the full z range, where
-``z0`` and ``cot_theta`` saturate.
-
-``make -C tb/unit/datapath test-icarus`` runs ``tb_datapath`` in Icarus, four
-states, and fails on any unknown control output after reset. Icarus 13 cannot
-yet elaborate the table file names, which are string parameters built with
-``$sformatf``, so the target fails. With the names passed as untyped
-parameters into an untyped ``INIT_FILE``, the run passes all 423 frames.
-
 
 Registers and decision
 ----------------------
@@ -2931,24 +2658,6 @@ boxes::
 cell is unplaced or outside the box of its copy, or when two boxes of a unit overlap. Without
 ``--boxes`` it checks the row stripes of ``flow/tmr_regions.py``, which the clocking trial and the
 register file's out-of-context run still use.
-
-Tests of the rules
-~~~~~~~~~~~~~~~~~~
-
-``tb/unit/control/tb_histogram.sv`` runs the histogram model's cases on the
-RTL: two updates of one bin on consecutive edges with a flipped bit, a sweep
-racing an update, host reads around a write of the bin, and a host reading
-the bin whose write-back waits, on the edge of core phase 8 of every frame.
-A random run then plants single-bit upsets while frames and host reads go
-on, and checks that every repair finds its error, that no write of a bin
-falls on or right after a host read of it, and that every bin ends clean
-and exact. ``tb_register_file.sv`` repairs a planted table error and races
-host writes against the table scrubber. ``tb_ecc_counters.sv`` drives
-scrubber events of every table unit and stream events of every unit, and
-checks every count, the last failure among streams of one cycle and of two
-cycles, a clear in the cycle of a table step and the saturation of a table
-and a stream counter. ``check_mutants.py`` removes each rule once
-and requires the testbench to fail.
 
 Known issues
 ~~~~~~~~~~~~
@@ -3611,27 +3320,9 @@ routed out of context by ``flow/ooc.sh`` with every clock at 167 MHz
 out of that run. The Ethernet clocks need 167 MHz, a third above their real
 rate, and ctrl_clk needs 83 MHz.
 
-The protected unit (commit bd858a7) takes 6,480 LUT4 and 621 carry cells,
-which nextpnr counts as 7,722 LUT4 sites, as well as 7,333 flip-flops and
-3 DP16KD. The six triplicated registers hold 1,533 bits in 4,599 of the
-flip-flops. Before the protection the unit took 2,909 LUT4, 430 carry cells
-and 3,546 flip-flops, and the first protected version (commit f843626)
-7,101 LUT4, 615 carry cells and 7,661 flip-flops.
-
-==========  ===========  ===========  ===========
-Netlist     eth_rx_clk   eth_tx_clk   ctrl_clk
-==========  ===========  ===========  ===========
-06233ee     175.6 MHz    166.7 MHz    196.1 MHz
-f843626     181.2 MHz    129.1 MHz    135.0 MHz
-bd858a7     196.3 MHz    148.8 MHz    186.4 MHz
-==========  ===========  ===========  ===========
-
-eth_tx_clk misses its 167 MHz and meets 125 MHz with 19 % to spare.
-eth_rx_clk moved between 165 and 197 MHz over the last runs of nearly the
-same logic. The remaining eth_tx_clk paths are about five LUT levels each,
-mostly routing: the response's tag compare into the data register, the
-engine's checksum term multiplexer, the lookup compare and the
-transmitter's header groups.
+The area and the out-of-context timing of each version of the unit are recorded in
+``runs/ooc-regbus.md``. ``eth_tx_clk`` misses 167 MHz there but meets 125 MHz. Its remaining
+paths are about five LUT levels each, mostly routing.
 
 Most of what the protection adds is one voter and one load multiplexer for
 every protected bit, about 3,000 LUT4 for the 1,533 bits. The rest is
@@ -3640,135 +3331,6 @@ mostly the check codes (``runs/ooc-regbus.md``, Area).
 Paths between the clocks are not timed by nextpnr, and every one of them goes
 through a two-flop synchronizer of a Gray pointer, an alive level, a
 quasi-static address or a toggle.
-
-Testbench
-~~~~~~~~~
-
-``make -C tb/unit/regbus`` lints the unit and runs its Verilator testbench
-(``tb_regbus.cpp``). It drives the RGMII pins with real frames from a C++
-host, answers the master port with a C++ register file, and checks every
-reply frame field by field. The directed tests cover ARP, 64 writes in one
-request, reads, repeats, malformed packets of each kind, a domain in reset, a
-missing acknowledge, and a reset of each clock domain alone, both in
-mid-traffic and with a request sent in the first cycle after it ends.
-
-Three sweeps check the receive crossing. The frame start of a request is
-placed at every eth_rx_clk cycle from 1 to 110 after an eth_rx_clk reset, and
-every frame inside the window of the Resets table must be dropped without a
-register write, every later one answered. The same is done from 150 cycles
-before to 40 cycles after an eth_tx_clk reset. Bursts of long requests with
-the shortest inter-frame gap are sent with eth_rx_clk 5 % and 15 % faster
-than eth_tx_clk, where the request FIFO and, at 15 %, the event FIFO fill.
-The register write log must then hold whole requests only, each executed at
-most once, and every lost request must be answered on its repeat. At 15 %
-that holds for requests of up to 15 writes, because a longer request overruns
-the event FIFO even alone, and a longer one must be answered correctly or not
-executed at all.
-
-``make -C tb/unit/regbus reset-sweep`` repeats the two reset sweeps, outside
-CI, at twelve points of clock period and first edge (``+reset_sweep`` with
-``+rx_period_ps``, ``+tx_period_ps``, ``+rx_start_ps``, ``+tx_start_ps`` and
-``+ctrl_start_ps``): the nominal clocks at four phases, and eth_tx_clk and
-eth_rx_clk each 5 % fast and 5 % slow against the other at two phases each.
-The eth_rx_clk window then holds 22 eth_rx_clk cycles and 32 eth_tx_clk
-cycles, counted as whole eth_rx_clk cycles rounded down, with the nominal
-clocks' 1 ps difference taken as none, so it stays 54 cycles at nominal
-clocks. Every point passed on commit a9d063e and again on 3ba197f, whose
-figures are below. Those commits had three receive registers fewer, so
-their windows are three cycles longer than the rule gives now. On commit
-17137e5, with the three registers, all twelve points pass again at the rule's
-windows (54 cycles at nominal clocks, the first answered frame at cycle 55).
-
-==========================  ======  ==================  =================
-eth_rx_clk, eth_tx_clk      Points  Window checked      First answered
-==========================  ======  ==================  =================
-8000 ps, 7999 ps            4       57                  58
-8000 ps, 8400 ps            2       58                  59, 60
-8400 ps, 8000 ps            2       55                  56, 57
-7600 ps, 8000 ps            2       58                  60, 60
-8000 ps, 7600 ps            2       55                  57, 56
-==========================  ======  ==================  =================
-
-On commit a9d063e, with the window rounded to the nearest cycle instead (59 at
-7600 and 8000 ps), the point with the first edges at 1000 and 3900 ps failed,
-because a frame at cycle 59 was answered. The first answered cycle moves by a
-cycle with the phase, so the window is a bound, not an exact count.
-
-A short Icarus run (``make -C tb/unit/regbus xcheck``) holds every input at a
-known value, releases the resets and checks that req, the ECC pulses and the
-transmit pins carry no unknown value from 1 us later on.
-
-The testbench's model is built from ``regbus_fault_top``, which wraps
-regbus_top and adds DPI functions that flip, read and set every flip-flop
-below regbus_core and flip any word of its two RAMs. ``fault_targets.py``
-lists them from Verilator's elaborated tree at build time. The model keeps
-the name ``Vregbus_top``, and it is built with ``HOLD_TICK_BITS`` of 12, so a
-slot's hold time is 4.2 ms instead of a second. Every reply must carry a
-correct UDP checksum. These tests cover the protection:
-
-========================  ====================================================
-Test                      What it does
-========================  ====================================================
-``zero-checksum``         a 64-write table load with a zero UDP checksum and
-                          an upset in the event register that flips an
-                          address bit of operation 1; operations 1 to 63 must
-                          be refused and only operation 0 written
-``sweep-race``            the model's counterexample: the sweep is aimed three
-                          words ahead of the writer at an upset word, the first
-                          beyond the two skipped at its check, and the writer
-                          stores there before the write-back
-``sweep-pointer``         the sweep is aimed at the word under the write
-                          pointer as the writer takes it for the last word of
-                          the record, which no write follows for 4 cycles
-``sweep-pointer-next``    the same with the sweep aimed at the word after the
-                          write pointer one word before the end of the record;
-                          it fails when only the word at the pointer is skipped
-``table-load``            480 requests of eight writes, each after an upset in
-                          all 256 words ahead of the writer and with the sweep
-                          aimed one to three words ahead of it once, then
-                          every word read back
-``tx-interrupted``        an eth_tx_clk reset between two writes of a request;
-                          its repeat is answered interrupted
-``fifth-host``            four hosts hold their slots, a fifth is answered
-                          busy, and served once a hold time has passed
-``fault-sample``          every 61st flip-flop bit and 24 RAM words of the
-                          fault injection below
-========================  ====================================================
-
-``make -C tb/unit/regbus faults`` runs the fault injection in four processes.
-One upset, in one bit of one flip-flop below regbus_core or of one RAM word,
-lands while a request of six operations with a zero UDP checksum passes
-through the unit, at one of eight points spread over the time from the frame
-start to the reply. The host drops any reply that fails its FCS, its IPv4 or
-UDP checksum or its match with the request, and repeats up to three times.
-No write may be made that was not asked for, or twice. A reply the host
-takes must be right in every operation marked ok, and no write may be made
-that an operation marked refused or in reset, or a reply marked stale,
-malformed or busy, says was not made. The board must answer the next request
-correctly. The DDR I/O registers around regbus_core are left out, because
-their models mix both kinds of assignment and Verilator cannot write into
-them; an upset there spoils the FCS of the frame.
-
-The model's counterexamples are replayed from ``tests/cases/murphi_*.txt``.
-A case file is a list of host steps, one a line, and a line that cannot be
-parsed fails the case.
-
-===========================================  =====================================
-Step                                         Meaning
-===========================================  =====================================
-``client A 192.168.1.10 40000``              a client with its IP and UDP port
-``send A SESSION SEQ w:ADDR:DATA r:ADDR``    a request with its operations
-``expect A SESSION SEQ STATUS [RESULT]``     the next reply, STATUS is executed,
-                                             stale or malformed, each RESULT is
-                                             ok, ok:DATA, reset, aborted, timeout
-``lose A``                                   the next reply is thrown away
-``silence``                                  no frame within 60 us
-``check ADDR value=V writes=N``              register file contents and the
-                                             number of writes it took
-===========================================  =====================================
-
-Saved replies outlive an eth_tx_clk reset, so every case runs on a board of
-its own from configuration.
 
 Model
 ~~~~~
@@ -4402,57 +3964,6 @@ The plan's estimate of about 56 EBRs is too low for 12 data bits in each
 18-bit word. The content of one frame alone needs 1,233 / 12 = 103 words,
 so 512 frames need at least 52 EBRs before the buffer.
 
-Verification
-~~~~~~~~~~~~
-
-The unit tests run under Verilator with ``make -C tb/unit/readout``
-(targets ``lint``, ``test``, ``mutants`` and ``ooc``). The testbench of the
-top drives frames whose content is a hash of the frame number and checks
-every block of every event against that content. The bank model stops the
-simulation with an error whenever a read meets a write of the same word, and
-every test except ``history_upset`` also fails on any ECC event.
-
-.. table:: Unit tests
-
-   =====================  ======================================================
-   Test                   Checks
-   =====================  ======================================================
-   newest                 accept for the newest frame, the copy waits for the
-                          two later frames and a decision 37 cycles late
-   oldest                 age 500 copied, age 501 a miss, a seven-frame window
-                          at age 500, copy times
-   alias                  ages 300, 257 and 300, which 8-bit numbers would
-                          confuse with frames 256 later
-   burst                  20 accepts one frame apart: 16 events, 4 skipped, the
-                          count on the next header sent
-   overlap                accepts one frame apart with overlapping windows
-   absent                 results stop, parts reported absent after 32 frames
-   rate                   150 accepts at a mean of 30 kHz, link occupancy
-   reset                  reset in the middle of an event, an accept in the
-                          first cycle after it, records from before the reset
-   history_upset          history sweep with frames stopped: one repair, one
-                          uncorrectable word on each of two passes, RAM numbers
-   repair_once            buffer upset repaired and counted once in 3 passes
-   uncorrectable          double upset counted on each pass and never written
-   history_write_race     owner write between the sweep's read and its
-                          write-back, also while the write-back waits
-   history_sweep_skip     owner write of the sweep's word in its read cycle
-   history_readout_clash  owner read of the word in the write-back cycle
-   =====================  ======================================================
-
-The last three come from the scrubber model's counterexamples
-(``tests/cases/murphi_history_*.txt``). They run on the buffer, whose sweep
-is the same module as the history's. The ``rate`` test sees 34.0 % of the
-frames carry a block and no accept skipped.
-
-The ``mutants`` target plants nine faults listed in
-``tb/unit/readout/mutants.txt`` (an age limit one off, 8-bit frame numbers,
-a copy that ignores the decision part, a buffer of 17 slots, four sweep
-rules removed, and a sender that fetches records after a miss header), each
-in a copy of the RTL, and fails unless the named test catches it. All nine
-are caught.
-
-
 Board peripherals
 -----------------
 
@@ -4714,57 +4225,6 @@ Pads
 tristate inference works for the full design, but nextpnr rejects the
 inferred ``$_TBUF_`` cells when the block is placed out of context, and ``BB``
 works in both cases. Pull-ups and drive strengths are set in the LPF.
-
-Verification
-~~~~~~~~~~~~
-
-The unit testbenches in ``tb/unit/periph/`` run under Verilator 5 with timing
-and drive ``periph_top`` through behavioural ``BB`` and ``USRMCLK`` models.
-``make -C tb/unit/periph`` lints the RTL with ``-Wall`` and runs all four.
-
-.. table:: Unit tests
-
-   =======  ==========================================================================
-   Test     Checks
-   =======  ==========================================================================
-   tb_i2c   register write and read with repeated start in both modes, nack from an
-            absent address, clock stretching, every timing limit of the table above,
-            watchdog on a held bus and on an upset idle master, reset during a read
-            with the slave holding SDA low, command in the first cycle after reset
-   tb_spi   JEDEC ID (0x9F), read status (0x05), write enable and disable with
-            dividers 0, 1 and 6, SCK period, chip select setup, hold and deselect
-            time, MOSI setup and hold, watchdog, upset chip select, reset during a
-            byte, command in the first cycle after reset
-   tb_mdio  clause 22 writes and reads, absent PHY, MDC high, low and period, MDIO
-            setup and hold, preamble, turnaround on writes, no master drive during
-            read turnaround and data, no contention, watchdog on an upset and on a
-            stuck frame, reset during a read, command in the first cycle after reset
-   tb_leds  LEDs in reset, each status input, heartbeat timing, PHY reset pin, all
-            buses released at rest
-   =======  ==========================================================================
-
-``make -C tb/unit/periph mutants`` plants each fault of ``mutants.txt`` in a
-copy of the RTL and fails unless the named test catches it.
-
-Out-of-context timing
-~~~~~~~~~~~~~~~~~~~~~
-
-``make -C tb/unit/periph ooc`` synthesizes ``periph_top`` with
-``synth_ecp5 -nowidelut`` and places and routes it alone with
-``nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer
-static`` at 83 MHz.
-
-.. table:: Out-of-context result
-
-   ==================  =========================
-   Item                Result
-   ==================  =========================
-   LUT4 and carry      413 TRELLIS_COMB
-   flip-flops          270
-   I/O cells           3 (BB), plus USRMCLK
-   Fmax ``ctrl_clk``   179.7 MHz after routing
-   worst setup slack   6.48 ns at 83 MHz
-   ==================  =========================
 
 Limitations
 ~~~~~~~~~~~
@@ -5063,789 +4523,3 @@ z0 resolution            core width of fitted ``z0`` minus true vertex z over
 beam-gas rejection       beam-gas events that do not trigger (vetoed or not
                          triggered), over all beam-gas events
 =======================  ====================================================
-
-Unit tests
-~~~~~~~~~~
-
-``make -C model test`` runs one executable over the committed tables. A test
-that needs the tables fails when they do not load. Each fixed-point function is
-checked against double precision within the bounds below, over every input
-where that is cheap.
-
-=====================  =========================================  =================
-Function               Reference                                  Bound
-=====================  =========================================  =================
-segment phi            wire and drift geometry                    2 phi units
-phi prediction         ``phi0 - asin(omega r / 2)``               1.1 units, 1.6 at
-                                                                  index 255
-z of a candidate       ``offset * stereo / 1024``                 below 1 z unit
-fit ``z0``             exact least squares of the same points     ``1 + abs(z0) * (1/512 + 1/4096)``
-fit cot theta          exact least squares of the same points     ``1 + abs(cot) * (1/512 + 1/4096)``
-one-track frame        generated vertex                           4 cm
-=====================  =========================================  =================
-
-The fit bound comes from the mantissa, which is truncated to 10 bits. It
-scales the reciprocal up by at most 1/512, and the rounding of the reciprocal
-table adds at most 1/4096. The phi prediction at index 255 extrapolates its
-slope, which doubles the weight of the table rounding.
-
-The other tests cover the nearest-candidate and histogram tie rules, the
-candidate-selection example of the specification (built both from candidate z
-values and from real segments), empty, one-track and full frames, masked
-links, reference loss, thresholds, frame-number wrap from 255 to 0, the CRC
-check value of ``123456789`` (``0x29B1``), the keystream of frames 0 and 255,
-a stereo link known answer, every single-bit error of a stereo link word,
-SECDED on every single-bit error of every data word and on all 153 double
-errors of every seventh data word, refusal of damaged table files, and the DPI
-bit layout. ``build/model/ztrig_tests DIR NAME`` runs the single test ``NAME``
-on the tables in ``DIR``.
-
-
-Top-level testbench
--------------------
-
-The top-level testbench (``tb/top/``) drives the pins of ``ztrig_top`` at bit
-level and checks every decision block against the reference model. It runs in
-Verilator 5 with ``--binary --timing`` at a 1 ps time step, with the ECP5
-primitive models of ``sim/primitives/`` and the model sources named by
-``model/model.mk``. The LVDS pairs are single-ended in simulation.
-
-How it works
-~~~~~~~~~~~~
-
-The testbench keeps its own frame grid. Frame index 0 starts at 88 ns, on a
-rising edge of ``ref_clk``, and frame ``i`` carries the 20-bit frame number
-``base + i``, with ``base`` drawn from the scenario seed so that the frame
-field wraps during a run. Two frames before a frame starts, the testbench asks
-``zt_generate_frame`` for its content, encodes every link with
-``zt_encode_link`` and keeps the bodies, the blocks and the expected state of
-every link for 1024 frames, long enough for any accepted frame.
-
-Each of the 33 input pairs has its own sender. A pair sends ``b[39]`` first at
-2 ns a bit. Its bit edges sit at
-
-    ``origin + 2 ns * bit + link phase + pair phase + wander(bit)``
-
-and the block of frame ``i`` starts ``40 * delay + offset`` bits after the
-grid position of frame ``i``. The delay is the link's skew in whole frames,
-the offset is the pair's own bit offset, and the wander is a triangle of the
-link's amplitude and period. The timing link is sent on the reference grid
-with no delay, phase or wander, because the latency is measured against it.
-Its body carries the frame number bits 19 to 8, a revolution marker every 128
-frames and, from frame 500 on, an accept for a frame 1 to 450 frames back in
-about one frame of 400.
-
-The decision monitor (``tb_link_monitor``) samples ``decision_tx`` in the
-middle of every bit and moves its bit boundary to the last edge it saw, so it
-follows a phase jump at a transmit clock switch. It locks on a block boundary
-when two blocks in a row have valid headers and a good CRC on both pairs,
-with up to 16 bits between the pairs, and it drops the lock on the first bad
-block. A second monitor on ``readout_tx`` feeds the readout checks below.
-
-The host model (``tb_rgmii_host``) plays the PHY. It sends Ethernet frames on
-``eth_rxd`` with its clock 2 ns behind the data (RGMII-ID), samples
-``eth_txd`` on both edges of ``eth_txc``, and speaks the UDP register protocol
-of the register bus document from 192.168.1.10, port 40000, in one session.
-It resends a request with the same sequence number after 200 us without a
-reply, three times at most. It drops its frames while ``eth_reset_n`` is low,
-as a PHY in reset does.
-
-Checks
-~~~~~~
-
-Every decision block goes through the checks below, in this order. A
-mismatch is printed with the frame index and, for a body, both bodies in hex.
-
-=====================  ==========================================================
-Check                  Rule
-=====================  ==========================================================
-grid                   blocks follow each other exactly 80 ns apart
-framing                headers ``10`` on both pairs and a good CRC
-frame                  the frame field names the frame whose timing block ended
-                       about 800 ns before, within half a frame
-latency                the first bit of frame ``i`` leaves ``decision_tx[0]``
-                       between 799 and 801 ns after the start of the last bit
-                       of frame ``i``'s timing block
-body                   equal to ``zt_decide`` on the sent bodies of frame ``i``,
-                       with the block's own ``link_unusable`` and flags
-mask                   a clean link that was usable stays usable, a clean link
-                       is usable by its training deadline, a link with an
-                       error in frame ``i`` or a late link is unusable
-reference lost         during a loss the body is ``reference_lost`` alone and
-                       the frame fields count up by one
-alarm                  ``ecc_alarm`` is never set, since no upset is injected
-=====================  ==========================================================
-
-The latency is taken from the start of the last bit of the timing block, as
-the link document defines it, so a block that ends at 80 ns is answered at
-878 ns. The window is one bit wide and centred on 800 ns. The PLL model starts
-at a random phase against the reference, so the transmit bit grid can sit
-anywhere within a bit of the timing link's grid, and exactly 800 ns can only
-be met to the nearest bit. Latency is not checked while
-``latency_unverified`` is set, but it must clear, and the run fails if it is
-still set in its second half or if no frame had its latency checked.
-
-The mask is checked per link against what the scenario did. After anything
-that retrains a link (the training restart at bring-up, a framing loss, a
-relock, a receive domain reset) the link is left unchecked for two frames and
-then must be usable within its training time. Each side trains one link at a
-time, so a link may wait for one turn of every other link of its side, and
-the time is that of a whole left round,
-``21 * (ceil(128 / TAP_STEP) * (FRAMES_PER_TAP + 5) + 2 * ceil(128 / max(8, TAP_STEP)) * (FRAMES_PER_TAP + 8) + 60) + 9 * 520``
-frames (Shared link training). With the bring-up settings that is 29,124 frames
-(2.33 ms), and with the full sweep of the two training scenarios 78,516
-frames (6.28 ms). Inside an episode (bring-up, a reference loss, a
-core or tx reset) the mask is not checked, but a usable link counts as trained,
-so the waits end as soon as every link works. A late link must be
-unusable in every frame. Frames in which the timing link is unusable are not
-compared, because their frame number is not known, and the check that
-decisions follow each other frame by frame starts again after them.
-
-Readout blocks must have valid framing and CRC. When events arrive, each is
-parsed and checked: the header names a frame that the timing link accepted,
-the event numbers count up, every record names the right frame, a present
-link part carries exactly the bodies sent for that frame on its usable links
-and the mask of that frame's decision, a present decision part equals the
-decision block that left, and the trailer closes the event with no
-uncorrectable word. The result part has no model counterpart and is not
-compared. Checking stops at an interruption and starts again at the next
-header.
-
-Until every link has trained for the first time the image has no frame
-timing, so the decision link may carry reference-lost blocks and up to eight
-broken blocks. After that, a reference-lost block is a mismatch unless the
-reference was removed or a core or tx reset is running.
-
-A run fails when no frame was checked, no latency was checked, no readout
-block arrived, or a link that should work was never usable.
-
-Bring-up
-~~~~~~~~
-
-Every scenario starts the same way. The host reads ``IDENT`` until it gets
-``0x5A545247`` (40 tries of 20 us) and then polls ``STATUS`` every 10 us until
-``reference_good`` is set and no domain is in reset. It then writes
-``FRAMES_PER_TAP`` = 16 and ``TAP_STEP`` = 8 and retrains all links with
-``LINK_RETRAIN`` = ``0x1FFF``, so the sweep has 16 points instead of 128. The two training scenarios keep the
-reset values and train with the full sweep. Once every link is usable, the
-host stores the arrival phases with ``LINK_CONTROL`` bit 1. A late link is
-never usable and, with one link trained at a time, may still be training
-then, so the host first waits for it to read locked in ``LINK_LOCKED``, up to
-its training time. The link receivers
-also store them on their own after the first lock, so at bring-up this write
-only repeats them, but after a relock or a link that came back at another
-phase it is what clears ``latency_unverified``. The host reads ``LINK_STATUS``
-and ``STORED_PHASE`` of every link in one request before and after this
-write, after every relock and at the end of the run. Right after a store,
-automatic or written, every locked link must read its arrival phase (0 to
-39) back as stored. If a link is not locked at the read after the automatic
-store, the read is repeated every 20 frames, and the run fails when the link
-is still unlocked after its training time.
-
-The stored phases are also compared with the stimulus. The timing link's
-must lie from 2 to 6, which is 20 bits less its lead of 14 to 18 bits. For
-a data link we take the arrival of its last bit after the timing link's last
-bit, in bits modulo 40, which is the offset of its latest pair plus its link
-and pair phase, less the timing link's phase. A left link samples on the timing link's
-grid, so its stored phase less the timing link's must be one of the two
-whole bits around that arrival, with the range widened by the link's wander
-and 250 ps of tap placement. For example, a link whose latest pair has an
-offset of 2 bits and a phase of -300 ps arrives 1.85 bits after the timing
-link and, with 200 ps of wander, may read 1, 2 or 3 more than the timing
-link. The right links are measured against a core cycle and share a common
-shift, so each may lie up to a cycle and a bit (5 bits, plus the same
-widening) from its arrival, and they must agree with each other to within
-two bits plus twice the largest widening among them.
-
-Between stores the stored phases must not change, even
-through a relock or a domain reset, and a link that was not disturbed must
-keep its lock and its arrival phase. In ``framing_loss`` the lost link must
-come back at an arrival phase other than its stored one. The host writes no
-``ALIGNMENT_POINT`` or ``OUTPUT_TRIM``, so the latency check runs on their
-reset values.
-
-Scenarios
-~~~~~~~~~
-
-Each scenario is selected with ``+test=NAME`` and has its own seed, derived
-from its name unless ``+seed`` is given. After bring-up it runs for 100 frames,
-does its own part and then runs ``+frames`` more frames (400 by default).
-
-The testbench gives ``ztrig_top`` short lock waits, so ``reference_good`` is
-set about 140 us after start and the links are trained and checked from about
-180 us on. The reference check window itself (1024 ``osc_clk`` cycles, 41 us)
-and the 50 us lock time of the PLL model are left as they are.
-
-==================  ===========  ==========  =========================
-Parameter           Testbench    Design      Testbench time
-==================  ===========  ==========  =========================
-``GOOD_WINDOWS``    1            16          one 41 us window
-``LOCK_STABLE``     100          1000        4 us
-``LOCK_TIMEOUT``    5000         500000      200 us
-``PLL_RESET_MIN``   250          25000       10 us
-``RESET_WAIT``      100          2500        4 us
-==================  ===========  ==========  =========================
-
-The run times below are from the full top level, with the simulated time and
-the wall time of one core, which varies by about a third with the load of the
-machine. For the latency scenarios and the loss, dead link and relock
-scenarios it is Verilator's CPU time on commit 3ba197f, because the machine
-was loaded and the wall time up to twice as long.
-
-=======================  ==========================================================  ======  ======
-Scenario                 What it does                                                Sim     Wall
-=======================  ==========================================================  ======  ======
-``empty``                empty frames, links in step but for a left and a right      270 us  21 s
-                         link three frames late, up to 2 bits of pair offset,
-                         worst lead, ``sclk_right`` in the second half
-``one_track``            one-track frames, worst lead, ``sclk_right`` in the first   270 us  20 s
-                         half
-``full``                 four tracks and 32 segments in every frame, worst lead,     270 us  20 s
-                         ``sclk_right`` in the second half
-``physics``              physics mix, up to one frame of skew, 800 frames            310 us  24 s
-``sparse``               empty and one-track frames at random, for the valid bits    280 us  21 s
-``skew``                 links delayed 0 to 3 frames, one stereo link at 3           280 us  24 s
-``late_link``            one data link 5 frames late, which must be unusable         270 us  24 s
-                         throughout
-``slot_compare``         a stereo and an axial link exactly 8 frames late, so their  270 us  20 s
-                         deskew slot is complete but holds the wrong frame number
-``link_errors``          header errors (``00`` or ``11``) and single bit errors on   380 us  33 s
-                         one pair, at most 3 in 16 frames of a link, for 800 frames
-``framing_loss``         one data link sends 24 frames without framing, then comes   310 us  27 s
-                         back 13 bits later, and must retrain alone
-``drift``                sender wander of 350 to 500 ps, periods of 60 to 200        310 us  27 s
-                         frames
-``train_empty``          full training sweep on empty frames                         510 us  51 s
-``train_random_phase``   full training sweep, a random bit phase on every pair and   450 us  54 s
-                         up to 12 bits of pair skew
-``reference_loss``       ``ref_clk`` stops for 40 us in mid-traffic, then relock     450 us  36 s
-``relock_random_phase``  two losses of 5 to 20 us, each relock with a new PLL        620 us  53 s
-                         start phase, latency checked after each
-``domain_reset``         each ``SOFT_RESET`` domain in turn, held for 40 frames,     450 us  38 s
-                         with an access in the same request as the release
-``config``               ``Z_WINDOW`` 160, ``INSIDE_THRESHOLD`` 2 and                290 us  24 s
-                         ``OUTSIDE_THRESHOLD`` 1 written in mid-run
-``readout``              an accept about every 200 frames for 1200 frames, and at    340 us  27 s
-                         least one readout event must be checked
-``tx_phase_sweep``       one run per bridge delay from 0 to 3.9 ns, ten in all,      200 us  16 s
-                         with the latency taken against the ``sclk_tx`` phase        each    each
-``one_link_loss``        one data link slips 5 to 9 bits in mid-traffic, and must    340 us  26 s
-                         be masked and retrained alone
-``three_link_loss``      three data links of one side lose framing together for 24   390 us  30 s
-                         frames and come back 13 bits later
-``dead_link``            one stereo link dead from power-up, a relock, then a        540 us  43 s
-                         second link of its side loses framing (listed miss)
-``relock_time``          full training sweep, a 20 us reference loss, the relock     850 us  75 s
-                         time converted to the design's waits (``make top-long``)
-=======================  ==========================================================  ======  ======
-
-The figures in the table are from before the links were trained one at a time. Since then
-(commit 05f0ea7) bring-up trains the left links for about 0.6 ms, so most scenarios simulate
-0.8 to 1.0 ms and take 60 to 150 s, ``reference_loss``, ``relock_random_phase`` and
-``domain_reset`` 1.6 to 2.4 ms and 160 to 270 s, and the two training scenarios about 5 ms and
-570 to 610 s.
-
-In ``reference_loss`` and ``relock_random_phase`` the first reference-lost
-block must start within 12 us of the removal, ``STATUS`` must show
-``reference_good`` again within 5 ms of the return (``+relock_us``), and
-normal decisions must resume. Between the removal and the end of the relock the
-decision link may be silent or broken for at most eight blocks at each clock
-switch, and every block it does send must be a valid reference-lost block or
-a correct decision. The relock ends once every link has trained again. Until
-the timing link locks the image has no frame timing and sends no-trigger
-blocks with every ``link_unusable`` bit set, as at bring-up. The data links keep sending
-throughout.
-
-In ``framing_loss`` the link comes back at another arrival phase, so
-``latency_unverified`` stays set until the host stores the phases again, which
-it does once the link is usable. It does the same after every relock.
-
-``one_link_loss``, ``three_link_loss`` and ``dead_link`` check that a link
-which loses framing is masked and retrained alone. Every decision is compared
-with the model as always, with the block's own ``link_unusable``, so the tracks
-of every other link and the decisions they feed must stay exact frame by
-frame, and every other link must stay usable in every frame. From the loss
-until every lost link is usable again, the host reads ``LINK_MASKED`` every 8
-frames. No link that should work may read as masked apart from the lost ones,
-and every lost link must read as masked at least once. A lost link must be
-usable again within the time of its side's queue, counted from the frame at
-which its sender is back. That is the turn that may be running then plus one
-turn for every link in the queue, because a link that fails its turn goes to
-the back.
-A turn sweeps every pair of the link and checks the lock once, which takes up
-to ``pairs * ceil(128 / TAP_STEP) * (FRAMES_PER_TAP + 5) + 260`` frames. For
-three stereo links at the bring-up settings that is 4 x 1268 = 5072 frames
-(406 us). Receivers that train every link on its own come back much sooner,
-and the bound holds for both.
-
-In ``one_link_loss`` the sender of one data link moves its blocks 5 to 9 bits
-later in mid-traffic and goes on sending good frames, so the receiver loses
-framing on its own. In ``three_link_loss`` three data links of one side send
-24 frames without framing and come back 13 bits later. In ``dead_link`` one
-stereo link is dead from power-up, with random bits on its first and third
-pair and a steady line on its second. It is enabled and never locks, so the
-receivers never store the phases on their own, and until the host stores them
-every ``STORED_PHASE`` must keep its reset value 0 and every decision must carry
-``latency_unverified``. The reference is then removed for 5 to 20 us, and
-every other link must train again and decisions resume. Finally a second link
-on the dead link's side loses framing as in ``framing_loss``, and the dead link
-counts in its queue.
-
-``relock_time`` trains with the reset values (16 frames a tap, step 1),
-removes the reference for 20 us and measures at the pins the time from its
-return to the first decision that has every working link usable and its
-latency in the window (decisions resume), and to the first such decision
-without ``latency_unverified`` (unflagged). The host only polls ``STATUS``
-until then, and it stores the phases only after the measurement. The clock
-unit runs with the testbench's waits and the PLL model locks in 50 us, so the
-part up to ``reference_good`` (probed on ``ztrig_top``) is converted as
-follows, and the training after it is taken as measured.
-
-==========================  ===============  ===============  ===========
-Wait                        Testbench        Design           Added
-==========================  ===============  ===============  ===========
-reference check             at least one     1 ms PLL reset,  0.959 ms
-                            window, 41 us    longer than 17
-                                             windows
-PLL lock                    50 us (model)    15 ms (assumed)  14.950 ms
-``LOCK_STABLE``             4 us             40 us            0.036 ms
-``RESET_WAIT``              4 us             100 us           0.096 ms
-==========================  ===============  ===============  ===========
-
-The design's ``RESET_WAIT`` is that of ``ztrig_top``, 2500 cycles, while the
-recovery budget of the clock unit counts its own default of 2000 (80 us).
-The design's reference check is taken in full from the return, which ignores
-the part of the 1 ms PLL reset that passed during the loss, and the testbench's
-at its shortest, so both roundings lengthen the figure. The receivers start
-training when the domain resets end, ``RESET_WAIT`` before ``reference_good``,
-so the design's longer wait gives them 96 us more before ``reference_good``
-that the figure does not credit. The unflagged time must stay within 50 ms
-(``+relock_limit_us``). The run takes too long for CI and runs with
-``make top-long``.
-
-On commit 3ba197f ``reference_good`` rose 141.5 us after the return, and the
-first decision on time with every link usable left 356.7 us after the return,
-already without ``latency_unverified``. With the added 16.041 ms that is
-16.40 ms against the 50 ms limit. The 215 us after ``reference_good`` are the
-training at the design settings, short because every link trains on its own
-there. The PLL model keeps its
-phase through this relock (``+pll_keep_phase``), as a PLL with feedback does.
-With a new phase, as in the other relock scenarios, the timing lead moved by 2
-bits and the left arrival phases by 1 or 2, and no decision came without
-``latency_unverified`` in the 5,896 frames before the host stored the phases
-(commit 5742da4).
-
-``full``, ``empty`` and ``one_track`` reach the corners of the latency budget.
-After ``reference_good`` at bring-up the testbench measures where ``sclk_right``
-rises in the frame grid's 8 ns. The right divider starts on either of two
-``edge_right`` edges, which puts it in the first or the second half and moves
-every right arrival phase by 2 bits. When the half is not the one the scenario
-asks for (the first in ``one_track``, the second in ``full`` and ``empty``),
-the testbench removes the reference for 5 us and lets the image relock, at
-most eight times, since the PLL model starts at a new phase each time. Against
-``core_clk`` the right divider always rises within 4 ns of an edge, because it
-is released from ``core_clk``, so the phase that gives the right synchronizer
-its full three cycles (a rise just after ``core_clk``) comes only by chance.
-In ``full`` it rises 346 ps after ``core_clk`` (commit 3ba197f), close to it.
-The testbench then moves the timing link so that the receiver reports the
-worst lead of 18 bits. That happens only when the timing link's last bit
-starts about 2.6 to 3.1 ns after a rising edge of ``sclk_left`` (modulo 8 ns),
-as moving the timing link in steps of 100 ps on one PLL seed showed, so the
-testbench aims at 2.85 ns. One left and one right stereo link end exactly
-three frames after the timing link. The run fails if the half is not reached
-or if the lead, read as 20 less the timing link's ``STORED_PHASE``, is not
-18.
-
-In ``domain_reset`` the request that sets the ``SOFT_RESET`` bit also reads a
-register of the domain, which must return status 1, and ``IDENT``, which must
-return status 0. The request that clears the bit carries the access right
-behind it. It may be refused (status 1) or executed (status 0), and a write
-must then show in a read-back exactly when its status was 0. The probes are
-``HISTOGRAM_CONTROL`` (core, written), ``TABLE_ADDRESS`` (ctrl units,
-written), ``LINK_ERRORS`` of links 0 and 4 (rx left and right, read) and
-``OUTPUT_TRIM`` (tx, read). During a core reset the blocks must keep their
-80 ns grid but may be reference-lost blocks or, up to eight of them, broken.
-A tx reset may also stop the link for a while. Reference-lost blocks sent
-during either are counted and reported. A receive domain reset retrains only
-its own links, and the links of the other side must stay usable.
-
-``tx_phase_sweep`` moves ``edge_tx``, and with it ``sclk_tx``, against
-``core_clk`` through the delay hook of the ECLKBRIDGECS model. In a build both
-clocks come from one VCO edge, so their phase is the difference between the
-insertion delays of the two trees, which nextpnr does not report. Whatever it
-is, ``divider_release`` accepts only an ``sclk_tx`` that rises in the first
-half of the ``core_clk`` cycle and moves the divider by one edge clock period
-otherwise, so a build can give any phase from just after 0 to 4 ns. The edge
-clock repeats every 4 ns, so the bridge delays 0, 0.1, 0.5, 1, 1.5, 2, 2.5, 3,
-3.5 and 3.9 ns reach that whole range. Each is a run of its own with the same
-seeds. The testbench measures the time from every ``core_clk`` rising edge to
-the next ``sclk_tx`` rising edge. That phase must equal the bridge delay
-modulo 4 ns and stay the same through the run. The decision bits leave on the
-``sclk_tx`` grid, so the latency check takes the phase off the measured
-latency before it compares with 800 ns. A ring that slips shows as 8 ns, a
-divider on the wrong edge as 4 ns.
-
-With the zero-delay models a bridge delay of 0 starts the divider exactly on
-a ``core_clk`` edge. The first release then fails the check and the falling-edge
-release is used, as it is after every relock in the other scenarios. Every
-other delay passes the check with the rising-edge release.
-
-In ``config`` the three registers are written in one request. Decisions for
-frames from two before the request to twelve after its reply may follow
-either configuration. Earlier frames must follow the old one and later frames
-the new one.
-
-Running
-~~~~~~~
-
-``tb/top/run.sh`` builds the simulation once into ``build/tb/obj`` and runs
-every scenario, three at a time, each with a time-out of 1800 s
-(``ZTRIG_TB_TIMEOUT``), since the two full training scenarios simulate about
-5 ms and take about 13 minutes each. It takes the design's sources from ``flow/files.f``,
-the model's from ``model/model.mk``, and sets the design's ``TABLE_DIR`` to
-``rtl/tables``. The build takes 280 to 320 s and the scenarios about
-25 minutes on three cores (commit 05f0ea7), most of it in the two training
-scenarios. The loss and dead link scenarios add about 100 s of CPU time to
-that (commit 3ba197f). It prints one line per scenario and a total, and exits
-non-zero on any failure.
-
-::
-
-    PASS physics: checked=1390 latency=1390 lost=0 events=3 mismatches=0
-    FAIL late_link: checked=957 ... mismatches=3 reason=frame 412 link 5 ...
-    17 passed, 2 failed
-
-A scenario fails on a mismatch, a crash or missing result line, a time-out,
-or zero checked frames. ``--tests 'a b'`` runs a subset, and arguments after
-``--`` go to every simulation. Logs are in ``build/tb/logs/NAME.log``.
-The steps of ``tx_phase_sweep`` are scheduled like scenarios, with logs named
-``tx_phase_sweep_DELAY.log``. The sweep gets one result line, which fails if
-any step fails, and the steps are listed indented below it. ``relock_time`` is
-not in the default list. It runs by name (``make top-long`` does so with a
-time-out of four hours), and run.sh gives it ``+pll_keep_phase``. A result
-line carries the latency range as ``latency_ps=LOW..HIGH`` and, for
-``relock_time``, the converted times in microseconds (``resume_us`` and
-``relock_us``).
-
-``run.sh --coverage`` builds with ``--coverage-line`` into
-``build/tb/obj_cov``, merges the runs with ``verilator_coverage`` and writes
-the line coverage of every file under ``rtl/`` to
-``build/tb/coverage_summary.txt``. ``make coverage`` (``tools/coverage.py``)
-adds the unit testbenches. It runs ``make unit-test`` and ``run.sh --coverage``
-side by side in a copy of the tree, so that the coverage builds never replace
-the normal ones, with ``verilator`` on the path replaced by
-``tools/coverage_verilator.sh``. That script adds ``--coverage-line`` to every
-``--binary`` build and gives each run its own coverage file. The merged table,
-per file and per source, and the lines never reached go to
-``build/coverage/summary.md``. The target fails when a testbench fails or the
-total is below 90 %. The register bus unit testbench has its own C++ main,
-which writes no coverage, so the register bus files are counted from the
-top-level testbench only.
-
-``run.sh --xcheck`` runs ``tb/top/ztrig_xcheck.sv`` under Icarus
-(``iverilog -g2012``). Icarus 13 does not parse the design's SystemVerilog, so
-yosys first elaborates the design (``read_slang``, ``proc``, ``bwmuxmap``) and
-writes it out as Verilog with its processes and memories intact. The ECP5
-primitives come from ``sim/primitives/`` and the multiplier and block RAM
-from ``tb/top/xcheck_cells.v``. The block RAM model covers only the readout
-buffer's configuration (1024 x 18, port A writing, port B reading through
-its output register) and stops the run on any other. The harness holds the data links low, toggles the
-timing link, runs the clocks with ``+pll_lock_ps=5000000`` and samples every
-control output (``decision_tx``, ``readout_tx``, ``eth_txc``, ``eth_tx_ctl``,
-``eth_txd``, ``led``, ``eth_mdc``, ``eth_reset_n``, ``flash_cs_n``,
-``flash_mosi``) once a nanosecond. Any x or z fails the run. The window is 1400
-to 1420 us (``+reset_us``, ``+check_us``), after the clock unit has finished
-its reset sequence, which takes about 35 minutes at 0.7 us of simulated time a
-second.
-
-``tb/netlist/run.sh`` (``make netlist-smoke``) runs scenarios, ``one_track`` by
-default, on the synthesized netlist in place of the RTL. The netlist has no
-parameters left, so the script synthesizes the whole image again with
-``flow/synth.tcl`` and the five lock-wait parameters of the testbench's
-instance, read from ``ztrig_tb.sv`` and passed to read_slang as ``-G``. Yosys
-writes the mapped netlist as Verilog, and ``tb/netlist/wrapper.py`` puts a
-``ztrig_top`` around it with the testbench's parameter list. The wrapper stops
-the run if a value differs from the one the netlist was made with, and brings
-out ``core_clk`` and ``sclk_tx`` for the phase measurement. The LUT, flip-flop
-and carry cells come from Yosys's own ECP5 models (``common_sim.vh`` and
-``ccu2c_sim.vh``). Yosys has no simulation model of DP16KD or MULT18X18D, so
-``tb/netlist/netlist_cells.v`` models them in the configurations the mapping
-produces, and it replaces the library's TRELLIS_IO, which Verilator rejects.
-The clocking and I/O primitives are those of ``sim/primitives/``. Everything
-else, the checks and the result lines included, is the same testbench, built
-into ``build/netlist/tb``.
-
-=============================  ==================================================
-Plusarg                        Meaning
-=============================  ==================================================
-``+test=NAME``                 scenario
-``+seed=N``                    scenario seed
-``+frames=N``                  frames after the scenario's own part
-``+tables=DIR``                table directory for the model, else ``ZTRIG_TABLES``
-``+frames_per_tap=N``          training frames per tap written at bring-up
-``+tap_step=N``                tap step written at bring-up
-``+full_training``             keep the reset training values
-``+latency_tolerance_ps=N``    half width of the latency window, 1000 by default
-``+inject_mismatch=N``         flip the trigger bit of the N-th expected body
-``+inject_latency_ps=N``       shift the expected latency
-``+verbose``                   print every block and body
-``+relock_us=N``               time allowed for ``reference_good`` after a return
-``+pll_seed=N``                PLL start phases (primitive model), set by run.sh
-``+eclkbridgecs_delay_ps=N``   ECLKBRIDGECS output delay (primitive model), set
-                               by run.sh for the steps of ``tx_phase_sweep``
-``+pll_keep_phase``            PLLs relock at their first phase (primitive
-                               model), set by run.sh for ``relock_time``
-``+pll_lock_ps=N``             PLL model lock time, also used by the relock time
-``+timing_phase_ps=N``         timing link phase, in place of the worst lead
-``+right_phase=early|late``    ``sclk_right`` half asked for at bring-up
-``+relock_limit_us=N``         relock limit of ``relock_time``, 50000 by default
-``+loss_link=N``,              a data link that loses framing from frame F for
-``+loss_frame=F``,             M frames
-``+loss_frames=M``
-``+loss_slip=N``               bits by which a lost link comes back later
-``+loss_budget=N``             frames allowed for the lost links to come back
-``+inject_phase_bits=N``       add N bits to the expected phase of link 0
-``+inject_retrain=N``          retrain link N while lost links are watched
-``+inject_store``              host store before the check that a dead link
-                               prevents the automatic store
-=============================  ==================================================
-
-The two inject plusargs exist to show that the checks fail. ``+inject_mismatch``
-must give exactly one body mismatch and ``+inject_latency_ps=2000`` a latency
-mismatch in every frame.
-
-The checks that came with the loss, dead link and relock scenarios were each
-seen to fail once on a planted input, run by hand on commit ed1c036 (the
-automatic-store wait on 065dc8e).
-
-=========================  =========================================  ==========================================
-Check                      Planted input                              First mismatch
-=========================  =========================================  ==========================================
-stored phase against the   ``one_link_loss +inject_phase_bits=3``     link 0 ``STORED_PHASE`` 7, expected 4.95
-stimulus                                                              bits after the timing link's 5
-worst lead                 ``full +timing_phase_ps=0``                timing link lead 15 bits, expected 18
-``sclk_right`` half        ``full +right_phase=none``                 never came up in that half, after eight
-                                                                      relocks
-automatic store waited     ``empty +loss_link=2``                     links still unlocked 596 frames after the
-for                        ``+loss_frame=2378 +loss_frames=100000``   automatic store
-no other link masked       ``one_link_loss +inject_retrain=0``        ``LINK_MASKED`` 0011 while only 0010 are
-                                                                      retrained
-lost link masked           ``one_link_loss +loss_slip=40``, a slip    lost links 0010 read as masked only 0000
-                           of a whole frame, which keeps the link
-                           framed
-queue deadline             ``three_link_loss +loss_budget=50``        clean link 1 still unusable, due by frame
-                                                                      2768
-no automatic store with a  ``dead_link +inject_store``                link 0 ``STORED_PHASE`` 8 with link 7
-dead link                                                             never locked
-relock limit               ``relock_time +pll_keep_phase``            relock takes 16.359 ms, limit 10.0 ms
-                           ``+relock_limit_us=10000``
-=========================  =========================================  ==========================================
-
-The check for an unflagged decision without a host store failed on its own,
-in ``relock_time`` without ``+pll_keep_phase`` (commit 5742da4).
-
-Open points
-~~~~~~~~~~~
-
-The result part of the readout records is not compared, because the model
-offers no lane results through its DPI layer.
-
-At the worst lead, ``full``, ``empty`` and ``one_track`` measure a latency of
-799.15 ns in every checked frame (commit 3ba197f). The other scenarios of that
-commit lie between 799.04 ns (``train_random_phase``) and 800.88 ns
-(``relock_time``), so the window of 799 to 801 ns is nearly used up. The
-spread comes partly from where the chosen DELAYF tap puts the sampling point
-within the bit (0.5 to 1.5 ns from its start) and partly from a step of one
-bit between seeds that is not explained yet.
-
-
-Fault injection
----------------
-
-The fault injection testbench (``tb/fault/``) runs the real ``ztrig_top``
-with the primitive models of ``sim/primitives/`` and flips protected state
-while frames flow. Every flip-flop under a ``g_copy[N]`` scope gets one
-upset in turn, and a sample of words in every RAM gets one upset each, data
-and check bits alike. An upset passes when the output pins stay exactly as in
-a run without upsets, the three copies agree again (flip-flops), and the word
-is a clean code word again and counted as the scrubber document says (RAMs).
-The datapath registers and the other single registers are not injected.
-
-Fault list
-~~~~~~~~~~
-
-``tools/fault_list.py`` reads the tree that ``verilator --json-only`` writes
-for the elaborated ``ztrig_top`` and walks its instances. A protected
-flip-flop is any variable assigned by a non-blocking assignment in a clocked
-process below a generate scope ``g_copy[0]``, ``g_copy[1]`` or ``g_copy[2]``.
-Variables with the same path below the three scopes form a copy set, for
-example ``u_registers.u_z_window.g_copy[*].u_copy.q`` or the supervisor's
-``u_clocks.supervision.g_copy[*].u_copy.own``. The tool fails when it finds
-no copy at all, when a set lacks a copy, or when the copies of a set differ
-in width.
-
-A RAM is an unpacked array of at least 64 words written by a clocked
-process. Its words must be a multiple of 18 bits (one or more SECDED words),
-and a deeper array of another width is printed and left out. The only such
-array at present is the ECC event merge of the receivers (65 x 6), which is
-built from flip-flops.
-
-The tool writes ``build/fault/fault_list.json`` and the include
-``fault_targets.svh``, which holds one hierarchical reference per copy and
-per RAM. The testbench reads RAM words as 128-bit vectors, and the tool
-fails on a wider RAM. A 64-bit read once cut the top 8 bits of the 72-bit
-stereo deskew rows, so an upset there looked repaired at the next edge.
-Nothing in the testbench names a register or a RAM by hand, apart
-from the ECC counters and the top-level clock and lock signals, which are
-read as observation points. The list follows the RTL as it changes, and the
-run record gives its size at the time of the run. Bit counts are always all
-three copies together, so one protected register bit gives three injections.
-
-Stimulus
-~~~~~~~~
-
-The links carry physics frames from the model's generator
-(``zt_generate_frame``), encoded by ``zt_encode_link``. All 13 links send in
-step on the 2 ns bit grid, starting 88 ns after time zero. The timing link
-sends the frame number, a revolution marker every 128 frames and, from frame
-1000 on, an accept of the frame five back in every 40th frame, so the history
-and the readout buffer are written and read. The register bus gets no
-traffic, and the PHY receive clock runs at 125 MHz with ``eth_rx_ctl`` low.
-
-The supervisor waits are cut through the top-level parameters below. The
-reference is good at 152 us. The register bus carries no request, so the
-testbench forces ``FRAMES_PER_TAP`` to 4 and ``TAP_STEP`` to 15 at the top
-level. At the reset values the left links would train for about 4.6 ms, past
-the PLL model's wrap at 4.29 ms. With the short sweep the timing link locks at
-154 us and the last link at 457 us (commit 7b3e206). Stereo link 1 failed its
-first turn and locked in its second, after the other left links.
-
-================  =======  ========  =============================
-Parameter         Value    Default   Wait at 25 MHz
-================  =======  ========  =============================
-GOOD_WINDOWS      2        16        two 41 us frequency windows
-LOCK_STABLE       100      1000      4 us of stable lock
-PLL_RESET_MIN     500      25,000    20 us of PLL reset
-RESET_WAIT        250      2500      10 us before domains run
-================  =======  ========  =============================
-
-Injection starts at 560 us, when every link has been locked for 100 us.
-
-Upsets
-~~~~~~
-
-A flip-flop upset waits for an edge of the copy's own clock, then writes the
-stored variable with one bit inverted 1 ps later. The copy keeps the wrong
-value until its next edge, which loads the vote of the three copies again,
-so the upset lasts exactly one clock of its domain. Each upset gets a slot of
-1.2 us (15 frames), long enough for a decision computed from a wrong value
-to reach the pins 800 ns later. At the end of the slot the three copies must
-be equal.
-
-A RAM upset inverts one bit of one stored word. The testbench then checks
-the word on every edge of the RAM's write clock until all its 18-bit code
-words have a zero syndrome again, either because the word was repaired or
-because new data was written over it. The wait is bounded by the
-specification's scrub period of 10 ms. Eight frames later, when the event
-has crossed to ``ctrl_clk``, the sums of the corrected and uncorrectable
-counts over all units are compared with those before the upset.
-
-Table RAMs are sampled where the table scrubber is about to read. The
-testbench watches the ctrl ports of all 60 tables, and when one of them
-reads address ``a`` it flips a random bit of word ``a + 4`` to ``a + 19``.
-The scrubber reaches the word within a few microseconds, where a random
-address would wait up to a whole 3.9 ms pass. The other RAMs get random
-addresses.
-
-==================  =========================  ======================
-RAM kind            Repaired by                Corrected count
-==================  =========================  ======================
-table               scrubber write-back        exactly 1
-histogram           read-modify-write, sweep   exactly 1
-history             sweep, or the next frame   at most 1
-readout buffer      sweep, or the next event   at most 1
-deskew              next write of the slot     at most 1
-deskew, unused row  unused-row check, repair   exactly 1
-register bus        reply RAM sweep, or the    at most 1
-                    next request (FIFO)
-==================  =========================  ======================
-
-The uncorrectable count must not move for any upset. History, readout
-buffer and deskew words are usually written again before a sweep reaches
-them, and an error that a write removes is not counted, so only "at most 1"
-can be required there. The rows past a deskew slot's last row are written
-only by their repair, so they must be counted exactly once. The fault list
-gives the testbench each deskew RAM's row count (``ROWS`` of its
-``link_deskew``), and the check line of a deskew upset says whether its row
-is unused.
-
-Comparing the outputs
-~~~~~~~~~~~~~~~~~~~~~
-
-Every change of the 23 output pin bits (``decision_tx``, ``readout_tx``,
-``eth_txc``, ``eth_tx_ctl``, ``eth_txd``, ``eth_mdc``, ``eth_mdio``,
-``eth_reset_n``, ``i2c_scl``, ``i2c_sda``, ``flash_cs_n``, ``flash_mosi``,
-``led``) is hashed with its time into windows of 400 ns, and each window's
-hash and change count go to the log. The reference run (``+mode=reference``)
-and the injection run (``+mode=inject``) are the same binary with the same
-stimulus, so without upsets every window matches to the picosecond.
-
-``tb/fault/run_faults.py`` starts both runs side by side and compares their
-windows. The first window that differs is blamed on the last upset injected
-before its end, which is then not masked. Because the two runs have parted,
-the driver starts the injection run again from the next upset, with the same
-reference. Without a finding the whole list is one run.
-
-Running it
-~~~~~~~~~~
-
-``make -C tb/fault run`` injects every flip-flop bit and two words in every
-RAM, with the RAM upsets in a second process beside the flip-flop upsets.
-Both compare against one reference run. A RAM whose first word was not
-repaired within the time-out gets no second upset. ``make -C tb/fault
-smoke`` injects every 21st flip-flop bit (about 290 bits) and one word in one
-RAM of each kind except the register bus, whose reply RAM sweep takes
-4.2 ms. Both print ``N passed, N failed`` and write ``summary.txt`` into
-``build/fault/run`` or ``build/fault/smoke``.
-``make -C tb/fault focus`` upsets every bit of the clock unit's copy sets
-(the supervisor copies with their input synchronizers, the three
-prescalers and their synchronizers, 498 bits) and of the transmit
-frame-timing flag (3 bits), and word 61 (slot 7, row 5, unused on every
-link) of each of the 13 deskew RAMs. ``--only`` and ``--ram-only`` take
-comma-separated parts of set and RAM names, and ``--ram-address`` fixes the
-word.
-``make -C tb/fault unprotected`` runs the smoke's flip-flop sample with
-``+unprotect=u_registers.u_link_enable.g_copy[*].u_copy.q``, which flips the
-same bit in all three copies of the link enable register. The target passes
-only when the driver reports a link enable upset at the pins.
-
-``run_faults.py --judge`` compares finished injection logs with a reference
-log without running anything, for example the logs of a run that was
-stopped. ``--first`` and ``--last`` run part of the list, and
-``--reference`` reuses the reference log of a run with the same settings.
-
-What it leaves out
-~~~~~~~~~~~~~~~~~~
-
-* The datapath and the single registers listed in the protection document
-  are not injected.
-* Upsets are meant to land in steady running. Training, reference loss and
-  relock are not running while they land, so the supervisor's other steps
-  and the receivers' training state see upsets only in their idle values.
-  The exception is the PLL model, which keeps times in 32-bit integers and
-  drops its lock at every multiple of 2^32 ps (4.29 ms). A run that long
-  passes through relocks, the reference as well, and upsets injected then
-  land while the clocks restart. A copy whose clock is stopped gets its
-  upset when the clock returns.
-* Every upset lands 1 ps after a clock edge. A flip-flop upset later in the
-  cycle lasts less than one clock and is covered by this case.
-* The register bus carries no request, so its request FIFO holds no record
-  and its reply RAM is only swept.
-* The check runs on the RTL. That synthesis keeps three flip-flops for each
-  protected bit is checked on the netlist by ``tools/check_tmr.py``.
-* An upset whose effect reaches the pins more than one slot (1.2 us) later
-  is blamed on a later upset. A finding therefore names the upset whose slot
-  holds the first difference, and the slots before it must be looked at too.
-* Restarted runs draw table addresses again, because they follow the
-  scrubber's position at the new time.
-

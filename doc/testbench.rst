@@ -1,0 +1,1132 @@
+z-vertex trigger image: testbenches
+===================================
+
+Each unit of the image has a self-checking testbench, and the top-level testbench
+drives the pins of ``ztrig_top`` and compares every decision block with the C++ reference model.
+The fault injection testbench upsets the protected state of the whole image while frames flow.
+The clocking and I/O primitives of the ECP5 are simulated with behavioural models written here,
+and every testbench of the clock unit and the links rests on their assumptions. The rules that
+the testbenches check are those of ``doc/specification.rst``, and the results of particular runs
+are kept in ``runs/``. ``make test`` runs the CI set (``README.md``, Running).
+
+Primitive models
+----------------
+
+``sim/primitives/`` holds behavioural models for Verilator 5 (``--timing``) and Icarus, written
+from the documented behaviour, with one self-checking testbench each under
+``sim/primitives/tests/`` (``sim/primitives/run_tests.sh`` runs them in both simulators).
+
+================  ==============================================================================
+Model             Behaviour and assumptions
+================  ==============================================================================
+EHXPLLL           Output frequencies from the dividers and feedback path, phase from CPHASE.
+                  LOCK after ``SIM_LOCK_TIME_PS`` (or ``+pll_lock_ps``). The start phase against
+                  the reference is drawn from ``+pll_seed`` at every lock, or only at the first
+                  with ``+pll_keep_phase``. Without a reference the VCO runs on
+                  and LOCK drops after four missing periods. FPHASE is not modelled.
+ECLKSYNCB         STOP synchronized on two falling edges, output stops and restarts low.
+CLKDIVF           DIV 2.0 only. Starts high on the first CLKI rising edge after RST falls.
+                  An ALIGNWD pulse slips the output by one CLKI period.
+ECLKBRIDGECS      A plain select, unknown (x) from a SEL change until the next rising edge of
+                  the new clock, because no glitch-free switch is documented. The output can
+                  be delayed by 0 to 7999 ps (``SIM_DELAY_PS`` or ``+eclkbridgecs_delay_ps``),
+                  a simulation hook that moves the transmit edge clock and ``sclk_tx``
+                  against ``core_clk``. Without it the output is the plain select.
+DCCA              CE taken while CLKI is low.
+DCSC              All DCSMODE values found in the Trellis database. The select is SEL0, and SEL1
+                  must equal it. MODESEL high is a plain multiplexer. The Lattice sysCLOCK text
+                  on SEL1 and MODESEL could not be found through the search tool, so these two
+                  rules are assumptions.
+IDDRX2F, ODDRX2F  4:1 gearing on both ECLK edges, word boundary at the ECLK edge where SCLK
+                  rises, bit 0 first. IDDRX2F ALIGNWD is not modelled.
+IDDRX1F, ODDRX1F  2:1 registers, Q0 and D0 on the rising edge.
+DELAYF            128 taps of an assumed 25 ps (no Lattice figure found), DIRECTION low adds
+                  delay, LOADN returns to DEL_VALUE, CFLAG at the end in the present direction,
+                  transport delay.
+USRMCLK           Exposes the CCLK level for a board model.
+================  ==============================================================================
+
+MULT18X18D and ALU54B have no model here. Yosys models the other cells the top level uses.
+On these models the first divider release after power-up needs one retry of the phase check,
+and the later releases pass at once.
+
+Link receivers and transmitters
+-------------------------------
+
+The unit tests are in ``tb/unit/link`` and use the primitive models in ``sim/primitives``. They run
+with ``make -C tb/unit/link test`` (or ``make -f tb/unit/link/link.mk link-test`` from the checkout
+root), which builds three testbenches, runs nine simulations, prints one ``N passed, N failed``
+line per run and the total, and fails on any failed check or on a run without its result line.
+``make -C tb/unit/link lint`` runs Verilator ``-Wall`` on ``link_rx_all`` and ``link_tx`` and then
+elaborates both with the synthesis front end, which rejects some constructs that Verilator takes.
+
+==============  ==============================================================  ==============
+Testbench       Cases                                                           Result
+==============  ==============================================================  ==============
+link_rx_tb      13 links at bit level, random bit phase and up to 16 bits of    35 passed,
+                pair skew, random right-side phase, links 1 and 6 three frames  seeds 1 and 2
+                late and link 9 a frame early, training on empty frames, data
+                bodies, the aligned valid cycle, one header and one CRC error,
+                a write slot upset, loss and retrain of link 10, a retrain
+                request, seven deskew upsets read in one cycle, upsets in
+                unused deskew rows of four links (one double), a soft reset
+                of ``sclk_left`` alone in mid-traffic, and a core frame count
+                that must never jump
+link_tx_tb      timing link in, decision out at 400 bits, trim, a missing       18 passed,
+                decision, ten frames of reference loss, the decision 43 cycles  seeds 1, 2, 3,
+                after the aligned frame with three cycles to spare, decisions   15, 19 and 36
+                exactly on the deadline and one cycle after it, readout bodies
+                at phases that change every 25 frames (70 % of the frames),
+                two core resets of ten frames in mid-traffic, one with each
+                value of the entry toggle
+link_ring_tb    16 phases of the divided clock, both directions                 16 passed
+==============  ==============================================================  ==============
+
+The transmit seeds 19, 3, 1, 15 and 36 give the leads 14, 15, 16, 17 and 18, every value the
+receiver can report. The alignment point and the decision timing follow ``link_pkg``, so the
+testbench sees ``aligned.valid`` 38 cycles after phase 0 and the decision at cycle 81. Every
+decision block must start within half a bit of T + 800 ns. In the deadline test the decisions of
+even frames come exactly on the deadline and those of odd frames one cycle after it, so every even
+frame must leave at 800 ns and every odd frame as a no-trigger block, counted as a miss. The
+plusargs ``+decision_delay`` and ``+deadline_shift`` move the stand-in decision unit for checks by
+hand. The readout bodies go in at phases 0, 7, 4, 1, 8 and 5 in turn, and every body must arrive
+once and in order. Through each core reset every block must stay on the frame grid, the blocks
+sent meanwhile must be no-trigger blocks with every ``link_unusable`` bit set and none with
+``reference_lost``, and the next 20 decisions must leave at 800 ns again.
+
+``link_tx_tb`` stands in for the datapath and decision with a delay of 43 cycles after
+``aligned.valid`` and requires three cycles of slack at every lead. It derives its SCLK through
+the CLKDIVF model, as the clock tree does, and releases that divider from a falling-edge flop, so
+it uses the same ``TX_TARGET_BITS`` as the top level (specification, Transmitters and the
+latency). ``link_ring_tb`` sweeps the edge clock phase in steps of 250 ps with release routes of
+0, 1.5 and 3.5 ns, releasing from the falling edge whenever the rising edge fails the phase
+check, and requires the same ring latency in every case. The receive ring that carries the timing
+marker is covered by the transmit testbench, which releases its divider both ways.
+
+``link_rx_tb`` trains at 12 frames and a step of 15 taps and waits 1,388 us for the left round of
+17,343 frames (specification, Training time). Every pair must sample at least 350 ps from a
+transition. Through the soft reset of ``sclk_left`` the core frame count must never jump and the
+right links must stay usable. One link runs a frame ahead of the timing link and the others 0 to
+2 frames late, and every frame of every link must be usable.
+
+The link testbench also compares the deskew reader's SECDED decoder with ``secded_decode`` on
+all 262,144 words.
+
+The unused-row case flips single bits in slot 5 row 6 of link 1, slot 2 row 3 of link 9 and slot 7
+row 2 of link 12, and two bits of one word in slot 0 row 7 of link 6. After 100 frames each link
+must have sent exactly one event (corrected, or uncorrectable on link 6) with the right address,
+no other link any, and the four rows must be zero again.
+
+Results of particular runs, and the checks seen to fail, are in ``runs/unit-tests.md``.
+
+Shared link training
+--------------------
+
+``make -C tb/unit/link_train test`` runs the left side at word level: nine ``link_monitor``
+instances with the left pair counts and one ``link_training_engine``, connected as in
+``link_rx_all``. A DELAYF model moves each pair's tap. Its eye edges lie at a random tap from 0 to
+79 and every 80 taps after it, it samples at random within ``noise_taps - 1`` taps of an edge
+(two by default), and it delays the stream by one bit past an edge. Each link has a random bit
+phase and up to 16 bits of pair skew, and the empty frames carry the data header and a zero body,
+as in the top-level testbench (``+idle_empty`` sends them with the idle header).
+
+The testbench numbers the links as the left engine does: stereo links 0 to 3, axial links 0 to 3
+as 4 to 7 and the timing link as 8.
+
+==================================================  =============================================
+Case                                                Check
+==================================================  =============================================
+power-up with link 0 dead (no transitions)          every live link locked within one round,
+                                                    link 0 not locked
+turn order at power-up                              8 first, then 0 to 7 in order
+taps after every lock                               at least 24 taps (600 ps) from an eye edge,
+                                                    tap copies equal to the DELAYF model
+data frames on the locked links                     every good frame as sent, no error pulse,
+                                                    no loss of lock
+link 0 comes alive                                  link 0 locks within a round
+ten bad frames on link 5                            link 5 alone has a turn, the others stay
+                                                    locked and clean
+retrain request for links 2, 6 and 8 together       turns 8, 6, 2 (the pointer rests at 6)
+retrain request for link 3 in its turn              its sweep starts again
+link 4 disabled in its turn                         the turn ends
+==================================================  =============================================
+
+Every live link must lock within one left round as the specification bounds it (Training time).
+Runs s1 to s4 sweep 16 points of 8 frames, c5 and
+c6 take 9 points of 12 frames as the link testbench does, and f7 runs the full sweep at the reset
+values with sharp eye edges. Every run prints the lengths of the lock check trials and how many
+pairs took a second centring sweep. ``+trace_pair=N`` prints the
+sweep points of one pair. ``make -C tb/unit/link_train broken`` builds one copy of the engine whose
+pointer never moves after a turn and one without the timing link's priority, and passes only if
+both fail.
+
+A link whose cable comes up during its own turn has dead points at the start of its sweep and
+may lock off-centre, so the testbench retrains link 0 once before it judges its taps. The results
+of the runs and of the broken copies are in ``runs/unit-tests.md``.
+
+Track datapath
+--------------
+
+``make -C tb/unit/datapath`` lints every unit and runs two Verilator
+testbenches against ``dp_reference.py``, a Python rendering of the
+specification's datapath formulas that reads the same table hex files.
+
+``tb_datapath`` sends the directed cases (empty frame, one point, two points,
+the selection example, identical segments tying on offset and score, two
+segments at equal distance either side of the prediction, offsets that wrap
+past zero in both directions, a saturated ``cot_theta``, masked stereo and
+axial links, and a frame with every lane and segment busy) and 300 random
+frames, first at the frame rate and then with gaps of 10 to 16 cycles, with
+random data on the bus between frames. It checks every lane result, the frame
+number, the unusable mask and the 36-cycle latency. It then flips one or two
+bits of a phi, window, arc and reciprocal word through ``table_port`` and
+checks the reported event and the unchanged result.
+
+``tb_units`` drives ``candidate_z`` with full-range offsets, where z
+saturates, and ``track_fit`` with points up to the full z range, where
+``z0`` and ``cot_theta`` saturate.
+
+``make -C tb/unit/datapath test-icarus`` runs ``tb_datapath`` in Icarus, four
+states, and fails on any unknown control output after reset. Icarus 13 cannot
+yet elaborate the table file names, which are string parameters built with
+``$sformatf``, so the target fails. With the names passed as untyped
+parameters into an untyped ``INIT_FILE`` the run passes (``runs/unit-tests.md``).
+
+Register file and decision
+--------------------------
+
+``tb/unit/control/tb_histogram.sv`` runs the histogram model's cases on the
+RTL: two updates of one bin on consecutive edges with a flipped bit, a sweep
+racing an update, host reads around a write of the bin, and a host reading
+the bin whose write-back waits, on the edge of core phase 8 of every frame.
+A random run then plants single-bit upsets while frames and host reads go
+on, and checks that every repair finds its error, that no write of a bin
+falls on or right after a host read of it, and that every bin ends clean
+and exact. ``tb_register_file.sv`` repairs a planted table error and races
+host writes against the table scrubber. ``tb_ecc_counters.sv`` drives
+scrubber events of every table unit and stream events of every unit, and
+checks every count, the last failure among streams of one cycle and of two
+cycles, a clear in the cycle of a table step and the saturation of a table
+and a stream counter. ``check_mutants.py`` removes each rule once
+and requires the testbench to fail.
+
+Register bus
+------------
+
+``make -C tb/unit/regbus`` lints the unit and runs its Verilator testbench
+(``tb_regbus.cpp``). It drives the RGMII pins with real frames from a C++
+host, answers the master port with a C++ register file, and checks every
+reply frame field by field. The directed tests cover ARP, 64 writes in one
+request, reads, repeats, malformed packets of each kind, a domain in reset, a
+missing acknowledge, and a reset of each clock domain alone, both in
+mid-traffic and with a request sent in the first cycle after it ends.
+
+Three sweeps check the receive crossing. The frame start of a request is
+placed at every eth_rx_clk cycle from 1 to 110 after an eth_rx_clk reset, and
+every frame inside the window of the Resets table must be dropped without a
+register write, every later one answered. The same is done from 150 cycles
+before to 40 cycles after an eth_tx_clk reset. Bursts of long requests with
+the shortest inter-frame gap are sent with eth_rx_clk 5 % and 15 % faster
+than eth_tx_clk, where the request FIFO and, at 15 %, the event FIFO fill.
+The register write log must then hold whole requests only, each executed at
+most once, and every lost request must be answered on its repeat. At 15 %
+that holds for requests of up to 15 writes, because a longer request overruns
+the event FIFO even alone, and a longer one must be answered correctly or not
+executed at all.
+
+``make -C tb/unit/regbus reset-sweep`` repeats the two reset sweeps, outside
+CI, at twelve points of clock period and first edge (``+reset_sweep`` with
+``+rx_period_ps``, ``+tx_period_ps``, ``+rx_start_ps``, ``+tx_start_ps`` and
+``+ctrl_start_ps``): the nominal clocks at four phases, and eth_tx_clk and
+eth_rx_clk each 5 % fast and 5 % slow against the other at two phases each.
+The eth_rx_clk window then holds 22 eth_rx_clk cycles and 32 eth_tx_clk
+cycles, counted as whole eth_rx_clk cycles rounded down, with the nominal
+clocks' 1 ps difference taken as none, so it stays 54 cycles at nominal
+clocks. The window is a bound, not an exact count, because the first answered cycle moves by a
+cycle with the phase. The results are in ``runs/unit-tests.md``.
+
+A short Icarus run (``make -C tb/unit/regbus xcheck``) holds every input at a
+known value, releases the resets and checks that req, the ECC pulses and the
+transmit pins carry no unknown value from 1 us later on.
+
+The testbench's model is built from ``regbus_fault_top``, which wraps
+regbus_top and adds DPI functions that flip, read and set every flip-flop
+below regbus_core and flip any word of its two RAMs. ``fault_targets.py``
+lists them from Verilator's elaborated tree at build time. The model keeps
+the name ``Vregbus_top``, and it is built with ``HOLD_TICK_BITS`` of 12, so a
+slot's hold time is 4.2 ms instead of a second. Every reply must carry a
+correct UDP checksum. These tests cover the protection:
+
+========================  ====================================================
+Test                      What it does
+========================  ====================================================
+``zero-checksum``         a 64-write table load with a zero UDP checksum and
+                          an upset in the event register that flips an
+                          address bit of operation 1; operations 1 to 63 must
+                          be refused and only operation 0 written
+``sweep-race``            the model's counterexample: the sweep is aimed three
+                          words ahead of the writer at an upset word, the first
+                          beyond the two skipped at its check, and the writer
+                          stores there before the write-back
+``sweep-pointer``         the sweep is aimed at the word under the write
+                          pointer as the writer takes it for the last word of
+                          the record, which no write follows for 4 cycles
+``sweep-pointer-next``    the same with the sweep aimed at the word after the
+                          write pointer one word before the end of the record;
+                          it fails when only the word at the pointer is skipped
+``table-load``            480 requests of eight writes, each after an upset in
+                          all 256 words ahead of the writer and with the sweep
+                          aimed one to three words ahead of it once, then
+                          every word read back
+``tx-interrupted``        an eth_tx_clk reset between two writes of a request;
+                          its repeat is answered interrupted
+``fifth-host``            four hosts hold their slots, a fifth is answered
+                          busy, and served once a hold time has passed
+``fault-sample``          every 61st flip-flop bit and 24 RAM words of the
+                          fault injection below
+========================  ====================================================
+
+``make -C tb/unit/regbus faults`` runs the fault injection in four processes.
+One upset, in one bit of one flip-flop below regbus_core or of one RAM word,
+lands while a request of six operations with a zero UDP checksum passes
+through the unit, at one of eight points spread over the time from the frame
+start to the reply. The host drops any reply that fails its FCS, its IPv4 or
+UDP checksum or its match with the request, and repeats up to three times.
+No write may be made that was not asked for, or twice. A reply the host
+takes must be right in every operation marked ok, and no write may be made
+that an operation marked refused or in reset, or a reply marked stale,
+malformed or busy, says was not made. The board must answer the next request
+correctly. The DDR I/O registers around regbus_core are left out, because
+their models mix both kinds of assignment and Verilator cannot write into
+them; an upset there spoils the FCS of the frame.
+
+The model's counterexamples are replayed from ``tests/cases/murphi_*.txt``.
+A case file is a list of host steps, one a line, and a line that cannot be
+parsed fails the case.
+
+===========================================  =====================================
+Step                                         Meaning
+===========================================  =====================================
+``client A 192.168.1.10 40000``              a client with its IP and UDP port
+``send A SESSION SEQ w:ADDR:DATA r:ADDR``    a request with its operations
+``expect A SESSION SEQ STATUS [RESULT]``     the next reply, STATUS is executed,
+                                             stale or malformed, each RESULT is
+                                             ok, ok:DATA, reset, aborted, timeout
+``lose A``                                   the next reply is thrown away
+``silence``                                  no frame within 60 us
+``check ADDR value=V writes=N``              register file contents and the
+                                             number of writes it took
+===========================================  =====================================
+
+Saved replies outlive an eth_tx_clk reset, so every case runs on a board of
+its own from configuration.
+
+Input history and readout
+-------------------------
+
+The unit tests run under Verilator with ``make -C tb/unit/readout``
+(targets ``lint``, ``test``, ``mutants`` and ``ooc``). The testbench of the
+top drives frames whose content is a hash of the frame number and checks
+every block of every event against that content. The bank model stops the
+simulation with an error whenever a read meets a write of the same word, and
+every test except ``history_upset`` also fails on any ECC event.
+
+.. table:: Unit tests
+
+   =====================  ======================================================
+   Test                   Checks
+   =====================  ======================================================
+   newest                 accept for the newest frame, the copy waits for the
+                          two later frames and a decision 37 cycles late
+   oldest                 age 500 copied, age 501 a miss, a seven-frame window
+                          at age 500, copy times
+   alias                  ages 300, 257 and 300, which 8-bit numbers would
+                          confuse with frames 256 later
+   burst                  20 accepts one frame apart: 16 events, 4 skipped, the
+                          count on the next header sent
+   overlap                accepts one frame apart with overlapping windows
+   absent                 results stop, parts reported absent after 32 frames
+   rate                   150 accepts at a mean of 30 kHz, link occupancy
+   reset                  reset in the middle of an event, an accept in the
+                          first cycle after it, records from before the reset
+   history_upset          history sweep with frames stopped: one repair, one
+                          uncorrectable word on each of two passes, RAM numbers
+   repair_once            buffer upset repaired and counted once in 3 passes
+   uncorrectable          double upset counted on each pass and never written
+   history_write_race     owner write between the sweep's read and its
+                          write-back, also while the write-back waits
+   history_sweep_skip     owner write of the sweep's word in its read cycle
+   history_readout_clash  owner read of the word in the write-back cycle
+   =====================  ======================================================
+
+The last three come from the scrubber model's counterexamples
+(``tests/cases/murphi_history_*.txt``). They run on the buffer, whose sweep
+is the same module as the history's. The ``rate`` test sees 34.0 % of the
+frames carry a block and no accept skipped.
+
+The ``mutants`` target plants nine faults listed in
+``tb/unit/readout/mutants.txt`` (an age limit one off, 8-bit frame numbers,
+a copy that ignores the decision part, a buffer of 17 slots, four sweep
+rules removed, and a sender that fetches records after a miss header), each
+in a copy of the RTL, and fails unless the named test catches it. All nine
+are caught.
+
+Board peripherals
+-----------------
+
+The unit testbenches in ``tb/unit/periph/`` run under Verilator 5 with timing
+and drive ``periph_top`` through behavioural ``BB`` and ``USRMCLK`` models.
+``make -C tb/unit/periph`` lints the RTL with ``-Wall`` and runs all four.
+
+.. table:: Unit tests
+
+   =======  ==========================================================================
+   Test     Checks
+   =======  ==========================================================================
+   tb_i2c   register write and read with repeated start in both modes, nack from an
+            absent address, clock stretching, every timing limit of the table above,
+            watchdog on a held bus and on an upset idle master, reset during a read
+            with the slave holding SDA low, command in the first cycle after reset
+   tb_spi   JEDEC ID (0x9F), read status (0x05), write enable and disable with
+            dividers 0, 1 and 6, SCK period, chip select setup, hold and deselect
+            time, MOSI setup and hold, watchdog, upset chip select, reset during a
+            byte, command in the first cycle after reset
+   tb_mdio  clause 22 writes and reads, absent PHY, MDC high, low and period, MDIO
+            setup and hold, preamble, turnaround on writes, no master drive during
+            read turnaround and data, no contention, watchdog on an upset and on a
+            stuck frame, reset during a read, command in the first cycle after reset
+   tb_leds  LEDs in reset, each status input, heartbeat timing, PHY reset pin, all
+            buses released at rest
+   =======  ==========================================================================
+
+``make -C tb/unit/periph mutants`` plants each fault of ``mutants.txt`` in a
+copy of the RTL and fails unless the named test catches it.
+
+Reference model
+---------------
+
+``make -C model test`` runs one executable over the committed tables. A test
+that needs the tables fails when they do not load. Each fixed-point function is
+checked against double precision within the bounds below, over every input
+where that is cheap.
+
+=====================  =========================================  =================
+Function               Reference                                  Bound
+=====================  =========================================  =================
+segment phi            wire and drift geometry                    2 phi units
+phi prediction         ``phi0 - asin(omega r / 2)``               1.1 units, 1.6 at
+                                                                  index 255
+z of a candidate       ``offset * stereo / 1024``                 below 1 z unit
+fit ``z0``             exact least squares of the same points     ``1 + abs(z0) * (1/512 + 1/4096)``
+fit cot theta          exact least squares of the same points     ``1 + abs(cot) * (1/512 + 1/4096)``
+one-track frame        generated vertex                           4 cm
+=====================  =========================================  =================
+
+The fit bound comes from the mantissa, which is truncated to 10 bits. It
+scales the reciprocal up by at most 1/512, and the rounding of the reciprocal
+table adds at most 1/4096. The phi prediction at index 255 extrapolates its
+slope, which doubles the weight of the table rounding.
+
+The other tests cover the nearest-candidate and histogram tie rules, the
+candidate-selection example of the specification (built both from candidate z
+values and from real segments), empty, one-track and full frames, masked
+links, reference loss, thresholds, frame-number wrap from 255 to 0, the CRC
+check value of ``123456789`` (``0x29B1``), the keystream of frames 0 and 255,
+a stereo link known answer, every single-bit error of a stereo link word,
+SECDED on every single-bit error of every data word and on all 153 double
+errors of every seventh data word, refusal of damaged table files, and the DPI
+bit layout. ``build/model/ztrig_tests DIR NAME`` runs the single test ``NAME``
+on the tables in ``DIR``.
+
+Top-level testbench
+-------------------
+
+The top-level testbench (``tb/top/``) drives the pins of ``ztrig_top`` at bit
+level and checks every decision block against the reference model. It runs in
+Verilator 5 with ``--binary --timing`` at a 1 ps time step, with the ECP5
+primitive models of ``sim/primitives/`` and the model sources named by
+``model/model.mk``. The LVDS pairs are single-ended in simulation.
+
+How it works
+~~~~~~~~~~~~
+
+The testbench keeps its own frame grid. Frame index 0 starts at 88 ns, on a
+rising edge of ``ref_clk``, and frame ``i`` carries the 20-bit frame number
+``base + i``, with ``base`` drawn from the scenario seed so that the frame
+field wraps during a run. Two frames before a frame starts, the testbench asks
+``zt_generate_frame`` for its content, encodes every link with
+``zt_encode_link`` and keeps the bodies, the blocks and the expected state of
+every link for 1024 frames, long enough for any accepted frame.
+
+Each of the 33 input pairs has its own sender. A pair sends ``b[39]`` first at
+2 ns a bit. Its bit edges sit at
+
+    ``origin + 2 ns * bit + link phase + pair phase + wander(bit)``
+
+and the block of frame ``i`` starts ``40 * delay + offset`` bits after the
+grid position of frame ``i``. The delay is the link's skew in whole frames,
+the offset is the pair's own bit offset, and the wander is a triangle of the
+link's amplitude and period. The timing link is sent on the reference grid
+with no delay, phase or wander, because the latency is measured against it.
+Its body carries the frame number bits 19 to 8, a revolution marker every 128
+frames and, from frame 500 on, an accept for a frame 1 to 450 frames back in
+about one frame of 400.
+
+The decision monitor (``tb_link_monitor``) samples ``decision_tx`` in the
+middle of every bit and moves its bit boundary to the last edge it saw, so it
+follows a phase jump at a transmit clock switch. It locks on a block boundary
+when two blocks in a row have valid headers and a good CRC on both pairs,
+with up to 16 bits between the pairs, and it drops the lock on the first bad
+block. A second monitor on ``readout_tx`` feeds the readout checks below.
+
+The host model (``tb_rgmii_host``) plays the PHY. It sends Ethernet frames on
+``eth_rxd`` with its clock 2 ns behind the data (RGMII-ID), samples
+``eth_txd`` on both edges of ``eth_txc``, and speaks the UDP register protocol
+of the specification (Register bus) from 192.168.1.10, port 40000, in one session.
+It resends a request with the same sequence number after 200 us without a
+reply, three times at most. It drops its frames while ``eth_reset_n`` is low,
+as a PHY in reset does.
+
+Checks
+~~~~~~
+
+Every decision block goes through the checks below, in this order. A
+mismatch is printed with the frame index and, for a body, both bodies in hex.
+
+=====================  ==========================================================
+Check                  Rule
+=====================  ==========================================================
+grid                   blocks follow each other exactly 80 ns apart
+framing                headers ``10`` on both pairs and a good CRC
+frame                  the frame field names the frame whose timing block ended
+                       about 800 ns before, within half a frame
+latency                the first bit of frame ``i`` leaves ``decision_tx[0]``
+                       between 799 and 801 ns after the start of the last bit
+                       of frame ``i``'s timing block
+body                   equal to ``zt_decide`` on the sent bodies of frame ``i``,
+                       with the block's own ``link_unusable`` and flags
+mask                   a clean link that was usable stays usable, a clean link
+                       is usable by its training deadline, a link with an
+                       error in frame ``i`` or a late link is unusable
+reference lost         during a loss the body is ``reference_lost`` alone and
+                       the frame fields count up by one
+alarm                  ``ecc_alarm`` is never set, since no upset is injected
+=====================  ==========================================================
+
+The latency is taken from the start of the last bit of the timing block, as
+the specification defines it (Transmitters and the latency), so a block that ends at 80 ns is answered at
+878 ns. The window is one bit wide and centred on 800 ns. The PLL model starts
+at a random phase against the reference, so the transmit bit grid can sit
+anywhere within a bit of the timing link's grid, and exactly 800 ns can only
+be met to the nearest bit. Latency is not checked while
+``latency_unverified`` is set, but it must clear, and the run fails if it is
+still set in its second half or if no frame had its latency checked.
+
+The mask is checked per link against what the scenario did. After anything
+that retrains a link (the training restart at bring-up, a framing loss, a
+relock, a receive domain reset) the link is left unchecked for two frames and
+then must be usable within its training time. Each side trains one link at a
+time, so a link may wait for one turn of every other link of its side, and
+the time is that of a whole left round (specification, Training time). With the bring-up settings that is 29,124 frames
+(2.33 ms), and with the full sweep of the two training scenarios 78,516
+frames (6.28 ms). Inside an episode (bring-up, a reference loss, a
+core or tx reset) the mask is not checked, but a usable link counts as trained,
+so the waits end as soon as every link works. A late link must be
+unusable in every frame. Frames in which the timing link is unusable are not
+compared, because their frame number is not known, and the check that
+decisions follow each other frame by frame starts again after them.
+
+Readout blocks must have valid framing and CRC. When events arrive, each is
+parsed and checked: the header names a frame that the timing link accepted,
+the event numbers count up, every record names the right frame, a present
+link part carries exactly the bodies sent for that frame on its usable links
+and the mask of that frame's decision, a present decision part equals the
+decision block that left, and the trailer closes the event with no
+uncorrectable word. The result part has no model counterpart and is not
+compared. Checking stops at an interruption and starts again at the next
+header.
+
+Until every link has trained for the first time the image has no frame
+timing, so the decision link may carry reference-lost blocks and up to eight
+broken blocks. After that, a reference-lost block is a mismatch unless the
+reference was removed or a core or tx reset is running.
+
+A run fails when no frame was checked, no latency was checked, no readout
+block arrived, or a link that should work was never usable.
+
+Bring-up
+~~~~~~~~
+
+Every scenario starts the same way. The host reads ``IDENT`` until it gets
+``0x5A545247`` (40 tries of 20 us) and then polls ``STATUS`` every 10 us until
+``reference_good`` is set and no domain is in reset. It then writes
+``FRAMES_PER_TAP`` = 16 and ``TAP_STEP`` = 8 and retrains all links with
+``LINK_RETRAIN`` = ``0x1FFF``, so the sweep has 16 points instead of 128. The two training scenarios keep the
+reset values and train with the full sweep. Once every link is usable, the
+host stores the arrival phases with ``LINK_CONTROL`` bit 1. A late link is
+never usable and, with one link trained at a time, may still be training
+then, so the host first waits for it to read locked in ``LINK_LOCKED``, up to
+its training time. The link receivers
+also store them on their own after the first lock, so at bring-up this write
+only repeats them, but after a relock or a link that came back at another
+phase it is what clears ``latency_unverified``. The host reads ``LINK_STATUS``
+and ``STORED_PHASE`` of every link in one request before and after this
+write, after every relock and at the end of the run. Right after a store,
+automatic or written, every locked link must read its arrival phase (0 to
+39) back as stored. If a link is not locked at the read after the automatic
+store, the read is repeated every 20 frames, and the run fails when the link
+is still unlocked after its training time.
+
+The stored phases are also compared with the stimulus. The timing link's
+must lie from 2 to 6, which is 20 bits less its lead of 14 to 18 bits. For
+a data link we take the arrival of its last bit after the timing link's last
+bit, in bits modulo 40, which is the offset of its latest pair plus its link
+and pair phase, less the timing link's phase. A left link samples on the timing link's
+grid, so its stored phase less the timing link's must be one of the two
+whole bits around that arrival, with the range widened by the link's wander
+and 250 ps of tap placement. For example, a link whose latest pair has an
+offset of 2 bits and a phase of -300 ps arrives 1.85 bits after the timing
+link and, with 200 ps of wander, may read 1, 2 or 3 more than the timing
+link. The right links are measured against a core cycle and share a common
+shift, so each may lie up to a cycle and a bit (5 bits, plus the same
+widening) from its arrival, and they must agree with each other to within
+two bits plus twice the largest widening among them.
+
+Between stores the stored phases must not change, even
+through a relock or a domain reset, and a link that was not disturbed must
+keep its lock and its arrival phase. In ``framing_loss`` the lost link must
+come back at an arrival phase other than its stored one. The host writes no
+``ALIGNMENT_POINT`` or ``OUTPUT_TRIM``, so the latency check runs on their
+reset values.
+
+Scenarios
+~~~~~~~~~
+
+Each scenario is selected with ``+test=NAME`` and has its own seed, derived
+from its name unless ``+seed`` is given. After bring-up it runs for 100 frames,
+does its own part and then runs ``+frames`` more frames (400 by default).
+
+The testbench gives ``ztrig_top`` short lock waits, so ``reference_good`` is
+set about 140 us after start and the links are trained and checked from about
+180 us on. The reference check window itself (1024 ``osc_clk`` cycles, 41 us)
+and the 50 us lock time of the PLL model are left as they are.
+
+==================  ===========  ==========  =========================
+Parameter           Testbench    Design      Testbench time
+==================  ===========  ==========  =========================
+``GOOD_WINDOWS``    1            16          one 41 us window
+``LOCK_STABLE``     100          1000        4 us
+``LOCK_TIMEOUT``    5000         500000      200 us
+``PLL_RESET_MIN``   250          25000       10 us
+``RESET_WAIT``      100          2500        4 us
+==================  ===========  ==========  =========================
+
+=======================  ==========================================================
+Scenario                 What it does
+=======================  ==========================================================
+``empty``                empty frames, links in step but for a left and a right
+                         link three frames late, up to 2 bits of pair offset,
+                         worst lead, ``sclk_right`` in the second half
+``one_track``            one-track frames, worst lead, ``sclk_right`` in the first
+                         half
+``full``                 four tracks and 32 segments in every frame, worst lead,
+                         ``sclk_right`` in the second half
+``physics``              physics mix, up to one frame of skew, 800 frames
+``sparse``               empty and one-track frames at random, for the valid bits
+``skew``                 links delayed 0 to 3 frames, one stereo link at 3
+``late_link``            one data link 5 frames late, which must be unusable
+                         throughout
+``slot_compare``         a stereo and an axial link exactly 8 frames late, so their
+                         deskew slot is complete but holds the wrong frame number
+``link_errors``          header errors (``00`` or ``11``) and single bit errors on
+                         one pair, at most 3 in 16 frames of a link, for 800 frames
+``framing_loss``         one data link sends 24 frames without framing, then comes
+                         back 13 bits later, and must retrain alone
+``drift``                sender wander of 350 to 500 ps, periods of 60 to 200
+                         frames
+``train_empty``          full training sweep on empty frames
+``train_random_phase``   full training sweep, a random bit phase on every pair and
+                         up to 12 bits of pair skew
+``reference_loss``       ``ref_clk`` stops for 40 us in mid-traffic, then relock
+``relock_random_phase``  two losses of 5 to 20 us, each relock with a new PLL
+                         start phase, latency checked after each
+``domain_reset``         each ``SOFT_RESET`` domain in turn, held for 40 frames,
+                         with an access in the same request as the release
+``config``               ``Z_WINDOW`` 160, ``INSIDE_THRESHOLD`` 2 and
+                         ``OUTSIDE_THRESHOLD`` 1 written in mid-run
+``readout``              an accept about every 200 frames for 1200 frames, and at
+                         least one readout event must be checked
+``tx_phase_sweep``       one run per bridge delay from 0 to 3.9 ns, ten in all,
+                         with the latency taken against the ``sclk_tx`` phase
+``one_link_loss``        one data link slips 5 to 9 bits in mid-traffic, and must
+                         be masked and retrained alone
+``three_link_loss``      three data links of one side lose framing together for 24
+                         frames and come back 13 bits later
+``dead_link``            one stereo link dead from power-up, a relock, then a
+                         second link of its side loses framing
+``relock_time``          full training sweep, a 20 us reference loss, the relock
+                         time converted to the design's waits (``make top-long``)
+=======================  ==========================================================
+
+The simulated and wall times of the scenarios are in ``runs/top-level.md``.
+
+In ``reference_loss`` and ``relock_random_phase`` the first reference-lost
+block must start within 12 us of the removal, ``STATUS`` must show
+``reference_good`` again within 5 ms of the return (``+relock_us``), and
+normal decisions must resume. Between the removal and the end of the relock the
+decision link may be silent or broken for at most eight blocks at each clock
+switch, and every block it does send must be a valid reference-lost block or
+a correct decision. The relock ends once every link has trained again. Until
+the timing link locks the image has no frame timing and sends no-trigger
+blocks with every ``link_unusable`` bit set, as at bring-up. The data links keep sending
+throughout.
+
+In ``framing_loss`` the link comes back at another arrival phase, so
+``latency_unverified`` stays set until the host stores the phases again, which
+it does once the link is usable. It does the same after every relock.
+
+``one_link_loss``, ``three_link_loss`` and ``dead_link`` check that a link
+which loses framing is masked and retrained alone. Every decision is compared
+with the model as always, with the block's own ``link_unusable``, so the tracks
+of every other link and the decisions they feed must stay exact frame by
+frame, and every other link must stay usable in every frame. From the loss
+until every lost link is usable again, the host reads ``LINK_MASKED`` every 8
+frames. No link that should work may read as masked apart from the lost ones,
+and every lost link must read as masked at least once. A lost link must be
+usable again within the time of its side's queue, counted from the frame at
+which its sender is back. That is the turn that may be running then plus one
+turn for every link in the queue, because a link that fails its turn goes to
+the back.
+A turn sweeps every pair of the link and checks the lock once, which takes up
+to ``pairs * ceil(128 / TAP_STEP) * (FRAMES_PER_TAP + 5) + 260`` frames. For
+three stereo links at the bring-up settings that is 4 x 1268 = 5072 frames
+(406 us). Receivers that train every link on its own come back much sooner,
+and the bound holds for both.
+
+In ``one_link_loss`` the sender of one data link moves its blocks 5 to 9 bits
+later in mid-traffic and goes on sending good frames, so the receiver loses
+framing on its own. In ``three_link_loss`` three data links of one side send
+24 frames without framing and come back 13 bits later. In ``dead_link`` one
+stereo link is dead from power-up, with random bits on its first and third
+pair and a steady line on its second. It is enabled and never locks, so the
+receivers never store the phases on their own, and until the host stores them
+every ``STORED_PHASE`` must keep its reset value 0 and every decision must carry
+``latency_unverified``. The reference is then removed for 5 to 20 us, and
+every other link must train again and decisions resume. Finally a second link
+on the dead link's side loses framing as in ``framing_loss``, and the dead link
+counts in its queue.
+
+``relock_time`` trains with the reset values (16 frames a tap, step 1),
+removes the reference for 20 us and measures at the pins the time from its
+return to the first decision that has every working link usable and its
+latency in the window (decisions resume), and to the first such decision
+without ``latency_unverified`` (unflagged). The host only polls ``STATUS``
+until then, and it stores the phases only after the measurement. The clock
+unit runs with the testbench's waits and the PLL model locks in 50 us, so the
+part up to ``reference_good`` (probed on ``ztrig_top``) is converted as
+follows, and the training after it is taken as measured.
+
+==========================  ===============  ===============  ===========
+Wait                        Testbench        Design           Added
+==========================  ===============  ===============  ===========
+reference check             at least one     1 ms PLL reset,  0.959 ms
+                            window, 41 us    longer than 17
+                                             windows
+PLL lock                    50 us (model)    15 ms (assumed)  14.950 ms
+``LOCK_STABLE``             4 us             40 us            0.036 ms
+``RESET_WAIT``              4 us             100 us           0.096 ms
+==========================  ===============  ===============  ===========
+
+The design's ``RESET_WAIT`` is that of ``ztrig_top``, 2500 cycles, while the
+recovery budget of the clock unit counts its own default of 2000 (80 us).
+The design's reference check is taken in full from the return, which ignores
+the part of the 1 ms PLL reset that passed during the loss, and the testbench's
+at its shortest, so both roundings lengthen the figure. The receivers start
+training when the domain resets end, ``RESET_WAIT`` before ``reference_good``,
+so the design's longer wait gives them 96 us more before ``reference_good``
+that the figure does not credit. The unflagged time must stay within 50 ms
+(``+relock_limit_us``). The run takes too long for CI and runs with
+``make top-long``.
+
+The PLL model keeps its phase through this relock (``+pll_keep_phase``), as a PLL with
+feedback does. With a new phase, as in the other relock scenarios, the timing lead and the left
+arrival phases move, and ``latency_unverified`` stays set until the host stores the phases. The
+measured relock times are in ``runs/top-level.md``.
+
+``full``, ``empty`` and ``one_track`` reach the corners of the latency budget.
+After ``reference_good`` at bring-up the testbench measures where ``sclk_right``
+rises in the frame grid's 8 ns. The right divider starts on either of two
+``edge_right`` edges, which puts it in the first or the second half and moves
+every right arrival phase by 2 bits. When the half is not the one the scenario
+asks for (the first in ``one_track``, the second in ``full`` and ``empty``),
+the testbench removes the reference for 5 us and lets the image relock, at
+most eight times, since the PLL model starts at a new phase each time. Against
+``core_clk`` the right divider always rises within 4 ns of an edge, because it
+is released from ``core_clk``, so the phase that gives the right synchronizer
+its full three cycles (a rise just after ``core_clk``) comes only by chance.
+The testbench then moves the timing link so that the receiver reports the
+worst lead of 18 bits. That happens only when the timing link's last bit
+starts about 2.6 to 3.1 ns after a rising edge of ``sclk_left`` (modulo 8 ns),
+as moving the timing link in steps of 100 ps on one PLL seed showed, so the
+testbench aims at 2.85 ns. One left and one right stereo link end exactly
+three frames after the timing link. The run fails if the half is not reached
+or if the lead, read as 20 less the timing link's ``STORED_PHASE``, is not
+18.
+
+In ``domain_reset`` the request that sets the ``SOFT_RESET`` bit also reads a
+register of the domain, which must return status 1, and ``IDENT``, which must
+return status 0. The request that clears the bit carries the access right
+behind it. It may be refused (status 1) or executed (status 0), and a write
+must then show in a read-back exactly when its status was 0. The probes are
+``HISTOGRAM_CONTROL`` (core, written), ``TABLE_ADDRESS`` (ctrl units,
+written), ``LINK_ERRORS`` of links 0 and 4 (rx left and right, read) and
+``OUTPUT_TRIM`` (tx, read). During a core reset the blocks must keep their
+80 ns grid but may be reference-lost blocks or, up to eight of them, broken.
+A tx reset may also stop the link for a while. Reference-lost blocks sent
+during either are counted and reported. A receive domain reset retrains only
+its own links, and the links of the other side must stay usable.
+
+``tx_phase_sweep`` moves ``edge_tx``, and with it ``sclk_tx``, against
+``core_clk`` through the delay hook of the ECLKBRIDGECS model. In a build both
+clocks come from one VCO edge, so their phase is the difference between the
+insertion delays of the two trees, which nextpnr does not report. Whatever it
+is, ``divider_release`` accepts only an ``sclk_tx`` that rises in the first
+half of the ``core_clk`` cycle and moves the divider by one edge clock period
+otherwise, so a build can give any phase from just after 0 to 4 ns. The edge
+clock repeats every 4 ns, so the bridge delays 0, 0.1, 0.5, 1, 1.5, 2, 2.5, 3,
+3.5 and 3.9 ns reach that whole range. Each is a run of its own with the same
+seeds. The testbench measures the time from every ``core_clk`` rising edge to
+the next ``sclk_tx`` rising edge. That phase must equal the bridge delay
+modulo 4 ns and stay the same through the run. The decision bits leave on the
+``sclk_tx`` grid, so the latency check takes the phase off the measured
+latency before it compares with 800 ns. A ring that slips shows as 8 ns, a
+divider on the wrong edge as 4 ns.
+
+With the zero-delay models a bridge delay of 0 starts the divider exactly on
+a ``core_clk`` edge. The first release then fails the check and the falling-edge
+release is used, as it is after every relock in the other scenarios. Every
+other delay passes the check with the rising-edge release.
+
+In ``config`` the three registers are written in one request. Decisions for
+frames from two before the request to twelve after its reply may follow
+either configuration. Earlier frames must follow the old one and later frames
+the new one.
+
+Running
+~~~~~~~
+
+``tb/top/run.sh`` builds the simulation once into ``build/tb/obj`` and runs
+every scenario, three at a time unless ``--jobs`` says otherwise, the two full training
+scenarios first. Each scenario has a time-out of 1800 s (``ZTRIG_TB_TIMEOUT``), because the
+training scenarios simulate about 5 ms. It takes the design's sources from ``flow/files.f``, the
+model's from ``model/model.mk``, and sets the design's ``TABLE_DIR`` to ``rtl/tables``. It prints
+one line per scenario and a total, and exits non-zero on any failure. Build and run times are in
+``runs/top-level.md`` and ``runs/ci-time.md``.
+
+::
+
+    PASS physics: checked=1390 latency=1390 lost=0 events=3 mismatches=0
+    FAIL late_link: checked=957 ... mismatches=3 reason=frame 412 link 5 ...
+    17 passed, 2 failed
+
+A scenario fails on a mismatch, a crash or missing result line, a time-out,
+or zero checked frames. ``--tests 'a b'`` runs a subset, and arguments after
+``--`` go to every simulation. Logs are in ``build/tb/logs/NAME.log``.
+The steps of ``tx_phase_sweep`` are scheduled like scenarios, with logs named
+``tx_phase_sweep_DELAY.log``. The sweep gets one result line, which fails if
+any step fails, and the steps are listed indented below it. ``relock_time`` is
+not in the default list. It runs by name (``make top-long`` does so with a
+time-out of four hours), and run.sh gives it ``+pll_keep_phase``. A result
+line carries the latency range as ``latency_ps=LOW..HIGH`` and, for
+``relock_time``, the converted times in microseconds (``resume_us`` and
+``relock_us``).
+
+``run.sh --coverage`` builds with ``--coverage-line`` into
+``build/tb/obj_cov``, merges the runs with ``verilator_coverage`` and writes
+the line coverage of every file under ``rtl/`` to
+``build/tb/coverage_summary.txt``. ``make coverage`` (``tools/coverage.py``)
+adds the unit testbenches. It runs ``make unit-test`` and ``run.sh --coverage``
+side by side in a copy of the tree, so that the coverage builds never replace
+the normal ones, with ``verilator`` on the path replaced by
+``tools/coverage_verilator.sh``. That script adds ``--coverage-line`` to every
+``--binary`` build and gives each run its own coverage file. The merged table,
+per file and per source, and the lines never reached go to
+``build/coverage/summary.md``. The target fails when a testbench fails or the
+total is below 90 %. The register bus unit testbench has its own C++ main,
+which writes no coverage, so the register bus files are counted from the
+top-level testbench only.
+
+``run.sh --xcheck`` runs ``tb/top/ztrig_xcheck.sv`` under Icarus
+(``iverilog -g2012``). Icarus 13 does not parse the design's SystemVerilog, so
+yosys first elaborates the design (``read_slang``, ``proc``, ``bwmuxmap``) and
+writes it out as Verilog with its processes and memories intact. The ECP5
+primitives come from ``sim/primitives/`` and the multiplier and block RAM
+from ``tb/top/xcheck_cells.v``. The block RAM model covers only the readout
+buffer's configuration (1024 x 18, port A writing, port B reading through
+its output register) and stops the run on any other. The harness holds the data links low, toggles the
+timing link, runs the clocks with ``+pll_lock_ps=5000000`` and samples every
+control output (``decision_tx``, ``readout_tx``, ``eth_txc``, ``eth_tx_ctl``,
+``eth_txd``, ``led``, ``eth_mdc``, ``eth_reset_n``, ``flash_cs_n``,
+``flash_mosi``) once a nanosecond. Any x or z fails the run. The window is 1400
+to 1420 us (``+reset_us``, ``+check_us``), after the clock unit has finished
+its reset sequence, which takes about 35 minutes at 0.7 us of simulated time a
+second.
+
+``tb/netlist/run.sh`` (``make netlist-smoke``) runs scenarios, ``one_track`` by
+default, on the synthesized netlist in place of the RTL. The netlist has no
+parameters left, so the script synthesizes the whole image again with
+``flow/synth.tcl`` and the five lock-wait parameters of the testbench's
+instance, read from ``ztrig_tb.sv`` and passed to read_slang as ``-G``. Yosys
+writes the mapped netlist as Verilog, and ``tb/netlist/wrapper.py`` puts a
+``ztrig_top`` around it with the testbench's parameter list. The wrapper stops
+the run if a value differs from the one the netlist was made with, and brings
+out ``core_clk`` and ``sclk_tx`` for the phase measurement. The LUT, flip-flop
+and carry cells come from Yosys's own ECP5 models (``common_sim.vh`` and
+``ccu2c_sim.vh``). Yosys has no simulation model of DP16KD or MULT18X18D, so
+``tb/netlist/netlist_cells.v`` models them in the configurations the mapping
+produces, and it replaces the library's TRELLIS_IO, which Verilator rejects.
+The clocking and I/O primitives are those of ``sim/primitives/``. Everything
+else, the checks and the result lines included, is the same testbench, built
+into ``build/netlist/tb``.
+
+=============================  ==================================================
+Plusarg                        Meaning
+=============================  ==================================================
+``+test=NAME``                 scenario
+``+seed=N``                    scenario seed
+``+frames=N``                  frames after the scenario's own part
+``+tables=DIR``                table directory for the model, else ``ZTRIG_TABLES``
+``+frames_per_tap=N``          training frames per tap written at bring-up
+``+tap_step=N``                tap step written at bring-up
+``+full_training``             keep the reset training values
+``+latency_tolerance_ps=N``    half width of the latency window, 1000 by default
+``+inject_mismatch=N``         flip the trigger bit of the N-th expected body
+``+inject_latency_ps=N``       shift the expected latency
+``+verbose``                   print every block and body
+``+relock_us=N``               time allowed for ``reference_good`` after a return
+``+pll_seed=N``                PLL start phases (primitive model), set by run.sh
+``+eclkbridgecs_delay_ps=N``   ECLKBRIDGECS output delay (primitive model), set
+                               by run.sh for the steps of ``tx_phase_sweep``
+``+pll_keep_phase``            PLLs relock at their first phase (primitive
+                               model), set by run.sh for ``relock_time``
+``+pll_lock_ps=N``             PLL model lock time, also used by the relock time
+``+timing_phase_ps=N``         timing link phase, in place of the worst lead
+``+right_phase=early|late``    ``sclk_right`` half asked for at bring-up
+``+relock_limit_us=N``         relock limit of ``relock_time``, 50000 by default
+``+loss_link=N``,              a data link that loses framing from frame F for
+``+loss_frame=F``,             M frames
+``+loss_frames=M``
+``+loss_slip=N``               bits by which a lost link comes back later
+``+loss_budget=N``             frames allowed for the lost links to come back
+``+inject_phase_bits=N``       add N bits to the expected phase of link 0
+``+inject_retrain=N``          retrain link N while lost links are watched
+``+inject_store``              host store before the check that a dead link
+                               prevents the automatic store
+=============================  ==================================================
+
+The two inject plusargs exist to show that the checks fail. ``+inject_mismatch``
+must give exactly one body mismatch and ``+inject_latency_ps=2000`` a latency
+mismatch in every frame.
+
+Every check was seen to fail once on a planted input, and the inputs and first mismatches are
+listed in ``runs/top-level.md``.
+
+Open points
+~~~~~~~~~~~
+
+The result part of the readout records is not compared, because the model
+offers no lane results through its DPI layer.
+
+The latency window of 799 to 801 ns is nearly used up by the measured spread of the scenarios
+(``runs/top-level.md``). Part of it comes from where the chosen DELAYF tap puts the sampling
+point within the bit, and part from a step of one bit between seeds that is not explained yet.
+
+Fault injection
+---------------
+
+The fault injection testbench (``tb/fault/``) runs the real ``ztrig_top``
+with the primitive models of ``sim/primitives/`` and flips protected state
+while frames flow. Every flip-flop under a ``g_copy[N]`` scope gets one
+upset in turn, and a sample of words in every RAM gets one upset each, data
+and check bits alike. An upset passes when the output pins stay exactly as in
+a run without upsets, the three copies agree again (flip-flops), and the word
+is a clean code word again and counted as the specification says (RAMs, Scrubber).
+The datapath registers and the other single registers are not injected.
+
+Fault list
+~~~~~~~~~~
+
+``tools/fault_list.py`` reads the tree that ``verilator --json-only`` writes
+for the elaborated ``ztrig_top`` and walks its instances. A protected
+flip-flop is any variable assigned by a non-blocking assignment in a clocked
+process below a generate scope ``g_copy[0]``, ``g_copy[1]`` or ``g_copy[2]``.
+Variables with the same path below the three scopes form a copy set, for
+example ``u_registers.u_z_window.g_copy[*].u_copy.q`` or the supervisor's
+``u_clocks.supervision.g_copy[*].u_copy.own``. The tool fails when it finds
+no copy at all, when a set lacks a copy, or when the copies of a set differ
+in width.
+
+A RAM is an unpacked array of at least 64 words written by a clocked
+process. Its words must be a multiple of 18 bits (one or more SECDED words),
+and a deeper array of another width is printed and left out. The only such
+array at present is the ECC event merge of the receivers (65 x 6), which is
+built from flip-flops.
+
+The tool writes ``build/fault/fault_list.json`` and the include
+``fault_targets.svh``, which holds one hierarchical reference per copy and
+per RAM. The testbench reads RAM words as 128-bit vectors, and the tool
+fails on a wider RAM. A 64-bit read once cut the top 8 bits of the 72-bit
+stereo deskew rows, so an upset there looked repaired at the next edge.
+Nothing in the testbench names a register or a RAM by hand, apart
+from the ECC counters and the top-level clock and lock signals, which are
+read as observation points. The list follows the RTL as it changes, and the
+run record gives its size at the time of the run. Bit counts are always all
+three copies together, so one protected register bit gives three injections.
+
+Stimulus
+~~~~~~~~
+
+The links carry physics frames from the model's generator
+(``zt_generate_frame``), encoded by ``zt_encode_link``. All 13 links send in
+step on the 2 ns bit grid, starting 88 ns after time zero. The timing link
+sends the frame number, a revolution marker every 128 frames and, from frame
+1000 on, an accept of the frame five back in every 40th frame, so the history
+and the readout buffer are written and read. The register bus gets no
+traffic, and the PHY receive clock runs at 125 MHz with ``eth_rx_ctl`` low.
+
+The supervisor waits are cut through the top-level parameters below. The
+reference is good at 152 us. The register bus carries no request, so the
+testbench forces ``FRAMES_PER_TAP`` to 4 and ``TAP_STEP`` to 15 at the top
+level. At the reset values the left links would train for about 4.6 ms, past
+the PLL model's wrap at 4.29 ms.
+
+================  =======  ========  =============================
+Parameter         Value    Default   Wait at 25 MHz
+================  =======  ========  =============================
+GOOD_WINDOWS      2        16        two 41 us frequency windows
+LOCK_STABLE       100      1000      4 us of stable lock
+PLL_RESET_MIN     500      25,000    20 us of PLL reset
+RESET_WAIT        250      2500      10 us before domains run
+================  =======  ========  =============================
+
+Injection starts at 560 us, when every link has been locked for 100 us (lock times in
+``runs/fault-injection.md``).
+
+Upsets
+~~~~~~
+
+A flip-flop upset waits for an edge of the copy's own clock, then writes the
+stored variable with one bit inverted 1 ps later. The copy keeps the wrong
+value until its next edge, which loads the vote of the three copies again,
+so the upset lasts exactly one clock of its domain. Each upset gets a slot of
+1.2 us (15 frames), long enough for a decision computed from a wrong value
+to reach the pins 800 ns later. At the end of the slot the three copies must
+be equal.
+
+A RAM upset inverts one bit of one stored word. The testbench then checks
+the word on every edge of the RAM's write clock until all its 18-bit code
+words have a zero syndrome again, either because the word was repaired or
+because new data was written over it. The wait is bounded by the
+specification's scrub period of 10 ms. Eight frames later, when the event
+has crossed to ``ctrl_clk``, the sums of the corrected and uncorrectable
+counts over all units are compared with those before the upset.
+
+Table RAMs are sampled where the table scrubber is about to read. The
+testbench watches the ctrl ports of all 60 tables, and when one of them
+reads address ``a`` it flips a random bit of word ``a + 4`` to ``a + 19``.
+The scrubber reaches the word within a few microseconds, where a random
+address would wait up to a whole 3.9 ms pass. The other RAMs get random
+addresses.
+
+==================  =========================  ======================
+RAM kind            Repaired by                Corrected count
+==================  =========================  ======================
+table               scrubber write-back        exactly 1
+histogram           read-modify-write, sweep   exactly 1
+history             sweep, or the next frame   at most 1
+readout buffer      sweep, or the next event   at most 1
+deskew              next write of the slot     at most 1
+deskew, unused row  unused-row check, repair   exactly 1
+register bus        reply RAM sweep, or the    at most 1
+                    next request (FIFO)
+==================  =========================  ======================
+
+The uncorrectable count must not move for any upset. History, readout
+buffer and deskew words are usually written again before a sweep reaches
+them, and an error that a write removes is not counted, so only "at most 1"
+can be required there. The rows past a deskew slot's last row are written
+only by their repair, so they must be counted exactly once. The fault list
+gives the testbench each deskew RAM's row count (``ROWS`` of its
+``link_deskew``), and the check line of a deskew upset says whether its row
+is unused.
+
+Comparing the outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Every change of the 23 output pin bits (``decision_tx``, ``readout_tx``,
+``eth_txc``, ``eth_tx_ctl``, ``eth_txd``, ``eth_mdc``, ``eth_mdio``,
+``eth_reset_n``, ``i2c_scl``, ``i2c_sda``, ``flash_cs_n``, ``flash_mosi``,
+``led``) is hashed with its time into windows of 400 ns, and each window's
+hash and change count go to the log. The reference run (``+mode=reference``)
+and the injection run (``+mode=inject``) are the same binary with the same
+stimulus, so without upsets every window matches to the picosecond.
+
+``tb/fault/run_faults.py`` starts both runs side by side and compares their
+windows. The first window that differs is blamed on the last upset injected
+before its end, which is then not masked. Because the two runs have parted,
+the driver starts the injection run again from the next upset, with the same
+reference. Without a finding the whole list is one run.
+
+Running it
+~~~~~~~~~~
+
+``make -C tb/fault run`` injects every flip-flop bit and two words in every
+RAM, with the RAM upsets in a second process beside the flip-flop upsets.
+Both compare against one reference run. A RAM whose first word was not
+repaired within the time-out gets no second upset. ``make -C tb/fault
+smoke`` injects every 21st flip-flop bit (about 290 bits) and one word in one
+RAM of each kind except the register bus, whose reply RAM sweep takes
+4.2 ms. Both print ``N passed, N failed`` and write ``summary.txt`` into
+``build/fault/run`` or ``build/fault/smoke``.
+``make -C tb/fault focus`` upsets every bit of the clock unit's copy sets
+(the supervisor copies with their input synchronizers, the three
+prescalers and their synchronizers, 498 bits) and of the transmit
+frame-timing flag (3 bits), and word 61 (slot 7, row 5, unused on every
+link) of each of the 13 deskew RAMs. ``--only`` and ``--ram-only`` take
+comma-separated parts of set and RAM names, and ``--ram-address`` fixes the
+word.
+``make -C tb/fault unprotected`` runs the smoke's flip-flop sample with
+``+unprotect=u_registers.u_link_enable.g_copy[*].u_copy.q``, which flips the
+same bit in all three copies of the link enable register. The target passes
+only when the driver reports a link enable upset at the pins.
+
+``run_faults.py --judge`` compares finished injection logs with a reference
+log without running anything, for example the logs of a run that was
+stopped. ``--first`` and ``--last`` run part of the list, and
+``--reference`` reuses the reference log of a run with the same settings.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The datapath and the single registers listed in the specification (Not triplicated,
+  and why)
+  are not injected.
+* Upsets are meant to land in steady running. Training, reference loss and
+  relock are not running while they land, so the supervisor's other steps
+  and the receivers' training state see upsets only in their idle values.
+  The exception is the PLL model, which keeps times in 32-bit integers and
+  drops its lock at every multiple of 2^32 ps (4.29 ms). A run that long
+  passes through relocks, the reference as well, and upsets injected then
+  land while the clocks restart. A copy whose clock is stopped gets its
+  upset when the clock returns.
+* Every upset lands 1 ps after a clock edge. A flip-flop upset later in the
+  cycle lasts less than one clock and is covered by this case.
+* The register bus carries no request, so its request FIFO holds no record
+  and its reply RAM is only swept.
+* The check runs on the RTL. That synthesis keeps three flip-flops for each
+  protected bit is checked on the netlist by ``tools/check_tmr.py``.
+* An upset whose effect reaches the pins more than one slot (1.2 us) later
+  is blamed on a later upset. A finding therefore names the upset whose slot
+  holds the first difference, and the slots before it must be looked at too.
+* Restarted runs draw table addresses again, because they follow the
+  scrubber's position at the new time.

@@ -91,7 +91,7 @@ The unit testbench row is the sum over the eight suites, which overlap.
 ## After the shared training engines
 
 The runs above are on the RTL of 83b7402. The link receivers have since moved to one training
-engine per side (merged into this branch at 1a6654f), and the links now train one at a time. `doc/specification.rst` gives the top-level scenarios as
+engine per side (merged into this branch at 1a6654f), and the links now train one at a time. `runs/top-level.md` gives the top-level scenarios as
 about 25 minutes on three cores (commit 05f0ea7), with `train_empty` and `train_random_phase` at
 about 13 minutes each, and they used to start twelfth and thirteenth of 28 runs. With that, the
 top-level testbench (a build of about 5 minutes and then the scenarios) would be the longest step

@@ -1,7 +1,7 @@
 # Fault injection of the protected state
 
 The fault list, the testbench and the driver are described in
-`doc/specification.rst` (Fault injection). The RTL changed between runs, and each
+`doc/testbench.rst` (Fault injection). The RTL changed between runs, and each
 build takes the list from the RTL of its time. The full run used one build,
 whose fault list held 197 copy sets with 6,039 flip-flop bits (all three
 copies counted) and 146 RAM arrays:
@@ -19,6 +19,13 @@ copies counted) and 146 RAM arrays:
 
 The build takes about 6.5 minutes. The simulation runs at 6 to 8 us of
 simulated time a second.
+
+## Lock times of the stimulus
+
+With the short training sweep that the testbench forces (`FRAMES_PER_TAP` 4, `TAP_STEP` 15), the
+timing link locks at 154 us and the last link at 457 us (commit 7b3e206), before injection starts
+at 560 us. Stereo link 1 failed its first turn and locked in its second, after the other left
+links.
 
 ## Full run
 

@@ -178,6 +178,20 @@ are not kept.
 | datapath before | 10,732 | 4,258 | 19,248 | 12,485 | 60 | 95 |
 | datapath after | 9,744 | 2,367 | 14,478 | 11,397 | 60 | 95 |
 
+The units of the reworked datapath, each synthesized alone with `flow/synth.tcl` on commit
+f7b0bcd, where a CCU2C counts as two LUT4 and the datapath row includes the frame record, the
+lane queue and the collection:
+
+| Unit | LUT4 | CCU2C | LUT4 equivalent | FF |
+|---|---|---|---|---|
+| segment_phi | 1,024 | 256 | 1,536 | 609 |
+| phi_predict | 2,209 | 84 | 2,377 | 1,642 |
+| crossbar (each) | 747 | 262 | 1,271 | 836 |
+| candidate_z | 160 | 0 | 160 | 192 |
+| candidate_select | 815 | 584 | 1,983 | 2,111 |
+| track_fit | 2,095 | 309 | 2,713 | 2,563 |
+| datapath | 9,744 | 2,367 | 14,478 | 11,397 |
+
 | Unit (`flow/ooc.sh`, seed 1) | Fmax |
 |---|---|
 | candidate_select | 204.8 MHz |

@@ -78,7 +78,7 @@ The run now ends on a vote. Offsets of the run that no longer survive while the 
 does count as moved, and offsets that still survive without a moved offset below them count as
 held. The run ends when more moved than held. At a real edge the true header and the static false
 headers all move, while a false header that comes and goes moves alone and is outvoted by the
-true header, which is held. The rule is written down in `doc/specification.rst` (Compact link receiver). Two simpler
+true header, which is held. The shared training engine keeps this rule (`doc/specification.rst`, Training a pair). Two simpler
 rules were tried first on seeds 1 to 9:
 
 | Run rule | Smallest margin, seeds 1 to 9 | Lock on idle frames |
@@ -125,7 +125,8 @@ evaluated every cycle. The 114-bit descrambler and CRC network, and two LUT4 per
 triplicated bits, made up most of the rest. The compact receiver keeps the masks as rings that
 turn one nibble a cycle, forms the CRC per pair while the words arrive, descrambles with nibble
 parity tables, and triplicates only the mode, taps and offsets, with copies that take one LUT4 a
-bit. The design is described in `doc/specification.rst` (Compact link receiver).
+bit. The shared training engines have since replaced this receiver (`doc/specification.rst`,
+Shared link training).
 
 Grouping the LUT4 of the three-pair netlist before the centring fix by signal name gives the
 largest remaining items:

@@ -1,6 +1,6 @@
 # Register bus under single upsets
 
-The unit testbench's fault injection (`make -C tb/unit/regbus faults`, described in `doc/specification.rst`, Register bus, Testbench) was run on commit 72a0f6e. Every bit of every flip-flop below regbus_core was upset at each of eight points of a six-operation request with a zero UDP checksum, and every request FIFO word and the 48 reply RAM words of the request once or more. No upset led to a write that was not asked for, a write made twice, or a reply that the host took and that was wrong.
+The unit testbench's fault injection (`make -C tb/unit/regbus faults`, described in `doc/testbench.rst`, Register bus) was run on commit 72a0f6e. Every bit of every flip-flop below regbus_core was upset at each of eight points of a six-operation request with a zero UDP checksum, and every request FIFO word and the 48 reply RAM words of the request once or more. No upset led to a write that was not asked for, a write made twice, or a reply that the host took and that was wrong.
 
 | Targets | Trials | As without the upset | Caught | Failed |
 |---|---|---|---|---|

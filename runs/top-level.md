@@ -1,0 +1,107 @@
+# Top-level testbench runs
+
+The scenarios, checks and plusargs of `tb/top/` are described in `doc/testbench.rst` (Top-level
+testbench). This record keeps the figures of particular runs: times, the relock measurement, the
+latencies at the corners of the budget and the checks seen to fail. Every figure names its
+commit. The later CI and hand runs of the whole set are in `README.md` (Status) and
+`runs/ci-time.md`.
+
+## Run times
+
+Simulated time and the wall time of one core, from before the links were trained one at a time.
+The wall time varies by about a third with the load of the machine. For the latency scenarios
+and the loss, dead link and relock scenarios the time is Verilator's CPU time on commit 3ba197f,
+because the machine was loaded and the wall time up to twice as long.
+
+| Scenario | Sim | Wall |
+|---|---|---|
+| `empty` | 270 us | 21 s |
+| `one_track` | 270 us | 20 s |
+| `full` | 270 us | 20 s |
+| `physics` | 310 us | 24 s |
+| `sparse` | 280 us | 21 s |
+| `skew` | 280 us | 24 s |
+| `late_link` | 270 us | 24 s |
+| `slot_compare` | 270 us | 20 s |
+| `link_errors` | 380 us | 33 s |
+| `framing_loss` | 310 us | 27 s |
+| `drift` | 310 us | 27 s |
+| `train_empty` | 510 us | 51 s |
+| `train_random_phase` | 450 us | 54 s |
+| `reference_loss` | 450 us | 36 s |
+| `relock_random_phase` | 620 us | 53 s |
+| `domain_reset` | 450 us | 38 s |
+| `config` | 290 us | 24 s |
+| `readout` | 340 us | 27 s |
+| `tx_phase_sweep`, each of ten steps | 200 us | 16 s |
+| `one_link_loss` | 340 us | 26 s |
+| `three_link_loss` | 390 us | 30 s |
+| `dead_link` | 540 us | 43 s |
+| `relock_time` | 850 us | 75 s |
+
+Since the links train one at a time (commit 05f0ea7), bring-up trains the left links for about
+0.6 ms, so most scenarios simulate 0.8 to 1.0 ms and take 60 to 150 s, `reference_loss`,
+`relock_random_phase` and `domain_reset` 1.6 to 2.4 ms and 160 to 270 s, and the two training
+scenarios about 5 ms and 570 to 610 s. On 05f0ea7 the build took 280 to 320 s and the scenarios
+about 25 minutes on three cores, most of it in the two training scenarios. The loss and dead link
+scenarios add about 100 s of CPU time to that (commit 3ba197f).
+
+## Latency at the corners
+
+At the worst lead, `full`, `empty` and `one_track` measure a latency of 799.15 ns in every
+checked frame (commit 3ba197f). The other scenarios of that commit lie between 799.04 ns
+(`train_random_phase`) and 800.88 ns (`relock_time`), so the window of 799 to 801 ns is nearly
+used up. The spread comes partly from where the chosen DELAYF tap puts the sampling point within
+the bit (0.5 to 1.5 ns from its start) and partly from a step of one bit between seeds that is
+not explained yet. In `full` of the same commit `sclk_right` rises 346 ps after `core_clk`, close
+to the worst phase for the right synchronizer, which the testbench only reaches by chance.
+
+## Relock time
+
+`relock_time` on commit 3ba197f: `reference_good` rose 141.5 us after the return of the
+reference, and the first decision on time with every link usable left 356.7 us after the return,
+already without `latency_unverified`. With the 16.041 ms added for the design's waits that is
+16.40 ms against the 50 ms limit. The 215 us after `reference_good` are the training at the
+design settings, short because every link trained on its own in that tree. The run was not
+repeated with the shared training engines.
+
+Without `+pll_keep_phase` (commit 5742da4) the PLL model started at a new phase, the timing lead
+moved by 2 bits and the left arrival phases by 1 or 2, and no decision came without
+`latency_unverified` in the 5,896 frames before the host stored the phases. That run is the one
+in which the check for an unflagged decision without a host store was seen to fail.
+
+## Checks seen to fail
+
+The checks that came with the loss, dead link and relock scenarios were each seen to fail once
+on a planted input, run by hand on commit ed1c036 (the automatic-store wait on 065dc8e).
+
+| Check | Planted input | First mismatch |
+|---|---|---|
+| stored phase against the stimulus | `one_link_loss +inject_phase_bits=3` | link 0 `STORED_PHASE` 7, expected 4.95 bits after the timing link's 5 |
+| worst lead | `full +timing_phase_ps=0` | timing link lead 15 bits, expected 18 |
+| `sclk_right` half | `full +right_phase=none` | never came up in that half, after eight relocks |
+| automatic store waited for | `empty +loss_link=2 +loss_frame=2378 +loss_frames=100000` | links still unlocked 596 frames after the automatic store |
+| no other link masked | `one_link_loss +inject_retrain=0` | `LINK_MASKED` 0011 while only 0010 are retrained |
+| lost link masked | `one_link_loss +loss_slip=40`, a slip of a whole frame, which keeps the link framed | lost links 0010 read as masked only 0000 |
+| queue deadline | `three_link_loss +loss_budget=50` | clean link 1 still unusable, due by frame 2768 |
+| no automatic store with a dead link | `dead_link +inject_store` | link 0 `STORED_PHASE` 8 with link 7 never locked |
+| relock limit | `relock_time +pll_keep_phase +relock_limit_us=10000` | relock takes 16.359 ms, limit 10.0 ms |
+
+## Training changes
+
+The scenarios ran on commits 05f0ea7 and 8297a56 after the links were first trained one at a
+time. On 05f0ea7 all passed but two. `slot_compare` stored the arrival phase of a late link that
+was still training, which the testbench now avoids (commit 7b3e206, where it passes with
+`late_link` and `skew`). In `train_empty` stereo link 1 ran through its 255 lock-check frames in
+36 trials of about 7 frames and got its second turn only after the other left links, past the
+deadline of one round. On 8297a56 the other 18 scenarios passed and `train_empty` failed the same
+way. With the four-frame trials and the centring, `train_empty`, `train_random_phase`,
+`framing_loss`, `empty` and `full` pass on commits 1e623d4 and eeef005 (the two training
+scenarios check 62,799 and 63,046 frames without a mismatch), and the other 14 scenarios were not
+run again on those commits.
+
+## What was not run
+
+The times above were not measured again on the tree with the shared training engines, the
+centring and the register bus rework, apart from the whole-set run recorded in `README.md`.
+`relock_time` was not run on the shared engines.

@@ -446,16 +446,11 @@ output, decode and correct.
 Registers used by the datapath
 ------------------------------
 
-These registers hold configuration that the datapath reads every frame. The
-full register map is in the interface document.
-
-==================  =====  =======  ========================================
-Register            Width  Reset    Meaning
-==================  =====  =======  ========================================
-z_window            16     320      half width in z units (10 cm)
-inside_threshold    3      1        fits inside the window for z_track
-outside_threshold   3      2        fits outside for beam_gas_veto, 0 = off
-==================  =====  =======  ========================================
+The datapath reads three registers every frame: ``z_window``, the half width
+of the z window in z units (320, 10 cm, at reset), and ``inside_threshold``
+and ``outside_threshold``, where an outside threshold of 0 turns the veto
+off. Their addresses, widths and reset values are in the register map of
+``doc/interface.rst``, which holds every register of the image.
 
 Memories
 --------
@@ -563,8 +558,8 @@ prediction, crossbar windows, fit tables, deskew, monitoring histograms,
 readout buffer, input history and register bus, with the last failing RAM
 and address.
 
-Clocks, resets and pins
------------------------
+Clocks and resets
+-----------------
 
 Every clock of the image except the PHY receive clock comes from three PLLs. The main PLL at the
 upper left corner (ULC) locks to the 62.5 MHz beam reference on its dedicated input and gives the
@@ -611,53 +606,6 @@ The VCO is 62.5 x 4 x 2 = 25 x 10 x 2 = 500 MHz. Every output has CPHASE = DIV -
 its rising edges on the same VCO edge, so ``edge_left``, ``core_clk`` and ``ctrl_clk`` rise
 together. The local CLKOS2 has CPHASE = DIV, one VCO period (2 ns) later, which is the 90 degree
 copy for the RGMII clock pin.
-
-Pins and banks
-~~~~~~~~~~~~~~
-
-``tools/pinplan.py`` writes ``constraints/ztrig.lpf`` and ``doc/pins.csv`` from the Trellis
-``iodb.json``, so no ball is typed by hand. It places the groups by these rules:
-
-* ``ref_clk`` on the ULC PLL's dedicated input (A4/A5, bank 7).
-* The four transmit pairs on the next four A/B pairs of bank 7, which can drive true LVDS.
-* The timing link and the axial links fill the rest of bank 7 in row order, C/D before A/B in a
-  row, each link on neighbouring pairs (axial link a, pair k is ``axial_rx[2a+k]``).
-* Each stereo superlayer takes the first six pairs of its own DQS group, superlayers 0 and 1 in
-  bank 6, 2 and 3 in bank 3. Superlayer j is links 2j and 2j+1, link l pair k is
-  ``stereo_rx[3l+k]``.
-* ``osc_clk`` on PCLKT0_0 (B11), ``eth_rxc`` on PCLKT1_0 (B12), the rest of RGMII and MDIO on the
-  plain pins of bank 1, LEDs and I2C on the plain pins of bank 0.
-* The flash on its SPI pins in bank 8 (CSSPIN R2, MOSI W2, MISO V2). Its clock is CCLK through
-  ``USRMCLK``.
-
-That uses 14 of the 16 pairs of bank 7, 12 of 16 in bank 6 and 12 of 16 in bank 3, which is 26
-of 32 pairs on the left and 12 of 33 on the right. Bank 2 is free. LVDS inputs get the on-chip
-100 ohm termination (``DIFFRESISTOR=100``). Three balls are kept free for the fallbacks of the
-clocking trial. They are the LRC PLL input pair (U16/T17) for a second reference pair and the URC PLL
-input A19. A local PLL at URC could not feed the left transmit bridge, though, so for the
-oscillator the LLC PLL input pair (P3/P4, a spare pair in bank 6) is the better fallback, with a
-2.5 V oscillator.
-
-====  =====  =================================================================
-Bank  VCCIO  Contents
-====  =====  =================================================================
-0     3.3 V  ``osc_clk``, LEDs, I2C
-1     3.3 V  RGMII, MDIO, PHY reset
-2     2.5 V  spare
-3     2.5 V  stereo links 4 to 7
-6     2.5 V  stereo links 0 to 3
-7     2.5 V  ``ref_clk``, timing link, axial links, decision and readout pairs
-8     3.3 V  configuration flash
-====  =====  =================================================================
-
-``tools/check_pins.py`` checks an LPF against ``iodb.json`` and the ports of a synthesized top
-(yosys JSON) without sharing code with the generator. It fails on a port without a ball or
-IO_TYPE, LVDS off banks 2, 3, 6 and 7, LVDS on a complement ball, an LVDS output off an A/B pair,
-3.3 V pins outside banks 0 and 1 (bank 8 for the flash only), a ball or a complement ball used
-twice, mixed or contradicting bank voltages, an unknown LPF statement, a constraint for a port
-that does not exist, the reference off the ULC input, the oscillator or PHY clock off a PCLK pin,
-a missing clock frequency, and a link on the wrong side. ``--self-test DIR`` writes fifteen broken
-copies of the LPF and requires each to fail with its own message.
 
 Clock tree in the device
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -873,34 +821,52 @@ sides agree.
 Resets
 ~~~~~~
 
-Each domain has its own reset output from a bridge that asserts at once and releases two clock
-edges after the request ends. A domain whose clock is stopped is still reset at once. Logic in a
-domain uses only that domain's reset.
+Every clock domain has one reset, made by a bridge on its own clock. The bridge sets its output
+at once and asynchronously from the request, so a domain whose clock has stopped is reset too,
+and releases it on an edge of its own clock. The clock unit's bridges (``clocking_reset``) hold a
+two-flop chain, so they release two edges after the request ends. At the top level a
+``domain_reset_bridge`` for each of the core, control units, ``sclk_left``, ``sclk_right`` and
+``sclk_tx`` domains takes the clock unit's reset the same way and releases on the first edge after
+it ends, and it adds the host's ``SOFT_RESET`` bit through a two-flop synchronizer. Logic in a
+domain uses only that domain's reset, and it uses it synchronously. With a stopped clock the reset
+level is seen at once by the register file and the other domains, and the domain's own flops take
+it on the first edge that comes. Because the assertion is not aligned to the domain's clock, its
+flops may enter reset on two neighbouring edges, and every one is in reset from the second edge
+on.
 
-Every reset in the table below is asserted asynchronously and released on an edge of its own
-clock. In the clock unit the bridges (``clocking_reset``) set a two-flop chain from the request.
-At the top level each ``domain_reset_bridge`` of the core, control units, ``sclk_left``,
-``sclk_right`` and ``sclk_tx`` domains sets its output flop from the clock unit's reset as well,
-and releases it on the first edge after that reset ends, as the registered bridge before it did,
-so no release moved. The soft reset part stays synchronous. The logic inside the domains still
-uses its reset synchronously, so with a stopped clock the reset level is seen at once by the
-register file and the other domains, and the domain's own flops take it on the first edge that
-comes. Because the assertion is not aligned to the domain's clock, its flops may enter reset on
-two neighbouring edges, and every one is in reset from the second edge on. nextpnr does not time
-the asynchronous set paths (recovery and removal), so they need routed bounds of their own after
-routing.
+==================  ============  ============================================================  ==========================
+Reset               Clock         Asserted                                                      Released
+==================  ============  ============================================================  ==========================
+``ctrl_rst``        ctrl_clk      from configuration until the local PLL has been locked 40 us  once, never again
+``core_rst``        core_clk      power-up, every loss and relock                               ``RESET_DOMAINS``
+``sclk_left_rst``   sclk_left     as ``core_rst``, and while the left divider is held           ``RESET_DOMAINS``
+``sclk_right_rst``  sclk_right    as ``core_rst``, and while the right divider is held          ``RESET_DOMAINS``
+``sclk_tx_rst``     sclk_tx       power-up, every switch of ``edge_tx``                         after each checked release
+``eth_tx_rst``      eth_tx_clk    as ``ctrl_rst``, and while the local PLL is not locked        with the lock
+``eth_rx_rst``      eth_rx_clk    as ``ctrl_rst``                                               with ``ctrl_rst``
+==================  ============  ============================================================  ==========================
 
-==================  ============================================================  ==========================
-Reset               Asserted                                                      Released
-==================  ============================================================  ==========================
-``ctrl_rst``        from configuration until the local PLL has been locked 40 us  once, never again
-``core_rst``        power-up, every loss and relock                               ``RESET_DOMAINS``
-``sclk_left_rst``   as ``core_rst``, and while the left divider is held           ``RESET_DOMAINS``
-``sclk_right_rst``  as ``core_rst``, and while the right divider is held          ``RESET_DOMAINS``
-``sclk_tx_rst``     power-up, every switch of ``edge_tx``                         after each checked release
-``eth_tx_rst``      while the local PLL is not locked                             with the lock
-``eth_rx_rst``      as ``ctrl_rst``                                               with ``ctrl_rst``
-==================  ============================================================  ==========================
+The ring pointers are reset apart from the domains, so that no soft reset moves a latency
+(Transmitters and the latency). Each ring side on a divided clock has its own bridge
+(``link_divider_reset``), set by the divider reset and released two edges after the divider
+starts. The ``core_clk`` side of each ring takes the divider reset through a falling-edge and then
+a rising-edge register.
+
+==============================  ==========  ==================================  =====================================
+Ring side                       Clock       Reset from                          Released
+==============================  ==========  ==================================  =====================================
+timing-marker ring, write       sclk_left   ``left_divider_reset``, bridge      two ``sclk_left`` edges after the
+                                                                                divider starts
+timing-marker ring, read        core_clk    ``left_divider_reset``, falling     first rising edge after the one that
+                                            and rising edge registers           opens the divider's first cycle
+transmit ring, read             sclk_tx     ``tx_divider_reset``, bridge        two ``sclk_tx`` edges after the
+                                                                                divider starts
+transmit ring, write            core_clk    ``tx_divider_reset``, falling and   as the marker ring's read side
+                                            rising edge registers
+==============================  ==========  ==================================  =====================================
+
+nextpnr does not time the asynchronous set paths (recovery and removal) of any of these bridges.
+The ring bridges have a routed bound (Clock crossings), and the domain bridges have none yet.
 
 Configuration registers live in ``ctrl_clk`` and are not reset by a relock.
 
@@ -931,84 +897,65 @@ tx          The builders and the gearing are held, then restart   silent, then n
 The no-trigger blocks are the builder's own (see Transmitters and the latency). None of these
 resets sets ``reference_lost``, which only a loss of the reference does.
 
-Crossings inside the clock unit
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+CLOCK_CROSSINGS_PLACEHOLDER
 
-==========================  ============  =================================================================
-From                        To            Mechanism
-==========================  ============  =================================================================
-``ref_clk`` prescalers      ``osc_clk``   one two-flop synchronizer per voted prescaler, counted as toggles
-PLL LOCK outputs            ``osc_clk``   a two-flop synchronizer in each supervisor copy
-supervisor (``osc_clk``)    hard blocks   direct to PLL RST, DCSC and bridge selects and ECLKSYNCB STOP,
-                                          which are asynchronous. The bridge moves only while its
-                                          ECLKSYNCB is stopped.
-supervisor                  ``core_clk``  divider holds and release edge, two-flop synchronizer
-``core_clk``                CLKDIVF RST   rising- or falling-edge flop, routed under 4 ns
-``sclk_left``, ``sclk_tx``  ``core_clk``  toggle sampled on both edges, second flop, routed under 1.5 ns
-``core_clk``                ``osc_clk``   release done, both phase results, activity toggle. The phase
-                                          results settle one cycle before done. Synchronizers in each copy.
-supervisor                  every domain  reset bridges
-supervisor                  ``sclk_tx``   ``reference_good``, two-flop synchronizer
-supervisor                  ``ctrl_clk``  ``crossing_hold`` and ``status``, two-flop synchronizers, the
-                                          relock count in Gray code
-==========================  ============  =================================================================
+Pins, floorplan and flow
+------------------------
 
-Elsewhere in the image the crossing rules of the plan hold. A level crosses through a two-flop
-synchronizer, a multi-bit value through Gray code, a RAM, a dual-clock FIFO or the fixed-latency
-ring, and nothing crosses as a bare multi-bit register. The first flop of a synchronizer takes a
-flop of the sending clock. A vote of three copies, or a Gray code or compare formed from it, can
-glitch while the copies change, so such a value is registered in its own clock before it
-crosses. In the clock unit every supervisor level in the table that goes through a synchronizer
-(the divider holds and release edges, ``reference_good``, ``crossing_hold`` and the status bits)
-is registered on ``osc_clk`` first, which delays it by one oscillator cycle (40 ns). Each link's
-lock flag is a register that the link monitor loads from its next state. The reset requests
-still reach their bridges from the vote. nextpnr does not time paths between clocks, so every
-crossing needs its routed delay bounded by a post-route check like ``flow/clock_paths.py``.
+The balls, the floorplan regions and the steps of the flow are all written by scripts, so they
+are changed in the scripts and regenerated, never edited in their outputs. This chapter gives
+the rules those scripts follow and the figures the regions were sized from.
 
-Flow
-~~~~
+Pins and banks
+~~~~~~~~~~~~~~
 
-``flow/synth.tcl`` reads the sources with ``read_slang --keep-hierarchy`` and runs
-``synth_ecp5 -nowidelut`` up to its check step, whose commands follow in the script without the
-statistics pass, because that pass alone took about three minutes (``runs/ci-time.md``). Without
-``--keep-hierarchy`` read_slang flattens the design while reading it, ``keep_hierarchy``
-attributes are lost, and the triplicated copies could be merged.
+``tools/pinplan.py`` writes ``constraints/ztrig.lpf`` and ``doc/pins.csv`` from the Trellis
+``iodb.json`` (``make pins``), so no ball is typed by hand. ``doc/pins.csv`` holds the ball, bank,
+VCCIO, pair, standard, direction and clock of every port, and ``tools/pin_table.py`` copies it into
+the pin table of ``doc/interface.rst`` (``--check`` compares the two). The LPF carries the ball,
+IO_TYPE and termination of every port and the frequency of the three input clocks. The groups are
+placed by these rules:
 
-``tools/check_lutram.py`` walks the synthesized hierarchy from the top and fails on any
-distributed RAM cell (``TRELLIS_DPR16X4`` or the Lattice ``DPR16X4*`` and ``SPR16X4*`` cells) and
-on any memory left unmapped, listing the count per instance. ``make synth-check`` runs it
-beside ``check_tmr.py``. On netlist 8 (commit 53f9543), made before the rings moved to flip-flops,
-it fails as it should::
+* ``ref_clk`` on the ULC PLL's dedicated input (A4/A5, bank 7).
+* The four transmit pairs on the next four A/B pairs of bank 7, which can drive true LVDS.
+* The timing link and the axial links fill the rest of bank 7 in row order, C/D before A/B in a
+  row, each link on neighbouring pairs (axial link a, pair k is ``axial_rx[2a+k]``).
+* Each stereo superlayer takes the first six pairs of its own DQS group, superlayers 0 and 1 in
+  bank 6, 2 and 3 in bank 3. Superlayer j is links 2j and 2j+1, link l pair k is
+  ``stereo_rx[3l+k]``.
+* ``osc_clk`` on PCLKT0_0 (B11), ``eth_rxc`` on PCLKT1_0 (B12), the rest of RGMII and MDIO on the
+  plain pins of bank 1, LEDs and I2C on the plain pins of bank 0.
+* The flash on its SPI pins in bank 8 (CSSPIN R2, MOSI W2, MISO V2). Its clock is CCLK through
+  ``USRMCLK``.
 
-    check_lutram:    8 TRELLIS_DPR16X4 in u_receivers.marker_ring.entry
-    check_lutram:   13 TRELLIS_DPR16X4 in u_transmitters.builder.queue
-    check_lutram:   33 TRELLIS_DPR16X4 in u_transmitters.entry_ring.entry
-    check_lutram: FAIL, 54 distributed RAM or unmapped memory cells in ztrig_top (111062 cells walked)
+That uses 14 of the 16 pairs of bank 7, 12 of 16 in bank 6 and 12 of 16 in bank 3, which is 26
+of 32 pairs on the left and 12 of 33 on the right. Bank 2 is free. LVDS inputs get the on-chip
+100 ohm termination (``DIFFRESISTOR=100``). Three balls are kept free for the fallbacks of the
+clocking trial. They are the LRC PLL input pair (U16/T17) for a second reference pair and the URC PLL
+input A19. A local PLL at URC could not feed the left transmit bridge, though, so for the
+oscillator the LLC PLL input pair (P3/P4, a spare pair in bank 6) is the better fallback, with a
+2.5 V oscillator.
 
-On commit 286834c it passes with ``no distributed RAM in ztrig_top (115142 cells walked)``.
+====  =====  =================================================================
+Bank  VCCIO  Contents
+====  =====  =================================================================
+0     3.3 V  ``osc_clk``, LEDs, I2C
+1     3.3 V  RGMII, MDIO, PHY reset
+2     2.5 V  spare
+3     2.5 V  stereo links 4 to 7
+6     2.5 V  stereo links 0 to 3
+7     2.5 V  ``ref_clk``, timing link, axial links, decision and readout pairs
+8     3.3 V  configuration flash
+====  =====  =================================================================
 
-
-``flow/pnr.sh`` runs nextpnr once per seed with ``--placer static`` and router1. Before placement
-it checks the global clock lines (``flow/check_globals.py``), boxes the divider releases
-(``flow/release_boxes.py``), sets the floorplan (``flow/floorplan.py``) and, given an earlier
-placement in ``COPY_SEED``, the copy regions (``flow/copy_regions.py``). Before routing it writes
-the placement (``flow/placement_dump.py``), and with ``PLACE_ONLY=1`` it stops there. After
-routing ``flow/post_route.py`` runs the routing check and the routed bounds below. nextpnr is
-never given ``--timing-allow-fail``, so it exits with an error when setup fails, but it has
-already written its report and routed design by then. ``flow/pnr.sh`` therefore makes the
-summary (``flow/report.py``), the copy site check and the placement picture in every case, packs
-a bitstream only when nextpnr and every check passed, and otherwise fails with the record left in
-the run's folder. ``flow/recheck.sh`` repeats the checks after routing on a routed design written
-earlier, for example with a limit lowered to see a check fail.
-
-The release is ``make full``. It synthesizes, places the floorplan alone once (``floorplan``),
-runs the committed seed and the three after it side by side (``RELEASE_SEEDS``), each taking its
-copy regions from the floorplan's placement, and writes a table of all four
-(``flow/seeds_report.py``). It fails when any seed fails timing or a check, or has no bitstream,
-but only after all four are reported. ``make pnr SEED=n`` runs one seed, and ``COPY_REGIONS=0``
-leaves the copy regions out. ``flow/ooc.sh`` times one unit out of context at 167 MHz. Every step
-runs through ``flow/stage.py``, which hashes the step's command, tool version and input contents
-and skips the step only when the hash and the outputs are unchanged.
+``tools/check_pins.py`` checks an LPF against ``iodb.json`` and the ports of a synthesized top
+(yosys JSON) without sharing code with the generator. It fails on a port without a ball or
+IO_TYPE, LVDS off banks 2, 3, 6 and 7, LVDS on a complement ball, an LVDS output off an A/B pair,
+3.3 V pins outside banks 0 and 1 (bank 8 for the flash only), a ball or a complement ball used
+twice, mixed or contradicting bank voltages, an unknown LPF statement, a constraint for a port
+that does not exist, the reference off the ULC input, the oscillator or PHY clock off a PCLK pin,
+a missing clock frequency, and a link on the wrong side. ``--self-test DIR`` writes fifteen broken
+copies of the LPF and requires each to fail with its own message.
 
 Floorplan
 ~~~~~~~~~
@@ -1053,47 +1000,42 @@ own members in, so free cells fill the rest of every region. Every signal that l
 must be registered on leaving and on arrival. ``flow/region_nets.py`` lists the nets that cross a
 region edge in a placed design, and whether each is registered at both ends.
 
-Routed bounds
-~~~~~~~~~~~~~
+Flow
+~~~~
 
-nextpnr does not time the edge clock paths or any path between clocks, and its ``set_false_path``
-does nothing, so ``flow/clock_paths.py`` and ``flow/crossings.py`` bound these paths from the
-routed design after every routing. Every limit can be lowered through the environment to see a
-check fail.
+``flow/synth.tcl`` reads the sources with ``read_slang --keep-hierarchy`` and runs
+``synth_ecp5 -nowidelut`` up to its check step, whose commands follow in the script without the
+statistics pass, because that pass alone took about three minutes (``runs/ci-time.md``). Without
+``--keep-hierarchy`` read_slang flattens the design while reading it, ``keep_hierarchy``
+attributes are lost, and the triplicated copies could be merged.
 
-==========================  ===========================================  ==========================
-Path                        Rule                                         Limit
-==========================  ===========================================  ==========================
-left and transmit           lands one edge clock edge after its flop     4 ns
-divider release
-right divider release       lands in the ``core_clk`` cycle that         8 ns
-                            launched it (the right phase is free)
-ring bridge set             released before the first divided clock      route to RST plus the
-(``link_divider_reset``)    edge reaches the bridge                      divided clock's route
-phase detector samples      away from both ``core_clk`` edges            1.5 ns
-gearing data and delay      I/O logic to and from the fabric on the      4 ns (one edge clock
-controls                    divided clock                                period)
-gearing resets              released within a divided clock cycle        8 ns
-==========================  ===========================================  ==========================
+``tools/check_lutram.py`` walks the synthesized hierarchy from the top and fails on any
+distributed RAM cell (``TRELLIS_DPR16X4`` or the Lattice ``DPR16X4*`` and ``SPR16X4*`` cells) and
+on any memory left unmapped, listing the count per instance. ``make synth-check`` runs it
+beside ``check_tmr.py``. Its run seen to fail is recorded in ``runs/full-size.md`` (netlist 8).
 
-``flow/crossings.py`` finds every flip-flop whose data, enable or reset cone starts in another
-clock domain. The cone's delay is its routed delays plus 0.45 ns a LUT level and 0.40 ns clock to
-output, and the rule is taken from its structure:
+``flow/pnr.sh`` runs nextpnr once per seed with ``--placer static`` and router1. Before placement
+it checks the global clock lines (``flow/check_globals.py``), boxes the divider releases
+(``flow/release_boxes.py``), sets the floorplan (``flow/floorplan.py``) and, given an earlier
+placement in ``COPY_SEED``, the copy regions (``flow/copy_regions.py``). Before routing it writes
+the placement (``flow/placement_dump.py``), and with ``PLACE_ONLY=1`` it stops there. After
+routing ``flow/post_route.py`` runs the routing check and the routed bounds of Clock crossings. nextpnr is
+never given ``--timing-allow-fail``, so it exits with an error when setup fails, but it has
+already written its report and routed design by then. ``flow/pnr.sh`` therefore makes the
+summary (``flow/report.py``), the copy site check and the placement picture in every case, packs
+a bitstream only when nextpnr and every check passed, and otherwise fails with the record left in
+the run's folder. ``flow/recheck.sh`` repeats the checks after routing on a routed design written
+earlier, for example with a limit lowered to see a check fail.
 
-==============  ============================================================  ====================
-Rule            Structure                                                     Limit
-==============  ============================================================  ====================
-synchronizer    at most one LUT in front, and the flop feeds a flop of its    one receiving period
-                own clock
-qualified       data from another clock, enable from the receiving clock      two receiving periods
-ring or RAM     read of a distributed RAM or EBR written on another clock,    12 ns, the ring margin
-                or of a ring's flip-flop entries (``_ring.entry``, by name)
-FIFO storage    flip-flop storage of a dual-clock FIFO                        two receiving periods
-reset           the reset pin of a flop                                       one receiving period
-Gray code       a Gray-coded value, by name                                   the faster period
-==============  ============================================================  ====================
+The release is ``make full``. It synthesizes, places the floorplan alone once (``floorplan``),
+runs the committed seed and the three after it side by side (``RELEASE_SEEDS``), each taking its
+copy regions from the floorplan's placement, and writes a table of all four
+(``flow/seeds_report.py``). It fails when any seed fails timing or a check, or has no bitstream,
+but only after all four are reported. ``make pnr SEED=n`` runs one seed, and ``COPY_REGIONS=0``
+leaves the copy regions out. ``flow/ooc.sh`` times one unit out of context at 167 MHz. Every step
+runs through ``flow/stage.py``, which hashes the step's command, tool version and input contents
+and skips the step only when the hash and the outputs are unchanged.
 
-Any other crossing is bare and fails. The full list goes to ``CROSSINGS_LIST``.
 
 Link receivers and transmitters
 -------------------------------
@@ -1388,8 +1330,8 @@ bit shift, here one bit. The lead can take the values 14 to 18. Leads 14 and 15 
 cycle later, with 4 cycles of slack.
 
 The receivers, the datapath with the decision unit and the transmitters are meant to be placed in
-regions of their own, and a signal that leaves a region is registered when it leaves and again when
-it arrives. A frame leaves the receivers from the deskew output registers and a decision leaves
+regions of their own (Floorplan), so a signal that leaves a region is registered at both ends. A
+frame leaves the receivers from the deskew output registers and a decision leaves
 from the decision unit's output register, so the frame path needs only the two arrival registers
 in ``ztrig_top`` (``aligned_arrived``, ``decision_arrived``), one cycle each. Every further
 crossing would cost a cycle of the remaining slack, and the alignment point has no cycle to give,
@@ -1434,7 +1376,7 @@ so the host stores the phases of the links that are running, and the flag clears
 within one bit of its stored phase, and the locked right links must differ from their stored phases
 by amounts that lie within two bits of each other, which removes a common shift. The bit of slack is
 needed because a link whose bits arrive close to the middle of a grid bit can report either of two
-phases after a retrain (seen on link 0 with seed 2 after a left reset). The 2-bit move of a wrong
+phases after a retrain. The 2-bit move of a wrong
 divider edge still shows on every left link that is not on such a boundary. The flag is also set
 while the timing link is unlocked or nothing is stored. The match takes three register stages after
 the arrival phases (difference, per-link and per-pair compare, flag), because a single cycle for all
@@ -1449,17 +1391,19 @@ phase and number and ``latency_unverified`` are on ``core_clk``. ``link_tx`` tak
 ``readout_valid`` and ``readout_body[51:0]`` on ``core_clk`` next to the decision inputs, and
 ``output_trim`` as the register file's core copy.
 
-=======================  =====  =====  ======================================================
-Register                 Width  Reset  Meaning
-=======================  =====  =====  ======================================================
-link_enable              13     all    link ``l`` trains and is usable while its bit is set
-retrain_request          13     0      one-cycle pulse, queues that link for training
-frames_per_tap           5      16     frames watched at each tap (0 is taken as 1)
-tap_step                 4      1      taps between sweep points (0 is taken as 1)
-alignment_point          7      30     core cycles from phase 0 to the deskew read
-phase_store              1      0      pulse, stores the arrival phases
-output_trim              8 s    0      decision output shift in bits, later is positive
-=======================  =====  =====  ======================================================
+=======================  =====  ======================================================
+Setting                  Width  Meaning
+=======================  =====  ======================================================
+link_enable              13     link ``l`` trains and is usable while its bit is set
+retrain_request          13     one-cycle pulse, queues that link for training
+frames_per_tap           5      frames watched at each tap (0 is taken as 1)
+tap_step                 4      taps between sweep points (0 is taken as 1)
+alignment_point          7      core cycles from phase 0 to the deskew read
+phase_store              1      pulse, stores the arrival phases
+output_trim              8 s    decision output shift in bits, later is positive
+=======================  =====  ======================================================
+
+The reset values are those of the register map in ``doc/interface.rst``.
 
 ==========================  ========  ===================================================
 Status                      Width     Meaning
@@ -2098,13 +2042,11 @@ Rules the specification leaves open
    ``time_ns`` is zero for a lane without a track.
 #. ``z0`` and ``cot_theta`` are zero without a fit, and ``hit_mask`` and
    ``segment_index`` are zero without a track.
-#. A superlayer whose phi entry has the reachable flag clear gives no
-   candidates and is not in the hit mask.
-#. A fit whose determinant ``D`` is zero is no fit, as in the reference model.
-   With the committed arc tables ``D`` is never zero.
-#. The arc length is the low 10 bits of the table word.
-#. Segments with a wire number of ``wires[j]`` or more go through the formula
-   unchanged.
+
+The rules that the datapath shares with the reference model (the reachable
+flag, a determinant that is not positive, the arc length bits and wire
+numbers out of range) are listed once, under Datapath rules of the
+reference model.
 
 Registers and decision
 ----------------------
@@ -2210,49 +2152,16 @@ reset or relock, only by the reset of the register file itself.
 Register map
 ~~~~~~~~~~~~
 
-Access ``RW`` is read and write, ``RO`` read only, ``W1P`` writes a one-cycle
-pulse for every bit written as one and reads as zero.
-
-=========  ====================  =====  ======  ===========  ==========  =================================================
-Address    Name                  Width  Access  Reset        Domain      Contents
-=========  ====================  =====  ======  ===========  ==========  =================================================
-0x0000     IDENT                 32     RO      0x5A545247               "ZTRG"
-0x0001     VERSION               32     RO      0x00010000               major in [31:16], minor in [15:0]
-0x0002     STATUS                13     RO                               see below
-0x0003     LINK_LOCKED           13     RO                               bit per link, link numbering of link_unusable
-0x0004     LINK_MASKED           13     RO                               bit per link, disabled or not locked
-0x0005     SOFT_RESET            5      RW      0                        bit per domain, 1 holds the domain in reset
-0x0010     LINK_ENABLE           13     RW      0x1FFF                   bit per link
-0x0011     LINK_RETRAIN          13     W1P                              bit per link
-0x0012     FRAMES_PER_TAP        5      RW      16                       training frames at each tap
-0x0013     TAP_STEP              4      RW      1                        DELAYF taps between training points
-0x0014     LINK_CONTROL          2      W1P                              [0] clears the header and CRC counters, [1] stores the arrival phases
-0x0018     ALIGNMENT_POINT       7      RW      parameter    core        core cycles from the frame marker
-0x0019     OUTPUT_TRIM           8 s    RW      0            tx          decision output trim in bits, read sign-extended
-0x0020     Z_WINDOW              16     RW      320          core        half width in z units (10 cm)
-0x0021     INSIDE_THRESHOLD      3      RW      1            core        fits inside the window for z_track
-0x0022     OUTSIDE_THRESHOLD     3      RW      2            core        fits outside for beam_gas_veto, 0 turns it off
-0x0030     MAC_HIGH              16     RW      0x025A                   MAC address [47:32]
-0x0031     MAC_LOW               32     RW      0x54524701               MAC address [31:0]
-0x0032     IP_ADDRESS            32     RW      0xC0A80132               192.168.1.50
-0x0040     ECC_CLEAR             1      W1P                              bit 0 clears the ECC counters, last failure, alarm
-0x0041     ECC_LAST              32     RO      0                        [31] valid, [30] uncorrectable, [17:10] RAM, [9:0] address
-0x0048+u   ECC_COUNT_u           32     RO      0                        unit u (0 to 7): [31:16] uncorrectable, [15:0] corrected
-0x0050     TABLE_SELECT          9      RW      0            ctrl units  [5:0] table RAM number, [8] auto-increment
-0x0051     TABLE_ADDRESS         10     RW      0            ctrl units  word address in the table
-0x0052     TABLE_DATA            18     RW                   ctrl units  18-bit word at TABLE_ADDRESS, check bits included
-0x0060     HISTOGRAM_CONTROL     2      RW      1            core        [0] accumulate, [1] write 1 to clear, reads 1 while clearing
-0x0061     HISTOGRAM_FRAMES      32     RO      0            core        frames accumulated since the last clear, saturating
-0x0100+    LINK_STATUS_l         14     RO                   rx side     l = link, 16 words a link, see below
-0x0200+b   Z_HISTOGRAM_b         32     RO      0            core        bin b (0 to 63)
-0x0240+b   TIME_HISTOGRAM_b      32     RO      0            core        bin b (0 to 63)
-=========  ====================  =====  ======  ===========  ==========  =================================================
+The address, width, access, reset value and domain of every register are
+given once, in the register map of ``doc/interface.rst``. The register file
+takes the reset value of ``ALIGNMENT_POINT`` from its parameter
+``ALIGNMENT_POINT_RESET``, which the integration takes from the link
+receivers (30). This section adds what the map leaves out.
 
 ``STATUS`` holds the main, right and local PLL lock in bits 0 to 2,
 ``reference_good`` in bit 3, ``latency_unverified`` in bit 4, the ECC alarm
 in bit 5 and the five domain reset states (as used for ``error``) in bits 8
-to 12. The alignment point's reset value is a parameter of the register file
-that the integration takes from the link receivers.
+to 12.
 
 Each link ``l`` (0 to 12, numbered as in ``link_unusable``) has 16 words at
 ``0x0100 + 16 l``:

@@ -9,10 +9,15 @@ for z0 and the dip angle, histograms z0 and track times, and sends a decision
 800 ns after the frame ends at the pins. Control state is triplicated and every
 RAM carries SECDED with a scrubber.
 
-The design is described in `doc/specification.rst`, what is seen at the pins
-and registers in `doc/interface.rst`, the timing budgets of the external
-interfaces in `doc/io_timing.rst`, and the review of the plan in
-`doc/design_review.rst`. Run records are in `runs/`.
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | the design, with the clock and reset plan (Clocks and resets: clocks, global lines, domain resets, every clock crossing and its routed bound) and the pin and bank plan, floorplan and flow (Pins, floorplan and flow) |
+| `doc/interface.rst` | what is seen at the pins and registers, with the ball table of `doc/pins.csv` |
+| `doc/pins.csv` | ball, bank, standard and clock of every port, written with `constraints/ztrig.lpf` by `tools/pinplan.py` |
+| `doc/io_timing.rst` | timing budgets of the external interfaces |
+| `doc/testbench.rst` | the primitive models, the unit and top-level testbenches and the fault injection, and what each checks |
+| `doc/design_review.rst` | the review of the plan |
+| `runs/` | run records, each naming the commit or netlist it was made from |
 
 ## Layout
 

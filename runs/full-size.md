@@ -570,6 +570,18 @@ register to a clock of its own).
 | region nets (`region_nets.py`) | 107 buses cross a region edge (regions of 999ae53 on run 9a's routing) | without `--report-only` | FAIL, 95 not registered at both ends |
 | seed table (`seeds_report.py`) | | runs 9a and 9b, which have no check records | FAIL |
 
+`tools/check_lutram.py` fails on netlist 8 itself, which was made before the rings moved to
+flip-flops:
+
+```
+check_lutram:    8 TRELLIS_DPR16X4 in u_receivers.marker_ring.entry
+check_lutram:   13 TRELLIS_DPR16X4 in u_transmitters.builder.queue
+check_lutram:   33 TRELLIS_DPR16X4 in u_transmitters.entry_ring.entry
+check_lutram: FAIL, 54 distributed RAM or unmapped memory cells in ztrig_top (111062 cells walked)
+```
+
+On commit 286834c it passes with `no distributed RAM in ztrig_top (115142 cells walked)`.
+
 The seven bare groups of run 9a are real findings for the RTL, not failures of the check:
 
 ```

@@ -573,24 +573,32 @@ power-up, loss and relock. All of this lives in ``clock_unit`` (``rtl/clocking/`
 Clocks
 ~~~~~~
 
-===================  ====  =============================================  ================================
-Clock                MHz   Source                                         Used by
-===================  ====  =============================================  ================================
-``ref_clk``          62.5  LVDS pin A4 (ULC PLL input)                    main and right PLLs, prescalers
-``edge_left_bank6``  250   main PLL CLKOP, ECLKSYNCB of bank 6            stereo receivers, links 0 to 3
-``edge_left_bank7``  250   main PLL CLKOP, ECLKSYNCB of bank 7            axial and timing receivers
-``edge_right``       250   right PLL CLKOP, ECLKSYNCB of bank 3           stereo receivers, links 4 to 7
-``edge_tx``          250   main CLKOP or local CLKOP, ECLKBRIDGECS        decision and readout ODDRX2F
-``sclk_left``        125   CLKDIVF (left 0) on ``edge_left_bank7``        left receive gearing
-``sclk_right``       125   CLKDIVF (right 0) on ``edge_right``            right receive gearing
-``sclk_tx``          125   CLKDIVF (left 1) on ``edge_tx``                transmit gearing, block builders
-``core_clk``         125   DCSC: main CLKOS, or local CLKOS in a loss     datapath, deskew read, history
-``ctrl_clk``         62.5  DCSC: main CLKOS2, or local CLKOS3 in a loss   control, registers, scrubbing
-``eth_tx_clk``       125   local CLKOS                                    RGMII transmit
-``eth_tx_clk90``     125   local CLKOS2, 90 degrees after ``eth_tx_clk``  RGMII transmit clock pin
-``eth_rx_clk``       125   PHY, PCLK pin B12                              RGMII receive
-``osc_clk``          25    LVCMOS33 PCLK pin B11                          supervisor, local PLL
-===================  ====  =============================================  ================================
+===================  ====  =============================================  ============  ================================
+Clock                MHz   Source                                         Line          Used by
+===================  ====  =============================================  ============  ================================
+``ref_clk``          62.5  LVDS pin A4 (ULC PLL input)                    9             main and right PLLs, prescalers
+``edge_left_bank6``  250   main PLL CLKOP, ECLKSYNCB of bank 6            bank 6 ECLK   stereo receivers, links 0 to 3
+``edge_left_bank7``  250   main PLL CLKOP, ECLKSYNCB of bank 7            bank 7 ECLK0  axial and timing receivers
+``edge_right``       250   right PLL CLKOP, ECLKSYNCB of bank 3           bank 3 ECLK   stereo receivers, links 4 to 7
+``edge_tx``          250   main CLKOP or local CLKOP, ECLKBRIDGECS        bank 7 ECLK1  decision and readout ODDRX2F
+``sclk_left``        125   CLKDIVF (left 0) on ``edge_left_bank7``        6             left receive gearing
+``sclk_right``       125   CLKDIVF (right 0) on ``edge_right``            5             right receive gearing
+``sclk_tx``          125   CLKDIVF (left 1) on ``edge_tx``                8             transmit gearing, block builders
+``core_clk``         125   DCSC: main CLKOS, or local CLKOS in a loss     4 (0, 7)      datapath, deskew read, history
+``ctrl_clk``         62.5  DCSC: main CLKOS2, or local CLKOS3 in a loss   3 (1, 2)      control, registers, scrubbing
+``eth_tx_clk``       125   local CLKOS                                    7             RGMII transmit
+``eth_tx_clk90``     125   local CLKOS2, 90 degrees after ``eth_tx_clk``  11            RGMII transmit clock pin
+``eth_rx_clk``       125   PHY, PCLK pin B12                              12            RGMII receive
+``osc_clk``          25    LVCMOS33 PCLK pin B11                          10            supervisor, local PLL
+===================  ====  =============================================  ============  ================================
+
+The line is the primary clock line that nextpnr gives the clock's buffer, as ``flow/check_globals.py``
+predicts it on the netlist of commit 044319a (``runs/clock-crossings.md``), or the edge clock line
+of bank 7 (Clock tree in the device). A DCSC output is given with the lines of its two inputs in
+parentheses: main CLKOS on 0, main CLKOS2 on 1, local CLKOS3 on 2 and local CLKOS on 7, through
+the ``eth_tx_clk`` buffer. ``ref_clk`` reaches the main PLL on its dedicated input and the right PLL
+over general routing, and line 9 carries it to the prescalers. ``osc_clk`` reaches the local PLL
+over general routing as well.
 
 All three PLLs run their VCO at 500 MHz with internal feedback from CLKOP.
 
@@ -641,8 +649,8 @@ The local PLL's CLKOS reaches the core DCSC through the ``eth_tx_clk`` buffer, s
 line, not two. The register bus writes its request FIFO on ``eth_tx_clk`` (Register bus), so
 ``eth_rx_clk`` needs no low line. The buffers of the clocks in the table are named ``fabric_*``
 and the others ``buffer_*``, so the first sort after the second and are served first. The PLL
-inputs are wired straight from the pins (the right PLL through general routing, 8.8 ns, and the
-local PLL likewise, 7.2 ns). ``flow/check_globals.py`` repeats nextpnr's allocation before
+inputs are wired straight from the pins, the right and local PLLs through general routing (8.8
+and 7.2 ns in the clocking trial, ``runs/clocking-trial.md``, and 9.79 and 7.55 ns in run 9a). ``flow/check_globals.py`` repeats nextpnr's allocation before
 placement and fails when a clock would get no line, and ``flow/check_routing.py`` runs after
 routing and fails on any net that has loads but no routing.
 
@@ -694,7 +702,9 @@ Bits  ``status``
 15:8  relock count, wraps at 256
 ====  ====================================================================
 
-The parameters only exist to shorten simulations. Their defaults are the design values.
+The parameters only exist to shorten simulations. Their defaults are the design values, except
+that ``ztrig_top`` sets ``RESET_WAIT`` to 2500 (100 us), 20 us longer than the default that the
+recovery budget below counts.
 
 =================  =======  ==============================================================
 Parameter          Default  Meaning (oscillator cycles of 40 ns)
@@ -866,7 +876,9 @@ transmit ring, write            core_clk    ``tx_divider_reset``, falling and   
 ==============================  ==========  ==================================  =====================================
 
 nextpnr does not time the asynchronous set paths (recovery and removal) of any of these bridges.
-The ring bridges have a routed bound (Clock crossings), and the domain bridges have none yet.
+The sets of the clock unit's bridges, which come from the supervisor on ``osc_clk``, and of the ring
+bridges are bounded after routing (Clock crossings). The top-level domain bridges take their set
+from a clock unit bridge of their own clock, and that path has no bound yet.
 
 Configuration registers live in ``ctrl_clk`` and are not reset by a relock.
 
@@ -897,7 +909,123 @@ tx          The builders and the gearing are held, then restart   silent, then n
 The no-trigger blocks are the builder's own (see Transmitters and the latency). None of these
 resets sets ``reference_lost``, which only a loss of the reference does.
 
-CLOCK_CROSSINGS_PLACEHOLDER
+Clock crossings
+~~~~~~~~~~~~~~~
+
+A level crosses through a two-flop synchronizer, and a multi-bit value through Gray code, a RAM,
+a dual-clock FIFO or a fixed-latency ring. Nothing crosses as a bare multi-bit register. The first
+flop of a synchronizer takes a flop of the sending clock. A vote of three copies, or a Gray code or
+compare formed from it, can glitch while the copies change, so such a value is registered in its
+own clock before it crosses. The supervisor's levels (the divider holds and release edges,
+``reference_good``, ``crossing_hold`` and the status bits) are therefore registered on
+``osc_clk`` first, which delays them by one oscillator cycle (40 ns), and each link's lock flag is
+a register that the link monitor loads from its next state. The supervisor's reset requests still
+reach their bridges from the vote, and the hard blocks (PLL RST, the DCSC and bridge selects and
+ECLKSYNCB STOP) take the voted outputs directly, because their inputs are asynchronous. The bridge
+moves only while its ECLKSYNCB is stopped. ``ctrl_clk`` and ``core_clk`` rise together, and a
+``ctrl_clk`` value reaches a ``core_clk`` flop only at its data pin, with ``core_ctrl_edge`` on the
+flop's enable (Core copies and crossings).
+
+nextpnr does not time the 250 MHz edge clock paths or any path between clocks, and its
+``set_false_path`` does nothing. ``flow/clock_paths.py`` and ``flow/crossings.py`` therefore bound
+these paths from the routed design after every routing (``flow/post_route.py``). Every limit can be
+lowered through the environment to see a check fail, and both were seen to fail that way on run
+9a (``runs/full-size.md``, Checks seen to fail). ``flow/clock_paths.py`` checks the clock unit's
+own paths:
+
+==========================  ===========================================  ==========================  ================
+Path                        Rule                                         Limit                       Run 9a
+==========================  ===========================================  ==========================  ================
+left and transmit           lands one edge clock edge after its flop     4 ns                        1.29, 1.21 ns
+divider release
+right divider release       lands in the ``core_clk`` cycle that         8 ns                        6.03 ns
+                            launched it (the right phase is free)
+ring bridge set             released before the first divided clock      route to RST plus the       0.74, 0.92 ns
+(``link_divider_reset``)    edge reaches the bridge                      divided clock's route       (1.29, 1.21 ns)
+phase detector samples      away from both ``core_clk`` edges            1.5 ns                      0.52 to 1.32 ns
+gearing data and delay      I/O logic to and from the fabric on the      4 ns (one edge clock        3.09 ns
+controls                    divided clock                                period)
+gearing resets              released within a divided clock cycle        8 ns                        4.80 ns
+==========================  ===========================================  ==========================  ================
+
+``flow/crossings.py`` finds every flip-flop whose data, enable or reset cone starts in another
+clock domain. The cone's delay is its routed delays plus 0.45 ns a LUT level and 0.40 ns clock to
+output, and the rule is taken from its structure:
+
+==============  ============================================================  ====================
+Rule            Structure                                                     Limit
+==============  ============================================================  ====================
+synchronizer    at most one LUT in front, and the flop feeds a flop of its    one receiving period
+                own clock
+qualified       data from another clock, enable from the receiving clock      two receiving periods
+ring or RAM     read of a distributed RAM or EBR written on another clock,    12 ns, the ring margin
+                or of a ring's flip-flop entries (``_ring.entry``, by name)
+FIFO storage    flip-flop storage of a dual-clock FIFO                        two receiving periods
+reset           the reset pin of a flop                                       one receiving period
+Gray code       a Gray-coded value, by name                                   the faster period
+==============  ============================================================  ====================
+
+Any other crossing is bare and fails. The full list goes to ``CROSSINGS_LIST``.
+
+The crossings of the image are listed below with the rule each one matches. The routed figure
+is the worst delay of the group in run 9a (netlist 8, commit 53f9543), the last routed run.
+No later netlist has been routed, so a group whose receiving flip-flops changed after netlist 8,
+or whose storage did, is marked not measured. The groups of both netlists, flop by flop counts
+and packed delays included, are compared in ``runs/clock-crossings.md``.
+
+=====================  ==============================  ============================================  ============  ==========  ===================
+From                   To                              What crosses                                  Rule          Limit       Routed
+=====================  ==============================  ============================================  ============  ==========  ===================
+ref_clk                osc_clk                         prescaler top bits, counted as toggles        synchronizer  40 ns       1.44 ns
+PLL LOCK               osc_clk                         each PLL's lock, in every supervisor copy     synchronizer  40 ns       7.90 ns
+PLL LOCK               ctrl_clk                        PLL locks for STATUS                          synchronizer  16 ns       5.28 ns
+local PLL LOCK         eth_tx_clk                      request of the eth_tx_rst bridge              reset         8 ns        7.98 ns
+osc_clk                every domain                    reset requests into the clock unit's bridges  reset         one period  2.98 to 4.73 ns
+osc_clk                core_clk                        divider holds and release edges               synchronizer  8 ns        not measured
+osc_clk                sclk_tx                         reference_good                                synchronizer  8 ns        not measured
+osc_clk                ctrl_clk                        crossing_hold, status, relock count in Gray   synchronizer  16 ns       not measured
+                                                       code
+core_clk               osc_clk                         release done, phase results, activity toggle  synchronizer  40 ns       1.62 ns
+core_clk               sclk_left, sclk_right, sclk_tx  divider reset into the clock unit's and the   reset         8 ns        4.53, 4.07, 5.07 ns
+                                                       ring bridges
+sclk_tx                core_clk                        phase detector toggle, both edges             synchronizer  8 ns        1.72 ns
+sclk_left, sclk_right  core_clk                        deskew rows (EBR)                             ring or RAM   12 ns       2.34, 2.04 ns
+sclk_left              core_clk                        timing-marker ring entries (flip-flops)       ring or RAM   12 ns       not measured
+sclk_left, sclk_right  core_clk                        deskew slot counts and repair answers,        synchronizer  8 ns        not measured
+                                                       arrival positions, lock flags, left phase
+                                                       detector toggle
+core_clk               sclk_left, sclk_right           deskew repair requests                        synchronizer  8 ns        not measured
+sclk_left, sclk_right  ctrl_clk                        pair taps and offsets, error toggles, lock    synchronizer  16 ns       not measured
+                                                       flags, domain reset states
+ctrl_clk               sclk_left, sclk_right, sclk_tx  training settings, retrain toggles, soft      synchronizer  8 ns        3.41, 3.36, 1.64 ns
+                                                       resets
+sclk_tx                ctrl_clk                        domain reset state                            synchronizer  16 ns       1.14 ns
+core_clk               sclk_tx                         transmit ring entries (flip-flops)            ring or RAM   12 ns       not measured
+ctrl_clk               core_clk                        configuration and retrain copies, histogram   qualified     16 ns       not measured
+                                                       host access, register bus ECC address
+ctrl_clk               core_clk                        link enables, phase store, soft reset, ctrl   synchronizer  8 ns        not measured
+                                                       phase toggle
+ctrl_clk               core_clk                        ctrl_rst into the stored phases               reset         8 ns        4.35 ns
+core_clk               ctrl_clk                        core reset, skipped count,                    synchronizer  16 ns       not measured
+                                                       latency_unverified, ECC failure and alarm
+core_clk               ctrl_clk                        arrival and stored phases, ECC and frame      bare          none        not measured
+                                                       handovers, histogram reply, readout status,
+                                                       table landing
+ctrl_clk               eth_rx_clk, eth_tx_clk          MAC and IP address bits, FIFO side states     synchronizer  8 ns        2.80, 2.04 ns
+eth_rx_clk             eth_tx_clk                      event FIFO storage                            FIFO storage  16 ns       not measured
+eth_tx_clk             ctrl_clk                        command FIFO storage                          FIFO storage  32 ns       not measured
+ctrl_clk               eth_tx_clk                      response FIFO storage                         FIFO storage  16 ns       not measured
+Ethernet, ctrl         each other                      Gray pointers of the three FIFOs              Gray code     8 ns        0.92 to 1.27 ns
+Ethernet, ctrl         each other                      FIFO side states, eth_rx_rst, ECC event       synchronizer  8 or 16 ns  0.86 to 3.17 ns
+                                                       toggle and address
+=====================  ==============================  ============================================  ============  ==========  ===================
+
+The bare ``core_clk`` to ``ctrl_clk`` group is the one failure of the check on the packed netlist
+of commit 044319a. These ctrl registers take core values on every edge without an enable of
+their own. The two clocks rise together, so the paths are one core period long, but the check
+has no rule for related clocks, and it stays open as a known issue in ``README.md``. The phase
+results reach ``osc_clk`` one cycle before the release done flag, so they have settled when it
+is seen.
 
 Pins, floorplan and flow
 ------------------------

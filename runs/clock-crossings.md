@@ -101,6 +101,150 @@ distributed RAM or EBR.
 The changes add 28 flip-flops and save 48 logic cells in nextpnr's pack (55,603 and 63,274 of
 83,640 on 5406e83, against 55,575 and 63,322 on main).
 
+## Routed bounds against the current RTL
+
+No netlist after netlist 8 has been routed, so the last routed figure of every crossing is that
+of run 9a (netlist 8, commit 53f9543, `runs/full-size.md`). To see which of them still describe
+the present crossings, run 9a's routed design was checked again with the scripts of commit
+044319a, and the netlist of 044319a (the RTL of f704ed3) was synthesized with `make synth` and
+packed with the crossing check before placement:
+
+    flow/recheck.sh run9a/routed.json constraints/ztrig.lpf out/recheck9a      # CROSSINGS_LIST set
+    CROSSINGS_LIST=out/crossings.tsv CHECK_GLOBALS_ONLY=1 nextpnr-ecp5 --85k --package CABGA381 \
+        --speed 8 --json build/clk/full/ztrig_top.json --lpf constraints/ztrig.lpf \
+        --pre-place flow/crossings.py --pre-place flow/check_globals.py
+
+The recheck gives run 9a's figures of `runs/full-size.md` again, now with every group listed:
+
+```
+check_routing: 0 unrouted nets
+clock_paths: edge data  214 routes, worst u_receivers.g_link[6].words[3] -> ...word_q_TRELLIS_FF_Q: 3.09 ns (limit 4.00 ns)
+clock_paths: edge reset 37 routes, worst domain_reset[3] -> stereo_rx[23]$tr_io$IOL.LSR: 4.80 ns (limit 8.00 ns)
+clock_paths: 265 paths, 0 failures
+crossings: 2572 crossing flops in 53 groups, 7 failures
+```
+
+The packed netlist of 044319a has the one bare group of known issue 19 left, and nextpnr stops
+there with exit code 1:
+
+```
+crossings: core_clk -> ctrl_clk, bare, 277 flops, worst 3.10 ns (no rule) FAIL
+crossings: 2843 crossing flops in 49 groups, 1 failures
+```
+
+In the table a group is marked the same when it has exactly the same receiving flip-flops, by
+name and pin, in both netlists. Only for those groups does the routed figure of run 9a describe
+the present crossing, and even then the placement and the logic in front of the flops may have
+changed. The two ring groups have the same receiving flops, but their storage moved from
+distributed RAM to flip-flops after netlist 8. Packed delays count 0.40 ns clock to output and
+0.45 ns a LUT level and no routing.
+
+| From | To | Rule | Limit | Run 9a flops | Run 9a routed worst | 044319a flops | 044319a packed worst | Same receiving flops |
+|---|---|---|---|---|---|---|---|---|
+| core_clk | ctrl_clk | bare | none | 374 | 5.97 ns | 277 | 3.10 ns | no |
+| core_clk | ctrl_clk | synchronizer | 16 ns | 8 | 2.68 ns | 8 | 0.85 ns | no |
+| core_clk | sclk_left | reset | 8 ns | 4 | 4.53 ns | 4 | 1.30 ns | yes |
+| core_clk | sclk_left | synchronizer | 8 ns | - | - | 72 | 0.40 ns | no |
+| core_clk | sclk_right | reset | 8 ns | 2 | 4.07 ns | 2 | 0.85 ns | yes |
+| core_clk | sclk_right | synchronizer | 8 ns | - | - | 32 | 0.40 ns | no |
+| core_clk | sclk_tx | reset | 8 ns | 4 | 5.07 ns | 4 | 1.30 ns | yes |
+| core_clk | sclk_tx | ring or RAM | 12 ns | 132 | 0.52 ns | 132 | 1.30 ns | no, storage now flip-flops |
+| core_clk | osc_clk | synchronizer | 40 ns | 12 | 1.62 ns | 12 | 0.40 ns | yes |
+| ctrl_clk | core_clk | bare | none | 58 | 8.85 ns | - | - | no |
+| ctrl_clk | core_clk | qualified | 16 ns | 81 | 11.01 ns | 152 | 5.35 ns | no |
+| ctrl_clk | core_clk | reset | 8 ns | 244 | 4.35 ns | 244 | 1.75 ns | yes |
+| ctrl_clk | core_clk | synchronizer | 8 ns | 32 | 2.40 ns | 16 | 0.85 ns | no |
+| ctrl_clk | eth_rx_clk | synchronizer | 8 ns | 80 | 2.80 ns | 80 | 0.85 ns | yes |
+| ctrl_clk | eth_tx_clk | FIFO storage | 16 ns | 34 | 3.93 ns | 120 | 3.10 ns | no |
+| ctrl_clk | eth_tx_clk | gray | 8 ns | 6 | 1.27 ns | 6 | 0.40 ns | yes |
+| ctrl_clk | eth_tx_clk | synchronizer | 8 ns | 82 | 2.04 ns | 82 | 0.85 ns | yes |
+| ctrl_clk | sclk_left | synchronizer | 8 ns | 28 | 3.41 ns | 28 | 0.85 ns | yes |
+| ctrl_clk | sclk_right | synchronizer | 8 ns | 18 | 3.36 ns | 18 | 0.85 ns | yes |
+| ctrl_clk | sclk_tx | synchronizer | 8 ns | 1 | 1.64 ns | 1 | 0.85 ns | yes |
+| eth_rx_clk | eth_tx_clk | FIFO storage | 16 ns | 53 | 11.64 ns | 17 | 3.10 ns | no |
+| eth_rx_clk | eth_tx_clk | gray | 8 ns | 5 | 1.20 ns | 5 | 0.40 ns | yes |
+| eth_rx_clk | eth_tx_clk | synchronizer | 8 ns | 2 | 3.17 ns | 2 | 0.40 ns | yes |
+| eth_tx_clk | ctrl_clk | FIFO storage | 32 ns | 49 | 3.13 ns | 162 | 1.30 ns | no |
+| eth_tx_clk | ctrl_clk | gray | 8 ns | 6 | 1.17 ns | 6 | 0.40 ns | yes |
+| eth_tx_clk | ctrl_clk | synchronizer | 16 ns | 15 | 1.17 ns | 15 | 0.40 ns | yes |
+| eth_tx_clk | eth_rx_clk | gray | 8 ns | 5 | 0.92 ns | 5 | 0.40 ns | yes |
+| eth_tx_clk | eth_rx_clk | synchronizer | 8 ns | 1 | 0.86 ns | 1 | 0.40 ns | yes |
+| PLL LOCK | ctrl_clk | synchronizer | 16 ns | 3 | 5.28 ns | 3 | 0.40 ns | yes |
+| PLL LOCK | eth_tx_clk | reset | 8 ns | 2 | 7.98 ns | 2 | 0.85 ns | yes |
+| PLL LOCK | osc_clk | synchronizer | 40 ns | 9 | 7.90 ns | 9 | 0.40 ns | yes |
+| sclk_left | core_clk | bare | none | 9 | 4.19 ns | - | - | no |
+| sclk_left | core_clk | ring or RAM | 12 ns | 263 | 2.34 ns | 263 | 1.30 ns | no, storage now flip-flops |
+| sclk_left | core_clk | synchronizer | 8 ns | 204 | 2.86 ns | 285 | 0.40 ns | no |
+| sclk_left | ctrl_clk | bare | none | 9 | 2.87 ns | - | - | no |
+| sclk_left | ctrl_clk | synchronizer | 16 ns | 292 | 2.77 ns | 301 | 0.85 ns | no |
+| sclk_right | core_clk | bare | none | 4 | 3.82 ns | - | - | no |
+| sclk_right | core_clk | ring or RAM | 12 ns | 144 | 2.04 ns | 144 | 0.40 ns | yes |
+| sclk_right | core_clk | synchronizer | 8 ns | 89 | 1.93 ns | 125 | 0.40 ns | no |
+| sclk_right | ctrl_clk | bare | none | 4 | 3.01 ns | - | - | no |
+| sclk_right | ctrl_clk | synchronizer | 16 ns | 165 | 2.70 ns | 169 | 0.85 ns | no |
+| sclk_tx | core_clk | synchronizer | 8 ns | 2 | 1.72 ns | 2 | 0.40 ns | yes |
+| sclk_tx | ctrl_clk | synchronizer | 16 ns | 1 | 1.14 ns | 1 | 0.40 ns | yes |
+| osc_clk | core_clk | reset | 8 ns | 2 | 3.74 ns | 2 | 0.85 ns | yes |
+| osc_clk | core_clk | synchronizer | 8 ns | 4 | 2.32 ns | 4 | 0.40 ns | no |
+| osc_clk | ctrl_clk | bare | none | 9 | 5.21 ns | - | - | no |
+| osc_clk | ctrl_clk | reset | 16 ns | 2 | 3.19 ns | 2 | 0.85 ns | yes |
+| osc_clk | ctrl_clk | synchronizer | 16 ns | 5 | 2.71 ns | 14 | 0.40 ns | no |
+| osc_clk | eth_rx_clk | reset | 8 ns | 2 | 4.02 ns | 2 | 0.85 ns | yes |
+| osc_clk | eth_tx_clk | reset | 8 ns | 2 | 4.73 ns | 2 | 1.30 ns | yes |
+| osc_clk | sclk_left | reset | 8 ns | 2 | 2.98 ns | 2 | 0.85 ns | yes |
+| osc_clk | sclk_right | reset | 8 ns | 2 | 3.45 ns | 2 | 0.85 ns | yes |
+| osc_clk | sclk_tx | reset | 8 ns | 2 | 3.38 ns | 2 | 0.85 ns | yes |
+| osc_clk | sclk_tx | synchronizer | 8 ns | 1 | 1.87 ns | 1 | 0.40 ns | no |
+| ref_clk | osc_clk | synchronizer | 40 ns | 3 | 1.44 ns | 3 | 0.40 ns | yes |
+
+The clock unit's own paths, from the same recheck of run 9a (the right release had no limit in
+the flow of run 9a itself):
+
+| Path | Run 9a routed | Limit |
+|---|---|---|
+| left divider release | 1.29 ns | 4 ns |
+| transmit divider release | 1.21 ns | 4 ns |
+| right divider release | 6.03 ns | 8 ns |
+| marker ring bridge set (`sclk_left`) | 0.74 ns | 1.29 ns |
+| transmit ring bridge set (`sclk_tx`) | 0.92 ns | 1.21 ns |
+| phase detector samples, left | 0.52 and 0.72 ns | 1.5 ns |
+| phase detector samples, transmit | 0.98 and 1.32 ns | 1.5 ns |
+| gearing data, 214 routes | worst 3.09 ns | 4 ns |
+| gearing resets, 37 routes | worst 4.80 ns | 8 ns |
+| PLL inputs (main, right, local) | 0.25, 9.79 and 7.55 ns | none |
+
+The netlist of 044319a was not placed or routed, so none of the groups marked "no" has a routed
+figure, nor has the ring storage in flip-flops. The local PLL's lock reaches the `eth_tx_clk`
+reset bridge in 7.98 ns against 8 ns in run 9a, the nearest of all to its limit.
+
+### Global lines and the other checks on 044319a
+
+A crossing check that fails stops nextpnr before the next hook, so the global line check was run
+again alone (the `pack` target's command). Its prediction of nextpnr's allocation, which matched
+nextpnr's own on netlist 6 (`runs/full-size.md`):
+
+```
+check_globals: line  0 $glbnet$u_clocks.tree.main_core (fabric)
+check_globals: line  1 $glbnet$u_clocks.tree.main_ctrl (fabric)
+check_globals: line  2 $glbnet$u_clocks.tree.backup_ctrl (fabric)
+check_globals: line  3 ctrl_clk (fabric)
+check_globals: line  4 core_clk (fabric)
+check_globals: line  5 sclk_right (fabric)
+check_globals: line  6 sclk_left (fabric)
+check_globals: line  7 eth_tx_clk (fabric)
+check_globals: line  8 sclk_tx (clock pins only)
+check_globals: line  9 u_clocks.ref_global (clock pins only)
+check_globals: line 10 u_clocks.osc_clk_global (clock pins only)
+check_globals: line 11 eth_tx_clk90 (clock pins only)
+check_globals: line 12 eth_rx_clk (clock pins only)
+check_globals: 13 clock buffers, 0 problems
+```
+
+The pack takes 63,757 of 83,640 logic cells (76 %), 56,068 flip-flops, 155 DP16KD, 95
+MULT18X18D, 11 DCCA and both DCSC. On the same netlist `tools/check_pins.py` reports 63 port bits
+and 0 errors, `tools/check_lutram.py` no distributed RAM (113,566 cells walked) and
+`tools/check_tmr.py` 214 triplicated registers, 3,573 bits and 10,719 flip-flops, PASS.
+
 ## Tests
 
 | Test | Commit | Result |

@@ -12,6 +12,9 @@ words by SECDED.
 This document gives every number and rule that verification needs. The C++
 reference model (``model/``) and the RTL (``rtl/``) both follow it, and the
 constants below are generated once by ``tools/gen_tables.py`` for both.
+The testbenches that check it are described in ``doc/testbench.rst``, the
+pins and registers in ``doc/interface.rst``, and the results of particular
+runs are kept in ``runs/``.
 
 Detector geometry
 -----------------
@@ -1110,7 +1113,8 @@ for netlist 8's left receivers and transmitters, and the right band ``ceil(8,682
 three rows (10, 34 and 58) of 52. Two rows would need 48 of their 52 multiplier columns, nearly
 the whole width, so the rectangle spans rows 10 to 58 and grows from column 63 outwards. Its 60
 EBRs, in rows 22 and 46, bind at ``ceil(60 / 0.95) = 64`` sites, which columns 26 to 99 give,
-together with 96 multipliers. Figures from ``flow/floorplan.py`` on netlist 8 (commit 34333fc):
+together with 96 multipliers. The regions that ``flow/floorplan.py`` gives on netlist 8
+(``runs/full-size.md``, Regions of the committed floorplan script) are:
 
 ===========  ==========  ==============================  ==============================
 Region       Sites       Cells                           Fill
@@ -1123,7 +1127,9 @@ datapath     X26-99      15,355 LUT, 11,456 FF, 60 EBR,  59 % LUT, 44 % FF, 94 %
              Y10-58      95 multipliers                  99 % multipliers
 ===========  ==========  ==============================  ==============================
 
-The left band and the datapath share columns 26 to 32 in rows 10 to 58. A region only holds its
+The left band and the datapath share columns 26 to 32 in rows 10 to 58. On the smaller receivers
+of commit 044319a the same script gives a left band of X2-27 and a right band of X112-124, so the
+overlap shrinks to columns 26 and 27. A region only holds its
 own members in, so free cells fill the rest of every region. Every signal that leaves a region
 must be registered on leaving and on arrival. ``flow/region_nets.py`` lists the nets that cross a
 region edge in a placed design, and whether each is registered at both ends.

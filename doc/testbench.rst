@@ -106,8 +106,7 @@ marker is covered by the transmit testbench, which releases its divider both way
 ``link_rx_tb`` trains at 12 frames and a step of 15 taps and waits 1,388 us for the left round of
 17,343 frames (specification, Training time). Every pair must sample at least 350 ps from a
 transition. Through the soft reset of ``sclk_left`` the core frame count must never jump and the
-right links must stay usable. One link runs a frame ahead of the timing link and the others 0 to
-2 frames late, and every frame of every link must be usable.
+right links must stay usable.
 
 The link testbench also compares the deskew reader's SECDED decoder with ``secded_decode`` on
 all 262,144 words.
@@ -152,13 +151,12 @@ link 4 disabled in its turn                         the turn ends
 ==================================================  =============================================
 
 Every live link must lock within one left round as the specification bounds it (Training time).
-Runs s1 to s4 sweep 16 points of 8 frames, c5 and
-c6 take 9 points of 12 frames as the link testbench does, and f7 runs the full sweep at the reset
-values with sharp eye edges. Every run prints the lengths of the lock check trials and how many
-pairs took a second centring sweep. ``+trace_pair=N`` prints the
-sweep points of one pair. ``make -C tb/unit/link_train broken`` builds one copy of the engine whose
-pointer never moves after a turn and one without the timing link's priority, and passes only if
-both fail.
+Runs s1 to s4 sweep 16 points of 8 frames, c5 and c6 take 9 points of 12 frames as the link
+testbench does, and f7 runs the full sweep at the reset values with sharp eye edges. Every run
+prints the lengths of the lock check trials and how many pairs took a second centring sweep.
+``+trace_pair=N`` prints the sweep points of one pair. ``make -C tb/unit/link_train broken`` builds
+one copy of the engine whose pointer never moves after a turn and one without the timing link's
+priority, and passes only if both fail.
 
 A link whose cable comes up during its own turn has dead points at the start of its sweep and
 may lock off-centre, so the testbench retrains link 0 once before it judges its taps. The results
@@ -189,8 +187,8 @@ saturates, and ``track_fit`` with points up to the full z range, where
 ``make -C tb/unit/datapath test-icarus`` runs ``tb_datapath`` in Icarus, four
 states, and fails on any unknown control output after reset. Icarus 13 cannot
 yet elaborate the table file names, which are string parameters built with
-``$sformatf``, so the target fails. With the names passed as untyped
-parameters into an untyped ``INIT_FILE`` the run passes (``runs/unit-tests.md``).
+``$sformatf``, so the target fails (``runs/unit-tests.md``). It is not part
+of ``make test``.
 
 Register file and decision
 --------------------------
@@ -223,8 +221,9 @@ mid-traffic and with a request sent in the first cycle after it ends.
 
 Three sweeps check the receive crossing. The frame start of a request is
 placed at every eth_rx_clk cycle from 1 to 110 after an eth_rx_clk reset, and
-every frame inside the window of the Resets table must be dropped without a
-register write, every later one answered. The same is done from 150 cycles
+every frame inside the window of the reset table (specification, Register
+bus, Resets) must be dropped without a register write, every later one
+answered. The same is done from 150 cycles
 before to 40 cycles after an eth_tx_clk reset. Bursts of long requests with
 the shortest inter-frame gap are sent with eth_rx_clk 5 % and 15 % faster
 than eth_tx_clk, where the request FIFO and, at 15 %, the event FIFO fill.
@@ -242,8 +241,9 @@ eth_rx_clk each 5 % fast and 5 % slow against the other at two phases each.
 The eth_rx_clk window then holds 22 eth_rx_clk cycles and 32 eth_tx_clk
 cycles, counted as whole eth_rx_clk cycles rounded down, with the nominal
 clocks' 1 ps difference taken as none, so it stays 54 cycles at nominal
-clocks. The window is a bound, not an exact count, because the first answered cycle moves by a
-cycle with the phase. The results are in ``runs/unit-tests.md``.
+clocks. The window is a bound, not an exact count, because the first
+answered cycle moves by a cycle with the phase. The results are in
+``runs/unit-tests.md``.
 
 A short Icarus run (``make -C tb/unit/regbus xcheck``) holds every input at a
 known value, releases the resets and checks that req, the ECC pulses and the
@@ -361,15 +361,15 @@ every test except ``history_upset`` also fails on any ECC event.
 
 The last three come from the scrubber model's counterexamples
 (``tests/cases/murphi_history_*.txt``). They run on the buffer, whose sweep
-is the same module as the history's. The ``rate`` test sees 34.0 % of the
-frames carry a block and no accept skipped.
+is the same module as the history's. The ``rate`` test measures the share
+of frames that carry a block and requires that no accept is skipped.
 
 The ``mutants`` target plants nine faults listed in
 ``tb/unit/readout/mutants.txt`` (an age limit one off, 8-bit frame numbers,
 a copy that ignores the decision part, a buffer of 17 slots, four sweep
 rules removed, and a sender that fetches records after a miss header), each
-in a copy of the RTL, and fails unless the named test catches it. All nine
-are caught.
+in a copy of the RTL, and fails unless the named test catches it. Results
+are in ``runs/unit-tests.md``.
 
 Board peripherals
 -----------------
@@ -384,7 +384,7 @@ and drive ``periph_top`` through behavioural ``BB`` and ``USRMCLK`` models.
    Test     Checks
    =======  ==========================================================================
    tb_i2c   register write and read with repeated start in both modes, nack from an
-            absent address, clock stretching, every timing limit of the table above,
+            absent address, clock stretching, every timing limit of the specification,
             watchdog on a held bus and on an upset idle master, reset during a read
             with the slave holding SDA low, command in the first cycle after reset
    tb_spi   JEDEC ID (0x9F), read status (0x05), write enable and disable with

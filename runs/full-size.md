@@ -551,6 +551,32 @@ The HeAP placer (`PLACER=heap`, which `flow/pnr.sh` passes on) handles regions i
 spreading and was not tried with these regions, because one HeAP placement of this netlist took
 about an hour (run 5c).
 
+### Regions of the committed floorplan script
+
+`flow/floorplan.py` of commit 044319a (unchanged since 34333fc but for `FLOORPLAN_SKIP`) was run
+again as a pre-place hook, with `flow/check_globals.py` and `CHECK_GLOBALS_ONLY=1` to stop after
+it, on netlist 8 and on the netlist of 044319a (the RTL of f704ed3, `runs/clock-crossings.md`).
+On netlist 8 it gives the regions that `doc/specification.rst` (Floorplan) derives:
+
+```
+floorplan: left_band X2-32/Y2-93, 14 members and 754 cells named outside them, logic 14575/21080, flip-flop 16722/21080, EBR 13/52
+floorplan: right_band X109-124/Y2-93, 9 members and 352 cells named outside them, logic 6370/10880, flip-flop 8682/10880, EBR 8/24
+floorplan: datapath X26-99/Y10-58, 1 members and 1108 cells named outside them, logic 15355/26048, flip-flop 11456/26048, EBR 60/64, multiplier 95/96
+floorplan: 3 regions, 73382 cells constrained at logic fill 0.80
+```
+
+The smaller receivers of the shared training engines narrow both bands on 044319a, and the left
+band now shares only columns 26 and 27 with the datapath:
+
+```
+floorplan: left_band X2-27/Y2-93, 16 members and 466 cells named outside them, logic 12775/17680, flip-flop 14135/17680, EBR 13/44
+floorplan: right_band X112-124/Y2-93, 11 members and 176 cells named outside them, logic 5466/8840, flip-flop 7004/8840, EBR 8/16
+floorplan: datapath X26-99/Y10-58, 1 members and 1381 cells named outside them, logic 15808/26048, flip-flop 11490/26048, EBR 60/64, multiplier 95/96
+floorplan: 3 regions, 66854 cells constrained at logic fill 0.80
+```
+
+Neither was placed. The global line allocation was the same on both netlists.
+
 ### Checks seen to fail
 
 Every check after routing was run on run 9a's routed design with `flow/recheck.sh`, once as it

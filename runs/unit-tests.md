@@ -77,6 +77,13 @@ On commit a9d063e, with the window rounded to the nearest cycle instead (59 at 7
 the point with the first edges at 1000 and 3900 ps failed, because a frame at cycle 59 was
 answered.
 
+## Readout unit
+
+The `rate` test of `make -C tb/unit/readout test` saw 34.0 % of the frames carry a block and no
+accept skipped, and `make -C tb/unit/readout mutants` caught all nine planted faults. Both
+figures come from the readout unit's own documentation (commits 98298b2 and e3d87b4), which did
+not name the commit they were run on.
+
 ## Datapath under Icarus
 
 `make -C tb/unit/datapath test-icarus` fails, because Icarus 13 cannot elaborate the table file

@@ -483,7 +483,7 @@ Flow).
      - 12
      - 32
      - core read, ctrl read and write
-     - table scrubber on the ctrl port, about 2 ms a pass for all 60 table RAMs
+     - table scrubber on the ctrl port (Table window)
    * - crossbar window
      - 8
      - 256
@@ -511,8 +511,8 @@ Flow).
      - 4 x 12 a row
      - 16
      - sclk write, core read
-     - every slot rewritten every 8 frames (640 ns), masked links too;
-       unused rows checked one a frame, every 48 frames at most
+     - every slot rewritten every 8 frames, masked links too, and unused rows
+       checked one a frame (Deskew slots)
    * - deskew, axial and timing link
      - 5
      - 8 slots
@@ -526,35 +526,37 @@ Flow).
      - 2 x 12
      - 4
      - core read-modify-write, ctrl read
-     - inside the read-modify-write and an idle-cycle sweep
+     - inside the read-modify-write and an idle-cycle sweep (Monitoring histograms)
    * - input history
      - 53
      - 512 frames
      - 106 x 12 a frame
      - 53
      - core write, core read
-     - idle-cycle sweep with write-back, 4.8 ms a pass
+     - idle-cycle sweep with write-back (Scrubbing)
    * - readout buffer
      - 14
      - 16 events
      - 12
      - 14
      - core write, core read
-     - idle-cycle sweep with write-back, 1.15 ms a pass
+     - as above
    * - register bus request and reply
      - 3
      - -
      - 12
      - 3
      - eth, ctrl
-     - reply RAM swept while idle, 4.2 ms; request FIFO swept outside its live window, 2.1 ms
+     - reply RAM swept while idle, request FIFO swept outside its live window
+       (Register bus, Memories)
 
 That is 155 EBR of the device's 208, against 118 in the requirements' unit
 estimate and about 141 in the plan. The difference is the deskew RAMs, which
 read three rows of four words from two EBRs per stereo link to meet the
 latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
-Every pass above is inside the specification's 10 ms. A correctable error is
+The pass time of every sweep is derived in the section named, and every one
+is inside the requirements' 10 ms. A correctable error is
 counted once, when it is repaired, and an uncorrectable word is counted on
 every pass until it is rewritten. The counters are kept per unit: phi
 prediction, crossbar windows, fit tables, deskew, monitoring histograms,
@@ -653,8 +655,8 @@ line, not two. The register bus writes its request FIFO on ``eth_tx_clk`` (Regis
 ``eth_rx_clk`` needs no low line. The buffers of the clocks in the table are named ``fabric_*``
 and the others ``buffer_*``, so the first sort after the second and are served first. The PLL
 inputs are wired straight from the pins, the right and local PLLs through general routing (8.8
-and 7.2 ns in the clocking trial, ``runs/clocking-trial.md``, and 9.79 and 7.55 ns in run 9a). ``flow/check_globals.py`` repeats nextpnr's allocation before
-placement and fails when a clock would get no line, and ``flow/check_routing.py`` runs after
+and 7.2 ns in the clocking trial, ``runs/clocking-trial.md``, and 9.79 and 7.55 ns in run 9a).
+``flow/check_globals.py`` repeats nextpnr's allocation before placement and fails when a clock would get no line, and ``flow/check_routing.py`` runs after
 routing and fails on any net that has loads but no routing.
 
 Module clock_unit
@@ -2361,7 +2363,8 @@ nothing.
 
 The port is shared with the table scrubber, which walks every word of the 60
 RAMs (256 words in the window tables, 512 in the others) with one word in
-flight and needs four ``ctrl_clk`` cycles a word, a pass in about 2 ms. Each
+flight and needs four ``ctrl_clk`` cycles a word, a pass in about 2 ms when the
+host is quiet and at most about 3.9 ms (Scrubber, Tables). Each
 cycle the port goes to a host read, a host write, the scrubber's write-back
 or the scrubber's next read, in that order. A host write to the word the
 scrubber holds, after its read, drops the write-back without a count.

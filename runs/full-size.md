@@ -52,7 +52,7 @@ twice the carry cells, counted per instance in the synthesized netlist.
 | Total | 52,700 | 70,315 | 118 | 155 | 96 | 95 |
 
 The triplicated control is spread over the units above; the register file
-alone holds 742 protected bits (`doc/specification.rst`, Protection).
+alone holds 742 protected bits (`doc/specification.rst`, Protection of the control state).
 
 ## Place and route
 

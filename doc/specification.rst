@@ -462,7 +462,7 @@ Every RAM is EBR. Each word is an 18-bit Hsiao word with 12 data bits, so the
 EBR count follows from the data width: a DP16KD port is at most 18 bits wide,
 and a wider entry spans several words or several EBRs read together. The
 image uses no distributed RAM, which would have no SECDED. The small arrays
-that synthesis used to map to it (the transmit and timing-marker rings and the
+that synthesis would map to it (the transmit and timing-marker rings and the
 transmit readout queue) are written as packed vectors and stay flip-flops, and
 ``tools/check_lutram.py`` fails the synthesis check on any LUT RAM cell (see
 Flow).
@@ -887,9 +887,8 @@ from a clock unit bridge of their own clock, and that path has no bound yet.
 
 Configuration registers live in ``ctrl_clk`` and are not reset by a relock.
 
-The host can also hold one domain in reset with its ``SOFT_RESET`` bit. At the top level a
-``domain_reset_bridge`` per domain synchronizes the bit into the domain's clock and ORs it into the
-reset from the clock unit, and nothing else is reset with it. The clock unit, the dividers and
+The host can also hold one domain in reset with its ``SOFT_RESET`` bit, through the domain's
+``domain_reset_bridge``, and nothing else is reset with it. The clock unit, the dividers and
 the ring pointers do not see a soft reset, so no latency moves. While a domain is in reset the
 register file refuses its registers. Each reset alone does the following.
 
@@ -1234,7 +1233,7 @@ gives out its checked frame one cycle before it registers it as its output (``st
 ``good_ahead``, ``keep_ahead`` and ``number_ahead``), and from these and from phase 9 the writer
 registers the load, the blanking of the body, the slot's frame number and the slot whose count
 moves, for both the locked case and the unlocked one. Only the choice by the lock flag is left
-between these registers and the rows, so a lock change still acts in the same cycle as before.
+between these registers and the rows, and the lock flag itself is not taken a cycle ahead.
 Zeros shift into the held rows behind the frame word row, and the rows that a repair writes are
 these zeros.
 
@@ -2460,19 +2459,18 @@ copies are the voted outputs themselves.
 A multi-bit value or a pulse from ``ctrl_clk`` reaches a ``core_clk`` flop
 only at its data pin, with ``core_ctrl_edge`` on the flop's enable. Single
 levels (link enables, soft resets, the phase store) pass a two-flop
-synchronizer instead. The core copies of the retrain pulse
-and of the histogram clear request are triplicated as well
-(``tmr_sample_register``). Each copy there keeps its own value between two
-shared edges instead of taking back the vote, so an upset lasts until the
-next shared edge at most. The retrain pulse is the voted sample, gated off in
-the cycle in which ``core_ctrl_edge`` is high, so it still comes in the core
-cycle after the shared edge. A histogram read takes its bin and the choice of
-histogram from the bus address on the same shared edge as the request, and
-the transmitters take ``core_output_trim``. The readout clear is sampled on
-the shared edge as well and leaves as a core pulse one cycle later, and the
-register bus ECC observations become a core event in the cycle after the
-shared edge, as before. The core
-reset reaches the board registers through a two-flop synchronizer in
+synchronizer instead. The core copies of the retrain pulse and of the
+histogram clear request are triplicated as well (``tmr_sample_register``).
+Each copy there keeps its own value between two shared edges instead of
+taking back the vote, so an upset lasts until the next shared edge at most.
+The retrain pulse is the voted sample, gated off in the cycle in which
+``core_ctrl_edge`` is high, so it comes in the core cycle after the shared
+edge. A histogram read takes its bin and the choice of histogram from the
+bus address on the same shared edge as the request, and the transmitters
+take ``core_output_trim``. The readout clear is sampled on the shared edge as
+well and leaves as a core pulse one cycle later, and the register bus ECC
+observations become a core event in the cycle after the shared edge. The
+core reset reaches the board registers through a two-flop synchronizer in
 ``ctrl_clk``, as the domain resets reach the register file.
 
 Events from ``core_clk`` (ECC events, accumulated frames) are collected over
@@ -2858,13 +2856,9 @@ and nothing else. It checks that
 * neither the scrubber nor the host waits more than twelve edges, and every
   state can still reach one in which no word holds an error.
 
-=============  =======  ========  ========
-RAM kind       States   Time (s)  Result
-=============  =======  ========  ========
-tables         31,584   1         no error
-histograms     590,496  14        no error
-history        6,464    1         no error
-=============  =======  ========  ========
+The model is run once for each RAM kind (``make -f formal/murphi/model.mk
+model``), and all three find no error. Their state counts and times are in
+``runs/murphi.md``.
 
 Each rule was removed once (``make -f formal/murphi/model.mk model-mutants``)
 and the model then fails.
@@ -3402,18 +3396,10 @@ expect in its state never arrives. Deadlock is checked as a state with no
 enabled rule, and a liveness property requires that every state can still
 reach the end of all programs.
 
-===============================================  ==========  =========  ========
-Configuration                                    States      Time (s)   Result
-===============================================  ==========  =========  ========
-two-packet channel                               4,194,792   121        no error
-three-packet channel without the Ethernet reset  5,312,234   236        no error
-three hosts, two slots                           14,744      1          no error
-===============================================  ==========  =========  ========
-
-The times are those of three threads, the default of ``check.sh``. With a
-three-packet channel and the Ethernet reset together the state count passed
-34 million in 440 s on two threads without an end, so that configuration is
-not run.
+Three configurations are run: a two-packet channel, a three-packet channel
+without the Ethernet reset, and three hosts with two slots. All three find
+no error (``runs/murphi.md``). A three-packet channel with the Ethernet
+reset did not finish, so that configuration is not run.
 
 Each rule above was needed, and ``make -f formal/murphi/model.mk
 model-mutants`` removes one at a time and requires the model to fail.
@@ -3454,14 +3440,8 @@ Three words is the smallest FIFO in which a word other than the two
 skipped ones lies outside the live window, so the race of review row C4
 needs it. With two words only the skip rule matters.
 
-============  ==========  =========  ========================================
-Words         States      Time (s)   Result
-============  ==========  =========  ========================================
-3             606,336     3          no error
-4             7,257,088   51         no error
-============  ==========  =========  ========================================
-
-The times are those of two threads. The sweep in the RTL takes the window
+The model is run with three and with four words, and both find no error
+(``runs/murphi.md``). The sweep in the RTL takes the window
 offsets a cycle before its check, with the reader's head of that cycle,
 which can only lie behind. That skips at least the words the model skips.
 
@@ -3871,7 +3851,7 @@ The history model of the scrubber document (``formal/murphi/scrubber.m``,
 The last two make the sweep stricter than the model. For the first we ran
 the model at both latencies (``bash formal/murphi/check.sh
 formal/murphi/scrubber.m OUT NAME pass KIND=3 LATENCY=8``, and the same with
-7). Both find no error (13,504 and 15,264 states). With ``LATENCY=8`` the
+7). Both find no error (``runs/murphi.md``). With ``LATENCY=8`` the
 three history rules were removed once each (``KILL_ON_DATAPATH=0``,
 ``SKIP_WRITTEN=0``, ``AVOID_READOUT=0``), and the model reports each with
 the same message as at ``LATENCY=3``.

@@ -9,6 +9,8 @@ for z0 and the dip angle, histograms z0 and track times, and sends a decision
 800 ns after the frame ends at the pins. Control state is triplicated and every
 RAM carries SECDED with a scrubber.
 
+The image is documented in `doc/`, and its runs are recorded in `runs/`:
+
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | the design, with the clock and reset plan (Clocks and resets: clocks, global lines, domain resets, every clock crossing and its routed bound) and the pin and bank plan, floorplan and flow (Pins, floorplan and flow) |

@@ -556,8 +556,8 @@ read three rows of four words from two EBRs per stereo link to meet the
 latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
 The pass time of every sweep is derived in the section named, and every one
-is inside the requirements' 10 ms. A correctable error is
-counted once, when it is repaired, and an uncorrectable word is counted on
+is inside the requirements' 10 ms. A correctable error is counted once, when
+it is repaired, and an uncorrectable word is counted on
 every pass until it is rewritten. The counters are kept per unit: phi
 prediction, crossbar windows, fit tables, deskew, monitoring histograms,
 readout buffer, input history and register bus, with the last failing RAM
@@ -2033,8 +2033,7 @@ Candidate z
 ``candidate_z`` multiplies each candidate offset by ``stereo[j]`` in a
 MULT18X18D and saturates ``product >>> 10`` to 16 bits. The window tables
 limit in-window offsets to 4095, which gives at most 15,049 z units, so the
-saturation never acts inside the datapath. The unit test drives it directly
-with full-range offsets.
+saturation never acts inside the datapath.
 
 Candidate selection
 ^^^^^^^^^^^^^^^^^^^

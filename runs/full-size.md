@@ -52,7 +52,7 @@ twice the carry cells, counted per instance in the synthesized netlist.
 | Total | 52,700 | 70,315 | 118 | 155 | 96 | 95 |
 
 The triplicated control is spread over the units above; the register file
-alone holds 742 protected bits (`doc/specification.rst`, Protection).
+alone holds 742 protected bits (`doc/specification.rst`, Protection of the control state).
 
 ## Place and route
 
@@ -551,6 +551,32 @@ The HeAP placer (`PLACER=heap`, which `flow/pnr.sh` passes on) handles regions i
 spreading and was not tried with these regions, because one HeAP placement of this netlist took
 about an hour (run 5c).
 
+### Regions of the committed floorplan script
+
+`flow/floorplan.py` of commit 044319a (unchanged since 34333fc but for `FLOORPLAN_SKIP`) was run
+again as a pre-place hook, with `flow/check_globals.py` and `CHECK_GLOBALS_ONLY=1` to stop after
+it, on netlist 8 and on the netlist of 044319a (the RTL of f704ed3, `runs/clock-crossings.md`).
+On netlist 8 it gives the regions that `doc/specification.rst` (Floorplan) derives:
+
+```
+floorplan: left_band X2-32/Y2-93, 14 members and 754 cells named outside them, logic 14575/21080, flip-flop 16722/21080, EBR 13/52
+floorplan: right_band X109-124/Y2-93, 9 members and 352 cells named outside them, logic 6370/10880, flip-flop 8682/10880, EBR 8/24
+floorplan: datapath X26-99/Y10-58, 1 members and 1108 cells named outside them, logic 15355/26048, flip-flop 11456/26048, EBR 60/64, multiplier 95/96
+floorplan: 3 regions, 73382 cells constrained at logic fill 0.80
+```
+
+The smaller receivers of the shared training engines narrow both bands on 044319a, and the left
+band now shares only columns 26 and 27 with the datapath:
+
+```
+floorplan: left_band X2-27/Y2-93, 16 members and 466 cells named outside them, logic 12775/17680, flip-flop 14135/17680, EBR 13/44
+floorplan: right_band X112-124/Y2-93, 11 members and 176 cells named outside them, logic 5466/8840, flip-flop 7004/8840, EBR 8/16
+floorplan: datapath X26-99/Y10-58, 1 members and 1381 cells named outside them, logic 15808/26048, flip-flop 11490/26048, EBR 60/64, multiplier 95/96
+floorplan: 3 regions, 66854 cells constrained at logic fill 0.80
+```
+
+Neither was placed. The global line allocation was the same on both netlists.
+
 ### Checks seen to fail
 
 Every check after routing was run on run 9a's routed design with `flow/recheck.sh`, once as it
@@ -569,6 +595,18 @@ register to a clock of its own).
 | copy sites (`check_tmr_sites.py`) | | run 9a's placement against the boxes | FAIL, 13,974 of 14,460 copy cells outside |
 | region nets (`region_nets.py`) | 107 buses cross a region edge (regions of 999ae53 on run 9a's routing) | without `--report-only` | FAIL, 95 not registered at both ends |
 | seed table (`seeds_report.py`) | | runs 9a and 9b, which have no check records | FAIL |
+
+`tools/check_lutram.py` fails on netlist 8 itself, which was made before the rings moved to
+flip-flops:
+
+```
+check_lutram:    8 TRELLIS_DPR16X4 in u_receivers.marker_ring.entry
+check_lutram:   13 TRELLIS_DPR16X4 in u_transmitters.builder.queue
+check_lutram:   33 TRELLIS_DPR16X4 in u_transmitters.entry_ring.entry
+check_lutram: FAIL, 54 distributed RAM or unmapped memory cells in ztrig_top (111062 cells walked)
+```
+
+On commit 286834c it passes with `no distributed RAM in ztrig_top (115142 cells walked)`.
 
 The seven bare groups of run 9a are real findings for the RTL, not failures of the check:
 

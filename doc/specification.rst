@@ -1660,8 +1660,8 @@ Module                    Contents
                           and the register stage of the engine's commands and reports
 ``link_training_engine``  one side: triplicated queue and turn state, survivor, run, best and
                           trial masks, sweep bookkeeping, lock check and centring
-``link_toggle_register``  triplicated register written by toggles, copies ``g_copy[i].u_copy``
-                          of ``link_toggle_copy``
+``tmr_toggle_register``   triplicated register written by toggles, copies ``g_copy[i].u_copy``
+                          of ``tmr_copy`` (both in ``rtl/common``)
 ========================  ======================================================================
 
 ``frame_strobe`` rises 4 cycles after the phase at which the last pair's block completes, as
@@ -1915,7 +1915,7 @@ Protection of the link state
 Only state that frames need between training turns, and the engine's control, is triplicated.
 Each copy loads the vote of all three copies XORed with a toggle vector, so a write is a toggle of
 the bits that change and a copy bit fits one LUT4. The copies are instances ``g_copy[i].u_copy``
-of ``link_toggle_copy``, which ``tools/check_tmr.py`` and the placement bands recognize.
+of ``tmr_copy``, which ``tools/check_tmr.py`` and the placement bands recognize.
 
 ==============================  ===================  ======  =====================================
 Register                        Bits                 Copies  Note
@@ -2849,7 +2849,7 @@ Not triplicated, and why
   values (a finished decision word, a readout body, a timing marker) for a
   few frames at most, so an upset spoils at most the one block or marker it
   hits, like an upset in the datapath. Their pointers are triplicated
-  (``link_tmr_counter``) or, in the queue, reset with the transmit domain.
+  (``tmr_modulo_counter``) or, in the queue, reset with the transmit domain.
 * The repair requests and answers of the deskew unused-row check and its
   position. An upset in a request or an answer only starts an extra repair,
   which writes zero rows that are zero anyway, and one in the position

@@ -11,14 +11,19 @@ rtl/clocking/clock_tree.sv
 rtl/clocking/clock_unit.sv
 rtl/clocking/clocking_reset.sv
 rtl/clocking/clocking_sync.sv
-rtl/clocking/clocking_vote.sv
 rtl/clocking/divider_release.sv
 rtl/clocking/reference_prescaler.sv
 rtl/clocking/supervisor_copy.sv
 rtl/common/ecc_table_ram.sv
+rtl/common/tmr_copy.sv
+rtl/common/tmr_frame_counter.sv
 rtl/common/tmr_load_register.sv
+rtl/common/tmr_modulo_ahead.sv
+rtl/common/tmr_modulo_counter.sv
 rtl/common/tmr_register.sv
 rtl/common/tmr_sample_register.sv
+rtl/common/tmr_toggle_register.sv
+rtl/common/tmr_vote.sv
 rtl/control/ctrl_phase.sv
 rtl/control/ecc_counters.sv
 rtl/control/event_crossing.sv
@@ -43,7 +48,6 @@ rtl/link/link_deskew.sv
 rtl/link/link_deskew_ram.sv
 rtl/link/link_divider_reset.sv
 rtl/link/link_ecc_merge.sv
-rtl/link/link_frame_counter.sv
 rtl/link/link_monitor.sv
 rtl/link/link_pair_monitor.sv
 rtl/link/link_pulse_sync.sv
@@ -51,8 +55,6 @@ rtl/link/link_ring.sv
 rtl/link/link_rx_all.sv
 rtl/link/link_rx_io.sv
 rtl/link/link_sync.sv
-rtl/link/link_tmr_counter.sv
-rtl/link/link_toggle_register.sv
 rtl/link/link_training_engine.sv
 rtl/link/link_tx.sv
 rtl/link/link_tx_builder.sv

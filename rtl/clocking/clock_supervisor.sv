@@ -42,7 +42,7 @@ module clock_supervisor
         );
     end
 
-    clocking_vote #(.WIDTH($bits(supervisor_state_t))) output_vote (
+    tmr_vote #(.WIDTH($bits(supervisor_state_t))) output_vote (
         .a(copy_state[0]), .b(copy_state[1]), .c(copy_state[2]), .y(state)
     );
 

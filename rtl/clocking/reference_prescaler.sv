@@ -13,7 +13,7 @@ module reference_prescaler (
     (* keep *) logic [3:0] count = '0;
     logic [3:0] voted;
 
-    assign voted = (count & other_a) | (count & other_b) | (other_a & other_b);
+    tmr_vote #(.WIDTH(4)) vote (.a(count), .b(other_a), .c(other_b), .y(voted));
 
     always_ff @(posedge ref_clk) count <= voted + 4'd1;
 

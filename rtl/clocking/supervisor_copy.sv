@@ -37,7 +37,7 @@ module supervisor_copy
     (* keep *) supervisor_state_t own = start_state();
     supervisor_state_t voted, next;
 
-    clocking_vote #(.WIDTH($bits(supervisor_state_t))) vote (.a(own), .b(other_a), .c(other_b), .y(voted));
+    tmr_vote #(.WIDTH($bits(supervisor_state_t))) vote (.a(own), .b(other_a), .c(other_b), .y(voted));
 
     // Own synchronizers, so an upset in one of them reaches one copy only
     logic main_lock_s, right_lock_s, local_lock_s, release_done_s, left_phase_ok_s, tx_phase_ok_s, core_toggle_s;

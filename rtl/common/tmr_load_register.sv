@@ -15,37 +15,12 @@ module tmr_load_register #(
   logic [WIDTH-1:0] copy [3];
 
   for (genvar index = 0; index < 3; index++) begin : g_copy
-    tmr_load_copy #(
-      .WIDTH(WIDTH),
-      .RESET_VALUE(RESET_VALUE)
-    ) u_copy (
-      .clk,
-      .rst,
-      .write_data,
-      .q(copy[index])
+    tmr_copy #(.WIDTH(WIDTH), .RESET_VALUE(RESET_VALUE), .RULE("load")) u_copy (
+      .clk, .rst, .write_enable(1'b1), .write_data,
+      .copy_a('0), .copy_b('0), .copy_c('0), .q(copy[index])
     );
   end
 
-  assign voted = (copy[0] & copy[1]) | (copy[1] & copy[2]) | (copy[0] & copy[2]);
-
-endmodule
-// One copy of a tmr_load_register, kept as its own module so that synthesis cannot merge the copies
-(* keep_hierarchy *)
-module tmr_load_copy #(
-  parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
-) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic [WIDTH-1:0] write_data,
-  (* keep *) output logic [WIDTH-1:0] q
-);
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      q <= RESET_VALUE;
-    else
-      q <= write_data;
-  end
+  tmr_vote #(.WIDTH(WIDTH)) u_vote (.a(copy[0]), .b(copy[1]), .c(copy[2]), .y(voted));
 
 endmodule

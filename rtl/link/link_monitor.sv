@@ -90,7 +90,7 @@ module link_monitor
   logic [1:0] mode_next;
   logic loss;
 
-  link_toggle_register #(.WIDTH(2)) mode_copies (
+  tmr_toggle_register #(.WIDTH(2)) mode_copies (
     .clk,
     .rst,
     .toggle(mode_next ^ mode),

@@ -42,14 +42,14 @@ module link_pair_monitor #(
     for (int i = 0; i < 7; i++)
       carry[i] <= &(tap | ~(7'h7f >> (7 - i)));
 
-  link_toggle_register #(.WIDTH(7)) tap_copies (
+  tmr_toggle_register #(.WIDTH(7)) tap_copies (
     .clk,
     .rst(rst || delay_load),
     .toggle(delay_step ? carry : 7'd0),
     .voted(tap)
   );
 
-  link_toggle_register #(.WIDTH(6)) offset_copies (
+  tmr_toggle_register #(.WIDTH(6)) offset_copies (
     .clk,
     .rst,
     .toggle(offset_write ? offset_value ^ offset : 6'd0),

@@ -17,7 +17,7 @@ module link_ring #(
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
 
-  link_tmr_counter #(
+  tmr_modulo_counter #(
     .WIDTH(2),
     .MODULUS(4),
     .RESET_VALUE(2'd2)
@@ -30,7 +30,7 @@ module link_ring #(
     .copy()
   );
 
-  link_tmr_counter #(
+  tmr_modulo_counter #(
     .WIDTH(2),
     .MODULUS(4),
     .RESET_VALUE(2'd0)

@@ -85,7 +85,7 @@ module link_rx_all
   logic [3:0] left_phases [3];
   logic [3:0] right_phases [3];
 
-  link_tmr_counter left_phase_count (
+  tmr_modulo_counter left_phase_count (
     .clk(sclk_left),
     .rst(sclk_left_rst),
     .load(1'b0),
@@ -94,7 +94,7 @@ module link_rx_all
     .copy(left_phases)
   );
 
-  link_tmr_counter right_phase_count (
+  tmr_modulo_counter right_phase_count (
     .clk(sclk_right),
     .rst(sclk_right_rst),
     .load(1'b0),
@@ -197,7 +197,7 @@ module link_rx_all
   logic left_lock;
   logic [3:0] left_engine_phase;
 
-  link_phase_copy left_engine_phase_copy (
+  tmr_modulo_ahead left_engine_phase_copy (
     .clk(sclk_left),
     .rst(sclk_left_rst),
     .counts(left_phases),
@@ -246,7 +246,7 @@ module link_rx_all
   logic right_lock;
   logic [3:0] right_engine_phase;
 
-  link_phase_copy right_engine_phase_copy (
+  tmr_modulo_ahead right_engine_phase_copy (
     .clk(sclk_right),
     .rst(sclk_right_rst),
     .counts(right_phases),
@@ -354,7 +354,7 @@ module link_rx_all
     // Each link registers its own copy of the side's phase, one count ahead, because a single
     // counter cannot reach every receiver of a side within one cycle. An upset in the copy lasts
     // one cycle, since the copy is reloaded from the voted counter every cycle.
-    link_phase_copy phase_copy (
+    tmr_modulo_ahead phase_copy (
       .clk(sclk),
       .rst(sclk_rst),
       .counts(side_phases),
@@ -570,7 +570,7 @@ module link_rx_all
                                                                                : frame_count[19:8];
   assign upper_bits = (marker_data && !marker_body.accept) ? marker_body.value : upper_following;
 
-  link_frame_counter #(.FRAME_BITS(20)) core_frame (
+  tmr_frame_counter #(.FRAME_BITS(20)) core_frame (
     .clk(core_clk),
     .rst(core_rst),
     .load(marker_valid),

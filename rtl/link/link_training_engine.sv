@@ -67,7 +67,7 @@ module link_training_engine #(
   logic shifting_next;
   logic [3:0] step_bits;
 
-  link_toggle_register #(.WIDTH(4)) step_copies (
+  tmr_toggle_register #(.WIDTH(4)) step_copies (
     .clk,
     .rst,
     .toggle(step_next ^ step),
@@ -76,42 +76,42 @@ module link_training_engine #(
 
   assign step = step_t'(step_bits);
 
-  link_toggle_register #(.WIDTH(INDEX_BITS)) link_copies (
+  tmr_toggle_register #(.WIDTH(INDEX_BITS)) link_copies (
     .clk,
     .rst,
     .toggle(link_next ^ link),
     .voted(link)
   );
 
-  link_toggle_register #(.WIDTH(2)) pair_copies (
+  tmr_toggle_register #(.WIDTH(2)) pair_copies (
     .clk,
     .rst,
     .toggle(pair_next ^ pair),
     .voted(pair)
   );
 
-  link_toggle_register #(.WIDTH(INDEX_BITS)) pointer_copies (
+  tmr_toggle_register #(.WIDTH(INDEX_BITS)) pointer_copies (
     .clk,
     .rst,
     .toggle(pointer_next ^ pointer),
     .voted(pointer)
   );
 
-  link_toggle_register #(.WIDTH(1)) timing_first_copies (
+  tmr_toggle_register #(.WIDTH(1)) timing_first_copies (
     .clk,
     .rst,
     .toggle(timing_first_next ^ timing_first),
     .voted(timing_first)
   );
 
-  link_toggle_register #(.WIDTH(1)) centring_copies (
+  tmr_toggle_register #(.WIDTH(1)) centring_copies (
     .clk,
     .rst,
     .toggle(centring_next ^ centring),
     .voted(centring)
   );
 
-  link_toggle_register #(.WIDTH(1)) shifting_copies (
+  tmr_toggle_register #(.WIDTH(1)) shifting_copies (
     .clk,
     .rst,
     .toggle(shifting_next ^ shifting),

@@ -67,7 +67,7 @@ module link_tx_builder
     moving_frame <= entry_word[75:68];
   end
 
-  link_frame_counter #(.FRAME_BITS(8)) count (
+  tmr_frame_counter #(.FRAME_BITS(8)) count (
     .clk,
     .rst,
     .load(moving),
@@ -132,7 +132,7 @@ module link_tx_builder
   logic [3:0] readout_phase;
   logic [7:0] readout_frame;
 
-  link_frame_counter #(.FRAME_BITS(8)) readout_count (
+  tmr_frame_counter #(.FRAME_BITS(8)) readout_count (
     .clk,
     .rst,
     .load(1'b0),

@@ -1,5 +1,5 @@
 rtl/clocking/clocking_pkg.sv
-rtl/clocking/clocking_vote.sv
+rtl/common/tmr_vote.sv
 rtl/clocking/clocking_sync.sv
 rtl/clocking/clocking_reset.sv
 rtl/clocking/reference_prescaler.sv

@@ -12,11 +12,10 @@ PACKAGE = ["rtl/pkg/ztrig_pkg.sv"]
 DECISION = ["rtl/datapath/zhist.sv", "rtl/datapath/event_time.sv", "rtl/datapath/decision.sv"]
 CONTROL = sorted("rtl/control/" + name for name in os.listdir(os.path.join(ROOT, "rtl", "control"))
                  if name.endswith(".sv"))
-COMMON = ["rtl/common/tmr_register.sv", "rtl/common/tmr_load_register.sv", "rtl/common/ecc_table_ram.sv"]
-HISTOGRAM = ["rtl/common/tmr_register.sv", "rtl/common/tmr_load_register.sv", "rtl/control/ctrl_phase.sv", "rtl/control/histogram_ram.sv",
-             "rtl/control/histogram_rmw.sv"]
-ECC = ["rtl/common/tmr_register.sv", "rtl/common/tmr_load_register.sv", "rtl/control/ctrl_phase.sv", "rtl/control/tmr_counter.sv",
-       "rtl/control/ecc_counters.sv"]
+TMR = ["rtl/common/tmr_vote.sv", "rtl/common/tmr_copy.sv", "rtl/common/tmr_register.sv", "rtl/common/tmr_load_register.sv"]
+COMMON = TMR + ["rtl/common/tmr_sample_register.sv", "rtl/common/ecc_table_ram.sv"]
+HISTOGRAM = TMR + ["rtl/control/ctrl_phase.sv", "rtl/control/histogram_ram.sv", "rtl/control/histogram_rmw.sv"]
+ECC = TMR + ["rtl/control/ctrl_phase.sv", "rtl/control/tmr_counter.sv", "rtl/control/ecc_counters.sv"]
 
 # name, file, replacements, testbench, its sources
 MUTANTS = [

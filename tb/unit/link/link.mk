@@ -2,7 +2,9 @@
 LINK_BUILD ?= build/link2
 LINK_PRIMITIVES ?= sim/primitives
 LINK_JOBS ?= 2
-LINK_RTL := rtl/pkg/ztrig_pkg.sv rtl/common/tmr_register.sv rtl/link/link_pkg.sv \
+LINK_COMMON := $(addprefix rtl/common/,tmr_vote.sv tmr_copy.sv tmr_register.sv tmr_toggle_register.sv \
+  tmr_modulo_counter.sv tmr_modulo_ahead.sv tmr_frame_counter.sv)
+LINK_RTL := rtl/pkg/ztrig_pkg.sv $(LINK_COMMON) rtl/link/link_pkg.sv \
   $(filter-out rtl/link/link_pkg.sv,$(sort $(wildcard rtl/link/*.sv)))
 LINK_SIM := verilator --binary --timing -j $(LINK_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Itb/unit/link -y $(LINK_PRIMITIVES)
@@ -25,7 +27,8 @@ link-lint:
 
 link-ring:
 	mkdir -p $(LINK_BUILD)/ring
-	$(LINK_SIM) --top-module link_ring_tb -Mdir $(LINK_BUILD)/ring rtl/link/link_tmr_counter.sv rtl/link/link_ring.sv \
+	$(LINK_SIM) --top-module link_ring_tb -Mdir $(LINK_BUILD)/ring rtl/common/tmr_vote.sv rtl/common/tmr_copy.sv \
+	  rtl/common/tmr_modulo_counter.sv rtl/link/link_ring.sv \
 	  tb/unit/link/link_ring_tb.sv > $(LINK_BUILD)/ring/build.log 2>&1
 	-$(LINK_BUILD)/ring/Vlink_ring_tb > $(LINK_BUILD)/ring.log 2>&1
 

@@ -2,7 +2,6 @@
 // shared files that are linted with the link blocks
 lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/ztrig_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/ztrig_pkg.sv"
-lint_off -rule DECLFILENAME -file "*rtl/common/tmr_register.sv"
 lint_off -rule DECLFILENAME -file "*rtl/link/*"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/link/*"
 lint_off -rule UNUSEDPARAM -file "*rtl/link/link_pkg.sv"

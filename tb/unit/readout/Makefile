@@ -2,7 +2,8 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/rot/unit
 RTL := $(ROOT)/rtl/readout
-SOURCES := $(ROOT)/rtl/pkg/ztrig_pkg.sv $(ROOT)/rtl/common/tmr_load_register.sv \
+SOURCES := $(ROOT)/rtl/pkg/ztrig_pkg.sv $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/common/tmr_copy.sv \
+	$(ROOT)/rtl/common/tmr_load_register.sv \
 	$(RTL)/readout_pkg.sv $(RTL)/readout_bank.sv $(RTL)/readout_part_writer.sv \
 	$(RTL)/readout_sweep.sv $(RTL)/readout_history.sv $(RTL)/readout_buffer.sv \
 	$(RTL)/readout_queue.sv $(RTL)/readout_copy.sv $(RTL)/readout_sender.sv $(RTL)/readout.sv
@@ -63,7 +64,7 @@ $(OOC)/readout.json: $(SOURCES) $(RTL)/dp16kd_blackbox.sv
 	mkdir -p $(OOC)
 	yosys -q -l $(OOC)/yosys.log -p "read_slang -D SYNTHESIS --keep-hierarchy --top readout \
 		$(RTL)/dp16kd_blackbox.sv $(SOURCES); \
-		setattr -mod -set keep_hierarchy 1 tmr_load_copy*; \
+		setattr -mod -set keep_hierarchy 1 tmr_copy*; \
 		synth_ecp5 -nowidelut -top readout -json $@; stat"
 
 # Cells per submodule, from a synthesis that keeps every readout module
@@ -71,6 +72,6 @@ count: $(SOURCES) $(RTL)/dp16kd_blackbox.sv
 	mkdir -p $(OOC)
 	yosys -q -l $(OOC)/count.log -p "read_slang -D SYNTHESIS --keep-hierarchy --top readout \
 		$(RTL)/dp16kd_blackbox.sv $(SOURCES); \
-		setattr -mod -set keep_hierarchy 1 tmr_load_copy* readout_*; \
+		setattr -mod -set keep_hierarchy 1 tmr_copy* readout_*; \
 		synth_ecp5 -nowidelut -top readout; tee -q -o $(OOC)/count_stat.txt stat"
 	python3 count_cells.py $(OOC)/count_stat.txt

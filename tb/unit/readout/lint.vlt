@@ -6,5 +6,3 @@ lint_off -rule UNUSEDSIGNAL -file "*ztrig_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*readout_pkg.sv"
 // the buffer banks leave their corrected output open
 lint_off -rule PINCONNECTEMPTY -file "*readout_buffer.sv"
-// tmr_load_copy lives in the file of its wrapper
-lint_off -rule DECLFILENAME -file "*tmr_load_register.sv"

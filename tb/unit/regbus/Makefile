@@ -4,6 +4,8 @@ OUT ?= $(ROOT)/build/mur/regbus
 JOBS ?= 3
 
 RTL := $(ROOT)/rtl/pkg/ztrig_pkg.sv \
+       $(ROOT)/rtl/common/tmr_vote.sv \
+       $(ROOT)/rtl/common/tmr_copy.sv \
        $(ROOT)/rtl/common/tmr_load_register.sv \
        $(ROOT)/rtl/regbus/regbus_pkg.sv \
        $(ROOT)/rtl/regbus/regbus_gray.sv \

@@ -6,7 +6,9 @@
 module tmr_copy #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter string RULE = "hold",
+  // A vector of up to six characters rather than a string, because Icarus fails on a compare
+  // of two strings of different lengths
+  parameter logic [47:0] RULE = "hold",
   parameter int MODULUS = 2
 ) (
   input  logic             clk,

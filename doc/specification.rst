@@ -1150,8 +1150,9 @@ local grid. A block offset is the grid position of ``b[39]``.
 Once the offset is set, the pair shifts aligned words into a block and strobes it when the last word
 lands. The link word is formed when the pair that ends last (within 20 bits of pair 0, either side)
 has its block, then descrambled and checked. The CRC of the descrambled message is affine in the
-scrambled bits, so it is formed with one XOR network (``scrambled_crc_masks`` in ``link_pkg``) in the
-same cycle as the descrambled word, and the next cycle only compares it. ``frame_strobe`` rises 4
+scrambled bits, so each pair forms the CRC term of its own block as the words arrive
+(``link_pair_monitor``), and the link adds the terms and the keystream's share, taken from the
+frame number, into a syndrome that the next cycle compares with zero. ``frame_strobe`` rises 4
 cycles after the phase at which the last pair's block completes.
 
 Training

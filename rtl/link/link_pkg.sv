@@ -48,43 +48,6 @@ package link_pkg;
     return crc;
   endfunction
 
-  // Message bits (frame on top) with everything below the frame descrambled. The result is built
-  // in a copy, because Verilator's constant evaluation gave wrong masks when the argument itself
-  // was assigned.
-  function automatic logic [113:0] descrambled_message(logic [113:0] message, int bits);
-    logic [113:0] stream;
-    logic [113:0] plain;
-    stream = keystream(message[bits-1 -: 8]);
-    plain = message;
-    for (int n = 0; n < bits - 8; n++)
-      plain[bits-9-n] = message[bits-9-n] ^ stream[113-n];
-    return plain;
-  endfunction
-
-  // The CRC of the descrambled message is affine in the scrambled bits, so the receiver forms it
-  // with one XOR network on the word as it arrives.
-  function automatic crc_masks_t scrambled_crc_masks(int bits);
-    crc_masks_t plain_masks;
-    crc_masks_t masks;
-    logic [15:0] start;
-    logic [15:0] base;
-    logic [15:0] column;
-    plain_masks = crc_masks(bits);
-    start = crc_start(bits);
-    base = crc_parallel(descrambled_message('0, bits), plain_masks, start);
-    masks = '0;
-    for (int i = 0; i < bits; i++) begin
-      column = crc_parallel(descrambled_message(114'(1) << i, bits), plain_masks, start) ^ base;
-      for (int j = 0; j < 16; j++)
-        masks[j][i] = column[j];
-    end
-    return masks;
-  endfunction
-
-  function automatic logic [15:0] scrambled_crc_start(int bits);
-    return crc_parallel(descrambled_message('0, bits), crc_masks(bits), crc_start(bits));
-  endfunction
-
   // Two-pair link word of the transmitters: frame, body and CRC, everything below the frame
   // scrambled. It is linear in its inputs, so the whole word is one level of XOR trees.
   localparam crc_masks_t TX_CRC_MASKS = crc_masks(60);

@@ -3,12 +3,10 @@ package ztrig_pkg;
 
   // frame timing
   localparam int CYCLES_PER_FRAME = 10;
-  localparam int BLOCK_BITS = 40;
 
   // link counts
   localparam int AXIAL_LINKS = 4;
   localparam int STEREO_LINKS = 8;
-  localparam int DATA_LINKS = 12;
   localparam int ALL_LINKS = 13;
   localparam int TIMING_LINK = 12;
   localparam int SUPERLAYERS = 4;
@@ -22,15 +20,11 @@ package ztrig_pkg;
   localparam int AXIAL_BODY = 52;
   localparam int STEREO_BODY = 90;
   localparam int TIMING_BODY = 14;
-  localparam int DECISION_BODY = 52;
 
   localparam logic [1:0] HEADER_DATA = 2'b10;
   localparam logic [1:0] HEADER_IDLE = 2'b01;
 
   // link_unusable bit positions
-  function automatic int stereo_link_bit(int link);
-    return link;
-  endfunction
   function automatic int axial_link_bit(int link);
     return 8 + link;
   endfunction
@@ -149,24 +143,6 @@ package ztrig_pkg;
   } frame_result_t;
 
   // geometry constants, as functions because Icarus has no unpacked array parameters
-  function automatic int radius_cm(int superlayer);
-    case (superlayer)
-      0: return 30;
-      1: return 50;
-      2: return 70;
-      default: return 90;
-    endcase
-  endfunction
-
-  function automatic int wires(int superlayer);
-    case (superlayer)
-      0: return 160;
-      1: return 192;
-      2: return 256;
-      default: return 320;
-    endcase
-  endfunction
-
   function automatic int pitch(int superlayer);
     case (superlayer)
       0: return 104858;
@@ -192,16 +168,6 @@ package ztrig_pkg;
       2: return 3136;
       default: return -3763;
     endcase
-  endfunction
-
-  // CRC-16, polynomial 0x1021, MSB first
-  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic bit_in);
-    logic feedback;
-    feedback = crc[15] ^ bit_in;
-    crc = {crc[14:0], 1'b0};
-    if (feedback)
-      crc = crc ^ 16'h1021;
-    return crc;
   endfunction
 
   // PRBS-15 keystream, first bit at the top

@@ -2762,6 +2762,26 @@ registers (retrain, phase store) are written every cycle, so for them the
 vote only masks the upset. RAM words carry SECDED instead, and the
 datapath stays single.
 
+Apart from the clock supervisor, whose three copies each run the whole
+state machine, every triplicated register of the image is built from the
+same copy module, ``tmr_copy`` in ``rtl/common``. Its ``RULE`` parameter
+gives the next value of a copy:
+
+==========  ================================================  ========================
+Rule        Next value of a copy                              Wrapper
+==========  ================================================  ========================
+``hold``    the write data when enabled, else the vote        ``tmr_register``
+``load``    the write data on every cycle                     ``tmr_load_register``
+``sample``  the write data when enabled, else its own value   ``tmr_sample_register``
+``toggle``  the vote XOR the toggle vector                    ``tmr_toggle_register``
+``modulo``  the load value, else the vote counted on          ``tmr_modulo_counter``
+``frame``   the load value, else the phase counted on, with   ``tmr_frame_counter``
+            the frame number counted from its own state
+==========  ================================================  ========================
+
+The wrappers name their copies ``g_copy[i].u_copy``, which is what
+``tools/check_tmr.py``, the fault list and the placement scripts look for.
+
 Triplicated registers
 ~~~~~~~~~~~~~~~~~~~~~
 

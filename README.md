@@ -65,6 +65,7 @@ Outside CI:
 | `make top-long` | the top-level `relock_time` scenario, a relock with training at the design settings | too long for CI, with a time-out of four hours |
 | `make -C tb/unit/regbus reset-sweep` | the register bus reset-window sweeps at twelve clock offsets and phases | repeats the two reset sweeps that CI runs once, at twelve clock points |
 | `tb/top/run.sh --xcheck` | four-state run of the whole image under Icarus | 33 minutes of simulation |
+| `tools/equiv_units.sh REV UNIT ...` | proves units of the working tree equivalent to the same units at a revision, for changes meant to keep the function | a check for a change, not of the tree |
 
 Every check that CI ran before still runs in it.
 
@@ -339,20 +340,22 @@ Each item is open. The run or file that shows it is named.
     release has a bound of one `core_clk` period (8 ns), which only says
     that the release lands in the cycle that launched it, because nothing on
     the right needs a fixed phase (6.03 ns in run 9a).
-15. **Repeated code.** Several units carry their own copy of the
-    triplicated-register pattern (`link_tmr_counter`, `link_toggle_copy`,
-    `supervisor_copy` beside `tmr_register` and `tmr_load_register`), and the history and
-    buffer banks share decode stages. The cycle-by-cycle comparisons of the
-    reworked datapath units against their earlier versions were one-off
-    benches and are not kept. The changes since commit 83b7402 added more
-    (`duplicates --change --base 83b7402`: 174 pairs): a fourth and fifth
-    copy pattern (`link_toggle_register`, `tmr_sample_register`), the
-    DP16KD model twice in the testbenches (`tb/netlist/netlist_cells.v`,
-    `tb/top/xcheck_cells.v`), the register bus top level again in its
-    fault wrapper, the peak search of `zhist` and `event_time`, and
-    repeated per-link blocks in `link_rx_all`. `tools/hierarchy_area.py`
-    counts only the top module's cells, so it leaves out the kept copy
-    modules.
+15. **Repeated code.** Every triplicated register but those of the clock
+    supervisor is now built from one copy module, `tmr_copy` in
+    `rtl/common`, and the link unit's own copy patterns moved there
+    (`runs/tmr-fold.md`, commit 80aa178). The wrappers in `rtl/common` still
+    repeat their port lists and copy loops, the clock supervisor keeps its
+    own copies (`supervisor_copy`, `reference_prescaler`) and two inline
+    votes, and the history and buffer banks share decode stages. The
+    cycle-by-cycle comparisons of the reworked datapath units against their
+    earlier versions were one-off benches and are not kept. Since commit
+    83b7402, `duplicates --change --base 83b7402` lists 169 pairs (174
+    before the fold), among them the DP16KD model twice in the testbenches
+    (`tb/netlist/netlist_cells.v`, `tb/top/xcheck_cells.v`), the register
+    bus top level again in its fault wrapper, the peak search of `zhist`
+    and `event_time`, and repeated per-link blocks in `link_rx_all`.
+    `tools/hierarchy_area.py` counts only the top module's cells, so it
+    leaves out the kept copy modules.
 16. **CI time.** The last CI runs took 1,942 and 2,385 s, because
     synthesis started only after the simulations had taken make's three
     slots and the planted faults ran one after another once it ended.

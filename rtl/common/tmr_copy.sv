@@ -1,7 +1,7 @@
-// One copy of a triplicated register. Every triplicated register of the image is three of these
-// with a vote, so the copies share one definition and each stays a kept module that synthesis
-// cannot merge with the others. RULE picks how a copy forms its next value from the write
-// inputs, the vote of all three copies or its own state.
+// One copy of a triplicated register. A triplicated register is three of these and a vote, so
+// the copies of every kind share one definition, and each copy stays a kept module that
+// synthesis cannot merge with the others. RULE picks how a copy forms its next value from the
+// write inputs, the vote of all three copies or its own state.
 (* keep_hierarchy *)
 module tmr_copy #(
   parameter int WIDTH = 1,

@@ -1,4 +1,4 @@
-// Triplicated register written by toggles: each copy loads the vote XOR toggle
+// Triplicated register written by toggles, each copy loading the vote XOR the toggle
 module tmr_toggle_register #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0

@@ -26,7 +26,9 @@ functions, which are gone: `BLOCK_BITS`, `DATA_LINKS`, `DECISION_BODY`,
 `descrambled_message` with the scrambled CRC masks in `link_pkg`. No unit
 testbench was removed.
 
-The RTL is that of commit 80aa178, against 044319a before.
+The RTL is that of commit 80aa178, against 044319a before. Commit 9ac09f4
+rewords two header comments and changes nothing else in `rtl/`. The fault
+smoke test was built from it.
 
 ## Same function
 
@@ -50,12 +52,15 @@ every `$equiv` cell proven:
 | `board_registers` | 537 |
 | `link_pair_monitor` | 424 |
 | `link_ring` | 142 |
+| `regbus_top` | 64,930 |
+| `readout` | 28,599 |
 | `tmr_register` (5 bits, reset 22) | 120 |
 | `tmr_load_register` (7 bits, reset 9) | 76 |
 | `tmr_sample_register` (3 bits, reset 5) | 36 |
 
-The readout and register bus units were not proven this way. They use only
-`tmr_load_register`, which was, and their unit testbenches pass.
+The datapath, the peripherals and the top level itself were not proven this
+way. The datapath has no triplicated register, and the others are covered by
+the whole-image figures and tests below.
 
 ## Synthesis
 
@@ -105,6 +110,8 @@ On 80aa178:
 | unit lints (`control`, `readout`, `link`, `link_train`; `regbus` through its `test`) | pass |
 | `make unit-test JOBS=3` | every suite passes: periph 4, control 4, readout 14, regbus 1 (182 checks and the Icarus `xcheck`), link_train 7, link 9, datapath 2, primitives 18 |
 | `make -C tb/unit/control tmr-check tmr-check-bad` | 70 registers, 742 bits, and both damaged netlists fail |
+| `make top-test JOBS=3` | all 22 scenarios pass, no listed misses, latency 799.04 to 800.98 ns, about 50 minutes with the build on a loaded machine |
+| `make fault-smoke` (9ac09f4) | 514 flip-flop bits upset, all masked and healed; one word in each of five RAM kinds, all masked and repaired; 519 passed, 0 failed |
 
 ## Checks seen to fail
 
@@ -119,8 +126,16 @@ so: its 2-bit counter of modulus 4 wraps the same way.
 `u_board_registers.u_phy_reset` merged into copy 0 fails with "copies 0 and 2
 share 1 output nets".
 
+## Repeated code
+
+`duplicates --repo rtl` lists 340 pairs against 355 before. Over the whole
+tree, `duplicates --change --base 83b7402` lists 169 pairs against 174. What
+is left in `rtl/common` is the port lists and copy loops of the thin wrappers,
+which pair with each other by shape.
+
 ## What was not run
 
-The readout and register bus units, `readout` and `regbus_top`, were not proven
-equivalent. The image was not placed or routed. The top-level testbench and the
-fault smoke test are in the section below.
+The image was not placed or routed, so no timing figure exists for it. The
+full fault injection (`make -C tb/fault run`), the coverage run and the
+four-state run under Icarus were not repeated. The datapath, the peripherals
+and the top level were not proven equivalent unit by unit.

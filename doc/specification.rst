@@ -1192,8 +1192,9 @@ local grid. A block offset is the grid position of ``b[39]``.
 Once the offset is set, the pair shifts aligned words into a block and strobes it when the last word
 lands. The link word is formed when the pair that ends last (within 20 bits of pair 0, either side)
 has its block, then descrambled and checked. The CRC of the descrambled message is affine in the
-scrambled bits, so it is formed with one XOR network (``scrambled_crc_masks`` in ``link_pkg``) in the
-same cycle as the descrambled word, and the next cycle only compares it. ``frame_strobe`` rises 4
+scrambled bits, so each pair forms the CRC term of its own block as the words arrive
+(``link_pair_monitor``), and the link adds the terms and the keystream's share, taken from the
+frame number, into a syndrome that the next cycle compares with zero. ``frame_strobe`` rises 4
 cycles after the phase at which the last pair's block completes.
 
 Deskew slots
@@ -1574,8 +1575,8 @@ Module                    Contents
                           and the register stage of the engine's commands and reports
 ``link_training_engine``  one side: triplicated queue and turn state, survivor, run, best and
                           trial masks, sweep bookkeeping, lock check and centring
-``link_toggle_register``  triplicated register written by toggles, copies ``g_copy[i].u_copy``
-                          of ``link_toggle_copy``
+``tmr_toggle_register``   triplicated register written by toggles, copies ``g_copy[i].u_copy``
+                          of ``tmr_copy`` (both in ``rtl/common``)
 ========================  ======================================================================
 
 ``frame_strobe`` rises 4 cycles after the phase at which the last pair's block completes, as
@@ -1837,7 +1838,7 @@ Protection of the link state
 Only state that frames need between training turns, and the engine's control, is triplicated.
 Each copy loads the vote of all three copies XORed with a toggle vector, so a write is a toggle of
 the bits that change and a copy bit fits one LUT4. The copies are instances ``g_copy[i].u_copy``
-of ``link_toggle_copy``, which ``tools/check_tmr.py`` and the placement bands recognize.
+of ``tmr_copy``, which ``tools/check_tmr.py`` and the placement bands recognize.
 
 ==============================  ===================  ======  =====================================
 Register                        Bits                 Copies  Note
@@ -2531,6 +2532,26 @@ registers (retrain, phase store) are written every cycle, so for them the
 vote only masks the upset. RAM words carry SECDED instead, and the
 datapath stays single.
 
+Apart from the clock supervisor, whose three copies each run the whole
+state machine, every triplicated register of the image is built from the
+same copy module, ``tmr_copy`` in ``rtl/common``. Its ``RULE`` parameter
+gives the next value of a copy:
+
+==========  ================================================  ========================
+Rule        Next value of a copy                              Wrapper
+==========  ================================================  ========================
+``hold``    the write data when enabled, else the vote        ``tmr_register``
+``load``    the write data on every cycle                     ``tmr_load_register``
+``sample``  the write data when enabled, else its own value   ``tmr_sample_register``
+``toggle``  the vote XOR the toggle vector                    ``tmr_toggle_register``
+``modulo``  the load value, else the vote counted on          ``tmr_modulo_counter``
+``frame``   the load value, else the phase counted on, with   ``tmr_frame_counter``
+            the frame number counted from its own state
+==========  ================================================  ========================
+
+The wrappers name their copies ``g_copy[i].u_copy``, which is what
+``tools/check_tmr.py``, the fault list and the placement scripts look for.
+
 Triplicated registers
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -2619,7 +2640,7 @@ Not triplicated, and why
   values (a finished decision word, a readout body, a timing marker) for a
   few frames at most, so an upset spoils at most the one block or marker it
   hits, like an upset in the datapath. Their pointers are triplicated
-  (``link_tmr_counter``) or, in the queue, reset with the transmit domain.
+  (``tmr_modulo_counter``) or, in the queue, reset with the transmit domain.
 * The repair requests and answers of the deskew unused-row check and its
   position. An upset in a request or an answer only starts an extra repair,
   which writes zero rows that are zero anyway, and one in the position

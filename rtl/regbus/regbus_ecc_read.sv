@@ -45,3 +45,46 @@ module regbus_ecc_read
   end
 
 endmodule
+
+// Three copies of the check of a word that leaves the EBR through its own output register,
+// voted
+module regbus_ecc_vote (
+  input  logic        clk,
+  input  logic [17:0] word,
+  output logic [11:0] data,
+  output logic        corrected,
+  output logic        uncorrectable
+);
+
+  logic [13:0] copy [3];
+
+  for (genvar index = 0; index < 3; index++) begin : g_copy
+    regbus_ecc_copy u_copy (
+      .clk,
+      .word,
+      .q(copy[index])
+    );
+  end
+
+  assign {data, corrected, uncorrectable} = (copy[0] & copy[1]) | (copy[1] & copy[2])
+                                            | (copy[0] & copy[2]);
+
+endmodule
+
+// One copy of regbus_ecc_vote, kept as its own module so that synthesis cannot merge the copies
+(* keep_hierarchy *)
+module regbus_ecc_copy (
+  input  logic        clk,
+  input  logic [17:0] word,
+  (* keep *) output logic [13:0] q
+);
+
+  regbus_ecc_read u_check (
+    .clk,
+    .word,
+    .data(q[13:2]),
+    .corrected(q[1]),
+    .uncorrectable(q[0])
+  );
+
+endmodule

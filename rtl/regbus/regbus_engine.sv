@@ -2,8 +2,10 @@
 // the header code, answers ARP, and for a register request looks up the client's saved reply:
 // a repeat is answered from it, a stale request gets a stale reply, and anything else is
 // executed one operation at a time, each checked against its own code just before it is sent
-// to the register master. All state is triplicated, the next state being computed from the
-// voted copies. Idle cycles sweep the reply RAM and write back corrected words.
+// to the register master. Control state is triplicated, the next state being computed from the
+// voted copies. The saved headers of the clients live in the reply RAM beside their entries,
+// two banks a slot, and a lookup reads them all through a triplicated SECDED check. Idle
+// cycles sweep the reply RAM and write back corrected words.
 module regbus_engine
   import ztrig_pkg::*;
   import regbus_pkg::*;
@@ -65,7 +67,7 @@ module regbus_engine
   output logic [10:0]           ecc_address
 );
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     E_IDLE,
     E_KIND,
     E_MAC,
@@ -81,6 +83,8 @@ module regbus_engine
     E_DISTANCE,
     E_CLASSIFY,
     E_DECIDE,
+    E_SAVE,
+    E_TAKE,
     E_OP_FETCH,
     E_OP,
     E_CHECK,
@@ -90,6 +94,7 @@ module regbus_engine
     E_WAIT,
     E_STORE,
     E_SETTLE,
+    E_CLOSE,
     E_FINISH,
     E_SUM,
     E_SEND,
@@ -167,7 +172,8 @@ module regbus_engine
     logic [15:0]           term_value;
     logic [15:0]           store_word;
     logic                  store_valid;
-    logic [10:0]           store_address;
+    logic                  store_header;
+    logic [11:0]           store_address;
     logic [1:0]            slot;
     logic                  send;
     logic                  hit;
@@ -189,74 +195,53 @@ module regbus_engine
     logic                  response_seen;
     logic                  response_ok;
     logic [38:0]           response_held;
+    logic [6:0]            scan_issue;
+    logic                  scan_reading;
+    logic [3:0]            scan_pending;
+    logic [6:0]            scan_position;
+    logic [6:0]            scan_current;
+    logic [7:0]            scan_expected;
+    logic                  scan_taken;
+    logic [6:0]            scan_word;
+    logic                  scan_equal;
+    logic [7:0]            scan_byte;
+    logic                  scan_error;
+    logic                  client_ok;
+    logic                  session_ok;
+    logic                  previous_ok;
+    logic [SLOTS-1:0]      slot_bad;
+    logic [31:0]           carry;
   } control_t;
 
   // Saved replies, kept through eth_tx_clk resets so that a repeat is never executed twice.
-  // The reply entries themselves are in the reply RAM. The slot fields are plain arrays
-  // rather than struct members, which Icarus cannot index by a variable.
+  // The flags and hold times are triplicated here. Each slot's header (client, session,
+  // previous session, sequence, count and entry sum) is in the reply RAM, in the bank that
+  // slot_bank names, and a new header is written into the other bank before the slot is
+  // taken, so that the switch is one triplicated write.
   logic [3:0]             tag;
   logic [SLOTS-1:0]       slot_valid;
   logic [SLOTS-1:0]       slot_done;
   logic [SLOTS-1:0]       slot_previous_valid;
-  logic [SLOTS-1:0][31:0] slot_ip;
-  logic [SLOTS-1:0][15:0] slot_port;
-  logic [SLOTS-1:0][31:0] slot_session;
-  logic [SLOTS-1:0][31:0] slot_previous;
-  logic [SLOTS-1:0][31:0] slot_sequence_number;
-  logic [SLOTS-1:0][6:0]  slot_count;
-  logic [SLOTS-1:0][23:0] slot_sum;
+  logic [SLOTS-1:0]       slot_bank;
   logic [SLOTS-1:0][6:0]  slot_hold;
   logic [3:0]             tag_next;
   logic [SLOTS-1:0]       slot_valid_next;
   logic [SLOTS-1:0]       slot_done_next;
   logic [SLOTS-1:0]       slot_previous_valid_next;
-  logic [SLOTS-1:0][31:0] slot_ip_next;
-  logic [SLOTS-1:0][15:0] slot_port_next;
-  logic [SLOTS-1:0][31:0] slot_session_next;
-  logic [SLOTS-1:0][31:0] slot_previous_next;
-  logic [SLOTS-1:0][31:0] slot_sequence_number_next;
-  logic [SLOTS-1:0][6:0]  slot_count_next;
-  logic [SLOTS-1:0][23:0] slot_sum_next;
+  logic [SLOTS-1:0]       slot_bank_next;
   logic [SLOTS-1:0][6:0]  slot_hold_next;
 
-  localparam int SAVED_BITS = 4 + SLOTS * (3 + 32 + 16 + 32 + 32 + 32 + 7 + 24 + 7);
+  localparam int SAVED_BITS = 4 + SLOTS * (4 + 7);
 
   logic [SAVED_BITS-1:0] saved;
   logic [SAVED_BITS-1:0] saved_next;
 
-  assign {tag, slot_valid, slot_done, slot_previous_valid, slot_ip, slot_port, slot_session,
-          slot_previous, slot_sequence_number, slot_count, slot_sum, slot_hold} = saved;
+  assign {tag, slot_valid, slot_done, slot_previous_valid, slot_bank, slot_hold} = saved;
   assign saved_next = {tag_next, slot_valid_next, slot_done_next, slot_previous_valid_next,
-                       slot_ip_next, slot_port_next, slot_session_next, slot_previous_next,
-                       slot_sequence_number_next, slot_count_next, slot_sum_next, slot_hold_next};
-
-  // Lookup of every slot, the first of its stages. The client IP, port, session and previous
-  // session are compared a byte at a time, and the bytes are joined in the next stage.
-  logic [SLOTS-1:0][13:0] bytes_equal;
-  logic [SLOTS-1:0][13:0] bytes_equal_next;
-  logic [SLOTS-1:0]      client_match;
-  logic [SLOTS-1:0]      session_match;
-  logic [SLOTS-1:0]      previous_match;
+                       slot_bank_next, slot_hold_next};
 
   control_t now;
   control_t next;
-
-  // Generated per slot and byte, because Icarus takes no part select behind a variable index.
-  for (genvar k = 0; k < SLOTS; k++) begin : g_lookup
-    assign client_match[k] = slot_valid[k] && &bytes_equal[k][5:0];
-    assign session_match[k] = &bytes_equal[k][9:6];
-    assign previous_match[k] = slot_previous_valid[k] && &bytes_equal[k][13:10];
-
-    for (genvar b = 0; b < 4; b++) begin : g_byte
-      assign bytes_equal_next[k][b] = slot_ip[k][8 * b +: 8] == now.client_ip[8 * b +: 8];
-      assign bytes_equal_next[k][6 + b] = slot_session[k][8 * b +: 8] == now.session[8 * b +: 8];
-      assign bytes_equal_next[k][10 + b] = slot_previous[k][8 * b +: 8] == now.session[8 * b +: 8];
-    end
-
-    for (genvar b = 0; b < 2; b++) begin : g_port
-      assign bytes_equal_next[k][4 + b] = slot_port[k][8 * b +: 8] == now.client_port[8 * b +: 8];
-    end
-  end
 
   // full hold times, the last field
   localparam logic [SAVED_BITS-1:0] SAVED_START = {{(SAVED_BITS - 7 * SLOTS){1'b0}}, {SLOTS{HOLD_FULL}}};
@@ -289,16 +274,6 @@ module regbus_engine
   );
 
   tmr_load_register #(
-    .WIDTH(14 * SLOTS),
-    .RESET_VALUE('0)
-  ) u_lookup (
-    .clk(eth_tx_clk),
-    .rst(eth_tx_rst),
-    .write_data(bytes_equal_next),
-    .voted(bytes_equal)
-  );
-
-  tmr_load_register #(
     .WIDTH(SAVED_BITS),
     .RESET_VALUE(SAVED_START)
   ) u_saved (
@@ -321,13 +296,16 @@ module regbus_engine
       hold_tick <= hold_prescale == '1;
     end
 
-  // reply RAM, one byte per SECDED word, {slot, operation, byte}, read in
-  // four cycles like the request FIFO
-  logic [17:0]    reply_storage [2048];
+  // Reply RAM, one byte per SECDED word, read in four cycles like the request FIFO. The
+  // entries are at {0, slot, operation, byte} and the headers at {1, 000, slot, bank, offset}.
+  localparam int REPLY_WORDS = 2048 + 256;
+  localparam logic [11:0] LAST_WORD = 12'(REPLY_WORDS - 1);
+
+  logic [17:0]    reply_storage [REPLY_WORDS];
 
   // An EBR starts at zero, which is a valid codeword, and so does the model of it.
   initial
-    for (int word = 0; word < 2048; word++)
+    for (int word = 0; word < REPLY_WORDS; word++)
       reply_storage[word] = '0;
 
   logic           store_write;
@@ -335,13 +313,14 @@ module regbus_engine
   logic [15:0]    store_pair;
   logic [7:0]     store_lanes;
   logic           sweep_write;
-  logic [10:0]    sweep_address;
+  logic [11:0]    sweep_address;
   logic [11:0]    sweep_value;
   logic           take;
   logic           ram_write;
-  logic [10:0]    ram_write_address;
+  logic [11:0]    ram_write_address;
   logic [17:0]    ram_write_word;
-  logic [10:0]    ram_read_address;
+  logic [11:0]    ram_read_address;
+  logic [11:0]    scan_address;
   logic [17:0]    ram_raw;
   logic [11:0]    ram_data;
   logic           ram_corrected;
@@ -352,7 +331,13 @@ module regbus_engine
     ram_write_address = store_write ? now.store_address : sweep_address;
     ram_write_word = store_write ? secded_encode({4'd0, now.store_word[15:8] | now.store_word[7:0]})
                                  : secded_encode(sweep_value);
-    ram_read_address = now.state[E_SEND_WAIT] ? reply_address : sweep_address;
+    scan_address = {4'b1000, now.scan_issue[6:5], slot_bank[now.scan_issue[6:5]], now.scan_issue[4:0]};
+    if (now.state[E_SEND_WAIT])
+      ram_read_address = {1'b0, reply_address};
+    else if (now.scan_reading)
+      ram_read_address = scan_address;
+    else
+      ram_read_address = sweep_address;
   end
 
   always_ff @(posedge eth_tx_clk) begin
@@ -361,7 +346,9 @@ module regbus_engine
     ram_raw <= reply_storage[ram_read_address];
   end
 
-  regbus_ecc_read u_reply_check (
+  // The lookup decides on what it reads, so the check after the EBR's own register is
+  // triplicated. An upset in that register is a single bit, which SECDED corrects.
+  regbus_ecc_vote u_reply_check (
     .clk(eth_tx_clk),
     .word(ram_raw),
     .data(ram_data),
@@ -434,6 +421,50 @@ module regbus_engine
   // is complete when the code word comes.
   assign take = now.fetch_pending[3];
 
+  // Header bytes by offset, for the lookup compare and for the header writes. The previous
+  // session is compared with the request's session and written from the carried one.
+  logic [31:0] previous_source;
+  logic [7:0]  header_byte;
+
+  assign previous_source = now.state[E_SAVE] ? now.carry : now.session;
+
+  // plain copies of the lookup's slot fields, which Icarus cannot index inside the structure
+  logic [1:0]       scan_slot;
+  logic [SLOTS-1:0] slot_bad;
+  logic [SLOTS-1:0] slot_bad_next;
+  logic             scan_slot_good;
+
+  assign scan_slot = now.scan_word[6:5];
+  assign slot_bad = now.slot_bad;
+  assign scan_slot_good = slot_valid[scan_slot] && !slot_bad[scan_slot];
+
+  always_comb
+    case (now.scan_position[4:0])
+      5'd0: header_byte = now.client_ip[31:24];
+      5'd1: header_byte = now.client_ip[23:16];
+      5'd2: header_byte = now.client_ip[15:8];
+      5'd3: header_byte = now.client_ip[7:0];
+      5'd4: header_byte = now.client_port[15:8];
+      5'd5: header_byte = now.client_port[7:0];
+      5'd6: header_byte = now.session[31:24];
+      5'd7: header_byte = now.session[23:16];
+      5'd8: header_byte = now.session[15:8];
+      5'd9: header_byte = now.session[7:0];
+      5'd10: header_byte = previous_source[31:24];
+      5'd11: header_byte = previous_source[23:16];
+      5'd12: header_byte = previous_source[15:8];
+      5'd13: header_byte = previous_source[7:0];
+      5'd14: header_byte = now.sequence_number[31:24];
+      5'd15: header_byte = now.sequence_number[23:16];
+      5'd16: header_byte = now.sequence_number[15:8];
+      5'd17: header_byte = now.sequence_number[7:0];
+      5'd18: header_byte = {1'b0, now.op_count};
+      5'd19: header_byte = now.entries_sum[23:16];
+      5'd20: header_byte = now.entries_sum[15:8];
+      5'd21: header_byte = now.entries_sum[7:0];
+      default: header_byte = '0;
+    endcase
+
   // One enable a slot for the decision, so that it does not decode the slot number. They are
   // formed from the registered classification and act a cycle after the decision, still long
   // before the first operation is sent.
@@ -446,15 +477,17 @@ module regbus_engine
   logic [SLOTS-1:0] finish_enable;
   logic [SLOTS-1:0] slot_finish;
 
-  // The enables last one cycle, the one after the decision or after the settling state.
+  // The enables last one cycle, the one after the decision, the take or the finish. A slot is
+  // taken only once its new header is in the RAM, and marked done once its count and sum are.
   tmr_load_register #(
     .WIDTH(3 * SLOTS),
     .RESET_VALUE('0)
   ) u_decide (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .write_data({now.state[E_DECIDE] ? slot_take : '0, now.state[E_DECIDE] ? slot_touch : '0,
-                 now.state[E_SETTLE] ? slot_finish : '0}),
+    .write_data({now.state[E_TAKE] ? slot_take : '0,
+                 now.state[E_TAKE] || (now.state[E_DECIDE] && !executes) ? slot_touch : '0,
+                 now.state[E_FINISH] ? slot_finish : '0}),
     .voted({take_enable, touch_enable, finish_enable})
   );
 
@@ -483,9 +516,8 @@ module regbus_engine
 
   always_comb begin
     next = now;
-    {tag_next, slot_valid_next, slot_done_next, slot_previous_valid_next, slot_ip_next,
-     slot_port_next, slot_session_next, slot_previous_next, slot_sequence_number_next,
-     slot_count_next, slot_sum_next, slot_hold_next} = saved;
+    {tag_next, slot_valid_next, slot_done_next, slot_previous_valid_next, slot_bank_next,
+     slot_hold_next} = saved;
     next.send = 1'b0;
     next.ctrl_alive = command_peer_alive && response_peer_alive;
 
@@ -526,13 +558,8 @@ module regbus_engine
     next.op_words = {now.op_count, 3'd0} - {3'd0, now.op_count};
     next.udp_length = 10'd24 + {now.reply_count, 3'd0};
 
-    // lookup: every slot, the client's slot, its saved sequence, the distance
-    next.hit = client_match != '0;
-    next.hit_slot = '0;
-    for (int k = 0; k < SLOTS; k++)
-      if (client_match[k])
-        next.hit_slot = 2'(k);
-    // A new client takes a free slot, or else one whose hold time has run out.
+    // A new client takes a free slot, or else one whose hold time has run out. A slot whose
+    // header did not read back is free as well.
     next.free = 1'b0;
     next.free_slot = '0;
     for (int k = SLOTS - 1; k >= 0; k--)
@@ -541,26 +568,86 @@ module regbus_engine
         next.free_slot = 2'(k);
       end
     for (int k = SLOTS - 1; k >= 0; k--)
-      if (!slot_valid[k]) begin
+      if (!slot_valid[k] || slot_bad[k]) begin
         next.free = 1'b1;
         next.free_slot = 2'(k);
       end
-    next.same_session = session_match[now.hit_slot];
-    next.closed_session = previous_match[now.hit_slot];
     next.hit_done = slot_done[now.hit_slot];
-    next.hit_sequence = slot_sequence_number[now.hit_slot];
-    next.hit_count = slot_count[now.hit_slot];
-    next.hit_sum = slot_sum[now.hit_slot];
     next.same_sequence = now.hit_sequence == now.sequence_number;
     next.newer_sequence = 1'(32'(now.hit_sequence - now.sequence_number) >> 31);
 
     // Checksum terms and reply entries are registered before they are summed.
     next.term_value = sum_term;
-    next.store_word = {store_pair[7:0], store_pair[15:8]};
-    next.store_valid = now.state[E_STORE];
-    next.store_address = {now.slot, now.op_index[5:0], now.store_byte};
-    if (now.store_valid)
+    if (now.state[E_SAVE] || now.state[E_CLOSE]) begin
+      next.store_word = {8'd0, header_byte};
+      next.store_valid = 1'b1;
+      next.store_header = 1'b1;
+      next.store_address = {4'b1000, now.slot, slot_bank[now.slot] ^ now.state[E_SAVE],
+                            now.scan_position[4:0]};
+    end else begin
+      next.store_word = {store_pair[7:0], store_pair[15:8]};
+      next.store_valid = now.state[E_STORE];
+      next.store_header = 1'b0;
+      next.store_address = {1'b0, now.slot, now.op_index[5:0], now.store_byte};
+    end
+    if (now.store_valid && !now.store_header)
       next.entries_sum = now.entries_sum + 24'(now.store_word);
+
+    // Header lookup. The current bank of every slot is read, one word a cycle, and each word
+    // is compared with the request a cycle after it arrives, its offset registered with it.
+    next.scan_pending = {now.scan_pending[2:0], now.scan_reading};
+    if (now.scan_reading) begin
+      next.scan_issue = now.scan_issue + 7'd1;
+      if (now.scan_issue == 7'd127)
+        next.scan_reading = 1'b0;
+    end
+    if (now.scan_pending[2] || now.state[E_SAVE] || now.state[E_CLOSE])
+      next.scan_position = now.scan_position + 7'd1;
+    next.scan_current = now.scan_position;
+    next.scan_expected = header_byte;
+    next.scan_taken = now.scan_pending[3];
+    next.scan_word = now.scan_current;
+    next.scan_equal = ram_data[7:0] == now.scan_expected;
+    next.scan_byte = ram_data[7:0];
+    next.scan_error = ram_uncorrectable;
+
+    slot_bad_next = slot_bad;
+    if (now.scan_taken) begin
+      unique case (now.scan_word[4:0])
+        5'd0: next.client_ok = now.scan_equal;
+        5'd1, 5'd2, 5'd3, 5'd4, 5'd5: next.client_ok = now.client_ok && now.scan_equal;
+        5'd6: next.session_ok = now.scan_equal;
+        5'd7, 5'd8, 5'd9: next.session_ok = now.session_ok && now.scan_equal;
+        5'd10: next.previous_ok = now.scan_equal;
+        5'd11, 5'd12, 5'd13: next.previous_ok = now.previous_ok && now.scan_equal;
+        default: ;
+      endcase
+
+      // what the client's slot holds: the session or, when it matches, the previous one,
+      // to carry into the next header, and the sequence, count and sum of the saved reply
+      if (now.client_ok && scan_slot_good)
+        unique case (now.scan_word[4:0])
+          5'd6, 5'd7, 5'd8, 5'd9: next.carry = {now.carry[23:0], now.scan_byte};
+          5'd10, 5'd11, 5'd12, 5'd13:
+            if (now.session_ok)
+              next.carry = {now.carry[23:0], now.scan_byte};
+          5'd14, 5'd15, 5'd16, 5'd17: next.hit_sequence = {now.hit_sequence[23:0], now.scan_byte};
+          5'd18: next.hit_count = now.scan_byte[6:0];
+          5'd19, 5'd20, 5'd21: next.hit_sum = {now.hit_sum[15:0], now.scan_byte};
+          default: ;
+        endcase
+
+      if (now.scan_error && now.scan_word[4:0] < 5'd22 && slot_valid[scan_slot])
+        slot_bad_next[scan_slot] = 1'b1;
+
+      if (now.scan_word[4:0] == 5'd31 && scan_slot_good && now.client_ok) begin
+        next.hit = 1'b1;
+        next.hit_slot = scan_slot;
+        next.same_session = now.session_ok;
+        next.closed_session = slot_previous_valid[scan_slot] && now.previous_ok;
+      end
+    end
+    next.slot_bad = slot_bad_next;
 
     // Responses are taken every cycle and looked at one cycle later. The parity is checked as
     // they are taken, so only its result is kept.
@@ -586,22 +673,14 @@ module regbus_engine
       if (take_enable[k]) begin
         slot_valid_next[k] = 1'b1;
         slot_done_next[k] = 1'b0;
-        slot_ip_next[k] = now.client_ip;
-        slot_port_next[k] = now.client_port;
-        slot_session_next[k] = now.session;
-        slot_sequence_number_next[k] = now.sequence_number;
-        if (!now.hit) begin
+        slot_bank_next[k] = !slot_bank[k];
+        if (!now.hit)
           slot_previous_valid_next[k] = 1'b0;
-        end else if (!now.same_session) begin
+        else if (!now.same_session)
           slot_previous_valid_next[k] = 1'b1;
-          slot_previous_next[k] = slot_session[k];
-        end
       end
-      if (finish_enable[k]) begin
+      if (finish_enable[k])
         slot_done_next[k] = 1'b1;
-        slot_count_next[k] = now.op_count;
-        slot_sum_next[k] = now.entries_sum;
-      end
     end
 
     unique case (1'b1)
@@ -702,12 +781,20 @@ module regbus_engine
             next.state = to(E_LOOKUP);
         end
 
-      now.state[E_LOOKUP]:
+      now.state[E_LOOKUP]: begin
+        next.scan_issue = '0;
+        next.scan_reading = 1'b1;
+        next.scan_position = '0;
+        next.slot_bad = '0;
+        next.hit = 1'b0;
+        next.hit_slot = '0;
         next.state = to(E_MATCH);
+      end
 
-      // the lookup registers settle one stage per state
+      // the last word of the lookup, then the registers after it settle one stage per state
       now.state[E_MATCH]:
-        next.state = to(E_SELECT);
+        if (now.scan_taken && now.scan_word == 7'd127)
+          next.state = to(E_SELECT);
 
       now.state[E_SELECT]:
         next.state = to(E_DISTANCE);
@@ -750,10 +837,21 @@ module regbus_engine
           next.slot = now.take_slot;
           next.op_index = '0;
           next.refused = 1'b0;
-          next.issue_left = 4'd7;
-          next.take_left = 4'd7;
-          next.state = to(E_OP);
+          next.scan_position = '0;
+          next.state = to(E_SAVE);
         end
+      end
+
+      // The new header goes into the slot's other bank, offsets 0 to 17, and the slot is
+      // switched to it in the cycle after the take, once the last byte is written.
+      now.state[E_SAVE]:
+        if (now.scan_position[4:0] == 5'd17)
+          next.state = to(E_TAKE);
+
+      now.state[E_TAKE]: begin
+        next.issue_left = 4'd7;
+        next.take_left = 4'd7;
+        next.state = to(E_OP);
       end
 
       now.state[E_OP_FETCH]: begin
@@ -841,8 +939,15 @@ module regbus_engine
       end
 
       // the last entry word reaches the sum
-      now.state[E_SETTLE]:
-        next.state = to(E_FINISH);
+      now.state[E_SETTLE]: begin
+        next.scan_position = 7'd18;
+        next.state = to(E_CLOSE);
+      end
+
+      // count and sum at offsets 18 to 21 of the slot's bank, before it is marked done
+      now.state[E_CLOSE]:
+        if (now.scan_position[4:0] == 5'd21)
+          next.state = to(E_FINISH);
 
       now.state[E_FINISH]: begin
         next.reply_status = PACKET_EXECUTED;
@@ -947,7 +1052,7 @@ module regbus_engine
     logic        quiet;
     logic [7:0]  prescale;
     logic        write;
-    logic [10:0] address;
+    logic [11:0] address;
     logic [11:0] value;
   } reply_sweep_t;
 
@@ -991,7 +1096,7 @@ module regbus_engine
       end
       default: begin
         sweep_next.stage = '0;
-        sweep_next.address = sweep.address + 11'd1;
+        sweep_next.address = sweep.address == LAST_WORD ? '0 : sweep.address + 12'd1;
       end
     endcase
   end
@@ -1005,7 +1110,7 @@ module regbus_engine
         ecc_corrected <= ram_corrected;
         ecc_uncorrectable <= ram_uncorrectable;
         ecc_ram <= 1'b1;
-        ecc_address <= sweep.address;
+        ecc_address <= sweep.address[10:0];
       end
 
       // request FIFO events, from the engine's reads or from its own sweep

@@ -58,7 +58,7 @@ sim: $(OUT)/obj/Vregbus_top
 	$(OUT)/obj/Vregbus_top $(CASES)
 
 # Every flip-flop bit at eight points of a request, in four processes, then 1,024 request
-# FIFO words and 384 reply RAM words
+# FIFO words and 736 upsets in the 92 reply RAM words in use
 faults: $(OUT)/obj/Vregbus_top
 	count=$$(sed -n 's/.*FAULT_TARGETS = \([0-9]*\);/\1/p' $(FAULT)/regbus_fault_targets.h); \
 	quarter=$$(( (count + 3) / 4 )); \
@@ -66,7 +66,7 @@ faults: $(OUT)/obj/Vregbus_top
 	    $(OUT)/obj/Vregbus_top +faults=$$((part * quarter)),$$((part * quarter + quarter - 1)),1,all \
 	        > $(OUT)/faults_$$part.log 2>&1 & \
 	done; wait
-	$(OUT)/obj/Vregbus_top +faults=0,-1,1 +fifo_words=1024 +reply_words=384 > $(OUT)/faults_ram.log 2>&1; true
+	$(OUT)/obj/Vregbus_top +faults=0,-1,1 +fifo_words=1024 +reply_words=736 > $(OUT)/faults_ram.log 2>&1; true
 	grep -h "^faults:" $(OUT)/faults_[0-3].log $(OUT)/faults_ram.log
 	test $$(grep -h "^faults:.* 0 failed$$" $(OUT)/faults_[0-3].log $(OUT)/faults_ram.log | wc -l) -eq 5
 

@@ -1323,6 +1323,54 @@ static void test_fifth_host(Bench& bench) {
     check(r.ok && r.status == 0 && bench.registers.writes[0x4404] == 1, "fifth-host: served after a hold time");
 }
 
+// A repeat whose lookup reads its saved sequence wrong would be executed again. One copy of the
+// check behind the reply RAM is upset while the slot's last sequence byte sits in it, which the
+// vote must mask. The same upset in all three copies stands for an unprotected read, and the
+// repeat must then be seen to run again, which shows that the test can tell.
+struct LookupUpset {
+    bool flipped = false;
+    int writes = 0;
+    Reply reply;
+};
+
+static LookupUpset lookup_upset(int copies) {
+    std::unique_ptr<Bench> fresh(new Bench);
+    Bench& bench = *fresh;
+    bench.run_for(2000000);
+    const std::vector<Operation> ops = {{true, 0x1200, 0x600D}};
+    transact(bench, client_a, 0x5EC, 1, ops);
+
+    // The lookup reads the client's address at offsets 0 to 3 and the last sequence byte at 17.
+    auto data_name = [](int copy) {
+        return "dut.u_core.u_engine.u_reply_check.g_copy[" + std::to_string(copy) + "].u_copy.u_check.data";
+    };
+    LookupUpset result;
+    uint32_t window = 0;
+    int countdown = -1;
+    bench.on_tx_edge = [&] {
+        uint32_t data = bench.get(data_name(0)) & 0xFF;
+        if (countdown > 0 && --countdown == 0 && !result.flipped) {
+            for (int copy = 0; copy < copies; copy++) bench.flip(target_index(data_name(copy)), 0);
+            result.flipped = true;
+        }
+        window = (window << 8) | data;
+        if (countdown < 0 && window == client_a.ip) countdown = 14;
+    };
+    result.reply = transact(bench, client_a, 0x5EC, 1, ops);
+    bench.on_tx_edge = nullptr;
+    result.writes = bench.registers.writes[0x1200];
+    return result;
+}
+
+static void test_lookup_upset() {
+    LookupUpset one = lookup_upset(1);
+    check(one.flipped && one.writes == 1 && one.reply.ok && one.reply.status == 0 && one.reply.count == 1,
+          "lookup-upset: one copy upset under the saved sequence, repeat answered from the saved reply");
+    LookupUpset every = lookup_upset(3);
+    check(every.flipped && every.writes == 2,
+          "lookup-upset: the same upset in every copy runs the repeat again");
+}
+
 // fault injection
 
 // One upset in one flip-flop bit or RAM word while a request with a zero UDP checksum passes
@@ -1448,6 +1496,23 @@ static int fault_trial(FaultKind kind, int target, int bit, int phase, std::stri
         problem = "next request not answered correctly";
         return -1;
     }
+
+    // Both saved headers were written and read back by now: the next request's repeat must come
+    // from its saved reply, and the first request is stale.
+    Reply again;
+    bench.send_frame(next);
+    if (!ask(2, next_ops, next, again) || again.status != 0 || again.count != 2 || again.op_data[1] != 0xCAFE0001 ||
+        bench.registers.writes[0x1104] != 1) {
+        problem = "repeat of the next request not answered from its saved reply";
+        return -1;
+    }
+    size_t writes_made = bench.registers.log.size();
+    Reply stale;
+    bench.send_frame(request);
+    if (!ask(1, FAULT_OPS, request, stale) || stale.status != 1 || bench.registers.log.size() != writes_made) {
+        problem = "first request not answered stale";
+        return -1;
+    }
     return dropped > 0 || doubt || bench.bad_frames > 0 ? 1 : 0;
 }
 
@@ -1492,9 +1557,11 @@ static FaultRun fault_campaign(int first, int last, int stride, bool every_phase
         int outcome = fault_trial(FIFO_WORD, index, word % 18, word % FAULT_PHASES, problem);
         fault_record(run, outcome, "request FIFO word " + std::to_string(index), problem);
     }
+    // the 48 entry words of the request, then the 22 header words of each bank of its slot
     for (int word = 0; word < reply_words; word++) {
         problem.clear();
-        int index = word % 48;
+        int used = word % (48 + 2 * 22);
+        int index = used < 48 ? used : 2048 + (used - 48) / 22 * 32 + (used - 48) % 22;
         int outcome = fault_trial(REPLY_WORD, index, word % 18, word % FAULT_PHASES, problem);
         fault_record(run, outcome, "reply RAM word " + std::to_string(index), problem);
     }
@@ -1584,6 +1651,7 @@ int main(int argc, char** argv) {
     test_sweep_at_pointer(bench, 1);
     test_tx_reset_interrupted(bench);
     test_fifth_host(bench);
+    test_lookup_upset();
     test_table_load_sweep(bench);
 
     // At 6800 ps requests of 31 writes were seen to pass the event FIFO on

@@ -137,10 +137,6 @@ module regbus_engine
     logic                  marked;
     logic                  record_broken;
     record_kind_t          kind;
-    logic [31:0]           client_ip;
-    logic [15:0]           client_port;
-    logic [31:0]           session;
-    logic [31:0]           sequence_number;
     logic [6:0]            op_count;
     logic [11:0]           header_check;
     logic [11:0]           header_code;
@@ -150,8 +146,6 @@ module regbus_engine
     logic [ADDRESS_BITS-1:0] op_words;
     logic                  last_op;
     logic                  op_write;
-    logic [15:0]           op_address;
-    logic [31:0]           op_data;
     logic [11:0]           op_code;
     logic [11:0]           check_head;
     logic [11:0]           check_body;
@@ -163,9 +157,9 @@ module regbus_engine
     logic [7:0]            store_select;
     logic [11:0]           wait_cycles;
     logic                  waited;
-    logic [7:0]            reply_status;
+    logic [2:0]            reply_status;
     logic [6:0]            reply_count;
-    logic [9:0]            udp_length;
+    logic [6:0]            udp_length;
     logic [23:0]           entries_sum;
     logic [23:0]           reply_sum;
     logic [4:0]            term;
@@ -183,9 +177,6 @@ module regbus_engine
     logic                  same_session;
     logic                  closed_session;
     logic                  hit_done;
-    logic [31:0]           hit_sequence;
-    logic [6:0]            hit_count;
-    logic [23:0]           hit_sum;
     logic                  same_sequence;
     logic                  newer_sequence;
     logic                  is_repeat;
@@ -199,6 +190,7 @@ module regbus_engine
     logic                  scan_reading;
     logic [3:0]            scan_pending;
     logic [6:0]            scan_position;
+    logic [21:0]           header_select;
     logic [6:0]            scan_current;
     logic [7:0]            scan_expected;
     logic                  scan_taken;
@@ -210,7 +202,6 @@ module regbus_engine
     logic                  session_ok;
     logic                  previous_ok;
     logic [SLOTS-1:0]      slot_bad;
-    logic [31:0]           carry;
   } control_t;
 
   // Saved replies, kept through eth_tx_clk resets so that a repeat is never executed twice.
@@ -242,6 +233,28 @@ module regbus_engine
 
   control_t now;
   control_t next;
+
+  // Fields held between the loads of one request. Their copies hold by the flip-flop enable
+  // instead of taking the vote back, which saves a LUT a bit, so an upset copy is outvoted
+  // until the field is loaded again. Every field is loaded before any use in each request.
+  logic [31:0] client_ip;
+  logic [15:0] client_port;
+  logic [31:0] session;
+  logic [31:0] sequence_number;
+  logic [15:0] op_address;
+  logic [31:0] op_data;
+  logic [31:0] hit_sequence;
+  logic [31:0] carry;
+
+  // plain copies of the lookup's slot fields, which Icarus cannot index inside the structure
+  logic [1:0]       scan_slot;
+  logic [SLOTS-1:0] slot_bad;
+  logic [SLOTS-1:0] slot_bad_next;
+  logic             scan_slot_good;
+
+  assign scan_slot = now.scan_word[6:5];
+  assign slot_bad = now.slot_bad;
+  assign scan_slot_good = slot_valid[scan_slot] && !slot_bad[scan_slot];
 
   // full hold times, the last field
   localparam logic [SAVED_BITS-1:0] SAVED_START = {{(SAVED_BITS - 7 * SLOTS){1'b0}}, {SLOTS{HOLD_FULL}}};
@@ -296,17 +309,21 @@ module regbus_engine
       hold_tick <= hold_prescale == '1;
     end
 
-  // Reply RAM, one byte per SECDED word, read in four cycles like the request FIFO. The
-  // entries are at {0, slot, operation, byte} and the headers at {1, 000, slot, bank, offset}.
-  localparam int REPLY_WORDS = 2048 + 256;
-  localparam logic [11:0] LAST_WORD = 12'(REPLY_WORDS - 1);
+  // Reply and header RAMs, one byte per SECDED word, each read in four cycles like the request
+  // FIFO. The entries are at {slot, operation, byte} and the headers at {slot, bank, offset}.
+  // The sweep and the store address both as one space of 2,304 words, the headers above 2047.
+  localparam logic [11:0] LAST_WORD = 12'(2048 + 256 - 1);
 
-  logic [17:0]    reply_storage [REPLY_WORDS];
+  logic [17:0]    reply_storage [2048];
+  logic [17:0]    header_storage [256];
 
   // An EBR starts at zero, which is a valid codeword, and so does the model of it.
-  initial
-    for (int word = 0; word < REPLY_WORDS; word++)
+  initial begin
+    for (int word = 0; word < 2048; word++)
       reply_storage[word] = '0;
+    for (int word = 0; word < 256; word++)
+      header_storage[word] = '0;
+  end
 
   logic           store_write;
   logic [63:0]    store_entry;
@@ -316,53 +333,75 @@ module regbus_engine
   logic [11:0]    sweep_address;
   logic [11:0]    sweep_value;
   logic           take;
-  logic           ram_write;
-  logic [11:0]    ram_write_address;
-  logic [17:0]    ram_write_word;
-  logic [11:0]    ram_read_address;
-  logic [11:0]    scan_address;
-  logic [17:0]    ram_raw;
+  logic           write_header;
+  logic [11:0]    write_address;
+  logic [17:0]    write_word;
+  logic [10:0]    reply_read_address;
+  logic [7:0]     header_read_address;
+  logic [17:0]    reply_raw;
+  logic [17:0]    header_raw;
+  logic [11:0]    reply_data;
+  logic           reply_corrected;
+  logic           reply_uncorrectable;
+  logic [11:0]    header_data;
+  logic           header_corrected;
+  logic           header_uncorrectable;
   logic [11:0]    ram_data;
   logic           ram_corrected;
   logic           ram_uncorrectable;
 
   always_comb begin
-    ram_write = store_write || sweep_write;
-    ram_write_address = store_write ? now.store_address : sweep_address;
-    ram_write_word = store_write ? secded_encode({4'd0, now.store_word[15:8] | now.store_word[7:0]})
-                                 : secded_encode(sweep_value);
-    scan_address = {4'b1000, now.scan_issue[6:5], slot_bank[now.scan_issue[6:5]], now.scan_issue[4:0]};
-    if (now.state[E_SEND_WAIT])
-      ram_read_address = {1'b0, reply_address};
-    else if (now.scan_reading)
-      ram_read_address = scan_address;
-    else
-      ram_read_address = sweep_address;
+    write_address = store_write ? now.store_address : sweep_address;
+    write_header = write_address[11];
+    write_word = store_write ? secded_encode({4'd0, now.store_word[15:8] | now.store_word[7:0]})
+                             : secded_encode(sweep_value);
+    reply_read_address = now.state[E_SEND_WAIT] ? reply_address : sweep_address[10:0];
+    header_read_address = now.scan_reading ? {now.scan_issue[6:5], slot_bank[now.scan_issue[6:5]],
+                                              now.scan_issue[4:0]}
+                                           : sweep_address[7:0];
   end
 
   always_ff @(posedge eth_tx_clk) begin
-    if (ram_write)
-      reply_storage[ram_write_address] <= ram_write_word;
-    ram_raw <= reply_storage[ram_read_address];
+    if ((store_write || sweep_write) && !write_header)
+      reply_storage[write_address[10:0]] <= write_word;
+    if ((store_write || sweep_write) && write_header)
+      header_storage[write_address[7:0]] <= write_word;
+    reply_raw <= reply_storage[reply_read_address];
+    header_raw <= header_storage[header_read_address];
   end
 
-  // The lookup decides on what it reads, so the check after the EBR's own register is
-  // triplicated. An upset in that register is a single bit, which SECDED corrects.
-  regbus_ecc_vote u_reply_check (
+  regbus_ecc_read u_reply_check (
     .clk(eth_tx_clk),
-    .word(ram_raw),
-    .data(ram_data),
-    .corrected(ram_corrected),
-    .uncorrectable(ram_uncorrectable)
+    .word(reply_raw),
+    .data(reply_data),
+    .corrected(reply_corrected),
+    .uncorrectable(reply_uncorrectable)
   );
 
-  assign reply_byte = ram_data[7:0];
+  // The lookup decides on what it reads, so the check after the header EBR is triplicated. An
+  // upset in the EBR's own register is a single bit, which SECDED corrects.
+  regbus_ecc_vote u_header_check (
+    .clk(eth_tx_clk),
+    .word(header_raw),
+    .data(header_data),
+    .corrected(header_corrected),
+    .uncorrectable(header_uncorrectable)
+  );
+
+  assign reply_byte = reply_data[7:0];
+
+  // the sweep's word, from the RAM it reads
+  always_comb
+    if (sweep_address[11])
+      {ram_data, ram_corrected, ram_uncorrectable} = {header_data, header_corrected, header_uncorrectable};
+    else
+      {ram_data, ram_corrected, ram_uncorrectable} = {reply_data, reply_corrected, reply_uncorrectable};
 
   // Entry bytes are picked here and written a cycle later from the registered word that
   // also feeds the sum, so the write never comes straight from the state decode.
   always_comb begin
     store_write = now.store_valid;
-    store_entry = {6'd0, now.op_write, !now.op_write, 5'd0, now.op_status, now.op_address, now.op_data};
+    store_entry = {6'd0, now.op_write, !now.op_write, 5'd0, now.op_status, op_address, op_data};
     store_pair = '0;
     store_lanes = now.store_select;
     for (int k = 0; k < 8; k++)
@@ -378,7 +417,7 @@ module regbus_engine
 
   assign command_tag = tag + 4'd1;
   assign command_valid = now.state[E_ISSUE] && now.ctrl_alive;
-  assign command_data = {command_tag, now.command_parity, now.op_write, now.op_address, now.op_data};
+  assign command_data = {command_tag, now.command_parity, now.op_write, op_address, op_data};
   assign response_ready = 1'b1;
   assign response_current = now.response_held[38:35] == tag;
 
@@ -399,17 +438,17 @@ module regbus_engine
     case (now.term)
       5'd0: sum_term = board_ip[31:16];
       5'd1: sum_term = board_ip[15:0];
-      5'd2: sum_term = now.client_ip[31:16];
-      5'd3: sum_term = now.client_ip[15:0];
+      5'd2: sum_term = client_ip[31:16];
+      5'd3: sum_term = client_ip[15:0];
       5'd4: sum_term = FIXED_SUM;
-      5'd5: sum_term = {6'd0, now.udp_length};
-      5'd6: sum_term = {6'd0, now.udp_length};
-      5'd7: sum_term = now.client_port;
-      5'd8: sum_term = now.session[31:16];
-      5'd9: sum_term = now.session[15:0];
-      5'd10: sum_term = now.sequence_number[31:16];
-      5'd11: sum_term = now.sequence_number[15:0];
-      5'd12: sum_term = {1'b0, now.reply_count, now.reply_status};
+      5'd5: sum_term = {6'd0, now.udp_length, 3'd0};
+      5'd6: sum_term = {6'd0, now.udp_length, 3'd0};
+      5'd7: sum_term = client_port;
+      5'd8: sum_term = session[31:16];
+      5'd9: sum_term = session[15:0];
+      5'd10: sum_term = sequence_number[31:16];
+      5'd11: sum_term = sequence_number[15:0];
+      5'd12: sum_term = {1'b0, now.reply_count, 5'd0, now.reply_status};
       5'd13: sum_term = now.entries_sum[15:0];
       5'd14: sum_term = {8'd0, now.entries_sum[23:16]};
       default: sum_term = 16'd0;
@@ -421,49 +460,125 @@ module regbus_engine
   // is complete when the code word comes.
   assign take = now.fetch_pending[3];
 
-  // Header bytes by offset, for the lookup compare and for the header writes. The previous
+  logic ip_load;
+  logic port_load;
+  logic key_load;
+  logic op_shift;
+  logic data_load;
+  logic [31:0] data_next;
+  logic sequence_load;
+  logic carry_load;
+
+  // A read's data register carries its result from the check on, zero unless a response
+  // brings one, and its command carries zero data.
+  always_comb begin
+    ip_load = take && now.state[E_IP];
+    port_load = take && now.state[E_PORT];
+    key_load = take && now.state[E_KEY];
+    op_shift = take && now.state[E_OP];
+    data_load = op_shift || (!now.op_write && (now.state[E_CHECK]
+                || (now.state[E_WAIT] && now.response_seen && now.response_ok && response_current)));
+    data_next = op_shift ? {op_data[23:0], now.op_code[7:0]}
+                : now.state[E_WAIT] ? now.response_held[31:0] : '0;
+    sequence_load = now.scan_taken && now.client_ok && scan_slot_good
+                    && now.scan_word[4:0] >= 5'd14 && now.scan_word[4:0] <= 5'd17;
+    carry_load = now.scan_taken && now.client_ok && scan_slot_good
+                 && ((now.scan_word[4:0] >= 5'd6 && now.scan_word[4:0] <= 5'd9)
+                     || (now.scan_word[4:0] >= 5'd10 && now.scan_word[4:0] <= 5'd13 && now.session_ok));
+  end
+
+  tmr_sample_register #(.WIDTH(32)) u_client_ip (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(ip_load),
+    .write_data({client_ip[23:0], frame_word[7:0]}),
+    .voted(client_ip)
+  );
+
+  tmr_sample_register #(.WIDTH(16)) u_client_port (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(port_load),
+    .write_data({client_port[7:0], frame_word[7:0]}),
+    .voted(client_port)
+  );
+
+  tmr_sample_register #(.WIDTH(64)) u_key (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(key_load),
+    .write_data({session[23:0], sequence_number, frame_word[7:0]}),
+    .voted({session, sequence_number})
+  );
+
+  tmr_sample_register #(.WIDTH(16)) u_op_address (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(op_shift),
+    .write_data({op_address[7:0], op_data[31:24]}),
+    .voted(op_address)
+  );
+
+  tmr_sample_register #(.WIDTH(32)) u_op_data (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(data_load),
+    .write_data(data_next),
+    .voted(op_data)
+  );
+
+  tmr_sample_register #(.WIDTH(32)) u_hit_sequence (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(sequence_load),
+    .write_data({hit_sequence[23:0], now.scan_byte}),
+    .voted(hit_sequence)
+  );
+
+  tmr_sample_register #(.WIDTH(32)) u_carry (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(carry_load),
+    .write_data({carry[23:0], now.scan_byte}),
+    .voted(carry)
+  );
+
+  // Header bytes by offset, for the lookup compare and for the header writes, picked by a
+  // one-hot copy of the offset so that the pick is an AND-OR of a few levels. The previous
   // session is compared with the request's session and written from the carried one.
-  logic [31:0] previous_source;
-  logic [7:0]  header_byte;
+  logic [21:0][7:0] header_bytes;
+  logic [21:0]      header_select;
+  logic [7:0]       header_byte;
 
-  assign previous_source = now.state[E_SAVE] ? now.carry : now.session;
+  assign header_select = now.header_select;
 
-  // plain copies of the lookup's slot fields, which Icarus cannot index inside the structure
-  logic [1:0]       scan_slot;
-  logic [SLOTS-1:0] slot_bad;
-  logic [SLOTS-1:0] slot_bad_next;
-  logic             scan_slot_good;
-
-  assign scan_slot = now.scan_word[6:5];
-  assign slot_bad = now.slot_bad;
-  assign scan_slot_good = slot_valid[scan_slot] && !slot_bad[scan_slot];
-
-  always_comb
-    case (now.scan_position[4:0])
-      5'd0: header_byte = now.client_ip[31:24];
-      5'd1: header_byte = now.client_ip[23:16];
-      5'd2: header_byte = now.client_ip[15:8];
-      5'd3: header_byte = now.client_ip[7:0];
-      5'd4: header_byte = now.client_port[15:8];
-      5'd5: header_byte = now.client_port[7:0];
-      5'd6: header_byte = now.session[31:24];
-      5'd7: header_byte = now.session[23:16];
-      5'd8: header_byte = now.session[15:8];
-      5'd9: header_byte = now.session[7:0];
-      5'd10: header_byte = previous_source[31:24];
-      5'd11: header_byte = previous_source[23:16];
-      5'd12: header_byte = previous_source[15:8];
-      5'd13: header_byte = previous_source[7:0];
-      5'd14: header_byte = now.sequence_number[31:24];
-      5'd15: header_byte = now.sequence_number[23:16];
-      5'd16: header_byte = now.sequence_number[15:8];
-      5'd17: header_byte = now.sequence_number[7:0];
-      5'd18: header_byte = {1'b0, now.op_count};
-      5'd19: header_byte = now.entries_sum[23:16];
-      5'd20: header_byte = now.entries_sum[15:8];
-      5'd21: header_byte = now.entries_sum[7:0];
-      default: header_byte = '0;
-    endcase
+  always_comb begin
+    header_bytes[0] = client_ip[31:24];
+    header_bytes[1] = client_ip[23:16];
+    header_bytes[2] = client_ip[15:8];
+    header_bytes[3] = client_ip[7:0];
+    header_bytes[4] = client_port[15:8];
+    header_bytes[5] = client_port[7:0];
+    header_bytes[6] = session[31:24];
+    header_bytes[7] = session[23:16];
+    header_bytes[8] = session[15:8];
+    header_bytes[9] = session[7:0];
+    header_bytes[10] = now.state[E_SAVE] ? carry[31:24] : session[31:24];
+    header_bytes[11] = now.state[E_SAVE] ? carry[23:16] : session[23:16];
+    header_bytes[12] = now.state[E_SAVE] ? carry[15:8] : session[15:8];
+    header_bytes[13] = now.state[E_SAVE] ? carry[7:0] : session[7:0];
+    header_bytes[14] = sequence_number[31:24];
+    header_bytes[15] = sequence_number[23:16];
+    header_bytes[16] = sequence_number[15:8];
+    header_bytes[17] = sequence_number[7:0];
+    header_bytes[18] = {1'b0, now.op_count};
+    header_bytes[19] = now.entries_sum[23:16];
+    header_bytes[20] = now.entries_sum[15:8];
+    header_bytes[21] = now.entries_sum[7:0];
+    header_byte = '0;
+    for (int k = 0; k < 22; k++)
+      header_byte |= header_bytes[k] & {8{header_select[k]}};
+  end
 
   // One enable a slot for the decision, so that it does not decode the slot number. They are
   // formed from the registered classification and act a cycle after the decision, still long
@@ -511,7 +626,7 @@ module regbus_engine
                          & {now.header_code, 2'd0, now.op_index[5:0], 6'd0, now.op_write,
                             !now.op_write, 56'd0});
       body_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
-                         & {36'd0, now.op_address, now.op_data});
+                         & {36'd0, op_address, op_data});
     end
 
   always_comb begin
@@ -534,15 +649,8 @@ module regbus_engine
       next.taken = frame_word[7:0];
       next.nibble = frame_word[11:8];
       next.header_match = frame_word == now.header_check;
-      if (now.state[E_IP])
-        next.client_ip = {now.client_ip[23:0], frame_word[7:0]};
-      if (now.state[E_PORT])
-        next.client_port = {now.client_port[7:0], frame_word[7:0]};
-      if (now.state[E_KEY])
-        {next.session, next.sequence_number} = {now.session[23:0], now.sequence_number, frame_word[7:0]};
       if (now.state[E_OP])
-        {next.op_address, next.op_data, next.op_code[7:0]} = {now.op_address[7:0], now.op_data,
-                                                               now.op_code[7:0], frame_word[7:0]};
+        next.op_code[7:0] = frame_word[7:0];
       if (now.take_left == 4'd7)
         next.marked = frame_word[8];
       next.take_left = now.take_left - 4'd1;
@@ -556,7 +664,7 @@ module regbus_engine
     next.waited = (now.state[E_WAIT] || now.state[E_SEND_WAIT]) && now.wait_cycles == 12'(WAIT_LIMIT - 1);
     next.last_op = now.op_index + 7'd1 == now.op_count;
     next.op_words = {now.op_count, 3'd0} - {3'd0, now.op_count};
-    next.udp_length = 10'd24 + {now.reply_count, 3'd0};
+    next.udp_length = 7'd3 + now.reply_count;
 
     // A new client takes a free slot, or else one whose hold time has run out. A slot whose
     // header did not read back is free as well.
@@ -573,8 +681,8 @@ module regbus_engine
         next.free_slot = 2'(k);
       end
     next.hit_done = slot_done[now.hit_slot];
-    next.same_sequence = now.hit_sequence == now.sequence_number;
-    next.newer_sequence = 1'(32'(now.hit_sequence - now.sequence_number) >> 31);
+    next.same_sequence = hit_sequence == sequence_number;
+    next.newer_sequence = 1'(32'(hit_sequence - sequence_number) >> 31);
 
     // Checksum terms and reply entries are registered before they are summed.
     next.term_value = sum_term;
@@ -601,15 +709,17 @@ module regbus_engine
       if (now.scan_issue == 7'd127)
         next.scan_reading = 1'b0;
     end
-    if (now.scan_pending[2] || now.state[E_SAVE] || now.state[E_CLOSE])
+    if (now.scan_pending[2] || now.state[E_SAVE] || now.state[E_CLOSE]) begin
       next.scan_position = now.scan_position + 7'd1;
+      next.header_select = {now.header_select[20:0], now.scan_position[4:0] == 5'd31};
+    end
     next.scan_current = now.scan_position;
     next.scan_expected = header_byte;
     next.scan_taken = now.scan_pending[3];
     next.scan_word = now.scan_current;
-    next.scan_equal = ram_data[7:0] == now.scan_expected;
-    next.scan_byte = ram_data[7:0];
-    next.scan_error = ram_uncorrectable;
+    next.scan_equal = header_data[7:0] == now.scan_expected;
+    next.scan_byte = header_data[7:0];
+    next.scan_error = header_uncorrectable;
 
     slot_bad_next = slot_bad;
     if (now.scan_taken) begin
@@ -627,13 +737,8 @@ module regbus_engine
       // to carry into the next header, and the sequence, count and sum of the saved reply
       if (now.client_ok && scan_slot_good)
         unique case (now.scan_word[4:0])
-          5'd6, 5'd7, 5'd8, 5'd9: next.carry = {now.carry[23:0], now.scan_byte};
-          5'd10, 5'd11, 5'd12, 5'd13:
-            if (now.session_ok)
-              next.carry = {now.carry[23:0], now.scan_byte};
-          5'd14, 5'd15, 5'd16, 5'd17: next.hit_sequence = {now.hit_sequence[23:0], now.scan_byte};
-          5'd18: next.hit_count = now.scan_byte[6:0];
-          5'd19, 5'd20, 5'd21: next.hit_sum = {now.hit_sum[15:0], now.scan_byte};
+          5'd18: next.reply_count = now.scan_byte[6:0];
+          5'd19, 5'd20, 5'd21: next.entries_sum = {now.entries_sum[15:0], now.scan_byte};
           default: ;
         endcase
 
@@ -658,7 +763,7 @@ module regbus_engine
     next.check_head = head_parity;
     next.check_body = body_parity;
     next.code_match = (now.check_head ^ now.check_body) == now.op_code;
-    next.command_parity = ^{command_tag, now.op_write, now.op_address, now.op_data};
+    next.command_parity = ^{command_tag, now.op_write, op_address, op_data};
 
     // hold time
     if (hold_tick)
@@ -731,7 +836,7 @@ module regbus_engine
       now.state[E_ARP_CODE]:
         if (now.fetched) begin
           next.record_end = now.fetch_pointer;
-          next.reply_status = PACKET_EXECUTED;
+          next.reply_status = 3'(PACKET_EXECUTED);
           next.reply_count = '0;
           if (now.record_broken || !now.header_match)
             next.state = to(E_ABANDON);
@@ -768,7 +873,7 @@ module regbus_engine
           next.header_code = {now.nibble, now.taken};
           next.record_end = now.kind == K_MALFORMED ? now.fetch_pointer
                             : now.fetch_pointer + (ADDRESS_BITS + 1)'(now.op_words);
-          next.reply_status = PACKET_MALFORMED;
+          next.reply_status = 3'(PACKET_MALFORMED);
           next.reply_count = '0;
           next.entries_sum = '0;
           next.reply_sum = '0;
@@ -785,6 +890,7 @@ module regbus_engine
         next.scan_issue = '0;
         next.scan_reading = 1'b1;
         next.scan_position = '0;
+        next.header_select = 22'd1;
         next.slot_bad = '0;
         next.hit = 1'b0;
         next.hit_slot = '0;
@@ -812,32 +918,33 @@ module regbus_engine
         next.state = to(E_DECIDE);
       end
 
+      // The lookup left the saved count and sum in the reply registers, kept only for a repeat.
       now.state[E_DECIDE]: begin
         next.reply_sum = '0;
         next.term = '0;
-        next.entries_sum = '0;
-        next.reply_count = '0;
+        if (!(now.is_repeat && now.hit_done)) begin
+          next.entries_sum = '0;
+          next.reply_count = '0;
+        end
         if (now.is_repeat) begin
           next.slot = now.take_slot;
           next.state = to(E_SUM);
-          if (now.hit_done) begin
-            next.reply_status = PACKET_EXECUTED;
-            next.reply_count = now.hit_count;
-            next.entries_sum = now.hit_sum;
-          end else begin
-            next.reply_status = PACKET_INTERRUPTED;
-          end
+          if (now.hit_done)
+            next.reply_status = 3'(PACKET_EXECUTED);
+          else
+            next.reply_status = 3'(PACKET_INTERRUPTED);
         end else if (now.is_stale) begin
-          next.reply_status = PACKET_STALE;
+          next.reply_status = 3'(PACKET_STALE);
           next.state = to(E_SUM);
         end else if (now.is_busy) begin
-          next.reply_status = PACKET_BUSY;
+          next.reply_status = 3'(PACKET_BUSY);
           next.state = to(E_SUM);
         end else begin
           next.slot = now.take_slot;
           next.op_index = '0;
           next.refused = 1'b0;
           next.scan_position = '0;
+          next.header_select = 22'd1;
           next.state = to(E_SAVE);
         end
       end
@@ -872,14 +979,9 @@ module regbus_engine
             next.state = to(E_CHECK);
         end
 
-      // The code is formed, then compared, a cycle each. A read's data register carries its
-      // result from here on, zero unless a response brings one, and its command carries zero
-      // data.
-      now.state[E_CHECK]: begin
-        if (!now.op_write)
-          next.op_data = '0;
+      // the code is formed, then compared, a cycle each
+      now.state[E_CHECK]:
         next.state = to(E_COMPARE);
-      end
 
       now.state[E_COMPARE]:
         next.state = to(E_VERIFY);
@@ -917,8 +1019,6 @@ module regbus_engine
           next.state = to(E_STORE);
         end else if (now.response_seen && response_current) begin
           next.op_status = now.response_held[34:32];
-          if (!now.op_write)
-            next.op_data = now.response_held[31:0];
           next.state = to(E_STORE);
         end else if (!now.ctrl_alive || now.waited) begin
           next.op_status = OP_ABORTED;
@@ -941,6 +1041,7 @@ module regbus_engine
       // the last entry word reaches the sum
       now.state[E_SETTLE]: begin
         next.scan_position = 7'd18;
+        next.header_select = 22'd1 << 18;
         next.state = to(E_CLOSE);
       end
 
@@ -950,7 +1051,7 @@ module regbus_engine
           next.state = to(E_FINISH);
 
       now.state[E_FINISH]: begin
-        next.reply_status = PACKET_EXECUTED;
+        next.reply_status = 3'(PACKET_EXECUTED);
         next.reply_count = now.op_count;
         next.state = to(E_SUM);
       end
@@ -1016,13 +1117,13 @@ module regbus_engine
   always_comb begin
     send_arp = now.kind == K_ARP;
     send_mac = client_mac;
-    send_ip = now.client_ip;
-    send_port = now.client_port;
-    send_session = now.session;
-    send_sequence = now.sequence_number;
+    send_ip = client_ip;
+    send_port = client_port;
+    send_session = session;
+    send_sequence = sequence_number;
     send_slot = now.slot;
     send_count = now.reply_count;
-    send_status = now.reply_status;
+    send_status = {5'd0, now.reply_status};
     send_checksum = now.reply_sum;
   end
 

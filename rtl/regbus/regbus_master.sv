@@ -46,12 +46,7 @@ module regbus_master
     logic          req;
     logic          synced;
     logic [3:0]    last_tag;
-    logic [3:0]    tag;
-    logic          parity;
     logic          command_ok;
-    logic          write;
-    logic [15:0]   address;
-    logic [31:0]   write_data;
     logic [7:0]    wait_cycles;
     logic [2:0]    status;
     logic          result_parity;
@@ -59,6 +54,23 @@ module regbus_master
 
   master_t now;
   master_t next;
+
+  // The head of the command FIFO is copied in every idle cycle, so that the handshake stays out
+  // of the data path. It is used only once it has been taken. Its copies hold by the flip-flop
+  // enable during an access, and an upset copy is outvoted until the next idle cycle.
+  logic [3:0]  tag;
+  logic        parity;
+  logic        command_write;
+  logic [15:0] command_address;
+  logic [31:0] command_write_data;
+
+  tmr_sample_register #(.WIDTH(54)) u_command (
+    .clk(ctrl_clk),
+    .rst(ctrl_rst),
+    .sample(now.state[M_IDLE]),
+    .write_data(command_data),
+    .voted({tag, parity, command_write, command_address, command_write_data})
+  );
 
   // The result is single, and its parity is taken into the triplicated state as it is loaded,
   // so an upset in it afterwards fails the response parity and the operation comes back
@@ -90,17 +102,17 @@ module regbus_master
   logic [3:0] tag_step;
   logic       command_ok;
 
-  assign tag_step = now.tag - now.last_tag;
-  assign command_ok = !(^{now.parity, now.tag, now.write, now.address, now.write_data})
+  assign tag_step = tag - now.last_tag;
+  assign command_ok = !(^{parity, tag, command_write, command_address, command_write_data})
                       && (!now.synced || (tag_step != 4'd0 && tag_step <= 4'd8));
 
   assign command_ready = now.state[M_IDLE] && response_ready;
   assign response_valid = now.state[M_REPLY];
-  assign response_data = {now.tag, ^{now.tag, now.status, now.result_parity}, now.status, result};
+  assign response_data = {tag, ^{tag, now.status, now.result_parity}, now.status, result};
   assign req = now.req;
-  assign write = now.write;
-  assign address = now.address;
-  assign write_data = now.write_data;
+  assign write = command_write;
+  assign address = command_address;
+  assign write_data = command_write_data;
 
   always_comb begin
     next = now;
@@ -108,13 +120,9 @@ module regbus_master
     result_load = 1'b0;
     result_next = '0;
     unique case (1'b1)
-      // The head of the FIFO is copied every idle cycle, so that the handshake stays out of
-      // the data path. It is used only once it has been taken.
-      now.state[M_IDLE]: begin
-        {next.tag, next.parity, next.write, next.address, next.write_data} = command_data;
+      now.state[M_IDLE]:
         if (command_valid && response_ready)
           next.state = to(M_CHECK);
-      end
 
       // the check of the command is registered before it is used
       now.state[M_CHECK]: begin
@@ -125,7 +133,7 @@ module regbus_master
       now.state[M_DECIDE]:
         if (now.command_ok) begin
           next.synced = 1'b1;
-          next.last_tag = now.tag;
+          next.last_tag = tag;
           next.req = 1'b1;
           next.state = to(M_ACCESS);
         end else begin
@@ -139,7 +147,7 @@ module regbus_master
           next.req = 1'b0;
           next.status = error ? OP_IN_RESET : OP_OK;
           result_load = 1'b1;
-          result_next = now.write ? 32'd0 : read_data;
+          result_next = command_write ? 32'd0 : read_data;
           next.state = to(M_REPLY);
         end else if (now.wait_cycles == 8'hFF) begin
           next.req = 1'b0;

@@ -5,6 +5,7 @@ JOBS ?= 3
 
 RTL := $(ROOT)/rtl/pkg/ztrig_pkg.sv \
        $(ROOT)/rtl/common/tmr_load_register.sv \
+       $(ROOT)/rtl/common/tmr_sample_register.sv \
        $(ROOT)/rtl/regbus/regbus_pkg.sv \
        $(ROOT)/rtl/regbus/regbus_gray.sv \
        $(ROOT)/rtl/regbus/regbus_sync.sv \

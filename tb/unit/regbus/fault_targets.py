@@ -120,8 +120,8 @@ def main():
     single = sum(entry["width"] for entry in flops if entry["copy"] < 0)
     print("fault_targets: %d flip-flop variables, %d bits in triplicated copies, %d single bits, %d RAMs"
           % (len(flops), protected, single, len(rams)))
-    if not protected or not single or len(rams) != 2:
-        print("fault_targets: FAIL, expected copies, single flip-flops and the two RAMs")
+    if not protected or not single or len(rams) != 3:
+        print("fault_targets: FAIL, expected copies, single flip-flops and the three RAMs")
         return 1
     with open(arguments.svh, "w") as handle:
         write_svh(handle, flops, rams)

@@ -7,4 +7,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/pkg/ztrig_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*tb/unit/regbus/ecp5_ddr.sv"
 // the copy module shares the file of its register
 lint_off -rule DECLFILENAME -file "*rtl/common/tmr_load_register.sv"
+lint_off -rule DECLFILENAME -file "*rtl/common/tmr_sample_register.sv"
 lint_off -rule DECLFILENAME -file "*rtl/regbus/regbus_ecc_read.sv"

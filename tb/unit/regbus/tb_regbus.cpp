@@ -1097,6 +1097,7 @@ static void test_tx_reset_first_cycle(Bench& bench) {
 
 static const int FIFO_RAM = ram_index("dut.u_core.u_frame_fifo.storage");
 static const int REPLY_RAM = ram_index("dut.u_core.u_engine.reply_storage");
+static const int HEADER_RAM = ram_index("dut.u_core.u_engine.header_storage");
 
 // Writes to their own addresses, sent with a zero UDP checksum
 static Reply transact_unchecked(Bench& bench, const Client& c, uint32_t session, uint32_t sequence,
@@ -1324,7 +1325,7 @@ static void test_fifth_host(Bench& bench) {
 }
 
 // A repeat whose lookup reads its saved sequence wrong would be executed again. One copy of the
-// check behind the reply RAM is upset while the slot's last sequence byte sits in it, which the
+// check behind the header RAM is upset while the slot's last sequence byte sits in it, which the
 // vote must mask. The same upset in all three copies stands for an unprotected read, and the
 // repeat must then be seen to run again, which shows that the test can tell.
 struct LookupUpset {
@@ -1342,7 +1343,7 @@ static LookupUpset lookup_upset(int copies) {
 
     // The lookup reads the client's address at offsets 0 to 3 and the last sequence byte at 17.
     auto data_name = [](int copy) {
-        return "dut.u_core.u_engine.u_reply_check.g_copy[" + std::to_string(copy) + "].u_copy.u_check.data";
+        return "dut.u_core.u_engine.u_header_check.g_copy[" + std::to_string(copy) + "].u_copy.u_check.data";
     };
     LookupUpset result;
     uint32_t window = 0;
@@ -1406,7 +1407,8 @@ static int fault_trial(FaultKind kind, int target, int bit, int phase, std::stri
         bench.run_until([&] { return bench.now >= at; }, fault_span + 1000000);
         if (kind == FLIP_FLOP) bench.flip(target, bit);
         if (kind == FIFO_WORD) bench.ram_flip(FIFO_RAM, target, bit);
-        if (kind == REPLY_WORD) bench.ram_flip(REPLY_RAM, target, bit);
+        if (kind == REPLY_WORD && target < 2048) bench.ram_flip(REPLY_RAM, target, bit);
+        if (kind == REPLY_WORD && target >= 2048) bench.ram_flip(HEADER_RAM, target - 2048, bit);
     }
 
     Host host(bench);
@@ -1557,7 +1559,8 @@ static FaultRun fault_campaign(int first, int last, int stride, bool every_phase
         int outcome = fault_trial(FIFO_WORD, index, word % 18, word % FAULT_PHASES, problem);
         fault_record(run, outcome, "request FIFO word " + std::to_string(index), problem);
     }
-    // the 48 entry words of the request, then the 22 header words of each bank of its slot
+    // the 48 entry words of the request, then the 22 header words of each bank of its slot,
+    // numbered from 2048 as the sweep counts them
     for (int word = 0; word < reply_words; word++) {
         problem.clear();
         int used = word % (48 + 2 * 22);

@@ -490,6 +490,12 @@ static Reply parse_reply(const Bytes& f, const Client& c) {
         r.op_address.push_back(get16(f, at + 2));
         r.op_data.push_back(get32(f, at + 4));
     }
+    // A check that reads past the count gets values no reply carries, and fails instead of
+    // crashing the testbench.
+    r.op_code.resize(64, -1);
+    r.op_status.resize(64, -1);
+    r.op_address.resize(64, 0xFFFFFFFFu);
+    r.op_data.resize(64, 0xFFFFFFFFu);
     r.ok = true;
     return r;
 }

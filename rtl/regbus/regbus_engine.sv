@@ -3,9 +3,9 @@
 // a repeat is answered from it, a stale request gets a stale reply, and anything else is
 // executed one operation at a time, each checked against its own code just before it is sent
 // to the register master. Control state is triplicated, the next state being computed from the
-// voted copies. The saved headers of the clients live in the reply RAM beside their entries,
-// two banks a slot, and a lookup reads them all through a triplicated SECDED check. Idle
-// cycles sweep the reply RAM and write back corrected words.
+// voted copies. The saved headers of the clients live in a header RAM, two banks a slot, and
+// a lookup reads them all through a triplicated SECDED check. Idle cycles sweep the reply and
+// header RAMs and write back corrected words.
 module regbus_engine
   import ztrig_pkg::*;
   import regbus_pkg::*;
@@ -159,7 +159,7 @@ module regbus_engine
     logic                  waited;
     logic [2:0]            reply_status;
     logic [6:0]            reply_count;
-    logic [6:0]            udp_length;
+    logic [6:0]            udp_length_high;
     logic [23:0]           entries_sum;
     logic [23:0]           reply_sum;
     logic [4:0]            term;
@@ -311,7 +311,8 @@ module regbus_engine
 
   // Reply and header RAMs, one byte per SECDED word, each read in four cycles like the request
   // FIFO. The entries are at {slot, operation, byte} and the headers at {slot, bank, offset}.
-  // The sweep and the store address both as one space of 2,304 words, the headers above 2047.
+  // The sweep and the stores address both RAMs as one space of 2,304 words, with the headers
+  // above 2047.
   localparam logic [11:0] LAST_WORD = 12'(2048 + 256 - 1);
 
   logic [17:0]    reply_storage [2048];
@@ -441,8 +442,8 @@ module regbus_engine
       5'd2: sum_term = client_ip[31:16];
       5'd3: sum_term = client_ip[15:0];
       5'd4: sum_term = FIXED_SUM;
-      5'd5: sum_term = {6'd0, now.udp_length, 3'd0};
-      5'd6: sum_term = {6'd0, now.udp_length, 3'd0};
+      5'd5: sum_term = {6'd0, now.udp_length_high, 3'd0};
+      5'd6: sum_term = {6'd0, now.udp_length_high, 3'd0};
       5'd7: sum_term = client_port;
       5'd8: sum_term = session[31:16];
       5'd9: sum_term = session[15:0];
@@ -469,17 +470,21 @@ module regbus_engine
   logic sequence_load;
   logic carry_load;
 
-  // A read's data register carries its result from the check on, zero unless a response
-  // brings one, and its command carries zero data.
   always_comb begin
     ip_load = take && now.state[E_IP];
     port_load = take && now.state[E_PORT];
     key_load = take && now.state[E_KEY];
     op_shift = take && now.state[E_OP];
+
+    // A read's data register carries its result from the check on, zero unless a response
+    // brings one, and its command carries zero data.
     data_load = op_shift || (!now.op_write && (now.state[E_CHECK]
                 || (now.state[E_WAIT] && now.response_seen && now.response_ok && response_current)));
     data_next = op_shift ? {op_data[23:0], now.op_code[7:0]}
                 : now.state[E_WAIT] ? now.response_held[31:0] : '0;
+
+    // From the client's slot the lookup keeps its sequence, and its session or, when that
+    // matches, its previous session, to carry into the next header.
     sequence_load = now.scan_taken && now.client_ok && scan_slot_good
                     && now.scan_word[4:0] >= 5'd14 && now.scan_word[4:0] <= 5'd17;
     carry_load = now.scan_taken && now.client_ok && scan_slot_good
@@ -664,7 +669,7 @@ module regbus_engine
     next.waited = (now.state[E_WAIT] || now.state[E_SEND_WAIT]) && now.wait_cycles == 12'(WAIT_LIMIT - 1);
     next.last_op = now.op_index + 7'd1 == now.op_count;
     next.op_words = {now.op_count, 3'd0} - {3'd0, now.op_count};
-    next.udp_length = 7'd3 + now.reply_count;
+    next.udp_length_high = 7'd3 + now.reply_count;
 
     // A new client takes a free slot, or else one whose hold time has run out. A slot whose
     // header did not read back is free as well.
@@ -733,8 +738,7 @@ module regbus_engine
         default: ;
       endcase
 
-      // what the client's slot holds: the session or, when it matches, the previous one,
-      // to carry into the next header, and the sequence, count and sum of the saved reply
+      // the saved count and sum of the client's slot, straight into the reply registers
       if (now.client_ok && scan_slot_good)
         unique case (now.scan_word[4:0])
           5'd18: next.reply_count = now.scan_byte[6:0];

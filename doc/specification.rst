@@ -3198,8 +3198,8 @@ regbus_top           pins, DDR I/O registers around regbus_core
 regbus_rgmii_rx/tx   IDDRX1F and ODDRX1F, one byte a cycle
 regbus_rx            preamble, FCS, ARP, IPv4, UDP and request checks
 regbus_frame_fifo    request FIFO with commit and rollback, SECDED words, sweep
-regbus_engine        request handling, saved replies, reply RAM and its sweep,
-                     all state triplicated
+regbus_engine        request handling, saved replies, reply and header RAMs and
+                     their sweep, control state triplicated
 regbus_tx            reply builder, IPv4 checksum, FCS, inter-frame gap
 regbus_cdc_fifo      event, command and response FIFOs in flip-flops
 regbus_master        register master with its timeout, triplicated
@@ -3390,7 +3390,7 @@ requests (471 words of record each, see Protection of the register bus).
 Memories
 ~~~~~~~~
 
-Both EBR memories hold one byte per 18-bit SECDED word, and every read is
+Every EBR memory holds one byte per 18-bit SECDED word, and every read is
 corrected. A read takes four cycles (array, output register, syndrome,
 correction).
 
@@ -3401,17 +3401,26 @@ request FIFO       1024 words   eth_tx_clk, per byte  one word every 256 cycles
                                                       outside the live window,
                                                       2.1 ms a pass
 reply RAM          2048 words   eth_tx_clk engine     one word every 256 idle
-                                                      cycles, 4.2 ms a pass
+                                                      cycles, together with the
+                                                      header RAM 4.7 ms a pass
+header RAM         256 words    eth_tx_clk engine     with the reply RAM
 =================  ===========  ====================  ===========================
 
-The reply RAM holds four slots of 64 entries of 8 bytes. Its sweep only runs
+The reply RAM holds four slots of 64 entries of 8 bytes. The header RAM holds
+the saved header of each slot in two banks of 32 words, of which 22 are used:
+client IP (offsets 0 to 3), port (4, 5), session (6 to 9), previous session
+(10 to 13), sequence (14 to 17), count (18) and entry sum (19 to 21), most
+significant byte first. The sweep counts the two RAMs as one space of 2,304
+words, the header words above 2047. It only runs
 while the engine is idle, and a write-back is dropped if the engine left idle
 after the sweep's read. Under back-to-back requests the sweep waits.
 Corrected and uncorrectable words are reported as single-cycle pulses on
-ctrl_clk with the memory (0 request FIFO, 1 reply RAM) and word address. A
+ctrl_clk with the memory (0 request FIFO, 1 reply and header RAMs) and the
+low 11 bits of the word address, so header word n is reported as reply word
+n. A
 live word of the request FIFO is read once and a dead one is swept, so an
 error is reported once unless the writer overwrites the word first. An
-uncorrectable reply RAM word is reported on every pass.
+uncorrectable reply or header RAM word is reported on every pass.
 
 Resets
 ~~~~~~
@@ -3536,7 +3545,13 @@ record's length or kind.
 The engine and the register master keep their state in
 ``tmr_load_register`` copies, each loaded from the next state computed from
 the voted copies. The engine's state is one-hot, so every state decode is
-one voted bit. The engine shifts each field into its own voted register as
+one voted bit. Fields that are loaded once or a few times in a request and
+then only held (the client IP and port, session and sequence, the command's
+address and data, the saved sequence and session that the lookup finds, and
+the master's copy of the command) are ``tmr_sample_register`` copies instead,
+which hold by their flip-flop enable and save the load multiplexer. An upset
+copy is outvoted until the field is loaded again, which each request does
+before any use. The engine shifts each field into its own voted register as
 its bytes are taken, feeds its running header code from its voted byte
 register and compares it with the stored header code before the client
 lookup. A record that fails is dropped without a reply and the FIFO
@@ -3546,6 +3561,19 @@ code again from its voted command registers (write flag, address, data,
 operation number and header code) and compares it in the three cycles
 before the operation is sent to the master. When it differs from the stored
 code, the operation and every later one of the request are refused.
+
+The saved flags (taken, done, previous session valid), the hold times and the
+bank of each slot are triplicated, and the headers are in the header RAM.
+The lookup reads the current bank of all four slots, 128 words, one a cycle,
+through three voted copies of the SECDED check, and compares each byte with
+the request a cycle after it arrives. A slot with an uncorrectable word in
+its 22 used words counts as free and matches no client. An executed request
+writes its header (offsets 0 to 17) into the slot's other bank and switches
+the slot to that bank in the cycle after the last write, together with its
+taken flag, so a reset or an upset during the writes leaves the old header
+in force. The count and sum are written into the new bank before the slot
+is marked done. The previous session written is the slot's session when the
+session changes, its previous session otherwise.
 
 The command and response FIFOs are single. A command carries a 4-bit tag
 and even parity, and the master takes it from its voted registers only if
@@ -3561,7 +3589,7 @@ eth_tx_clk cycles (33 us, against about 5 us for a timed-out access).
 
 Every reply carries a UDP checksum that the engine forms from its voted
 state: the pseudo header, the header and the sum of the operation entries,
-which it keeps for each slot. An upset in the transmitter or in the reply
+which it keeps for each slot in the header RAM. An upset in the transmitter or in the reply
 RAM's read pipeline spoils the frame after the checksum was formed, so the
 host drops it and repeats. The engine waits at most 4,095 cycles for the
 transmitter to finish, because an upset in the transmitter's state can lose
@@ -3592,6 +3620,8 @@ Single flip-flops of the unit, and why they may stay single:
   refused operation or a dropped record.
 * The transmitter and the reply RAM's read pipeline are covered by the UDP
   checksum of the reply.
+* The output registers of the reply and header EBRs, where an upset flips
+  one bit of a word before its check, which SECDED corrects.
 * The command and response FIFOs are covered by the tags and parity, and so
   is the master's read result, whose parity is taken into the master's
   voted state as the result is loaded.
@@ -3611,10 +3641,12 @@ routed out of context by ``flow/ooc.sh`` with every clock at 167 MHz
 out of that run. The Ethernet clocks need 167 MHz, a third above their real
 rate, and ctrl_clk needs 83 MHz.
 
-The protected unit (commit bd858a7) takes 6,480 LUT4 and 621 carry cells,
-which nextpnr counts as 7,722 LUT4 sites, as well as 7,333 flip-flops and
-3 DP16KD. The six triplicated registers hold 1,533 bits in 4,599 of the
-flip-flops. Before the protection the unit took 2,909 LUT4, 430 carry cells
+The protected unit (commit ca78c09) takes 4,928 LUT4 and 637 carry cells
+(6,202 LUT4 sites), 5,469 flip-flops and 4 DP16KD. The fourteen triplicated
+registers hold 875 bits in 2,625 of the flip-flops. Before the saved headers
+moved into the header RAM (commit bd858a7) it took 6,480 LUT4, 621 carry
+cells, 7,333 flip-flops and 3 DP16KD, with 1,533 triplicated bits. Before
+the protection the unit took 2,909 LUT4, 430 carry cells
 and 3,546 flip-flops, and the first protected version (commit f843626)
 7,101 LUT4, 615 carry cells and 7,661 flip-flops.
 
@@ -3624,18 +3656,21 @@ Netlist     eth_rx_clk   eth_tx_clk   ctrl_clk
 06233ee     175.6 MHz    166.7 MHz    196.1 MHz
 f843626     181.2 MHz    129.1 MHz    135.0 MHz
 bd858a7     196.3 MHz    148.8 MHz    186.4 MHz
+ca78c09     182.0 MHz    149.5 MHz    190.0 MHz
 ==========  ===========  ===========  ===========
 
-eth_tx_clk misses its 167 MHz and meets 125 MHz with 19 % to spare.
-eth_rx_clk moved between 165 and 197 MHz over the last runs of nearly the
-same logic. The remaining eth_tx_clk paths are about five LUT levels each,
-mostly routing: the response's tag compare into the data register, the
-engine's checksum term multiplexer, the lookup compare and the
-transmitter's header groups.
+eth_tx_clk misses its 167 MHz and meets 125 MHz with about 17 % to spare
+(146.3 to 152.3 MHz over four placements of ca78c09, 143.8 to 159.1 MHz on
+bd858a7). eth_rx_clk moves between 165 and 197 MHz with the placement. The
+remaining eth_tx_clk paths are about five LUT levels each, mostly routing:
+the operation code parities from the voted data register, the response's
+tag compare, the engine's checksum term multiplexer and the transmitter's
+header groups.
 
-Most of what the protection adds is one voter and one load multiplexer for
-every protected bit, about 3,000 LUT4 for the 1,533 bits. The rest is
-mostly the check codes (``runs/ooc-regbus.md``, Area).
+A triplicated bit that is loaded every cycle costs a voter and, when it
+holds, a load multiplexer, about two LUT4. The header RAM replaced 696 such
+bits, and the copy enables of ``tmr_sample_register`` save the multiplexer
+on 278 held bits (``runs/ooc-regbus.md``, Saved headers in RAM).
 
 Paths between the clocks are not timed by nextpnr, and every one of them goes
 through a two-flop synchronizer of a Gray pointer, an alive level, a
@@ -3651,6 +3686,10 @@ reply frame field by field. The directed tests cover ARP, 64 writes in one
 request, reads, repeats, malformed packets of each kind, a domain in reset, a
 missing acknowledge, and a reset of each clock domain alone, both in
 mid-traffic and with a request sent in the first cycle after it ends.
+``lookup-upset`` flips one copy of the header RAM's check while a repeat's
+lookup reads the saved sequence, and the repeat must still be answered from
+the saved reply. The same flip in all three copies must run it again, which
+shows that the test would see an unprotected read.
 
 Three sweeps check the receive crossing. The frame start of a request is
 placed at every eth_rx_clk cycle from 1 to 110 after an eth_rx_clk reset, and

@@ -96,7 +96,7 @@ What is met and what is open, in short:
 | Murphi models | pass, `make model` in about seven minutes on three threads (`doc/specification.rst`, Scrubber and Register bus) |
 | Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
-| Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, `runs/ooc-regbus.md`) |
+| Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, 149.5 MHz with the header RAM, `runs/ooc-regbus.md`) |
 | Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine; `relock_time` (outside CI, `make top-long`) relocked in 16.4 ms at the design's waits on the per-link receivers (3ba197f) and was not run on the shared engines |
 | Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation, setup fails on two to five clocks, so the flow stops before packing; netlist 9 placed on four seeds without regions (runs 11a to 11d), routing not finished when the runs were stopped; no run with the floorplan or copy regions placed (runs 10 and 11e to 11h) |
 | 125 MHz on the full device, four seeds | not met (see known issues); hold has no violation on any of the ten routed runs |
@@ -161,7 +161,10 @@ Each item is open. The run or file that shows it is named.
    flip-flops (76 % of the logic cells), with the register bus at 7,694 and
    the receivers at 17,976. The counts above include the kept copy modules;
    a count of the top module alone, as in some earlier records, leaves them
-   out.
+   out. With the saved headers in a RAM (ca78c09) the register bus alone
+   takes 4,928 LUT4, 637 carry cells and 5,469 flip-flops out of context
+   against 6,480, 621 and 7,333 (`runs/ooc-regbus.md`), but the whole image
+   has not been synthesized with it.
 3. **The triplicated copies are not placed in separate regions, and the
    floorplan is not placed.** Four attempts before this flow are recorded
    in `runs/full-size.md`: three bands of a third of the device,
@@ -227,13 +230,27 @@ Each item is open. The run or file that shows it is named.
      last runs). `eth_rx_clk` (196.3 MHz, but 166.2 MHz on the run before
      with the same logic) and `ctrl_clk` (186.4 MHz) meet it. The remaining paths are about
      five LUT levels each and mostly routing (`runs/ooc-regbus.md`, Timing
-     and area cut). Only one seed of the static placer was run, and the
-     reply RAM is still read without its EBR output register.
-   - The unit takes 6,480 LUT4 and 7,333 flip-flops against 2,909 and 3,546
-     before the protection (7,101 and 7,661 on f843626). About 3,000 LUT4 of
-     the difference is one voter and one load multiplexer for each of the
-     1,533 protected bits, which only copies that hold by their clock
-     enable, and so do not heal, would avoid.
+     and area cut). On ca78c09 `eth_tx_clk` reaches 146.3 to 152.3 MHz over
+     three static and one heap placement (143.8 to 159.1 MHz on bd858a7), and
+     the reply and header RAMs are still read without their EBR output
+     registers.
+   - The unit takes 4,928 LUT4, 5,469 flip-flops and 4 DP16KD on ca78c09
+     against 6,480, 7,333 and 3 on bd858a7 and 2,909 LUT4 and 3,546
+     flip-flops before the protection. The saved headers are in a header RAM,
+     and 278 bits that a request loads and then holds (client, session,
+     sequence, command address and data, the lookup's results and the
+     master's command) are copies that hold by their clock enable, so an
+     upset copy is outvoted until the next load, in the next request at the
+     latest, rather than healed in the next cycle.
+   - Two upsets in one header RAM word between sweeps make its slot free,
+     so that client loses its repeat protection for the request in hand. The
+     EBR's own address and data registers are outside the fault model, as for
+     the other RAMs, and a header byte written to the wrong word would not be
+     seen.
+   - Header RAM errors are reported as reply RAM words 0 to 255, because the
+     ECC address carries the low 11 bits of the sweep's 2,304-word space.
+   - Every request reads the 128 header words of the four current banks
+     before it runs (about 1 us) and an executed one writes 22 more.
    - The receive path is three cycles longer than before, so the
      `eth_rx_clk` reset window is 54 cycles. The sweep of the request FIFO
      skips the word after the write pointer as well, and its window offsets

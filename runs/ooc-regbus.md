@@ -141,3 +141,90 @@ Each new check was seen to fail. The testbench built from a copy of the tree who
 - Every run is one seed with the static placer. The unit's own place and route (`make -C tb/unit/regbus pnr`) was not repeated.
 - The reply RAM is still inferred without its output register.
 - Fewer LUT4 per protected bit would need copies that hold by their clock enable, which do not heal until the next write, so it was not done.
+
+## Saved headers in RAM
+
+After the timing cut the unit still carried 1,533 protected bits, and 744 of them were the saved replies' headers (client IP and port, session, previous session, sequence, count and entry sum of four slots), which change only between requests. Each such bit cost three flip-flops, a voter and a load multiplexer. The headers now live in a 256-word header RAM with SECDED, swept with the reply RAM, and only the slot flags, hold times, bank bits and the command tag stay triplicated (48 bits). Runs 27 to 30 were made as before (`flow/ooc.sh`, static placer, seed 1), with `rtl/common/tmr_sample_register.sv` added to the file list from run 29 on; the extra seeds were run with the same nextpnr command and the placer and seed named.
+
+| | Commit | LUT4 | Carry cells | LUT4 sites | TRELLIS_COMB | FF | DP16KD | eth_rx_clk | eth_tx_clk | ctrl_clk |
+|---|---|---|---|---|---|---|---|---|---|---|
+| before | 044319a | 6,480 | 621 | 7,722 | 8,160 | 7,333 | 3 | 196.3 MHz | 148.8 MHz | 186.4 MHz |
+| after | ca78c09 | 4,928 | 637 | 6,202 | 6,664 | 5,469 | 4 | 182.0 MHz | 149.5 MHz | 190.0 MHz |
+
+```
+Info: Max frequency for clock 'eth_rx_clk': 181.95 MHz (PASS at 167.00 MHz)
+ERROR: Max frequency for clock 'eth_tx_clk': 149.45 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock   'ctrl_clk': 189.97 MHz (PASS at 167.00 MHz)
+check_tmr: 14 triplicated registers, 875 bits, 2625 flip-flops
+check_tmr: PASS
+```
+
+044319a has the register bus RTL of bd858a7 and repeats run 26 to the last figure. The unit lost 1,552 LUT4 (24 %) and 1,864 flip-flops (25 %) and gained one DP16KD. The triplicated bits went from 1,533 to 875.
+
+| Run | Commit | Change before the run | LUT4 | FF | eth_rx | eth_tx | ctrl | Worst `eth_tx_clk` path |
+|---|---|---|---|---|---|---|---|---|
+| 27 | 044319a | none | 6,480 | 7,333 | 196.3 | 148.8 | 186.4 | as run 26 |
+| 28 | 225e888 | headers in 256 more words of the reply RAM, lookup by a scan of the current banks through a triplicated check | 5,202 | 5,471 | 171.4 (heap) | 136.6 (heap) | 160.1 (heap) | reply RAM read without its output register through a three-block multiplexer |
+| 29 | between 225e888 and ca78c09 | header RAM of its own, fields held by their copies' enables | 4,899 | 5,403 | 182.8 | 134.7 | 171.4 | header byte multiplexer, merged with the checksum term multiplexer, eight LUT levels |
+| 30 | ca78c09 | header byte picked by a one-hot offset | 4,928 | 5,469 | 182.0 | 149.5 | 190.0 | operation code parity from the voted data register |
+
+The static placer stalled on run 28 at 25 % RAM overlap and was stopped after seven minutes, so that netlist was placed with the heap placer instead. Run 29's netlist is the working tree that became ca78c09 without the one-hot pick, and was not committed.
+
+Seeds of the static placer and the heap placer on the netlists of runs 27 and 30, in MHz:
+
+| Placer, seed | before, eth_rx | before, eth_tx | before, ctrl | after, eth_rx | after, eth_tx | after, ctrl |
+|---|---|---|---|---|---|---|
+| static, 1 | 196.3 | 148.8 | 186.4 | 182.0 | 149.5 | 190.0 |
+| static, 2 | 189.3 | 143.8 | 180.5 | 185.4 | 151.4 | 184.7 |
+| static, 3 | 179.3 | 156.2 | 177.9 | 172.9 | 146.3 | 194.4 |
+| heap, 1 | 168.6 | 159.1 | 188.8 | 179.1 | 152.3 | 177.8 |
+
+`eth_tx_clk` moves between 143.8 and 159.1 MHz before and between 146.3 and 152.3 MHz after, so the cut neither gained nor lost speed on it beyond the spread of the placement. Both still miss 167 MHz and meet 125 MHz.
+
+### Cause and fix
+
+The saved headers were loaded only in the decision and the finish, but as `tmr_load_register` copies they were loaded every cycle from the vote, so every bit had a voter and a two-way multiplexer in front of its three copies. A header RAM with SECDED and the sweep protects the same state for no logic per bit. The lookup now reads the current bank of every slot, 128 words in about a microsecond, and compares each byte a cycle after it arrives. Its read passes three voted copies of the SECDED check, because a wrong byte there would turn a repeat into a new request. An executed request writes its new header into the slot's other bank and switches the bank bit in the same triplicated write that takes the slot, so a reset in the middle leaves the old header in force, and the count and sum are written before the slot is marked done. The entry sum, which the transmitter needs for a repeat, is read with the header straight into the reply registers.
+
+Placing the headers in the reply RAM (run 28) made it three blocks, and its read without the output register then passed a two-level multiplexer, so run 29 gives the headers a DP16KD of their own. The reply RAM is read as before.
+
+Fields that a request loads once or a few times and then holds (client IP and port, session and sequence, the command's address and data, the saved sequence and carried session from the lookup, and the master's copy of the command, 278 bits) moved to `tmr_sample_register` copies, which hold by the flip-flop enable and need no load multiplexer. An upset copy is then outvoted until the next load rather than healed in the next cycle, and every one of these fields is loaded before its use in each request. The reply status and the registered UDP length lost their constant bits, which the kept copy modules could not see as constant.
+
+Run 29's worst path ran from the header byte offset through a 22-way byte multiplexer that synthesis had merged with the checksum term multiplexer. A one-hot copy of the offset (22 bits) makes it an AND-OR of three levels.
+
+### Area
+
+Synthesized with the hierarchy kept, as in the Area section above (6,569 and 4,975 LUT4 in all):
+
+| Part | 044319a | ca78c09 |
+|---|---|---|
+| engine logic | 2,537 | 1,489 |
+| voters of the triplicated registers | 1,533 | 861 |
+| header RAM check, three copies and voter | 0 | 182 |
+| transmitter | 641 | 638 |
+| parser | 614 | 614 |
+| master logic | 178 | 125 |
+| request FIFO | 266 | 266 |
+| event, command and response FIFOs and the rest | 800 | 800 |
+| flip-flops in triplicated copies | 4,599 | 2,625 |
+
+### Checks on ca78c09
+
+| Check | Result |
+|---|---|
+| `make -C tb/unit/regbus lint sim xcheck` | lint clean, 184 of 184 passed (182 before, plus the two checks of `lookup-upset`), xcheck 1 passed |
+| `make -C tb/unit/regbus reset-sweep` | all twelve points pass, 16 checks each |
+| fault injection of every flip-flop bit at 8 points (`runs/regbus-faults.md`) | 5,658 bits, 45,264 trials, 0 failed |
+| the same, request FIFO words and the reply and header RAM words in use | 1,760 trials, 0 failed |
+| `check_tmr.py` on the run 30 netlist | 14 triplicated registers, 875 bits, 2,625 flip-flops, pass |
+| `make lint` (whole image) | no error |
+| `tb/top/run.sh --tests "config domain_reset" --jobs 3` | 2 passed, 0 failed |
+| `make -C tb/fault list` (whole image) | 232 copy sets, 8,913 protected flip-flop bits, 147 RAM arrays, the header RAM among them |
+
+`lookup-upset` upsets one copy of the header check while the saved sequence passes it during a repeat's lookup, and the repeat must come from the saved reply. The same upset in all three copies must then run the repeat again, and does (two writes), so the test shows each time that it can see an unprotected read. With the voter replaced by copy 0 alone, its first check failed (183 of 184). A copy of the tree whose lookup always read bank 0 failed 55 of 200 checks, and before the testbench padded its replies it crashed on `ctrl reset: first access after`, which read the status of a stale reply's missing operation. With the SECDED correction taken out of `regbus_ecc_read`, 68 of the 736 reply and header RAM upsets failed, 10 of them header words (2094 to 2097, the saved sequence, "next request not answered correctly"). `fault_targets.py` failed on the first build with the header RAM, because it expected two RAMs, and now expects three.
+
+### Not done
+
+- The DP16KD count rose from 3 to 4. The header RAM holds 256 words of its 1,024.
+- The reply and header RAMs are still read without their EBR output registers.
+- `eth_tx_clk` misses 167 MHz on every seed, as before. Three seeds of the static placer and one of the heap placer were run on each netlist; the unit's own place and route (`make -C tb/unit/regbus pnr`) was not.
+- No netlist with this change was placed at full size.

@@ -11,6 +11,17 @@ The run was repeated through `make -C tb/unit/regbus faults` on 6abefda, whose e
 
 "Caught" counts trials in which the host dropped a reply (bad FCS, IPv4 or UDP checksum, or no match), or an operation came back refused, in reset, aborted or timed out, or the request came back malformed or interrupted, with nothing wrong in the writes made. The protected and single counts come from the target list of that build, and the protected count equals the 4,836 flip-flops that `check_tmr.py` found in the synthesized netlist (`runs/ooc-regbus.md`).
 
+## Saved headers in RAM
+
+With the saved headers moved into a header RAM (`runs/ooc-regbus.md`, Saved headers in RAM) the trial changed. After the next request it now sends that request again, whose saved reply must come back without a second write, and then the first request, which must be answered stale with no write, so both headers are written and read back by the lookup in every trial. The reply RAM words upset are the 48 entry words of the request and the 22 used header words of each bank of its slot, 92 words, which `make -C tb/unit/regbus faults` now upsets 736 times (`+reply_words=736`). The flip-flop part was run in three processes instead of four, with the same targets and arguments, on the RTL of ca78c09 in 4 min 10 s.
+
+| Targets | Trials | As without the upset | Caught | Failed |
+|---|---|---|---|---|
+| 5,658 flip-flop bits (2,733 in triplicated copies, 2,925 single), 8 points each | 45,264 | 44,405 | 859 | 0 |
+| 1,024 request FIFO words and 736 upsets in the 92 reply and header RAM words in use | 1,760 | 1,760 | 0 | 0 |
+
+The copy-enable fields (`tmr_sample_register`) are among the triplicated bits. With the SECDED correction taken out of the check, 68 of the 736 RAM upsets failed, 10 of them in header words.
+
 ## What the first run found
 
 The first complete run, on the RTL of feaa3a9, failed 9 of 7,419 trials (one point a bit):
@@ -37,7 +48,7 @@ Each protection rule was removed in a copy of the tree and the unit testbench ru
 | saved replies kept through an eth_tx_clk reset | 72a0f6e | tx-interrupted (3 checks), and tx-release, rx-window-partial and tx reset in mid-reply, because the command tag is kept with the saved replies and the master then refuses the engine's commands |
 | hold time before a slot is taken | 72a0f6e | fifth-host: busy while four hosts hold slots; nothing run while busy |
 
-`fault_targets.py` fails when the list lacks copies, single flip-flops or the two RAMs; it did so when pointed at `regbus_rx` alone.
+`fault_targets.py` fails when the list lacks copies, single flip-flops or the three RAMs (request FIFO, reply RAM, header RAM); it did so when pointed at `regbus_rx` alone, and on the first build with the header RAM while it still expected two.
 
 The Murphi mutants (`make -f formal/murphi/model.mk model-mutants`, commit 3c2a7ca) were all caught, 18 of 18, the 7 of the register protocol and the 2 of the request FIFO among them.
 

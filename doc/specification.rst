@@ -3411,16 +3411,15 @@ the saved header of each slot in two banks of 32 words, of which 22 are used:
 client IP (offsets 0 to 3), port (4, 5), session (6 to 9), previous session
 (10 to 13), sequence (14 to 17), count (18) and entry sum (19 to 21), most
 significant byte first. The sweep counts the two RAMs as one space of 2,304
-words, the header words above 2047. It only runs
-while the engine is idle, and a write-back is dropped if the engine left idle
-after the sweep's read. Under back-to-back requests the sweep waits.
-Corrected and uncorrectable words are reported as single-cycle pulses on
-ctrl_clk with the memory (0 request FIFO, 1 reply and header RAMs) and the
-low 11 bits of the word address, so header word n is reported as reply word
-n. A
-live word of the request FIFO is read once and a dead one is swept, so an
-error is reported once unless the writer overwrites the word first. An
-uncorrectable reply or header RAM word is reported on every pass.
+words, the header words above 2047. It only runs while the engine is idle,
+and a write-back is dropped if the engine left idle after the sweep's read.
+Under back-to-back requests the sweep waits. Corrected and uncorrectable
+words are reported as single-cycle pulses on ctrl_clk with the memory (0
+request FIFO, 1 reply and header RAMs) and the low 11 bits of the word
+address, so header word n is reported as reply word n. A live word of the
+request FIFO is read once and a dead one is swept, so an error is reported
+once unless the writer overwrites the word first. An uncorrectable reply or
+header RAM word is reported on every pass.
 
 Resets
 ~~~~~~
@@ -3589,9 +3588,9 @@ eth_tx_clk cycles (33 us, against about 5 us for a timed-out access).
 
 Every reply carries a UDP checksum that the engine forms from its voted
 state: the pseudo header, the header and the sum of the operation entries,
-which it keeps for each slot in the header RAM. An upset in the transmitter or in the reply
-RAM's read pipeline spoils the frame after the checksum was formed, so the
-host drops it and repeats. The engine waits at most 4,095 cycles for the
+which it keeps for each slot in the header RAM. An upset in the transmitter
+or in the reply RAM's read pipeline spoils the frame after the checksum was
+formed, so the host drops it and repeats. The engine waits at most 4,095 cycles for the
 transmitter to finish, because an upset in the transmitter's state can lose
 the frame without ever raising ``send_done``. ARP replies carry no checksum
 of their own.
@@ -3739,7 +3738,7 @@ transmit pins carry no unknown value from 1 us later on.
 
 The testbench's model is built from ``regbus_fault_top``, which wraps
 regbus_top and adds DPI functions that flip, read and set every flip-flop
-below regbus_core and flip any word of its two RAMs. ``fault_targets.py``
+below regbus_core and flip any word of its three RAMs. ``fault_targets.py``
 lists them from Verilator's elaborated tree at build time. The model keeps
 the name ``Vregbus_top``, and it is built with ``HOLD_TICK_BITS`` of 12, so a
 slot's hold time is 4.2 ms instead of a second. Every reply must carry a
@@ -3770,6 +3769,10 @@ Test                      What it does
                           its repeat is answered interrupted
 ``fifth-host``            four hosts hold their slots, a fifth is answered
                           busy, and served once a hold time has passed
+``lookup-upset``          one copy of the header RAM's check flipped under
+                          the saved sequence during a repeat's lookup; the
+                          repeat must come from the saved reply, and must run
+                          again when all three copies are flipped
 ``fault-sample``          every 61st flip-flop bit and 24 RAM words of the
                           fault injection below
 ========================  ====================================================
@@ -3784,7 +3787,9 @@ No write may be made that was not asked for, or twice. A reply the host
 takes must be right in every operation marked ok, and no write may be made
 that an operation marked refused or in reset, or a reply marked stale,
 malformed or busy, says was not made. The board must answer the next request
-correctly. The DDR I/O registers around regbus_core are left out, because
+correctly, answer its repeat from the saved reply and the first request as
+stale, without a write. The RAM words upset are the request FIFO's and the
+48 entry words and 44 used header words of the request's slot. The DDR I/O registers around regbus_core are left out, because
 their models mix both kinds of assignment and Verilator cannot write into
 them; an upset there spoils the FCS of the frame.
 

@@ -13,7 +13,7 @@ The run was repeated through `make -C tb/unit/regbus faults` on 6abefda, whose e
 
 ## Saved headers in RAM
 
-With the saved headers moved into a header RAM (`runs/ooc-regbus.md`, Saved headers in RAM) the trial changed. After the next request it now sends that request again, whose saved reply must come back without a second write, and then the first request, which must be answered stale with no write, so both headers are written and read back by the lookup in every trial. The reply RAM words upset are the 48 entry words of the request and the 22 used header words of each bank of its slot, 92 words, which `make -C tb/unit/regbus faults` now upsets 736 times (`+reply_words=736`). The flip-flop part was run in three processes instead of four, with the same targets and arguments, on the RTL of ca78c09 in 4 min 10 s.
+With the saved headers moved into a header RAM (`runs/ooc-regbus.md`, Saved headers in RAM) the trial changed. After the next request it now sends that request again, whose saved reply must come back without a second write, and then the first request, which must be answered stale with no write, so both headers are written and read back by the lookup in every trial. The reply RAM words upset are the 48 entry words of the request and the 22 used header words of each bank of its slot, 92 words, which `make -C tb/unit/regbus faults` now upsets 736 times (`+reply_words=736`). The flip-flop part was run in three processes instead of four, with the same targets and arguments, on the RTL of ca78c09 in 4 min 10 s and again on d208410, whose engine differs only in names and comments, with the same figures in 3 min 20 s.
 
 | Targets | Trials | As without the upset | Caught | Failed |
 |---|---|---|---|---|

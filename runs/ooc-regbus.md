@@ -218,6 +218,8 @@ Synthesized with the hierarchy kept, as in the Area section above (6,569 and 4,9
 | `check_tmr.py` on the run 30 netlist | 14 triplicated registers, 875 bits, 2,625 flip-flops, pass |
 | `make lint` (whole image) | no error |
 | `tb/top/run.sh --tests "config domain_reset" --jobs 3` | 2 passed, 0 failed |
+| `tb/top/run.sh --jobs 3` on d208410, every scenario bringing the image up over the register bus | 22 passed, 0 failed, in about an hour with the build |
+| `make -C tb/unit/regbus lint sim xcheck`, `reset-sweep` and the fault injection on d208410 | the same results as on ca78c09 |
 | `make -C tb/fault list` (whole image) | 232 copy sets, 8,913 protected flip-flop bits, 147 RAM arrays, the header RAM among them |
 
 `lookup-upset` upsets one copy of the header check while the saved sequence passes it during a repeat's lookup, and the repeat must come from the saved reply. The same upset in all three copies must then run the repeat again, and does (two writes), so the test shows each time that it can see an unprotected read. With the voter replaced by copy 0 alone, its first check failed (183 of 184). A copy of the tree whose lookup always read bank 0 failed 55 of 200 checks, and before the testbench padded its replies it crashed on `ctrl reset: first access after`, which read the status of a stale reply's missing operation. With the SECDED correction taken out of `regbus_ecc_read`, 68 of the 736 reply and header RAM upsets failed, 10 of them header words (2094 to 2097, the saved sequence, "next request not answered correctly"). `fault_targets.py` failed on the first build with the header RAM, because it expected two RAMs, and now expects three.

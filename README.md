@@ -97,7 +97,7 @@ What is met and what is open, in short:
 | Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, 149.5 MHz with the header RAM, `runs/ooc-regbus.md`) |
-| Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine; `relock_time` (outside CI, `make top-long`) relocked in 16.4 ms at the design's waits on the per-link receivers (3ba197f) and was not run on the shared engines |
+| Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine, and again with the register bus of d208410 (`runs/ooc-regbus.md`); `relock_time` (outside CI, `make top-long`) relocked in 16.4 ms at the design's waits on the per-link receivers (3ba197f) and was not run on the shared engines |
 | Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation, setup fails on two to five clocks, so the flow stops before packing; netlist 9 placed on four seeds without regions (runs 11a to 11d), routing not finished when the runs were stopped; no run with the floorplan or copy regions placed (runs 10 and 11e to 11h) |
 | 125 MHz on the full device, four seeds | not met (see known issues); hold has no violation on any of the ten routed runs |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |

@@ -249,9 +249,14 @@ A short Icarus run (``make -C tb/unit/regbus xcheck``) holds every input at a
 known value, releases the resets and checks that req, the ECC pulses and the
 transmit pins carry no unknown value from 1 us later on.
 
+``lookup-upset`` flips one copy of the header RAM's check while a repeat's
+lookup reads the saved sequence, and the repeat must still be answered from
+the saved reply. The same flip in all three copies must run it again, which
+shows that the test would see an unprotected read.
+
 The testbench's model is built from ``regbus_fault_top``, which wraps
 regbus_top and adds DPI functions that flip, read and set every flip-flop
-below regbus_core and flip any word of its two RAMs. ``fault_targets.py``
+below regbus_core and flip any word of its three RAMs. ``fault_targets.py``
 lists them from Verilator's elaborated tree at build time. The model keeps
 the name ``Vregbus_top``, and it is built with ``HOLD_TICK_BITS`` of 12, so a
 slot's hold time is 4.2 ms instead of a second. Every reply must carry a
@@ -282,6 +287,10 @@ Test                      What it does
                           its repeat is answered interrupted
 ``fifth-host``            four hosts hold their slots, a fifth is answered
                           busy, and served once a hold time has passed
+``lookup-upset``          one copy of the header RAM's check flipped under
+                          the saved sequence during a repeat's lookup; the
+                          repeat must come from the saved reply, and must run
+                          again when all three copies are flipped
 ``fault-sample``          every 61st flip-flop bit and 24 RAM words of the
                           fault injection below
 ========================  ====================================================
@@ -296,7 +305,9 @@ No write may be made that was not asked for, or twice. A reply the host
 takes must be right in every operation marked ok, and no write may be made
 that an operation marked refused or in reset, or a reply marked stale,
 malformed or busy, says was not made. The board must answer the next request
-correctly. The DDR I/O registers around regbus_core are left out, because
+correctly, answer its repeat from the saved reply and the first request as
+stale, without a write. The RAM words upset are the request FIFO's and the
+48 entry words and 44 used header words of the request's slot. The DDR I/O registers around regbus_core are left out, because
 their models mix both kinds of assignment and Verilator cannot write into
 them; an upset there spoils the FCS of the frame.
 

@@ -2,8 +2,10 @@
 // the header code, answers ARP, and for a register request looks up the client's saved reply:
 // a repeat is answered from it, a stale request gets a stale reply, and anything else is
 // executed one operation at a time, each checked against its own code just before it is sent
-// to the register master. All state is triplicated, the next state being computed from the
-// voted copies. Idle cycles sweep the reply RAM and write back corrected words.
+// to the register master. Control state is triplicated, the next state being computed from the
+// voted copies. The saved headers of the clients live in a header RAM, two banks a slot, and
+// a lookup reads them all through a triplicated SECDED check. Idle cycles sweep the reply and
+// header RAMs and write back corrected words.
 module regbus_engine
   import ztrig_pkg::*;
   import regbus_pkg::*;
@@ -65,7 +67,7 @@ module regbus_engine
   output logic [10:0]           ecc_address
 );
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     E_IDLE,
     E_KIND,
     E_MAC,
@@ -81,6 +83,8 @@ module regbus_engine
     E_DISTANCE,
     E_CLASSIFY,
     E_DECIDE,
+    E_SAVE,
+    E_TAKE,
     E_OP_FETCH,
     E_OP,
     E_CHECK,
@@ -90,6 +94,7 @@ module regbus_engine
     E_WAIT,
     E_STORE,
     E_SETTLE,
+    E_CLOSE,
     E_FINISH,
     E_SUM,
     E_SEND,
@@ -132,10 +137,6 @@ module regbus_engine
     logic                  marked;
     logic                  record_broken;
     record_kind_t          kind;
-    logic [31:0]           client_ip;
-    logic [15:0]           client_port;
-    logic [31:0]           session;
-    logic [31:0]           sequence_number;
     logic [6:0]            op_count;
     logic [11:0]           header_check;
     logic [11:0]           header_code;
@@ -145,8 +146,6 @@ module regbus_engine
     logic [ADDRESS_BITS-1:0] op_words;
     logic                  last_op;
     logic                  op_write;
-    logic [15:0]           op_address;
-    logic [31:0]           op_data;
     logic [11:0]           op_code;
     logic [11:0]           check_head;
     logic [11:0]           check_body;
@@ -158,16 +157,17 @@ module regbus_engine
     logic [7:0]            store_select;
     logic [11:0]           wait_cycles;
     logic                  waited;
-    logic [7:0]            reply_status;
+    logic [2:0]            reply_status;
     logic [6:0]            reply_count;
-    logic [9:0]            udp_length;
+    logic [6:0]            udp_length_high;
     logic [23:0]           entries_sum;
     logic [23:0]           reply_sum;
     logic [4:0]            term;
     logic [15:0]           term_value;
     logic [15:0]           store_word;
     logic                  store_valid;
-    logic [10:0]           store_address;
+    logic                  store_header;
+    logic [11:0]           store_address;
     logic [1:0]            slot;
     logic                  send;
     logic                  hit;
@@ -177,9 +177,6 @@ module regbus_engine
     logic                  same_session;
     logic                  closed_session;
     logic                  hit_done;
-    logic [31:0]           hit_sequence;
-    logic [6:0]            hit_count;
-    logic [23:0]           hit_sum;
     logic                  same_sequence;
     logic                  newer_sequence;
     logic                  is_repeat;
@@ -189,74 +186,75 @@ module regbus_engine
     logic                  response_seen;
     logic                  response_ok;
     logic [38:0]           response_held;
+    logic [6:0]            scan_issue;
+    logic                  scan_reading;
+    logic [3:0]            scan_pending;
+    logic [6:0]            scan_position;
+    logic [21:0]           header_select;
+    logic [6:0]            scan_current;
+    logic [7:0]            scan_expected;
+    logic                  scan_taken;
+    logic [6:0]            scan_word;
+    logic                  scan_equal;
+    logic [7:0]            scan_byte;
+    logic                  scan_error;
+    logic                  client_ok;
+    logic                  session_ok;
+    logic                  previous_ok;
+    logic [SLOTS-1:0]      slot_bad;
   } control_t;
 
   // Saved replies, kept through eth_tx_clk resets so that a repeat is never executed twice.
-  // The reply entries themselves are in the reply RAM. The slot fields are plain arrays
-  // rather than struct members, which Icarus cannot index by a variable.
+  // The flags and hold times are triplicated here. Each slot's header (client, session,
+  // previous session, sequence, count and entry sum) is in the reply RAM, in the bank that
+  // slot_bank names, and a new header is written into the other bank before the slot is
+  // taken, so that the switch is one triplicated write.
   logic [3:0]             tag;
   logic [SLOTS-1:0]       slot_valid;
   logic [SLOTS-1:0]       slot_done;
   logic [SLOTS-1:0]       slot_previous_valid;
-  logic [SLOTS-1:0][31:0] slot_ip;
-  logic [SLOTS-1:0][15:0] slot_port;
-  logic [SLOTS-1:0][31:0] slot_session;
-  logic [SLOTS-1:0][31:0] slot_previous;
-  logic [SLOTS-1:0][31:0] slot_sequence_number;
-  logic [SLOTS-1:0][6:0]  slot_count;
-  logic [SLOTS-1:0][23:0] slot_sum;
+  logic [SLOTS-1:0]       slot_bank;
   logic [SLOTS-1:0][6:0]  slot_hold;
   logic [3:0]             tag_next;
   logic [SLOTS-1:0]       slot_valid_next;
   logic [SLOTS-1:0]       slot_done_next;
   logic [SLOTS-1:0]       slot_previous_valid_next;
-  logic [SLOTS-1:0][31:0] slot_ip_next;
-  logic [SLOTS-1:0][15:0] slot_port_next;
-  logic [SLOTS-1:0][31:0] slot_session_next;
-  logic [SLOTS-1:0][31:0] slot_previous_next;
-  logic [SLOTS-1:0][31:0] slot_sequence_number_next;
-  logic [SLOTS-1:0][6:0]  slot_count_next;
-  logic [SLOTS-1:0][23:0] slot_sum_next;
+  logic [SLOTS-1:0]       slot_bank_next;
   logic [SLOTS-1:0][6:0]  slot_hold_next;
 
-  localparam int SAVED_BITS = 4 + SLOTS * (3 + 32 + 16 + 32 + 32 + 32 + 7 + 24 + 7);
+  localparam int SAVED_BITS = 4 + SLOTS * (4 + 7);
 
   logic [SAVED_BITS-1:0] saved;
   logic [SAVED_BITS-1:0] saved_next;
 
-  assign {tag, slot_valid, slot_done, slot_previous_valid, slot_ip, slot_port, slot_session,
-          slot_previous, slot_sequence_number, slot_count, slot_sum, slot_hold} = saved;
+  assign {tag, slot_valid, slot_done, slot_previous_valid, slot_bank, slot_hold} = saved;
   assign saved_next = {tag_next, slot_valid_next, slot_done_next, slot_previous_valid_next,
-                       slot_ip_next, slot_port_next, slot_session_next, slot_previous_next,
-                       slot_sequence_number_next, slot_count_next, slot_sum_next, slot_hold_next};
-
-  // Lookup of every slot, the first of its stages. The client IP, port, session and previous
-  // session are compared a byte at a time, and the bytes are joined in the next stage.
-  logic [SLOTS-1:0][13:0] bytes_equal;
-  logic [SLOTS-1:0][13:0] bytes_equal_next;
-  logic [SLOTS-1:0]      client_match;
-  logic [SLOTS-1:0]      session_match;
-  logic [SLOTS-1:0]      previous_match;
+                       slot_bank_next, slot_hold_next};
 
   control_t now;
   control_t next;
 
-  // Generated per slot and byte, because Icarus takes no part select behind a variable index.
-  for (genvar k = 0; k < SLOTS; k++) begin : g_lookup
-    assign client_match[k] = slot_valid[k] && &bytes_equal[k][5:0];
-    assign session_match[k] = &bytes_equal[k][9:6];
-    assign previous_match[k] = slot_previous_valid[k] && &bytes_equal[k][13:10];
+  // Fields held between the loads of one request. Their copies hold by the flip-flop enable
+  // instead of taking the vote back, which saves a LUT a bit, so an upset copy is outvoted
+  // until the field is loaded again. Every field is loaded before any use in each request.
+  logic [31:0] client_ip;
+  logic [15:0] client_port;
+  logic [31:0] session;
+  logic [31:0] sequence_number;
+  logic [15:0] op_address;
+  logic [31:0] op_data;
+  logic [31:0] hit_sequence;
+  logic [31:0] carry;
 
-    for (genvar b = 0; b < 4; b++) begin : g_byte
-      assign bytes_equal_next[k][b] = slot_ip[k][8 * b +: 8] == now.client_ip[8 * b +: 8];
-      assign bytes_equal_next[k][6 + b] = slot_session[k][8 * b +: 8] == now.session[8 * b +: 8];
-      assign bytes_equal_next[k][10 + b] = slot_previous[k][8 * b +: 8] == now.session[8 * b +: 8];
-    end
+  // plain copies of the lookup's slot fields, which Icarus cannot index inside the structure
+  logic [1:0]       scan_slot;
+  logic [SLOTS-1:0] slot_bad;
+  logic [SLOTS-1:0] slot_bad_next;
+  logic             scan_slot_good;
 
-    for (genvar b = 0; b < 2; b++) begin : g_port
-      assign bytes_equal_next[k][4 + b] = slot_port[k][8 * b +: 8] == now.client_port[8 * b +: 8];
-    end
-  end
+  assign scan_slot = now.scan_word[6:5];
+  assign slot_bad = now.slot_bad;
+  assign scan_slot_good = slot_valid[scan_slot] && !slot_bad[scan_slot];
 
   // full hold times, the last field
   localparam logic [SAVED_BITS-1:0] SAVED_START = {{(SAVED_BITS - 7 * SLOTS){1'b0}}, {SLOTS{HOLD_FULL}}};
@@ -289,16 +287,6 @@ module regbus_engine
   );
 
   tmr_load_register #(
-    .WIDTH(14 * SLOTS),
-    .RESET_VALUE('0)
-  ) u_lookup (
-    .clk(eth_tx_clk),
-    .rst(eth_tx_rst),
-    .write_data(bytes_equal_next),
-    .voted(bytes_equal)
-  );
-
-  tmr_load_register #(
     .WIDTH(SAVED_BITS),
     .RESET_VALUE(SAVED_START)
   ) u_saved (
@@ -321,61 +309,100 @@ module regbus_engine
       hold_tick <= hold_prescale == '1;
     end
 
-  // reply RAM, one byte per SECDED word, {slot, operation, byte}, read in
-  // four cycles like the request FIFO
+  // Reply and header RAMs, one byte per SECDED word, each read in four cycles like the request
+  // FIFO. The entries are at {slot, operation, byte} and the headers at {slot, bank, offset}.
+  // The sweep and the stores address both RAMs as one space of 2,304 words, with the headers
+  // above 2047.
+  localparam logic [11:0] LAST_WORD = 12'(2048 + 256 - 1);
+
   logic [17:0]    reply_storage [2048];
+  logic [17:0]    header_storage [256];
 
   // An EBR starts at zero, which is a valid codeword, and so does the model of it.
-  initial
+  initial begin
     for (int word = 0; word < 2048; word++)
       reply_storage[word] = '0;
+    for (int word = 0; word < 256; word++)
+      header_storage[word] = '0;
+  end
 
   logic           store_write;
   logic [63:0]    store_entry;
   logic [15:0]    store_pair;
   logic [7:0]     store_lanes;
   logic           sweep_write;
-  logic [10:0]    sweep_address;
+  logic [11:0]    sweep_address;
   logic [11:0]    sweep_value;
   logic           take;
-  logic           ram_write;
-  logic [10:0]    ram_write_address;
-  logic [17:0]    ram_write_word;
-  logic [10:0]    ram_read_address;
-  logic [17:0]    ram_raw;
+  logic           write_header;
+  logic [11:0]    write_address;
+  logic [17:0]    write_word;
+  logic [10:0]    reply_read_address;
+  logic [7:0]     header_read_address;
+  logic [17:0]    reply_raw;
+  logic [17:0]    header_raw;
+  logic [11:0]    reply_data;
+  logic           reply_corrected;
+  logic           reply_uncorrectable;
+  logic [11:0]    header_data;
+  logic           header_corrected;
+  logic           header_uncorrectable;
   logic [11:0]    ram_data;
   logic           ram_corrected;
   logic           ram_uncorrectable;
 
   always_comb begin
-    ram_write = store_write || sweep_write;
-    ram_write_address = store_write ? now.store_address : sweep_address;
-    ram_write_word = store_write ? secded_encode({4'd0, now.store_word[15:8] | now.store_word[7:0]})
-                                 : secded_encode(sweep_value);
-    ram_read_address = now.state[E_SEND_WAIT] ? reply_address : sweep_address;
+    write_address = store_write ? now.store_address : sweep_address;
+    write_header = write_address[11];
+    write_word = store_write ? secded_encode({4'd0, now.store_word[15:8] | now.store_word[7:0]})
+                             : secded_encode(sweep_value);
+    reply_read_address = now.state[E_SEND_WAIT] ? reply_address : sweep_address[10:0];
+    header_read_address = now.scan_reading ? {now.scan_issue[6:5], slot_bank[now.scan_issue[6:5]],
+                                              now.scan_issue[4:0]}
+                                           : sweep_address[7:0];
   end
 
   always_ff @(posedge eth_tx_clk) begin
-    if (ram_write)
-      reply_storage[ram_write_address] <= ram_write_word;
-    ram_raw <= reply_storage[ram_read_address];
+    if ((store_write || sweep_write) && !write_header)
+      reply_storage[write_address[10:0]] <= write_word;
+    if ((store_write || sweep_write) && write_header)
+      header_storage[write_address[7:0]] <= write_word;
+    reply_raw <= reply_storage[reply_read_address];
+    header_raw <= header_storage[header_read_address];
   end
 
   regbus_ecc_read u_reply_check (
     .clk(eth_tx_clk),
-    .word(ram_raw),
-    .data(ram_data),
-    .corrected(ram_corrected),
-    .uncorrectable(ram_uncorrectable)
+    .word(reply_raw),
+    .data(reply_data),
+    .corrected(reply_corrected),
+    .uncorrectable(reply_uncorrectable)
   );
 
-  assign reply_byte = ram_data[7:0];
+  // The lookup decides on what it reads, so the check after the header EBR is triplicated. An
+  // upset in the EBR's own register is a single bit, which SECDED corrects.
+  regbus_ecc_vote u_header_check (
+    .clk(eth_tx_clk),
+    .word(header_raw),
+    .data(header_data),
+    .corrected(header_corrected),
+    .uncorrectable(header_uncorrectable)
+  );
+
+  assign reply_byte = reply_data[7:0];
+
+  // the sweep's word, from the RAM it reads
+  always_comb
+    if (sweep_address[11])
+      {ram_data, ram_corrected, ram_uncorrectable} = {header_data, header_corrected, header_uncorrectable};
+    else
+      {ram_data, ram_corrected, ram_uncorrectable} = {reply_data, reply_corrected, reply_uncorrectable};
 
   // Entry bytes are picked here and written a cycle later from the registered word that
   // also feeds the sum, so the write never comes straight from the state decode.
   always_comb begin
     store_write = now.store_valid;
-    store_entry = {6'd0, now.op_write, !now.op_write, 5'd0, now.op_status, now.op_address, now.op_data};
+    store_entry = {6'd0, now.op_write, !now.op_write, 5'd0, now.op_status, op_address, op_data};
     store_pair = '0;
     store_lanes = now.store_select;
     for (int k = 0; k < 8; k++)
@@ -391,7 +418,7 @@ module regbus_engine
 
   assign command_tag = tag + 4'd1;
   assign command_valid = now.state[E_ISSUE] && now.ctrl_alive;
-  assign command_data = {command_tag, now.command_parity, now.op_write, now.op_address, now.op_data};
+  assign command_data = {command_tag, now.command_parity, now.op_write, op_address, op_data};
   assign response_ready = 1'b1;
   assign response_current = now.response_held[38:35] == tag;
 
@@ -412,17 +439,17 @@ module regbus_engine
     case (now.term)
       5'd0: sum_term = board_ip[31:16];
       5'd1: sum_term = board_ip[15:0];
-      5'd2: sum_term = now.client_ip[31:16];
-      5'd3: sum_term = now.client_ip[15:0];
+      5'd2: sum_term = client_ip[31:16];
+      5'd3: sum_term = client_ip[15:0];
       5'd4: sum_term = FIXED_SUM;
-      5'd5: sum_term = {6'd0, now.udp_length};
-      5'd6: sum_term = {6'd0, now.udp_length};
-      5'd7: sum_term = now.client_port;
-      5'd8: sum_term = now.session[31:16];
-      5'd9: sum_term = now.session[15:0];
-      5'd10: sum_term = now.sequence_number[31:16];
-      5'd11: sum_term = now.sequence_number[15:0];
-      5'd12: sum_term = {1'b0, now.reply_count, now.reply_status};
+      5'd5: sum_term = {6'd0, now.udp_length_high, 3'd0};
+      5'd6: sum_term = {6'd0, now.udp_length_high, 3'd0};
+      5'd7: sum_term = client_port;
+      5'd8: sum_term = session[31:16];
+      5'd9: sum_term = session[15:0];
+      5'd10: sum_term = sequence_number[31:16];
+      5'd11: sum_term = sequence_number[15:0];
+      5'd12: sum_term = {1'b0, now.reply_count, 5'd0, now.reply_status};
       5'd13: sum_term = now.entries_sum[15:0];
       5'd14: sum_term = {8'd0, now.entries_sum[23:16]};
       default: sum_term = 16'd0;
@@ -433,6 +460,130 @@ module regbus_engine
   // one cycle after they are taken, and every word taken is compared with the check, which
   // is complete when the code word comes.
   assign take = now.fetch_pending[3];
+
+  logic ip_load;
+  logic port_load;
+  logic key_load;
+  logic op_shift;
+  logic data_load;
+  logic [31:0] data_next;
+  logic sequence_load;
+  logic carry_load;
+
+  always_comb begin
+    ip_load = take && now.state[E_IP];
+    port_load = take && now.state[E_PORT];
+    key_load = take && now.state[E_KEY];
+    op_shift = take && now.state[E_OP];
+
+    // A read's data register carries its result from the check on, zero unless a response
+    // brings one, and its command carries zero data.
+    data_load = op_shift || (!now.op_write && (now.state[E_CHECK]
+                || (now.state[E_WAIT] && now.response_seen && now.response_ok && response_current)));
+    data_next = op_shift ? {op_data[23:0], now.op_code[7:0]}
+                : now.state[E_WAIT] ? now.response_held[31:0] : '0;
+
+    // From the client's slot the lookup keeps its sequence, and its session or, when that
+    // matches, its previous session, to carry into the next header.
+    sequence_load = now.scan_taken && now.client_ok && scan_slot_good
+                    && now.scan_word[4:0] >= 5'd14 && now.scan_word[4:0] <= 5'd17;
+    carry_load = now.scan_taken && now.client_ok && scan_slot_good
+                 && ((now.scan_word[4:0] >= 5'd6 && now.scan_word[4:0] <= 5'd9)
+                     || (now.scan_word[4:0] >= 5'd10 && now.scan_word[4:0] <= 5'd13 && now.session_ok));
+  end
+
+  tmr_sample_register #(.WIDTH(32)) u_client_ip (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(ip_load),
+    .write_data({client_ip[23:0], frame_word[7:0]}),
+    .voted(client_ip)
+  );
+
+  tmr_sample_register #(.WIDTH(16)) u_client_port (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(port_load),
+    .write_data({client_port[7:0], frame_word[7:0]}),
+    .voted(client_port)
+  );
+
+  tmr_sample_register #(.WIDTH(64)) u_key (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(key_load),
+    .write_data({session[23:0], sequence_number, frame_word[7:0]}),
+    .voted({session, sequence_number})
+  );
+
+  tmr_sample_register #(.WIDTH(16)) u_op_address (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(op_shift),
+    .write_data({op_address[7:0], op_data[31:24]}),
+    .voted(op_address)
+  );
+
+  tmr_sample_register #(.WIDTH(32)) u_op_data (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(data_load),
+    .write_data(data_next),
+    .voted(op_data)
+  );
+
+  tmr_sample_register #(.WIDTH(32)) u_hit_sequence (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(sequence_load),
+    .write_data({hit_sequence[23:0], now.scan_byte}),
+    .voted(hit_sequence)
+  );
+
+  tmr_sample_register #(.WIDTH(32)) u_carry (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .sample(carry_load),
+    .write_data({carry[23:0], now.scan_byte}),
+    .voted(carry)
+  );
+
+  // Header bytes by offset, for the lookup compare and for the header writes, picked by a
+  // one-hot copy of the offset so that the pick is an AND-OR of a few levels. The previous
+  // session is compared with the request's session and written from the carried one.
+  logic [21:0][7:0] header_bytes;
+  logic [21:0]      header_select;
+  logic [7:0]       header_byte;
+
+  assign header_select = now.header_select;
+
+  always_comb begin
+    header_bytes[0] = client_ip[31:24];
+    header_bytes[1] = client_ip[23:16];
+    header_bytes[2] = client_ip[15:8];
+    header_bytes[3] = client_ip[7:0];
+    header_bytes[4] = client_port[15:8];
+    header_bytes[5] = client_port[7:0];
+    header_bytes[6] = session[31:24];
+    header_bytes[7] = session[23:16];
+    header_bytes[8] = session[15:8];
+    header_bytes[9] = session[7:0];
+    header_bytes[10] = now.state[E_SAVE] ? carry[31:24] : session[31:24];
+    header_bytes[11] = now.state[E_SAVE] ? carry[23:16] : session[23:16];
+    header_bytes[12] = now.state[E_SAVE] ? carry[15:8] : session[15:8];
+    header_bytes[13] = now.state[E_SAVE] ? carry[7:0] : session[7:0];
+    header_bytes[14] = sequence_number[31:24];
+    header_bytes[15] = sequence_number[23:16];
+    header_bytes[16] = sequence_number[15:8];
+    header_bytes[17] = sequence_number[7:0];
+    header_bytes[18] = {1'b0, now.op_count};
+    header_bytes[19] = now.entries_sum[23:16];
+    header_bytes[20] = now.entries_sum[15:8];
+    header_bytes[21] = now.entries_sum[7:0];
+    header_byte = '0;
+    for (int k = 0; k < 22; k++)
+      header_byte |= header_bytes[k] & {8{header_select[k]}};
+  end
 
   // One enable a slot for the decision, so that it does not decode the slot number. They are
   // formed from the registered classification and act a cycle after the decision, still long
@@ -446,15 +597,17 @@ module regbus_engine
   logic [SLOTS-1:0] finish_enable;
   logic [SLOTS-1:0] slot_finish;
 
-  // The enables last one cycle, the one after the decision or after the settling state.
+  // The enables last one cycle, the one after the decision, the take or the finish. A slot is
+  // taken only once its new header is in the RAM, and marked done once its count and sum are.
   tmr_load_register #(
     .WIDTH(3 * SLOTS),
     .RESET_VALUE('0)
   ) u_decide (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .write_data({now.state[E_DECIDE] ? slot_take : '0, now.state[E_DECIDE] ? slot_touch : '0,
-                 now.state[E_SETTLE] ? slot_finish : '0}),
+    .write_data({now.state[E_TAKE] ? slot_take : '0,
+                 now.state[E_TAKE] || (now.state[E_DECIDE] && !executes) ? slot_touch : '0,
+                 now.state[E_FINISH] ? slot_finish : '0}),
     .voted({take_enable, touch_enable, finish_enable})
   );
 
@@ -478,14 +631,13 @@ module regbus_engine
                          & {now.header_code, 2'd0, now.op_index[5:0], 6'd0, now.op_write,
                             !now.op_write, 56'd0});
       body_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
-                         & {36'd0, now.op_address, now.op_data});
+                         & {36'd0, op_address, op_data});
     end
 
   always_comb begin
     next = now;
-    {tag_next, slot_valid_next, slot_done_next, slot_previous_valid_next, slot_ip_next,
-     slot_port_next, slot_session_next, slot_previous_next, slot_sequence_number_next,
-     slot_count_next, slot_sum_next, slot_hold_next} = saved;
+    {tag_next, slot_valid_next, slot_done_next, slot_previous_valid_next, slot_bank_next,
+     slot_hold_next} = saved;
     next.send = 1'b0;
     next.ctrl_alive = command_peer_alive && response_peer_alive;
 
@@ -502,15 +654,8 @@ module regbus_engine
       next.taken = frame_word[7:0];
       next.nibble = frame_word[11:8];
       next.header_match = frame_word == now.header_check;
-      if (now.state[E_IP])
-        next.client_ip = {now.client_ip[23:0], frame_word[7:0]};
-      if (now.state[E_PORT])
-        next.client_port = {now.client_port[7:0], frame_word[7:0]};
-      if (now.state[E_KEY])
-        {next.session, next.sequence_number} = {now.session[23:0], now.sequence_number, frame_word[7:0]};
       if (now.state[E_OP])
-        {next.op_address, next.op_data, next.op_code[7:0]} = {now.op_address[7:0], now.op_data,
-                                                               now.op_code[7:0], frame_word[7:0]};
+        next.op_code[7:0] = frame_word[7:0];
       if (now.take_left == 4'd7)
         next.marked = frame_word[8];
       next.take_left = now.take_left - 4'd1;
@@ -524,15 +669,10 @@ module regbus_engine
     next.waited = (now.state[E_WAIT] || now.state[E_SEND_WAIT]) && now.wait_cycles == 12'(WAIT_LIMIT - 1);
     next.last_op = now.op_index + 7'd1 == now.op_count;
     next.op_words = {now.op_count, 3'd0} - {3'd0, now.op_count};
-    next.udp_length = 10'd24 + {now.reply_count, 3'd0};
+    next.udp_length_high = 7'd3 + now.reply_count;
 
-    // lookup: every slot, the client's slot, its saved sequence, the distance
-    next.hit = client_match != '0;
-    next.hit_slot = '0;
-    for (int k = 0; k < SLOTS; k++)
-      if (client_match[k])
-        next.hit_slot = 2'(k);
-    // A new client takes a free slot, or else one whose hold time has run out.
+    // A new client takes a free slot, or else one whose hold time has run out. A slot whose
+    // header did not read back is free as well.
     next.free = 1'b0;
     next.free_slot = '0;
     for (int k = SLOTS - 1; k >= 0; k--)
@@ -541,26 +681,82 @@ module regbus_engine
         next.free_slot = 2'(k);
       end
     for (int k = SLOTS - 1; k >= 0; k--)
-      if (!slot_valid[k]) begin
+      if (!slot_valid[k] || slot_bad[k]) begin
         next.free = 1'b1;
         next.free_slot = 2'(k);
       end
-    next.same_session = session_match[now.hit_slot];
-    next.closed_session = previous_match[now.hit_slot];
     next.hit_done = slot_done[now.hit_slot];
-    next.hit_sequence = slot_sequence_number[now.hit_slot];
-    next.hit_count = slot_count[now.hit_slot];
-    next.hit_sum = slot_sum[now.hit_slot];
-    next.same_sequence = now.hit_sequence == now.sequence_number;
-    next.newer_sequence = 1'(32'(now.hit_sequence - now.sequence_number) >> 31);
+    next.same_sequence = hit_sequence == sequence_number;
+    next.newer_sequence = 1'(32'(hit_sequence - sequence_number) >> 31);
 
     // Checksum terms and reply entries are registered before they are summed.
     next.term_value = sum_term;
-    next.store_word = {store_pair[7:0], store_pair[15:8]};
-    next.store_valid = now.state[E_STORE];
-    next.store_address = {now.slot, now.op_index[5:0], now.store_byte};
-    if (now.store_valid)
+    if (now.state[E_SAVE] || now.state[E_CLOSE]) begin
+      next.store_word = {8'd0, header_byte};
+      next.store_valid = 1'b1;
+      next.store_header = 1'b1;
+      next.store_address = {4'b1000, now.slot, slot_bank[now.slot] ^ now.state[E_SAVE],
+                            now.scan_position[4:0]};
+    end else begin
+      next.store_word = {store_pair[7:0], store_pair[15:8]};
+      next.store_valid = now.state[E_STORE];
+      next.store_header = 1'b0;
+      next.store_address = {1'b0, now.slot, now.op_index[5:0], now.store_byte};
+    end
+    if (now.store_valid && !now.store_header)
       next.entries_sum = now.entries_sum + 24'(now.store_word);
+
+    // Header lookup. The current bank of every slot is read, one word a cycle, and each word
+    // is compared with the request a cycle after it arrives, its offset registered with it.
+    next.scan_pending = {now.scan_pending[2:0], now.scan_reading};
+    if (now.scan_reading) begin
+      next.scan_issue = now.scan_issue + 7'd1;
+      if (now.scan_issue == 7'd127)
+        next.scan_reading = 1'b0;
+    end
+    if (now.scan_pending[2] || now.state[E_SAVE] || now.state[E_CLOSE]) begin
+      next.scan_position = now.scan_position + 7'd1;
+      next.header_select = {now.header_select[20:0], now.scan_position[4:0] == 5'd31};
+    end
+    next.scan_current = now.scan_position;
+    next.scan_expected = header_byte;
+    next.scan_taken = now.scan_pending[3];
+    next.scan_word = now.scan_current;
+    next.scan_equal = header_data[7:0] == now.scan_expected;
+    next.scan_byte = header_data[7:0];
+    next.scan_error = header_uncorrectable;
+
+    slot_bad_next = slot_bad;
+    if (now.scan_taken) begin
+      unique case (now.scan_word[4:0])
+        5'd0: next.client_ok = now.scan_equal;
+        5'd1, 5'd2, 5'd3, 5'd4, 5'd5: next.client_ok = now.client_ok && now.scan_equal;
+        5'd6: next.session_ok = now.scan_equal;
+        5'd7, 5'd8, 5'd9: next.session_ok = now.session_ok && now.scan_equal;
+        5'd10: next.previous_ok = now.scan_equal;
+        5'd11, 5'd12, 5'd13: next.previous_ok = now.previous_ok && now.scan_equal;
+        default: ;
+      endcase
+
+      // the saved count and sum of the client's slot, straight into the reply registers
+      if (now.client_ok && scan_slot_good)
+        unique case (now.scan_word[4:0])
+          5'd18: next.reply_count = now.scan_byte[6:0];
+          5'd19, 5'd20, 5'd21: next.entries_sum = {now.entries_sum[15:0], now.scan_byte};
+          default: ;
+        endcase
+
+      if (now.scan_error && now.scan_word[4:0] < 5'd22 && slot_valid[scan_slot])
+        slot_bad_next[scan_slot] = 1'b1;
+
+      if (now.scan_word[4:0] == 5'd31 && scan_slot_good && now.client_ok) begin
+        next.hit = 1'b1;
+        next.hit_slot = scan_slot;
+        next.same_session = now.session_ok;
+        next.closed_session = slot_previous_valid[scan_slot] && now.previous_ok;
+      end
+    end
+    next.slot_bad = slot_bad_next;
 
     // Responses are taken every cycle and looked at one cycle later. The parity is checked as
     // they are taken, so only its result is kept.
@@ -571,7 +767,7 @@ module regbus_engine
     next.check_head = head_parity;
     next.check_body = body_parity;
     next.code_match = (now.check_head ^ now.check_body) == now.op_code;
-    next.command_parity = ^{command_tag, now.op_write, now.op_address, now.op_data};
+    next.command_parity = ^{command_tag, now.op_write, op_address, op_data};
 
     // hold time
     if (hold_tick)
@@ -586,22 +782,14 @@ module regbus_engine
       if (take_enable[k]) begin
         slot_valid_next[k] = 1'b1;
         slot_done_next[k] = 1'b0;
-        slot_ip_next[k] = now.client_ip;
-        slot_port_next[k] = now.client_port;
-        slot_session_next[k] = now.session;
-        slot_sequence_number_next[k] = now.sequence_number;
-        if (!now.hit) begin
+        slot_bank_next[k] = !slot_bank[k];
+        if (!now.hit)
           slot_previous_valid_next[k] = 1'b0;
-        end else if (!now.same_session) begin
+        else if (!now.same_session)
           slot_previous_valid_next[k] = 1'b1;
-          slot_previous_next[k] = slot_session[k];
-        end
       end
-      if (finish_enable[k]) begin
+      if (finish_enable[k])
         slot_done_next[k] = 1'b1;
-        slot_count_next[k] = now.op_count;
-        slot_sum_next[k] = now.entries_sum;
-      end
     end
 
     unique case (1'b1)
@@ -652,7 +840,7 @@ module regbus_engine
       now.state[E_ARP_CODE]:
         if (now.fetched) begin
           next.record_end = now.fetch_pointer;
-          next.reply_status = PACKET_EXECUTED;
+          next.reply_status = 3'(PACKET_EXECUTED);
           next.reply_count = '0;
           if (now.record_broken || !now.header_match)
             next.state = to(E_ABANDON);
@@ -689,7 +877,7 @@ module regbus_engine
           next.header_code = {now.nibble, now.taken};
           next.record_end = now.kind == K_MALFORMED ? now.fetch_pointer
                             : now.fetch_pointer + (ADDRESS_BITS + 1)'(now.op_words);
-          next.reply_status = PACKET_MALFORMED;
+          next.reply_status = 3'(PACKET_MALFORMED);
           next.reply_count = '0;
           next.entries_sum = '0;
           next.reply_sum = '0;
@@ -702,12 +890,21 @@ module regbus_engine
             next.state = to(E_LOOKUP);
         end
 
-      now.state[E_LOOKUP]:
+      now.state[E_LOOKUP]: begin
+        next.scan_issue = '0;
+        next.scan_reading = 1'b1;
+        next.scan_position = '0;
+        next.header_select = 22'd1;
+        next.slot_bad = '0;
+        next.hit = 1'b0;
+        next.hit_slot = '0;
         next.state = to(E_MATCH);
+      end
 
-      // the lookup registers settle one stage per state
+      // the last word of the lookup, then the registers after it settle one stage per state
       now.state[E_MATCH]:
-        next.state = to(E_SELECT);
+        if (now.scan_taken && now.scan_word == 7'd127)
+          next.state = to(E_SELECT);
 
       now.state[E_SELECT]:
         next.state = to(E_DISTANCE);
@@ -725,35 +922,47 @@ module regbus_engine
         next.state = to(E_DECIDE);
       end
 
+      // The lookup left the saved count and sum in the reply registers, kept only for a repeat.
       now.state[E_DECIDE]: begin
         next.reply_sum = '0;
         next.term = '0;
-        next.entries_sum = '0;
-        next.reply_count = '0;
+        if (!(now.is_repeat && now.hit_done)) begin
+          next.entries_sum = '0;
+          next.reply_count = '0;
+        end
         if (now.is_repeat) begin
           next.slot = now.take_slot;
           next.state = to(E_SUM);
-          if (now.hit_done) begin
-            next.reply_status = PACKET_EXECUTED;
-            next.reply_count = now.hit_count;
-            next.entries_sum = now.hit_sum;
-          end else begin
-            next.reply_status = PACKET_INTERRUPTED;
-          end
+          if (now.hit_done)
+            next.reply_status = 3'(PACKET_EXECUTED);
+          else
+            next.reply_status = 3'(PACKET_INTERRUPTED);
         end else if (now.is_stale) begin
-          next.reply_status = PACKET_STALE;
+          next.reply_status = 3'(PACKET_STALE);
           next.state = to(E_SUM);
         end else if (now.is_busy) begin
-          next.reply_status = PACKET_BUSY;
+          next.reply_status = 3'(PACKET_BUSY);
           next.state = to(E_SUM);
         end else begin
           next.slot = now.take_slot;
           next.op_index = '0;
           next.refused = 1'b0;
-          next.issue_left = 4'd7;
-          next.take_left = 4'd7;
-          next.state = to(E_OP);
+          next.scan_position = '0;
+          next.header_select = 22'd1;
+          next.state = to(E_SAVE);
         end
+      end
+
+      // The new header goes into the slot's other bank, offsets 0 to 17, and the slot is
+      // switched to it in the cycle after the take, once the last byte is written.
+      now.state[E_SAVE]:
+        if (now.scan_position[4:0] == 5'd17)
+          next.state = to(E_TAKE);
+
+      now.state[E_TAKE]: begin
+        next.issue_left = 4'd7;
+        next.take_left = 4'd7;
+        next.state = to(E_OP);
       end
 
       now.state[E_OP_FETCH]: begin
@@ -774,14 +983,9 @@ module regbus_engine
             next.state = to(E_CHECK);
         end
 
-      // The code is formed, then compared, a cycle each. A read's data register carries its
-      // result from here on, zero unless a response brings one, and its command carries zero
-      // data.
-      now.state[E_CHECK]: begin
-        if (!now.op_write)
-          next.op_data = '0;
+      // the code is formed, then compared, a cycle each
+      now.state[E_CHECK]:
         next.state = to(E_COMPARE);
-      end
 
       now.state[E_COMPARE]:
         next.state = to(E_VERIFY);
@@ -819,8 +1023,6 @@ module regbus_engine
           next.state = to(E_STORE);
         end else if (now.response_seen && response_current) begin
           next.op_status = now.response_held[34:32];
-          if (!now.op_write)
-            next.op_data = now.response_held[31:0];
           next.state = to(E_STORE);
         end else if (!now.ctrl_alive || now.waited) begin
           next.op_status = OP_ABORTED;
@@ -841,11 +1043,19 @@ module regbus_engine
       end
 
       // the last entry word reaches the sum
-      now.state[E_SETTLE]:
-        next.state = to(E_FINISH);
+      now.state[E_SETTLE]: begin
+        next.scan_position = 7'd18;
+        next.header_select = 22'd1 << 18;
+        next.state = to(E_CLOSE);
+      end
+
+      // count and sum at offsets 18 to 21 of the slot's bank, before it is marked done
+      now.state[E_CLOSE]:
+        if (now.scan_position[4:0] == 5'd21)
+          next.state = to(E_FINISH);
 
       now.state[E_FINISH]: begin
-        next.reply_status = PACKET_EXECUTED;
+        next.reply_status = 3'(PACKET_EXECUTED);
         next.reply_count = now.op_count;
         next.state = to(E_SUM);
       end
@@ -911,13 +1121,13 @@ module regbus_engine
   always_comb begin
     send_arp = now.kind == K_ARP;
     send_mac = client_mac;
-    send_ip = now.client_ip;
-    send_port = now.client_port;
-    send_session = now.session;
-    send_sequence = now.sequence_number;
+    send_ip = client_ip;
+    send_port = client_port;
+    send_session = session;
+    send_sequence = sequence_number;
     send_slot = now.slot;
     send_count = now.reply_count;
-    send_status = now.reply_status;
+    send_status = {5'd0, now.reply_status};
     send_checksum = now.reply_sum;
   end
 
@@ -947,7 +1157,7 @@ module regbus_engine
     logic        quiet;
     logic [7:0]  prescale;
     logic        write;
-    logic [10:0] address;
+    logic [11:0] address;
     logic [11:0] value;
   } reply_sweep_t;
 
@@ -991,7 +1201,7 @@ module regbus_engine
       end
       default: begin
         sweep_next.stage = '0;
-        sweep_next.address = sweep.address + 11'd1;
+        sweep_next.address = sweep.address == LAST_WORD ? '0 : sweep.address + 12'd1;
       end
     endcase
   end
@@ -1005,7 +1215,7 @@ module regbus_engine
         ecc_corrected <= ram_corrected;
         ecc_uncorrectable <= ram_uncorrectable;
         ecc_ram <= 1'b1;
-        ecc_address <= sweep.address;
+        ecc_address <= sweep.address[10:0];
       end
 
       // request FIFO events, from the engine's reads or from its own sweep

@@ -29,10 +29,23 @@ cells=$(yosys-config --datdir)/ecp5
 [ -f "$cells/common_sim.vh" ] && [ -f "$cells/ccu2c_sim.vh" ] || fail "no ECP5 cell models in $cells"
 
 # The netlist has the lock waits of the testbench's instance, read from its parameter list.
-parameters=$(sed -n '/^  ztrig_top #(/,/) dut (/p' tb/top/ztrig_tb.sv | grep -v TABLE_DIR |
-  sed -n 's/^ *\.\([A-Z_]*\) *(\([0-9]*\)).*/\1=\2/p' | tr '\n' ' ')
+# A value may name one of the testbench's localparams, and anything else stops the run, because a
+# parameter dropped here would leave the design's value in the netlist.
+parameters=""
+while read -r name value; do
+  case $value in
+    [0-9]*) ;;
+    *) value=$(sed -n "s/^ *localparam int $value = \([0-9]*\);.*/\1/p" tb/top/ztrig_tb.sv) ;;
+  esac
+  [[ $value =~ ^[0-9]+$ ]] || fail "cannot read the value of $name in the ztrig_top instance of tb/top/ztrig_tb.sv"
+  parameters+="$name=$value "
+done < <(sed -n '/^  ztrig_top #(/,/) dut (/p' tb/top/ztrig_tb.sv | grep '^ *\.' | grep -v TABLE_DIR |
+  sed 's/^ *\.\([A-Za-z_]*\) *(\([A-Za-z0-9_]*\)),\{0,1\} *$/\1 \2/')
 [ -n "$parameters" ] || fail "no parameters of ztrig_top found in tb/top/ztrig_tb.sv"
 slang_parameters=$(for setting in $parameters; do printf -- '-G %s ' "$setting"; done)
+
+# signals of the design that the testbench probes, brought out by the wrapper
+probes=$(grep -o 'dut\.[a-z_]*' tb/top/ztrig_tb.sv | sed 's/^dut\.//' | sort -u | tr '\n' ' ')
 
 # synthesis by the flow's own script
 start=$(date +%s)
@@ -45,7 +58,8 @@ echo "synthesis: $(( $(date +%s) - start )) s"
 # netlist as Verilog, with a wrapper that takes the testbench's parameters
 yosys -q -p "read_json $out/synth/ztrig_top.json; delete t:\$scopeinfo; rename ztrig_top ztrig_netlist;
   write_verilog -noattr $out/ztrig_netlist.v" >"$out/convert.log" 2>&1 || fail "write_verilog, see $out/convert.log"
-python3 tb/netlist/wrapper.py "$out/synth/ztrig_top.json" ztrig_netlist "$parameters" "$out/ztrig_top_wrapper.v" ||
+python3 tb/netlist/wrapper.py "$out/synth/ztrig_top.json" ztrig_netlist "$parameters" "$probes" \
+  "$out/ztrig_top_wrapper.v" ||
   fail "wrapper"
 
 # the testbench, with the primitive models and the ECP5 cell models in place of the design

@@ -3,25 +3,23 @@
 
 The netlist has no parameters, so the wrapper takes those the testbench sets and
 stops the run when one differs from the value the netlist was synthesized with.
-It also brings out the clocks the testbench probes inside the design.
+It also brings out the signals the testbench probes inside the design.
 
-    wrapper.py NETLIST.json NETLIST_MODULE 'NAME=VALUE ...' OUTPUT.v
+    wrapper.py NETLIST.json NETLIST_MODULE 'NAME=VALUE ...' 'PROBED ...' OUTPUT.v
 """
 
 import json
 import sys
 
-PROBED = ["core_clk", "sclk_tx"]
-
-
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) != 6:
         sys.exit(__doc__)
-    netlist, module, settings, output = sys.argv[1:]
+    netlist, module, settings, probed, output = sys.argv[1:]
+    probed = probed.split()
     with open(netlist) as handle:
         top = json.load(handle)["modules"]["ztrig_top"]
     values = dict(item.split("=", 1) for item in settings.split())
-    missing = [name for name in PROBED if name not in top["netnames"]]
+    missing = [name for name in probed if name not in top["netnames"]]
     if missing:
         sys.exit(f"wrapper: the netlist has no net {', '.join(missing)}")
 
@@ -50,7 +48,7 @@ def main():
     lines.append(",\n".join(f"    .{name}({name})" for name in top["ports"]))
     lines.append("  );")
     lines.append("")
-    for name in PROBED:
+    for name in probed:
         lines.append(f"  wire {name} = netlist.{name};")
     lines.append("endmodule")
     with open(output, "w") as handle:

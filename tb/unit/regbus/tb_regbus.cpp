@@ -1598,6 +1598,10 @@ int main(int argc, char** argv) {
     check(sample.trials > 100 && sample.failed == 0, "fault-sample: no unrequested write or undetected wrong reply");
 
     if (bench.trace) bench.trace->close();
+#if VM_COVERAGE
+    // named by +verilator+coverage+file+, which make coverage passes
+    Verilated::threadContextp()->coveragep()->write();
+#endif
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
 }

@@ -1,0 +1,68 @@
+# Relock time and four-state run
+
+These are the two whole-image simulations that run outside CI because of their length. Both were
+run on the RTL of commit f704ed3 with the testbench of 2bd33e8 (the tree of 044319a), so the links
+train through the shared training engines, one link of a side at a time, with the centring. The
+machine was shared with several place-and-route and simulation runs (load average 13 to 26 on 15
+cores), and our runs were held to four cores, so the wall times are long.
+
+## Relock time
+
+`make top-long` runs `relock_time` with a time-out of four hours. The links train at the reset
+values (16 frames a tap, step 1), the reference is removed for 20 us, and the time from its return
+to the first decision without `latency_unverified` is converted to the design's waits
+(`doc/specification.rst`, Top-level testbench). The limit is 50 ms.
+
+| Step | Result |
+|---|---|
+| build | 17 min |
+| run, 11 ms simulated | 915 s (12.1 us/s) |
+| result | `PASS relock_time: checked=124817 latency=1541 lost=2355 events=2 mismatches=0 latency_ps=800884..800884 resume_us=21333 relock_us=21333` |
+
+From the log:
+
+    reference good at 140466552, frame 1754, STATUS 0000001f
+    phases after the automatic store at frame 66425, ...
+    reference removed at 5340976878, frame 66761
+    reference restored at 5360976878, frame 67011
+    relock: reference_good 106.8 us, decisions on time with every link 5292.2 us after the return
+    relock: first decision without a flag 5292.2 us after the return, 21.333 ms at the design's waits, limit 50.0 ms
+
+The relock takes 21.333 ms against 50 ms. Of this, 16.15 ms is the time to `reference_good` at the
+design's waits (most of it the assumed 15 ms PLL lock, against 106.8 us in the simulation) and
+5.19 ms the training of the links after it, taken as simulated. The receivers store the phases
+before the first decision with every link usable, so the decisions resume unflagged. The stored
+phases after the relock equal those before it, because the PLL model keeps its phase
+(`+pll_keep_phase`).
+
+| Receivers | Commit | Relock at the design's waits |
+|---|---|---:|
+| per-link training | 3ba197f | 16.4 ms |
+| shared training engines with centring | f704ed3 | 21.333 ms |
+
+The 4.9 ms more come from the shared engines, whose left engine trains its nine links (21 pairs)
+one pair at a time, and from the centring. The specification's bound for the shared training is
+about 22.4 ms (Shared link training), so the measured relock is inside it. The latency of 800.884
+ns equals the 800.88 ns of 3ba197f and is still inside the window of 799 to 801 ns.
+
+The limit check itself was seen to fail on 5742da4 with `+relock_limit_us=10000`
+(`doc/specification.rst`, the table of planted inputs), and was not planted again here.
+
+## Four-state run under Icarus
+
+`tb/top/run.sh --xcheck` elaborates the image with yosys, builds it with Icarus and samples every
+control output once a nanosecond from 1400 to 1420 us. The script's time-out of 3600 s was raised
+to 7200 s (`ZTRIG_TB_TIMEOUT`) because of the shared machine. It was not needed.
+
+| Step | Time |
+|---|---:|
+| yosys elaboration | 96 s |
+| iverilog build | 10 s |
+| vvp, 1420 us simulated | 2,288 s (0.62 us/s) |
+
+    RESULT xcheck PASS samples=20000 unknown=0
+
+None of the 20,000 samples holds an x or z on any control output, as on 29fc265. The run covers
+only the reset and idle state with quiet data links, and the block RAM model covers only the
+readout buffer's configuration, so this says nothing about unknowns that traffic, training or a
+relock could bring out.

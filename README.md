@@ -97,13 +97,13 @@ What is met and what is open, in short:
 | Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, `runs/ooc-regbus.md`) |
-| Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine; `relock_time` (outside CI, `make top-long`) relocked in 16.4 ms at the design's waits on the per-link receivers (3ba197f) and was not run on the shared engines |
+| Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine; `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
 | Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation, setup fails on two to five clocks, so the flow stops before packing; netlist 9 placed on four seeds without regions (runs 11a to 11d), routing not finished when the runs were stopped; no run with the floorplan or copy regions placed (runs 10 and 11e to 11h) |
 | 125 MHz on the full device, four seeds | not met (see known issues); hold has no violation on any of the ten routed runs |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
-| Four-state run under Icarus | passes on the whole image of commit 29fc265 (no unknown control output from 1400 to 1420 us), not repeated since; the register bus unit's four-state run passes on 17137e5 |
-| Line coverage, netlist smoke test | 92.7 % of `rtl/` by the unit and top-level testbenches on the RTL of 83b7402 (`runs/coverage.md`), not measured again since the receiver and register bus rewrites; `one_track` and `empty` pass on the synthesized netlist of an earlier RTL (`runs/netlist-smoke.md`) |
+| Four-state run under Icarus | passes on the whole image of f704ed3's RTL (no unknown control output from 1400 to 1420 us, `runs/long-runs.md`); the register bus unit's four-state run passes on the same RTL |
+| Line coverage, netlist smoke test | 95.6 % of `rtl/` by the unit and top-level testbenches on the RTL of f704ed3 (`runs/coverage.md`); `one_track` and `empty` pass on the synthesized netlist of the same RTL (`runs/netlist-smoke.md`) |
 
 ### Known issues
 
@@ -291,24 +291,21 @@ Each item is open. The run or file that shows it is named.
     RAMs and 24 of 26 deskew samples were not covered by the finished run.
     Runs before 486b31a read RAM words as 64 bits, so their stereo deskew
     samples in bits 64 to 71 were not judged.
-11. **Coverage and the netlist run.** Line coverage is 92.7 % on the RTL
-    of 83b7402 (`runs/coverage.md`), but about 130 of the 296 lines not
-    reached are functions that only run while the design is elaborated,
-    and the register bus unit testbench writes no coverage, so its error
-    paths count as not reached. The files being rewritten (link receivers,
-    register bus) were not measured again. The netlist run
+11. **Coverage and the netlist run.** Line coverage is 95.6 % on the RTL
+    of f704ed3 (`runs/coverage.md`). Most of the 192 lines not reached are
+    functions that only run while the design is elaborated. No testbench
+    accesses the board registers, and the readout copy never sees a frame
+    age out of the history. The register bus figures include a final sample
+    of upsets in its unit testbench. The netlist run
     (`runs/netlist-smoke.md`) passed `one_track` and `empty` on a netlist
-    synthesized with the testbench's lock waits, not on the CI netlist
-    itself, with zero delays and two-state values, and with our own block
-    RAM and multiplier models. Its build took over an hour. The script now
-    compiles every Verilator output file alone, which spreads the build over
-    `JOBS` but costs about twice the compiler time, so a gate-level build is
-    still about an hour on four cores, and its one run on the merged RTL
-    was stopped unfinished. The four-state run under Icarus
-    (`tb/top/run.sh --xcheck`, outside CI, 33 minutes) passes on 29fc265
-    with none of 20,000 samples unknown; before that commit it did not
-    build, and with the block RAM model alone `led[2]`, the ECC alarm, was
-    unknown in every sample.
+    of f704ed3 synthesized with the testbench's lock waits, not on the CI
+    netlist itself, with zero delays and two-state values, and with our own
+    block RAM and multiplier models. Its build took about 71 minutes on
+    four cores. Until this run the script had dropped the lock waits that
+    the testbench names as localparams, so no netlist run was possible
+    from 5742da4 on. The four-state run under Icarus
+    (`tb/top/run.sh --xcheck`, outside CI, 38 minutes on f704ed3) covers
+    only reset and idle with quiet data links.
 12. **Physics figures** rest on assumed detector figures and an assumed
     event mix (`runs/physics.md`); they were not compared with the RTL beyond
     the frames the testbench checks.
@@ -441,7 +438,7 @@ Each item is open. The run or file that shows it is named.
     now) and the `link_train` runs s4, c5 and c6. What is left:
     - The centring costs time. At the reset values a left round is at most
       78,516 frames (6.28 ms) against 59,418, and a relock about 22.4 ms
-      against 21 ms. At the coarse settings of the unit testbenches (12
+      against 21 ms (21.3 ms measured by `relock_time`, `runs/long-runs.md`). At the coarse settings of the unit testbenches (12
       frames, step 15) the training about doubles: `link_rx_tb` locks
       after 664 to 853 us against 344 us.
     - A centring point judges `frames_per_tap` frames, so a tap whose error

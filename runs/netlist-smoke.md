@@ -13,50 +13,47 @@ runs it, because the testbench calls the model through DPI, which Icarus does no
 The netlist differs from the CI netlist in one respect. A netlist keeps no parameters, so it is
 synthesized again with the testbench's five lock waits (`GOOD_WINDOWS` 1, `LOCK_STABLE` 100,
 `LOCK_TIMEOUT` 5000, `PLL_RESET_MIN` 250, `RESET_WAIT` 100) passed to read_slang. With the
-design's values the clock unit's reset sequence alone takes over a millisecond of simulated time
-(the four-state run checks from 1400 us), against about 140 us to `reference_good` with the
-testbench's. The counter compares change with them:
+design's values the clock unit's reset sequence alone takes over a millisecond of simulated time,
+against about 140 us to `reference_good` with the testbench's.
 
-| Cells | CI netlist | Netlist of this run |
+## Run on f704ed3
+
+RTL of commit f704ed3 with the testbench of 2bd33e8, `make netlist-smoke JOBS=4
+NETLIST_TESTS="one_track empty"` on four cores of a shared machine.
+
+The first attempt did not build. Since 5742da4 the testbench names its lock waits as localparams
+(`TB_GOOD_WINDOWS` and so on), and the script's parse took only numbers, so it kept
+`LOCK_TIMEOUT` alone. The netlist was then synthesized with the design's other waits, and
+Verilator stopped on the four parameters and on three signals the testbench probes
+(`sclk_left`, `sclk_right`, `reference_good`) that the wrapper did not bring out. The script now
+reads a value through the testbench's `localparam int` lines, stops on any value it cannot read,
+and passes every `dut.` name of the testbench to the wrapper. It was seen to fail on a copy of
+the testbench with `.RESET_WAIT (TB_RESET_WAIT + 1)` and with `TB_LOCK_STABLE = 10 * 10`
+("cannot read the value of ..."). The netlist of the flow's own synthesis
+(`/var/cache/ztrig-build/n12clk/full`) has the design's waits, so it was not used.
+
+| Cells | CI netlist (same RTL) | Netlist of this run |
 |---|---:|---:|
-| LUT4 | 49,208 | 49,214 |
-| CCU2C | 4,875 | 4,878 |
-| TRELLIS_FF | 55,319 | 55,319 |
+| LUT4 | 51,051 | 51,072 |
+| CCU2C | 4,674 | 4,677 |
+| TRELLIS_FF | 56,068 | 56,068 |
 | DP16KD | 155 | 155 |
 | MULT18X18D | 95 | 95 |
-| TRELLIS_DPR16X4 | 54 | 54 |
-
-## Run
-
-RTL of commit 83b7402 (the branch at 899ba89), one scenario through the script and two by hand
-with the same binary and the plusargs the script gives. The machine was shared with other runs
-(load average 20 to 40), so the build times are long.
 
 | Step | Time | Result |
 |---|---:|---|
-| synthesis (`flow/synth.tcl`) | 972 s | 110,000 cells, 64 MB of Verilog |
-| Verilator, whole testbench and netlist | about 7 min | 276 MB of C++ in 250 files |
-| C++ compile, two groups at -O2 | about 72 min | one group of 89 MB took most of it |
-| `one_track`, 262 us | 105.5 s (2.49 us/s) | PASS checked=1085 latency=1077 lost=851 events=1 mismatches=0 |
-| `empty`, 263 us, by hand | 89.3 s | PASS checked=1096 latency=1077 lost=851 events=1 mismatches=0 |
-| `one_track` with `+inject_mismatch=5`, by hand | 88.2 s | FAIL mismatches=1, frame 2187 body d0c82a4000000 expected 50c82a4000000 |
+| synthesis (`flow/synth.tcl`) | 1,136 s | |
+| Verilator and C++ compile, 254 files alone, `-j 4` | about 71 min | 286 MB of C++ |
+| `one_track`, 1.47 ms | 425 s (3.46 us/s) | PASS checked=15803 latency=1154 lost=851 events=1 mismatches=0 latency_ps=799150..799150 |
+| `empty`, 1.48 ms | 432 s (3.42 us/s) | PASS checked=15771 latency=1153 lost=851 events=0 mismatches=0 latency_ps=799150..799150 |
 
-The RTL gives `one_track` checked=1084 latency=1077 lost=851 events=1 in the coverage run of the
-same commit (`runs/coverage.md`), at about 10 us/s. The injected run shows that the check fails on
-the netlist as it does on the RTL, with exactly the one mismatch the testbench promises.
+The testbench step took 4,692 s in all, the two scenarios side by side. The RTL gives
+`one_track` checked=16778 and `empty` checked=15774 with the same latency of 799.150 ns in the
+coverage run of the same commit (`runs/coverage.md`). The injected mismatch was not run on this
+netlist. It was seen to fail on the netlist of 83b7402 (frame 2187, one mismatch).
 
-The wrapper's parameter check was tried on its own, with a stand-in netlist of the same ports:
-with `GOOD_WINDOWS` 2 the run stops with "netlist synthesized with GOOD_WINDOWS=1 ...", and with
-the testbench's values it runs on.
-
-The script joined Verilator's output into one group per compile job (`-j 2`), and g++ spent over
-an hour on the 89 MB group. It now passes `--output-groups 0`, so every file is compiled alone and
-the build spreads over `JOBS`. A run of the changed script with `--jobs 4` on the branch after the
-merge of main (8eed597) synthesized in 971 s and verilated. Its compile had used 2,160 s of CPU
-for the first 50 MB of the 276 MB of C++, about twice the CPU per megabyte of the grouped build,
-and it was stopped unfinished after 42 of the 250 files. On four cores the whole compile would be
-roughly 50 minutes, so compiling the files alone spreads the work but does not make it smaller. A
-group count between the two was not tried, and the merged RTL has no netlist result.
+The earlier run of 83b7402 (netlist synthesized in 972 s, two compile groups in about 72 min,
+`one_track` 105.5 s) is in the history of this file.
 
 ## Not covered
 
@@ -69,5 +66,5 @@ group count between the two was not tried, and the merged RTL has no netlist res
   covers the 9, 18 and 36-bit widths the image uses and stops the run on any other. The
   multiplier's cascade and shift paths are not modelled. The clocking and I/O primitives are those
   of `sim/primitives/`, as in the RTL runs.
-- One and two scenarios. The other 17, among them the relock and domain reset scenarios, were not
+- Two scenarios. The other 20, among them the relock and domain reset scenarios, were not
   run on the netlist.

@@ -27,6 +27,8 @@ def tied_groups(ctx):
         return root
 
     def union(a, b):
+        parent.setdefault(a, a)
+        parent.setdefault(b, b)
         a, b = find(a), find(b)
         if a != b:
             parent[a] = b

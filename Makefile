@@ -36,10 +36,12 @@ UNIT_SUITES := periph control readout regbus link link_train datapath
 
 unit-test: $(addprefix unit-,$(UNIT_SUITES)) unit-primitives
 
-# Verilator makes only the last folder of -Mdir, so the build folders come first
+# Verilator makes only the last folder of -Mdir, so the build folders come first.
+# Each suite and the fault injection get JOBS slots of their own. Under the caller's jobserver
+# the long steps of make -j6 hold every slot, and Verilator's compiles then run one at a time.
 $(addprefix unit-,$(UNIT_SUITES)): unit-%:
 	mkdir -p build/ctl build/per/unit build/dp build/link2 build/rot/unit build/train/tb build/mur/regbus build/model
-	python3 tools/known_misses.py $* -- $(MAKE) -C tb/unit/$* test
+	python3 tools/known_misses.py $* -- $(MAKE) -j$(JOBS) -C tb/unit/$* test
 
 unit-primitives:
 	sim/primitives/run_tests.sh
@@ -60,7 +62,7 @@ top-long:
 
 # Upsets in a sample of protected flip-flops and RAM words, against a fault-free run
 fault-smoke:
-	$(MAKE) -C tb/fault smoke
+	$(MAKE) -j$(JOBS) -C tb/fault smoke
 
 # Synthesis of the whole image, pin, triplication and distributed RAM checks, pack for the device
 synth-check: synth check-pins check-tmr check-lutram pack

@@ -121,8 +121,10 @@ else
   cov_flags=""
 fi
 mkdir -p "$obj"
+# Verilator drops its -j when it finds a make jobserver, and under make -j6 that jobserver
+# has no free slot while the other long steps run, so the build gets the testbench's own jobs.
 # shellcheck disable=SC2086
-verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+env -u MAKEFLAGS -u MFLAGS verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   --top-module ztrig_tb --timescale 1ps/1ps -O2 -CFLAGS -O2 -GTABLE_DIR="\"$root/rtl/tables\"" \
   $cov_flags -Mdir "$obj" -o ztrig_tb \
   -I"$root/rtl/pkg" $rtl_files $tb_files $model_files ${model_flags:+-CFLAGS "$model_flags"} \
@@ -165,20 +167,30 @@ run_one() {
 # reach every phase a build can give.
 sweep_delays="0 100 500 1000 1500 2000 2500 3000 3500 3900"
 
+# Runs start longest first: the full training sweeps, then the relocks and link losses, the
+# phase sweep and the rest, so that no long run starts near the end.
+long_first="train_random_phase train_empty relock_random_phase domain_reset dead_link reference_loss
+three_link_loss one_link_loss tx_phase_sweep link_errors"
+
 runs=()
-for test in $tests; do
+add_runs() {
+  local test=$1
   if [ "$test" = tx_phase_sweep ]; then
     for delay in $sweep_delays; do
       runs+=("$test ${test}_$delay +eclkbridgecs_delay_ps=$delay")
     done
-  elif [[ $test == train_* ]]; then
-    # the full training sweeps take longest, so they start first
-    runs=("$test $test" "${runs[@]}")
   elif [ "$test" = relock_time ]; then
     runs+=("$test $test +pll_keep_phase")
   else
     runs+=("$test $test")
   fi
+}
+
+for test in $long_first; do
+  case " $(echo $tests) " in *" $test "*) add_runs "$test" ;; esac
+done
+for test in $tests; do
+  case " $(echo $long_first) " in *" $test "*) ;; *) add_runs "$test" ;; esac
 done
 
 running=0

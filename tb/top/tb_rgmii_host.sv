@@ -274,7 +274,7 @@ module tb_rgmii_host (
 
   // One request, resent with the same sequence number when no reply comes. done is 0 when
   // every try timed out.
-  task automatic transact(output bit done);
+  task automatic exchange(output bit done);
     bytes_t frame;
     longint deadline;
     sequence_number++;
@@ -294,6 +294,26 @@ module tb_rgmii_host (
         requests_lost++;
     end
     op_count = 0;
+  endtask
+
+  // Every request is made by this one process. Verilator inlines a task into each caller, and
+  // the testbench calls transact from about sixty places, so the exchange and its frame
+  // building were copied that often and took most of the build time.
+  int requests_asked = 0;
+  int requests_done = 0;
+  bit request_replied;
+
+  initial
+    forever begin
+      wait (requests_asked != requests_done);
+      exchange(request_replied);
+      requests_done++;
+    end
+
+  task automatic transact(output bit done);
+    requests_asked++;
+    wait (requests_done == requests_asked);
+    done = request_replied;
   endtask
 
 endmodule

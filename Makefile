@@ -52,8 +52,9 @@ TOP_JOBS ?= $(JOBS)
 top-test:
 	python3 tools/known_misses.py top -- tb/top/run.sh --jobs $(TOP_JOBS)
 
+# Planted fault 1 leaves every link unlocked, so the run stops at its first missed deadline
 test-top-smoke:
-	tb/top/run.sh --jobs $(JOBS) --tests "physics"
+	tb/top/run.sh --jobs $(JOBS) --tests "physics" -- +fail_fast
 
 # Top-level scenarios too long for CI
 .PHONY: top-long

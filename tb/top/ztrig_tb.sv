@@ -132,6 +132,7 @@ module ztrig_tb #(
   int inject_latency_ps = 0;
   int bridge_delay_ps = 0;
   bit verbose = 0;
+  bit fail_fast = 0;
   bit [19:0] frame_base;
 
   int link_delay [ALL_LINKS];
@@ -221,6 +222,11 @@ module ztrig_tb #(
     if (first_reason == "")
       first_reason = reason;
     $display("MISMATCH t=%0t %s", $time, reason);
+    if (fail_fast) begin
+      $display("RESULT %s FAIL checked=%0d latency=%0d lost=%0d mismatches=%0d reason=%s", test_name, checked_frames,
+               latency_checked, lost_blocks, mismatches, first_reason);
+      $finish;
+    end
   endfunction
 
   function automatic longint frame_start_ps(longint index);
@@ -1315,6 +1321,10 @@ module ztrig_tb #(
     end while (!ready);
     if (late)
       report_link_state();
+    // With +fail_fast a missed deadline fails at once. Without it the links get a second
+    // training time before the phase store fails the run.
+    if (late && fail_fast)
+      mismatch("clean links still unusable after their training deadline");
     wait_late_links_locked();
   endtask
 
@@ -1947,6 +1957,7 @@ module ztrig_tb #(
     void'($value$plusargs("relock_limit_us=%d", relock_limit_us));
     void'($value$plusargs("pll_lock_ps=%d", pll_lock_ps));
     verbose = $test$plusargs("verbose");
+    fail_fast = $test$plusargs("fail_fast");
     rng_state = seed ^ 32'h2545f491;
     frame_base = 20'(random_next());
     if (!configure(name)) begin

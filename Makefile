@@ -6,6 +6,10 @@
 SHELL := /bin/bash
 JOBS ?= 4
 
+# Synthesis is the longest chain and runs on one core, so the simulations and their builds
+# beside it run at a lower priority and cannot crowd it out.
+LOW_PRIORITY := nice -n 10
+
 include flow/flow.mk
 include formal/murphi/model.mk
 
@@ -41,16 +45,16 @@ unit-test: $(addprefix unit-,$(UNIT_SUITES)) unit-primitives
 # the long steps of make -j6 hold every slot, and Verilator's compiles then run one at a time.
 $(addprefix unit-,$(UNIT_SUITES)): unit-%:
 	mkdir -p build/ctl build/per/unit build/dp build/link2 build/rot/unit build/train/tb build/mur/regbus build/model
-	python3 tools/known_misses.py $* -- $(MAKE) -j$(JOBS) -C tb/unit/$* test
+	$(LOW_PRIORITY) python3 tools/known_misses.py $* -- $(MAKE) -j$(JOBS) -C tb/unit/$* test
 
 unit-primitives:
-	sim/primitives/run_tests.sh
+	$(LOW_PRIORITY) sim/primitives/run_tests.sh
 
 # Top-level testbench against the reference model; failures must be listed in tests/known_misses.txt
-# The two full training scenarios take about 13 minutes each, so CI gives this target more jobs.
+# The two full training scenarios are the longest runs, so CI gives this target more jobs.
 TOP_JOBS ?= $(JOBS)
 top-test:
-	python3 tools/known_misses.py top -- tb/top/run.sh --jobs $(TOP_JOBS)
+	$(LOW_PRIORITY) python3 tools/known_misses.py top -- tb/top/run.sh --jobs $(TOP_JOBS)
 
 # Planted fault 1 leaves every link unlocked, so the run stops at its first missed deadline
 test-top-smoke:
@@ -63,7 +67,7 @@ top-long:
 
 # Upsets in a sample of protected flip-flops and RAM words, against a fault-free run
 fault-smoke:
-	$(MAKE) -j$(JOBS) -C tb/fault smoke
+	$(LOW_PRIORITY) $(MAKE) -j$(JOBS) -C tb/fault smoke
 
 # Synthesis of the whole image, pin, triplication and distributed RAM checks, pack for the device
 synth-check: synth check-pins check-tmr check-lutram pack
@@ -100,7 +104,7 @@ check-constraints:
 faults: faults-sim faults-netlist
 
 faults-sim:
-	JOBS=$(JOBS) python3 tools/mutate.py run --skip-check check-constraints --work build/faults/sim
+	JOBS=$(JOBS) $(LOW_PRIORITY) python3 tools/mutate.py run --skip-check check-constraints --work build/faults/sim
 
 faults-netlist: synth
 	python3 tools/mutate.py run --check check-constraints --work build/faults/netlist

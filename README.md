@@ -35,7 +35,7 @@ interfaces in `doc/io_timing.rst`, and the review of the plan in
 
 The test command, which CI runs through `.ci/run`:
 
-    make -k -j6 test JOBS=2 TOP_JOBS=8
+    make -k -j6 test JOBS=2 TOP_JOBS=10
 
 It lints the RTL, runs the model's unit tests and its DPI test, checks that the
 committed tables match their generator, runs the unit testbenches and the

@@ -42,7 +42,7 @@ The image is documented in `doc/`, and its runs are recorded in `runs/`:
 
 The test command, which CI runs through `.ci/run`:
 
-    make -k -j6 test JOBS=3 TOP_JOBS=5
+    make -k -j6 test JOBS=2 TOP_JOBS=10
 
 It lints the RTL, runs the model's unit tests and its DPI test, checks that the
 committed tables match their generator, runs the unit testbenches and the

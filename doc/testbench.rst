@@ -933,6 +933,9 @@ Plusarg                        Meaning
 ``+inject_retrain=N``          retrain link N while lost links are watched
 ``+inject_store``              host store before the check that a dead link
                                prevents the automatic store
+``+fail_fast``                 a link still unusable at its bring-up deadline is
+                               a mismatch, and the first mismatch ends the run
+                               (``make test-top-smoke``)
 =============================  ==================================================
 
 The two inject plusargs exist to show that the checks fail. ``+inject_mismatch``

@@ -6,6 +6,14 @@
 # (one receiver link), whose boxes are then kept inside that region. The boxes are written to
 # COPY_BOXES for flow/check_tmr_sites.py.
 # Run again before routing, the script only counts the copy cells outside their boxes.
+#
+# The flip-flops of one logic tile share one clock and one set/reset net (nextpnr's tile rule),
+# so a box is sized for the tiles that its copy's control sets need, not only for its cell count.
+# With region constraints at this fill the placers never legalised the copies, so by default
+# (COPY_LOCK=1) we bind every copy cell to a site of its box ourselves and lock it, and nextpnr
+# places the rest around them. COPY_LOCK=0 uses regions, and then keeps free flip-flops out of
+# the box tiles, because one of another control set in a box tile cannot be moved by the
+# legaliser to make room.
 import json
 import math
 import os
@@ -17,7 +25,8 @@ from ties import tied_groups  # noqa: E402
 
 COPY_PATTERN = re.compile(r"^(.*?)\.?g_copy\[([0-2])\]\.u_copy\.")
 BEL_PATTERN = re.compile(r"^X(\d+)/Y(\d+)/")
-FILL = float(os.environ.get("COPY_FILL", "0.5"))
+FILL = float(os.environ.get("COPY_FILL", "0.8"))
+LOCK = os.environ.get("COPY_LOCK", "1") == "1"
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF")
 
 
@@ -29,6 +38,225 @@ def items(container):
             result.append(iterator.__next__())
         except StopIteration:
             return result
+
+
+def port_nets(cell):
+    return {str(port.first): (str(port.second.net.name) if port.second.net else "") for port in items(cell.ports)}
+
+
+def control_set(cell):
+    nets = port_nets(cell)
+    params = {str(param.first): str(param.second) for param in items(cell.params)}
+    return (nets.get("CLK", ""), nets.get("LSR", ""), params.get("CLKMUX", ""), params.get("LSRMUX", ""),
+            params.get("SRMODE", ""), params.get("GSR", ""))
+
+
+class SitePacker:
+    """Binds the cells of one copy to sites inside its box, for COPY_LOCK=1. The placers cannot
+    legalise region constraints at this fill, so we place the copies ourselves and lock them, and
+    nextpnr places everything else around them. Carry chains run along a row from slice A, a LUT
+    feeding a flip-flop's DI shares its slice and index, and each tile holds one control set."""
+
+    def __init__(self, cell_of, groups):
+        self.cell_of = cell_of
+        self.group_of = {}
+        for members in groups:
+            for name in members:
+                self.group_of[name] = members
+        self.tiles = {}
+        for bel in items(ctx.getBels()):
+            if str(ctx.getBelType(bel)) in LOGIC:
+                location = ctx.getBelLocation(bel)
+                self.tiles.setdefault((location.x, location.y), {})[location.z] = bel
+        self.tile_set = {}
+        self.slice_enable = {}
+        self.ff_count = {}
+
+    def kind(self, name):
+        return str(self.cell_of[name].type)
+
+    def site(self, tile, slice_index, ff, half):
+        return self.tiles[tile].get(8 * slice_index + 4 * half + (1 if ff else 0))
+
+    def free(self, tile, slice_index, ff, half):
+        bel = self.site(tile, slice_index, ff, half)
+        return bel is not None and ctx.checkBelAvail(bel)
+
+    def enable_of(self, name):
+        return port_nets(self.cell_of[name]).get("CE", "")
+
+    def bind(self, name, tile, slice_index, ff, half):
+        bel = self.site(tile, slice_index, ff, half)
+        if bel is None or self.cell_of[name].bel or not ctx.checkBelAvail(bel):
+            return False
+        ctx.bindBel(bel, self.cell_of[name], STRENGTH_USER)
+        if not ctx.isBelLocationValid(bel, False):
+            ctx.unbindBel(bel)
+            return False
+        return True
+
+    def ff_fits(self, name, tile, slice_index):
+        key = control_set(self.cell_of[name])
+        if self.tile_set.get(tile, key) != key:
+            return False
+        enable = self.slice_enable.get((tile, slice_index))
+        return enable is None or enable == self.enable_of(name)
+
+    def take_ff(self, name, tile, slice_index, half):
+        if not self.bind(name, tile, slice_index, True, half):
+            return False
+        self.tile_set[tile] = control_set(self.cell_of[name])
+        self.ff_count[tile] = self.ff_count.get(tile, 0) + 1
+        self.slice_enable[(tile, slice_index)] = self.enable_of(name)
+        return True
+
+    def chain_order(self, members):
+        members = set(members)
+        next_of = {}
+        has_previous = set()
+        for name in members:
+            nets = port_nets(self.cell_of[name])
+            for other in members:
+                if other != name and nets.get("FCO") and port_nets(self.cell_of[other]).get("FCI") == nets["FCO"]:
+                    next_of[name] = other
+                    has_previous.add(other)
+        starts = [name for name in members if name not in has_previous and self.kind(name) == "TRELLIS_COMB"
+                  and "FCO" in port_nets(self.cell_of[name])]
+        if len(starts) != 1:
+            return None
+        order = [starts[0]]
+        while order[-1] in next_of:
+            order.append(next_of[order[-1]])
+        return order
+
+    def feeder(self, name, members):
+        """The flip-flop whose DI the LUT or carry half drives, within the group."""
+        out = port_nets(self.cell_of[name]).get("F")
+        found = [other for other in members if self.kind(other) == "TRELLIS_FF"
+                 and out and port_nets(self.cell_of[other]).get("DI") == out]
+        return found
+
+    def __call__(self, names, box):
+        x0, y0, x1, y1 = box
+        tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in self.tiles
+                 and len(self.tiles[(x, y)]) >= 16]
+        left = 0
+        done = set()
+        names = [name for name in names if name in self.cell_of and not self.cell_of[name].bel]
+
+        # carry chains first, each along one row
+        for name in names:
+            if name in done or name not in self.group_of:
+                continue
+            members = [member for member in self.group_of[name] if member in self.cell_of]
+            combs = [member for member in members if self.kind(member) == "TRELLIS_COMB"
+                     and "FCO" in port_nets(self.cell_of[member])]
+            if not combs:
+                continue
+            done.update(members)
+            order = self.chain_order(combs)
+            # nextpnr ties only one of several flip-flops fed by one carry output, and which one
+            # is not known here, so such a chain is left to the placer
+            if any(len(self.feeder(comb, members)) > 1 for comb in combs):
+                order = None
+            if order is None or not self.place_chain(order, members, tiles):
+                left += len(members)
+
+        # a LUT and the flip-flop it feeds through DI, then lone flip-flops, by control set
+        units = []
+        for name in names:
+            if name in done or self.kind(name) != "TRELLIS_FF":
+                continue
+            members = [member for member in self.group_of.get(name, [name]) if member in self.cell_of]
+            luts = [member for member in members if self.kind(member) == "TRELLIS_COMB"]
+            ffs = [member for member in members if self.kind(member) == "TRELLIS_FF"]
+            done.update(members)
+            if len(ffs) != 1 or len(luts) > 1 or (luts and self.feeder(luts[0], members) != ffs):
+                left += len(members)
+                continue
+            units.append((control_set(self.cell_of[ffs[0]]), self.enable_of(ffs[0]), ffs[0], luts[0] if luts else None))
+        units.sort(key=lambda unit: (unit[0], unit[1]))
+        for key, enable, ff, lut in units:
+            if not self.place_pair(ff, lut, tiles):
+                left += 1 + (lut is not None)
+
+        # the remaining logic of the copy on free LUT sites of the box
+        sites = [(tile, slice_index, half) for tile in tiles for slice_index in range(4) for half in range(2)]
+        cursor = 0
+        for name in names:
+            if name in done or self.kind(name) != "TRELLIS_COMB":
+                continue
+            done.add(name)
+            if name in self.group_of:
+                left += 1
+                continue
+            placed = False
+            while not placed and cursor < len(sites):
+                tile, slice_index, half = sites[cursor]
+                if self.free(tile, slice_index, False, half):
+                    placed = self.bind(name, tile, slice_index, False, half)
+                cursor += 1
+            if not placed:
+                left += 1
+        return left
+
+    def place_pair(self, ff, lut, tiles):
+        for tile in tiles:
+            if self.ff_count.get(tile, 0) >= 8:
+                continue
+            for slice_index in range(4):
+                if not self.ff_fits(ff, tile, slice_index):
+                    continue
+                for half in range(2):
+                    if not self.free(tile, slice_index, True, half):
+                        continue
+                    if lut is not None and not self.free(tile, slice_index, False, half):
+                        continue
+                    if lut is not None and not self.bind(lut, tile, slice_index, False, half):
+                        continue
+                    if self.take_ff(ff, tile, slice_index, half):
+                        return True
+                    if lut is not None:
+                        ctx.unbindBel(self.site(tile, slice_index, False, half))
+        return False
+
+    def place_chain(self, order, members, tiles):
+        slices = (len(order) + 1) // 2
+        span = (slices + 3) // 4
+        tile_set = set(tiles)
+        for x, y in tiles:
+            run = [(x + step, y) for step in range(span)]
+            if not all(tile in tile_set and tile not in self.tile_set for tile in run):
+                continue
+            if any(not self.free(tile, slice_index, False, half) for tile in run
+                   for slice_index in range(4) for half in range(2)):
+                continue
+            bound = []
+            ok = True
+            for position, name in enumerate(order):
+                slot = position // 2
+                tile, slice_index, half = run[slot // 4], slot % 4, position % 2
+                if not self.bind(name, tile, slice_index, False, half):
+                    ok = False
+                    break
+                bound.append(self.site(tile, slice_index, False, half))
+                for ff in self.feeder(name, members):
+                    if not self.ff_fits(ff, tile, slice_index) or not self.take_ff(ff, tile, slice_index, half):
+                        ok = False
+                        break
+                    bound.append(self.site(tile, slice_index, True, half))
+                if not ok:
+                    break
+            if ok:
+                return True
+            for bel in bound:
+                ctx.unbindBel(bel)
+            for tile in run:
+                self.tile_set.pop(tile, None)
+                self.ff_count.pop(tile, None)
+                for slice_index in range(4):
+                    self.slice_enable.pop((tile, slice_index), None)
+        return False
 
 
 def copy_of(name):
@@ -183,7 +411,9 @@ def constrain():
         unit = next((member for member in sorted(member_area, key=len, reverse=True)
                      if register == member or register.startswith(member + ".")), None)
         if unit is None:
-            unit = register.split(".")[0] if register else "top"
+            parts = register.split(".") if register else ["top"]
+            # each receiver link gets boxes of its own beside its pins
+            unit = ".".join(parts[:2]) if parts[0] == "u_receivers" and len(parts) > 2 else parts[0]
         units.setdefault(unit, [[], [], []])[k].append((name, str(entry.second.type)))
 
     # A tied group (carry chain, LUT and flip-flop of one slice) follows its copy cells into
@@ -209,6 +439,19 @@ def constrain():
                     split += 1
     print(f"copy_regions: {joined} tied cells join their copy's box, {split} copy cells tied across boxes stay free")
 
+    cell_of = {str(entry.first): entry.second for entry in items(ctx.cells)}
+
+    def tile_sites(copy):
+        """Flip-flop sites of the whole tiles that the copy's control sets take."""
+        sets = {}
+        for name, kind in copy:
+            if kind == "TRELLIS_FF":
+                key = control_set(cell_of[name])
+                sets[key] = sets.get(key, 0) + 1
+        return sum(8 * math.ceil(count / 8) for count in sets.values())
+
+    lock_copy = SitePacker(cell_of, tied_groups(ctx))
+    left_free = 0
     boxes = {}
     taken = []
     problems = []
@@ -226,6 +469,7 @@ def constrain():
         centre = (sum(site[0] for site in known) / len(known), sum(site[1] for site in known) / len(known))
         need = {kind: max(sum(1 for name, cell_kind in copy if cell_kind == kind) for copy in copies)
                 for kind in LOGIC}
+        need["TRELLIS_FF"] = max(need["TRELLIS_FF"], max(tile_sites(copy) for copy in copies))
         area = member_area.get(unit, die)
         placed = place_block(inner if unit in member_area else outer, need, centre, area, taken)
         if placed is None:
@@ -234,6 +478,9 @@ def constrain():
         boxes[unit], outline, (width, height) = placed
         taken.append(outline)
         for k in range(3):
+            if LOCK:
+                left_free += lock_copy([name for name, kind in copies[k]], boxes[unit][k])
+                continue
             region = f"copy_{len(boxes)}_{k}"
             ctx.createRectangularRegion(region, *boxes[unit][k])
             for name, kind in copies[k]:
@@ -246,6 +493,56 @@ def constrain():
         print(f"copy_regions: {problem}")
     if problems:
         raise SystemExit(f"copy_regions: {len(problems)} problems")
+
+    if LOCK:
+        with open(os.environ["COPY_BOXES"], "w") as handle:
+            json.dump({"fill": FILL, "boxes": boxes}, handle, indent=1, sort_keys=True)
+        print(f"copy_regions: {len(boxes)} units, {sum(len(copy) for copies in units.values() for copy in copies)} "
+              f"copy cells locked to sites in their boxes at fill {FILL:.2f}, {left_free} left free")
+        return
+
+    # Free flip-flops and the cells tied to them go to their floorplan region, or the die, less
+    # the box tiles
+    box_tiles = {(x, y) for unit_boxes in boxes.values() for x0, y0, x1, y1 in unit_boxes
+                 for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)}
+    floorplan_of = {}
+    for region_name, region in regions.items():
+        for name in region.get("adopted", []):
+            floorplan_of[name] = region_name
+
+    def floorplan_region(name):
+        if name in floorplan_of:
+            return floorplan_of[name]
+        return next((region_name for region_name, region in regions.items()
+                     if any(name.startswith(member + ".") for member in region["members"])), None)
+
+    tie_of = {}
+    for members in tied_groups(ctx):
+        for name in members:
+            tie_of[name] = members
+    outside = {}
+    moved = 0
+    for name, cell in cell_of.items():
+        if str(cell.type) != "TRELLIS_FF" or name in owner:
+            continue
+        group = [member for member in tie_of.get(name, [name]) if member not in owner]
+        region_name = floorplan_region(name)
+        if region_name not in outside:
+            area = tuple(regions[region_name]["box"]) if region_name else die
+            outside[region_name] = f"outside_copies_{region_name or 'die'}"
+            ctx.createRectangularRegion(outside[region_name], 1, 1, 0, 0)
+            for bel in items(ctx.getBels()):
+                if str(ctx.getBelType(bel)) not in LOGIC:
+                    continue
+                location = ctx.getBelLocation(bel)
+                if ((location.x, location.y) not in box_tiles and area[0] <= location.x <= area[2]
+                        and area[1] <= location.y <= area[3]):
+                    ctx.addBelToRegion(outside[region_name], bel)
+        for member in group:
+            ctx.constrainCellToRegion(member, outside[region_name])
+            owner[member] = None
+            moved += 1
+    print(f"copy_regions: {moved} free flip-flops and their tied cells kept out of {len(box_tiles)} box tiles")
     with open(os.environ["COPY_BOXES"], "w") as handle:
         json.dump({"fill": FILL, "boxes": boxes}, handle, indent=1, sort_keys=True)
     print(f"copy_regions: {len(boxes)} units, {3 * len(boxes)} regions, "

@@ -67,7 +67,7 @@ COPY_SEED := $(FULL)/floorplan/placed.json
 
 floorplan: synth
 	$(STAGE) floorplan --stamp $(FULL)/floorplan/pnr.stage $(addprefix --input ,$(PNR_INPUTS)) \
-	    --output $(COPY_SEED) -- env PLACE_ONLY=1 flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf \
+	    --output $(COPY_SEED) -- env PLACE_ONLY=1 FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf \
 	    $(FULL)/floorplan 1
 
 # One seed: make pnr SEED=n, COPY_REGIONS=0 for the floorplan alone

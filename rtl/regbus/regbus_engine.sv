@@ -234,9 +234,8 @@ module regbus_engine
   control_t now;
   control_t next;
 
-  // Fields held between the loads of one request. Their copies hold by the flip-flop enable
-  // instead of taking the vote back, which saves a LUT a bit, so an upset copy is outvoted
-  // until the field is loaded again. Every field is loaded before any use in each request.
+  // Fields held between the loads of one request. Each copy takes the vote back while it
+  // holds, so an upset copy heals in the next cycle.
   logic [31:0] client_ip;
   logic [15:0] client_port;
   logic [31:0] session;
@@ -492,59 +491,52 @@ module regbus_engine
                      || (now.scan_word[4:0] >= 5'd10 && now.scan_word[4:0] <= 5'd13 && now.session_ok));
   end
 
-  tmr_sample_register #(.WIDTH(32)) u_client_ip (
+  tmr_load_register #(.WIDTH(32)) u_client_ip (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .sample(ip_load),
-    .write_data({client_ip[23:0], frame_word[7:0]}),
+    .write_data(ip_load ? {client_ip[23:0], frame_word[7:0]} : client_ip),
     .voted(client_ip)
   );
 
-  tmr_sample_register #(.WIDTH(16)) u_client_port (
+  tmr_load_register #(.WIDTH(16)) u_client_port (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .sample(port_load),
-    .write_data({client_port[7:0], frame_word[7:0]}),
+    .write_data(port_load ? {client_port[7:0], frame_word[7:0]} : client_port),
     .voted(client_port)
   );
 
-  tmr_sample_register #(.WIDTH(64)) u_key (
+  tmr_load_register #(.WIDTH(64)) u_key (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .sample(key_load),
-    .write_data({session[23:0], sequence_number, frame_word[7:0]}),
+    .write_data(key_load ? {session[23:0], sequence_number, frame_word[7:0]} : {session, sequence_number}),
     .voted({session, sequence_number})
   );
 
-  tmr_sample_register #(.WIDTH(16)) u_op_address (
+  tmr_load_register #(.WIDTH(16)) u_op_address (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .sample(op_shift),
-    .write_data({op_address[7:0], op_data[31:24]}),
+    .write_data(op_shift ? {op_address[7:0], op_data[31:24]} : op_address),
     .voted(op_address)
   );
 
-  tmr_sample_register #(.WIDTH(32)) u_op_data (
+  tmr_load_register #(.WIDTH(32)) u_op_data (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .sample(data_load),
-    .write_data(data_next),
+    .write_data(data_load ? data_next : op_data),
     .voted(op_data)
   );
 
-  tmr_sample_register #(.WIDTH(32)) u_hit_sequence (
+  tmr_load_register #(.WIDTH(32)) u_hit_sequence (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .sample(sequence_load),
-    .write_data({hit_sequence[23:0], now.scan_byte}),
+    .write_data(sequence_load ? {hit_sequence[23:0], now.scan_byte} : hit_sequence),
     .voted(hit_sequence)
   );
 
-  tmr_sample_register #(.WIDTH(32)) u_carry (
+  tmr_load_register #(.WIDTH(32)) u_carry (
     .clk(eth_tx_clk),
     .rst(eth_tx_rst),
-    .sample(carry_load),
-    .write_data({carry[23:0], now.scan_byte}),
+    .write_data(carry_load ? {carry[23:0], now.scan_byte} : carry),
     .voted(carry)
   );
 

@@ -96,6 +96,13 @@ the complete deskew scrub and the triplicated register bus executor, but
 not the later lock-check and centring changes, the register bus timing
 rework or the crossing fixes (commits 4859eb7 to f704ed3), which were
 synthesized and checked (`make synth-check`) but not placed.
+On commit c3f2d80 (the copy module fold, the register bus header RAM and
+the verification and CI changes merged) the README's test command passed
+every target except the fault smoke test, in 7 minutes 51 seconds with
+synthesis already built. The smoke test failed on 31 bits of seven held
+register bus fields whose copies did not heal. After the fix (bc84382) the
+fault smoke test (430 pass) and the register bus unit test pass; the
+top-level scenarios were not run again by hand on it.
 What is met and what is open, in short:
 
 | Item | State |
@@ -106,7 +113,7 @@ What is met and what is open, in short:
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, 149.5 MHz with the header RAM, `runs/ooc-regbus.md`) |
 | Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine, and again with the register bus of d208410 (`runs/ooc-regbus.md`); `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
-| Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation, setup fails on two to five clocks, so the flow stops before packing; netlist 9 placed on four seeds without regions (runs 11a to 11d), routing not finished when the runs were stopped; no run with the floorplan or copy regions placed (runs 10 and 11e to 11h) |
+| Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation, setup fails on two to five clocks, so the flow stops before packing; netlists 9 to 11 placed on four seeds each, routing not finished when the runs were stopped; netlist 11 (RTL of 99baafb) placed through `make full FLOORPLAN=0` with every copy cell locked in its unit's box (runs 13a to 13d, 0 of 17,499 copy cells outside); no run with the floorplan regions placed (runs 10, 11e and the `FLOORPLAN=1` run of netlist 11) |
 | 125 MHz on the full device, four seeds | not met (see known issues); hold has no violation on any of the ten routed runs |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
@@ -153,7 +160,14 @@ Each item is open. The run or file that shows it is named.
    placer estimates were 72 to 98 MHz on `core_clk`, 78 to 94 on
    `sclk_left` and 59 to 106 on `eth_tx_clk`, below those of netlist 8,
    and it has about 4,500 more LUT4 in the register bus, which was then
-   reworked for timing (commit 17137e5). No netlist after it was placed.
+   reworked for timing (commit 17137e5). Netlist 10 (f704ed3) and netlist
+   11 (99baafb, runs 13a to 13d with the copies locked) placed, but router1
+   still had 220,000 of 264,800 arcs left on every seed of netlist 11 after
+   85 minutes, and the placer estimates with the copies locked fell to 38
+   to 42 MHz on `ctrl_clk` (65 MHz unconstrained), 66 to 75 MHz on
+   `core_clk` and 74 to 78 MHz on `eth_tx_clk`. The cause of the
+   `ctrl_clk` drop was not read from a path report (`runs/full-size.md`,
+   Netlists 10 and 11).
 2. **The device is fuller than the plan.** Netlist 9 (commit ba00932)
    gives 60,064 LUT4 equivalents (50,986 LUT4 and 4,539 carry cells),
    55,575 flip-flops, 155 DP16KD and 95 MULT18X18D against the
@@ -172,29 +186,28 @@ Each item is open. The run or file that shows it is named.
    out. With the saved headers in a RAM (ca78c09) the register bus alone
    takes 4,928 LUT4, 637 carry cells and 5,469 flip-flops out of context
    against 6,480, 621 and 7,333 (`runs/ooc-regbus.md`), but the whole image
-   has not been synthesized with it.
-3. **The triplicated copies are not placed in separate regions, and the
-   floorplan is not placed.** Four attempts before this flow are recorded
-   in `runs/full-size.md`: three bands of a third of the device,
-   interleaved four-row stripes as regions, stripes by moving cells before
-   routing, and three small boxes per register. The flow now gives each
-   unit three adjacent boxes (`flow/copy_regions.py`), the floorplan
-   constrains the receiver bands and the datapath rectangle
-   (`flow/floorplan.py`), and `flow/check_tmr_sites.py` checks every copy
-   cell, but no run with any of these regions has been placed, so no count
-   of copy cells outside their boxes exists. On netlist 8 the static
-   placer's strict legalisation stalled on every run with a region (runs
-   10a to 10q), also at half fill and with one region alone. On netlist 9
-   the HeAP placer gave up after 15 to 22 minutes on one cell each time:
-   with the floorplan at 80 % (run 11e, a LUT in the right band), with the
-   copy boxes alone (11f, a packer carry cell) and with both at 60 % (11h,
-   a tap copy in a 4 by 3 box). We suspect that both legalisers fail to
-   fit a slice's flip-flops of one control set into a region, which the
-   fill the scripts count does not see, but this was not confirmed.
-   `make full` therefore stalls in its floorplan step, and the routed runs
-   are `make pnr SEED=n COPY_REGIONS=0 FLOORPLAN=0`.
-   `tools/check_tmr.py` does show three distinct flip-flops for every
-   protected bit after synthesis.
+   has not been synthesized with it. Netlist 11 (99baafb, with the header
+   RAM and the copy module fold) has 58,876 LUT4 equivalents and 54,204
+   flip-flops; its table per unit was not made. The held request fields of
+   the register bus take the vote back again (bc84382), because the fault
+   smoke test showed that their copies did not heal, which adds about 224
+   LUT4 that netlist 11 does not have.
+3. **The floorplan regions are not placed, and the copy boxes are placed
+   only by locking.** `flow/copy_regions.py` gives each unit three adjacent
+   boxes from an unconstrained placement and, by default, binds every copy
+   cell to a site of its box and locks it. On netlist 11 (runs 13a to 13d)
+   every copy cell was locked and none was outside its box after placement,
+   but no locked run has routed, so `flow/check_tmr_sites.py` has not run
+   on a routed design. With region constraints instead the placers never
+   legalised the copies (runs 10a to 10q, 11e to 11h, and the exclusion
+   tries in `runs/full-size.md`). A flaw in `flow/ties.py`, which dropped
+   the root of every tied group so that a LUT and the flip-flop it feeds
+   were never kept together, was found and fixed after those runs, and the
+   region runs were not repeated with the fix, except the floorplan alone
+   (`FLOORPLAN=1`), which still stalled in strict legalisation for 80
+   minutes. `make full` therefore needs `FLOORPLAN=0`, and the floorplan of
+   `flow/floorplan.py` is not applied. `tools/check_tmr.py` shows three
+   distinct flip-flops for every protected bit after synthesis.
 4. **Latency margin.** The link side of the budget leaves 3 cycles of slack
    since the two arrival registers of the frame path (5 before them), and
    the alignment point keeps one cycle above its derived bound
@@ -245,11 +258,11 @@ Each item is open. The run or file that shows it is named.
    - The unit takes 4,928 LUT4, 5,469 flip-flops and 4 DP16KD on ca78c09
      against 6,480, 7,333 and 3 on bd858a7 and 2,909 LUT4 and 3,546
      flip-flops before the protection. The saved headers are in a header RAM,
-     and 278 bits that a request loads and then holds (client, session,
-     sequence, command address and data, the lookup's results and the
-     master's command) are copies that hold by their clock enable, so an
-     upset copy is outvoted until the next load, in the next request at the
-     latest, rather than healed in the next cycle.
+     and the 54 bits of the master's command are copies that hold by their
+     clock enable, so an upset copy there is outvoted until the master's
+     next idle cycle rather than healed in the next cycle. The engine's 224
+     held request bits take the vote back again (bc84382), because the
+     fault smoke test found them unhealed at the end of its slot.
    - Two upsets in one header RAM word between sweeps make its slot free,
      so that client loses its repeat protection for the request in hand. The
      EBR's own address and data registers are outside the fault model, as for

@@ -727,6 +727,70 @@ small area, which the fill of the script does not count. That was not
 confirmed. No run with regions has a placement, a count of copy cells
 outside their boxes, a routed figure or a picture.
 
+## Netlists 10 and 11: copy cells locked to their boxes
+
+Netlist 10 is the RTL of f704ed3. Runs 12a to 12d placed it without regions
+(static placer, seeds 1 to 4, beside other jobs on a machine with a load of
+about 30). Placer estimates ranged over 70.4 to 74.0 MHz on `core_clk`, 84.2
+to 111.0 on `sclk_left`, 84.5 to 90.2 on `eth_tx_clk` and 62.7 to 70.2 on
+`ctrl_clk`. router1 still had 135,000 to 252,000 arcs to route after about
+50 minutes, and the runs were stopped.
+
+Reading nextpnr's packer showed that every logic tile holds one control set
+(clock, set or reset and their modes, clock enable per slice), and netlist 8
+has 603 control sets, 345 of them with fewer than eight flip-flops. A free
+flip-flop of another control set inside a small copy box cannot be moved by
+the legaliser, which fits the stalls of runs 10 and 11. Keeping the free
+flip-flops out of the box tiles through regions of their own did not help:
+HeAP gave up or was still in its first iteration after 60 minutes. So
+`flow/copy_regions.py` now binds every copy cell to a site of its box itself
+and locks it (`COPY_LOCK=1`, the default), sizing each box for whole tiles
+per control set. The first locked run crashed in nextpnr
+(`slot == nullptr`, ecp5/arch.h), and `flow/ties.py` turned out to drop the
+root of every tied group, so a LUT and the flip-flop it feeds through DI
+were never kept together. A locked flip-flop then sat apart from its LUT,
+which nextpnr keeps in one cluster. On a small counter design the same lock
+gave an unroutable DI arc before the fix and routed after it (bbaecd3).
+
+Netlist 11 is the RTL of 99baafb (the copy module fold and the register bus
+header RAM): 49,510 LUT4, 4,683 CCU2C (58,876 LUT4 equivalents), 54,204
+flip-flops, 156 DP16KD and 95 MULT18X18D. Synthesis took 5 minutes on an idle
+machine. `make floorplan FLOORPLAN=0` placed it without regions in 9.7
+minutes, and `make full FLOORPLAN=0` then ran seeds 1 to 4 (runs 13a to 13d)
+with the copies locked. In every seed all 19,254 copy cells and their tied
+cells were locked in 69 boxes of 23 units, none was left free, and the
+placer legalised the rest:
+
+    copy_regions: 23 units, 19254 copy cells locked to sites in their boxes at fill 0.80, 0 left free
+    copy_regions: 0 of 17499 copy cells outside their boxes after placement
+
+This is the first placement with the copies in separate regions. The placer
+estimates before routing fell on `ctrl_clk`, where most copies live:
+
+| Clock | unconstrained | 13a | 13b | 13c | 13d |
+|---|---|---|---|---|---|
+| core_clk | 61.1 MHz | 74.7 MHz | 75.4 MHz | 66.1 MHz | 74.4 MHz |
+| sclk_left | 87.8 MHz | 104.2 MHz | 103.5 MHz | 107.8 MHz | 107.0 MHz |
+| sclk_right | 77.2 MHz | 100.9 MHz | 97.8 MHz | 97.9 MHz | 107.7 MHz |
+| sclk_tx | 105.0 MHz | 92.3 MHz | 94.5 MHz | 107.8 MHz | 103.7 MHz |
+| eth_tx_clk | 86.3 MHz | 74.1 MHz | 73.7 MHz | 77.6 MHz | 74.1 MHz |
+| eth_rx_clk | 97.1 MHz | 85.3 MHz | 93.3 MHz | 86.2 MHz | 94.7 MHz |
+| ctrl_clk | 65.5 MHz | 38.4 MHz | 37.9 MHz | 41.6 MHz | 42.4 MHz |
+
+router1 routes 264,800 arcs. After 85 minutes all four still had 220,000 to
+224,000 arcs left and were gaining about 300 an iteration block, so they
+were stopped with the working session and give no routed figure. The cause
+of the `ctrl_clk` drop was not read from a path report, because nextpnr
+reports paths only after routing. A likely one is that each box holds its
+copies at 80 % of its sites while the voters and consumers are placed
+freely around three boxes side by side.
+
+A placement with the floorplan regions as well (`FLOORPLAN=1`, no copy
+boxes, after the tie fix) stayed in the static placer's strict legalisation
+of 78,984 cells for 80 minutes and was stopped, as runs 10a to 10q did.
+
+![Placement of run 13a before routing](placement/run-13a.png)
+
 ## What was not run
 
 No run has met timing, so there is no release bitstream and no comparison

@@ -102,7 +102,7 @@ every target except the fault smoke test, in 7 minutes 51 seconds with
 synthesis already built. The smoke test failed on 31 bits of seven held
 register bus fields whose copies did not heal. After the fix (bc84382) the
 fault smoke test (430 pass) and the register bus unit test pass; the
-top-level scenarios were not run again by hand on it.
+top-level scenarios pass on it again (9 minutes 50 seconds on 12 jobs).
 What is met and what is open, in short:
 
 | Item | State |

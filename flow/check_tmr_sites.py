@@ -23,7 +23,9 @@ def load_stripes():
 
 def unit_boxes(path):
     with open(path) as handle:
-        boxes = json.load(handle)["boxes"]
+        record = json.load(handle)
+    boxes = record["boxes"]
+    group_of = record.get("registers", {})
     for unit, copies in boxes.items():
         if len(copies) != 3:
             raise SystemExit(f"check_tmr_sites: {unit} has {len(copies)} boxes")
@@ -36,12 +38,15 @@ def unit_boxes(path):
     order = sorted(boxes, key=len, reverse=True)
 
     def region(register, k):
+        if group_of:
+            group = group_of.get(register)
+            return (group, boxes[group][k]) if group in boxes else (None, None)
         for unit in order:
             if register == unit or register.startswith(unit + ".") or (unit == "top" and "." not in register):
                 return unit, boxes[unit][k]
         return None, None
 
-    return region, "the unit boxes of %s (%d units)" % (path, len(boxes))
+    return region, "the copy boxes of %s (%d groups)" % (path, len(boxes))
 
 
 def main():

@@ -1,10 +1,16 @@
-# nextpnr pre-place hook: copy regions by unit. Every unit that holds triplicated registers gets
-# three adjacent, disjoint boxes, one per copy, with the copy's flip-flops and next-state logic
-# (everything under g_copy[k].u_copy). The boxes sit where an earlier placement of the same netlist
-# (COPY_SEED) put the unit's copies, and voters and consumers stay free, so no vote reaches
-# further than the unit's boxes. A unit is a top-level instance, or a member of a floorplan region
-# (one receiver link), whose boxes are then kept inside that region. The boxes are written to
-# COPY_BOXES for flow/check_tmr_sites.py.
+# nextpnr pre-place hook: copy regions. The triplicated registers of a unit are gathered into
+# groups of neighbouring registers, and every group gets three adjacent, disjoint boxes, one per
+# copy, with the copy's flip-flops and next-state logic (everything under g_copy[k].u_copy). The
+# boxes sit where an earlier placement of the same netlist (COPY_SEED) put the group's copies, and
+# voters and consumers stay free, so no vote reaches further than its group's boxes. A unit is a
+# top-level instance, or a member of a floorplan region (one receiver link), whose boxes are then
+# kept inside that region. The boxes and the group of every register are written to COPY_BOXES for
+# flow/check_tmr_sites.py.
+#
+# A group holds at most COPY_GROUP cells of one copy. One group per unit (COPY_GROUP=0) made boxes
+# of up to 30 tiles a side, and a vote that reads three such boxes side by side, with every copy
+# cell at an arbitrary site of its box, cut the placer's ctrl_clk estimate from 65 to 38-42 MHz.
+# So the groups are small, and each copy keeps the layout of the earlier placement inside its box.
 # Run again before routing, the script only counts the copy cells outside their boxes.
 #
 # The flip-flops of one logic tile share one clock and one set/reset net (nextpnr's tile rule),
@@ -26,6 +32,7 @@ from ties import tied_groups  # noqa: E402
 COPY_PATTERN = re.compile(r"^(.*?)\.?g_copy\[([0-2])\]\.u_copy\.")
 BEL_PATTERN = re.compile(r"^X(\d+)/Y(\d+)/")
 FILL = float(os.environ.get("COPY_FILL", "0.8"))
+GROUP_CELLS = int(os.environ.get("COPY_GROUP", "160"))
 LOCK = os.environ.get("COPY_LOCK", "1") == "1"
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF")
 
@@ -71,6 +78,16 @@ class SitePacker:
         self.tile_set = {}
         self.slice_enable = {}
         self.ff_count = {}
+        self.target = {}
+
+    def nearest(self, tiles, names):
+        """The tiles in order of distance from the mean target of the named cells."""
+        points = [self.target[name] for name in names if name in self.target]
+        if not points:
+            return tiles
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        return sorted(tiles, key=lambda tile: (tile[0] - x) ** 2 + (tile[1] - y) ** 2)
 
     def kind(self, name):
         return str(self.cell_of[name].type)
@@ -94,6 +111,28 @@ class SitePacker:
             ctx.unbindBel(bel)
             return False
         return True
+
+    def release(self, names):
+        """Unbinds the named cells and rebuilds the control set records of their tiles."""
+        touched = set()
+        for name in names:
+            cell = self.cell_of[name]
+            if cell.bel:
+                location = ctx.getBelLocation(cell.bel)
+                touched.add((location.x, location.y))
+                ctx.unbindBel(cell.bel)
+        for tile in touched:
+            self.tile_set.pop(tile, None)
+            self.ff_count.pop(tile, None)
+            for slice_index in range(4):
+                self.slice_enable.pop((tile, slice_index), None)
+            for z, bel in self.tiles[tile].items():
+                bound = ctx.getBoundBelCell(bel)
+                if bound is None or str(bound.type) != "TRELLIS_FF":
+                    continue
+                self.tile_set[tile] = control_set(bound)
+                self.ff_count[tile] = self.ff_count.get(tile, 0) + 1
+                self.slice_enable[(tile, z // 8)] = self.enable_of(str(bound.name))
 
     def ff_fits(self, name, tile, slice_index):
         key = control_set(self.cell_of[name])
@@ -136,7 +175,8 @@ class SitePacker:
                  and out and port_nets(self.cell_of[other]).get("DI") == out]
         return found
 
-    def __call__(self, names, box):
+    def __call__(self, names, box, targets=None):
+        self.target = targets or {}
         x0, y0, x1, y1 = box
         tiles = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1) if (x, y) in self.tiles
                  and len(self.tiles[(x, y)]) >= 16]
@@ -159,7 +199,7 @@ class SitePacker:
             # is not known here, so such a chain is left to the placer
             if any(len(self.feeder(comb, members)) > 1 for comb in combs):
                 order = None
-            if order is None or not self.place_chain(order, members, tiles):
+            if order is None or not self.place_chain(order, members, self.nearest(tiles, members)):
                 left += len(members)
 
         # a LUT and the flip-flop it feeds through DI, then lone flip-flops, by control set
@@ -177,12 +217,10 @@ class SitePacker:
             units.append((control_set(self.cell_of[ffs[0]]), self.enable_of(ffs[0]), ffs[0], luts[0] if luts else None))
         units.sort(key=lambda unit: (unit[0], unit[1]))
         for key, enable, ff, lut in units:
-            if not self.place_pair(ff, lut, tiles):
+            if not self.place_pair(ff, lut, self.nearest(tiles, [ff])):
                 left += 1 + (lut is not None)
 
-        # the remaining logic of the copy on free LUT sites of the box
-        sites = [(tile, slice_index, half) for tile in tiles for slice_index in range(4) for half in range(2)]
-        cursor = 0
+        # the remaining logic of the copy on the free LUT sites nearest its place
         for name in names:
             if name in done or self.kind(name) != "TRELLIS_COMB":
                 continue
@@ -191,11 +229,13 @@ class SitePacker:
                 left += 1
                 continue
             placed = False
-            while not placed and cursor < len(sites):
-                tile, slice_index, half = sites[cursor]
-                if self.free(tile, slice_index, False, half):
-                    placed = self.bind(name, tile, slice_index, False, half)
-                cursor += 1
+            for tile in self.nearest(tiles, [name]):
+                for slice_index in range(4):
+                    for half in range(2):
+                        if not placed and self.free(tile, slice_index, False, half):
+                            placed = self.bind(name, tile, slice_index, False, half)
+                if placed:
+                    break
             if not placed:
                 left += 1
         return left
@@ -270,8 +310,6 @@ def seed_sites(path):
     found = {}
     for module in netlist["modules"].values():
         for name, cell in module.get("cells", {}).items():
-            if copy_of(name) is None:
-                continue
             match = BEL_PATTERN.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
             if match:
                 found[name] = (int(match.group(1)), int(match.group(2)))
@@ -400,44 +438,84 @@ def constrain():
     outer = Capacity(counts, free_share)
     seed = seed_sites(os.environ["COPY_SEED"])
 
-    # copy cells by unit
-    units = {}
+    # copy cells by register, and the unit of each register
+    registers = {}
+    unit_of = {}
     for entry in items(ctx.cells):
         name = str(entry.first)
         found = copy_of(name)
         if found is None:
             continue
         register, k = found
-        unit = next((member for member in sorted(member_area, key=len, reverse=True)
-                     if register == member or register.startswith(member + ".")), None)
-        if unit is None:
-            parts = register.split(".") if register else ["top"]
-            # each receiver link gets boxes of its own beside its pins
-            unit = ".".join(parts[:2]) if parts[0] == "u_receivers" and len(parts) > 2 else parts[0]
-        units.setdefault(unit, [[], [], []])[k].append((name, str(entry.second.type)))
+        if register not in unit_of:
+            unit = next((member for member in sorted(member_area, key=len, reverse=True)
+                         if register == member or register.startswith(member + ".")), None)
+            if unit is None:
+                parts = register.split(".") if register else ["top"]
+                # each receiver link gets boxes of its own beside its pins
+                unit = ".".join(parts[:2]) if parts[0] == "u_receivers" and len(parts) > 2 else parts[0]
+            unit_of[register] = unit
+        registers.setdefault(register, [[], [], []])[k].append((name, str(entry.second.type)))
 
     # A tied group (carry chain, LUT and flip-flop of one slice) follows its copy cells into
-    # their box. One that ties cells of two boxes together is left free, and the site check
-    # reports its copy cells.
-    owner = {name: (unit, k) for unit, copies in units.items() for k in range(3) for name, kind in copies[k]}
+    # their box. One that ties cells of two copies or registers together is left free, and the
+    # site check reports its copy cells.
+    owner = {name: (register, k) for register, copies in registers.items() for k in range(3)
+             for name, kind in copies[k]}
     kinds = {str(entry.first): str(entry.second.type) for entry in items(ctx.cells)}
     joined = split = 0
     for members in tied_groups(ctx):
         owners = {owner[name] for name in members if name in owner}
         if len(owners) == 1:
-            unit, k = owners.pop()
+            register, k = owners.pop()
             for name in members:
                 if name not in owner:
-                    units[unit][k].append((name, kinds[name]))
-                    owner[name] = (unit, k)
+                    registers[register][k].append((name, kinds[name]))
+                    owner[name] = (register, k)
                     joined += 1
         elif len(owners) > 1:
             for name in members:
                 if name in owner:
-                    unit, k = owner.pop(name)
-                    units[unit][k] = [cell for cell in units[unit][k] if cell[0] != name]
+                    register, k = owner.pop(name)
+                    registers[register][k] = [cell for cell in registers[register][k] if cell[0] != name]
                     split += 1
     print(f"copy_regions: {joined} tied cells join their copy's box, {split} copy cells tied across boxes stay free")
+
+    def centre_of(names):
+        known = [seed[name] for name in names if name in seed]
+        if not known:
+            return None
+        return (sum(site[0] for site in known) / len(known), sum(site[1] for site in known) / len(known))
+
+    # Groups of neighbouring registers of one unit, largest register first, each taking the
+    # nearest others while it has room. A register larger than a group is a group of its own.
+    group_of = {}
+    groups = {}
+    for unit in sorted(set(unit_of.values())):
+        members = [register for register in registers if unit_of[register] == unit]
+        size = {register: max(len(copy) for copy in registers[register]) for register in members}
+        centre = {register: centre_of([name for copy in registers[register] for name, kind in copy])
+                  for register in members}
+        free = sorted(members, key=lambda register: (-size[register], register))
+        while free:
+            first = free.pop(0)
+            group = [first]
+            cells = size[first]
+            if centre[first] is not None and GROUP_CELLS > 0:
+                x, y = centre[first]
+                for register in sorted(free, key=lambda other: (centre[other] is None, (centre[other][0] - x) ** 2
+                                                                + (centre[other][1] - y) ** 2 if centre[other] else 0)):
+                    if cells + size[register] <= GROUP_CELLS:
+                        group.append(register)
+                        cells += size[register]
+                free = [register for register in free if register not in group]
+            elif GROUP_CELLS <= 0:
+                group += free
+                free = []
+            name = f"{unit}#{len([g for g in groups if g.split('#')[0] == unit])}"
+            groups[name] = group
+            for register in group:
+                group_of[register] = name
 
     cell_of = {str(entry.first): entry.second for entry in items(ctx.cells)}
 
@@ -450,45 +528,75 @@ def constrain():
                 sets[key] = sets.get(key, 0) + 1
         return sum(8 * math.ceil(count / 8) for count in sets.values())
 
+    def targets(copy, box):
+        """Each cell's seed site, scaled from the copy's seed outline into its box."""
+        known = {name: seed[name] for name, kind in copy if name in seed}
+        if not known:
+            return {}
+        sx0, sx1 = min(site[0] for site in known.values()), max(site[0] for site in known.values())
+        sy0, sy1 = min(site[1] for site in known.values()), max(site[1] for site in known.values())
+        x0, y0, x1, y1 = box
+
+        def scale(value, low, high, start, stop):
+            return (start + stop) / 2 if high == low else start + (value - low) * (stop - start) / (high - low)
+
+        return {name: (scale(x, sx0, sx1, x0, x1), scale(y, sy0, sy1, y0, y1)) for name, (x, y) in known.items()}
+
     lock_copy = SitePacker(cell_of, tied_groups(ctx))
     left_free = 0
     boxes = {}
     taken = []
     problems = []
-    # Units inside a floorplan region first, because their boxes can only go there, then the
-    # largest units, so that small ones move around them
-    for unit in sorted(units, key=lambda unit: (unit not in member_area, -sum(len(copy) for copy in units[unit]))):
-        copies = units[unit]
+    # Groups inside a floorplan region first, because their boxes can only go there, then the
+    # largest groups, so that small ones move around them
+    for group in sorted(groups, key=lambda group: (unit_of[groups[group][0]] not in member_area,
+                                                  -sum(len(copy) for register in groups[group]
+                                                       for copy in registers[register]), group)):
+        unit = unit_of[groups[group][0]]
+        copies = [[cell for register in groups[group] for cell in registers[register][k]] for k in range(3)]
         if min(len(copy) for copy in copies) == 0:
-            problems.append(f"{unit} has an empty copy")
+            problems.append(f"{group} has an empty copy")
             continue
-        known = [seed[name] for copy in copies for name, kind in copy if name in seed]
-        if not known:
-            problems.append(f"{unit} has no copy cell in the seed placement")
+        centre = centre_of([name for copy in copies for name, kind in copy])
+        if centre is None:
+            problems.append(f"{group} has no copy cell in the seed placement")
             continue
-        centre = (sum(site[0] for site in known) / len(known), sum(site[1] for site in known) / len(known))
         need = {kind: max(sum(1 for name, cell_kind in copy if cell_kind == kind) for copy in copies)
                 for kind in LOGIC}
         need["TRELLIS_FF"] = max(need["TRELLIS_FF"], max(tile_sites(copy) for copy in copies))
         area = member_area.get(unit, die)
-        placed = place_block(inner if unit in member_area else outer, need, centre, area, taken)
+        # A box that holds the cells at FILL can still lack sites for their control sets and
+        # clock enables, so a copy that does not lock whole takes the next larger boxes.
+        for attempt in range(4):
+            placed = place_block(inner if unit in member_area else outer, need, centre, area, taken)
+            if placed is None:
+                break
+            boxes[group], outline, (width, height) = placed
+            if not LOCK:
+                break
+            missed = [lock_copy([name for name, kind in copies[k]], boxes[group][k], targets(copies[k], boxes[group][k]))
+                      for k in range(3)]
+            if not any(missed) or attempt == 3:
+                left_free += sum(missed)
+                break
+            lock_copy.release([name for copy in copies for name, kind in copy])
+            need = {kind: math.ceil(count * 1.3) + 8 for kind, count in need.items()}
         if placed is None:
-            problems.append(f"{unit}: no room for three boxes of {need} near {centre} in {area}")
+            boxes.pop(group, None)
+            problems.append(f"{group}: no room for three boxes of {need} near {centre} in {area}")
             continue
-        boxes[unit], outline, (width, height) = placed
         taken.append(outline)
-        for k in range(3):
-            if LOCK:
-                left_free += lock_copy([name for name, kind in copies[k]], boxes[unit][k])
-                continue
-            region = f"copy_{len(boxes)}_{k}"
-            ctx.createRectangularRegion(region, *boxes[unit][k])
-            for name, kind in copies[k]:
-                ctx.constrainCellToRegion(name, region)
+        if not LOCK:
+            for k in range(3):
+                region = f"copy_{len(boxes)}_{k}"
+                ctx.createRectangularRegion(region, *boxes[group][k])
+                for name, kind in copies[k]:
+                    ctx.constrainCellToRegion(name, region)
         x0, y0, x1, y1 = outline
-        print(f"copy_regions: {unit}, {sum(len(copy) for copy in copies)} cells, "
-              f"boxes of {width} x {height} in X{x0}-{x1}/Y{y0}-{y1}")
-
+        if width * height >= 16:
+            print(f"copy_regions: {group}, {len(groups[group])} registers, {sum(len(copy) for copy in copies)} cells, "
+                  f"boxes of {width} x {height} in X{x0}-{x1}/Y{y0}-{y1}")
+    units = {unit: None for unit in unit_of.values()}
     for problem in problems:
         print(f"copy_regions: {problem}")
     if problems:
@@ -496,8 +604,9 @@ def constrain():
 
     if LOCK:
         with open(os.environ["COPY_BOXES"], "w") as handle:
-            json.dump({"fill": FILL, "boxes": boxes}, handle, indent=1, sort_keys=True)
-        print(f"copy_regions: {len(boxes)} units, {sum(len(copy) for copies in units.values() for copy in copies)} "
+            json.dump({"fill": FILL, "boxes": boxes, "registers": group_of}, handle, indent=1, sort_keys=True)
+        print(f"copy_regions: {len(units)} units, {len(boxes)} groups, "
+              f"{sum(len(copy) for copies in registers.values() for copy in copies)} "
               f"copy cells locked to sites in their boxes at fill {FILL:.2f}, {left_free} left free")
         return
 
@@ -544,14 +653,16 @@ def constrain():
             moved += 1
     print(f"copy_regions: {moved} free flip-flops and their tied cells kept out of {len(box_tiles)} box tiles")
     with open(os.environ["COPY_BOXES"], "w") as handle:
-        json.dump({"fill": FILL, "boxes": boxes}, handle, indent=1, sort_keys=True)
-    print(f"copy_regions: {len(boxes)} units, {3 * len(boxes)} regions, "
-          f"{sum(len(copy) for copies in units.values() for copy in copies)} copy cells at fill {FILL:.2f}")
+        json.dump({"fill": FILL, "boxes": boxes, "registers": group_of}, handle, indent=1, sort_keys=True)
+    print(f"copy_regions: {len(units)} units, {len(boxes)} groups, {3 * len(boxes)} regions, "
+          f"{sum(len(copy) for copies in registers.values() for copy in copies)} copy cells at fill {FILL:.2f}")
 
 
 def count_strays():
     with open(os.environ["COPY_BOXES"]) as handle:
-        boxes = json.load(handle)["boxes"]
+        record = json.load(handle)
+    boxes = record["boxes"]
+    group_of = record.get("registers", {})
     outside = 0
     total = 0
     for entry in items(ctx.cells):
@@ -561,9 +672,9 @@ def count_strays():
             continue
         total += 1
         location = ctx.getBelLocation(entry.second.bel)
-        unit = next((unit for unit in sorted(boxes, key=len, reverse=True)
-                     if found[0] == unit or found[0].startswith(unit + ".")
-                     or (unit == "top" and "." not in found[0])), None)
+        unit = group_of.get(found[0]) if group_of else next(
+            (unit for unit in sorted(boxes, key=len, reverse=True)
+             if found[0] == unit or found[0].startswith(unit + ".") or (unit == "top" and "." not in found[0])), None)
         if unit is None:
             outside += 1
             continue

@@ -31,6 +31,7 @@ export POST_ROUTE_RESULT="$out/post_route.txt"
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf "$lpf" \
     --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
+    --threads "${THREADS:-1}" ${NEXTPNR_EXTRA:-} \
     --pre-place "$FLOW_DIR/check_globals.py" --pre-place "$FLOW_DIR/release_boxes.py" \
     "${region_hooks[@]}" \
     --pre-route "$FLOW_DIR/placement_dump.py" \

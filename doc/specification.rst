@@ -3316,10 +3316,10 @@ the voted copies. The engine's state is one-hot, so every state decode is
 one voted bit. Fields that are loaded once or a few times in a request and
 then only held (the client IP and port, session and sequence, the command's
 address and data, the saved sequence and session that the lookup finds, and
-the master's copy of the command) are ``tmr_sample_register`` copies instead,
-which hold by their flip-flop enable and save the load multiplexer. An upset
-copy is outvoted until the field is loaded again, which each request does
-before any use. The engine shifts each field into its own voted register as
+the master's copy of the command) take the vote back while they hold, so an
+upset copy heals in the next cycle. Holding by the flip-flop enable instead
+would save the load multiplexer, but the fault injection then found upset
+copies still different at the end of a request. The engine shifts each field into its own voted register as
 its bytes are taken, feeds its running header code from its voted byte
 register and compares it with the stored header code before the client
 lookup. A record that fails is dropped without a reply and the FIFO
@@ -3418,8 +3418,9 @@ mostly routing.
 
 A triplicated bit that is loaded every cycle costs a voter and, when it
 holds, a load multiplexer, about two LUT4. The header RAM replaced 696 such
-bits, and the copy enables of ``tmr_sample_register`` save the multiplexer
-on 278 held bits (``runs/ooc-regbus.md``, Saved headers in RAM).
+bits (``runs/ooc-regbus.md``, Saved headers in RAM). The 278 held bits of
+the request fields and the master's command keep their multiplexers, because
+each copy must take the vote back to heal.
 
 Paths between the clocks are not timed by nextpnr, and every one of them goes
 through a two-flop synchronizer of a Gray pointer, an alive level, a

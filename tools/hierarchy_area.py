@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-KINDS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4")
+KINDS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_DPR16X4")
 
 # A flattened cell is named after the net it drives, so its name carries the instance path of
 # that net. Names are split at dots outside brackets.
@@ -50,11 +50,11 @@ def main():
         sys.exit("hierarchy_area: no cells found below %s" % arguments.top)
 
     def line(name, counts):
-        return "%-44s %7d %6d %9d %7d %4d %4d" % (name, counts["LUT4"], counts["CCU2C"],
-                                                   counts["LUT4"] + 2 * counts["CCU2C"], counts["TRELLIS_FF"],
-                                                   counts["DP16KD"], counts["TRELLIS_DPR16X4"])
+        return "%-44s %7d %6d %9d %7d %4d %4d %4d" % (name, counts["LUT4"], counts["CCU2C"],
+                                                       counts["LUT4"] + 2 * counts["CCU2C"], counts["TRELLIS_FF"],
+                                                       counts["DP16KD"], counts["MULT18X18D"], counts["TRELLIS_DPR16X4"])
 
-    print("%-44s %7s %6s %9s %7s %4s %4s" % ("group", "LUT4", "CCU2C", "LUT4 eq.", "FF", "EBR", "DPR"))
+    print("%-44s %7s %6s %9s %7s %4s %4s %4s" % ("group", "LUT4", "CCU2C", "LUT4 eq.", "FF", "EBR", "MULT", "DPR"))
     for key in sorted(groups):
         print(line(key, groups[key]))
     print(line("total", total))

@@ -56,19 +56,19 @@ module regbus_master
   master_t next;
 
   // The head of the command FIFO is copied in every idle cycle, so that the handshake stays out
-  // of the data path. It is used only once it has been taken. Its copies hold by the flip-flop
-  // enable during an access, and an upset copy is outvoted until the next idle cycle.
+  // of the data path. It is used only once it has been taken. During an access each copy takes
+  // the vote back, so an upset copy heals in the next cycle.
   logic [3:0]  tag;
   logic        parity;
   logic        command_write;
   logic [15:0] command_address;
   logic [31:0] command_write_data;
 
-  tmr_sample_register #(.WIDTH(54)) u_command (
+  tmr_load_register #(.WIDTH(54)) u_command (
     .clk(ctrl_clk),
     .rst(ctrl_rst),
-    .sample(now.state[M_IDLE]),
-    .write_data(command_data),
+    .write_data(now.state[M_IDLE] ? command_data
+                : {tag, parity, command_write, command_address, command_write_data}),
     .voted({tag, parity, command_write, command_address, command_write_data})
   );
 

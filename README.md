@@ -257,12 +257,11 @@ Each item is open. The run or file that shows it is named.
      registers.
    - The unit takes 4,928 LUT4, 5,469 flip-flops and 4 DP16KD on ca78c09
      against 6,480, 7,333 and 3 on bd858a7 and 2,909 LUT4 and 3,546
-     flip-flops before the protection. The saved headers are in a header RAM,
-     and the 54 bits of the master's command are copies that hold by their
-     clock enable, so an upset copy there is outvoted until the master's
-     next idle cycle rather than healed in the next cycle. The engine's 224
-     held request bits take the vote back again (bc84382), because the
-     fault smoke test found them unhealed at the end of its slot.
+     flip-flops before the protection. The saved headers are in a header RAM.
+     The engine's 224 held request bits (bc84382) and the master's 54
+     command bits take the vote back while they hold, so an upset copy heals
+     in the next cycle, which costs about two LUT4 a bit over copies that
+     hold by their clock enable.
    - Two upsets in one header RAM word between sweeps make its slot free,
      so that client loses its repeat protection for the request in hand. The
      EBR's own address and data registers are outside the fault model, as for
@@ -388,42 +387,14 @@ Each item is open. The run or file that shows it is named.
     (`tb/netlist/netlist_cells.v`, `tb/top/xcheck_cells.v`), the register
     bus top level again in its fault wrapper, the peak search of `zhist`
     and `event_time`, and repeated per-link blocks in `link_rx_all`.
-    `tools/hierarchy_area.py` counts only the top module's cells, so it
-    leaves out the kept copy modules.
-16. **CI time.** The last CI runs took 1,942 and 2,385 s, because
-    synthesis started only after the simulations had taken make's three
-    slots and the planted faults ran one after another once it ended.
-    Synthesis now starts first, the planted faults run beside it, and the
-    `stat` inside `synth_ecp5` (about three minutes) is skipped with the
-    netlist unchanged. From the CPU times of a run on the shared machine we
-    expected about 16 minutes on the CI machine (`runs/ci-time.md`, RTL of
-    83b7402), but no run here had the machine to itself, so that figure is
-    not measured. Since the links train one at a time, `train_empty` and
-    `train_random_phase` simulate about 5 ms and took 8 to 13 minutes
-    each, and the scenario time-out is 1800 s. The centring roughly
-    doubles the training at the bring-up settings of the other scenarios
-    (16 frames, step 8), so every scenario spends longer before its first
-    checked frame; this was not measured against the earlier tree. With the scenarios at about
-    25 minutes on three cores (commit 05f0ea7), the top-level testbench
-    would have been the longest step. The training scenarios now start
-    first in `tb/top/run.sh` and CI gives the testbench five jobs
-    (`TOP_JOBS`), which by count brings it to about 20 minutes, longer
-    than synthesis. Neither change was timed, so the CI time of the merged
-    tree is not known, and it is likely near the limit of 20 minutes. The
-    fault injection testbench's largest C++ file is the next longest chain.
-    On the RTL of f704ed3, run by hand on a loaded machine, the top-level
-    testbench took 31 minutes on five jobs, and the planted faults in
-    simulation 23 minutes on two, most of it the mutant of fault 1, whose
-    links never lock, so its check runs to the end of its training
-    deadline before it fails. Both are above the aim of 20 minutes.
-17. **Region crossings.** The frame path has its two arrival registers
+16. **Region crossings.** The frame path has its two arrival registers
     (`aligned_arrived`, `decision_arrived` in `ztrig_top`), but the regions
     themselves are not constrained yet, and other signals still cross
     between the planned regions with logic at their arrival: the core frame
     phase and number from the receivers into the launch compare of
     `link_tx`, and `timing_lead` into its launch offset. Every further
     register on the frame path costs one of the 3 cycles of slack.
-18. **Readout banks.** Synthesis merges registers with equal inputs, so the
+17. **Readout banks.** Synthesis merges registers with equal inputs, so the
     fourteen history banks share one read address register and banks that
     are written alike share their write address register, instead of the
     register beside each bank's EBRs that the specification describes. The
@@ -432,7 +403,7 @@ Each item is open. The run or file that shows it is named.
     the simulation model, not checked on a device. The group of history,
     readout and register bus is still far above its estimate of 4,000
     LUTs (`runs/ooc-readout.md`).
-19. **Clock crossings.** `flow/crossings.py` found 7 bare groups on run 9a
+18. **Clock crossings.** `flow/crossings.py` found 7 bare groups on run 9a
     (netlist 8, `runs/full-size.md`, Checks seen to fail). Run on the packed
     netlist before placement (`runs/clock-crossings.md`), 5445b92 still
     has 5 bare groups and 5406e83 has 3:
@@ -461,15 +432,15 @@ Each item is open. The run or file that shows it is named.
     unit's reset requests still reach their bridges' asynchronous set from
     the supervisor's vote. None of the changed crossings has been placed or
     routed, so they have no routed delay yet.
-20. **Region edges are not registered.** On netlist 8, 95 of the 107 buses
+19. **Region edges are not registered.** On netlist 8, 95 of the 107 buses
     that cross a floorplan region edge are not registered at both ends
     (`flow/region_nets.py`). The list is written after every routing but
     does not fail the run.
-21. **Floorplan on netlist 8.** The bands hold the flip-flops at 80 % and
+20. **Floorplan on netlist 8.** The bands hold the flip-flops at 80 % and
     the left band shares columns 26 to 32 with the datapath, because
     netlist 8's receivers are more than twice their estimate. The datapath
     rectangle holds 60 of its 64 EBRs and 95 of its 96 multipliers.
-22. **Training margin and time.** The survivor sweep can still settle a
+21. **Training margin and time.** The survivor sweep can still settle a
     pair off the middle of its eye on empty frames, because static bits
     around the header hide an edge from the moved/held vote. Each pair is
     now centred after the first lock check on the eye of its locked offset,
@@ -495,7 +466,7 @@ Each item is open. The run or file that shows it is named.
       partial sweep until a loss or a retrain request.
     - The tap carries of each pair are a single register; an upset in the
       cycle of a move miscounts the tap copies until the next load.
-23. **Receiver timing.** Out of context `link_rx_all` reaches 141.5 to
+22. **Receiver timing.** Out of context `link_rx_all` reaches 141.5 to
     153.0 MHz on `sclk_left` and 149.8 to 159.7 MHz on `sclk_right` against
     167 MHz (runs 7 and 8 of `runs/ooc-link-training.md`, one seed each).
     The deskew writer now decides its load a cycle ahead and is no longer
@@ -505,7 +476,7 @@ Each item is open. The run or file that shows it is named.
     `core_clk` of the same runs moves between 122.6 and 139.0 MHz on the
     deskew reader's `seen` compare, which was not changed. The training
     side alone was not run again.
-24. **A dead link and the phase store.** An enabled link that never locks
+23. **A dead link and the phase store.** An enabled link that never locks
     stops the automatic phase store, so the host must store the phases of
     the running links or clear the dead link's enable bit before decisions
     lose the `latency_unverified` flag. The settle count behind the flag

@@ -94,7 +94,7 @@ every edge without an enable: the arrival and stored phases (156), the ECC and f
 done flag.
 The two clocks come from one PLL with their rising edges together, so these paths are one core
 period long, as the specification describes them, but the check has no rule for related clocks.
-They are left as they are and listed in the README's known issue 19, as are the two ring groups,
+They are left as they are and listed in the README's known issues (Clock crossings), as are the two ring groups,
 whose storage moved to flip-flops (known issue 6) while the check knows ring storage only as
 distributed RAM or EBR.
 
@@ -124,7 +124,7 @@ clock_paths: 265 paths, 0 failures
 crossings: 2572 crossing flops in 53 groups, 7 failures
 ```
 
-The packed netlist of 044319a has the one bare group of known issue 19 left, and nextpnr stops
+The packed netlist of 044319a has the one bare group of the README's known issues (Clock crossings) left, and nextpnr stops
 there with exit code 1:
 
 ```

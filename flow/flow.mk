@@ -6,8 +6,9 @@ BUILD_CLK ?= build/clk
 SEED ?= 1
 # copies of triplicated registers in three boxes per unit, from the floorplan's placement
 COPY_REGIONS ?= 1
-# the floorplan regions of flow/floorplan.py; FLOORPLAN=0 with COPY_REGIONS=0 is the flow of runs 7 to 9
-FLOORPLAN ?= 1
+# The floorplan regions of flow/floorplan.py are off by default, because the static placer has
+# never finished legalising them (runs 10, 11e and netlist 11). FLOORPLAN=1 turns them on.
+FLOORPLAN ?= 0
 FULL_TOP ?= ztrig_top
 FULL_FILES ?= flow/files.f
 FULL := $(BUILD_CLK)/full

@@ -150,6 +150,7 @@ module regbus_engine
     logic [11:0]           check_head;
     logic [11:0]           check_body;
     logic                  code_match;
+    logic                  command_body_parity;
     logic                  command_parity;
     logic                  refused;
     logic [2:0]            op_status;
@@ -162,7 +163,7 @@ module regbus_engine
     logic [6:0]            udp_length_high;
     logic [23:0]           entries_sum;
     logic [23:0]           reply_sum;
-    logic [4:0]            term;
+    logic [15:0]           term_select;
     logic [15:0]           term_value;
     logic [15:0]           store_word;
     logic                  store_valid;
@@ -185,7 +186,8 @@ module regbus_engine
     logic [1:0]            take_slot;
     logic                  response_seen;
     logic                  response_ok;
-    logic [38:0]           response_held;
+    logic                  response_good;
+    logic [34:0]           response_held;
     logic [6:0]            scan_issue;
     logic                  scan_reading;
     logic [3:0]            scan_pending;
@@ -195,6 +197,19 @@ module regbus_engine
     logic [7:0]            scan_expected;
     logic                  scan_taken;
     logic [6:0]            scan_word;
+    logic                  scan_good;
+    logic                  scan_client_first;
+    logic                  scan_client;
+    logic                  scan_session_first;
+    logic                  scan_session;
+    logic                  scan_previous_first;
+    logic                  scan_previous;
+    logic                  scan_sequence;
+    logic                  scan_count;
+    logic                  scan_sum;
+    logic                  scan_header;
+    logic                  scan_last;
+    logic                  scan_end;
     logic                  scan_equal;
     logic [7:0]            scan_byte;
     logic                  scan_error;
@@ -247,13 +262,15 @@ module regbus_engine
 
   // plain copies of the lookup's slot fields, which Icarus cannot index inside the structure
   logic [1:0]       scan_slot;
+  logic [1:0]       scan_next_slot;
   logic [SLOTS-1:0] slot_bad;
   logic [SLOTS-1:0] slot_bad_next;
   logic             scan_slot_good;
 
   assign scan_slot = now.scan_word[6:5];
+  assign scan_next_slot = now.scan_current[6:5];
   assign slot_bad = now.slot_bad;
-  assign scan_slot_good = slot_valid[scan_slot] && !slot_bad[scan_slot];
+  assign scan_slot_good = now.scan_good;
 
   // full hold times, the last field
   localparam logic [SAVED_BITS-1:0] SAVED_START = {{(SAVED_BITS - 7 * SLOTS){1'b0}}, {SLOTS{HOLD_FULL}}};
@@ -411,15 +428,16 @@ module regbus_engine
 
   // Commands carry a tag and a parity bit. The master takes only a tag newer than its last one,
   // so that an entry that a FIFO upset shows twice is never executed again. The parity is
-  // registered from the command registers, which hold still from the fetch to the issue.
+  // formed in two registered steps, the command registers first and the tag a cycle later.
+  // This is safe because the registers hold still from the compare state to the issue.
   logic [3:0] command_tag;
-  logic       response_current;
+  logic       response_good;
 
   assign command_tag = tag + 4'd1;
   assign command_valid = now.state[E_ISSUE] && now.ctrl_alive;
   assign command_data = {command_tag, now.command_parity, now.op_write, op_address, op_data};
   assign response_ready = 1'b1;
-  assign response_current = now.response_held[38:35] == tag;
+  assign response_good = now.response_good;
 
   assign frame_address = now.fetch_pointer[ADDRESS_BITS-1:0];
   assign frame_read = now.reading;
@@ -434,25 +452,33 @@ module regbus_engine
   logic [15:0] sum_term;
 
 
-  always_comb
-    case (now.term)
-      5'd0: sum_term = board_ip[31:16];
-      5'd1: sum_term = board_ip[15:0];
-      5'd2: sum_term = client_ip[31:16];
-      5'd3: sum_term = client_ip[15:0];
-      5'd4: sum_term = FIXED_SUM;
-      5'd5: sum_term = {6'd0, now.udp_length_high, 3'd0};
-      5'd6: sum_term = {6'd0, now.udp_length_high, 3'd0};
-      5'd7: sum_term = client_port;
-      5'd8: sum_term = session[31:16];
-      5'd9: sum_term = session[15:0];
-      5'd10: sum_term = sequence_number[31:16];
-      5'd11: sum_term = sequence_number[15:0];
-      5'd12: sum_term = {1'b0, now.reply_count, 5'd0, now.reply_status};
-      5'd13: sum_term = now.entries_sum[15:0];
-      5'd14: sum_term = {8'd0, now.entries_sum[23:16]};
-      default: sum_term = 16'd0;
-    endcase
+  // The term is picked by a one-hot select, so the pick is a few levels of AND-OR.
+  logic [15:0][15:0] sum_terms;
+  logic [15:0]       term_select;
+
+  assign term_select = now.term_select;
+
+  always_comb begin
+    sum_terms[0] = board_ip[31:16];
+    sum_terms[1] = board_ip[15:0];
+    sum_terms[2] = client_ip[31:16];
+    sum_terms[3] = client_ip[15:0];
+    sum_terms[4] = FIXED_SUM;
+    sum_terms[5] = {6'd0, now.udp_length_high, 3'd0};
+    sum_terms[6] = {6'd0, now.udp_length_high, 3'd0};
+    sum_terms[7] = client_port;
+    sum_terms[8] = session[31:16];
+    sum_terms[9] = session[15:0];
+    sum_terms[10] = sequence_number[31:16];
+    sum_terms[11] = sequence_number[15:0];
+    sum_terms[12] = {1'b0, now.reply_count, 5'd0, now.reply_status};
+    sum_terms[13] = now.entries_sum[15:0];
+    sum_terms[14] = {8'd0, now.entries_sum[23:16]};
+    sum_terms[15] = 16'd0;
+    sum_term = '0;
+    for (int k = 0; k < 16; k++)
+      sum_term |= sum_terms[k] & {16{term_select[k]}};
+  end
 
   // The fetch runs beside the sequence, which waits in the state that will use the bytes.
   // Fields are shifted in as their bytes are taken. Header bytes go through the header check
@@ -478,17 +504,16 @@ module regbus_engine
     // A read's data register carries its result from the check on, zero unless a response
     // brings one, and its command carries zero data.
     data_load = op_shift || (!now.op_write && (now.state[E_CHECK]
-                || (now.state[E_WAIT] && now.response_seen && now.response_ok && response_current)));
+                || (now.state[E_WAIT] && response_good)));
     data_next = op_shift ? {op_data[23:0], now.op_code[7:0]}
                 : now.state[E_WAIT] ? now.response_held[31:0] : '0;
 
     // From the client's slot the lookup keeps its sequence, and its session or, when that
     // matches, its previous session, to carry into the next header.
-    sequence_load = now.scan_taken && now.client_ok && scan_slot_good
-                    && now.scan_word[4:0] >= 5'd14 && now.scan_word[4:0] <= 5'd17;
+    sequence_load = now.scan_taken && now.client_ok && scan_slot_good && now.scan_sequence;
     carry_load = now.scan_taken && now.client_ok && scan_slot_good
-                 && ((now.scan_word[4:0] >= 5'd6 && now.scan_word[4:0] <= 5'd9)
-                     || (now.scan_word[4:0] >= 5'd10 && now.scan_word[4:0] <= 5'd13 && now.session_ok));
+                 && (now.scan_session_first || now.scan_session
+                     || ((now.scan_previous_first || now.scan_previous) && now.session_ok));
   end
 
   tmr_load_register #(.WIDTH(32)) u_client_ip (
@@ -633,7 +658,8 @@ module regbus_engine
     next.send = 1'b0;
     next.ctrl_alive = command_peer_alive && response_peer_alive;
 
-    // fetch pipeline
+    // Fetch pipeline. The read strobe is set beside every write of the issue count, so that it
+    // is never decoded from the count's next value.
     next.fetch_pending = {now.fetch_pending[2:0], now.reading};
     next.fetched = take && now.take_left == 4'd1;
     next.feed = take && (now.state[E_MAC] || now.state[E_IP] || now.state[E_PORT]
@@ -641,6 +667,7 @@ module regbus_engine
     if (now.reading) begin
       next.fetch_pointer = now.fetch_pointer + 1'b1;
       next.issue_left = now.issue_left - 4'd1;
+      next.reading = now.issue_left != 4'd1;
     end
     if (take) begin
       next.taken = frame_word[7:0];
@@ -714,34 +741,47 @@ module regbus_engine
     next.scan_expected = header_byte;
     next.scan_taken = now.scan_pending[3];
     next.scan_word = now.scan_current;
+    next.scan_client_first = now.scan_current[4:0] == 5'd0;
+    next.scan_client = now.scan_current[4:0] >= 5'd1 && now.scan_current[4:0] <= 5'd5;
+    next.scan_session_first = now.scan_current[4:0] == 5'd6;
+    next.scan_session = now.scan_current[4:0] >= 5'd7 && now.scan_current[4:0] <= 5'd9;
+    next.scan_previous_first = now.scan_current[4:0] == 5'd10;
+    next.scan_previous = now.scan_current[4:0] >= 5'd11 && now.scan_current[4:0] <= 5'd13;
+    next.scan_sequence = now.scan_current[4:0] >= 5'd14 && now.scan_current[4:0] <= 5'd17;
+    next.scan_count = now.scan_current[4:0] == 5'd18;
+    next.scan_sum = now.scan_current[4:0] >= 5'd19 && now.scan_current[4:0] <= 5'd21;
+    next.scan_header = now.scan_current[4:0] < 5'd22;
+    next.scan_last = now.scan_current[4:0] == 5'd31;
+    next.scan_end = now.scan_current == 7'd127;
     next.scan_equal = header_data[7:0] == now.scan_expected;
     next.scan_byte = header_data[7:0];
     next.scan_error = header_uncorrectable;
 
     slot_bad_next = slot_bad;
     if (now.scan_taken) begin
-      unique case (now.scan_word[4:0])
-        5'd0: next.client_ok = now.scan_equal;
-        5'd1, 5'd2, 5'd3, 5'd4, 5'd5: next.client_ok = now.client_ok && now.scan_equal;
-        5'd6: next.session_ok = now.scan_equal;
-        5'd7, 5'd8, 5'd9: next.session_ok = now.session_ok && now.scan_equal;
-        5'd10: next.previous_ok = now.scan_equal;
-        5'd11, 5'd12, 5'd13: next.previous_ok = now.previous_ok && now.scan_equal;
-        default: ;
-      endcase
+      if (now.scan_client_first)
+        next.client_ok = now.scan_equal;
+      if (now.scan_client)
+        next.client_ok = now.client_ok && now.scan_equal;
+      if (now.scan_session_first)
+        next.session_ok = now.scan_equal;
+      if (now.scan_session)
+        next.session_ok = now.session_ok && now.scan_equal;
+      if (now.scan_previous_first)
+        next.previous_ok = now.scan_equal;
+      if (now.scan_previous)
+        next.previous_ok = now.previous_ok && now.scan_equal;
 
       // the saved count and sum of the client's slot, straight into the reply registers
-      if (now.client_ok && scan_slot_good)
-        unique case (now.scan_word[4:0])
-          5'd18: next.reply_count = now.scan_byte[6:0];
-          5'd19, 5'd20, 5'd21: next.entries_sum = {now.entries_sum[15:0], now.scan_byte};
-          default: ;
-        endcase
+      if (now.client_ok && scan_slot_good && now.scan_count)
+        next.reply_count = now.scan_byte[6:0];
+      if (now.client_ok && scan_slot_good && now.scan_sum)
+        next.entries_sum = {now.entries_sum[15:0], now.scan_byte};
 
-      if (now.scan_error && now.scan_word[4:0] < 5'd22 && slot_valid[scan_slot])
+      if (now.scan_error && now.scan_header && slot_valid[scan_slot])
         slot_bad_next[scan_slot] = 1'b1;
 
-      if (now.scan_word[4:0] == 5'd31 && scan_slot_good && now.client_ok) begin
+      if (now.scan_last && scan_slot_good && now.client_ok) begin
         next.hit = 1'b1;
         next.hit_slot = scan_slot;
         next.same_session = now.session_ok;
@@ -753,13 +793,20 @@ module regbus_engine
     // Responses are taken every cycle and looked at one cycle later. The parity is checked as
     // they are taken, so only its result is kept.
     next.response_seen = response_valid;
-    next.response_held = {response_data[39:36], response_data[34:0]};
+    next.response_held = response_data[34:0];
     next.response_ok = !(^response_data);
+
+    // A response with good parity and the current tag is marked as it is taken. The tag moves
+    // only when the issue state hands over a command, so the compare is made with the tag that
+    // the next cycle will hold.
+    next.response_good = response_valid && !(^response_data)
+                         && response_data[39:36] == (now.state[E_ISSUE] ? command_tag : tag);
 
     next.check_head = head_parity;
     next.check_body = body_parity;
     next.code_match = (now.check_head ^ now.check_body) == now.op_code;
-    next.command_parity = ^{command_tag, now.op_write, op_address, op_data};
+    next.command_body_parity = ^{now.op_write, op_address, op_data};
+    next.command_parity = now.command_body_parity ^ (^command_tag);
 
     // hold time
     if (hold_tick)
@@ -791,6 +838,7 @@ module regbus_engine
           next.record_broken = 1'b0;
           next.header_check = CHECK_START;
           next.issue_left = 4'd1;
+          next.reading = 1'b1;
           next.take_left = 4'd1;
           next.state = to(E_KIND);
         end
@@ -798,6 +846,7 @@ module regbus_engine
       now.state[E_KIND]:
         if (now.fetched) begin
           next.issue_left = 4'd6;
+          next.reading = 1'b1;
           next.take_left = 4'd6;
           next.state = to(E_MAC);
           case (now.taken)
@@ -806,6 +855,7 @@ module regbus_engine
             KIND_MALFORMED: next.kind = K_MALFORMED;
             default: begin
               next.issue_left = '0;
+              next.reading = 1'b0;
               next.take_left = '0;
               next.state = to(E_ABANDON);
             end
@@ -815,6 +865,7 @@ module regbus_engine
       now.state[E_MAC]:
         if (now.fetched) begin
           next.issue_left = 4'd4;
+          next.reading = 1'b1;
           next.take_left = 4'd4;
           next.state = to(E_IP);
         end
@@ -822,6 +873,7 @@ module regbus_engine
       now.state[E_IP]:
         if (now.fetched) begin
           next.issue_left = now.kind == K_ARP ? 4'd1 : 4'd2;
+          next.reading = 1'b1;
           next.take_left = now.kind == K_ARP ? 4'd1 : 4'd2;
           if (now.kind == K_ARP)
             next.state = to(E_ARP_CODE);
@@ -843,6 +895,7 @@ module regbus_engine
       now.state[E_PORT]:
         if (now.fetched) begin
           next.issue_left = 4'd8;
+          next.reading = 1'b1;
           next.take_left = 4'd8;
           next.state = to(E_KEY);
         end
@@ -850,6 +903,7 @@ module regbus_engine
       now.state[E_KEY]:
         if (now.fetched) begin
           next.issue_left = 4'd1;
+          next.reading = 1'b1;
           next.take_left = 4'd1;
           next.state = to(E_COUNT);
         end
@@ -858,6 +912,7 @@ module regbus_engine
         if (now.fetched) begin
           next.op_count = now.taken[6:0];
           next.issue_left = 4'd1;
+          next.reading = 1'b1;
           next.take_left = 4'd1;
           next.state = to(E_HEADER_CODE);
         end
@@ -873,7 +928,7 @@ module regbus_engine
           next.reply_count = '0;
           next.entries_sum = '0;
           next.reply_sum = '0;
-          next.term = '0;
+          next.term_select = 16'd1;
           if (now.record_broken || !now.header_match)
             next.state = to(E_ABANDON);
           else if (now.kind == K_MALFORMED)
@@ -895,7 +950,7 @@ module regbus_engine
 
       // the last word of the lookup, then the registers after it settle one stage per state
       now.state[E_MATCH]:
-        if (now.scan_taken && now.scan_word == 7'd127)
+        if (now.scan_taken && now.scan_end)
           next.state = to(E_SELECT);
 
       now.state[E_SELECT]:
@@ -917,7 +972,9 @@ module regbus_engine
       // The lookup left the saved count and sum in the reply registers, kept only for a repeat.
       now.state[E_DECIDE]: begin
         next.reply_sum = '0;
-        next.term = '0;
+        next.term_select = 16'd1;
+        next.scan_position = '0;
+        next.header_select = 22'd1;
         if (!(now.is_repeat && now.hit_done)) begin
           next.entries_sum = '0;
           next.reply_count = '0;
@@ -939,8 +996,6 @@ module regbus_engine
           next.slot = now.take_slot;
           next.op_index = '0;
           next.refused = 1'b0;
-          next.scan_position = '0;
-          next.header_select = 22'd1;
           next.state = to(E_SAVE);
         end
       end
@@ -953,12 +1008,14 @@ module regbus_engine
 
       now.state[E_TAKE]: begin
         next.issue_left = 4'd7;
+        next.reading = 1'b1;
         next.take_left = 4'd7;
         next.state = to(E_OP);
       end
 
       now.state[E_OP_FETCH]: begin
         next.issue_left = 4'd7;
+        next.reading = 1'b1;
         next.take_left = 4'd7;
         next.state = to(E_OP);
       end
@@ -1013,7 +1070,7 @@ module regbus_engine
         if (now.response_seen && !now.response_ok) begin
           next.op_status = OP_ABORTED;
           next.state = to(E_STORE);
-        end else if (now.response_seen && response_current) begin
+        end else if (response_good) begin
           next.op_status = now.response_held[34:32];
           next.state = to(E_STORE);
         end else if (!now.ctrl_alive || now.waited) begin
@@ -1055,10 +1112,10 @@ module regbus_engine
       // Each term is added one cycle after it was picked. The transmitter folds the carries
       // in, and an upset there only spoils the checksum, which the host then sees.
       now.state[E_SUM]: begin
-        if (now.term != 5'd0)
+        if (!now.term_select[0])
           next.reply_sum = now.reply_sum + 24'(now.term_value);
-        next.term = now.term + 5'd1;
-        if (now.term == 5'd15)
+        next.term_select = {now.term_select[14:0], 1'b0};
+        if (now.term_select[15])
           next.state = to(E_SEND);
       end
 
@@ -1091,12 +1148,16 @@ module regbus_engine
     // exactly those with bytes still to take.
     if (!frame_peer_alive && now.take_left != 4'd0) begin
       next.issue_left = '0;
+      next.reading = 1'b0;
       next.take_left = '0;
       next.fetch_pending = '0;
       next.state = to(E_IDLE);
     end
 
-    next.reading = next.issue_left != 4'd0;
+    // The slot check of the word after this one, from the slot flags it will meet. Only the
+    // lookup's start clears the bad flags.
+    next.scan_good = slot_valid_next[scan_next_slot]
+                     && (now.state[E_LOOKUP] || !slot_bad_next[scan_next_slot]);
   end
 
   assign send = now.send;

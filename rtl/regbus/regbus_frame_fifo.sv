@@ -86,16 +86,15 @@ module regbus_frame_fifo
 
   // A byte is refused, and the frame marked, when it would come near the
   // reader's head. The fill level is one cycle old, so two words stay free.
-  logic [POINTER_BITS-1:0] used;
-  logic                    room;
-  logic                    start_room;
+  // Its compare is registered with it, because the room check lies in front
+  // of the pointer's next value and the sweep's window offsets.
+  logic room;
+  logic start_room;
 
   always_ff @(posedge write_clk) begin
-    used <= write_pointer - head_seen;
+    room <= POINTER_BITS'(write_pointer - head_seen) < POINTER_BITS'(DEPTH - 2);
     start_room <= (committed - head_seen) < POINTER_BITS'(DEPTH - 2);
   end
-
-  assign room = used < POINTER_BITS'(DEPTH - 2);
 
   always_comb begin
     ram_write = 1'b0;

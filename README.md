@@ -111,7 +111,7 @@ What is met and what is open, in short:
 | Murphi models | pass, `make model` in about seven minutes on three threads (`doc/specification.rst`, Scrubber and Register bus) |
 | Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
-| Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, 149.5 MHz with the header RAM, `runs/ooc-regbus.md`) |
+| Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, 149.5 MHz with the header RAM, 155.9 to 159.4 MHz over three seeds after the next-state cut, `runs/ooc-regbus.md`) |
 | Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine, and again with the register bus of d208410 (`runs/ooc-regbus.md`); `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
 | Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation, setup fails on two to five clocks, so the flow stops before packing; netlists 9 to 11 placed on four seeds each, routing not finished when the runs were stopped; netlist 11 (RTL of 99baafb) placed through `make full FLOORPLAN=0` with every copy cell locked in its unit's box (runs 13a to 13d, 0 of 17,499 copy cells outside); no run with the floorplan regions placed (runs 10, 11e and the `FLOORPLAN=1` run of netlist 11) |
 | 125 MHz on the full device, four seeds | not met (see known issues); hold has no violation on any of the ten routed runs |
@@ -254,7 +254,9 @@ Each item is open. The run or file that shows it is named.
      and area cut). On ca78c09 `eth_tx_clk` reaches 146.3 to 152.3 MHz over
      three static and one heap placement (143.8 to 159.1 MHz on bd858a7), and
      the reply and header RAMs are still read without their EBR output
-     registers.
+     registers. With the engine's lookup, checksum term and response checks
+     registered a cycle ahead it reaches 155.9 to 159.4 MHz over three
+     static placements (`runs/ooc-regbus.md`, Engine next-state depth).
    - The unit takes 4,928 LUT4, 5,469 flip-flops and 4 DP16KD on ca78c09
      against 6,480, 7,333 and 3 on bd858a7 and 2,909 LUT4 and 3,546
      flip-flops before the protection. The saved headers are in a header RAM.

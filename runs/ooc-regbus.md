@@ -230,3 +230,84 @@ Synthesized with the hierarchy kept, as in the Area section above (6,569 and 4,9
 - The reply and header RAMs are still read without their EBR output registers.
 - `eth_tx_clk` misses 167 MHz on every seed, as before. Three seeds of the static placer and one of the heap placer were run on each netlist; the unit's own place and route (`make -C tb/unit/regbus pnr`) was not.
 - No netlist with this change was placed at full size.
+
+## Engine next-state depth
+
+The full image placed and routed on 56ddfec (nextpnr-ecp5 0.11.1, static placer, router1, seed 3) reached 121.6 MHz on `eth_tx_clk`. Its worst path ran from bit 5 of the lookup's word number (`scan_word`, the low bit of the slot) through the slot's valid and bad flags, the offset decode and the state case into bit 1 of `reply_count`, nine LUT levels with one 1.9 ns hop:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_regbus.u_core.u_engine.u_control.g_copy[2].u_copy.q_TRELLIS_FF_Q_21.Q
+Info:    routing  1.94  5.84 Net u_regbus.u_core.u_engine.u_control.write_data_LUT4_Z_6_C_LUT4_D_C_LUT4_C_1_Z_LUT4_C_B[2] (89,4) -> (111,16)
+Info:    routing  0.39  8.22 Net u_regbus.u_core.u_engine.next[248] (110,19) -> (110,19)
+Info: 2.02 ns logic, 6.21 ns routing
+```
+
+Out of context the same RTL gave 152.5 MHz, with the checksum term number through the 15-way term multiplexer as the worst path. We took the engine's deepest next-state cones one at a time and moved their decodes a cycle earlier. Run 31 is 56ddfec, runs 32 to 35 are the working tree on the way and run 36 is faf2f3e. All were made with `flow/ooc.sh` as before, with `rtl/readout/dp16kd_blackbox.sv` and `rtl/common/tmr_sample_register.sv` in the file list. Seeds 2 and 3 were placed from the same netlists with the nextpnr command of `flow/ooc.sh` and `--seed` changed.
+
+| | Commit | LUT4 | Carry cells | TRELLIS_COMB | FF | DP16KD | eth_rx_clk | eth_tx_clk | ctrl_clk |
+|---|---|---|---|---|---|---|---|---|---|
+| before | 56ddfec | 5,151 | 639 | 6,895 | 5,469 | 4 | 199.4 MHz | 152.5 MHz | 178.9 MHz |
+| after | faf2f3e | 5,094 | 642 | 6,852 | 5,526 | 4 | 178.0 MHz | 157.8 MHz | 178.6 MHz |
+
+```
+Info: Max frequency for clock 'eth_rx_clk': 177.97 MHz (PASS at 167.00 MHz)
+ERROR: Max frequency for clock 'eth_tx_clk': 157.83 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock   'ctrl_clk': 178.60 MHz (PASS at 167.00 MHz)
+check_tmr: 14 triplicated registers, 897 bits, 2691 flip-flops
+check_tmr: PASS
+```
+
+| Run | Change before the run | LUT4 | FF | eth_rx | eth_tx | ctrl | Worst `eth_tx_clk` path |
+|---|---|---|---|---|---|---|---|
+| 31 | none (56ddfec) | 5,151 | 5,469 | 199.4 | 152.5 | 178.9 | checksum term number through the term multiplexer into `term_value` |
+| 32 | lookup slot check and offset flags registered, one-hot term select | 5,142 | 5,541 | 189.0 | 148.1 | 178.2 | wait state and count compare into `waited`, five LUT levels and 5.9 ns of routing |
+| 33 | response tag compared as it is taken, lookup offset cleared in every decision | 5,130 | 5,544 | 200.2 | 148.2 | 187.3 | command data through the command parity |
+| 34 | command parity in two steps, read strobe set beside the issue count | 5,106 | 5,547 | 164.0 | 157.6 | 192.8 | transmitter's header position into the staged byte |
+| 35 | parity and tag of a response checked as one bit, held tag dropped | 5,122 | 5,535 | 204.7 | 154.4 | 189.4 | request FIFO fill compare through the writer's next pointer into `live_words` |
+| 36 | request FIFO room compare registered | 5,094 | 5,526 | 178.0 | 157.8 | 178.6 | record kind decode of the taken byte into `issue_left` |
+
+`eth_tx_clk` over three seeds of the static placer, in MHz:
+
+| Seed | run 31 | run 34 | run 35 | run 36 |
+|---|---|---|---|---|
+| 1 | 152.5 | 157.6 | 154.4 | 157.8 |
+| 2 | 148.4 | 157.6 | 157.4 | 159.4 |
+| 3 | 150.9 | 162.0 | 150.8 | 155.9 |
+
+The flip-flops of the engine's control copies by the LUT levels in front of them, counted on the flattened synthesized netlist with the voter included:
+
+| LUT levels | 5 | 6 | 7 |
+|---|---|---|---|
+| run 31 | 216 | 225 | 129 |
+| run 36 | 321 | 93 | 18 |
+
+### Cause and fix
+
+The lookup decided on every word from the voted slot number, picking the slot's valid and bad flags through two four-way multiplexers and decoding the five-bit offset, and only then entered the state case, which puts its own priority on top. The slot check (`scan_good`) and the offset ranges (`scan_client` to `scan_end`) are now registered a cycle ahead from `scan_current`, which becomes `scan_word` in the next cycle anyway. The slot check takes the valid flag after the take enable and the bad flag after the error that the word in hand may set, so it is exactly the old value, and the lookup's start, which clears the bad flags, is the only override.
+
+The checksum term counter is a one-hot `term_select` of 16 bits, so the pick is an AND-OR. The term after the last is 0 for both, and every entry to the sum sets the select to its first term.
+
+A response is checked for parity and tag as it is taken (`response_good`). The tag moves only when the issue state hands over a command, so the compare uses `command_tag` in that state and `tag` otherwise, which is the tag of the next cycle in every case where a response is looked at. The held tag bits are gone.
+
+The command parity is formed in two registered steps, the command registers first (`command_body_parity`) and the tag a cycle later. The registers hold still from the compare state to the issue, so the parity at the issue is the same. The read strobe of the request FIFO is set beside every write of `issue_left` instead of being decoded from its next value. The lookup offset and header select are cleared in every decision instead of only when the request executes, since only the save and the close use them afterwards.
+
+The request FIFO's writer registered its fill level and compared it with `DEPTH - 2` in front of the pointer's next value, which the sweep's window offsets also take. The compare is now registered with the fill level, so the room flag is the same one-cycle-old value.
+
+The unit gained 22 protected bits (875 to 897) and lost 57 LUT4. No cycle count of the engine changed. The `eth_rx_clk` logic was not touched, and its 178.0 MHz on run 36 is placement (186.0 and 206.7 MHz on seeds 2 and 3).
+
+### Checks
+
+| Check | Result |
+|---|---|
+| `make unit-regbus` (lint, sim, xcheck) | lint clean, 184 of 184 passed, xcheck 1 passed |
+| `make -C tb/unit/regbus faults` | 5,714 bits, 45,712 trials, 44,853 as without the upset, 859 caught, 0 failed; RAM words 1,760 trials, 0 failed |
+| `make lint` (whole image) | no error, 303 warnings as on 56ddfec |
+| `make fault-smoke` | 433 passed, 0 failed (428 flip-flop bits masked and healed, five RAM kinds), register bus kind skipped as always |
+| `tb/top/run.sh --jobs 4 --tests "config readout domain_reset"` | 3 passed, 0 failed, mismatches 0 in each |
+| `check_tmr.py` on the run 36 netlist | 14 triplicated registers, 897 bits, 2,691 flip-flops, pass |
+
+### Not done
+
+- `eth_tx_clk` still misses 167 MHz out of context, at 155.9 to 159.4 MHz over three seeds against 148.4 to 152.5 MHz before. The worst paths are five to six LUT levels, two thirds of it routing. On seeds 2 and 3 of run 36 it is the response FIFO's read multiplexer through the 40-bit parity into `response_ok` and `response_good` (6.28 and 6.41 ns), on seed 1 the kind decode into `issue_left`, and the transmitter's header staging and the request FIFO's pointers are close behind.
+- The full image was not placed and routed again, so the 121.6 MHz path is gone from the logic but no full-size figure exists for it.
+- `make fault-smoke` skips the register bus kind, so the engine's upsets are covered by the unit's fault injection only.

@@ -3650,8 +3650,10 @@ so these two levels fit behind it, and the correcting stage only matches
 the registered syndrome against the columns and flips the bit. The flags
 ``corrected`` and ``uncorrectable`` are functions of the six syndrome bits
 and come out with the word. The table RAMs (``rtl/common/ecc_table_ram.sv``)
-register partial syndromes instead, because their EBRs have no output
-register and allow only one LUT level.
+run their EBRs without the output register, so they copy the word into fabric
+flip-flops with no logic in between and decode it whole in the correcting
+stage. Those flip-flops can be placed beside the EBR, which may be far from
+its readers.
 
 In synthesis every EBR is a ``DP16KD`` instance with its output register in
 use (``REGMODE_B = "OUTREG"``). Memory inference leaves that register out,

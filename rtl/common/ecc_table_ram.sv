@@ -1,4 +1,8 @@
 // SECDED-protected table RAM, one DP16KD, core read port and ctrl port
+// Kept out of flattening so that abc9 maps the decode against its own depth.
+// Flattened into track_fit, the decode was stretched to the depth of the
+// unit's longest cone (eight LUT levels) and set the unit's Fmax.
+(* keep_hierarchy *)
 module ecc_table_ram
   import ztrig_pkg::*;
 #(
@@ -27,36 +31,41 @@ module ecc_table_ram
       $readmemh(INIT_FILE, memory);
   end
 
-  // datapath port: EBR read, partial syndromes, correct
+  // datapath port: EBR read, raw word, decode
   logic [17:0] core_word;
-  logic [11:0] data_registered;
-  logic [5:0][2:0] partial;
+  logic [17:0] raw_word;
 
-  always_ff @(posedge core_clk)
-    core_word <= memory[read_address];
-
-  // The EBR output is slow without its output register, so only one LUT level
-  // follows it: each syndrome bit is split into three XORs of at most four
-  // word bits, and the last stage joins them.
+  // The EBR has no output register here (4.26 ns clock to output) and can be
+  // placed far from its readers. Its word is registered with no logic in
+  // between, so the flip-flops can sit beside the EBR, and the next stage
+  // decodes it whole.
   always_ff @(posedge core_clk) begin
-    data_registered <= core_word[11:0];
-    for (int row = 0; row < 6; row++)
-      for (int group = 0; group < 3; group++)
-        partial[row][group] <= ^(core_word & syndrome_group_mask(row, group));
+    core_word <= memory[read_address];
+    raw_word <= core_word;
   end
+
+  // syndromes of one flipped bit
+  function automatic logic [63:0] single_error_syndromes();
+    logic [63:0] table_bits;
+    table_bits = '0;
+    for (int row = 0; row < 6; row++)
+      table_bits[1 << row] = 1'b1;
+    for (int k = 0; k < 12; k++)
+      table_bits[hsiao_column(k)] = 1'b1;
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] SINGLE_ERROR = single_error_syndromes();
 
   always_ff @(posedge core_clk) begin
     logic [5:0] syndrome;
     logic [11:0] flip;
-    logic single;
-    for (int row = 0; row < 6; row++)
-      syndrome[row] = ^partial[row];
+    syndrome = raw_word[17:12] ^ secded_check(raw_word[11:0]);
     for (int k = 0; k < 12; k++)
       flip[k] = syndrome == hsiao_column(k);
-    single = $countones(syndrome) == 1;
-    read_data <= data_registered ^ flip;
-    read_corrected <= single || flip != '0;
-    read_uncorrectable <= syndrome != '0 && !single && flip == '0;
+    read_data <= raw_word[11:0] ^ flip;
+    read_corrected <= SINGLE_ERROR[syndrome];
+    read_uncorrectable <= syndrome != '0 && !SINGLE_ERROR[syndrome];
   end
 
   // host and scrubber port

@@ -56,7 +56,8 @@ test-units: $(BUILD)/tb_units/tb_units $(BUILD)/units.txt
 	grep -q '^PASS' $(BUILD)/tb_units.log
 
 # Out-of-context runs, one unit at a time. Yosys runs from the checkout root
-# so that the default table folder resolves.
+# so that the default table folder resolves. read_slang keeps the hierarchy,
+# as flow/synth.tcl does, so that keep_hierarchy modules stay apart here too.
 OOC := $(BUILD)/ooc
 
 ooc: $(addprefix ooc-,$(UNITS) datapath)
@@ -64,7 +65,7 @@ ooc: $(addprefix ooc-,$(UNITS) datapath)
 $(OOC)/%.json: $(SOURCES)
 	mkdir -p $(OOC)
 	cd $(ROOT) && yosys -q -l $(OOC)/$*_synth.log \
-	  -p 'read_slang -v $(CELLS) $(SOURCES) --top $*; synth_ecp5 -nowidelut -top $* -json $@; tee -o $(OOC)/$*_stat.txt stat'
+	  -p 'read_slang --keep-hierarchy -v $(CELLS) $(SOURCES) --top $*; synth_ecp5 -nowidelut -top $* -json $@; tee -o $(OOC)/$*_stat.txt stat'
 
 $(addprefix ooc-,$(UNITS) datapath): ooc-%: $(OOC)/%.json
 	$(NEXTPNR) --json $< --pre-pack ooc_clocks.py --report $(OOC)/$*_report.json -l $(OOC)/$*_pnr.log

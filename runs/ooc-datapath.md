@@ -162,6 +162,68 @@ Info: Max frequency for clock 'core_clk': 171.38 MHz (PASS at 167.00 MHz)
 Info: Max frequency for clock 'core_clk': 173.64 MHz (PASS at 167.00 MHz)
 ```
 
+## Raw table word
+
+In the full image (nextpnr-ecp5 0.11.1, static placer, router1, seed 3) `core_clk` reached
+104.9 MHz against 125 MHz. The worst path left an arc table's EBR without its output register and
+crossed 56 columns to the LUT in front of a `partial` flip-flop beside the fit logic:
+
+```
+clk-to-q  4.26  4.26 Source u_datapath.u_track_fit.g_arc[14].u_table.memory.0.0.DOB3
+routing   4.97  9.23 Net u_datapath.u_track_fit.g_arc[14].u_table.core_word[3] (42,46) -> (98,45)
+```
+
+The datapath has 60 EBRs and the image uses 75 % of the device's EBRs, so the placer cannot keep
+every table next to its readers. The EBR word now goes into 18 flip-flops (`raw_word`) with no
+logic in front, which the placer can put beside the EBR, and the next stage computes the syndrome,
+the correction and both flags from that copy. The read still takes three cycles. The DP16KD output
+register was not an option without instantiating the primitive, because Yosys leaves `REGMODE`
+at `NOREG` when it maps inferred memories. The flags now come from a 64-entry constant of the
+single-error syndromes, since `$countones` was mapped onto a carry chain.
+
+Registered this way, the decode is a whole cycle of up to five LUT levels. Flattened into a unit,
+abc9 stretched it to the depth of the unit's longest cone (eight LUT levels in `g_recip[0]` of
+`track_fit`), and the unit lost speed. The module is now marked `keep_hierarchy`, so the decode
+is mapped on its own. `make ooc-*` read the sources without `--keep-hierarchy` and ignored that
+attribute, so it now passes the option as `flow/synth.tcl` does.
+
+All figures below come from `flow/ooc.sh` (167 MHz, seed 1). The wrapper is the one from the
+section above.
+
+| Unit | Before | Raw word, flattened | Raw word, own module |
+|---|---|---|---|
+| RAM alone in the wrapper | 177.7 MHz | 195.7 MHz | 195.7 MHz |
+| track_fit | 173.1 MHz | 166.2 MHz | 192.4 MHz |
+| phi_predict | 174.6 MHz | | 189.4 MHz |
+| crossbar | 177.6 MHz | | 195.1 MHz |
+| datapath (all units) | 146.1 MHz | 133.1 MHz | 128.3 MHz |
+
+Keeping only the syndrome with `(* keep *)` in the flattened unit gave 164.8 MHz for `track_fit`.
+The RAM alone is now limited by the EBR's own clock to output into `raw_word`
+(4.26 ns and 0.85 ns of routing). In `phi_predict` the worst path is the decode, five LUT levels
+from `raw_word` into `read_uncorrectable`:
+
+```
+Source g_ram[6].u_table.raw_word_TRELLIS_FF_Q_5.Q
+Sink   g_ram[6].u_table.read_uncorrectable_TRELLIS_FF_Q.DI
+1.29 ns logic, 3.98 ns routing
+```
+
+No run of the whole datapath stopped in a table RAM, before or after. Its worst path is candidate
+selection's last stage or an unplaced route from a unit's output register into a MULT18X18D of
+the next unit, and it moves with the seed:
+
+| Datapath seed | Before | After |
+|---|---|---|
+| 1 | 146.1 MHz, `lower_6` to `chosen` | 128.3 MHz, `chosen` to a fit multiplier |
+| 2 | 138.8 MHz, `lower_6` to `chosen` | 156.7 MHz, `lower_6` to `chosen` |
+| 3 | 127.8 MHz, crossbar `candidate` to a `candidate_z` multiplier | 137.5 MHz, `lower_6` to `chosen` |
+
+The decode was checked in Verilator against the package's `secded_decode` on all 262,144 words,
+written through the ctrl port and read on the core port (0 errors). A planted fault in the flags
+gave 4,096 errors in the same bench, which is not kept. The full image was not placed and routed
+again, so the 104.9 MHz has no after figure yet.
+
 ## Area rework
 
 The whole image did not fit the device, so the datapath was cut without changing its latency

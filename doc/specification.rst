@@ -1577,6 +1577,8 @@ Module                    Contents
                           trial masks, sweep bookkeeping, lock check and centring
 ``tmr_toggle_register``   triplicated register written by toggles, copies ``g_copy[i].u_copy``
                           of ``tmr_copy`` (both in ``rtl/common``)
+``tmr_load_register``     triplicated register loaded with its next value in every cycle, with
+                          the same copies (the engine's control state)
 ========================  ======================================================================
 
 ``frame_strobe`` rises 4 cycles after the phase at which the last pair's block completes, as
@@ -1732,9 +1734,10 @@ The lock check tries the offsets of the best masks one combination after the oth
 fastest and pair 0 last, where a pair whose trial has one offset left reloads its mask and carries.
 One pass of the rings does both steps. In each ring position it clears the offset just tried (or
 reloads the mask) and looks for the first offset left, and it records whether each trial has
-more than one offset left, which decides the carries of the next trial. The pass starts in the
-cycle after the bad frame reaches the engine, at whatever phase, because every ring position
-knows its own group. All of the link's offsets are written together in the cycle after the pass.
+more than one offset left, which decides the carries of the next trial. The engine registers
+its verdict on the bad frame in the cycle after the frame reaches it, and the pass starts in the
+cycle after that, at whatever phase, because every ring position knows its own group. All of the
+link's offsets are written together in the cycle after the pass.
 
 Each pair marks its data as settled from its second block end after an offset write reaches its
 slip and block phase, because its CRC register restarts at the first one. The link marks a frame
@@ -1744,15 +1747,16 @@ it are still on their way for five cycles after the write, and these are ignored
 
 The trial length follows from the pipeline. Take the cycle C in which the last pair's block of a
 bad frame ends. Its strobe reaches the engine at C + 6 (checked at C + 3, the frame outputs at
-C + 4, the report register and the engine's input register). The pass runs from C + 7 to
-C + 16, the engine writes at C + 17, the link registers the write at C + 19 and the new offset
-is in the slip and block phase registers at C + 21. The last pair ends a block every ten cycles,
-so it restarts at C + 30 and its next block, at C + 40, is whole. A pair that ends ``d`` cycles
-earlier restarts at C + 30 - d and is whole at C + 40 - d, as long as ``d`` is at most 9 (the
-link allows 6). The frame taken at C + 40 is therefore the first one judged, and a trial takes
-exactly four frames while the last pair stays the same. Three frames would need the offsets in
-force by C + 14, before the pass could have ended. 255 frames hold about 63 trials. A trial that
-changes the last pair or its end phase moves the strobe by a few cycles.
+C + 4, the report register and the engine's input register), and the verdict is registered at
+C + 7. The pass runs from C + 8 to C + 17, the engine writes at C + 18, the link registers the
+write at C + 20 and the new offset is in the slip and block phase registers at C + 22. The last
+pair ends a block every ten cycles, so it restarts at C + 30 and its next block, at C + 40, is
+whole. A pair that ends ``d`` cycles earlier restarts at C + 30 - d and is whole at C + 40 - d,
+as long as ``d`` is at most 8 (the link allows 6). The frame taken at C + 40 is therefore the
+first one judged, and a trial takes exactly four frames while the last pair stays the same.
+Three frames would need the offsets in force by C + 14, before the pass could have ended. 255
+frames hold about 63 trials. A trial that changes the last pair or its end phase moves the
+strobe by a few cycles.
 
 The engine watches the link's frame strobe, settled flag and good flag, and a lock check passes
 on the 16 good frames of Receiving and training. ``header_error`` and ``crc_error`` are reported
@@ -1837,8 +1841,11 @@ Protection of the link state
 
 Only state that frames need between training turns, and the engine's control, is triplicated.
 Each copy loads the vote of all three copies XORed with a toggle vector, so a write is a toggle of
-the bits that change and a copy bit fits one LUT4. The copies are instances ``g_copy[i].u_copy``
-of ``tmr_copy``, which ``tools/check_tmr.py`` and the placement bands recognize.
+the bits that change and a copy bit fits one LUT4. The engine's control registers instead load
+their next state in every cycle. The engine forms that state from the vote, so an upset copy is
+also repaired in the next cycle, and the copies add no LUT to the next-state paths. The copies
+are instances ``g_copy[i].u_copy`` of ``tmr_copy``, which ``tools/check_tmr.py`` and the
+placement bands recognize.
 
 ==============================  ===================  ======  =====================================
 Register                        Bits                 Copies  Note

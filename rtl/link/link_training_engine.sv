@@ -50,71 +50,75 @@ module link_training_engine #(
     FINISH
   } step_t;
 
-  // control state, triplicated
+  // Control state, triplicated. The copies load the next state, which is formed from the vote,
+  // so an upset copy takes the vote back in the next cycle. Toggle copies would add their XOR and
+  // a LUT of their own behind the next-state logic.
+  // The votes are kept as nets. Without that, synthesis folds the step vote into the state decode
+  // as a serial chain of four LUTs, one per step bit, in front of every next-state path.
   step_t step;
   step_t step_next;
-  logic [INDEX_BITS-1:0] link;
+  (* keep *) logic [INDEX_BITS-1:0] link;
   logic [INDEX_BITS-1:0] link_next;
-  logic [1:0] pair;
+  (* keep *) logic [1:0] pair;
   logic [1:0] pair_next;
-  logic [INDEX_BITS-1:0] pointer;
+  (* keep *) logic [INDEX_BITS-1:0] pointer;
   logic [INDEX_BITS-1:0] pointer_next;
-  logic timing_first;
+  (* keep *) logic timing_first;
   logic timing_first_next;
-  logic centring;
+  (* keep *) logic centring;
   logic centring_next;
-  logic shifting;
+  (* keep *) logic shifting;
   logic shifting_next;
-  logic [3:0] step_bits;
+  (* keep *) logic [3:0] step_bits;
 
-  tmr_toggle_register #(.WIDTH(4)) step_copies (
+  tmr_load_register #(.WIDTH(4)) step_copies (
     .clk,
     .rst,
-    .toggle(step_next ^ step),
+    .write_data(step_next),
     .voted(step_bits)
   );
 
   assign step = step_t'(step_bits);
 
-  tmr_toggle_register #(.WIDTH(INDEX_BITS)) link_copies (
+  tmr_load_register #(.WIDTH(INDEX_BITS)) link_copies (
     .clk,
     .rst,
-    .toggle(link_next ^ link),
+    .write_data(link_next),
     .voted(link)
   );
 
-  tmr_toggle_register #(.WIDTH(2)) pair_copies (
+  tmr_load_register #(.WIDTH(2)) pair_copies (
     .clk,
     .rst,
-    .toggle(pair_next ^ pair),
+    .write_data(pair_next),
     .voted(pair)
   );
 
-  tmr_toggle_register #(.WIDTH(INDEX_BITS)) pointer_copies (
+  tmr_load_register #(.WIDTH(INDEX_BITS)) pointer_copies (
     .clk,
     .rst,
-    .toggle(pointer_next ^ pointer),
+    .write_data(pointer_next),
     .voted(pointer)
   );
 
-  tmr_toggle_register #(.WIDTH(1)) timing_first_copies (
+  tmr_load_register #(.WIDTH(1)) timing_first_copies (
     .clk,
     .rst,
-    .toggle(timing_first_next ^ timing_first),
+    .write_data(timing_first_next),
     .voted(timing_first)
   );
 
-  tmr_toggle_register #(.WIDTH(1)) centring_copies (
+  tmr_load_register #(.WIDTH(1)) centring_copies (
     .clk,
     .rst,
-    .toggle(centring_next ^ centring),
+    .write_data(centring_next),
     .voted(centring)
   );
 
-  tmr_toggle_register #(.WIDTH(1)) shifting_copies (
+  tmr_load_register #(.WIDTH(1)) shifting_copies (
     .clk,
     .rst,
-    .toggle(shifting_next ^ shifting),
+    .write_data(shifting_next),
     .voted(shifting)
   );
 
@@ -152,6 +156,7 @@ module link_training_engine #(
   logic selected_restart;
   logic [3:0] phase_early;
   logic [3:0] word_phase;
+  logic word_phase_zero;
 
   always_ff @(posedge clk) begin
     word <= words[link_now];
@@ -163,14 +168,17 @@ module link_training_engine #(
     selected_restart <= !rst && restarts[link_now];
     phase_early <= phase;
     word_phase <= phase_early;
+    word_phase_zero <= phase_early == 4'd0;
   end
 
   logic [1:0] pair_count;
 
-  assign pair_count = PAIR_COUNTS[link_now];
+  // From the voted link, because synthesis moves the register of link_now behind this table and
+  // so onto the end of the next-state logic
+  assign pair_count = PAIR_COUNTS[link];
 
   // Frame groups and passes. The sweep passes run from phase 1 to phase 0. A lock check pass
-  // starts in the cycle after the bad frame instead, at any phase, because the ring positions
+  // starts two cycles after the bad frame instead, at any phase, because the ring positions
   // carry their own group and waiting for phase 1 would cost a frame in most trials.
   logic [3:0] group;
   logic sweep_pass;
@@ -180,17 +188,23 @@ module link_training_engine #(
   logic pass_first;
   logic pass_last;
   logic [3:0] lock_count;
+  logic sweep_closing;
+  logic lock_closing;
 
   assign group = (word_phase == 4'd0) ? 4'd9 : word_phase - 4'd1;
   assign sweep_pass = step_now == EVALUATE || step_now == UPDATE;
   assign lock_pass = step_now == RELOAD || step_now == ADVANCE;
   assign pass_cycle = lock_pass || (sweep_pass && (word_phase == 4'd1 || pass_running));
   assign pass_first = lock_pass ? lock_count == 4'd0 : pass_cycle && word_phase == 4'd1;
-  assign pass_last = lock_pass ? lock_count == 4'd9 : pass_cycle && word_phase == 4'd0;
+  assign pass_last = lock_pass ? lock_closing : sweep_pass && sweep_closing;
 
+  // The last cycle of a pass is known a cycle ahead, from the phase and the pass count. The
+  // next-state logic takes these flags alone, because the voted step already says which pass runs.
   always_ff @(posedge clk) begin
-    pass_running <= !rst && sweep_pass && pass_cycle && word_phase != 4'd0;
+    pass_running <= !rst && sweep_pass && pass_cycle && !word_phase_zero;
+    sweep_closing <= !rst && sweep_pass && pass_cycle && !word_phase_zero && phase_early == 4'd0;
     lock_count <= (lock_pass && !pass_last) ? lock_count + 4'd1 : 4'd0;
+    lock_closing <= !rst && lock_pass && !pass_last && lock_count == 4'd8;
   end
 
   logic measure_clear;
@@ -301,6 +315,7 @@ module link_training_engine #(
   logic point_clean;
   logic frames_clean;
   logic measure_done;
+  logic measure_exit;
 
   assign point_end = (pass_update && pass_last) || (step_now == MEASURE && centring_now && measure_done);
   assign point_clean = centring_now ? frames_clean : any_clean;
@@ -458,17 +473,18 @@ module link_training_engine #(
   logic [7:0] first_length;
   logic [6:0] first_centre;
   logic reaches_bottom;
-  logic reaches_top;
+  logic reaches_end;
   logic wider;
 
-  assign shift_offset = step_now == POSITION_LOAD && centring_now && !shifting_now && (reaches_bottom || reaches_top);
+  assign shift_offset = step_now == POSITION_LOAD && centring_now && !shifting_now && reaches_end;
   assign shift_up = reaches_bottom;
   assign restore_offset = step_now == POSITION_LOAD && shifting_now && !wider;
 
   always_ff @(posedge clk) begin
     if (decide) begin
       reaches_bottom <= chosen_tap == 7'd0 && best_end < 7'd64;
-      reaches_top <= chosen_tap > 7'd63 && 8'(best_end) + 8'(centre_increment) > 8'd127;
+      reaches_end <= (chosen_tap == 7'd0 && best_end < 7'd64)
+                     || (chosen_tap > 7'd63 && 8'(best_end) + 8'(centre_increment) > 8'd127);
       wider <= best_length > first_length;
     end
     if (shift_offset) begin
@@ -539,6 +555,7 @@ module link_training_engine #(
   logic [5:0] measured_frames;
   logic centre_strobe;
   logic [1:0] settle_count;
+  logic settle_step;
   logic settled;
 
   assign frames_needed = (frames_per_tap == 5'd0) ? 5'd1 : frames_per_tap;
@@ -554,7 +571,7 @@ module link_training_engine #(
   // hold words from before the last move and are not judged.
   assign measure_target = centring_now ? 6'(frames_needed) + 6'd2 : 6'(frames_needed);
   assign centre_strobe = step_now == MEASURE && centring_now && strobe && settled_frame;
-  assign settled = settle_count == 2'd2;
+  assign settle_step = settle_started && !need_move && word_phase_zero && settle_count != 2'd3;
 
   always_ff @(posedge clk) begin
     if (sweep_start) begin
@@ -567,12 +584,15 @@ module link_training_engine #(
 
     if (!in_settle)
       settle_count <= '0;
-    else if (settle_started && !need_move && word_phase == 4'd0 && settle_count != 2'd3)
+    else if (settle_step)
       settle_count <= settle_count + 2'd1;
+
+    // settle_count == 2, registered with the count
+    settled <= in_settle && settle_count == (settle_step ? 2'd1 : 2'd2);
 
     if (step_now != MEASURE)
       measured_frames <= '0;
-    else if ((centring_now ? centre_strobe : word_phase == 4'd0) && measured_frames != measure_target)
+    else if ((centring_now ? centre_strobe : word_phase_zero) && measured_frames != measure_target)
       measured_frames <= measured_frames + 6'd1;
 
     if (step_now != MEASURE)
@@ -591,8 +611,13 @@ module link_training_engine #(
   logic bad_trial;
   logic check_passed;
   logic lock_now;
+  logic hold_over;
+  logic check_full;
+  logic trial_passed;
+  logic trial_failed;
+  logic check_done;
 
-  assign strobe_counted = step_now == CHECK && strobe && settled_frame && !write_offsets && hold == 5'd0;
+  assign strobe_counted = step_now == CHECK && strobe && settled_frame && !write_offsets && hold_over;
   assign bad_trial = strobe_counted && !good;
   assign check_passed = strobe_counted && good && good_run == 5'd15;
   assign lock_now = check_passed && centring_now;
@@ -610,6 +635,15 @@ module link_training_engine #(
     else if (hold != 5'd0)
       hold <= hold - 5'd1;
 
+    hold_over <= !write_offsets && step_now != POSITION_SETTLE && hold <= 5'd1;
+
+    // The turn acts on a judged frame one cycle after it arrives, to keep the frame checks out of
+    // the voted state's next-state logic. Strobes come ten cycles apart, so none is missed.
+    check_full <= check_frames == 8'd255;
+    trial_passed <= !rst && check_passed;
+    trial_failed <= !rst && bad_trial;
+    check_done <= !rst && (check_passed || (step_now == CHECK && strobe && check_full));
+
     if (!(step_now == CHECK || step_now == ADVANCE)) begin
       good_run <= '0;
       check_frames <= '0;
@@ -623,12 +657,15 @@ module link_training_engine #(
 
   // end of a turn
   logic [2:0] finish_count;
+  logic finish_done;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (step_now != FINISH)
       finish_count <= '0;
     else
       finish_count <= finish_count + 3'd1;
+    finish_done <= step_now == FINISH && finish_count == 3'd6;
+  end
 
   // queue and turn sequence
   function automatic logic [INDEX_BITS-1:0] following(logic [INDEX_BITS-1:0] index);
@@ -655,24 +692,26 @@ module link_training_engine #(
   // after its inputs last changed. The queue is scanned every second cycle, so that the flags
   // always belong to the pointer in force.
   logic scan_look;
-  logic timing_waiting;
-  logic pointer_waiting;
-  logic anyone_waiting;
+  logic scan_look_next;
+  logic take_turn;
+  logic take_timing;
+  logic pass_pointer;
   logic last_pair;
   logic own_pointer;
   logic sweep_ends;
-  logic check_full;
+
+  assign scan_look_next = !rst && step_now == SCAN && !scan_look;
 
   always_ff @(posedge clk) begin
-    scan_look <= !rst && step_now == SCAN && !scan_look;
-    timing_waiting <= (timing_first || timing_rise) && timing_request;
-    pointer_waiting <= request[pointer];
-    anyone_waiting <= request != '0;
+    scan_look <= scan_look_next;
+    take_turn <= scan_look_next && (((timing_first || timing_rise) && timing_request) || request[pointer]);
+    take_timing <= (timing_first || timing_rise) && timing_request;
+    pass_pointer <= scan_look_next && request != '0;
     last_pair <= pair_now == pair_count - 2'd1;
     own_pointer <= link_now == pointer;
     measure_done <= measured_frames == measure_target;
+    measure_exit <= measured_frames == measure_target && (centring_now || phase_early == 4'd0);
     sweep_ends <= sweep_tap_next > 8'd127;
-    check_full <= check_frames == 8'd255;
   end
 
   // A retrain request of the link in turn starts its turn again, and a link that no longer
@@ -693,36 +732,28 @@ module link_training_engine #(
 
     case (step)
       SCAN:
-        if (scan_look) begin
-          if (timing_waiting) begin
+        if (take_turn) begin
+          if (take_timing) begin
             link_next = INDEX_BITS'(TIMING_INDEX);
-            pair_next = '0;
             timing_first_next = 1'b0;
-            centring_next = 1'b0;
-            shifting_next = 1'b0;
-            step_next = LOAD;
-          end else if (pointer_waiting) begin
+          end else
             link_next = pointer;
-            pair_next = '0;
-            centring_next = 1'b0;
-            shifting_next = 1'b0;
-            step_next = LOAD;
-          end else if (anyone_waiting)
-            pointer_next = following(pointer);
-        end
+          pair_next = '0;
+          centring_next = 1'b0;
+          shifting_next = 1'b0;
+          step_next = LOAD;
+        end else if (pass_pointer)
+          pointer_next = following(pointer);
       LOAD: step_next = SETTLE;
       SETTLE: if (settled) step_next = MEASURE;
       MEASURE:
-        if (centring) begin
-          if (measure_done)
-            step_next = sweep_ends ? DECIDE : SETTLE;
-        end else if (word_phase == 4'd0 && measure_done)
-          step_next = EVALUATE;
-      EVALUATE: if (pass_last) step_next = UPDATE;
-      UPDATE: if (pass_last) step_next = sweep_ends ? DECIDE : SETTLE;
+        if (measure_exit)
+          step_next = !centring ? EVALUATE : sweep_ends ? DECIDE : SETTLE;
+      EVALUATE: if (sweep_closing) step_next = UPDATE;
+      UPDATE: if (sweep_closing) step_next = sweep_ends ? DECIDE : SETTLE;
       DECIDE: step_next = (never_clean && !shifting) ? FINISH : POSITION_LOAD;
       POSITION_LOAD:
-        if (centring && !shifting && (reaches_bottom || reaches_top)) begin
+        if (centring && !shifting && reaches_end) begin
           shifting_next = 1'b1;
           step_next = LOAD;
         end else begin
@@ -738,19 +769,19 @@ module link_training_engine #(
             step_next = LOAD;
           end
         end
-      RELOAD: if (pass_last) step_next = CHECK;
+      RELOAD: if (lock_closing) step_next = CHECK;
       CHECK:
-        if (check_passed && !centring) begin
+        if (trial_passed && !centring) begin
           centring_next = 1'b1;
           pair_next = '0;
           step_next = LOAD;
-        end else if (check_passed || (strobe && check_full))
+        end else if (check_done)
           step_next = FINISH;
-        else if (bad_trial)
+        else if (trial_failed)
           step_next = ADVANCE;
-      ADVANCE: if (pass_last) step_next = CHECK;
+      ADVANCE: if (lock_closing) step_next = CHECK;
       FINISH:
-        if (finish_count == 3'd7) begin
+        if (finish_done) begin
           if (own_pointer)
             pointer_next = following(pointer);
           step_next = SCAN;

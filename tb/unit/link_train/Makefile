@@ -4,7 +4,7 @@ BUILD ?= $(ROOT)/build/train/tb
 JOBS ?= 2
 
 RTL := $(addprefix $(ROOT)/,rtl/pkg/ztrig_pkg.sv rtl/link/link_pkg.sv rtl/common/tmr_vote.sv rtl/common/tmr_copy.sv \
-  rtl/common/tmr_toggle_register.sv \
+  rtl/common/tmr_toggle_register.sv rtl/common/tmr_load_register.sv \
   rtl/link/link_pair_monitor.sv rtl/link/link_monitor.sv rtl/link/link_training_engine.sv)
 SIM := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style -I$(ROOT)/tb/unit/link
 # s runs sweep 16 points of 8 frames, c runs 9 points of 12 frames as in the link testbench, and

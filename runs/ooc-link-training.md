@@ -144,6 +144,58 @@ masks, the second sweep's offset step and the held first result). `tools/check_t
 `99 triplicated registers, 600 bits, 1800 flip-flops`, `PASS` (the four new registers are the
 centring and second-sweep flags of the two engines).
 
+## Engine next-state logic
+
+The routed image (nextpnr-ecp5 0.11.1, static placer, router1, seed 3) missed 125 MHz on both
+`sclk` clocks, at 109.2 MHz on `sclk_left` and 112.1 MHz on `sclk_right`. Both worst paths lay
+in the training engine, about twelve LUT levels from `hold` or `settled_frame` through the lock
+check decode, the queue flags and `pair_next` into the pair copies:
+
+    Info: 2.73 ns logic, 6.19 ns routing   (sclk_right, settled_frame to pair_copies)
+    Info: 2.56 ns logic, 6.60 ns routing   (sclk_left, hold[4] to pair_copies)
+
+The voted state's next-state logic took every turn condition as it was formed in the same cycle.
+The fix moves the conditions into registers and shortens what is left behind the vote:
+
+- The pass ends, phase 0, the settle count, the end of `FINISH`, the hold after an offset write,
+  the end of a measurement and the queue pick are registered a cycle ahead, each equal to the
+  term it replaces, so these transitions keep their cycle.
+- The lock check verdict (passed, failed, or 255 frames) is registered, and the turn acts on it
+  one cycle after the judged strobe. The trial pass therefore runs from C + 8 to C + 17, and a
+  trial still takes four frames (specification, Lock check, loss and masking).
+- The seven control registers use `tmr_load_register` instead of `tmr_toggle_register`. Each
+  copy loads the next state formed from the vote, which drops the toggle XOR and the copy's own
+  LUT from every next-state path. Copy names and bit counts are unchanged.
+- The votes are kept as nets (`keep`), because synthesis otherwise built the step vote and the
+  state decode as a serial chain of four LUTs, and `pair_count` is read from the voted link, because
+  synthesis moved the register of `link_now` behind its table.
+
+`link_training_left` out of context at 167 MHz, with `flow/ooc.sh` (seed 1) and the same netlist
+placed again on seeds 2 and 3. The LUT levels are counted between flip-flops of the engine in the
+synthesized netlist, flattened after `synth_ecp5`, with the vote counted as a level.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Worst path | Engine LUT levels, most | Endpoints at 7 / 6 |
+|---|---|---|---|---|---|---|
+| before (56ddfec) | 162.73 MHz | 165.07 MHz | 164.47 MHz | engine: step vote into the step copies (6.08 ns) | 7 | 46 / 44 |
+| after | 176.80 MHz | 177.27 MHz | 168.55 MHz | monitor: a pair's slip into its CRC register (5.66 ns) | 6 | 0 / 28 |
+
+    before: ERROR: Max frequency for clock 'clk': 162.73 MHz (FAIL at 167.00 MHz)
+    after:  Info: Max frequency for clock 'clk': 176.80 MHz (PASS at 167.00 MHz)
+
+On all three seeds the worst path now lies in a link monitor, so nextpnr does not show the
+engine's own worst path. The 28 endpoints at six levels are the step, pointer, centring and
+shifting copies, whose next state still combines the state decode, the registered conditions
+and the retrain and disable override.
+
+The first `SETTLE` cycle of a pair that follows another pair still sees the settle count of 2
+left by the previous pair's `POSITION_SETTLE`, so that sweep starts without the settle wait. A
+probe in the unit testbench counted this in 42 of 81 and 43 of 86 sweep starts of two runs
+before the change. The behaviour was kept as it was.
+
+Not run: the whole image was not placed and routed again, so the 125 MHz figures of the routed
+image were not repeated. The top-level scenarios other than the five training scenarios, the
+fault injection runs and the long relock run were not run on this change.
+
 ## Whole image
 
 `make synth` on commit 8297a56 (the RTL of 05f0ea7) gave, with `tools/hierarchy_area.py

@@ -187,13 +187,28 @@ engine's own worst path. The 28 endpoints at six levels are the step, pointer, c
 shifting copies, whose next state still combines the state decode, the registered conditions
 and the retrain and disable override.
 
+The whole image tells a different story. Its netlist, from the same `synth_ecp5` run as the flow,
+flattened and counted in the same way, gives the engines these deepest paths:
+
+| Netlist | Left engine, most | At 12 / 11 / 10 / 9 / 8 levels | Right engine, most | At 12 / 11 / 10 / 9 / 8 levels |
+|---|---|---|---|---|
+| before (56ddfec) | 12 | 6 / 9 / 5 / 3 / 22 | 12 | 3 / 3 / 6 / 7 / 20 |
+| after | 9 | 0 / 0 / 0 / 3 / 3 | 9 | 0 / 0 / 0 / 8 / 19 |
+
+In the whole image, synthesis builds the step decode from 2-input LUTs in three levels and chains
+the registered conditions one after the other, ending with the disable override
+(`selected_request`), so the step copies still see nine levels there, against six out of
+context. The five-level aim is met by neither netlist. `make synth` on this change and
+`tools/check_tmr.py` on its netlist: `222 triplicated registers, 2915 bits, 8745 flip-flops`,
+`PASS`.
+
 The first `SETTLE` cycle of a pair that follows another pair still sees the settle count of 2
 left by the previous pair's `POSITION_SETTLE`, so that sweep starts without the settle wait. A
 probe in the unit testbench counted this in 42 of 81 and 43 of 86 sweep starts of two runs
 before the change. The behaviour was kept as it was.
 
 Not run: the whole image was not placed and routed again, so the 125 MHz figures of the routed
-image were not repeated. The top-level scenarios other than the five training scenarios, the
+image were not repeated, and the figures above are LUT levels only. The top-level scenarios other than the five training scenarios, the
 fault injection runs and the long relock run were not run on this change.
 
 ## Whole image

@@ -791,6 +791,143 @@ of 78,984 cells for 80 minutes and was stopped, as runs 10a to 10q did.
 
 ![Placement of run 13a before routing](placement/run-13a.png)
 
+## Netlist 12: routed again, and copy boxes by group
+
+Netlist 12 is the RTL of 690f16a (the held register bus fields taking the
+vote back, on top of netlist 11): 49,723 LUT4, 4,689 CCU2C (59,101 LUT4
+equivalents), 54,204 flip-flops, 156 DP16KD and 95 MULT18X18D. nextpnr packs
+it into 62,487 of 83,640 logic cells (74.7 %). Synthesis took 8 minutes. The
+runs below are `flow/pnr.sh` of 5220cd7 with `FLOORPLAN=0` (static placer,
+router1, one core each, up to eight runs side by side on an otherwise idle
+machine), called by hand so that each run has a folder of its own.
+
+### Per unit
+
+`tools/hierarchy_area.py --depth 2`, grouped as in the table of netlist 9:
+
+| Requirements' unit | Estimate (LUT, RAM, mult) | Netlist 12 (LUT4 eq., EBR, mult) | Netlist 9 |
+|---|---|---|---|
+| LVDS receiver, deskew, CRC | 8,400, 12, 0 | 17,961, 21, 0 | 16,986 |
+| Track phi prediction | 6,000, 16, 32 | 4,075, 32, 68 | 4,072 |
+| Stereo-to-axial crossbar | 12,000, 8, 16 | 7,229, 8, 8 | 7,232 |
+| Stereo z fit | 10,400, 16, 48 | 2,771, 20, 19 | 2,760 |
+| z histogram and window count | 2,000, 4, 0 | 386, 0, 0 | 433 |
+| Event-time finder | 1,500, 2, 0 | 230, 0, 0 | 180 |
+| ECC and scrubber | 3,000, 0, 0 | 3,071, 0, 0 | 3,041 |
+| Triplicated control, voters | 5,400, 0, 0 | 8,785, 4, 0 | 8,873 |
+| History, readout, register bus | 4,000, 60, 0 | 11,276, 71, 0 | 13,226 |
+| not in the table | | 3,317, 0, 0 | 3,261 |
+| Total | 52,700, 118, 96 | 59,101, 156, 95 | 60,064 |
+
+The register bus is 6,369 and the readout 4,907 LUT4 equivalents; the header
+RAM took about 1,900 out of the register bus since netlist 9. The receivers
+grew by about 1,000 with the lock-check and centring changes of netlist 10.
+
+### Without regions
+
+| Run | Seed | Placement | Routing | Outcome |
+|---|---|---|---|---|
+| 14a | 1 | 11 min | 5,730 s | every net routed, no hold violation, setup fails on four clocks |
+| 14b | 2 | 7 min | router2 on four threads | overuse fell to 18,493 wires at iteration 8 and rose to 25,456 by iteration 15, stopped |
+| 14c | 3 | 11 min | 5,173 s | every net routed, no hold violation, setup fails on four clocks |
+| 14e | 5 | HeAP | | no legal site for `u_clocks.tree.tx_divider_reset_LUT4_Z` in its release box after 42 s of spreading |
+
+| Clock | Target | 14a | 14c | Netlist 8, run 9a |
+|---|---|---|---|---|
+| core_clk | 125 MHz | 109.3 MHz | 104.9 MHz | 107.1 MHz |
+| sclk_left | 125 MHz | 113.6 MHz | 109.2 MHz | 101.0 MHz |
+| sclk_right | 125 MHz | 118.8 MHz | 112.1 MHz | 110.9 MHz |
+| eth_tx_clk | 125 MHz | 111.8 MHz | 121.6 MHz | 132.2 MHz |
+| eth_rx_clk | 125 MHz | 143.7 MHz | 136.1 MHz | 155.0 MHz |
+| sclk_tx | 125 MHz | 130.4 MHz | 130.7 MHz | 162.9 MHz |
+| ctrl_clk | 62.5 MHz | 83.6 MHz | 87.0 MHz | 87.2 MHz |
+
+These are the first routed figures since netlist 8, and the best so far on
+`sclk_left` and `sclk_right`. Each run took about 1 h 50 min. The checks
+after routing passed but for the clock crossings, which fail on the one bare
+group of the README's known issues (Clock crossings):
+
+```
+clock_paths: release    u_clocks.right_divider_reset -> u_clocks.tree.right_divider: 7.87 ns (limit 8.00 ns)
+clock_paths: bridge     tx_divider_reset (sclk_tx) -> u_transmitters.ring_reset.chain_TRELLIS_FF_Q: 1.23 ns (limit 1.25 ns)
+clock_paths: 393 paths, 0 failures
+crossings: core_clk -> ctrl_clk, bare, 274 flops, worst 5.68 ns (no rule) FAIL
+crossings: 2843 crossing flops in 49 groups, 1 failures
+```
+
+The right divider release (7.87 ns of 8 ns) and the transmit ring bridge
+(1.23 of 1.25 ns) of run 14c are close to their limits.
+
+The worst paths of run 14c, read from the log:
+
+| Clock | Path | Logic | Routing |
+|---|---|---|---|
+| core_clk | DP16KD read of the arc table `g_arc[14]` of `u_track_fit`, without output register, 56 columns to the LUT of a `partial` syndrome flip-flop | 4.44 ns (4.26 the EBR) | 5.09 ns |
+| sclk_left | `hold` of the left training engine through `settled_frame`, `check_full`, `pair_next` and the pair toggle into a copy of `pair_copies`, twelve LUT levels | 2.56 ns | 6.60 ns |
+| sclk_right | the same cone of the right engine, from `settled_frame` | 2.36 ns | 6.56 ns |
+| eth_tx_clk | a copy of the register bus engine's `u_control` through nine LUT levels of its next state, one hop of 1.94 ns | 2.02 ns | 6.21 ns |
+
+Run 14a has the same three places, with the second stage of the same arc
+table (`partial` to `read_uncorrectable` through a carry chain, 9.15 ns) on
+`core_clk`. Unlike netlist 8, the worst paths are now logic depth in the
+training engines and the register bus engine, and the EBR reads of the
+datapath tables, rather than single long hops of a vote.
+
+![Placement of run 14c](placement/run-14c.png)
+
+### Copy boxes by group
+
+With one box per copy and unit (runs 13a to 13d) a vote read three boxes of
+up to 30 tiles a side, and `flow/copy_regions.py` put the copy cells at
+arbitrary sites of their box, which took the placer's `ctrl_clk` estimate
+from 65 to 38 to 42 MHz. The script now gathers the triplicated registers of
+a unit into groups of neighbouring registers of at most 160 cells a copy
+(`COPY_GROUP`), gives each group three adjacent boxes where the seed
+placement put it, and places each copy cell at the free site nearest to its
+seed site scaled into the box. A copy that does not lock whole (control sets
+and clock enables need more tiles than the fill counts) gets boxes 30 %
+larger. On netlist 12, with run 14a's placement as the seed, this gives 51
+groups in 23 units, and every copy cell locked inside its box:
+
+```
+copy_regions: 1787 tied cells join their copy's box, 0 copy cells tied across boxes stay free
+copy_regions: 23 units, 51 groups, 19286 copy cells locked to sites in their boxes at fill 0.80, 0 left free
+copy_regions: 0 of 17499 copy cells outside their boxes after placement
+```
+
+Before the retry with larger boxes 98 cells of the tap copies of links 7
+and 9, in boxes of 3 by 3 tiles, were left free (runs 15a and 15b). The
+placer's estimates before routing are now close to those without regions:
+
+| Clock (estimate) | 14a, no regions | 15a, fill 0.8 | 16c | 16d | 17e, fill 0.5 | 17f | 18g, fill 0.35 | 18h |
+|---|---|---|---|---|---|---|---|---|
+| core_clk | 90.0 | 68.4 | 74.4 | 67.0 | 73.7 | 71.0 | 73.1 | 75.7 |
+| ctrl_clk | 69.1 | 66.5 | 69.1 | 71.6 | 71.6 | 63.2 | 70.0 | 65.4 |
+| sclk_left | 108.7 | 86.0 | 101.6 | 91.4 | 88.4 | 113.8 | 84.0 | 73.7 |
+| eth_tx_clk | 85.8 | 86.8 | 91.7 | 89.7 | 88.8 | 87.8 | 87.4 | 87.8 |
+
+(MHz; the `ctrl_clk` target is 62.5 MHz, the others 125 MHz.)
+
+router1 is much slower on every locked placement. After about 1,340 s of
+routing the runs without regions had 106,000 and 127,000 arcs left, run 17e
+(fill 0.5) 190,000 and runs 18g and 18h (fill 0.35) 190,000 and 187,000,
+and at fill 0.8 each batch of 1,000 arcs took 20 to 116 s against 2 to 15 s.
+The fill-0.8 runs were stopped after 30 to 35 minutes of routing with
+216,000 to 240,000 arcs left. A lower fill helped at first (at 600 s, 227,000
+arcs left at fill 0.8 and 202,000 at 0.5) but not by the time shown above,
+so the fill of the boxes is not the main cause. The cause was not found.
+The HPWL after legalisation was 842,000 to 854,000 against 781,000 without
+regions.
+
+Runs 17e and 17f were stopped after 47 and 49 minutes of routing with 177,500
+and 176,400 arcs left, and runs 18g and 18h after 62 and 66 minutes with
+166,500 and 137,400 left, to free the machine for the next netlist. Runs 14a
+and 14c without regions had finished by 96 and 86 minutes. So no placement
+with the copies in their boxes has been routed, and
+`flow/check_tmr_sites.py` has still only checked placements.
+
+![Placement of run 18g before routing](placement/run-18g.png)
+
 ## What was not run
 
 No run has met timing, so there is no release bitstream and no comparison

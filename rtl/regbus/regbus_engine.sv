@@ -451,7 +451,6 @@ module regbus_engine
 
   logic [15:0] sum_term;
 
-
   // The term is picked by a one-hot select, so the pick is a few levels of AND-OR.
   logic [15:0][15:0] sum_terms;
   logic [15:0]       term_select;

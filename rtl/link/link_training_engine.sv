@@ -587,8 +587,11 @@ module link_training_engine #(
     else if (settle_step)
       settle_count <= settle_count + 2'd1;
 
-    // settle_count == 2, registered with the count
-    settled <= in_settle && settle_count == (settle_step ? 2'd1 : 2'd2);
+    // settle_count == 2, registered with the count. The flag is raised in a settle step only,
+    // because in_settle and the count lag the step by a cycle. A LOAD straight after a settle
+    // (the next pair, or a retrain request) would otherwise end the new SETTLE in its first cycle.
+    settled <= in_settle && (step_now == SETTLE || step_now == POSITION_SETTLE)
+               && settle_count == (settle_step ? 2'd1 : 2'd2);
 
     if (step_now != MEASURE)
       measured_frames <= '0;

@@ -281,6 +281,51 @@ module link_train_tb;
     if (engine.step_bits == 4'd1 && engine.pair == 2'd0 && !engine.centring)
       sweep_starts <= sweep_starts + 1;
 
+  // Settle waits. Every SETTLE and POSITION_SETTLE must see two of the engine's frame boundaries
+  // after its last load or move command before it ends. A boundary in the cycle of a command does
+  // not count. An exit caused by a retrain request or a disable is not a settle and is skipped.
+  int boundaries = 0;
+  int settles = 0;
+  int short_settles = 0;
+  int first_points = 0;
+  int short_first_points = 0;
+  logic [3:0] settle_previous = '0;
+  logic [1:0] pair_previous = '0;
+  logic following_pair = 1'b0;
+
+  always_ff @(posedge clk) begin
+    bit settle_end;
+    settle_previous <= engine.step_bits;
+    pair_previous <= engine.pair;
+    if (engine.loading || engine.moving)
+      boundaries <= 0;
+    else if (engine.word_phase == 4'd0)
+      boundaries <= boundaries + 1;
+
+    // LOAD of the next pair straight from POSITION_SETTLE
+    if (engine.step_bits == 4'd1 && settle_previous != 4'd1)
+      following_pair <= settle_previous == 4'd8 && engine.pair != 2'd0;
+
+    settle_end = (settle_previous == 4'd2 && engine.step_bits == 4'd3)
+                 || (settle_previous == 4'd8 && (engine.step_bits == 4'd9 || engine.step_bits == 4'd10
+                     || (engine.step_bits == 4'd1 && engine.pair == pair_previous + 2'd1)));
+    if (settle_end) begin
+      bit first_point;
+      first_point = settle_previous == 4'd2 && engine.sweep_tap == 8'd0;
+      settles <= settles + 1;
+      if (first_point && following_pair)
+        first_points <= first_points + 1;
+      if (boundaries < 2) begin
+        short_settles <= short_settles + 1;
+        if (first_point && following_pair)
+          short_first_points <= short_first_points + 1;
+        if (short_settles < 3)
+          $display("settle of link %0d pair %0d at tap %0d ended after %0d frame boundaries (cycle %0d)",
+                   engine.link, pair_previous, engine.sweep_tap, boundaries, cycle);
+      end
+    end
+  end
+
   // lengths of the lock check trials, from one bad frame to the next
   int trial_lengths [int];
   longint advance_cycle = -1;
@@ -315,6 +360,8 @@ module link_train_tb;
       text = {text, $sformatf(" %0d:%0d", length, trial_lengths[length])};
     $display("trial lengths in cycles (length:count)%s", text);
     $display("%0d pairs centred, %0d of them swept again at the next bit position", centrings, second_sweeps);
+    $display("%0d settles, %0d short, %0d first points after another pair, %0d of them short",
+             settles, short_settles, first_points, short_first_points);
   end
 
   // +trace_pair=N prints the sweep points of one pair
@@ -555,6 +602,9 @@ module link_train_tb;
     enable[4] <= 1'b1;
     wait_locked(9'h1ff, round, "link 4 locks once enabled again");
     check_margins("at the end");
+    check(short_settles == 0,
+          $sformatf("every settle waits two frame boundaries (%0d of %0d short, %0d of %0d first points after another pair)",
+                    short_settles, settles, short_first_points, first_points));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

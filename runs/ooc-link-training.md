@@ -211,6 +211,70 @@ Not run: the whole image was not placed and routed again, so the 125 MHz figures
 image were not repeated, and the figures above are LUT levels only. The top-level scenarios other than the five training scenarios, the
 fault injection runs and the long relock run were not run on this change.
 
+## Settle wait of a sweep's first point
+
+`in_settle` and `settle_count` follow the step a cycle late, and `settled` is registered from
+them. When `POSITION_SETTLE` ends on `settled`, the `LOAD` of the next pair still sees
+`in_settle` and a count of 2, so `settled` is registered high once more and the new `SETTLE` ends
+in its first cycle. The first point of that sweep was then measured from the next frame after the
+load, without the two frame boundaries of the specification. A retrain request that arrives in a
+settle does the same to the restarted sweep.
+
+The unit testbench (`tb/unit/link_train`) now counts the engine's frame boundaries after the last
+load or move command and checks that every `SETTLE` and `POSITION_SETTLE` ends after two of them.
+On the unchanged engine (59aa1b2) the check fails in all seven runs:
+
+    FAIL 1606316000: every settle waits two frame boundaries (43 of 1447 short, 43 of 43 first points after another pair)
+
+| Run | Settles before | Short before | First points after another pair, short before | Short after |
+|---|---|---|---|---|
+| s1 | 1,447 | 43 | 43 of 43 | 0 |
+| s2 | 1,430 | 43 | 43 of 43 | 0 |
+| s3 | 1,430 | 43 | 43 of 43 | 0 |
+| s4 | 1,478 | 44 | 43 of 43 | 0 |
+| c5 | 872 | 45 | 45 of 45 | 0 |
+| c6 | 845 | 45 | 45 of 45 | 0 |
+| f7 | 5,623 | 42 | 42 of 42 | 0 |
+
+The extra short settle of s4 is the retrain request in link 3's turn. Every other settle already
+waited.
+
+The fix raises `settled` only while `step_now` is `SETTLE` or `POSITION_SETTLE`. Outside these
+steps the flag is never read, so no other transition moves. No register was added, and the
+triplicated registers are unchanged (`tools/check_tmr.py` on the out-of-context netlist:
+`58 triplicated registers, 308 bits, 924 flip-flops`, `PASS`, as before).
+
+Each sweep that follows another pair now takes about two frames more. The full-sweep run f7
+(reset values) locks every live link after 59,060 frames instead of 59,022, and a turn of link 3
+(three pairs) takes 9,194 frames instead of 9,186. The budget of the specification already
+counts two boundaries at every sweep point (3,516 frames a pair, 78,516 for the left round), so
+its figures stay as they are.
+
+`link_training_left` out of context at 167 MHz, `flow/ooc.sh` (seed 1) and the same netlist on
+seeds 2 and 3. LUT levels are counted as in the section above. The next-state endpoints are the
+seven copy registers and the single copies loaded from the next state.
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Next-state levels, most | Next-state endpoints at 6 / 5 |
+|---|---|---|---|---|---|
+| before (59aa1b2) | 176.80 MHz | 177.27 MHz | 168.55 MHz | 6 | 28 / 35 |
+| after | 167.31 MHz | 172.92 MHz | 172.80 MHz | 6 | 24 / 20 |
+
+At six levels the step copies remain, and the pair copies join them in place of the pointer,
+centring and shifting copies, because synthesis shares the step decode differently. The worst
+path of seed 1 after the change lies in a link monitor (a pair's `aligned` word into its CRC
+register, 6.04 ns with 4.56 ns of routing), which the change does not touch. A first version
+held the flag low in the load steps instead (`!loading`). It behaved the same, but gave 40
+next-state endpoints at six levels and 165.62 MHz on seed 1 (FAIL, also in a monitor), so it was
+dropped.
+
+After the change `make unit-link_train` (7 runs, 161 checks), `make unit-link`, `make lint` (303
+warnings, as before) and the six training scenarios of `tb/top/run.sh` (`train_empty
+train_random_phase one_link_loss three_link_loss dead_link relock_random_phase`) passed. Not run:
+the whole image was neither synthesized nor placed, and the other top-level scenarios and the
+fault injection were not run. `make -C tb/unit/link_train broken` fails before it judges anything
+on the priority copy, because its edit looks for `if (timing_waiting)`, which the engine lost in
+3bdf91f (the pointer copy fails its checks as required).
+
 ## Whole image
 
 `make synth` on commit 8297a56 (the RTL of 05f0ea7) gave, with `tools/hierarchy_area.py

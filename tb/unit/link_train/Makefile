@@ -60,7 +60,7 @@ broken:
 	for fault in pointer priority; do \
 	  case $$fault in \
 	    pointer) edit='s/if (own_pointer)/if (1'"'"'b0)/';; \
-	    priority) edit='s/if (timing_waiting)/if (1'"'"'b0)/';; \
+	    priority) edit='s/if (take_timing)/if (1'"'"'b0)/';; \
 	  esac; \
 	  sed -e "$$edit" $(ROOT)/rtl/link/link_training_engine.sv > $(BUILD)/broken/link_training_engine.sv; \
 	  if cmp -s $(ROOT)/rtl/link/link_training_engine.sv $(BUILD)/broken/link_training_engine.sv; then \

@@ -85,24 +85,15 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 ## Status
 
 Each figure below names the run record it comes from, and each run record
-names the commit or netlist it was made from. The testbench figures are
-those of the RTL of commit f704ed3 with the testbench of 2bd33e8 (lint,
-every unit testbench, the fault smoke test and every top-level scenario
-were run on it by hand), and CI runs the whole set on
-the landed commit. The full-size figures come from netlists 6 to 9 of
-`runs/full-size.md` (commits 6c39027, b9bf3d1, 53f9543 and ba00932), runs
-7 to 11. Netlist 9 has the shared training engines, the flip-flop rings,
-the complete deskew scrub and the triplicated register bus executor, but
-not the later lock-check and centring changes, the register bus timing
-rework or the crossing fixes (commits 4859eb7 to f704ed3), which were
-synthesized and checked (`make synth-check`) but not placed.
-On commit c3f2d80 (the copy module fold, the register bus header RAM and
-the verification and CI changes merged) the README's test command passed
-every target except the fault smoke test, in 7 minutes 51 seconds with
-synthesis already built. The smoke test failed on 31 bits of seven held
-register bus fields whose copies did not heal. After the fix (bc84382) the
-fault smoke test (430 pass) and the register bus unit test pass; the
-top-level scenarios pass on it again (9 minutes 50 seconds on 12 jobs).
+names the commit or netlist it was made from. The test command, run
+with `TOP_JOBS=6` and synthesis already built, passed
+every target on commit 89669e7 in 11 minutes 23 seconds, and CI runs the
+whole set on the landed commit (708 s for 690f16a). The full-size figures
+come from netlist 12 (RTL of 690f16a, runs 14 to 18 of
+`runs/full-size.md`) and netlist 13 (RTL of 89669e7, from which 59aa1b2
+differs by one blank line, run 19), and the best figures of earlier
+netlists are named with their runs.
+
 What is met and what is open, in short:
 
 | Item | State |
@@ -111,10 +102,10 @@ What is met and what is open, in short:
 | Murphi models | pass, `make model` in about seven minutes on three threads (`doc/specification.rst`, Scrubber and Register bus) |
 | Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
-| Units out of context at 167 MHz | met for the crossbar, segment phi, candidate selection, decision path, peripherals; missed for the link receivers (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left`, `runs/ooc-link-training.md`), the register file core side, the readout unit, the whole datapath and the register bus's `eth_tx_clk` (148.8 MHz after its rework, 149.5 MHz with the header RAM, 155.9 to 159.4 MHz over three seeds after the next-state cut, `runs/ooc-regbus.md`) |
+| Units out of context at 167 MHz | met for the crossbar (195.1 MHz), segment phi, candidate selection, track fit (192.4 MHz), phi prediction (189.4 MHz), decision path, peripherals and the left training engine alone (167.3 to 172.9 MHz over three seeds, `runs/ooc-link-training.md`); missed for the link receivers as a whole (`link_rx_all`, 141.5 to 153.0 MHz on `sclk_left` before the engine rework, not run since), the register file core side, the readout unit, the whole datapath (128.3 to 156.7 MHz over three seeds, `runs/ooc-datapath.md`) and the register bus's `eth_tx_clk` (155.9 to 159.4 MHz over three seeds, `runs/ooc-regbus.md`) |
 | Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine, and again with the register bus of d208410 (`runs/ooc-regbus.md`); `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
-| Full-size place and route | netlists 6 to 8 placed and completely routed on ten runs (runs 7 to 9 of `runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation, setup fails on two to five clocks, so the flow stops before packing; netlists 9 to 11 placed on four seeds each, routing not finished when the runs were stopped; netlist 11 (RTL of 99baafb) placed through `make full FLOORPLAN=0` with every copy cell locked in its unit's box (runs 13a to 13d, 0 of 17,499 copy cells outside); no run with the floorplan regions placed (runs 10, 11e and the `FLOORPLAN=1` run of netlist 11) |
-| 125 MHz on the full device, four seeds | not met (see known issues); hold has no violation on any of the ten routed runs |
+| Full-size place and route | netlists 6 to 8 and 12 placed and completely routed on twelve runs without regions, netlist 13 on three of five seeds (runs 19a, 19c, 19e; one stalled in legalisation, one not finished) (`runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation on any, setup fails on two to five clocks, so the flow stops before packing; netlist 12 placed on eight seeds with every copy cell locked in its group's box (runs 15 to 18, 0 of 17,499 copy cells outside), none of them routed; no run with the floorplan regions placed |
+| 125 MHz on the full device, four seeds | not met (known issue 1) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
 | Four-state run under Icarus | passes on the whole image of f704ed3's RTL (no unknown control output from 1400 to 1420 us, `runs/long-runs.md`); the register bus unit's four-state run passes on the same RTL |
@@ -124,90 +115,83 @@ What is met and what is open, in short:
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image does not close 125 MHz.** Netlists 6 to 8 of
-   `runs/full-size.md` were placed and completely routed on ten runs, every
-   one without a hold violation, and every one fails setup. The best
-   figures are `core_clk` 120.7 MHz (run 8f), `sclk_left` 101.0 MHz (run
-   9a) and `sclk_right` 122.2 MHz (run 8d) against 125 MHz. On netlist 8
-   (runs 9a to 9c) they are 103 to 107, 81 to 101 and 105 to 118 MHz,
-   `eth_tx_clk` misses on two of three seeds (122 MHz), and `eth_rx_clk`,
-   `ctrl_clk` and `sclk_tx` are met. Without `--timing-allow-fail` nextpnr
-   then exits with an error, so `make full` produces no bitstream (ecppack
-   on run 7a's routed configuration, run by hand, packs). Every remaining
-   worst path is at least three quarters routing: single hops of 3 to 4 ns
-   inside one receiver's training vote, routes between copies of
-   triplicated registers, logic that synthesis shared between the frame
-   counter and the readout sender, and the datapath result into the
-   decision unit. router1 spends much of its time on the last arcs in the
-   congested middle of the die, and 8 of 18 runs did not finish routing in
-   56 to 115 minutes; router2 diverged on every placement of netlists 4
-   and 5. The sender now registers the frame phase, the frame counter
-   copies wrap on their own state, the decision unit registers the datapath
-   result on arrival and the history sweep moves on flags of its own, but
-   none of this has been placed at full size yet. The `eth_tx_clk` misses
-   are in the register bus frame FIFO: its EBR is read without the output
-   register (4.26 ns from the clock, run 9b), and `eth_tx_rst` reaches
-   `read_available` through five LUT levels after a 4.5 ns route (run
-   9c). The `eth_rx_clk` misses of netlist 7 run from the RGMII receive
-   register through the frame start decode into the reset and enable of
-   `mac_expect`, with 8.0 to 8.5 ns of routing. All three are changed in
-   the register bus (EBR output register, a local copy of the reset, two
-   receive registers and a registered frame start, `runs/ooc-regbus.md`),
-   but not yet placed at full size.
-   Netlist 9 (commit ba00932, runs 11a to 11d) placed on four seeds in
-   about 22 minutes each, but router1 had not finished any of them when
-   they were stopped at the end of the working session (114 to 121 minutes of routing, 32,266 to 120,723 arcs left). Its
-   placer estimates were 72 to 98 MHz on `core_clk`, 78 to 94 on
-   `sclk_left` and 59 to 106 on `eth_tx_clk`, below those of netlist 8,
-   and it has about 4,500 more LUT4 in the register bus, which was then
-   reworked for timing (commit 17137e5). Netlist 10 (f704ed3) and netlist
-   11 (99baafb, runs 13a to 13d with the copies locked) placed, but router1
-   still had 220,000 of 264,800 arcs left on every seed of netlist 11 after
-   85 minutes, and the placer estimates with the copies locked fell to 38
-   to 42 MHz on `ctrl_clk` (65 MHz unconstrained), 66 to 75 MHz on
-   `core_clk` and 74 to 78 MHz on `eth_tx_clk`. The cause of the
-   `ctrl_clk` drop was not read from a path report (`runs/full-size.md`,
-   Netlists 10 and 11).
-2. **The device is fuller than the plan.** Netlist 9 (commit ba00932)
-   gives 60,064 LUT4 equivalents (50,986 LUT4 and 4,539 carry cells),
-   55,575 flip-flops, 155 DP16KD and 95 MULT18X18D against the
-   requirements' estimate of 52,700 LUTs, 118 RAMs and 96 multipliers, and
-   nextpnr packs it into 63,322 of 83,640 logic cells (75 %). The table per
-   unit is in `runs/full-size.md` (Netlist 9). The shared training took the
-   receivers from 20,084 to 16,986 LUT4 equivalents (8,400 estimated), but
-   the register bus's triplicated executor more than doubled that unit
-   (3,771 to 8,310), so the history, readout and register bus group is
-   13,226 against 4,000, most of it one voter and one load multiplexer per
-   protected bit. Commit 17137e5 (register bus timing rework and the
-   training centring) synthesizes to 60,419 LUT4 equivalents and 56,040
-   flip-flops (76 % of the logic cells), with the register bus at 7,694 and
-   the receivers at 17,976. The counts above include the kept copy modules;
-   a count of the top module alone, as in some earlier records, leaves them
-   out. With the saved headers in a RAM (ca78c09) the register bus alone
-   takes 4,928 LUT4, 637 carry cells and 5,469 flip-flops out of context
-   against 6,480, 621 and 7,333 (`runs/ooc-regbus.md`), but the whole image
-   has not been synthesized with it. Netlist 11 (99baafb, with the header
-   RAM and the copy module fold) has 58,876 LUT4 equivalents and 54,204
-   flip-flops; its table per unit was not made. The held request fields of
-   the register bus take the vote back again (bc84382), because the fault
-   smoke test showed that their copies did not heal, which adds about 224
-   LUT4 that netlist 11 does not have.
-3. **The floorplan regions are not placed, and the copy boxes are placed
-   only by locking.** `flow/copy_regions.py` gives each unit three adjacent
-   boxes from an unconstrained placement and, by default, binds every copy
-   cell to a site of its box and locks it. On netlist 11 (runs 13a to 13d)
-   every copy cell was locked and none was outside its box after placement,
-   but no locked run has routed, so `flow/check_tmr_sites.py` has not run
-   on a routed design. With region constraints instead the placers never
-   legalised the copies (runs 10a to 10q, 11e to 11h, and the exclusion
-   tries in `runs/full-size.md`). A flaw in `flow/ties.py`, which dropped
-   the root of every tied group so that a LUT and the flip-flop it feeds
-   were never kept together, was found and fixed after those runs, and the
-   region runs were not repeated with the fix, except the floorplan alone
-   (`FLOORPLAN=1`), which still stalled in strict legalisation for 80
-   minutes. `make full` therefore needs `FLOORPLAN=0`, and the floorplan of
-   `flow/floorplan.py` is not applied. `tools/check_tmr.py` shows three
-   distinct flip-flops for every protected bit after synthesis.
+1. **The full image does not close 125 MHz.** Every routed run fails setup
+   on two to five clocks and none has a hold violation. Without
+   `--timing-allow-fail` nextpnr then exits with an error, so `make full`
+   produces no bitstream (ecppack on run 7a's routed configuration, run by
+   hand, packs). The best routed figures of each clock that misses on
+   some seed, over every netlist (`runs/full-size.md`), and those of the
+   current netlist are:
+
+   | Clock | Best | Run, netlist | Netlist 13, runs 19a, 19c, 19e |
+   |---|---|---|---|
+   | core_clk | 120.7 MHz | 8f, netlist 7 | 115.3, 112.7, 112.1 MHz |
+   | sclk_left | 135.3 MHz | 19e, netlist 13 | 134.8, 128.4, 135.3 MHz |
+   | sclk_right | 137.2 MHz | 19e, netlist 13 | 125.8, 117.2, 137.2 MHz |
+   | eth_tx_clk | 132.2 MHz | 9a, netlist 8 | 131.8, 124.8, 119.3 MHz |
+   | sclk_tx | 174.7 MHz | 9b, netlist 8 | 112.4, 131.2, 122.2 MHz |
+
+   `ctrl_clk`, `eth_rx_clk` and the oscillator and reference clocks are
+   met on every routed run since netlist 8. On netlist 13 every clock but
+   `core_clk` meets 125 MHz on at least one of three seeds, but no seed
+   meets every clock. On netlist 12 (RTL
+   of 690f16a, runs 14a and 14c) the worst paths were logic depth: twelve
+   LUT levels of the training engines' next state on `sclk_left` and
+   `sclk_right`, nine of the register bus engine's next state on
+   `eth_tx_clk`, and the DP16KD reads of the datapath's tables (4.26 ns
+   from the clock without the output register, then up to 5 ns of routing
+   to a LUT) on `core_clk`. Netlist 13 (RTL of 89669e7) registers the
+   engines' conditions a cycle ahead, loads the engine copies from the
+   vote and puts each table RAM's word into flip-flops before any logic.
+   On netlist 13 the limits are single long routes and wide enables: the
+   deskew readers' shared `read_frame` register to links 58 columns away
+   and the right domain's soft reset, made beside the clock unit on the
+   left, to the right links (runs 19a, 19c and 19e), the monitoring
+   histograms' clear state (19a), the transmit builder's readout count
+   into the readout queue's clock enable (`sclk_tx`) and the register bus
+   engine's next state. A copy of `read_frame` and of the right reset per
+   side, placed beside their links, is the next change. Run 19a also
+   placed the right divider's release 8.43 ns from the divider, over the
+   8 ns bound that `flow/clock_paths.py` checks.
+   router1 took 86 to 96 minutes on netlist 12 and 46 to 61 minutes on
+   netlist 13 for a placement without regions, and
+   router2 diverged on every placement it was tried on (netlists 3 to 5
+   and 12). Three full-size attempts after the floorplan was written have
+   missed the target: the shared training and the register bus rework
+   (netlists 9 to 11, routing not finished), the routed netlist 12, and
+   the path fixes of netlist 13. The work on timing goes on.
+2. **The device is fuller than the plan.** Netlist 13 (RTL of 89669e7)
+   has 58,685 LUT4 equivalents (49,523 LUT4 and 4,581 carry cells), 53,983
+   flip-flops, 156 DP16KD and 95 MULT18X18D against the requirements'
+   estimate of 52,700 LUTs, 118 RAMs and 96 multipliers, and nextpnr packs
+   netlist 12 into 62,487 of 83,640 logic cells (74.7 %). The table per
+   unit of netlist 12 is in `runs/full-size.md` (Netlist 12). The receivers
+   take 17,961 LUT4 equivalents against 8,400, and the history, readout and
+   register bus group 11,276 against 4,000. Most of the register bus's
+   excess is its protection, about two LUT4 a protected bit for the voter
+   and the load multiplexer, and the receivers keep a monitor, a deskew
+   RAM and triplicated tap, slip, offset and lock state per pair.
+3. **The floorplan regions are not placed, and no run with the copies in
+   their boxes has routed.** `flow/copy_regions.py` gathers the
+   triplicated registers of each unit into groups of neighbouring
+   registers, gives each group three adjacent boxes from an unconstrained
+   placement, and binds and locks every copy cell at the site of its box
+   nearest its earlier place. On netlist 12 every copy cell was locked in
+   its box and none was outside after placement (51 groups, runs 15 to 18),
+   and the placer's `ctrl_clk` estimate stayed at 63 to 72 MHz, where one
+   box per unit had cut it to 38 to 42 MHz (netlist 11). But router1 routes
+   these placements far more slowly than those without regions, at box
+   fills of 0.8, 0.5 and 0.35 alike, and no locked run finished (the best
+   had 137,400 of 264,800 arcs left after 66 minutes, where runs without
+   regions finish in 86 to 96). The cause was not found. So
+   `flow/check_tmr_sites.py` has checked placements only, and the copies'
+   separate regions are met on placed designs but not on a routed one.
+   With region constraints instead of locking, the placers never
+   legalised the copies or the floorplan (runs 10a to 10q, 11e to 11h and
+   the `FLOORPLAN=1` run of netlist 11), so `make full` leaves the
+   floorplan of `flow/floorplan.py` out by default (`FLOORPLAN=0`).
+   `tools/check_tmr.py` shows three distinct flip-flops for every
+   protected bit after synthesis.
 4. **Latency margin.** The link side of the budget leaves 3 cycles of slack
    since the two arrival registers of the frame path (5 before them), and
    the alignment point keeps one cycle above its derived bound
@@ -226,9 +210,12 @@ Each item is open. The run or file that shows it is named.
    (176.1 and 151.5 MHz with the heap placer on seeds 1 and 2 after the
    area cut, with runs of nearly the same netlist between 139 and 176 MHz,
    `runs/ooc-readout.md`), the
-   whole datapath (146.1 MHz, candidate selection's last stage,
-   `runs/ooc-datapath.md`) and the register bus's `eth_tx_clk` (148.8 MHz
-   on bd858a7, `runs/ooc-regbus.md`). All are above 125 MHz alone.
+   whole datapath (128.3, 156.7 and 137.5 MHz on seeds 1 to 3 after the
+   table RAM change, against 146.1, 138.8 and 127.8 before, limited by
+   candidate selection's last stage or a route from one unit's output
+   register into the next unit's multiplier, `runs/ooc-datapath.md`) and
+   the register bus's `eth_tx_clk` (155.9 to 159.4 MHz over three seeds,
+   `runs/ooc-regbus.md`). All are above 125 MHz alone.
 6. **Cost of the ring and deskew protection.** The transmit and
    timing-marker rings and the transmit readout queue moved from 54
    `TRELLIS_DPR16X4` cells to flip-flops, and the deskew check of unused
@@ -472,9 +459,12 @@ Each item is open. The run or file that shows it is named.
     153.0 MHz on `sclk_left` and 149.8 to 159.7 MHz on `sclk_right` against
     167 MHz (runs 7 and 8 of `runs/ooc-link-training.md`, one seed each).
     The deskew writer now decides its load a cycle ahead and is no longer
-    the limit. The worst paths are the monitor's last-pair search into a
+    the limit. The worst paths were the monitor's last-pair search into a
     register reset that the placer put 3 ns away, and the engine's step
-    next-state logic, one LUT level deeper with the centring (six levels).
+    next-state logic. The engine alone now reaches 167.3 to 172.9 MHz over
+    three seeds with its conditions registered a cycle ahead, and its worst
+    path is then in a link monitor (`runs/ooc-link-training.md`), but
+    `link_rx_all` was not run again.
     `core_clk` of the same runs moves between 122.6 and 139.0 MHz on the
     deskew reader's `seen` compare, which was not changed. The training
     side alone was not run again.
@@ -484,3 +474,10 @@ Each item is open. The run or file that shows it is named.
     lose the `latency_unverified` flag. The settle count behind the flag
     restarts whenever the set of usable links changes, so a dead link no
     longer keeps the flag set after a store (`dead_link` passes).
+24. **First settle of a pair's sweep.** When a pair's sweep follows
+    another pair, its first `SETTLE` cycle still sees the settle count of 2
+    left by the previous pair's `POSITION_SETTLE`, so the first tap of that
+    sweep is watched without the two-frame settle wait of the
+    specification. A probe in the unit testbench saw this in about half of
+    the sweep starts (`runs/ooc-link-training.md`). The behaviour was kept
+    through the timing change of the engine and is not yet fixed.

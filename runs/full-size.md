@@ -928,6 +928,92 @@ with the copies in their boxes has been routed, and
 
 ![Placement of run 18g before routing](placement/run-18g.png)
 
+## Netlist 13: the worst paths of netlist 12 cut
+
+Netlist 13 is the RTL of 89669e7 (59aa1b2 only removes a blank line, and
+seed 5 was synthesized from it): 49,523 LUT4, 4,581 CCU2C (58,685 LUT4
+equivalents), 53,983 flip-flops, 156 DP16KD and 95 MULT18X18D. It changes
+the three places that limited netlist 12:
+
+- The training engines register the conditions of their next state a
+  cycle ahead and load their copies from the vote instead of toggling
+  them, so the deepest engine path in the whole image went from twelve to
+  nine LUT levels (`runs/ooc-link-training.md`).
+- The register bus engine registers its lookup checks, checksum term
+  select and response checks a cycle ahead (`runs/ooc-regbus.md`, Engine
+  next-state depth).
+- Each table RAM's word goes into flip-flops with no logic in front, and
+  the next stage decodes it whole, so the read still takes three cycles
+  (`runs/ooc-datapath.md`, Raw table word).
+
+The runs are `make pnr SEED=n COPY_REGIONS=0` of c3f8b16's flow (static
+placer, router1, four runs side by side beside the test command).
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 19a | 1 | routed in 3,651 s, every net routed, no hold violation, setup fails on two clocks; the right divider release check fails (8.43 ns against 8 ns) |
+| 19b | 2 | the static placer's strict legalisation of 79,351 cells had not finished after 37 minutes, stopped (as known issue 8) |
+| 19c | 3 | routed in 2,766 s, every net routed, no hold violation, setup fails on three clocks |
+| 19d | 4 | RUN19D |
+| 19e | 5 | routed in 3,458 s, every net routed, no hold violation, setup fails on three clocks |
+
+| Clock | Target | 19a | 19c | 19e | Netlist 12, 14a and 14c |
+|---|---|---|---|---|---|
+| core_clk | 125 MHz | 115.3 MHz | 112.7 MHz | 112.1 MHz | 109.3, 104.9 MHz |
+| sclk_left | 125 MHz | 134.8 MHz | 128.4 MHz | 135.3 MHz | 113.6, 109.2 MHz |
+| sclk_right | 125 MHz | 125.8 MHz | 117.2 MHz | 137.2 MHz | 118.8, 112.1 MHz |
+| eth_tx_clk | 125 MHz | 131.8 MHz | 124.8 MHz | 119.3 MHz | 111.8, 121.6 MHz |
+| sclk_tx | 125 MHz | 112.4 MHz | 131.2 MHz | 122.2 MHz | 130.4, 130.7 MHz |
+| eth_rx_clk | 125 MHz | 139.6 MHz | 172.6 MHz | 141.1 MHz | 143.7, 136.1 MHz |
+| ctrl_clk | 62.5 MHz | 89.4 MHz | 90.4 MHz | 88.6 MHz | 83.6, 87.0 MHz |
+
+Both training clocks now meet 125 MHz on two of three seeds, and
+`eth_tx_clk` on one. Every clock but `core_clk` meets it on at least one
+seed, but no seed meets every clock, and `core_clk` is at 112.1 to 115.3
+MHz. Run 19a's placement put the right divider's release 8.43 ns from its
+divider, over the bound of one `core_clk` period that
+`flow/clock_paths.py` checks (5.59 and 6.03 ns on runs 19e and 19c):
+
+```
+clock_paths: FAIL release u_clocks.right_divider_reset -> u_clocks.tree.right_divider: 8.43 ns, limit 8.00 ns
+```
+
+router1 ran much faster on this netlist than on netlist 12: run 19a had
+96,000 arcs left after 553 s, where run 14a had 176,000 after 600 s.
+
+The worst paths of run 19c (the other runs below the table):
+
+| Clock | Path | Logic | Routing |
+|---|---|---|---|
+| core_clk | the deskew reader's shared `read_frame` (X42/Y40) to the `seen` compare of link 9's deskew, 58 columns away on the right | 1.29 ns | 7.58 ns |
+| sclk_right | `u_right_soft.held`, the right domain's soft reset, at X28/Y28, to the deskew of link 6 at X103/Y89 | 1.04 ns | 7.49 ns |
+| eth_tx_clk | a copy of the register bus engine's control state through its next state | 1.84 ns | 6.18 ns |
+| sclk_left | met, 1.65 ns logic and 6.13 ns routing | | |
+
+Run 19a's `core_clk` path runs through the clear state of the monitoring
+histograms (`u_registers.u_histograms`, 1.48 ns logic and 7.20 ns routing
+over five hops), and its `sclk_tx` path from a copy of the transmit
+builder's readout count to the clock enable of the readout queue (1.84 and
+7.06 ns). Run 19e has the `read_frame` route of 19c on `core_clk`, the
+same builder path on `sclk_tx` and a register bus engine next state on
+`eth_tx_clk` (1.84 and 6.55 ns).
+
+The two new limits of run 19c are single long routes from one register to logic on
+the far side of the die: the deskew readers of all thirteen links share
+one `read_frame`, and the right domain's soft reset is made beside the
+clock unit on the left. A register copy of each per side, placed beside
+the links that use it, is the next change. It was not made in this
+round. The checks after routing passed but for the one bare crossing
+group:
+
+```
+clock_paths: release    u_clocks.right_divider_reset -> u_clocks.tree.right_divider: 6.03 ns (limit 8.00 ns)
+clock_paths: 393 paths, 0 failures
+crossings: core_clk -> ctrl_clk, bare, 275 flops, worst 5.14 ns (no rule) FAIL
+```
+
+![Placement of run 19c](placement/run-19c.png)
+
 ## What was not run
 
 No run has met timing, so there is no release bitstream and no comparison

@@ -54,16 +54,17 @@ Synthesis is the longest step, so it is the first prerequisite of `test` and
 starts at once, beside the top-level testbench, the fault injection sample and
 the planted faults. Only the constraint fault waits for the synthesized ports.
 `JOBS` is the number of simulations or compiler jobs each of these runs, and
-`-j6` with `JOBS=3` is sized for the machine's 15 cores. The top-level
-testbench gets `TOP_JOBS=5`, because its two full training scenarios take
-about 13 minutes each and start first. The times before and after this order are in `runs/ci-time.md`.
+`-j6` with `JOBS=2` is sized for the machine's 15 cores. The top-level
+testbench gets `TOP_JOBS=10`, because its two full training scenarios are
+its longest runs and start first. The times before and after this order are
+in `runs/ci-time.md`, and the CI run of 690f16a took 708 s.
 
 Outside CI:
 
 | Command | What it does | Why it is outside CI |
 |---|---|---|
-| `make full` | synthesis, the floorplan's placement, place and route of seeds 1 to 4 with copy regions side by side, checks, bitstreams and a table of all four | about an hour or more per seed |
-| `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions | as `make full` |
+| `make full` | synthesis, a placement without regions for the copy boxes, place and route of seeds 1 to 4 with every copy cell locked in its box, side by side, checks, bitstreams and a table of all four; `FLOORPLAN=1` adds the floorplan regions, which have never legalised | no locked run has finished routing (known issue 3) |
+| `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions | about 1 to 1.5 hours a seed without regions (`runs/full-size.md`, Netlist 13) |
 | `make model` | the Murphi models (needs the `rumur` package) | CI does not install `rumur` |
 | `make -C model physics` | efficiency, z0 resolution and beam-gas rejection from the model | a measurement, not a check |
 | `make -C tb/fault run` | fault injection of every protected flip-flop bit | CI runs a sample of it |
@@ -85,10 +86,10 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 ## Status
 
 Each figure below names the run record it comes from, and each run record
-names the commit or netlist it was made from. The test command, run
-with `TOP_JOBS=6` and synthesis already built, passed
-every target on commit 89669e7 in 11 minutes 23 seconds, and CI runs the
-whole set on the landed commit (708 s for 690f16a). The full-size figures
+names the commit or netlist it was made from. The test command passed
+every target on commit e84e926 in 8 minutes 40 seconds, synthesis
+included, beside one nextpnr run, and CI runs the whole set on the landed
+commit (708 s for 690f16a). The full-size figures
 come from netlist 12 (RTL of 690f16a, runs 14 to 18 of
 `runs/full-size.md`) and netlist 13 (RTL of 89669e7, from which 59aa1b2
 differs by one blank line, run 19), and the best figures of earlier
@@ -474,10 +475,12 @@ Each item is open. The run or file that shows it is named.
     lose the `latency_unverified` flag. The settle count behind the flag
     restarts whenever the set of usable links changes, so a dead link no
     longer keeps the flag set after a store (`dead_link` passes).
-24. **First settle of a pair's sweep.** When a pair's sweep follows
-    another pair, its first `SETTLE` cycle still sees the settle count of 2
+24. **First settle of a pair's sweep.** When a pair's sweep followed
+    another pair, its first `SETTLE` cycle still saw the settle count of 2
     left by the previous pair's `POSITION_SETTLE`, so the first tap of that
-    sweep is watched without the two-frame settle wait of the
-    specification. A probe in the unit testbench saw this in about half of
-    the sweep starts (`runs/ooc-link-training.md`). The behaviour was kept
-    through the timing change of the engine and is not yet fixed.
+    sweep was watched without the two-frame settle wait of the
+    specification (about half of the sweep starts). The unit testbench now
+    checks every settle wait, failed on the old engine and passes since
+    f559cf9 (`runs/ooc-link-training.md`), and the training scenarios pass
+    on it. Netlist 13 and its runs predate the fix, which no full-size run
+    has included yet.

@@ -954,7 +954,7 @@ placer, router1, four runs side by side beside the test command).
 | 19a | 1 | routed in 3,651 s, every net routed, no hold violation, setup fails on two clocks; the right divider release check fails (8.43 ns against 8 ns) |
 | 19b | 2 | the static placer's strict legalisation of 79,351 cells had not finished after 37 minutes, stopped (as known issue 8) |
 | 19c | 3 | routed in 2,766 s, every net routed, no hold violation, setup fails on three clocks |
-| 19d | 4 | RUN19D |
+| 19d | 4 | placed, then router1 slowed to 264 s a batch of 1,000 arcs and still had 22,900 arcs left after 106 minutes of routing; stopped at the end of the working session |
 | 19e | 5 | routed in 3,458 s, every net routed, no hold violation, setup fails on three clocks |
 
 | Clock | Target | 19a | 19c | 19e | Netlist 12, 14a and 14c |

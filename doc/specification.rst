@@ -824,7 +824,9 @@ edges. The sample routes are bounded to 1.5 ns, but the offset between the
 ``sclk_tx`` and ``core_clk`` clock trees is not reported by nextpnr, so that part is not checked.
 
 **Right receivers after a relock.** The right CLKDIVF is released from ``core_clk`` but not
-checked, because nothing on the right needs a fixed phase. Its ``sclk_right`` can start on the
+checked, because nothing on the right needs a fixed phase. Its release passes two flops of its
+own, one free and one placed beside the divider, so it lands one ``core_clk`` cycle after the left
+release and no route crosses the whole die. Its ``sclk_right`` can start on the
 other ``edge_right`` edge, which moves every right arrival phase by the same 2 bits. The latency
 check of the receivers must therefore use the left receivers only. For the right links it first
 takes the common shift s, the difference between new and stored arrival phase, which must be the
@@ -842,7 +844,10 @@ and releases it on an edge of its own clock. The clock unit's bridges (``clockin
 two-flop chain, so they release two edges after the request ends. At the top level a
 ``domain_reset_bridge`` for each of the core, control units, ``sclk_left``, ``sclk_right`` and
 ``sclk_tx`` domains takes the clock unit's reset the same way and releases on the first edge after
-it ends, and it adds the host's ``SOFT_RESET`` bit through a two-flop synchronizer. Logic in a
+it ends, and it adds the host's ``SOFT_RESET`` bit through a two-flop synchronizer. The
+``sclk_left`` and ``sclk_right`` bridges also drive one copy of their output for each link of
+their side, set and loaded exactly as the output, so every link takes its reset from a register
+placed beside it. Logic in a
 domain uses only that domain's reset, and it uses it synchronously. With a stopped clock the reset
 level is seen at once by the register file and the other domains, and the domain's own flops take
 it on the first edge that comes. Because the assertion is not aligned to the domain's clock, its

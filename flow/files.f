@@ -15,6 +15,7 @@ rtl/clocking/divider_release.sv
 rtl/clocking/reference_prescaler.sv
 rtl/clocking/supervisor_copy.sv
 rtl/common/ecc_table_ram.sv
+rtl/common/kept_register.sv
 rtl/common/tmr_copy.sv
 rtl/common/tmr_frame_counter.sv
 rtl/common/tmr_load_register.sv

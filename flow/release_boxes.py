@@ -1,4 +1,4 @@
-# nextpnr pre-place hook: keep the left and transmit divider releases next to their CLKDIVF.
+# nextpnr pre-place hook: keep the divider releases next to their CLKDIVF.
 # The release must reach the divider within one edge clock period (flow/clock_paths.py), but the
 # placer pulls the release flops towards the core logic, and on one seed the last hop alone took
 # 4.44 ns across the die. The driver of each release net and the flops that feed it are
@@ -47,27 +47,30 @@ for entry in entries(ctx.cells):
     if str(divider.type) != "CLKDIVF":
         continue
     release = port_net(divider, "RST")
-    if release is None or str(release.name).endswith("right_divider_reset"):
+    if release is None:
         continue
     location = divider_location(divider)
     if location is None or release.driver.cell is None:
         raise SystemExit(f"release_boxes: {entry.first} has no placed site or no release driver")
 
-    # the driver and the flip-flops one step behind it
+    # the driver and the flip-flops one step behind it, but only the driver on the right, where
+    # the flop behind it is a free stage halfway across the die
     members = [release.driver.cell]
-    for port in entries(release.driver.cell.ports):
+    right = str(release.name).endswith("right_divider_reset")
+    for port in [] if right else entries(release.driver.cell.ports):
         net = port.second.net
         if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_FF":
             members.append(net.driver.cell)
 
     x, y = location
     region = f"release_box_{boxes}"
-    x0, y0, x1, y1 = max(x - HALF_WIDTH, 0), max(y - HALF_HEIGHT, 0), x + HALF_WIDTH, y + HALF_HEIGHT
+    x0, y0 = max(x - HALF_WIDTH, 0), max(y - HALF_HEIGHT, 0)
+    x1, y1 = min(x + HALF_WIDTH, ctx.getGridDimX() - 1), min(y + HALF_HEIGHT, ctx.getGridDimY() - 1)
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     for member in members:
         ctx.constrainCellToRegion(member.name, region)
     print(f"release_boxes: {entry.first} at X{x}/Y{y}, {len(members)} cells in X{x0}-{x1}/Y{y0}-{y1}")
     boxes += 1
 
-if boxes != 2:
-    raise SystemExit(f"release_boxes: expected the left and transmit dividers, found {boxes}")
+if boxes != 3:
+    raise SystemExit(f"release_boxes: expected the left, right and transmit dividers, found {boxes}")

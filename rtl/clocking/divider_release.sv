@@ -43,7 +43,26 @@ module divider_release #(
     end
 
     assign left_divider_reset = left_falling_s ? rx_fall : rx_rise;
-    assign right_divider_reset = rx_rise;
+
+    // The right divider is 120 columns from the others, and one flop beside the left ones reached
+    // it in 8.43 ns on one routing. Its release goes through two flops of its own, the second
+    // boxed beside the divider, and lands one core_clk cycle after the left release. The right
+    // phase is free, so the later release changes nothing else.
+    logic right_early;
+
+    kept_register #(.INITIAL(1'b1)) right_release_early (
+        .clk(core_clk),
+        .set(1'b0),
+        .d(rx_hold_s),
+        .q(right_early)
+    );
+
+    kept_register #(.INITIAL(1'b1)) right_release (
+        .clk(core_clk),
+        .set(1'b0),
+        .d(right_early),
+        .q(right_divider_reset)
+    );
     assign tx_divider_reset = tx_falling_s ? tx_fall : tx_rise;
 
     // Phase detectors: each divided clock toggles a flop, which core_clk samples on both edges.

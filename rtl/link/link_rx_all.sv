@@ -19,6 +19,7 @@ module link_rx_all
   input  logic                  edge_right,
   input  logic                  sclk_right,
   input  logic                  sclk_right_rst,
+  input  logic [12:0]           link_rst,
   input  logic                  core_clk,
   input  logic                  core_rst,
   input  logic                  left_divider_reset,
@@ -163,7 +164,11 @@ module link_rx_all
 
   // core frame timing
   logic read_start;
+  logic read_start_next;
   logic [19:0] read_frame;
+  logic [19:0] read_frame_next;
+  logic [LINKS-1:0] link_read_start;
+  logic [7:0] link_read_frame [LINKS];
   logic [12:0] read_usable;
   logic read_last;
   logic read_done;
@@ -309,7 +314,7 @@ module link_rx_all
 
     if (RIGHT) begin : g_right
       assign sclk = sclk_right;
-      assign sclk_rst = sclk_right_rst;
+      assign sclk_rst = link_rst[l];
       assign edge_clk = edge_right;
       assign side_phases = right_phases;
       assign enable = enable_right[l];
@@ -330,7 +335,7 @@ module link_rx_all
       assign right_restarts[side_index(l)] = report_restart;
     end else begin : g_left
       assign sclk = sclk_left;
-      assign sclk_rst = sclk_left_rst;
+      assign sclk_rst = link_rst[l];
       assign edge_clk = (l < 4) ? edge_left_bank6 : edge_left_bank7;
       assign side_phases = left_phases;
       assign enable = enable_left[l];
@@ -488,8 +493,8 @@ module link_rx_all
       .number_ahead,
       .read_clk(core_clk),
       .read_rst(core_rst),
-      .read_start,
-      .read_frame(read_frame[7:0]),
+      .read_start(link_read_start[l]),
+      .read_frame(link_read_frame[l]),
       .read_enable(enable_core[l] && locked_core[l]),
       .read_last(last),
       .read_done(done),
@@ -608,8 +613,22 @@ module link_rx_all
     alignment_held <= alignment_core;
     alignment_frames <= tens(alignment_core);
     alignment_phase <= 4'(alignment_held - {alignment_frames, 3'b000} - {3'b000, alignment_frames, 1'b0});
-    read_start <= !core_rst && phase_count == alignment_phase;
-    read_frame <= frame_count - 20'(alignment_frames);
+    read_start <= read_start_next;
+    read_frame <= read_frame_next;
+  end
+
+  assign read_start_next = !core_rst && phase_count == alignment_phase;
+  assign read_frame_next = frame_count - 20'(alignment_frames);
+
+  // Each link reads with its own copy of the start and frame, because one register for all of
+  // them set the worst core_clk path, a route to links 58 columns away.
+  for (genvar l = 0; l < LINKS; l++) begin : g_read
+    kept_register #(.WIDTH(9)) u_copy (
+      .clk(core_clk),
+      .set(1'b0),
+      .d({read_start_next, read_frame_next[7:0]}),
+      .q({link_read_start[l], link_read_frame[l]})
+    );
   end
 
   // The deskew blocks hold the bodies and usable flags in their output registers, so the aligned

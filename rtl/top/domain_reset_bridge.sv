@@ -1,11 +1,13 @@
 // Domain reset from the clock unit's reset and a host soft reset in ctrl_clk
 module domain_reset_bridge #(
-  parameter logic INITIAL = 1'b1
+  parameter logic INITIAL = 1'b1,
+  parameter int COPIES = 1
 ) (
-  input  logic clk,
-  input  logic clock_reset,
-  input  logic soft_reset,
-  output logic reset
+  input  logic              clk,
+  input  logic              clock_reset,
+  input  logic              soft_reset,
+  output logic              reset,
+  output logic [COPIES-1:0] copies
 );
 
   (* async_reg = "true" *) logic [1:0] soft_sync = {2{INITIAL}};
@@ -28,5 +30,16 @@ module domain_reset_bridge #(
       held <= soft_sync[1];
 
   assign reset = held;
+
+  // Copies of the output for users far apart, each set and loaded exactly as the output, so
+  // they never differ from it
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    kept_register #(.INITIAL(INITIAL), .ASYNC_SET(1'b1)) u_copy (
+      .clk,
+      .set(clock_reset),
+      .d(soft_sync[1]),
+      .q(copies[c])
+    );
+  end
 
 endmodule

@@ -70,23 +70,36 @@ module ztrig_top
   logic [4:0] domain_reset;
   logic core_rst, units_rst, sclk_left_rst, sclk_right_rst, sclk_tx_rst;
 
+  logic [8:0] left_link_rst;
+  logic [3:0] right_link_rst;
+  logic [12:0] link_rst;
+
   domain_reset_bridge #(.INITIAL(1'b1)) u_core_soft (
-    .clk(core_clk), .clock_reset(core_clock_rst), .soft_reset(soft_reset[0]), .reset(core_rst)
+    .clk(core_clk), .clock_reset(core_clock_rst), .soft_reset(soft_reset[0]), .reset(core_rst),
+    .copies()
   );
   domain_reset_bridge #(.INITIAL(1'b1)) u_units_soft (
-    .clk(ctrl_clk), .clock_reset(ctrl_rst), .soft_reset(soft_reset[1]), .reset(units_rst)
+    .clk(ctrl_clk), .clock_reset(ctrl_rst), .soft_reset(soft_reset[1]), .reset(units_rst), .copies()
   );
-  domain_reset_bridge #(.INITIAL(1'b1)) u_left_soft (
-    .clk(sclk_left), .clock_reset(sclk_left_clock_rst), .soft_reset(soft_reset[2]), .reset(sclk_left_rst)
+
+  // The receive domains' resets have a copy per link, because the links spread over both
+  // sides of the device and one register for all of them lay up to 60 columns away.
+  domain_reset_bridge #(.INITIAL(1'b1), .COPIES(9)) u_left_soft (
+    .clk(sclk_left), .clock_reset(sclk_left_clock_rst), .soft_reset(soft_reset[2]), .reset(sclk_left_rst),
+    .copies(left_link_rst)
   );
-  domain_reset_bridge #(.INITIAL(1'b1)) u_right_soft (
-    .clk(sclk_right), .clock_reset(sclk_right_clock_rst), .soft_reset(soft_reset[3]), .reset(sclk_right_rst)
+  domain_reset_bridge #(.INITIAL(1'b1), .COPIES(4)) u_right_soft (
+    .clk(sclk_right), .clock_reset(sclk_right_clock_rst), .soft_reset(soft_reset[3]), .reset(sclk_right_rst),
+    .copies(right_link_rst)
   );
   domain_reset_bridge #(.INITIAL(1'b1)) u_tx_soft (
-    .clk(sclk_tx), .clock_reset(sclk_tx_clock_rst), .soft_reset(soft_reset[4]), .reset(sclk_tx_rst)
+    .clk(sclk_tx), .clock_reset(sclk_tx_clock_rst), .soft_reset(soft_reset[4]), .reset(sclk_tx_rst), .copies()
   );
 
   assign domain_reset = {sclk_tx_rst, sclk_right_rst, sclk_left_rst, units_rst, core_rst};
+
+  // links 4 to 7 are on the right
+  assign link_rst = {left_link_rst[8:4], right_link_rst, left_link_rst[3:0]};
 
   // registers
   logic        bus_req, bus_write, bus_ack, bus_error;
@@ -143,7 +156,7 @@ module ztrig_top
   link_rx_all u_receivers (
     .timing_rx, .axial_rx, .stereo_rx,
     .edge_left_bank6, .edge_left_bank7, .sclk_left, .sclk_left_rst,
-    .edge_right, .sclk_right, .sclk_right_rst,
+    .edge_right, .sclk_right, .sclk_right_rst, .link_rst,
     .core_clk, .core_rst, .left_divider_reset, .config_rst(ctrl_rst),
     .ctrl_clk, .ctrl_rst(units_rst),
     .link_enable, .retrain_request(link_retrain),

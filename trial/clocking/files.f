@@ -1,4 +1,5 @@
 rtl/clocking/clocking_pkg.sv
+rtl/common/kept_register.sv
 rtl/common/tmr_vote.sv
 rtl/clocking/clocking_sync.sv
 rtl/clocking/clocking_reset.sv

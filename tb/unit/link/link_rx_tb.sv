@@ -254,6 +254,7 @@ module link_rx_tb;
     .edge_right,
     .sclk_right,
     .sclk_right_rst,
+    .link_rst({{5{sclk_left_rst}}, {4{sclk_right_rst}}, {4{sclk_left_rst}}}),
     .core_clk,
     .core_rst,
     .left_divider_reset,

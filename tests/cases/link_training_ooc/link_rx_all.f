@@ -1,5 +1,6 @@
 rtl/pkg/ztrig_pkg.sv
 rtl/link/link_pkg.sv
+rtl/common/kept_register.sv
 rtl/common/tmr_vote.sv
 rtl/common/tmr_copy.sv
 rtl/common/tmr_register.sv

@@ -2648,6 +2648,10 @@ Not triplicated, and why
   few frames at most, so an upset spoils at most the one block or marker it
   hits, like an upset in the datapath. Their pointers are triplicated
   (``tmr_modulo_counter``) or, in the queue, reset with the transmit domain.
+  The queue's write slot and its ready flag, which enable the queue words, are
+  formed again from the pointers every cycle. An upset in one of them can
+  drop or misplace one body, and at worst leaves the pointers as an upset in
+  a pointer would.
 * The repair requests and answers of the deskew unused-row check and its
   position. An upset in a request or an answer only starts an extra repair,
   which writes zero rows that are zero anyway, and one in the position

@@ -150,27 +150,54 @@ module link_tx_builder
   logic [2:0] queue_write;
   logic [2:0] queue_read;
   logic queue_take;
+  logic queue_push;
+  logic queue_ready;
+  logic [3:0] queue_slot;
+  logic [2:0] write_next;
+  logic [2:0] read_next;
+  logic [2:0] settle_next;
+  logic ready_next;
   logic readout_data;
   logic [7:0] readout_content_frame;
   logic [51:0] readout_content;
 
-  assign readout_arrival = settled && readout_toggle != readout_seen;
+  assign readout_arrival = readout_toggle != readout_seen;
   assign queue_take = readout_phase == 4'd8 && queue_write != queue_read;
+  assign queue_push = readout_arrival && queue_ready;
+
+  // Whether the queue can take a body (settled, and not full unless one leaves) is decided a cycle
+  // ahead from the next pointers, and the write slot is held one-hot, so a queue word's enable is
+  // an AND of flip-flops and no longer passes through the voted phase. Phase 7 stands for a take
+  // in the next cycle, which holds only because this count never loads.
+  always_comb begin
+    write_next = queue_write + 3'(queue_push);
+    read_next = queue_read + 3'(queue_take);
+    settle_next = settled ? settle : settle + 3'd1;
+    ready_next = settle_next == 3'd4 && (write_next - read_next != 3'd4
+                                         || (readout_phase == 4'd7 && write_next != read_next));
+  end
 
   always_ff @(posedge clk) begin
     readout_seen <= readout_toggle;
     if (rst) begin
       queue_write <= '0;
       queue_read <= '0;
+      queue_ready <= 1'b0;
+      queue_slot <= 4'b0001;
     end else begin
-      if (readout_arrival && (queue_write - queue_read != 3'd4 || queue_take)) begin
-        queue[queue_write[1:0]] <= readout_body;
-        queue_write <= queue_write + 3'd1;
-      end
-      if (queue_take)
-        queue_read <= queue_read + 3'd1;
+      queue_write <= write_next;
+      queue_read <= read_next;
+      queue_ready <= ready_next;
+      queue_slot <= 4'b0001 << write_next[1:0];
     end
   end
+
+  // A body that arrives in a reset cycle can still be written to a word. The word stays unread,
+  // because the reset empties the queue.
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      if (queue_push && queue_slot[i])
+        queue[i] <= readout_body;
 
   always_ff @(posedge clk)
     if (readout_phase == 4'd8) begin

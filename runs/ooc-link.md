@@ -183,6 +183,54 @@ The link unit testbenches pass on 98ecee0 (9 runs), as does the top-level
 testbench with its latency scenarios (see `runs/ooc-readout.md`). Both
 transmit builders use the same module with 8-bit frames.
 
+## Readout queue enable
+
+On netlist 13 the worst `sclk_tx` path of all three seeds (112.4, 131.2 and 122.2 MHz) ran from a
+copy of the builder's readout count through the vote, the phase 8 test, the pointer compare and the
+full test into the clock enable of the readout queue words. The write decision fans out to four
+word enables of 52 flip-flops each, and the last hops were 1.3 to 1.7 ns:
+
+    Info: 1.84 ns logic, 7.06 ns routing      (seed 1, sink queue_TRELLIS_FF_Q_147.CE)
+
+The builder now decides a cycle ahead whether the queue can take a body. `queue_ready` is formed
+from the next pointers, the next settle count and a phase 7 test (the readout count never loads,
+so phase 7 is always followed by phase 8), and `queue_slot` holds the write slot one-hot. A word's
+enable is then the toggle compare AND `queue_ready` AND its slot bit. The decision of each cycle is
+the same as before, so every body is written in the same cycle and leaves in the same frame. A
+side-by-side simulation of the old and the new builder (random entries, readout toggles at 2 to 40
+cycles apart, random one-cycle resets, 2,000,000 cycles on each of four seeds) gave identical
+`decision_word` and `readout_word` in every cycle. Three planted edits of the new ready term
+(phase 6 for 7, settle 3 for 4, full at 3) gave 196,665, 724 and 371,463 mismatching cycles in the
+same bench.
+
+In the synthesized builder the deepest queue enable went from 5 LUT levels to 2. The out-of-context
+runs below use `make -f flow/flow.mk ooc` at 167 MHz with seed 1. For `link_tx` the four ODDRX2F
+were replaced by a fabric register of the same ports in a copy that differs from
+`rtl/link/link_tx.sv` only in that module name.
+
+| Block | Clock | Before | After | Worst path after |
+|---|---|---|---|---|
+| link_tx_builder | clk | 192.9 MHz | 192.6 MHz | `settle` through `arrival` and the bit shift into `decision_word` |
+| link_tx, output stand-in | sclk_tx | 168.2 MHz | 171.6 MHz | decision count through `start` into the stand-in of ODDRX2F |
+| link_tx, output stand-in | core_clk | 201.9 MHz | 196.0 MHz | `frame_phase` to `hit` (unchanged logic) |
+
+Before the change both runs had the queue enable as their worst path (5.19 ns in the builder,
+5.95 ns in `link_tx` with 1.48 ns logic). After it, neither run reports it, and the builder's
+limit is now the decision path at the same 5.19 ns, which is why its figure barely moves. The
+`core_clk` logic was not changed, and its 0.15 ns is placement noise. The builder grew by five
+flip-flops (613 to 618) and used 1019 LUT4 instead of 1023.
+
+Seed 1 leaves `link_tx` only 0.16 ns, so the same two `link_tx` netlists were placed again with
+seeds 2 and 3 (`nextpnr-ecp5` with the options of `flow/ooc.sh` and `--timing-allow-fail`):
+
+| Seed | sclk_tx before | sclk_tx after | Worst sclk_tx path after |
+|---|---|---|---|
+| 2 | 162.1 MHz, queue enable | 177.6 MHz | `settle` into the stand-in of ODDRX2F |
+| 3 | 165.7 MHz, queue enable | 175.7 MHz | readout count into `readout_raw` (phase select of the readout block) |
+
+The full image was not placed and routed again with this change, so the gain on the netlist 13
+seeds is not known. Each word enable still has 52 loads, as before.
+
 ## Not done or not checked
 
 - The deskew was timed with 3 pairs only (two EBRs). The axial and timing versions keep one EBR

@@ -2637,8 +2637,9 @@ Not triplicated, and why
   word uncorrectable and the write-back is dropped. Its table and address
   are in the triplicated scrubber state.
 * The histogram pipelines (read-modify-write results, port A access
-  registers, sweep word, host read data). An upset there can spoil one
-  monitoring count, like an upset in the datapath.
+  registers, the clear write and bin registered for the ports, sweep word,
+  host read data). An upset there can spoil one monitoring count, like an
+  upset in the datapath.
 * Crossing registers and synchronizers are refreshed every cycle. A flipped
   ``ctrl_phase`` sample moves the sampling edge for one or two core cycles,
   which can lose or double one event count.

@@ -62,13 +62,10 @@ module histogram_rmw
     take_bin <= lane_bin;
   end
 
-  localparam logic [24:0] COUNT_LIMIT = 25'h0FF_FFFF;
-
   typedef struct packed {
     logic        valid;
     logic [5:0]  bin;
     logic [23:0] count;
-    logic        full;
     logic [1:0]  repaired;
   } result_t;
 
@@ -87,7 +84,7 @@ module histogram_rmw
   // entries of the frame, issued from the first shared edge on
   logic [LANES-1:0]      pending;
   logic [LANES-1:0][5:0] pending_bin;
-  logic [2:0]            slot;
+  logic [1:0]            slot;
   logic                  issuing;
 
   // RAM read pipeline and results
@@ -147,50 +144,36 @@ module histogram_rmw
     return outcome;
   endfunction
 
-  // frame entries, with the read of the next cycle registered
-  logic [LANES-1:0]      pending_next;
-  logic [LANES-1:0][5:0] pending_bin_next;
-  logic                  issuing_next;
-  logic [2:0]            slot_next;
+  // The entries shift down as their reads are chosen, so the read of the
+  // next edge always comes from entry 0. Each lane keeps its own edge, and
+  // an empty lane leaves its edge to the sweep.
+  logic load;
+  logic shift;
+  logic start;
+  logic start_next;
 
-  always_comb begin
-    pending_next = pending;
-    pending_bin_next = pending_bin;
-    issuing_next = issuing;
-    slot_next = slot;
-    if (take && !clearing) begin
-      pending_next = take_valid;
-      pending_bin_next = take_bin;
-      issuing_next = 1'b0;
-      slot_next = '0;
-    end else if (!issuing) begin
-      issuing_next = !shared_edge && pending != '0;
-    end else begin
-      pending_next[slot[1:0]] = 1'b0;
-      slot_next = slot + 3'd1;
-      if (slot == 3'd3)
-        issuing_next = 1'b0;
-    end
-  end
-
-  logic       start;
-  logic       start_next;
-  logic [5:0] start_bin_next;
-
-  assign start_next = !core_rst && issuing_next && pending_next[slot_next[1:0]];
-  assign start_bin_next = pending_bin_next[slot_next[1:0]];
+  assign load = take && !clearing;
+  assign shift = issuing || !shared_edge;
+  assign start_next = !core_rst && !load && shift && pending[0];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       pending <= '0;
       issuing <= 1'b0;
       slot <= '0;
-    end else begin
-      pending <= pending_next;
-      issuing <= issuing_next;
-      slot <= slot_next;
+    end else if (load) begin
+      pending <= take_valid;
+      issuing <= 1'b0;
+      slot <= '0;
+    end else if (shift) begin
+      pending <= pending >> 1;
+      issuing <= issuing ? slot != 2'd3 : pending != '0;
+      slot <= issuing ? slot + 2'd1 : 2'd0;
     end
-    pending_bin <= pending_bin_next;
+    if (load)
+      pending_bin <= take_bin;
+    else if (shift)
+      pending_bin <= pending_bin >> 6;
     start <= start_next;
   end
 
@@ -246,12 +229,21 @@ module histogram_rmw
 
   // Bypass matches are found a cycle ahead against the results that will be
   // in the pipeline when the increment is computed, to keep the adder path short.
-  logic [2:0] match;
+  // The two older results are also narrowed to one there, so the adder input
+  // chooses from three words.
+  logic [2:0]  match_next;
+  logic        match;
+  logic        older_match;
+  logic [23:0] older_count;
+
+  assign match_next[0] = tag[2].valid && !tag[2].sweep && tag[2].bin == tag[1].bin;
+  assign match_next[1] = result[0].valid && result[0].bin == tag[1].bin;
+  assign match_next[2] = result[1].valid && result[1].bin == tag[1].bin;
 
   always_ff @(posedge core_clk) begin
-    match[0] <= tag[2].valid && !tag[2].sweep && tag[2].bin == tag[1].bin;
-    match[1] <= result[0].valid && result[0].bin == tag[1].bin;
-    match[2] <= result[1].valid && result[1].bin == tag[1].bin;
+    match <= match_next[0];
+    older_match <= match_next[1] || match_next[2];
+    older_count <= match_next[1] ? result[0].count : result[1].count;
   end
 
   // increment, the newest result of the same bin first
@@ -259,27 +251,22 @@ module histogram_rmw
 
   always_comb begin
     logic [23:0] base;
-    logic        base_full;
+    logic [24:0] incremented;
     logic        bypassed;
 
     base = {checked[1].data, checked[0].data};
-    base_full = base == COUNT_LIMIT[23:0];
-    bypassed = match != '0;
-    if (match[0]) begin
+    bypassed = match || older_match;
+    if (match)
       base = result[0].count;
-      base_full = result[0].full;
-    end else if (match[1]) begin
-      base = result[1].count;
-      base_full = result[1].full;
-    end else if (match[2]) begin
-      base = result[2].count;
-      base_full = result[2].full;
-    end
+    else if (older_match)
+      base = older_count;
+    incremented = {1'b0, base} + 25'd1;
 
     computed.valid = tag[2].valid && !tag[2].sweep;
     computed.bin = tag[2].bin;
-    computed.count = base_full ? base : base + 24'd1;
-    computed.full = base_full || base == COUNT_LIMIT[23:0] - 24'd1;
+    // The count saturates on the carry out, which arrives before a 24-bit
+    // compare of the chosen base would.
+    computed.count = incremented[23:0] | {24{incremented[24]}};
     computed.repaired[0] = !bypassed && checked[0].corrected;
     computed.repaired[1] = !bypassed && checked[1].corrected;
   end
@@ -315,7 +302,7 @@ module histogram_rmw
   // changes on the way back to idle, where a kill no longer matters.
   always_ff @(posedge core_clk) begin
     write_hits_sweep <= tag[2].bin == sweep_bin;
-    start_hits_sweep <= start_bin_next == sweep_bin;
+    start_hits_sweep <= pending_bin[0] == sweep_bin;
   end
 
   assign kill_now = (write_now && write_hits_sweep) || (start && start_hits_sweep);
@@ -387,7 +374,7 @@ module histogram_rmw
     else if (write_next)
       port_address <= tag[2].bin;
     else if (start_next)
-      port_address <= start_bin_next;
+      port_address <= pending_bin[0];
     else
       port_address <= sweep_bin_next;
   end

@@ -62,7 +62,6 @@ module monitor_histograms
   logic         z_idle;
   logic         time_idle;
   logic         idle;
-  logic         clear_write;
 
   // Idle is registered. It stays true once reached, because nothing new
   // starts while the clear state holds the histograms.
@@ -71,13 +70,11 @@ module monitor_histograms
 
   always_comb begin
     state_next = state;
-    clear_write = 1'b0;
     if (state.done) begin
       if (!clear_request)
         state_next.done = 1'b0;
     end else if (state.clearing) begin
       if (idle) begin
-        clear_write = 1'b1;
         state_next.address = state.address + 6'd1;
         if (state.address == 6'd63) begin
           state_next.clearing = 1'b0;
@@ -100,6 +97,18 @@ module monitor_histograms
   );
 
   assign clear_done = state.done;
+
+  // The zero writes reach the ports from registers loaded with the next
+  // state, which keeps the voters off the port address path. The state
+  // itself still steps on the voted copies and the registered idle.
+  logic       port_clear_write;
+  logic [5:0] port_clear_address;
+
+  always_ff @(posedge core_clk) begin
+    port_clear_write <= !core_rst && !state_next.done && state_next.clearing
+                        && z_idle && time_idle && state.clearing;
+    port_clear_address <= state_next.address;
+  end
 
   // Frames are taken only outside a clear. The permission is registered to
   // keep the voted clear state off the frame path, so a frame can still be
@@ -136,8 +145,8 @@ module monitor_histograms
     .lane_valid(z_valid),
     .lane_bin(z_bin),
     .clear_hold(state.clearing),
-    .clear_write,
-    .clear_address(state.address),
+    .clear_write(port_clear_write),
+    .clear_address(port_clear_address),
     .idle(z_idle),
     .host_request(host_request && !host_select_time),
     .host_address,
@@ -159,8 +168,8 @@ module monitor_histograms
     .lane_valid(time_valid),
     .lane_bin(time_bin),
     .clear_hold(state.clearing),
-    .clear_write,
-    .clear_address(state.address),
+    .clear_write(port_clear_write),
+    .clear_address(port_clear_address),
     .idle(time_idle),
     .host_request(host_request && host_select_time),
     .host_address,

@@ -111,7 +111,7 @@ module tb_histogram;
 
   always @(posedge core_clk) begin
     edge_count <= edge_count + 1;
-    if (dut.start && dut.slot == 3'd0)
+    if (dut.start && dut.slot == '0)
       frame_start <= edge_count;
     if (dut.port_write) begin
       for (int word = 0; word < 2; word++) begin

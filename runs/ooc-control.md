@@ -179,6 +179,92 @@ worst core path is now the histogram sweep's write decision (`checked` to `port_
 4.48 ns of it routing). The always-written triplicated registers were moved to
 `tmr_load_register` afterwards, about 370 LUT4 more, which was not timed alone.
 
+## Histogram frame reads, bypass and clear writes from registers
+
+On seed 1 of netlist 13 (RTL of 89669e7, run 19a) the worst `core_clk`
+path of the whole image sat in the monitoring histograms, 8.67 ns with
+1.48 ns of logic and 7.20 ns of routing. It started at the registered clear
+hold `u_z.clearing` (shared with `u_time` after synthesis merged the two)
+and went through the frame load test, the next lane entries
+(`pending_next`), `start_next` and the choice of the port A access into
+`u_z.port_address`. The LUTs named after `u_clear_state.write_data` on it
+are shared between the clear state's next value and the port choice. The
+register file alone showed the same family at 149.3 MHz:
+
+```
+ clk-to-q 0.40 0.40 Source u_histograms.u_z.clearing_TRELLIS_FF_Q.Q
+ routing 1.11 1.50 Net u_histograms.u_time.clearing (73,57) -> (78,59)
+ routing 0.68 3.29 Net u_histograms.u_z.slot_next[0] (77,60) -> (77,59)
+ routing 0.98 5.83 Net u_histograms.u_clear_state.write_data_LUT4_Z_2_B_LUT4_C_Z_LUT4_Z_B[3] (75,57) -> (72,54)
+ setup 0.00 6.70 Source u_histograms.u_z.port_write_TRELLIS_FF_Q.DI
+```
+
+The read of the next edge was picked from the next value of the four lane
+entries by the next slot, so the load test, the slot step and a four-way
+choice of entry all came before the port choice. We now shift the entries
+down by one lane whenever a read is chosen. The next read is always entry 0,
+`start_next` is a function of five registers, and the slot count only ends
+the issue. Each lane still has its own edge, and an empty lane leaves its
+edge to the sweep. With the frame path gone, the increment came next
+(`match` through the bypass choice and the adder into `result`, 6.19 ns in
+the histograms alone). The two older bypass results are now narrowed to one
+in the cycle the matches are found, so the adder input chooses from three
+words. The count saturates on the adder's carry out instead of a full flag,
+which takes the 24-bit compare of the chosen base off the path. The zero
+writes of a clear reach the ports from two registers loaded from the next
+clear state and the idle terms, so the voters of the clear state no longer
+drive the port address choice. The triplicated clear state and its next
+value are as before.
+
+Every port A access lands on the same edge as before and a clear takes the
+same number of cycles, so the specification and the scrubber model did not
+change. The only addition there is the registered clear write and bin in
+the list of histogram state that is not triplicated. We checked this with
+two lockstep Verilator testbenches, not kept in the repository, which ran
+the previous and the new `histogram_rmw` and `monitor_histograms` side by
+side for 2 million core cycles each. They had random frames, clears, host
+reads, resets, RAM upsets and counts planted near saturation (about 4,000
+saturated writes and 8,700 bypasses a run). They compared the outputs and
+the port A address, write enable and write data on every cycle and found no
+difference. A planted change in each new part (issue length, older bypass
+choice, saturation, clear write) was found by them.
+
+The runs use `flow/ooc.sh` through `make ooc` (static placer, seed 1,
+every clock at 167 MHz, no bands), so `ctrl_clk` is timed far above its
+real 62.5 MHz. The runs of the old netlist called `flow/ooc.sh` directly on
+an exported copy of the `rtl` and `flow` folders of 8ce9ef2, whose control,
+common and package files are those of 89669e7. The file lists were the package, `rtl/common` (`tmr_vote`,
+`tmr_copy`, `tmr_load_register`, and for the register file also
+`tmr_register`, `tmr_sample_register` and `ecc_table_ram`) and the
+`rtl/control` files that each unit needs.
+
+Each row adds one change to the row above it.
+
+| Unit | Change | core_clk | Worst core path | COMB | FF |
+|---|---|---|---|---|---|
+| `monitor_histograms` | none (89669e7) | 167.0 MHz | `clearing` to `port_address`, 5.99 ns, 1.48 ns logic | 1,349 | 809 |
+| | frame entries shifted | 161.6 MHz | `match` through the adder to `result`, 6.19 ns | | |
+| | older bypass narrowed a cycle early | 179.7 MHz | EBR output to a partial syndrome, 5.57 ns | 1,263 | 805 |
+| | clear writes from registers | 178.3 MHz | the same, 5.61 ns | 1,282 | 812 |
+| | saturation on the carry out | 177.8 MHz | the same, 5.62 ns, 4.10 ns of it the EBR | 1,252 | 806 |
+| `register_file` | none (89669e7) | 149.3 MHz | `clearing` to `port_write`, 6.70 ns, 1.65 ns logic | 11,481 | 4,602 |
+| | frame entries shifted | 170.2 MHz | `match` through the adder to `result`, 5.88 ns | | |
+| | older bypass and clear writes | 163.0 MHz | `checked` through the full compare to `result`, 6.13 ns | 11,437 | 4,605 |
+| | saturation on the carry out | 173.7 MHz | `checked` through the sweep decision to `port_write`, 5.76 ns | 11,388 | 4,599 |
+
+```
+Info: Max frequency for clock 'core_clk': 177.81 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'core_clk': 173.67 MHz (PASS at 167.00 MHz)
+```
+
+The histograms alone are now limited by the EBR clock-to-out with one LUT
+behind it, which no change in the logic can shorten. The register file's
+worst core path is the sweep's write-back decision, which was also the
+worst path after the area rework. Its `ctrl_clk` figure (80.9 MHz before
+and 109.5 MHz after, both in the table scrubber) is far above the real
+62.5 MHz either way, and we did not look into the change. None of this has
+been routed in the full image yet.
+
 ## Placement of the copies
 
 Both placers leave some copy cells just outside their band. The static
@@ -199,9 +285,10 @@ passes.
 ## Not met and not checked
 
 - The core side of the register file reaches 141.9 MHz (seed 1) and
-  148.4 MHz (seed 2) in run M with bands, and 162.9 MHz without bands after
-  the area rework, above its real 125 MHz but below the 167 MHz target. The histogram paths are gone, and the worst paths are now the
-  triplicated histogram clear state and the ECC event count.
+  148.4 MHz (seed 2) in run M with bands, and 173.7 MHz without bands
+  after the histogram frame reads, bypass and clear writes were taken from
+  registers (seed 1 only). The banded `ooc-register-file` target was not
+  run on that netlist.
 - Timing varies by about 10 % between runs of similar netlists (runs F to I).
 - The numbers are for the blocks alone. In the full design the bands must
   leave room for the datapath around them.

@@ -3357,7 +3357,9 @@ tag after a ctrl_clk reset). The master registers this check for a cycle
 before it acts on it. The FIFO still holds the last four commands, so
 one that a pointer or synchronizer upset shows again is 0 to 3 behind and is
 refused without an access. The response carries the tag back with parity.
-The engine checks the parity as it takes the response into its voted
+The engine registers the response once in plain flip-flops after the FIFO,
+where an upset is caught by the parity or the tag as in the FIFO itself.
+It then checks the parity as it takes the response into its voted
 registers, takes only a response with its current tag, treats a parity
 error as an aborted operation, and gives up on a response after 4,095
 eth_tx_clk cycles (33 us, against about 5 us for a timed-out access).

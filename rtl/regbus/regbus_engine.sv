@@ -148,9 +148,13 @@ module regbus_engine
     logic                  op_write;
     logic [11:0]           op_code;
     logic [11:0]           check_head;
+    logic [11:0]           check_address;
+    logic [11:0]           check_data_high;
+    logic [11:0]           check_data_low;
     logic [11:0]           check_body;
     logic                  code_match;
-    logic                  command_body_parity;
+    logic                  command_address_parity;
+    logic [1:0]            command_data_parity;
     logic                  command_parity;
     logic                  refused;
     logic [2:0]            op_status;
@@ -428,10 +432,21 @@ module regbus_engine
 
   // Commands carry a tag and a parity bit. The master takes only a tag newer than its last one,
   // so that an entry that a FIFO upset shows twice is never executed again. The parity is
-  // formed in two registered steps, the command registers first and the tag a cycle later.
-  // This is safe because the registers hold still from the compare state to the issue.
-  logic [3:0] command_tag;
-  logic       response_good;
+  // formed in two registered steps, the command registers in 16-bit parts first and the tag a
+  // cycle later. This is safe because the registers hold still from the compare state to the
+  // issue.
+  logic [3:0]  command_tag;
+  logic        response_good;
+  logic        response_arrived;
+  logic [39:0] response_word;
+
+  // Responses pass a plain register after the FIFO's read multiplexer, so that the parity
+  // starts from flip-flops. An upset there is caught like one in the FIFO, by the parity or
+  // the tag.
+  always_ff @(posedge eth_tx_clk) begin
+    response_arrived <= response_valid && !eth_tx_rst;
+    response_word <= response_data;
+  end
 
   assign command_tag = tag + 4'd1;
   assign command_valid = now.state[E_ISSUE] && now.ctrl_alive;
@@ -566,7 +581,9 @@ module regbus_engine
 
   // Header bytes by offset, for the lookup compare and for the header writes, picked by a
   // one-hot copy of the offset so that the pick is an AND-OR of a few levels. The previous
-  // session is compared with the request's session and written from the carried one.
+  // session is compared with the request's session and written from the carried one. The
+  // pick is registered as scan_expected with its offset as scan_current, and the header
+  // writes take both from there, a cycle behind the position.
   logic [21:0][7:0] header_bytes;
   logic [21:0]      header_select;
   logic [7:0]       header_byte;
@@ -636,18 +653,24 @@ module regbus_engine
     end
   end
 
-  // Operation code from the voted command registers, as two parities a bit: header code,
-  // number and code byte, then address and data. The status byte is zero.
+  // Operation code from the voted command registers, as parities a bit: header code, number
+  // and code byte, then address and each half of the data. The status byte is zero.
   logic [11:0] head_parity;
-  logic [11:0] body_parity;
+  logic [11:0] address_parity;
+  logic [11:0] data_high_parity;
+  logic [11:0] data_low_parity;
 
   always_comb
     for (int k = 0; k < 12; k++) begin
       head_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
                          & {now.header_code, 2'd0, now.op_index[5:0], 6'd0, now.op_write,
                             !now.op_write, 56'd0});
-      body_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
-                         & {36'd0, op_address, op_data});
+      address_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
+                            & {36'd0, op_address, 32'd0});
+      data_high_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
+                              & {52'd0, op_data[31:16], 16'd0});
+      data_low_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
+                             & {68'd0, op_data[15:0]});
     end
 
   always_comb begin
@@ -710,11 +733,11 @@ module regbus_engine
     // Checksum terms and reply entries are registered before they are summed.
     next.term_value = sum_term;
     if (now.state[E_SAVE] || now.state[E_CLOSE]) begin
-      next.store_word = {8'd0, header_byte};
+      next.store_word = {8'd0, now.scan_expected};
       next.store_valid = 1'b1;
       next.store_header = 1'b1;
       next.store_address = {4'b1000, now.slot, slot_bank[now.slot] ^ now.state[E_SAVE],
-                            now.scan_position[4:0]};
+                            now.scan_current[4:0]};
     end else begin
       next.store_word = {store_pair[7:0], store_pair[15:8]};
       next.store_valid = now.state[E_STORE];
@@ -732,7 +755,8 @@ module regbus_engine
       if (now.scan_issue == 7'd127)
         next.scan_reading = 1'b0;
     end
-    if (now.scan_pending[2] || now.state[E_SAVE] || now.state[E_CLOSE]) begin
+    if (now.scan_pending[2] || now.state[E_DECIDE] || now.state[E_SAVE] || now.state[E_SETTLE]
+        || now.state[E_CLOSE]) begin
       next.scan_position = now.scan_position + 7'd1;
       next.header_select = {now.header_select[20:0], now.scan_position[4:0] == 5'd31};
     end
@@ -789,23 +813,31 @@ module regbus_engine
     end
     next.slot_bad = slot_bad_next;
 
-    // Responses are taken every cycle and looked at one cycle later. The parity is checked as
-    // they are taken, so only its result is kept.
-    next.response_seen = response_valid;
-    next.response_held = response_data[34:0];
-    next.response_ok = !(^response_data);
+    // Responses are taken every cycle and looked at two cycles later. The parity is checked on
+    // the way, so only its result is kept.
+    next.response_seen = response_arrived;
+    next.response_held = response_word[34:0];
+    next.response_ok = !(^response_word);
 
     // A response with good parity and the current tag is marked as it is taken. The tag moves
     // only when the issue state hands over a command, so the compare is made with the tag that
     // the next cycle will hold.
-    next.response_good = response_valid && !(^response_data)
-                         && response_data[39:36] == (now.state[E_ISSUE] ? command_tag : tag);
+    next.response_good = response_arrived && !(^response_word)
+                         && response_word[39:36] == (now.state[E_ISSUE] ? command_tag : tag);
 
+    // The address and data parts see the registers as they stand in the last cycle of the
+    // fetch, the same as in the check state, so the received code is folded in with them and
+    // the compare is an equality.
     next.check_head = head_parity;
-    next.check_body = body_parity;
-    next.code_match = (now.check_head ^ now.check_body) == now.op_code;
-    next.command_body_parity = ^{now.op_write, op_address, op_data};
-    next.command_parity = now.command_body_parity ^ (^command_tag);
+    next.check_address = address_parity;
+    next.check_data_high = data_high_parity;
+    next.check_data_low = data_low_parity;
+    next.check_body = now.check_address ^ now.check_data_high ^ now.check_data_low ^ now.op_code;
+    next.code_match = now.check_head == now.check_body;
+    next.command_address_parity = ^op_address;
+    next.command_data_parity = {^op_data[31:16], ^op_data[15:0]};
+    next.command_parity = now.command_address_parity ^ (^now.command_data_parity) ^ now.op_write
+                          ^ (^command_tag);
 
     // hold time
     if (hold_tick)
@@ -958,7 +990,10 @@ module regbus_engine
       now.state[E_DISTANCE]:
         next.state = to(E_CLASSIFY);
 
+      // The header position starts here, so that the decision picks the first byte to save.
       now.state[E_CLASSIFY]: begin
+        next.scan_position = '0;
+        next.header_select = 22'd1;
         next.is_repeat = now.hit && now.same_session && now.same_sequence;
         next.is_stale = now.hit && !(now.same_session && now.same_sequence)
                         && ((now.same_session && !now.newer_sequence) || now.closed_session);
@@ -972,8 +1007,6 @@ module regbus_engine
       now.state[E_DECIDE]: begin
         next.reply_sum = '0;
         next.term_select = 16'd1;
-        next.scan_position = '0;
-        next.header_select = 22'd1;
         if (!(now.is_repeat && now.hit_done)) begin
           next.entries_sum = '0;
           next.reply_count = '0;
@@ -1002,7 +1035,7 @@ module regbus_engine
       // The new header goes into the slot's other bank, offsets 0 to 17, and the slot is
       // switched to it in the cycle after the take, once the last byte is written.
       now.state[E_SAVE]:
-        if (now.scan_position[4:0] == 5'd17)
+        if (now.scan_current[4:0] == 5'd17)
           next.state = to(E_TAKE);
 
       now.state[E_TAKE]: begin
@@ -1078,7 +1111,10 @@ module regbus_engine
         end
       end
 
+      // The count's offset is picked in the settle, a cycle ahead of its write.
       now.state[E_STORE]: begin
+        next.scan_position = 7'd18;
+        next.header_select = 22'd1 << 18;
         next.store_byte = now.store_byte + 3'd1;
         next.store_select = {now.store_select[6:0], now.store_select[7]};
         if (now.store_byte == 3'd7) begin
@@ -1091,15 +1127,12 @@ module regbus_engine
       end
 
       // the last entry word reaches the sum
-      now.state[E_SETTLE]: begin
-        next.scan_position = 7'd18;
-        next.header_select = 22'd1 << 18;
+      now.state[E_SETTLE]:
         next.state = to(E_CLOSE);
-      end
 
       // count and sum at offsets 18 to 21 of the slot's bank, before it is marked done
       now.state[E_CLOSE]:
-        if (now.scan_position[4:0] == 5'd21)
+        if (now.scan_current[4:0] == 5'd21)
           next.state = to(E_FINISH);
 
       now.state[E_FINISH]: begin

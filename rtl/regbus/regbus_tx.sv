@@ -59,7 +59,6 @@ module regbus_tx
   logic [1:0]  slot;
   logic [47:0] own_mac;
 
-  assign arp = send_arp;
   assign peer_mac = send_mac;
   assign peer_ip = send_ip;
   assign peer_port = send_port;
@@ -74,12 +73,13 @@ module regbus_tx
 
   logic [15:0] ip_total;
   logic [15:0] udp_length;
-  logic [10:0] frame_last;
+  logic [10:0] frame_before_last;
   logic [15:0] ip_id;
   logic [19:0] ip_sum;
   logic [15:0] ip_checksum;
   logic [3:0]  term;
   logic [10:0] position;
+  logic        position_last;
   logic [31:0] crc;
 
   // byte stage between selection and the pins
@@ -203,11 +203,15 @@ module regbus_tx
     endcase
   end
 
+  // The last position of every state is flagged a cycle ahead, so that the position's next
+  // value never waits for an 11-bit compare. Each state starts at position 0, which is never
+  // its last.
   always_ff @(posedge eth_tx_clk) begin
     send_done <= 1'b0;
     staged_kind <= B_IDLE;
     staged_byte <= frame_byte;
     staged_fcs <= position[1:0];
+    position_last <= 1'b0;
 
     if (eth_tx_rst) begin
       state <= T_IDLE;
@@ -216,13 +220,15 @@ module regbus_tx
       case (state)
         T_IDLE:
           if (send) begin
+            // taken here like the own addresses, because it steers the byte multiplexer
+            arp <= send_arp;
             own_mac <= mac_address;
             own_ip <= ip_address;
             ip_total <= 16'd44 + {6'd0, send_count, 3'd0};
             udp_length <= 16'd24 + {6'd0, send_count, 3'd0};
             read_until <= 11'd54 + {1'b0, send_count, 3'd0};
-            frame_last <= send_arp || send_count == 7'd0 ? 11'd59
-                          : 11'd57 + {1'b0, send_count, 3'd0};
+            frame_before_last <= send_arp || send_count == 7'd0 ? 11'd58
+                                 : 11'd56 + {1'b0, send_count, 3'd0};
             ip_sum <= '0;
             term <= '0;
             position <= '0;
@@ -248,11 +254,12 @@ module regbus_tx
 
         T_PREAMBLE: begin
           staged_kind <= B_PREAMBLE;
-          staged_byte <= position == 11'd7 ? 8'hD5 : 8'h55;
+          staged_byte <= position_last ? 8'hD5 : 8'h55;
           position <= position + 11'd1;
-          lead <= position == 11'd7 ? 11'd1 : 11'd0;
-          lead_slot <= position == 11'd7 ? 8'b0000_0010 : 8'b0000_0001;
-          if (position == 11'd7) begin
+          position_last <= position == 11'd6;
+          lead <= position_last ? 11'd1 : 11'd0;
+          lead_slot <= position_last ? 8'b0000_0010 : 8'b0000_0001;
+          if (position_last) begin
             position <= '0;
             state <= T_FRAME;
           end
@@ -263,7 +270,8 @@ module regbus_tx
           position <= position + 11'd1;
           lead <= lead + 11'd1;
           lead_slot <= {lead_slot[6:0], lead_slot[7]};
-          if (position == frame_last) begin
+          position_last <= position == frame_before_last;
+          if (position_last) begin
             position <= '0;
             state <= T_FCS;
           end
@@ -272,7 +280,8 @@ module regbus_tx
         T_FCS: begin
           staged_kind <= B_FCS;
           position <= position + 11'd1;
-          if (position == 11'd3) begin
+          position_last <= position == 11'd2;
+          if (position_last) begin
             position <= '0;
             state <= T_GAP;
           end
@@ -280,7 +289,8 @@ module regbus_tx
 
         default: begin
           position <= position + 11'd1;
-          if (position == 11'd11) begin
+          position_last <= position == 11'd10;
+          if (position_last) begin
             if (!arp)
               ip_id <= ip_id + 16'd1;
             send_done <= 1'b1;

@@ -311,3 +311,72 @@ The unit gained 22 protected bits (875 to 897) and lost 57 LUT4. No cycle count 
 - `eth_tx_clk` still misses 167 MHz out of context, at 155.9 to 159.4 MHz over three seeds against 148.4 to 152.5 MHz before. The worst paths are five to six LUT levels, two thirds of it routing. On seeds 2 and 3 of run 36 it is the response FIFO's read multiplexer through the 40-bit parity into `response_ok` and `response_good` (6.28 and 6.41 ns), on seed 1 the kind decode into `issue_left`, and the transmitter's header staging and the request FIFO's pointers are close behind.
 - The full image was not placed and routed again, so the 121.6 MHz path is gone from the logic but no full-size figure exists for it.
 - `make fault-smoke` skips the register bus kind, so the engine's upsets are covered by the unit's fault injection only.
+
+## Header writes, code parts and the response register
+
+The full image on netlist 13 (RTL of 89669e7, static placer, router1) reached 131.8, 124.8 and 119.3 MHz on `eth_tx_clk` over three seeds. On two of them the worst path ran from a copy of the engine's control state through the header byte pick into the header write word, eight LUT levels of which routing took 6.55 ns:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_regbus.u_core.u_engine.u_control.g_copy[2].u_copy.q_TRELLIS_FF_Q_52.Q
+Info:    routing  1.73  2.84 Net u_regbus.u_core.u_tx.sum_term_LUT4_Z_11_D_LUT4_Z_1_C[3] (117,12) -> (119,33)
+Info:    routing  0.66  7.46 Net u_regbus.u_core.u_engine.header_byte[5] (117,28) -> (117,27)
+Info:    routing  0.74  8.38 Net u_regbus.u_core.u_engine.next[170] (117,27) -> (117,26)
+Info: 1.84 ns logic, 6.55 ns routing
+```
+
+Flip-flop `q_TRELLIS_FF_Q_n` of a copy holds bit n + 1 of the control state. The path above starts at bit 53, `header_select[0]`, and ends at bit 170, `store_word[5]`. The other one starts at bit 249, `entries_sum[12]`, and ends at `store_word[4]`. The cells named after `u_key`, `u_carry` and `u_tx.sum_term` on the way are voters of the session, the carried session and the client fields that ABC shared with other logic, so the chain is one pick and not four stages: the vote of the select and of the field, the 22-way AND-OR of the header bytes, the save state's choice between the carried and the request's session for offsets 10 to 13, and the choice of `store_word` between a header byte and an entry byte. The third seed's worst path was the transmitter's 11-bit compare of `position` with `frame_last` in front of the position's next value.
+
+`flow/ooc.sh`'s commands were run with seeds 1 and 2 side by side from one netlist, with the file list of the runs before. Run 37 is 8ce9ef2, runs 38 to 41 are the working tree on the way and run 42 is the commit of this record.
+
+| | Commit | LUT4 | Carry cells | TRELLIS_COMB | FF | DP16KD | eth_rx_clk | eth_tx_clk | ctrl_clk |
+|---|---|---|---|---|---|---|---|---|---|
+| before, seed 1 | 8ce9ef2 | 5,094 | 642 | 6,852 | 5,526 | 4 | 178.0 MHz | 157.8 MHz | 178.6 MHz |
+| before, seed 2 | 8ce9ef2 | | | | | | 186.0 MHz | 159.4 MHz | 186.9 MHz |
+| after, seed 1 | run 42 | 5,166 | 644 | 6,932 | 5,683 | 4 | 179.2 MHz | 161.9 MHz | 169.4 MHz |
+| after, seed 2 | run 42 | | | | | | 173.5 MHz | 162.7 MHz | 192.8 MHz |
+
+```
+Info: Max frequency for clock 'eth_rx_clk': 179.15 MHz (PASS at 167.00 MHz)
+ERROR: Max frequency for clock 'eth_tx_clk': 161.89 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock   'ctrl_clk': 169.43 MHz (PASS at 167.00 MHz)
+check_tmr: 14 triplicated registers, 935 bits, 2805 flip-flops
+check_tmr: PASS
+```
+
+| Run | Change before the run | LUT4 | FF | eth_tx seed 1 | eth_tx seed 2 | Worst `eth_tx_clk` path, seed 1 / seed 2 |
+|---|---|---|---|---|---|---|
+| 37 | none (8ce9ef2) | 5,094 | 5,526 | 157.8 | 159.4 | taken byte into `issue_left` / response FIFO read multiplexer into `response_good` |
+| 38 | header writes from `scan_expected` and `scan_current` | 5,131 | 5,526 | 167.0 | 159.6 | header RAM output into the first check register / `op_address` through the code parity into `check_body` |
+| 39 | transmitter's last position flagged a cycle ahead | 5,131 | 5,527 | 161.6 | 160.5 | `op_code` into `code_match` / `op_data` into `command_body_parity` |
+| 40 | code and command parities in 16-bit parts, received code folded into `check_body` | 5,155 | 5,641 | 159.6 | 164.6 | `client_ok` into `reply_count` / response FIFO read multiplexer into `response_ok` |
+| 41 | response registered after the FIFO | 5,142 | 5,682 | 161.0 | 164.6 | `header_select` through the pick into `scan_expected` / record kind into the transmitter's byte multiplexer |
+| 42 | transmitter's ARP flag registered at the send | 5,166 | 5,683 | 161.9 | 162.7 | `fetch_pointer` through the record end adder into `record_end` / header RAM output into the first check register |
+
+### Cause and fix
+
+The header byte pick already fed `scan_expected` directly, and only the header writes put the `store_word` multiplexer behind it. The writes now take `scan_expected` and its offset `scan_current`, the pick and position of the cycle before, so the pick ends in a register on every path. To keep the write sequence, the position is set to 0 in the classify state and advanced in the decision, which then picks the first byte to save, and it is set to 18 in every store state and advanced in the settle state. The save ends when `scan_current` reaches 17 and the close when it reaches 21, so both take as many cycles as before (18 and 4) and write the same bytes to the same offsets. With the writes still addressed by `scan_position`, 74 of 200 unit checks failed.
+
+The transmitter registers `position_last` beside the position, set when the position is one short of the state's last (6, `frame_last - 1`, 2 and 10). Every state starts at position 0, which is never its last, so the flag is cleared on every change of state. The ARP flag is registered at the send with the transmitter's own addresses, because it steers the frame byte multiplexer. The frames do not change.
+
+The operation code of a command was checked as one parity a bit over up to 48 bits of the voted address and data, then compared with the received code together with the header parity. The address and each half of the data now have their own 12-bit parity registers. They see the registers as they stand in the last cycle of the fetch, which is what the check state saw before, so the received code is folded in with them a cycle later (`check_body`) and the compare state tests an equality. The command's own parity is formed the same way, in 16-bit parts, with the write flag and the tag added at the second step. With the data parts dropped from the code, 86 of 200 unit checks failed, and with the low data half left out of the command parity, 57.
+
+The response FIFO's four-way read multiplexer fed the 40-bit parity of `response_good` directly. The response now passes a plain register after the FIFO, and the engine looks at it two cycles after the FIFO shows it instead of one. A register access therefore waits one `eth_tx_clk` cycle longer. An upset of that register is caught by the parity or the tag, like one in the FIFO's entries, and the specification now says so.
+
+The unit gained 38 protected bits (897 to 935), 72 LUT4 and 157 flip-flops, of which 41 are the single response register. The `eth_rx_clk` and `ctrl_clk` logic was not touched, and their spread over the runs (169.6 to 207.6 MHz and 167.5 to 197.2 MHz) is placement.
+
+### Checks
+
+| Check | Result |
+|---|---|
+| `make unit-regbus` (lint, sim, xcheck) | lint clean, 184 of 184 passed, xcheck 1 passed |
+| `make -C tb/unit/regbus faults` | 5,871 bits, 46,968 trials, 46,108 as without the upset, 860 caught, 0 failed; RAM words 1,760 trials, 0 failed |
+| `make lint` (whole image) | no error, 303 warnings as before |
+| `make fault-smoke` | 438 passed, 0 failed (433 flip-flop bits masked and healed, five RAM kinds), register bus kind skipped as always |
+| `tb/top/run.sh --jobs 2 --tests "config readout domain_reset"` | 3 passed, 0 failed, mismatches 0 in each |
+| `check_tmr.py` on the run 42 netlist | 14 triplicated registers, 935 bits, 2,805 flip-flops, pass |
+
+### Not done
+
+- `eth_tx_clk` still misses 167 MHz out of context, at 161.9 and 162.7 MHz against 157.8 and 159.4 MHz before. Run 38 came within 0.03 MHz of it on seed 1. What limits it now are three paths of about 6.2 ns: the record end adder (`fetch_pointer + op_words` into `record_end`, three LUT levels behind a carry chain), the header RAM read and the header pick into `scan_expected` (6.21 ns on run 41).
+- The header RAM read is 4.26 ns from the clock to the DP16KD output and one LUT before the first check register. The LUT picks the EBR output or a registered value under a registered condition, which looks like the bypass Yosys adds for a read of the word being written in the same cycle. A `no_rw_check` attribute or the EBR output register could remove it, but both change what such a read returns, and neither was tried.
+- Only two seeds were run, and the full image was not placed and routed with these changes.

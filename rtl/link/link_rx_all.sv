@@ -570,9 +570,17 @@ module link_rx_all
   logic [11:0] upper_following;
   logic [11:0] upper_bits;
 
-  // a frame with an accept carries no upper bits, so the count goes on
-  assign upper_following = (phase_count >= 4'd9 && frame_count[7:0] == 8'hFF) ? frame_count[19:8] + 12'd1
-                                                                               : frame_count[19:8];
+  // A frame with an accept carries no upper bits, so the count goes on. The upper bits that the
+  // count will have after the next edge are formed a cycle ahead, from phase 8 or 9, because the
+  // increment and compare in front of the load multiplexer were the worst core_clk path of the
+  // unit alone. Two markers never come in neighbouring cycles, so no load falls between.
+  tmr_load_register #(.WIDTH(12)) upper_ahead (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_data(frame_count[19:8] + 12'(phase_count >= 4'd8 && frame_count[7:0] == 8'hFF)),
+    .voted(upper_following)
+  );
+
   assign upper_bits = (marker_data && !marker_body.accept) ? marker_body.value : upper_following;
 
   tmr_frame_counter #(.FRAME_BITS(20)) core_frame (
@@ -618,12 +626,25 @@ module link_rx_all
   end
 
   assign read_start_next = !core_rst && phase_count == alignment_phase;
-  assign read_frame_next = frame_count - 20'(alignment_frames);
+
+  // The frame to read is formed a cycle ahead from the count's next value, reset and marker load
+  // included, so that no adder lies in front of the thirteen copies' long routes. The increment
+  // and the alignment frames are folded into one registered offset, so one adder remains.
+  logic [19:0] behind;
+  logic [19:0] behind_wrap;
+
+  always_ff @(posedge core_clk) begin
+    behind <= 20'd0 - 20'(alignment_frames);
+    behind_wrap <= 20'd1 - 20'(alignment_frames);
+    read_frame_next <= core_rst ? behind
+                     : marker_valid ? {upper_bits, marker_frame} + behind
+                     : frame_count + (phase_count >= 4'd9 ? behind_wrap : behind);
+  end
 
   // Each link reads with its own copy of the start and frame, because one register for all of
   // them set the worst core_clk path, a route to links 58 columns away.
   for (genvar l = 0; l < LINKS; l++) begin : g_read
-    kept_register #(.WIDTH(9)) u_copy (
+    kept_register #(.WIDTH(9)) u_register (
       .clk(core_clk),
       .set(1'b0),
       .d({read_start_next, read_frame_next[7:0]}),
@@ -741,7 +762,6 @@ module link_rx_all
 
   assign stored_valid = stored_flat[LINKS*6];
   assign usable_now = locked_core & enable_core;
-  assign all_locked = usable_now == enable_core && locked_core[TIMING_LINK];
 
   // The settle count restarts whenever the set of usable links changes, so a link that never
   // locks does not hold the latency check, while the automatic store still waits for every link.
@@ -753,7 +773,13 @@ module link_rx_all
       settle <= settle + 6'd1;
   end
 
-  assign store = (store_core && !store_previous) || (!stored_valid && all_locked && settle == 6'd62);
+  // The store is registered, and so is the lock condition before it, because the write enable
+  // of all 79 stored bits was the worst core_clk path of the unit alone. The stored phases only
+  // change with a relock, so a store two cycles later takes the same values.
+  always_ff @(posedge core_clk) begin
+    all_locked <= usable_now == enable_core && locked_core[TIMING_LINK];
+    store <= !core_rst && ((store_core && !store_previous) || (!stored_valid && all_locked && settle == 6'd62));
+  end
 
   tmr_register #(.WIDTH(LINKS * 6 + 1)) stored_copies (
     .clk(core_clk),
@@ -770,7 +796,7 @@ module link_rx_all
   // within two bits. The left links only need to know whether the modulo-40 difference is 39, 0
   // or 1 (or 40 and 41, which the signed fold also passes), which we read from the raw 6-bit
   // difference and its borrow. Only the right links form the signed difference.
-  // The flag only has to settle within a few frames, so the check is spread over three register
+  // The flag only has to settle within a few frames, so the check is spread over four register
   // stages, and the right links compare every pair side by side instead of a running min and max.
   logic [12:0] close;
   logic signed [5:0] difference [LINKS];
@@ -778,6 +804,8 @@ module link_rx_all
   logic left_match;
   logic right_match;
   logic [LINKS-1:0][LINKS-1:0] pair_close;
+  logic [LINKS-1:0][LINKS-1:0] pair_usable;
+  logic signed [6:0] pair_spread [LINKS][LINKS];
 
   always_ff @(posedge core_clk) begin
     usable_held <= usable_now;
@@ -798,9 +826,11 @@ module link_rx_all
       if (usable_held[l] && !on_right(l) && !close[l])
         left_match <= 1'b0;
     for (int i = 0; i < LINKS; i++)
-      for (int j = 0; j < LINKS; j++)
-        pair_close[i][j] <= !(on_right(i) && on_right(j) && usable_held[i] && usable_held[j])
-                            || ($signed(7'(difference[i])) - $signed(7'(difference[j])) <= 7'sd2);
+      for (int j = 0; j < LINKS; j++) begin
+        pair_usable[i][j] <= on_right(i) && on_right(j) && usable_held[i] && usable_held[j];
+        pair_spread[i][j] <= $signed(7'(difference[i])) - $signed(7'(difference[j]));
+        pair_close[i][j] <= !pair_usable[i][j] || pair_spread[i][j] <= 7'sd2;
+      end
   end
 
   assign right_match = &pair_close;

@@ -33,8 +33,8 @@ module domain_reset_bridge #(
 
   // Copies of the output for users far apart, each set and loaded exactly as the output, so
   // they never differ from it
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    kept_register #(.INITIAL(INITIAL), .ASYNC_SET(1'b1)) u_copy (
+  for (genvar c = 0; c < COPIES; c++) begin : g_duplicate
+    kept_register #(.INITIAL(INITIAL), .ASYNC_SET(1'b1)) u_register (
       .clk,
       .set(clock_reset),
       .d(soft_sync[1]),

@@ -11,6 +11,10 @@ import re
 HALF_WIDTH = int(os.environ.get("RELEASE_BOX_COLUMNS", "16"))
 HALF_HEIGHT = int(os.environ.get("RELEASE_BOX_ROWS", "12"))
 
+# last column and row of the LFE5U-85F tile grid
+LAST_COLUMN = 126
+LAST_ROW = 95
+
 
 def entries(container):
     iterator = iter(container)
@@ -65,7 +69,7 @@ for entry in entries(ctx.cells):
     x, y = location
     region = f"release_box_{boxes}"
     x0, y0 = max(x - HALF_WIDTH, 0), max(y - HALF_HEIGHT, 0)
-    x1, y1 = min(x + HALF_WIDTH, ctx.getGridDimX() - 1), min(y + HALF_HEIGHT, ctx.getGridDimY() - 1)
+    x1, y1 = min(x + HALF_WIDTH, LAST_COLUMN), min(y + HALF_HEIGHT, LAST_ROW)
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     for member in members:
         ctx.constrainCellToRegion(member.name, region)

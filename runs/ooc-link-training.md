@@ -275,6 +275,45 @@ fault injection were not run. `make -C tb/unit/link_train broken` fails before i
 on the priority copy, because its edit looks for `if (timing_waiting)`, which the engine lost in
 3bdf91f (the pointer copy fails its checks as required).
 
+## Core frame timing
+
+On netlist 13 the worst `core_clk` path of two seeds ran from the deskew readers' one shared
+`read_frame` register to links 58 columns away (`runs/full-size.md`, Netlist 13). Each link now
+reads with its own copy of the read start and the low frame bits, a `kept_register`
+(`rtl/common`) that synthesis cannot merge with its twelve equals. `link_rx_all` alone then showed
+four more `core_clk` paths, one after another, and each is now formed a cycle ahead:
+
+- the phase store's write enable (lock compare, settle count and host edge) into all 79 stored
+  bits, now a register, with the lock condition registered before it;
+- the frame counter's upper-bit increment and compare in front of its marker load, now a
+  triplicated register loaded with the upper bits that the count will have after the next edge;
+- the right links' pairwise spread, a subtraction and a compare, now two register stages, so the
+  latency check takes four stages instead of three;
+- the read frame's subtraction, and then the count's increment in front of it, now one adder on
+  the count's next value with the alignment frames folded into a registered offset.
+
+Every run is `bash flow/ooc.sh link_rx_all tests/cases/link_training_ooc/link_rx_all.f DIR`
+(static placer, seed 1, 167 MHz). The "before" run is an export of 8ce9ef2, the RTL of netlist
+13 with the settle fix.
+
+| Step | core_clk | sclk_left | sclk_right | Worst core_clk path |
+|---|---|---|---|---|
+| 8ce9ef2 | 117.2 MHz | 154.7 MHz | 157.3 MHz | settle count into the phase store |
+| per-link read and reset copies (d580ce0) | 131.1 | 156.7 | 173.3 | lock compare and settle into the phase store |
+| store registered | 144.8 | 150.4 | 143.9 | frame copy through the upper-bit increment into the load |
+| upper bits a cycle ahead | 148.2 | 159.2 | 170.6 | right links' spread subtract and compare |
+| spread registered | 139.4 | 152.5 | 159.3 | read frame subtraction into a far copy (4.10 ns route) |
+| read frame from the next count | 141.2 | 156.2 | 149.9 | phase compare, increment and subtraction in series |
+| one adder with a registered offset (5256f6a) | 160.1 | 157.2 | 164.6 | |
+
+The `sclk` logic did not change in these steps, so its spread of 143.9 to 173.3 MHz on
+`sclk_right` is the run-to-run spread of the placer on this unit, about 10 % either way. The
+`core_clk` gain from 117.2 to 160.1 MHz is well outside it. 167 MHz is met on no clock of the
+unit alone. On the last run the worst `core_clk` path is a deskew row's syndrome into its
+correction (6.25 ns), and on both `sclk` clocks a link's lock flag into the reset of the deskew
+writer's slot flags (6.36 and 6.07 ns). Each step passed the link unit tests (227 checks), and the last passed the
+whole test command.
+
 ## Whole image
 
 `make synth` on commit 8297a56 (the RTL of 05f0ea7) gave, with `tools/hierarchy_area.py

@@ -462,19 +462,14 @@ Each item is open. The run or file that shows it is named.
       partial sweep until a loss or a retrain request.
     - The tap carries of each pair are a single register; an upset in the
       cycle of a move miscounts the tap copies until the next load.
-22. **Receiver timing.** Out of context `link_rx_all` reaches 141.5 to
-    153.0 MHz on `sclk_left` and 149.8 to 159.7 MHz on `sclk_right` against
-    167 MHz (runs 7 and 8 of `runs/ooc-link-training.md`, one seed each).
-    The deskew writer now decides its load a cycle ahead and is no longer
-    the limit. The worst paths were the monitor's last-pair search into a
-    register reset that the placer put 3 ns away, and the engine's step
-    next-state logic. The engine alone now reaches 167.3 to 172.9 MHz over
-    three seeds with its conditions registered a cycle ahead, and its worst
-    path is then in a link monitor (`runs/ooc-link-training.md`), but
-    `link_rx_all` was not run again.
-    `core_clk` of the same runs moves between 122.6 and 139.0 MHz on the
-    deskew reader's `seen` compare, which was not changed. The training
-    side alone was not run again.
+22. **Receiver timing.** Out of context `link_rx_all` on 5256f6a reaches
+    160.1 MHz on `core_clk`, 157.2 MHz on `sclk_left` and 164.6 MHz on
+    `sclk_right` against 167 MHz, on one seed (`runs/ooc-link-training.md`,
+    Core frame timing). The `sclk` figures of the same logic moved between
+    143.9 and 173.3 MHz over six runs, so one seed says little about them.
+    The worst paths of that run are a deskew row's syndrome into its
+    correction and a link's lock flag into the reset of the deskew writer's
+    slot flags.
 23. **A dead link and the phase store.** An enabled link that never locks
     stops the automatic phase store, so the host must store the phases of
     the running links or clear the dead link's enable bit before decisions

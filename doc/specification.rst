@@ -598,8 +598,8 @@ Clock                MHz   Source                                         Line  
 ===================  ====  =============================================  ============  ================================
 
 The line is the primary clock line that nextpnr gives the clock's buffer, as ``flow/check_globals.py``
-predicts it on the netlist of commit 044319a (``runs/clock-crossings.md``), or the edge clock line
-of bank 7 (Clock tree in the device). A DCSC output is given with the lines of its two inputs in
+predicts it (the allocation is listed in ``runs/clock-crossings.md``), or the edge clock line of
+bank 7 (Clock tree in the device). A DCSC output is given with the lines of its two inputs in
 parentheses: main CLKOS on 0, main CLKOS2 on 1, local CLKOS3 on 2 and local CLKOS on 7, through
 the ``eth_tx_clk`` buffer. ``ref_clk`` reaches the main PLL on its dedicated input and the right PLL
 over general routing, and line 9 carries it to the prescalers. ``osc_clk`` reaches the local PLL
@@ -654,8 +654,8 @@ The local PLL's CLKOS reaches the core DCSC through the ``eth_tx_clk`` buffer, s
 line, not two. The register bus writes its request FIFO on ``eth_tx_clk`` (Register bus), so
 ``eth_rx_clk`` needs no low line. The buffers of the clocks in the table are named ``fabric_*``
 and the others ``buffer_*``, so the first sort after the second and are served first. The PLL
-inputs are wired straight from the pins, the right and local PLLs through general routing (8.8
-and 7.2 ns in the clocking trial, ``runs/clocking-trial.md``, and 9.79 and 7.55 ns in run 9a).
+inputs are wired straight from the pins, the right and local PLLs through general routing, which
+no check bounds (the routed delays are in ``runs/clock-crossings.md``).
 ``flow/check_globals.py`` repeats nextpnr's allocation before placement and fails when a clock would get no line, and ``flow/check_routing.py`` runs after
 routing and fails on any net that has loads but no routing.
 
@@ -732,8 +732,7 @@ separate toggles. Three copies of the
 supervisor (``g_copy[i].u_copy``, kept as separate modules) each count the toggles of all three
 prescalers, and each computes its next state from the bitwise vote of the three copies. The
 copies' outputs are voted once more for the hard blocks and the domain resets. The supervisor
-state is 146 bits, so the copies hold 438 flip-flops, which ``tools/check_tmr.py`` confirms on
-the trial netlist.
+state is 146 bits, so the copies hold 438 flip-flops, which ``tools/check_tmr.py`` counts.
 
 A prescaler counts as stopped after 32 oscillator cycles (1.28 us) without a toggle, about ten
 toggle periods. The reference is lost when two of the three have stopped, or when either
@@ -938,8 +937,7 @@ flop's enable (Core copies and crossings).
 nextpnr does not time the 250 MHz edge clock paths or any path between clocks, and its
 ``set_false_path`` does nothing. ``flow/clock_paths.py`` and ``flow/crossings.py`` therefore bound
 these paths from the routed design after every routing (``flow/post_route.py``). Every limit can be
-lowered through the environment to see a check fail, and both were seen to fail that way on run
-9a (``runs/full-size.md``, Checks seen to fail). ``flow/clock_paths.py`` checks the clock unit's
+lowered through the environment to see a check fail (``runs/full-size.md``, Checks seen to fail). ``flow/clock_paths.py`` checks the clock unit's
 own paths:
 
 ==========================  ===========================================  ==========================  ================
@@ -977,10 +975,10 @@ Gray code       a Gray-coded value, by name                                   th
 Any other crossing is bare and fails. The full list goes to ``CROSSINGS_LIST``.
 
 The crossings of the image are listed below with the rule each one matches. The routed figure
-is the worst delay of the group in run 9a (netlist 8, commit 53f9543), the last routed run.
-No later netlist has been routed, so a group whose receiving flip-flops changed after netlist 8,
-or whose storage did, is marked not measured. The groups of both netlists, flop by flop counts
-and packed delays included, are compared in ``runs/clock-crossings.md``.
+is the worst delay of the group in run 9a (netlist 8), the last run whose record lists every
+group. A group whose receiving flip-flops or storage changed after netlist 8 is marked not
+measured. The later routed runs (netlists 12 and 13) record only the failing group, and the
+group-by-group comparison with the current netlist is in ``runs/clock-crossings.md``.
 
 =====================  ==============================  ============================================  ============  ==========  ===================
 From                   To                              What crosses                                  Rule          Limit       Routed
@@ -1029,8 +1027,7 @@ Ethernet, ctrl         each other                      FIFO side states, eth_rx_
                                                        toggle and address
 =====================  ==============================  ============================================  ============  ==========  ===================
 
-The bare ``core_clk`` to ``ctrl_clk`` group is the one failure of the check on the packed netlist
-of commit 044319a. These ctrl registers take core values on every edge without an enable of
+The bare ``core_clk`` to ``ctrl_clk`` group is the one group that fails the check. These ctrl registers take core values on every edge without an enable of
 their own. The two clocks rise together, so the paths are one core period long, but the check
 has no rule for related clocks, and it stays open as a known issue in ``README.md``. The phase
 results reach ``osc_clk`` one cycle before the release done flag, so they have settled when it
@@ -1152,7 +1149,7 @@ attributes are lost, and the triplicated copies could be merged.
 ``tools/check_lutram.py`` walks the synthesized hierarchy from the top and fails on any
 distributed RAM cell (``TRELLIS_DPR16X4`` or the Lattice ``DPR16X4*`` and ``SPR16X4*`` cells) and
 on any memory left unmapped, listing the count per instance. ``make synth-check`` runs it
-beside ``check_tmr.py``. Its run seen to fail is recorded in ``runs/full-size.md`` (netlist 8).
+beside ``check_tmr.py``.
 
 ``flow/pnr.sh`` runs nextpnr once per seed with ``--placer static`` and router1. Before placement
 it checks the global clock lines (``flow/check_globals.py``), boxes the divider releases
@@ -1520,9 +1517,9 @@ needed because a link whose bits arrive close to the middle of a grid bit can re
 phases after a retrain. The 2-bit move of a wrong
 divider edge still shows on every left link that is not on such a boundary. The flag is also set
 while the timing link is unlocked or nothing is stored. The match takes three register stages after
-the arrival phases (difference, per-link and per-pair compare, flag), because a single cycle for all
-thirteen links was the worst ``core_clk`` path of the first routed run and the flag only has to
-settle within a few frames.
+the arrival phases (difference, per-link and per-pair compare, flag), because one cycle for all
+thirteen links limited ``core_clk`` after routing (``runs/full-size.md``, netlists 4 and 5), and the
+flag only has to settle within a few frames.
 
 Registers and status
 ~~~~~~~~~~~~~~~~~~~~
@@ -2406,7 +2403,10 @@ incremented bin four edges after its read. A second entry of the same bin
 takes the newer count from the pipeline. A sweep reads the bins in idle port
 A edges and writes back a corrected bin, unless the datapath touched the bin
 in between, so a bin that is never hit is still scrubbed (a pass takes
-about 64 frames). These are the rules checked in the scrubber model.
+about 64 frames). These are the rules checked in the scrubber model. The
+schedule (reads on core phases 0 to 3 from a shared edge, writes four edges
+later, phases 8 and 9 quiet) holds only while frame results come every ten
+core cycles, and frames closer together are not handled.
 
 Every port A access (read, incremented write, sweep read or write-back,
 clear write) is chosen one core cycle ahead and held in registers that drive
@@ -2617,12 +2617,11 @@ voters at the consumers         0             742
 **Total for triplication**      **2,226**     **5,194**
 ==============================  ============  =======
 
-Synthesis of the register file alone gives 2,226 flip-flops and 4,452 LUT4
-inside the copies, which matches. The counters take 496 of the 742 bits
-(about 3,500 LUT4). The three ECC units of the readout buffer, the history
-and the register bus added 96 bits (288 flip-flops, about 670 LUT4). The header and CRC counters were cut from 16 to 8 bits
-for this reason, and the stored arrival phases live in the receivers, which
-keep them triplicated already. The logic outside the copies (read
+The counters take 496 of the 742 bits (about 3,500 LUT4), and the three ECC
+units of the readout buffer, the history and the register bus 96 of them
+(288 flip-flops, about 670 LUT4). To keep this down the header and CRC
+counters are 8 bits wide, and the stored arrival phases live in the
+receivers, which keep them triplicated already. The logic outside the copies (read
 multiplexer, the 60-way table read multiplexer, counter adders, SECDED of
 the histograms and the scrubber) is not triplicated.
 
@@ -2703,8 +2702,7 @@ so the synthesis script sets the attribute again::
     setattr -mod -set keep_hierarchy 1 tmr_copy*
     synth_ecp5 -nowidelut -top <top> -json <netlist>
 
-Without these two lines the copies merge. The register file then comes out
-with 2,497 flip-flops instead of 3,789, and ``check_tmr.py`` fails on it
+Without these two lines the copies merge, and ``check_tmr.py`` fails
 because it finds no copy at all.
 
 ``tools/check_tmr.py <netlist>`` reads the yosys JSON, finds every
@@ -2714,23 +2712,26 @@ flip-flop of its own, and that the three copies drive disjoint nets. It
 prints every register with its width and fails on a missing or merged copy,
 or when it finds no copies at all.
 
-Each unit that holds triplicated registers gets three adjacent, disjoint boxes, one per copy,
-and copy ``k`` of every register of the unit, with its next-state logic (everything under
-``g_copy[k].u_copy``), is constrained to box ``k``. Voters and consumers stay free, so no vote
-reaches further than the unit's boxes. A unit is a top-level instance (``u_registers``,
-``u_clocks``, ``u_readout``), or a member of a floorplan region such as one receiver link, whose
-boxes then stay inside that region. Boxes per unit rather than per register keep the number of
-regions in the tens (63 on netlist 8, against 579 for boxes per register). The static placer has
-not yet legalised them on the whole image (``runs/full-size.md``, runs 10a to 10q).
+The triplicated registers of each unit are gathered into groups of neighbouring registers of at
+most ``COPY_GROUP`` (160) cells a copy. Each group gets three adjacent, disjoint boxes, one per
+copy, and copy ``k`` of every register of the group, with its next-state logic (everything under
+``g_copy[k].u_copy``), goes into box ``k``. Voters and consumers stay free, so no vote reaches
+further than its group's boxes. A unit is a top-level instance (``u_registers``, ``u_clocks``,
+``u_readout``), or a member of a floorplan region such as one receiver link, whose boxes then stay
+inside that region. Small groups matter because a vote that reads three boxes of up to 30 tiles a
+side, with the copy cells at arbitrary sites, cut the placer's ``ctrl_clk`` estimate from 65 to about
+40 MHz (``runs/full-size.md``, Copy boxes by group).
 
-``flow/copy_regions.py`` places each unit's boxes where an earlier placement of the same netlist
-put the unit's copies. In ``make full`` that placement is the floorplan alone, placed once with
-``PLACE_ONLY=1``. The boxes are sized for the larger of the copy's LUTs and flip-flops at 50 %
-fill, starting from a square and growing until they hold it, and are moved ring by ring away from
-their centre until they clear the boxes of larger units. Outside the floorplan a site counts only
-with the share that the floorplan regions leave free, so a box over the datapath is about twice
-as large. The same script runs again before routing and reports the copy cells outside their
-boxes::
+``flow/copy_regions.py`` places each group's boxes where an earlier placement of the same netlist
+(``COPY_SEED``) put the group's copies. In ``make full`` that placement is made once with
+``PLACE_ONLY=1`` and without copy regions. The boxes are sized at ``COPY_FILL`` (0.8) for the tiles
+that the copy's control sets need, starting from a square and growing until they hold it, and are
+moved ring by ring away from their centre until they clear the boxes already taken. A site inside
+a floorplan region counts only with the share that the region leaves free. The placers never
+legalised region constraints at this fill, so by default (``COPY_LOCK=1``) the script binds every
+copy cell to the free site of its box nearest its seed site, scaled into the box, and locks it,
+and a copy that does not lock whole gets boxes 30 % larger. ``COPY_LOCK=0`` uses regions instead.
+The same script runs again before routing and reports the copy cells outside their boxes::
 
     COPY_SEED=build/clk/full/floorplan/placed.json flow/pnr.sh netlist.json lpf out 1
     python3 flow/check_tmr_sites.py out/routed.json --boxes out/copy_boxes.json
@@ -2740,15 +2741,6 @@ cell is unplaced or outside the box of its copy, or when two boxes of a unit ove
 ``--boxes`` it checks the row stripes of ``flow/tmr_regions.py``, which the clocking trial and the
 register file's out-of-context run still use.
 
-Known issues
-~~~~~~~~~~~~
-
-* The histogram schedule matches the model (reads on core phases 0 to 3
-  from a shared edge, writes four edges later, phases 8 and 9 quiet) only
-  while frame results come every ten core cycles. Frames closer together
-  are not expected and are not handled.
-* The triplication cost (about 5,200 LUT4 for this block alone) is large
-  against the plan's share for triplicated control.
 
 
 Scrubber
@@ -3422,24 +3414,15 @@ Single flip-flops of the unit, and why they may stay single:
 Timing and size
 ~~~~~~~~~~~~~~~
 
-regbus_core was synthesized with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context by ``flow/ooc.sh`` with every clock at 167 MHz
-(``runs/ooc-regbus.md``). The DDR I/O registers need pads, so they are left
-out of that run. The Ethernet clocks need 167 MHz, a third above their real
-rate, and ctrl_clk needs 83 MHz.
-
-The area and the out-of-context timing of each version of the unit are recorded in
-``runs/ooc-regbus.md``. The protected unit (commit ca78c09) takes 4,928 LUT4, 637 carry
-cells, 5,469 flip-flops and 4 DP16KD, and its fourteen triplicated registers hold 875
-bits. eth_tx_clk misses 167 MHz there but meets 125 MHz with about 17 % to spare (146.3
-to 152.3 MHz over four placements). Its remaining paths are about five LUT levels each,
-mostly routing.
+``regbus_core`` is timed out of context by ``flow/ooc.sh`` with every clock
+at 167 MHz, without the DDR I/O registers, which need pads. The area and
+timing of each version are recorded in ``runs/ooc-regbus.md``.
 
 A triplicated bit that is loaded every cycle costs a voter and, when it
-holds, a load multiplexer, about two LUT4. The header RAM replaced 696 such
-bits (``runs/ooc-regbus.md``, Saved headers in RAM). The 278 held bits of
-the request fields and the master's command keep their multiplexers, because
-each copy must take the vote back to heal.
+holds, a load multiplexer, about two LUT4. The saved headers therefore live
+in the header RAM, and only the 278 held bits of the request fields and the
+master's command keep their multiplexers, because each copy must take the
+vote back to heal.
 
 Paths between the clocks are not timed by nextpnr, and every one of them goes
 through a two-flop synchronizer of a Gray pointer, an alive level, a

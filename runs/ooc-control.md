@@ -294,3 +294,31 @@ passes.
   leave room for the datapath around them.
 - nextpnr does not time the paths between the two clocks. The figures above
   are its reported maximum delays, not a constraint.
+
+## Figures kept from the specification
+
+These results used to sit in the specification's chapter on the protection of the control state.
+
+Synthesis of the register file alone gives 2,226 flip-flops and 4,452 LUT4 inside the copies,
+which matches the cost of 742 bits in three copies at two LUT4 a copy bit. The three ECC units
+of the readout buffer, the history and the register bus added 96 bits (288 flip-flops, about 670
+LUT4) when they came in, and the header and CRC counters were cut from 16 to 8 bits for this
+reason.
+
+Without the `--keep-hierarchy` option of `read_slang` and the `setattr` of `keep_hierarchy` on
+`tmr_copy*` the copies merge. The register file then came out with 2,497 flip-flops instead of
+3,789, and `check_tmr.py` failed on it because it found no copy at all.
+
+Two known issues were listed there:
+
+- The histogram schedule matches the scrubber model (reads on core phases 0 to 3 from a shared
+  edge, writes four edges later, phases 8 and 9 quiet) only while frame results come every ten
+  core cycles. Frames closer together are not expected and are not handled. The rule itself now
+  stands in the specification under Monitoring histograms.
+- The triplication cost (about 5,200 LUT4 for the control block alone) is large against the
+  plan's share for triplicated control.
+
+With one box per copy and unit, netlist 8 gave 63 copy regions, against 579 for boxes per
+register. The static placer never legalised them on the whole image (`runs/full-size.md`, runs
+10a to 10q), and the boxes are now made per group of registers and locked to sites
+(`runs/full-size.md`, Copy boxes by group).

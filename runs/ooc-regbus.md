@@ -380,3 +380,18 @@ The unit gained 38 protected bits (897 to 935), 72 LUT4 and 157 flip-flops, of w
 - `eth_tx_clk` still misses 167 MHz out of context, at 161.9 and 162.7 MHz against 157.8 and 159.4 MHz before. Run 38 came within 0.03 MHz of it on seed 1. What limits it now are three paths of about 6.2 ns: the record end adder (`fetch_pointer + op_words` into `record_end`, three LUT levels behind a carry chain), the header RAM read and the header pick into `scan_expected` (6.21 ns on run 41).
 - The header RAM read is 4.26 ns from the clock to the DP16KD output and one LUT before the first check register. The LUT picks the EBR output or a registered value under a registered condition, which looks like the bypass Yosys adds for a read of the word being written in the same cycle. A `no_rw_check` attribute or the EBR output register could remove it, but both change what such a read returns, and neither was tried.
 - Only two seeds were run, and the full image was not placed and routed with these changes.
+
+## Summary kept from the specification
+
+This summary used to close the specification's chapter on the register bus.
+
+`regbus_core` was synthesized with `synth_ecp5 -nowidelut` and placed and routed out of context
+by `flow/ooc.sh` with every clock at 167 MHz. The DDR I/O registers need pads, so they are left
+out of that run. The Ethernet clocks need 167 MHz there, a third above their real rate, and
+`ctrl_clk` needs 83 MHz.
+
+The protected unit (commit ca78c09) takes 4,928 LUT4, 637 carry cells, 5,469 flip-flops and 4
+DP16KD, and its fourteen triplicated registers hold 875 bits. `eth_tx_clk` misses 167 MHz there
+but meets 125 MHz with about 17 % to spare (146.3 to 152.3 MHz over four placements). Its
+remaining paths are about five LUT levels each, mostly routing. The header RAM replaced 696
+triplicated bits that were loaded every cycle (Saved headers in RAM above).

@@ -1346,11 +1346,9 @@ trim, and its division into frames and phase is spread over a few registers.
 The constant depends on when the receive gearing hands its word to ``sclk_left``. The IDDRX2F
 model loads Q0 to Q3 on the edge clock edge at which SCLK rises. In the clock tree SCLK comes out
 of the CLKDIVF model, which raises it one simulation step after that edge, so the receiver's
-``sclk_left`` flops take the new word on the same edge. A testbench that raises SCLK in the same
-step as the edge clock makes them take it one cycle later. The timing strobe then comes 4 bits
-later and so does every decision, so every testbench must derive its SCLK through the CLKDIVF
-model and release that divider as the clock tree does. The device's own gearing latency is not known from the models, so on the board ``output_trim`` takes up any
-difference.
+``sclk_left`` flops take the new word on the same edge. Testbenches must derive SCLK the same way
+(Primitive models in ``doc/testbench.rst``). The device's own gearing latency is not known from
+the models, so on the board ``output_trim`` takes up any difference.
 
 A decision is framed, scrambled and given its CRC in the cycle it arrives, and the finished 76-bit
 link word waits in an eight-entry buffer indexed by ``decision_frame[2:0]``. Two cycles before the
@@ -2813,7 +2811,9 @@ scrubber. Each ctrl edge port B is given to one of them, in this order:
 
 A port B write must not land within one core cycle of the port A read edge,
 because a write that meets a read of the same word gives undefined read data
-and we do not compare addresses across the two clocks. With the read on core
+and we do not compare addresses across the two clocks. The window of one
+core cycle is our assumption for mixed-clock EBR ports and is not taken from
+a data sheet. With the read on core
 edge 3, the ctrl edges on core edges 2 and 4 take no writes, and writes go
 on edges 0, 6 and 8. A host write waits for the next allowed edge.
 
@@ -2867,54 +2867,9 @@ kills the write-back.
 The readout never reads the word that the datapath writes in the same cycle,
 because it reads frames that were written long before.
 
-Model
-~~~~~
-
-The scrubber was checked in Murphi (``formal/murphi/scrubber.m``) one core
-clock edge per step, once for each RAM kind, with two addresses, one data
-bit and a flag for a flipped bit. Upsets can hit any word that has none. The
-model has the full pipeline, the host port with its one-cycle gap between
-accesses, the datapath port, and the stalls and bypasses described above,
-and nothing else. It checks that
-
-* every word always holds the value of its last write, so no write or count
-  is lost or applied twice, and every read sees that value,
-* a repair is counted only while its word still holds the error,
-* no port B write meets the port A read of a table, and no read meets a
-  write of the same word in the other kinds,
-* neither the scrubber nor the host waits more than twelve edges, and every
-  state can still reach one in which no word holds an error.
-
-The model is run once for each RAM kind (``make -f formal/murphi/model.mk
-model``), and all three find no error. Their state counts and times are in
-``runs/murphi.md``.
-
-Each rule was removed once (``make -f formal/murphi/model.mk model-mutants``)
-and the model then fails.
-
-=================================  =========================================  =====================================
-Rule removed                       Error found                                Test case
-=================================  =========================================  =====================================
-table write window                 port B write beside the port A read        murphi_table_write_window
-kill on host write                 repair counted for a word without error    murphi_table_host_write_race
-histogram sweep kill               sweep write-back would lose a count        murphi_histogram_sweep_race
-read-modify-write bypass           histogram count lost                       murphi_histogram_back_to_back
-host read hold-back                host read met a port A write               murphi_histogram_host_read
-host read yields to write-back     scrubber starved                           murphi_histogram_host_starves_sweep
-history kill on write              repair counted for a word without error    murphi_history_write_race
-skip the word being written        sweep read met a write of the same word    murphi_history_sweep_skip
-write-back avoids the readout      write-back met a readout read              murphi_history_readout_clash
-=================================  =========================================  =====================================
-
-The model leaves out uncorrectable words, which are never written back and
-so cannot corrupt data, and the counter values themselves. The datapath of
-the histogram model issues up to four reads on consecutive edges at the
-start of every frame, and the history and readout ports leave the last two
-edges of every frame idle. Its read-modify-write writes four edges after
-its read, so a pipeline with another schedule, for example one that merges a
-frame's entries per bin and writes three edges after the read, needs its own
-run of the model. The collision window of one core cycle is our
-assumption for mixed-clock EBR ports and is not taken from a data sheet.
+These rules were checked in a Murphi model of each RAM kind, and each rule
+was removed once to see the model fail (Murphi models in
+``doc/testbench.rst``).
 
 
 Register bus
@@ -3327,8 +3282,8 @@ then only held (the client IP and port, session and sequence, the command's
 address and data, the saved sequence and session that the lookup finds, and
 the master's copy of the command) take the vote back while they hold, so an
 upset copy heals in the next cycle. Holding by the flip-flop enable instead
-would save the load multiplexer, but the fault injection then found upset
-copies still different at the end of a request. The engine shifts each field into its own voted register as
+would save the load multiplexer, but an upset copy would then stay different
+until the end of the request. The engine shifts each field into its own voted register as
 its bytes are taken, feeds its running header code from its voted byte
 register and compares it with the stored header code before the client
 lookup. A record that fails is dropped without a reply and the FIFO
@@ -3428,95 +3383,10 @@ Paths between the clocks are not timed by nextpnr, and every one of them goes
 through a two-flop synchronizer of a Gray pointer, an alive level, a
 quasi-static address or a toggle.
 
-Model
-~~~~~
+The request protocol and the request FIFO's sweep were checked in Murphi
+models, with every rule above removed once to see it fail (Murphi models in
+``doc/testbench.rst``).
 
-The message-level behaviour was checked in Murphi (``formal/murphi/regproto.m``,
-run by ``make -f formal/murphi/model.mk model``). Two hosts talk to the board
-over a channel that holds up to three packets and can lose, duplicate and
-reorder them. Each host runs two programs, each with its own session. The
-first only writes its value to the register, as the configuration script
-does, and the second writes and reads back. The board keeps two saved
-replies, the register domain can go through one reset, and the Ethernet
-domain through one reset that abandons the request in hand, before or after
-its access. A new program may start while requests of its predecessor are
-still in the channel. A slot's hold time runs out only when no copy of its
-request can arrive any more, which is what the hold time stands for. A third
-configuration has three hosts with one program each and two slots.
-
-The model checks that no request is executed twice or out of order, that a
-write confirmed to its host was applied exactly once, that a write answered
-with status 1 was never applied, that a read returns the host's own value
-when no other write or reset came between, and that a reply a host cannot
-expect in its state never arrives. Deadlock is checked as a state with no
-enabled rule, and a liveness property requires that every state can still
-reach the end of all programs.
-
-Three configurations are run: a two-packet channel, a three-packet channel
-without the Ethernet reset, and three hosts with two slots. All three find
-no error (``runs/murphi.md``). A three-packet channel with the Ethernet
-reset did not finish, so that configuration is not run.
-
-Each rule above was needed, and ``make -f formal/murphi/model.mk
-model-mutants`` removes one at a time and requires the model to fail.
-
-=====================================  ====================================  =======================
-Rule removed                           Error found                           Test case
-=====================================  ====================================  =======================
-session in the match                   write confirmed but not applied once  murphi_restarted_script
-stale rule                             request executed twice                murphi_stale_duplicate
-one slot per client                    request executed twice                murphi_two_clients
-closed previous session                request executed twice                murphi_stale_session
-saved replies kept through a reset     request executed twice                tx-interrupted
-interrupted repeat                     request executed twice                tx-interrupted
-hold time before eviction              request executed twice                fifth-host
-=====================================  ====================================  =======================
-
-The one-slot row also turns the hold time off, because with the hold time
-the second host is answered busy instead. The model leaves out several
-things. Every request carries one operation, because operations of one
-request are executed in order by a single engine and cannot interleave with
-another request. Malformed packets are the same as lost ones at this level.
-FIFO depths, sequence wrap, the aborted and timeout statuses, a packet held
-across two restarts (which needs three programs) and the refused and busy
-statuses of more than one request are not modelled.
-
-The request FIFO's sweep has a model of its own (``formal/murphi/request_fifo.m``).
-The writer takes the word at its pointer and its data reaches the array a
-step later, it commits or drops its frame, the reader reads and releases
-committed words, any word can take an upset, and the sweep checks the
-window for a word, reads it a step later and writes it back later still if
-it held an upset. Between the check and the read the writer makes at most
-one move, as it does in the cycle between them. A separate rule lets the
-sweep read in the same step as the writer takes a word, because the dirty
-flag does not see a write in the cycle of the read. Word values are single
-bits that the writer always changes, so an old value put back is always
-seen. The invariant is that every live word holds what the writer stored.
-Three words is the smallest FIFO in which a word other than the two
-skipped ones lies outside the live window, so the race of review row C4
-needs it. With two words only the skip rule matters.
-
-The model is run with three and with four words, and both find no error
-(``runs/murphi.md``). The sweep in the RTL takes the window
-offsets a cycle before its check, with the reader's head of that cycle,
-which can only lie behind. That skips at least the words the model skips.
-
-=======================  ===========================================  ===================
-Rule removed             Error found                                  Test case
-=======================  ===========================================  ===================
-drop after a write       live word overwritten by a sweep write-back  sweep-race
-skip the write pointer   live word overwritten by a sweep write-back  sweep-pointer
-skip the word after it   live word overwritten by a sweep write-back  sweep-pointer-next
-=======================  ===========================================  ===================
-
-The trace without the drop rule is that race on three words: an upset
-in word 2, the sweep checks word 2 with the writer at word 0, the writer
-takes word 0, the sweep reads word 2 while the writer takes word 1, the
-writer then takes word 2 and its byte lands, and the sweep's write-back
-puts the old byte over it. The model leaves out the ECC itself (an upset
-is always corrected), the reader's four-cycle read, the commit's kind byte
-and the writer's reset, and it has no time, so the 256-cycle pace of the
-sweep plays no part.
 
 Input history and readout
 -------------------------
@@ -3828,10 +3698,8 @@ Readout bandwidth
 A five-frame event is 142 blocks, 11.4 us on the link. At 30 kHz that is
 4.26 million of the 12.5 million blocks a second, 34 % of the link (221 of
 650 Mb/s), and the link saturates near 87 kHz. A queue model of the buffer
-(``tb/unit/readout/buffer_occupancy.py``: Poisson accepts at 30 kHz, eight
-frames until a copy is done, 143 frames on the link per event) ran 3 million
-accepts with at most 8 of the 16 slots in use and none skipped. At 80 kHz
-the same model skips about 0.6 % of the accepts.
+shows that 16 event slots are enough at 30 kHz (Input history and readout in
+``doc/testbench.rst``).
 
 Scrubbing
 ~~~~~~~~~
@@ -3891,28 +3759,9 @@ inside the 10 ms limit of the specification. While frames come, the whole
 history is also rewritten every 41 us, so the history sweep matters mostly
 when they stop.
 
-The history model of the scrubber document (``formal/murphi/scrubber.m``,
-``KIND=3``) differs from this sweep in three ways.
-
-* The model's corrected read takes three cycles, so its write-back can come
-  four cycles after its read. Here the earliest write-back reaches the
-  banks eight cycles after the read in the buffer and nine in the history,
-  which is the model with ``LATENCY=7`` and ``LATENCY=8``.
-* The model leaves the last two edges of every frame idle on both ports.
-  Here the owners of the history have no idle phase, and the sweep instead
-  waits for a cycle in which its bank has no owner traffic at all. In the
-  buffer the sender's reads land on steps 0 to 3 and the sweep's commands
-  only on steps 4 to 9.
-* The model blocks a write-back only on a readout read of the same word or
-  a datapath write. Here any owner read or write of the bank blocks it.
-
-The last two make the sweep stricter than the model. For the first we ran
-the model at both latencies (``bash formal/murphi/check.sh
-formal/murphi/scrubber.m OUT NAME pass KIND=3 LATENCY=8``, and the same with
-7). Both find no error (``runs/murphi.md``). With ``LATENCY=8`` the
-three history rules were removed once each (``KILL_ON_DATAPATH=0``,
-``SKIP_WRITTEN=0``, ``AVOID_READOUT=0``), and the model reports each with
-the same message as at ``LATENCY=3``.
+The sweep was checked against the history model of the scrubber, which
+waits less and blocks less than this sweep (Murphi models in
+``doc/testbench.rst``).
 
 ECC observations leave as two ``ecc_event_t`` streams, ``ecc_events[0]`` for
 the history and ``ecc_events[1]`` for the buffer, with at most one event per
@@ -4168,8 +4017,7 @@ least 1.3 us, which 40 cycles (1.28 us) would miss.
    data hold           2.512 us        3.45 max    0.672 us        0.9 max
    ==================  ==============  ==========  ==============  ==========
 
-The low, high and period figures were measured by the slave model. The high
-time is two quarters plus the three cycles of the input synchronizer, and SCL
+The high time is two quarters plus the three cycles of the input synchronizer, and SCL
 rise time on the board adds to the period, so both modes stay below their
 nominal rates (99 kHz and 365 kHz with ideal edges).
 
@@ -4223,7 +4071,7 @@ high, meaning no PHY answered (the data is then 0xFFFF).
 
 The idle bit is there because a PHY may keep driving the last data bit for up
 to 300 ns after MDC rises, while the next preamble would start only 208 ns
-later. The testbench found this contention before the idle bit was added.
+later.
 
 PHY reset and LEDs
 ~~~~~~~~~~~~~~~~~~
@@ -4314,9 +4162,8 @@ Limitations
 ~~~~~~~~~~~
 
 The I2C master is the only master on its bus and does no arbitration. The
-MISO budget rests on assumed delays that nextpnr cannot check. The I2C and
-MDIO rise times and the PHY clock-to-output are modelled as ideal edges and
-a fixed 290 ns delay.
+MISO budget rests on assumed delays that nextpnr cannot check (I/O timing
+budgets, SPI flash).
 
 
 Reference model

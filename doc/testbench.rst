@@ -47,6 +47,12 @@ USRMCLK           Exposes the CCLK level for a board model.
 ================  ==============================================================================
 
 MULT18X18D and ALU54B have no model here. Yosys models the other cells the top level uses.
+
+Every testbench derives its SCLK through the CLKDIVF model and releases that divider as the clock
+tree does. A testbench that raises SCLK in the same simulation step as the edge clock makes the
+receiver's ``sclk_left`` flops take the IDDRX2F word one cycle later, so the timing strobe and
+every decision come 4 bits late against ``TX_TARGET_BITS`` (specification, Transmitters and the
+latency).
 On these models the first divider release after power-up needs one retry of the phase check,
 and the later releases pass at once.
 
@@ -375,6 +381,12 @@ The last three come from the scrubber model's counterexamples
 is the same module as the history's. The ``rate`` test measures the share
 of frames that carry a block and requires that no accept is skipped.
 
+The buffer's 16 event slots were sized with a queue model,
+``tb/unit/readout/buffer_occupancy.py`` (Poisson accepts at 30 kHz, eight
+frames until a copy is done, 143 frames on the link per event). It ran 3
+million accepts with at most 8 of the 16 slots in use and none skipped. At
+80 kHz the same model skips about 0.6 % of the accepts.
+
 The ``mutants`` target plants nine faults listed in
 ``tb/unit/readout/mutants.txt`` (an age limit one off, 8-bit frame numbers,
 a copy that ignores the decision part, a buffer of 17 slots, four sweep
@@ -409,6 +421,13 @@ and drive ``periph_top`` through behavioural ``BB`` and ``USRMCLK`` models.
    tb_leds  LEDs in reset, each status input, heartbeat timing, PHY reset pin, all
             buses released at rest
    =======  ==========================================================================
+
+The SCL low, high and period figures in the I2C timing table of the
+specification were measured by the slave model of ``tb_i2c``. The I2C and
+MDIO rise times are modelled as ideal edges, and the PHY model drives MDIO
+a fixed 290 ns after MDC rises. ``tb_mdio`` found the contention between a
+PHY still driving the last data bit and the next preamble before the master
+sent its idle bit.
 
 ``make -C tb/unit/periph mutants`` plants each fault of ``mutants.txt`` in a
 copy of the RTL and fails unless the named test catches it.
@@ -448,6 +467,176 @@ SECDED on every single-bit error of every data word and on all 153 double
 errors of every seventh data word, refusal of damaged table files, and the DPI
 bit layout. ``build/model/ztrig_tests DIR NAME`` runs the single test ``NAME``
 on the tables in ``DIR``.
+
+Murphi models
+-------------
+
+The scrubber rules, the register protocol and the request FIFO's sweep are checked in Murphi
+under ``formal/murphi/``. ``make -f formal/murphi/model.mk model`` runs every configuration and
+``model-mutants`` removes one rule at a time and requires the model to fail. State counts,
+times and results are in ``runs/murphi.md``.
+
+Scrubber model
+~~~~~~~~~~~~~~
+
+The scrubber was checked in Murphi (``formal/murphi/scrubber.m``) one core
+clock edge per step, once for each RAM kind, with two addresses, one data
+bit and a flag for a flipped bit. Upsets can hit any word that has none. The
+model has the full pipeline, the host port with its one-cycle gap between
+accesses, the datapath port, and the stalls and bypasses of the specification (Scrubber), and nothing else. It checks that
+
+* every word always holds the value of its last write, so no write or count
+  is lost or applied twice, and every read sees that value,
+* a repair is counted only while its word still holds the error,
+* no port B write meets the port A read of a table, and no read meets a
+  write of the same word in the other kinds,
+* neither the scrubber nor the host waits more than twelve edges, and every
+  state can still reach one in which no word holds an error.
+
+The model is run once for each RAM kind (``make -f formal/murphi/model.mk
+model``), and all three find no error. Their state counts and times are in
+``runs/murphi.md``.
+
+Each rule was removed once (``make -f formal/murphi/model.mk model-mutants``)
+and the model then fails.
+
+=================================  =========================================  =====================================
+Rule removed                       Error found                                Test case
+=================================  =========================================  =====================================
+table write window                 port B write beside the port A read        murphi_table_write_window
+kill on host write                 repair counted for a word without error    murphi_table_host_write_race
+histogram sweep kill               sweep write-back would lose a count        murphi_histogram_sweep_race
+read-modify-write bypass           histogram count lost                       murphi_histogram_back_to_back
+host read hold-back                host read met a port A write               murphi_histogram_host_read
+host read yields to write-back     scrubber starved                           murphi_histogram_host_starves_sweep
+history kill on write              repair counted for a word without error    murphi_history_write_race
+skip the word being written        sweep read met a write of the same word    murphi_history_sweep_skip
+write-back avoids the readout      write-back met a readout read              murphi_history_readout_clash
+=================================  =========================================  =====================================
+
+The model leaves out uncorrectable words, which are never written back and
+so cannot corrupt data, and the counter values themselves. The datapath of
+the histogram model issues up to four reads on consecutive edges at the
+start of every frame, and the history and readout ports leave the last two
+edges of every frame idle. Its read-modify-write writes four edges after
+its read, so a pipeline with another schedule, for example one that merges a
+frame's entries per bin and writes three edges after the read, needs its own
+run of the model.
+
+The history and readout sweep of the readout unit differs from the history model
+(``KIND=3``) in three ways.
+
+* The model's corrected read takes three cycles, so its write-back can come
+  four cycles after its read. Here the earliest write-back reaches the
+  banks eight cycles after the read in the buffer and nine in the history,
+  which is the model with ``LATENCY=7`` and ``LATENCY=8``.
+* The model leaves the last two edges of every frame idle on both ports.
+  Here the owners of the history have no idle phase, and the sweep instead
+  waits for a cycle in which its bank has no owner traffic at all. In the
+  buffer the sender's reads land on steps 0 to 3 and the sweep's commands
+  only on steps 4 to 9.
+* The model blocks a write-back only on a readout read of the same word or
+  a datapath write. Here any owner read or write of the bank blocks it.
+
+The last two make the sweep stricter than the model. For the first we ran
+the model at both latencies (``bash formal/murphi/check.sh
+formal/murphi/scrubber.m OUT NAME pass KIND=3 LATENCY=8``, and the same with
+7). Both find no error (``runs/murphi.md``). With ``LATENCY=8`` the
+three history rules were removed once each (``KILL_ON_DATAPATH=0``,
+``SKIP_WRITTEN=0``, ``AVOID_READOUT=0``), and the model reports each with
+the same message as at ``LATENCY=3``.
+
+Register protocol model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The message-level behaviour was checked in Murphi (``formal/murphi/regproto.m``,
+run by ``make -f formal/murphi/model.mk model``). Two hosts talk to the board
+over a channel that holds up to three packets and can lose, duplicate and
+reorder them. Each host runs two programs, each with its own session. The
+first only writes its value to the register, as the configuration script
+does, and the second writes and reads back. The board keeps two saved
+replies, the register domain can go through one reset, and the Ethernet
+domain through one reset that abandons the request in hand, before or after
+its access. A new program may start while requests of its predecessor are
+still in the channel. A slot's hold time runs out only when no copy of its
+request can arrive any more, which is what the hold time stands for. A third
+configuration has three hosts with one program each and two slots.
+
+The model checks that no request is executed twice or out of order, that a
+write confirmed to its host was applied exactly once, that a write answered
+with status 1 was never applied, that a read returns the host's own value
+when no other write or reset came between, and that a reply a host cannot
+expect in its state never arrives. Deadlock is checked as a state with no
+enabled rule, and a liveness property requires that every state can still
+reach the end of all programs.
+
+Three configurations are run: a two-packet channel, a three-packet channel
+without the Ethernet reset, and three hosts with two slots. All three find
+no error (``runs/murphi.md``). A three-packet channel with the Ethernet
+reset did not finish, so that configuration is not run.
+
+Each rule of the specification's Repeats was needed, and ``make -f formal/murphi/model.mk
+model-mutants`` removes one at a time and requires the model to fail.
+
+=====================================  ====================================  =======================
+Rule removed                           Error found                           Test case
+=====================================  ====================================  =======================
+session in the match                   write confirmed but not applied once  murphi_restarted_script
+stale rule                             request executed twice                murphi_stale_duplicate
+one slot per client                    request executed twice                murphi_two_clients
+closed previous session                request executed twice                murphi_stale_session
+saved replies kept through a reset     request executed twice                tx-interrupted
+interrupted repeat                     request executed twice                tx-interrupted
+hold time before eviction              request executed twice                fifth-host
+=====================================  ====================================  =======================
+
+The one-slot row also turns the hold time off, because with the hold time
+the second host is answered busy instead. The model leaves out several
+things. Every request carries one operation, because operations of one
+request are executed in order by a single engine and cannot interleave with
+another request. Malformed packets are the same as lost ones at this level.
+FIFO depths, sequence wrap, the aborted and timeout statuses, a packet held
+across two restarts (which needs three programs) and the refused and busy
+statuses of more than one request are not modelled.
+
+Request FIFO sweep model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request FIFO's sweep has a model of its own (``formal/murphi/request_fifo.m``).
+The writer takes the word at its pointer and its data reaches the array a
+step later, it commits or drops its frame, the reader reads and releases
+committed words, any word can take an upset, and the sweep checks the
+window for a word, reads it a step later and writes it back later still if
+it held an upset. Between the check and the read the writer makes at most
+one move, as it does in the cycle between them. A separate rule lets the
+sweep read in the same step as the writer takes a word, because the dirty
+flag does not see a write in the cycle of the read. Word values are single
+bits that the writer always changes, so an old value put back is always
+seen. The invariant is that every live word holds what the writer stored.
+Three words is the smallest FIFO in which a word other than the two
+skipped ones lies outside the live window, so the race of row C4 in ``doc/design_review.rst`` needs it. With two words only the skip rule matters.
+
+The model is run with three and with four words, and both find no error
+(``runs/murphi.md``). The sweep in the RTL takes the window
+offsets a cycle before its check, with the reader's head of that cycle,
+which can only lie behind. That skips at least the words the model skips.
+
+=======================  ===========================================  ===================
+Rule removed             Error found                                  Test case
+=======================  ===========================================  ===================
+drop after a write       live word overwritten by a sweep write-back  sweep-race
+skip the write pointer   live word overwritten by a sweep write-back  sweep-pointer
+skip the word after it   live word overwritten by a sweep write-back  sweep-pointer-next
+=======================  ===========================================  ===================
+
+The trace without the drop rule is that race on three words: an upset
+in word 2, the sweep checks word 2 with the writer at word 0, the writer
+takes word 0, the sweep reads word 2 while the writer takes word 1, the
+writer then takes word 2 and its byte lands, and the sweep's write-back
+puts the old byte over it. The model leaves out the ECC itself (an upset
+is always corrected), the reader's four-cycle read, the commit's kind byte
+and the writer's reset, and it has no time, so the 256-cycle pace of the
+sweep plays no part.
 
 Top-level testbench
 -------------------

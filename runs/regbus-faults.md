@@ -36,6 +36,14 @@ faults: targets 0 to 275, 7307 bits, 7419 trials, 7250 as without the upset, 160
 
 An upset in the transmitter's state could leave it idle without `send_done`, and the engine waited for ever, so the engine's wait is now bounded (4,095 cycles). A stray write-back of the single reply RAM sweep spoiled a saved reply for good, so the sweep's state is now triplicated. The other seven were parser upsets that turned a good request into a malformed reply with nothing done; the host can tell, so the check now counts a stale, malformed or busy reply with no write made as caught. Both fixes are in 3c2a7ca.
 
+## Held fields
+
+This finding used to be told in the specification. With the held fields of the engine (the
+client address and port, session, sequence, the command's address and data) kept by the
+flip-flop enable of their copies, the fault injection found upset copies still different at the
+end of a request. The fields now take the vote back while they hold, at the cost of a load
+multiplexer a bit.
+
 ## Checks seen to fail
 
 Each protection rule was removed in a copy of the tree and the unit testbench run on it (`build/mutants/run.sh`, not kept).

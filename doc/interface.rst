@@ -14,9 +14,7 @@ right side (bank 3), and every single-ended pin on a 3.3 V bank at the top
 (banks 0 and 1) or the configuration bank (8). An LVDS port is one port of
 the top level constrained on its true ball, and the complement ball is
 implied. LVDS inputs use the on-chip 100 ohm termination. The outputs sit on
-A/B pairs, which drive true LVDS. The balls come from ``tools/pinplan.py``,
-and ``tools/check_pins.py`` checks the LPF against the device database and
-the synthesized top level.
+A/B pairs, which drive true LVDS.
 
 .. pin table begin, written by tools/pin_table.py from doc/pins.csv
 
@@ -93,9 +91,23 @@ flash_miso      V2    8     3.3 V  -     LVCMOS33  in     ctrl_clk
 Stereo link ``l`` pair ``k`` is ``stereo_rx[3l+k]``, and superlayer ``j`` is
 served by links ``2j`` and ``2j+1``, so superlayers 0 and 1 arrive on the
 left and 2 and 3 on the right. Axial link ``a`` pair ``k`` is
-``axial_rx[2a+k]``. The balls A19, T17 and U16 are kept free for a second
-reference pair on the LRC PLL input and for the URC PLL input, should the
-clock network ever need them. Bank 2 is unused.
+``axial_rx[2a+k]``. The banks are powered as follows.
+
+====  =====  =================================================================
+Bank  VCCIO  Contents
+====  =====  =================================================================
+0     3.3 V  ``osc_clk``, LEDs, I2C
+1     3.3 V  RGMII, MDIO, PHY reset
+2     2.5 V  spare
+3     2.5 V  stereo links 4 to 7
+6     2.5 V  stereo links 0 to 3
+7     2.5 V  ``ref_clk``, timing link, axial links, decision and readout pairs
+8     3.3 V  configuration flash
+====  =====  =================================================================
+
+The balls A19, T17 and U16 are kept free for clock fallbacks, and the
+placement rules behind the table are given in the specification (Pins and
+banks).
 
 The flash clock has no ball of its own: it leaves on the configuration clock
 pin through ``USRMCLK``. ``eth_reset_n`` follows the ``PHY_RESET`` register
@@ -225,10 +237,19 @@ Address    Name                  Width  Access  Reset        Domain      Content
 =========  ====================  =====  ======  ===========  ==========  =================================================
 
 Each link ``l`` (0 to 12, numbered as in ``link_unusable``) has 16 words at
-``0x0100 + 16 l``: ``LINK_STATUS`` (offset 0, locked, masked and arrival
-phase), ``STORED_PHASE`` (1), ``LINK_ERRORS`` (2, 8-bit saturating header
-and CRC error counts) and ``PAIR_ALIGNMENT`` (4 + k, chosen tap and bit
-offset of pair ``k``). The ECC units are 0 phi prediction, 1 crossbar
+``0x0100 + 16 l``:
+
+=======  ===============  ======  ===================================================
+Offset   Name             Access  Contents
+=======  ===============  ======  ===================================================
+0        LINK_STATUS      RO      [0] locked, [1] masked, [13:8] arrival phase in bits
+1        STORED_PHASE     RO      [5:0] arrival phase stored by the receivers
+2        LINK_ERRORS      RO      [7:0] header errors, [23:16] CRC errors, saturating
+4+k      PAIR_ALIGNMENT   RO      pair k: [6:0] chosen DELAYF tap, [13:8] bit offset
+=======  ===============  ======  ===================================================
+
+Stereo links have pairs 0 to 2, axial links 0 and 1, the timing link pair 0.
+Words of pairs a link does not have read as zero. The ECC units are 0 phi prediction, 1 crossbar
 windows, 2 fit tables, 3 deskew, 4 monitoring histograms, 5 readout buffer,
 6 input history and 7 register bus, counted in ``ECC_COUNT_0`` to
 ``ECC_COUNT_7`` at 0x0048 to 0x004F.
@@ -256,9 +277,17 @@ Histogram increment and host read of the bin    The host read is held back one c
                                                 write of that bin can fall on it, so it returns the count
                                                 before or after the increment, never a mixture (scrubber
                                                 model, histograms).
+Histogram read and a pending sweep write-back   The host read waits for the write-back.
+of the same bin
+Two words of one table entry                    A phi entry (value and slope) is written by two host
+                                                accesses, so frames between them use an old and a new
+                                                word together.
 Register write and hardware counter update in   Both take effect: a clear by the host and a count in the
 the same cycle                                  same cycle leave the counter at the value of that count.
                                                 The order of a write and a count is otherwise free.
+ECC clear and a new failure in the same cycle   ``ECC_LAST`` takes the new failure, and the alarm stays
+                                                set when the failure is uncorrectable.
+Histogram clear written during a clear          Ignored.
 Accept when the readout buffer is full          The accept is not stored, the skipped count goes up by
                                                 one, and the next event sent carries the skipped flag.
 Request to a domain in reset                    Answered with the in-reset status, not executed.

@@ -28,10 +28,13 @@ cable and connector jitter and ISI *(assumed)*  -300
 IDDRX2F setup plus hold window *(assumed)*      -300
 eye at the capture register                     1200
 half eye on each side of a centred tap          600
-tap step at ``tap_step`` 1 (one tap)            -25
+tap step at ``tap_step`` 1 *(assumed tap)*      -25
 drift after training, each way *(assumed)*      -250
 margin on each side                             325
 ==============================================  =========
+
+DELAYF range
+~~~~~~~~~~~~
 
 The DELAYF has 128 taps of 25 ps *(assumed)*, 3.2 ns in all. That is more
 than 1.5 bit periods, so every sweep crosses at least one edge and sees one
@@ -44,9 +47,10 @@ slower tap shortens the range below one eye plus one edge at 20 ps a tap
 
 Drift after training (temperature and supply moving the sender, cable and
 DELAYF) is not tracked. A pair whose eye drifts by more than the margin
-gives bit errors, and once 8 of 16 frames are bad its link is masked and
-retrained alone. The top-level scenario ``drift`` moves the sender by 350
-to 500 ps and must see no loss.
+gives bit errors, and when its link loses lock (specification, Receiving and
+training) the link is masked and retrained alone. The top-level scenario
+``drift`` moves the sender by 350 to 500 ps and must see no loss
+(``doc/testbench.rst``, Scenarios).
 
 Pairs of one link may arrive up to 16 bits apart, and links up to three
 frames apart. Both are taken up in the fabric, by each pair's block offset
@@ -127,6 +131,8 @@ The flash clock is the configuration MCLK, reached through USRMCLK, and
 MISO is sampled in the ``ctrl_clk`` cycle that raises SCK, a full half
 period after the falling edge that launched it.
 
+The SCK half period is ``spi_divider + 1`` cycles of 16 ns.
+
 ======================================================  ========
 Item                                                    ns
 ======================================================  ========
@@ -136,14 +142,16 @@ board and input path to the capture flop *(assumed)*    5
 total                                                   21
 half period at divider 0                                16
 half period at divider 1                                32
+half period at divider 2 (reset value, 10.4 MHz SCK)    48
 ======================================================  ========
 
 nextpnr does not time the USRMCLK path, so the divider must be 1 or more
-(15.6 MHz SCK or slower), and ``spi_divider`` resets to 1. Divider 0 works
-in simulation only because the testbench wires are ideal. MOSI changes when
-SCK falls, half a period before the flash samples it, and chip select has a
-16-cycle (256 ns) gap on both sides, which covers the 50 to 100 ns setup
-and deselect times of common NOR flashes.
+(15.6 MHz SCK or slower). ``SPI_DIVIDER`` resets to 2, which leaves 27 ns
+over the total. Divider 0 works in simulation only because the testbench
+wires are ideal. MOSI changes when SCK falls, half a period before the flash
+samples it, and chip select has a 16-cycle (256 ns) gap on both sides,
+which covers the setup and deselect times of common NOR flashes, 50 to
+100 ns *(assumed)*.
 
 I2C
 ---
@@ -162,7 +170,7 @@ MDIO
 
 MDC is ``ctrl_clk`` / 26 (2.404 MHz), and MDIO changes when MDC falls, so
 the PHY sees 208 ns of setup and hold. On a read the PHY may drive up to
-300 ns after MDC rises, and the master samples at the next rising edge, 416
+300 ns after MDC rises (IEEE 802.3 clause 22), and the master samples at the next rising edge, 416
 ns later, less about 50 ns for its three-flop synchronizer. That leaves
 about 60 ns for the pad and board delays, which a board trace of a few
 centimetres does not approach.

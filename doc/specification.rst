@@ -556,9 +556,7 @@ read three rows of four words from two EBRs per stereo link to meet the
 latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
 The pass time of every sweep is derived in the section named, and every one
-is inside the requirements' 10 ms. A correctable error is counted once, when
-it is repaired, and an uncorrectable word is counted on
-every pass until it is rewritten. The counters are kept per unit: phi
+is inside the requirements' 10 ms. Errors are counted as Scrubber (Counting) gives. The counters are kept per unit: phi
 prediction, crossbar windows, fit tables, deskew, monitoring histograms,
 readout buffer, input history and register bus, with the last failing RAM
 and address.
@@ -955,6 +953,9 @@ controls                    divided clock                                period)
 gearing resets              released within a divided clock cycle        8 ns                        4.80 ns
 ==========================  ===========================================  ==========================  ================
 
+The right divider release has since failed its bound once, on run 19a of netlist 13 (8.43 ns,
+``runs/full-size.md``), and passed on the other routed runs.
+
 ``flow/crossings.py`` finds every flip-flop whose data, enable or reset cone starts in another
 clock domain. The cone's delay is its routed delays plus 0.45 ns a LUT level and 0.40 ns clock to
 output, and the rule is taken from its structure:
@@ -1045,8 +1046,9 @@ Pins and banks
 
 ``tools/pinplan.py`` writes ``constraints/ztrig.lpf`` and ``doc/pins.csv`` from the Trellis
 ``iodb.json`` (``make pins``), so no ball is typed by hand. ``doc/pins.csv`` holds the ball, bank,
-VCCIO, pair, standard, direction and clock of every port, and ``tools/pin_table.py`` copies it into
-the pin table of ``doc/interface.rst`` (``--check`` compares the two). The LPF carries the ball,
+pair, side, standard and direction of every port, and ``tools/pin_table.py`` copies it into the pin
+table of ``doc/interface.rst``, adding the bank voltage and the clock that times each port
+(``--check`` compares the two). The LPF carries the ball,
 IO_TYPE and termination of every port and the frequency of the three input clocks. The groups are
 placed by these rules:
 
@@ -1064,23 +1066,13 @@ placed by these rules:
 
 That uses 14 of the 16 pairs of bank 7, 12 of 16 in bank 6 and 12 of 16 in bank 3, which is 26
 of 32 pairs on the left and 12 of 33 on the right. Bank 2 is free. LVDS inputs get the on-chip
-100 ohm termination (``DIFFRESISTOR=100``). Three balls are kept free for the fallbacks of the
+termination (``DIFFRESISTOR=100`` in the LPF). Three balls are kept free for the fallbacks of the
 clocking trial. They are the LRC PLL input pair (U16/T17) for a second reference pair and the URC PLL
 input A19. A local PLL at URC could not feed the left transmit bridge, though, so for the
 oscillator the LLC PLL input pair (P3/P4, a spare pair in bank 6) is the better fallback, with a
 2.5 V oscillator.
 
-====  =====  =================================================================
-Bank  VCCIO  Contents
-====  =====  =================================================================
-0     3.3 V  ``osc_clk``, LEDs, I2C
-1     3.3 V  RGMII, MDIO, PHY reset
-2     2.5 V  spare
-3     2.5 V  stereo links 4 to 7
-6     2.5 V  stereo links 0 to 3
-7     2.5 V  ``ref_clk``, timing link, axial links, decision and readout pairs
-8     3.3 V  configuration flash
-====  =====  =================================================================
+The bank voltages are listed with the pin table in ``doc/interface.rst`` (Pins).
 
 ``tools/check_pins.py`` checks an LPF against ``iodb.json`` and the ports of a synthesized top
 (yosys JSON) without sharing code with the generator. It fails on a port without a ball or
@@ -1097,7 +1089,9 @@ Floorplan
 The netlist fills three quarters of the logic cells, and rectangles at that fill would need the
 whole die, so only what has a fixed place is constrained. The receivers of each side and the
 transmitters sit beside their pins, and the datapath sits on the multiplier and EBR rows it needs.
-Everything else, and any later addition, is placed freely. ``flow/floorplan.py`` finds the members
+Everything else, and any later addition, is placed freely. The regions are off by default
+(``FLOORPLAN=0`` in ``flow/flow.mk``), because the static placer never legalised them on the whole
+image (``runs/full-size.md``, runs 10a to 10q and 11e to 11h). ``FLOORPLAN=1`` turns them on. ``flow/floorplan.py`` finds the members
 of each region from the hierarchy names of the netlist it is given (``u_receivers.g_link[k]``,
 the ``left_*`` and ``right_*`` children of ``u_receivers``, ``u_transmitters``, ``u_datapath``),
 tells the sides apart by the pins each member reaches, and grows every region from the cell
@@ -1164,9 +1158,10 @@ a bitstream only when nextpnr and every check passed, and otherwise fails with t
 the run's folder. ``flow/recheck.sh`` repeats the checks after routing on a routed design written
 earlier, for example with a limit lowered to see a check fail.
 
-The release is ``make full``. It synthesizes, places the floorplan alone once (``floorplan``),
-runs the committed seed and the three after it side by side (``RELEASE_SEEDS``), each taking its
-copy regions from the floorplan's placement, and writes a table of all four
+The release is ``make full``. It synthesizes, places the design once without copy regions
+(``floorplan``, with the floorplan regions only when ``FLOORPLAN=1``), runs the committed seed and
+the three after it side by side (``RELEASE_SEEDS``), each taking its copy boxes from that
+placement, and writes a table of all four
 (``flow/seeds_report.py``). It fails when any seed fails timing or a check, or has no bitstream,
 but only after all four are reported. ``make pnr SEED=n`` runs one seed, and ``COPY_REGIONS=0``
 leaves the copy regions out. ``flow/ooc.sh`` times one unit out of context at 167 MHz. Every step
@@ -2305,24 +2300,10 @@ receivers (30). This section adds what the map leaves out.
 in bit 5 and the five domain reset states (as used for ``error``) in bits 8
 to 12.
 
-Each link ``l`` (0 to 12, numbered as in ``link_unusable``) has 16 words at
-``0x0100 + 16 l``:
-
-=======  ===============  ======  ===================================================
-Offset   Name             Access  Contents
-=======  ===============  ======  ===================================================
-0        LINK_STATUS      RO      [0] locked, [1] masked, [13:8] arrival phase in bits
-1        STORED_PHASE     RO      [5:0] arrival phase stored by the receivers
-2        LINK_ERRORS      RO      [7:0] header errors, [23:16] CRC errors, saturating
-4+k      PAIR_ALIGNMENT   RO      pair k: [6:0] chosen DELAYF tap, [13:8] bit offset
-=======  ===============  ======  ===================================================
-
-The receivers keep the stored phases themselves (triplicated) and take a new
-set when ``LINK_CONTROL[1]`` is written, so the register file only shows them.
-Stereo links have pairs 0 to 2, axial links 0 and 1, the timing link pair 0.
-Words of pairs a link does not have read as zero. On the inputs the pairs are
-numbered globally: stereo link ``l`` pair ``k`` is ``3 l + k``, axial link
-``a`` pair ``k`` is ``24 + 2 a + k``, and the timing pair is 32.
+The 16 words of each link are laid out in the register map. The receivers
+keep the stored phases themselves (triplicated) and take a new set when
+``LINK_CONTROL[1]`` is written, so the register file only shows them. On the
+inputs the pairs are numbered globally, as in Registers and status.
 
 The header and CRC error counters are 8 bits to keep the triplicated state
 small. A locked link has no errors in normal running, so a saturated counter
@@ -2432,29 +2413,9 @@ written while it reads one is ignored.
 Concurrent requests
 ~~~~~~~~~~~~~~~~~~~
 
-======================================  =====================================================
-Requests                                Outcome
-======================================  =====================================================
-counter clear and hardware update in    the clear acts first and the update is counted, so
-the same cycle                          no event is lost (counter equals that cycle's events)
-ECC clear and a new failure in the      ECC_LAST takes the new failure, the alarm stays set
-same cycle                              when the failure is uncorrectable
-host table write and datapath read      the write is held until its RAM edge is at least one
-of the same word                        core cycle from any datapath table read, so the
-                                        datapath sees either the old or the new word
-host histogram read and an increment    the read waits for an edge where the bin is not being
-of the same bin                         written, so it returns the count before or after that
-                                        increment, never a mix of the two words
-host histogram read and a pending       the host read waits for the write-back
-sweep write-back of the same bin
-host table write and a scrubber         the host write wins and the write-back is dropped
-write-back of the same word             uncounted
-clear written during a clear            ignored
-access to a domain in reset             error, not executed
-======================================  =====================================================
-
-Note that a table entry made of two words (phi value and slope) is written by
-two host accesses, so frames between them use an old and a new word together.
+The outcome of every pair of requests that can meet on one register, table
+word or histogram bin is listed once, under Where requests meet in
+``doc/interface.rst``.
 
 Core copies and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2744,8 +2705,8 @@ register file's out-of-context run still use.
 Scrubber
 --------
 
-Every RAM word is an 18-bit Hsiao code word holding 12 data bits. Reads
-through any port are corrected on the fly, but a flipped bit stays in the
+Every RAM word is a SECDED word (SECDED words), and reads through any port
+are corrected on the fly, but a flipped bit stays in the
 array until the word is written again, and a second upset in the same word
 would make it uncorrectable. The scrubber reads every word of every RAM at
 least once in 10 ms, writes back the corrected word when it finds a single
@@ -2767,9 +2728,8 @@ History, readout    port A core_clk write, port B        sweep in idle port B cy
 Pipeline
 ~~~~~~~~
 
-A corrected read takes three cycles of the port's clock: the address
-register, the registered EBR output, then decode and correct. The scrubber
-has one word in flight. It reads the word at its sweep address, waits the
+A corrected read takes the three cycles of SECDED words, counted in the
+port's clock. The scrubber has one word in flight. It reads the word at its sweep address, waits the
 three cycles, and then either moves on (no error), writes back the corrected
 word (one error), or counts the word as uncorrectable and moves on without a
 write. A pending write-back is dropped, without a count, when something else
@@ -4045,15 +4005,10 @@ For example, the JEDEC ID is read with: select, exchange 0x9F, three
 exchanges of 0x00 (each returning one ID byte), deselect. The byte returned
 with the opcode is whatever MISO idles at (0xFF with the pull-up).
 
-MOSI changes when SCK falls and MISO is sampled in the cycle that raises SCK,
-a full half period after the falling edge that launched it. The 16-cycle gap
-(256 ns) covers the chip select setup and deselect times of common NOR flashes
-(50 ns to 100 ns) whatever the host does, and it also follows a reset or a
-watchdog deselect.
-
-The MISO budget is in ``doc/io_timing.rst``. It requires a divider of 1 or
-more (15.6 MHz SCK or slower), and the register file should reset
-``spi_divider`` to 1.
+MOSI changes when SCK falls and MISO is sampled in the cycle that raises SCK.
+The 16-cycle gap also follows a reset or a watchdog deselect, so the chip
+select times hold whatever the host does. The pin timing, the gap and the
+divider limit are budgeted in ``doc/io_timing.rst`` (SPI flash).
 
 MDIO master
 ~~~~~~~~~~~
@@ -4061,12 +4016,10 @@ MDIO master
 An operation sends a 32-bit preamble, start (01), opcode (01 write, 10 read),
 PHY address, register address, turnaround and 16 data bits, followed by one
 idle bit. MDC is ``ctrl_clk`` / 26 (2.404 MHz, 208 ns high and low), and an
-operation takes 65 MDC cycles (27 us). MDIO changes when MDC falls, so it has
-208 ns of setup and hold. On a read the master releases MDIO from the first
-turnaround bit to the end, and samples the line when MDC rises. A PHY may
-drive up to 300 ns after that edge. The three-flop input synchronizer moves
-the effective sample point about 50 ns earlier, which leaves about 60 ns for
-the pad and board delays. ``mdio_no_response`` is set when the second turnaround bit reads
+operation takes 65 MDC cycles (27 us). MDIO changes when MDC falls. On a read
+the master releases MDIO from the first turnaround bit to the end, and
+samples the line when MDC rises, through a three-flop synchronizer. The
+setup, hold and read margins are in ``doc/io_timing.rst`` (MDIO). ``mdio_no_response`` is set when the second turnaround bit reads
 high, meaning no PHY answered (the data is then 0xFFFF).
 
 The idle bit is there because a PHY may keep driving the last data bit for up

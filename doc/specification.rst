@@ -556,7 +556,8 @@ read three rows of four words from two EBRs per stereo link to meet the
 latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
 The pass time of every sweep is derived in the section named, and every one
-is inside the requirements' 10 ms. Errors are counted as Scrubber (Counting) gives. The counters are kept per unit: phi
+is inside the requirements' 10 ms. Errors are counted by the rules of
+Counting under Scrubber, and the counters are kept per unit: phi
 prediction, crossbar windows, fit tables, deskew, monitoring histograms,
 readout buffer, input history and register bus, with the last failing RAM
 and address.

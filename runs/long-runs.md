@@ -66,3 +66,9 @@ None of the 20,000 samples holds an x or z on any control output, as on 29fc265.
 only the reset and idle state with quiet data links, and the block RAM model covers only the
 readout buffer's configuration, so this says nothing about unknowns that traffic, training or a
 relock could bring out.
+
+The run was repeated on the RTL of 5256f6a, beside four nextpnr runs and two other simulations.
+The yosys elaboration and the iverilog build took 19 s together, and vvp took 703 s for the same
+1420 us.
+
+    RESULT xcheck PASS samples=20000 unknown=0

@@ -2614,9 +2614,10 @@ Not triplicated, and why
   hits, like an upset in the datapath. Their pointers are triplicated
   (``tmr_modulo_counter``) or, in the queue, reset with the transmit domain.
   The queue's write slot and its ready flag, which enable the queue words, are
-  formed again from the pointers every cycle. An upset in one of them can
-  drop or misplace one body, and at worst leaves the pointers as an upset in
-  a pointer would.
+  formed again from the pointers every cycle, and so are the two flags that
+  decode phases 7 and 8 of the readout count a cycle ahead. An upset in one of
+  them can drop or misplace one body, and at worst leaves the pointers as an
+  upset in a pointer would.
 * The repair requests and answers of the deskew unused-row check and its
   position. An upset in a request or an answer only starts an extra repair,
   which writes zero rows that are zero anyway, and one in the position

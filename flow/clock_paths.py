@@ -3,13 +3,16 @@
 # that a release from the falling edge of core_clk always lands one edge later than one from the
 # rising edge. The right phase is free, so its release only has to land within the core_clk cycle
 # that launched it (8 ns). The asynchronous set of a ring bridge (link_divider_reset) must be
-# released before the first divided clock edge reaches the bridge, so its route may not be longer
-# than the route to RST plus the divided clock's own route to the bridge. The phase detector
+# released before the first divided clock edge reaches the bridge. The set comes from the divider
+# hold, which changes at least half a core_clk period (BRIDGE_LEAD_NS) before the release flop,
+# so its route may not be longer than the route to RST plus that lead plus the divided clock's own
+# route to the bridge. The phase detector
 # samples must arrive well inside half a core_clk period. The gearing I/O logic moves data between
 # the fabric and the 250 MHz edge clock domain on the divided clock, and those routes are held to
 # one edge clock period, the gearing resets to one divided clock period. Every limit can be lowered
 # through the environment to see the check fail.
 import os
+import re
 
 RELEASE_LIMIT_NS = float(os.environ.get("RELEASE_LIMIT_NS", "4.0"))
 RIGHT_RELEASE_LIMIT_NS = float(os.environ.get("RIGHT_RELEASE_LIMIT_NS", "8.0"))
@@ -17,6 +20,7 @@ SAMPLE_LIMIT_NS = float(os.environ.get("SAMPLE_LIMIT_NS", "1.5"))
 EDGE_DATA_LIMIT_NS = float(os.environ.get("EDGE_DATA_LIMIT_NS", "4.0"))
 EDGE_RESET_LIMIT_NS = float(os.environ.get("EDGE_RESET_LIMIT_NS", "8.0"))
 BRIDGE_MARGIN_NS = float(os.environ.get("BRIDGE_MARGIN_NS", "0.0"))
+BRIDGE_LEAD_NS = 4.0
 
 GEARING_DATA_PORTS = ("TXDATA", "MOVE", "LOADN", "DIRECTION")
 GEARING_TYPES = ("IOLOGIC", "SIOLOGIC")
@@ -93,9 +97,13 @@ for name, net in nets:
         cell = str(user.cell.name)
         kind = str(user.cell.type)
         port = str(user.port)
-        if text in release_route and kind == "TRELLIS_FF" and port == "LSR":
+        bridge_side = re.search(r"(left_bridge_set|tx_bridge_set|rx_hold_s|tx_hold_s)$", text)
+        bridge_clock = port_net(user.cell, "CLK") if kind == "TRELLIS_FF" else None
+        if bridge_side and port == "LSR" and bridge_clock is not None and "sclk" in str(bridge_clock.name):
+            side = "tx" if bridge_side.group(1).startswith("tx") else "left"
+            release = [route for name, route in release_route.items() if name.endswith(f"{side}_divider_reset")]
             tree, clock = clock_route(user.cell)
-            limit = release_route[text] + tree - BRIDGE_MARGIN_NS
+            limit = (release[0] if release else 0.0) + BRIDGE_LEAD_NS + tree - BRIDGE_MARGIN_NS
             record("bridge", f"{text} ({clock})", cell, routed_delay(net, user), limit)
         elif text.endswith("_toggle") and ("_rise_sample" in cell or "_fall_sample" in cell):
             record("sample", text, cell, routed_delay(net, user), SAMPLE_LIMIT_NS)

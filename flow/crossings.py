@@ -13,6 +13,9 @@
 #                  has passed a synchronizer: two receiving periods
 #   reset          the reset pin of a flop, driven from another clock: one receiving period
 #   gray           a Gray-coded value (by name): one period of the faster clock
+#   related        between two outputs of one PLL whose rising edges coincide (core_clk and
+#                  ctrl_clk): one period of the faster clock, less RELATED_SKEW_NS for the skew
+#                  between their clock trees and the setup, which nextpnr does not report
 #
 # Anything else is a bare crossing and fails. The list is written to CROSSINGS_LIST when set.
 import os
@@ -22,6 +25,8 @@ import sys
 LUT_DELAY_NS = float(os.environ.get("CROSSING_LUT_NS", "0.45"))
 CLOCK_TO_OUT_NS = 0.40
 RING_LIMIT_NS = float(os.environ.get("RING_LIMIT_NS", "12.0"))
+RELATED_SKEW_NS = float(os.environ.get("RELATED_SKEW_NS", "1.0"))
+RELATED = {frozenset(("core_clk", "ctrl_clk"))}
 SCALE = float(os.environ.get("CROSSING_LIMIT_SCALE", "1.0"))
 # flip-flops whose names match this pattern are moved to a clock of their own, to plant crossings
 PLANTED = re.compile(os.environ["CROSSING_PLANT"]) if os.environ.get("CROSSING_PLANT") else None
@@ -203,6 +208,8 @@ for name, cell in cells.items():
             rule, limit = "qualified", 2 * receiving
         elif levels <= 1 and feeds_own_flop(name, domain):
             rule, limit = "synchronizer", receiving
+        elif frozenset((source_domain, domain)) in RELATED:
+            rule, limit = "related", min(receiving, sending) - RELATED_SKEW_NS
         else:
             rule, limit = "bare", None
         if limit is not None:

@@ -78,3 +78,70 @@ for entry in entries(ctx.cells):
 
 if boxes != 3:
     raise SystemExit(f"release_boxes: expected the left, right and transmit dividers, found {boxes}")
+
+# The phase detector's samples have a routed bound of their own (flow/clock_paths.py), which the
+# placer does not see: on one seed a sample route took 2.20 ns against 1.5 ns. The toggle and
+# sample flip-flops are bound to the free sites nearest their divider. A logic tile holds one clock and one set/reset net, so each takes
+# the first site that nextpnr accepts.
+sites = {}
+for bel in entries(ctx.getBels()):
+    if str(ctx.getBelType(bel)) in ("TRELLIS_FF", "TRELLIS_COMB"):
+        location = ctx.getBelLocation(bel)
+        sites.setdefault((location.x, location.y), {})[location.z] = bel
+
+
+# A LUT that reaches the flip-flop through DI shares its slice half, so the two are bound together
+# at neighbouring sites, the LUT below the flip-flop.
+def tied_lut(cell):
+    net = port_net(cell, "DI")
+    if net is None or net.driver.cell is None or str(net.driver.port) != "F":
+        return None
+    if str(net.driver.cell.type) != "TRELLIS_COMB":
+        return None
+    if port_net(net.driver.cell, "FCI") is not None or port_net(net.driver.cell, "FCO") is not None:
+        raise SystemExit(f"release_boxes: {cell.name} is fed by a carry chain")
+    return net.driver.cell
+
+
+def bind_near(cell, x, y):
+    lut = tied_lut(cell)
+    for tile in sorted(sites, key=lambda tile: (tile[0] - x) ** 2 + (tile[1] - y) ** 2):
+        for z, bel in sorted(sites[tile].items()):
+            if str(ctx.getBelType(bel)) != "TRELLIS_FF" or not ctx.checkBelAvail(bel):
+                continue
+            below = sites[tile].get(z - 1)
+            if lut is not None and (below is None or not ctx.checkBelAvail(below)):
+                continue
+            ctx.bindBel(bel, cell, STRENGTH_USER)
+            if lut is not None:
+                ctx.bindBel(below, lut, STRENGTH_USER)
+            if ctx.isBelLocationValid(bel, False):
+                return tile
+            ctx.unbindBel(bel)
+            if lut is not None:
+                ctx.unbindBel(below)
+    raise SystemExit(f"release_boxes: no site for {cell.name}")
+
+
+nets = entries(ctx.nets)
+bound = 0
+for entry in entries(ctx.cells):
+    divider = entry.second
+    release = port_net(divider, "RST") if str(divider.type) == "CLKDIVF" else None
+    if release is None or str(release.name).endswith("right_divider_reset"):
+        continue
+    x, y = divider_location(divider)
+    side = "tx" if str(release.name).endswith("tx_divider_reset") else "left"
+    near = []
+    for name, net in nets:
+        if str(name).endswith(f"release_dividers.{side}_toggle") and net.driver.cell is not None:
+            near.append(net.driver.cell)
+            near += [user.cell for user in entries(net.users) if "_sample" in str(user.cell.name)]
+    for cell in near:
+        if not cell.bel:
+            tile = bind_near(cell, x, y)
+            print(f"release_boxes: {cell.name} bound at X{tile[0]}/Y{tile[1]}")
+            bound += 1
+
+if bound < 6:
+    raise SystemExit(f"release_boxes: {bound} detector flip-flops bound, expected six")

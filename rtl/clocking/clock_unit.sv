@@ -36,6 +36,8 @@ module clock_unit
 
     output logic        left_divider_reset,
     output logic        tx_divider_reset,
+    output logic        left_bridge_set,
+    output logic        tx_bridge_set,
 
     output logic        reference_good,
     output logic        crossing_hold,
@@ -97,6 +99,7 @@ module clock_unit
         .left_release_falling(holds_osc[1]),
         .tx_release_falling(holds_osc[0]),
         .left_divider_reset, .right_divider_reset, .tx_divider_reset,
+        .left_bridge_set, .tx_bridge_set,
         .release_done, .left_phase_ok, .tx_phase_ok
     );
 

@@ -16,6 +16,8 @@ module divider_release #(
     output logic left_divider_reset,
     output logic right_divider_reset,
     output logic tx_divider_reset,
+    output logic left_bridge_set,
+    output logic tx_bridge_set,
     output logic release_done,
     output logic left_phase_ok,
     output logic tx_phase_ok
@@ -64,6 +66,13 @@ module divider_release #(
         .q(right_divider_reset)
     );
     assign tx_divider_reset = tx_falling_s ? tx_fall : tx_rise;
+
+    // The ring bridges take their set from the hold itself, half a core_clk cycle or more ahead of
+    // the release. A divided clock stays low while its divider is held, so a bridge released early
+    // still starts on the divider's first edge, and its route gets that half cycle of margin over
+    // the route to RST instead of having to be shorter.
+    assign left_bridge_set = rx_hold_s;
+    assign tx_bridge_set = tx_hold_s;
 
     // Phase detectors: each divided clock toggles a flop, which core_clk samples on both edges.
     // Equal samples mean the divided clock rose in the first half of the core_clk cycle.

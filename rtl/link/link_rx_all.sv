@@ -23,6 +23,7 @@ module link_rx_all
   input  logic                  core_clk,
   input  logic                  core_rst,
   input  logic                  left_divider_reset,
+  input  logic                  left_bridge_set,
   input  logic                  config_rst,
   input  logic                  ctrl_clk,
   input  logic                  ctrl_rst,
@@ -542,7 +543,7 @@ module link_rx_all
 
   link_divider_reset marker_reset (
     .clk(sclk_left),
-    .divider_reset(left_divider_reset),
+    .divider_reset(left_bridge_set),
     .rst(marker_write_rst)
   );
 

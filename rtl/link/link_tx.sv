@@ -11,6 +11,7 @@ module link_tx
   input  logic              core_clk,
   input  logic              core_rst,
   input  logic              tx_divider_reset,
+  input  logic              tx_bridge_set,
   input  logic              sclk_tx,
   input  logic              sclk_tx_rst,
   input  logic              edge_tx,
@@ -173,7 +174,7 @@ module link_tx
 
   link_divider_reset ring_reset (
     .clk(sclk_tx),
-    .divider_reset(tx_divider_reset),
+    .divider_reset(tx_bridge_set),
     .rst(ring_rst)
   );
 

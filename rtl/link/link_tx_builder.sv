@@ -161,20 +161,30 @@ module link_tx_builder
   logic [7:0] readout_content_frame;
   logic [51:0] readout_content;
 
+  // Phases 7 and 8 of the readout count are decoded a cycle ahead, which holds only because this
+  // count never loads. The voted decode into the take was the worst sclk_tx path of a full run.
+  logic at_seven;
+  logic at_eight;
+
+  always_ff @(posedge clk) begin
+    at_seven <= !rst && readout_phase == 4'd6;
+    at_eight <= !rst && readout_phase == 4'd7;
+  end
+
   assign readout_arrival = readout_toggle != readout_seen;
-  assign queue_take = readout_phase == 4'd8 && queue_write != queue_read;
+  assign queue_take = at_eight && queue_write != queue_read;
   assign queue_push = readout_arrival && queue_ready;
 
   // Whether the queue can take a body (settled, and not full unless one leaves) is decided a cycle
   // ahead from the next pointers, and the write slot is held one-hot, so a queue word's enable is
   // an AND of flip-flops and no longer passes through the voted phase. Phase 7 stands for a take
-  // in the next cycle, which holds only because this count never loads.
+  // in the next cycle.
   always_comb begin
     write_next = queue_write + 3'(queue_push);
     read_next = queue_read + 3'(queue_take);
     settle_next = settled ? settle : settle + 3'd1;
     ready_next = settle_next == 3'd4 && (write_next - read_next != 3'd4
-                                         || (readout_phase == 4'd7 && write_next != read_next));
+                                         || (at_seven && write_next != read_next));
   end
 
   always_ff @(posedge clk) begin

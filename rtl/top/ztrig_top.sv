@@ -48,6 +48,7 @@ module ztrig_top
   logic eth_tx_rst, eth_rx_rst;
   logic reference_good, crossing_hold;
   logic left_divider_reset, tx_divider_reset;
+  logic left_bridge_set, tx_bridge_set;
   logic [15:0] clock_status;
 
   clock_unit #(
@@ -61,7 +62,7 @@ module ztrig_top
     .core_rst(core_clock_rst), .ctrl_rst, .sclk_left_rst(sclk_left_clock_rst),
     .sclk_right_rst(sclk_right_clock_rst), .sclk_tx_rst(sclk_tx_clock_rst),
     .eth_tx_rst, .eth_rx_rst,
-    .left_divider_reset, .tx_divider_reset,
+    .left_divider_reset, .tx_divider_reset, .left_bridge_set, .tx_bridge_set,
     .reference_good, .crossing_hold, .status(clock_status)
   );
 
@@ -157,7 +158,7 @@ module ztrig_top
     .timing_rx, .axial_rx, .stereo_rx,
     .edge_left_bank6, .edge_left_bank7, .sclk_left, .sclk_left_rst,
     .edge_right, .sclk_right, .sclk_right_rst, .link_rst,
-    .core_clk, .core_rst, .left_divider_reset, .config_rst(ctrl_rst),
+    .core_clk, .core_rst, .left_divider_reset, .left_bridge_set, .config_rst(ctrl_rst),
     .ctrl_clk, .ctrl_rst(units_rst),
     .link_enable, .retrain_request(link_retrain),
     .frames_per_tap, .tap_step, .alignment_point, .phase_store,
@@ -220,7 +221,7 @@ module ztrig_top
   end
 
   link_tx u_transmitters (
-    .core_clk, .core_rst, .tx_divider_reset, .sclk_tx, .sclk_tx_rst, .edge_tx,
+    .core_clk, .core_rst, .tx_divider_reset, .tx_bridge_set, .sclk_tx, .sclk_tx_rst, .edge_tx,
     .reference_good, .output_trim(core_output_trim),
     .decision_valid(decision_arrived), .decision_frame(decision_frame_arrived),
     .decision_body(decision_body_arrived),

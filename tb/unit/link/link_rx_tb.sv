@@ -258,6 +258,7 @@ module link_rx_tb;
     .core_clk,
     .core_rst,
     .left_divider_reset,
+    .left_bridge_set(left_divider_reset),
     .config_rst,
     .ctrl_clk,
     .ctrl_rst,

@@ -866,8 +866,11 @@ Reset               Clock         Asserted                                      
 
 The ring pointers are reset apart from the domains, so that no soft reset moves a latency
 (Transmitters and the latency). Each ring side on a divided clock has its own bridge
-(``link_divider_reset``), set by the divider reset and released two edges after the divider
-starts. The ``core_clk`` side of each ring takes the divider reset through a falling-edge and then
+(``link_divider_reset``), released two edges after the divider starts. Its set comes from the
+divider hold as it reaches ``core_clk``, half a ``core_clk`` cycle or more before the release flop
+that frees the divider. The divided clock stays low while its divider is held, so a bridge
+released early still counts from the divider's first edge, and its set route has that half cycle
+of margin over the route to RST. The ``core_clk`` side of each ring takes the divider reset through a falling-edge and then
 a rising-edge register.
 
 ==============================  ==========  ==================================  =====================================
@@ -946,8 +949,9 @@ left and transmit           lands one edge clock edge after its flop     4 ns   
 divider release
 right divider release       lands in the ``core_clk`` cycle that         8 ns                        6.03 ns
                             launched it (the right phase is free)
-ring bridge set             released before the first divided clock      route to RST plus the       0.74, 0.92 ns
-(``link_divider_reset``)    edge reaches the bridge                      divided clock's route       (1.29, 1.21 ns)
+ring bridge set             released before the first divided clock      route to RST plus 4 ns      0.74, 0.92 ns
+(``link_divider_reset``)    edge reaches the bridge                      plus the divided clock's    (1.29, 1.21 ns)
+                                                                         route
 phase detector samples      away from both ``core_clk`` edges            1.5 ns                      0.52 to 1.32 ns
 gearing data and delay      I/O logic to and from the fabric on the      4 ns (one edge clock        3.09 ns
 controls                    divided clock                                period)
@@ -972,6 +976,8 @@ ring or RAM     read of a distributed RAM or EBR written on another clock,    12
 FIFO storage    flip-flop storage of a dual-clock FIFO                        two receiving periods
 reset           the reset pin of a flop                                       one receiving period
 Gray code       a Gray-coded value, by name                                   the faster period
+related         between ``core_clk`` and ``ctrl_clk``, outputs of one PLL     the faster period
+                with their rising edges together                              less 1 ns
 ==============  ============================================================  ====================
 
 Any other crossing is bare and fails. The full list goes to ``CROSSINGS_LIST``.
@@ -1017,7 +1023,8 @@ ctrl_clk               core_clk                        link enables, phase store
 ctrl_clk               core_clk                        ctrl_rst into the stored phases               reset         8 ns        4.35 ns
 core_clk               ctrl_clk                        core reset, skipped count,                    synchronizer  16 ns       not measured
                                                        latency_unverified, ECC failure and alarm
-core_clk               ctrl_clk                        arrival and stored phases, ECC and frame      bare          none        not measured
+core_clk               ctrl_clk                        arrival and stored phases, ECC and frame      related       7 ns        6.09 ns (netlist
+                                                                                                                                        14, seed 1)
                                                        handovers, histogram reply, readout status,
                                                        table landing
 ctrl_clk               eth_rx_clk, eth_tx_clk          MAC and IP address bits, FIFO side states     synchronizer  8 ns        2.80, 2.04 ns
@@ -1029,9 +1036,11 @@ Ethernet, ctrl         each other                      FIFO side states, eth_rx_
                                                        toggle and address
 =====================  ==============================  ============================================  ============  ==========  ===================
 
-The bare ``core_clk`` to ``ctrl_clk`` group is the one group that fails the check. These ctrl registers take core values on every edge without an enable of
-their own. The two clocks rise together, so the paths are one core period long, but the check
-has no rule for related clocks, and it stays open as a known issue in ``README.md``. The phase
+The ``core_clk`` to ``ctrl_clk`` group takes core values on every ctrl edge without an enable of
+its own. The two clocks rise together, so a path launched on the core edge between two ctrl
+edges has one core period. The 1 ns taken off covers the setup and the skew between the two
+clock trees, an assumed figure, because nextpnr does not report clock tree delays. Hold between
+the two clocks is not checked. The phase
 results reach ``osc_clk`` one cycle before the release done flag, so they have settled when it
 is seen.
 

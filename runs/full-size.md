@@ -1014,6 +1014,103 @@ crossings: core_clk -> ctrl_clk, bare, 275 flops, worst 5.14 ns (no rule) FAIL
 
 ![Placement of run 19c](placement/run-19c.png)
 
+## Netlist 14: the long routes of netlist 13 cut
+
+Netlist 14 is the RTL of 5256f6a: 49,787 LUT4, 4,583 CCU2C (58,953 LUT4
+equivalents), 54,561 flip-flops, 156 DP16KD and 95 MULT18X18D. It holds
+the settle fix of f559cf9 and these changes to the paths that limited
+netlist 13:
+
+- Each link reads its deskew slot with its own copy of the read start and
+  frame (`kept_register`), and each link takes its `sclk` reset from its
+  own copy of the domain reset, set and loaded exactly as the domain reset.
+- The right divider's release passes two flops of its own, the second
+  boxed beside the divider.
+- The phase store, the frame counter's upper bits, the right links' spread
+  and the read frame are formed a cycle ahead (`runs/ooc-link-training.md`,
+  Core frame timing: `link_rx_all` alone from 117.2 to 160.1 MHz on
+  `core_clk`).
+- The monitoring histograms' frame reads, bypass and clear writes come from
+  registers (`runs/ooc-control.md`), the transmit builder decides its queue
+  write a cycle ahead (`runs/ooc-link.md`, Readout queue enable), and the
+  register bus engine writes headers from the registered pick and checks
+  codes in parts (`runs/ooc-regbus.md`).
+
+The runs are `make pnr SEED=n COPY_REGIONS=0` (static placer, router1,
+side by side with two simulations).
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 20a | 1 | routed in 2,662 s of router1, every net routed, no hold violation, **every clock meets its target**; `flow/clock_paths.py` fails on the transmit ring bridges and `flow/crossings.py` on the `core_clk` to `ctrl_clk` group |
+| 20b | 2 | routed in 1,269 s, no hold violation, setup fails on `sclk_tx`, `sclk_left` and `eth_tx_clk`; `flow/clock_paths.py` fails on a phase detector sample and the left bridges |
+| 20c | 3 | strict legalisation of 80,012 cells had not finished after 29 minutes, stopped (known issue 8) |
+| 20d | 4 | router1 reached 254,000 arcs left after 10 minutes and stayed there, 251,800 left after 44 minutes, stopped |
+| 20e | 5 | started in place of 20c; see below |
+| 20f | 6 | started in place of 20d, stalled in strict legalisation like 20c, stopped after 25 minutes |
+
+| Clock | Target | 20a | 20b | Netlist 13, best |
+|---|---|---|---|---|
+| core_clk | 125 MHz | 128.7 MHz | 128.3 MHz | 115.3 MHz |
+| sclk_left | 125 MHz | 130.8 MHz | 120.1 MHz | 135.3 MHz |
+| sclk_right | 125 MHz | 144.6 MHz | 137.6 MHz | 137.2 MHz |
+| eth_tx_clk | 125 MHz | 146.7 MHz | 119.1 MHz | 131.8 MHz |
+| sclk_tx | 125 MHz | 155.0 MHz | 122.6 MHz | 131.2 MHz |
+| eth_rx_clk | 125 MHz | 146.1 MHz | 135.2 MHz | 172.6 MHz |
+| ctrl_clk | 62.5 MHz | 94.7 MHz | 80.5 MHz | 90.4 MHz |
+
+Run 20a is the first full-size run on which nextpnr meets every clock
+(`runs/placement/run-20a.png`). It still stops before packing, because
+two checks after routing fail:
+
+```
+clock_paths: FAIL bridge tx_divider_reset (sclk_tx) -> u_transmitters.entry_ring.read_count.rst_TRELLIS_FF_Q: 0.72 ns, limit 0.64 ns
+crossings: core_clk -> ctrl_clk, bare, 280 flops, worst 6.09 ns (no rule) FAIL
+```
+
+and on run 20b:
+
+```
+clock_paths: FAIL sample u_clocks.release_dividers.left_toggle -> u_clocks.release_dividers.left_fall_sample_TRELLIS_FF_Q: 2.20 ns, limit 1.50 ns
+clock_paths: FAIL bridge left_divider_reset (sclk_left) -> u_receivers.marker_reset.chain_TRELLIS_FF_Q: 1.42 ns, limit 1.38 ns
+```
+
+The bridge rule compared two routes of one net, the release to RST and to
+the bridge's set, and nextpnr does not report the clock tree delay that
+was meant to separate them, so the check failed or passed by tenths of a
+nanosecond. The ring bridges now take their set from the divider hold,
+which changes half a `core_clk` cycle or more before the release flop, and
+the limit gains those 4 ns (`doc/specification.rst`, Resets). The phase
+detector's toggle and sample flops are bound to the free sites nearest
+their divider (`flow/release_boxes.py`). `flow/crossings.py` had no rule
+for the `core_clk` to `ctrl_clk` group. The two clocks come from one PLL
+with their rising edges together, so these paths have one `core_clk`
+period, and the new `related` rule allows 8 ns less 1 ns for setup and
+the skew between the two clock trees (an assumed figure). Run again on run
+20a's routed design (`flow/recheck.sh`), the group passes, and with
+`RELATED_SKEW_NS=3` it fails as it should:
+
+```
+crossings: core_clk -> ctrl_clk, related, 280 flops, worst 6.09 ns (limit 7.00 ns) ok
+crossings: core_clk -> ctrl_clk, related, 280 flops, worst 6.09 ns (limit 5.00 ns) FAIL
+```
+
+nextpnr's own report of the same pair gives 6.88 ns, because the check
+counts 0.45 ns a LUT level where the routed LUTs take more with their
+local routes. Hold between the two clocks is checked by neither.
+
+The worst paths of run 20b, for the next netlist:
+
+| Clock | Path | Logic | Routing |
+|---|---|---|---|
+| sclk_tx | a copy of the readout count through the voted phase, the take and the read pointer into the queue's ready flag (the builder change of this netlist) | 2.19 ns | 5.96 ns |
+| sclk_left | link 10's monitor, the leader compare into the reset of `last_found`, whose cells lay at X36, X5 and X41 | 1.84 ns | 6.49 ns |
+| eth_tx_clk | the reply RAM's DP16KD at X64/Y46, read without its output register, through the read-write bypass LUT 41 columns away | 4.44 ns | 3.95 ns |
+| core_clk | met, the host read of a monitoring histogram into its busy flag | 1.65 ns | 6.14 ns |
+
+The builder's readout phases 7 and 8 are now decoded a cycle ahead. The
+monitor and the reply RAM read were left as they are, because both met
+with margin on run 20a.
+
 ## What was not run
 
 No run has met timing, so there is no release bitstream and no comparison

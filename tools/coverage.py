@@ -76,6 +76,14 @@ def ranges(numbers):
     return spans
 
 
+def tree_commit():
+    commit = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"],
+                            capture_output=True, text=True).stdout.strip() or "unknown"
+    dirty = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True).stdout.strip()
+    return commit + (" with local changes" if dirty else "")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
@@ -89,10 +97,12 @@ def main():
     tree = os.path.join(WORK, "tree")
     dat_dir = os.path.join(WORK, "dat")
     if arguments.report_only:
-        return report(arguments, tree, dat_dir, [], [])
+        return report(arguments, tree, dat_dir, [], [], tree_commit())
 
     # copy of the tree with its own build folder
     shutil.rmtree(WORK, ignore_errors=True)
+    # the commit of the copied tree, read before the runs, which can take more than an hour
+    source = tree_commit()
     shutil.copytree(ROOT, tree, symlinks=True, ignore=shutil.ignore_patterns("build", ".git"))
     os.makedirs(os.path.join(tree, "build"))
     os.makedirs(dat_dir)
@@ -124,10 +134,10 @@ def main():
                    for label, name, command in commands]
         runs = [(label, name) + future.result() for label, name, future in futures]
     problems = [f"{label} failed, see {WORK}/{name}.log" for label, name, status, _ in runs if status]
-    return report(arguments, tree, dat_dir, runs, problems)
+    return report(arguments, tree, dat_dir, runs, problems, source)
 
 
-def report(arguments, tree, dat_dir, runs, problems):
+def report(arguments, tree, dat_dir, runs, problems, source):
     """Merges the coverage files and writes the table."""
     # merge per source
     unit_files = sorted(glob.glob(os.path.join(dat_dir, "*.dat")))
@@ -150,12 +160,7 @@ def report(arguments, tree, dat_dir, runs, problems):
         return 1
 
     paths = sorted(set().union(*[set(files) for files in sources.values()]))
-    commit = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"],
-                            capture_output=True, text=True).stdout.strip() or "unknown"
-    dirty = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--untracked-files=no"],
-                           capture_output=True, text=True).stdout.strip()
-
-    lines = [f"# Line coverage of rtl/, commit {commit}{' with local changes' if dirty else ''}", ""]
+    lines = [f"# Line coverage of rtl/, commit {source}", ""]
     lines.append("Written by `make coverage` (tools/coverage.py).")
     lines.append("")
     lines.append("| Run | Status | Wall time |")

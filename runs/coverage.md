@@ -131,3 +131,15 @@ at 98 to 100 %. No stimulus was added, because the total is above 90 %.
 In the files above 90 %, the lines not reached are of the same kinds: table functions
 (`histogram_rmw`, `table_access`, `register_file`), `default` branches of complete `case`
 statements and the priority returns of `ecc_counters` for groups that never fail.
+
+## Run on 5256f6a
+
+`make coverage JOBS=3` on the RTL and testbenches of 5256f6a, beside four nextpnr runs and two
+other simulations: the unit testbenches took 562 s and the top-level testbench with coverage
+4,452 s, and every testbench passed. The total is **95.6 %** (4,251 of 4,448 lines), and the
+top-level testbench alone reaches 3,890 lines. The summary's title names dfe8a0d, the commit at
+the end of the run, because `tools/coverage.py` read it then, and it now reads the commit when it
+copies the tree. The files below 90 % are those of the table above, and
+`rtl/common/ecc_table_ram.sv` at 71.4 %, whose lines not reached (48 to 55) are the function that
+builds its table of single-error syndromes while the design is elaborated. The line numbers of
+the other files were not compared with the table above.

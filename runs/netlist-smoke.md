@@ -68,3 +68,12 @@ The earlier run of 83b7402 (netlist synthesized in 972 s, two compile groups in 
   of `sim/primitives/`, as in the RTL runs.
 - Two scenarios. The other 20, among them the relock and domain reset scenarios, were not
   run on the netlist.
+
+## Run on 5256f6a
+
+`make netlist-smoke JOBS=3` on the RTL and testbench of 5256f6a, beside four nextpnr runs and two
+other simulations. The netlist synthesis took 312 s and the build and run of `one_track` 1,568 s.
+
+    PASS one_track: checked=16890 latency=1218 lost=851 events=2 mismatches=0 latency_ps=799150..799150
+
+`empty` was not run this time.

@@ -109,8 +109,8 @@ What is met and what is open, in short:
 | 125 MHz on the full device, four seeds | not met (known issue 1) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
-| Four-state run under Icarus | passes on the whole image of f704ed3's RTL (no unknown control output from 1400 to 1420 us, `runs/long-runs.md`); the register bus unit's four-state run passes on the same RTL |
-| Line coverage, netlist smoke test | 95.6 % of `rtl/` by the unit and top-level testbenches on the RTL of f704ed3 (`runs/coverage.md`); `one_track` and `empty` pass on the synthesized netlist of the same RTL (`runs/netlist-smoke.md`) |
+| Four-state run under Icarus | passes on the whole image of 5256f6a's RTL (no unknown control output from 1400 to 1420 us, `runs/long-runs.md`); the register bus unit's four-state run passed on f704ed3's RTL |
+| Line coverage, netlist smoke test | 95.6 % of `rtl/` (4,251 of 4,448 lines) by the unit and top-level testbenches on the RTL of 5256f6a (`runs/coverage.md`); `one_track` passes on the synthesized netlist of the same RTL, and `one_track` and `empty` passed on that of f704ed3 (`runs/netlist-smoke.md`) |
 
 ### Known issues
 
@@ -325,20 +325,19 @@ Each item is open. The run or file that shows it is named.
     Runs before 486b31a read RAM words as 64 bits, so their stereo deskew
     samples in bits 64 to 71 were not judged.
 11. **Coverage and the netlist run.** Line coverage is 95.6 % on the RTL
-    of f704ed3 (`runs/coverage.md`). Most of the 192 lines not reached are
+    of 5256f6a (`runs/coverage.md`). Most of the 197 lines not reached are
     functions that only run while the design is elaborated. No testbench
     accesses the board registers, and the readout copy never sees a frame
     age out of the history. The register bus figures include a final sample
     of upsets in its unit testbench. The netlist run
-    (`runs/netlist-smoke.md`) passed `one_track` and `empty` on a netlist
-    of f704ed3 synthesized with the testbench's lock waits, not on the CI
-    netlist itself, with zero delays and two-state values, and with our own
-    block RAM and multiplier models. Its build took about 71 minutes on
-    four cores. Until this run the script had dropped the lock waits that
-    the testbench names as localparams, so no netlist run was possible
-    from 5742da4 on. The four-state run under Icarus
-    (`tb/top/run.sh --xcheck`, outside CI, 38 minutes on f704ed3) covers
-    only reset and idle with quiet data links.
+    (`runs/netlist-smoke.md`) passed `one_track` on a netlist of 5256f6a
+    synthesized with the testbench's lock waits, not on the CI netlist
+    itself, with zero delays and two-state values, and with our own block
+    RAM and multiplier models (26 minutes for build and run beside other
+    runs). The four-state run under Icarus (`tb/top/run.sh --xcheck`,
+    outside CI, 12 minutes on 5256f6a) covers only reset and idle with
+    quiet data links. None of the three was repeated on the RTL of the
+    latest full-size netlist.
 12. **Physics figures** rest on assumed detector figures and an assumed
     event mix (`runs/physics.md`); they were not compared with the RTL beyond
     the frames the testbench checks.

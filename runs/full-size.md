@@ -1045,7 +1045,7 @@ side by side with two simulations).
 | 20b | 2 | routed in 1,269 s, no hold violation, setup fails on `sclk_tx`, `sclk_left` and `eth_tx_clk`; `flow/clock_paths.py` fails on a phase detector sample and the left bridges |
 | 20c | 3 | strict legalisation of 80,012 cells had not finished after 29 minutes, stopped (known issue 8) |
 | 20d | 4 | router1 reached 254,000 arcs left after 10 minutes and stayed there, 251,800 left after 44 minutes, stopped |
-| 20e | 5 | started in place of 20c; see below |
+| 20e | 5 | started in place of 20c, routed quickly to 122,000 arcs left, then slowed to 40 to 76 s a batch of 1,000 arcs; 71,900 left after 100 minutes of routing, stopped |
 | 20f | 6 | started in place of 20d, stalled in strict legalisation like 20c, stopped after 25 minutes |
 
 | Clock | Target | 20a | 20b | Netlist 13, best |

@@ -47,6 +47,7 @@ module clock_unit
     supervisor_state_t supervisor;
     logic main_lock, right_lock, local_lock;
     logic right_divider_reset;
+    logic right_bridge_set;
     logic release_done, left_phase_ok, tx_phase_ok;
     logic ref_global;
 
@@ -99,7 +100,7 @@ module clock_unit
         .left_release_falling(holds_osc[1]),
         .tx_release_falling(holds_osc[0]),
         .left_divider_reset, .right_divider_reset, .tx_divider_reset,
-        .left_bridge_set, .tx_bridge_set,
+        .left_bridge_set, .tx_bridge_set, .right_bridge_set,
         .release_done, .left_phase_ok, .tx_phase_ok
     );
 
@@ -107,7 +108,7 @@ module clock_unit
     clocking_reset ctrl_bridge (.clk(ctrl_clk), .request(supervisor.ctrl_reset), .reset(ctrl_rst));
     clocking_reset core_bridge (.clk(core_clk), .request(supervisor.core_reset), .reset(core_rst));
     clocking_reset left_bridge (.clk(sclk_left), .request(supervisor.rx_reset | left_divider_reset), .reset(sclk_left_rst));
-    clocking_reset right_bridge (.clk(sclk_right), .request(supervisor.rx_reset | right_divider_reset), .reset(sclk_right_rst));
+    clocking_reset right_bridge (.clk(sclk_right), .request(supervisor.rx_reset | right_bridge_set), .reset(sclk_right_rst));
     clocking_reset tx_bridge (.clk(sclk_tx), .request(supervisor.tx_reset | tx_divider_reset), .reset(sclk_tx_rst));
     clocking_reset eth_tx_bridge (.clk(eth_tx_clk), .request(!local_lock | supervisor.ctrl_reset), .reset(eth_tx_rst));
     clocking_reset eth_rx_bridge (.clk(eth_rx_clk_global), .request(supervisor.ctrl_reset), .reset(eth_rx_rst));

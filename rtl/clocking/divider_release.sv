@@ -18,6 +18,7 @@ module divider_release #(
     output logic tx_divider_reset,
     output logic left_bridge_set,
     output logic tx_bridge_set,
+    output logic right_bridge_set,
     output logic release_done,
     output logic left_phase_ok,
     output logic tx_phase_ok
@@ -49,7 +50,9 @@ module divider_release #(
     // The right divider is 120 columns from the others, and one flop beside the left ones reached
     // it in 8.43 ns on one routing. Its release goes through two flops of its own, the second
     // boxed beside the divider, and lands one core_clk cycle after the left release. The right
-    // phase is free, so the later release changes nothing else.
+    // phase is free, so the later release changes nothing else. The right domain's reset bridge
+    // takes the free first flop, a cycle early like the ring bridges, because from the box the
+    // route into the bridge took 8.76 ns on one routing.
     logic right_early;
 
     kept_register #(.INITIAL(1'b1)) right_release_early (
@@ -58,6 +61,8 @@ module divider_release #(
         .d(rx_hold_s),
         .q(right_early)
     );
+
+    assign right_bridge_set = right_early;
 
     kept_register #(.INITIAL(1'b1)) right_release (
         .clk(core_clk),

@@ -199,6 +199,8 @@ module link_monitor
   logic [5:0] leader_ahead;
   logic [5:0] last_offset;
   logic take_visit;
+  logic [INDEX_BITS-1:0] last_choice;
+  logic last_visit;
 
   // 20 bits or more after pair 0 means the pair ends before it
   assign take_visit = visit_ahead < 6'd20 && (visit_ahead_index == '0 || visit_ahead > leader_ahead);
@@ -214,8 +216,12 @@ module link_monitor
       leader <= visit_ahead_index;
       leader_ahead <= visit_ahead;
     end
-    if (visit_ahead_index == INDEX_BITS'(PAIRS - 1))
-      last_found <= take_visit ? visit_ahead_index : leader;
+    // The last visit's choice is registered before it loads, because the compare into that load
+    // enable set the worst sclk_left path of two full-size runs.
+    last_choice <= take_visit ? visit_ahead_index : leader;
+    last_visit <= visit_ahead_index == INDEX_BITS'(PAIRS - 1);
+    if (last_visit)
+      last_found <= last_choice;
     last_index <= last_found;
   end
 

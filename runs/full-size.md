@@ -1111,6 +1111,51 @@ The builder's readout phases 7 and 8 are now decoded a cycle ahead. The
 monitor and the reply RAM read were left as they are, because both met
 with margin on run 20a.
 
+## Netlist 15: checks after routing
+
+Netlist 15 is the RTL of 72867cd: 49,756 LUT4, 4,583 CCU2C (58,922 LUT4
+equivalents), 54,563 flip-flops. Against netlist 14 it sets the ring
+bridges from the divider hold, decodes the transmit builder's readout
+phases a cycle ahead, and the flow binds the phase detector's flops beside
+their dividers and bounds the `core_clk` to `ctrl_clk` group with the
+`related` rule. The runs are `make pnr SEED=n COPY_REGIONS=0`, four side by
+side, with run 21g (`make pnr SEED=7`, copy regions locked from the
+floorplan placement) beside them.
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 21a | 1 | router1 reached 90 arcs left after about 50 minutes and stayed there for another 40 at up to 600 s a batch of 1,000 arcs, stopped |
+| 21b | 2 | 47,200 arcs left after 77 minutes of routing, slowing, stopped |
+| 21c | 3 | routed in 3,603 s, no hold violation; `core_clk` 92.2 MHz, `sclk_left` 124.9, `eth_tx_clk` 117.8; `flow/clock_paths.py` passes; `flow/crossings.py` fails on the right domain's reset bridge |
+| 21d | 4 | 53,400 arcs left after 76 minutes of routing, slowing, stopped |
+
+Run 21c is the first routed run on which `flow/clock_paths.py` passes with
+the ring bridges set from the hold (0.93 and 1.23 ns against limits of 4.64
+and 4.79 ns) and the detector flops bound (samples 0.53 to 0.75 ns against
+1.5 ns). Its placement is poor (`runs/placement/run-21c.png`): the worst
+`core_clk` path runs from a copy of a readout queue entry at X15/Y31 to its
+load logic at X64/Y90 and back (10.1 ns of routing), and the worst
+`eth_tx_clk` path is the fan-out of `eth_tx_rst` across the die. The check
+after routing that failed:
+
+```
+crossings: FAIL core_clk -> sclk_right reset: u_clocks.release_dividers.right_release.value_TRELLIS_FF_Q -> u_clocks.right_bridge.chain_TRELLIS_FF_Q.LSR, 8.76 ns, limit 8.00 ns
+```
+
+The right release flop is boxed beside the divider on the right edge,
+while the right domain's reset bridge lay near the clock unit. The bridge
+now takes the free first flop of the right release, one cycle early, like
+the ring bridges. The worst `sclk_left` path was again link 10's leader
+compare into the load of `last_found` (3.79 ns of routing to the flop), and
+the monitor now registers the choice and the load condition first.
+
+Three of the four runs did not finish routing, the same slowdown of
+router1 as on runs 19d, 20d and 20e and on every locked copy-region run of
+netlist 12: a quick start, then batches of 1,000 arcs that take one to ten
+minutes while the count of arcs left hardly moves. It now happens without
+regions as often as with them, so it is not caused by the locked copies
+alone.
+
 ## What was not run
 
 No run has met timing, so there is no release bitstream and no comparison

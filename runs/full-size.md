@@ -1124,10 +1124,10 @@ floorplan placement) beside them.
 
 | Run | Seed | Outcome |
 |---|---|---|
-| 21a | 1 | router1 reached 90 arcs left after about 50 minutes and stayed there for another 40 at up to 600 s a batch of 1,000 arcs, stopped |
-| 21b | 2 | 47,200 arcs left after 77 minutes of routing, slowing, stopped |
+| 21a | 1 | router1 had 266 arcs left after 30 minutes of routing and still 90 after 75, at up to 600 s a batch of 1,000 arcs, stopped |
+| 21b | 2 | 47,200 arcs left after 77 minutes of routing, at 94 s a batch, stopped |
 | 21c | 3 | routed in 3,603 s, no hold violation; `core_clk` 92.2 MHz, `sclk_left` 124.9, `eth_tx_clk` 117.8; `flow/clock_paths.py` passes; `flow/crossings.py` fails on the right domain's reset bridge |
-| 21d | 4 | 53,400 arcs left after 76 minutes of routing, slowing, stopped |
+| 21d | 4 | 53,400 arcs left after 76 minutes of routing, at 50 s a batch, stopped |
 
 Run 21c is the first routed run on which `flow/clock_paths.py` passes with
 the ring bridges set from the hold (0.93 and 1.23 ns against limits of 4.64

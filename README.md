@@ -116,51 +116,38 @@ What is met and what is open, in short:
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image does not close 125 MHz.** Every routed run fails setup
-   on two to five clocks and none has a hold violation. Without
-   `--timing-allow-fail` nextpnr then exits with an error, so `make full`
-   produces no bitstream (ecppack on run 7a's routed configuration, run by
-   hand, packs). The best routed figures of each clock that misses on
-   some seed, over every netlist (`runs/full-size.md`), and those of the
-   current netlist are:
+1. **The full image does not close 125 MHz on four seeds.** Run 20a
+   (netlist 14, RTL of 5256f6a, seed 1) is the first full-size run on which
+   nextpnr meets every clock, with no hold violation, but two checks after
+   routing failed on it (a ring bridge's set route and the `core_clk` to
+   `ctrl_clk` crossing group, which had no rule), so the flow stopped before
+   packing. Both are fixed in the flow and RTL since (`runs/full-size.md`,
+   Netlists 14 and 15). No other run meets every clock. The best routed
+   figures of each clock, over every netlist, and those of netlist 14 are:
 
-   | Clock | Best | Run, netlist | Netlist 13, runs 19a, 19c, 19e |
+   | Clock | Best | Run, netlist | Netlist 14, runs 20a and 20b |
    |---|---|---|---|
-   | core_clk | 120.7 MHz | 8f, netlist 7 | 115.3, 112.7, 112.1 MHz |
-   | sclk_left | 135.3 MHz | 19e, netlist 13 | 134.8, 128.4, 135.3 MHz |
-   | sclk_right | 137.2 MHz | 19e, netlist 13 | 125.8, 117.2, 137.2 MHz |
-   | eth_tx_clk | 132.2 MHz | 9a, netlist 8 | 131.8, 124.8, 119.3 MHz |
-   | sclk_tx | 174.7 MHz | 9b, netlist 8 | 112.4, 131.2, 122.2 MHz |
+   | core_clk | 128.7 MHz | 20a, netlist 14 | 128.7, 128.3 MHz |
+   | sclk_left | 135.3 MHz | 19e, netlist 13 | 130.8, 120.1 MHz |
+   | sclk_right | 144.6 MHz | 20a, netlist 14 | 144.6, 137.6 MHz |
+   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 146.7, 119.1 MHz |
+   | sclk_tx | 174.7 MHz | 9b, netlist 8 | 155.0, 122.6 MHz |
 
-   `ctrl_clk`, `eth_rx_clk` and the oscillator and reference clocks are
-   met on every routed run since netlist 8. On netlist 13 every clock but
-   `core_clk` meets 125 MHz on at least one of three seeds, but no seed
-   meets every clock. On netlist 12 (RTL
-   of 690f16a, runs 14a and 14c) the worst paths were logic depth: twelve
-   LUT levels of the training engines' next state on `sclk_left` and
-   `sclk_right`, nine of the register bus engine's next state on
-   `eth_tx_clk`, and the DP16KD reads of the datapath's tables (4.26 ns
-   from the clock without the output register, then up to 5 ns of routing
-   to a LUT) on `core_clk`. Netlist 13 (RTL of 89669e7) registers the
-   engines' conditions a cycle ahead, loads the engine copies from the
-   vote and puts each table RAM's word into flip-flops before any logic.
-   On netlist 13 the limits are single long routes and wide enables: the
-   deskew readers' shared `read_frame` register to links 58 columns away
-   and the right domain's soft reset, made beside the clock unit on the
-   left, to the right links (runs 19a, 19c and 19e), the monitoring
-   histograms' clear state (19a), the transmit builder's readout count
-   into the readout queue's clock enable (`sclk_tx`) and the register bus
-   engine's next state. A copy of `read_frame` and of the right reset per
-   side, placed beside their links, is the next change. Run 19a also
-   placed the right divider's release 8.43 ns from the divider, over the
-   8 ns bound that `flow/clock_paths.py` checks.
-   router1 took 86 to 96 minutes on netlist 12 and 46 to 61 minutes on
-   netlist 13 for a placement without regions, and
-   router2 diverged on every placement it was tried on (netlists 3 to 5
-   and 12). Three full-size attempts after the floorplan was written have
-   missed the target: the shared training and the register bus rework
-   (netlists 9 to 11, routing not finished), the routed netlist 12, and
-   the path fixes of netlist 13. The work on timing goes on.
+   `ctrl_clk`, `eth_rx_clk` and the oscillator and reference clocks are met
+   on every routed run since netlist 8. What limits the rest is routing: on
+   run 20b the worst paths were a transmit builder decode (changed since),
+   a link monitor compare whose flop lay 36 columns away (changed since) and
+   the reply RAM of the register bus, read without its output register,
+   41 columns from its logic. On run 21c (netlist 15) copies of a readout
+   queue entry lay 49 columns from their load logic (10.1 ns of routing).
+   The stronger limit is the tools' run time: of the ten runs of netlists
+   14 and 15 without regions, three routed, two stalled in the static
+   placer's strict legalisation, and five slowed to minutes a batch of
+   1,000 arcs with tens of thousands of arcs, or in one case 90, left after
+   more than an hour of routing, and were stopped. router2 diverged on every placement it was tried on (netlists 3
+   to 5 and 12). Three full-size attempts after the floorplan was written
+   missed the target before netlist 14 (netlists 9 to 11, 12 and 13), and
+   netlists 14 and 15 missed it as above. The work on timing goes on.
 2. **The device is fuller than the plan.** Netlist 13 (RTL of 89669e7)
    has 58,685 LUT4 equivalents (49,523 LUT4 and 4,581 carry cells), 53,983
    flip-flops, 156 DP16KD and 95 MULT18X18D against the requirements'
@@ -184,7 +171,9 @@ Each item is open. The run or file that shows it is named.
    these placements far more slowly than those without regions, at box
    fills of 0.8, 0.5 and 0.35 alike, and no locked run finished (the best
    had 137,400 of 264,800 arcs left after 66 minutes, where runs without
-   regions finish in 86 to 96). The cause was not found. So
+   regions finish in 86 to 96). The cause was not found, but on netlists
+   13 to 15 the same slowdown stopped six runs without any region (runs
+   19d, 20d, 20e, 21a, 21b and 21d), so it is not the locking alone. So
    `flow/check_tmr_sites.py` has checked placements only, and the copies'
    separate regions are met on placed designs but not on a routed one.
    With region constraints instead of locking, the placers never
@@ -310,8 +299,12 @@ Each item is open. The run or file that shows it is named.
    edge clock and the divided clock at each I/O logic cell is not bounded,
    because nextpnr does not report the clock tree delays.
    The asynchronous set paths of the domain resets, which
-   `domain_reset_bridge` now asserts at once from the clock unit's reset
-   (`doc/specification.rst`, Resets), are not bounded. The domains' own
+   `domain_reset_bridge` and its per-link copies assert at once from the
+   clock unit's reset (`doc/specification.rst`, Resets), are not bounded.
+   The ring bridges and the right domain's reset bridge are released a
+   cycle or half a cycle before their divider, on the assumption that a
+   held CLKDIVF keeps its output low, which was not read from the data
+   sheet. The domains' own
    flops reset synchronously, so on an assertion between edges they may
    enter reset one cycle apart.
 10. **Fault injection** (`runs/fault-injection.md`). The full run of every
@@ -367,7 +360,9 @@ Each item is open. The run or file that shows it is named.
     `flow/clock_paths.py` checks after each routing. The right divider's
     release has a bound of one `core_clk` period (8 ns), which only says
     that the release lands in the cycle that launched it, because nothing on
-    the right needs a fixed phase (6.03 ns in run 9a).
+    the right needs a fixed phase. It failed once (8.43 ns, run 19a), and
+    now passes two flops of its own, the second boxed beside the divider
+    (0.83 to 2.71 ns on runs 20a, 20b and 21c).
 15. **Repeated code.** Every triplicated register but those of the clock
     supervisor is now built from one copy module, `tmr_copy` in
     `rtl/common`, and the link unit's own copy patterns moved there
@@ -482,5 +477,4 @@ Each item is open. The run or file that shows it is named.
     specification (about half of the sweep starts). The unit testbench now
     checks every settle wait, failed on the old engine and passes since
     f559cf9 (`runs/ooc-link-training.md`), and the training scenarios pass
-    on it. Netlist 13 and its runs predate the fix, which no full-size run
-    has included yet.
+    on it. Netlists 14 and later include the fix.

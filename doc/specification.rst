@@ -824,7 +824,9 @@ edges. The sample routes are bounded to 1.5 ns, but the offset between the
 **Right receivers after a relock.** The right CLKDIVF is released from ``core_clk`` but not
 checked, because nothing on the right needs a fixed phase. Its release passes two flops of its
 own, one free and one placed beside the divider, so it lands one ``core_clk`` cycle after the left
-release and no route crosses the whole die. Its ``sclk_right`` can start on the
+release and no route crosses the whole die. The right domain's reset bridge takes its request
+from the free flop, a cycle ahead of the release, for the reason given for the ring bridges
+(Resets). Its ``sclk_right`` can start on the
 other ``edge_right`` edge, which moves every right arrival phase by the same 2 bits. The latency
 check of the receivers must therefore use the left receivers only. For the right links it first
 takes the common shift s, the difference between new and stored arrival phase, which must be the

@@ -87,13 +87,12 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 
 Each figure below names the run record it comes from, and each run record
 names the commit or netlist it was made from. The test command passed
-every target on commit e84e926 in 8 minutes 40 seconds, synthesis
-included, beside one nextpnr run, and CI runs the whole set on the landed
-commit (708 s for 690f16a). The full-size figures
-come from netlist 12 (RTL of 690f16a, runs 14 to 18 of
-`runs/full-size.md`) and netlist 13 (RTL of 89669e7, from which 59aa1b2
-differs by one blank line, run 19), and the best figures of earlier
-netlists are named with their runs.
+every target on the RTL of 20a0a56, synthesis included, beside five
+nextpnr runs, and on dfe8a0d in 9 minutes 15 seconds with synthesis
+already done; CI runs the whole set on the landed commit (507 s for the
+last landing). The full-size figures come from netlists 14 to 16 (RTL of
+5256f6a, 72867cd and 20a0a56, runs 20 to 22 of `runs/full-size.md`), and
+the best figures of earlier netlists are named with their runs.
 
 What is met and what is open, in short:
 
@@ -104,7 +103,7 @@ What is met and what is open, in short:
 | Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the crossbar (195.1 MHz), segment phi, candidate selection, track fit (192.4 MHz), phi prediction (189.4 MHz), decision path, peripherals and the left training engine alone (167.3 to 172.9 MHz over three seeds, `runs/ooc-link-training.md`), the monitoring histograms (177.8 MHz) and the register file core side without bands (173.7 MHz, one seed, `runs/ooc-control.md`); missed for the link receivers as a whole (`link_rx_all` on 5256f6a: `core_clk` 160.1 MHz, up from 117.2 on 8ce9ef2, `sclk_left` 157.2 and `sclk_right` 164.6 MHz, one seed, `runs/ooc-link-training.md`, Core frame timing), the readout unit, the whole datapath (128.3 to 156.7 MHz over three seeds, `runs/ooc-datapath.md`) and the register bus's `eth_tx_clk` (161.9 and 162.7 MHz over two seeds, `runs/ooc-regbus.md`) |
-| Top-level testbench against the model | all 22 CI scenarios pass on the RTL of f704ed3 with the testbench of 2bd33e8, no listed misses (`tests/known_misses.txt`), 31 minutes on five jobs of a loaded machine, and again with the register bus of d208410 (`runs/ooc-regbus.md`); `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
+| Top-level testbench against the model | all 22 CI scenarios pass on the RTL of 20a0a56, no listed misses (`tests/known_misses.txt`); `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
 | Full-size place and route | netlists 6 to 8 and 12 placed and completely routed on twelve runs without regions, netlist 13 on three of five seeds (runs 19a, 19c, 19e; one stalled in legalisation, one not finished) (`runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation on any, setup fails on two to five clocks, so the flow stops before packing; netlist 12 placed on eight seeds with every copy cell locked in its group's box (runs 15 to 18, 0 of 17,499 copy cells outside), none of them routed; no run with the floorplan regions placed |
 | 125 MHz on the full device, four seeds | not met (known issue 1) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |

@@ -32,6 +32,14 @@ module link_ecc_merge
   logic [ENTRIES-1:0] available;
   logic [ENTRIES-1:0] pick;
 
+  // The events are registered once on arrival, because the route from the farthest link's
+  // deskew into the entry logic set the worst core_clk path of a full-size run.
+  ecc_event_t held [LINKS];
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < LINKS; l++)
+      held[l] <= rst ? '0 : events[l];
+
   // lowest pending entry not already on its way out
   assign available = pending & ~taken;
   assign pick = available & (~available + ENTRIES'(1));
@@ -48,7 +56,7 @@ module link_ecc_merge
         /* verilator lint_off UNUSEDSIGNAL */
         ecc_event_t observed;
         /* verilator lint_on UNUSEDSIGNAL */
-        observed = events[i / LINK_ENTRIES];
+        observed = held[i / LINK_ENTRIES];
         arriving = (observed.corrected || observed.uncorrectable)
                    && (i % LINK_ENTRIES == ROWS ? observed.address[4:2] >= 3'(ROWS)
                                                 : observed.address[4:2] == 3'(i % LINK_ENTRIES));

@@ -1156,10 +1156,71 @@ minutes while the count of arcs left hardly moves. It now happens without
 regions as often as with them, so it is not caused by the locked copies
 alone.
 
+### Copy regions on netlist 15
+
+Run 21g is `make pnr SEED=7` on netlist 15: the floorplan placement of
+seed 1 without regions, then every copy cell bound and locked at a site of
+its group's box (`copy_regions: 23 units, 52 groups, 19432 copy cells
+locked to sites in their boxes at fill 0.80`). After placement 12 of
+17,625 copy cells lay outside their boxes, where netlist 12 had none. The
+placer's estimates were 91.7 MHz on `core_clk` and 60.6 MHz on `ctrl_clk`,
+against 62.5 MHz. router1 slowed as on the runs without regions and had
+181,200 arcs left after 94 minutes of routing, when it was stopped.
+
+## Netlist 16: every check after routing passes
+
+Netlist 16 is the RTL of 20a0a56. Against netlist 15 the right domain's
+reset bridge takes its request from the free first flop of the right
+release, and link monitors register the last pair's choice before it
+loads. The runs are `make pnr SEED=n COPY_REGIONS=0`, seeds 1 to 5 side by
+side, seed 5 started because seeds 2 to 4 had stalled on earlier netlists.
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 22a | 1 | routed in 2,170 s, no hold violation, **every check after routing passes**; setup fails on `core_clk` only (118.8 MHz) |
+| 22b | 2 | 213,900 arcs left after 49 minutes of routing, at 28 s a batch, stopped |
+| 22c | 3 | 150,900 arcs left after 50 minutes, at 74 s a batch, stopped |
+| 22d | 4 | 202,600 arcs left after 50 minutes, at 28 s a batch, stopped |
+| 22e | 5 | routed in 1,928 s, no hold violation, **every check after routing passes**; setup fails on `core_clk` only (123.8 MHz) |
+
+| Clock | Target | 22a | 22e |
+|---|---|---|---|
+| core_clk | 125 MHz | 118.8 MHz | 123.8 MHz |
+| sclk_left | 125 MHz | 128.8 MHz | 129.2 MHz |
+| sclk_right | 125 MHz | 134.0 MHz | 150.4 MHz |
+| eth_tx_clk | 125 MHz | 138.5 MHz | 135.0 MHz |
+| sclk_tx | 125 MHz | 163.9 MHz | 160.6 MHz |
+| eth_rx_clk | 125 MHz | 132.0 MHz | 137.4 MHz |
+| ctrl_clk | 62.5 MHz | 90.0 MHz | 88.5 MHz |
+
+On both routed runs `flow/check_routing.py`, `flow/clock_paths.py` and
+`flow/crossings.py` pass (`post_route: PASS`), and only `core_clk` keeps
+nextpnr from ending without an error and the flow from packing. From run
+22e:
+
+```
+clock_paths: bridge     tx_bridge_set (sclk_tx) -> u_transmitters.entry_ring.read_count.rst_TRELLIS_FF_Q: 0.72 ns (limit 5.18 ns)
+clock_paths: release    u_clocks.right_divider_reset -> u_clocks.tree.right_divider: 1.57 ns (limit 8.00 ns)
+crossings: core_clk -> ctrl_clk, related, 279 flops, worst 4.90 ns (limit 7.00 ns) ok
+crossings: 2763 crossing flops in 49 groups, 0 failures
+```
+
+The two `core_clk` paths that fail:
+
+| Run | Path | Logic | Routing |
+|---|---|---|---|
+| 22a | a frame counter copy at X2/Y8 through the compare of the voted phase with the alignment phase into link 6's copy of the read start | 0.94 ns | 7.48 ns |
+| 22e | link 5's deskew ECC event at X95 to the ECC merge at X27, then four LUT levels of the entry logic | 1.29 ns | 6.78 ns |
+
+Both are fixed in the RTL since: the merge registers each link's events on
+arrival (edbc3ba), and the read start is formed a
+cycle ahead from the phase the count will have, so the thirteen copies
+load from a register. Neither fix has been placed or routed.
+
 ## What was not run
 
-No run has met timing, so there is no release bitstream and no comparison
-of four seeds that meet it. Runs 7 to 9 and 11a to 11d were made without
+No run has met every clock and every check together, so there is no
+release bitstream and no comparison of four seeds that meet it. Runs 7 to 9 and 11a to 11d were made without
 the floorplan or copy regions, and no run with them was placed. `make full`
 as it now stands (the floorplan placement, then four seeds with copy
 regions) has not been run end to end. Netlist 8 does not hold the zero

@@ -626,7 +626,15 @@ module link_rx_all
     read_frame <= read_frame_next;
   end
 
-  assign read_start_next = !core_rst && phase_count == alignment_phase;
+  // The start is formed a cycle ahead from the phase the count will have, because the compare of
+  // the voted phase in front of the thirteen copies set the worst core_clk path of a full-size run.
+  // A start in the first cycle of a core reset reaches only logic held by that reset.
+  logic [3:0] phase_after;
+
+  assign phase_after = (core_rst || marker_valid || phase_count >= 4'd9) ? 4'd0 : phase_count + 4'd1;
+
+  always_ff @(posedge core_clk)
+    read_start_next <= !core_rst && phase_after == alignment_phase;
 
   // The frame to read is formed a cycle ahead from the count's next value, reset and marker load
   // included, so that no adder lies in front of the thirteen copies' long routes. The increment

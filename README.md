@@ -104,7 +104,7 @@ What is met and what is open, in short:
 | Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
 | Units out of context at 167 MHz | met for the crossbar (195.1 MHz), segment phi, candidate selection, track fit (192.4 MHz), phi prediction (189.4 MHz), decision path, peripherals and the left training engine alone (167.3 to 172.9 MHz over three seeds, `runs/ooc-link-training.md`), the monitoring histograms (177.8 MHz) and the register file core side without bands (173.7 MHz, one seed, `runs/ooc-control.md`); missed for the link receivers as a whole (`link_rx_all` on 5256f6a: `core_clk` 160.1 MHz, up from 117.2 on 8ce9ef2, `sclk_left` 157.2 and `sclk_right` 164.6 MHz, one seed, `runs/ooc-link-training.md`, Core frame timing), the readout unit, the whole datapath (128.3 to 156.7 MHz over three seeds, `runs/ooc-datapath.md`) and the register bus's `eth_tx_clk` (161.9 and 162.7 MHz over two seeds, `runs/ooc-regbus.md`) |
 | Top-level testbench against the model | all 22 CI scenarios pass on the RTL of 20a0a56, no listed misses (`tests/known_misses.txt`); `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
-| Full-size place and route | netlists 6 to 8 and 12 placed and completely routed on twelve runs without regions, netlist 13 on three of five seeds (runs 19a, 19c, 19e; one stalled in legalisation, one not finished) (`runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation on any, setup fails on two to five clocks, so the flow stops before packing; netlist 12 placed on eight seeds with every copy cell locked in its group's box (runs 15 to 18, 0 of 17,499 copy cells outside), none of them routed; no run with the floorplan regions placed |
+| Full-size place and route | netlists 6 to 8 and 12 completely routed on twelve runs without regions, netlist 13 on three of five seeds, netlist 14 on two of six (run 20a meets every clock), netlist 15 on one of four and netlist 16 on two of five (runs 22a and 22e pass every check after routing and fail `core_clk` only) (`runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation on any; every routed run but 20a fails setup on at least one clock, and 20a failed two checks after routing, so the flow has not yet packed a bitstream; netlist 15 placed once with the copy cells locked (run 21g, 12 of 17,625 outside their boxes), not routed; netlist 12 placed on eight seeds with every copy cell locked in its group's box (runs 15 to 18, 0 of 17,499 copy cells outside), none of them routed; no run with the floorplan regions placed |
 | 125 MHz on the full device, four seeds | not met (known issue 1) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
@@ -119,18 +119,21 @@ Each item is open. The run or file that shows it is named.
    (netlist 14, RTL of 5256f6a, seed 1) is the first full-size run on which
    nextpnr meets every clock, with no hold violation, but two checks after
    routing failed on it (a ring bridge's set route and the `core_clk` to
-   `ctrl_clk` crossing group, which had no rule), so the flow stopped before
-   packing. Both are fixed in the flow and RTL since (`runs/full-size.md`,
-   Netlists 14 and 15). No other run meets every clock. The best routed
-   figures of each clock, over every netlist, and those of netlist 14 are:
+   `ctrl_clk` crossing group, which had no rule). On netlist 16 (RTL of
+   20a0a56) every check after routing passes on both routed seeds (runs
+   22a and 22e), and only `core_clk` fails, at 118.8 and 123.8 MHz, so the
+   flow still stops before packing. The two paths behind those figures are
+   changed in the RTL since (edbc3ba and the commit after it) but were not
+   placed or routed. The best routed figures of each clock, over every
+   netlist, and those of netlist 16 are:
 
-   | Clock | Best | Run, netlist | Netlist 14, runs 20a and 20b |
+   | Clock | Best | Run, netlist | Netlist 16, runs 22a and 22e |
    |---|---|---|---|
-   | core_clk | 128.7 MHz | 20a, netlist 14 | 128.7, 128.3 MHz |
-   | sclk_left | 135.3 MHz | 19e, netlist 13 | 130.8, 120.1 MHz |
-   | sclk_right | 144.6 MHz | 20a, netlist 14 | 144.6, 137.6 MHz |
-   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 146.7, 119.1 MHz |
-   | sclk_tx | 174.7 MHz | 9b, netlist 8 | 155.0, 122.6 MHz |
+   | core_clk | 128.7 MHz | 20a, netlist 14 | 118.8, 123.8 MHz |
+   | sclk_left | 135.3 MHz | 19e, netlist 13 | 128.8, 129.2 MHz |
+   | sclk_right | 150.4 MHz | 22e, netlist 16 | 134.0, 150.4 MHz |
+   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 138.5, 135.0 MHz |
+   | sclk_tx | 174.7 MHz | 9b, netlist 8 | 163.9, 160.6 MHz |
 
    `ctrl_clk`, `eth_rx_clk` and the oscillator and reference clocks are met
    on every routed run since netlist 8. What limits the rest is routing: on
@@ -139,14 +142,15 @@ Each item is open. The run or file that shows it is named.
    the reply RAM of the register bus, read without its output register,
    41 columns from its logic. On run 21c (netlist 15) copies of a readout
    queue entry lay 49 columns from their load logic (10.1 ns of routing).
-   The stronger limit is the tools' run time: of the ten runs of netlists
-   14 and 15 without regions, three routed, two stalled in the static
-   placer's strict legalisation, and five slowed to minutes a batch of
-   1,000 arcs with tens of thousands of arcs, or in one case 90, left after
-   more than an hour of routing, and were stopped. router2 diverged on every placement it was tried on (netlists 3
-   to 5 and 12). Three full-size attempts after the floorplan was written
+   The stronger limit is the tools' run time: of the fifteen runs of
+   netlists 14 to 16 without regions, five routed, two stalled in the
+   static placer's strict legalisation, and eight slowed to a minute or
+   more a batch of 1,000 arcs with thousands of arcs, or in one case 90,
+   left after 50 minutes to over an hour of routing, and were stopped.
+   router2 diverged on every placement it was tried on (netlists 3 to 5
+   and 12). Three full-size attempts after the floorplan was written
    missed the target before netlist 14 (netlists 9 to 11, 12 and 13), and
-   netlists 14 and 15 missed it as above. The work on timing goes on.
+   netlists 14 to 16 missed it as above. The work on timing goes on.
 2. **The device is fuller than the plan.** Netlist 13 (RTL of 89669e7)
    has 58,685 LUT4 equivalents (49,523 LUT4 and 4,581 carry cells), 53,983
    flip-flops, 156 DP16KD and 95 MULT18X18D against the requirements'

@@ -304,7 +304,8 @@ Every run is `bash flow/ooc.sh link_rx_all tests/cases/link_training_ooc/link_rx
 | upper bits a cycle ahead | 148.2 | 159.2 | 170.6 | right links' spread subtract and compare |
 | spread registered | 139.4 | 152.5 | 159.3 | read frame subtraction into a far copy (4.10 ns route) |
 | read frame from the next count | 141.2 | 156.2 | 149.9 | phase compare, increment and subtraction in series |
-| one adder with a registered offset (5256f6a) | 160.1 | 157.2 | 164.6 | |
+| one adder with a registered offset (5256f6a) | 160.1 | 157.2 | 164.6 | a deskew row's syndrome into its correction |
+| read start a cycle ahead, ECC events registered at the merge (d68f17c) | 152.0 | 161.0 | 148.2 | the same syndrome path, 6.58 ns |
 
 The `sclk` logic did not change in these steps, so its spread of 143.9 to 173.3 MHz on
 `sclk_right` is the run-to-run spread of the placer on this unit, about 10 % either way. The

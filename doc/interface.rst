@@ -13,8 +13,8 @@ Every LVDS pair sits on a 2.5 V bank of the left side (banks 6 and 7) or the
 right side (bank 3), and every single-ended pin on a 3.3 V bank at the top
 (banks 0 and 1) or the configuration bank (8). An LVDS port is one port of
 the top level constrained on its true ball, and the complement ball is
-implied. LVDS inputs use the on-chip 100 ohm termination. The outputs sit on
-A/B pairs, which drive true LVDS.
+implied. LVDS inputs use the on-chip 100 ohm termination (``DIFFRESISTOR=100``
+in the LPF), and the outputs sit on A/B pairs, which drive true LVDS.
 
 .. pin table begin, written by tools/pin_table.py from doc/pins.csv
 
@@ -105,9 +105,8 @@ Bank  VCCIO  Contents
 8     3.3 V  configuration flash
 ====  =====  =================================================================
 
-The balls A19, T17 and U16 are kept free for clock fallbacks, and the
-placement rules behind the table are given in the specification (Pins and
-banks).
+The placement rules behind the table and the balls kept free for clock
+fallbacks are given in the specification (Pins and banks).
 
 The flash clock has no ball of its own: it leaves on the configuration clock
 pin through ``USRMCLK``. ``eth_reset_n`` follows the ``PHY_RESET`` register
@@ -128,9 +127,9 @@ frame ``N`` is not complete at the alignment point is late for that frame,
 and its ``link_unusable`` bit is set in the decision block.
 
 While the reference is lost, the decision link keeps sending one block every
-80 ns from the backup clock, each a data block with ``reference_lost`` set
-and every other body field zero, with its own frame count. The readout link
-sends an idle block in every frame that has no readout body.
+80 ns from the backup clock, with the body given in the specification
+(Decision block). The readout link sends an idle block in every frame that
+has no readout body.
 
 Register access
 ---------------
@@ -140,12 +139,10 @@ register protocol on port 23124. The board answers ARP for its IP address.
 A request carries a session identifier, new for every start of a host
 program, a sequence number and a list of reads and writes of 32-bit
 registers at 16-bit word addresses. The reply carries a status per
-operation. The image keeps the last reply of up to four clients. A request
-is a repeat only when the client address, client port, session and sequence
-number all match a saved reply, and then the saved reply is sent again and
-nothing is executed. A request with an older sequence number of a live
-session is answered as stale and not executed. The specification gives the
-packet layout.
+operation. The image keeps the last reply of up to four clients, so a
+request that the host repeats after a lost reply is answered again and never
+executed twice. The specification gives the packet layout (Packet format)
+and the rules for repeats, stale and busy requests (Repeats).
 
 Every register belongs to the clock domain of the logic behind it. While that
 domain is in reset, an access to the register is answered with the
@@ -163,18 +160,23 @@ Status            Where                            Host action
 ================  ===============================  ==================================================
 0 ok              operation                        done, read data valid
 1 in reset        operation                        not done, send again under a new sequence number
-2 aborted         operation                        outcome unknown, read back before relying on it
-3 timeout         operation                        outcome unknown, read back before relying on it
+2 aborted         operation                        outcome unknown (the register master was reset
+                                                   during the access, or its response was lost or
+                                                   failed its parity), read back before relying on it
+3 timeout         operation                        outcome unknown (no acknowledge within 256
+                                                   ``ctrl_clk`` cycles), read back before relying on it
 4 refused         operation                        not done (an upset spoiled this operation or an
                                                    earlier one of the request), send again under a
                                                    new sequence number
-0 executed        packet                           see the operation statuses
+0 executed        packet                           executed now, or answered again from the saved
+                                                   reply, see the operation statuses
 1 stale           packet                           an older request of this session, or a request of
                                                    the client's previous session, ignored
 2 malformed       packet                           nothing done, the request is not well formed
 3 interrupted     packet                           a repeat of a request that a reset of the board's
-                                                   Ethernet side cut short; some of its operations may
-                                                   have been done, read back and send what is missing
+                                                   Ethernet side or a lost record cut short, nothing
+                                                   done now but some of its operations may have been
+                                                   done before, read back and send what is missing
                                                    under a new sequence number
 4 busy            packet                           four other clients were active within the last
                                                    second, nothing done, send again later
@@ -193,7 +195,7 @@ Address    Name                  Width  Access  Reset        Domain      Content
 =========  ====================  =====  ======  ===========  ==========  =================================================
 0x0000     IDENT                 32     RO      0x5A545247               "ZTRG"
 0x0001     VERSION               32     RO      0x00010000               major in [31:16], minor in [15:0]
-0x0002     STATUS                13     RO                               PLL locks, reference_good, latency_unverified, ECC alarm, domain resets
+0x0002     STATUS                13     RO                               [2:0] main, right, local PLL lock, [3] reference_good, [4] latency_unverified, [5] ECC alarm, [12:8] domain resets
 0x0003     LINK_LOCKED           13     RO                               bit per link, numbered as link_unusable
 0x0004     LINK_MASKED           13     RO                               bit per link, disabled or not locked
 0x0005     SOFT_RESET            5      RW      0                        core, ctrl units, rx left, rx right, tx
@@ -249,10 +251,29 @@ Offset   Name             Access  Contents
 =======  ===============  ======  ===================================================
 
 Stereo links have pairs 0 to 2, axial links 0 and 1, the timing link pair 0.
-Words of pairs a link does not have read as zero. The ECC units are 0 phi prediction, 1 crossbar
-windows, 2 fit tables, 3 deskew, 4 monitoring histograms, 5 readout buffer,
-6 input history and 7 register bus, counted in ``ECC_COUNT_0`` to
-``ECC_COUNT_7`` at 0x0048 to 0x004F.
+Words of pairs a link does not have read as zero. ``STATUS`` [12:8] shows
+which domains are in reset, by the host's bit or by the clock unit, in the bit
+order of ``SOFT_RESET``.
+
+ECC units
+~~~~~~~~~
+
+Every ECC event carries the number of its RAM, which ``ECC_LAST`` reports in
+[17:10], and it is counted in ``ECC_COUNT_u`` of the unit whose range holds
+that number:
+
+====  ======  ===========  ==========  ======================================
+Unit  Word    RAM numbers  In use      RAMs
+====  ======  ===========  ==========  ======================================
+0     0x0048  0 to 31      0 to 31     phi prediction tables
+1     0x0049  32 to 39     32 to 39    crossbar window tables
+2     0x004A  40 to 63     40 to 59    arc length and reciprocal tables
+3     0x004B  64 to 79     64 to 76    deskew RAMs, 64 + link
+4     0x004C  80 to 119    80 to 83    monitoring histograms
+5     0x004D  120 to 135   120 to 133  readout buffer
+6     0x004E  136 to 199   136 to 188  input history
+7     0x004F  200 to 255   200, 201    register bus buffers
+====  ======  ===========  ==========  ======================================
 
 A command register of the board services takes one command per write. A
 write while the master is busy is ignored, so the host polls the busy bit.

@@ -41,9 +41,9 @@ than 1.5 bit periods, so every sweep crosses at least one edge and sees one
 whole eye, whatever the sender's phase. ``TAPS_PER_BIT`` in ``link_pkg``
 (80) follows from the same assumed tap, and the transmit launch uses it to
 move the output one bit when a tap of 80 or more delays the timing link. A
-slower tap shortens the range below one eye plus one edge at 20 ps a tap
-(2.56 ns, still more than one bit) and breaks that launch correction, which
-``output_trim`` would then have to take up.
+20 ps tap would shorten the range to 2.56 ns, less than one eye plus one
+edge but still more than one bit, and would break that launch correction,
+which ``output_trim`` would then have to take up.
 
 Drift after training (temperature and supply moving the sender, cable and
 DELAYF) is not tracked. A pair whose eye drifts by more than the margin
@@ -127,11 +127,10 @@ required by the PHY (RGMII)                             1.0
 SPI flash
 ---------
 
-The flash clock is the configuration MCLK, reached through USRMCLK, and
-MISO is sampled in the ``ctrl_clk`` cycle that raises SCK, a full half
-period after the falling edge that launched it.
-
-The SCK half period is ``spi_divider + 1`` cycles of 16 ns.
+The flash clock is the configuration MCLK, reached through USRMCLK. The
+master samples MISO in the ``ctrl_clk`` cycle that raises SCK (specification,
+SPI flash master), a full half period after the falling edge that launched
+it, and the half period is ``spi_divider + 1`` cycles of 16 ns.
 
 ======================================================  ========
 Item                                                    ns
@@ -146,31 +145,41 @@ half period at divider 2 (reset value, 10.4 MHz SCK)    48
 ======================================================  ========
 
 nextpnr does not time the USRMCLK path, so the divider must be 1 or more
-(15.6 MHz SCK or slower). ``SPI_DIVIDER`` resets to 2, which leaves 27 ns
-over the total. Divider 0 works in simulation only because the testbench
-wires are ideal. MOSI changes when SCK falls, half a period before the flash
-samples it, and chip select has a 16-cycle (256 ns) gap on both sides,
-which covers the setup and deselect times of common NOR flashes, 50 to
-100 ns *(assumed)*.
+(15.6 MHz SCK or slower). The reset value leaves 27 ns over the total.
+Divider 0 works in simulation only because the testbench wires are ideal.
+MOSI changes half a period before the flash samples it, and the 16-cycle
+(256 ns) chip select gap on both sides covers the setup and deselect times
+of common NOR flashes, 50 to 100 ns *(assumed)*.
 
 I2C
 ---
 
 SCL and SDA are open drain with board pull-ups, and the master measures
 its high time from the real rising edge of SCL, so a slow rise lengthens
-the period but never shortens a phase. At 400 kHz the rise time must stay
-below 300 ns (I2C-bus specification and user manual, timing
-characteristics table). With 2.2 kohm pull-ups and 100 pF of bus
-*(assumed)* it is 0.85 RC = 187 ns. The phases the master generates are
-given with their limits in the specification (Board peripherals, I2C
-master).
+the period but never shortens a phase. The rise time from 30 % to 70 % is
+0.85 RC, and at 400 kHz it must stay below 300 ns (I2C-bus specification
+and user manual, timing characteristics table).
+
+==============================================  =========
+Item                                            Value
+==============================================  =========
+pull-up resistance *(assumed)*                  2.2 kohm
+bus capacitance *(assumed)*                     100 pF
+rise time, 0.85 RC                              187 ns
+limit in fast mode                              300 ns
+margin                                          113 ns
+==============================================  =========
+
+The phases the master generates are given with their limits in the
+specification (I2C master).
 
 MDIO
 ----
 
-MDC is ``ctrl_clk`` / 26 (2.404 MHz), and MDIO changes when MDC falls, so
+MDC and MDIO follow the edges given in the specification (MDIO master), so
 the PHY sees 208 ns of setup and hold. On a read the PHY may drive up to
-300 ns after MDC rises (IEEE 802.3 clause 22), and the master samples at the next rising edge, 416
-ns later, less about 50 ns for its three-flop synchronizer. That leaves
+300 ns after MDC rises (IEEE 802.3 clause 22), and the master samples at
+the next rising edge, 416 ns later, less about 50 ns for its three-flop
+synchronizer. That leaves
 about 60 ns for the pad and board delays, which a board trace of a few
 centimetres does not approach.

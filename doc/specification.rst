@@ -450,10 +450,9 @@ Registers used by the datapath
 ------------------------------
 
 The datapath reads three registers every frame: ``z_window``, the half width
-of the z window in z units (320, 10 cm, at reset), and ``inside_threshold``
-and ``outside_threshold``, where an outside threshold of 0 turns the veto
-off. Their addresses, widths and reset values are in the register map of
-``doc/interface.rst``, which holds every register of the image.
+of the z window in z units, ``inside_threshold`` and ``outside_threshold``.
+Their use is given under z histogram and window count, and their addresses,
+widths and reset values in the register map of ``doc/interface.rst``.
 
 Memories
 --------
@@ -557,10 +556,8 @@ latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
 The pass time of every sweep is derived in the section named, and every one
 is inside the requirements' 10 ms. Errors are counted by the rules of
-Counting under Scrubber, and the counters are kept per unit: phi
-prediction, crossbar windows, fit tables, deskew, monitoring histograms,
-readout buffer, input history and register bus, with the last failing RAM
-and address.
+Counting under Scrubber, in the eight units of the ECC unit table in
+``doc/interface.rst`` (Register map), with the last failing RAM and address.
 
 Clocks and resets
 -----------------
@@ -628,10 +625,12 @@ local CLKOP, and then through the bridge's own ECLKSYNCB (``BRGECLKSYNC1``). nex
 ``edge_tx`` on ECLK1 of bank 7 and ``edge_left_bank7`` on ECLK0, so the two left dividers are
 CLKDIV1 and CLKDIV0. The right side has one ECLKSYNCB and one CLKDIVF in bank 3.
 
-``core_clk`` and ``ctrl_clk`` come out of the two DCSC blocks of the device, in NEG mode. The
-local PLL outputs are on input 0 and the main PLL outputs on input 1. Input 0 is the one selected
-at power-up, when the main PLL is still held in reset, and a NEG-mode switch away from a clock
-that never falls would never finish.
+``core_clk`` and ``ctrl_clk`` come out of the two DCSC blocks of the device, in NEG mode, which
+switches without runt pulses but only between clocks that toggle. The local PLL outputs are on
+input 0 and the main PLL outputs on input 1. Input 0 is the one selected at power-up, when the
+main PLL is still held in reset, because a switch away from a clock that never falls would never
+finish. For the same reason the main PLL stays out of reset until a switch to the local PLL is
+done, which relies on its VCO running on without a reference, as an unlocked PLL does.
 
 Only eight of the sixteen primary clocks (lines 0 to 7) can reach a pin that is not a flip-flop,
 distributed RAM or I/O register clock, such as an EBR or multiplier clock or a DCSC input.
@@ -790,10 +789,8 @@ Reference loss, relock and the review cases
 **Control during a loss.** With the reference gone, ``ctrl_clk`` and ``core_clk`` move to the
 local PLL's 62.5 and 125 MHz outputs through the DCSC blocks, so voting, counters and table
 scrubbing keep running and two upsets minutes apart are both repaired. The local outputs have the
-same 2:1 relation as the main ones. NEG mode switches without runt pulses, but only between
-clocks that toggle. The main PLL therefore stays out of reset until the switch is done, which
-relies on its VCO running on without a reference, as an unlocked PLL does. The two DCSC blocks
-switch separately, so for a few cycles ``core_clk`` and ``ctrl_clk`` may come from different
+same 2:1 relation as the main ones, and the switch keeps to the NEG-mode rule of Clock tree in the
+device. The two DCSC blocks switch separately, so for a few cycles ``core_clk`` and ``ctrl_clk`` may come from different
 PLLs. ``crossing_hold`` is high from before each switch until after it, and control logic must
 not capture ``core_clk`` registers while it is high. The core domain is in reset during the same
 time.
@@ -824,16 +821,13 @@ edges. The sample routes are bounded to 1.5 ns, but the offset between the
 **Right receivers after a relock.** The right CLKDIVF is released from ``core_clk`` but not
 checked, because nothing on the right needs a fixed phase. Its release passes two flops of its
 own, one free and one placed beside the divider, so it lands one ``core_clk`` cycle after the left
-release and no route crosses the whole die. The right domain's reset bridge takes its request
-from the free flop, a cycle ahead of the release, for the reason given for the ring bridges
-(Resets). Its ``sclk_right`` can start on the
-other ``edge_right`` edge, which moves every right arrival phase by the same 2 bits. The latency
-check of the receivers must therefore use the left receivers only. For the right links it first
-takes the common shift s, the difference between new and stored arrival phase, which must be the
-same for every right link and one of -2, 0 or +2 bits. It then compares each right link with s
-removed. ``latency_unverified`` clears when the left links match exactly and the right links
-match after removing s. This rule belongs to the link receivers and is stated here so that both
-sides agree.
+release and no route crosses the whole die. The clock unit's reset bridge of ``sclk_right``
+takes its request from the free flop, a cycle ahead of the release, because the route from the
+boxed flop back into the bridge can exceed one ``core_clk`` period. A bridge released a cycle
+early is harmless, because the divided clock stays low while its divider is held. Its
+``sclk_right`` can start on the other ``edge_right`` edge, which moves every right arrival phase
+by the same 2 bits, so the latency check compares the right links only with each other (Arrival
+phases and latency_unverified).
 
 Resets
 ~~~~~~
@@ -841,14 +835,17 @@ Resets
 Every clock domain has one reset, made by a bridge on its own clock. The bridge sets its output
 at once and asynchronously from the request, so a domain whose clock has stopped is reset too,
 and releases it on an edge of its own clock. The clock unit's bridges (``clocking_reset``) hold a
-two-flop chain, so they release two edges after the request ends. At the top level a
+two-flop chain, so they release two edges after the request ends. The ``sclk_left`` and
+``sclk_tx`` bridges take the supervisor's request together with their divider reset, and the
+``sclk_right`` bridge takes it together with the first flop of the right release (Reference loss,
+relock and the review cases). At the top level a
 ``domain_reset_bridge`` for each of the core, control units, ``sclk_left``, ``sclk_right`` and
 ``sclk_tx`` domains takes the clock unit's reset the same way and releases on the first edge after
 it ends, and it adds the host's ``SOFT_RESET`` bit through a two-flop synchronizer. The
 ``sclk_left`` and ``sclk_right`` bridges also drive one copy of their output for each link of
-their side, set and loaded exactly as the output, so every link takes its reset from a register
-placed beside it. Logic in a
-domain uses only that domain's reset, and it uses it synchronously. With a stopped clock the reset
+their side (``kept_register``, nine on the left and four on the right), set and loaded exactly as
+the output. ``link_rx_all`` takes them as ``link_rst``, so every link takes its reset from a
+register placed beside it. Logic in a domain uses only that domain's reset, and it uses it synchronously. With a stopped clock the reset
 level is seen at once by the register file and the other domains, and the domain's own flops take
 it on the first edge that comes. Because the assertion is not aligned to the domain's clock, its
 flops may enter reset on two neighbouring edges, and every one is in reset from the second edge
@@ -878,19 +875,20 @@ a rising-edge register.
 ==============================  ==========  ==================================  =====================================
 Ring side                       Clock       Reset from                          Released
 ==============================  ==========  ==================================  =====================================
-timing-marker ring, write       sclk_left   ``left_divider_reset``, bridge      two ``sclk_left`` edges after the
-                                                                                divider starts
+timing-marker ring, write       sclk_left   left divider hold                   two ``sclk_left`` edges after the
+                                            (``left_bridge_set``), bridge       divider starts
 timing-marker ring, read        core_clk    ``left_divider_reset``, falling     first rising edge after the one that
                                             and rising edge registers           opens the divider's first cycle
-transmit ring, read             sclk_tx     ``tx_divider_reset``, bridge        two ``sclk_tx`` edges after the
-                                                                                divider starts
+transmit ring, read             sclk_tx     transmit divider hold               two ``sclk_tx`` edges after the
+                                            (``tx_bridge_set``), bridge         divider starts
 transmit ring, write            core_clk    ``tx_divider_reset``, falling and   as the marker ring's read side
                                             rising edge registers
 ==============================  ==========  ==================================  =====================================
 
 nextpnr does not time the asynchronous set paths (recovery and removal) of any of these bridges.
-The sets of the clock unit's bridges, which come from the supervisor on ``osc_clk``, and of the ring
-bridges are bounded after routing (Clock crossings). The top-level domain bridges take their set
+The sets of the clock unit's bridges, which come from the supervisor on ``osc_clk`` and from the
+divider releases on ``core_clk``, and of the ring bridges are bounded after routing (Clock
+crossings). The top-level domain bridges take their set
 from a clock unit bridge of their own clock, and that path has no bound yet.
 
 Configuration registers live in ``ctrl_clk`` and are not reset by a relock.
@@ -941,110 +939,112 @@ flop's enable (Core copies and crossings).
 nextpnr does not time the 250 MHz edge clock paths or any path between clocks, and its
 ``set_false_path`` does nothing. ``flow/clock_paths.py`` and ``flow/crossings.py`` therefore bound
 these paths from the routed design after every routing (``flow/post_route.py``). Every limit can be
-lowered through the environment to see a check fail (``runs/full-size.md``, Checks seen to fail). ``flow/clock_paths.py`` checks the clock unit's
-own paths:
+lowered through the environment to see a check fail (``runs/full-size.md``, Checks seen to fail).
+``flow/clock_paths.py`` checks the clock unit's own paths:
 
-==========================  ===========================================  ==========================  ================
-Path                        Rule                                         Limit                       Run 9a
-==========================  ===========================================  ==========================  ================
-left and transmit           lands one edge clock edge after its flop     4 ns                        1.29, 1.21 ns
+==========================  ===========================================  ===============================
+Path                        Rule                                         Limit
+==========================  ===========================================  ===============================
+left and transmit           lands one edge clock edge after its flop     4 ns
 divider release
-right divider release       lands in the ``core_clk`` cycle that         8 ns                        6.03 ns
+right divider release       lands in the ``core_clk`` cycle that         8 ns
                             launched it (the right phase is free)
-ring bridge set             released before the first divided clock      route to RST plus 4 ns      0.74, 0.92 ns
-(``link_divider_reset``)    edge reaches the bridge                      plus the divided clock's    (1.29, 1.21 ns)
-                                                                         route
-phase detector samples      away from both ``core_clk`` edges            1.5 ns                      0.52 to 1.32 ns
-gearing data and delay      I/O logic to and from the fabric on the      4 ns (one edge clock        3.09 ns
-controls                    divided clock                                period)
-gearing resets              released within a divided clock cycle        8 ns                        4.80 ns
-==========================  ===========================================  ==========================  ================
+ring bridge set             released before the first divided clock      route to RST plus 4 ns (half a
+(``link_divider_reset``)    edge reaches the bridge                      ``core_clk`` period of lead from
+                                                                         the hold) plus the divided
+                                                                         clock's route to the bridge
+phase detector samples      away from both ``core_clk`` edges            1.5 ns
+gearing data and delay      I/O logic to and from the fabric on the      4 ns (one edge clock period)
+controls                    divided clock
+gearing resets              released within a divided clock cycle        8 ns
+==========================  ===========================================  ===============================
 
-The right divider release has since failed its bound once, on run 19a of netlist 13 (8.43 ns,
-``runs/full-size.md``), and passed on the other routed runs.
+The PLL input routes are listed without a limit. On run 22e (netlist 16, ``runs/full-size.md``)
+every path of the table passed, the transmit ring bridge set with 0.72 ns against 5.18 ns and the
+right divider release with 1.57 ns against 8 ns.
 
 ``flow/crossings.py`` finds every flip-flop whose data, enable or reset cone starts in another
 clock domain. The cone's delay is its routed delays plus 0.45 ns a LUT level and 0.40 ns clock to
-output, and the rule is taken from its structure:
+output. The rules below are tried in this order, and the first whose structure matches sets the
+limit:
 
 ==============  ============================================================  ====================
 Rule            Structure                                                     Limit
 ==============  ============================================================  ====================
-synchronizer    at most one LUT in front, and the flop feeds a flop of its    one receiving period
-                own clock
-qualified       data from another clock, enable from the receiving clock      two receiving periods
 ring or RAM     read of a distributed RAM or EBR written on another clock,    12 ns, the ring margin
                 or of a ring's flip-flop entries (``_ring.entry``, by name)
-FIFO storage    flip-flop storage of a dual-clock FIFO                        two receiving periods
 reset           the reset pin of a flop                                       one receiving period
 Gray code       a Gray-coded value, by name                                   the faster period
+FIFO storage    flip-flop storage of a dual-clock FIFO, by name               two receiving periods
+qualified       data from another clock, enable from the receiving clock      two receiving periods
+synchronizer    at most one LUT in front, and the flop feeds a flop of its    one receiving period
+                own clock
 related         between ``core_clk`` and ``ctrl_clk``, outputs of one PLL     the faster period
                 with their rising edges together                              less 1 ns
 ==============  ============================================================  ====================
 
 Any other crossing is bare and fails. The full list goes to ``CROSSINGS_LIST``.
 
-The crossings of the image are listed below with the rule each one matches. The routed figure
-is the worst delay of the group in run 9a (netlist 8), the last run whose record lists every
-group. A group whose receiving flip-flops or storage changed after netlist 8 is marked not
-measured. The later routed runs (netlists 12 and 13) record only the failing group, and the
-group-by-group comparison with the current netlist is in ``runs/clock-crossings.md``.
+The crossings of the image are listed below with the rule each one matches. On run 22e every
+group passed (``crossings: 2763 crossing flops in 49 groups, 0 failures``), and the related group
+came closest with 4.90 ns against 7 ns. The routed delay of each group on earlier netlists is kept
+in ``runs/clock-crossings.md``.
 
-=====================  ==============================  ============================================  ============  ==========  ===================
-From                   To                              What crosses                                  Rule          Limit       Routed
-=====================  ==============================  ============================================  ============  ==========  ===================
-ref_clk                osc_clk                         prescaler top bits, counted as toggles        synchronizer  40 ns       1.44 ns
-PLL LOCK               osc_clk                         each PLL's lock, in every supervisor copy     synchronizer  40 ns       7.90 ns
-PLL LOCK               ctrl_clk                        PLL locks for STATUS                          synchronizer  16 ns       5.28 ns
-local PLL LOCK         eth_tx_clk                      request of the eth_tx_rst bridge              reset         8 ns        7.98 ns
-osc_clk                every domain                    reset requests into the clock unit's bridges  reset         one period  2.98 to 4.73 ns
-osc_clk                core_clk                        divider holds and release edges               synchronizer  8 ns        not measured
-osc_clk                sclk_tx                         reference_good                                synchronizer  8 ns        not measured
-osc_clk                ctrl_clk                        crossing_hold, status, relock count in Gray   synchronizer  16 ns       not measured
+=====================  ==============================  =============================================  ============  ==========
+From                   To                              What crosses                                   Rule          Limit
+=====================  ==============================  =============================================  ============  ==========
+ref_clk                osc_clk                         prescaler top bits, counted as toggles         synchronizer  40 ns
+PLL LOCK               osc_clk                         each PLL's lock, in every supervisor copy      synchronizer  40 ns
+PLL LOCK               ctrl_clk                        PLL locks for STATUS                           synchronizer  16 ns
+local PLL LOCK         eth_tx_clk                      request of the eth_tx_rst bridge               reset         8 ns
+osc_clk                every domain                    reset requests into the clock unit's bridges   reset         one period
+osc_clk                core_clk                        divider holds and release edges                synchronizer  8 ns
+osc_clk                sclk_tx                         reference_good                                 synchronizer  8 ns
+osc_clk                ctrl_clk                        crossing_hold, status, relock count in Gray    synchronizer  16 ns
                                                        code
-core_clk               osc_clk                         release done, phase results, activity toggle  synchronizer  40 ns       1.62 ns
-core_clk               sclk_left, sclk_right, sclk_tx  divider reset into the clock unit's and the   reset         8 ns        4.53, 4.07, 5.07 ns
-                                                       ring bridges
-sclk_tx                core_clk                        phase detector toggle, both edges             synchronizer  8 ns        1.72 ns
-sclk_left, sclk_right  core_clk                        deskew rows (EBR)                             ring or RAM   12 ns       2.34, 2.04 ns
-sclk_left              core_clk                        timing-marker ring entries (flip-flops)       ring or RAM   12 ns       not measured
-sclk_left, sclk_right  core_clk                        deskew slot counts and repair answers,        synchronizer  8 ns        not measured
+core_clk               osc_clk                         release done, phase results, activity toggle   synchronizer  40 ns
+core_clk               sclk_left, sclk_right, sclk_tx  divider resets into the clock unit's left and  reset         8 ns
+                                                       transmit bridges, the right release's first
+                                                       flop into its right bridge, divider holds
+                                                       into the ring bridges
+sclk_tx                core_clk                        phase detector toggle, both edges              synchronizer  8 ns
+sclk_left, sclk_right  core_clk                        deskew rows (EBR)                              ring or RAM   12 ns
+sclk_left              core_clk                        timing-marker ring entries (flip-flops)        ring or RAM   12 ns
+sclk_left, sclk_right  core_clk                        deskew slot counts and repair answers,         synchronizer  8 ns
                                                        arrival positions, lock flags, left phase
                                                        detector toggle
-core_clk               sclk_left, sclk_right           deskew repair requests                        synchronizer  8 ns        not measured
-sclk_left, sclk_right  ctrl_clk                        pair taps and offsets, error toggles, lock    synchronizer  16 ns       not measured
+core_clk               sclk_left, sclk_right           deskew repair requests                         synchronizer  8 ns
+sclk_left, sclk_right  ctrl_clk                        pair taps and offsets, error toggles, lock     synchronizer  16 ns
                                                        flags, domain reset states
-ctrl_clk               sclk_left, sclk_right, sclk_tx  training settings, retrain toggles, soft      synchronizer  8 ns        3.41, 3.36, 1.64 ns
+ctrl_clk               sclk_left, sclk_right, sclk_tx  training settings, retrain toggles, soft       synchronizer  8 ns
                                                        resets
-sclk_tx                ctrl_clk                        domain reset state                            synchronizer  16 ns       1.14 ns
-core_clk               sclk_tx                         transmit ring entries (flip-flops)            ring or RAM   12 ns       not measured
-ctrl_clk               core_clk                        configuration and retrain copies, histogram   qualified     16 ns       not measured
+sclk_tx                ctrl_clk                        domain reset state                             synchronizer  16 ns
+core_clk               sclk_tx                         transmit ring entries (flip-flops)             ring or RAM   12 ns
+ctrl_clk               core_clk                        configuration and retrain copies, histogram    qualified     16 ns
                                                        host access, register bus ECC address
-ctrl_clk               core_clk                        link enables, phase store, soft reset, ctrl   synchronizer  8 ns        not measured
+ctrl_clk               core_clk                        link enables, phase store, soft reset, ctrl    synchronizer  8 ns
                                                        phase toggle
-ctrl_clk               core_clk                        ctrl_rst into the stored phases               reset         8 ns        4.35 ns
-core_clk               ctrl_clk                        core reset, skipped count,                    synchronizer  16 ns       not measured
+ctrl_clk               core_clk                        ctrl_rst into the stored phases                reset         8 ns
+core_clk               ctrl_clk                        core reset, skipped count,                     synchronizer  16 ns
                                                        latency_unverified, ECC failure and alarm
-core_clk               ctrl_clk                        arrival and stored phases, ECC and frame      related       7 ns        6.09 ns (netlist
-                                                                                                                                        14, seed 1)
+core_clk               ctrl_clk                        arrival and stored phases, ECC and frame       related       7 ns
                                                        handovers, histogram reply, readout status,
                                                        table landing
-ctrl_clk               eth_rx_clk, eth_tx_clk          MAC and IP address bits, FIFO side states     synchronizer  8 ns        2.80, 2.04 ns
-eth_rx_clk             eth_tx_clk                      event FIFO storage                            FIFO storage  16 ns       not measured
-eth_tx_clk             ctrl_clk                        command FIFO storage                          FIFO storage  32 ns       not measured
-ctrl_clk               eth_tx_clk                      response FIFO storage                         FIFO storage  16 ns       not measured
-Ethernet, ctrl         each other                      Gray pointers of the three FIFOs              Gray code     8 ns        0.92 to 1.27 ns
-Ethernet, ctrl         each other                      FIFO side states, eth_rx_rst, ECC event       synchronizer  8 or 16 ns  0.86 to 3.17 ns
+ctrl_clk               eth_rx_clk, eth_tx_clk          MAC and IP address bits, FIFO side states      synchronizer  8 ns
+eth_rx_clk             eth_tx_clk                      event FIFO storage                             FIFO storage  16 ns
+eth_tx_clk             ctrl_clk                        command FIFO storage                           FIFO storage  32 ns
+ctrl_clk               eth_tx_clk                      response FIFO storage                          FIFO storage  16 ns
+Ethernet, ctrl         each other                      Gray pointers of the three FIFOs               Gray code     8 ns
+Ethernet, ctrl         each other                      FIFO side states, eth_rx_rst, ECC event        synchronizer  8 or 16 ns
                                                        toggle and address
-=====================  ==============================  ============================================  ============  ==========  ===================
+=====================  ==============================  =============================================  ============  ==========
 
 The ``core_clk`` to ``ctrl_clk`` group takes core values on every ctrl edge without an enable of
 its own. The two clocks rise together, so a path launched on the core edge between two ctrl
 edges has one core period. The 1 ns taken off covers the setup and the skew between the two
 clock trees, an assumed figure, because nextpnr does not report clock tree delays. Hold between
-the two clocks is not checked. The phase
-results reach ``osc_clk`` one cycle before the release done flag, so they have settled when it
-is seen.
+the two clocks is not checked. The phase results reach ``osc_clk`` one cycle before the release
+done flag, so they have settled when it is seen.
 
 Pins, floorplan and flow
 ------------------------
@@ -1067,24 +1067,22 @@ placed by these rules:
 * ``ref_clk`` on the ULC PLL's dedicated input (A4/A5, bank 7).
 * The four transmit pairs on the next four A/B pairs of bank 7, which can drive true LVDS.
 * The timing link and the axial links fill the rest of bank 7 in row order, C/D before A/B in a
-  row, each link on neighbouring pairs (axial link a, pair k is ``axial_rx[2a+k]``).
+  row, each link on neighbouring pairs.
 * Each stereo superlayer takes the first six pairs of its own DQS group, superlayers 0 and 1 in
-  bank 6, 2 and 3 in bank 3. Superlayer j is links 2j and 2j+1, link l pair k is
-  ``stereo_rx[3l+k]``.
+  bank 6, 2 and 3 in bank 3.
 * ``osc_clk`` on PCLKT0_0 (B11), ``eth_rxc`` on PCLKT1_0 (B12), the rest of RGMII and MDIO on the
   plain pins of bank 1, LEDs and I2C on the plain pins of bank 0.
 * The flash on its SPI pins in bank 8 (CSSPIN R2, MOSI W2, MISO V2). Its clock is CCLK through
   ``USRMCLK``.
 
 That uses 14 of the 16 pairs of bank 7, 12 of 16 in bank 6 and 12 of 16 in bank 3, which is 26
-of 32 pairs on the left and 12 of 33 on the right. Bank 2 is free. LVDS inputs get the on-chip
-termination (``DIFFRESISTOR=100`` in the LPF). Three balls are kept free for the fallbacks of the
+of 32 pairs on the left and 12 of 33 on the right. Bank 2 is free. The pair numbering of the
+ports, the bank voltages and the input termination are given with the pin table in
+``doc/interface.rst`` (Pins). Three balls are kept free for the fallbacks of the
 clocking trial. They are the LRC PLL input pair (U16/T17) for a second reference pair and the URC PLL
 input A19. A local PLL at URC could not feed the left transmit bridge, though, so for the
 oscillator the LLC PLL input pair (P3/P4, a spare pair in bank 6) is the better fallback, with a
 2.5 V oscillator.
-
-The bank voltages are listed with the pin table in ``doc/interface.rst`` (Pins).
 
 ``tools/check_pins.py`` checks an LPF against ``iodb.json`` and the ports of a synthesized top
 (yosys JSON) without sharing code with the generator. It fails on a port without a ball or
@@ -1102,8 +1100,8 @@ The netlist fills three quarters of the logic cells, and rectangles at that fill
 whole die, so only what has a fixed place is constrained. The receivers of each side and the
 transmitters sit beside their pins, and the datapath sits on the multiplier and EBR rows it needs.
 Everything else, and any later addition, is placed freely. The regions are off by default
-(``FLOORPLAN=0`` in ``flow/flow.mk``), because the static placer never legalised them on the whole
-image (``runs/full-size.md``, runs 10a to 10q and 11e to 11h). ``FLOORPLAN=1`` turns them on. ``flow/floorplan.py`` finds the members
+(``FLOORPLAN=0`` in ``flow/flow.mk``), because neither placer legalised them on the whole image
+(``runs/full-size.md``). ``FLOORPLAN=1`` turns them on. ``flow/floorplan.py`` finds the members
 of each region from the hierarchy names of the netlist it is given (``u_receivers.g_link[k]``,
 the ``left_*`` and ``right_*`` children of ``u_receivers``, ``u_transmitters``, ``u_datapath``),
 tells the sides apart by the pins each member reaches, and grows every region from the cell
@@ -1114,31 +1112,32 @@ the flip-flop on its DI pin (a path inside one slice) and a distributed RAM slic
 together, and the placer cannot legalise such a group when its cells carry different regions, so
 ``flow/ties.py`` finds these groups and both region scripts give each group one region.
 
-A logic column holds 680 LUT and 680 flip-flop sites over the 85 logic rows (rows 2 to 93 less
-the EBR and DSP rows 10, 22, 34, 46, 58, 70 and 82). The bands span every logic row and grow
-inwards from the die edge, so the left band needs ``ceil(16,722 / (0.8 x 680)) = 31`` columns
-for netlist 8's left receivers and transmitters, and the right band ``ceil(8,682 / (0.8 x 680)) =
-16``. The flip-flops bind in both. The datapath takes 95 of the 156 multipliers, which sit in
-three rows (10, 34 and 58) of 52. Two rows would need 48 of their 52 multiplier columns, nearly
-the whole width, so the rectangle spans rows 10 to 58 and grows from column 63 outwards. Its 60
-EBRs, in rows 22 and 46, bind at ``ceil(60 / 0.95) = 64`` sites, which columns 26 to 99 give,
-together with 96 multipliers. The regions that ``flow/floorplan.py`` gives on netlist 8
-(``runs/full-size.md``, Regions of the committed floorplan script) are:
+A logic column holds 680 logic cell and 680 flip-flop sites over the 85 logic rows (rows 2 to 93
+less the EBR and DSP rows 10, 22, 34, 46, 58, 70 and 82). The bands span every logic row and grow
+inwards from the die edge, and the flip-flops bind in both. On the netlist of commit 044319a the
+left receivers and the transmitters hold 14,135 flip-flops, so the left band needs
+``ceil(14,135 / (0.8 x 680)) = 26`` columns, and the right band ``ceil(7,004 / (0.8 x 680)) = 13``.
+The datapath takes 95 of the 156 multipliers, which sit in three rows (10, 34 and 58) of 52. Two
+rows would need 48 of their 52 multiplier columns, nearly the whole width, so the rectangle spans
+rows 10 to 58 and grows from column 63 outwards. Its 60 EBRs, in rows 22 and 46, bind at
+``ceil(60 / 0.95) = 64`` sites, which columns 26 to 99 give, together with 96 multipliers. The
+regions that ``flow/floorplan.py`` gives on that netlist (``runs/full-size.md``, Regions of the
+committed floorplan script) are:
 
-===========  ==========  ==============================  ==============================
-Region       Sites       Cells                           Fill
-===========  ==========  ==============================  ==============================
-left band    X2-32       14,575 LUT, 16,722 FF, 13 EBR   69 % LUT, 79 % FF, 25 % EBR
-             Y2-93       (9 links, transmitters)
-right band   X109-124    6,370 LUT, 8,682 FF, 8 EBR      59 % LUT, 80 % FF, 33 % EBR
-             Y2-93       (4 links)
-datapath     X26-99      15,355 LUT, 11,456 FF, 60 EBR,  59 % LUT, 44 % FF, 94 % EBR,
-             Y10-58      95 multipliers                  99 % multipliers
-===========  ==========  ==============================  ==============================
+===========  ==========  ===================================  ===================================
+Region       Sites       Cells                                Fill
+===========  ==========  ===================================  ===================================
+left band    X2-27       12,775 logic, 14,135 FF, 13 EBR      72 % logic, 80 % FF, 30 % EBR
+             Y2-93       (9 links, the left parts of the
+                         receivers, transmitters)
+right band   X112-124    5,466 logic, 7,004 FF, 8 EBR         62 % logic, 79 % FF, 50 % EBR
+             Y2-93       (4 links, the right parts of the
+                         receivers)
+datapath     X26-99      15,808 logic, 11,490 FF, 60 EBR,     61 % logic, 44 % FF, 94 % EBR,
+             Y10-58      95 multipliers                       99 % multipliers
+===========  ==========  ===================================  ===================================
 
-The left band and the datapath share columns 26 to 32 in rows 10 to 58. On the smaller receivers
-of commit 044319a the same script gives a left band of X2-27 and a right band of X112-124, so the
-overlap shrinks to columns 26 and 27. A region only holds its
+The left band and the datapath share columns 26 and 27 in rows 10 to 58. A region only holds its
 own members in, so free cells fill the rest of every region. Every signal that leaves a region
 must be registered on leaving and on arrival. ``flow/region_nets.py`` lists the nets that cross a
 region edge in a placed design, and whether each is registered at both ends.
@@ -1148,7 +1147,7 @@ Flow
 
 ``flow/synth.tcl`` reads the sources with ``read_slang --keep-hierarchy`` and runs
 ``synth_ecp5 -nowidelut`` up to its check step, whose commands follow in the script without the
-statistics pass, because that pass alone took about three minutes (``runs/ci-time.md``). Without
+statistics pass, because that pass alone takes minutes (``runs/ci-time.md``). Without
 ``--keep-hierarchy`` read_slang flattens the design while reading it, ``keep_hierarchy``
 attributes are lost, and the triplicated copies could be merged.
 
@@ -1303,10 +1302,9 @@ frame is ``MARKER_TO_FRAME = 5`` cycles after the timing receiver's frame strobe
 from the RTL and was not measured separately. An accept is output as ``accept_valid`` with
 ``accept_frame`` (12 bits) one cycle after the marker.
 
-Both ring pointers are reset from ``left_divider_reset`` alone. The write side has its own reset
-bridge (``link_divider_reset``) that ends two ``sclk_left`` edges after the divider starts, like
-the domain reset. A soft reset of ``sclk_left`` therefore retrains the left links but leaves the
-marker latency, and with it the core frame phase, unchanged.
+Both ring pointers are reset from the left divider alone (Resets), so a soft reset of
+``sclk_left`` retrains the left links but leaves the marker latency, and with it the core frame
+phase, unchanged.
 
 The read of frame N starts one cycle after phase ``alignment_point mod 10`` of core frame
 ``N + alignment_point / 10``, and ``aligned.valid`` is high ``alignment_point + 8`` cycles after
@@ -1337,9 +1335,8 @@ frames ahead of the timing link before its slot is overwritten before the read.
 Transmitters and the latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first bit of frame N's decision block leaves ``decision_tx`` 400 bit periods after the start of
-the last bit of frame N's timing block at ``timing_rx``. The decision blocks are therefore aligned
-to the timing link's block boundaries, 10 frames later. The receiver reports the timing block's end
+The decision blocks leave at the fixed latency given in ``doc/interface.rst`` (Link timing at the
+pins), so they are aligned to the timing link's block boundaries, 10 frames later. The receiver reports the timing block's end
 as ``timing_lead``, the number of bits from the start of that last bit to the start of the strobe
 cycle. A DELAYF delay of 80 taps or more, one bit at the assumed 25 ps a tap, moves the pin position
 one bit earlier. On ``core_clk`` the launch offset is
@@ -1382,28 +1379,17 @@ word comes straight from the ring and the rest of the block follows from a shift
 word is selected by phase and nothing is computed after the ring. The builder forwards the entry
 only if it arrived in this cycle and ``reference_good`` (synchronized here) is set. Otherwise it
 sends a no-trigger block with the data header and its own frame number, built at phase 9 for the
-next frame.
-
-=====================  ==============================  ===============================================
-``reference_good``     Body                            Sent
-=====================  ==============================  ===============================================
-clear                  ``reference_lost`` alone        during a reference loss and the clock switches
-set                    every ``link_unusable`` bit     without frame timing, during a core reset, or
-                                                       when a decision misses its launch
-=====================  ==============================  ===============================================
-
-Every other body field is zero. A block with the reference present never carries
-``reference_lost``, so a global trigger can tell a board without a reference from one whose image
+next frame. Its body is ``reference_lost`` alone while ``reference_good`` is clear and every
+``link_unusable`` bit otherwise, as Decision block gives it. A block with the reference present
+never carries ``reference_lost``, so a global trigger can tell a board without a reference from one whose image
 has no decision for the frame. Setting every ``link_unusable`` bit says that no link was used, and
 with the timing link's bit set the frame number is only the builder's own count. The
 synchronizer of ``reference_good`` has no reset, so a soft reset of ``sclk_tx`` does not make the
 builder report a loss.
 
-The transmit ring starts its pointers two apart. Its ``sclk_tx`` side is reset by a bridge of its
-own (``link_divider_reset``) that ends two edges after the divider starts. Its ``core_clk`` side
-takes ``tx_divider_reset`` on a falling edge of ``core_clk`` and then on a rising edge, and that
-register resets the write pointer. The falling edge is needed because the divider reset can be
-released from either edge. Take a rising-edge release at 0 ns. With the route to RST below 4 ns,
+The transmit ring starts its pointers two apart, and both sides are reset as the ring table of
+Resets gives. The falling-edge register on the ``core_clk`` side is needed because the divider
+reset can be released from either edge. Take a rising-edge release at 0 ns. With the route to RST below 4 ns,
 ``sclk_tx`` passes the phase check only if it starts between 0 and 4 ns, and the write pointer is
 held through the edge at 8 ns. A falling-edge release at 4 ns passes only if ``sclk_tx`` starts
 between 8 and 12 ns, the falling-edge register sees it at 12 ns, and the write pointer is held
@@ -1415,27 +1401,23 @@ A word written on a ``core_clk`` edge is then read on the ``sclk_tx`` edge 2 cyc
 both margins are at least 12 ns. The latency is the same for every release edge and every phase
 that ``divider_release`` accepts, and a soft reset of ``sclk_tx`` does not move it. It holds for
 any release route below one edge clock period, which ``flow/clock_paths.py`` checks. A longer
-route could let a rising-edge release start the divider in the next cycle, one cycle short. With a
-rising-edge register alone the ring held 3 cycles after a falling-edge release and 2 after a
+route could let a rising-edge release start the divider in the next cycle, one cycle short. A
+rising-edge register alone would hold the ring 3 cycles after a falling-edge release and 2 after a
 rising-edge one.
 
-The bridge is set asynchronously by the same divider reset. Its set must be released before the
-first ``sclk_tx`` edge reaches it, so its route must not be longer than the route to the CLKDIVF
-RST plus the ``sclk_tx`` clock tree delay, which ``flow/clock_paths.py`` checks after routing. The
-bridge starts set, because a simulator only sees the rising edge of the set, and the divider reset
-is already high at power-up.
+The ring bridge on ``sclk_tx`` takes its set from the transmit divider hold (Resets), and its
+route is bounded after routing (Clock crossings). It starts set, because a simulator only sees the
+rising edge of the set, and the hold is already high at power-up.
 
-The calculation assumes that ``sclk_tx`` and ``sclk_left`` have the same divider phase, which
-``divider_release`` checks after every lock. It repeats the release until both rise in the first
-half of the ``core_clk`` cycle. If that check were passed with ``sclk_tx`` on the other edge, the
-output would move by 2 bits with no flag.
+The calculation assumes that ``sclk_tx`` and ``sclk_left`` have the same divider phase, which the
+phase check after every release ensures (Reference loss, relock and the review cases).
 
 The receive ring that carries the timing marker from ``sclk_left`` to ``core_clk`` is built the same
 way. Its read pointer is released through a falling-edge and then a rising-edge register of
 ``left_divider_reset``, so a marker is read 2 cycles less the ``sclk_left`` phase after it is written
-for either release edge of the left divider. With a rising-edge register alone it was read a cycle
-earlier after a falling-edge release than after a rising-edge one, which would have moved the core
-frame phase and every decision by 8 ns between builds.
+for either release edge of the left divider. A rising-edge register alone would read it a cycle
+earlier after a falling-edge release than after a rising-edge one, which moves the core frame phase
+and every decision by 8 ns between builds.
 
 The decision and readout toggles in front of the transmit ring are reset with its write pointer and
 never by ``core_rst``. A toggle cleared by a core reset would look like a new entry to the builder,
@@ -1477,10 +1459,9 @@ regions of their own (Floorplan), so a signal that leaves a region is registered
 frame leaves the receivers from the deskew output registers and a decision leaves
 from the decision unit's output register, so the frame path needs only the two arrival registers
 in ``ztrig_top`` (``aligned_arrived``, ``decision_arrived``), one cycle each. Every further
-crossing would cost a cycle of the remaining slack, and the alignment point has no cycle to give,
-because it needs 29 of its 30 cycles for three frames of skew. The decision unit registers the
-datapath result on arrival as well, and its histograms were cut from four stages to three, so it
-still takes five cycles.
+crossing would cost a cycle of the remaining slack, and the alignment point has no cycle to give
+(Core frame timing and the alignment point). The decision unit registers the datapath result on
+arrival as well and takes five cycles (Decision).
 
 Readout link
 ~~~~~~~~~~~~
@@ -1521,10 +1502,10 @@ by amounts that lie within two bits of each other, which removes a common shift.
 needed because a link whose bits arrive close to the middle of a grid bit can report either of two
 phases after a retrain. The 2-bit move of a wrong
 divider edge still shows on every left link that is not on such a boundary. The flag is also set
-while the timing link is unlocked or nothing is stored. The match takes three register stages after
-the arrival phases (difference, per-link and per-pair compare, flag), because one cycle for all
-thirteen links limited ``core_clk`` after routing (``runs/full-size.md``, netlists 4 and 5), and the
-flag only has to settle within a few frames.
+while the timing link is unlocked or nothing is stored. The match takes four register stages after
+the arrival phases (difference, left compare and right spread per pair of links, right compare,
+flag), because one cycle for all thirteen links limited ``core_clk`` after routing, and the flag
+only has to settle within a few frames.
 
 Registers and status
 ~~~~~~~~~~~~~~~~~~~~
@@ -1558,8 +1539,7 @@ arrival_phase               13 x 6    see above
 latency_unverified_status   1         copy of ``latency_unverified``
 ==========================  ========  ===================================================
 
-Link ``l`` is stereo link ``l`` for 0 to 7, axial link ``l - 8`` for 8 to 11 and the timing link
-for 12, as in ``link_unusable``. Pair ``3l + k`` belongs to stereo link ``l``, pair
+Links are numbered as the bits of ``link_unusable`` (Decision block). Pair ``3l + k`` belongs to stereo link ``l``, pair
 ``24 + 2a + k`` to axial link ``a`` and pair 32 to the timing link. Tap and offset are
 synchronized level by level and are valid while the link is locked.
 
@@ -1769,8 +1749,9 @@ The engine watches the link's frame strobe, settled flag and good flag, and a lo
 on the 16 good frames of Receiving and training. ``header_error`` and ``crc_error`` are reported
 during the lock checks and while the link is locked.
 
-A locked link keeps the good or bad state of its last 15 frames. When the current frame makes 8
-bad frames out of 16, the link leaves lock and asks for training. The deskew writer stops marking
+A locked link keeps the good or bad state of its last 15 frames, which with the current frame
+make the 16-frame window of the loss rule (Receiving and training). When the rule is met, the link
+leaves lock and asks for training. The deskew writer stops marking
 its slots complete from that frame on, so the link is unusable from the next frame boundary. A
 retrain request or a cleared enable bit acts at once.
 
@@ -1826,13 +1807,14 @@ starts. A relock then takes 16.13 ms to ``reference_good`` and at most about 6.3
 with the timing link trained in the first 0.32 ms of it, about 22.4 ms of the 50 ms recovery
 limit. The centring adds at most 1.3 ms to the left side and the second lock checks 0.19 ms.
 
-The testbenches bound a whole left round, every pair with a second centring sweep and every lock
-check at its longest, by::
+A whole left round, every pair with a second centring sweep and every lock check at its longest,
+is bounded by::
 
     21 (ceil(128 / tap_step) (frames_per_tap + 5)
         + 2 ceil(128 / max(8, tap_step)) (frames_per_tap + 8) + 60) + 9 x 520   frames
 
-which is 21 x 3,516 + 4,680 = 78,516 frames (6.28 ms) at the reset values.
+which is 21 x 3,516 + 4,680 = 78,516 frames (6.28 ms) at the reset values. The testbenches use
+this bound as the training deadline of a link.
 
 A link that drops while the others run waits at most for one turn of every other link of its
 side. With 3,516 frames a pair and 520 a link, a left stereo link waits for three stereo links,
@@ -2204,7 +2186,7 @@ The register file (``rtl/control/register_file.sv``) runs on ``ctrl_clk``
 (62.5 MHz). It holds the configuration of the image, the counters and the
 status words, and it reaches the table RAMs and the monitoring histograms
 through windows. Configuration registers, counters and the access state are
-triplicated (see the protection document). Every register is 32 bits wide at
+triplicated (Protection of the control state). Every register is 32 bits wide at
 a 16-bit word address, and unused bits read as zero.
 
 Bus
@@ -2307,11 +2289,6 @@ takes the reset value of ``ALIGNMENT_POINT`` from its parameter
 ``ALIGNMENT_POINT_RESET``, which the integration takes from the link
 receivers (30). This section adds what the map leaves out.
 
-``STATUS`` holds the main, right and local PLL lock in bits 0 to 2,
-``reference_good`` in bit 3, ``latency_unverified`` in bit 4, the ECC alarm
-in bit 5 and the five domain reset states (as used for ``error``) in bits 8
-to 12.
-
 The 16 words of each link are laid out in the register map. The receivers
 keep the stored phases themselves (triplicated) and take a new set when
 ``LINK_CONTROL[1]`` is written, so the register file only shows them. On the
@@ -2323,30 +2300,15 @@ already says enough. They count the receivers' one-cycle pulses on
 ``ctrl_clk``.
 
 Each ECC unit owns a range of RAM numbers, and an event is counted in the
-unit whose range holds its ``ram`` field. The ranges leave room above the
-RAMs in use, so a later RAM of a unit keeps its counter.
+unit whose range holds its ``ram`` field. The ranges are listed with the
+register map (ECC units in ``doc/interface.rst``) and leave room above the
+RAMs in use, so a later RAM of a unit keeps its counter. The top level
+numbers the register bus RAMs ``200 + ecc_ram``, because numbers 150 and 151
+would fall inside the history range and be counted there.
 
-====  ======  ===========  ==========  ======================================
-Unit  Word    RAM numbers  In use      RAMs
-====  ======  ===========  ==========  ======================================
-0     0x0048  0 to 31      0 to 31     phi prediction tables
-1     0x0049  32 to 39     32 to 39    crossbar window tables
-2     0x004A  40 to 63     40 to 59    arc length and reciprocal tables
-3     0x004B  64 to 79     64 to 76    deskew RAMs, 64 + link
-4     0x004C  80 to 119    80 to 83    monitoring histograms
-5     0x004D  120 to 135   120 to 133  readout buffer
-6     0x004E  136 to 199   136 to 188  input history
-7     0x004F  200 to 255   200, 201    register bus buffers
-====  ======  ===========  ==========  ======================================
-
-The top level numbers the register bus RAMs ``200 + ecc_ram``. Numbers 150
-and 151 would fall inside the history range and be counted there.
-
-A correctable error is counted when it is repaired, following the scrubber
-document. For the table RAMs (units 0 to 2) only the table scrubber counts,
-because the datapath reads a bad word every frame until the scrubber reaches
-it, but an uncorrectable datapath read of a table still sets the alarm and
-``ECC_LAST``. Deskew events are counted as the receivers report them.
+Errors are counted by the rules of Counting (Scrubber). For the table RAMs
+(units 0 to 2) only the table scrubber counts, but an uncorrectable datapath
+read of a table still sets the alarm and ``ECC_LAST``. Deskew events are counted as the receivers report them.
 
 Table window
 ~~~~~~~~~~~~
@@ -2362,11 +2324,8 @@ nothing.
 
 The port is shared with the table scrubber, which walks every word of the 60
 RAMs (256 words in the window tables, 512 in the others) with one word in
-flight and needs four ``ctrl_clk`` cycles a word, a pass in about 2 ms when the
-host is quiet and at most about 3.9 ms (Scrubber, Tables). Each
-cycle the port goes to a host read, a host write, the scrubber's write-back
-or the scrubber's next read, in that order. A host write to the word the
-scrubber holds, after its read, drops the write-back without a count.
+flight. The order in which the port serves the host and the scrubber, the
+write-back rule and the pass time are given under Tables (Scrubber).
 
 A read goes to the RAM port at once. A write waits for a ``ctrl_clk`` edge
 whose write lands at least one core cycle away from every core edge on which
@@ -2374,9 +2333,8 @@ the datapath takes a read address of that table. The register file follows
 the frame from ``aligned_valid``, and the parameter ``TABLE_READ_PHASES``
 holds for every table a 10-bit mask in which bit ``p`` is set when the read
 edge ends cycle ``p`` of the frame, counted with ``aligned_valid`` high in
-cycle 0. Its default of zero selects the schedule of the datapath document: phi lane ``k`` at ``1 + k``, window copy 0
-at 4 and 5, copy 1 at 6 and 7, arc lane ``k`` at ``(9 + k) mod 10`` and
-reciprocal lane ``k`` at ``k``. For example a write to the phi table of lane
+cycle 0. Its default of zero selects the read edges of Table RAMs (Track
+datapath). For example a write to the phi table of lane
 0 (read edge at the end of cycle 1) never lands on the edges that end cycles
 0, 1 and 2. Elaboration fails when a table has no free phase of either
 parity, because the parity of the shared edges against the frame is not
@@ -2391,11 +2349,9 @@ saturating count in two EBRs (low 12 bits in RAM 80 or 82, high 12 bits in
 RAM 81 or 83). The core side reads the lanes' bins on four consecutive core
 edges, starting on an edge shared with ``ctrl_clk``, and writes each
 incremented bin four edges after its read. A second entry of the same bin
-takes the newer count from the pipeline. A sweep reads the bins in idle port
-A edges and writes back a corrected bin, unless the datapath touched the bin
-in between, so a bin that is never hit is still scrubbed (a pass takes
-about 64 frames). These are the rules checked in the scrubber model. The
-schedule (reads on core phases 0 to 3 from a shared edge, writes four edges
+takes the newer count from the pipeline. A sweep in idle port A edges
+scrubs the bins that are never hit, by the rules of Histograms (Scrubber),
+and a pass takes about 64 frames. The schedule (reads on core phases 0 to 3 from a shared edge, writes four edges
 later, phases 8 and 9 quiet) holds only while frame results come every ten
 core cycles, and frames closer together are not handled.
 
@@ -2412,8 +2368,8 @@ register arrives about 4 ns after the edge.
 A histogram read returns the corrected count in [23:0], bit 30 when a bit
 was corrected and bit 31 when the word is uncorrectable. The read itself is
 made by the core side on a shared edge through the EBR port clocked by
-``ctrl_clk``. It waits while the bin is written on that edge or the next, or
-while a write-back of the bin is pending, and it never writes back.
+``ctrl_clk``. It is held back and yields to a pending write-back as
+Histograms (Scrubber) gives, and it never writes back.
 
 A frame is accumulated when ``HISTOGRAM_CONTROL[0]`` is set and no clear is
 running, and ``HISTOGRAM_FRAMES`` counts such frames. Writing 1 to bit 1
@@ -2655,13 +2611,8 @@ first among events of one cycle and the scrubber before the streams. The
 alarm is set by the first uncorrectable event of any source and stays set
 until ``ECC_CLEAR``, and it reaches the decision as ``core_ecc_alarm``.
 
-Scrubbing follows the scrubber document, with its rules for tables and
-histograms. The table scrubber shares the host's ``ctrl_clk`` port and counts
-a repair when it writes it back, or an uncorrectable word on every pass. The
-histograms repair a bin in every read-modify-write that reads it, and a
-sweep in idle port A edges reaches the bins that are not hit. Only repairs
-and uncorrectable words are counted, so one upset gives one count. The
-datapath's own reads of tables are not counted.
+Scrubbing and its counts follow the Scrubber chapter (Tables, Histograms and
+Counting).
 
 Placement of the copies
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2691,8 +2642,8 @@ copy, and copy ``k`` of every register of the group, with its next-state logic (
 further than its group's boxes. A unit is a top-level instance (``u_registers``, ``u_clocks``,
 ``u_readout``), or a member of a floorplan region such as one receiver link, whose boxes then stay
 inside that region. Small groups matter because a vote that reads three boxes of up to 30 tiles a
-side, with the copy cells at arbitrary sites, cut the placer's ``ctrl_clk`` estimate from 65 to about
-40 MHz (``runs/full-size.md``, Copy boxes by group).
+side, with the copy cells at arbitrary sites, pulled the placer's ``ctrl_clk`` estimate far below
+its target (``runs/full-size.md``, Copy boxes by group).
 
 ``flow/copy_regions.py`` places each group's boxes where an earlier placement of the same netlist
 (``COPY_SEED``) put the group's copies. In ``make full`` that placement is made once with
@@ -2703,6 +2654,18 @@ a floorplan region counts only with the share that the region leaves free. The p
 legalised region constraints at this fill, so by default (``COPY_LOCK=1``) the script binds every
 copy cell to the free site of its box nearest its seed site, scaled into the box, and locks it,
 and a copy that does not lock whole gets boxes 30 % larger. ``COPY_LOCK=0`` uses regions instead.
+The settings are taken from the environment:
+
+===============  =======  ======================================================
+Setting          Default  Meaning
+===============  =======  ======================================================
+``COPY_SEED``    none     placed JSON whose copy sites the boxes follow
+``COPY_GROUP``   160      cells of one copy in a group, 0 for one group per unit
+``COPY_FILL``    0.8      share of a box's sites that its copy may use
+``COPY_LOCK``    1        bind and lock every copy cell, 0 for region
+                          constraints
+===============  =======  ======================================================
+
 The same script runs again before routing and reports the copy cells outside their boxes::
 
     COPY_SEED=build/clk/full/floorplan/placed.json flow/pnr.sh netlist.json lpf out 1
@@ -2795,15 +2758,16 @@ kills the write-back. The comparison covers the whole wait, including edges
 on which the write-back was held back by the host or by the write window.
 
 The register master leaves at least one ctrl cycle between accesses, so the
-scrubber never waits more than a few edges. With 60 table RAMs of 512 words
-and at most eight ctrl cycles a word, a pass takes 60 x 512 x 8 x 16 ns, about
-3.9 ms.
+scrubber never waits more than a few edges. A word takes four ``ctrl_clk``
+cycles when the host is quiet, a pass in about 2 ms, and at most eight. With
+60 table RAMs of at most 512 words a pass then takes at most
+60 x 512 x 8 x 16 ns, about 3.9 ms.
 
 Histograms
 ~~~~~~~~~~
 
 The datapath updates a bin with a read-modify-write on port A. The read is
-corrected like any other, the incremented value is written three edges later,
+corrected like any other, the incremented value is written four edges later,
 and that write repairs any error it saw, so the read-modify-write counts the
 error itself. When a read-modify-write reads a bin whose earlier update is
 still in the pipeline, it takes the newest result of that bin from the
@@ -2822,8 +2786,8 @@ write-back of 1000 loses a count.
 The host reads bins through port B on ctrl_clk. A host read is held back for
 one ctrl edge when a port A write of the same bin can fall on that ctrl edge
 or on the core edge after it, and it yields to a pending sweep write-back of
-the same bin. The last rule was found by the model: a host that read the
-waiting bin on every free edge kept the sweep from ever writing it back.
+the same bin, because a host that reads the waiting bin on every free edge
+would keep the sweep from ever writing it back.
 
 History and readout buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2840,9 +2804,8 @@ kills the write-back.
 The readout never reads the word that the datapath writes in the same cycle,
 because it reads frames that were written long before.
 
-These rules were checked in a Murphi model of each RAM kind, and each rule
-was removed once to see the model fail (Murphi models in
-``doc/testbench.rst``).
+The Murphi model of each RAM kind that checks these rules is described in
+``doc/testbench.rst`` (Murphi models).
 
 
 Register bus
@@ -2888,7 +2851,7 @@ and commit events cross into eth_tx_clk through a sixteen-entry event FIFO,
 and the request FIFO is written and read on eth_tx_clk, its writer taking
 the events from a register behind the event FIFO. That keeps
 eth_rx_clk off the EBR clock pins, which only eight of the device's global
-lines can reach (Clock tree). Sixteen entries cover the eight-cycle round
+lines can reach (Clock tree in the device). Sixteen entries cover the eight-cycle round
 trip of its pointers at one event a cycle, and the two clocks differ by a few
 hundred ppm at most, so the event FIFO does not fill in normal operation. If it does, the event is
 lost and the rest of its frame is dropped up to the next frame start. The
@@ -2973,31 +2936,10 @@ An executed reply has the same length, and every other reply is the 16-byte
 header alone. A write's reply echoes the write data, and a read that was not
 done returns zero.
 
-================  =============  ==============================================
-Packet status     Operations     Meaning
-================  =============  ==============================================
-0 executed        all of them    executed now, or a repeat of the saved reply
-1 stale           none           an older request of the saved session, or a
-                                 request of the client's closed session, ignored
-2 malformed       none           header accepted, body rejected, nothing done
-3 interrupted     none           a repeat of a request that an eth_tx_clk reset
-                                 or a lost record cut short, nothing done now;
-                                 some of its operations may have been done
-4 busy            none           four other clients hold their slots, nothing
-                                 done, ask again later
-================  =============  ==============================================
-
-================  ===========================================================
-Operation status  Meaning
-================  ===========================================================
-0 ok              done, read data valid
-1 in reset        the addressed domain was in reset, nothing was done
-2 aborted         the register master was reset during the access, or its
-                  response was lost or failed its parity, outcome unknown
-3 timeout         no acknowledge within 256 ctrl_clk cycles, outcome unknown
-4 refused         the operation failed its check code, or an earlier one of
-                  the request did, nothing was done
-================  ===========================================================
+The packet status says whether the operations were executed (0) or none
+was (1 stale, 2 malformed, 3 interrupted, 4 busy), and each operation of an
+executed reply carries its own status. Both sets of codes, with what a host
+does about each, are listed in ``doc/interface.rst`` (Register access).
 
 Operations run one after another in the order of the request. An operation
 that fails does not stop the ones after it, because each has its own status.
@@ -3356,9 +3298,8 @@ Paths between the clocks are not timed by nextpnr, and every one of them goes
 through a two-flop synchronizer of a Gray pointer, an alive level, a
 quasi-static address or a toggle.
 
-The request protocol and the request FIFO's sweep were checked in Murphi
-models, with every rule above removed once to see it fail (Murphi models in
-``doc/testbench.rst``).
+The Murphi models of the request protocol and of the request FIFO's sweep
+are described in ``doc/testbench.rst`` (Murphi models).
 
 
 Input history and readout
@@ -3732,9 +3673,8 @@ inside the 10 ms limit of the specification. While frames come, the whole
 history is also rewritten every 41 us, so the history sweep matters mostly
 when they stop.
 
-The sweep was checked against the history model of the scrubber, which
-waits less and blocks less than this sweep (Murphi models in
-``doc/testbench.rst``).
+How this sweep compares with the history model of the scrubber is given in
+``doc/testbench.rst`` (Scrubber model).
 
 ECC observations leave as two ``ecc_event_t`` streams, ``ecc_events[0]`` for
 the history and ``ecc_events[1]`` for the buffer, with at most one event per
@@ -4294,12 +4234,10 @@ caller. The decoder descrambles and returns the frame field and body whatever
 the header and CRC say, with the status bits telling the caller whether to use
 them.
 
-The lock rule is available as ``ztrig::LinkLock``, fed once per frame with
-"every pair had a valid header and the CRC was good". An unlocked link locks
-after 16 good frames in a row, and a bad frame restarts that count. A locked
-link keeps a window of its last 16 frames since locking and unlocks when 8 of
-them are bad. ``locked()`` changes after the update of the frame that decided
-it. The model itself takes link usability from the caller's ``unusable`` mask
+The lock and loss rule of Receiving and training is available as
+``ztrig::LinkLock``, fed once per frame with "every pair had a valid header
+and the CRC was good". Its loss window counts only frames since the lock,
+and ``locked()`` changes after the update of the frame that decided it. The model itself takes link usability from the caller's ``unusable`` mask
 and does not run the lock rule inside ``decide``.
 
 DPI interface

@@ -728,8 +728,8 @@ relock, a receive domain reset) the link is left unchecked for two frames and
 then must be usable within its training time. Each side trains one link at a
 time, so a link may wait for one turn of every other link of its side, and
 the time is that of a whole left round (specification, Training time). With the bring-up settings that is 29,124 frames
-(2.33 ms), and with the full sweep of the two training scenarios 78,516
-frames (6.28 ms). Inside an episode (bring-up, a reference loss, a
+(2.33 ms), and the two training scenarios with the full sweep use the
+bound at the reset values given there. Inside an episode (bring-up, a reference loss, a
 core or tx reset) the mask is not checked, but a usable link counts as trained,
 so the waits end as soon as every link works. A late link must be
 unusable in every frame. Frames in which the timing link is unusable are not

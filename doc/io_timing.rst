@@ -154,9 +154,9 @@ of common NOR flashes, 50 to 100 ns *(assumed)*.
 I2C
 ---
 
-SCL and SDA are open drain with board pull-ups, and the master measures
-its high time from the real rising edge of SCL, so a slow rise lengthens
-the period but never shortens a phase. The rise time from 30 % to 70 % is
+SCL and SDA are open drain with board pull-ups. The master measures its high
+time from the real rising edge of SCL (specification, I2C master), so a slow
+rise lengthens the period but never shortens a phase. The rise time from 30 % to 70 % is
 0.85 RC, and at 400 kHz it must stay below 300 ns (I2C-bus specification
 and user manual, timing characteristics table).
 

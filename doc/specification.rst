@@ -218,16 +218,12 @@ its upper bits and on the constant part of the seed. For example, on a
 one-pair link with frames 0xA0 to 0xAF the bits after the header
 (``1010 0000``) contain static pairs such as ``10`` and ``01``, so three to
 ten offsets survive 16 frames, and a count over 256 idle frames still leaves
-two to six on every pair. A tap is therefore clean when any offset survives. A run of clean taps keeps the intersection of their
-masks, and it ends when the intersection is empty or when more rows of
-adjacent offsets in it moved one position up than held their place, which is
-what a later delay does at the edge of the eye. Each pair settles on the
-middle tap of its widest run, and the lock check tries the offsets left in
-that run's mask until the CRC is good. Once a combination has given 16 good
-frames, each pair is swept again with its offset held, and a tap is clean
-when every frame at it is good. The pair settles on the middle of its widest
-clean run, and a second lock check of 16 good frames locks the link. Shared
-link training gives the details and worked examples.
+two to six on every pair. A tap is therefore clean when any offset
+survives. Each pair settles on the middle of its widest run of clean taps, a
+lock check finds the offsets that give a good CRC, a centring sweep with the
+offsets held moves each pair to the middle of its eye, and a second lock
+check locks the link. Shared link training gives the rules and worked
+examples.
 
 A link is locked after 16 frames in a row in which every pair has a valid
 header and the link's CRC is good. A locked link that sees 8 bad frames
@@ -1347,12 +1343,10 @@ full top level with the clock tree and the models in ``sim/primitives``, so it m
 again whenever those models or the clock tree change. The offset only moves with the lead or the
 trim, and its division into frames and phase is spread over a few registers.
 
-The constant depends on when the receive gearing hands its word to ``sclk_left``. The IDDRX2F
-model loads Q0 to Q3 on the edge clock edge at which SCLK rises. In the clock tree SCLK comes out
-of the CLKDIVF model, which raises it one simulation step after that edge, so the receiver's
-``sclk_left`` flops take the new word on the same edge. Testbenches must derive SCLK the same way
-(Primitive models in ``doc/testbench.rst``). The device's own gearing latency is not known from
-the models, so on the board ``output_trim`` takes up any difference.
+The constant depends on when the receive gearing hands its word to ``sclk_left``, which in
+simulation follows the primitive models (Primitive models in ``doc/testbench.rst``). The device's
+own gearing latency is not known from the models, so on the board ``output_trim`` takes up any
+difference.
 
 A decision is framed, scrambled and given its CRC in the cycle it arrives, and the finished 76-bit
 link word waits in an eight-entry buffer indexed by ``decision_frame[2:0]``. Two cycles before the
@@ -1568,9 +1562,7 @@ Module                    Contents
                           the same copies (the engine's control state)
 ========================  ======================================================================
 
-``frame_strobe`` rises 4 cycles after the phase at which the last pair's block completes, as
-before, and the frame outputs hold until the next strobe. The frame path has no stage added, so
-the deskew writer, the alignment point and the latency budget are unchanged.
+The frame path is that of Receiving a pair, and the frame outputs hold until the next strobe.
 
 Word stream and blocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -3122,7 +3114,7 @@ read_data[31:0]      in         valid with ack on a read
 error                in         valid with ack, the addressed domain is in reset
 ===================  =========  ===============================================
 
-The register file must raise ack only while req is high. The master drops
+The register file raises ack only while req is high (Bus). The master drops
 req for at least one cycle after every ack or timeout, so a late ack can
 never be taken for the next access.
 

@@ -48,8 +48,11 @@ USRMCLK           Exposes the CCLK level for a board model.
 
 MULT18X18D and ALU54B have no model here. Yosys models the other cells the top level uses.
 
-Every testbench derives its SCLK through the CLKDIVF model and releases that divider as the clock
-tree does. A testbench that raises SCLK in the same simulation step as the edge clock makes the
+The IDDRX2F model loads Q0 to Q3 on the edge clock edge at which SCLK rises. In the clock tree
+SCLK comes out of the CLKDIVF model, which raises it one simulation step after that edge, so the
+receiver's ``sclk_left`` flops take the new word on the same edge, and ``TX_TARGET_BITS`` was
+calibrated that way. Every testbench therefore derives its SCLK through the CLKDIVF model and
+releases that divider as the clock tree does. A testbench that raises SCLK in the same simulation step as the edge clock makes the
 receiver's ``sclk_left`` flops take the IDDRX2F word one cycle later, so the timing strobe and
 every decision come 4 bits late against ``TX_TARGET_BITS`` (specification, Transmitters and the
 latency).

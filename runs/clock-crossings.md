@@ -245,6 +245,24 @@ MULT18X18D, 11 DCCA and both DCSC. On the same netlist `tools/check_pins.py` rep
 and 0 errors, `tools/check_lutram.py` no distributed RAM (113,566 cells walked) and
 `tools/check_tmr.py` 214 triplicated registers, 3,573 bits and 10,719 flip-flops, PASS.
 
+## Later routed runs
+
+Netlists 13 to 16 have been routed since (`runs/full-size.md`). The crossing and clock-path
+tables of `doc/specification.rst` (Clock crossings) now give each group's rule and limit and no
+longer carry the run 9a column above. On netlist 16 (RTL of 20a0a56) both checks pass on the two
+routed runs, 22a and 22e, with the `related` rule in force for the `core_clk` to `ctrl_clk` group
+and the ring bridges set from the divider holds. From run 22e:
+
+```
+clock_paths: bridge     tx_bridge_set (sclk_tx) -> u_transmitters.entry_ring.read_count.rst_TRELLIS_FF_Q: 0.72 ns (limit 5.18 ns)
+clock_paths: release    u_clocks.right_divider_reset -> u_clocks.tree.right_divider: 1.57 ns (limit 8.00 ns)
+crossings: core_clk -> ctrl_clk, related, 279 flops, worst 4.90 ns (limit 7.00 ns) ok
+crossings: 2763 crossing flops in 49 groups, 0 failures
+```
+
+The record of run 22e keeps only these lines, so the routed delay of every other group on
+netlist 16 is known only to lie within its limit.
+
 ## Tests
 
 | Test | Commit | Result |

@@ -185,10 +185,13 @@ Status            Where                            Host action
 Register map
 ~~~~~~~~~~~~
 
-``RW`` is read and write, ``RO`` read only, and ``W1P`` writes a one-cycle
-pulse for each bit written as one and reads as zero. Configuration registers
-are triplicated and are changed only by a host write or a reset of the
-register file, never by a domain reset or a relock.
+Every register is 32 bits wide at a 16-bit word address, and its unused
+bits read as zero. ``RW`` is read and write, ``RO`` read only, and
+``W1P`` writes a one-cycle pulse for each bit written as one and reads as
+zero. A read of an unmapped address returns zero, a write to it or to a
+read-only register is ignored, and both are answered ok. Configuration
+registers are triplicated and are changed only by a host write or a reset
+of the register file, never by a domain reset or a relock.
 
 =========  ====================  =====  ======  ===========  ==========  =================================================
 Address    Name                  Width  Access  Reset        Domain      Contents

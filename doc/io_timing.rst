@@ -52,9 +52,10 @@ training) the link is masked and retrained alone. The top-level scenario
 ``drift`` moves the sender by 350 to 500 ps and must see no loss
 (``doc/testbench.rst``, Scenarios).
 
-Pairs of one link may arrive up to 16 bits apart, and links up to three
-frames apart. Both are taken up in the fabric, by each pair's block offset
-and by the alignment point, and cost no timing margin at the pins.
+The skew allowed between the pairs of one link and between links
+(specification, Receiving and training, and ``doc/interface.rst``, Link
+timing at the pins) is taken up in the fabric, by each pair's block offset
+and by the alignment point, and costs no timing margin at the pins.
 
 LVDS transmit pairs
 -------------------

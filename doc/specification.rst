@@ -552,8 +552,8 @@ latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
 The pass time of every sweep is derived in the section named, and every one
 is inside the requirements' 10 ms. Errors are counted by the rules of
-Counting under Scrubber, in the eight units of the ECC unit table in
-``doc/interface.rst`` (Register map), with the last failing RAM and address.
+Counting under Scrubber, in the eight units listed in ``doc/interface.rst``
+(ECC units), with the last failing RAM and address.
 
 Clocks and resets
 -----------------
@@ -656,36 +656,40 @@ routing and fails on any net that has loads but no routing.
 Module clock_unit
 ~~~~~~~~~~~~~~~~~
 
-=====================  ===  ==============  ======================================================
-Port                   Dir  Domain          Meaning
-=====================  ===  ==============  ======================================================
-``ref_clk``            in   pin             beam reference, LVDS on A4
-``osc_clk``            in   pin             25 MHz oscillator
-``eth_rx_clk``         in   pin             PHY receive clock
-``edge_left_bank6``    out  clock           ECLK of bank 6, for IDDRX2F
-``edge_left_bank7``    out  clock           ECLK of bank 7, for IDDRX2F
-``edge_right``         out  clock           ECLK of bank 3, for IDDRX2F
-``edge_tx``            out  clock           ECLK of the transmit pairs, for ODDRX2F
-``sclk_left``          out  clock           SCLK of the left receivers
-``sclk_right``         out  clock           SCLK of the right receivers
-``sclk_tx``            out  clock           SCLK of the transmitters and block builders
-``core_clk``           out  clock           125 MHz core clock
-``ctrl_clk``           out  clock           62.5 MHz control clock
-``eth_tx_clk``         out  clock           RGMII transmit logic
-``eth_tx_clk90``       out  clock           RGMII clock pin (ODDRX1F)
-``osc_clk_global``     out  clock           buffered ``osc_clk``, to be used instead of the pin
-``eth_rx_clk_global``  out  clock           buffered ``eth_rx_clk``, to be used instead of the pin
-``core_rst``           out  ``core_clk``    domain reset, active high
-``ctrl_rst``           out  ``ctrl_clk``    domain reset, active high
-``sclk_left_rst``      out  ``sclk_left``   domain reset, active high
-``sclk_right_rst``     out  ``sclk_right``  domain reset, active high
-``sclk_tx_rst``        out  ``sclk_tx``     domain reset, active high
-``eth_tx_rst``         out  ``eth_tx_clk``  domain reset, active high
-``eth_rx_rst``         out  ``eth_rx_clk``  domain reset, active high
-``reference_good``     out  ``sclk_tx``     the block builders may forward core blocks
-``crossing_hold``      out  ``ctrl_clk``    stop capturing ``core_clk`` registers
-``status[15:0]``       out  ``ctrl_clk``    see below
-=====================  ===  ==============  ======================================================
+========================  ===  ==============  ======================================================
+Port                      Dir  Domain          Meaning
+========================  ===  ==============  ======================================================
+``ref_clk``               in   pin             beam reference, LVDS on A4
+``osc_clk``               in   pin             25 MHz oscillator
+``eth_rx_clk``            in   pin             PHY receive clock
+``edge_left_bank6``       out  clock           ECLK of bank 6, for IDDRX2F
+``edge_left_bank7``       out  clock           ECLK of bank 7, for IDDRX2F
+``edge_right``            out  clock           ECLK of bank 3, for IDDRX2F
+``edge_tx``               out  clock           ECLK of the transmit pairs, for ODDRX2F
+``sclk_left``             out  clock           SCLK of the left receivers
+``sclk_right``            out  clock           SCLK of the right receivers
+``sclk_tx``               out  clock           SCLK of the transmitters and block builders
+``core_clk``              out  clock           125 MHz core clock
+``ctrl_clk``              out  clock           62.5 MHz control clock
+``eth_tx_clk``            out  clock           RGMII transmit logic
+``eth_tx_clk90``          out  clock           RGMII clock pin (ODDRX1F)
+``osc_clk_global``        out  clock           buffered ``osc_clk``, to be used instead of the pin
+``eth_rx_clk_global``     out  clock           buffered ``eth_rx_clk``, to be used instead of the pin
+``core_rst``              out  ``core_clk``    domain reset, active high
+``ctrl_rst``              out  ``ctrl_clk``    domain reset, active high
+``sclk_left_rst``         out  ``sclk_left``   domain reset, active high
+``sclk_right_rst``        out  ``sclk_right``  domain reset, active high
+``sclk_tx_rst``           out  ``sclk_tx``     domain reset, active high
+``eth_tx_rst``            out  ``eth_tx_clk``  domain reset, active high
+``eth_rx_rst``            out  ``eth_rx_clk``  domain reset, active high
+``left_divider_reset``    out  ``core_clk``    left divider release, marker ring read side
+``tx_divider_reset``      out  ``core_clk``    transmit divider release, transmit ring write side
+``left_bridge_set``       out  ``core_clk``    left divider hold, sets the marker ring bridge
+``tx_bridge_set``         out  ``core_clk``    transmit divider hold, sets the transmit ring bridge
+``reference_good``        out  ``sclk_tx``     the block builders may forward core blocks
+``crossing_hold``         out  ``ctrl_clk``    stop capturing ``core_clk`` registers
+``status[15:0]``          out  ``ctrl_clk``    see below
+========================  ===  ==============  ======================================================
 
 ====  ====================================================================
 Bits  ``status``
@@ -820,8 +824,8 @@ own, one free and one placed beside the divider, so it lands one ``core_clk`` cy
 release and no route crosses the whole die. The clock unit's reset bridge of ``sclk_right``
 takes its request from the free flop, a cycle ahead of the release, because the route from the
 boxed flop back into the bridge can exceed one ``core_clk`` period. A bridge released a cycle
-early is harmless, because the divided clock stays low while its divider is held. Its
-``sclk_right`` can start on the other ``edge_right`` edge, which moves every right arrival phase
+early is harmless, because the divided clock stays low while its divider is held. ``sclk_right``
+itself can start on the other ``edge_right`` edge, which moves every right arrival phase
 by the same 2 bits, so the latency check compares the right links only with each other (Arrival
 phases and latency_unverified).
 
@@ -834,16 +838,16 @@ and releases it on an edge of its own clock. The clock unit's bridges (``clockin
 two-flop chain, so they release two edges after the request ends. The ``sclk_left`` and
 ``sclk_tx`` bridges take the supervisor's request together with their divider reset, and the
 ``sclk_right`` bridge takes it together with the first flop of the right release (Reference loss,
-relock and the review cases). At the top level a
-``domain_reset_bridge`` for each of the core, control units, ``sclk_left``, ``sclk_right`` and
-``sclk_tx`` domains takes the clock unit's reset the same way and releases on the first edge after
-it ends, and it adds the host's ``SOFT_RESET`` bit through a two-flop synchronizer. The
-``sclk_left`` and ``sclk_right`` bridges also drive one copy of their output for each link of
-their side (``kept_register``, nine on the left and four on the right), set and loaded exactly as
-the output. ``link_rx_all`` takes them as ``link_rst``, so every link takes its reset from a
-register placed beside it. Logic in a domain uses only that domain's reset, and it uses it synchronously. With a stopped clock the reset
-level is seen at once by the register file and the other domains, and the domain's own flops take
-it on the first edge that comes. Because the assertion is not aligned to the domain's clock, its
+relock and the review cases). At the top level a ``domain_reset_bridge`` for each of the core,
+control units, ``sclk_left``, ``sclk_right`` and ``sclk_tx`` domains takes the clock unit's reset
+the same way and releases on the first edge after it ends, and it adds the host's ``SOFT_RESET``
+bit through a two-flop synchronizer. The ``sclk_left`` and ``sclk_right`` bridges also drive one
+copy of their output for each link of their side (``kept_register``, nine on the left and four on
+the right), set and loaded exactly as the output. ``link_rx_all`` takes them as ``link_rst``, so
+every link takes its reset from a register placed beside it. Logic in a domain uses only that
+domain's reset, and it uses it synchronously. With a stopped clock the reset level is seen at
+once by the register file and the other domains, and the domain's own flops take it on the first
+edge that comes. Because the assertion is not aligned to the domain's clock, its
 flops may enter reset on two neighbouring edges, and every one is in reset from the second edge
 on.
 
@@ -886,8 +890,6 @@ The sets of the clock unit's bridges, which come from the supervisor on ``osc_cl
 divider releases on ``core_clk``, and of the ring bridges are bounded after routing (Clock
 crossings). The top-level domain bridges take their set
 from a clock unit bridge of their own clock, and that path has no bound yet.
-
-Configuration registers live in ``ctrl_clk`` and are not reset by a relock.
 
 The host can also hold one domain in reset with its ``SOFT_RESET`` bit, through the domain's
 ``domain_reset_bridge``, and nothing else is reset with it. The clock unit, the dividers and
@@ -1533,9 +1535,9 @@ arrival_phase               13 x 6    see above
 latency_unverified_status   1         copy of ``latency_unverified``
 ==========================  ========  ===================================================
 
-Links are numbered as the bits of ``link_unusable`` (Decision block). Pair ``3l + k`` belongs to stereo link ``l``, pair
-``24 + 2a + k`` to axial link ``a`` and pair 32 to the timing link. Tap and offset are
-synchronized level by level and are valid while the link is locked.
+Links are numbered as the bits of ``link_unusable`` (Decision block). Pair ``3l + k`` belongs to
+stereo link ``l``, pair ``24 + 2a + k`` to axial link ``a`` and pair 32 to the timing link. Tap and
+offset are synchronized level by level and are valid while the link is locked.
 
 Shared link training
 --------------------
@@ -1677,7 +1679,7 @@ sides of an eye edge, the vote sees it held and the run spans the edge. The cent
 not depend on what the frames carry. With the offset held, moving the tap across an eye edge
 shifts the stream by one bit, and then the header and CRC check fails on any frame.
 
-When a combination of offsets has given 16 good frames, the engine sweeps each pair of the link
+When a combination of offsets has passed the first lock check, the engine sweeps each pair of the link
 once more, pair 0 first, with every offset held. The sweep takes steps of ``tap_step`` but at
 least 8 taps (16 points at the reset values). At each point it waits for two frame boundaries
 after the last move and then counts the link's settled strobes. The first two may still hold
@@ -2178,8 +2180,9 @@ The register file (``rtl/control/register_file.sv``) runs on ``ctrl_clk``
 (62.5 MHz). It holds the configuration of the image, the counters and the
 status words, and it reaches the table RAMs and the monitoring histograms
 through windows. Configuration registers, counters and the access state are
-triplicated (Protection of the control state). Every register is 32 bits wide at
-a 16-bit word address, and unused bits read as zero.
+triplicated (Protection of the control state). The register widths and the
+answers to unused bits and unmapped addresses are given with the register map
+in ``doc/interface.rst``.
 
 Bus
 ~~~
@@ -2207,8 +2210,7 @@ seen, so an access takes three ``ctrl_clk`` cycles including the cycle in
 which the master drops ``req``. A table read takes four cycles more, a table
 write waits for a free write edge (usually one to three cycles), and a
 histogram read takes about five cycles more. ``ack`` is only raised while
-``req`` is high. Reads of unmapped addresses return zero, and writes to them
-or to read-only registers are ignored. Neither sets ``error``.
+``req`` is high, and an unmapped address does not set ``error``.
 
 Other ports
 ~~~~~~~~~~~
@@ -2268,9 +2270,6 @@ rx left     2      per-link words of stereo links 0 to 3, axial links, timing li
 rx right    3      per-link words of stereo links 4 to 7
 tx          4      output trim
 ==========  =====  ============================================================
-
-Configuration is held in the register file and is not changed by any domain
-reset or relock, only by the reset of the register file itself.
 
 Register map
 ~~~~~~~~~~~~

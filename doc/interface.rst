@@ -115,8 +115,8 @@ with no other condition, so a relock never resets the PHY.
 Link timing at the pins
 -----------------------
 
-Each pair carries 500 Mb/s, one 40-bit block every 80 ns, first bit
-``b[39]``. A decision block leaves for every frame. The first bit of the
+Each pair carries one 40-bit block every 80 ns in the format of the
+specification (Link blocks). A decision block leaves for every frame. The first bit of the
 decision block of frame ``N`` starts at ``decision_tx[0]`` exactly 400 bit
 periods (800 ns) after the last bit of frame ``N``'s timing-link block starts
 at ``timing_rx``, which is when the frame's last word reaches the pins, with
@@ -135,7 +135,7 @@ Register access
 ---------------
 
 The host reaches the registers over gigabit Ethernet (RGMII) with a UDP
-register protocol on port 23124. The board answers ARP for its IP address.
+register protocol on port 23124 (0x5A54). The board answers ARP for its IP address.
 A request carries a session identifier, new for every start of a host
 program, a sequence number and a list of reads and writes of 32-bit
 registers at 16-bit word addresses. The reply carries a status per

@@ -931,8 +931,7 @@ a register that the link monitor loads from its next state. The supervisor's res
 reach their bridges from the vote, and the hard blocks (PLL RST, the DCSC and bridge selects and
 ECLKSYNCB STOP) take the voted outputs directly, because their inputs are asynchronous. The bridge
 moves only while its ECLKSYNCB is stopped. ``ctrl_clk`` and ``core_clk`` rise together, and a
-``ctrl_clk`` value reaches a ``core_clk`` flop only at its data pin, with ``core_ctrl_edge`` on the
-flop's enable (Core copies and crossings).
+``ctrl_clk`` value reaches ``core_clk`` as Core copies and crossings gives.
 
 nextpnr does not time the 250 MHz edge clock paths or any path between clocks, and its
 ``set_false_path`` does nothing. ``flow/clock_paths.py`` and ``flow/crossings.py`` therefore bound
@@ -1740,8 +1739,7 @@ frames hold about 63 trials. A trial that changes the last pair or its end phase
 strobe by a few cycles.
 
 The engine watches the link's frame strobe, settled flag and good flag, and a lock check passes
-on the 16 good frames of Receiving and training. ``header_error`` and ``crc_error`` are reported
-during the lock checks and while the link is locked.
+on the 16 good frames of Receiving and training.
 
 A locked link keeps the good or bad state of its last 15 frames, which with the current frame
 make the 16-frame window of the loss rule (Receiving and training). When the rule is met, the link
@@ -2874,12 +2872,12 @@ Addresses
 ~~~~~~~~~
 
 The board's MAC and IP addresses come in on ports. They are tied to
-registers whose reset values are 02:5A:54:52:47:01 and 192.168.1.50.
+the ``MAC_HIGH``, ``MAC_LOW`` and ``IP_ADDRESS`` registers.
 
 ===================  ===============================================
 Item                 Value
 ===================  ===============================================
-UDP port             23124 (0x5A54), requests and replies
+UDP port             as ``doc/interface.rst`` gives it, requests and replies
 ARP                  requests for the board's IP get a reply
 ICMP                 not answered
 IPv4 options         none accepted, none sent
@@ -3783,22 +3781,9 @@ register only leaves a correctable word behind.
 Sizes
 ~~~~~
 
-.. table:: Resources
-
-   ===================  ============  =================================
-   Item                 Figure        Derivation
-   ===================  ============  =================================
-   record               106 words     80 + 20 + 6, 1,908 stored bits
-   history              53 EBR        512 x 106 / 1024
-   buffer               14 EBR        one per bank, 16 x 8 records
-   history and buffer   67 EBR        the plan estimated about 56
-   write rate           10.6 a cycle  106 words a frame, 14 write ports
-   copy of five frames  0.78 us       4 + 2 + 5 x 18 + 1 cycles
-   readout at 30 kHz    34 %          142 blocks x 30 kHz x 80 ns
-   ===================  ============  =================================
-
-The plan's estimate of about 56 EBRs is too low for 12 data bits in each
-18-bit word. The content of one frame alone needs 1,233 / 12 = 103 words,
+The history and the buffer take 67 EBR together, 53 and 14 as derived above,
+where the plan estimated about 56. That estimate is too low for 12 data bits
+in each 18-bit word. The content of one frame alone needs 1,233 / 12 = 103 words,
 so 512 frames need at least 52 EBRs before the buffer.
 
 Board peripherals
@@ -4217,10 +4202,8 @@ track.
 Link coding
 ~~~~~~~~~~~
 
-The encoder puts the 8-bit frame number at the top of the link word, then the
-body, then the CRC-16 over frame and body, and XORs everything below the frame
-field with the PRBS-15 keystream. The header passed by the caller is placed on
-every pair as given, so an idle block must be built with a zero body by the
+The encoder builds the link word and its blocks as Link blocks gives them.
+The header passed by the caller is placed on every pair as given, so an idle block must be built with a zero body by the
 caller. The decoder descrambles and returns the frame field and body whatever
 the header and CRC say, with the status bits telling the caller whether to use
 them.
@@ -4258,7 +4241,7 @@ Function               Behaviour
 ``zt_load_tables``     loads and checks the 17 table files, an empty string
                        uses ``ZTRIG_TABLES``
 ``zt_set_config``      sets ``z_window`` (low 16 bits) and the two thresholds
-                       (low 3 bits), reset values 320, 1 and 2
+                       (low 3 bits), which default to the register reset values
 ``zt_generate_frame``  one generated frame, deterministic in seed, frame and
                        kind
 ``zt_encode_link``     ``pairs`` 1 to 3, body right-aligned, pair ``k`` in

@@ -1102,9 +1102,10 @@ Everything else, and any later addition, is placed freely. The regions are off b
 of each region from the hierarchy names of the netlist it is given (``u_receivers.g_link[k]``,
 the ``left_*`` and ``right_*`` children of ``u_receivers``, ``u_transmitters``, ``u_datapath``),
 tells the sides apart by the pins each member reaches, and grows every region from the cell
-counts until no resource is filled beyond its limit: 80 % of the logic cells and flip-flops, 95 %
-of the EBRs and all of the multipliers. Cells that synthesis named after a top-level net, such as
-the packer's carry cells, join the group of the cells they connect to. A carry chain, a LUT with
+counts until no resource is filled beyond its limit: 80 % of the logic cells and flip-flops
+(``FLOORPLAN_FILL``), 95 % of the EBRs (``FLOORPLAN_RAM_FILL``) and all of the multipliers.
+``FLOORPLAN_SKIP`` leaves named regions out for trials. Cells that synthesis named after a
+top-level net, such as the packer's carry cells, join the group of the cells they connect to. A carry chain, a LUT with
 the flip-flop on its DI pin (a path inside one slice) and a distributed RAM slice must stay
 together, and the placer cannot legalise such a group when its cells carry different regions, so
 ``flow/ties.py`` finds these groups and both region scripts give each group one region.
@@ -1119,7 +1120,7 @@ rows would need 48 of their 52 multiplier columns, nearly the whole width, so th
 rows 10 to 58 and grows from column 63 outwards. Its 60 EBRs, in rows 22 and 46, bind at
 ``ceil(60 / 0.95) = 64`` sites, which columns 26 to 99 give, together with 96 multipliers. The
 regions that ``flow/floorplan.py`` gives on that netlist (``runs/full-size.md``, Regions of the
-committed floorplan script) are:
+committed floorplan script) are below. No later run record lists the regions of a newer netlist.
 
 ===========  ==========  ===================================  ===================================
 Region       Sites       Cells                                Fill

@@ -52,9 +52,9 @@ The IDDRX2F model loads Q0 to Q3 on the edge clock edge at which SCLK rises. In 
 SCLK comes out of the CLKDIVF model, which raises it one simulation step after that edge, so the
 receiver's ``sclk_left`` flops take the new word on the same edge, and ``TX_TARGET_BITS`` was
 calibrated that way. Every testbench therefore derives its SCLK through the CLKDIVF model and
-releases that divider as the clock tree does. A testbench that raises SCLK in the same simulation step as the edge clock makes the
-receiver's ``sclk_left`` flops take the IDDRX2F word one cycle later, so the timing strobe and
-every decision come 4 bits late against ``TX_TARGET_BITS`` (specification, Transmitters and the
+releases that divider as the clock tree does. A testbench that raises SCLK in the same
+simulation step as the edge clock makes the receiver's ``sclk_left`` flops take the IDDRX2F word
+one cycle later, so the timing strobe and every decision come 4 bits late against ``TX_TARGET_BITS`` (specification, Transmitters and the
 latency).
 On these models the first divider release after power-up needs one retry of the phase check,
 and the later releases pass at once.
@@ -717,8 +717,8 @@ alarm                  ``ecc_alarm`` is never set, since no upset is injected
 =====================  ==========================================================
 
 The latency is taken from the start of the last bit of the timing block, as
-the specification defines it (Transmitters and the latency), so a block that ends at 80 ns is answered at
-878 ns. The window is one bit wide and centred on 800 ns. The PLL model starts
+``doc/interface.rst`` defines it (Link timing at the pins), so a block that
+ends at 80 ns is answered at 878 ns. The window is one bit wide and centred on 800 ns. The PLL model starts
 at a random phase against the reference, so the transmit bit grid can sit
 anywhere within a bit of the timing link's grid, and exactly 800 ns can only
 be met to the nearest bit. Latency is not checked while

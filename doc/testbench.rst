@@ -814,15 +814,17 @@ set about 140 us after start and the links are trained and checked from about
 180 us on. The reference check window itself (1024 ``osc_clk`` cycles, 41 us)
 and the 50 us lock time of the PLL model are left as they are.
 
-==================  ===========  ==========  =========================
-Parameter           Testbench    Design      Testbench time
-==================  ===========  ==========  =========================
-``GOOD_WINDOWS``    1            16          one 41 us window
-``LOCK_STABLE``     100          1000        4 us
-``LOCK_TIMEOUT``    5000         500000      200 us
-``PLL_RESET_MIN``   250          25000       10 us
-``RESET_WAIT``      100          2500        4 us
-==================  ===========  ==========  =========================
+The design values are those of the specification (Module clock_unit).
+
+==================  ===========  =========================
+Parameter           Testbench    Testbench time
+==================  ===========  =========================
+``GOOD_WINDOWS``    1            one 41 us window
+``LOCK_STABLE``     100          4 us
+``LOCK_TIMEOUT``    5000         200 us
+``PLL_RESET_MIN``   250          10 us
+``RESET_WAIT``      100          4 us
+==================  ===========  =========================
 
 =======================  ==========================================================
 Scenario                 What it does
@@ -1206,14 +1208,14 @@ testbench forces ``FRAMES_PER_TAP`` to 4 and ``TAP_STEP`` to 15 at the top
 level. At the reset values the left links would train for about 4.6 ms, past
 the PLL model's wrap at 4.29 ms.
 
-================  =======  ========  =============================
-Parameter         Value    Default   Wait at 25 MHz
-================  =======  ========  =============================
-GOOD_WINDOWS      2        16        two 41 us frequency windows
-LOCK_STABLE       100      1000      4 us of stable lock
-PLL_RESET_MIN     500      25,000    20 us of PLL reset
-RESET_WAIT        250      2500      10 us before domains run
-================  =======  ========  =============================
+================  =======  =============================
+Parameter         Value    Wait at 25 MHz
+================  =======  =============================
+GOOD_WINDOWS      2        two 41 us frequency windows
+LOCK_STABLE       100      4 us of stable lock
+PLL_RESET_MIN     500      20 us of PLL reset
+RESET_WAIT        250      10 us before domains run
+================  =======  =============================
 
 Injection starts at 560 us, when every link has been locked for 100 us (lock times in
 ``runs/fault-injection.md``).

@@ -314,7 +314,6 @@ ECC clear and a new failure in the same cycle   ``ECC_LAST`` takes the new failu
 Histogram clear written during a clear          Ignored.
 Accept when the readout buffer is full          The accept is not stored, the skipped count goes up by
                                                 one, and the next event sent carries the skipped flag.
-Request to a domain in reset                    Answered with the in-reset status, not executed.
 Two hosts with the same sequence number         Each client has its own saved reply, so neither request
                                                 is taken for a repeat of the other (protocol model).
 Restarted host program reusing sequence 1       The new session identifier makes it a new request, and

@@ -3803,8 +3803,8 @@ Command interface
 ~~~~~~~~~~~~~~~~~
 
 Every master has a one-cycle ``*_command_valid`` strobe. A command is taken
-only when the master's ``busy`` is low, and a strobe while ``busy`` is high is
-ignored, so the host polls ``busy`` before each command. ``busy`` is high
+only when the master's ``busy`` is low, as the host sees it in the register
+map of ``doc/interface.rst``. ``busy`` is high
 throughout a reset of the domain and during the short recovery each master
 runs after it (see Reset of the board services below). Results and flags hold until the next command
 that changes them. ``timeout`` is set when the master's watchdog fires and is

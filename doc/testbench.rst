@@ -48,10 +48,13 @@ USRMCLK           Exposes the CCLK level for a board model.
 
 MULT18X18D and ALU54B have no model here. Yosys models the other cells the top level uses.
 
-Every testbench derives its SCLK through the CLKDIVF model and releases that divider as the clock
-tree does. A testbench that raises SCLK in the same simulation step as the edge clock makes the
-receiver's ``sclk_left`` flops take the IDDRX2F word one cycle later, so the timing strobe and
-every decision come 4 bits late against ``TX_TARGET_BITS`` (specification, Transmitters and the
+The IDDRX2F model loads Q0 to Q3 on the edge clock edge at which SCLK rises. In the clock tree
+SCLK comes out of the CLKDIVF model, which raises it one simulation step after that edge, so the
+receiver's ``sclk_left`` flops take the new word on the same edge, and ``TX_TARGET_BITS`` was
+calibrated that way. Every testbench therefore derives its SCLK through the CLKDIVF model and
+releases that divider as the clock tree does. A testbench that raises SCLK in the same
+simulation step as the edge clock makes the receiver's ``sclk_left`` flops take the IDDRX2F word
+one cycle later, so the timing strobe and every decision come 4 bits late against ``TX_TARGET_BITS`` (specification, Transmitters and the
 latency).
 On these models the first divider release after power-up needs one retry of the phase check,
 and the later releases pass at once.
@@ -714,8 +717,8 @@ alarm                  ``ecc_alarm`` is never set, since no upset is injected
 =====================  ==========================================================
 
 The latency is taken from the start of the last bit of the timing block, as
-the specification defines it (Transmitters and the latency), so a block that ends at 80 ns is answered at
-878 ns. The window is one bit wide and centred on 800 ns. The PLL model starts
+``doc/interface.rst`` defines it (Link timing at the pins), so a block that
+ends at 80 ns is answered at 878 ns. The window is one bit wide and centred on 800 ns. The PLL model starts
 at a random phase against the reference, so the transmit bit grid can sit
 anywhere within a bit of the timing link's grid, and exactly 800 ns can only
 be met to the nearest bit. Latency is not checked while
@@ -728,8 +731,8 @@ relock, a receive domain reset) the link is left unchecked for two frames and
 then must be usable within its training time. Each side trains one link at a
 time, so a link may wait for one turn of every other link of its side, and
 the time is that of a whole left round (specification, Training time). With the bring-up settings that is 29,124 frames
-(2.33 ms), and with the full sweep of the two training scenarios 78,516
-frames (6.28 ms). Inside an episode (bring-up, a reference loss, a
+(2.33 ms), and the two training scenarios with the full sweep use the
+bound at the reset values given there. Inside an episode (bring-up, a reference loss, a
 core or tx reset) the mask is not checked, but a usable link counts as trained,
 so the waits end as soon as every link works. A late link must be
 unusable in every frame. Frames in which the timing link is unusable are not
@@ -811,15 +814,17 @@ set about 140 us after start and the links are trained and checked from about
 180 us on. The reference check window itself (1024 ``osc_clk`` cycles, 41 us)
 and the 50 us lock time of the PLL model are left as they are.
 
-==================  ===========  ==========  =========================
-Parameter           Testbench    Design      Testbench time
-==================  ===========  ==========  =========================
-``GOOD_WINDOWS``    1            16          one 41 us window
-``LOCK_STABLE``     100          1000        4 us
-``LOCK_TIMEOUT``    5000         500000      200 us
-``PLL_RESET_MIN``   250          25000       10 us
-``RESET_WAIT``      100          2500        4 us
-==================  ===========  ==========  =========================
+The design values are those of the specification (Module clock_unit).
+
+==================  ===========  =========================
+Parameter           Testbench    Testbench time
+==================  ===========  =========================
+``GOOD_WINDOWS``    1            one 41 us window
+``LOCK_STABLE``     100          4 us
+``LOCK_TIMEOUT``    5000         200 us
+``PLL_RESET_MIN``   250          10 us
+``RESET_WAIT``      100          4 us
+==================  ===========  =========================
 
 =======================  ==========================================================
 Scenario                 What it does
@@ -1203,14 +1208,14 @@ testbench forces ``FRAMES_PER_TAP`` to 4 and ``TAP_STEP`` to 15 at the top
 level. At the reset values the left links would train for about 4.6 ms, past
 the PLL model's wrap at 4.29 ms.
 
-================  =======  ========  =============================
-Parameter         Value    Default   Wait at 25 MHz
-================  =======  ========  =============================
-GOOD_WINDOWS      2        16        two 41 us frequency windows
-LOCK_STABLE       100      1000      4 us of stable lock
-PLL_RESET_MIN     500      25,000    20 us of PLL reset
-RESET_WAIT        250      2500      10 us before domains run
-================  =======  ========  =============================
+================  =======  =============================
+Parameter         Value    Wait at 25 MHz
+================  =======  =============================
+GOOD_WINDOWS      2        two 41 us frequency windows
+LOCK_STABLE       100      4 us of stable lock
+PLL_RESET_MIN     500      20 us of PLL reset
+RESET_WAIT        250      10 us before domains run
+================  =======  =============================
 
 Injection starts at 560 us, when every link has been locked for 100 us (lock times in
 ``runs/fault-injection.md``).

@@ -263,25 +263,37 @@ module table_access
   // but never a write. The enable of a read moves on as the select of the
   // read data.
   logic [TABLE_RAMS-1:0] enable_register;
-  logic                  write_register;
-  logic [9:0]            address_register;
-  logic [17:0]           data_register;
   logic [TABLE_RAMS-1:0] ram_selected;
 
   always_ff @(posedge ctrl_clk) begin
     for (int number = 0; number < TABLE_RAMS; number++)
       enable_register[number] <= port_enable && port_select == 6'(number) && !ctrl_rst;
-    write_register <= port_write && !ctrl_rst;
-    address_register <= port_address;
-    data_register <= port_data;
     ram_selected <= enable_register;
+  end
+
+  // The write, address and data registers have one kept copy for every eight tables, so each
+  // copy can sit beside its own EBRs instead of one flop driving every table across the device.
+  localparam int PORT_GROUP = 8;
+  localparam int PORT_COPIES = (TABLE_RAMS + PORT_GROUP - 1) / PORT_GROUP;
+
+  logic [PORT_COPIES-1:0]       write_register;
+  logic [PORT_COPIES-1:0][9:0]  address_register;
+  logic [PORT_COPIES-1:0][17:0] data_register;
+
+  for (genvar copy = 0; copy < PORT_COPIES; copy++) begin : g_port_copy
+    kept_register #(.WIDTH(29)) u_register (
+      .clk(ctrl_clk),
+      .set(1'b0),
+      .d({port_write && !ctrl_rst, port_address, port_data}),
+      .q({write_register[copy], address_register[copy], data_register[copy]})
+    );
   end
 
   for (genvar number = 0; number < TABLE_RAMS; number++) begin : g_port
     assign table_port[number].enable = enable_register[number];
-    assign table_port[number].write = write_register;
-    assign table_port[number].address = address_register;
-    assign table_port[number].write_data = data_register;
+    assign table_port[number].write = write_register[number / PORT_GROUP];
+    assign table_port[number].address = address_register[number / PORT_GROUP];
+    assign table_port[number].write_data = data_register[number / PORT_GROUP];
   end
 
   // Read data in the cycle after the RAM registers it. The select is one-hot,

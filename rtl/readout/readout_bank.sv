@@ -43,13 +43,20 @@ module readout_bank
 
   always_ff @(posedge core_clk) begin
     write_held <= write_enable;
-    write_address_held <= write_address;
     write_word_held <= write_word;
     read_held <= read_enable;
-    read_address_held <= read_address;
     repair_held <= repair_enable;
-    repair_word_held <= repair_word;
   end
+
+  // Every bank sees the same read address and repair word, and in the buffer the same write
+  // address, so synthesis would merge these registers across the banks and one copy would drive
+  // the EBRs of the whole device.
+  kept_register #(.WIDTH(2 * ADDRESS_BITS + 18)) u_held (
+    .clk(core_clk),
+    .set(1'b0),
+    .d({write_address, read_address, repair_word}),
+    .q({write_address_held, read_address_held, repair_word_held})
+  );
 
   logic [RAMS-1:0][17:0]  ram_word_held;
   logic [17:0]            selected;

@@ -2,7 +2,7 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/ctl
 PACKAGE := $(ROOT)/rtl/pkg/ztrig_pkg.sv
-COMMON := $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/common/tmr_copy.sv $(ROOT)/rtl/common/tmr_register.sv $(ROOT)/rtl/common/tmr_load_register.sv $(ROOT)/rtl/common/tmr_sample_register.sv $(ROOT)/rtl/common/ecc_table_ram.sv
+COMMON := $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/common/tmr_copy.sv $(ROOT)/rtl/common/tmr_register.sv $(ROOT)/rtl/common/tmr_load_register.sv $(ROOT)/rtl/common/tmr_sample_register.sv $(ROOT)/rtl/common/ecc_table_ram.sv $(ROOT)/rtl/common/kept_register.sv
 CONTROL := $(sort $(wildcard $(ROOT)/rtl/control/*.sv))
 DECISION := $(ROOT)/rtl/datapath/zhist.sv $(ROOT)/rtl/datapath/event_time.sv $(ROOT)/rtl/datapath/decision.sv
 VERILATOR_TB := verilator --binary --timing --timescale 1ns/1ps -Wno-INITIALDLY -j 3

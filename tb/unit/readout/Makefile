@@ -3,7 +3,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/rot/unit
 RTL := $(ROOT)/rtl/readout
 SOURCES := $(ROOT)/rtl/pkg/ztrig_pkg.sv $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/common/tmr_copy.sv \
-	$(ROOT)/rtl/common/tmr_load_register.sv \
+	$(ROOT)/rtl/common/tmr_load_register.sv $(ROOT)/rtl/common/kept_register.sv \
 	$(RTL)/readout_pkg.sv $(RTL)/readout_bank.sv $(RTL)/readout_part_writer.sv \
 	$(RTL)/readout_sweep.sv $(RTL)/readout_history.sv $(RTL)/readout_buffer.sv \
 	$(RTL)/readout_queue.sv $(RTL)/readout_copy.sv $(RTL)/readout_sender.sv $(RTL)/readout.sv

@@ -16,7 +16,7 @@ TRIAL := $(BUILD_CLK)/trial
 STAGE := python3 flow/stage.py
 TRELLIS_IODB := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 
-.PHONY: pins pins-check pins-selftest primitives clock-unit-test trial synth floorplan pnr full ooc
+.PHONY: pins pins-check pins-selftest primitives clock-unit-test trial synth floorplan pnr full ooc wire-demand
 
 # Ball plan
 pins:
@@ -92,6 +92,14 @@ full: synth floorplan
 	    $(foreach seed,$(RELEASE_SEEDS),$(FULL)/seed$(seed)) || status=1; \
 	cat $(FULL)/seeds.md; \
 	exit $$status
+
+# Wire demand of a seed's placement, to compare placements whose routing slows
+wire-demand:
+	test -s $(FULL)/seed$(SEED)/placed.json
+	env WIRE_DEMAND_PLACEMENT=$(FULL)/seed$(SEED)/placed.json WIRE_DEMAND_OUT=$(FULL)/seed$(SEED)/wire_demand.txt \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(FULL)/$(FULL_TOP).json --lpf constraints/ztrig.lpf \
+	    --pre-place flow/wire_demand.py > $(FULL)/seed$(SEED)/wire_demand.log 2>&1
+	cat $(FULL)/seed$(SEED)/wire_demand.txt
 
 # Out-of-context timing of one unit at 167 MHz: make ooc UNIT=module UNIT_FILES=list.f
 ooc:

@@ -15,6 +15,8 @@ module dsp_multiply #(
 `ifdef SYNTHESIS
   // Yosys leaves MULT18X18D without registers, so we place the output
   // register by hand. Without it the block alone takes half the cycle.
+  // The clock, enable and reset inputs 1 to 3 serve no register and are left open, because
+  // nextpnr routes every tied input of a multiplier from one constant driver for the device.
   logic [17:0] a_wide;
   logic [17:0] b_wide;
   logic [35:0] p;
@@ -40,9 +42,7 @@ module dsp_multiply #(
       .C11(1'b0), .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0),
       .C5(1'b0), .C4(1'b0), .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
       .SIGNEDA(A_SIGNED), .SIGNEDB(B_SIGNED), .SOURCEA(1'b0), .SOURCEB(1'b0),
-      .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-      .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
-      .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+      .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
       .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]),
       .P29(p[29]), .P28(p[28]), .P27(p[27]), .P26(p[26]), .P25(p[25]), .P24(p[24]),
       .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]), .P19(p[19]), .P18(p[18]),

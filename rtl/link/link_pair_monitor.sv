@@ -136,6 +136,7 @@ module link_pair_monitor #(
   localparam injection_t INJECTION = injections();
 
   logic first_word;
+  logic [15:0] checksum_loaded;
   logic [3:0] crc_input;
   logic [15:0] crc_state;
   logic [15:0] crc_next;
@@ -161,8 +162,14 @@ module link_pair_monitor #(
     if (block_end) begin
       data <= {collected[33:0], aligned};
       header <= collected[35:34];
-      checksum <= crc_next;
+      checksum_loaded <= crc_next;
     end
   end
+
+  // The CRC term is handed to the monitor a cycle after the block end, so the loaded register
+  // stays beside the pair's CRC logic and the route to the monitor gets a cycle of its own. The
+  // monitor first reads the term two cycles after the last pair's block end.
+  always_ff @(posedge clk)
+    checksum <= checksum_loaded;
 
 endmodule

@@ -1,4 +1,7 @@
-// SECDED-protected table RAM, one DP16KD, core read port and ctrl port
+// SECDED-protected table RAM in one DP16KD, with a core read port and a ctrl port.
+// With TABLES = 2 the EBR holds two tables of DEPTH words, the upper one above
+// DEPTH. The core side picks the half with the top bit of its read address, and
+// the ctrl side with the upper table's enable.
 // Kept out of flattening so that abc9 maps the decode against its own depth.
 // Flattened into track_fit, the decode was stretched to the depth of the
 // unit's longest cone (eight LUT levels) and set the unit's Fmax.
@@ -7,8 +10,11 @@ module ecc_table_ram
   import ztrig_pkg::*;
 #(
   parameter int DEPTH = 512,
+  parameter int TABLES = 1,
   parameter string INIT_FILE = "",
-  localparam int ADDRESS_BITS = $clog2(DEPTH)
+  parameter string UPPER_INIT_FILE = "",
+  localparam int TABLE_BITS = $clog2(DEPTH),
+  localparam int ADDRESS_BITS = TABLE_BITS + $clog2(TABLES)
 ) (
   input  logic                    core_clk,
   input  logic [ADDRESS_BITS-1:0] read_address,
@@ -17,18 +23,24 @@ module ecc_table_ram
   output logic                    read_uncorrectable,
 
   input  logic                    ctrl_clk,
-  input  logic                    port_enable,
+  input  logic [TABLES-1:0]       port_enable,
   input  logic                    port_write,
-  input  logic [ADDRESS_BITS-1:0] port_address,
+  input  logic [TABLE_BITS-1:0]   port_address,
   input  logic [17:0]             port_write_data,
   output logic [17:0]             port_read_data
 );
 
-  logic [17:0] memory [DEPTH];
+  if (TABLES != 1 && TABLES != 2) begin : g_tables_error
+    $error("ecc_table_ram: TABLES must be 1 or 2");
+  end
+
+  logic [17:0] memory [DEPTH * TABLES];
 
   initial begin
     if (INIT_FILE != "")
-      $readmemh(INIT_FILE, memory);
+      $readmemh(INIT_FILE, memory, 0, DEPTH - 1);
+    if (TABLES == 2 && UPPER_INIT_FILE != "")
+      $readmemh(UPPER_INIT_FILE, memory, DEPTH, 2 * DEPTH - 1);
   end
 
   // datapath port: EBR read, raw word, decode
@@ -68,12 +80,20 @@ module ecc_table_ram
     read_uncorrectable <= syndrome != '0 && !SINGLE_ERROR[syndrome];
   end
 
-  // host and scrubber port
+  // host and scrubber port, the enables are one-hot
+  logic [ADDRESS_BITS-1:0] port_word;
+
+  if (TABLES == 2) begin : g_upper
+    assign port_word = {port_enable[1], port_address};
+  end else begin : g_single
+    assign port_word = port_address;
+  end
+
   always_ff @(posedge ctrl_clk) begin
-    if (port_enable) begin
+    if (|port_enable) begin
       if (port_write)
-        memory[port_address] <= port_write_data;
-      port_read_data <= memory[port_address];
+        memory[port_word] <= port_write_data;
+      port_read_data <= memory[port_word];
     end
   end
 

@@ -27,29 +27,35 @@ module crossbar
 
   localparam int SEGMENTS = SEGMENTS_PER_SUPERLAYER;
 
-  // window tables, copy 0 for lanes 0 and 1, copy 1 for lanes 2 and 3
-  logic [1:0][11:0] window_data;
-  logic [1:0]       window_corrected;
-  logic [1:0]       window_uncorrectable;
+  // Window tables, copy 0 for lanes 0 and 1 in the lower half of the EBR and
+  // copy 1 for lanes 2 and 3 in the upper half. Copy 0 is read at edges 4 and
+  // 5 and copy 1 at edges 6 and 7, so one core port serves both.
+  logic [11:0] window_data;
+  logic        window_corrected;
+  logic        window_uncorrectable;
+  logic [17:0] port_read_data;
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_window
-    ecc_table_ram #(
-      .DEPTH(256),
-      .INIT_FILE($sformatf("%s/window_sl%0d.hex", TABLE_DIR, SUPERLAYER))
-    ) u_table (
-      .core_clk,
-      .read_address(window_slot.omega[13:6]),
-      .read_data(window_data[copy]),
-      .read_corrected(window_corrected[copy]),
-      .read_uncorrectable(window_uncorrectable[copy]),
-      .ctrl_clk,
-      .port_enable(table_port[copy].enable),
-      .port_write(table_port[copy].write),
-      .port_address(table_port[copy].address[7:0]),
-      .port_write_data(table_port[copy].write_data),
-      .port_read_data(table_read_data[copy])
-    );
-  end
+  ecc_table_ram #(
+    .DEPTH(256),
+    .TABLES(2),
+    .INIT_FILE($sformatf("%s/window_sl%0d.hex", TABLE_DIR, SUPERLAYER)),
+    .UPPER_INIT_FILE($sformatf("%s/window_sl%0d.hex", TABLE_DIR, SUPERLAYER))
+  ) u_table (
+    .core_clk,
+    .read_address({window_slot.lane[1], window_slot.omega[13:6]}),
+    .read_data(window_data),
+    .read_corrected(window_corrected),
+    .read_uncorrectable(window_uncorrectable),
+    .ctrl_clk,
+    .port_enable({table_port[1].enable, table_port[0].enable}),
+    .port_write(table_port[0].write),
+    .port_address(table_port[0].address[7:0]),
+    .port_write_data(table_port[0].write_data),
+    .port_read_data
+  );
+
+  assign table_read_data[0] = port_read_data;
+  assign table_read_data[1] = port_read_data;
 
   slot_t [3:1] window_delay;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -64,17 +70,15 @@ module crossbar
 
   // window and offsets
   logic                window_copy;
-  logic [11:0]         window;
   logic [11:0]         window_1;
   logic signed [15:0]  offset_1 [SEGMENTS];
   logic [SEGMENTS-1:0] eligible_1;
 
   assign window_read = window_delay[3];
   assign window_copy = window_read.lane[1];
-  assign window = window_copy ? window_data[1] : window_data[0];
 
   always_ff @(posedge core_clk) begin
-    window_1 <= window;
+    window_1 <= window_data;
     for (int m = 0; m < SEGMENTS; m++) begin
       offset_1[m] <= segment_phi[m] - phi_pred;
       eligible_1[m] <= segment_usable[m] && track_active;
@@ -82,11 +86,9 @@ module crossbar
   end
 
   always_ff @(posedge core_clk) begin
-    int copy;
-    copy = int'(window_copy);
     if (window_read.valid)
-      ecc <= ecc_event(window_corrected[copy], window_uncorrectable[copy],
-                       8'(WINDOW_TABLE_BASE + SUPERLAYER * 2 + copy),
+      ecc <= ecc_event(window_corrected, window_uncorrectable,
+                       8'(WINDOW_TABLE_BASE + SUPERLAYER * 2) + {7'd0, window_copy},
                        10'(window_read.omega[13:6]));
     else
       ecc <= '0;

@@ -1,8 +1,8 @@
 // Phi prediction for the lane stream, one lane per cycle.
-// Every lane owns its two table RAMs per superlayer, but the address bus is
-// shared and driven by the slot entering the unit, so lane k's tables are read
-// while lane k's slot is at the input. Four interpolators, one per superlayer,
-// serve all lanes.
+// Every lane owns two table RAMs per superlayer, and lanes 2p and 2p + 1 keep
+// theirs in the two halves of one EBR. The address bus is shared and driven by
+// the slot entering the unit, so lane k's tables are read while lane k's slot
+// is at the input. Four interpolators, one per superlayer, serve all lanes.
 module phi_predict
   import ztrig_pkg::*;
   import datapath_pkg::*;
@@ -20,9 +20,9 @@ module phi_predict
   output ecc_event_t                     ecc
 );
 
-  localparam int RAMS = LANES * SUPERLAYERS * 2;
+  localparam int RAMS = LANES / 2 * SUPERLAYERS * 2;
 
-  // table RAMs, index lane * 8 + superlayer * 2 + word
+  // table RAMs, index lane[1] * 8 + superlayer * 2 + word
   logic [11:0] read_data [RAMS];
   logic        read_corrected [RAMS];
   logic        read_uncorrectable [RAMS];
@@ -30,23 +30,33 @@ module phi_predict
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_ram
     localparam int SUPERLAYER = (ram / 2) % SUPERLAYERS;
     localparam int WORD = ram % 2;
+    localparam int LOWER = ram + (ram / 8) * 8;
+    localparam int UPPER = LOWER + 8;
+    localparam string TABLE_FILE = $sformatf("%s/phi_sl%0d_word%0d.hex", TABLE_DIR, SUPERLAYER, WORD);
+
+    logic [17:0] port_read_data;
 
     ecc_table_ram #(
       .DEPTH(512),
-      .INIT_FILE($sformatf("%s/phi_sl%0d_word%0d.hex", TABLE_DIR, SUPERLAYER, WORD))
+      .TABLES(2),
+      .INIT_FILE(TABLE_FILE),
+      .UPPER_INIT_FILE(TABLE_FILE)
     ) u_table (
       .core_clk,
-      .read_address(slot_in.omega[13:5]),
+      .read_address({slot_in.lane[0], slot_in.omega[13:5]}),
       .read_data(read_data[ram]),
       .read_corrected(read_corrected[ram]),
       .read_uncorrectable(read_uncorrectable[ram]),
       .ctrl_clk,
-      .port_enable(table_port[ram].enable),
-      .port_write(table_port[ram].write),
-      .port_address(table_port[ram].address[8:0]),
-      .port_write_data(table_port[ram].write_data),
-      .port_read_data(table_read_data[ram])
+      .port_enable({table_port[UPPER].enable, table_port[LOWER].enable}),
+      .port_write(table_port[LOWER].write),
+      .port_address(table_port[LOWER].address[8:0]),
+      .port_write_data(table_port[LOWER].write_data),
+      .port_read_data
     );
+
+    assign table_read_data[LOWER] = port_read_data;
+    assign table_read_data[UPPER] = port_read_data;
   end
 
   // slot pipeline
@@ -67,8 +77,8 @@ module phi_predict
     for (int j = 0; j < SUPERLAYERS; j++) begin
       logic [11:0] word0;
       logic [11:0] word1;
-      word0 = read_data[slot_delay[3].lane * 8 + j * 2];
-      word1 = read_data[slot_delay[3].lane * 8 + j * 2 + 1];
+      word0 = read_data[slot_delay[3].lane[1] * 8 + j * 2];
+      word1 = read_data[slot_delay[3].lane[1] * 8 + j * 2 + 1];
       value[j] <= {word0, word1[11:9]};
       slope[j] <= word1[8:1];
       reach_4[j] <= word1[0];
@@ -81,9 +91,9 @@ module phi_predict
 
   always_ff @(posedge core_clk)
     for (int index = 0; index < 8; index++) begin
-      corrected_4[index] <= slot_delay[3].valid && read_corrected[slot_delay[3].lane * 8 + index];
+      corrected_4[index] <= slot_delay[3].valid && read_corrected[slot_delay[3].lane[1] * 8 + index];
       uncorrectable_4[index] <= slot_delay[3].valid
-                                && read_uncorrectable[slot_delay[3].lane * 8 + index];
+                                && read_uncorrectable[slot_delay[3].lane[1] * 8 + index];
     end
 
   // pairs, then the two halves, lower RAM on the left at every level

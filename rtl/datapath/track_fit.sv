@@ -26,7 +26,8 @@ module track_fit
   output ecc_event_t                   ecc
 );
 
-  localparam int ARC_RAMS = LANES * SUPERLAYERS;
+  localparam int ARC_RAMS = LANES / 2 * SUPERLAYERS;
+  localparam int RECIP_RAMS = LANES / 2;
   localparam int RECIP_STAGE = 8;
   localparam int RECIP_DATA_STAGE = RECIP_STAGE + 3;
   localparam int SHIFT_STAGE = POINT_DELAY + 8;
@@ -48,53 +49,74 @@ module track_fit
       lane_delay[stage] <= lane_delay[stage-1];
   end
 
-  // arc-length tables, index lane * 4 + superlayer
+  // Arc-length tables, index lane[1] * 4 + superlayer. Lanes 2p and 2p + 1
+  // share an EBR, and so do the reciprocal tables of lanes 2p and 2p + 1.
   logic [11:0] arc_data [ARC_RAMS];
   logic        arc_corrected [ARC_RAMS];
   logic        arc_uncorrectable [ARC_RAMS];
 
   for (genvar ram = 0; ram < ARC_RAMS; ram++) begin : g_arc
+    localparam int LOWER = ram + (ram / SUPERLAYERS) * SUPERLAYERS;
+    localparam int UPPER = LOWER + SUPERLAYERS;
+
+    logic [17:0] port_read_data;
+
     ecc_table_ram #(
       .DEPTH(512),
-      .INIT_FILE($sformatf("%s/arc_sl%0d.hex", TABLE_DIR, ram % SUPERLAYERS))
+      .TABLES(2),
+      .INIT_FILE($sformatf("%s/arc_sl%0d.hex", TABLE_DIR, ram % SUPERLAYERS)),
+      .UPPER_INIT_FILE($sformatf("%s/arc_sl%0d.hex", TABLE_DIR, ram % SUPERLAYERS))
     ) u_table (
       .core_clk,
-      .read_address(arc_slot.omega[13:5]),
+      .read_address({arc_slot.lane[0], arc_slot.omega[13:5]}),
       .read_data(arc_data[ram]),
       .read_corrected(arc_corrected[ram]),
       .read_uncorrectable(arc_uncorrectable[ram]),
       .ctrl_clk,
-      .port_enable(table_port[ram].enable),
-      .port_write(table_port[ram].write),
-      .port_address(table_port[ram].address[8:0]),
-      .port_write_data(table_port[ram].write_data),
-      .port_read_data(table_read_data[ram])
+      .port_enable({table_port[UPPER].enable, table_port[LOWER].enable}),
+      .port_write(table_port[LOWER].write),
+      .port_address(table_port[LOWER].address[8:0]),
+      .port_write_data(table_port[LOWER].write_data),
+      .port_read_data
     );
+
+    assign table_read_data[LOWER] = port_read_data;
+    assign table_read_data[UPPER] = port_read_data;
   end
 
-  // reciprocal tables, one per lane
+  // reciprocal tables
   logic [8:0]  recip_address;
-  logic [11:0] recip_data [LANES];
-  logic        recip_corrected [LANES];
-  logic        recip_uncorrectable [LANES];
+  logic [11:0] recip_data [RECIP_RAMS];
+  logic        recip_corrected [RECIP_RAMS];
+  logic        recip_uncorrectable [RECIP_RAMS];
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_recip
+  for (genvar ram = 0; ram < RECIP_RAMS; ram++) begin : g_recip
+    localparam int LOWER = LANES * SUPERLAYERS + 2 * ram;
+    localparam int UPPER = LOWER + 1;
+
+    logic [17:0] port_read_data;
+
     ecc_table_ram #(
       .DEPTH(512),
-      .INIT_FILE({TABLE_DIR, "/recip.hex"})
+      .TABLES(2),
+      .INIT_FILE({TABLE_DIR, "/recip.hex"}),
+      .UPPER_INIT_FILE({TABLE_DIR, "/recip.hex"})
     ) u_table (
       .core_clk,
-      .read_address(recip_address),
-      .read_data(recip_data[lane]),
-      .read_corrected(recip_corrected[lane]),
-      .read_uncorrectable(recip_uncorrectable[lane]),
+      .read_address({lane_delay[RECIP_STAGE].lane[0], recip_address}),
+      .read_data(recip_data[ram]),
+      .read_corrected(recip_corrected[ram]),
+      .read_uncorrectable(recip_uncorrectable[ram]),
       .ctrl_clk,
-      .port_enable(table_port[ARC_RAMS+lane].enable),
-      .port_write(table_port[ARC_RAMS+lane].write),
-      .port_address(table_port[ARC_RAMS+lane].address[8:0]),
-      .port_write_data(table_port[ARC_RAMS+lane].write_data),
-      .port_read_data(table_read_data[ARC_RAMS+lane])
+      .port_enable({table_port[UPPER].enable, table_port[LOWER].enable}),
+      .port_write(table_port[LOWER].write),
+      .port_address(table_port[LOWER].address[8:0]),
+      .port_write_data(table_port[LOWER].write_data),
+      .port_read_data
     );
+
+    assign table_read_data[LOWER] = port_read_data;
+    assign table_read_data[UPPER] = port_read_data;
   end
 
   // ECC reports: the lane's flags are registered first, then the lowest RAM
@@ -124,14 +146,14 @@ module track_fit
     recip_valid = lane_delay[RECIP_DATA_STAGE].valid;
     recip_lane = lane_delay[RECIP_DATA_STAGE].lane;
     for (int j = 0; j < SUPERLAYERS; j++) begin
-      arc_corrected_1[j] <= arc_read.valid && arc_corrected[arc_read.lane * SUPERLAYERS + j];
+      arc_corrected_1[j] <= arc_read.valid && arc_corrected[arc_read.lane[1] * SUPERLAYERS + j];
       arc_uncorrectable_1[j] <= arc_read.valid
-                                && arc_uncorrectable[arc_read.lane * SUPERLAYERS + j];
+                                && arc_uncorrectable[arc_read.lane[1] * SUPERLAYERS + j];
     end
     arc_lane_1 <= arc_read.lane;
     arc_index_1 <= arc_read.index;
-    recip_corrected_1 <= recip_valid && recip_corrected[recip_lane];
-    recip_uncorrectable_1 <= recip_valid && recip_uncorrectable[recip_lane];
+    recip_corrected_1 <= recip_valid && recip_corrected[recip_lane[1]];
+    recip_uncorrectable_1 <= recip_valid && recip_uncorrectable[recip_lane[1]];
     recip_lane_1 <= recip_lane;
     recip_address_1 <= recip_address_delay[RECIP_DATA_STAGE];
   end
@@ -162,7 +184,7 @@ module track_fit
 
   always_ff @(posedge core_clk) begin
     for (int j = 0; j < SUPERLAYERS; j++)
-      arc_1[j] <= mask[j] ? arc_data[lane_delay[0].lane * SUPERLAYERS + j][9:0] : 10'd0;
+      arc_1[j] <= mask[j] ? arc_data[lane_delay[0].lane[1] * SUPERLAYERS + j][9:0] : 10'd0;
     count_1 <= 3'($countones(mask));
   end
 
@@ -271,7 +293,7 @@ module track_fit
   logic [12:0] recip;
 
   always_comb
-    recip = 13'(recip_data[lane_delay[RECIP_DATA_STAGE].lane]) + 13'd2048;
+    recip = 13'(recip_data[lane_delay[RECIP_DATA_STAGE].lane[1]]) + 13'd2048;
 
   // geometry held until the points arrive
   localparam int POINT_STAGE = POINT_DELAY;

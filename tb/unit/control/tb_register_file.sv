@@ -98,22 +98,52 @@ module tb_register_file;
     .ECC_STREAMS(STREAMS)
   ) dut (.*);
 
-  // table RAMs
+  // Table RAMs, two table numbers per EBR as the datapath keeps them: lanes 2p
+  // and 2p + 1 of phi, arc and reciprocal, and the two window copies.
+  function automatic bit lower_half(int number);
+    if (number < WINDOW_TABLE_BASE)
+      return number % 16 < 8;
+    else if (number < ARC_TABLE_BASE || number >= RECIP_TABLE_BASE)
+      return number % 2 == 0;
+    else
+      return (number - ARC_TABLE_BASE) % 8 < 4;
+  endfunction
+
+  function automatic int upper_table(int number);
+    if (number < WINDOW_TABLE_BASE)
+      return number + 8;
+    else if (number < ARC_TABLE_BASE || number >= RECIP_TABLE_BASE)
+      return number + 1;
+    else
+      return number + 4;
+  endfunction
+
   for (genvar number = 0; number < TABLE_RAMS; number++) begin : g_table
-    ecc_table_ram #(.DEPTH(512)) u_ram (
-      .core_clk,
-      .read_address(9'd0),
-      .read_data(),
-      .read_corrected(),
-      .read_uncorrectable(),
-      .ctrl_clk,
-      .port_enable(table_port[number].enable),
-      .port_write(table_port[number].write),
-      .port_address(table_port[number].address[8:0]),
-      .port_write_data(table_port[number].write_data),
-      .port_read_data(table_read_data[number])
-    );
+    if (lower_half(number)) begin : g_shared
+      localparam int UPPER = upper_table(number);
+      localparam int DEPTH = number >= WINDOW_TABLE_BASE && number < ARC_TABLE_BASE ? 256 : 512;
+
+      logic [17:0] port_read_data;
+
+      ecc_table_ram #(.DEPTH(DEPTH), .TABLES(2)) u_ram (
+        .core_clk,
+        .read_address('0),
+        .read_data(),
+        .read_corrected(),
+        .read_uncorrectable(),
+        .ctrl_clk,
+        .port_enable({table_port[UPPER].enable, table_port[number].enable}),
+        .port_write(table_port[number].write),
+        .port_address(table_port[number].address[$clog2(DEPTH)-1:0]),
+        .port_write_data(table_port[number].write_data),
+        .port_read_data
+      );
+
+      assign table_read_data[number] = port_read_data;
+      assign table_read_data[UPPER] = port_read_data;
+    end
   end
+
 
   int failures = 0;
   int checks = 0;
@@ -551,8 +581,8 @@ module tb_register_file;
       write_register(16'h0051, 32'd100 + 32'(parity));
       for (int word = 0; word < 6; word++)
         expect_register(16'h0052, 32'(secded_encode(12'(32'h5A5 + word * 7 + parity))));
-      check(g_table[7].u_ram.memory[102 + parity] == secded_encode(12'(32'h5A5 + 14 + parity)),
-            "table RAM word");
+      check(g_table[7].g_shared.u_ram.memory[102 + parity]
+            == secded_encode(12'(32'h5A5 + 14 + parity)), "table RAM word");
       write_register(16'h0050, 32'h0000_003B);
       write_register(16'h0051, 32'd511);
       write_register(16'h0052, 32'(secded_encode(12'hFFF)));
@@ -622,11 +652,12 @@ module tb_register_file;
 
     // the scrubber repairs a table word and counts it once
     write_register(16'h0040, 32'd1);
-    g_table[9].u_ram.memory[200] = secded_encode(12'h123) ^ 18'h00040;
+    g_table[1].g_shared.u_ram.memory[512 + 200] = secded_encode(12'h123) ^ 18'h00040;
     begin
       int waited;
       waited = 0;
-      while (g_table[9].u_ram.memory[200] != secded_encode(12'h123) && waited < 200000) begin
+      while (g_table[1].g_shared.u_ram.memory[512 + 200] != secded_encode(12'h123)
+             && waited < 200000) begin
         @(posedge ctrl_clk);
         waited++;
       end
@@ -642,7 +673,7 @@ module tb_register_file;
     for (int round = 0; round < 6; round++) begin
       int target;
       target = 40 + 20 * round;
-      g_table[11].u_ram.memory[target] = secded_encode(12'h0F0) ^ 18'h00001;
+      g_table[3].g_shared.u_ram.memory[512 + target] = secded_encode(12'h0F0) ^ 18'h00001;
       write_register(16'h0051, 32'(target));
       while (!(dut.u_table_access.scrub.table_number == 6'd11
                && dut.u_table_access.scrub.address == 9'(target)
@@ -651,7 +682,7 @@ module tb_register_file;
       repeat (round) @(posedge ctrl_clk);
       write_register(16'h0052, 32'(secded_encode(12'(32'h300 + round))));
       repeat (12) @(posedge ctrl_clk);
-      check(g_table[11].u_ram.memory[target] == secded_encode(12'(32'h300 + round)),
+      check(g_table[3].g_shared.u_ram.memory[512 + target] == secded_encode(12'(32'h300 + round)),
             $sformatf("table 11 word %0d lost the host write in round %0d", target, round));
     end
     read_register(16'h0048, value);

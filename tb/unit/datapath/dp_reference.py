@@ -349,6 +349,14 @@ def directed_cases(tables):
         put(frame, j, 2, segment_at_z(tables, j, 12345, 900, 10.0 + 2 * j))
     cases.append(("ecc", frame))
 
+    # lanes 1 and 3 alone, for the ECC checks of the upper table halves
+    frame = empty_frame(0x0000B)
+    frame["tracks"] = [(0, 0, 0, 0), (1, 30000, -1500, 6), (0, 0, 0, 0), (1, 50000, 2600, 7)]
+    for j in range(SUPERLAYERS):
+        put(frame, j, 2, segment_at_z(tables, j, 30000, -1500, -12.0 + 2 * j))
+        put(frame, j, 5, segment_at_z(tables, j, 50000, 2600, 14.0 - 2 * j))
+    cases.append(("ecc odd lanes", frame))
+
     # every lane busy, eight segments per superlayer
     frame = empty_frame(0xFFFFF)
     generator = random.Random(7)
@@ -420,7 +428,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tables", required=True, help="folder with the table hex files")
     parser.add_argument("--output", required=True, help="case file to write")
-    parser.add_argument("--ecc-output", help="write the ECC case index and its lane 0 addresses")
+    parser.add_argument("--ecc-output", help="write the ECC cases' indices and their table addresses")
     parser.add_argument("--unit-output", help="write the candidate z and fit vectors")
     parser.add_argument("--random", type=int, default=200, help="random frames after the directed ones")
     parser.add_argument("--seed", type=int, default=1)
@@ -442,6 +450,12 @@ def main():
         with open(args.ecc_output, "w") as f:
             f.write("%d %d %d %d %d\n" % (index, (omega >> 5) & 511, (omega >> 6) & 255,
                                           (omega >> 5) & 511, recip_address(tables, omega, 15)))
+            index = [name for name, _ in cases].index("ecc odd lanes")
+            lane1 = cases[index][1]["tracks"][1][2]
+            lane3 = cases[index][1]["tracks"][3][2]
+            f.write("%d %d %d %d %d %d\n" % (index, (lane1 >> 5) & 511, (lane3 >> 5) & 511,
+                                             (lane3 >> 6) & 255, recip_address(tables, lane1, 15),
+                                             recip_address(tables, lane3, 15)))
 
     with open(args.output, "w") as f:
         for name, frame in cases:

@@ -193,17 +193,19 @@ module tb_datapath
     repeat (LATENCY + 12) @(negedge core_clk);
   endtask
 
-  // ctrl port access, one ctrl_clk cycle
+  // Ctrl port access, one ctrl_clk cycle. As in table_access, every port carries
+  // the same write, address and data, and only the enables differ.
   task automatic port_access(int ram, logic write, logic [9:0] address, logic [17:0] data);
-    table_port_t entry;
-    entry.enable = 1'b1;
-    entry.write = write;
-    entry.address = address;
-    entry.write_data = data;
     @(negedge ctrl_clk);
-    port_entry[ram] = entry;
+    for (int number = 0; number < TABLE_RAMS; number++) begin
+      port_entry[number].enable = number == ram;
+      port_entry[number].write = write;
+      port_entry[number].address = address;
+      port_entry[number].write_data = data;
+    end
     @(negedge ctrl_clk);
-    port_entry[ram] = '0;
+    for (int number = 0; number < TABLE_RAMS; number++)
+      port_entry[number] = '0;
   endtask
 
   task automatic port_read(int ram, logic [9:0] address, output logic [17:0] data);
@@ -211,18 +213,39 @@ module tb_datapath
     data = table_read_data[ram];
   endtask
 
+  // table in the other half of the same EBR
+  function automatic int partner(int ram);
+    if (ram < WINDOW_TABLE_BASE)
+      return ram ^ 8;
+    else if (ram < ARC_TABLE_BASE)
+      return ram ^ 1;
+    else if (ram < RECIP_TABLE_BASE)
+      return ARC_TABLE_BASE + ((ram - ARC_TABLE_BASE) ^ 4);
+    else
+      return RECIP_TABLE_BASE + ((ram - RECIP_TABLE_BASE) ^ 1);
+  endfunction
+
   // Flip bits of one word, run the ECC case and check the event and the result.
   // Double flips stay in the check bits so that the result is still exact.
   task automatic ecc_check(int ram, logic [9:0] address, logic [17:0] flip, logic uncorrectable,
                            int unit, int ecc_index);
     logic [17:0] original;
     logic [17:0] readback;
+    logic [17:0] partner_before;
+    logic [17:0] partner_after;
     ecc_event_t  seen;
+    port_read(partner(ram), address, partner_before);
     port_read(ram, address, original);
     port_access(ram, 1'b1, address, original ^ flip);
     port_read(ram, address, readback);
+    port_read(partner(ram), address, partner_after);
     if (readback != (original ^ flip)) begin
       $display("ERROR: RAM %0d port read %h after writing %h", ram, readback, original ^ flip);
+      errors++;
+    end
+    if (partner_after != partner_before) begin
+      $display("ERROR: RAM %0d word %0d changed from %h to %h by a write to RAM %0d",
+               partner(ram), address, partner_before, partner_after, ram);
       errors++;
     end
     seen_phi = '0;
@@ -252,6 +275,12 @@ module tb_datapath
     int window_address;
     int arc_address;
     int recip_address;
+    int odd_index;
+    int lane1_address;
+    int lane3_address;
+    int lane3_window_address;
+    int lane1_recip_address;
+    int lane3_recip_address;
 
     aligned = '0;
     for (int ram = 0; ram < TABLE_RAMS; ram++)
@@ -288,6 +317,9 @@ module tb_datapath
     if ($fscanf(ecc_file, "%d %d %d %d %d", ecc_index, phi_address, window_address, arc_address,
                 recip_address) != 5)
       $fatal(1, "bad ECC case file");
+    if ($fscanf(ecc_file, "%d %d %d %d %d %d", odd_index, lane1_address, lane3_address,
+                lane3_window_address, lane1_recip_address, lane3_recip_address) != 6)
+      $fatal(1, "bad ECC case file");
     $fclose(ecc_file);
 
     ecc_check(PHI_TABLE_BASE + 1, 10'(phi_address), 18'h00010, 1'b0, 0, ecc_index);
@@ -298,6 +330,16 @@ module tb_datapath
     ecc_check(ARC_TABLE_BASE + 3, 10'(arc_address), 18'h00200, 1'b0, 2, ecc_index);
     ecc_check(RECIP_TABLE_BASE, 10'(recip_address), 18'h00800, 1'b0, 2, ecc_index);
     ecc_check(RECIP_TABLE_BASE, 10'(recip_address), 18'h22000, 1'b1, 2, ecc_index);
+
+    // upper halves, lanes 1 and 3 of the second ECC case
+    ecc_check(PHI_TABLE_BASE + 9, 10'(lane1_address), 18'h00020, 1'b0, 0, odd_index);
+    ecc_check(PHI_TABLE_BASE + 30, 10'(lane3_address), 18'h30000, 1'b1, 0, odd_index);
+    ecc_check(WINDOW_TABLE_BASE + 3, 10'(lane3_window_address), 18'h00008, 1'b0, 1, odd_index);
+    ecc_check(WINDOW_TABLE_BASE + 7, 10'(lane3_window_address), 18'h05000, 1'b1, 1, odd_index);
+    ecc_check(ARC_TABLE_BASE + 6, 10'(lane1_address), 18'h00100, 1'b0, 2, odd_index);
+    ecc_check(ARC_TABLE_BASE + 15, 10'(lane3_address), 18'h00400, 1'b0, 2, odd_index);
+    ecc_check(RECIP_TABLE_BASE + 1, 10'(lane1_recip_address), 18'h00002, 1'b0, 2, odd_index);
+    ecc_check(RECIP_TABLE_BASE + 3, 10'(lane3_recip_address), 18'h11000, 1'b1, 2, odd_index);
 
     if (expected_queue.size() != 0) begin
       $display("ERROR: %0d frames without a result", expected_queue.size());

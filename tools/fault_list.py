@@ -321,12 +321,13 @@ def write_svh(handle, sets, arrays):
     print("    default: return 8;\n  endcase\nendfunction\n", file=handle)
 
     # Table RAMs show where their ctrl port reads, so a sample can be placed just ahead of the scrubber.
+    # port_word is the EBR address, with the half of a shared EBR in its top bit.
     print("function automatic int port_read_address(input int ram);", file=handle)
     print("  case (ram)", file=handle)
     for index, entry in enumerate(arrays):
         if entry["module"] == "ecc_table_ram":
             scope = hierarchical(entry["scope"])
-            print("    %d: return %s.port_enable && !%s.port_write ? int'(%s.port_address) : -1;"
+            print("    %d: return %s.port_enable != '0 && !%s.port_write ? int'(%s.port_word) : -1;"
                   % (index, scope, scope, scope), file=handle)
     print("    default: return -1;\n  endcase\nendfunction\n", file=handle)
 

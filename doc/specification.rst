@@ -476,28 +476,28 @@ Flow).
      - 32
      - 512
      - 12
-     - 32
+     - 16
      - core read, ctrl read and write
      - table scrubber on the ctrl port (Table window)
    * - crossbar window
      - 8
      - 256
      - 12
-     - 8
+     - 4
      - as above
      - as above
    * - arc length
      - 16
      - 512
      - 12
-     - 16
+     - 8
      - as above
      - as above
    * - reciprocal
      - 4
      - 512
      - 12
-     - 4
+     - 2
      - as above
      - as above
    * - deskew, stereo link
@@ -545,8 +545,9 @@ Flow).
      - reply RAM swept while idle, request FIFO swept outside its live window
        (Register bus, Memories)
 
-That is 155 EBR of the device's 208, against 118 in the requirements' unit
-estimate and about 141 in the plan. The difference is the deskew RAMs, which
+The table RAMs sit two to an EBR (Table RAMs, Shared EBRs). That is 125 EBR
+of the device's 208, against 118 in the requirements' unit estimate and about
+141 in the plan. The difference is the deskew RAMs, which
 read three rows of four words from two EBRs per stereo link to meet the
 latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
@@ -1121,6 +1122,8 @@ rows 10 to 58 and grows from column 63 outwards. Its 60 EBRs, in rows 22 and 46,
 ``ceil(60 / 0.95) = 64`` sites, which columns 26 to 99 give, together with 96 multipliers. The
 regions that ``flow/floorplan.py`` gives on that netlist (``runs/full-size.md``, Regions of the
 committed floorplan script) are below. No later run record lists the regions of a newer netlist.
+Since then the datapath keeps two tables in each EBR and needs 30, so its multipliers alone set
+its width.
 
 ===========  ==========  ===================================  ===================================
 Region       Sites       Cells                                Fill
@@ -1974,8 +1977,10 @@ Phi prediction
 Each lane owns its two table RAMs per superlayer, as the table numbering
 requires, but the four lanes share one address bus driven by the slot at the
 queue head. Lane ``k``'s RAMs therefore hold its own entry three cycles after
-its slot passes, and a 4:1 select feeds one interpolator per superlayer. The
-correction ``slope * fraction`` uses a MULT18X18D, four in all.
+its slot passes. Lanes 0 and 1 keep their RAMs in one set of EBRs and lanes 2
+and 3 in another (Table RAMs), so a 2:1 select by ``lane[1]`` feeds one
+interpolator per superlayer. The correction ``slope * fraction`` uses a
+MULT18X18D, four in all.
 
 Crossbar
 ^^^^^^^^
@@ -2013,9 +2018,9 @@ halves give 2 then 0 (7 beats 40) and 5 then 7 (two zeros, the lower
 index first). The last stage gives segment 5 as candidate 0 and segment 7
 as candidate 1.
 
-Each superlayer has two window RAMs with the same content. Copy 0 serves lanes
-0 and 1, copy 1 lanes 2 and 3, and the copy is chosen by the lane of the slot
-that reads.
+Each superlayer has two window RAMs with the same content, in the two halves
+of one EBR. Copy 0 serves lanes 0 and 1, copy 1 lanes 2 and 3, and the copy is
+chosen by ``lane[1]`` of the slot that reads.
 
 Candidate z
 ^^^^^^^^^^^
@@ -2096,10 +2101,11 @@ into the ECP5 DSP block, and the unregistered block alone costs about 3 ns.
 Table RAMs
 ~~~~~~~~~~
 
-All 60 table RAMs are ``ecc_table_ram`` instances and carry the package's
-table numbers. Their addresses are the raw two's-complement bits of the omega
-fields (``omega[13:5]`` for phi and arc, ``omega[13:6]`` for the window), and
-the reciprocal address is ``mantissa - 512``, which is ``mantissa[8:0]``.
+The 60 table RAMs carry the package's table numbers and sit two to an EBR in
+30 ``ecc_table_ram`` instances. Their addresses are the raw two's-complement
+bits of the omega fields (``omega[13:5]`` for phi and arc, ``omega[13:6]`` for
+the window), and the reciprocal address is ``mantissa - 512``, which is
+``mantissa[8:0]``.
 
 =============  =======  =====  =========================  =========================
 RAMs           Numbers  Depth  File                       Read edge (lane ``k``)
@@ -2132,6 +2138,46 @@ Each RAM is busy at one phase (two for a window copy), and the scrubber may
 write back at any other phase. The phases move with the alignment point,
 because they count from ``aligned.valid``.
 
+Shared EBRs
+^^^^^^^^^^^
+
+Two tables share an EBR when they are never read at the same edge. The lower
+table number of a pair holds the lower half of the EBR and its partner the
+upper half, and the top address bit selects the half:
+
+===========  ==================================  =============================  ============
+EBR          Tables (numbers)                    Core read address              Data select
+===========  ==================================  =============================  ============
+phi          lanes 2p and 2p + 1, same           ``{lane[0], omega[13:5]}``     ``lane[1]``
+             superlayer and word (n, n + 8)
+window       copies 0 and 1 of superlayer j      ``{lane[1], omega[13:6]}``     none
+             (32 + 2j, 33 + 2j)
+arc length   lanes 2p and 2p + 1, same           ``{lane[0], omega[13:5]}``     ``lane[1]``
+             superlayer (n, n + 4)
+reciprocal   lanes 2p and 2p + 1 (56 + 2p,       ``{lane[0], mantissa[8:0]}``   ``lane[1]``
+             57 + 2p)
+===========  ==================================  =============================  ============
+
+The lane in the core address is that of the slot whose read it is, and for
+the reciprocal it is the lane of the fit stage that forms the mantissa. The
+data select picks between the EBRs of lanes 0 and 1 and those of lanes 2
+and 3.
+
+On the ctrl side the EBR is enabled when either table's enable is set, and
+its top address bit is the upper table's enable. Write, address and data are
+taken from the lower table's port, so every ``table_port`` element must carry
+the same write, address and data, as ``table_access`` drives them. The
+EBR's read data goes back on both table numbers, and ``table_access`` picks
+by its one-hot select.
+
+The write guard stays per table number, so a ctrl write to one half can land
+on the read edge of the other half. The two addresses then differ in their
+top bit. We take a write on one DP16KD port and a read of a different
+address on the other port in the same cycle as safe, which is what the dual-port
+block RAM documentation of other vendors states. A Lattice statement of it
+was not found, and this rests on the same footing as the one-cycle window
+under Tables (Scrubber).
+
 ECC events
 ^^^^^^^^^^
 
@@ -2141,7 +2187,9 @@ one event per cycle. Where two RAMs of a unit report in the same cycle (the
 eight phi RAMs of a lane, the window RAMs of the four superlayers, the four arc
 RAMs of a lane, or an arc and a reciprocal read of different lanes), an uncorrectable
 report wins over a corrected one and then the lower RAM number wins, and the
-other report is lost. The event's address is the RAM address that was read.
+other report is lost. The event carries the table number and the table's own
+word address that was read (0-511, or 0-255 for a window copy), never the EBR
+or its half.
 
 An uncorrectable word is used as stored. The frame's result for that lane may
 then be wrong, which the ECC alarm in the decision block covers.
@@ -2149,8 +2197,8 @@ then be wrong, which the ECC alarm in the decision block covers.
 Resources
 ~~~~~~~~~
 
-The datapath uses 60 EBR, one per table RAM (32 phi, 8 window, 16 arc
-length, 4 reciprocal), and 95 MULT18X18D: 64 for the segment phi products,
+The datapath uses 30 EBR, two table RAMs in each (16 for phi, 4 window, 8 arc
+length, 2 reciprocal), and 95 MULT18X18D: 64 for the segment phi products,
 four for the phi correction, eight for the candidate z values (two
 candidates in each of four superlayers per cycle) and 19 in the fit.
 Sharing one pipeline among the four lanes is what keeps the fit at 19
@@ -2750,7 +2798,7 @@ on which the write-back was held back by the host or by the write window.
 The register master leaves at least one ctrl cycle between accesses, so the
 scrubber never waits more than a few edges. A word takes four ``ctrl_clk``
 cycles when the host is quiet, a pass in about 2 ms, and at most eight. With
-60 table RAMs of at most 512 words a pass then takes at most
+60 table numbers of at most 512 words a pass then takes at most
 60 x 512 x 8 x 16 ns, about 3.9 ms.
 
 Histograms

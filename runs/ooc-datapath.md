@@ -264,3 +264,50 @@ lane queue and the collection:
 The whole datapath's worst path is candidate selection's last stage, from `lower_6` through the
 winner and the index select to `chosen`, four LUT levels. It was never timed whole after the RAM
 fix, so there is no before figure for it.
+
+## Two tables per EBR
+
+Every table EBR was half empty or less, a 1024 x 18 DP16KD holding 512 or 256 words. Tables that
+are never read at the same edge now share one EBR, each in its own half (doc/specification.rst,
+Shared EBRs): the phi, arc and reciprocal tables of lanes 2p and 2p + 1, and the two window copies
+of a superlayer. The datapath now has 30 `ecc_table_ram` instances in place of 60, so 30 SECDED
+decoders and their registers are gone.
+
+Both runs are `flow/ooc.sh datapath` on the same file list (the datapath units, `datapath.sv`,
+`ecc_table_ram` and `dsp_multiply` with the two packages), seed 1, 167 MHz. The before run is on
+commit 3d42f90.
+
+| Datapath synthesized alone | LUT4 | CCU2C | FF | DP16KD | MULT18X18D | TRELLIS_COMB | Fmax, seed 1 |
+|---|---|---|---|---|---|---|---|
+| before | 9,558 | 2,247 | 11,101 | 60 | 95 | 15,162 | 128.3 MHz |
+| after | 7,533 | 2,247 | 10,141 | 30 | 95 | 13,137 | 140.9 MHz |
+
+An `ecc_table_ram` was 53 LUT4 (one of them 54) and 32 flip-flops and is 52 LUT4 in the
+two-table form, so the RAM modules account for 1,621 of the 2,025 LUT4 saved. The other 404 are
+outside them, where the lane selects behind the RAMs now choose between two EBRs instead of four.
+Neither worst path is in a table RAM:
+
+```
+before  Source u_candidate_select.chosen_TRELLIS_FF_Q_19.Q
+        Sink   u_track_fit.g_point_product[0].u_multiply.u_multiply.B15
+        3.03 ns logic, 4.76 ns routing
+after   Source u_candidate_z.g_superlayer[2].g_rank[0].u_multiply.u_multiply.P27
+        Sink   u_candidate_z.point_TRELLIS_FF_Q_159.LSR
+        1.40 ns logic, 5.69 ns routing
+```
+
+The gain in Fmax at seed 1 is therefore placement and not a shorter path. Seeds 2 and 3 were
+placed on the same two netlists (nextpnr-ecp5 as in `flow/ooc.sh`, one thread), and the before
+figures repeat the after column of the seed table above:
+
+| Datapath seed | Before | After |
+|---|---|---|
+| 1 | 128.3 MHz, `chosen` to a fit multiplier | 140.9 MHz, a `candidate_z` product to `point` |
+| 2 | 156.7 MHz, `lower_6` to `chosen` | 162.0 MHz, `index_6` to `chosen` |
+| 3 | 137.5 MHz, `lower_6` to `chosen` | 132.9 MHz, a `segment_phi` product to `phi` |
+
+No run stops in a table RAM, and the datapath still fails 167 MHz alone.
+
+`make synth` of the whole image gives 126 DP16KD, 47,571 LUT4, 4,596 CCU2C and 53,741 flip-flops,
+against 156 DP16KD in every earlier synthesis (runs/full-size.md). The image was not placed and
+routed after the change.

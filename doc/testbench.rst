@@ -187,7 +187,12 @@ frames, first at the frame rate and then with gaps of 10 to 16 cycles, with
 random data on the bus between frames. It checks every lane result, the frame
 number, the unusable mask and the 36-cycle latency. It then flips one or two
 bits of a phi, window, arc and reciprocal word through ``table_port`` and
-checks the reported event and the unchanged result.
+checks the reported event and the unchanged result. The flips go to lane 0
+in one case and to lanes 1 and 3 in another (the ``ecc`` and ``ecc odd lanes``
+cases), so both halves of every kind of shared EBR are reached, and each flip
+must leave the word at the same address of the table in the other half as it
+was. The ctrl ports are driven as ``table_access`` drives them, with the same
+write, address and data on every port and one enable.
 
 ``tb_units`` drives ``candidate_z`` with full-range offsets, where z
 saturates, and ``track_fit`` with points up to the full z range, where
@@ -209,8 +214,9 @@ the bin whose write-back waits, on the edge of core phase 8 of every frame.
 A random run then plants single-bit upsets while frames and host reads go
 on, and checks that every repair finds its error, that no write of a bin
 falls on or right after a host read of it, and that every bin ends clean
-and exact. ``tb_register_file.sv`` repairs a planted table error and races
-host writes against the table scrubber. ``tb_ecc_counters.sv`` drives
+and exact. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
+the datapath does, repairs a planted table error and races host writes
+against the table scrubber, both in upper halves (tables 9 and 11). ``tb_ecc_counters.sv`` drives
 scrubber events of every table unit and stream events of every unit, and
 checks every count, the last failure among streams of one cycle and of two
 cycles, a clear in the cycle of a table step and the saturation of a table
@@ -1240,8 +1246,8 @@ has crossed to ``ctrl_clk``, the sums of the corrected and uncorrectable
 counts over all units are compared with those before the upset.
 
 Table RAMs are sampled where the table scrubber is about to read. The
-testbench watches the ctrl ports of all 60 tables, and when one of them
-reads address ``a`` it flips a random bit of word ``a + 4`` to ``a + 19``.
+testbench watches the ctrl ports of the 30 table EBRs, and when one of them
+reads EBR address ``a`` it flips a random bit of word ``a + 4`` to ``a + 19``.
 The scrubber reaches the word within a few microseconds, where a random
 address would wait up to a whole 3.9 ms pass. The other RAMs get random
 addresses.

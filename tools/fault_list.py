@@ -331,6 +331,16 @@ def write_svh(handle, sets, arrays):
                   % (index, scope, scope, scope), file=handle)
     print("    default: return -1;\n  endcase\nendfunction\n", file=handle)
 
+    # One past the last word of the table that the ctrl port reads, the end of its half of the EBR
+    print("function automatic int port_read_end(input int ram);", file=handle)
+    print("  case (ram)", file=handle)
+    for index, entry in enumerate(arrays):
+        if entry["module"] == "ecc_table_ram":
+            scope = hierarchical(entry["scope"])
+            print("    %d: return int'(%s.port_word) - int'(%s.port_address) + %s.DEPTH;"
+                  % (index, scope, scope, scope), file=handle)
+    print("    default: return 0;\n  endcase\nendfunction\n", file=handle)
+
     print("function automatic void ram_flip(input int ram, input int address, input int bit_index);", file=handle)
     print("  case (ram)", file=handle)
     for index, entry in enumerate(arrays):

@@ -319,7 +319,7 @@ module fault_tb #(
       for (int ram = 0; ram < RAM_ARRAYS && found < 0; ram++)
         if (remaining[ram] > 0 && (remaining[ram] < ram_samples || started < rams_per_kind)) begin
           address = port_read_address(ram);
-          if (address >= 0 && address + 20 < ram_depth(ram))
+          if (address >= 0 && address + 20 < port_read_end(ram))
             found = ram;
         end
       if (found < 0)

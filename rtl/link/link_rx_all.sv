@@ -129,6 +129,18 @@ module link_rx_all
     .out({enable_right, training_right})
   );
 
+  // The training settings are static, and one more register beside each engine keeps the
+  // synchronizer's second flop, which the placer puts between the two clock domains, off the
+  // engine's paths.
+  logic [8:0] engine_left_settings;
+  logic [8:0] engine_right_settings;
+
+  always_ff @(posedge sclk_left)
+    engine_left_settings <= training_left;
+
+  always_ff @(posedge sclk_right)
+    engine_right_settings <= training_right;
+
   // The retrain toggles are reset with the register file, not with the ctrl units domain. A
   // soft reset of ctrl units alone would clear a toggle that the sclk side has already seen and
   // so retrain every link that was ever retrained, the timing link included.
@@ -218,8 +230,8 @@ module link_rx_all
     .clk(sclk_left),
     .rst(sclk_left_rst),
     .phase(left_engine_phase),
-    .frames_per_tap(training_left[8:4]),
-    .tap_step(training_left[3:0]),
+    .frames_per_tap(engine_left_settings[8:4]),
+    .tap_step(engine_left_settings[3:0]),
     .words(left_words),
     .strobes(left_strobes),
     .goods(left_goods),
@@ -266,8 +278,8 @@ module link_rx_all
     .clk(sclk_right),
     .rst(sclk_right_rst),
     .phase(right_engine_phase),
-    .frames_per_tap(training_right[8:4]),
-    .tap_step(training_right[3:0]),
+    .frames_per_tap(engine_right_settings[8:4]),
+    .tap_step(engine_right_settings[3:0]),
     .words(right_words),
     .strobes(right_strobes),
     .goods(right_goods),

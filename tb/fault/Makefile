@@ -7,6 +7,8 @@ SOURCES := $(addprefix $(ROOT)/,$(shell grep -v '^//' $(ROOT)/flow/files.f))
 PRIMITIVES := $(sort $(wildcard $(ROOT)/sim/primitives/*.v))
 BINARY := $(BUILD)/obj/fault_tb
 JOBS ?= 3
+# Injection processes of the run target, so with the reference six simulations at once
+PROCESSES ?= 5
 
 .PHONY: list build run smoke focus unprotected clean
 
@@ -33,9 +35,9 @@ $(BINARY): $(BUILD)/fault_targets.svh fault_tb.sv $(SOURCES) $(PRIMITIVES) $(ZTR
 
 build: $(BINARY)
 
-# Every flip-flop bit and two words of every RAM, the RAMs in a second process
+# Every flip-flop bit and two words of every RAM, shared among the processes
 run: $(BINARY)
-	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/run --stride 1 --ram-samples 2 --split
+	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/run --stride 1 --ram-samples 2 --processes $(PROCESSES)
 
 # Every 21st flip-flop bit and one word in one RAM of each kind but the register bus, whose
 # reply RAM sweep takes 4.2 ms
@@ -55,8 +57,12 @@ focus: $(BINARY)
 
 # The same flip-flop sample with the link enable register unprotected. It passes only when the
 # driver reports a link enable upset at the pins, so a crash or a build failure does not pass.
+# UNPROTECTED_PROCESSES above 1 sends it through the shared path of the run target.
+UNPROTECTED_PROCESSES ?= 1
+
 unprotected: $(BINARY)
 	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/unprotected --stride 21 --ram-samples 0 \
+	    --processes $(UNPROTECTED_PROCESSES) \
 	    --unprotect 'u_registers.u_link_enable.g_copy[*].u_copy.q' > $(BUILD)/unprotected.log 2>&1; \
 	    tail -n 4 $(BUILD)/unprotected.log; \
 	    grep -q 'u_link_enable.*forced: outputs differ from the reference' $(BUILD)/unprotected.log

@@ -86,6 +86,9 @@ module fault_tb #(
   string   only = "";
   string   ram_only = "";
   int      ram_address = -1;
+  int      flop_last = 32'h7fffffff;
+  int      ram_base = -1;
+  string   ram_mask = "";
   int      log_file = 0;
 
   // clocks: 62.5 MHz reference, 25 MHz oscillator, PHY receive clock
@@ -229,6 +232,13 @@ module fault_tb #(
     return 0;
   endfunction
 
+  // +ram_mask holds one character a RAM, and a process upsets only the RAMs marked 1
+  function automatic bit ram_selected(input int ram);
+    if (ram_mask == "")
+      return 1;
+    return ram < ram_mask.len() && ram_mask[ram] == "1";
+  endfunction
+
   // flip-flop upsets
   int flop_bits = 0;
 
@@ -307,7 +317,8 @@ module fault_tb #(
     int total = 0;
     int left;
     for (int ram = 0; ram < RAM_ARRAYS; ram++) begin
-      remaining[ram] = ram_kind(ram) == "table" && named(ram_name(ram), ram_only) ? ram_samples : 0;
+      remaining[ram] = ram_kind(ram) == "table" && named(ram_name(ram), ram_only) && ram_selected(ram)
+                       ? ram_samples : 0;
       total += remaining[ram] > 0 ? 1 : 0;
     end
     left = ram_samples * (rams_per_kind < total ? rams_per_kind : total);
@@ -339,7 +350,7 @@ module fault_tb #(
     int    instances [string];
     for (int ram = 0; ram < RAM_ARRAYS; ram++) begin
       string kind = ram_kind(ram);
-      if (kind == "table" || kind == skip_kind || !named(ram_name(ram), ram_only))
+      if (kind == "table" || kind == skip_kind || !named(ram_name(ram), ram_only) || !ram_selected(ram))
         continue;
       if (!instances.exists(kind))
         instances[kind] = 0;
@@ -349,6 +360,13 @@ module fault_tb #(
       for (int sample = 0; sample < ram_samples; sample++) begin
         int address = random_below(ram_depth(ram));
         int bit_index = random_below(ram_width(ram));
+        int used = ram_used_rows(ram);
+        // Deskew samples alternate between a used and an unused row of a random slot, since
+        // different logic repairs the two.
+        if (kind == "deskew" && used < 8 && sample % 2 == 1)
+          address = address / 8 * 8 + used + random_below(8 - used);
+        else if (kind == "deskew")
+          address = address / 8 * 8 + random_below(used);
         if (ram_address >= 0)
           address = ram_address % ram_depth(ram);
         // A second wait of the full scrub period on a RAM that was not repaired adds nothing.
@@ -382,6 +400,9 @@ module fault_tb #(
     void'($value$plusargs("only=%s", only));
     void'($value$plusargs("ram_only=%s", ram_only));
     void'($value$plusargs("ram_address=%d", ram_address));
+    void'($value$plusargs("flop_last=%d", flop_last));
+    void'($value$plusargs("ram_base=%d", ram_base));
+    void'($value$plusargs("ram_mask=%s", ram_mask));
     random_state = 32'(seed) ^ 32'h5bd1e995;
     for (int set_index = 0; set_index < FLOP_SETS; set_index++)
       flop_bits += 3 * set_width(set_index);
@@ -401,7 +422,7 @@ module fault_tb #(
       int index = 0;
       int matched = 0;
       // flip-flops, one slot each, in order or every stride-th bit of the sets +only names
-      for (int flat = 0; flat < flop_bits && index < last; flat++) begin
+      for (int flat = 0; flat < flop_bits && index < last && index < flop_last; flat++) begin
         int set_index, copy, bit_index;
         if (only != "") begin
           locate_bit(flat, set_index, copy, bit_index);
@@ -416,7 +437,9 @@ module fault_tb #(
         index++;
       end
 
-      // RAM words
+      // RAM words, numbered from +ram_base when the RAMs are shared among processes
+      if (ram_base >= 0)
+        index = ram_base;
       if (index < last)
         table_samples(index, first);
       if (index < last)

@@ -124,6 +124,31 @@ def first_difference(reference, injected):
     return None, None
 
 
+def judge_log(reference, injected, window_ps):
+    """Judges the upsets of one injection log. Returns the judged upsets by index, the upset blamed
+    for the first differing window (or None), and problems of the log itself."""
+    judged = {}
+    failures = []
+    window, error = first_difference(reference, injected)
+    if error:
+        failures.append(error)
+    blamed = None
+    if window is not None and error is None:
+        earlier = [item for item in injected["injections"] if item["time"] < (window + 1) * window_ps]
+        if not earlier:
+            failures.append("outputs differ from the reference in window %d, before any upset" % window)
+            return judged, None, failures
+        blamed = earlier[-1]
+    for item in injected["injections"]:
+        if item is blamed:
+            item["problems"] = ["outputs differ from the reference from %d ps" % (window * window_ps)]
+            judged[item["index"]] = item
+            break
+        item["problems"] = judge(item, injected["checks"].get(item["index"]))
+        judged[item["index"]] = item
+    return judged, blamed, failures
+
+
 def judge(injection, check):
     """Returns a list of problems with one masked upset."""
     problems = []
@@ -134,6 +159,7 @@ def judge(injection, check):
             problems.append("copies still differ at the end of the slot")
         return problems
     kind = injection["fields"][-1]
+    injection["check"] = check
     injection["counted"] = check.get("corrected") == "1"
     injection["repaired"] = check.get("repaired") == "1"
     if check.get("repaired") != "1":
@@ -158,7 +184,7 @@ def main():
     parser.add_argument("--stride", type=int, default=1)
     parser.add_argument("--ram-samples", type=int, default=2)
     parser.add_argument("--rams-per-kind", type=int, default=1000)
-    parser.add_argument("--start-ps", type=int, default=560_000_000)
+    parser.add_argument("--start-ps", type=int, default=710_000_000)
     parser.add_argument("--window-ps", type=int, default=400_000)
     parser.add_argument("--slot-ps", type=int, default=1_200_000)
     parser.add_argument("--ram-timeout-ps", type=int, default=10_000_000_000)
@@ -173,8 +199,8 @@ def main():
     parser.add_argument("--judge", nargs="+", help="judge these injection logs against --reference and stop")
     parser.add_argument("--first", type=int, default=0, help="first upset of a partial run")
     parser.add_argument("--last", type=int, help="upset at which a partial run stops")
-    parser.add_argument("--split", action="store_true",
-                        help="run the RAM upsets in a second process beside the flip-flop upsets")
+    parser.add_argument("--processes", type=int, default=1,
+                        help="injection processes that share the upsets, beside the one reference")
     parser.add_argument("--time-limit", type=int, default=6 * 3600)
     arguments = parser.parse_args()
 
@@ -190,88 +216,170 @@ def main():
     rams = len(arrays)
     if flop_bits == 0 or rams == 0:
         sys.exit("fault: the fault list is empty, or --only or --ram-only match nothing")
-    ram_budget = arguments.ram_budget_ps
-    if ram_budget == 0:
-        kinds = {}
-        for entry in arrays:
-            kinds[entry["kind"]] = kinds.get(entry["kind"], 0) + 1
-        instances = {kind: min(count, arguments.rams_per_kind) for kind, count in kinds.items()
-                     if kind != arguments.skip_kind}
-        ram_budget = 200_000_000 + arguments.ram_samples * sum(
-            count * PER_SAMPLE_PS.get(kind, 1_000_000_000) for kind, count in instances.items()
-            if kind != "table")
-        ram_budget += min(TABLE_PASS_PS, arguments.ram_samples * instances.get("table", 0) * PER_SAMPLE_PS["table"])
-    if arguments.split:
-        end_ps = arguments.start_ps + max(flop_slots * arguments.slot_ps, ram_budget)
-    else:
-        end_ps = arguments.start_ps + flop_slots * arguments.slot_ps + ram_budget
-
+    if arguments.processes > 1 and (arguments.first != 0 or arguments.last is not None):
+        sys.exit("fault: --processes shares the whole list and takes no --first or --last")
+    selected = selected_rams(arguments, fault_list["arrays"])
+    arguments.limited = any(sum(1 for entry in arrays if entry["kind"] == kind) > arguments.rams_per_kind
+                            for kind in {entry["kind"] for entry in arrays})
     os.makedirs(arguments.out, exist_ok=True)
     started = time.time()
     if arguments.judge:
-        return judge_logs(arguments)
-    reference = Reference(arguments, end_ps)
-    ranges = [(arguments.first, arguments.last)]
-    if arguments.split:
-        ranges = [(0, flop_slots), (flop_slots, None)]
-    outcomes = [None] * len(ranges)
-    threads = []
-    def guarded(slot, low, high):
-        try:
-            outcomes[slot] = run_range(arguments, reference, slot, low, high)
-        except Exception as error:
-            outcomes[slot] = ({}, ["range from %d stopped: %r" % (low, error)], 0)
+        return judge_all(arguments, arguments.reference, arguments.judge, flop_slots, selected, 0, len(arguments.judge))
 
-    for number, (first, last) in enumerate(ranges):
-        thread = threading.Thread(target=guarded, args=(number, first, last))
+    # shares: (first upset, last upset, fixed plusargs, estimated simulated time)
+    if arguments.processes > 1:
+        shares = [item for item in share(arguments, flop_slots, selected) if item[3] > 0]
+        end_ps = arguments.start_ps + max(item[3] for item in shares)
+        if selected and arguments.ram_samples > 0:
+            end_ps += arguments.ram_timeout_ps
+        with open(os.path.join(arguments.out, "shares.txt"), "w") as handle:
+            for number, (first, _, fixed, estimate) in enumerate(shares):
+                handle.write("%d first=%d %s estimate_ps=%d\n" % (number, first, " ".join(fixed), estimate))
+    else:
+        ram_budget = arguments.ram_budget_ps or ram_estimate(arguments, selected)
+        end_ps = arguments.start_ps + flop_slots * arguments.slot_ps + ram_budget
+        shares = [(arguments.first, arguments.last, [], 0)]
+
+    reference = Reference(arguments, end_ps)
+    outcomes = [None] * len(shares)
+    threads = []
+    def guarded(slot, low, high, fixed):
+        try:
+            outcomes[slot] = run_range(arguments, reference, slot, low, high, fixed)
+        except Exception as error:
+            outcomes[slot] = ([], ["range from %d stopped: %r" % (low, error)])
+
+    for number, (first, last, fixed, _) in enumerate(shares):
+        thread = threading.Thread(target=guarded, args=(number, first, last, fixed))
         thread.start()
         threads.append(thread)
     for thread in threads:
         thread.join()
     reference.close()
 
-    results = {}
-    failures = []
-    runs = 0
-    for found, problems, count in outcomes:
-        results.update(found)
-        failures.extend(problems)
-        runs += count
-    report(arguments, results, failures, time.time() - started, runs)
-    passed = sum(1 for item in results.values() if not item["problems"])
-    failed = len(results) - passed + len(failures)
-    print("%d passed, %d failed" % (passed, failed))
-    return 0 if failed == 0 and passed > 0 else 1
+    logs = [path for found, _ in outcomes for path in found]
+    failures = [problem for _, found in outcomes for problem in found]
+    # One judge over every log, so a share that stopped early or an upset left unjudged shows.
+    return judge_all(arguments, reference.log, logs, flop_slots, selected, time.time() - started, len(logs),
+                     failures, full=arguments.first == 0 and arguments.last is None)
 
 
-def judge_logs(arguments):
-    """Judges finished injection logs against a reference log, without running anything."""
-    reference = parse_log(arguments.reference, partial=True, window_ps=arguments.window_ps)
+def selected_rams(arguments, arrays):
+    """RAM arrays the run upsets, as (index in the fault list, entry), in the testbench's order."""
+    if arguments.ram_samples == 0:
+        return []
+    chosen = []
+    instances = {}
+    for index, entry in enumerate(arrays):
+        kind = entry["kind"]
+        if kind == arguments.skip_kind or not named(entry["scope"] + "." + entry["var"], arguments.ram_only):
+            continue
+        instances[kind] = instances.get(kind, 0) + 1
+        if instances[kind] <= arguments.rams_per_kind:
+            chosen.append((index, entry))
+    return chosen
+
+
+def ram_estimate(arguments, selected):
+    tables = sum(1 for _, entry in selected if entry["kind"] == "table")
+    budget = 200_000_000 + min(TABLE_PASS_PS, arguments.ram_samples * tables * PER_SAMPLE_PS["table"])
+    budget += sum(arguments.ram_samples * PER_SAMPLE_PS.get(entry["kind"], 1_000_000_000)
+                  for _, entry in selected if entry["kind"] != "table")
+    return budget
+
+
+def share(arguments, flop_slots, selected):
+    """Shares the upsets among the processes. The RAMs go out by instance, longest first, to the
+    least loaded process (the tables as one group, since they follow one scrubber pass), and the
+    flip-flop slots are then cut into contiguous ranges that even out the estimated times."""
+    count = arguments.processes
+    groups = []
+    tables = [index for index, entry in selected if entry["kind"] == "table"]
+    if tables:
+        groups.append((min(TABLE_PASS_PS, arguments.ram_samples * len(tables) * PER_SAMPLE_PS["table"]), tables))
+    for index, entry in selected:
+        if entry["kind"] != "table":
+            groups.append((arguments.ram_samples * PER_SAMPLE_PS.get(entry["kind"], 1_000_000_000), [index]))
+    loads = [0] * count
+    members = [[] for _ in range(count)]
+    for cost, indices in sorted(groups, key=lambda group: -group[0]):
+        target = loads.index(min(loads))
+        loads[target] += cost
+        members[target].extend(indices)
+
+    flop_ps = flop_slots * arguments.slot_ps
+    level = (flop_ps + sum(loads)) / count
+    while sum(max(0, level - load) for load in loads) > flop_ps:
+        level -= arguments.slot_ps
+    needs = [max(0, level - load) for load in loads]
+    shares = []
+    flop_first = 0
+    ram_base = flop_slots
+    width = max((index for index, _ in selected), default=-1) + 1
+    for number in range(count):
+        taken = round(flop_slots * sum(needs[:number + 1]) / sum(needs)) if sum(needs) else 0
+        if number == count - 1:
+            taken = flop_slots
+        samples = arguments.ram_samples * len(members[number])
+        mask = "".join("1" if index in members[number] else "0" for index in range(width)) or "0"
+        first = flop_first if taken > flop_first else ram_base
+        fixed = ["+flop_last=%d" % taken, "+ram_base=%d" % ram_base, "+ram_mask=" + mask]
+        shares.append((first, None, fixed, (taken - flop_first) * arguments.slot_ps + loads[number]))
+        flop_first = max(flop_first, taken)
+        ram_base += samples
+    return shares
+
+
+def judge_all(arguments, reference_path, logs, flop_slots, selected, elapsed, runs, failures=(), full=True):
+    """Judges every injection log against the reference and writes one summary."""
+    reference = parse_log(reference_path, partial=True, window_ps=arguments.window_ps)
+    failures = list(failures)
     results = {}
-    failures = []
-    for path in arguments.judge:
+    unjudged = set()
+    latest = reference["end"] or 0
+    lock_events = []
+    for path in logs:
         injected = parse_log(path, partial=True, window_ps=arguments.window_ps)
         if injected["total"] is None:
             failures.append("no end line in %s" % path)
-        window, error = first_difference(reference, injected)
-        if error:
-            failures.append("%s: %s" % (path, error))
-        blamed = None
-        if window is not None:
-            earlier = [item for item in injected["injections"] if item["time"] < (window + 1) * arguments.window_ps]
-            blamed = earlier[-1] if earlier else None
-            if blamed is None:
-                failures.append("%s: outputs differ in window %d, before any upset" % (path, window))
-        for item in injected["injections"]:
-            if blamed is not None and item["index"] > blamed["index"]:
-                failures.append("%s: upsets from %d on not judged" % (path, item["index"]))
-                break
-            if blamed is not None and item["index"] == blamed["index"]:
-                item["problems"] = ["outputs differ from the reference from %d ps" % (window * arguments.window_ps)]
-            else:
-                item["problems"] = judge(item, injected["checks"].get(item["index"]))
-            results[item["index"]] = item
-    report(arguments, results, failures, 0, len(arguments.judge))
+        judged, blamed, problems = judge_log(reference, injected, arguments.window_ps)
+        failures.extend("%s: %s" % (os.path.basename(path), problem) for problem in problems)
+        for index, item in judged.items():
+            if index in results:
+                failures.append("upset %d judged in two logs" % index)
+            results[index] = item
+        if blamed is not None:
+            unjudged.update(item["index"] for item in injected["injections"] if item["index"] > blamed["index"])
+        latest = max(latest, injected["end"] or 0)
+        start = int(injected["start"].split()[1]) if injected["start"] else 0
+        lock_events += ["%s %s" % (os.path.basename(path), line) for line in injected.get("clock_events", [])
+                        if int(line.split()[1]) > start]
+    for index in sorted(unjudged - set(results)):
+        failures.append("upset %d was injected after a finding and not judged again" % index)
+
+    # coverage of the list
+    if full:
+        missing = [index for index in range(flop_slots) if index not in results]
+        if missing:
+            failures.append("%d flip-flop upsets missing, first %d" % (len(missing), missing[0]))
+        rams_hit = {item["fields"][0] for item in results.values() if item["type"] == "ram"}
+        names = [entry["scope"] + "." + entry["var"] for _, entry in selected]
+        kinds = {entry["kind"] for _, entry in selected}
+        # --rams-per-kind leaves the testbench to pick the tables, so only the kinds can be checked.
+        if not arguments.limited:
+            for name in names:
+                if name not in rams_hit:
+                    failures.append("RAM %s has no upset" % name)
+        else:
+            kinds_hit = {item["fields"][-1] for item in results.values() if item["type"] == "ram"}
+            for kind in sorted(kinds - kinds_hit):
+                failures.append("RAM kind %s has no upset" % kind)
+
+    notes = ["simulated time: reference to %d ps, latest injection log to %d ps, %s 2^32 ps" % (
+        reference["end"] or 0, latest, "past" if latest >= 1 << 32 else "below")]
+    notes.append("clock or link lock changes after the injection start: %d" % len(lock_events))
+    notes += ["  " + event for event in lock_events[:20]]
+    report(arguments, results, failures, elapsed, runs, notes)
     passed = sum(1 for item in results.values() if not item["problems"])
     failed = len(results) - passed + len(failures)
     print("%d passed, %d failed" % (passed, failed))
@@ -337,18 +445,20 @@ class Reference:
             self.process[1].close()
 
 
-def run_range(arguments, reference, number, first, last):
-    """Injects upsets first to last - 1, starting again after each one that reaches the pins."""
-    results = {}
+def run_range(arguments, reference, number, first, last, fixed):
+    """Injects upsets from first on, starting again after each one that reaches the pins. Returns
+    the logs written and the problems of the runs themselves."""
+    logs = []
     failures = []
     run = 0
     while True:
         injection_log = os.path.join(arguments.out, "inject_%d_%d.log" % (number, run))
-        extra = ["+first=%d" % first] + (["+last=%d" % last] if last is not None else [])
+        extra = ["+first=%d" % first] + (["+last=%d" % last] if last is not None else []) + list(fixed)
         process, output = launch(arguments, "inject", injection_log, extra)
         error = finish(process, output, injection_log, arguments.time_limit)
         run += 1
-        injected = parse_log(injection_log)
+        logs.append(injection_log)
+        injected = parse_log(injection_log, partial=error is not None, window_ps=arguments.window_ps)
         if error is None and injected["end"] is None:
             error = "no end line in %s" % injection_log
         if error:
@@ -359,34 +469,16 @@ def run_range(arguments, reference, number, first, last):
             failures.append("reference run: " + error)
             break
 
-        window, error = first_difference(reference_parsed, injected)
-        if error:
-            failures.append(error)
+        _, blamed, problems = judge_log(reference_parsed, injected, arguments.window_ps)
+        if problems or blamed is None:
             break
-        blamed = None
-        if window is not None:
-            window_end = (window + 1) * arguments.window_ps
-            earlier = [item for item in injected["injections"] if item["time"] < window_end]
-            if not earlier:
-                failures.append("outputs differ from the reference in window %d, before any upset" % window)
-                break
-            blamed = earlier[-1]
-        for item in injected["injections"]:
-            if blamed is not None and item["index"] >= blamed["index"]:
-                break
-            item["problems"] = judge(item, injected["checks"].get(item["index"]))
-            results[item["index"]] = item
-        if blamed is None:
-            break
-        blamed["problems"] = ["outputs differ from the reference from %d ps" % (window * arguments.window_ps)]
-        results[blamed["index"]] = blamed
         first = blamed["index"] + 1
         if first >= injected["total"] or (last is not None and first >= last):
             break
-    return results, failures, run
+    return logs, failures
 
 
-def report(arguments, results, failures, elapsed, runs):
+def report(arguments, results, failures, elapsed, runs, notes=()):
     flops = [item for item in results.values() if item["type"] == "flop"]
     rams = [item for item in results.values() if item["type"] == "ram"]
     lines = []
@@ -396,15 +488,36 @@ def report(arguments, results, failures, elapsed, runs):
         sum(1 for item in flops if not item["problems"]),
         sum(1 for item in flops if any(problem.startswith("outputs") for problem in item["problems"])),
         sum(1 for item in flops if any(problem.startswith("copies") for problem in item["problems"]))))
-    kinds = sorted({item["fields"][-1] for item in rams})
-    lines.append("%-16s %8s %8s %9s %8s %8s" % ("RAM kind", "injected", "masked", "repaired", "counted", "failed"))
+    units = sorted({item["fields"][0].split(".")[0] for item in flops})
+    lines.append("%-18s %8s %8s %8s %8s" % ("unit", "injected", "masked", "healed", "failed"))
+    for unit in units:
+        group = [item for item in flops if item["fields"][0].split(".")[0] == unit]
+        lines.append("%-18s %8d %8d %8d %8d" % (
+            unit, len(group),
+            sum(1 for item in group if not any(problem.startswith("outputs") for problem in item["problems"])),
+            sum(1 for item in group if not item["problems"]), sum(1 for item in group if item["problems"])))
+
+    # deskew rows split into used and unused, as their repair differs
+    def kind_of(item):
+        kind = item["fields"][-1]
+        if kind == "deskew":
+            return kind + (" unused" if item.get("check", {}).get("unused") == "1" else " used")
+        return kind
+
+    kinds = sorted({kind_of(item) for item in rams})
+    lines.append("%-16s %5s %8s %8s %9s %8s %8s %8s %10s" % (
+        "RAM kind", "RAMs", "injected", "masked", "repaired", "restored", "counted", "failed", "median us"))
     for kind in kinds:
-        group = [item for item in rams if item["fields"][-1] == kind]
-        lines.append("%-16s %8d %8d %9d %8d %8d" % (
-            kind, len(group),
+        group = [item for item in rams if kind_of(item) == kind]
+        waits = sorted(int(item["check"]["wait_ps"]) for item in group if "check" in item)
+        lines.append("%-16s %5d %8d %8d %9d %8d %8d %8d %10.1f" % (
+            kind, len({item["fields"][0] for item in group}), len(group),
             sum(1 for item in group if not any(problem.startswith("outputs") for problem in item["problems"])),
             sum(1 for item in group if item.get("repaired")),
-            sum(1 for item in group if item.get("counted")), sum(1 for item in group if item["problems"])))
+            sum(1 for item in group if item.get("check", {}).get("restored") == "1"),
+            sum(1 for item in group if item.get("counted")), sum(1 for item in group if item["problems"]),
+            waits[len(waits) // 2] / 1e6 if waits else 0))
+    lines += list(notes)
     for item in sorted(results.values(), key=lambda entry: entry["index"]):
         if item["problems"]:
             lines.append("FAIL %d %s %s: %s" % (item["index"], item["type"], " ".join(item["fields"]),

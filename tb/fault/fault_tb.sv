@@ -357,6 +357,9 @@ module fault_tb #(
       if (instances[kind] >= rams_per_kind)
         continue;
       instances[kind]++;
+      // Each RAM draws from its own seed, so its words do not depend on how the RAMs are shared
+      // among processes.
+      random_state = (32'(seed) ^ 32'h5bd1e995) + 32'(ram) * 32'h9e3779b9;
       for (int sample = 0; sample < ram_samples; sample++) begin
         int address = random_below(ram_depth(ram));
         int bit_index = random_below(ram_width(ram));

@@ -336,7 +336,7 @@ def judge_all(arguments, reference_path, logs, flop_slots, selected, elapsed, ru
     failures = list(failures)
     results = {}
     unjudged = set()
-    latest = reference["end"] or 0
+    latest = 0
     lock_events = []
     for path in logs:
         injected = parse_log(path, partial=True, window_ps=arguments.window_ps)
@@ -379,10 +379,9 @@ def judge_all(arguments, reference_path, logs, flop_slots, selected, elapsed, ru
         reference["end"] or 0, latest, "past" if latest >= 1 << 32 else "below")]
     notes.append("clock or link lock changes after the injection start: %d" % len(lock_events))
     notes += ["  " + event for event in lock_events[:20]]
-    report(arguments, results, failures, elapsed, runs, notes)
     passed = sum(1 for item in results.values() if not item["problems"])
     failed = len(results) - passed + len(failures)
-    print("%d passed, %d failed" % (passed, failed))
+    report(arguments, results, failures, elapsed, runs, notes + ["%d passed, %d failed" % (passed, failed)])
     return 0 if failed == 0 and passed > 0 else 1
 
 
@@ -517,13 +516,14 @@ def report(arguments, results, failures, elapsed, runs, notes=()):
             sum(1 for item in group if item.get("check", {}).get("restored") == "1"),
             sum(1 for item in group if item.get("counted")), sum(1 for item in group if item["problems"]),
             waits[len(waits) // 2] / 1e6 if waits else 0))
-    lines += list(notes)
+    lines += list(notes[:-1])
     for item in sorted(results.values(), key=lambda entry: entry["index"]):
         if item["problems"]:
             lines.append("FAIL %d %s %s: %s" % (item["index"], item["type"], " ".join(item["fields"]),
                                                 "; ".join(item["problems"])))
     for failure in failures:
         lines.append("FAIL run: " + failure)
+    lines += list(notes[-1:])
     text = "\n".join(lines)
     print(text)
     with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:

@@ -330,6 +330,20 @@ def write_svh(handle, sets, arrays):
                   % (index, scope, scope, scope), file=handle)
     print("    default: return -1;\n  endcase\nendfunction\n", file=handle)
 
+    # Banks of the history and the readout buffer show the writes that land on the next edge, port A
+    # for the owner (bit 0) and port B for the sweep's repair (bit 1), so a word that is clean again
+    # can be told as rewritten or repaired. Other RAMs return -1.
+    print("function automatic int bank_write(input int ram, input int address);", file=handle)
+    print("  case (ram)", file=handle)
+    for index, entry in enumerate(arrays):
+        if entry["module"] == "readout_bank":
+            scope = hierarchical(entry["scope"])
+            owner = scope.rsplit(".", 1)[0]
+            print("    %d: return {30'd0, %s.ram_repair && int'(%s.read_address_held[9:0]) == address,"
+                  " %s.ram_write && int'(%s.write_address_held[9:0]) == address};"
+                  % (index, scope, owner, scope, owner), file=handle)
+    print("    default: return -1;\n  endcase\nendfunction\n", file=handle)
+
     print("function automatic void ram_flip(input int ram, input int address, input int bit_index);", file=handle)
     print("  case (ram)", file=handle)
     for index, entry in enumerate(arrays):

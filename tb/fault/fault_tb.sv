@@ -290,9 +290,12 @@ module fault_tb #(
     int uncorrectable_before = uncorrectable_total();
     longint injected = longint'($time);
     bit clean = 0;
+    int writes = bank_write(ram, address);
     ram_flip(ram, address, bit_index);
     $fdisplay(log_file, "I %0d %0d ram %s %0d %0d %s", index, $time, ram_name(ram), address, bit_index, ram_kind(ram));
     while (!clean && longint'($time) - injected < ram_timeout_ps) begin
+      if (writes >= 0)
+        writes |= bank_write(ram, address);
       wait_ram_clock(ram);
       #1;
       clean = code_clean(ram_read(ram, address), ram_width(ram));
@@ -302,10 +305,10 @@ module fault_tb #(
 
     // Counts cross from core_clk to ctrl_clk and are summed there, so wait a few frames.
     #(8 * FRAME_PS);
-    $fdisplay(log_file, "C %0d %0d repaired=%0d restored=%0d wait_ps=%0d corrected=%0d uncorrectable=%0d unused=%0d",
+    $fdisplay(log_file, "C %0d %0d repaired=%0d restored=%0d wait_ps=%0d corrected=%0d uncorrectable=%0d unused=%0d writes=%0d",
               index, $time, clean, clean && final_word == original, longint'($time) - injected - 8 * FRAME_PS,
               corrected_total() - corrected_before, uncorrectable_total() - uncorrectable_before,
-              ram_kind(ram) == "deskew" && address % 8 >= ram_used_rows(ram));
+              ram_kind(ram) == "deskew" && address % 8 >= ram_used_rows(ram), writes);
     $fflush(log_file);
   endtask
 

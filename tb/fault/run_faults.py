@@ -16,7 +16,7 @@ COUNTED_ONCE = ("table", "histogram")
 
 # Simulated time a RAM sample is expected to take, for the length of the reference run. Tables are
 # sampled as the scrubber passes, so all of them take one 3.9 ms pass at most.
-PER_SAMPLE_PS = {"table": 70_000_000, "history": 30_000_000, "readout_buffer": 30_000_000,
+PER_SAMPLE_PS = {"table": 70_000_000, "history": 30_000_000, "readout_buffer": 600_000_000,
                  "deskew": 10_000_000, "histogram": 200_000_000, "register_bus": 3_500_000_000}
 TABLE_PASS_PS = 4_500_000_000
 
@@ -172,6 +172,14 @@ def judge(injection, check):
         problems.append("corrected count moved by %d, expected 1" % corrected)
     elif kind not in COUNTED_ONCE and not 0 <= corrected <= 1:
         problems.append("corrected count moved by %d, expected at most 1" % corrected)
+    # History and buffer banks report their writes (bit 0 the owner's, bit 1 the sweep's repair). A
+    # word that only the sweep wrote was repaired and must be counted once.
+    writes = int(check.get("writes", "-1"))
+    injection["swept"] = writes == 2
+    if writes == 0 and check.get("repaired") == "1":
+        problems.append("clean again without a write of the word")
+    elif writes == 2 and corrected != 1:
+        problems.append("repaired by the sweep, corrected count moved by %d, expected 1" % corrected)
     return problems
 
 
@@ -504,16 +512,18 @@ def report(arguments, results, failures, elapsed, runs, notes=()):
         return kind
 
     kinds = sorted({kind_of(item) for item in rams})
-    lines.append("%-16s %5s %8s %8s %9s %8s %8s %8s %10s" % (
-        "RAM kind", "RAMs", "injected", "masked", "repaired", "restored", "counted", "failed", "median us"))
+    lines.append("%-16s %5s %8s %8s %9s %8s %8s %8s %8s %10s" % (
+        "RAM kind", "RAMs", "injected", "masked", "repaired", "restored", "swept", "counted", "failed", "median us"))
     for kind in kinds:
         group = [item for item in rams if kind_of(item) == kind]
         waits = sorted(int(item["check"]["wait_ps"]) for item in group if "check" in item)
-        lines.append("%-16s %5d %8d %8d %9d %8d %8d %8d %10.1f" % (
+        monitored = any(item.get("check", {}).get("writes", "-1") != "-1" for item in group)
+        lines.append("%-16s %5d %8d %8d %9d %8d %8s %8d %8d %10.1f" % (
             kind, len({item["fields"][0] for item in group}), len(group),
             sum(1 for item in group if not any(problem.startswith("outputs") for problem in item["problems"])),
             sum(1 for item in group if item.get("repaired")),
             sum(1 for item in group if item.get("check", {}).get("restored") == "1"),
+            sum(1 for item in group if item.get("swept")) if monitored else "-",
             sum(1 for item in group if item.get("counted")), sum(1 for item in group if item["problems"]),
             waits[len(waits) // 2] / 1e6 if waits else 0))
     lines += list(notes[:-1])

@@ -332,7 +332,8 @@ def write_svh(handle, sets, arrays):
 
     # Banks of the history and the readout buffer show the writes that land on the next edge, port A
     # for the owner (bit 0) and port B for the sweep's repair (bit 1), so a word that is clean again
-    # can be told as rewritten or repaired. Other RAMs return -1.
+    # can be told as rewritten or repaired. The histograms write both through port A, and their
+    # read-modify-write tells the sweep's write-back from its own result. Other RAMs return -1.
     print("function automatic int bank_write(input int ram, input int address);", file=handle)
     print("  case (ram)", file=handle)
     for index, entry in enumerate(arrays):
@@ -342,6 +343,11 @@ def write_svh(handle, sets, arrays):
             print("    %d: return {30'd0, %s.ram_repair && int'(%s.read_address_held[9:0]) == address,"
                   " %s.ram_write && int'(%s.write_address_held[9:0]) == address};"
                   % (index, scope, owner, scope, owner), file=handle)
+        elif entry["module"] == "histogram_ram":
+            owner = hierarchical(entry["scope"].rsplit(".", 2)[0])
+            print("    %d: return {30'd0, %s.port_write && %s.port_from_sweep && int'(%s.port_address) == address,"
+                  " %s.port_write && !%s.port_from_sweep && int'(%s.port_address) == address};"
+                  % (index, owner, owner, owner, owner, owner, owner), file=handle)
     print("    default: return -1;\n  endcase\nendfunction\n", file=handle)
 
     print("function automatic void ram_flip(input int ram, input int address, input int bit_index);", file=handle)

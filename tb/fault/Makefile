@@ -40,7 +40,7 @@ run: $(BINARY)
 	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/run --stride 1 --ram-samples 2 --processes $(PROCESSES)
 
 # Every 21st flip-flop bit and one word in one RAM of each kind but the register bus, whose
-# reply RAM sweep takes 4.2 ms
+# reply RAM sweep takes 4.7 ms
 smoke: $(BINARY)
 	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/smoke --stride 21 --ram-samples 1 --rams-per-kind 1 \
 	    --skip-kind register_bus

@@ -172,8 +172,8 @@ def judge(injection, check):
         problems.append("corrected count moved by %d, expected 1" % corrected)
     elif kind not in COUNTED_ONCE and not 0 <= corrected <= 1:
         problems.append("corrected count moved by %d, expected at most 1" % corrected)
-    # History and buffer banks report their writes (bit 0 the owner's, bit 1 the sweep's repair). A
-    # word that only the sweep wrote was repaired and must be counted once.
+    # History, buffer and histogram RAMs report their writes (bit 0 the owner's, bit 1 the sweep's
+    # repair). A word that only the sweep wrote was repaired and must be counted once.
     writes = int(check.get("writes", "-1"))
     injection["swept"] = writes == 2
     if writes == 0 and check.get("repaired") == "1":

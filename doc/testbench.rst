@@ -1171,9 +1171,8 @@ in width.
 
 A RAM is an unpacked array of at least 64 words written by a clocked
 process. Its words must be a multiple of 18 bits (one or more SECDED words),
-and a deeper array of another width is printed and left out. The only such
-array at present is the ECC event merge of the receivers (65 x 6), which is
-built from flip-flops.
+and a deeper array of another width is printed and left out. The RTL of
+788f3b7 has no such array.
 
 The tool writes ``build/fault/fault_list.json`` and the include
 ``fault_targets.svh``, which holds one hierarchical reference per copy and
@@ -1212,8 +1211,9 @@ PLL_RESET_MIN     500      25,000    20 us of PLL reset
 RESET_WAIT        250      2500      10 us before domains run
 ================  =======  ========  =============================
 
-Injection starts at 560 us, when every link has been locked for 100 us (lock times in
-``runs/fault-injection.md``).
+Injection starts at 710 us, when every link has been locked for about 100 us. The last
+link (stereo link 2) locks at 603 us on the current RTL, and the lock times are kept in
+``runs/fault-injection.md``.
 
 Upsets
 ~~~~~~
@@ -1246,8 +1246,10 @@ RAM kind            Repaired by                Corrected count
 ==================  =========================  ======================
 table               scrubber write-back        exactly 1
 histogram           read-modify-write, sweep   exactly 1
-history             sweep, or the next frame   at most 1
-readout buffer      sweep, or the next event   at most 1
+history             sweep, or the next frame   at most 1, exactly 1
+                                               when only the sweep
+                                               wrote the word
+readout buffer      sweep, or the next event   as for the history
 deskew              next write of the slot     at most 1
 deskew, unused row  unused-row check, repair   exactly 1
 register bus        reply RAM sweep, or the    at most 1
@@ -1257,7 +1259,17 @@ register bus        reply RAM sweep, or the    at most 1
 The uncorrectable count must not move for any upset. History, readout
 buffer and deskew words are usually written again before a sweep reaches
 them, and an error that a write removes is not counted, so only "at most 1"
-can be required there. The rows past a deskew slot's last row are written
+can be required there. The banks of the history and the readout buffer are
+watched more closely. The fault list gives the testbench each bank's port A
+write (the owner's) and port B write (the sweep's repair), and the check line
+records which of them landed on the word while it was being watched
+(``writes``, bit 0 the owner, bit 1 the repair). A word that only the sweep
+wrote must be counted exactly once, and a word that came clean with no write
+at all fails. Without this a word rewritten with the same data could not be
+told from a repair that was not counted. The histograms are watched in the
+same way, with the read-modify-write's own result as the owner's write and
+its sweep write-back as the repair, both on port A. Other RAMs log
+``writes=-1``. The rows past a deskew slot's last row are written
 only by their repair, so they must be counted exactly once. The fault list
 gives the testbench each deskew RAM's row count (``ROWS`` of its
 ``link_deskew``), and the check line of a deskew upset says whether its row
@@ -1284,13 +1296,39 @@ Running it
 ~~~~~~~~~~
 
 ``make -C tb/fault run`` injects every flip-flop bit and two words in every
-RAM, with the RAM upsets in a second process beside the flip-flop upsets.
-Both compare against one reference run. A RAM whose first word was not
-repaired within the time-out gets no second upset. ``make -C tb/fault
-smoke`` injects every 21st flip-flop bit (about 290 bits) and one word in one
-RAM of each kind except the register bus, whose reply RAM sweep takes
-4.2 ms. Both print ``N passed, N failed`` and write ``summary.txt`` into
-``build/fault/run`` or ``build/fault/smoke``.
+RAM. It shares the upsets among ``PROCESSES`` injection processes (5 by
+default, so six simulations run with the reference), and all of them compare
+against one reference run. A RAM whose first word was not repaired within the
+time-out gets no second upset. ``make -C tb/fault smoke`` injects every 21st
+flip-flop bit (435 bits on the current list) and one word in one RAM of each
+kind except the register bus, whose reply RAM sweep takes 4.7 ms. Both print
+``N passed, N failed`` and write ``summary.txt`` into ``build/fault/run`` or
+``build/fault/smoke``.
+
+With ``--processes N`` the driver first gives out the RAMs by instance. It
+estimates each RAM's time from its kind, takes the tables as one group
+because their samples follow one scrubber pass, and hands the groups out
+longest first to the least loaded process. The flip-flop slots are then cut
+into contiguous ranges so that the estimated times come out even. Each
+process gets ``+first`` and ``+flop_last`` for its flip-flop range,
+``+ram_mask`` with one character per RAM of the list, and ``+ram_base``, from
+which its RAM upsets are numbered, so upset numbers stay unique over the
+run. The plan is written to ``shares.txt``. The reference runs one RAM
+time-out past the longest estimate, so it outlasts a share that waits for a
+word that is never repaired, and it is stopped when the last share ends.
+
+When every process has ended, one judge reads all logs again. Besides the
+rules of Upsets it fails the run when a flip-flop slot of the list has no judged
+upset, when a RAM of the list got no upset, when an upset was judged in two
+logs, and when an upset that followed a finding was not injected again. The
+summary holds a table per unit and per RAM kind (deskew split into used and
+unused rows), the median wait for a repair, the latest simulated time and
+every clock or link lock change after the injection start.
+
+Deskew samples alternate between a used row of a random slot (even samples)
+and an unused one (odd samples), and the bit is drawn over the whole stored
+width, check bits included, so two samples cover both repairs of every link.
+
 ``make -C tb/fault focus`` upsets every bit of the clock unit's copy sets
 (the supervisor copies with their input synchronizers, the three
 prescalers and their synchronizers, 498 bits) and of the transmit
@@ -1302,11 +1340,12 @@ word.
 ``+unprotect=u_registers.u_link_enable.g_copy[*].u_copy.q``, which flips the
 same bit in all three copies of the link enable register. The target passes
 only when the driver reports a link enable upset at the pins.
+``UNPROTECTED_PROCESSES=3`` sends the same sample through the shared path.
 
-``run_faults.py --judge`` compares finished injection logs with a reference
-log without running anything, for example the logs of a run that was
-stopped. ``--first`` and ``--last`` run part of the list, and
-``--reference`` reuses the reference log of a run with the same settings.
+``run_faults.py --judge`` runs the same judge over finished injection logs and
+a reference log without running anything, for example the logs of a run that
+was stopped. ``--first`` and ``--last`` run part of the list in one process,
+and ``--reference`` reuses the reference log of a run with the same settings.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
@@ -1317,11 +1356,9 @@ What it leaves out
 * Upsets are meant to land in steady running. Training, reference loss and
   relock are not running while they land, so the supervisor's other steps
   and the receivers' training state see upsets only in their idle values.
-  The exception is the PLL model, which keeps times in 32-bit integers and
-  drops its lock at every multiple of 2^32 ps (4.29 ms). A run that long
-  passes through relocks, the reference as well, and upsets injected then
-  land while the clocks restart. A copy whose clock is stopped gets its
-  upset when the clock returns.
+  The summary lists every lock change after the start, so a run that passes
+  through a relock shows it. A copy whose clock is stopped gets its upset
+  when the clock returns.
 * Every upset lands 1 ps after a clock edge. A flip-flop upset later in the
   cycle lasts less than one clock and is covered by this case.
 * The register bus carries no request, so its request FIFO holds no record

@@ -67,7 +67,7 @@ Outside CI:
 | `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions | about 1 to 1.5 hours a seed without regions (`runs/full-size.md`, Netlist 13) |
 | `make model` | the Murphi models (needs the `rumur` package) | CI does not install `rumur` |
 | `make -C model physics` | efficiency, z0 resolution and beam-gas rejection from the model | a measurement, not a check |
-| `make -C tb/fault run` | fault injection of every protected flip-flop bit | CI runs a sample of it |
+| `make -C tb/fault run` | fault injection of every protected flip-flop bit and two words of every RAM, in five processes beside one reference (about 12 minutes) | CI runs a sample of it |
 | `make coverage` | line coverage of `rtl/` by the unit and top-level testbenches, per file, in `build/coverage/summary.md` | rebuilds every testbench with coverage counters, and measures rather than checks |
 | `make netlist-smoke` | the top-level scenario `one_track` on the synthesized netlist with the ECP5 cell models | a second synthesis and a gate-level build and run, see `runs/netlist-smoke.md` |
 | `make top-long` | the top-level `relock_time` scenario, a relock with training at the design settings | too long for CI, with a time-out of four hours |
@@ -107,7 +107,7 @@ What is met and what is open, in short:
 | Full-size place and route | netlists 6 to 8 and 12 completely routed on twelve runs without regions, netlist 13 on three of five seeds, netlist 14 on two of six (run 20a meets every clock), netlist 15 on one of four and netlist 16 on two of five (runs 22a and 22e pass every check after routing and fail `core_clk` only) (`runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation on any; every routed run but 20a fails setup on at least one clock, and 20a failed two checks after routing, so the flow has not yet packed a bitstream; netlist 15 placed once with the copy cells locked (run 21g, 12 of 17,625 outside their boxes), not routed; netlist 12 placed on eight seeds with every copy cell locked in its group's box (runs 15 to 18, 0 of 17,499 copy cells outside), none of them routed; no run with the floorplan regions placed |
 | 125 MHz on the full device, four seeds | not met (known issue 1) |
 | Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
-| Fault injection of protected state | all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
+| Fault injection of protected state | on the RTL of 788f3b7 all 9,129 protected flip-flop bits and two words of each of the 147 RAMs upset, all masked at the pins and healed, every word clean again and counted as required except one histogram word that its own read-modify-write put back without a count (9,422 passed, 1 failed, `runs/fault-injection.md`); earlier, all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
 | Four-state run under Icarus | passes on the whole image of 5256f6a's RTL (no unknown control output from 1400 to 1420 us, `runs/long-runs.md`); the register bus unit's four-state run passed on f704ed3's RTL |
 | Line coverage, netlist smoke test | 95.6 % of `rtl/` (4,251 of 4,448 lines) by the unit and top-level testbenches on the RTL of 5256f6a (`runs/coverage.md`); `one_track` passes on the synthesized netlist of the same RTL, and `one_track` and `empty` passed on that of f704ed3 (`runs/netlist-smoke.md`) |
 
@@ -310,16 +310,15 @@ Each item is open. The run or file that shows it is named.
    sheet. The domains' own
    flops reset synchronously, so on an assertion between edges they may
    enter reset one cycle apart.
-10. **Fault injection** (`runs/fault-injection.md`). The full run of every
-    protected bit was made on an earlier netlist; the fault list now holds
-    199 copy sets and 6,078 bits, of which CI upsets a sample of 290 and five
-    RAM words. The focus run of commit 286834c upset every bit of the clock
-    unit and of the transmit frame-timing flag (501, all masked and healed)
-    and one unused row of each deskew RAM (13, each repaired and counted
-    once), but the full run was not repeated. The histogram and register bus
-    RAMs and 24 of 26 deskew samples were not covered by the finished run.
-    Runs before 486b31a read RAM words as 64 bits, so their stereo deskew
-    samples in bits 64 to 71 were not judged.
+10. **Fault injection** (`runs/fault-injection.md`). The full run on the RTL
+    of 788f3b7 upset all 9,129 protected flip-flop bits and two words of each
+    of the 147 RAMs (9,422 passed, 1 failed). The failure is a histogram
+    high word that the read-modify-write wrote back unchanged right after
+    the upset, so the error was removed without a count, against the rule
+    that every histogram upset is counted once. The run is on the RTL and
+    not on a release netlist, the history sweep's repair was never reached
+    because frames rewrite the history first, and the register bus carried
+    no request. CI upsets a sample of 435 bits and five RAM words.
 11. **Coverage and the netlist run.** Line coverage is 95.6 % on the RTL
     of 5256f6a (`runs/coverage.md`). Most of the 197 lines not reached are
     functions that only run while the design is elaborated. No testbench

@@ -2,9 +2,263 @@
 
 The fault list, the testbench and the driver are described in
 `doc/testbench.rst` (Fault injection). The RTL changed between runs, and each
-build takes the list from the RTL of its time. The full run used one build,
-whose fault list held 197 copy sets with 6,039 flip-flop bits (all three
-copies counted) and 146 RAM arrays:
+build takes the list from the RTL of its time. The first section below is the
+full run on the current RTL. The sections marked "earlier RTL" were made on
+older builds with a smaller list and other testbench settings, and their
+figures hold for those builds only.
+
+## Full run on 5729de8
+
+The run was made with the testbench and driver of commit 5729de8, whose RTL
+is that of 788f3b7. The fault list of that RTL holds 233 copy sets with
+9,129 flip-flop bits (all three copies counted) and 147 RAM arrays:
+
+| Unit | Copy sets | Flip-flop bits | RAM arrays |
+|---|---|---|---|
+| `u_regbus` | 19 | 2,913 | 3 |
+| `u_registers` | 70 | 2,226 | 4 |
+| `u_receivers` | 100 | 1,836 | 13 |
+| `u_readout` | 29 | 1,524 | 67 |
+| `u_clocks` | 6 | 498 | |
+| `u_transmitters` | 5 | 87 | |
+| `u_board_registers` | 4 | 45 | |
+| `u_datapath` | | | 60 |
+
+Every RAM kind of the specification's memory table is in the list: 60
+tables, 13 deskew RAMs (one per link), 4 histogram RAMs, 53 history RAMs, 14
+readout buffer RAMs and the 3 register bus RAMs (reply RAM, header RAM and
+request FIFO). No kind had to be added to `tools/fault_list.py`, and the
+tool left out no array of 64 words or more.
+
+```
+make -C tb/fault run        (python3 run_faults.py ... --stride 1 --ram-samples 2 --processes 5)
+runs 5, wall time 711 s
+```
+
+The build took under 3 minutes and the run 11 minutes 52 seconds of wall time,
+with five injection processes and the reference, so six simulations at once.
+Each simulation ran at about 14 us of simulated time a second beside other
+jobs on the machine.
+
+### Lock times and simulated time
+
+The last link to lock is now stereo link 2, at 603.5 us. With the earlier
+start at 560 us the first 43 us of upsets would have landed while it was
+still training, so injection now starts at 710 us:
+
+```
+L 545308513 reference_good=1 locked=1111111111011
+L 603468513 reference_good=1 locked=1111111111111
+S 710000000 locked=1111111111111 reference_good=1
+```
+
+The longest process ended at 10,491.6 us and the reference was stopped at
+11,158 us, both past 2^32 ps (4,295 us). No process logged a change of
+`reference_good` or of a link lock after the start, so there was no relock
+in the run. The PLL model now keeps its edge times in 64-bit variables, and
+the wrap at 2^32 ps that the earlier full run found is gone.
+
+### Sharing among the processes
+
+The driver gave out the RAMs by instance, longest estimate first, and then
+cut the flip-flop slots into ranges that even out the estimates:
+
+| Process | Flip-flop upsets | RAMs | Estimate | Ended at |
+|---|---|---|---|---|
+| 0 | 0 to 1,815 | header RAM, 1 buffer, 14 history, 2 deskew, 1 histogram | 11.66 ms | 9,404 us |
+| 1 | 1,816 to 3,631 | reply RAM, 1 buffer, 14 history, 2 deskew, 1 histogram | 11.66 ms | 10,492 us |
+| 2 | 3,632 to 5,463 | request FIFO, 1 buffer, 13 history, 4 deskew, 1 histogram | 11.66 ms | 5,288 us |
+| 3 | 5,464 to 7,296 | 60 tables, 4 buffer, 2 history, 2 deskew | 11.66 ms | 5,676 us |
+| 4 | 7,297 to 9,128 | 7 buffer, 10 history, 3 deskew, 1 histogram | 11.66 ms | 7,158 us |
+
+The estimates are upper bounds, and the register bus RAMs set the run time.
+A sample of the reply or header RAM can wait for most of the 4.7 ms pass of
+their sweep.
+
+### Results
+
+```
+flip-flop bits injected 9129, masked and healed 9129, not masked 0, not healed 0
+RAM kind          RAMs injected   masked  repaired restored    swept  counted   failed  median us
+deskew unused       13       13       13        13       13        -       13        0        3.1
+deskew used         13       13       13        13        4        -        9        0        0.4
+histogram            4        8        8         8        6        -        7        1        0.8
+history             53      106      106       106       29        0        0        0       19.0
+readout_buffer      14       28       28        28       20       13       13        0      111.7
+register_bus         3        6        6         6        6        -        6        0     2420.8
+table               60      120      120       120      120        -      120        0        0.9
+simulated time: reference to 11158000000 ps, latest injection log to 10491580514 ps, past 2^32 ps
+clock or link lock changes after the injection start: 0
+FAIL 9203 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 52 3 histogram: corrected count moved by 0, expected 1
+9422 passed, 1 failed
+```
+
+| Unit | Injected | Masked at the pins | Healed | Failed |
+|---|---|---|---|---|
+| `u_regbus` | 2,913 | 2,913 | 2,913 | 0 |
+| `u_registers` | 2,226 | 2,226 | 2,226 | 0 |
+| `u_receivers` | 1,836 | 1,836 | 1,836 | 0 |
+| `u_readout` | 1,524 | 1,524 | 1,524 | 0 |
+| `u_clocks` | 498 | 498 | 498 | 0 |
+| `u_transmitters` | 87 | 87 | 87 | 0 |
+| `u_board_registers` | 45 | 45 | 45 | 0 |
+| all | 9,129 | 9,129 | 9,129 | 0 |
+
+In the RAM table "repaired" means the word was a clean code word again,
+"restored" that it also held its old value, "swept" that only the sweep
+wrote it (history and buffer banks, where the testbench sees the writes) and
+"counted" that the corrected count moved by one.
+
+| RAM kind | RAMs | Injected | Masked | Repaired or rewritten | Counted | Failed | Longest wait |
+|---|---|---|---|---|---|---|---|
+| table | 60 | 120 | 120 | 120 | 120 | 0 | 1.3 us |
+| deskew, used rows | 13 | 13 | 13 | 13 | 9 | 0 | 0.5 us |
+| deskew, unused rows | 13 | 13 | 13 | 13 | 13 | 0 | 3.5 us |
+| histogram | 4 | 8 | 8 | 8 | 7 | 1 | 2.4 us |
+| history | 53 | 106 | 106 | 106 | 0 | 0 | 41 us |
+| readout buffer | 14 | 28 | 28 | 28 | 13 | 0 | 1,156 us |
+| reply RAM | 1 | 2 | 2 | 2 | 2 | 0 | 3,209 us |
+| header RAM | 1 | 2 | 2 | 2 | 2 | 0 | 4,685 us |
+| request FIFO | 1 | 2 | 2 | 2 | 2 | 0 | 1,730 us |
+| all | 147 | 294 | 294 | 294 | 168 | 1 | |
+
+Every flip-flop upset was masked at the pins and the three copies agreed
+again at the end of its slot. Every RAM upset was masked at the pins, every
+word was clean again well inside the 10 ms time-out, and no upset moved the
+uncorrectable count.
+
+Each deskew RAM got one upset in a used row and one in an unused row, with
+the bit drawn over the whole stored width. Bits 64 to 71 of the stereo rows
+were hit twice (link 5 bit 67 and link 6 bit 68). The unused rows were each
+repaired by the unused-row check within 3.5 us and counted exactly once. Of
+the used rows, 9 were read and counted before the slot was written again,
+and 4 were written over first.
+
+Every table upset was repaired by the scrubber and counted exactly once. All
+six register bus upsets were repaired by the sweep and counted once, the
+request FIFO words too, since with no request every FIFO word is outside the
+live window.
+
+The history and buffer banks now tell the testbench which port wrote the
+word. All 106 history words were written over by the next frames within 41
+us, 29 of them with the same data, before the sweep reached them, so none
+was counted and the history sweep itself was not exercised. Of the 28 buffer
+words, 13 were written only by the sweep, and each of those was counted
+once. The other 15 were written over by new events (4 with the same data).
+In the run on e058332 the 5 buffer words that came back to their old value
+without a count could not be told from an uncounted repair. Here every such
+word shows an owner write.
+
+### The histogram failure
+
+Upset 9203 flipped bit 3 of word 52 of the time histogram's high-word RAM
+(`u_time.g_word[1]`) at 10,489.56 us. The word was clean again at the next
+edge, 8 ns later, with its old value, and no count moved. The same word and
+bit (upset 9417 of the run on e058332, at 13,391.6 us) was repaired and
+counted once.
+
+The high word of a bin changes only on a carry from the low word, so the
+read-modify-write writes most high words back unchanged. We read the failure
+as an upset that landed after the read-modify-write had read bin 52 and
+before its write-back, which came on the next edge. The write-back carried
+the count read before the upset and put the old word back before any read
+could see the error. Nothing
+reached the pins and the bin holds the right count, but the judge requires
+exactly one count for every histogram upset, and this one was removed
+without a count. The RTL was not changed.
+
+To check this we ran process 1 of the run again, alone and with the same
+arguments, on the build of 3ca98da, whose testbench also watches the
+histograms' writes (the judge is unchanged). It logged the same upset at the
+same time, and its check line shows one write by the read-modify-write's own
+result (`writes=1`) and none by the sweep:
+
+```
+I 9203 10489564514 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 52 3 histogram
+C 9203 10490212514 repaired=1 restored=1 wait_ps=8000 corrected=0 uncorrectable=0 unused=0 writes=1
+C 9204 10491580514 repaired=1 restored=1 wait_ps=720000 corrected=1 uncorrectable=0 unused=0 writes=2
+```
+
+Judged against the full run's reference, its other 1,853 upsets passed as
+before. Its summary also fails the coverage checks, because one process
+holds only part of the list.
+
+Either the judge must accept a write by the read-modify-write as for the
+history (at most one count), or the histogram must count an error that its
+own write-back removes. The judge rule was left as it is, so the run stays
+failed.
+
+### Process sharing does not hide failures
+
+The unprotected sample went through the shared path with three injection
+processes. It forces the same bit into all three copies of the link enable
+register, and both of its upsets reached the pins. The driver restarted the
+process that held them after each finding, so the sample took five runs:
+
+```
+make -C tb/fault unprotected UNPROTECTED_PROCESSES=3
+runs 5, wall time 138 s
+flip-flop bits injected 435, masked and healed 433, not masked 2, not healed 0
+FAIL 409 flop u_registers.u_link_enable.g_copy[*].u_copy.q 0 6 forced: outputs differ from the reference from 852800000 ps
+FAIL 410 flop u_registers.u_link_enable.g_copy[*].u_copy.q 2 1 forced: outputs differ from the reference from 710000000 ps
+433 passed, 2 failed
+```
+
+This was run on the build of e058332, and the target passes because the
+driver reports the link enable upsets at the pins. The final judge also
+fails a run when a flip-flop slot of the list has no judged upset, when a
+RAM got no upset, or when an upset that followed a finding was not injected
+again.
+
+### Other runs on the same RTL
+
+| Run | Testbench | Wall time | Result |
+|---|---|---|---|
+| full run | 7a27055, every process started its RAM draws from one seed | 554 s | 9,423 passed, 0 failed |
+| full run | e058332, a seed per RAM | 883 s | 9,423 passed, 0 failed |
+| full run (above) | 5729de8, writes of the history and buffer banks seen | 711 s | 9,422 passed, 1 failed |
+| smoke | 5729de8 | 82 s | 440 passed, 0 failed |
+| focus | e058332 | 90 s | 514 passed, 0 failed |
+
+The two earlier full runs drew other table and deskew words. On 7a27055 the
+three processes that held the register bus RAMs drew the same random numbers
+(word 507 of the reply RAM and the FIFO, 251 of the header RAM), which is why
+each RAM now has its own seed. Their
+histogram samples were all counted. On e058332 the readout buffer estimate
+of 30 us a sample left one process running to 13.4 ms, and the estimate is
+now 600 us. The smoke sample takes 82 s against 137 s in the last record,
+because the simulation is faster on this RTL and the build.
+
+### Not covered
+
+* The run is on the RTL, not on the release netlist that the requirement
+  names. No routed netlist meets timing yet, so there is no release netlist
+  (README, known issue 1), and the testbench reaches into the RTL
+  hierarchy. That synthesis keeps three flip-flops for each protected bit
+  is checked on the netlist by `tools/check_tmr.py` only.
+* Two words of each RAM were upset, 294 in all, not every word.
+* The history sweep's repair was never exercised, because frames rewrite the
+  whole history every 41 us and the sweep's pass takes 4.3 ms. An upset
+  while frames stop (reference loss, relock) would reach it.
+* The register bus carried no request, so the request FIFO was only upset
+  outside its live window and the reply and header RAMs only while the
+  engine was idle.
+* Upsets landed 1 ps after a clock edge only, in steady running, and the
+  receivers' training and the supervisor's other steps saw upsets only in
+  their idle values.
+* The datapath registers and the single registers that the specification
+  leaves unprotected were not injected, and no double upset was injected.
+* The branch was cut from 788f3b7. Main has since changed
+  `rtl/readout/readout_bank.sv` (the held addresses now come from a
+  `kept_register`, same names), `rtl/control/table_access.sv` and
+  `rtl/datapath/dsp_multiply.sv`, and this run says nothing about those
+  commits.
+
+## Earlier RTL: fault list of the first full run
+
+The first full run used one build of an earlier RTL, whose fault list held
+197 copy sets with 6,039 flip-flop bits (all three copies counted) and 146
+RAM arrays:
 
 | Unit | Copy sets | Flip-flop bits | RAM arrays |
 |---|---|---|---|
@@ -17,17 +271,17 @@ copies counted) and 146 RAM arrays:
 | `u_datapath` | | | 60 |
 | `u_regbus` | | | 2 |
 
-The build takes about 6.5 minutes. The simulation runs at 6 to 8 us of
+That build took about 6.5 minutes, and the simulation ran at 6 to 8 us of
 simulated time a second.
 
-## Lock times of the stimulus
+## Earlier RTL: lock times of the stimulus
 
 With the short training sweep that the testbench forces (`FRAMES_PER_TAP` 4, `TAP_STEP` 15), the
 timing link locks at 154 us and the last link at 457 us (commit 7b3e206), before injection starts
 at 560 us. Stereo link 1 failed its first turn and locked in its second, after the other left
 links.
 
-## Full run
+## Earlier RTL: full run
 
 ```
 python3 run_faults.py --binary build/fault/obj/fault_tb --out build/fault/run \
@@ -126,7 +380,7 @@ other kinds: a reply RAM word of the register bus was repaired by its sweep
 after 1.64 ms and counted once, and a histogram word was repaired after
 0.9 us and counted once.
 
-## Findings
+## Earlier RTL: findings
 
 **The reference prescalers never heal.** The three `reference_prescaler`
 counters in `u_clocks.supervision.g_copy[*].prescaler` run free on `ref_clk`
@@ -169,7 +423,7 @@ testbench now skips the wait when the slot is already over. We ran upsets
 3113 to 6038 again in their own process with the same binary
 (`+first=3113 +last=6039`), which ends at 4.07 ms, before the first relock.
 
-## Checks seen to fail
+## Earlier RTL: checks seen to fail
 
 The unprotected and smoke runs below used the build before the full run's,
 whose list held 6,009 flip-flop bits.
@@ -230,7 +484,7 @@ table                   1        1         1        1        0
 292 passed, 0 failed
 ```
 
-## Focus run: clock unit, frame-timing flag, unused deskew rows
+## Earlier RTL: focus run of the clock unit, frame-timing flag and unused deskew rows
 
 The focus run was made on commit 486b31a and again on 286834c, which only
 registers the deskew check's slot compare, with the same figures (wall time
@@ -287,7 +541,7 @@ with a bit above 63 were judged on a word they could not see. The smoke
 sample (`make -C tb/fault smoke`) passes on the build of 286834c, 295 passed
 and 0 failed, its deskew word counted once.
 
-## Not checked
+## Earlier RTL: not checked
 
 * `make -C tb/fault run` has not run to its end. The flip-flop part is
   complete, from two processes. The RAM part lacks the histograms, the

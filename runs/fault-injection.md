@@ -7,9 +7,9 @@ full run on the current RTL. The sections marked "earlier RTL" were made on
 older builds with a smaller list and other testbench settings, and their
 figures hold for those builds only.
 
-## Full run on 5729de8
+## Full run on 3ca98da
 
-The run was made with the testbench and driver of commit 5729de8, whose RTL
+The run was made with the testbench and driver of commit 3ca98da, whose RTL
 is that of 788f3b7. The fault list of that RTL holds 233 copy sets with
 9,129 flip-flop bits (all three copies counted) and 147 RAM arrays:
 
@@ -32,12 +32,12 @@ tool left out no array of 64 words or more.
 
 ```
 make -C tb/fault run        (python3 run_faults.py ... --stride 1 --ram-samples 2 --processes 5)
-runs 5, wall time 711 s
+runs 5, wall time 595 s
 ```
 
-The build took under 3 minutes and the run 11 minutes 52 seconds of wall time,
+The build took under 3 minutes and the run 9 minutes 55 seconds of wall time,
 with five injection processes and the reference, so six simulations at once.
-Each simulation ran at about 14 us of simulated time a second beside other
+Each simulation ran at 15 to 18 us of simulated time a second beside other
 jobs on the machine.
 
 ### Lock times and simulated time
@@ -53,7 +53,7 @@ S 710000000 locked=1111111111111 reference_good=1
 ```
 
 The longest process ended at 10,491.6 us and the reference was stopped at
-11,158 us, both past 2^32 ps (4,295 us). No process logged a change of
+10,762 us, both past 2^32 ps (4,295 us). No process logged a change of
 `reference_good` or of a link lock after the start, so there was no relock
 in the run. The PLL model now keeps its edge times in 64-bit variables, and
 the wrap at 2^32 ps that the earlier full run found is gone.
@@ -82,12 +82,12 @@ flip-flop bits injected 9129, masked and healed 9129, not masked 0, not healed 0
 RAM kind          RAMs injected   masked  repaired restored    swept  counted   failed  median us
 deskew unused       13       13       13        13       13        -       13        0        3.1
 deskew used         13       13       13        13        4        -        9        0        0.4
-histogram            4        8        8         8        6        -        7        1        0.8
+histogram            4        8        8         8        6        4        7        1        0.8
 history             53      106      106       106       29        0        0        0       19.0
-readout_buffer      14       28       28        28       20       13       13        0      111.7
+readout_buffer      14       28       28        28       17       13       13        0      111.7
 register_bus         3        6        6         6        6        -        6        0     2420.8
 table               60      120      120       120      120        -      120        0        0.9
-simulated time: reference to 11158000000 ps, latest injection log to 10491580514 ps, past 2^32 ps
+simulated time: reference to 10762400000 ps, latest injection log to 10491580514 ps, past 2^32 ps
 clock or link lock changes after the injection start: 0
 FAIL 9203 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 52 3 histogram: corrected count moved by 0, expected 1
 9422 passed, 1 failed
@@ -106,8 +106,8 @@ FAIL 9203 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 52 3 histog
 
 In the RAM table "repaired" means the word was a clean code word again,
 "restored" that it also held its old value, "swept" that only the sweep
-wrote it (history and buffer banks, where the testbench sees the writes) and
-"counted" that the corrected count moved by one.
+wrote it (history, buffer and histogram RAMs, where the testbench sees the
+writes) and "counted" that the corrected count moved by one.
 
 | RAM kind | RAMs | Injected | Masked | Repaired or rewritten | Counted | Failed | Longest wait |
 |---|---|---|---|---|---|---|---|
@@ -139,15 +139,17 @@ six register bus upsets were repaired by the sweep and counted once, the
 request FIFO words too, since with no request every FIFO word is outside the
 live window.
 
-The history and buffer banks now tell the testbench which port wrote the
-word. All 106 history words were written over by the next frames within 41
+The history, buffer and histogram RAMs now tell the testbench which port
+wrote the word. All 106 history words were written over by the next frames within 41
 us, 29 of them with the same data, before the sweep reached them, so none
 was counted and the history sweep itself was not exercised. Of the 28 buffer
 words, 13 were written only by the sweep, and each of those was counted
 once. The other 15 were written over by new events (4 with the same data).
 In the run on e058332 the 5 buffer words that came back to their old value
 without a count could not be told from an uncounted repair. Here every such
-word shows an owner write.
+word shows an owner write. Of the 8 histogram words, 4 were written only by
+the sweep and each was counted once, and 4 were written by the
+read-modify-write, of which 3 had been read and counted first.
 
 ### The histogram failure
 
@@ -158,32 +160,22 @@ bit (upset 9417 of the run on e058332, at 13,391.6 us) was repaired and
 counted once.
 
 The high word of a bin changes only on a carry from the low word, so the
-read-modify-write writes most high words back unchanged. We read the failure
-as an upset that landed after the read-modify-write had read bin 52 and
-before its write-back, which came on the next edge. The write-back carried
-the count read before the upset and put the old word back before any read
-could see the error. Nothing
-reached the pins and the bin holds the right count, but the judge requires
-exactly one count for every histogram upset, and this one was removed
-without a count. The RTL was not changed.
-
-To check this we ran process 1 of the run again, alone and with the same
-arguments, on the build of 3ca98da, whose testbench also watches the
-histograms' writes (the judge is unchanged). It logged the same upset at the
-same time, and its check line shows one write by the read-modify-write's own
-result (`writes=1`) and none by the sweep:
+read-modify-write writes most high words back unchanged. The upset landed
+after the read-modify-write had read bin 52 and before its write-back, which
+came on the next edge. The write-back carried the count read before the
+upset and put the old word back before any read could see the error. The
+check line shows that write, from the read-modify-write's own result
+(`writes=1`) and not from the sweep:
 
 ```
 I 9203 10489564514 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 52 3 histogram
 C 9203 10490212514 repaired=1 restored=1 wait_ps=8000 corrected=0 uncorrectable=0 unused=0 writes=1
-C 9204 10491580514 repaired=1 restored=1 wait_ps=720000 corrected=1 uncorrectable=0 unused=0 writes=2
 ```
 
-Judged against the full run's reference, its other 1,853 upsets passed as
-before. Its summary also fails the coverage checks, because one process
-holds only part of the list.
-
-Either the judge must accept a write by the read-modify-write as for the
+Nothing reached the pins and the bin holds the right count, but the judge
+requires exactly one count for every histogram upset, and this one was
+removed without a count. The RTL was not changed. Either the judge must
+accept a write by the read-modify-write as for the
 history (at most one count), or the histogram must count an error that its
 own write-back removes. The judge rule was left as it is, so the run stays
 failed.
@@ -197,15 +189,16 @@ process that held them after each finding, so the sample took five runs:
 
 ```
 make -C tb/fault unprotected UNPROTECTED_PROCESSES=3
-runs 5, wall time 138 s
+runs 5, wall time 141 s
 flip-flop bits injected 435, masked and healed 433, not masked 2, not healed 0
 FAIL 409 flop u_registers.u_link_enable.g_copy[*].u_copy.q 0 6 forced: outputs differ from the reference from 852800000 ps
 FAIL 410 flop u_registers.u_link_enable.g_copy[*].u_copy.q 2 1 forced: outputs differ from the reference from 710000000 ps
 433 passed, 2 failed
 ```
 
-This was run on the build of e058332, and the target passes because the
-driver reports the link enable upsets at the pins. The final judge also
+This was run on the build of 3ca98da (and before on e058332, with the same
+result), and the target passes because the driver reports the link enable
+upsets at the pins. The lock changes in its summary are the disabled links. The final judge also
 fails a run when a flip-flop slot of the list has no judged upset, when a
 RAM got no upset, or when an upset that followed a finding was not injected
 again.
@@ -216,18 +209,22 @@ again.
 |---|---|---|---|
 | full run | 7a27055, every process started its RAM draws from one seed | 554 s | 9,423 passed, 0 failed |
 | full run | e058332, a seed per RAM | 883 s | 9,423 passed, 0 failed |
-| full run (above) | 5729de8, writes of the history and buffer banks seen | 711 s | 9,422 passed, 1 failed |
+| full run | 5729de8, writes of the history and buffer banks seen | 711 s | 9,422 passed, 1 failed |
+| full run (above) | 3ca98da, writes of the histograms seen too | 595 s | 9,422 passed, 1 failed |
 | smoke | 5729de8 | 82 s | 440 passed, 0 failed |
+| smoke | 3ca98da, beside a second simulation | 95 s | 440 passed, 0 failed |
 | focus | e058332 | 90 s | 514 passed, 0 failed |
 
-The two earlier full runs drew other table and deskew words. On 7a27055 the
-three processes that held the register bus RAMs drew the same random numbers
-(word 507 of the reply RAM and the FIFO, 251 of the header RAM), which is why
-each RAM now has its own seed. Their
-histogram samples were all counted. On e058332 the readout buffer estimate
-of 30 us a sample left one process running to 13.4 ms, and the estimate is
-now 600 us. The smoke sample takes 82 s against 137 s in the last record,
-because the simulation is faster on this RTL and the build.
+The runs on 5729de8 and 3ca98da injected the same upsets at the same times
+and logged the same check lines apart from the histogram writes, and the
+same histogram upset failed in both. The two earlier full runs drew other
+table and deskew words, and their histogram samples were all counted. On
+7a27055 the three processes that held the register bus RAMs drew the same
+random numbers (word 507 of the reply RAM and the FIFO, 251 of the header
+RAM), which is why each RAM now has its own seed. On e058332 the readout
+buffer estimate of 30 us a sample left one process running to 13.4 ms, and
+the estimate is now 600 us. The smoke sample takes 82 s, against 137 s in
+the earlier record.
 
 ### Not covered
 

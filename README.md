@@ -67,7 +67,7 @@ Outside CI:
 | `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions | about 1 to 1.5 hours a seed without regions (`runs/full-size.md`, Netlist 13) |
 | `make model` | the Murphi models (needs the `rumur` package) | CI does not install `rumur` |
 | `make -C model physics` | efficiency, z0 resolution and beam-gas rejection from the model | a measurement, not a check |
-| `make -C tb/fault run` | fault injection of every protected flip-flop bit and two words of every RAM, in five processes beside one reference (about 12 minutes) | CI runs a sample of it |
+| `make -C tb/fault run` | fault injection of every protected flip-flop bit and two words of every RAM, in five processes beside one reference (about 10 minutes) | CI runs a sample of it |
 | `make coverage` | line coverage of `rtl/` by the unit and top-level testbenches, per file, in `build/coverage/summary.md` | rebuilds every testbench with coverage counters, and measures rather than checks |
 | `make netlist-smoke` | the top-level scenario `one_track` on the synthesized netlist with the ECP5 cell models | a second synthesis and a gate-level build and run, see `runs/netlist-smoke.md` |
 | `make top-long` | the top-level `relock_time` scenario, a relock with training at the design settings | too long for CI, with a time-out of four hours |

@@ -140,9 +140,9 @@ request FIFO words too, since with no request every FIFO word is outside the
 live window.
 
 The history, buffer and histogram RAMs now tell the testbench which port
-wrote the word. All 106 history words were written over by the next frames within 41
-us, 29 of them with the same data, before the sweep reached them, so none
-was counted and the history sweep itself was not exercised. Of the 28 buffer
+wrote the word. All 106 history words were written over by the next frames
+within 41 us, 29 of them with the same data, before the sweep reached them,
+so none was counted and the history sweep itself was not exercised. Of the 28 buffer
 words, 13 were written only by the sweep, and each of those was counted
 once. The other 15 were written over by new events (4 with the same data).
 In the run on e058332 the 5 buffer words that came back to their old value

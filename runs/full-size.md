@@ -1217,6 +1217,112 @@ arrival (edbc3ba), and the read start is formed a
 cycle ahead from the phase the count will have, so the thirteen copies
 load from a register. Neither fix has been placed or routed.
 
+## Netlist 17: every clock met on one seed
+
+Netlist 17 is the RTL of d68f17c, with the two `core_clk` fixes of netlist
+16 (the deskew ECC events registered on arrival at the merge, the read start
+formed a cycle ahead). It was the netlist of the test command at the start of
+these runs. Seeds 1 to 6 ran side by side with `make pnr SEED=n
+COPY_REGIONS=0`, and seed 7 with the copy regions (`make pnr SEED=7`, after
+the floorplan placement of seed 1).
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 23a | 1 | RUNNING |
+| 23b | 2 | 37,200 arcs left after 33 minutes of routing, at 108 s a batch of 1,000 arcs, stopped |
+| 23c | 3 | 151,100 arcs left after 36 minutes, stopped |
+| 23d | 4 | routed in 3,438 s, `post_route: PASS`, no hold violation; `core_clk` 123.4 MHz and `sclk_left` 106.8 MHz fail |
+| 23e | 5 | routed in 4,311 s, **every clock met**, no hold violation, `post_route: PASS`, bitstream packed |
+| 23f | 6 | routed in 4,930 s, `post_route: PASS`, no hold violation; `core_clk` fails at 106.8 MHz |
+| 23g | 7, copy regions | 215,300 arcs left after 32 minutes, at 91 s a batch, stopped |
+
+Run 23e is the first full-size run on which nextpnr ends without an error
+and the flow packs a bitstream (`build/clk/full/seed5/image.bit`):
+
+| Clock | Target | 23d | 23e | 23f |
+|---|---|---|---|---|
+| core_clk | 125 MHz | 123.4 MHz | **129.6 MHz** | 106.8 MHz |
+| sclk_left | 125 MHz | 106.8 MHz | **131.2 MHz** | 133.8 MHz |
+| sclk_right | 125 MHz | 134.1 MHz | **130.1 MHz** | 148.6 MHz |
+| eth_tx_clk | 125 MHz | 136.4 MHz | **126.6 MHz** | 128.2 MHz |
+| sclk_tx | 125 MHz | 164.2 MHz | **162.3 MHz** | 177.3 MHz |
+| eth_rx_clk | 125 MHz | 139.7 MHz | **163.5 MHz** | 142.0 MHz |
+| ctrl_clk | 62.5 MHz | 83.6 MHz | **84.1 MHz** | 85.6 MHz |
+| osc_clk | 25 MHz | 124.8 MHz | **121.2 MHz** | 112.5 MHz |
+| ref_clk | 62.5 MHz | 426.4 MHz | **356.3 MHz** | 411.9 MHz |
+
+From run 23e:
+
+```
+clock_paths: release    left_divider_reset -> u_clocks.tree.left_divider: 1.46 ns (limit 4.00 ns)
+clock_paths: bridge     tx_bridge_set (sclk_tx) -> u_transmitters.entry_ring.read_count.rst_TRELLIS_FF_Q: 1.43 ns (limit 5.07 ns)
+clock_paths: edge data  342 routes, worst u_receivers.g_link[8].words[6] -> u_receivers.g_link[8].receiver.g_pair[0].pair.word_q_TRELLIS_FF_Q_2: 2.32 ns (limit 4.00 ns)
+clock_paths: 393 paths, 0 failures
+crossings: core_clk -> ctrl_clk, related, 277 flops, worst 5.85 ns (limit 7.00 ns) ok
+crossings: 2763 crossing flops in 49 groups, 0 failures
+Hold: 0 violations reported by nextpnr.
+```
+
+The margins of 23e are thin on three clocks, and the limiting paths of the
+three routed runs are all routes across the die:
+
+| Run | Clock | Path | Longest hop |
+|---|---|---|---|
+| 23e | eth_tx_clk | header RAM of the register bus, read without its output register, into the triplicated check | 2.85 ns, the EBR at Y46 and the engine at Y5 |
+| 23e | core_clk | a phi table EBR into its raw word register | 3.46 ns, the register 27 columns from its EBR |
+| 23e | sclk_right | the training settings synchronizer's second flop, in the middle of the die, into the right engine | 5.00 ns |
+| 23d | sclk_left | a pair's alignment and CRC logic into its checksum register, placed beside the link monitor | 3.04 ns, 39 columns |
+| 23d | core_clk | seven LUT levels of the readout copy's next state | 1.75 ns |
+| 23f | core_clk | the readout sender's next state, its logic split between rows 90 and 45 | 2.58 ns |
+
+Two of these are changed in the RTL since (872b249 and 219bee5): the pair's
+CRC term is handed to the monitor through a second register, and the
+training settings pass one more register beside each engine.
+
+### Wire demand
+
+The runs that stall in router1 are not the ones with the most wire, so
+`flow/wire_demand.py` (`make wire-demand SEED=n`) was written to compare the
+placements. It spreads each net's half perimeter over its bounding box (the
+RUDY estimate) and reports the spread of tile demand, the hottest windows
+with the units that load them, and the wide nets into EBR and multiplier
+pins. On the placements of netlist 17:
+
+| Run | Mean | p99 | Max | Overflow above 150 | Overflow above 200 | Routing |
+|---|---|---|---|---|---|---|
+| 23a | 69.8 | 208 | 278 | 16,119 | 4,571 | RUNNING |
+| 23b | 69.0 | 164 | 256 | 6,154 | 1,012 | stalled at 37,200 arcs |
+| 23c | 72.0 | 201 | 388 | 16,805 | 7,123 | stalled |
+| 23d | 70.1 | 191 | 400 | 13,924 | 6,074 | 3,438 s |
+| 23e | 73.0 | 166 | 287 | 6,461 | 1,359 | 4,311 s |
+| 23f | 67.3 | 180 | 402 | 13,394 | 6,377 | 4,930 s |
+| 23g, copy regions | 78.4 | 226 | 369 | 26,948 | 9,121 | stalled |
+
+The hottest windows sit on the EBR rows (Y22 and Y46), where the history
+banks, the phi and arc tables and the deskew RAMs share rows of 52 sites
+that the 156 EBRs fill to 75 % and, on every seed, one row to all 52. The
+locked copy placement doubles the overflow and adds a window of 229 from
+the register bus copies alone. The report also named nets that defeat the
+floorplan's intent:
+
+```
+60 pins, 96 tiles, X60-120 Y46-82: table_port[1029]
+53 pins, 146 tiles, X4-120 Y16-46: u_readout.u_history.g_bank[0].u_bank.read_address_held[8]
+53 pins, 141 tiles, X4-120 Y21-46: u_readout.u_history.g_bank[0].u_bank.repair_word_held[5]
+285 pins, 221 tiles, X0-126 Y0-95: $PACKER_GND_NET
+```
+
+Synthesis had merged the history banks' held read address and repair word
+into one register each, so one flop drove the same pin of 53 EBRs across
+the die, and the table port's write, address and data drove all 60 table
+EBRs. nextpnr routes every tied multiplier input from one ground LUT, 1,887
+pins in all, 855 of them the clock, enable and reset inputs 1 to 3 that
+serve no register. The fixes that followed: the bank registers are kept per
+bank and the table port registers once per eight tables (f9fce81), the
+multipliers leave those inputs open (a24d79f), and two tables that are never
+read at the same edge share one EBR, which takes the datapath from 60 to 30
+table EBRs and the image from 156 to 126 (094f460).
+
 ## What was not run
 
 No run has met every clock and every check together, so there is no

@@ -3,9 +3,50 @@
 The fault list, the testbench and the driver are described in
 `doc/testbench.rst` (Fault injection). The RTL changed between runs, and each
 build takes the list from the RTL of its time. The first section below is the
-full run on the current RTL. The sections marked "earlier RTL" were made on
+full run on the current RTL, and the second the first run of the shared driver. The sections marked "earlier RTL" were made on
 older builds with a smaller list and other testbench settings, and their
 figures hold for those builds only.
+
+## Full run on ec76310
+
+The full run was repeated on the RTL of ec76310, which keeps two tables in
+each EBR (117 RAM arrays, 30 of them tables), keeps the banks' held
+registers apart, registers the pairs' CRC term once more and registers the
+training settings beside each engine. The testbench and the driver are
+those of the section below. The run met no relock and no lock change.
+
+```
+make -C tb/fault run        (python3 run_faults.py ... --stride 1 --ram-samples 2 --processes 5)
+runs 5, wall time 516 s
+flip-flop bits injected 9129, masked and healed 9129, not masked 0, not healed 0
+RAM kind          RAMs injected   masked  repaired restored    swept  counted   failed  median us
+deskew unused       13       13       13        13       13        -       13        0        3.0
+deskew used         13       13       13        13        6        -        6        0        0.3
+histogram            4        8        8         8        7        7        8        0        0.5
+history             53      106      106       106       28        0        0        0       20.5
+readout_buffer      14       28       28        28       17       16       16        0       98.0
+register_bus         3        6        6         6        6        -        6        0     1536.4
+table               30       60       60        60       60        -       60        0        0.9
+simulated time: reference to 8898000000 ps, latest injection log to 8819604514 ps, past 2^32 ps
+clock or link lock changes after the injection start: 0
+9363 passed, 0 failed
+```
+
+| Unit | Flip-flop bits | Masked and healed |
+|---|---|---|
+| `u_regbus` | 2,913 | 2,913 |
+| `u_registers` | 2,226 | 2,226 |
+| `u_receivers` | 1,836 | 1,836 |
+| `u_readout` | 1,524 | 1,524 |
+| `u_clocks` | 498 | 498 |
+| `u_transmitters` | 87 | 87 |
+| `u_board_registers` | 45 | 45 |
+
+Every upset passed. The histogram failure of the run below did not recur,
+but only because this run drew other words: the judge still cannot tell a
+read-modify-write that read the bin before the upset from one that read
+it after, so the case stays open (see The histogram failure). What the
+section below lists as not covered holds for this run as well.
 
 ## Full run on 3ca98da
 

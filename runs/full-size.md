@@ -1228,7 +1228,7 @@ the floorplan placement of seed 1).
 
 | Run | Seed | Outcome |
 |---|---|---|
-| 23a | 1 | RUNNING |
+| 23a | 1 | 34,800 arcs left after 99 minutes of routing, at 141 s a batch, stopped |
 | 23b | 2 | 37,200 arcs left after 33 minutes of routing, at 108 s a batch of 1,000 arcs, stopped |
 | 23c | 3 | 151,100 arcs left after 36 minutes, stopped |
 | 23d | 4 | routed in 3,438 s, `post_route: PASS`, no hold violation; `core_clk` 123.4 MHz and `sclk_left` 106.8 MHz fail |
@@ -1290,7 +1290,7 @@ pins. On the placements of netlist 17:
 
 | Run | Mean | p99 | Max | Overflow above 150 | Overflow above 200 | Routing |
 |---|---|---|---|---|---|---|
-| 23a | 69.8 | 208 | 278 | 16,119 | 4,571 | RUNNING |
+| 23a | 69.8 | 208 | 278 | 16,119 | 4,571 | stalled at 34,800 arcs |
 | 23b | 69.0 | 164 | 256 | 6,154 | 1,012 | stalled at 37,200 arcs |
 | 23c | 72.0 | 201 | 388 | 16,805 | 7,123 | stalled |
 | 23d | 70.1 | 191 | 400 | 13,924 | 6,074 | 3,438 s |

@@ -1168,7 +1168,11 @@ already written its report and routed design by then. ``flow/pnr.sh`` therefore 
 summary (``flow/report.py``), the copy site check and the placement picture in every case, packs
 a bitstream only when nextpnr and every check passed, and otherwise fails with the record left in
 the run's folder. ``flow/recheck.sh`` repeats the checks after routing on a routed design written
-earlier, for example with a limit lowered to see a check fail.
+earlier, for example with a limit lowered to see a check fail. ``make wire-demand SEED=n`` runs
+``flow/wire_demand.py`` on a seed's placement. It spreads each net's half perimeter evenly over
+its bounding box and reports the spread of tile demand, the hottest windows with the units that
+load them, and the wide nets into EBR and multiplier pins, which is how placements whose routing
+slows can be compared.
 
 The release is ``make full``. It synthesizes, places the design once without copy regions
 (``floorplan``, with the floorplan regions only when ``FLOORPLAN=1``), runs the committed seed and
@@ -1204,7 +1208,11 @@ has its block, then descrambled and checked. The CRC of the descrambled message 
 scrambled bits, so each pair forms the CRC term of its own block as the words arrive
 (``link_pair_monitor``), and the link adds the terms and the keystream's share, taken from the
 frame number, into a syndrome that the next cycle compares with zero. ``frame_strobe`` rises 4
-cycles after the phase at which the last pair's block completes.
+cycles after the phase at which the last pair's block completes. Each term passes a second
+register on its way to the link, so that the register loaded at the block end stays beside the
+pair's CRC logic. The link first reads the terms two cycles after the last pair's block end, and a
+pair's next block ends at least nine cycles after its last, so every term read belongs to the
+current link word.
 
 Deskew slots
 ~~~~~~~~~~~~
@@ -1526,7 +1534,9 @@ phase_store              1      pulse, stores the arrival phases
 output_trim              8 s    decision output shift in bits, later is positive
 =======================  =====  ======================================================
 
-The reset values are those of the register map in ``doc/interface.rst``.
+The reset values are those of the register map in ``doc/interface.rst``. ``frames_per_tap`` and
+``tap_step`` reach each side's engine through a synchronizer and one more register beside the
+engine, because the placer puts the synchronizer's second flop between the two domains.
 
 ==========================  ========  ===================================================
 Status                      Width     Meaning
@@ -2097,6 +2107,9 @@ saturation a third.
 Every multiplier goes through ``dsp_multiply``, which places the product
 register inside the MULT18X18D for synthesis. Yosys does not pack registers
 into the ECP5 DSP block, and the unregistered block alone costs about 3 ns.
+The clock, enable and reset inputs 1 to 3 serve no register and are left
+open, because nextpnr routes every tied input of a multiplier from one
+constant driver for the whole device.
 
 Table RAMs
 ~~~~~~~~~~
@@ -2168,7 +2181,10 @@ its top address bit is the upper table's enable. Write, address and data are
 taken from the lower table's port, so every ``table_port`` element must carry
 the same write, address and data, as ``table_access`` drives them. The
 EBR's read data goes back on both table numbers, and ``table_access`` picks
-by its one-hot select.
+by its one-hot select. ``table_access`` keeps one copy of its write, address
+and data registers for every eight table numbers (a ``kept_register``, which
+synthesis cannot merge), so that each copy can sit near its own EBRs. The
+copies load from the same inputs on every edge.
 
 The write guard stays per table number, so a ctrl write to one half can land
 on the read edge of the other half. The two addresses then differ in their
@@ -3432,7 +3448,9 @@ is complete about five frames after its link part. A part that has not
 arrived 32 frames after the link part is sent as absent.
 
 Every bank registers its commands next to its EBRs, because the banks are
-spread over the device. A buffer bank returns its raw word with its syndrome
+spread over the device. The read address, repair word and write address are
+the same for many banks, so they are held in a ``kept_register`` per bank,
+which synthesis cannot merge into one register for all banks. A buffer bank returns its raw word with its syndrome
 four cycles after a command reaches it. The stages are the command register,
 the EBR address register, the EBR output register, and the syndrome
 registered beside the raw word. That register is cleared in every cycle in

@@ -164,8 +164,13 @@ module link_monitor
     report_restart <= !rst && retrain;
   end
 
-  // loss over the last 16 frames
+  // Loss over the last 16 frames. The count of bad frames is summed from two registered halves,
+  // because the 15-bit count in one cycle was five LUT levels behind a long route. The history
+  // moves only at a frame strobe, and the verdict is ready three cycles later, well before the
+  // next strobe.
   logic [14:0] history;
+  logic [3:0] bad_low;
+  logic [2:0] bad_high;
   logic [3:0] bad_count;
   logic loss_if_good;
   logic loss_if_bad;
@@ -175,7 +180,9 @@ module link_monitor
       history <= '0;
     else if (frame_strobe)
       history <= {history[13:0], !frame_good};
-    bad_count <= 4'($countones(history));
+    bad_low <= 4'($countones(history[7:0]));
+    bad_high <= 3'($countones(history[14:8]));
+    bad_count <= bad_low + 4'(bad_high);
     loss_if_good <= bad_count >= 4'd8;
     loss_if_bad <= bad_count >= 4'd7;
   end

@@ -151,17 +151,21 @@ Each item is open. The run or file that shows it is named.
    and 12). Three full-size attempts after the floorplan was written
    missed the target before netlist 14 (netlists 9 to 11, 12 and 13), and
    netlists 14 to 16 missed it as above. The work on timing goes on.
-2. **The device is fuller than the plan.** Netlist 13 (RTL of 89669e7)
-   has 58,685 LUT4 equivalents (49,523 LUT4 and 4,581 carry cells), 53,983
-   flip-flops, 156 DP16KD and 95 MULT18X18D against the requirements'
-   estimate of 52,700 LUTs, 118 RAMs and 96 multipliers, and nextpnr packs
-   netlist 12 into 62,487 of 83,640 logic cells (74.7 %). The table per
-   unit of netlist 12 is in `runs/full-size.md` (Netlist 12). The receivers
-   take 17,961 LUT4 equivalents against 8,400, and the history, readout and
-   register bus group 11,276 against 4,000. Most of the register bus's
-   excess is its protection, about two LUT4 a protected bit for the voter
-   and the load multiplexer, and the receivers keep a monitor, a deskew
-   RAM and triplicated tap, slip, offset and lock state per pair.
+2. **The device is fuller than the plan.** Netlist 19 (RTL of 219bee5)
+   takes 56,776 LUT4 (47,608 logic and 9,168 carry), 55,377 flip-flops,
+   126 DP16KD and 95 MULT18X18D, and nextpnr packs it into 59,930 of 83,640
+   logic cells (71.7 %), against the requirements' estimate of 52,700 LUTs,
+   118 RAMs and 96 multipliers. Netlist 17 took 58,899 LUT4, 54,701
+   flip-flops and 156 DP16KD. The tables sharing EBRs saved 30 EBRs and
+   their SECDED decoders (the datapath alone went from 9,558 to 7,533 LUT4,
+   `runs/ooc-datapath.md`), and the kept bank and table port registers
+   added about 1,100 flip-flops. The table per unit of netlist 12
+   is in `runs/full-size.md` (Netlist 12). There the receivers took 17,961
+   LUT4 equivalents against 8,400, and the history, readout and register bus
+   group 11,276 against 4,000. Most of the register bus's excess is its
+   protection, about two LUT4 a protected bit for the voter and the load
+   multiplexer, and the receivers keep a monitor, a deskew RAM and
+   triplicated tap, slip, offset and lock state per pair.
 3. **The floorplan regions are not placed, and no run with the copies in
    their boxes has routed.** `flow/copy_regions.py` gathers the
    triplicated registers of each unit into groups of neighbouring
@@ -288,8 +292,16 @@ Each item is open. The run or file that shows it is named.
      clock fault that spoiled all three copies of a slot would not clear it.
 8. **Static placer and DP16KD.** nextpnr's static placer stalls on RAM
    legalisation on some seeds (out of context on the readout unit, and at
-   full size on netlist 5 with seed 6 at 15.5 % RAM overlap); other seeds and
-   the heap placer finish.
+   full size on netlist 5 with seed 6 at 15.5 % RAM overlap). Since the
+   tables share EBRs the image fills 126 of 208 EBR sites (60.6 %), below the
+   placer's fixed target of 70 %, so it adds 19 spacer cells to the RAM
+   group. On netlist 19 seeds 1 and 4 held a RAM overlap of 15.1 and 15.9 %
+   through more than 400 iterations of global placement and were stopped
+   after about 1,150, but seed 5 left global placement after 894 iterations
+   at 17.5 % and went on, so those two may have been stopped too early
+   (`runs/full-size.md`, Netlist 19).
+   The heap placer cannot place the divider release driver in its box
+   (`flow/release_boxes.py`) and stops with an error.
 9. **Clocking assumptions.** The right and local PLLs take their reference
    over general routing (8.8 and 7.2 ns), not over the clock network. The
    PLL lock time (15 ms), the DELAYF tap (25 ps) and the DCSC behaviour
@@ -311,14 +323,18 @@ Each item is open. The run or file that shows it is named.
    flops reset synchronously, so on an assertion between edges they may
    enter reset one cycle apart.
 10. **Fault injection** (`runs/fault-injection.md`). The full run on the RTL
-    of 788f3b7 upset all 9,129 protected flip-flop bits and two words of each
-    of the 147 RAMs (9,422 passed, 1 failed). The failure is a histogram
-    high word that the read-modify-write wrote back unchanged right after
-    the upset, so the error was removed without a count, against the rule
-    that every histogram upset is counted once. The run is on the RTL and
-    not on a release netlist, the history sweep's repair was never reached
-    because frames rewrite the history first, and the register bus carried
-    no request. CI upsets a sample of 435 bits and five RAM words.
+    of ec76310 upset all 9,129 protected flip-flop bits and two words of each
+    of the 117 RAMs, and every upset passed (9,363). The run before it, on
+    the RTL of 788f3b7, failed one of 9,423: a histogram high word that the
+    read-modify-write, having read the bin just before the upset, wrote back
+    on the next edge, so the error was removed without a count. The word was
+    right again, but the judge cannot tell such a write from one whose read
+    saw the upset and failed to count it, so it asks for a count and the
+    case stays open. The runs are on the RTL, not on the synthesized netlist,
+    the history sweep's repair was never reached because frames rewrite the
+    history first, two words of each RAM were upset rather than every word,
+    and the register bus carried no request. CI upsets a sample of 435 bits
+    and five RAM words.
 11. **Coverage and the netlist run.** Line coverage is 95.6 % on the RTL
     of 5256f6a (`runs/coverage.md`). Most of the 197 lines not reached are
     functions that only run while the design is elaborated. No testbench
@@ -386,52 +402,36 @@ Each item is open. The run or file that shows it is named.
     phase and number from the receivers into the launch compare of
     `link_tx`, and `timing_lead` into its launch offset. Every further
     register on the frame path costs one of the 3 cycles of slack.
-17. **Readout banks.** Synthesis merges registers with equal inputs, so the
-    fourteen history banks share one read address register and banks that
-    are written alike share their write address register, instead of the
-    register beside each bank's EBRs that the specification describes. The
-    sweeps write their repairs through port B, and the unchanged output of
-    that port during the write (`WRITEMODE_B = "NORMAL"`) is assumed as in
-    the simulation model, not checked on a device. The group of history,
-    readout and register bus is still far above its estimate of 4,000
-    LUTs (`runs/ooc-readout.md`).
-18. **Clock crossings.** `flow/crossings.py` found 7 bare groups on run 9a
-    (netlist 8, `runs/full-size.md`, Checks seen to fail). Run on the packed
-    netlist before placement (`runs/clock-crossings.md`), 5445b92 still
-    has 5 bare groups and 5406e83 has 3:
-
-    - `core_clk -> ctrl_clk`, 280 flip-flops. The ctrl side takes core
-      values on every edge without an enable of its own: arrival and stored
-      phases, ECC and frame handovers, the histogram reply, the readout
-      status and the table landing. The two clocks come from one PLL with
-      their rising edges together, so these are paths of one core period,
-      but the check has no rule for related clocks and nextpnr does not
-      time them.
-    - `core_clk -> sclk_tx` (132) and `sclk_left -> core_clk` (29), the
-      reads of the transmit and timing-marker rings, which are flip-flops
-      since known issue 6. The check now takes the entries of a ring by
-      name (`_ring.entry`) under the ring rule, and on the packed netlist
-      of f704ed3 it finds 2,843 crossing flops in 49 groups with only the
-      `core_clk -> ctrl_clk` group bare (277 flip-flops).
-
-    The check judges each flip-flop alone, so a multi-bit value whose bits
-    each reach a flop of their own clock within one LUT passes as
-    synchronizer bits (three bits of the output trim and the register bus
-    ECC address on 5445b92). It takes a fixed 0.45 ns a LUT level instead
-    of nextpnr's delays, takes the clock periods from a table in the
-    script, and knows Gray code, FIFO storage and ring entries only by
-    name. The clock
-    unit's reset requests still reach their bridges' asynchronous set from
-    the supervisor's vote. None of the changed crossings has been placed or
-    routed, so they have no routed delay yet.
+17. **Readout banks.** The sweeps write their repairs through port B, and
+    the unchanged output of that port during the write
+    (`WRITEMODE_B = "NORMAL"`) is assumed as in the simulation model, not
+    checked on a device. The group of history, readout and register bus is
+    still far above its estimate of 4,000 LUTs (`runs/ooc-readout.md`).
+    The banks' held registers are kept apart per bank since f9fce81; before,
+    synthesis had merged them into one register driving every bank.
+18. **Clock crossings.** `flow/crossings.py` passes after routing on every
+    routed run since netlist 16, with 2,763 crossing flops in 49 groups and
+    no bare group (runs 22e and 23e, `runs/full-size.md`). The `core_clk` to
+    `ctrl_clk` group (277 flops) passes under the `related` rule, which
+    assumes a skew of at most 1 ns between the two outputs of the main PLL;
+    nextpnr does not report that skew, and hold between the two clocks is
+    not checked. The check judges each flip-flop alone, so a multi-bit
+    value whose bits each reach a flop of their own clock within one LUT
+    passes as synchronizer bits (three bits of the output trim and the
+    register bus ECC address on 5445b92). It takes a fixed 0.45 ns a LUT
+    level instead of nextpnr's delays, takes the clock periods from a table
+    in the script, and knows Gray code, FIFO storage and ring entries only
+    by name. The clock unit's reset requests still reach their bridges'
+    asynchronous set from the supervisor's vote.
 19. **Region edges are not registered.** On netlist 8, 95 of the 107 buses
     that cross a floorplan region edge are not registered at both ends
     (`flow/region_nets.py`). The list is written after every routing but
     does not fail the run.
-20. **Floorplan on netlist 8.** The bands hold the flip-flops at 80 % and
-    the left band shares columns 26 to 32 with the datapath, because
-    netlist 8's receivers are more than twice their estimate. The datapath
-    rectangle holds 60 of its 64 EBRs and 95 of its 96 multipliers.
+20. **Floorplan regions of an old netlist.** The region table of the
+    specification (Floorplan) comes from the netlist of 044319a, with the
+    left band sharing two columns with the datapath. No later netlist was
+    given regions, because no run with them has been placed
+    (`FLOORPLAN=0` by default, known issue 3).
 21. **Training margin and time.** The survivor sweep can still settle a
     pair off the middle of its eye on empty frames, because static bits
     around the header hide an edge from the moved/held vote. Each pair is

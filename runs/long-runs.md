@@ -72,3 +72,8 @@ The yosys elaboration and the iverilog build took 19 s together, and vvp took 70
 1420 us.
 
     RESULT xcheck PASS samples=20000 unknown=0
+
+On the RTL of 219bee5 (the tables in shared EBRs, netlist 19) the run took about 15 minutes
+of wall time beside six nextpnr runs, the coverage build and the netlist run:
+
+    RESULT xcheck PASS samples=20000 unknown=0

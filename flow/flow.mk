@@ -9,6 +9,8 @@ COPY_REGIONS ?= 1
 # The floorplan regions of flow/floorplan.py are off by default, because the static placer has
 # never finished legalising them (runs 10, 11e and netlist 11). FLOORPLAN=1 turns them on.
 FLOORPLAN ?= 0
+# EBR sites bound before placement (flow/ram_sites.py); empty leaves the EBRs to the placer
+RAM_SITES ?= constraints/ram_sites.json
 FULL_TOP ?= ztrig_top
 FULL_FILES ?= flow/files.f
 FULL := $(BUILD_CLK)/full
@@ -59,23 +61,23 @@ synth:
 	    FLOW_OUT=$(FULL) yosys -q -l $(FULL)/yosys.log -c flow/synth.tcl
 
 # The floorplan alone, placed once; every seed takes its copy regions from this placement
-PNR_SCRIPTS := flow/pnr.sh flow/check_globals.py flow/release_boxes.py flow/floorplan.py flow/copy_regions.py \
+PNR_SCRIPTS := flow/pnr.sh flow/check_globals.py flow/release_boxes.py flow/ram_sites.py flow/floorplan.py flow/copy_regions.py \
     flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/crossings.py \
     flow/ties.py flow/check_tmr_sites.py flow/region_nets.py \
     flow/report.py flow/placement.py
-PNR_INPUTS := $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(PNR_SCRIPTS)
+PNR_INPUTS := $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(PNR_SCRIPTS) $(RAM_SITES)
 COPY_SEED := $(FULL)/floorplan/placed.json
 
 floorplan: synth
 	$(STAGE) floorplan --stamp $(FULL)/floorplan/pnr.stage $(addprefix --input ,$(PNR_INPUTS)) \
-	    --output $(COPY_SEED) -- env PLACE_ONLY=1 FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf \
+	    --output $(COPY_SEED) -- env PLACE_ONLY=1 FLOORPLAN=$(FLOORPLAN) RAM_SITES=$(RAM_SITES) flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf \
 	    $(FULL)/floorplan 1
 
 # One seed: make pnr SEED=n, COPY_REGIONS=0 for the floorplan alone
 pnr: synth $(if $(filter 1,$(COPY_REGIONS)),floorplan)
 	$(STAGE) pnr-$(SEED) --stamp $(FULL)/seed$(SEED)/pnr.stage $(addprefix --input ,$(PNR_INPUTS)) \
 	    $(if $(filter 1,$(COPY_REGIONS)),--input $(COPY_SEED)) --output $(FULL)/seed$(SEED)/image.bit \
-	    -- env FLOORPLAN=$(FLOORPLAN) $(if $(filter 1,$(COPY_REGIONS)),COPY_SEED=$(COPY_SEED)) \
+	    -- env FLOORPLAN=$(FLOORPLAN) RAM_SITES=$(RAM_SITES) $(if $(filter 1,$(COPY_REGIONS)),COPY_SEED=$(COPY_SEED)) \
 	    flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(FULL)/seed$(SEED) $(SEED)
 
 # Release: the committed seed and three others side by side, every one checked and reported

@@ -33,13 +33,14 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
     --threads "${THREADS:-1}" ${NEXTPNR_EXTRA:-} \
     --pre-place "$FLOW_DIR/check_globals.py" --pre-place "$FLOW_DIR/release_boxes.py" \
+    --pre-place "$FLOW_DIR/ram_sites.py" \
     "${region_hooks[@]}" \
     --pre-route "$FLOW_DIR/placement_dump.py" \
     --post-route "$FLOW_DIR/post_route.py" \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
 nextpnr_status=$?
-grep -E "^(check_globals|release_boxes|floorplan|copy_regions|tmr_regions|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
+grep -E "^(check_globals|release_boxes|ram_sites|floorplan|copy_regions|tmr_regions|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
 grep -E "^ERROR" "$out/nextpnr.out" >&2
 
 # A run that fails timing still writes its routed design and report, so the checks and the

@@ -6,6 +6,10 @@
 # message when those are gone. Every other clock takes the lowest free line of all sixteen.
 # With CHECK_GLOBALS_ONLY set, nextpnr stops after the check.
 import os
+import sys
+
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 
 CLOCK_PINS = {
     ("TRELLIS_FF", "CLK"),
@@ -17,16 +21,6 @@ CLOCK_PINS = {
     ("DCUA", "CH0_FF_TXI_CLK"),
     ("DCUA", "CH1_FF_TXI_CLK"),
 }
-
-
-def items(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
 
 
 def output_net(cell):

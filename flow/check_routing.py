@@ -1,15 +1,11 @@
 # nextpnr post-route hook: fail on any net that has loads but no routing.
 # nextpnr skips a global it cannot place on a fabric-capable network without an error, so a
 # clean "Routing complete" does not prove that every clock reached its loads.
+import os
+import sys
 
-def items(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 
 
 unrouted = []

@@ -13,6 +13,10 @@
 # through the environment to see the check fail.
 import os
 import re
+import sys
+
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 
 RELEASE_LIMIT_NS = float(os.environ.get("RELEASE_LIMIT_NS", "4.0"))
 RIGHT_RELEASE_LIMIT_NS = float(os.environ.get("RIGHT_RELEASE_LIMIT_NS", "8.0"))
@@ -26,22 +30,12 @@ GEARING_DATA_PORTS = ("TXDATA", "MOVE", "LOADN", "DIRECTION")
 GEARING_TYPES = ("IOLOGIC", "SIOLOGIC")
 
 
-def entries(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
-
-
 def routed_delay(net, user):
     return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
 
 
 def port_net(cell, name):
-    for entry in entries(cell.ports):
+    for entry in items(cell.ports):
         if str(entry.first) == name:
             return entry.second.net
     return None
@@ -52,7 +46,7 @@ def clock_route(cell):
     net = port_net(cell, "CLK")
     if net is None:
         return 0.0, "no clock"
-    for user in entries(net.users):
+    for user in items(net.users):
         if user.cell.name == cell.name and str(user.port) == "CLK":
             return routed_delay(net, user), str(net.name)
     return 0.0, str(net.name)
@@ -75,7 +69,7 @@ def record(kind, text, cell, delay, limit):
         failures.append(f"{kind} {text} -> {cell}: {delay:.2f} ns, limit {limit:.2f} ns")
 
 
-nets = entries(ctx.nets)
+nets = items(ctx.nets)
 
 # divider releases first, because the bridge limits build on them
 release_route = {}
@@ -83,7 +77,7 @@ for name, net in nets:
     text = str(name)
     if not text.endswith("divider_reset"):
         continue
-    for user in entries(net.users):
+    for user in items(net.users):
         if str(user.cell.type) == "CLKDIVF" and str(user.port) == "RST":
             delay = routed_delay(net, user)
             release_route[text] = delay
@@ -93,7 +87,7 @@ for name, net in nets:
 for name, net in nets:
     text = str(name)
     driver = net.driver.cell
-    for user in entries(net.users):
+    for user in items(net.users):
         cell = str(user.cell.name)
         kind = str(user.cell.type)
         port = str(user.port)

@@ -27,6 +27,7 @@ import re
 import sys
 
 sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 from ties import tied_groups  # noqa: E402
 
 COPY_PATTERN = re.compile(r"^(.*?)\.?g_copy\[([0-2])\]\.u_copy\.")
@@ -35,16 +36,6 @@ FILL = float(os.environ.get("COPY_FILL", "0.8"))
 GROUP_CELLS = int(os.environ.get("COPY_GROUP", "160"))
 LOCK = os.environ.get("COPY_LOCK", "1") == "1"
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF")
-
-
-def items(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
 
 
 def port_nets(cell):

@@ -22,6 +22,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
+
 LUT_DELAY_NS = float(os.environ.get("CROSSING_LUT_NS", "0.45"))
 CLOCK_TO_OUT_NS = 0.40
 RING_LIMIT_NS = float(os.environ.get("RING_LIMIT_NS", "12.0"))
@@ -37,22 +40,12 @@ LOGIC_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "F1")
 sys.setrecursionlimit(100000)
 
 
-def entries(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
-
-
 def ports(cell):
-    return {str(entry.first): entry.second.net for entry in entries(cell.ports)}
+    return {str(entry.first): entry.second.net for entry in items(cell.ports)}
 
 
 def routed_delay(net, cell, port):
-    for user in entries(net.users):
+    for user in items(net.users):
         if user.cell.name == cell.name and str(user.port) == port:
             return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
     return 0.0
@@ -77,7 +70,7 @@ def period_of(domain):
     return None
 
 
-cells = {str(entry.first): entry.second for entry in entries(ctx.cells)}
+cells = {str(entry.first): entry.second for entry in items(ctx.cells)}
 cell_ports = {name: ports(cell) for name, cell in cells.items()}
 
 
@@ -155,7 +148,7 @@ def feeds_own_flop(name, domain):
     output = cell_ports[name].get("Q")
     if output is None:
         return False
-    for user in entries(output.users):
+    for user in items(output.users):
         target = str(user.cell.name)
         if str(user.cell.type) == "TRELLIS_FF" and same_clock(domain_of(target), domain):
             return True
@@ -164,7 +157,7 @@ def feeds_own_flop(name, domain):
                 following = cell_ports[target].get(port)
                 if following is None:
                     continue
-                for next_user in entries(following.users):
+                for next_user in items(following.users):
                     if str(next_user.cell.type) == "TRELLIS_FF" and same_clock(domain_of(str(next_user.cell.name)), domain):
                         return True
     return False

@@ -10,6 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 from ties import tied_groups  # noqa: E402
 
 LOGIC_FILL = float(os.environ.get("FLOORPLAN_FILL", "0.80"))
@@ -23,16 +24,6 @@ DATAPATH = "u_datapath"
 # site types that a region is sized for
 RESOURCES = {"TRELLIS_COMB": "logic", "TRELLIS_FF": "flip-flop", "DP16KD": "EBR", "MULT18X18D": "multiplier"}
 IO_TYPES = ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO")
-
-
-def items(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
 
 
 # sites of the device by column, row and type

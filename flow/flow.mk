@@ -61,7 +61,7 @@ synth:
 	    FLOW_OUT=$(FULL) yosys -q -l $(FULL)/yosys.log -c flow/synth.tcl
 
 # The floorplan alone, placed once; every seed takes its copy regions from this placement
-PNR_SCRIPTS := flow/pnr.sh flow/check_globals.py flow/release_boxes.py flow/ram_sites.py flow/floorplan.py flow/copy_regions.py \
+PNR_SCRIPTS := flow/pnr.sh flow/nextpnr_items.py flow/check_globals.py flow/release_boxes.py flow/ram_sites.py flow/floorplan.py flow/copy_regions.py \
     flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/crossings.py \
     flow/ties.py flow/check_tmr_sites.py flow/region_nets.py \
     flow/report.py flow/placement.py

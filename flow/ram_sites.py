@@ -11,6 +11,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
+
 SITE = re.compile(r"^X(\d+)/Y(\d+)/(\d+)$")
 
 
@@ -26,16 +29,6 @@ def write_sites(placed_path, output_path, source):
                    "sites": sites}, handle, indent=1, sort_keys=True)
         handle.write("\n")
     print(f"ram_sites: {len(sites)} EBR sites written to {output_path}")
-
-
-def items(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
 
 
 def bind_sites(path):

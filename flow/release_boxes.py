@@ -7,6 +7,10 @@
 # on three seeds of six.
 import os
 import re
+import sys
+
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 
 HALF_WIDTH = int(os.environ.get("RELEASE_BOX_COLUMNS", "16"))
 HALF_HEIGHT = int(os.environ.get("RELEASE_BOX_ROWS", "12"))
@@ -16,18 +20,8 @@ LAST_COLUMN = 126
 LAST_ROW = 95
 
 
-def entries(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
-
-
 def port_net(cell, name):
-    for entry in entries(cell.ports):
+    for entry in items(cell.ports):
         if str(entry.first) == name:
             return entry.second.net
     return None
@@ -38,7 +32,7 @@ def divider_location(cell):
     if cell.bel:
         location = ctx.getBelLocation(cell.bel)
         return location.x, location.y
-    for entry in entries(cell.attrs):
+    for entry in items(cell.attrs):
         site = re.match(r"X(\d+)/Y(\d+)/", str(entry.second))
         if str(entry.first) == "BEL" and site:
             return int(site.group(1)), int(site.group(2))
@@ -46,7 +40,7 @@ def divider_location(cell):
 
 
 boxes = 0
-for entry in entries(ctx.cells):
+for entry in items(ctx.cells):
     divider = entry.second
     if str(divider.type) != "CLKDIVF":
         continue
@@ -61,7 +55,7 @@ for entry in entries(ctx.cells):
     # the flop behind it is a free stage halfway across the die
     members = [release.driver.cell]
     right = str(release.name).endswith("right_divider_reset")
-    for port in [] if right else entries(release.driver.cell.ports):
+    for port in [] if right else items(release.driver.cell.ports):
         net = port.second.net
         if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_FF":
             members.append(net.driver.cell)
@@ -84,7 +78,7 @@ if boxes != 3:
 # sample flip-flops are bound to the free sites nearest their divider. A logic tile holds one clock and one set/reset net, so each takes
 # the first site that nextpnr accepts.
 sites = {}
-for bel in entries(ctx.getBels()):
+for bel in items(ctx.getBels()):
     if str(ctx.getBelType(bel)) in ("TRELLIS_FF", "TRELLIS_COMB"):
         location = ctx.getBelLocation(bel)
         sites.setdefault((location.x, location.y), {})[location.z] = bel
@@ -123,9 +117,9 @@ def bind_near(cell, x, y):
     raise SystemExit(f"release_boxes: no site for {cell.name}")
 
 
-nets = entries(ctx.nets)
+nets = items(ctx.nets)
 bound = 0
-for entry in entries(ctx.cells):
+for entry in items(ctx.cells):
     divider = entry.second
     release = port_net(divider, "RST") if str(divider.type) == "CLKDIVF" else None
     if release is None or str(release.name).endswith("right_divider_reset"):
@@ -136,7 +130,7 @@ for entry in entries(ctx.cells):
     for name, net in nets:
         if str(name).endswith(f"release_dividers.{side}_toggle") and net.driver.cell is not None:
             near.append(net.driver.cell)
-            near += [user.cell for user in entries(net.users) if "_sample" in str(user.cell.name)]
+            near += [user.cell for user in items(net.users) if "_sample" in str(user.cell.name)]
     for cell in near:
         if not cell.bel:
             tile = bind_near(cell, x, y)

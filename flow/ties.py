@@ -2,16 +2,11 @@
 # its output reaches through DI (a path inside one slice), and distributed RAM with its write
 # port. A region constraint that splits such a group cannot be legalised, and nextpnr's static
 # placer then never finishes, so the region scripts give each group one region.
+import os
+import sys
 
-
-def items(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 
 
 def tied_groups(ctx):

@@ -10,6 +10,10 @@ import json
 import math
 import os
 import re
+import sys
+
+sys.path.insert(0, os.environ.get("FLOW_DIR", "flow"))
+from nextpnr_items import items  # noqa: E402
 
 PLACEMENT = os.environ["WIRE_DEMAND_PLACEMENT"]
 OUT = os.environ["WIRE_DEMAND_OUT"]
@@ -18,16 +22,6 @@ WINDOW = 4
 CLOCK_DRIVERS = {"DCCA", "DCSC", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "TRELLIS_ECLKBUF", "ECLKBRIDGECS"}
 BLOCK_PORTS = re.compile(r"^(AD|DI|CE|WE|OCE|CS)[AB]?\d*$|^[ABC]\d+$")
 SPLIT = re.compile(r"\.(?![^\[]*\])")
-
-
-def entries(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(iterator.__next__())
-        except StopIteration:
-            return result
 
 
 def unit_of(name):
@@ -50,12 +44,12 @@ grid = [[0.0] * COLUMNS for _ in range(ROWS)]
 boxes = []
 broadcasts = []
 unplaced = 0
-for entry in entries(ctx.nets):
+for entry in items(ctx.nets):
     net = entry.second
     driver = net.driver.cell
     if driver is None or str(driver.type) in CLOCK_DRIVERS:
         continue
-    users = entries(net.users)
+    users = items(net.users)
     points = [where[str(driver.name)]] if str(driver.name) in where else []
     block_pins = 0
     for user in users:

@@ -64,7 +64,8 @@ Outside CI:
 | Command | What it does | Why it is outside CI |
 |---|---|---|
 | `make full` | synthesis, a placement without regions for the copy boxes, place and route of seeds 1 to 4 with every copy cell locked in its box, side by side, checks, bitstreams and a table of all four; `FLOORPLAN=1` adds the floorplan regions, which have never legalised | no locked run has finished routing (known issue 3) |
-| `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions | about 1 to 1.5 hours a seed without regions (`runs/full-size.md`, Netlist 13) |
+| `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions; the EBRs are bound at the sites of `constraints/ram_sites.json` (`RAM_SITES=` leaves them free) | about 40 minutes to 1.5 hours a seed without regions (`runs/full-size.md`) |
+| `make wire-demand SEED=n` | the wire demand of a seed's placement (`flow/wire_demand.py`) | a measurement of a placement, made when routing slows |
 | `make model` | the Murphi models (needs the `rumur` package) | CI does not install `rumur` |
 | `make -C model physics` | efficiency, z0 resolution and beam-gas rejection from the model | a measurement, not a check |
 | `make -C tb/fault run` | fault injection of every protected flip-flop bit and two words of every RAM, in five processes beside one reference (about 10 minutes) | CI runs a sample of it |

@@ -77,3 +77,15 @@ other simulations. The netlist synthesis took 312 s and the build and run of `on
     PASS one_track: checked=16890 latency=1218 lost=851 events=2 mismatches=0 latency_ps=799150..799150
 
 `empty` was not run this time.
+
+## Run on 219bee5
+
+`make netlist-smoke JOBS=2` on the RTL and testbench of 219bee5 (the tables in shared EBRs, the
+multipliers' unused inputs open), beside six nextpnr runs, the coverage build and the four-state
+run. The netlist synthesis took 396 s and the build and run of `one_track` 2,097 s.
+
+    PASS one_track: checked=16894 latency=1218 lost=851 events=2 mismatches=0 latency_ps=799150..799150
+
+The netlist model of MULT18X18D takes the clock, enable and reset inputs 1 to 3 that the
+multipliers now leave open as undriven, which two-state simulation reads as 0. `empty` was not
+run.

@@ -682,6 +682,7 @@ Port                      Dir  Domain          Meaning
 ``sclk_right_rst``        out  ``sclk_right``  domain reset, active high
 ``sclk_tx_rst``           out  ``sclk_tx``     domain reset, active high
 ``eth_tx_rst``            out  ``eth_tx_clk``  domain reset, active high
+``eth_tx_rst_copies``      out  ``eth_tx_clk``  two copies of ``eth_tx_rst``, for the register bus engine and transmitter
 ``eth_rx_rst``            out  ``eth_rx_clk``  domain reset, active high
 ``left_divider_reset``    out  ``core_clk``    left divider release, marker ring read side
 ``tx_divider_reset``      out  ``core_clk``    transmit divider release, transmit ring write side
@@ -1509,10 +1510,10 @@ by amounts that lie within two bits of each other, which removes a common shift.
 needed because a link whose bits arrive close to the middle of a grid bit can report either of two
 phases after a retrain. The 2-bit move of a wrong
 divider edge still shows on every left link that is not on such a boundary. The flag is also set
-while the timing link is unlocked or nothing is stored. The match takes four register stages after
-the arrival phases (difference, left compare and right spread per pair of links, right compare,
-flag), because one cycle for all thirteen links limited ``core_clk`` after routing, and the flag
-only has to settle within a few frames.
+while the timing link is unlocked or nothing is stored. The match takes five register stages after
+the arrival phases (a second arrival register beside the check, difference, left compare and
+right spread per pair of links, right compare, flag), because one cycle for all thirteen links
+limited ``core_clk`` after routing, and the flag only has to settle within a few frames.
 
 Registers and status
 ~~~~~~~~~~~~~~~~~~~~

@@ -32,6 +32,7 @@ module clock_unit
     output logic        sclk_right_rst,
     output logic        sclk_tx_rst,
     output logic        eth_tx_rst,
+    output logic [1:0]  eth_tx_rst_copies,
     output logic        eth_rx_rst,
 
     output logic        left_divider_reset,
@@ -110,7 +111,17 @@ module clock_unit
     clocking_reset left_bridge (.clk(sclk_left), .request(supervisor.rx_reset | left_divider_reset), .reset(sclk_left_rst));
     clocking_reset right_bridge (.clk(sclk_right), .request(supervisor.rx_reset | right_bridge_set), .reset(sclk_right_rst));
     clocking_reset tx_bridge (.clk(sclk_tx), .request(supervisor.tx_reset | tx_divider_reset), .reset(sclk_tx_rst));
-    clocking_reset eth_tx_bridge (.clk(eth_tx_clk), .request(!local_lock | supervisor.ctrl_reset), .reset(eth_tx_rst));
+    logic eth_tx_request, eth_tx_early;
+    assign eth_tx_request = !local_lock | supervisor.ctrl_reset;
+    clocking_reset eth_tx_bridge (.clk(eth_tx_clk), .request(eth_tx_request), .reset(eth_tx_rst), .early(eth_tx_early));
+
+    // The register bus spans the die from the clock unit, so its reset has two more copies of the
+    // bridge's last flop, set and loaded as that flop, for its engine and its transmitter.
+    for (genvar c = 0; c < 2; c++) begin : g_eth_tx_duplicate
+        kept_register #(.INITIAL(1'b1), .ASYNC_SET(1'b1)) u_register (
+            .clk(eth_tx_clk), .set(eth_tx_request), .d(eth_tx_early), .q(eth_tx_rst_copies[c])
+        );
+    end
     clocking_reset eth_rx_bridge (.clk(eth_rx_clk_global), .request(supervisor.ctrl_reset), .reset(eth_rx_rst));
 
     // Levels for the transmit block builders and the control domain

@@ -2,7 +2,8 @@
 module clocking_reset (
     input  logic clk,
     input  logic request,
-    output logic reset
+    output logic reset,
+    output logic early
 );
 
     (* keep *) logic [1:0] chain = 2'b11;
@@ -13,5 +14,6 @@ module clocking_reset (
     end
 
     assign reset = chain[1];
+    assign early = chain[0];
 
 endmodule

@@ -192,25 +192,22 @@ module link_monitor
   // Last pair and arrival of the link's last bit. The pairs are visited one a cycle, because
   // the offsets only move during training and the status may follow a few cycles later. Pair 0's
   // offset is taken from its slip and block phase registers, which keeps synthesis from merging
-  // those with a register of the visits far from the pair's data path, and the last pair found
-  // is registered once more before it selects the combine.
+  // those with a register of the visits far from the pair's data path. Each pair keeps its lead
+  // over pair 0 from its last visit, and the last pair is the first of the largest leads under
+  // 20 bits, as a scan from pair 0 finds it. The pairwise compares are registered before the
+  // choice, so no compare feeds back into its own load, and the choice is registered once more
+  // before it selects the combine.
   logic [INDEX_BITS-1:0] visit;
   logic [INDEX_BITS-1:0] visit_offset_index;
   logic [INDEX_BITS-1:0] visit_ahead_index;
-  logic [INDEX_BITS-1:0] leader;
   logic [INDEX_BITS-1:0] last_found;
   logic [INDEX_BITS-1:0] last_index;
   logic [5:0] visit_offset;
   logic [5:0] base_offset;
   logic [5:0] visit_ahead;
-  logic [5:0] leader_ahead;
   logic [5:0] last_offset;
-  logic take_visit;
-  logic [INDEX_BITS-1:0] last_choice;
-  logic last_visit;
-
-  // 20 bits or more after pair 0 means the pair ends before it
-  assign take_visit = visit_ahead < 6'd20 && (visit_ahead_index == '0 || visit_ahead > leader_ahead);
+  logic [PAIRS-1:0][5:0] pair_ahead;
+  logic [PAIRS-1:0][PAIRS-1:0] ends_after;
 
   always_ff @(posedge clk) begin
     visit <= (visit == INDEX_BITS'(PAIRS - 1)) ? '0 : visit + 1'b1;
@@ -219,16 +216,24 @@ module link_monitor
     visit_offset_index <= visit;
     visit_ahead <= modulo_40_difference(visit_offset, base_offset);
     visit_ahead_index <= visit_offset_index;
-    if (take_visit) begin
-      leader <= visit_ahead_index;
-      leader_ahead <= visit_ahead;
-    end
-    // The last visit's choice is registered before it loads, because the compare into that load
-    // enable set the worst sclk_left path of two full-size runs.
-    last_choice <= take_visit ? visit_ahead_index : leader;
-    last_visit <= visit_ahead_index == INDEX_BITS'(PAIRS - 1);
-    if (last_visit)
-      last_found <= last_choice;
+    for (int k = 0; k < PAIRS; k++)
+      if (visit_ahead_index == INDEX_BITS'(k))
+        pair_ahead[k] <= visit_ahead;
+  end
+
+  // 20 bits or more after pair 0 means the pair ends before it
+  always_ff @(posedge clk)
+    for (int later = 0; later < PAIRS; later++)
+      for (int earlier = 0; earlier < PAIRS; earlier++)
+        ends_after[later][earlier] <= pair_ahead[later] < 6'd20 && pair_ahead[later] > pair_ahead[earlier];
+
+  always_ff @(posedge clk) begin
+    logic [INDEX_BITS-1:0] best;
+    best = '0;
+    for (int k = 1; k < PAIRS; k++)
+      if (ends_after[k][best])
+        best = INDEX_BITS'(k);
+    last_found <= best;
     last_index <= last_found;
   end
 

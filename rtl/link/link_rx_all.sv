@@ -817,7 +817,7 @@ module link_rx_all
   // within two bits. The left links only need to know whether the modulo-40 difference is 39, 0
   // or 1 (or 40 and 41, which the signed fold also passes), which we read from the raw 6-bit
   // difference and its borrow. Only the right links form the signed difference.
-  // The flag only has to settle within a few frames, so the check is spread over four register
+  // The flag only has to settle within a few frames, so the check is spread over five register
   // stages, and the right links compare every pair side by side instead of a running min and max.
   logic [12:0] close;
   logic signed [5:0] difference [LINKS];
@@ -828,12 +828,20 @@ module link_rx_all
   logic [LINKS-1:0][LINKS-1:0] pair_usable;
   logic signed [6:0] pair_spread [LINKS][LINKS];
 
+  // The arrivals are registered once more beside the check, because each is formed beside its
+  // link and the check gathers all thirteen.
+  logic [5:0] arrival_checked [LINKS];
+
+  always_ff @(posedge core_clk)
+    for (int l = 0; l < LINKS; l++)
+      arrival_checked[l] <= arrival[l];
+
   always_ff @(posedge core_clk) begin
     usable_held <= usable_now;
     for (int l = 0; l < LINKS; l++) begin
       logic [6:0] raw;
       logic [5:0] wrapped;
-      raw = {1'b0, arrival[l]} - {1'b0, stored[l]};
+      raw = {1'b0, arrival_checked[l]} - {1'b0, stored[l]};
       close[l] <= raw[6] ? raw[5:0] inside {6'd0, 6'd1, 6'd24, 6'd25, 6'd63}
                          : raw[5:0] inside {6'd0, 6'd1, 6'd39, 6'd40, 6'd41};
       wrapped = raw[6] ? raw[5:0] + 6'd40 : raw[5:0];

@@ -9,7 +9,8 @@ module regbus_core #(
   input  logic        rx_error,
 
   input  logic        eth_tx_clk,
-  input  logic        eth_tx_rst,
+  // copies of one reset: the FIFOs and this level, the engine, the transmitter
+  input  logic [2:0]  eth_tx_rst,
   output logic [7:0]  tx_data,
   output logic        tx_valid,
 
@@ -189,7 +190,7 @@ module regbus_core #(
     .truncate_length(tx_truncate_length),
     .frame_overflow(),
     .read_clk(eth_tx_clk),
-    .read_rst(eth_tx_rst),
+    .read_rst(eth_tx_rst[0]),
     .read_peer_alive(frame_peer_alive),
     .read_available(frame_available),
     .read_head(frame_head),
@@ -224,7 +225,7 @@ module regbus_core #(
 
   regbus_cdc_fifo #(.WIDTH(54), .DEPTH_BITS(2)) u_command_fifo (
     .write_clk(eth_tx_clk),
-    .write_rst(eth_tx_rst),
+    .write_rst(eth_tx_rst[0]),
     .write_valid(command_valid),
     .write_data(command_data),
     .write_ready(command_ready),
@@ -245,7 +246,7 @@ module regbus_core #(
     .write_ready(master_response_ready),
     .write_peer_alive(),
     .read_clk(eth_tx_clk),
-    .read_rst(eth_tx_rst),
+    .read_rst(eth_tx_rst[0]),
     .read_valid(response_valid),
     .read_data(response_data),
     .read_ready(response_ready),
@@ -277,7 +278,7 @@ module regbus_core #(
     .HOLD_TICK_BITS(HOLD_TICK_BITS)
   ) u_engine (
     .eth_tx_clk,
-    .eth_tx_rst,
+    .eth_tx_rst(eth_tx_rst[1]),
     .board_ip(tx_addresses[31:0]),
     .frame_peer_alive,
     .frame_available,
@@ -323,7 +324,7 @@ module regbus_core #(
 
   regbus_tx u_tx (
     .eth_tx_clk,
-    .eth_tx_rst,
+    .eth_tx_rst(eth_tx_rst[2]),
     .mac_address(tx_addresses[79:32]),
     .ip_address(tx_addresses[31:0]),
     .send,
@@ -374,7 +375,7 @@ module regbus_core #(
   logic [1:0]  event_pending;
 
   always_ff @(posedge eth_tx_clk) begin
-    if (eth_tx_rst) begin
+    if (eth_tx_rst[0]) begin
       event_toggle <= '0;
     end else begin
       if (tx_ecc_corrected)

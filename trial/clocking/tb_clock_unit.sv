@@ -13,6 +13,7 @@ module tb_clock_unit;
     logic sclk_left, sclk_right, sclk_tx, core_clk, ctrl_clk, eth_tx_clk, eth_tx_clk90;
     logic osc_clk_global, eth_rx_clk_global;
     logic core_rst, ctrl_rst, sclk_left_rst, sclk_right_rst, sclk_tx_rst, eth_tx_rst, eth_rx_rst;
+    logic [1:0] eth_tx_rst_copies;
     logic left_divider_reset, tx_divider_reset, left_bridge_set, tx_bridge_set;
     logic reference_good, crossing_hold;
     logic [15:0] status;

@@ -9,7 +9,7 @@ module regbus_fault_top #(
   input  logic        rgmii_rx_ctl,
   input  logic        eth_tx_clk,
   input  logic        eth_tx_clk90,
-  input  logic        eth_tx_rst,
+  input  logic [2:0]  eth_tx_rst,
   output logic [3:0]  rgmii_txd,
   output logic        rgmii_tx_ctl,
   output logic        rgmii_txc,

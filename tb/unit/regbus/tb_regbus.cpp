@@ -250,7 +250,7 @@ public:
         top.mac_address = BOARD_MAC;
         top.ip_address = BOARD_IP;
         top.eth_rx_rst = 1;
-        top.eth_tx_rst = 1;
+        top.eth_tx_rst = 7;
         top.ctrl_rst = 1;
         hold_rx = hold_tx = hold_ctrl = 20;
         top.eval();
@@ -444,7 +444,7 @@ public:
 
     // resets in mid-traffic, counted in cycles of the domain
     void reset_rx(int cycles) { top.eth_rx_rst = 1; hold_rx = cycles; }
-    void reset_tx(int cycles) { top.eth_tx_rst = 1; hold_tx = cycles; }
+    void reset_tx(int cycles) { top.eth_tx_rst = 7; hold_tx = cycles; }
     void reset_ctrl(int cycles) { top.ctrl_rst = 1; hold_ctrl = cycles; }
 };
 

@@ -3,7 +3,8 @@
 module tb_regbus_xcheck;
 
   logic eth_rx_clk = 0, eth_tx_clk = 0, eth_tx_clk90 = 0, ctrl_clk = 0;
-  logic eth_rx_rst = 1, eth_tx_rst = 1, ctrl_rst = 1;
+  logic eth_rx_rst = 1, ctrl_rst = 1;
+  logic [2:0] eth_tx_rst = '1;
   logic [3:0] rgmii_rxd = 4'd0;
   logic rgmii_rx_ctl = 1'b0;
   logic ack = 1'b0, error = 1'b0;

@@ -143,3 +143,12 @@ copies the tree. The files below 90 % are those of the table above, and
 `rtl/common/ecc_table_ram.sv` at 71.4 %, whose lines not reached (48 to 55) are the function that
 builds its table of single-error syndromes while the design is elaborated. The line numbers of
 the other files were not compared with the table above.
+
+## Run on 1952463
+
+`make coverage JOBS=3` on the RTL and testbenches of 1952463 (RTL of 219bee5, the tables in
+shared EBRs), beside six nextpnr runs and two other simulations: the unit testbenches took 627 s
+and the top-level testbench with coverage 4,530 s, and every testbench passed. The total is
+**95.6 %** (4,261 of 4,458 lines). The files below 90 % are those of the run above, with
+`rtl/common/ecc_table_ram.sv` at 73.3 % (its elaboration function, as before). The RTL of the
+monitor, reset copy and arrival changes of 31e97bb was not measured.

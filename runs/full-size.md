@@ -1323,6 +1323,108 @@ multipliers leave those inputs open (a24d79f), and two tables that are never
 read at the same edge share one EBR, which takes the datapath from 60 to 30
 table EBRs and the image from 156 to 126 (094f460).
 
+## Netlist 19: tables in shared EBRs
+
+Netlist 19 is the RTL of 219bee5: against netlist 17 the bank and table
+port registers are kept apart, the multipliers leave their unused inputs
+open, two tables share each table EBR (126 DP16KD against 156), the pairs'
+CRC term passes a second register and the training settings one more
+register beside each engine. nextpnr packs it into 59,930 logic cells
+(71.7 %, 74.2 % on netlist 17). Seeds 1 to 8 ran with `make pnr
+COPY_REGIONS=0`, and seed 1 once more with the heap placer (`PLACER=heap`).
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 24a | 1 | RAM overlap held at 15.1 % in global placement for over 400 iterations, stopped after about 1,150, not placed |
+| 24a heap | 1, heap placer | `Unable to find legal placement for cell 'u_clocks.tree.tx_divider_reset_LUT4_Z'` (the cell's release box) |
+| 24b | 2 | routed in 2,577 s, checks after routing pass, `core_clk` 111.5 and `sclk_left` 124.9 MHz fail |
+| 24c | 3 | routed in 1,091 s, checks after routing pass, every clock but `sclk_left` met (123.9 MHz) |
+| 24d | 4 | RAM overlap held at 15.9 %, stopped, not placed |
+| 24e | 5 | RAM overlap held at 17.5 % for over 2,000 iterations, stopped |
+| 24f | 6 | as 24e |
+| 24g | 7 | routed in 2,610 s, checks after routing pass, `core_clk` 100.2, `eth_tx_clk` 114.1 and `sclk_left` 122.6 MHz fail |
+| 24h | 8 | RAM overlap held at 15.9 %, stopped |
+| 24i | floorplan placement of seed 1 for the copy regions | as 24a, stopped |
+
+The routed runs took 18 to 44 minutes of routing, against 57 to 82 on
+netlist 17. Runs 24b and 24g were started before `flow/pnr.sh` was edited
+for the EBR sites, and bash, which reads a script as it runs, stopped both at
+the edited line after nextpnr had ended. Their checks after routing had run
+inside nextpnr, and their summaries were made by hand with `flow/report.py`.
+
+| Clock | Target | 24b | 24c | 24g |
+|---|---|---|---|---|
+| core_clk | 125 MHz | 111.5 MHz | 126.1 MHz | 100.2 MHz |
+| sclk_left | 125 MHz | 124.9 MHz | 123.9 MHz | 122.6 MHz |
+| sclk_right | 125 MHz | 137.8 MHz | 135.3 MHz | 138.1 MHz |
+| eth_tx_clk | 125 MHz | 146.4 MHz | 128.7 MHz | 114.1 MHz |
+| sclk_tx | 125 MHz | 157.1 MHz | 174.0 MHz | 161.2 MHz |
+| eth_rx_clk | 125 MHz | 135.0 MHz | 164.3 MHz | 139.7 MHz |
+| ctrl_clk | 62.5 MHz | 85.1 MHz | 89.7 MHz | 92.2 MHz |
+
+The limiting paths:
+
+| Run | Clock | Path | Longest hop |
+|---|---|---|---|
+| 24c, 24g | sclk_left | a link's loss history into the 15-bit count of its bad frames, five LUT levels | 4.26 and 4.13 ns |
+| 24b | sclk_left | a deskew writer's slot into its repair flag | 4.43 ns |
+| 24b | core_clk | the readout copy's next state, its logic 56 rows from its copies | 3.57 ns |
+| 24g | core_clk | the readout sender's next state | 3.98 ns |
+| 24g | eth_tx_clk | `eth_tx_rst` from the clock unit at X11 to the register bus at X116 | 5.49 ns |
+
+The stalls come from the EBR count. At 126 of 208 sites (60.6 %) the
+static placer pads its RAM group with 19 spacers to its fixed target of
+70 %, and its global placement only legalises the RAMs once their overlap
+is below 15 %. On five of the eight seeds it settled at 15.1 to 17.5 % and
+stayed there. Netlist 17, at 75 % without RAM spacers, never stalled there.
+The fix that followed: `flow/ram_sites.py` binds every DP16KD before
+placement at its site in run 24c (`constraints/ram_sites.json`,
+`RAM_SITES` in `flow/flow.mk`), so that the group has nothing left to
+spread. It fails on an EBR without a site, a site without an EBR and a site
+given twice:
+
+```
+ram_sites: u_datapath.g_crossbar[0].u_crossbar.u_table.memory.0.0 has no site in ram_sites_missing.json
+ram_sites: 1 EBRs without a site, 0 sites without an EBR
+ram_sites: site X73/Y70/2 of u_datapath.g_crossbar[1].u_crossbar.u_table.memory.0.0 is not a free EBR
+```
+
+The link monitors' count of bad frames is now summed from two registered
+halves (f242c97).
+
+## Netlist 20: EBRs bound at their sites
+
+Netlist 20 is the RTL of f242c97 (the bad-frame count in two halves), with
+the EBRs bound at the sites of `constraints/ram_sites.json`. Seeds 1 to 6
+ran with `make pnr COPY_REGIONS=0`, and seed 11 with the copy regions. All
+seven left global placement after about 550 iterations.
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 25a | 1 | 51,400 arcs left after 30 minutes of routing, at 110 s a batch, stopped |
+| 25b | 2 | routed in 1,091 s, checks after routing pass, every clock but `sclk_left` met (114.8 MHz) |
+| 25c | 3 | routed in 1,118 s, checks after routing pass, every clock but `core_clk` met (117.4 MHz) |
+| 25d | 4 | routed in 1,406 s, checks after routing pass, `core_clk` 114.6 and `sclk_left` 124.8 MHz fail |
+| 25e | 5 | routed in 1,145 s, `clock_paths.py` fails on three edge-clock data routes (4.06 to 4.25 ns against 4.00), `core_clk` 115.0, `eth_tx_clk` 121.0 and `sclk_left` 94.4 MHz fail |
+| 25f | 6 | routed in 1,216 s, checks after routing pass, `core_clk` 124.5 and `sclk_left` 121.2 MHz fail |
+| 25k | 11, copy regions | COPYRUN |
+
+Five of six seeds routed in 18 to 24 minutes, and no hold violation was
+reported on any. The limiting paths:
+
+| Run | Clock | Path | Longest hop |
+|---|---|---|---|
+| 25b, 25d, 25e | sclk_left | a link monitor's scan for its last pair, each visit compared with the leader it loads | 3.54, 3.22 and 3.59 ns |
+| 25c, 25d, 25e | core_clk | a right link's arrival phase, formed beside it at X115, into the latency check at X34 | 5.0 ns |
+| 25f | core_clk | a deskew writer's repair request | 3.33 ns |
+| 25e | eth_tx_clk | the engine's next state | 1.18 ns |
+| 25d, 24g | eth_tx_clk | `eth_tx_rst` from the clock unit to the register bus (passing at 128.9 MHz on 25d) | 5.48 ns |
+
+The fixes that followed (31e97bb): the monitors keep each pair's lead and
+register the pairwise compares before the choice, the arrival phases pass
+a second register beside the check, and `eth_tx_rst` has two kept copies
+for the register bus's engine and transmitter.
+
 ## What was not run
 
 No run has met every clock and every check together, so there is no

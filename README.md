@@ -87,71 +87,85 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 ## Status
 
 Each figure below names the run record it comes from, and each run record
-names the commit or netlist it was made from. The test command passed
-every target on the RTL of 20a0a56, synthesis included, beside five
-nextpnr runs, and on dfe8a0d in 9 minutes 15 seconds with synthesis
-already done; CI runs the whole set on the landed commit (507 s for the
-last landing). The full-size figures come from netlists 14 to 16 (RTL of
-5256f6a, 72867cd and 20a0a56, runs 20 to 22 of `runs/full-size.md`), and
-the best figures of earlier netlists are named with their runs.
+names the commit or netlist it was made from. The figures of this section
+are those of commit COMMITHERE unless a row names another. The test command
+passed every target on TESTHERE. The full-size figures come from netlists
+17 to 21 (runs 23 to 26 of `runs/full-size.md`), and the best figures of
+earlier netlists are named with their runs.
 
-What is met and what is open, in short:
+Requirement by requirement:
 
-| Item | State |
+| Requirement | State |
 |---|---|
-| Specification, interface, review table | written (`doc/`) |
-| Murphi models | pass, `make model` in about seven minutes on three threads (`doc/specification.rst`, Scrubber and Register bus) |
-| Reference model | 118 unit tests pass; physics figures in `runs/physics.md` |
-| Clocking trial | routed and packed on the real balls, every clock met on four seeds (`runs/clocking-trial.md`) |
-| Units out of context at 167 MHz | met for the crossbar (195.1 MHz), segment phi, candidate selection, track fit (192.4 MHz), phi prediction (189.4 MHz), decision path, peripherals and the left training engine alone (167.3 to 172.9 MHz over three seeds, `runs/ooc-link-training.md`), the monitoring histograms (177.8 MHz) and the register file core side without bands (173.7 MHz, one seed, `runs/ooc-control.md`); missed for the link receivers as a whole (`link_rx_all` on 5256f6a: `core_clk` 160.1 MHz, up from 117.2 on 8ce9ef2, `sclk_left` 157.2 and `sclk_right` 164.6 MHz, one seed, `runs/ooc-link-training.md`, Core frame timing), the readout unit, the whole datapath (128.3 to 156.7 MHz over three seeds, `runs/ooc-datapath.md`) and the register bus's `eth_tx_clk` (161.9 and 162.7 MHz over two seeds, `runs/ooc-regbus.md`) |
-| Top-level testbench against the model | all 22 CI scenarios pass on the RTL of 20a0a56, no listed misses (`tests/known_misses.txt`); `relock_time` (outside CI, `make top-long`) relocks in 21.3 ms at the design's waits against 50 ms on the shared engines (f704ed3, `runs/long-runs.md`) |
-| Full-size place and route | netlists 6 to 8 and 12 completely routed on twelve runs without regions, netlist 13 on three of five seeds, netlist 14 on two of six (run 20a meets every clock), netlist 15 on one of four and netlist 16 on two of five (runs 22a and 22e pass every check after routing and fail `core_clk` only) (`runs/full-size.md`, placement pictures in `runs/placement/`), no hold violation on any; every routed run but 20a fails setup on at least one clock, and 20a failed two checks after routing, so the flow has not yet packed a bitstream; netlist 15 placed once with the copy cells locked (run 21g, 12 of 17,625 outside their boxes), not routed; netlist 12 placed on eight seeds with every copy cell locked in its group's box (runs 15 to 18, 0 of 17,499 copy cells outside), none of them routed; no run with the floorplan regions placed |
-| 125 MHz on the full device, four seeds | not met (known issue 1) |
-| Planted faults in CI | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
-| Fault injection of protected state | on the RTL of 788f3b7 all 9,129 protected flip-flop bits and two words of each of the 147 RAMs upset, all masked at the pins and healed, every word clean again and counted as required except one histogram word that its own read-modify-write put back without a count (9,422 passed, 1 failed, `runs/fault-injection.md`); earlier, all 6,039 protected flip-flop bits of an earlier netlist upset, none reached the pins; on commit 286834c every clock-unit bit, the frame-timing flag and an unused row of each deskew RAM (514, all masked and healed); every register bus flip-flop bit and RAM word in its unit testbench (`runs/regbus-faults.md`); the CI sample (`runs/fault-injection.md`) |
-| Four-state run under Icarus | passes on the whole image of 5256f6a's RTL (no unknown control output from 1400 to 1420 us, `runs/long-runs.md`); the register bus unit's four-state run passed on f704ed3's RTL |
-| Line coverage, netlist smoke test | 95.6 % of `rtl/` (4,251 of 4,448 lines) by the unit and top-level testbenches on the RTL of 5256f6a (`runs/coverage.md`); `one_track` passes on the synthesized netlist of the same RTL, and `one_track` and `empty` passed on that of f704ed3 (`runs/netlist-smoke.md`) |
+| Function: four axial tracks and 32 stereo segments from twelve links, phi prediction, 128-way crossbar, z fit, z0 histogram and window counts, event time, decisions, readout, register bus | met in simulation: all 22 CI scenarios of the top-level testbench agree bit for bit with the reference model on the RTL of 31e97bb, no listed misses (`tests/known_misses.txt`) |
+| Efficiency, z0 resolution and beam-gas rejection from a bit-exact model | 0.9932, 0.672 cm and 0.9982 on assumed detector figures (`runs/physics.md`, known issue 12) |
+| Decision exactly 800 ns after its frame's last word, three frames of skew | 799.04 to 800.88 ns of the 799 to 801 ns window across the scenarios, 799.15 ns at the worst lead (commit 3ba197f, known issue 4) |
+| LVDS on the left and right banks at 2.5 V, RGMII, flash and monitors on top and bottom at 3.3 V, every port with its pin and standard | met (`make check-pins` in CI, `doc/pins.csv`) |
+| Reference loss gives a flagged no-trigger output, relock within 50 ms without the host | met in simulation: `reference_loss` in CI, `relock_time` relocks in 21.3 ms at the design's waits (f704ed3, `runs/long-runs.md`); the PLL lock time is an assumed figure (known issue 9) |
+| A link that loses framing is masked and retrained alone | met in simulation (`one_link_loss`, `three_link_loss`, `dead_link`, `framing_loss` and the training scenarios) |
+| Triplicated control, three copies through synthesis | met (`tools/check_tmr.py` in CI) |
+| Copies in separate regions | met on placed designs only, no locked run has routed (known issue 3) |
+| SECDED on every RAM, each scrubbed within 10 ms, counts reported | met in simulation, no distributed RAM (`tools/check_lutram.py` in CI); the sweep periods are derived in `doc/specification.rst` (Scrubber), and every word upset in the full fault run was clean again within 10 ms, counted where the judge asks (`runs/fault-injection.md`) |
+| Every single upset in protected state masked, shown by fault injection | full run on the RTL of ec76310: all 9,129 protected flip-flop bits and two words of each of the 117 RAMs, 9,363 passed and none failed (known issue 10) |
+| 125 MHz on the full device, setup and hold, committed seed and one of three others, through `make full` with the copy regions | not met. Run 23e (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold violation, passes every check after routing and packs a bitstream, but without the copy regions; RUNS21 (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed run since netlist 16 (`flow/crossings.py`, 2,763 crossing flops in 49 groups, `flow/clock_paths.py`); hold between `core_clk` and `ctrl_clk` and the asynchronous set of the domain resets are not bounded (known issues 9 and 18) |
+| A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
+| 90 % line coverage | 95.6 % (4,261 of 4,458 lines) on the RTL of 219bee5 (`runs/coverage.md`) |
+| Smoke test on the synthesized netlist | `one_track` passes on the netlist of 219bee5's RTL (`runs/netlist-smoke.md`) |
+| Four-state run, no unknown control output after reset | passes on the RTL of 219bee5 (`runs/long-runs.md`) |
+| The bitstream packs | `make synth-check` packs the netlist in CI; run 23e wrote a bitstream through the flow |
+| Murphi models of the register protocol and the scrubber | pass, `make model` in about seven minutes on three threads (`doc/testbench.rst`, Murphi models) |
+| Planted faults in CI, one in constraints or flow settings | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
+| Per-bunch z-histogram counters, the later change | not built; no floorplan region is taken for them |
+| Release 1.0 from a clean checkout | not made: `make full` has not run end to end, because no locked copy-region run routes |
+
+Units out of context at 167 MHz are met for the crossbar, segment phi,
+candidate selection, track fit, phi prediction, decision path,
+peripherals, the training engine alone, the monitoring histograms and the
+register file core side, and missed for the link receivers as a whole, the
+readout unit, the whole datapath (132.9 to 162.0 MHz over three seeds after
+the tables share EBRs, `runs/ooc-datapath.md`) and the register bus's
+`eth_tx_clk` (known issues 5 and 22). The clocking trial routed and packed
+on the real balls with every clock met on four seeds
+(`runs/clocking-trial.md`).
 
 ### Known issues
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image does not close 125 MHz on four seeds.** Run 20a
-   (netlist 14, RTL of 5256f6a, seed 1) is the first full-size run on which
-   nextpnr meets every clock, with no hold violation, but two checks after
-   routing failed on it (a ring bridge's set route and the `core_clk` to
-   `ctrl_clk` crossing group, which had no rule). On netlist 16 (RTL of
-   20a0a56) every check after routing passes on both routed seeds (runs
-   22a and 22e), and only `core_clk` fails, at 118.8 and 123.8 MHz, so the
-   flow still stops before packing. The two paths behind those figures are
-   changed in the RTL since (edbc3ba and the commit after it) but were not
-   placed or routed. The best routed figures of each clock, over every
-   netlist, and those of netlist 16 are:
+1. **The full image does not close 125 MHz on four seeds.** Run 23e
+   (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold
+   violation and passes every check after routing, and the flow packs its
+   bitstream, but it was made without the copy regions and is one seed of
+   seven of that netlist. NETLIST21TEXT The best routed figures of each
+   clock over every netlist, and those of the newest netlists, are:
 
-   | Clock | Best | Run, netlist | Netlist 16, runs 22a and 22e |
-   |---|---|---|---|
-   | core_clk | 128.7 MHz | 20a, netlist 14 | 118.8, 123.8 MHz |
-   | sclk_left | 135.3 MHz | 19e, netlist 13 | 128.8, 129.2 MHz |
-   | sclk_right | 150.4 MHz | 22e, netlist 16 | 134.0, 150.4 MHz |
-   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 138.5, 135.0 MHz |
-   | sclk_tx | 174.7 MHz | 9b, netlist 8 | 163.9, 160.6 MHz |
+   | Clock | Best | Run, netlist | Run 23e, netlist 17 | BESTHEADER |
+   |---|---|---|---|---|
+   | core_clk | 132.7 MHz | 25b, netlist 20 | 129.6 MHz | CORE21 |
+   | sclk_left | 135.3 MHz | 19e, netlist 13 | 131.2 MHz | LEFT21 |
+   | sclk_right | 154.0 MHz | 25e, netlist 20 | 130.1 MHz | RIGHT21 |
+   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 126.6 MHz | ETH21 |
+   | sclk_tx | 177.3 MHz | 23f, netlist 17 | 162.3 MHz | TX21 |
 
    `ctrl_clk`, `eth_rx_clk` and the oscillator and reference clocks are met
-   on every routed run since netlist 8. What limits the rest is routing: on
-   run 20b the worst paths were a transmit builder decode (changed since),
-   a link monitor compare whose flop lay 36 columns away (changed since) and
-   the reply RAM of the register bus, read without its output register,
-   41 columns from its logic. On run 21c (netlist 15) copies of a readout
-   queue entry lay 49 columns from their load logic (10.1 ns of routing).
-   The stronger limit is the tools' run time: of the fifteen runs of
-   netlists 14 to 16 without regions, five routed, two stalled in the
-   static placer's strict legalisation, and eight slowed to a minute or
-   more a batch of 1,000 arcs with thousands of arcs, or in one case 90,
-   left after 50 minutes to over an hour of routing, and were stopped.
-   router2 diverged on every placement it was tried on (netlists 3 to 5
-   and 12). Three full-size attempts after the floorplan was written
+   on every routed run since netlist 8, and no routed run has reported a
+   hold violation. What limits the rest is routing across the die: on the
+   runs of netlists 17 to 20 the limiting paths were a link monitor's scan
+   for its last pair, a link's arrival phase into the latency check, the
+   loss history's count of bad frames, the register bus reset, the readout
+   copy's and sender's next state, and the register bus header RAM read
+   without its output register, each with one hop of 3 to 5.5 ns
+   (`runs/full-size.md`, Netlists 17 to 20). The first four are changed
+   since. The tools' run time was the other limit. On netlists 14 to 17
+   half the runs without regions slowed in router1 with thousands of arcs
+   left and were stopped; with the tables sharing EBRs (netlist 19) and the
+   EBRs bound at fixed sites (netlist 20) five of six seeds route in 18 to
+   24 minutes. router2 diverged on every placement it was tried on
+   (netlists 3 to 5 and 12), and the heap placer cannot place the divider
+   release boxes. Three full-size attempts after the floorplan was written
    missed the target before netlist 14 (netlists 9 to 11, 12 and 13), and
-   netlists 14 to 16 missed it as above. The work on timing goes on.
+   netlists 14 to 21 missed it as above.
 2. **The device is fuller than the plan.** Netlist 19 (RTL of 219bee5)
    takes 56,776 LUT4 (47,608 logic and 9,168 carry), 55,377 flip-flops,
    126 DP16KD and 95 MULT18X18D, and nextpnr packs it into 59,930 of 83,640
@@ -174,22 +188,25 @@ Each item is open. The run or file that shows it is named.
    placement, and binds and locks every copy cell at the site of its box
    nearest its earlier place. On netlist 12 every copy cell was locked in
    its box and none was outside after placement (51 groups, runs 15 to 18),
-   and the placer's `ctrl_clk` estimate stayed at 63 to 72 MHz, where one
-   box per unit had cut it to 38 to 42 MHz (netlist 11). But router1 routes
-   these placements far more slowly than those without regions, at box
-   fills of 0.8, 0.5 and 0.35 alike, and no locked run finished (the best
-   had 137,400 of 264,800 arcs left after 66 minutes, where runs without
-   regions finish in 86 to 96). The cause was not found, but on netlists
-   13 to 15 the same slowdown stopped six runs without any region (runs
-   19d, 20d, 20e, 21a, 21b and 21d), so it is not the locking alone. So
-   `flow/check_tmr_sites.py` has checked placements only, and the copies'
-   separate regions are met on placed designs but not on a routed one.
-   With region constraints instead of locking, the placers never
-   legalised the copies or the floorplan (runs 10a to 10q, 11e to 11h and
-   the `FLOORPLAN=1` run of netlist 11), so `make full` leaves the
-   floorplan of `flow/floorplan.py` out by default (`FLOORPLAN=0`).
-   `tools/check_tmr.py` shows three distinct flip-flops for every
-   protected bit after synthesis.
+   and on netlist 20 all 19,419 copy cells of 52 groups were locked (run 25k). But
+   router1 routes these placements far more slowly than those without
+   regions, and no locked run has finished: run 23g (netlist 17) had
+   215,300 arcs left after 32 minutes and run 25k (netlist 20) 205,900 after 32 minutes,
+   where runs of the same netlists without regions routed in 18 to 82
+   minutes. `flow/wire_demand.py` shows why: the locked placement of run
+   23g has an overflow of 26,948 above a tile demand of 150, against 6,154
+   to 16,805 on the six placements of the same netlist without regions, and
+   a window of demand 229 from the register bus copies alone
+   (`runs/full-size.md`, Netlist 17, Wire demand). Locking each copy beside
+   its two others moves it from its logic, and the routes between the copies
+   and their voters then crowd the boxes. So `flow/check_tmr_sites.py` has
+   checked placements only, and the copies' separate regions are met on
+   placed designs but not on a routed one. With region constraints instead
+   of locking, the placers never legalised the copies or the floorplan
+   (runs 10a to 10q, 11e to 11h and the `FLOORPLAN=1` run of netlist 11), so
+   `make full` leaves the floorplan of `flow/floorplan.py` out by default
+   (`FLOORPLAN=0`). `tools/check_tmr.py` shows three distinct flip-flops for
+   every protected bit after synthesis.
 4. **Latency margin.** The link side of the budget leaves 3 cycles of slack
    since the two arrival registers of the frame path (5 before them), and
    the alignment point keeps one cycle above its derived bound

@@ -1407,7 +1407,7 @@ seven left global placement after about 550 iterations.
 | 25d | 4 | routed in 1,406 s, checks after routing pass, `core_clk` 114.6 and `sclk_left` 124.8 MHz fail |
 | 25e | 5 | routed in 1,145 s, `clock_paths.py` fails on three edge-clock data routes (4.06 to 4.25 ns against 4.00), `core_clk` 115.0, `eth_tx_clk` 121.0 and `sclk_left` 94.4 MHz fail |
 | 25f | 6 | routed in 1,216 s, checks after routing pass, `core_clk` 124.5 and `sclk_left` 121.2 MHz fail |
-| 25k | 11, copy regions | COPYRUN |
+| 25k | 11, copy regions | 19,419 copy cells of 52 groups locked, 11 of 17,625 checked copy cells outside their boxes (the `upper_ahead` copies, tied across boxes and left free); 205,900 arcs left after 32 minutes of routing, at 84 s a batch, stopped |
 
 Five of six seeds routed in 18 to 24 minutes, and no hold violation was
 reported on any. The limiting paths:

@@ -1160,7 +1160,10 @@ beside ``check_tmr.py``.
 
 ``flow/pnr.sh`` runs nextpnr once per seed with ``--placer static`` and router1. Before placement
 it checks the global clock lines (``flow/check_globals.py``), boxes the divider releases
-(``flow/release_boxes.py``), sets the floorplan (``flow/floorplan.py``) and, given an earlier
+(``flow/release_boxes.py``, which also binds the flip-flops that take the IDDRX2F words at the
+free sites nearest their I/O logic, so that those routes keep within the edge data limit), binds
+every DP16KD at its site in ``constraints/ram_sites.json``
+(``flow/ram_sites.py``), sets the floorplan (``flow/floorplan.py``) and, given an earlier
 placement in ``COPY_SEED``, the copy regions (``flow/copy_regions.py``). Before routing it writes
 the placement (``flow/placement_dump.py``), and with ``PLACE_ONLY=1`` it stops there. After
 routing ``flow/post_route.py`` runs the routing check and the routed bounds of Clock crossings. nextpnr is
@@ -1169,7 +1172,17 @@ already written its report and routed design by then. ``flow/pnr.sh`` therefore 
 summary (``flow/report.py``), the copy site check and the placement picture in every case, packs
 a bitstream only when nextpnr and every check passed, and otherwise fails with the record left in
 the run's folder. ``flow/recheck.sh`` repeats the checks after routing on a routed design written
-earlier, for example with a limit lowered to see a check fail. ``make wire-demand SEED=n`` runs
+earlier, for example with a limit lowered to see a check fail.
+
+The EBR sites are fixed because the image fills 126 of the 208 EBR sites, below the static
+placer's fixed target of 70 %. The placer then pads its RAM group with spacers, and on five of
+eight seeds the group's overlap stayed just above the 15 % at which it legalises the RAMs, so
+global placement never ended. ``constraints/ram_sites.json`` holds the sites of a placement that
+legalised, written by ``flow/ram_sites.py PLACED_JSON OUTPUT_JSON SOURCE``, and the hook fails on
+an EBR without a site, a site without an EBR or a site given twice. After a change that renames or
+adds an EBR the file must be written again from a new placement, made with ``RAM_SITES=``.
+
+``make wire-demand SEED=n`` runs
 ``flow/wire_demand.py`` on a seed's placement. It spreads each net's half perimeter evenly over
 its bounding box and reports the spread of tile demand, the hottest windows with the units that
 load them, and the wide nets into EBR and multiplier pins, which is how placements whose routing

@@ -5,6 +5,10 @@
 # constrained to a box beside the divider. The box is wide because the left receivers' logic
 # fills the edge, and with 8 columns and 6 rows the static placer's strict legalisation stalled
 # on three seeds of six.
+#
+# The flip-flops that take the IDDRX2F words are bound beside their I/O logic too, because the
+# route into them must stay within the edge data limit of flow/clock_paths.py, and with the EBRs
+# at fixed sites the placer took three of these routes past it on two seeds of six.
 import os
 import re
 import sys
@@ -139,3 +143,25 @@ for entry in items(ctx.cells):
 
 if bound < 6:
     raise SystemExit(f"release_boxes: {bound} detector flip-flops bound, expected six")
+
+# word flip-flops of the receive gearing
+word_flops = 0
+for entry in items(ctx.cells):
+    gearing = entry.second
+    if str(gearing.type) not in ("IOLOGIC", "SIOLOGIC"):
+        continue
+    outputs = [port.second.net for port in items(gearing.ports)
+               if str(port.first).startswith("RXDATA") and port.second.net is not None]
+    if not outputs:
+        continue
+    location = divider_location(gearing)
+    if location is None:
+        raise SystemExit(f"release_boxes: {entry.first} has no placed site")
+    for net in outputs:
+        for user in items(net.users):
+            if str(user.cell.type) == "TRELLIS_FF" and not user.cell.bel:
+                bind_near(user.cell, *location)
+                word_flops += 1
+print(f"release_boxes: {word_flops} gearing word flip-flops bound beside their I/O logic")
+if word_flops == 0:
+    raise SystemExit("release_boxes: no gearing word flip-flop found")

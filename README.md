@@ -88,8 +88,10 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 
 Each figure below names the run record it comes from, and each run record
 names the commit or netlist it was made from. The figures of this section
-are those of commit COMMITHERE unless a row names another. The test command
-passed every target on TESTHERE. The full-size figures come from netlists
+are those of the RTL of 31e97bb unless a row names another; the commits
+after it change flow scripts and documents. The test command passed every
+target on the tree of 6c09776 (RTL of 31e97bb) in 9 minutes 51 seconds,
+synthesis included, beside six nextpnr runs. The full-size figures come from netlists
 17 to 21 (runs 23 to 26 of `runs/full-size.md`), and the best figures of
 earlier netlists are named with their runs.
 
@@ -107,7 +109,7 @@ Requirement by requirement:
 | Copies in separate regions | met on placed designs only, no locked run has routed (known issue 3) |
 | SECDED on every RAM, each scrubbed within 10 ms, counts reported | met in simulation, no distributed RAM (`tools/check_lutram.py` in CI); the sweep periods are derived in `doc/specification.rst` (Scrubber), and every word upset in the full fault run was clean again within 10 ms, counted where the judge asks (`runs/fault-injection.md`) |
 | Every single upset in protected state masked, shown by fault injection | full run on the RTL of ec76310: all 9,129 protected flip-flop bits and two words of each of the 117 RAMs, 9,363 passed and none failed (known issue 10) |
-| 125 MHz on the full device, setup and hold, committed seed and one of three others, through `make full` with the copy regions | not met. Run 23e (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold violation, passes every check after routing and packs a bitstream, but without the copy regions; RUNS21 (known issue 1) |
+| 125 MHz on the full device, setup and hold, committed seed and one of three others, through `make full` with the copy regions | not met. Run 23e (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold violation, passes every check after routing and packs a bitstream, and so does run 26b (netlist 21, RTL of 31e97bb, seed 2), both without the copy regions; the other seeds of netlist 21 miss one to three clocks (known issue 1) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed run since netlist 16 (`flow/crossings.py`, 2,763 crossing flops in 49 groups, `flow/clock_paths.py`); hold between `core_clk` and `ctrl_clk` and the asynchronous set of the domain resets are not bounded (known issues 9 and 18) |
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
 | 90 % line coverage | 95.6 % (4,261 of 4,458 lines) on the RTL of 219bee5 (`runs/coverage.md`) |
@@ -133,20 +135,24 @@ on the real balls with every clock met on four seeds
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image does not close 125 MHz on four seeds.** Run 23e
-   (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold
-   violation and passes every check after routing, and the flow packs its
-   bitstream, but it was made without the copy regions and is one seed of
-   seven of that netlist. NETLIST21TEXT The best routed figures of each
-   clock over every netlist, and those of the newest netlists, are:
+1. **The full image does not close 125 MHz on four seeds.** Two runs meet
+   every clock with no hold violation, pass every check after routing and
+   pack a bitstream: run 23e (netlist 17, RTL of d68f17c, seed 5) and run
+   26b (netlist 21, RTL of 31e97bb, seed 2). Both were made without the copy
+   regions, each is one of the seeds of its netlist, and 26b was made before
+   the gearing word flip-flops were bound (99e9354), so the flow as committed
+   has not yet reproduced it. The other routed runs of netlist 21 miss one
+   to three clocks by up to 10 MHz (`runs/full-size.md`, Netlist 21). The
+   best routed figures of each clock over every netlist, and those of the two
+   runs that meet every clock, are:
 
-   | Clock | Best | Run, netlist | Run 23e, netlist 17 | BESTHEADER |
+   | Clock | Best | Run, netlist | Run 23e, netlist 17 | Run 26b, netlist 21 |
    |---|---|---|---|---|
-   | core_clk | 132.7 MHz | 25b, netlist 20 | 129.6 MHz | CORE21 |
-   | sclk_left | 135.3 MHz | 19e, netlist 13 | 131.2 MHz | LEFT21 |
-   | sclk_right | 154.0 MHz | 25e, netlist 20 | 130.1 MHz | RIGHT21 |
-   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 126.6 MHz | ETH21 |
-   | sclk_tx | 177.3 MHz | 23f, netlist 17 | 162.3 MHz | TX21 |
+   | core_clk | 132.7 MHz | 25b, netlist 20 | 129.6 MHz | 125.5 MHz |
+   | sclk_left | 135.3 MHz | 19e, netlist 13 | 131.2 MHz | 125.7 MHz |
+   | sclk_right | 154.0 MHz | 25e, netlist 20 | 130.1 MHz | 135.3 MHz |
+   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 126.6 MHz | 142.4 MHz |
+   | sclk_tx | 177.3 MHz | 23f, netlist 17 | 162.3 MHz | 157.5 MHz |
 
    `ctrl_clk`, `eth_rx_clk` and the oscillator and reference clocks are met
    on every routed run since netlist 8, and no routed run has reported a
@@ -157,7 +163,12 @@ Each item is open. The run or file that shows it is named.
    copy's and sender's next state, and the register bus header RAM read
    without its output register, each with one hop of 3 to 5.5 ns
    (`runs/full-size.md`, Netlists 17 to 20). The first four are changed
-   since. The tools' run time was the other limit. On netlists 14 to 17
+   since. On netlist 21 the limits are candidate selection's last stage,
+   a deskew writer's repair request, the left training engine's step
+   copies, link 0's pair logic spread over 40 rows beside the crowded left
+   edge, the register bus engine's next state and the reset copies, which the
+   placer still leaves beside the clock unit (4.84 ns to the engine on run
+   26g). The tools' run time was the other limit. On netlists 14 to 17
    half the runs without regions slowed in router1 with thousands of arcs
    left and were stopped; with the tables sharing EBRs (netlist 19) and the
    EBRs bound at fixed sites (netlist 20) five of six seeds route in 18 to
@@ -165,7 +176,9 @@ Each item is open. The run or file that shows it is named.
    (netlists 3 to 5 and 12), and the heap placer cannot place the divider
    release boxes. Three full-size attempts after the floorplan was written
    missed the target before netlist 14 (netlists 9 to 11, 12 and 13), and
-   netlists 14 to 21 missed it as above.
+   netlists 14 to 21 missed it as above. No run has routed with the copy
+   regions (known issue 3), so `make full` as the target states it has not
+   passed.
 2. **The device is fuller than the plan.** Netlist 19 (RTL of 219bee5)
    takes 56,776 LUT4 (47,608 logic and 9,168 carry), 55,377 flip-flops,
    126 DP16KD and 95 MULT18X18D, and nextpnr packs it into 59,930 of 83,640
@@ -412,7 +425,10 @@ Each item is open. The run or file that shows it is named.
     before the fold), among them the DP16KD model twice in the testbenches
     (`tb/netlist/netlist_cells.v`, `tb/top/xcheck_cells.v`), the register
     bus top level again in its fault wrapper, the peak search of `zhist`
-    and `event_time`, and repeated per-link blocks in `link_rx_all`.
+    and `event_time`, and repeated per-link blocks in `link_rx_all`. The
+    shared table EBRs repeat their port connections three times (the phi,
+    arc and reciprocal tables of `phi_predict` and `track_fit`), and the ten
+    flow hooks now take their list helper from `flow/nextpnr_items.py`.
 16. **Region crossings.** The frame path has its two arrival registers
     (`aligned_arrived`, `decision_arrived` in `ztrig_top`), but the regions
     themselves are not constrained yet, and other signals still cross

@@ -1425,6 +1425,73 @@ register the pairwise compares before the choice, the arrival phases pass
 a second register beside the check, and `eth_tx_rst` has two kept copies
 for the register bus's engine and transmitter.
 
+## Netlist 21: register bus reset copies, arrival register, the monitors' last pair
+
+Netlist 21 is the RTL of 31e97bb: against netlist 20 the register bus
+reset has two kept copies, the arrival phases pass a second register beside
+the latency check, and the link monitors find their last pair from
+registered pairwise compares. Seeds 1 to 6 ran with `make pnr
+COPY_REGIONS=0`. After runs 26d and 26f failed the edge data check, the
+gearing word flip-flops were bound beside their I/O logic (99e9354), and
+seeds 4, 6, 7 and 8 ran again with that (runs 26g to 26j).
+
+| Run | Seed | Outcome |
+|---|---|---|
+| 26a | 1 | routed in 450 s, checks after routing pass, `core_clk` 121.9 and `sclk_left` 123.0 MHz fail |
+| 26b | 2 | routed in 1,869 s, **every clock met**, no hold violation, checks after routing pass, bitstream packed |
+| 26c | 3 | routed in 641 s, checks after routing pass, `eth_tx_clk` 121.4 and `sclk_left` 120.9 MHz fail |
+| 26d | 4 | routed in 860 s, `clock_paths.py` fails on two edge data routes (4.47 and 5.24 ns), `eth_tx_clk` 117.6 and `sclk_left` 95.9 MHz fail |
+| 26e | 5 | 40,200 arcs left after 28 minutes of routing, at 57 s a batch, stopped |
+| 26f | 6 | routed in 787 s, `clock_paths.py` fails on one edge data route (4.12 ns), `sclk_left` 119.7 MHz fails |
+| 26g | 4, word flops bound | routed in 801 s, checks after routing pass, `core_clk` 120.8, `eth_tx_clk` 124.8 and `sclk_left` 124.3 MHz fail |
+| 26h | 6, word flops bound | routed in 1,070 s, checks after routing pass, `core_clk` 123.1, `eth_tx_clk` 123.1 and `sclk_left` 110.8 MHz fail |
+| 26i | 7, word flops bound | routed in 827 s, checks after routing pass, `core_clk` 124.3 and `eth_tx_clk` 115.4 MHz fail |
+| 26j | 8, word flops bound | 208,300 arcs left after 22 minutes of routing, at 60 s a batch, stopped |
+| 26k | 2, word flops bound | routed in 782 s, checks after routing pass, every clock but `eth_tx_clk` met (115.1 MHz, the reset copy 96 columns from its loads) |
+| 26l | 3, word flops bound | RUN26L |
+| 26m | 5, word flops bound | 131,300 arcs left after 17 minutes of routing, at 53 s a batch, stopped |
+
+Run 26b is the second full-size run, and the first of the current RTL, on
+which nextpnr meets every clock and the flow packs a bitstream
+(`build/clk21/full/seed2/image.bit`, made before the word flops were
+bound):
+
+| Clock | Target | 26a | 26b | 26c |
+|---|---|---|---|---|
+| core_clk | 125 MHz | 121.9 MHz | **125.5 MHz** | 132.0 MHz |
+| sclk_left | 125 MHz | 123.0 MHz | **125.7 MHz** | 120.9 MHz |
+| sclk_right | 125 MHz | 134.2 MHz | **135.3 MHz** | 138.9 MHz |
+| eth_tx_clk | 125 MHz | 138.6 MHz | **142.4 MHz** | 121.4 MHz |
+| sclk_tx | 125 MHz | 144.2 MHz | **157.5 MHz** | 161.7 MHz |
+| eth_rx_clk | 125 MHz | 155.8 MHz | **137.8 MHz** | 145.7 MHz |
+| ctrl_clk | 62.5 MHz | 81.1 MHz | **90.7 MHz** | 78.6 MHz |
+| osc_clk | 25 MHz | 124.0 MHz | **122.1 MHz** | 124.5 MHz |
+| ref_clk | 62.5 MHz | 422.5 MHz | **381.7 MHz** | 452.7 MHz |
+
+From run 26b:
+
+```
+clock_paths: release    left_divider_reset -> u_clocks.tree.left_divider: 0.95 ns (limit 4.00 ns)
+clock_paths: bridge     tx_bridge_set (sclk_tx) -> u_transmitters.entry_ring.read_count.rst_TRELLIS_FF_Q: 0.75 ns (limit 5.05 ns)
+clock_paths: edge data  342 routes, worst u_receivers.g_link[3].words[10] -> u_receivers.g_link[3].receiver.g_pair[0].pair.word_q_TRELLIS_FF_Q_1: 2.84 ns (limit 4.00 ns)
+clock_paths: 393 paths, 0 failures
+crossings: core_clk -> ctrl_clk, related, 276 flops, worst 4.74 ns (limit 7.00 ns) ok
+crossings: 2767 crossing flops in 49 groups, 0 failures
+Hold: 0 violations reported by nextpnr.
+```
+
+Its margins are thin: `core_clk` is limited by candidate selection's last stage
+(`lower_6` into `chosen`), `sclk_left` by a pair's CRC term into its loaded
+register (1.93 ns hop), and `eth_tx_clk` by the register bus engine's next
+state. On the other routed runs the limits were a deskew writer's repair
+request (26a, `core_clk`), the left training engine's step copies and link
+0's pair logic spread over 40 rows (26a, 26c, 26d, 26f, `sclk_left`), the
+register bus engine's next state and the reset copy, still placed near the
+clock unit (26c, 26d, `eth_tx_clk`).
+
+MORE21
+
+
 ## What was not run
 
 No run has met every clock and every check together, so there is no

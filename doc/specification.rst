@@ -1161,9 +1161,7 @@ beside ``check_tmr.py``.
 ``flow/pnr.sh`` runs nextpnr once per seed with ``--placer static`` and router1. Before placement
 it checks the global clock lines (``flow/check_globals.py``), boxes the divider releases
 (``flow/release_boxes.py``, which also binds the flip-flops that take the IDDRX2F words at the
-free sites nearest their I/O logic, so that those routes keep within the edge data limit, and
-the two ``eth_tx_rst`` copies beside the RGMII transmit pins, because the placer does not weigh
-their thousand loads each and leaves them beside the clock unit), binds
+free sites nearest their I/O logic, so that those routes keep within the edge data limit), binds
 every DP16KD at its site in ``constraints/ram_sites.json``
 (``flow/ram_sites.py``), sets the floorplan (``flow/floorplan.py``) and, given an earlier
 placement in ``COPY_SEED``, the copy regions (``flow/copy_regions.py``). Before routing it writes

@@ -165,18 +165,3 @@ for entry in items(ctx.cells):
 print(f"release_boxes: {word_flops} gearing word flip-flops bound beside their I/O logic")
 if word_flops == 0:
     raise SystemExit("release_boxes: no gearing word flip-flop found")
-
-# The register bus reset copies drive a thousand loads each, which the placer does not weigh, so
-# it left them beside the clock unit, 100 columns from the bus (4.4 to 5.3 ns on four runs). They
-# are bound beside the RGMII transmit pins, which the bus sits next to, and their own input route
-# from the reset bridge then has a whole eth_tx_clk cycle.
-cells_by_name = {str(entry.first): entry.second for entry in items(ctx.cells)}
-pin = cells_by_name.get("eth_txd[0]$tr_io")
-copies = [cell for name, cell in sorted(cells_by_name.items()) if "g_eth_tx_duplicate" in name
-          and str(cell.type) == "TRELLIS_FF"]
-if pin is None or divider_location(pin) is None or len(copies) != 2:
-    raise SystemExit(f"release_boxes: the RGMII transmit pin or the two eth_tx_rst copies not found")
-pin_x, pin_y = divider_location(pin)
-for cell in copies:
-    tile = bind_near(cell, pin_x, pin_y + 2)
-    print(f"release_boxes: {cell.name} bound at X{tile[0]}/Y{tile[1]}")

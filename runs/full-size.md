@@ -1448,8 +1448,11 @@ seeds 4, 6, 7 and 8 ran again with that (runs 26g to 26j).
 | 26i | 7, word flops bound | routed in 827 s, checks after routing pass, `core_clk` 124.3 and `eth_tx_clk` 115.4 MHz fail |
 | 26j | 8, word flops bound | 208,300 arcs left after 22 minutes of routing, at 60 s a batch, stopped |
 | 26k | 2, word flops bound | routed in 782 s, checks after routing pass, every clock but `eth_tx_clk` met (115.1 MHz, the reset copy 96 columns from its loads) |
-| 26l | 3, word flops bound | RUN26L |
+| 26l | 3, word flops bound | routed in 1,351 s, checks after routing pass, `eth_tx_clk` 116.2, `sclk_left` 115.9 and `sclk_right` 117.6 MHz fail |
 | 26m | 5, word flops bound | 131,300 arcs left after 17 minutes of routing, at 53 s a batch, stopped |
+| 26n | 2, word flops and reset copies bound | routed in 614 s, `crossings.py` fails on the local PLL's lock into the reset bridge (9.10 ns against 8.00), `sclk_left` 118.8 MHz fails |
+| 26o | 4, word flops and reset copies bound | routed in 523 s, `crossings.py` fails on the local PLL's lock into a reset copy (9.27 ns), `sclk_left` 118.3 MHz fails |
+| 26p | 5, word flops and reset copies bound | routed in 548 s, **every clock met** (`core_clk` 128.7, `sclk_left` 142.4, `eth_tx_clk` 135.6 MHz), but `crossings.py` fails on the local PLL's lock into a reset copy (9.21 ns against 8.00), so no bitstream |
 
 Run 26b is the second full-size run, and the first of the current RTL, on
 which nextpnr meets every clock and the flow packs a bitstream
@@ -1489,19 +1492,39 @@ request (26a, `core_clk`), the left training engine's step copies and link
 register bus engine's next state and the reset copy, still placed near the
 clock unit (26c, 26d, `eth_tx_clk`).
 
-MORE21
+The word flop binding (99e9354) removed the edge data failures: the worst
+edge data route of runs 26g to 26l is within the limit. The register bus
+reset copies stayed beside the clock unit on every run (4.4 to 5.8 ns to the
+bus, `eth_tx_clk` 115.1 to 124.8 MHz on 26g, 26h, 26k and 26l), because the
+placer does not weigh a net of a thousand loads, so the copies are now bound
+beside the RGMII transmit pins as well (runs 26n to 26p). That cleared
+`eth_tx_clk` on all three (135.6 to 145.1 MHz) and run 26p met every clock,
+but the copies' asynchronous set, and on 26n the bridge's own flops, then
+lay 9.10 to 9.27 ns from the local PLL's lock at X2/Y94, the far corner from
+the RGMII pins, and `flow/crossings.py` failed the reset rule of 8 ns:
+
+```
+crossings: FAIL hard EHXPLLL -> eth_tx_clk reset: u_clocks.tree.local_pll -> u_clocks.g_eth_tx_duplicate[1].u_register.q_TRELLIS_FF_Q.LSR, 9.21 ns, limit 8.00 ns
+```
+
+The binding was taken out again (5c3633b), so the committed flow is that of
+runs 26g to 26m. A site for the copies that keeps both the set route and the
+route to the bus within their limits, or a second reset stage on the bus side,
+is the next step. `sclk_left` is
+still limited on most runs by link 0, whose pair logic lies between rows 48
+and 88 beside the crowded left edge, and `core_clk` by candidate
+selection's last stage and the histogram port address from the ECC
+counters' shared edge.
 
 
 ## What was not run
 
-No run has met every clock and every check together, so there is no
-release bitstream and no comparison of four seeds that meet it. Runs 7 to 9 and 11a to 11d were made without
-the floorplan or copy regions, and no run with them was placed. `make full`
-as it now stands (the floorplan placement, then four seeds with copy
-regions) has not been run end to end. Netlist 8 does not hold the zero
-start of the register bus RAMs (29fc265), which only changes their initial
-contents. The commits after netlist 9 (the lock-check and centring changes,
-the register bus timing rework and the crossing fixes, up to f704ed3) were
-synthesized with `make synth-check`, which passed (60,399 LUT4
-equivalents, 56,068 flip-flops, 76 % of the logic cells, 214 triplicated
-registers), but not placed.
+Two runs meet every clock and every check together (23e and 26b), both
+without the copy regions and on netlists with other seeds that miss, so
+there is no release bitstream and no comparison of four seeds that meet it.
+`make full` as it now stands (the floorplan placement, then four seeds with
+copy regions) has not been run end to end; its floorplan placement and
+one locked seed were run on netlist 20 (run 25k), which did not route. No
+run with the floorplan regions was placed. The bitstreams of 23e and 26b were
+packed but not loaded on a device. Netlist 8 does not hold the zero start of
+the register bus RAMs (29fc265), which only changes their initial contents.

@@ -109,8 +109,8 @@ Requirement by requirement:
 | Copies in separate regions | met on placed designs only, no locked run has routed (known issue 3) |
 | SECDED on every RAM, each scrubbed within 10 ms, counts reported | met in simulation, no distributed RAM (`tools/check_lutram.py` in CI); the sweep periods are derived in `doc/specification.rst` (Scrubber), and every word upset in the full fault run was clean again within 10 ms, counted where the judge asks (`runs/fault-injection.md`) |
 | Every single upset in protected state masked, shown by fault injection | full run on the RTL of ec76310: all 9,129 protected flip-flop bits and two words of each of the 117 RAMs, 9,363 passed and none failed (known issue 10) |
-| 125 MHz on the full device, setup and hold, committed seed and one of three others, through `make full` with the copy regions | not met. Run 23e (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold violation, passes every check after routing and packs a bitstream, and so does run 26b (netlist 21, RTL of 31e97bb, seed 2), both without the copy regions; the other seeds of netlist 21 miss one to three clocks (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed run since netlist 16 (`flow/crossings.py`, 2,763 crossing flops in 49 groups, `flow/clock_paths.py`); hold between `core_clk` and `ctrl_clk` and the asynchronous set of the domain resets are not bounded (known issues 9 and 18) |
+| 125 MHz on the full device, setup and hold, committed seed and one of three others, through `make full` with the copy regions | not met. Run 23e (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold violation, passes every check after routing and packs a bitstream, and so does run 26b (netlist 21, RTL of 31e97bb, seed 2), both without the copy regions; the other seeds of netlist 21 miss one to three clocks or a check (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed run since netlist 16 but 26n to 26p, whose bound reset copies failed the reset rule and were taken out again (`flow/crossings.py`, 2,763 to 2,767 crossing flops in 49 groups, `flow/clock_paths.py`); hold between `core_clk` and `ctrl_clk` and the asynchronous set of the domain resets are not bounded (known issues 9 and 18) |
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
 | 90 % line coverage | 95.6 % (4,261 of 4,458 lines) on the RTL of 219bee5 (`runs/coverage.md`) |
 | Smoke test on the synthesized netlist | `one_track` passes on the netlist of 219bee5's RTL (`runs/netlist-smoke.md`) |
@@ -141,15 +141,19 @@ Each item is open. The run or file that shows it is named.
    26b (netlist 21, RTL of 31e97bb, seed 2). Both were made without the copy
    regions, each is one of the seeds of its netlist, and 26b was made before
    the gearing word flip-flops were bound (99e9354), so the flow as committed
-   has not yet reproduced it. The other routed runs of netlist 21 miss one
-   to three clocks by up to 10 MHz (`runs/full-size.md`, Netlist 21). The
-   best routed figures of each clock over every netlist, and those of the two
-   runs that meet every clock, are:
+   has not reproduced it: with the committed flow seed 2 met every clock but
+   `eth_tx_clk` (115.1 MHz, run 26k). Run 26p (seed 5) met every clock with
+   the register bus reset copies bound beside the RGMII pins, but that
+   binding failed the reset crossing check (9.21 ns against 8.00 ns) and was
+   taken out again. The other routed runs of netlist 21 miss one to three
+   clocks, by 0.7 to 29 MHz (`runs/full-size.md`, Netlist 21). The best
+   routed figures of each clock over every netlist, and those of the two runs
+   that meet every clock and every check, are:
 
    | Clock | Best | Run, netlist | Run 23e, netlist 17 | Run 26b, netlist 21 |
    |---|---|---|---|---|
-   | core_clk | 132.7 MHz | 25b, netlist 20 | 129.6 MHz | 125.5 MHz |
-   | sclk_left | 135.3 MHz | 19e, netlist 13 | 131.2 MHz | 125.7 MHz |
+   | core_clk | 133.2 MHz | 26n, netlist 21 | 129.6 MHz | 125.5 MHz |
+   | sclk_left | 142.4 MHz | 26p, netlist 21 | 131.2 MHz | 125.7 MHz |
    | sclk_right | 154.0 MHz | 25e, netlist 20 | 130.1 MHz | 135.3 MHz |
    | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 126.6 MHz | 142.4 MHz |
    | sclk_tx | 177.3 MHz | 23f, netlist 17 | 162.3 MHz | 157.5 MHz |
@@ -167,8 +171,10 @@ Each item is open. The run or file that shows it is named.
    a deskew writer's repair request, the left training engine's step
    copies, link 0's pair logic spread over 40 rows beside the crowded left
    edge, the register bus engine's next state and the reset copies, which the
-   placer still leaves beside the clock unit (4.84 ns to the engine on run
-   26g). The tools' run time was the other limit. On netlists 14 to 17
+   placer leaves beside the clock unit (4.4 to 5.8 ns to the bus on runs 26g,
+   26h, 26k and 26l). Bound beside the RGMII pins they are 9 ns from the local
+   PLL's lock at the opposite corner, so they need a site between the two or a
+   second reset stage on the bus side. The tools' run time was the other limit. On netlists 14 to 17
    half the runs without regions slowed in router1 with thousands of arcs
    left and were stopped; with the tables sharing EBRs (netlist 19) and the
    EBRs bound at fixed sites (netlist 20) five of six seeds route in 18 to
@@ -444,8 +450,11 @@ Each item is open. The run or file that shows it is named.
     The banks' held registers are kept apart per bank since f9fce81; before,
     synthesis had merged them into one register driving every bank.
 18. **Clock crossings.** `flow/crossings.py` passes after routing on every
-    routed run since netlist 16, with 2,763 crossing flops in 49 groups and
-    no bare group (runs 22e and 23e, `runs/full-size.md`). The `core_clk` to
+    routed run since netlist 16, with 2,763 to 2,767 crossing flops in 49
+    groups and no bare group (runs 22e, 23e and 26b, `runs/full-size.md`),
+    except runs 26n to 26p, where the register bus reset copies bound beside
+    the RGMII pins lay 9.1 to 9.3 ns from the local PLL's lock against the
+    reset rule's 8 ns; that binding was taken out. The `core_clk` to
     `ctrl_clk` group (277 flops) passes under the `related` rule, which
     assumes a skew of at most 1 ns between the two outputs of the main PLL;
     nextpnr does not report that skew, and hold between the two clocks is

@@ -5,7 +5,7 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. Each
 row gives the failing case, its severity, the fix taken and what covers it.
 Rows R1 to R17 come from the first review of the plan, rows S1 to S6 from a
-second one, rows V1 to V3 from faults that verification and the
+second one, rows V1 to V5 from faults that verification and the
 full-size runs found later in parts of the plan that the reviews had
 covered, and rows C1 to C6 from the review of the closure revision. The
 README lists every named test that fails at present
@@ -239,6 +239,26 @@ Found in verification
      - ``flow/check_globals.py`` before placement (fails on netlist 5),
        ``flow/check_routing.py`` after routing, the register bus unit
        testbench (``runs/full-size.md``, runs 6g and 7a)
+   * - V4
+     - The 60 table RAMs, 53 history and 14 buffer EBRs fill the four EBR
+       rows to 75 %, some rows to all 52 sites, and their broadcast nets
+       (bank registers merged by synthesis, the table port registers)
+       made those rows the hottest tiles, where router1 slowed.
+     - serious
+     - Two tables never read at the same edge share one EBR (156 to 126
+       DP16KD), bank and table port registers kept apart (specification,
+       Table RAMs and Banks).
+     - ``make wire-demand`` on netlist 17, runs 24 to 26 routing in 9 to
+       44 minutes (``runs/full-size.md``, Netlists 17 to 21)
+   * - V5
+     - At 126 of 208 EBR sites the static placer pads its RAM group with
+       spacers to 70 %, and its global placement never ends when the group's
+       overlap stays above 15 % (five of eight seeds of netlist 19).
+     - serious
+     - Every DP16KD bound before placement at the sites of a placement that
+       legalised (``flow/ram_sites.py``, specification, Flow).
+     - netlist 20 and 21 seeds all leave global placement, the hook seen to
+       fail on edited site lists (``runs/full-size.md``, Netlist 19)
 
 Closure revision
 ----------------

@@ -682,7 +682,7 @@ Port                      Dir  Domain          Meaning
 ``sclk_right_rst``        out  ``sclk_right``  domain reset, active high
 ``sclk_tx_rst``           out  ``sclk_tx``     domain reset, active high
 ``eth_tx_rst``            out  ``eth_tx_clk``  domain reset, active high
-``eth_tx_rst_copies``      out  ``eth_tx_clk``  two copies of ``eth_tx_rst``, for the register bus engine and transmitter
+``eth_tx_rst_copies``      out  ``eth_tx_clk``  three copies of ``eth_tx_rst``, for the register bus FIFOs, engine and transmitter, set from the bridge's first flop
 ``eth_rx_rst``            out  ``eth_rx_clk``  domain reset, active high
 ``left_divider_reset``    out  ``core_clk``    left divider release, marker ring read side
 ``tx_divider_reset``      out  ``core_clk``    transmit divider release, transmit ring write side

@@ -32,7 +32,7 @@ module clock_unit
     output logic        sclk_right_rst,
     output logic        sclk_tx_rst,
     output logic        eth_tx_rst,
-    output logic [1:0]  eth_tx_rst_copies,
+    output logic [2:0]  eth_tx_rst_copies,
     output logic        eth_rx_rst,
 
     output logic        left_divider_reset,
@@ -115,11 +115,14 @@ module clock_unit
     assign eth_tx_request = !local_lock | supervisor.ctrl_reset;
     clocking_reset eth_tx_bridge (.clk(eth_tx_clk), .request(eth_tx_request), .reset(eth_tx_rst), .early(eth_tx_early));
 
-    // The register bus spans the die from the clock unit, so its reset has two more copies of the
-    // bridge's last flop, set and loaded as that flop, for its engine and its transmitter.
-    for (genvar c = 0; c < 2; c++) begin : g_eth_tx_duplicate
+    // The register bus lies across the die from the local PLL, so it takes its reset from three
+    // copies of the bridge's last flop, for its FIFOs, engine and transmitter, which the flow binds
+    // beside the RGMII pins. They are set from the bridge's first flop, not from the request, so
+    // the request's asynchronous route stays short and the long route into the copies is an
+    // eth_tx_clk path that nextpnr times. Assertion stays immediate and release matches eth_tx_rst.
+    for (genvar c = 0; c < 3; c++) begin : g_eth_tx_duplicate
         kept_register #(.INITIAL(1'b1), .ASYNC_SET(1'b1)) u_register (
-            .clk(eth_tx_clk), .set(eth_tx_request), .d(eth_tx_early), .q(eth_tx_rst_copies[c])
+            .clk(eth_tx_clk), .set(eth_tx_early), .d(eth_tx_early), .q(eth_tx_rst_copies[c])
         );
     end
     clocking_reset eth_rx_bridge (.clk(eth_rx_clk_global), .request(supervisor.ctrl_reset), .reset(eth_rx_rst));

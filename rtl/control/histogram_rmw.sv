@@ -38,10 +38,11 @@ module histogram_rmw
 
   // Local copy of the ctrl phase. It alternates every cycle, so the inverted
   // input registered one cycle later has the same timing and a short route.
+  // Kept apart, because synthesis merged the equal copies of several units
+  // into one flop that then lay across the die from most of its loads.
   logic shared_edge;
 
-  always_ff @(posedge core_clk)
-    shared_edge <= !ctrl_edge;
+  kept_register u_shared_edge (.clk(core_clk), .set(1'b0), .d(!ctrl_edge), .q(shared_edge));
 
   // The clear hold is registered here. Nothing starts in the extra cycle that
   // a clear would not wait for, because the clear waits for idle.

@@ -45,8 +45,8 @@ module ztrig_top
   logic edge_left_bank6, edge_left_bank7, edge_right, edge_tx;
   logic sclk_left, sclk_right, sclk_tx, core_clk, ctrl_clk, eth_tx_clk, eth_tx_clk90, eth_rx_clk;
   logic core_clock_rst, ctrl_rst, sclk_left_clock_rst, sclk_right_clock_rst, sclk_tx_clock_rst;
-  logic eth_tx_rst, eth_rx_rst;
-  logic [1:0] eth_tx_rst_copies;
+  logic eth_rx_rst;
+  logic [2:0] eth_tx_rst_copies;
   logic reference_good, crossing_hold;
   logic left_divider_reset, tx_divider_reset;
   logic left_bridge_set, tx_bridge_set;
@@ -62,7 +62,7 @@ module ztrig_top
     .osc_clk_global(), .eth_rx_clk_global(eth_rx_clk),
     .core_rst(core_clock_rst), .ctrl_rst, .sclk_left_rst(sclk_left_clock_rst),
     .sclk_right_rst(sclk_right_clock_rst), .sclk_tx_rst(sclk_tx_clock_rst),
-    .eth_tx_rst, .eth_tx_rst_copies, .eth_rx_rst,
+    .eth_tx_rst(), .eth_tx_rst_copies, .eth_rx_rst,
     .left_divider_reset, .tx_divider_reset, .left_bridge_set, .tx_bridge_set,
     .reference_good, .crossing_hold, .status(clock_status)
   );
@@ -237,7 +237,7 @@ module ztrig_top
 
   regbus_top u_regbus (
     .eth_rx_clk, .eth_rx_rst, .rgmii_rxd(eth_rxd), .rgmii_rx_ctl(eth_rx_ctl),
-    .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst({eth_tx_rst_copies, eth_tx_rst}),
+    .eth_tx_clk, .eth_tx_clk90, .eth_tx_rst(eth_tx_rst_copies),
     .rgmii_txd(eth_txd), .rgmii_tx_ctl(eth_tx_ctl), .rgmii_txc(eth_txc),
     .ctrl_clk, .ctrl_rst, .mac_address, .ip_address,
     .req(bus_req), .write(bus_write), .address(bus_address), .write_data(bus_write_data),

@@ -13,7 +13,7 @@ module tb_clock_unit;
     logic sclk_left, sclk_right, sclk_tx, core_clk, ctrl_clk, eth_tx_clk, eth_tx_clk90;
     logic osc_clk_global, eth_rx_clk_global;
     logic core_rst, ctrl_rst, sclk_left_rst, sclk_right_rst, sclk_tx_rst, eth_tx_rst, eth_rx_rst;
-    logic [1:0] eth_tx_rst_copies;
+    logic [2:0] eth_tx_rst_copies;
     logic left_divider_reset, tx_divider_reset, left_bridge_set, tx_bridge_set;
     logic reference_good, crossing_hold;
     logic [15:0] status;
@@ -35,6 +35,11 @@ module tb_clock_unit;
     always @(posedge core_clk) core_rise = $time;
     always @(posedge sclk_tx) #1 if (!sclk_tx_rst && reference_good && $time - 1 != core_rise) tx_misaligned++;
     always @(posedge sclk_left) #1 if (!sclk_left_rst && reference_good && $time - 1 != core_rise) left_misaligned++;
+
+    // The register bus reset copies follow eth_tx_rst exactly, in assertion and release
+    int copy_mismatches = 0;
+
+    always @(eth_tx_rst or eth_tx_rst_copies) #1 if (eth_tx_rst_copies !== {3{eth_tx_rst}}) copy_mismatches++;
 
     // Step trace
     step_t last_step = POWER_UP;
@@ -118,6 +123,8 @@ module tb_clock_unit;
         check(core_monitor.shortest_high >= 4000 && core_monitor.shortest_low >= 4000, "no runt pulse on core_clk");
         check(ctrl_monitor.shortest_high >= 8000 && ctrl_monitor.shortest_low >= 8000, "no runt pulse on ctrl_clk");
         check(tx_monitor.shortest_high >= 4000 && tx_monitor.shortest_low >= 4000, "no runt pulse on sclk_tx");
+
+        check(copy_mismatches == 0, "the eth_tx_rst copies follow eth_tx_rst");
 
         if (errors == 0) $display("PASS tb_clock_unit");
         else $fatal(1, "tb_clock_unit: %0d errors", errors);

@@ -34,14 +34,14 @@ $(BUILD)/tb_decision/tb_decision: $(PACKAGE) $(DECISION) tb_decision.sv
 	$(VERILATOR_TB) -Mdir $(BUILD)/tb_decision --top-module tb_decision -o tb_decision $^
 
 $(BUILD)/tb_histogram/tb_histogram: $(PACKAGE) $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/common/tmr_copy.sv $(ROOT)/rtl/common/tmr_register.sv $(ROOT)/rtl/common/tmr_load_register.sv $(ROOT)/rtl/control/ctrl_phase.sv \
-  $(ROOT)/rtl/control/histogram_ram.sv $(ROOT)/rtl/control/histogram_rmw.sv tb_histogram.sv
+  $(ROOT)/rtl/control/histogram_ram.sv $(ROOT)/rtl/control/histogram_rmw.sv $(ROOT)/rtl/common/kept_register.sv tb_histogram.sv
 	$(VERILATOR_TB) -Mdir $(BUILD)/tb_histogram --top-module tb_histogram -o tb_histogram $^
 
 $(BUILD)/tb_register_file/tb_register_file: $(PACKAGE) $(COMMON) $(CONTROL) tb_register_file.sv
 	$(VERILATOR_TB) -Mdir $(BUILD)/tb_register_file --top-module tb_register_file -o tb_register_file $^
 
 $(BUILD)/tb_ecc_counters/tb_ecc_counters: $(PACKAGE) $(ROOT)/rtl/common/tmr_vote.sv $(ROOT)/rtl/common/tmr_copy.sv $(ROOT)/rtl/common/tmr_register.sv $(ROOT)/rtl/common/tmr_load_register.sv $(ROOT)/rtl/control/ctrl_phase.sv \
-  $(ROOT)/rtl/control/tmr_counter.sv $(ROOT)/rtl/control/ecc_counters.sv tb_ecc_counters.sv
+  $(ROOT)/rtl/control/tmr_counter.sv $(ROOT)/rtl/control/ecc_counters.sv $(ROOT)/rtl/common/kept_register.sv tb_ecc_counters.sv
 	$(VERILATOR_TB) -Mdir $(BUILD)/tb_ecc_counters --top-module tb_ecc_counters -o tb_ecc_counters $^
 
 # synthesis keeps every tmr_copy as its own module

@@ -4,7 +4,9 @@
 
 BUILD_CLK ?= build/clk
 SEED ?= 1
-# copies of triplicated registers in three boxes per unit, from the floorplan's placement
+# Copies of triplicated registers in three boxes per group of registers: 1 cuts the boxes from
+# each seed's own placement (flow/copy_split.py), lock binds the copies in boxes taken from a
+# first placement (flow/copy_regions.py), which the router has never finished, and 0 leaves them out
 COPY_REGIONS ?= 1
 # The floorplan regions of flow/floorplan.py are off by default, because the static placer has
 # never finished legalising them (runs 10, 11e and netlist 11). FLOORPLAN=1 turns them on.
@@ -60,9 +62,9 @@ synth:
 	    --output $(FULL)/$(FULL_TOP).json -- env FLOW_TOP=$(FULL_TOP) FLOW_FILES=$(FULL_FILES) \
 	    FLOW_OUT=$(FULL) yosys -q -l $(FULL)/yosys.log -c flow/synth.tcl
 
-# The floorplan alone, placed once; every seed takes its copy regions from this placement
+# The floorplan alone, placed once; with COPY_REGIONS=lock every seed takes its copy regions from it
 PNR_SCRIPTS := flow/pnr.sh flow/nextpnr_items.py flow/check_globals.py flow/release_boxes.py flow/ram_sites.py flow/floorplan.py flow/copy_regions.py \
-    flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/crossings.py \
+    flow/stray_flops.py flow/copy_split.py flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/crossings.py \
     flow/ties.py flow/check_tmr_sites.py flow/region_nets.py \
     flow/report.py flow/placement.py
 PNR_INPUTS := $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(PNR_SCRIPTS) $(RAM_SITES)
@@ -74,17 +76,18 @@ floorplan: synth
 	    $(FULL)/floorplan 1
 
 # One seed: make pnr SEED=n, COPY_REGIONS=0 for the floorplan alone
-pnr: synth $(if $(filter 1,$(COPY_REGIONS)),floorplan)
+pnr: synth $(if $(filter lock,$(COPY_REGIONS)),floorplan)
 	$(STAGE) pnr-$(SEED) --stamp $(FULL)/seed$(SEED)/pnr.stage $(addprefix --input ,$(PNR_INPUTS)) \
-	    $(if $(filter 1,$(COPY_REGIONS)),--input $(COPY_SEED)) --output $(FULL)/seed$(SEED)/image.bit \
-	    -- env FLOORPLAN=$(FLOORPLAN) RAM_SITES=$(RAM_SITES) $(if $(filter 1,$(COPY_REGIONS)),COPY_SEED=$(COPY_SEED)) \
+	    $(if $(filter lock,$(COPY_REGIONS)),--input $(COPY_SEED)) --output $(FULL)/seed$(SEED)/image.bit \
+	    -- env FLOORPLAN=$(FLOORPLAN) RAM_SITES=$(RAM_SITES) $(if $(filter 1,$(COPY_REGIONS)),COPY_SPLIT=1) \
+	    $(if $(filter lock,$(COPY_REGIONS)),COPY_SEED=$(COPY_SEED)) \
 	    flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(FULL)/seed$(SEED) $(SEED)
 
 # Release: the committed seed and three others side by side, every one checked and reported
 # before the target fails on any of them
 RELEASE_SEEDS ?= $(SEED) $(shell echo $$(($(SEED) + 1)) $$(($(SEED) + 2)) $$(($(SEED) + 3)))
 
-full: synth floorplan
+full: synth $(if $(filter lock,$(COPY_REGIONS)),floorplan)
 	status=0; pids=""; \
 	for seed in $(RELEASE_SEEDS); do \
 	    $(MAKE) --no-print-directory pnr SEED=$$seed > $(FULL)/pnr_seed$$seed.out 2>&1 & pids="$$pids $$!"; \

@@ -20,6 +20,13 @@ if [ -n "${COPY_SEED:-}" ]; then
     export COPY_BOXES="$out/copy_boxes.json"
     region_hooks+=(--pre-place "$FLOW_DIR/copy_regions.py" --pre-route "$FLOW_DIR/copy_regions.py")
 fi
+
+# copy regions cut from this run's own placement, after the stray flip-flops have moved back
+route_hooks=(--pre-route "$FLOW_DIR/stray_flops.py")
+if [ "${COPY_SPLIT:-0}" = 1 ]; then
+    export COPY_BOXES="$out/copy_boxes.json"
+    route_hooks+=(--pre-route "$FLOW_DIR/copy_split.py")
+fi
 if [ -n "${PRE_PLACE:-}" ]; then
     region_hooks+=(--pre-place "$PRE_PLACE" --pre-route "$PRE_PLACE")
 fi
@@ -35,12 +42,12 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --pre-place "$FLOW_DIR/check_globals.py" --pre-place "$FLOW_DIR/release_boxes.py" \
     --pre-place "$FLOW_DIR/ram_sites.py" \
     "${region_hooks[@]}" \
-    --pre-route "$FLOW_DIR/placement_dump.py" \
+    "${route_hooks[@]}" --pre-route "$FLOW_DIR/placement_dump.py" \
     --post-route "$FLOW_DIR/post_route.py" \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
 nextpnr_status=$?
-grep -E "^(check_globals|release_boxes|ram_sites|floorplan|copy_regions|tmr_regions|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
+grep -E "^(check_globals|release_boxes|ram_sites|floorplan|copy_regions|tmr_regions|stray_flops|copy_split|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
 grep -E "^ERROR" "$out/nextpnr.out" >&2
 
 # A run that fails timing still writes its routed design and report, so the checks and the
@@ -62,7 +69,7 @@ else
         failed=1
     fi
 fi
-if [ -n "${COPY_SEED:-}" ]; then
+if [ -n "${COPY_SEED:-}" ] || [ "${COPY_SPLIT:-0}" = 1 ]; then
     python3 "$FLOW_DIR/check_tmr_sites.py" "$placed" --boxes "$out/copy_boxes.json" > "$out/copy_sites.txt" || failed=1
     tail -3 "$out/copy_sites.txt"
 fi

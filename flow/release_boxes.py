@@ -71,6 +71,7 @@ for entry in items(ctx.cells):
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     for member in members:
         ctx.constrainCellToRegion(member.name, region)
+        member.setAttr("ZTRIG_FIXED", region)
     print(f"release_boxes: {entry.first} at X{x}/Y{y}, {len(members)} cells in X{x0}-{x1}/Y{y0}-{y1}")
     boxes += 1
 
@@ -94,7 +95,7 @@ def tied_lut(cell):
     net = port_net(cell, "DI")
     if net is None or net.driver.cell is None or str(net.driver.port) != "F":
         return None
-    if str(net.driver.cell.type) != "TRELLIS_COMB":
+    if str(net.driver.cell.type) != "TRELLIS_COMB" or str(net.driver.cell.name).startswith("$PACKER"):
         return None
     if port_net(net.driver.cell, "FCI") is not None or port_net(net.driver.cell, "FCO") is not None:
         raise SystemExit(f"release_boxes: {cell.name} is fed by a carry chain")
@@ -165,3 +166,31 @@ for entry in items(ctx.cells):
 print(f"release_boxes: {word_flops} gearing word flip-flops bound beside their I/O logic")
 if word_flops == 0:
     raise SystemExit("release_boxes: no gearing word flip-flop found")
+
+# The register bus takes its reset from three copies of the eth_tx_clk bridge's last flop, each with
+# a thousand loads, which the placer does not weigh, so it left them beside the clock unit, 100
+# columns from the bus (4.4 to 5.8 ns on four runs). They are bound beside the RGMII transmit pins.
+# The bridge's two flops are bound halfway between the local PLL, whose lock sets them
+# asynchronously within an eth_tx_clk period (flow/crossings.py), and the copies, which they feed
+# on a timed eth_tx_clk path. Bound beside the pins, the bridge was 9.1 ns from the PLL.
+cells_by_name = {str(entry.first): entry.second for entry in items(ctx.cells)}
+copies = [cell for name, cell in sorted(cells_by_name.items())
+          if "g_eth_tx_duplicate" in name and str(cell.type) == "TRELLIS_FF"]
+bridge = [cell for name, cell in sorted(cells_by_name.items())
+          if name.startswith("u_clocks.eth_tx_bridge.") and str(cell.type) == "TRELLIS_FF"]
+if any(name.startswith("u_regbus.") for name in cells_by_name):
+    pin = cells_by_name.get("eth_txd[0]$tr_io")
+    pll = cells_by_name.get("u_clocks.tree.local_pll")
+    if pin is None or pll is None or divider_location(pin) is None or divider_location(pll) is None:
+        raise SystemExit("release_boxes: the RGMII transmit pin or the local PLL has no site")
+    if len(copies) != 3 or len(bridge) != 2:
+        raise SystemExit(f"release_boxes: {len(copies)} eth_tx_rst copies and {len(bridge)} bridge flops, "
+                         "expected three and two")
+    pin_x, pin_y = divider_location(pin)
+    pll_x, pll_y = divider_location(pll)
+    for cell in copies:
+        tile = bind_near(cell, pin_x, pin_y + 2)
+        print(f"release_boxes: {cell.name} bound at X{tile[0]}/Y{tile[1]}")
+    for cell in bridge:
+        tile = bind_near(cell, (pin_x + pll_x) // 2, (pin_y + pll_y) // 2)
+        print(f"release_boxes: {cell.name} bound at X{tile[0]}/Y{tile[1]}")

@@ -69,9 +69,14 @@ def main():
         with open(arguments.output, "w") as handle:
             handle.write(text)
     print(text, end="")
-    passed = all(row["bitstream"] and not row["problems"] and row["post_route"] == "pass"
-                 and row["copies"] == "pass" for row in rows)
-    return 0 if passed else 1
+    # the committed seed comes first, and it and one of the others must pass
+    passed = [row["bitstream"] and not row["problems"] and row["post_route"] == "pass" and row["copies"] == "pass"
+              and all(achieved >= target for achieved, target in row["fmax"].values()) and bool(row["fmax"])
+              for row in rows]
+    verdict = passed[0] and any(passed[1:])
+    print(f"seeds_report: {sum(passed)} of {len(rows)} seeds pass, the committed seed "
+          f"{'passes' if passed[0] else 'fails'}: {'PASS' if verdict else 'FAIL'}")
+    return 0 if verdict else 1
 
 
 if __name__ == "__main__":

@@ -1,11 +1,61 @@
 # Line coverage of the RTL
 
 `make coverage` runs the unit testbenches and the top-level testbench with Verilator line coverage
-(`tools/coverage.py`) and merges their coverage files. The run below is of the RTL of commit
-f704ed3 with the testbenches of 2bd33e8, on the tree of 044319a with the register bus change
-below (fb91dc2). It was started with `JOBS=4` on four cores of a machine shared with other runs.
-Every testbench passed, the 22 top-level scenarios included (31 runs with the ten steps of
-`tx_phase_sweep`).
+(`tools/coverage.py`) and merges their coverage files.
+
+## Run on 3f434ee
+
+`make coverage JOBS=3` on the RTL and testbenches of 3f434ee, under `nice -n 10` and held to four
+cores with `taskset`, beside the netlist smoke run and other place-and-route runs on the machine. The
+summary's title reads "3f434ee with local changes". The local changes were uncommitted edits of
+`flow/` scripts, which no testbench reads. Every testbench passed, the 22 top-level scenarios
+included (31 runs with the ten steps of `tx_phase_sweep`).
+
+| Run | Wall time | Result |
+|---|---:|---|
+| unit testbenches (`make unit-test`, one job) | 611 s | pass |
+| top-level testbench (`tb/top/run.sh --coverage`, one job) | 4,036 s, of it 339 s for the build | 22 passed, 0 failed |
+| whole target | 4,037 s | exit status 0 |
+
+The total is **95.6 %** (4,267 of 4,464 lines, 197 not reached), against the release bar of 90 %.
+The top-level testbench alone reaches 3,944 lines (88.4 %). The run of 1952463 gave 4,261 of
+4,458 lines.
+
+`rtl/link/link_tmr_counter.sv` is no longer in the tree. `tmr_register`, `tmr_load_register` and
+`tmr_sample_register` have dropped out of the table, because their flip-flops are now in
+`tmr_copy` and they hold only instances and a continuous assignment, which carry no coverage
+point. `kept_register`, `tmr_copy` and `tmr_modulo_ahead` are new in the table, each at 100 %.
+
+The files below 90 % are those of the run of 1952463, less `link_tmr_counter.sv`:
+
+| File | Percent | Lines not reached | Why |
+|---|---:|---|---|
+| `rtl/common/ecc_table_ram.sv` | 73.3 % | 60 to 67 (8 lines) | the function that builds the table of single-error syndromes while the design is elaborated |
+| `rtl/link/link_monitor.sv` | 72.8 % | 251 to 309 (40 lines), 106 | the keystream, checksum and table functions, and the `default` of a complete `case` |
+| `rtl/link/link_pair_monitor.sv` | 83.3 % | 124 to 133 (9 lines) | the injection table function |
+| `rtl/readout/readout_buffer.sv` | 76.7 % | 27 to 38 (10 lines) | the word and RAM lists given to the scrubber |
+| `rtl/readout/readout_copy.sv` | 83.3 % | 207, 208, 216, 233 to 242, 297 to 304 (21 lines) | a frame that ages out of the history before its copy starts (`COPY_ABSENT`), and the catch-all step |
+| `rtl/readout/readout_history.sv` | 72.2 % | 120 to 131 (10 lines) | the word and RAM lists given to the scrubber |
+| `rtl/readout/readout_sender.sv` | 81.2 % | 46 to 50, 107 to 130 (26 lines) | the step and read tables |
+| `rtl/top/board_registers.sv` | 79.2 % | 93, 94, 136 to 147, 194 (11 lines) | no testbench accesses the board registers, and no unit testbench instantiates the file |
+
+As before, the functions run before time zero, where Verilator records no coverage, and only the
+copy step and the board register decode could be reached by a directed test. No stimulus was
+added, because the total is above 90 %.
+
+In the files above 90 %, most of the 61 lines not reached are again table functions, `default`
+branches and the priority returns of `ecc_counters`. Four places are logic that no scenario
+drives: the supervisor's step to `BACKUP` after a lock time-out (`supervisor_copy.sv` 215, 216),
+a second ECC event for an entry that is still pending (`link_ecc_merge.sv` 66, 67), the clear of
+the skipped-accept total (`readout_queue.sv` 181) and a record broken at its operation code
+(`regbus_engine.sv` 1062).
+
+## Run on f704ed3
+
+The run below is of the RTL of commit f704ed3 with the testbenches of 2bd33e8, on the tree of
+044319a with the register bus change below (fb91dc2). It was started with `JOBS=4` on four cores
+of a machine shared with other runs. Every testbench passed, the 22 top-level scenarios included
+(31 runs with the ten steps of `tx_phase_sweep`).
 
 The first pass lost the top-level build and two unit builds (`tb_i2c`, `tb_decision`), because the
 verilator stand-in (`tools/coverage_verilator.sh`) was edited while it ran. We ran the periph,

@@ -51,8 +51,41 @@ The limit check itself was seen to fail on 5742da4 with `+relock_limit_us=10000`
 ## Four-state run under Icarus
 
 `tb/top/run.sh --xcheck` elaborates the image with yosys, builds it with Icarus and samples every
-control output once a nanosecond from 1400 to 1420 us. The script's time-out of 3600 s was raised
-to 7200 s (`ZTRIG_TB_TIMEOUT`) because of the shared machine. It was not needed.
+control output once a nanosecond from 1400 to 1420 us.
+
+### Run on 3f434ee
+
+`tb/top/run.sh --xcheck` on the RTL and testbench of 3f434ee, under `nice -n 10` and held to four
+cores with `taskset`, beside the coverage run and other place-and-route runs on the machine. The
+script's own time-out of 3600 s was kept.
+
+| Step | Time |
+|---|---:|
+| yosys elaboration | 12 s |
+| iverilog build | 5 s |
+| vvp, 1420 us simulated | 604 s (2.35 us/s) |
+| whole run | 621 s |
+
+    RESULT xcheck PASS samples=20000 unknown=0
+
+None of the 20,000 samples holds an x or z on any of the 19 control output bits (`decision_tx`,
+`readout_tx`, the RGMII transmit pins, `led`, `eth_mdc`, `eth_reset_n`, `flash_cs_n`,
+`flash_mosi`), with the PLL models locking at 5 us. The run therefore covers the reset and idle
+state of the whole image, including the register bus reset of this commit, taken from three
+bridge copies, behind the RGMII transmit pins.
+
+The run does not cover traffic. The data links are held low apart from a 1010 pattern on the
+timing link, no Ethernet frame arrives and no register is written, so no data link trains and
+the datapath, the readout and the register bus engine do no work. It checks the outputs alone,
+not internal state, and only in the 20 us window. The block RAM model of `tb/top/xcheck_cells.v`
+covers only the readout buffer's configuration (18 bits on both ports, output register on port
+B), and the multiplier's cascade and shift paths are not modelled. Unknowns that a relock, a
+domain reset or an upset could bring out are not covered.
+
+### Run on f704ed3
+
+The script's time-out of 3600 s was raised to 7200 s (`ZTRIG_TB_TIMEOUT`) because of the shared
+machine. It was not needed.
 
 | Step | Time |
 |---|---:|

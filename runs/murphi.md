@@ -3,8 +3,34 @@
 The models of the scrubber, the register protocol and the request FIFO sweep are described with
 the design in `doc/specification.rst` (Scrubber, Model; Register bus, Model; Input history and
 readout, Scrubbing). They are run outside CI with rumur through `formal/murphi/check.sh`, three threads
-unless `MUR_THREADS` says otherwise. Every run below was made on commit 044319a with rumur from
-the machine image, and the models are unchanged since aea464c.
+unless `MUR_THREADS` says otherwise.
+
+## Run on 3f434ee
+
+`make model` on commit 3f434ee passed every configuration in 259 s of wall time. It ran under
+`nice -n 10` and was held to four cores with `taskset`, beside the coverage run. The models are
+unchanged since aea464c. Rumur was not installed on the machine, so the Debian package was
+installed with `apt-get install rumur` (version 2025.02.02-1), and `check.sh` compiled its output
+with gcc 12.4.0. Memory was not measured.
+
+| Configuration | States | Rules fired | Time (s) | States on 044319a | Result |
+|---|---:|---:|---:|---:|---|
+| register protocol, two-packet channel | 4,194,792 | 21,342,352 | 64 | 4,194,792 | no error |
+| register protocol, three-packet channel without the Ethernet reset | 5,312,234 | 37,124,852 | 133 | 5,312,234 | no error |
+| register protocol, three hosts and two slots | 14,744 | 96,813 | 1 | 14,744 | no error |
+| request FIFO, three words | 606,336 | 2,356,608 | 2 | 606,336 | no error |
+| request FIFO, four words | 7,257,088 | 34,143,744 | 38 | 7,257,088 | no error |
+| scrubber, tables | 31,584 | 157,904 | 0 | 31,584 | no error |
+| scrubber, histograms | 590,496 | 1,867,280 | 7 | 590,496 | no error |
+| scrubber, history | 6,464 | 64,160 | 0 | 6,464 | no error |
+
+The state counts equal those of 044319a. `make model-mutants`, the latency variants of the
+history model and the three-packet channel with the Ethernet reset were not run.
+
+## Runs on 044319a
+
+Every run in the two sections below was made on commit 044319a with rumur from the machine image,
+and the models are unchanged since aea464c.
 
 ## Configurations
 

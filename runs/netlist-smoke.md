@@ -16,6 +16,37 @@ synthesized again with the testbench's five lock waits (`GOOD_WINDOWS` 1, `LOCK_
 design's values the clock unit's reset sequence alone takes over a millisecond of simulated time,
 against about 140 us to `reference_good` with the testbench's.
 
+## Run on 3f434ee
+
+`make netlist-smoke JOBS=2` on the RTL and testbench of 3f434ee (the register bus reset from
+three bridge copies), under `nice -n 10` and held to four cores with `taskset`, beside the
+coverage run and other place-and-route runs on the machine. `one_track` passed, and its result line
+equals that of the RTL in the coverage run of the same commit (`runs/coverage.md`).
+
+    PASS one_track: checked=16894 latency=1218 lost=851 events=2 mismatches=0 latency_ps=799150..799150
+
+The netlist was synthesized with the five lock waits read from the testbench (`GOOD_WINDOWS` 1,
+`LOCK_STABLE` 100, `LOCK_TIMEOUT` 5000, `PLL_RESET_MIN` 250, `RESET_WAIT` 100). Its cells, with
+the kept submodules counted:
+
+| Cell | Netlist of this run |
+|---|---:|
+| LUT4 | 47,746 |
+| CCU2C | 4,636 |
+| TRELLIS_FF | 55,668 |
+| DP16KD | 126 |
+| MULT18X18D | 95 |
+
+| Step | Time | Result |
+|---|---:|---|
+| synthesis (`flow/synth.tcl`) | 311 s | |
+| Verilator and C++ compile, 210 files alone, `-j 2` | 1,527 s | 291 MB of C++ |
+| `one_track`, about 1.57 ms | 221 s (7.13 us/s) | PASS, as above |
+| whole target | 2,069 s | exit status 0 |
+
+`empty` and the injected mismatch were not run on this netlist, and the points of Not covered
+below hold as before.
+
 ## Run on f704ed3
 
 RTL of commit f704ed3 with the testbench of 2bd33e8, `make netlist-smoke JOBS=4

@@ -59,6 +59,28 @@ registered queue decisions (`own_pointer`, `timing_waiting`), which they no long
 
 ## Register bus reset sweeps
 
+### Run on 3f434ee
+
+`make -C tb/unit/regbus reset-sweep` passed at all twelve points on commit 3f434ee, whose register
+bus reset comes from three bridge copies set by the bridge's first flop. Every point gave 16
+passed and 0 failed. The target took 38 s with the build of the testbench, under `nice -n 10` and
+held to four cores with `taskset`.
+
+| eth_rx_clk, eth_tx_clk | Points | Window checked | First answered |
+|---|---|---|---|
+| 8000 ps, 7999 ps | 4 | 54 | 55 |
+| 8000 ps, 8400 ps | 2 | 55 | 57, 56 |
+| 8400 ps, 8000 ps | 2 | 52 | 54, 53 |
+| 7600 ps, 8000 ps | 2 | 55 | 56, 57 |
+| 8000 ps, 7600 ps | 2 | 52 | 54, 53 |
+
+The window is the rule's, 22 + 32 (eth_tx_clk + 1 ps) / eth_rx_clk cycles rounded down, as on
+17137e5. At every point the first answered frame came one or two cycles after the window, one
+cycle at the four nominal points and at one point of each other pair. In the transmit release
+check, 113 to 115 of the 150 frames that started before the release were answered.
+
+### Runs on a9d063e, 3ba197f and 17137e5
+
 `make -C tb/unit/regbus reset-sweep` passed at every point on commit a9d063e and again on
 3ba197f, whose figures are below. Those commits had three receive registers fewer, so their
 windows are three cycles longer than the rule gives now. On commit 17137e5, with the three

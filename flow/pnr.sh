@@ -35,7 +35,10 @@ fi
 export PLACEMENT_DUMP="$out/placed.json"
 export POST_ROUTE_RESULT="$out/post_route.txt"
 
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+# Some placements route for hours with a hundred thousand arcs left, so a run is stopped after
+# PNR_TIMEOUT seconds and reported as unfinished.
+rm -f "$out/routed.json" "$out/report.json"
+timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf "$lpf" \
     --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
     --threads "${THREADS:-1}" ${NEXTPNR_EXTRA:-} \
@@ -47,6 +50,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
 nextpnr_status=$?
+[ "$nextpnr_status" -eq 124 ] && echo "pnr.sh: nextpnr stopped after ${PNR_TIMEOUT:-3600} s" >&2
 grep -E "^(check_globals|release_boxes|ram_sites|floorplan|copy_regions|tmr_regions|stray_flops|copy_split|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
 grep -E "^ERROR" "$out/nextpnr.out" >&2
 
@@ -58,6 +62,7 @@ if [ "${PLACE_ONLY:-0}" = 1 ]; then
     placed="$out/placed.json"
 else
     placed="$out/routed.json"
+    [ -s "$placed" ] || placed="$out/placed.json"
     if ! grep -q "^post_route: PASS" "$out/post_route.txt" 2>/dev/null; then
         echo "pnr.sh: the checks after routing failed or did not run" >&2
         failed=1

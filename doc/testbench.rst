@@ -1191,9 +1191,11 @@ per RAM. The testbench reads RAM words as 128-bit vectors, and the tool
 fails on a wider RAM. A 64-bit read once cut the top 8 bits of the 72-bit
 stereo deskew rows, so an upset there looked repaired at the next edge.
 Nothing in the testbench names a register or a RAM by hand, apart
-from the ECC counters and the top-level clock and lock signals, which are
-read as observation points. The list follows the RTL as it changes, and the
-run record gives its size at the time of the run. Bit counts are always all
+from the ECC counters, the top-level clock and lock signals and the port
+strobes of the two histogram units (``u_z`` and ``u_time``), which are read
+as observation points. The testbench stops at its start when the list holds
+a histogram RAM of another unit. The list follows the RTL as it changes, and
+the run record gives its size at the time of the run. Bit counts are always all
 three copies together, so one protected register bit gives three injections.
 
 Stimulus
@@ -1256,7 +1258,10 @@ addresses.
 RAM kind            Repaired by                Corrected count
 ==================  =========================  ======================
 table               scrubber write-back        exactly 1
-histogram           read-modify-write, sweep   exactly 1
+histogram           read-modify-write, sweep   exactly 1, or 0 when
+                                               a write-back of a read
+                                               before the upset comes
+                                               first
 history             sweep, or the next frame   at most 1, exactly 1
                                                when only the sweep
                                                wrote the word
@@ -1285,6 +1290,29 @@ only by their repair, so they must be counted exactly once. The fault list
 gives the testbench each deskew RAM's row count (``ROWS`` of its
 ``link_deskew``), and the check line of a deskew upset says whether its row
 is unused.
+
+A histogram bin is read by the read-modify-write and written back four core
+edges later. An upset that lands between the two is removed by the
+write-back, which carries the count read before the upset, so nothing counts
+it. The testbench tells this case apart from a read that saw the upset and
+was not counted by watching the ports of both histogram units. It keeps, for
+every bin, the read-modify-write reads (``start``) that have not yet been
+written back (``port_write`` with ``port_from_result``). At the upset it
+logs how many the bin has (``earlier``). It then logs the first access of
+the word that could repair it or count its error (``first``), one of
+``rmw_read``, ``sweep_read``, ``rmw_write``, ``sweep_write`` and
+``clear_write``. A read that meets a bin with an update in flight takes the
+pipeline's count instead of the RAM word and counts nothing (specification,
+Scrubber, Histograms), so such reads are logged as ``stale`` and do not
+decide. Host reads on port B never repair or count, and do not decide
+either. Port A reads on every edge without a write, and only a read that
+the read-modify-write or the sweep takes into its pipeline is a read here.
+
+The judge then needs no count when ``first`` is ``rmw_write`` and
+``earlier`` is at least 1, and the word must then equal the word on the
+write port at that write (``written=1``). Every other histogram upset, and
+a read first in particular, needs exactly one count, and a check line
+without these fields fails.
 
 Comparing the outputs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1353,6 +1381,18 @@ same bit in all three copies of the link enable register. The target passes
 only when the driver reports a link enable upset at the pins.
 ``UNPROTECTED_PROCESSES=3`` sends the same sample through the shared path.
 
+``make -C tb/fault window`` upsets four words of every histogram RAM 1 ps
+after a read-modify-write read of their bin (``--histogram-window
+after_read``), so the write-back lands on the upset word, and four words
+1 ps before such a read (``before_read``). A few flip-flop upsets in the
+histogram clear state keep the list from being empty. The target writes
+``build/fault/window_after`` and ``build/fault/window_before``.
+
+``--plusarg`` hands a further plusarg to the injection runs only. With
+``--plusarg block_histogram_count`` the testbench forces every ECC event of
+the histograms to zero, so that the histogram rule can be seen to fail. No
+target sets it.
+
 ``run_faults.py --judge`` runs the same judge over finished injection logs and
 a reference log without running anything, for example the logs of a run that
 was stopped. ``--first`` and ``--last`` run part of the list in one process,
@@ -1373,7 +1413,8 @@ What it leaves out
 * Every upset lands 1 ps after a clock edge. A flip-flop upset later in the
   cycle lasts less than one clock and is covered by this case.
 * The register bus carries no request, so its request FIFO holds no record
-  and its reply RAM is only swept.
+  and its reply RAM is only swept. The histograms see no host read and no
+  clear.
 * The check runs on the RTL. That synthesis keeps three flip-flops for each
   protected bit is checked on the netlist by ``tools/check_tmr.py``.
 * An upset whose effect reaches the pins more than one slot (1.2 us) later

@@ -10,7 +10,7 @@ JOBS ?= 3
 # Injection processes of the run target, so with the reference six simulations at once
 PROCESSES ?= 5
 
-.PHONY: list build run smoke focus unprotected clean
+.PHONY: list build run smoke focus window unprotected clean
 
 # Fault list from the elaborated design
 $(BUILD)/tree/Vztrig_top.tree.json: $(SOURCES) $(PRIMITIVES)
@@ -54,6 +54,17 @@ FOCUS_ADDRESS ?= 61
 focus: $(BINARY)
 	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/focus --only '$(FOCUS_FLOPS)' --ram-only '$(FOCUS_RAMS)' \
 	    --ram-address $(FOCUS_ADDRESS) --ram-samples 1
+
+# Four words of every histogram RAM upset just after a read-modify-write read of their bin, so
+# the write-back lands on the upset word, and four more just before such a read. The few
+# flip-flop upsets in the histogram clear state only keep the driver's list from being empty.
+window: $(BINARY)
+	status=0; \
+	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/window_after --only u_histograms.u_clear_state \
+	    --stride 8 --ram-only u_histograms --ram-samples 4 --histogram-window after_read || status=1; \
+	python3 run_faults.py --binary $(BINARY) --out $(BUILD)/window_before --only u_histograms.u_clear_state \
+	    --stride 8 --ram-only u_histograms --ram-samples 4 --histogram-window before_read || status=1; \
+	exit $$status
 
 # The same flip-flop sample with the link enable register unprotected. It passes only when the
 # driver reports a link enable upset at the pins, so a crash or a build failure does not pass.

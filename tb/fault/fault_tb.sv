@@ -89,6 +89,7 @@ module fault_tb #(
   int      flop_last = 32'h7fffffff;
   int      ram_base = -1;
   string   ram_mask = "";
+  string   histogram_window = "";
   int      log_file = 0;
 
   // clocks: 62.5 MHz reference, 25 MHz oscillator, PHY receive clock
@@ -208,6 +209,85 @@ module fault_tb #(
     return total;
   endfunction
 
+  // Histogram ports
+  // The fault list gives the histograms' writes only. The judge also needs their reads, and which
+  // of them met a bin whose earlier update was still in flight. Such a read takes the pipeline's
+  // count instead of the RAM word and counts nothing (specification, Scrubber, Histograms).
+  int histogram_in_flight [2][64];
+
+  function automatic int histogram_unit(input int ram);
+    string name = ram_name(ram);
+    if (ram_kind(ram) != "histogram")
+      return -1;
+    if (name.len() > 32 && name.substr(0, 31) == "u_registers.u_histograms.u_time.")
+      return 0;
+    if (name.len() > 29 && name.substr(0, 28) == "u_registers.u_histograms.u_z.")
+      return 1;
+    return -2;
+  endfunction
+
+  // read-modify-write reads not yet written back, per bin
+  `define HISTOGRAM_MONITOR(UNIT, NUMBER) \
+    always @(posedge UNIT.core_clk) begin \
+      if (UNIT.start && UNIT.port_write) begin \
+        $display("fault_tb: read-modify-write read during a write at %0d ps", $time); \
+        $fatal(1); \
+      end \
+      if (UNIT.start) \
+        histogram_in_flight[NUMBER][UNIT.port_address]++; \
+      if (UNIT.port_write && UNIT.port_from_result) \
+        histogram_in_flight[NUMBER][UNIT.port_address]--; \
+    end
+
+  `HISTOGRAM_MONITOR(dut.u_registers.u_histograms.u_time, 0)
+  `HISTOGRAM_MONITOR(dut.u_registers.u_histograms.u_z, 1)
+
+  // Port access of the next core edge. Port A reads on every edge without a write, but only a read
+  // that the read-modify-write or the sweep takes into its pipeline is checked, so only those are
+  // reads here.
+  `define HISTOGRAM_ACCESS(UNIT, WORD) \
+    begin \
+      data = UNIT.g_word[WORD].u_ram.port_a_write_data; \
+      if (UNIT.host_read && int'(UNIT.host_address) == address) \
+        return "host_read"; \
+      if (UNIT.port_write && int'(UNIT.port_address) == address) \
+        return UNIT.port_from_result ? "rmw_write" : UNIT.port_from_sweep ? "sweep_write" : "clear_write"; \
+      if (UNIT.start && int'(UNIT.port_address) == address) \
+        return "rmw_read"; \
+      if (UNIT.sweep_read && int'(UNIT.port_address) == address) \
+        return "sweep_read"; \
+      return ""; \
+    end
+
+  function automatic string histogram_access(input int ram, input int address, output logic [17:0] data);
+    data = '0;
+    case (ram_name(ram))
+      "u_registers.u_histograms.u_time.g_word[0].u_ram.memory": `HISTOGRAM_ACCESS(dut.u_registers.u_histograms.u_time, 0)
+      "u_registers.u_histograms.u_time.g_word[1].u_ram.memory": `HISTOGRAM_ACCESS(dut.u_registers.u_histograms.u_time, 1)
+      "u_registers.u_histograms.u_z.g_word[0].u_ram.memory": `HISTOGRAM_ACCESS(dut.u_registers.u_histograms.u_z, 0)
+      "u_registers.u_histograms.u_z.g_word[1].u_ram.memory": `HISTOGRAM_ACCESS(dut.u_registers.u_histograms.u_z, 1)
+      default: return "unknown";
+    endcase
+  endfunction
+
+  // bin that the read-modify-write reads on the next core edge, or -1
+  `define HISTOGRAM_READ(UNIT) \
+    return UNIT.start ? int'(UNIT.port_address) : -1;
+
+  function automatic int histogram_rmw_read(input int ram);
+    case (histogram_unit(ram))
+      0: `HISTOGRAM_READ(dut.u_registers.u_histograms.u_time)
+      1: `HISTOGRAM_READ(dut.u_registers.u_histograms.u_z)
+      default: return -1;
+    endcase
+  endfunction
+
+  // +block_histogram_count removes every ECC event of the histograms, so that the judge can be
+  // seen to fail. It is never set by a make target.
+  initial
+    if ($test$plusargs("block_histogram_count"))
+      force dut.u_registers.histogram_events = '0;
+
   // random numbers, independent of the design
   int unsigned random_state;
 
@@ -291,11 +371,30 @@ module fault_tb #(
     longint injected = longint'($time);
     bit clean = 0;
     int writes = bank_write(ram, address);
+    int unit = histogram_unit(ram);
+    int earlier = unit >= 0 ? histogram_in_flight[unit][address] : 0;
+    int stale = 0;
+    string first_access = unit >= 0 ? "none" : "-";
+    logic [17:0] write_data;
+    logic [17:0] written_word = '0;
+    bit overwritten = 0;
     ram_flip(ram, address, bit_index);
     $fdisplay(log_file, "I %0d %0d ram %s %0d %0d %s", index, $time, ram_name(ram), address, bit_index, ram_kind(ram));
     while (!clean && longint'($time) - injected < ram_timeout_ps) begin
       if (writes >= 0)
         writes |= bank_write(ram, address);
+      // The first access that repairs the word or could count its error decides the count. A host
+      // read does neither, and a read of a bin with an update in flight counts nothing.
+      if (first_access == "none") begin
+        string access = histogram_access(ram, address, write_data);
+        if ((access == "rmw_read" || access == "sweep_read") && histogram_in_flight[unit][address] > 0)
+          stale++;
+        else if (access != "" && access != "host_read") begin
+          first_access = access;
+          written_word = write_data;
+          overwritten = access == "rmw_write" || access == "sweep_write" || access == "clear_write";
+        end
+      end
       wait_ram_clock(ram);
       #1;
       clean = code_clean(ram_read(ram, address), ram_width(ram));
@@ -305,10 +404,11 @@ module fault_tb #(
 
     // Counts cross from core_clk to ctrl_clk and are summed there, so wait a few frames.
     #(8 * FRAME_PS);
-    $fdisplay(log_file, "C %0d %0d repaired=%0d restored=%0d wait_ps=%0d corrected=%0d uncorrectable=%0d unused=%0d writes=%0d",
+    $fdisplay(log_file, "C %0d %0d repaired=%0d restored=%0d wait_ps=%0d corrected=%0d uncorrectable=%0d unused=%0d writes=%0d first=%s earlier=%0d stale=%0d written=%0d",
               index, $time, clean, clean && final_word == original, longint'($time) - injected - 8 * FRAME_PS,
               corrected_total() - corrected_before, uncorrectable_total() - uncorrectable_before,
-              ram_kind(ram) == "deskew" && address % 8 >= ram_used_rows(ram), writes);
+              ram_kind(ram) == "deskew" && address % 8 >= ram_used_rows(ram), writes, first_access, earlier, stale,
+              clean && overwritten && final_word == 128'(written_word));
     $fflush(log_file);
   endtask
 
@@ -379,6 +479,19 @@ module fault_tb #(
         if (index >= skip && !timed_out[ram]) begin
           wait_ram_clock(ram);
           #1;
+          // +histogram_window puts the upset on the bin of a read-modify-write read, just before
+          // the read (before_read) or just after it, ahead of the write-back (after_read).
+          if (kind == "histogram" && histogram_window != "") begin
+            while (histogram_rmw_read(ram) < 0) begin
+              wait_ram_clock(ram);
+              #1;
+            end
+            address = histogram_rmw_read(ram);
+            if (histogram_window == "after_read") begin
+              wait_ram_clock(ram);
+              #1;
+            end
+          end
           check_ram(index, ram, address, bit_index);
         end
         index++;
@@ -409,9 +522,22 @@ module fault_tb #(
     void'($value$plusargs("flop_last=%d", flop_last));
     void'($value$plusargs("ram_base=%d", ram_base));
     void'($value$plusargs("ram_mask=%s", ram_mask));
+    void'($value$plusargs("histogram_window=%s", histogram_window));
+    if (histogram_window != "" && histogram_window != "before_read" && histogram_window != "after_read") begin
+      $display("fault_tb: +histogram_window=%s, expected before_read or after_read", histogram_window);
+      $fatal(1);
+    end
     random_state = 32'(seed) ^ 32'h5bd1e995;
     for (int set_index = 0; set_index < FLOP_SETS; set_index++)
       flop_bits += 3 * set_width(set_index);
+
+    for (int ram = 0; ram < RAM_ARRAYS; ram++) begin
+      logic [17:0] unused_data;
+      if (histogram_unit(ram) == -2 || histogram_unit(ram) >= 0 && histogram_access(ram, 0, unused_data) == "unknown") begin
+        $display("fault_tb: histogram RAM %s has no port probe", ram_name(ram));
+        $fatal(1);
+      end
+    end
 
     log_file = $fopen(log_name, "w");
     if (log_file == 0) begin

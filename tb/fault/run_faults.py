@@ -11,7 +11,11 @@ import time
 
 # RAM kinds whose words only the scrubber or the read-modify-write repairs here, so each upset is
 # counted exactly once. The others may be rewritten before a sweep reaches them, which counts nothing.
+# A histogram word that a write-back of a read made before its upset reaches first is the exception.
 COUNTED_ONCE = ("table", "histogram")
+
+# Access that decides the count of a histogram upset, as the testbench logs it
+HISTOGRAM_ACCESSES = ("rmw_read", "sweep_read", "rmw_write", "sweep_write", "clear_write", "none")
 
 
 # Simulated time a RAM sample is expected to take, for the length of the reference run. Tables are
@@ -96,6 +100,10 @@ def launch(arguments, mode, log, extra):
         command.append("+ram_only=" + arguments.ram_only)
     if arguments.ram_address is not None:
         command.append("+ram_address=%d" % arguments.ram_address)
+    if arguments.histogram_window:
+        command.append("+histogram_window=" + arguments.histogram_window)
+    if mode == "inject":
+        command += ["+" + item for item in arguments.plusarg]
     output = open(log + ".out", "w")
     print("fault: " + " ".join(command), flush=True)
     return subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT), output
@@ -168,9 +176,26 @@ def judge(injection, check):
         problems.append("uncorrectable count moved by %s" % check.get("uncorrectable"))
     corrected = int(check.get("corrected", "-1"))
     # Unused deskew rows are only ever rewritten by their own sweep, so they are counted exactly once.
-    if (kind in COUNTED_ONCE or check.get("unused") == "1") and corrected != 1:
-        problems.append("corrected count moved by %d, expected 1" % corrected)
-    elif kind not in COUNTED_ONCE and not 0 <= corrected <= 1:
+    expected = 1 if kind in COUNTED_ONCE or check.get("unused") == "1" else None
+
+    # A histogram upset that lands after the read-modify-write has read the bin and before the
+    # write-back is removed by that write-back, and nothing counts it. The testbench logs the first
+    # access that could repair the word or count it (first), and how many updates of the bin were
+    # read before the upset and not yet written back (earlier). Only a write-back of such an update
+    # needs no count, and the word must then hold what it wrote. Reads in between met an update in
+    # flight, which counts nothing by the specification, and are logged as stale.
+    first = check.get("first")
+    injection["first"] = first
+    if kind == "histogram" and (first not in HISTOGRAM_ACCESSES or "earlier" not in check):
+        problems.append("deciding access of the word not logged (first=%s)" % first)
+    elif kind == "histogram" and first == "rmw_write" and int(check["earlier"]) > 0:
+        expected = 0
+        if check.get("written") != "1":
+            problems.append("written back by the read-modify-write, but the word is not the word written")
+
+    if expected is not None and corrected != expected:
+        problems.append("corrected count moved by %d, expected %d" % (corrected, expected))
+    elif expected is None and not 0 <= corrected <= 1:
         problems.append("corrected count moved by %d, expected at most 1" % corrected)
     # History, buffer and histogram RAMs report their writes (bit 0 the owner's, bit 1 the sweep's
     # repair). A word that only the sweep wrote was repaired and must be counted once.
@@ -203,6 +228,10 @@ def main():
     parser.add_argument("--only", default="", help="comma-separated parts of the flip-flop set names to upset")
     parser.add_argument("--ram-only", default="", help="comma-separated parts of the RAM names to upset")
     parser.add_argument("--ram-address", type=int, help="upset this word of every RAM instead of a random one")
+    parser.add_argument("--histogram-window", choices=("before_read", "after_read"),
+                        help="upset histogram words just before or just after a read-modify-write read of the bin")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="a further plusarg of the injection runs, without the +, for checks of the judge")
     parser.add_argument("--reference", help="an existing reference log of the same settings, instead of a new run")
     parser.add_argument("--judge", nargs="+", help="judge these injection logs against --reference and stop")
     parser.add_argument("--first", type=int, default=0, help="first upset of a partial run")
@@ -526,6 +555,11 @@ def report(arguments, results, failures, elapsed, runs, notes=()):
             sum(1 for item in group if item.get("swept")) if monitored else "-",
             sum(1 for item in group if item.get("counted")), sum(1 for item in group if item["problems"]),
             waits[len(waits) // 2] / 1e6 if waits else 0))
+    histograms = [item for item in rams if item["fields"][-1] == "histogram"]
+    if histograms:
+        firsts = [item.get("first") or "unlogged" for item in histograms]
+        lines.append("histogram first access after the upset: " + ", ".join(
+            "%s %d" % (name, firsts.count(name)) for name in HISTOGRAM_ACCESSES + ("unlogged",) if name in firsts))
     lines += list(notes[:-1])
     for item in sorted(results.values(), key=lambda entry: entry["index"]):
         if item["problems"]:

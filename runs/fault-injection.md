@@ -3,9 +3,153 @@
 The fault list, the testbench and the driver are described in
 `doc/testbench.rst` (Fault injection). The RTL changed between runs, and each
 build takes the list from the RTL of its time. The first section below is the
-full run on the current RTL, and the second the first run of the shared driver. The sections marked "earlier RTL" were made on
-older builds with a smaller list and other testbench settings, and their
-figures hold for those builds only.
+full run on the current RTL with the present histogram judge, the second the
+run on ec76310, and the third the first run of the shared driver. The
+sections marked "earlier RTL" were made on older builds with a smaller list
+and other testbench settings, and their figures hold for those builds only.
+
+## Full run on 3f434ee
+
+The full run was repeated on the RTL of 3f434ee, which sets the register bus
+reset from three bridge copies (the later commit f1a5a71 changes only the
+flow). The fault list has the same size as on ec76310: 233 copy sets, 9,129
+flip-flop bits and 117 RAM arrays, 30 of them tables. The testbench and the
+driver carry the histogram judge described below, and the run met no relock
+and no lock change.
+
+```
+make -C tb/fault run        (python3 run_faults.py ... --stride 1 --ram-samples 2 --processes 5)
+runs 5, wall time 466 s
+flip-flop bits injected 9129, masked and healed 9129, not masked 0, not healed 0
+RAM kind          RAMs injected   masked  repaired restored    swept  counted   failed  median us
+deskew unused       13       13       13        13       13        -       13        0        3.0
+deskew used         13       13       13        13        6        -        6        0        0.3
+histogram            4        8        8         8        7        7        8        0        0.5
+history             53      106      106       106       28        0        0        0       20.5
+readout_buffer      14       28       28       28       17       16       16        0       98.0
+register_bus         3        6        6         6        6        -        6        0     1536.4
+table               30       60       60        60       60        -       60        0        0.9
+histogram first access after the upset: rmw_read 1, sweep_read 7
+simulated time: reference to 9124000000 ps, latest injection log to 8819604514 ps, past 2^32 ps
+clock or link lock changes after the injection start: 0
+9363 passed, 0 failed
+```
+
+| Unit | Flip-flop bits | Masked and healed |
+|---|---|---|
+| `u_regbus` | 2,913 | 2,913 |
+| `u_registers` | 2,226 | 2,226 |
+| `u_receivers` | 1,836 | 1,836 |
+| `u_readout` | 1,524 | 1,524 |
+| `u_clocks` | 498 | 498 |
+| `u_transmitters` | 87 | 87 |
+| `u_board_registers` | 45 | 45 |
+
+Every upset passed. The seeds are those of the run on ec76310, so the same
+words and bits were drawn and the figures are nearly the same. The histogram
+upsets landed at other times, from 4,585 us to 8,817 us.
+
+The judge now decides a histogram upset from the port accesses that follow
+it (`doc/testbench.rst`, Upsets). The testbench keeps, for every bin, the
+read-modify-write reads not yet written back, logs how many the bin had at
+the upset (`earlier`), and logs the first access that could repair the word
+or count its error (`first`). Reads that meet an update of the bin in
+flight count nothing by the specification (Scrubber, Histograms), so they
+are logged as `stale` and do not decide. A write-back of the
+read-modify-write with `earlier` at least 1 needs no count and must leave
+the word it wrote. Every other histogram upset still needs exactly one
+count. In this run all 8 histogram words were read first, 7 by the sweep
+and 1 by the read-modify-write, and each was counted once:
+
+```
+C 9164 4587884514 repaired=1 restored=0 wait_ps=232000 corrected=1 uncorrectable=0 unused=0 writes=1 first=rmw_read earlier=0 stale=0 written=0
+C 9199 8817052514 repaired=1 restored=1 wait_ps=64000 corrected=1 uncorrectable=0 unused=0 writes=2 first=sweep_read earlier=0 stale=0 written=0
+```
+
+A random time seldom falls in the four core edges between a read and its
+write-back, so the zero-count case was not met here, and it was reproduced
+with the `window` target instead (below). Host reads and clear writes of
+the histograms did not occur, because the register bus carries no request.
+What the run on 3ca98da lists as not covered holds for this run as well.
+
+### The write-back window
+
+`make -C tb/fault window` upsets four words of each histogram RAM 1 ps after
+a read-modify-write read of their bin, and four more 1 ps before one:
+
+```
+window_after  (--histogram-window after_read)
+histogram            4       16       16        16        8        0        0        0        0.0
+histogram first access after the upset: rmw_write 16
+19 passed, 0 failed
+window_before (--histogram-window before_read)
+histogram            4       16       16        16        8        0       15        0        0.0
+histogram first access after the upset: rmw_read 15, rmw_write 1
+19 passed, 0 failed
+```
+
+After the read, all 16 upsets were removed by the write-back 32 ns later
+(16 ns for the first one, whose bin an earlier lane had also read), none was
+counted, and every word held the word that was written. In 7 of them the bin
+was read again before the write-back, by a later lane of the same frame or
+by the sweep (`stale` 1 to 3). A first form of the rule took every such read as
+deciding, and it failed those 7:
+
+```
+FAIL 6 ram u_registers.u_histograms.u_time.g_word[0].u_ram.memory 53 13 histogram: corrected count moved by 0, expected 1
+FAIL 8 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 43 2 histogram: corrected count moved by 0, expected 1
+...
+FAIL 17 ram u_registers.u_histograms.u_z.g_word[1].u_ram.memory 23 1 histogram: corrected count moved by 0, expected 1
+12 passed, 7 failed
+```
+
+Each of these reads found the bin's earlier update in flight, and the
+read-modify-write then takes the pipeline's count and counts nothing, as the
+specification asks, so the rule now lets the next access decide. Before the
+read, 15 upsets were read by the read-modify-write and counted once. In the
+remaining one, an earlier lane of the same frame had read the bin before the
+upset, and its write-back came first with no count.
+
+### The judge seen to fail
+
+With `--plusarg block_histogram_count` the testbench forces the histograms'
+ECC events to zero. A histogram sample with random words then fails every
+upset that a read reached first:
+
+```
+python3 run_faults.py --binary build/fault/obj/fault_tb --out build/fault_judge/blocked \
+    --only u_histograms.u_clear_state --stride 8 --ram-only u_histograms --ram-samples 2 \
+    --plusarg block_histogram_count
+histogram first access after the upset: rmw_read 3, sweep_read 5
+FAIL 3 ram u_registers.u_histograms.u_time.g_word[0].u_ram.memory 12 0 histogram: corrected count moved by 0, expected 1; repaired by the sweep, corrected count moved by 0, expected 1
+FAIL 4 ram u_registers.u_histograms.u_time.g_word[0].u_ram.memory 27 13 histogram: corrected count moved by 0, expected 1
+...
+3 passed, 8 failed                                                      (exit 1)
+```
+
+The zero-count branch was checked on the `window_after` log with four check
+lines edited (a count of 1, `earlier=0`, `written=0`, and the access fields
+removed), judged with `--judge`:
+
+```
+FAIL 4 ram u_registers.u_histograms.u_time.g_word[0].u_ram.memory 46 13 histogram: corrected count moved by 1, expected 0
+FAIL 5 ram u_registers.u_histograms.u_time.g_word[0].u_ram.memory 52 9 histogram: corrected count moved by 0, expected 1
+FAIL 7 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 44 15 histogram: written back by the read-modify-write, but the word is not the word written
+FAIL 9 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 38 15 histogram: deciding access of the word not logged (first=None); corrected count moved by 0, expected 1
+15 passed, 4 failed                                                     (exit 1)
+```
+
+No target sets the plusarg, and the default run does not use it.
+
+### Not covered
+
+* `written` compares the word with the word on the write port at the
+  write-back. It shows that nothing changed the word after the write, but
+  not that the count written is right, which no model checks here.
+* The testbench names the two histogram units (`u_z`, `u_time`) by hand,
+  because the fault list gives their writes only. It stops at its start
+  when the list holds a histogram RAM of another unit.
+* Host reads never decide. They did not occur in any of these runs.
 
 ## Full run on ec76310
 
@@ -213,13 +357,18 @@ I 9203 10489564514 ram u_registers.u_histograms.u_time.g_word[1].u_ram.memory 52
 C 9203 10490212514 repaired=1 restored=1 wait_ps=8000 corrected=0 uncorrectable=0 unused=0 writes=1
 ```
 
-Nothing reached the pins and the bin holds the right count, but the judge
-requires exactly one count for every histogram upset, and this one was
-removed without a count. The RTL was not changed. Either the judge must
-accept a write by the read-modify-write as for the
-history (at most one count), or the histogram must count an error that its
-own write-back removes. The judge rule was left as it is, so the run stays
-failed.
+Nothing reached the pins and the bin holds the right count, but the judge of
+that run required exactly one count for every histogram upset, and this one
+was removed without a count. The RTL was not changed, and the run stays
+failed as recorded. The judge now decides the case from the port accesses
+(see Full run on 3f434ee). The testbench counts the read-modify-write reads
+of the bin that were made before the upset and not yet written back, and
+finds the first access after the upset that could repair the word or count
+it. When that is the write-back of such a read, no count is needed and the
+word must hold the word written. When a read that takes the RAM word comes
+first, exactly one count is still needed. The log of upset 9203 was written
+before the testbench recorded these accesses, so it cannot be judged again,
+but the `window` target reproduces the same sequence on purpose.
 
 ### Process sharing does not hide failures
 

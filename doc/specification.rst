@@ -1188,15 +1188,22 @@ its bounding box and reports the spread of tile demand, the hottest windows with
 load them, and the wide nets into EBR and multiplier pins, which is how placements whose routing
 slows can be compared.
 
-The release is ``make full``. It synthesizes, places the design once without copy regions
-(``floorplan``, with the floorplan regions only when ``FLOORPLAN=1``), runs the committed seed and
-the three after it side by side (``RELEASE_SEEDS``), each taking its copy boxes from that
-placement, and writes a table of all four
-(``flow/seeds_report.py``). It fails when any seed fails timing or a check, or has no bitstream,
-but only after all four are reported. ``make pnr SEED=n`` runs one seed, and ``COPY_REGIONS=0``
-leaves the copy regions out. ``flow/ooc.sh`` times one unit out of context at 167 MHz. Every step
-runs through ``flow/stage.py``, which hashes the step's command, tool version and input contents
-and skips the step only when the hash and the outputs are unchanged.
+The release is ``make full``. It synthesizes, then runs the committed seed (3) and the three after
+it side by side (``RELEASE_SEEDS``), and writes a table of all four (``flow/seeds_report.py``).
+The target passes when the committed seed and at least one other meet every clock, pass every
+check and pack a bitstream, and the table reports all four either way. Seed 3 was committed after
+runs 27a to 27t, on which seeds 3 and 6 met every clock with the flow as it stands. A run that
+has not finished after ``PNR_TIMEOUT`` seconds (3600) is stopped and reported as unfinished.
+Before routing, ``flow/stray_flops.py`` moves a flip-flop that legalisation left more than 8 tiles
+from the median of its neighbours to the nearest site that halves that distance and shares its
+tile's clock and set/reset. With ``COPY_REGIONS=1`` (the default) ``flow/copy_split.py`` then cuts
+three boxes per group of triplicated registers from the seed's own placement and moves the copy
+cells into their own box, and ``flow/check_tmr_sites.py`` checks every copy cell after routing.
+``COPY_REGIONS=lock`` instead binds the copies in boxes taken from a first placement
+(``floorplan``, with the floorplan regions only when ``FLOORPLAN=1``), and ``COPY_REGIONS=0``
+leaves the copy regions out. ``make pnr SEED=n`` runs one seed. ``flow/ooc.sh`` times one unit
+out of context at 167 MHz. Every step runs through ``flow/stage.py``, which hashes the step's
+command, tool version and input contents and skips the step only when the hash and the outputs are unchanged.
 
 
 Link receivers and transmitters

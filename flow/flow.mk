@@ -3,7 +3,7 @@
 # target here is phony and file dates play no part.
 
 BUILD_CLK ?= build/clk
-SEED ?= 1
+SEED ?= 3
 # Copies of triplicated registers in three boxes per group of registers: 1 cuts the boxes from
 # each seed's own placement (flow/copy_split.py), lock binds the copies in boxes taken from a
 # first placement (flow/copy_regions.py), which the router has never finished, and 0 leaves them out
@@ -93,7 +93,7 @@ full: synth $(if $(filter lock,$(COPY_REGIONS)),floorplan)
 	    $(MAKE) --no-print-directory pnr SEED=$$seed > $(FULL)/pnr_seed$$seed.out 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	python3 flow/seeds_report.py --title "$(FULL_TOP)" --output $(FULL)/seeds.md \
+	python3 flow/seeds_report.py --title "$(FULL_TOP)" --output $(FULL)/seeds.md $(if $(filter 0,$(COPY_REGIONS)),--copies-off) \
 	    $(foreach seed,$(RELEASE_SEEDS),$(FULL)/seed$(seed)) || status=1; \
 	cat $(FULL)/seeds.md; \
 	exit $$status

@@ -40,10 +40,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--title", default="Release seeds")
+    parser.add_argument("--copies-off", action="store_true", help="the copy regions were left out (COPY_REGIONS=0)")
     parser.add_argument("--output")
     arguments = parser.parse_args()
 
     rows = [seed_row(folder) for folder in arguments.folders]
+    if arguments.copies_off:
+        for row in rows:
+            row["copies"] = "off" if row["copies"] == "missing" else row["copies"]
     clocks = sorted({clock for row in rows for clock in row["fmax"]})
     names = [os.path.basename(row["folder"].rstrip("/")) for row in rows]
     lines = [f"# {arguments.title}, {len(rows)} seeds", "", "| | " + " | ".join(names) + " |",
@@ -70,12 +74,13 @@ def main():
             handle.write(text)
     print(text, end="")
     # the committed seed comes first, and it and one of the others must pass
-    passed = [row["bitstream"] and not row["problems"] and row["post_route"] == "pass" and row["copies"] == "pass"
-              and all(achieved >= target for achieved, target in row["fmax"].values()) and bool(row["fmax"])
+    passed = [row["bitstream"] and not row["problems"] and row["post_route"] == "pass"
+              and row["copies"] == ("off" if arguments.copies_off else "pass") and all(achieved >= target for achieved, target in row["fmax"].values()) and bool(row["fmax"])
               for row in rows]
     verdict = passed[0] and any(passed[1:])
     print(f"seeds_report: {sum(passed)} of {len(rows)} seeds pass, the committed seed "
-          f"{'passes' if passed[0] else 'fails'}: {'PASS' if verdict else 'FAIL'}")
+          f"{'passes' if passed[0] else 'fails'}: {'PASS' if verdict else 'FAIL'}"
+          + (" without the copy regions" if arguments.copies_off else ""))
     return 0 if verdict else 1
 
 

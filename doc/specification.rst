@@ -197,8 +197,8 @@ locks, and when a decision misses its launch.
 Readout block
 ~~~~~~~~~~~~~
 
-The readout link carries 52 payload bits per block in the same framing. Until
-the readout path is built it sends idle blocks.
+The readout link carries 52 payload bits per block in the same framing. A
+frame without a readout body gets an idle block (Readout link).
 
 Receiving and training
 ----------------------
@@ -536,16 +536,16 @@ Flow).
      - 14
      - core write, core read
      - as above
-   * - register bus request and reply
+   * - register bus request, reply and headers
      - 3
      - -
      - 12
-     - 3
+     - 4
      - eth, ctrl
      - reply RAM swept while idle, request FIFO swept outside its live window
        (Register bus, Memories)
 
-The table RAMs sit two to an EBR (Table RAMs, Shared EBRs). That is 125 EBR
+The table RAMs sit two to an EBR (Table RAMs, Shared EBRs). That is 126 EBR
 of the device's 208, against 118 in the requirements' unit estimate and about
 141 in the plan. The difference is the deskew RAMs, which
 read three rows of four words from two EBRs per stereo link to meet the
@@ -682,7 +682,7 @@ Port                      Dir  Domain          Meaning
 ``sclk_right_rst``        out  ``sclk_right``  domain reset, active high
 ``sclk_tx_rst``           out  ``sclk_tx``     domain reset, active high
 ``eth_tx_rst``            out  ``eth_tx_clk``  domain reset, active high
-``eth_tx_rst_copies``      out  ``eth_tx_clk``  three copies of ``eth_tx_rst``, for the register bus FIFOs, engine and transmitter, set from the bridge's first flop
+``eth_tx_rst_copies``     out  ``eth_tx_clk``  three copies of ``eth_tx_rst``, for the register bus FIFOs, engine and transmitter, set from the bridge's first flop
 ``eth_rx_rst``            out  ``eth_rx_clk``  domain reset, active high
 ``left_divider_reset``    out  ``core_clk``    left divider release, marker ring read side
 ``tx_divider_reset``      out  ``core_clk``    transmit divider release, transmit ring write side
@@ -817,7 +817,7 @@ two left dividers sit on different edge clock trees, so they may need different 
 attempts the phase alarm is set, and the retries go on.
 
 The detector needs the ``sclk_tx`` toggle to reach its sampling flops away from both ``core_clk``
-edges. The sample routes are bounded to 1.5 ns, but the offset between the
+edges. The sample routes are bounded after routing (Clock crossings), but the offset between the
 ``sclk_tx`` and ``core_clk`` clock trees is not reported by nextpnr, so that part is not checked.
 
 **Right receivers after a relock.** The right CLKDIVF is released from ``core_clk`` but not
@@ -958,9 +958,7 @@ controls                    divided clock
 gearing resets              released within a divided clock cycle        8 ns
 ==========================  ===========================================  ===============================
 
-The PLL input routes are listed without a limit. On run 22e (netlist 16, ``runs/full-size.md``)
-every path of the table passed, the transmit ring bridge set with 0.72 ns against 5.18 ns and the
-right divider release with 1.57 ns against 8 ns.
+The PLL input routes are listed without a limit.
 
 ``flow/crossings.py`` finds every flip-flop whose data, enable or reset cone starts in another
 clock domain. The cone's delay is its routed delays plus 0.45 ns a LUT level and 0.40 ns clock to
@@ -984,10 +982,7 @@ related         between ``core_clk`` and ``ctrl_clk``, outputs of one PLL     th
 
 Any other crossing is bare and fails. The full list goes to ``CROSSINGS_LIST``.
 
-The crossings of the image are listed below with the rule each one matches. On run 22e every
-group passed (``crossings: 2763 crossing flops in 49 groups, 0 failures``), and the related group
-came closest with 4.90 ns against 7 ns. The routed delay of each group on earlier netlists is kept
-in ``runs/clock-crossings.md``.
+The crossings of the image are listed below with the rule each one matches.
 
 =====================  ==============================  =============================================  ============  ==========
 From                   To                              What crosses                                   Rule          Limit
@@ -1114,44 +1109,27 @@ together, and the placer cannot legalise such a group when its cells carry diffe
 
 A logic column holds 680 logic cell and 680 flip-flop sites over the 85 logic rows (rows 2 to 93
 less the EBR and DSP rows 10, 22, 34, 46, 58, 70 and 82). The bands span every logic row and grow
-inwards from the die edge, and the flip-flops bind in both. On the netlist of commit 044319a the
-left receivers and the transmitters hold 14,135 flip-flops, so the left band needs
+inwards from the die edge, and the flip-flops bind in both. The left receivers and the
+transmitters hold 14,135 flip-flops and the right receivers 7,004 (netlist of commit 044319a,
+``runs/full-size.md``, Regions of the committed floorplan script), so the left band needs
 ``ceil(14,135 / (0.8 x 680)) = 26`` columns, and the right band ``ceil(7,004 / (0.8 x 680)) = 13``.
 The datapath takes 95 of the 156 multipliers, which sit in three rows (10, 34 and 58) of 52. Two
 rows would need 48 of their 52 multiplier columns, nearly the whole width, so the rectangle spans
-rows 10 to 58 and grows from column 63 outwards. Its 60 EBRs, in rows 22 and 46, bind at
-``ceil(60 / 0.95) = 64`` sites, which columns 26 to 99 give, together with 96 multipliers. The
-regions that ``flow/floorplan.py`` gives on that netlist (``runs/full-size.md``, Regions of the
-committed floorplan script) are below. No later run record lists the regions of a newer netlist.
-Since then the datapath keeps two tables in each EBR and needs 30, so its multipliers alone set
-its width.
+rows 10 to 58 and grows from column 63 outwards. The datapath keeps two tables in each EBR and
+needs 30 (Resources), so its multipliers alone set its width.
 
-===========  ==========  ===================================  ===================================
-Region       Sites       Cells                                Fill
-===========  ==========  ===================================  ===================================
-left band    X2-27       12,775 logic, 14,135 FF, 13 EBR      72 % logic, 80 % FF, 30 % EBR
-             Y2-93       (9 links, the left parts of the
-                         receivers, transmitters)
-right band   X112-124    5,466 logic, 7,004 FF, 8 EBR         62 % logic, 79 % FF, 50 % EBR
-             Y2-93       (4 links, the right parts of the
-                         receivers)
-datapath     X26-99      15,808 logic, 11,490 FF, 60 EBR,     61 % logic, 44 % FF, 94 % EBR,
-             Y10-58      95 multipliers                       99 % multipliers
-===========  ==========  ===================================  ===================================
-
-The left band and the datapath share columns 26 and 27 in rows 10 to 58. A region only holds its
-own members in, so free cells fill the rest of every region. Every signal that leaves a region
-must be registered on leaving and on arrival. ``flow/region_nets.py`` lists the nets that cross a
-region edge in a placed design, and whether each is registered at both ends.
+A region only holds its own members in, so free cells fill the rest of every region. Every
+signal that leaves a region must be registered on leaving and on arrival. ``flow/region_nets.py``
+lists the nets that cross a region edge in a placed design, and whether each is registered at
+both ends.
 
 Flow
 ~~~~
 
 ``flow/synth.tcl`` reads the sources with ``read_slang --keep-hierarchy`` and runs
 ``synth_ecp5 -nowidelut`` up to its check step, whose commands follow in the script without the
-statistics pass, because that pass alone takes minutes (``runs/ci-time.md``). Without
-``--keep-hierarchy`` read_slang flattens the design while reading it, ``keep_hierarchy``
-attributes are lost, and the triplicated copies could be merged.
+statistics pass, because that pass alone takes minutes (``runs/ci-time.md``). The triplicated
+copies need the kept hierarchy (Placement of the copies).
 
 ``tools/check_lutram.py`` walks the synthesized hierarchy from the top and fails on any
 distributed RAM cell (``TRELLIS_DPR16X4`` or the Lattice ``DPR16X4*`` and ``SPR16X4*`` cells) and
@@ -1175,11 +1153,10 @@ the run's folder. ``flow/recheck.sh`` repeats the checks after routing on a rout
 earlier, for example with a limit lowered to see a check fail.
 
 The EBR sites are fixed because the image fills 126 of the 208 EBR sites, below the static
-placer's fixed target of 70 %. The placer then pads its RAM group with spacers, and on five of
-eight seeds the group's overlap stayed just above the 15 % at which it legalises the RAMs, so
-global placement never ended. ``constraints/ram_sites.json`` holds the sites of a placement that
-legalised, written by ``flow/ram_sites.py PLACED_JSON OUTPUT_JSON SOURCE``, and the hook fails on
-an EBR without a site, a site without an EBR or a site given twice. After a change that renames or
+placer's fixed target of 70 %. The placer then pads its RAM group with spacers, and when the
+group's overlap stays just above the 15 % at which it legalises the RAMs, global placement never
+ends. ``constraints/ram_sites.json`` holds the sites of a placement that legalised, written by
+``flow/ram_sites.py PLACED_JSON OUTPUT_JSON SOURCE``, and the hook fails on an EBR without a site, a site without an EBR or a site given twice. After a change that renames or
 adds an EBR the file must be written again from a new placement, made with ``RAM_SITES=``.
 
 ``make wire-demand SEED=n`` runs
@@ -1191,10 +1168,8 @@ slows can be compared.
 The release is ``make full``. It synthesizes, then runs the committed seed (3) and the three after
 it side by side (``RELEASE_SEEDS``), and writes a table of all four (``flow/seeds_report.py``).
 The target passes when the committed seed and at least one other meet every clock, pass every
-check and pack a bitstream, and the table reports all four either way. Seed 3 was committed after
-runs 27a to 27t, on which seeds 3 and 6 met every clock with the flow as it stands. A run that
-has not finished after ``PNR_TIMEOUT`` seconds (3600) is stopped and reported as unfinished.
-Before routing, ``flow/stray_flops.py`` moves a flip-flop that legalisation left more than 8 tiles
+check and pack a bitstream, and the table reports all four either way. A run that has not
+finished after ``PNR_TIMEOUT`` seconds (3600) is stopped and reported as unfinished. Before routing, ``flow/stray_flops.py`` moves a flip-flop that legalisation left more than 8 tiles
 from the median of its neighbours to the nearest site that halves that distance and shares its
 tile's clock and set/reset. With ``COPY_REGIONS=1`` (the default) ``flow/copy_split.py`` then cuts
 three boxes per group of triplicated registers from the seed's own placement and moves the copy
@@ -1830,9 +1805,9 @@ right lock checks, 4 links      156 to 2,080                        12 to 166 us
 ==============================  ==================================  ==================
 
 The two sides run in parallel, so all links are trained at most about 6.3 ms after their side
-starts. A relock then takes 16.13 ms to ``reference_good`` and at most about 6.3 ms of training,
-with the timing link trained in the first 0.32 ms of it, about 22.4 ms of the 50 ms recovery
-limit. The centring adds at most 1.3 ms to the left side and the second lock checks 0.19 ms.
+starts. A relock then reaches ``reference_good`` in the time given under Supervisor and adds at
+most about 6.3 ms of training, with the timing link trained in the first 0.32 ms of it, about
+22.4 ms of the 50 ms recovery limit. The centring adds at most 1.3 ms to the left side and the second lock checks 0.19 ms.
 
 A whole left round, every pair with a second centring sweep and every lock check at its longest,
 is bounded by::
@@ -2403,13 +2378,12 @@ flight. The order in which the port serves the host and the scrubber, the
 write-back rule and the pass time are given under Tables (Scrubber).
 
 A read goes to the RAM port at once. A write waits for a ``ctrl_clk`` edge
-whose write lands at least one core cycle away from every core edge on which
-the datapath takes a read address of that table. The register file follows
-the frame from ``aligned_valid``, and the parameter ``TABLE_READ_PHASES``
-holds for every table a 10-bit mask in which bit ``p`` is set when the read
-edge ends cycle ``p`` of the frame, counted with ``aligned_valid`` high in
-cycle 0. Its default of zero selects the read edges of Table RAMs (Track
-datapath). For example a write to the phi table of lane
+that the write window of Tables (Scrubber) allows for that table. The
+register file follows the frame from ``aligned_valid``, and the parameter
+``TABLE_READ_PHASES`` holds for every table a 10-bit mask in which bit ``p``
+is set when the read edge ends cycle ``p`` of the frame, counted with
+``aligned_valid`` high in cycle 0. Its default of zero selects the read edges
+of Table RAMs (Track datapath). For example a write to the phi table of lane
 0 (read edge at the end of cycle 1) never lands on the edges that end cycles
 0, 1 and 2. Elaboration fails when a table has no free phase of either
 parity, because the parity of the shared edges against the frame is not
@@ -2716,9 +2690,7 @@ copy, and copy ``k`` of every register of the group, with its next-state logic (
 ``g_copy[k].u_copy``), goes into box ``k``. Voters and consumers stay free, so no vote reaches
 further than its group's boxes. A unit is a top-level instance (``u_registers``, ``u_clocks``,
 ``u_readout``), or a member of a floorplan region such as one receiver link, whose boxes then stay
-inside that region. Small groups matter because a vote that reads three boxes of up to 30 tiles a
-side, with the copy cells at arbitrary sites, pulled the placer's ``ctrl_clk`` estimate far below
-its target (``runs/full-size.md``, Copy boxes by group).
+inside that region.
 
 ``flow/copy_regions.py`` places each group's boxes where an earlier placement of the same netlist
 (``COPY_SEED``) put the group's copies. In ``make full`` that placement is made once with

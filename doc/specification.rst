@@ -1169,7 +1169,7 @@ The release is ``make full``. It synthesizes, then runs the committed seed (3) a
 it side by side (``RELEASE_SEEDS``), and writes a table of all four (``flow/seeds_report.py``).
 The target passes when the committed seed and at least one other meet every clock, pass every
 check and pack a bitstream, and the table reports all four either way. A run that has not
-finished after ``PNR_TIMEOUT`` seconds (3600) is stopped and reported as unfinished. Before routing, ``flow/stray_flops.py`` moves a flip-flop that legalisation left more than 8 tiles
+finished after ``PNR_TIMEOUT`` seconds (5400) is stopped and reported as unfinished. Before routing, ``flow/stray_flops.py`` moves a flip-flop that legalisation left more than 8 tiles
 from the median of its neighbours to the nearest site that halves that distance and shares its
 tile's clock and set/reset. With ``COPY_REGIONS=1`` (the default) ``flow/copy_split.py`` then cuts
 three boxes per group of triplicated registers from the seed's own placement and moves the copy

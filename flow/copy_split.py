@@ -98,23 +98,22 @@ def tile_legal(tile):
     return all(ctx.isBelLocationValid(bel, False) for key in tile_halves[tile] for bel in halves[key].values())
 
 
+def exchange(a, b, first, second):
+    for cell in list(a.values()) + list(b.values()):
+        ctx.unbindBel(cell.bel)
+    for role, cell in a.items():
+        ctx.bindBel(halves[second][role], cell, STRENGTH_WEAK)
+    for role, cell in b.items():
+        ctx.bindBel(halves[first][role], cell, STRENGTH_WEAK)
+
+
 def swap(first, second):
     """Exchanges the contents of two slice halves, role by role; False (and undone) if illegal."""
     a, b = cells_of(first), cells_of(second)
-    for role, cell in list(a.items()) + list(b.items()):
-        ctx.unbindBel(cell.bel)
-    for role, cell in a.items():
-        ctx.bindBel(halves[second][role], cell, STRENGTH_WEAK)
-    for role, cell in b.items():
-        ctx.bindBel(halves[first][role], cell, STRENGTH_WEAK)
+    exchange(a, b, first, second)
     if tile_legal(first[:2]) and tile_legal(second[:2]):
         return True
-    for role, cell in list(a.items()) + list(b.items()):
-        ctx.unbindBel(cell.bel)
-    for role, cell in a.items():
-        ctx.bindBel(halves[first][role], cell, STRENGTH_WEAK)
-    for role, cell in b.items():
-        ctx.bindBel(halves[second][role], cell, STRENGTH_WEAK)
+    exchange(a, b, second, first)
     return False
 
 

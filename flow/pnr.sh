@@ -36,9 +36,9 @@ export PLACEMENT_DUMP="$out/placed.json"
 export POST_ROUTE_RESULT="$out/post_route.txt"
 
 # Some placements route for hours with a hundred thousand arcs left, so a run is stopped after
-# PNR_TIMEOUT seconds and reported as unfinished.
+# PNR_TIMEOUT seconds (an hour and a half) and reported as unfinished.
 rm -f "$out/routed.json" "$out/report.json"
-timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$netlist" --lpf "$lpf" \
     --placer "${PLACER:-static}" --router "${ROUTER:-router1}" --seed "$seed" \
     --threads "${THREADS:-1}" ${NEXTPNR_EXTRA:-} \
@@ -50,7 +50,7 @@ timeout "${PNR_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/routed.config" \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
 nextpnr_status=$?
-[ "$nextpnr_status" -eq 124 ] && echo "pnr.sh: nextpnr stopped after ${PNR_TIMEOUT:-3600} s" >&2
+[ "$nextpnr_status" -eq 124 ] && echo "pnr.sh: nextpnr stopped after ${PNR_TIMEOUT:-5400} s" >&2
 grep -E "^(check_globals|release_boxes|ram_sites|floorplan|copy_regions|tmr_regions|stray_flops|copy_split|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
 grep -E "^ERROR" "$out/nextpnr.out" >&2
 

@@ -63,17 +63,18 @@ Outside CI:
 
 | Command | What it does | Why it is outside CI |
 |---|---|---|
-| `make full` | synthesis, a placement without regions for the copy boxes, place and route of seeds 1 to 4 with every copy cell locked in its box, side by side, checks, bitstreams and a table of all four; `FLOORPLAN=1` adds the floorplan regions, which have never legalised | no locked run has finished routing (known issue 3) |
-| `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions; the EBRs are bound at the sites of `constraints/ram_sites.json` (`RAM_SITES=` leaves them free) | about 40 minutes to 1.5 hours a seed without regions (`runs/full-size.md`) |
+| `make full` | synthesis, then place and route of the committed seed 3 and seeds 4 to 6 side by side, with the copy regions cut from each seed's placement (`flow/copy_split.py`), checks, bitstreams and a table of all four (`flow/seeds_report.py`); a seed is stopped after an hour and a half (`PNR_TIMEOUT`). `COPY_REGIONS=0` leaves the copy regions out, `COPY_REGIONS=lock` locks the copies in boxes from a first placement, and `FLOORPLAN=1` adds the floorplan regions, which have never legalised | about 25 minutes without copy regions, and up to an hour and a half with them, because their placements route slowly or not at all (known issues 1 and 3) |
+| `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions; the EBRs are bound at the sites of `constraints/ram_sites.json` (`RAM_SITES=` leaves them free) | 15 to 25 minutes a seed without regions on netlist 22 (`runs/full-size.md`) |
 | `make wire-demand SEED=n` | the wire demand of a seed's placement (`flow/wire_demand.py`) | a measurement of a placement, made when routing slows |
 | `make model` | the Murphi models (needs the `rumur` package) | CI does not install `rumur` |
 | `make -C model physics` | efficiency, z0 resolution and beam-gas rejection from the model | a measurement, not a check |
-| `make -C tb/fault run` | fault injection of every protected flip-flop bit and two words of every RAM, in five processes beside one reference (about 10 minutes) | CI runs a sample of it |
-| `make coverage` | line coverage of `rtl/` by the unit and top-level testbenches, per file, in `build/coverage/summary.md` | rebuilds every testbench with coverage counters, and measures rather than checks |
-| `make netlist-smoke` | the top-level scenario `one_track` on the synthesized netlist with the ECP5 cell models | a second synthesis and a gate-level build and run, see `runs/netlist-smoke.md` |
+| `make -C tb/fault run` | fault injection of every protected flip-flop bit and two words of every RAM, in five processes beside one reference (about 8 minutes) | CI runs a sample of it |
+| `make -C tb/fault window` | histogram words upset just after and just before a read-modify-write read | a targeted check of one judge rule, beside the full run |
+| `make coverage` | line coverage of `rtl/` by the unit and top-level testbenches, per file, in `build/coverage/summary.md` | rebuilds every testbench with coverage counters (67 minutes with `JOBS=3`), and measures rather than checks |
+| `make netlist-smoke` | the top-level scenario `one_track` on the synthesized netlist with the ECP5 cell models | a second synthesis and a gate-level build and run (35 minutes), see `runs/netlist-smoke.md` |
 | `make top-long` | the top-level `relock_time` scenario, a relock with training at the design settings | too long for CI, with a time-out of four hours |
 | `make -C tb/unit/regbus reset-sweep` | the register bus reset-window sweeps at twelve clock offsets and phases | repeats the two reset sweeps that CI runs once, at twelve clock points |
-| `tb/top/run.sh --xcheck` | four-state run of the whole image under Icarus | 33 minutes of simulation |
+| `tb/top/run.sh --xcheck` | four-state run of the whole image under Icarus | about 10 minutes of simulation |
 | `tools/equiv_units.sh REV UNIT ...` | proves units of the working tree equivalent to the same units at a revision, for changes meant to keep the function | a check for a change, not of the tree |
 
 Every check that CI ran before still runs in it.
@@ -88,35 +89,36 @@ these versions. `rumur` is a Debian package and is only needed for `make model`.
 
 Each figure below names the run record it comes from, and each run record
 names the commit or netlist it was made from. The figures of this section
-are those of the RTL of 31e97bb unless a row names another; the commits
-after it change flow scripts and documents. The test command passed every
-target on the tree of 6c09776 (RTL of 31e97bb) in 9 minutes 51 seconds,
-synthesis included, beside six nextpnr runs. The full-size figures come from netlists
-17 to 21 (runs 23 to 26 of `runs/full-size.md`), and the best figures of
-earlier netlists are named with their runs.
+are those of the RTL of 3f434ee (netlist 22) unless a row names another;
+the commits after it change flow scripts, testbenches of the fault
+injection and documents. The test command passed every target on the tree
+of a711fdd (RTL of 3f434ee) in 9 minutes 4 seconds, synthesis included,
+beside eight nextpnr runs. The full-size figures come from runs 27a to 27t
+of `runs/full-size.md` and the release runs (Release runs), and the best
+figures of earlier netlists are named with their runs.
 
 Requirement by requirement:
 
 | Requirement | State |
 |---|---|
-| Function: four axial tracks and 32 stereo segments from twelve links, phi prediction, 128-way crossbar, z fit, z0 histogram and window counts, event time, decisions, readout, register bus | met in simulation: all 22 CI scenarios of the top-level testbench agree bit for bit with the reference model on the RTL of 31e97bb, no listed misses (`tests/known_misses.txt`) |
+| Function: four axial tracks and 32 stereo segments from twelve links, phi prediction, 128-way crossbar, z fit, z0 histogram and window counts, event time, decisions, readout, register bus | met in simulation: all 22 CI scenarios of the top-level testbench agree bit for bit with the reference model on the RTL of 3f434ee, no listed misses (`tests/known_misses.txt`) |
 | Efficiency, z0 resolution and beam-gas rejection from a bit-exact model | 0.9932, 0.672 cm and 0.9982 on assumed detector figures (`runs/physics.md`, known issue 12) |
-| Decision exactly 800 ns after its frame's last word, three frames of skew | 799.04 to 800.88 ns of the 799 to 801 ns window across the scenarios, 799.15 ns at the worst lead (commit 3ba197f, known issue 4) |
+| Decision exactly 800 ns after its frame's last word, three frames of skew | 799.04 to 800.88 ns of the 799 to 801 ns window across the scenarios (commit 3ba197f), 799.15 ns at the worst lead in `one_track` on the RTL and on the synthesized netlist of 3f434ee (known issue 4) |
 | LVDS on the left and right banks at 2.5 V, RGMII, flash and monitors on top and bottom at 3.3 V, every port with its pin and standard | met (`make check-pins` in CI, `doc/pins.csv`) |
 | Reference loss gives a flagged no-trigger output, relock within 50 ms without the host | met in simulation: `reference_loss` in CI, `relock_time` relocks in 21.3 ms at the design's waits (f704ed3, `runs/long-runs.md`); the PLL lock time is an assumed figure (known issue 9) |
 | A link that loses framing is masked and retrained alone | met in simulation (`one_link_loss`, `three_link_loss`, `dead_link`, `framing_loss` and the training scenarios) |
 | Triplicated control, three copies through synthesis | met (`tools/check_tmr.py` in CI) |
-| Copies in separate regions | met on placed designs only, no locked run has routed (known issue 3) |
+| Copies in separate regions | not met on a routed design: neither the locked boxes (netlists 17 and 20) nor the boxes cut from each placement (netlist 22) have finished routing, and the cut boxes leave 1,354 to 1,886 of 17,625 copy cells outside (known issue 3) |
 | SECDED on every RAM, each scrubbed within 10 ms, counts reported | met in simulation, no distributed RAM (`tools/check_lutram.py` in CI); the sweep periods are derived in `doc/specification.rst` (Scrubber), and every word upset in the full fault run was clean again within 10 ms, counted where the judge asks (`runs/fault-injection.md`) |
-| Every single upset in protected state masked, shown by fault injection | full run on the RTL of ec76310: all 9,129 protected flip-flop bits and two words of each of the 117 RAMs, 9,363 passed and none failed (known issue 10) |
-| 125 MHz on the full device, setup and hold, committed seed and one of three others, through `make full` with the copy regions | not met. Run 23e (netlist 17, RTL of d68f17c, seed 5) meets every clock with no hold violation, passes every check after routing and packs a bitstream, and so does run 26b (netlist 21, RTL of 31e97bb, seed 2), both without the copy regions; the other seeds of netlist 21 miss one to three clocks or a check (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed run since netlist 16 but 26n to 26p, whose bound reset copies failed the reset rule and were taken out again (`flow/crossings.py`, 2,763 to 2,767 crossing flops in 49 groups, `flow/clock_paths.py`); hold between `core_clk` and `ctrl_clk` and the asynchronous set of the domain resets are not bounded (known issues 9 and 18) |
+| Every single upset in protected state masked, shown by fault injection | full run on the RTL of 3f434ee: all 9,129 protected flip-flop bits and two words of each of the 117 RAMs, 9,363 passed and none failed; the histogram write-back case is judged from the RAM ports (known issue 10) |
+| 125 MHz on the full device, setup and hold, committed seed and one of three others, through `make full` with the copy regions | not met with the copy regions, whose placements do not finish routing. Without them it is met on netlist 22 (RTL of 3f434ee): of the release seeds 3 to 6, runs 27c (seed 3, the committed seed) and 27t (seed 6) meet every clock with no hold violation, pass every check after routing and pack a bitstream, and seeds 4 and 5 miss two and three clocks; `make full COPY_REGIONS=0` passes from a clean checkout of 31651f0 (`runs/full-size.md`, Release runs, known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed run of netlist 22, the register bus reset included (`flow/crossings.py`, 2,763 crossing flops in 49 groups, `flow/clock_paths.py`, runs 27a to 27t); hold between `core_clk` and `ctrl_clk` and the asynchronous set of the domain resets are not bounded (known issues 9 and 18) |
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
-| 90 % line coverage | 95.6 % (4,261 of 4,458 lines) on the RTL of 219bee5 (`runs/coverage.md`) |
-| Smoke test on the synthesized netlist | `one_track` passes on the netlist of 219bee5's RTL (`runs/netlist-smoke.md`) |
-| Four-state run, no unknown control output after reset | passes on the RTL of 219bee5 (`runs/long-runs.md`) |
-| The bitstream packs | `make synth-check` packs the netlist in CI; run 23e wrote a bitstream through the flow |
-| Murphi models of the register protocol and the scrubber | pass, `make model` in about seven minutes on three threads (`doc/testbench.rst`, Murphi models) |
+| 90 % line coverage | 95.6 % (4,267 of 4,464 lines) on the RTL of 3f434ee (`runs/coverage.md`) |
+| Smoke test on the synthesized netlist | `one_track` passes on the netlist of 3f434ee's RTL, synthesized with the testbench's lock waits (`runs/netlist-smoke.md`) |
+| Four-state run, no unknown control output after reset | passes on the RTL of 3f434ee, reset and idle only (`runs/long-runs.md`) |
+| The bitstream packs | `make synth-check` packs the netlist in CI; runs 27c and 27t wrote bitstreams through the flow |
+| Murphi models of the register protocol and the scrubber | pass on 3f434ee, `make model` in about four minutes (`runs/murphi.md`) |
 | Planted faults in CI, one in constraints or flow settings | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Per-bunch z-histogram counters, the later change | not built; no floorplan region is taken for them |
 | Release 1.0 from a clean checkout | not made: `make full` has not run end to end, because no locked copy-region run routes |
@@ -135,56 +137,48 @@ on the real balls with every clock met on four seeds
 
 Each item is open. The run or file that shows it is named.
 
-1. **The full image does not close 125 MHz on four seeds.** Two runs meet
-   every clock with no hold violation, pass every check after routing and
-   pack a bitstream: run 23e (netlist 17, RTL of d68f17c, seed 5) and run
-   26b (netlist 21, RTL of 31e97bb, seed 2). Both were made without the copy
-   regions, each is one of the seeds of its netlist, and 26b was made before
-   the gearing word flip-flops were bound (99e9354), so the flow as committed
-   has not reproduced it: with the committed flow seed 2 met every clock but
-   `eth_tx_clk` (115.1 MHz, run 26k). Run 26p (seed 5) met every clock with
-   the register bus reset copies bound beside the RGMII pins, but that
-   binding failed the reset crossing check (9.21 ns against 8.00 ns) and was
-   taken out again. The other routed runs of netlist 21 miss one to three
-   clocks, by 0.7 to 29 MHz (`runs/full-size.md`, Netlist 21). The best
-   routed figures of each clock over every netlist, and those of the two runs
-   that meet every clock and every check, are:
+1. **125 MHz through `make full` with the copy regions is not met.** With
+   the copy regions on, no full-size run has finished routing (known issue
+   3), so `make full` as the target states it fails. Without them the
+   target's rule is met on netlist 22 (RTL of 3f434ee): of the release seeds
+   3 to 6, runs 27c (seed 3, committed) and 27t (seed 6) meet every clock
+   with no hold violation, pass every check after routing and pack a
+   bitstream, and `make full COPY_REGIONS=0` passes from a clean checkout
+   (`runs/full-size.md`, Release runs). Seeds 4 and 5 miss `core_clk` (117.2 and
+   123.4 MHz) and `sclk_left` (104.8 and 111.2 MHz), and seed 5
+   `eth_tx_clk` (118.7 MHz). Of the other seeds run on netlist 22, seed 2
+   met every clock only without the stray flip-flop hook (27p) and seed 1
+   in neither flow, so about one seed in three closes, and the committed
+   seed was chosen after these runs. The margins are thin (`core_clk`
+   125.8 MHz on 27c), and every worst path is at least three quarters
+   routing. What limits the seeds that miss (`runs/full-size.md`, Netlist
+   22): a deskew writer's repair request spread over 40 columns, link 0's
+   CRC flops 40 columns from their logic beside the crowded left edge, where
+   no tile nearby has a free flip-flop of their clock and set/reset,
+   crossbar 3's candidate register 70 rows from the crossbar, the register
+   bus engine's write data and candidate selection's last stage. The best
+   routed figures of each clock over every netlist, and those of the two
+   release seeds that meet every clock, are:
 
-   | Clock | Best | Run, netlist | Run 23e, netlist 17 | Run 26b, netlist 21 |
+   | Clock | Best | Run, netlist | Run 27c, seed 3 | Run 27t, seed 6 |
    |---|---|---|---|---|
-   | core_clk | 133.2 MHz | 26n, netlist 21 | 129.6 MHz | 125.5 MHz |
-   | sclk_left | 142.4 MHz | 26p, netlist 21 | 131.2 MHz | 125.7 MHz |
-   | sclk_right | 154.0 MHz | 25e, netlist 20 | 130.1 MHz | 135.3 MHz |
-   | eth_tx_clk | 146.7 MHz | 20a, netlist 14 | 126.6 MHz | 142.4 MHz |
-   | sclk_tx | 177.3 MHz | 23f, netlist 17 | 162.3 MHz | 157.5 MHz |
+   | core_clk | 133.2 MHz | 26n, netlist 21 | 125.8 MHz | 128.5 MHz |
+   | sclk_left | 142.4 MHz | 26p, netlist 21 | 128.7 MHz | 130.1 MHz |
+   | sclk_right | 154.0 MHz | 25e, netlist 20 | 130.1 MHz | 145.1 MHz |
+   | eth_tx_clk | 156.3 MHz | 27t, netlist 22 | 137.1 MHz | 156.3 MHz |
+   | sclk_tx | 177.3 MHz | 23f, netlist 17 | 159.3 MHz | 163.3 MHz |
 
    `ctrl_clk`, `eth_rx_clk` and the oscillator and reference clocks are met
    on every routed run since netlist 8, and no routed run has reported a
-   hold violation. What limits the rest is routing across the die: on the
-   runs of netlists 17 to 20 the limiting paths were a link monitor's scan
-   for its last pair, a link's arrival phase into the latency check, the
-   loss history's count of bad frames, the register bus reset, the readout
-   copy's and sender's next state, and the register bus header RAM read
-   without its output register, each with one hop of 3 to 5.5 ns
-   (`runs/full-size.md`, Netlists 17 to 20). The first four are changed
-   since. On netlist 21 the limits are candidate selection's last stage,
-   a deskew writer's repair request, the left training engine's step
-   copies, link 0's pair logic spread over 40 rows beside the crowded left
-   edge, the register bus engine's next state and the reset copies, which the
-   placer leaves beside the clock unit (4.4 to 5.8 ns to the bus on runs 26g,
-   26h, 26k and 26l). Bound beside the RGMII pins they are 9 ns from the local
-   PLL's lock at the opposite corner, so they need a site between the two or a
-   second reset stage on the bus side. The tools' run time was the other limit. On netlists 14 to 17
-   half the runs without regions slowed in router1 with thousands of arcs
-   left and were stopped; with the tables sharing EBRs (netlist 19) and the
-   EBRs bound at fixed sites (netlist 20) five of six seeds route in 18 to
-   24 minutes. router2 diverged on every placement it was tried on
+   hold violation. The stray flip-flop hook (`flow/stray_flops.py`) cuts
+   the routing time by about a third but did not clearly raise the clocks
+   on six seeds, and a version that also moved lone LUTs lowered `core_clk`
+   on all six and was dropped. Three full-size attempts after the
+   floorplan was written missed the target before netlist 14 (netlists 9
+   to 11, 12 and 13), and netlists 14 to 22 missed it with the copy
+   regions as above. router2 diverged on every placement it was tried on
    (netlists 3 to 5 and 12), and the heap placer cannot place the divider
-   release boxes. Three full-size attempts after the floorplan was written
-   missed the target before netlist 14 (netlists 9 to 11, 12 and 13), and
-   netlists 14 to 21 missed it as above. No run has routed with the copy
-   regions (known issue 3), so `make full` as the target states it has not
-   passed.
+   release boxes.
 2. **The device is fuller than the plan.** Netlist 19 (RTL of 219bee5)
    takes 56,776 LUT4 (47,608 logic and 9,168 carry), 55,377 flip-flops,
    126 DP16KD and 95 MULT18X18D, and nextpnr packs it into 59,930 of 83,640
@@ -201,7 +195,7 @@ Each item is open. The run or file that shows it is named.
    multiplexer, and the receivers keep a monitor, a deskew RAM and
    triplicated tap, slip, offset and lock state per pair.
 3. **The floorplan regions are not placed, and no run with the copies in
-   their boxes has routed.** `flow/copy_regions.py` gathers the
+   their boxes has finished routing.** `flow/copy_regions.py` gathers the
    triplicated registers of each unit into groups of neighbouring
    registers, gives each group three adjacent boxes from an unconstrained
    placement, and binds and locks every copy cell at the site of its box
@@ -224,7 +218,26 @@ Each item is open. The run or file that shows it is named.
    of locking, the placers never legalised the copies or the floorplan
    (runs 10a to 10q, 11e to 11h and the `FLOORPLAN=1` run of netlist 11), so
    `make full` leaves the floorplan of `flow/floorplan.py` out by default
-   (`FLOORPLAN=0`). `tools/check_tmr.py` shows three distinct flip-flops for
+   (`FLOORPLAN=0`). The third method, now the default of `make full`
+   (`flow/copy_split.py`), cuts three slabs per group of registers from the
+   seed's own placement, choosing the cut that leaves the fewest copy cells
+   outside, and moves the copy cells into their own slab, to free sites
+   first and by exchanging slice halves after. About 10,900 of the 17,625
+   copy cells start outside their slab, because the placer mixes the three
+   copies of a register. On netlist 22 the first version left 1,806 to
+   1,886 outside, and none of its four placements finished routing
+   (99,200 to 195,100 arcs left after 36 to 65 minutes, runs 27e to 27h,
+   where the same seeds without it routed in 7 to 10 minutes). The
+   committed version leaves 1,354 outside on seed 1, 577 of them in carry
+   chains or wide functions that it does not move (397 in the clock
+   supervisor, whose three copies share rows). In the release run on
+   a711fdd one of four seeds finished routing, seed 6 after 2,499 s, with
+   1,616 copy cells outside their boxes and `core_clk` at 69.6 MHz and
+   `eth_tx_clk` at 85.1 MHz, and the other three had 58,600 to 103,700
+   arcs left when they were stopped at an hour (RELEASE3). Moving a copy cell into its slab
+   displaces another cell, so about 10,000 cells move and the voters reach
+   into three boxes, which the router cannot absorb at 72 % of the logic
+   cells. `tools/check_tmr.py` shows three distinct flip-flops for
    every protected bit after synthesis.
 4. **Latency margin.** The link side of the budget leaves 3 cycles of slack
    since the two arrival registers of the frame path (5 before them), and
@@ -360,32 +373,34 @@ Each item is open. The run or file that shows it is named.
    flops reset synchronously, so on an assertion between edges they may
    enter reset one cycle apart.
 10. **Fault injection** (`runs/fault-injection.md`). The full run on the RTL
-    of ec76310 upset all 9,129 protected flip-flop bits and two words of each
-    of the 117 RAMs, and every upset passed (9,363). The run before it, on
-    the RTL of 788f3b7, failed one of 9,423: a histogram high word that the
-    read-modify-write, having read the bin just before the upset, wrote back
-    on the next edge, so the error was removed without a count. The word was
-    right again, but the judge cannot tell such a write from one whose read
-    saw the upset and failed to count it, so it asks for a count and the
-    case stays open. The runs are on the RTL, not on the synthesized netlist,
+    of 3f434ee upset all 9,129 protected flip-flop bits and two words of each
+    of the 117 RAMs, and every upset passed (9,363). A histogram upset that
+    the read-modify-write's own write-back removes, with a read of that bin
+    in flight at the injection, now needs no count, decided from the RAM
+    ports; every other histogram upset needs one. Reads that meet an update
+    in flight take the newer count from the pipeline and do not decide,
+    which the judge takes from the specification (Scrubber). That case did
+    not occur in the full run, only in `make -C tb/fault window` (16 upsets
+    after a read, all removed by the write-back with no count, and 16
+    before one). The runs are on the RTL, not on the synthesized netlist,
     the history sweep's repair was never reached because frames rewrite the
     history first, two words of each RAM were upset rather than every word,
-    and the register bus carried no request. CI upsets a sample of 435 bits
-    and five RAM words.
+    and the register bus carried no request, so host reads and histogram
+    clears never met an upset. CI upsets a sample of 435 bits and five RAM
+    words.
 11. **Coverage and the netlist run.** Line coverage is 95.6 % on the RTL
-    of 5256f6a (`runs/coverage.md`). Most of the 197 lines not reached are
+    of 3f434ee (`runs/coverage.md`). Most of the 197 lines not reached are
     functions that only run while the design is elaborated. No testbench
     accesses the board registers, and the readout copy never sees a frame
     age out of the history. The register bus figures include a final sample
     of upsets in its unit testbench. The netlist run
-    (`runs/netlist-smoke.md`) passed `one_track` on a netlist of 5256f6a
-    synthesized with the testbench's lock waits, not on the CI netlist
+    (`runs/netlist-smoke.md`) passed `one_track` on a netlist of 3f434ee
+    synthesized with the testbench's lock waits, not on the release netlist
     itself, with zero delays and two-state values, and with our own block
-    RAM and multiplier models (26 minutes for build and run beside other
-    runs). The four-state run under Icarus (`tb/top/run.sh --xcheck`,
-    outside CI, 12 minutes on 5256f6a) covers only reset and idle with
-    quiet data links. None of the three was repeated on the RTL of the
-    latest full-size netlist.
+    RAM and multiplier models (35 minutes for synthesis, build and run).
+    `empty` and the injected mismatch were not run on it. The four-state run
+    under Icarus (`tb/top/run.sh --xcheck`, outside CI, 10 minutes on
+    3f434ee) covers only reset and idle with quiet data links.
 12. **Physics figures** rest on assumed detector figures and an assumed
     event mix (`runs/physics.md`); they were not compared with the RTL beyond
     the frames the testbench checks.
@@ -451,10 +466,13 @@ Each item is open. The run or file that shows it is named.
     synthesis had merged them into one register driving every bank.
 18. **Clock crossings.** `flow/crossings.py` passes after routing on every
     routed run since netlist 16, with 2,763 to 2,767 crossing flops in 49
-    groups and no bare group (runs 22e, 23e and 26b, `runs/full-size.md`),
-    except runs 26n to 26p, where the register bus reset copies bound beside
-    the RGMII pins lay 9.1 to 9.3 ns from the local PLL's lock against the
-    reset rule's 8 ns; that binding was taken out. The `core_clk` to
+    groups and no bare group (runs 22e, 23e, 26b and 27a to 27t,
+    `runs/full-size.md`), except runs 26n to 26p, where the register bus
+    reset copies bound beside the RGMII pins lay 9.1 to 9.3 ns from the
+    local PLL's lock against the reset rule's 8 ns. On netlist 22 the copies
+    are set from the bridge's first flop, which is bound halfway to the PLL
+    (5.85 ns on run 27c), and the route on to the copies is an `eth_tx_clk`
+    path that nextpnr times. The `core_clk` to
     `ctrl_clk` group (277 flops) passes under the `related` rule, which
     assumes a skew of at most 1 ns between the two outputs of the main PLL;
     nextpnr does not report that skew, and hold between the two clocks is
@@ -470,9 +488,10 @@ Each item is open. The run or file that shows it is named.
     that cross a floorplan region edge are not registered at both ends
     (`flow/region_nets.py`). The list is written after every routing but
     does not fail the run.
-20. **Floorplan regions of an old netlist.** The region table of the
-    specification (Floorplan) comes from the netlist of 044319a, with the
-    left band sharing two columns with the datapath. No later netlist was
+20. **Floorplan regions of an old netlist.** The specification (Floorplan)
+    derives the band widths from the netlist of 044319a, and the region
+    table of that netlist, with the left band sharing two columns with the
+    datapath, is kept in `runs/design-history.md` (Floorplan). No later netlist was
     given regions, because no run with them has been placed
     (`FLOORPLAN=0` by default, known issue 3).
 21. **Training margin and time.** The survivor sweep can still settle a

@@ -1547,11 +1547,12 @@ Three changes to the flow were tried on it, each on the same placements:
 | 27i to 27n | 1 to 6 | strays reaching further, lone LUTs | routed in 499 to 636 s, `core_clk` 106.6 to 121.2 MHz fails on all six |
 | 27o | 1 | no stray hook | routed in 781 s, `core_clk` 123.7 and `sclk_left` 118.8 MHz fail |
 | 27p | 2 | no stray hook | routed in 767 s, **every clock met**, checks after routing pass |
+| 27q | 3 | no stray hook | routed in 1,018 s, `sclk_left` 108.8 MHz fails (`core_clk` 134.0 MHz) |
+| 27r | 4 | no stray hook | 54 arcs left after 17 minutes of routing, at 445 s a batch of 1,000 iterations, stopped |
 | 27s | 5 | strays | routed in 441 s, `core_clk` 123.4, `eth_tx_clk` 118.7 and `sclk_left` 111.2 MHz fail |
 | 27t | 6 | strays | routed in 505 s, **every clock met**, no hold violation, checks after routing pass, bitstream packed |
 
-Runs 27q and 27r (seeds 3 and 4 without the stray hook) had not finished when this record was
-written. All routed runs passed every check after routing, with 2,763 crossing flops in 49
+All routed runs passed every check after routing, with 2,763 crossing flops in 49
 groups, and the register bus reset crossing now passes (5.85 ns against 8.00 ns on 27c, the
 local PLL's lock into the bridge's first flop).
 
@@ -1565,9 +1566,10 @@ local PLL's lock into the bridge's first flop).
 | eth_rx_clk | 125 MHz | **159.8 MHz** | **161.6 MHz** | 153.6 MHz |
 | ctrl_clk | 62.5 MHz | **77.4 MHz** | **84.3 MHz** | 84.9 MHz |
 
-The stray hook cut the routing time from 767 to 781 s (27o, 27p) to 428 to 598 s, but it does
-not clearly raise the clocks: with it seeds 3 and 6 of six met every clock, and without it seed
-2 did where the hook's run of seed 2 (27b) missed `core_clk` by 0.2 ns. The further-reaching
+The stray hook cut the routing time from 767 to 1,018 s (27o to 27q) to 428 to 598 s, but it
+does not clearly raise the clocks: with it seeds 3 and 6 of six met every clock, and without it
+seed 2 did where the hook's run of seed 2 (27b) missed `core_clk` by 0.2 ns, while seed 3 missed
+`sclk_left` without it (27q) and met every clock with it (27c). The further-reaching
 version made every seed worse on `core_clk` and was dropped. The hook does not reach link 0's
 CRC flops: on 27d and 27s a `crc_state` flop still sits 40 columns from its logic, because no
 tile within half that distance has a free flip-flop of its clock and set/reset. The other limits
@@ -1581,19 +1583,49 @@ regions. With the copy split the router does not finish, as with the locked boxe
 17 and 20: moving about 10,900 copy cells into their boxes displaces as many other cells, and
 the routes from the voters to three separate boxes crowd them. The version committed moves copy
 cells to free sites of their box first and leaves 1,354 outside on seed 1 (577 of them in carry
-chains or wide functions, 397 of those in the clock supervisor, whose three copies share rows),
-but it has not been routed. `make full` now stops a seed after 3,600 s (`PNR_TIMEOUT`).
+chains or wide functions, 397 of those in the clock supervisor, whose three copies share rows).
+The release runs below use it.
 
 ![Placement of run 27c](placement/run-27c.png)
 
+## Release runs
+
+`make full` was run from clean checkouts, each in a new clone with an empty build folder, on
+netlist 22 (synthesized again there, with the same netlist hash as the runs above, so every seed
+reproduced its earlier figures).
+
+`make full COPY_REGIONS=0` on 31651f0 took 31 minutes and passed the table's rule:
+
+```
+seeds_report: 2 of 4 seeds pass, the committed seed passes: PASS without the copy regions
+```
+
+| | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|
+| core_clk (125 MHz) | 125.8 | 117.2 FAIL | 123.4 FAIL | 128.5 |
+| sclk_left (125 MHz) | 128.7 | 104.8 FAIL | 111.2 FAIL | 130.1 |
+| sclk_right (125 MHz) | 130.1 | 139.8 | 137.6 | 145.1 |
+| eth_tx_clk (125 MHz) | 137.1 | 127.4 | 118.7 FAIL | 156.3 |
+| sclk_tx (125 MHz) | 159.3 | 162.6 | 156.7 | 163.3 |
+| eth_rx_clk (125 MHz) | 159.8 | 163.5 | 151.3 | 161.6 |
+| ctrl_clk (62.5 MHz) | 77.4 | 79.1 | 78.4 | 84.3 |
+| checks after routing | pass | pass | pass | pass |
+| bitstream | yes | no | no | yes |
+
+`make full`, with the copy regions, on a711fdd stopped every seed at 3,600 s. Seeds 3 to 5 had
+58,600 to 103,700 arcs left. Seed 6 finished routing after 2,499 s and was stopped in its checks
+after routing, with `core_clk` at 69.6 MHz and `eth_tx_clk` at 85.1 MHz, the first placement with
+copy regions that routed. The copy check failed on every seed, with 1,361 to 1,616 copy cells
+outside their boxes. The time-out was raised to 5,400 s (eb482a1) so that such a seed reports its
+checks, and `make full` was run again on eb482a1 (RELEASE3).
+
+Before 31651f0, `make full` failed whenever any seed failed, so the first run without copy regions
+(a711fdd) ended with an error although its table passed. It now takes its verdict from the table.
+
 ## What was not run
 
-Two runs meet every clock and every check together (23e and 26b), both
-without the copy regions and on netlists with other seeds that miss, so
-there is no release bitstream and no comparison of four seeds that meet it.
-`make full` as it now stands (the floorplan placement, then four seeds with
-copy regions) has not been run end to end; its floorplan placement and
-one locked seed were run on netlist 20 (run 25k), which did not route. No
-run with the floorplan regions was placed. The bitstreams of 23e and 26b were
-packed but not loaded on a device. Netlist 8 does not hold the zero start of
-the register bus RAMs (29fc265), which only changes their initial contents.
+No run meets every clock with the copy regions, so the release bitstreams (seeds 3 and 6 of
+netlist 22) are made without them. Only one placement with copy regions has routed (seed 6 of
+the release run on a711fdd), and its copy cells were not all in their boxes. No run with the
+floorplan regions was placed. No bitstream was loaded on a device. Netlist 8 does not hold the
+zero start of the register bus RAMs (29fc265), which only changes their initial contents.

@@ -63,7 +63,7 @@ Outside CI:
 
 | Command | What it does | Why it is outside CI |
 |---|---|---|
-| `make full` | synthesis, then place and route of the committed seed 3 and seeds 4 to 6 side by side, with the copy regions cut from each seed's placement (`flow/copy_split.py`), checks, bitstreams and a table of all four (`flow/seeds_report.py`); a seed is stopped after an hour and a half (`PNR_TIMEOUT`). `COPY_REGIONS=0` leaves the copy regions out, `COPY_REGIONS=lock` locks the copies in boxes from a first placement, and `FLOORPLAN=1` adds the floorplan regions, which have never legalised | about 25 minutes without copy regions, and up to an hour and a half with them, because their placements route slowly or not at all (known issues 1 and 3) |
+| `make full` | synthesis, then place and route of the committed seed 3 and seeds 4 to 6 side by side, with the copy regions cut from each seed's placement (`flow/copy_split.py`), checks, bitstreams and a table of all four (`flow/seeds_report.py`); a seed is stopped after an hour and a half (`PNR_TIMEOUT`). `COPY_REGIONS=0` leaves the copy regions out, `COPY_REGIONS=lock` locks the copies in boxes from a first placement, and `FLOORPLAN=1` adds the floorplan regions, which have never legalised | about 30 minutes without copy regions, and up to an hour and a half with them, because their placements route slowly or not at all (known issues 1 and 3) |
 | `make pnr SEED=n` | one seed, `COPY_REGIONS=0` without the copy regions; the EBRs are bound at the sites of `constraints/ram_sites.json` (`RAM_SITES=` leaves them free) | 15 to 25 minutes a seed without regions on netlist 22 (`runs/full-size.md`) |
 | `make wire-demand SEED=n` | the wire demand of a seed's placement (`flow/wire_demand.py`) | a measurement of a placement, made when routing slows |
 | `make model` | the Murphi models (needs the `rumur` package) | CI does not install `rumur` |
@@ -121,7 +121,7 @@ Requirement by requirement:
 | Murphi models of the register protocol and the scrubber | pass on 3f434ee, `make model` in about four minutes (`runs/murphi.md`) |
 | Planted faults in CI, one in constraints or flow settings | three drawn faults, each caught by a check that passes on the design as it is (`tests/mutations.csv`) |
 | Per-bunch z-histogram counters, the later change | not built; no floorplan region is taken for them |
-| Release 1.0 from a clean checkout | not made: `make full` has not run end to end, because no locked copy-region run routes |
+| Release 1.0 from a clean checkout | made and tagged `v1.0`, with 125 MHz through the copy regions not met: `make full` ran end to end from a clean checkout of eb482a1 in 95 minutes and failed (one seed routed, at 69.5 MHz), and `make full COPY_REGIONS=0` passed from a clean checkout of 31651f0 in 31 minutes with bitstreams of seeds 3 and 6 (`runs/full-size.md`, Release runs). The outside-CI targets (model, physics, full fault injection, coverage, netlist smoke, four-state run, reset sweep) ran on the RTL and testbenches of 3f434ee in the working checkout, not in the clean clones |
 
 Units out of context at 167 MHz are met for the crossbar, segment phi,
 candidate selection, track fit, phi prediction, decision path,
@@ -234,7 +234,12 @@ Each item is open. The run or file that shows it is named.
    a711fdd one of four seeds finished routing, seed 6 after 2,499 s, with
    1,616 copy cells outside their boxes and `core_clk` at 69.6 MHz and
    `eth_tx_clk` at 85.1 MHz, and the other three had 58,600 to 103,700
-   arcs left when they were stopped at an hour (RELEASE3). Moving a copy cell into its slab
+   arcs left when they were stopped at an hour. Run again on eb482a1 with
+   an hour and a half, seed 6 passed every check after routing but the
+   copy check, with `core_clk` at 69.5 MHz, because a group's boxes span
+   the scattered copies and the votes reach 65 columns, and seeds 3 to 5
+   were stopped with 44,100 to 93,100 arcs left (`runs/full-size.md`,
+   Release runs). Moving a copy cell into its slab
    displaces another cell, so about 10,000 cells move and the voters reach
    into three boxes, which the router cannot absorb at 72 % of the logic
    cells. `tools/check_tmr.py` shows three distinct flip-flops for

@@ -1617,7 +1617,25 @@ seeds_report: 2 of 4 seeds pass, the committed seed passes: PASS without the cop
 after routing, with `core_clk` at 69.6 MHz and `eth_tx_clk` at 85.1 MHz, the first placement with
 copy regions that routed. The copy check failed on every seed, with 1,361 to 1,616 copy cells
 outside their boxes. The time-out was raised to 5,400 s (eb482a1) so that such a seed reports its
-checks, and `make full` was run again on eb482a1 (RELEASE3).
+checks, and `make full` was run again on eb482a1. It took 95 minutes and failed, as the
+target's rule asks for two seeds:
+
+| | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|
+| routing | 44,100 arcs left after 4,000 s, stopped | 93,100 left after 4,185 s, stopped | 54,400 left after 3,615 s, stopped | routed in 3,082 s |
+| core_clk (125 MHz) | - | - | - | 69.5 FAIL |
+| eth_tx_clk (125 MHz) | - | - | - | 85.1 FAIL |
+| sclk_left, sclk_right (125 MHz) | - | - | - | 125.3, 126.7 |
+| checks after routing | - | - | - | pass |
+| copy cells outside their boxes | 1,416 | 1,384 | 1,361 | 1,616 |
+
+On seed 6 every check after routing passes (2,763 crossing flops in 49 groups), but the copy
+boxes cost 59 MHz on `core_clk`: its worst path leaves a copy of the readout queue's skipped
+count at X78/Y31 and reaches its vote at X13/Y14 with a first hop of 3.94 ns, because the group's
+outline, and so its boxes, spans the copies wherever the placer had scattered them. The register
+bus engine's write data crosses its three boxes in four hops of 1 to 2.2 ns (`eth_tx_clk`).
+
+![Placement of the release run with copy regions, seed 6](placement/run-release-copies-6.png)
 
 Before 31651f0, `make full` failed whenever any seed failed, so the first run without copy regions
 (a711fdd) ended with an error although its table passed. It now takes its verdict from the table.
@@ -1625,7 +1643,7 @@ Before 31651f0, `make full` failed whenever any seed failed, so the first run wi
 ## What was not run
 
 No run meets every clock with the copy regions, so the release bitstreams (seeds 3 and 6 of
-netlist 22) are made without them. Only one placement with copy regions has routed (seed 6 of
-the release run on a711fdd), and its copy cells were not all in their boxes. No run with the
+netlist 22) are made without them. Only seed 6 of the release runs with copy regions has routed (on a711fdd and again on
+eb482a1), and its copy cells were not all in their boxes. No run with the
 floorplan regions was placed. No bitstream was loaded on a device. Netlist 8 does not hold the
 zero start of the register bus RAMs (29fc265), which only changes their initial contents.

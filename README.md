@@ -547,3 +547,7 @@ Each item is open. The run or file that shows it is named.
     checks every settle wait, failed on the old engine and passes since
     f559cf9 (`runs/ooc-link-training.md`), and the training scenarios pass
     on it. Netlists 14 and later include the fix.
+25. **Specification length.** `doc/specification.rst` is 4,394 lines. Its
+    run history and accounts of earlier designs moved to
+    `runs/design-history.md` and four rules stated twice are kept once, but
+    the test narrative in it was not condensed further.

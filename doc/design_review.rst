@@ -7,7 +7,8 @@ row gives the failing case, its severity, the fix taken and what covers it.
 Rows R1 to R17 come from the first review of the plan, rows S1 to S6 from a
 second one, rows V1 to V5 from faults that verification and the
 full-size runs found later in parts of the plan that the reviews had
-covered, and rows C1 to C6 from the review of the closure revision. The
+covered, rows C1 to C6 from the review of the closure revision, and rows D1
+to D8 from the review of the per-bunch revision. The
 README lists every named test that fails at present
 (``tests/known_misses.txt``) and every fix not made yet.
 
@@ -335,3 +336,89 @@ the same way, with the tile positions taken from the device database.
      - At most two region crossings on the frame path (specification, The
        latency budget).
      - the per-frame latency check at the pins in every testbench scenario
+
+Per-bunch revision
+------------------
+
+The per-bunch revision adds the per-bunch z histogram for luminous-region
+monitoring and closes the design again. It was read against the requirements and the rest of the plan
+in the same way. The scenarios and run records in the last column come with
+the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The revolution marker of frame N is seen at frame timing, but frame
+       N's fit result reaches the monitoring histograms in frame N+7, so a
+       slot counter read at the histogram gives it the slot of frame N+7.
+       The offset moves with the alignment point, and four frames are in
+       the datapath at once.
+     - serious
+     - The slot goes into a ring of 16 entries at the frame number's low
+       bits and is read back with the frame number of the fit result
+       (specification, Per-bunch z histogram).
+     - top-level scenarios ``bunch_slots`` and ``bunch_alignment``
+   * - D2
+     - A second read-modify-write engine costs about 575 LUT4 and the new
+       protected state about 370, about 960 in all against the budget of
+       600 LUT4 equivalents.
+     - serious
+     - The per-bunch RAMs are a second data path on the z0 engine's
+       control, and the protected state is cut to about 40 bits with 8-bit
+       counters.
+     - the budget record ``runs/per-bunch-budget.md``
+   * - D3
+     - With the timing fibre unplugged at power-up, the data links' phases
+       stored at the deadline are measured against a free-running frame
+       phase and read 12 bits off once the timing link locks. With right
+       link 7 dead, a relock shifts the right readings by 4 bits, and link
+       7, stored as read when it locks, leaves a spread of 4 bits.
+     - serious
+     - The deadline starts when the timing link is locked. A late right
+       link is stored less the present common shift of the stored right
+       links, and a late left link is stored only while
+       latency_unverified is clear.
+     - top-level scenarios ``dead_left_link``, ``late_timing_link``,
+       ``late_right_link`` and ``dead_link``
+   * - D4
+     - Copy windows assigned bit by bit split carry chains. The chain of a
+       20-bit counter has 10 CCU2C and spans 3 tiles.
+     - serious
+     - Windows are assigned per tied group.
+     - full-size runs with copy regions by placement windows
+       (``runs/copy-windows.md``)
+   * - D5
+     - Exchanging single cells between windows breaks the rule of one clock
+       and one set/reset per tile.
+     - serious
+     - Cells move by whole tiles, and the tiles of each copy's control sets
+       are freed first.
+     - as D4
+   * - D6
+     - The vote can reach 22 tiles in a 12 x 12 window.
+     - minor
+     - The window is sized from measured hop delays, and the vote is bound
+       by the window's half perimeter.
+     - as D4
+   * - D7
+     - A per-bunch half of 2,048 words numbered as one RAM cannot be named
+       by the 10-bit address of ECC_LAST.
+     - minor
+     - Four RAM numbers, 84 to 87, of 1,024 words each (specification,
+       Per-bunch z histogram).
+     - the full fault injection run (``runs/fault-injection.md``)
+   * - D8
+     - With a revolution of 120 frames, a marker lost to a CRC error would
+       put frames 0 to 7 of the next revolution into slots 120 to 127 and
+       leave the rest without a slot.
+     - minor
+     - The slot count wraps at the last measured length, and the missing
+       marker is counted (specification, Per-bunch z histogram).
+     - top-level scenario ``bunch_marker_loss``

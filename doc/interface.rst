@@ -197,7 +197,7 @@ of the register file, never by a domain reset or a relock.
 Address    Name                  Width  Access  Reset        Domain      Contents
 =========  ====================  =====  ======  ===========  ==========  =================================================
 0x0000     IDENT                 32     RO      0x5A545247               "ZTRG"
-0x0001     VERSION               32     RO      0x00010000               major in [31:16], minor in [15:0]
+0x0001     VERSION               32     RO      0x00010001               major in [31:16], minor in [15:0]
 0x0002     STATUS                13     RO                               [2:0] main, right, local PLL lock, [3] reference_good, [4] latency_unverified, [5] ECC alarm, [12:8] domain resets
 0x0003     LINK_LOCKED           13     RO                               bit per link, numbered as link_unusable
 0x0004     LINK_MASKED           13     RO                               bit per link, disabled or not locked
@@ -223,6 +223,8 @@ Address    Name                  Width  Access  Reset        Domain      Content
 0x0052     TABLE_DATA            18     RW                   ctrl units  raw 18-bit word, check bits included
 0x0060     HISTOGRAM_CONTROL     2      RW      1            core        [0] accumulate, [1] clear
 0x0061     HISTOGRAM_FRAMES      32     RO      0            core        frames accumulated, saturating
+0x0062     REVOLUTION            9      RO      0            core        [7:0] last measured revolution length in frames, 0 before it is measured, [8] slot count synced to a marker
+0x0063     BUNCH_COUNTERS        24     RO      0            core        [7:0] taken frames with no slot, [15:8] missing markers, [23:16] revolutions of another length, each saturating at 255
 0x0100+    LINK_STATUS_l         14     RO                   rx side     16 words a link
 0x0200+b   Z_HISTOGRAM_b         32     RO      0            core        z0 monitoring bin b (0 to 63)
 0x0240+b   TIME_HISTOGRAM_b      32     RO      0            core        track-time monitoring bin b (0 to 63)
@@ -239,6 +241,7 @@ Address    Name                  Width  Access  Reset        Domain      Content
 0x0430     MDIO_COMMAND          32     W                                [31] read, [30:26] PHY, [25:21] register, [15:0] data
 0x0431     MDIO_STATUS           19     RO                               [15:0] data read, [16] busy, [17] no response, [18] timeout
 0x0432     PHY_RESET             1      RW      0                        1 holds eth_reset_n low
+0x0800+    BUNCH_HISTOGRAM_s_b   32     RO      0            core        slot s (0 to 127) and coarse bin b (0 to 15) at 0x0800 + 16 s + b: count in [23:0], [30] corrected, [31] uncorrectable, as for Z_HISTOGRAM_b
 =========  ====================  =====  ======  ===========  ==========  =================================================
 
 Each link ``l`` (0 to 12, numbered as in ``link_unusable``) has 16 words at
@@ -258,6 +261,12 @@ Words of pairs a link does not have read as zero. ``STATUS`` [12:8] shows
 which domains are in reset, by the host's bit or by the clock unit, in the bit
 order of ``SOFT_RESET``.
 
+The per-bunch words are read through the same handshake as the z0 and
+track-time bins, and Where requests meet gives how such a read meets the
+histogram's own accesses. A read of a histogram word while
+``HISTOGRAM_CONTROL[1]`` reads one returns zero at once. The slot rules are given in the
+specification (Per-bunch z histogram).
+
 ECC units
 ~~~~~~~~~
 
@@ -272,7 +281,7 @@ Unit  Word    RAM numbers  In use      RAMs
 1     0x0049  32 to 39     32 to 39    crossbar window tables
 2     0x004A  40 to 63     40 to 59    arc length and reciprocal tables
 3     0x004B  64 to 79     64 to 76    deskew RAMs, 64 + link
-4     0x004C  80 to 119    80 to 83    monitoring histograms
+4     0x004C  80 to 119    80 to 87    monitoring histograms (80 to 83), per-bunch histogram (84 to 87)
 5     0x004D  120 to 135   120 to 133  readout buffer
 6     0x004E  136 to 199   136 to 188  input history
 7     0x004F  200 to 255   200, 201    register bus buffers
@@ -312,6 +321,20 @@ the same cycle                                  same cycle leave the counter at 
 ECC clear and a new failure in the same cycle   ``ECC_LAST`` takes the new failure, and the alarm stays
                                                 set when the failure is uncorrectable.
 Histogram clear written during a clear          Ignored.
+Per-bunch increment and host read of the word   The host read is held back one ctrl edge when a write-back
+                                                of that word can fall on it, so it returns the count before
+                                                or after the increment, never a mixture.
+Per-bunch read and a pending sweep write-back   The host read waits for the write-back.
+of the same word
+Host read of any histogram word during a clear  Answered at once with zero, the value the word holds when
+                                                the clear ends. The read does not reach the core side.
+Histogram clear and accumulation                Frames stop being taken when the clear starts. A frame
+                                                already in a pipeline is finished before the zero writes,
+                                                so it is cleared with the rest, and ``HISTOGRAM_FRAMES``
+                                                restarts from zero when the clear ends. The slot state
+                                                runs on.
+Histogram clear and a per-bunch counter event   The clear zeroes ``BUNCH_COUNTERS`` in its first cycle,
+in that first cycle                             and a counter with an event in the same cycle reads 1.
 Accept when the readout buffer is full          The accept is not stored, the skipped count goes up by
                                                 one, and the next event sent carries the skipped flag.
 Two hosts with the same sequence number         Each client has its own saved reply, so neither request

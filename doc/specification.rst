@@ -2422,10 +2422,236 @@ Histograms (Scrubber) gives, and it never writes back.
 
 A frame is accumulated when ``HISTOGRAM_CONTROL[0]`` is set and no clear is
 running, and ``HISTOGRAM_FRAMES`` counts such frames. Writing 1 to bit 1
-starts a clear: the core side stops taking frames, lets its pipeline drain,
-writes zero to every bin, and then the frame counter restarts from zero. Bit
-1 reads as one until this has finished (about 130 core cycles), and a clear
-written while it reads one is ignored.
+starts a clear of the z0, track-time and per-bunch histograms together: the
+core side stops taking frames, lets its pipelines drain, writes zero to every
+word (2,048 core cycles, set by the per-bunch histogram), and then the frame
+counter restarts from zero. Bit 1 reads as one until this has finished (about
+2,100 core cycles), and a clear written while it reads one is ignored.
+
+Per-bunch z histogram
+~~~~~~~~~~~~~~~~~~~~~
+
+For luminous-region monitoring the image keeps a coarse z0 histogram for every bunch, the bunch
+being the frame's position in the accelerator revolution. A frame taken by the monitoring
+histograms adds each of its z0 entries to one of 16 bins of 8 cm in its bunch slot, and the counts
+build up over many revolutions. With 128 slots the histogram holds 2,048 counts of 24 bits, which
+the host reads as ``BUNCH_HISTOGRAM_s_b``. ``REVOLUTION`` and ``BUNCH_COUNTERS`` show how the slots
+follow the revolution marker. Their addresses and fields are in the register map of
+``doc/interface.rst``.
+
+Bunch slot
+^^^^^^^^^^
+
+The slot comes from a counter on ``core_clk`` that follows the revolution marker of the timing link
+(Timing link). Its state is triplicated: ``synced`` (1 bit), ``position`` (8 bits, saturating at
+255), the measured revolution ``length`` (8 bits, 0 while not measured), ``wrapped`` (1 bit, set by
+a wrap without a marker) and three counters of 8 bits
+that saturate at 255, ``no_slot``, ``missing_marker`` and ``other_length``. It steps once per core
+frame, at the frame timing, when the core frame counter steps to phase 0 of the frame.
+
+A frame has a good timing block when the timing link is locked and the frame's block arrived with a
+good header and CRC and loaded the core frame counter. This is the condition under which the
+counter is loaded from the timing ring (Core frame timing and the alignment point), and a marker
+bit counts only in such a block. Each step follows the first of these rules that applies:
+
+#. The timing link is not locked. ``synced`` and ``wrapped`` are cleared, ``position`` is kept
+   but not used, and the frame has no slot.
+#. A good timing block with the marker set, while ``synced`` is set, ``length`` is not zero and
+   ``position + 1 = length``. This is the expected marker, and ``position`` becomes 0.
+#. Any other good timing block with the marker set while ``synced`` is set. The marker came at
+   another position, so ``length`` takes the measured length, ``other_length`` counts one if
+   ``length`` was not zero before, and ``position`` becomes 0. The measured length is the number
+   of frames since the last marker, ``min(position + 1, 255)``, or ``min(length + position + 1,
+   255)`` when ``wrapped`` is set.
+#. A good timing block with the marker set while ``synced`` is clear. This is the first marker
+   after a reset or a lock, so ``position`` becomes 0 and ``synced`` is set. ``length`` is not
+   changed.
+#. Any other frame (no marker, or a bad or missing timing block) while ``synced`` is set. Where
+   ``length`` is not zero and ``position + 1 = length``, the marker of this frame was expected and
+   not seen, so ``position`` wraps to 0, ``wrapped`` is set and ``missing_marker`` counts one.
+   Otherwise ``position`` steps by one, saturating at 255.
+#. Any other frame while ``synced`` is clear. Nothing changes.
+
+Every marker in a good block clears ``wrapped``.
+
+The frame's slot is then ``position`` if ``synced`` is set and ``position`` is below 128, and
+otherwise the frame has no slot. The slot travels as the 8-bit code ``{no_slot, slot[6:0]}``. The
+low seven bits of a code with ``no_slot`` set carry no meaning, and the model gives 0x80.
+
+A reset of ``core_clk``'s domain clears ``synced``, ``position``, ``length``, ``wrapped`` and the three
+counters. A loss of timing-link lock clears ``synced`` alone. Frames after a reset or a relock
+therefore have no slot until the first marker, which restarts the slots, and after a relock
+``length`` is kept. A marker lost to a CRC error costs no slot.
+
+The table below follows revolutions of 120 frames from a reset. Frames are counted from the first
+marker after the timing link locked, and the machine changes to revolutions of 100 frames after
+frame 360.
+
+==========  =================  ========  ========  ======  ==========================
+Frame       Timing block       position  Slot      length  Counts
+==========  =================  ========  ========  ======  ==========================
+before 0    no marker          0         none      0
+0           marker             0         0         0
+1 to 119    no marker          1 to 119  1 to 119  0
+120         marker             0         0         120     none, first measurement
+121 to 239  no marker          1 to 119  1 to 119  120
+240         marker, CRC error  0         0         120     ``missing_marker``
+241 to 359  no marker          1 to 119  1 to 119  120
+360         marker             0         0         120
+361 to 459  no marker          1 to 99   1 to 99   120
+460         marker             0         0         100     ``other_length``
+461 to 559  no marker          1 to 99   1 to 99   100
+560         marker             0         0         100
+==========  =================  ========  ========  ======  ==========================
+
+At frame 240 the wrap gives slot 0 although the marker was lost. A count without the wrap would
+have put frames 240 to 247 into slots 120 to 127 and left the rest of that revolution without a
+slot. At frame 460 the early marker sets the new length at once.
+
+A revolution that gets longer is measured across the wrap. When revolutions of 120 frames become
+revolutions of 128, the step wraps at frame 120, sets ``wrapped`` and counts a missing marker,
+because from the slot counter's side the marker is late and cannot be told from a lost one. The
+marker at frame 128 then comes at position 7, and the measured length is 120 + 7 + 1 = 128. Only
+one wrap is added: a longer revolution that also loses its marker wraps twice and is measured one
+``length`` short, and the next marker measures it again.
+
+Slot travel with the frame
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The slot belongs to the frame timing, but the frame's fit result reaches the monitoring histograms
+much later. ``frame_result`` of frame N comes about ``alignment_point + 45`` core cycles after phase 0 of
+frame N (The latency budget). That is 75 cycles, in frame N + 7, at the reset value, and 124
+cycles, in frame N + 12, at the largest alignment point of 79. A slot counter read at the histogram
+would label frame N with the slot of frame N + 7, the offset would move with the alignment point,
+and up to four frames are in the datapath at once.
+
+At the frame timing the slot code is therefore written into a 16-entry ring at the low four bits of
+the core frame number, and the histogram reads the entry at ``frame_result.frame[3:0]``. An entry
+is overwritten 16 frames after it was written, which leaves 3.6 frames of margin at alignment
+point 79. The ring holds datapath values for a few frames, so it is single, like the transmit rings
+(Not triplicated, and why), and it is built from flip-flops because the image has no distributed
+RAM (Memories).
+
+Accumulation
+^^^^^^^^^^^^
+
+The per-bunch histogram takes exactly the frames that the z0 histogram takes, with accumulation on
+and no clear running. Each lane whose z0 goes into the z0 monitoring histogram adds one count at
+word ``{slot[6:0], coarse_bin[3:0]}``. ``monitor_histograms`` forms that lane condition from
+``frame_result``:
+
+* ``track_valid`` is set and the lane's axial link is usable (``unusable`` bit ``8 + lane`` clear),
+* ``fit_valid`` is set,
+* ``z0[15:11]`` is all zeros or all ones, so z0 lies from -2048 to 2047 (-64 cm to +64 cm).
+
+The fine bin is ``z_bin = z0[11:6] ^ 6'b100000``, which equals ``(z0 >>> 6) + 32`` (z histogram and
+window count), and ``coarse_bin = z_bin[5:2]`` merges the 64 bins of 2 cm four at a time into 16
+bins of 8 cm. In the model the condition is ``ztrig::bunch_bin``, which takes a ``LaneResult`` with
+``track_valid`` (which already includes the link), ``fit.valid`` and ``z_bin(fit.z0) >= 0``.
+
+Counts are 24 bits and saturate at 2^24 - 1. Two lanes of one frame in the same coarse bin add two,
+also when their fine bins differ (fine bins 36 and 39 are both coarse bin 9). A taken frame without
+a slot adds nothing and counts one in ``no_slot``, once per frame, with or without fits. For
+example the one-track frame of Datapath rules (seed 1, frame 0 of kind 1) fits at ``z0 = -26`` on
+lane 2, fine bin 31 and coarse bin 7. Taken with slot 5 it adds one to word 87,
+``BUNCH_HISTOGRAM_5_7`` at 0x0857.
+
+Size and storage
+^^^^^^^^^^^^^^^^
+
+A count is held as two 12-bit halves in two 18-bit SECDED words (SECDED words), and a DP16KD holds
+1,024 such words. The change may take at most 6 EBR, which is 6,144 words or 3,072 counts.
+
+==============================  ======  =====  ===
+Layout                          Counts  Words  EBR
+==============================  ======  =====  ===
+128 slots x 16 bins of 8 cm     2,048   4,096  4
+256 slots x 16 bins of 8 cm     4,096   8,192  8
+128 slots x 32 bins of 4 cm     4,096   8,192  8
+==============================  ======  =====  ===
+
+With 128 slots, revolutions of up to 128 frames (10.24 us) are covered. More slots or finer bins
+would need 8 EBR, more than the 6 allowed. The four EBR bring the image to 130 of the device's 208.
+
+The four DP16KD of 1,024 x 18 are numbered as four RAMs of their own, so that the 10-bit address
+of ``ECC_LAST`` names every word. An event reports the word address modulo 1,024, and all four
+RAMs count in ECC unit 4 (``ECC_COUNT_4``, RAM numbers 80 to 119) with the monitoring histograms.
+
+===  =====================  ============  ==========
+RAM  Count bits             Words         Slots
+===  =====================  ============  ==========
+84   low half, bits 11:0    0 to 1023     0 to 63
+85   low half, bits 11:0    1024 to 2047  64 to 127
+86   high half, bits 23:12  0 to 1023     0 to 63
+87   high half, bits 23:12  1024 to 2047  64 to 127
+===  =====================  ============  ==========
+
+The z0 engine's sweep pointer is 11 bits wide, and the sweep repairs per-bunch words in the same
+idle edges and by the same rules as the z0 bins (Histograms under Scrubber). At worst one idle edge
+a frame is left for it, so a pass of the 2,048 words takes at most 2,048 frames (164 us), well
+inside the 10 ms limit.
+
+Engine
+^^^^^^
+
+The per-bunch RAMs are a second data path on the control of the z0 read-modify-write engine
+(``histogram_rmw`` instance ``u_z``). They see the same four reads and four write-backs a frame on
+the same edges, the same valid, bypass and hold-back decisions, the same sweep pointer and the same
+clear and host read. Only the incrementer, the SECDED encoders and checks and the RAM ports are
+new. An engine of their own would cost about 575 LUT4, which with the protected state would not
+fit the budget.
+
+The bypass needs a compare of its own. Two lanes of one frame can share a coarse bin while their
+fine bins differ, so the z0 engine's compare would miss the second entry, and its write-back would
+lose the first count. The bins of one frame share a slot, so within a frame the coarse bin is
+enough. A result of an earlier frame still in the pipeline must not be taken for a collision. With
+frames ten cycles apart the last write-back of a frame comes four edges after its last read, before
+the next frame's first read, and the RTL either compares the slot as well or asserts that the two
+never meet.
+
+Clear
+^^^^^
+
+``HISTOGRAM_CONTROL[1]`` clears the z0, track-time and per-bunch histograms as one clear
+(Monitoring histograms). Frames stop being taken, the pipelines drain, and every word of the three
+histograms is written zero, which takes 2,048 core cycles for the per-bunch words. ``no_slot``,
+``missing_marker`` and ``other_length`` are zeroed in the first cycle of the clear, and a counter
+event in that same cycle leaves its counter at 1. ``synced``, ``position`` and ``length`` are not
+changed by a clear. Frames that arrive during a clear are not taken.
+
+A host read of any histogram word while ``HISTOGRAM_CONTROL[1]`` reads one is answered at once
+with zero, the value every word holds when the clear ends, and does not reach the core side. The
+clear takes about 2,100 core cycles, 1,050 ``ctrl_clk`` cycles (17 us), and the register master
+gives up after 256 (Register master), so a read that waited for the clear would be answered
+timeout, and its late acknowledge could end the host's next access without executing it.
+
+Resets
+^^^^^^
+
+A reset of ``core_clk``'s domain alone clears the slot state and the three counters and keeps the
+counts in the RAMs. A host read in flight is answered in-reset, as every core register is, and a
+clear in flight stops. The register file keeps its clear request on ``ctrl_clk``, so the clear runs
+again from the first word once the core domain has left reset, as it does for the z0 and
+track-time histograms.
+
+``ctrl_rst`` is asserted from configuration until the local PLL has been locked for 40 us and never
+again (Resets), so it meets neither a running clear nor a read, and the soft reset of the ctrl units
+domain covers only the table window and the table ports. Per-bunch words use the histogram read
+handshake unchanged, so a reset on ``ctrl_clk`` treats them exactly as it treats a z0 bin.
+
+Protection and budget
+^^^^^^^^^^^^^^^^^^^^^
+
+The slot state (18 bits) and the three counters (24 bits) are triplicated, and the clear address
+in the triplicated clear state grows from 6 to 11 bits. At about 7 LUT4 a protected bit (Cost),
+these 47 bits cost about 330 LUT4. They are listed under Triplicated registers. The ring, the
+pipelines, the sweep and the host read data stay single, as in the z0 engine.
+
+The whole change may take at most 600 LUT4 equivalents (LUT4 plus two for each CCU2C) and 6 EBR.
+Both are measured on the whole netlist before and after the change and on the unit out of context,
+and the figures are kept in ``runs/per-bunch-budget.md``. The protected state takes about 330 of
+the 600, which leaves about 270 for the incrementer, the encoders and checks, the ring with its read
+multiplexer and the bypass compares.
 
 Concurrent requests
 ~~~~~~~~~~~~~~~~~~~
@@ -2544,7 +2770,9 @@ Triplicated registers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The list below is what ``tools/check_tmr.py`` reports on the synthesized
-register file (70 registers, 742 bits).
+register file (70 registers, 742 bits), with the per-bunch z histogram's
+registers added from its design. They bring the total to 789 bits and have
+not been through synthesis yet.
 
 =====================================  =====  ========  =======================================
 Register                               Bits   Domain    Notes
@@ -2573,8 +2801,10 @@ ECC last failure                       20     ctrl_clk  valid, type, RAM, addres
 ECC alarm                              1      ctrl_clk
 retrain pulse, core copy               13     core_clk
 histogram clear request, core copy     1      core_clk
-histogram clear state                  8      core_clk  clearing, done, bin address
-Total                                  742
+histogram clear state                  13     core_clk  clearing, done, word address (11 bits)
+bunch slot state                       18     core_clk  synced, position, length, wrapped
+bunch counters                         24     core_clk  no_slot, missing_marker, other_length
+Total                                  789
 =====================================  =====  ========  =======================================
 
 Cost
@@ -4129,7 +4359,8 @@ Layout and build
 Path                     Contents
 =======================  ==================================================
 ``model/include/ztrig``  headers of the library
-``model/src``            link coding, SECDED, tables, datapath, generator
+``model/src``            link coding, SECDED, tables, datapath, per-bunch
+                         histogram, generator
 ``model/dpi``            DPI-C layer and its Verilator testbench
 ``model/runner``         physics runner
 ``model/tests``          unit tests, one executable
@@ -4294,23 +4525,45 @@ The testbench imports these functions. Bit vectors are passed as
     import "DPI-C" function void zt_decide(input int frame, input bit [207:0] axial,
         input bit [719:0] stereo, input int unusable, input int flags,
         output bit [51:0] body);
+    import "DPI-C" function int zt_bunch_step(input int timing_locked,
+        input int good_block, input int marker);
+    import "DPI-C" function void zt_bunch_take(input int slot_code,
+        input bit [207:0] axial, input bit [719:0] stereo, input int unusable);
+    import "DPI-C" function int zt_bunch_count(input int slot, input int bin);
+    import "DPI-C" function int zt_bunch_counters();
+    import "DPI-C" function int zt_bunch_revolution();
+    import "DPI-C" function void zt_bunch_clear();
+    import "DPI-C" function void zt_bunch_reset();
 
-=====================  ======================================================
-Function               Behaviour
-=====================  ======================================================
-``zt_load_tables``     loads and checks the 17 table files, an empty string
-                       uses ``ZTRIG_TABLES``
-``zt_set_config``      sets ``z_window`` (low 16 bits) and the two thresholds
-                       (low 3 bits), which default to the register reset values
-``zt_generate_frame``  one generated frame, deterministic in seed, frame and
-                       kind
-``zt_encode_link``     ``pairs`` 1 to 3, body right-aligned, pair ``k`` in
-                       ``blocks[40k+39:40k]``, unused blocks zero
-``zt_decode_link``     returns bit 0 valid header on every pair, bit 1 data
-                       header on every pair, bit 2 CRC good, body right-aligned
-                       with the bits above ``38*pairs-24`` zero
-``zt_decide``          the decision body for one frame
-=====================  ======================================================
+========================  ======================================================
+Function                  Behaviour
+========================  ======================================================
+``zt_load_tables``        loads and checks the 17 table files, an empty string
+                          uses ``ZTRIG_TABLES``
+``zt_set_config``         sets ``z_window`` (low 16 bits) and the two thresholds
+                          (low 3 bits), which default to the register reset values
+``zt_generate_frame``     one generated frame, deterministic in seed, frame and
+                          kind
+``zt_encode_link``        ``pairs`` 1 to 3, body right-aligned, pair ``k`` in
+                          ``blocks[40k+39:40k]``, unused blocks zero
+``zt_decode_link``        returns bit 0 valid header on every pair, bit 1 data
+                          header on every pair, bit 2 CRC good, body right-aligned
+                          with the bits above ``38*pairs-24`` zero
+``zt_decide``             the decision body for one frame
+``zt_bunch_step``         one frame timing of the bunch slot, returns the slot
+                          code ``{no_slot, slot[6:0]}``, 0x80 for no slot
+``zt_bunch_take``         one frame taken by the monitoring histograms, with the
+                          inputs of ``zt_decide``, adds its lanes at the slot or
+                          counts ``no_slot``
+``zt_bunch_count``        the 24-bit count of a slot (0 to 127) and coarse bin
+                          (0 to 15)
+``zt_bunch_counters``     ``BUNCH_COUNTERS`` as the register reads
+``zt_bunch_revolution``   ``REVOLUTION`` as the register reads
+``zt_bunch_clear``        the histogram clear, counts and the three counters to
+                          zero
+``zt_bunch_reset``        a reset of ``core_clk``'s domain, slot state and
+                          counters to zero, counts kept
+========================  ======================================================
 
 Axial lane ``a`` is ``axial[52a+51:52a]`` and stereo link ``l`` is
 ``stereo[90l+89:90l]``. The ``unusable`` argument is the 13-bit
@@ -4319,8 +4572,15 @@ Axial lane ``a`` is ``axial[52a+51:52a]`` and stereo link ``l`` is
 ``frame`` argument of ``zt_decide`` does not change the body. ``zt_decide``
 loads the tables from ``ZTRIG_TABLES`` when ``zt_load_tables`` was not called.
 
-A bad table file, a ``pairs`` value outside 1 to 3 or a ``kind`` outside 0 to
-3 prints the reason and ends the simulation with exit code 1. A model that ran
+``zt_bunch_step`` takes any non-zero argument as set, and its marker counts
+only with ``good_block`` set. The model has one per-bunch state, which
+``zt_bunch_step`` moves once per core frame. The testbench keeps the slot code
+of each frame, as the ring does, and passes it to ``zt_bunch_take`` when that
+frame is taken.
+
+A bad table file, a ``pairs`` value outside 1 to 3, a ``kind`` outside 0 to
+3, a slot code outside 0 to 255 or a slot or bin out of range prints the
+reason and ends the simulation with exit code 1. A model that ran
 on wrong input would only produce mismatches that look like RTL faults.
 
 The frame kinds are:

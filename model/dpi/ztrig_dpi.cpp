@@ -4,6 +4,7 @@
 #include <cstdlib>
 #include <string>
 
+#include "ztrig/bunch.h"
 #include "ztrig/datapath.h"
 #include "ztrig/generator.h"
 #include "ztrig/link.h"
@@ -14,6 +15,7 @@ namespace {
 
 Tables tables;
 Config config;
+BunchMonitor bunch;
 
 constexpr int AXIAL_VECTOR_BITS = LANES * AXIAL_BODY_BITS;
 constexpr int STEREO_VECTOR_BITS = STEREO_LINKS * STEREO_BODY_BITS;
@@ -134,4 +136,51 @@ void zt_decide(int frame, const svBitVecVal* axial, const svBitVecVal* stereo, i
     BitVector body_bits(DECISION_BODY_BITS);
     body_bits.set(0, DECISION_BODY_BITS, decide(tables, config, input).decision.pack());
     body_bits.store(body);
+}
+
+// per-bunch histogram
+
+int zt_bunch_step(int timing_locked, int good_block, int marker)
+{
+    return int(bunch.step(timing_locked != 0, good_block != 0, marker != 0));
+}
+
+void zt_bunch_take(int slot_code, const svBitVecVal* axial, const svBitVecVal* stereo, int unusable)
+{
+    if (slot_code < 0 || slot_code > 255)
+        fatal("zt_bunch_take", "slot code must be 0 to 255, got " + std::to_string(slot_code));
+    if (!tables.loaded)
+        load("zt_bunch_take", "");
+
+    FrameInput input = unpack_frame(axial, stereo);
+    input.unusable = unsigned(unusable) & 0x1FFF;
+    bunch.take(unsigned(slot_code), decide(tables, config, input));
+}
+
+int zt_bunch_count(int slot, int bin)
+{
+    if (slot < 0 || slot >= BUNCH_SLOTS || bin < 0 || bin >= BUNCH_BINS)
+        fatal("zt_bunch_count", "slot 0 to 127 and bin 0 to 15, got " + std::to_string(slot) + " and " +
+                                    std::to_string(bin));
+    return int(bunch.count(slot, bin));
+}
+
+int zt_bunch_counters()
+{
+    return int(bunch.counters());
+}
+
+int zt_bunch_revolution()
+{
+    return int(bunch.revolution());
+}
+
+void zt_bunch_clear()
+{
+    bunch.clear();
+}
+
+void zt_bunch_reset()
+{
+    bunch.reset();
 }

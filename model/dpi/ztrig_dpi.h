@@ -15,6 +15,14 @@ int zt_decode_link(const svBitVecVal* blocks, int pairs, int* frame, svBitVecVal
 void zt_decide(int frame, const svBitVecVal* axial, const svBitVecVal* stereo, int unusable, int flags,
                svBitVecVal* body);
 
+int zt_bunch_step(int timing_locked, int good_block, int marker);
+void zt_bunch_take(int slot_code, const svBitVecVal* axial, const svBitVecVal* stereo, int unusable);
+int zt_bunch_count(int slot, int bin);
+int zt_bunch_counters();
+int zt_bunch_revolution();
+void zt_bunch_clear();
+void zt_bunch_reset();
+
 #ifdef __cplusplus
 }
 #endif

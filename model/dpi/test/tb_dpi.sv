@@ -13,6 +13,14 @@ module tb_dpi;
   import "DPI-C" function void zt_decide(input int frame, input bit [207:0] axial,
                                          input bit [719:0] stereo, input int unusable, input int flags,
                                          output bit [51:0] body);
+  import "DPI-C" function int zt_bunch_step(input int timing_locked, input int good_block, input int marker);
+  import "DPI-C" function void zt_bunch_take(input int slot_code, input bit [207:0] axial,
+                                             input bit [719:0] stereo, input int unusable);
+  import "DPI-C" function int zt_bunch_count(input int slot, input int bin);
+  import "DPI-C" function int zt_bunch_counters();
+  import "DPI-C" function int zt_bunch_revolution();
+  import "DPI-C" function void zt_bunch_clear();
+  import "DPI-C" function void zt_bunch_reset();
 
   localparam bit [89:0] LINK_BODY = {45'h0fedcba98765, 45'h123456789abc};
   localparam bit [119:0] LINK_BLOCKS = {40'h9c01676701, 40'h9793b0164b, 40'h96a42e8f6d};
@@ -66,6 +74,34 @@ module tb_dpi;
     expect_equal("zt_decode_link status", 120'(status), 120'(7));
     expect_equal("zt_decode_link frame", 120'(frame), 120'(32'h5a));
     expect_equal("zt_decode_link body", 120'(body), 120'(LINK_BODY));
+
+    // per-bunch slots: no slot before a marker, a revolution of 2, a lost marker
+    zt_bunch_reset();
+    expect_equal("zt_bunch_step before a marker", 120'(zt_bunch_step(1, 1, 0)), 120'(8'h80));
+    expect_equal("zt_bunch_step marker", 120'(zt_bunch_step(1, 1, 1)), 120'(0));
+    expect_equal("zt_bunch_step next", 120'(zt_bunch_step(1, 1, 0)), 120'(1));
+    expect_equal("zt_bunch_step second marker", 120'(zt_bunch_step(1, 1, 1)), 120'(0));
+    expect_equal("zt_bunch_revolution", 120'(zt_bunch_revolution()), 120'(9'h102));
+    expect_equal("zt_bunch_step", 120'(zt_bunch_step(1, 1, 0)), 120'(1));
+    expect_equal("zt_bunch_step lost marker", 120'(zt_bunch_step(1, 0, 1)), 120'(0));
+
+    // the one-track frame has its fit in coarse bin 7, on lane 2 (axial link bit 10)
+    zt_generate_frame(1, 0, 1, axial, stereo);
+    zt_bunch_take(5, axial, stereo, 0);
+    zt_bunch_take(5, axial, stereo, 32'h400);
+    zt_bunch_take(32'h80, axial, stereo, 0);
+    expect_equal("zt_bunch_count", 120'(zt_bunch_count(5, 7)), 120'(1));
+    expect_equal("zt_bunch_counters", 120'(zt_bunch_counters()), 120'(24'h000101));
+
+    zt_bunch_clear();
+    expect_equal("zt_bunch_clear count", 120'(zt_bunch_count(5, 7)), 120'(0));
+    expect_equal("zt_bunch_clear counters", 120'(zt_bunch_counters()), 120'(0));
+    expect_equal("zt_bunch_clear keeps the slots", 120'(zt_bunch_revolution()), 120'(9'h102));
+
+    zt_bunch_take(127, axial, stereo, 0);
+    zt_bunch_reset();
+    expect_equal("zt_bunch_reset revolution", 120'(zt_bunch_revolution()), 120'(0));
+    expect_equal("zt_bunch_reset keeps the counts", 120'(zt_bunch_count(127, 7)), 120'(1));
 
     if (errors != 0)
       $fatal(1, "tb_dpi: %0d checks failed", errors);

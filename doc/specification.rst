@@ -458,9 +458,8 @@ EBR count follows from the data width: a DP16KD port is at most 18 bits wide,
 and a wider entry spans several words or several EBRs read together. The
 image uses no distributed RAM, which would have no SECDED. The small arrays
 that synthesis would map to it (the transmit and timing-marker rings and the
-transmit readout queue) are written as packed vectors and stay flip-flops, and
-``tools/check_lutram.py`` fails the synthesis check on any LUT RAM cell (see
-Flow).
+transmit readout queue) are written as packed vectors and stay flip-flops. The
+synthesis check fails on any LUT RAM cell (Flow).
 
 .. list-table::
    :header-rows: 1
@@ -3495,11 +3494,8 @@ use (``REGMODE_B = "OUTREG"``). Memory inference leaves that register out,
 and without it the EBR's 4.3 ns from clock to data leaves too little of the
 6 ns at 167 MHz for the route to the next register. ``read_slang`` gets the
 primitive's ports from ``rtl/readout/dp16kd_blackbox.sv``. Simulation uses
-a behavioural model of the same two-register read instead, so the primitive's
-connections are checked only by synthesis and place and route. The static
-placer of nextpnr does not legalize these instances, so the unit is placed
-with the heap placer out of context (see the out-of-context run record of
-the readout unit).
+a behavioural model of the same two-register read instead. The unit's
+out-of-context runs are in ``runs/ooc-readout.md``.
 
 Accepts
 ~~~~~~~
@@ -4143,11 +4139,11 @@ installed tools is used.
 Command                         Action
 ==============================  =============================================
 ``make -C model``               library, runner and unit tests
-``make -C model test``          unit tests, last line ``N passed, N failed``
-``make -C model dpi-test``      Verilator build and run of ``model/dpi/test``
 ``make -C model physics``       runner at the committed sample size
 ``make -C model tables-check``  regenerates the tables and compares them
 ==============================  =============================================
+
+The model's own tests are described in ``doc/testbench.rst`` (Reference model).
 
 A testbench build can include ``model/model.mk``, which defines
 ``ZTRIG_MODEL_SOURCES``, ``ZTRIG_DPI_SOURCES``, ``ZTRIG_MODEL_CFLAGS`` and

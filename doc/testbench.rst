@@ -355,7 +355,10 @@ The unit tests run under Verilator with ``make -C tb/unit/readout``
 top drives frames whose content is a hash of the frame number and checks
 every block of every event against that content. The bank model stops the
 simulation with an error whenever a read meets a write of the same word, and
-every test except ``history_upset`` also fails on any ECC event.
+every test except ``history_upset`` also fails on any ECC event. The banks
+simulate a behavioural model of the EBR's two-register read in place of the
+``DP16KD`` instance, so the primitive's connections are checked only by
+synthesis and place and route.
 
 .. table:: Unit tests
 
@@ -444,10 +447,10 @@ copy of the RTL and fails unless the named test catches it.
 Reference model
 ---------------
 
-``make -C model test`` runs one executable over the committed tables. A test
-that needs the tables fails when they do not load. Each fixed-point function is
-checked against double precision within the bounds below, over every input
-where that is cheap.
+``make -C model test`` runs one executable over the committed tables and ends
+with a line ``N passed, N failed``. A test that needs the tables fails when
+they do not load. Each fixed-point function is checked against double
+precision within the bounds below, over every input where that is cheap.
 
 =====================  =========================================  =================
 Function               Reference                                  Bound
@@ -476,6 +479,9 @@ SECDED on every single-bit error of every data word and on all 153 double
 errors of every seventh data word, refusal of damaged table files, and the DPI
 bit layout. ``build/model/ztrig_tests DIR NAME`` runs the single test ``NAME``
 on the tables in ``DIR``.
+
+``make -C model dpi-test`` builds ``model/dpi/test/tb_dpi.sv`` with Verilator
+and calls every DPI function once against a known answer.
 
 Murphi models
 -------------
@@ -948,9 +954,9 @@ PLL lock                    50 us (model)    15 ms (assumed)  14.950 ms
 ``RESET_WAIT``              4 us             100 us           0.096 ms
 ==========================  ===============  ===============  ===========
 
-The design's ``RESET_WAIT`` is that of ``ztrig_top``, 2500 cycles, while the
-recovery budget of the clock unit counts its own default of 2000 (80 us).
-The design's reference check is taken in full from the return, which ignores
+The design's ``RESET_WAIT`` is the one ``ztrig_top`` sets, not the clock
+unit's default (specification, Module clock_unit). The design's reference
+check is taken in full from the return, which ignores
 the part of the 1 ms PLL reset that passed during the loss, and the testbench's
 at its shortest, so both roundings lengthen the figure. The receivers start
 training when the domain resets end, ``RESET_WAIT`` before ``reference_good``,
@@ -1251,8 +1257,8 @@ Table RAMs are sampled where the table scrubber is about to read. The
 testbench watches the ctrl ports of the 30 table EBRs, and when one of them
 reads EBR address ``a`` it flips a random bit of word ``a + 4`` to ``a + 19``.
 The scrubber reaches the word within a few microseconds, where a random
-address would wait up to a whole 3.9 ms pass. The other RAMs get random
-addresses.
+address would wait up to a whole pass (specification, Scrubber, Tables). The
+other RAMs get random addresses.
 
 ==================  =========================  ======================
 RAM kind            Repaired by                Corrected count

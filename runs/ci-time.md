@@ -110,6 +110,12 @@ passed in 72 and 82 s (873 and 945 us simulated), and `train_empty` failed in 39
 `tests/known_misses.txt`. At 390 s rather than 13 minutes for a training run the count above is
 on the safe side, but the other scenarios, the sweep and `train_random_phase` were not run.
 
+## Later runs of the test command
+
+Two later runs were recorded by their total time only. The CI run of 690f16a took 708 s. The test
+command `make -k -j6 test JOBS=2 TOP_JOBS=10` passed every target on the tree of a711fdd (RTL of
+3f434ee) in 9 minutes 4 seconds, synthesis included, while eight nextpnr runs shared the machine.
+
 ## Not done
 
 The faster synthesis of units in parallel processes was not tried, because it loses the

@@ -206,7 +206,7 @@ Address    Name                  Width  Access  Reset        Domain      Content
 0x0011     LINK_RETRAIN          13     W1P                              bit per link
 0x0012     FRAMES_PER_TAP        5      RW      16                       training frames at each tap
 0x0013     TAP_STEP              4      RW      1                        DELAYF taps between training points
-0x0014     LINK_CONTROL          2      W1P                              [0] clears link error counters, [1] stores arrival phases
+0x0014     LINK_CONTROL          2      W1P                              [0] clears link error counters, [1] stores the usable links' arrival phases
 0x0018     ALIGNMENT_POINT       7      RW      30           core        core cycles from frame phase 0
 0x0019     OUTPUT_TRIM           8 s    RW      0            tx          decision output trim in bits
 0x0020     Z_WINDOW              16     RW      320          core        half width in z units (10 cm)
@@ -248,7 +248,7 @@ Each link ``l`` (0 to 12, numbered as in ``link_unusable``) has 16 words at
 Offset   Name             Access  Contents
 =======  ===============  ======  ===================================================
 0        LINK_STATUS      RO      [0] locked, [1] masked, [13:8] arrival phase in bits
-1        STORED_PHASE     RO      [5:0] arrival phase stored by the receivers
+1        STORED_PHASE     RO      [5:0] stored arrival phase, 0 while not stored
 2        LINK_ERRORS      RO      [7:0] header errors, [23:16] CRC errors, saturating
 4+k      PAIR_ALIGNMENT   RO      pair k: [6:0] chosen DELAYF tap, [13:8] bit offset
 =======  ===============  ======  ===================================================
@@ -257,6 +257,14 @@ Stereo links have pairs 0 to 2, axial links 0 and 1, the timing link pair 0.
 Words of pairs a link does not have read as zero. ``STATUS`` [12:8] shows
 which domains are in reset, by the host's bit or by the clock unit, in the bit
 order of ``SOFT_RESET``.
+
+The receivers store the arrival phases on their own once every enabled link
+has locked, or at the bring-up deadline, and then store each link that locks
+later (specification, Arrival phases and latency_unverified). A write of
+``LINK_CONTROL`` [1] stores every usable link as read and marks the others not
+stored, and each of those is stored when it locks. The stored flag itself is
+not readable, so a link that is not stored shows ``STORED_PHASE`` 0, as does a
+link stored at phase 0.
 
 ECC units
 ~~~~~~~~~

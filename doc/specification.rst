@@ -1495,20 +1495,65 @@ The arrival phase of a link is the pin position of its last bit, in bits (0 to 3
 of core frame phase 0. For the left links it is exact, because every left position and the timing
 link's strobe share one grid. For the right links it is measured against a toggle of the right
 phase counter seen through a two-flop synchronizer, so it is coarse to one cycle and can carry a
-common shift after a relock. The phases are stored (triplicated, reset only by ``config_rst``) on
-``phase_store``, or on their own 62 cycles after every enabled link and the timing link are first
-locked. ``latency_unverified`` is set until the stored phases are matched, and for 63 cycles after
-the set of usable links changes. A link that never locks therefore stops only the automatic store,
-so the host stores the phases of the links that are running, and the flag clears. Every locked left link must be
-within one bit of its stored phase, and the locked right links must differ from their stored phases
-by amounts that lie within two bits of each other, which removes a common shift. The bit of slack is
-needed because a link whose bits arrive close to the middle of a grid bit can report either of two
-phases after a retrain. The 2-bit move of a wrong
-divider edge still shows on every left link that is not on such a boundary. The flag is also set
-while the timing link is unlocked or nothing is stored. The match takes five register stages after
-the arrival phases (a second arrival register beside the check, difference, left compare and
-right spread per pair of links, right compare, flag), because one cycle for all thirteen links
-limited ``core_clk`` after routing, and the flag only has to settle within a few frames.
+common shift after a relock.
+
+Each link has a stored phase and a stored flag, both triplicated and reset only by ``config_rst``,
+so they are kept through relocks and domain resets. There are three kinds of store. The
+receivers' own stores, bring-up and late, wait until the set of usable (enabled and locked) links
+has not changed for 62 cycles, with the timing link locked. The host's store is taken at once.
+
+==========  ======================================================  ================================
+Store       When                                                    What is stored
+==========  ======================================================  ================================
+bring-up    once after ``config_rst``, when every enabled link is   every usable link, as read
+            locked, or at the bring-up deadline
+late        after the bring-up store, when a link that is not       that link: a left link as read,
+            stored is usable, a left link only while                a right link less the common
+            ``latency_unverified`` is clear                         shift of the right links
+host        ``phase_store`` (``LINK_CONTROL[1]``)                   every usable link, as read
+==========  ======================================================  ================================
+
+At the bring-up and host stores a link that is not usable is marked not stored and its phase is
+cleared, so its ``STORED_PHASE`` reads 0. It stays masked and is stored as a late link once it
+locks. A host store also counts as the bring-up store. A left link is never stored late
+while the flag is set, because the flag may then mean that the left grid has moved (for example
+after a wrong divider edge), and the new link would be stored on the moved grid.
+
+The common shift of the right links is the difference, reading less stored phase, of the
+lowest-numbered right link that is stored and usable, and it is zero when there is none. A late
+right link is then stored as its reading less that shift, so its own difference equals the shift
+and the right links stay within the two bits of the check. Take right links 4 to 6 stored at 10,
+22 and 31 and link 7 without a cable. A relock starts ``sclk_right`` on the other edge, and the
+three read 12, 24 and 33. When link 7 is connected and reads 17, it is stored as 15.
+
+The deadline is ``STORE_DEADLINE`` frames after the timing link locks. The frame phase runs free
+until the timing link loads it, so the count starts again whenever the timing link is unlocked or
+the core is reset. A whole left round of training takes at most 78,516 frames at the reset values
+(Training time), and a link that fails its turn waits for the next round, so every live link is
+locked two rounds (157,032 frames) after its side starts. The count only starts when the timing link
+has locked, after its side started, so ``ztrig_top`` sets ``STORE_DEADLINE`` to 160,000 frames
+(12.8 ms). When no store has been taken yet, as at power-up, the bring-up store then comes at most
+16.13 ms (Supervisor) plus 0.32 ms plus 12.8 ms, about 29.3 ms, after the reference returns, within
+the 50 ms recovery limit. The top-level testbench trains with ``frames_per_tap`` 16 and
+``tap_step`` 8, where the same bound gives 29,124 frames a round, and sets ``STORE_DEADLINE`` to
+60,000 frames (two rounds, 58,248 frames, rounded up). The count has ``ceil(log2(STORE_DEADLINE))``
+bits and a top bit above them, 19 bits in all at 160,000 frames. It starts at that power of two
+less ``STORE_DEADLINE`` and stops when the top bit is set, so the deadline is one voted bit.
+
+``latency_unverified`` is set until the stored links match, and only links that are both stored
+and usable are compared. A link that never locks therefore does not hold the flag, whether it was
+stored or not. Every compared left link must be within one bit of its stored phase, and the
+compared right links must differ from their stored phases by amounts that lie within two bits of
+each other, which removes a common shift. The bit of slack is needed because a link whose bits
+arrive close to the middle of a grid bit can report either of two phases after a retrain. The
+2-bit move of a wrong divider edge still shows on every left link that is not on such a boundary.
+The flag is also set while the timing link is unlocked, before the bring-up store, and in the
+cycle after the set of usable links changes. The match takes five register stages after the
+arrival phases (a second arrival register beside the check, difference, left compare and right
+spread per pair of links, right compare, flag), because one cycle for all thirteen links limited
+``core_clk`` after routing, and the flag only has to settle within a few frames. The store
+enables, one per link, are registered and triplicated in front of the stored copies, so that an
+upset in one of them cannot store a link that is not locked.
 
 Registers and status
 ~~~~~~~~~~~~~~~~~~~~
@@ -1807,7 +1852,11 @@ right lock checks, 4 links      156 to 2,080                        12 to 166 us
 The two sides run in parallel, so all links are trained at most about 6.3 ms after their side
 starts. A relock then reaches ``reference_good`` in the time given under Supervisor and adds at
 most about 6.3 ms of training, with the timing link trained in the first 0.32 ms of it, about
-22.4 ms of the 50 ms recovery limit. The centring adds at most 1.3 ms to the left side and the second lock checks 0.19 ms.
+22.4 ms of the 50 ms recovery limit. The stored phases are kept through a relock, so the relocked
+links are checked against them as they lock. With no store taken yet, a link that does not lock
+holds the bring-up store back to its deadline, about 29.3 ms after the reference returns (Arrival
+phases and latency_unverified). The centring adds at most 1.3 ms to the left side and the second
+lock checks 0.19 ms.
 
 A whole left round, every pair with a second centring sweep and every lock check at its longest,
 is bounded by::
@@ -1830,8 +1879,8 @@ so a relock in which one link fails its first turn takes about 29 ms.
 Protection of the link state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only state that frames need between training turns, and the engine's control, is triplicated.
-Each copy loads the vote of all three copies XORed with a toggle vector, so a write is a toggle of
+Only state that frames need between training turns, the engine's control and the phase store
+are triplicated. Each copy loads the vote of all three copies XORed with a toggle vector, so a write is a toggle of
 the bits that change and a copy bit fits one LUT4. The engine's control registers instead load
 their next state in every cycle. The engine forms that state from the vote, so an upset copy is
 also repaired in the next cycle, and the copies add no LUT to the next-state paths. The copies
@@ -1852,6 +1901,15 @@ queue pointer, per side         4 left, 2 right      3
 timing link first, left         1                    3       also built on the right, never set
 centring and second sweep,      2                    3
 per side
+stored phase and flag, per      7                    3       reset only by ``config_rst``
+link
+bring-up store taken            1                    3       reset only by ``config_rst``
+bring-up deadline count         19                   3       loaded every cycle from the vote
+store enables                   14                   3       one per link and one for the
+                                                             bring-up flag, loaded every cycle
+settle count                    6                    1       an upset can bring a store of
+                                                             locked links forward by up to 62
+                                                             cycles, or delay it
 masks, run and sweep            about 490 per side   1       rebuilt by every sweep, an upset
                                                              costs one turn
 loss history, per link          15                   1       an upset moves the count of one frame
@@ -1872,7 +1930,8 @@ command and report stages       about 30 per link    1       refreshed every cyc
 ==============================  ===================  ======  =====================================
 
 That is 13 protected bits a pair and 2 a link, 455 bits for the 33 pairs and 13 links, and 17
-and 13 bits for the left and right engines. The DELAYF's own tap counter sits in the I/O cell and
+and 13 bits for the left and right engines. The phase store adds 125 bits at the design's
+``STORE_DEADLINE``. The DELAYF's own tap counter sits in the I/O cell and
 cannot be triplicated. An upset there shows up as bit errors and, if they persist, as a retrain.
 
 Size and timing

@@ -7,7 +7,10 @@
 module link_rx_all
   import ztrig_pkg::*;
   import link_pkg::*;
-(
+#(
+  // frames from the timing link's lock to the store of the links locked by then
+  parameter int STORE_DEADLINE = 160_000
+) (
   input  logic                  timing_rx,
   input  logic [7:0]            axial_rx,
   input  logic [23:0]           stereo_rx,
@@ -765,27 +768,19 @@ module link_rx_all
   end
 
   // stored phases, kept over relocks
-  logic [LINKS*6:0] stored_flat;
-  logic stored_valid;
   logic [5:0] stored [LINKS];
-  logic [LINKS*6-1:0] arrival_flat;
+  logic [12:0] stored_links;
+  logic brought_up;
   logic [12:0] usable_now;
   logic [12:0] usable_previous;
   logic all_locked;
   logic [5:0] settle;
-  logic store;
+  logic settled;
 
-  always_comb
-    for (int l = 0; l < LINKS; l++) begin
-      arrival_flat[6*l +: 6] = arrival[l];
-      stored[l] = stored_flat[6*l +: 6];
-    end
-
-  assign stored_valid = stored_flat[LINKS*6];
   assign usable_now = locked_core & enable_core;
 
   // The settle count restarts whenever the set of usable links changes, so a link that never
-  // locks does not hold the latency check, while the automatic store still waits for every link.
+  // locks does not hold the latency check. The receivers' own stores wait 62 cycles after a lock.
   always_ff @(posedge core_clk) begin
     usable_previous <= usable_now;
     if (core_rst || !locked_core[TIMING_LINK] || usable_now != usable_previous)
@@ -794,20 +789,93 @@ module link_rx_all
       settle <= settle + 6'd1;
   end
 
-  // The store is registered, and so is the lock condition before it, because the write enable
-  // of all 79 stored bits was the worst core_clk path of the unit alone. The stored phases only
-  // change with a relock, so a store two cycles later takes the same values.
-  always_ff @(posedge core_clk) begin
-    all_locked <= usable_now == enable_core && locked_core[TIMING_LINK];
-    store <= !core_rst && ((store_core && !store_previous) || (!stored_valid && all_locked && settle == 6'd62));
+  assign settled = settle >= 6'd62;
+
+  // Bring-up deadline. The count starts at 2^DEADLINE_BITS - STORE_DEADLINE and stops when its
+  // top bit is set, so that the store reads one voted bit and no compare. It restarts while the
+  // timing link is unlocked, because the frame phase means nothing before the timing link loads it.
+  localparam int DEADLINE_BITS = $clog2(STORE_DEADLINE);
+  localparam logic [DEADLINE_BITS:0] DEADLINE_START =
+    (DEADLINE_BITS + 1)'((1 << DEADLINE_BITS) - STORE_DEADLINE);
+
+  logic [DEADLINE_BITS:0] deadline_count;
+  logic deadline_passed;
+
+  assign deadline_passed = deadline_count[DEADLINE_BITS];
+
+  tmr_load_register #(.WIDTH(DEADLINE_BITS + 1), .RESET_VALUE(DEADLINE_START)) deadline_copies (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_data(!locked_core[TIMING_LINK] ? DEADLINE_START
+                : deadline_count + (DEADLINE_BITS + 1)'(!deadline_passed && phase_count == 4'd9)),
+    .voted(deadline_count)
+  );
+
+  // What to store. The bring-up store takes every usable link once every enabled link is
+  // locked, or at the deadline. After it a link that was not stored is late and is stored on
+  // its own once it locks: a left link while the check passes, a right link less the common
+  // shift of the right links. The host's store takes every usable link as read. A link that is
+  // not usable at a store is marked not stored and its phase is cleared.
+  logic host_store;
+  logic bring_up_store;
+  logic [12:0] late_store;
+  logic [13:0] store_request;
+  logic [13:0] store_enable;
+  logic [12:0] store_usable;
+  logic [5:0] store_phase [LINKS];
+  logic [5:0] right_late [RIGHT_LINKS];
+
+  assign host_store = store_core && !store_previous;
+  assign bring_up_store = !brought_up && settled && (all_locked || deadline_passed);
+
+  always_comb begin
+    for (int l = 0; l < LINKS; l++) begin
+      late_store[l] = brought_up && settled && usable_now[l] && !stored_links[l]
+                      && (on_right(l) || !latency_unverified);
+      store_request[l] = !core_rst && (host_store || bring_up_store || late_store[l]);
+    end
+    store_request[13] = !core_rst && (host_store || bring_up_store);
   end
 
-  tmr_register #(.WIDTH(LINKS * 6 + 1)) stored_copies (
+  // The enables are registered, and so is the lock condition before them, because one write
+  // enable of all stored bits was the worst core_clk path of the unit alone. They are
+  // triplicated, since a single upset enable would store a link that is not locked. The stored
+  // phases only change with a relock, so a store two cycles later takes the same values.
+  always_ff @(posedge core_clk) begin
+    all_locked <= usable_now == enable_core && locked_core[TIMING_LINK];
+    store_usable <= usable_now;
+    for (int l = 0; l < LINKS; l++)
+      store_phase[l] <= usable_now[l] ? arrival[l] : 6'd0;
+    if (!host_store)
+      for (int r = 0; r < RIGHT_LINKS; r++)
+        if (usable_now[r + 4])
+          store_phase[r + 4] <= right_late[r];
+  end
+
+  tmr_load_register #(.WIDTH(14)) store_enable_copies (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_data(store_request),
+    .voted(store_enable)
+  );
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_stored
+    tmr_register #(.WIDTH(7)) stored_copies (
+      .clk(core_clk),
+      .rst(config_rst),
+      .write_enable(store_enable[l]),
+      .write_data({store_usable[l], store_phase[l]}),
+      .voted({stored_links[l], stored[l]}),
+      .mismatch()
+    );
+  end
+
+  tmr_register brought_up_copies (
     .clk(core_clk),
     .rst(config_rst),
-    .write_enable(store),
-    .write_data({1'b1, arrival_flat}),
-    .voted(stored_flat),
+    .write_enable(store_enable[13]),
+    .write_data(1'b1),
+    .voted(brought_up),
     .mismatch()
   );
 
@@ -819,9 +887,10 @@ module link_rx_all
   // difference and its borrow. Only the right links form the signed difference.
   // The flag only has to settle within a few frames, so the check is spread over five register
   // stages, and the right links compare every pair side by side instead of a running min and max.
+  // Only links that are both usable and stored take part.
   logic [12:0] close;
   logic signed [5:0] difference [LINKS];
-  logic [12:0] usable_held;
+  logic [12:0] compared;
   logic left_match;
   logic right_match;
   logic [LINKS-1:0][LINKS-1:0] pair_close;
@@ -837,7 +906,7 @@ module link_rx_all
       arrival_checked[l] <= arrival[l];
 
   always_ff @(posedge core_clk) begin
-    usable_held <= usable_now;
+    compared <= usable_now & stored_links;
     for (int l = 0; l < LINKS; l++) begin
       logic [6:0] raw;
       logic [5:0] wrapped;
@@ -852,11 +921,11 @@ module link_rx_all
   always_ff @(posedge core_clk) begin
     left_match <= 1'b1;
     for (int l = 0; l < LINKS; l++)
-      if (usable_held[l] && !on_right(l) && !close[l])
+      if (compared[l] && !on_right(l) && !close[l])
         left_match <= 1'b0;
     for (int i = 0; i < LINKS; i++)
       for (int j = 0; j < LINKS; j++) begin
-        pair_usable[i][j] <= on_right(i) && on_right(j) && usable_held[i] && usable_held[j];
+        pair_usable[i][j] <= on_right(i) && on_right(j) && compared[i] && compared[j];
         pair_spread[i][j] <= $signed(7'(difference[i])) - $signed(7'(difference[j]));
         pair_close[i][j] <= !pair_usable[i][j] || pair_spread[i][j] <= 7'sd2;
       end
@@ -864,9 +933,25 @@ module link_rx_all
 
   assign right_match = &pair_close;
 
+  // Common shift of the right links, taken from the lowest-numbered stored usable right link,
+  // and each right link's reading less it for a late store. With no such link the shift is zero.
+  logic signed [5:0] right_shift;
+
+  always_ff @(posedge core_clk) begin
+    right_shift <= '0;
+    for (int l = LINKS - 1; l >= 0; l--)
+      if (on_right(l) && compared[l])
+        right_shift <= difference[l];
+    for (int r = 0; r < RIGHT_LINKS; r++) begin
+      logic signed [6:0] moved;
+      moved = $signed({1'b0, arrival_checked[r + 4]}) - 7'(right_shift);
+      right_late[r] <= (moved < 0) ? 6'(moved + 7'sd40) : (moved >= 7'sd40) ? 6'(moved - 7'sd40) : 6'(moved);
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     timing_locked <= locked_core[TIMING_LINK];
-    latency_unverified <= core_rst || !stored_valid || !locked_core[TIMING_LINK] || !left_match || !right_match
+    latency_unverified <= core_rst || !brought_up || !locked_core[TIMING_LINK] || !left_match || !right_match
                           || settle == 6'd0;
   end
 

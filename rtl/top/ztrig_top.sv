@@ -13,7 +13,10 @@ module ztrig_top
   parameter int LOCK_STABLE = 1000,
   parameter int LOCK_TIMEOUT = 500_000,
   parameter int PLL_RESET_MIN = 25_000,
-  parameter int RESET_WAIT = 2500
+  parameter int RESET_WAIT = 2500,
+
+  // frames from the timing link's lock to the bring-up phase store; a testbench may shorten it
+  parameter int STORE_DEADLINE = 160_000
 ) (
   input  logic        ref_clk,
   input  logic [7:0]  axial_rx,
@@ -155,7 +158,7 @@ module ztrig_top
   logic [5:0]     timing_lead;
   logic           latency_unverified;
 
-  link_rx_all u_receivers (
+  link_rx_all #(.STORE_DEADLINE(STORE_DEADLINE)) u_receivers (
     .timing_rx, .axial_rx, .stereo_rx,
     .edge_left_bank6, .edge_left_bank7, .sclk_left, .sclk_left_rst,
     .edge_right, .sclk_right, .sclk_right_rst, .link_rst,

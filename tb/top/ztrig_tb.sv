@@ -47,6 +47,7 @@ module ztrig_tb #(
 
   ztrig_top #(
     .TABLE_DIR     (TABLE_DIR),
+    .STORE_DEADLINE(60_000),
     .GOOD_WINDOWS  (TB_GOOD_WINDOWS),
     .LOCK_STABLE   (TB_LOCK_STABLE),
     .LOCK_TIMEOUT  (5000),

@@ -887,11 +887,22 @@ transmit ring, write            core_clk    ``tx_divider_reset``, falling and   
                                             rising edge registers
 ==============================  ==========  ==================================  =====================================
 
-nextpnr does not time the asynchronous set paths (recovery and removal) of any of these bridges.
-The sets of the clock unit's bridges, which come from the supervisor on ``osc_clk`` and from the
-divider releases on ``core_clk``, and of the ring bridges are bounded after routing (Clock
-crossings). The top-level domain bridges take their set
-from a clock unit bridge of their own clock, and that path has no bound yet.
+nextpnr times an LSR pin as a register input of its flop's own clock, with the LSR setup (0.29 ns
+at speed grade 8) standing in for recovery, but it does not judge a path between two clocks. The
+sets of the clock unit's bridges, which come from the supervisor on ``osc_clk`` and from the
+divider releases on ``core_clk``, and of the ring bridges are therefore bounded after routing
+(Clock crossings).
+
+The top-level domain bridges take their set from the last flop of the clock unit's bridge of
+their own clock (``core_rst`` for the core bridge, and so on), so the request is asserted and
+released by a flop of the domain's clock. ``flow/reset_paths.py`` bounds that set route for every
+flop of the five bridges, the output and its copies, 21 flops in all. The clock to output, the
+routes, any LUT on the way and the LSR setup must fit in one period of the bridge's clock, which
+is the reset rule of Clock crossings (8 ns, and 16 ns for the control units). The check fails when
+a bridge is missing, when a bridge does not have exactly its output and copies, or when one of
+them is not set asynchronously or not clocked by its domain's clock. The release then leaves the
+bridge's output flop on the domain's clock and reaches the domain's flops, which use it
+synchronously, as ordinary paths of that clock, so nextpnr times it with the rest of the clock.
 
 The host can also hold one domain in reset with its ``SOFT_RESET`` bit, through the domain's
 ``domain_reset_bridge``, and nothing else is reset with it. The clock unit, the dividers and
@@ -939,6 +950,7 @@ nextpnr does not time the 250 MHz edge clock paths or any path between clocks, a
 ``set_false_path`` does nothing. ``flow/clock_paths.py`` and ``flow/crossings.py`` therefore bound
 these paths from the routed design after every routing (``flow/post_route.py``). Every limit can be
 lowered through the environment to see a check fail (``runs/full-size.md``, Checks seen to fail).
+``flow/reset_paths.py`` bounds the sets of the domain bridges (Resets).
 ``flow/clock_paths.py`` checks the clock unit's own paths:
 
 ==========================  ===========================================  ===============================
@@ -1035,10 +1047,46 @@ Ethernet, ctrl         each other                      FIFO side states, eth_rx_
 
 The ``core_clk`` to ``ctrl_clk`` group takes core values on every ctrl edge without an enable of
 its own. The two clocks rise together, so a path launched on the core edge between two ctrl
-edges has one core period. The 1 ns taken off covers the setup and the skew between the two
-clock trees, an assumed figure, because nextpnr does not report clock tree delays. Hold between
-the two clocks is not checked. The phase results reach ``osc_clk`` one cycle before the release
-done flag, so they have settled when it is seen.
+edges has one core period, and the ``related`` rule takes the assumed skew below off it. These
+paths, and the ``ctrl_clk`` values that the core side takes on shared edges, work only while the
+edges stay aligned, so ``flow/crossings.py`` also times every path between the two clocks for
+setup and hold, whatever rule it matched. EBR inputs are included, because the histogram RAMs
+read on ``ctrl_clk`` with an address and enable from ``core_clk`` (Core copies and crossings).
+
+===========================  ==================================================  ===========
+Check                        Launch and capture edges                            Requirement
+===========================  ==================================================  ===========
+setup                        core edge between two ctrl edges to the next ctrl   8 ns
+                             edge, or ctrl edge to the next core edge
+setup, qualified data into   ctrl edge to the next shared edge                   16 ns
+``core_clk``
+hold                         a shared edge to the same edge                      0 ns
+===========================  ==================================================  ===========
+
+The arrival is the launching flop's clock route, its clock to output, and the routes and LUTs on
+the way, all at their longest for setup and at their shortest for hold. The capturing pin's setup
+or hold and its own clock route are then added. Routes are summed from nextpnr's pip delays, and
+the cells take the speed grade 8 figures of the Trellis timing database, from which nextpnr's
+timing is built. nextpnr routes both clocks from the main PLL through a DCCA and a DCSC to every
+flop in 0.35 to 0.43 ns, and these routes are included. It has no delay for the DCSC or the
+primary clock lines, so the skew between the two clocks is an assumed figure:
+
+=======================================  =====
+Assumed figure                           ns
+=======================================  =====
+main PLL, CLKOS to CLKOS2 skew           0.3
+DCSC and primary clock line allowance    0.7
+skew taken off setup and off hold        1.0
+=======================================  =====
+
+Neither part was read from the device data sheet, which was not available, and the same skew is
+assumed for the local PLL's outputs during a loss. The check fails on a negative slack, and when
+the ``related`` group or either direction has no path. The handoff registers on both sides are
+launched on a shared edge and taken by the other clock one cycle later, so a short route between
+two flops has a hold slack of only a few tenths of a nanosecond before the skew. On each routed
+seed of netlist 22, between 312 and 332 of the 732 pins fail, all but one on hold, so the check
+fails (``runs/timing-bounds.md``). The phase results reach ``osc_clk`` one cycle before the
+release done flag, so they have settled when it is seen.
 
 Pins, floorplan and flow
 ------------------------

@@ -14,10 +14,12 @@
 #   reset          the reset pin of a flop, driven from another clock: one receiving period
 #   gray           a Gray-coded value (by name): one period of the faster clock
 #   related        between two outputs of one PLL whose rising edges coincide (core_clk and
-#                  ctrl_clk): one period of the faster clock, less RELATED_SKEW_NS for the skew
-#                  between their clock trees and the setup, which nextpnr does not report
+#                  ctrl_clk): one period of the faster clock, less RELATED_SKEW_NS
 #
 # Anything else is a bare crossing and fails. The list is written to CROSSINGS_LIST when set.
+# Every path between core_clk and ctrl_clk, whatever its rule, is then timed for setup and hold
+# from the two clocks' edges, nextpnr's delays and an assumed skew (RELATED_LIST when set).
+import json
 import os
 import re
 import sys
@@ -28,8 +30,15 @@ from nextpnr_items import items  # noqa: E402
 LUT_DELAY_NS = float(os.environ.get("CROSSING_LUT_NS", "0.45"))
 CLOCK_TO_OUT_NS = 0.40
 RING_LIMIT_NS = float(os.environ.get("RING_LIMIT_NS", "12.0"))
-RELATED_SKEW_NS = float(os.environ.get("RELATED_SKEW_NS", "1.0"))
+# Skew between core_clk and ctrl_clk at any two flops, assumed because the PLL data sheet is not
+# at hand: the main PLL's CLKOS to CLKOS2 skew, and an allowance for the two DCSCs and primary
+# clock lines, which nextpnr routes in a few tenths of a nanosecond but does not really model.
+RELATED_PLL_SKEW_NS = float(os.environ.get("RELATED_PLL_SKEW_NS", "0.3"))
+RELATED_TREE_NS = float(os.environ.get("RELATED_TREE_NS", "0.7"))
+RELATED_SKEW_NS = float(os.environ.get("RELATED_SKEW_NS", str(RELATED_PLL_SKEW_NS + RELATED_TREE_NS)))
 RELATED = {frozenset(("core_clk", "ctrl_clk"))}
+TIMING_DATABASE = os.environ.get("TRELLIS_TIMING",
+                                 "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
 SCALE = float(os.environ.get("CROSSING_LIMIT_SCALE", "1.0"))
 # flip-flops whose names match this pattern are moved to a clock of their own, to plant crossings
 PLANTED = re.compile(os.environ["CROSSING_PLANT"]) if os.environ.get("CROSSING_PLANT") else None
@@ -235,6 +244,282 @@ if path:
             source_domain, domain, rule, delay, limit, levels, source, name, port = crossing
             handle.write(f"{source_domain}\t{domain}\t{rule}\t{delay:.2f}\t"
                          f"{'' if limit is None else f'{limit:.2f}'}\t{levels}\t{source}\t{name}\t{port}\n")
+
+# Setup and hold between core_clk and ctrl_clk. Every ctrl_clk edge is also a core_clk edge, so
+# hold is checked against the same edge and setup against the next edge of the receiving clock,
+# 8 ns after the launch at worst in both directions. A qualified ctrl_clk value is only taken on
+# the shared edges, so its data has 16 ns. Routes are summed from nextpnr's pip delays, minimum
+# and maximum, and cells take the speed grade 8 data that nextpnr's own timing is built from.
+RELATED_PAIR = ("core_clk", "ctrl_clk")
+related_failures = []
+
+
+def pin_class(pin):
+    return pin.rstrip("0123456789")
+
+
+def load_timing():
+    with open(TIMING_DATABASE) as handle:
+        database = json.load(handle)
+    tables = {"clock to out": {}, "comb": {}, "flop pins": {}, "ram pins": {}, "ram out": {}}
+
+    def widen(table, key, low, high):
+        old = table.get(key, (low, high))
+        table[key] = (min(old[0], low), max(old[1], high))
+
+    def worst(table, key, setup, hold):
+        old = table.get(key, (setup, hold))
+        table[key] = (max(old[0], setup), max(old[1], hold))
+
+    for mode, cell in (("LOGIC", "SLOGICB"), ("CCU2", "SCCU2C")):
+        for entry in database[cell]:
+            if entry["type"] == "IOPath":
+                values = entry["rising"] + entry["falling"]
+                low, high = min(values) / 1000.0, max(values) / 1000.0
+                if entry["from_pin"] == "CLK":
+                    widen(tables["clock to out"], "Q", low, high)
+                else:
+                    widen(tables["comb"], (mode, pin_class(entry["from_pin"]), pin_class(entry["to_pin"])), low, high)
+                    widen(tables["comb"], (mode, "any", "any"), low, high)
+            elif entry["type"] == "SetupHold":
+                worst(tables["flop pins"], pin_class(entry["pin"]), max(entry["setup"]) / 1000.0, max(entry["hold"]) / 1000.0)
+    for key, entries in database.items():
+        if not key.startswith("DP16KD"):
+            continue
+        for entry in entries:
+            if entry["type"] == "IOPath" and entry["from_pin"].startswith("CLK"):
+                values = entry["rising"] + entry["falling"]
+                widen(tables["ram out"], "DO", min(values) / 1000.0, max(values) / 1000.0)
+            elif entry["type"] == "SetupHold":
+                worst(tables["ram pins"], pin_class(entry["pin"]), max(entry["setup"]) / 1000.0, max(entry["hold"]) / 1000.0)
+    return tables
+
+
+wire_maps = {}
+
+
+def route_range(net, cell, port):
+    """Shortest and longest routed delay of a net to one pin, walked back through its pips."""
+    key = str(net.name)
+    if key not in wire_maps:
+        wire_maps[key] = {str(entry.first): entry.second.pip for entry in items(net.wires)}
+    wires = wire_maps[key]
+    wire = ctx.getBelPinWire(cell.bel, port)
+    low = high = 0.0
+    for _ in range(1000):
+        if str(wire) not in wires:
+            return None
+        pip = wires[str(wire)]
+        if pip is None or str(pip) in ("", "None"):
+            return low, high
+        delay = ctx.getPipDelay(pip)
+        low += ctx.getDelayNS(delay.minDelay())
+        high += ctx.getDelayNS(delay.maxDelay())
+        wire = ctx.getPipSrcWire(pip)
+    return None
+
+
+def clock_above(net):
+    """Routed delay from the PLL output to the net, through the DCSC and DCCA buffers."""
+    driver = net.driver.cell
+    if driver is None or str(driver.type) not in ("DCSC", "DCCA"):
+        return 0.0, 0.0
+    spans = []
+    for port in ("CLK0", "CLK1", "CLKI"):
+        source = cell_ports[str(driver.name)].get(port)
+        if source is None:
+            continue
+        hop = route_range(source, driver, port)
+        if hop is None:
+            related_failures.append(f"clock {source.name} to {driver.name}.{port} is not routed")
+            continue
+        above = clock_above(source)
+        spans.append((hop[0] + above[0], hop[1] + above[1]))
+    return min(low for low, _ in spans), max(high for _, high in spans)
+
+
+clock_spans = {}
+
+
+def clock_arrival(cell, port):
+    """Shortest and longest route from the PLL output to one clock pin."""
+    net = cell_ports[str(cell.name)].get(port)
+    hop = route_range(net, cell, port) if net is not None else None
+    if hop is None:
+        related_failures.append(f"clock pin {cell.name}.{port} is not routed")
+        return 0.0, 0.0
+    if str(net.name) not in clock_spans:
+        clock_spans[str(net.name)] = [clock_above(net), 1e9, 0.0]
+    span = clock_spans[str(net.name)]
+    low, high = span[0][0] + hop[0], span[0][1] + hop[1]
+    span[1], span[2] = min(span[1], low), max(span[2], high)
+    return low, high
+
+
+def comb_delay(cell, input_port, output_port):
+    mode = cell_modes.get(str(cell.name), "LOGIC")
+    mode = "CCU2" if mode == "CCU2" else "LOGIC"
+    key = (mode, pin_class(input_port), pin_class(output_port))
+    return timing["comb"].get(key, timing["comb"][(mode, "any", "any")])
+
+
+timed = {}
+
+
+def timed_arrival(net, active=frozenset()):
+    """Per launching clock: latest arrival and its source, earliest arrival and its source."""
+    key = str(net.name)
+    if key in timed:
+        return timed[key]
+    driver = net.driver.cell
+    result = {}
+    if driver is None:
+        timed[key] = result
+        return result
+    name = str(driver.name)
+    kind = str(driver.type)
+
+    def merge(domain, late, late_source, early, early_source):
+        old = result.get(domain, "none")
+        if old is None or late is None:
+            result[domain] = None
+            return
+        if old == "none":
+            result[domain] = (late, late_source, early, early_source)
+            return
+        result[domain] = (max(old[:2], (late, late_source)) + min(old[2:], (early, early_source)))
+
+    if kind == "TRELLIS_FF":
+        low, high = timing["clock to out"]["Q"]
+        early, late = clock_arrival(driver, "CLK")
+        merge(domain_of(name), late + high, name, early + low, name)
+    elif kind == "DP16KD":
+        side = "A" if str(net.driver.port).startswith("DOA") else "B"
+        clock = cell_ports[name].get("CLK" + side)
+        if clock is not None:
+            low, high = timing["ram out"]["DO"]
+            early, late = clock_arrival(driver, "CLK" + side)
+            merge(str(clock.name), late + high, name, early + low, name)
+    elif kind == "TRELLIS_COMB" and cell_modes.get(name, "LOGIC") in ("LOGIC", "CCU2"):
+        if key not in active:
+            for input_port, input_net in cell_ports[name].items():
+                if input_net is None or input_port not in LOGIC_INPUTS:
+                    continue
+                hop = route_range(input_net, driver, input_port)
+                upstream = timed_arrival(input_net, active | {key})
+                if hop is None:
+                    if upstream:
+                        related_failures.append(f"{input_net.name} to {name}.{input_port} is not routed")
+                    continue
+                low, high = comb_delay(driver, input_port, str(net.driver.port))
+                for domain, times in upstream.items():
+                    if times is None:
+                        merge(domain, None, None, None, None)
+                    else:
+                        merge(domain, times[0] + hop[1] + high, times[1], times[2] + hop[0] + low, times[3])
+    else:
+        # distributed RAM, I/O logic and hard blocks have no cell data here
+        domain = domain_of(name)
+        if domain not in (None, "constant"):
+            result[domain] = None
+    timed[key] = result
+    return result
+
+
+def endpoint_pins(name, cell):
+    """Timed input pins of a flop or EBR: pin, clock pin, capturing clock, setup and hold."""
+    pins = []
+    if str(cell.type) == "TRELLIS_FF":
+        clock = domain_of(name)
+        for port in ("DI", "M", "CE", "LSR"):
+            if cell_ports[name].get(port) is not None:
+                pins.append((port, "CLK", clock, timing["flop pins"].get(port)))
+    else:
+        for port, net in cell_ports[name].items():
+            side = re.fullmatch(r"[A-Z]+?([AB])\d*", port)
+            if net is None or side is None or port.startswith(("CLK", "DO")):
+                continue
+            clock = cell_ports[name].get("CLK" + side.group(1))
+            if clock is not None:
+                pins.append((port, "CLK" + side.group(1), str(clock.name), timing["ram pins"].get(pin_class(port))))
+    return pins
+
+
+related_rows = []
+try:
+    timing = load_timing()
+except (OSError, KeyError, ValueError) as error:
+    timing = None
+    related_failures.append(f"no timing data from {TIMING_DATABASE}: {error}")
+
+if timing is not None:
+    nets_by_name = {str(entry.first): entry.second for entry in items(ctx.nets)}
+    cell_modes = {name: str(dict((str(entry.first), entry.second) for entry in items(cell.params)).get("MODE", "LOGIC")).strip()
+                  for name, cell in cells.items() if str(cell.type) == "TRELLIS_COMB"}
+    rules = {(name, source_domain): rule for source_domain, domain, rule, _, _, _, _, name, _ in crossings}
+    endpoints = [name for name, cell in cells.items() if str(cell.type) in ("TRELLIS_FF", "DP16KD")]
+    for name in endpoints:
+        cell = cells[name]
+        for port, clock_pin, capture, constraint in endpoint_pins(name, cell):
+            if capture not in RELATED_PAIR:
+                continue
+            launch = RELATED_PAIR[1] if capture == RELATED_PAIR[0] else RELATED_PAIR[0]
+            net = cell_ports[name][port]
+            times = timed_arrival(net).get(launch, "none")
+            if times == "none":
+                continue
+            hop = route_range(net, cell, port)
+            if times is None or hop is None or constraint is None:
+                related_failures.append(f"{launch} -> {name}.{port}: no routed delay or no cell data")
+                continue
+            rule = rules.get((name, launch), "RAM input" if str(cell.type) == "DP16KD" else "none")
+            relation = 16.0 if rule == "qualified" and port in ("DI", "M") and capture == "core_clk" else 8.0
+            setup, hold = constraint
+            capture_early, capture_late = clock_arrival(cell, clock_pin)
+            setup_slack = relation + capture_early - (times[0] + hop[1] + setup) - RELATED_SKEW_NS
+            hold_slack = times[2] + hop[0] - hold - capture_late - RELATED_SKEW_NS
+            related_rows.append((launch, capture, str(cell.type), rule, name, port, relation,
+                                 setup_slack, times[1], hold_slack, times[3]))
+
+    spans = ", ".join(f"{clock} {clock_spans[clock][1]:.2f} to {clock_spans[clock][2]:.2f} ns"
+                      for clock in RELATED_PAIR if clock in clock_spans)
+    parts = ("set directly" if "RELATED_SKEW_NS" in os.environ
+             else f"PLL outputs {RELATED_PLL_SKEW_NS:.2f}, clock tree allowance {RELATED_TREE_NS:.2f}")
+    print(f"crossings: related clock routes from the PLL outputs in nextpnr: {spans or 'none'}; assumed skew "
+          f"{RELATED_SKEW_NS:.2f} ns ({parts})")
+    for launch, capture in (RELATED_PAIR, RELATED_PAIR[::-1]):
+        rows = [row for row in related_rows if row[0] == launch and row[1] == capture]
+        if not rows:
+            related_failures.append(f"no path from {launch} to {capture} found")
+            continue
+        flops = len({row[4] for row in rows if row[2] == "TRELLIS_FF"})
+        rams = len({row[4] for row in rows if row[2] == "DP16KD"})
+        worst_setup = min(rows, key=lambda row: row[7])
+        worst_hold = min(rows, key=lambda row: row[9])
+        verdict = "ok" if worst_setup[7] >= 0 and worst_hold[9] >= 0 else "FAIL"
+        failing = sum(1 for row in rows if row[7] < 0 or row[9] < 0)
+        tolerated = min(worst_setup[7], worst_hold[9]) + RELATED_SKEW_NS
+        print(f"crossings: related {launch} -> {capture}, {flops} flops and {rams} RAMs, {len(rows)} pins, "
+              f"worst setup slack {worst_setup[7]:.2f} ns ({worst_setup[8]} -> {worst_setup[4]}.{worst_setup[5]}, "
+              f"{worst_setup[3]}, {worst_setup[6]:.0f} ns), worst hold slack {worst_hold[9]:.2f} ns "
+              f"({worst_hold[10]} -> {worst_hold[4]}.{worst_hold[5]}), {failing} pins failing, "
+              f"skew tolerated {tolerated:.2f} ns {verdict}")
+        for row in rows:
+            if row[7] < 0:
+                related_failures.append(f"setup {row[8]} -> {row[4]}.{row[5]}, slack {row[7]:.2f} ns")
+            if row[9] < 0:
+                related_failures.append(f"hold {row[10]} -> {row[4]}.{row[5]}, slack {row[9]:.2f} ns")
+    if not any(rule == "related" for source_domain, domain, rule, *_ in crossings):
+        related_failures.append("the core_clk to ctrl_clk related group is empty")
+
+    path = os.environ.get("RELATED_LIST")
+    if path:
+        with open(path, "w") as handle:
+            handle.write("launch\tcapture\tcell\trule\tendpoint\tpin\trelation ns\tsetup slack ns\tlatest source\t"
+                         "hold slack ns\tearliest source\n")
+            for row in sorted(related_rows):
+                handle.write("\t".join(f"{value:.3f}" if isinstance(value, float) else str(value) for value in row) + "\n")
+failures += [f"related {failure}" for failure in related_failures]
 
 if not crossings:
     failures.append("no clock crossing found, so the search itself is broken")

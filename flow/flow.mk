@@ -64,7 +64,7 @@ synth:
 
 # The floorplan alone, placed once; with COPY_REGIONS=lock every seed takes its copy regions from it
 PNR_SCRIPTS := flow/pnr.sh flow/nextpnr_items.py flow/check_globals.py flow/release_boxes.py flow/ram_sites.py flow/floorplan.py flow/copy_regions.py \
-    flow/stray_flops.py flow/copy_split.py flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/crossings.py \
+    flow/stray_flops.py flow/copy_split.py flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/reset_paths.py flow/crossings.py \
     flow/ties.py flow/check_tmr_sites.py flow/region_nets.py \
     flow/report.py flow/placement.py
 PNR_INPUTS := $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(PNR_SCRIPTS) $(RAM_SITES)

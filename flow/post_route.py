@@ -7,7 +7,7 @@ import traceback
 
 flow_dir = os.environ.get("FLOW_DIR", "flow")
 results = []
-for script in ("check_routing.py", "clock_paths.py", "crossings.py"):
+for script in ("check_routing.py", "clock_paths.py", "reset_paths.py", "crossings.py"):
     try:
         with open(os.path.join(flow_dir, script)) as f:
             exec(compile(f.read(), script, "exec"), dict(globals()))

@@ -11,5 +11,5 @@ rm -f "$POST_ROUTE_RESULT"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$routed" --lpf "$lpf" \
     --run "$FLOW_DIR/post_route.py" --log "$out/recheck.log" > "$out/recheck.out" 2>&1
-grep -E "^(check_routing|clock_paths|crossings|post_route):" "$out/recheck.out"
+grep -E "^(check_routing|clock_paths|reset_paths|crossings|post_route):" "$out/recheck.out"
 grep -q "^post_route: PASS" "$POST_ROUTE_RESULT" 2>/dev/null

@@ -2551,7 +2551,8 @@ Bunch slot
 The slot comes from a counter on ``core_clk`` that follows the revolution marker of the timing link
 (Timing link). Its state is triplicated: ``synced`` (1 bit), ``position`` (8 bits, saturating at
 255), the measured revolution ``length`` (8 bits, 0 while not measured), ``wrapped`` (1 bit, set by
-a wrap without a marker) and three counters of 8 bits
+a wrap without a marker), ``suspect`` (1 bit, set by a marker after such a wrap) and three counters
+of 8 bits
 that saturate at 255, ``no_slot``, ``missing_marker`` and ``other_length``. It steps once per core
 frame, at the frame timing, when the core frame counter steps to phase 0 of the frame.
 
@@ -2560,15 +2561,19 @@ good header and CRC and loaded the core frame counter. This is the condition und
 counter is loaded from the timing ring (Core frame timing and the alignment point), and a marker
 bit counts only in such a block. Each step follows the first of these rules that applies:
 
-#. The timing link is not locked. ``synced`` and ``wrapped`` are cleared, ``position`` is kept
+#. The timing link is not locked. ``synced``, ``wrapped`` and ``suspect`` are cleared, ``position`` is kept
    but not used, and the frame has no slot.
 #. A good timing block with the marker set, while ``synced`` is set, ``length`` is not zero and
-   ``position + 1 = length``. This is the expected marker, and ``position`` becomes 0.
+   ``position + 1 = length``. This is the expected marker, and ``position`` becomes 0. If
+   ``wrapped`` is set the marker is late by whole lengths, and ``suspect`` is set. If ``suspect``
+   was already set, the length is taken to be a part of the revolution (after a stray marker, for
+   example), so ``length`` becomes 0 and is measured again at the next marker, and ``suspect`` is
+   cleared.
 #. Any other good timing block with the marker set while ``synced`` is set. The marker came at
    another position, so ``length`` takes the measured length, ``other_length`` counts one if
    ``length`` was not zero before, and ``position`` becomes 0. The measured length is the number
    of frames since the last marker, ``min(position + 1, 255)``, or ``min(length + position + 1,
-   255)`` when ``wrapped`` is set.
+   255)`` when ``wrapped`` is set. ``suspect`` is cleared.
 #. A good timing block with the marker set while ``synced`` is clear. This is the first marker
    after a reset or a lock, so ``position`` becomes 0 and ``synced`` is set. ``length`` is not
    changed.
@@ -2584,7 +2589,7 @@ The frame's slot is then ``position`` if ``synced`` is set and ``position`` is b
 otherwise the frame has no slot. The slot travels as the 8-bit code ``{no_slot, slot[6:0]}``. The
 low seven bits of a code with ``no_slot`` set carry no meaning, and the model gives 0x80.
 
-A reset of ``core_clk``'s domain clears ``synced``, ``position``, ``length``, ``wrapped`` and the three
+A reset of ``core_clk``'s domain clears ``synced``, ``position``, ``length``, ``wrapped``, ``suspect`` and the three
 counters. A loss of timing-link lock clears ``synced`` alone. Frames after a reset or a relock
 therefore have no slot until the first marker, which restarts the slots, and after a relock
 ``length`` is kept. A marker lost to a CRC error costs no slot.
@@ -2617,9 +2622,15 @@ slot. At frame 460 the early marker sets the new length at once.
 A revolution that gets longer is measured across the wrap. When revolutions of 120 frames become
 revolutions of 128, the step wraps at frame 120, sets ``wrapped`` and counts a missing marker,
 because from the slot counter's side the marker is late and cannot be told from a lost one. The
-marker at frame 128 then comes at position 7, and the measured length is 120 + 7 + 1 = 128. Only
-one wrap is added: a longer revolution that also loses its marker wraps twice and is measured one
-``length`` short, and the next marker measures it again.
+marker at frame 128 then comes at position 7, and the measured length is 120 + 7 + 1 = 128.
+
+A stray marker can leave a length that divides the revolution. With markers at frames 0, 1 and
+121, the marker at frame 1 sets ``length`` to 1, every frame then wraps, and the real marker at
+frame 121 falls on a wrap. It comes after wraps without a marker, so it sets ``suspect``, the next
+real marker does the same and clears ``length``, and the marker after that measures 120 again, three
+revolutions after the stray marker. A lost marker sets ``suspect`` too, and the next marker clears
+it, so lost markers cost no slot as long as two good markers lie between two lost ones. Every other
+marker lost looks exactly like a revolution of twice the length and is measured again.
 
 Slot travel with the frame
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -2748,15 +2759,15 @@ handshake unchanged, so a reset on ``ctrl_clk`` treats them exactly as it treats
 Protection and budget
 ^^^^^^^^^^^^^^^^^^^^^
 
-The slot state (18 bits) and the three counters (24 bits) are triplicated, and the clear address
+The slot state (19 bits) and the three counters (24 bits) are triplicated, and the clear address
 in the triplicated clear state grows from 6 to 11 bits. At about 7 LUT4 a protected bit (Cost),
-these 47 bits cost about 330 LUT4. They are listed under Triplicated registers. The ring, the
+these 48 bits cost about 340 LUT4. They are listed under Triplicated registers. The ring, the
 pipelines, the sweep and the host read data stay single, as in the z0 engine.
 
 The whole change may take at most 600 LUT4 equivalents (LUT4 plus two for each CCU2C) and 6 EBR.
 Both are measured on the whole netlist before and after the change and on the unit out of context,
-and the figures are kept in ``runs/per-bunch-budget.md``. The protected state takes about 330 of
-the 600, which leaves about 270 for the incrementer, the encoders and checks, the ring with its read
+and the figures are kept in ``runs/per-bunch-budget.md``. The protected state takes about 340 of
+the 600, which leaves about 260 for the incrementer, the encoders and checks, the ring with its read
 multiplexer and the bypass compares.
 
 Concurrent requests
@@ -2877,7 +2888,7 @@ Triplicated registers
 
 The list below is what ``tools/check_tmr.py`` reports on the synthesized
 register file (70 registers, 742 bits), with the per-bunch z histogram's
-registers added from its design. They bring the total to 789 bits and have
+registers added from its design. They bring the total to 790 bits and have
 not been through synthesis yet.
 
 =====================================  =====  ========  =======================================
@@ -2908,9 +2919,9 @@ ECC alarm                              1      ctrl_clk
 retrain pulse, core copy               13     core_clk
 histogram clear request, core copy     1      core_clk
 histogram clear state                  13     core_clk  clearing, done, word address (11 bits)
-bunch slot state                       18     core_clk  synced, position, length, wrapped
+bunch slot state                       19     core_clk  synced, position, length, wrapped, suspect
 bunch counters                         24     core_clk  no_slot, missing_marker, other_length
-Total                                  789
+Total                                  790
 =====================================  =====  ========  =======================================
 
 Cost

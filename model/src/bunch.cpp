@@ -30,11 +30,20 @@ unsigned BunchMonitor::step(bool timing_locked, bool good_block, bool marker)
     if (!timing_locked) {
         synced_ = false;
         wrapped_ = false;
+        suspect_ = false;
         return BUNCH_NO_SLOT;
     }
 
     if (good_block && marker) {
         if (expected_end) {
+            // Two markers in a row that each came after a wrap without a marker mean the length
+            // is a part of the revolution (a stray marker), so it is measured again.
+            if (wrapped_ && suspect_) {
+                length_ = 0;
+                suspect_ = false;
+            } else {
+                suspect_ = wrapped_;
+            }
             position_ = 0;
         } else if (synced_) {
             // after a wrap without a marker the revolution so far is one length longer
@@ -43,9 +52,11 @@ unsigned BunchMonitor::step(bool timing_locked, bool good_block, bool marker)
                 count_up(other_length_);
             length_ = measured;
             position_ = 0;
+            suspect_ = false;
         } else {
             position_ = 0;
             synced_ = true;
+            suspect_ = false;
         }
         wrapped_ = false;
     } else if (synced_) {
@@ -93,6 +104,7 @@ void BunchMonitor::reset()
 {
     synced_ = false;
     wrapped_ = false;
+    suspect_ = false;
     position_ = 0;
     length_ = 0;
     no_slot_ = 0;

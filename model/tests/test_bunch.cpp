@@ -151,6 +151,50 @@ TEST(bunch_longer_revolution)
                          monitor.missing_marker()));
 }
 
+TEST(bunch_stray_marker)
+{
+    BunchMonitor monitor;
+    step(monitor, MARKER);
+    run_slots(monitor, PLAIN, 119, 1);
+    step(monitor, MARKER);
+    checks.expect(monitor.length() == 120, "length 120");
+
+    // a stray marker one frame after the real one leaves a length of 1, and every frame wraps
+    checks.expect(step(monitor, MARKER) == 0 && monitor.length() == 1 && monitor.other_length() == 1,
+                  format("stray marker gives length %u", monitor.length()));
+    bool zero = true;
+    for (int k = 0; k < 118; ++k)
+        zero = step(monitor, PLAIN) == 0 && zero;
+    checks.expect(zero, "slot 0 in every frame");
+    checks.expect(step(monitor, MARKER) == 0 && monitor.suspect() && monitor.length() == 1,
+                  "a marker after wraps without one is suspect");
+    for (int k = 0; k < 119; ++k)
+        step(monitor, PLAIN);
+    checks.expect(step(monitor, MARKER) == 0 && monitor.length() == 0 && !monitor.suspect(),
+                  "a second one in a row clears the length");
+    checks.expect(run_slots(monitor, PLAIN, 119, 1), "slots 1 to 119 while the length is measured");
+    checks.expect(step(monitor, MARKER) == 0 && monitor.length() == 120 && monitor.other_length() == 1,
+                  format("measured again: length %u", monitor.length()));
+    checks.expect(run_slots(monitor, PLAIN, 119, 1) && step(monitor, MARKER) == 0 && monitor.length() == 120,
+                  "revolutions of 120 again");
+}
+
+TEST(bunch_isolated_lost_markers)
+{
+    BunchMonitor monitor;
+    step(monitor, MARKER);
+    run_slots(monitor, PLAIN, 119, 1);
+    step(monitor, MARKER);
+    for (int revolution = 0; revolution < 6; ++revolution) {
+        run_slots(monitor, PLAIN, 119, 1);
+        bool lost = revolution % 3 == 0;
+        checks.expect(step(monitor, lost ? PLAIN : MARKER) == 0, "slot 0 with or without the marker");
+    }
+    checks.expect(monitor.length() == 120 && monitor.missing_marker() == 2 && monitor.other_length() == 0,
+                  format("every third marker lost: length %u, missing %u", monitor.length(),
+                         monitor.missing_marker()));
+}
+
 TEST(bunch_lock_loss)
 {
     BunchMonitor monitor;
@@ -338,10 +382,15 @@ TEST(bunch_periodic_markers)
         int length = 2 + int(random() % 200);
         BunchMonitor monitor;
         int lost = 0;
+        int last_lost = -3;
         bool ok = run_no_slot(monitor, PLAIN, int(random() % 50));
         for (int frame = 0; frame < 20 * length; ++frame) {
+            // lost markers are isolated: at least two good ones between two lost ones
             bool marker = frame % length == 0;
-            bool good = frame < 2 * length || random() % 4 != 0;
+            int revolution = frame / length;
+            bool good = frame < 2 * length || revolution - last_lost < 3 || random() % 4 != 0;
+            if (!good)
+                last_lost = revolution;
             lost += marker && !good;
             unsigned expected = frame % length < BUNCH_SLOTS ? unsigned(frame % length) : BUNCH_NO_SLOT;
             ok = monitor.step(true, good, marker) == expected && ok;

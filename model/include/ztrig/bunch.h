@@ -34,6 +34,7 @@ public:
 
     bool synced() const { return synced_; }
     bool wrapped() const { return wrapped_; }
+    bool suspect() const { return suspect_; }
     unsigned position() const { return position_; }
     unsigned length() const { return length_; }
     unsigned no_slot() const { return no_slot_; }
@@ -43,6 +44,7 @@ public:
 private:
     bool synced_ = false;
     bool wrapped_ = false;
+    bool suspect_ = false;
     unsigned position_ = 0;
     unsigned length_ = 0;
     unsigned no_slot_ = 0;

@@ -25,6 +25,7 @@ rtl/common/tmr_register.sv
 rtl/common/tmr_sample_register.sv
 rtl/common/tmr_toggle_register.sv
 rtl/common/tmr_vote.sv
+rtl/control/bunch_slot.sv
 rtl/control/ctrl_phase.sv
 rtl/control/ecc_counters.sv
 rtl/control/event_crossing.sv

@@ -1,36 +1,48 @@
-// Monitoring histograms of z0 and event time over many frames.
+// Monitoring histograms of z0 and event time over many frames, and of z0 per bunch.
 // Every frame_result adds its z0 and track-time bins to two EBR histograms
-// while accumulation is enabled. A clear is a four-phase handshake with the
-// ctrl side, in which the core stops taking frames, lets both pipelines drain
-// and writes zero to every bin, with its state triplicated on core_clk. Host
-// reads are a second four-phase handshake.
+// while accumulation is enabled, and its z0 to the coarse bins of its bunch
+// slot, which the slot ring gives by frame number. A clear is a four-phase
+// handshake with the ctrl side, in which the core stops taking frames, lets
+// the pipelines drain and writes zero to every word, with its state
+// triplicated on core_clk. Host reads are a second four-phase handshake.
 module monitor_histograms
   import ztrig_pkg::*;
 (
-  input  logic             core_clk,
-  input  logic             core_rst,
-  input  logic             ctrl_edge,
-  input  logic             ctrl_clk,
+  input  logic              core_clk,
+  input  logic              core_rst,
+  input  logic              ctrl_edge,
+  input  logic              ctrl_clk,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  frame_result_t    frame_result,
+  input  frame_result_t     frame_result,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic             enable,
-  input  logic             clear_request,
-  output logic             clear_done,
-  output logic             frame_taken,
-  output ecc_event_t [7:0] ecc_events,
+  input  logic              enable,
+  input  logic              clear_request,
+  output logic              clear_done,
+  output logic              frame_taken,
+  output ecc_event_t [11:0] ecc_events,
 
-  input  logic             host_request,
-  input  logic             host_select_time,
-  input  logic [5:0]       host_address,
-  output logic             host_done,
-  output logic [23:0]      host_count,
-  output logic             host_corrected,
-  output logic             host_uncorrectable
+  // core frame timing for the bunch slots
+  input  logic              frame_start,
+  input  logic [3:0]        frame_number,
+  input  logic              timing_locked,
+  input  logic              revolution_marker,
+  output logic              revolution_synced,
+  output logic [7:0]        revolution_length,
+  output logic [23:0]       bunch_counters,
+
+  input  logic              host_request,
+  input  logic              host_select_time,
+  input  logic              host_select_bunch,
+  input  logic [10:0]       host_address,
+  output logic              host_done,
+  output logic [23:0]       host_count,
+  output logic              host_corrected,
+  output logic              host_uncorrectable
 );
 
   localparam logic [7:0] Z_RAM_BASE = 8'd80;
   localparam logic [7:0] TIME_RAM_BASE = 8'd82;
+  localparam logic [7:0] BUNCH_RAM_BASE = 8'd84;
 
   // entries of the frame
   logic [LANES-1:0]      z_valid;
@@ -52,9 +64,9 @@ module monitor_histograms
 
   // clear handshake state
   typedef struct packed {
-    logic       clearing;
-    logic       done;
-    logic [5:0] address;
+    logic        clearing;
+    logic        done;
+    logic [10:0] address;
   } clear_state_t;
 
   clear_state_t state;
@@ -75,8 +87,8 @@ module monitor_histograms
         state_next.done = 1'b0;
     end else if (state.clearing) begin
       if (idle) begin
-        state_next.address = state.address + 6'd1;
-        if (state.address == 6'd63) begin
+        state_next.address = state.address + 11'd1;
+        if (state.address == 11'd2047) begin
           state_next.clearing = 1'b0;
           state_next.done = 1'b1;
         end
@@ -101,8 +113,8 @@ module monitor_histograms
   // The zero writes reach the ports from registers loaded with the next
   // state, which keeps the voters off the port address path. The state
   // itself still steps on the voted copies and the registered idle.
-  logic       port_clear_write;
-  logic [5:0] port_clear_address;
+  logic        port_clear_write;
+  logic [10:0] port_clear_address;
 
   always_ff @(posedge core_clk) begin
     port_clear_write <= !core_rst && !state_next.done && state_next.clearing
@@ -124,6 +136,32 @@ module monitor_histograms
   always_ff @(posedge core_clk)
     frame_taken <= take && !core_rst;
 
+  // bunch slots, the counters cleared in the first cycle of a clear
+  logic [7:0] frame_code;
+  logic       no_slot_event;
+  logic       counter_clear;
+
+  always_ff @(posedge core_clk) begin
+    no_slot_event <= !core_rst && take && frame_code[7];
+    counter_clear <= !core_rst && state_next.clearing && !state.clearing;
+  end
+
+  bunch_slot u_slots (
+    .core_clk,
+    .core_rst,
+    .frame_start,
+    .frame_number,
+    .timing_locked,
+    .marker(revolution_marker),
+    .counter_clear,
+    .no_slot_event,
+    .read_frame(frame_result.frame[3:0]),
+    .read_code(frame_code),
+    .synced(revolution_synced),
+    .length(revolution_length),
+    .counters(bunch_counters)
+  );
+
   // histograms
   logic [23:0] z_count;
   logic        z_corrected;
@@ -135,7 +173,9 @@ module monitor_histograms
   logic        time_done;
 
   histogram_rmw #(
-    .RAM_BASE(Z_RAM_BASE)
+    .RAM_BASE(Z_RAM_BASE),
+    .BUNCH(1'b1),
+    .BUNCH_RAM_BASE(BUNCH_RAM_BASE)
   ) u_z (
     .core_clk,
     .core_rst,
@@ -144,17 +184,20 @@ module monitor_histograms
     .frame_take(take),
     .lane_valid(z_valid),
     .lane_bin(z_bin),
+    .frame_code,
     .clear_hold(state.clearing),
     .clear_write(port_clear_write),
     .clear_address(port_clear_address),
     .idle(z_idle),
-    .host_request(host_request && !host_select_time),
+    .host_request(host_request && (host_select_bunch || !host_select_time)),
+    .host_select_bunch,
     .host_address,
     .host_done(z_done),
     .host_count(z_count),
     .host_corrected(z_corrected),
     .host_uncorrectable(z_uncorrectable),
-    .ecc_events(ecc_events[3:0])
+    .ecc_events(ecc_events[3:0]),
+    .bunch_events(ecc_events[11:8])
   );
 
   histogram_rmw #(
@@ -167,25 +210,32 @@ module monitor_histograms
     .frame_take(take),
     .lane_valid(time_valid),
     .lane_bin(time_bin),
+    .frame_code(8'h80),
     .clear_hold(state.clearing),
     .clear_write(port_clear_write),
     .clear_address(port_clear_address),
     .idle(time_idle),
-    .host_request(host_request && host_select_time),
+    .host_request(host_request && host_select_time && !host_select_bunch),
+    .host_select_bunch(1'b0),
     .host_address,
     .host_done(time_done),
     .host_count(time_count),
     .host_corrected(time_corrected),
     .host_uncorrectable(time_uncorrectable),
-    .ecc_events(ecc_events[7:4])
+    .ecc_events(ecc_events[7:4]),
+    .bunch_events()
   );
 
-  // the select is held by the register file for the access
+  // the selects are held by the register file for the access
+  logic time_selected;
+
+  assign time_selected = host_select_time && !host_select_bunch;
+
   always_comb begin
-    host_done = host_select_time ? time_done : z_done;
-    host_count = host_select_time ? time_count : z_count;
-    host_corrected = host_select_time ? time_corrected : z_corrected;
-    host_uncorrectable = host_select_time ? time_uncorrectable : z_uncorrectable;
+    host_done = time_selected ? time_done : z_done;
+    host_count = time_selected ? time_count : z_count;
+    host_corrected = time_selected ? time_corrected : z_corrected;
+    host_uncorrectable = time_selected ? time_uncorrectable : z_uncorrectable;
   end
 
 endmodule

@@ -77,7 +77,13 @@ module register_file
 
   // datapath ECC events and results, core_clk
   input  ecc_event_t [ECC_STREAMS-1:0]      ecc_events,
-  input  frame_result_t                     frame_result
+  input  frame_result_t                     frame_result,
+
+  // core frame timing, core_clk
+  input  logic                              frame_start,
+  input  logic [3:0]                        frame_number,
+  input  logic                              timing_locked,
+  input  logic                              revolution_marker
 );
 
   // addresses
@@ -108,8 +114,11 @@ module register_file
   localparam logic [15:0] TABLE_DATA = 16'h0052;
   localparam logic [15:0] HISTOGRAM_CONTROL = 16'h0060;
   localparam logic [15:0] HISTOGRAM_FRAMES = 16'h0061;
+  localparam logic [15:0] REVOLUTION = 16'h0062;
+  localparam logic [15:0] BUNCH_COUNTERS = 16'h0063;
   localparam logic [15:0] LINK_BASE = 16'h0100;
   localparam logic [15:0] HISTOGRAM_BASE = 16'h0200;
+  localparam logic [15:0] BUNCH_BASE = 16'h0800;
 
   localparam logic [31:0] IDENT_VALUE = 32'h5A54_5247;
   localparam int ECC_UNITS = 8;
@@ -124,8 +133,8 @@ module register_file
 
   function automatic int domain_of(logic [15:0] word);
     if (word == ALIGNMENT_POINT || (word >= Z_WINDOW && word <= OUTSIDE_THRESHOLD)
-        || word == HISTOGRAM_CONTROL || word == HISTOGRAM_FRAMES
-        || word[15:7] == HISTOGRAM_BASE[15:7])
+        || (word >= HISTOGRAM_CONTROL && word <= BUNCH_COUNTERS)
+        || word[15:7] == HISTOGRAM_BASE[15:7] || word[15:11] == BUNCH_BASE[15:11])
       return CORE;
     if (word == OUTPUT_TRIM)
       return TX;
@@ -204,8 +213,11 @@ module register_file
   logic       histogram_word;
   logic       table_word;
   logic       histogram_done;
+  logic       clear_request;
+  logic       clear_done;
 
-  assign histogram_word = request.address[15:7] == HISTOGRAM_BASE[15:7];
+  assign histogram_word = request.address[15:7] == HISTOGRAM_BASE[15:7]
+                          || request.address[15:11] == BUNCH_BASE[15:11];
   assign table_word = request.address == TABLE_DATA;
 
   assign request = {write, address, write_data};
@@ -226,7 +238,7 @@ module register_file
       EXECUTE:
         if (refused)
           state_next = ACKNOWLEDGE;
-        else if (histogram_word && !request.write)
+        else if (histogram_word && !request.write && !(clear_request || clear_done))
           state_next = HISTOGRAM_WAIT;
         else if (table_word)
           state_next = TABLE_WAIT;
@@ -410,20 +422,22 @@ module register_file
   );
 
   // monitoring histograms and their clear handshake
-  logic             clear_request;
-  logic             core_clear_request;
-  logic             core_clear_done;
-  logic             clear_done;
-  logic             core_histogram_enable;
-  logic             frame_taken;
-  ecc_event_t [7:0] histogram_events;
-  logic             core_histogram_request;
-  logic             core_histogram_select_time;
-  logic [5:0]       core_histogram_address;
-  logic             core_histogram_done;
-  logic [23:0]      histogram_count;
-  logic             histogram_corrected;
-  logic             histogram_uncorrectable;
+  logic              core_clear_request;
+  logic              core_clear_done;
+  logic              core_histogram_enable;
+  logic              frame_taken;
+  ecc_event_t [11:0] histogram_events;
+  logic              core_histogram_request;
+  logic              core_histogram_select_time;
+  logic              core_histogram_select_bunch;
+  logic [10:0]       core_histogram_address;
+  logic              revolution_synced;
+  logic [7:0]        revolution_length;
+  logic [23:0]       bunch_counters;
+  logic              core_histogram_done;
+  logic [23:0]       histogram_count;
+  logic              histogram_corrected;
+  logic              histogram_uncorrectable;
 
   tmr_register #(.WIDTH(1)) u_clear_request (
     .clk(ctrl_clk), .rst(ctrl_rst),
@@ -448,9 +462,17 @@ module register_file
     .clear_done(core_clear_done),
     .frame_taken,
     .ecc_events(histogram_events),
+    .frame_start,
+    .frame_number,
+    .timing_locked,
+    .revolution_marker,
+    .revolution_synced,
+    .revolution_length,
+    .bunch_counters,
     .host_request(core_histogram_request),
     .host_done(core_histogram_done),
     .host_select_time(core_histogram_select_time),
+    .host_select_bunch(core_histogram_select_bunch),
     .host_address(core_histogram_address),
     .host_count(histogram_count),
     .host_corrected(histogram_corrected),
@@ -509,7 +531,7 @@ module register_file
   logic [9:0]                 last_address;
 
   ecc_counters #(
-    .STREAMS(ECC_STREAMS + 8)
+    .STREAMS(ECC_STREAMS + 12)
   ) u_ecc_counters (
     .core_clk,
     .core_rst,
@@ -554,10 +576,10 @@ module register_file
   // Read selects, one flop per readable word. They are decoded from the held
   // address a cycle ahead, like the domain check, so the read multiplexer is
   // a flat AND-OR of the values and no address compare sits in front of it.
-  localparam int PLAIN_WORDS = 22;
+  localparam int PLAIN_WORDS = 24;
 
   localparam logic [PLAIN_WORDS-1:0][7:0] PLAIN_ADDRESS = {
-    HISTOGRAM_FRAMES[7:0], HISTOGRAM_CONTROL[7:0], TABLE_ADDRESS[7:0], TABLE_SELECT[7:0],
+    BUNCH_COUNTERS[7:0], REVOLUTION[7:0], HISTOGRAM_FRAMES[7:0], HISTOGRAM_CONTROL[7:0], TABLE_ADDRESS[7:0], TABLE_SELECT[7:0],
     ECC_LAST[7:0], IP_ADDRESS[7:0], MAC_LOW[7:0], MAC_HIGH[7:0], OUTSIDE_THRESHOLD[7:0],
     INSIDE_THRESHOLD[7:0], Z_WINDOW[7:0], OUTPUT_TRIM[7:0], ALIGNMENT_POINT[7:0], TAP_STEP[7:0],
     FRAMES_PER_TAP[7:0], LINK_ENABLE[7:0], SOFT_RESET[7:0], LINK_MASKED[7:0], LINK_LOCKED[7:0],
@@ -594,10 +616,21 @@ module register_file
         link_select[link][word] <= link_page && high_nibble[link] && low_nibble[LINK_OFFSET[word]];
   end
 
+  // The revolution status and bunch counters are taken over on shared edges
+  // and then stay for a whole ctrl cycle, so the reply register reads them
+  // directly.
+  logic [32:0] bunch_status;
+
+  always_ff @(posedge core_clk)
+    if (core_ctrl_edge)
+      bunch_status <= {revolution_synced, revolution_length, bunch_counters};
+
   // values of the words
   logic [PLAIN_WORDS-1:0][31:0]               plain_value;
 
   assign plain_value = {
+    32'(bunch_status[23:0]),
+    32'(bunch_status[32:24]),
     histogram_frames,
     {30'd0, clear_request || clear_done, histogram_enable},
     32'(table_address),
@@ -668,7 +701,8 @@ module register_file
       core_histogram_enable <= histogram_enable;
       core_histogram_request <= state == HISTOGRAM_WAIT;
       core_histogram_select_time <= request.address[6];
-      core_histogram_address <= request.address[5:0];
+      core_histogram_select_bunch <= request.address[11];
+      core_histogram_address <= request.address[10:0];
     end
   end
 

@@ -53,6 +53,8 @@ module link_rx_all
   output logic [11:0]           accept_frame,
   output logic [3:0]            frame_phase,
   output logic [19:0]           frame_number,
+  output logic                  frame_start,
+  output logic                  revolution_marker,
   output logic                  timing_locked,
   output logic [5:0]            timing_lead,
   output logic                  latency_unverified
@@ -647,6 +649,13 @@ module link_rx_all
 
   always_ff @(posedge core_clk)
     read_start_next <= !core_rst && phase_after == alignment_phase;
+
+  // Phase 0 cycle of each core frame, and whether the good timing block that loaded the count
+  // carries the revolution marker
+  always_ff @(posedge core_clk) begin
+    frame_start <= !core_rst && phase_after == 4'd0;
+    revolution_marker <= !core_rst && marker_valid && marker_data && marker_body.revolution;
+  end
 
   // The frame to read is formed a cycle ahead from the count's next value, reset and marker load
   // included, so that no adder lies in front of the thirteen copies' long routes. The increment

@@ -151,6 +151,8 @@ module ztrig_top
   logic [11:0]    accept_frame;
   logic [3:0]     frame_phase;
   logic [19:0]    frame_number;
+  logic           frame_start;
+  logic           revolution_marker;
   logic           timing_locked;
   logic [5:0]     timing_lead;
   logic           latency_unverified;
@@ -166,7 +168,8 @@ module ztrig_top
     .locked(link_locked), .pair_tap, .pair_offset, .header_error, .crc_error,
     .arrival_phase, .stored_phase, .latency_unverified_status,
     .aligned, .ecc_event(deskew_ecc), .accept_valid, .accept_frame,
-    .frame_phase, .frame_number, .timing_locked, .timing_lead, .latency_unverified
+    .frame_phase, .frame_number, .frame_start, .revolution_marker, .timing_locked, .timing_lead,
+    .latency_unverified
   );
 
   // The receivers, the datapath with the decision unit and the transmitters
@@ -265,6 +268,7 @@ module ztrig_top
                         ram: regbus_ram_core, address: regbus_address_core};
 
   register_file #(
+    .VERSION(32'h0001_0001),
     .ECC_STREAMS(7),
     .ALIGNMENT_POINT_RESET(link_pkg::ALIGNMENT_POINT_RESET)
   ) u_registers (
@@ -284,7 +288,8 @@ module ztrig_top
     .core_z_window, .core_inside_threshold, .core_outside_threshold, .core_ecc_alarm,
     .aligned_valid(aligned.valid), .table_port, .table_read_data,
     .ecc_events({regbus_ecc, readout_ecc, fit_ecc, crossbar_ecc, phi_ecc, deskew_ecc}),
-    .frame_result
+    .frame_result,
+    .frame_start, .frame_number(frame_number[3:0]), .timing_locked, .revolution_marker
   );
 
   // board services

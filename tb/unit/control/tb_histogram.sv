@@ -48,17 +48,20 @@ module tb_histogram;
     .frame_take,
     .lane_valid,
     .lane_bin,
+    .frame_code(8'h80),
     .clear_hold(1'b0),
     .clear_write(1'b0),
-    .clear_address(6'd0),
+    .clear_address(11'd0),
     .idle,
     .host_request,
-    .host_address,
+    .host_select_bunch(1'b0),
+    .host_address(11'(host_address)),
     .host_done,
     .host_count,
     .host_corrected,
     .host_uncorrectable,
-    .ecc_events
+    .ecc_events,
+    .bunch_events()
   );
 
   int failures = 0;

@@ -92,6 +92,10 @@ module tb_register_file;
   logic [TABLE_RAMS-1:0][17:0] table_read_data;
   ecc_event_t [STREAMS-1:0]    ecc_events = '0;
   frame_result_t               frame_result = '0;
+  logic                        frame_start = 1'b0;
+  logic [3:0]                  frame_number = '0;
+  logic                        timing_locked = 1'b0;
+  logic                        revolution_marker = 1'b0;
 
   register_file #(
     .ALIGNMENT_POINT_RESET(ALIGNMENT_RESET),

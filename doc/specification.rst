@@ -1206,7 +1206,9 @@ scrambled bits, so each pair forms the CRC term of its own block as the words ar
 frame number, into a syndrome that the next cycle compares with zero. ``frame_strobe`` rises 4
 cycles after the phase at which the last pair's block completes. Each term passes a second
 register on its way to the link, so that the register loaded at the block end stays beside the
-pair's CRC logic. The link first reads the terms two cycles after the last pair's block end, and a
+pair's CRC logic. The running CRC register is never cleared. The first word of a block drops its
+value inside the XOR network instead, so the register needs no set/reset net of its own and can
+share a tile with any flip-flop of its clock. The link first reads the terms two cycles after the last pair's block end, and a
 pair's next block ends at least nine cycles after its last, so every term read belongs to the
 current link word.
 
@@ -1929,7 +1931,9 @@ table RAMs load their hex files from. Stereo link ``l`` sits at
 Frames must be at least ten cycles apart, which the frame rate gives. Four
 frames are in flight at once, and each carries a two-bit tag into a
 four-entry record of its frame number, unusable mask and track times, so no
-wide field travels down the pipeline. ``core_rst`` clears the queue, the slot
+wide field travels down the pipeline. The record is written one cycle after
+``aligned.valid`` from a registered copy of those fields, so the track
+decode that feeds the queue does not also drive the record. ``core_rst`` clears the queue, the slot
 valid flags and ``result.valid``, and it must be held for at least 16 cycles
 so that the valid flags inside the units (which feed the ECC reports) are
 flushed as well. The data registers have no reset, because a result is never
@@ -1947,7 +1951,8 @@ Unit               Cycles  Work
 =================  ======  =====================================================
 queue              1       load the four tracks, lane 0 at the head
 phi prediction     6       table read (3), lane select, interpolate (2)
-crossbar           5       offsets, window test, pairs, halves, pick
+crossbar           5       offsets, window test, halves, pick, candidate
+                           register
 candidate z        2       multiply, shift and saturate
 selection          7       sums, contrasts, magnitudes, best per group, group
                            scores, group minimum, chosen points
@@ -2007,21 +2012,24 @@ of a 14-bit difference, so it is one carry chain. The same stage forms the
 Segment ``a`` is ahead of ``b`` when it is nearer, or equally near with
 ``a < b``, and every segment outside the window comes after every segment
 inside it. This is a strict order, so the best two are the same whichever
-way they are found. We use a merge tree. The first stage sorts the pairs
-(0, 1), (2, 3), (4, 5) and (6, 7) with one compare each. The second merges
-two sorted pairs into the best two of four with three compares (the two
-heads, and each head against the other pair's second), and the third does
-the same for the two halves. The lower-numbered side wins every tie, which
-gives the index rule. Because in-window offsets are below 4096, the compares
-use 12 bits plus the outside flag. The tree carries each magnitude with the
-low 13 bits of its offset, which hold every in-window offset, so the last
-stage needs no negation. A candidate that is not found has offset and
-segment zero.
+way they are found. Each half (segments 0 to 3 and 4 to 7) makes all six
+compares of its four entries side by side, and the entry that is ahead of
+the other three and the one ahead of two are its best two. The last stage
+merges the two halves with three compares (the two heads, and each head
+against the other half's second) and registers the best two inside the
+crossbar. The candidate register follows a cycle later with only the
+zeroing of a candidate that is not found in front of it. It sits beside the
+``candidate_z`` multipliers, which can be far from the crossbar, so the long
+route to it starts from a register and not from the last compare. The
+lower-numbered side wins every tie, which gives the index rule. Because
+in-window offsets are below 4096, the compares use 12 bits plus the outside
+flag. The tree carries each magnitude with the low 13 bits of its offset,
+which hold every in-window offset, so the last stage needs no negation. A
+candidate that is not found has offset and segment zero.
 
 Take a window of 100 with the eight offsets 40, -40, 7, 250, -7, 0, 41, 0.
-The pairs give (0, 1), (2, 3), (5, 4) and (7, 6), counted by segment. The
-halves give 2 then 0 (7 beats 40) and 5 then 7 (two zeros, the lower
-index first). The last stage gives segment 5 as candidate 0 and segment 7
+The halves give 2 then 0 (7 beats both 40s, and segment 0 beats segment 1 on
+the tie) and 5 then 7 (two zeros, the lower index first). The last stage gives segment 5 as candidate 0 and segment 7
 as candidate 1.
 
 Each superlayer has two window RAMs with the same content, in the two halves
@@ -2060,7 +2068,9 @@ on ``c0`` and Y only on ``c3``, so the lowest score of the group is the lower
 ``abs(X)`` plus the lower ``abs(Y)``, and taking ``c0`` or ``c3`` as 1 only
 when that is strictly lower gives the lowest index among the group's equal
 scores. The lowest key of the four group winners, found with six compares
-in parallel, is therefore the lowest key of all 16 combinations. For masks
+in parallel, is therefore the lowest key of all 16 combinations. The winner
+is registered one-hot beside the compares, so the last stage only picks the
+index and the points. For masks
 1011 and 1101, ``r`` is 3 and ``c3`` is a group bit, and the missing
 superlayer's choice is 0.
 
@@ -3239,7 +3249,10 @@ record's length or kind.
 The engine and the register master keep their state in
 ``tmr_load_register`` copies, each loaded from the next state computed from
 the voted copies. The engine's state is one-hot, so every state decode is
-one voted bit. Fields that are loaded once or a few times in a request and
+one voted bit. The loads of the command's address and data registers (byte
+shift, response, clear) are formed from the next state a cycle ahead and
+kept in a three-bit ``tmr_load_register`` of their own, so those registers
+load through a short select of voted bits. Fields that are loaded once or a few times in a request and
 then only held (the client IP and port, session and sequence, the command's
 address and data, the saved sequence and session that the lookup finds, and
 the master's copy of the command) take the vote back while they hold, so an

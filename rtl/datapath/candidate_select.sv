@@ -202,8 +202,9 @@ module candidate_select
     point_5 <= point_4;
   end
 
-  // minimum of the four groups
-  logic [5:0] lower_6;
+  // Minimum of the four groups. The winner is decoded beside the compares, so the last stage
+  // starts from the one-hot winner and is only the index pick and the point select.
+  logic [3:0] wins_6;
   logic [GROUPS-1:0][3:0] index_6;
   logic [SUPERLAYERS-1:0] mask_6;
   point_t [SUPERLAYERS-1:0][1:0] point_6;
@@ -212,7 +213,7 @@ module candidate_select
     logic scored;
     scored = mask_5 == 4'b1111 || mask_5 == 4'b0111 || mask_5 == 4'b1110
              || mask_5 == 4'b1011 || mask_5 == 4'b1101;
-    lower_6 <= compare_four(key_5[0], key_5[1], key_5[2], key_5[3]);
+    wins_6 <= winner(compare_four(key_5[0], key_5[1], key_5[2], key_5[3]));
     for (int g = 0; g < GROUPS; g++)
       index_6[g] <= scored ? key_5[g].index : 4'd0;
     mask_6 <= mask_5;
@@ -220,10 +221,7 @@ module candidate_select
   end
 
   // chosen points, index 0 when fewer than three superlayers score
-  logic [3:0] wins_6;
   logic [3:0] index;
-
-  assign wins_6 = winner(lower_6);
 
   always_comb begin
     index = '0;

@@ -1,9 +1,11 @@
 // Crossbar of one superlayer: its eight segments against one track per cycle.
-// In-window segments are ordered by abs(offset) and then by segment index, and
-// a merge tree keeps the best two of each pair, then of each half, then of all
-// eight, which become candidates 0 and 1. In-window offsets fit in 13 bits,
-// so the tree carries them beside the magnitudes. The window is read three cycles
-// before the track arrives, from the copy that serves the slot's lane.
+// In-window segments are ordered by abs(offset) and then by segment index. The
+// best two of each half come from its six compares side by side, a merge of the
+// halves keeps the best two of all eight, and a cycle later these become
+// candidates 0 and 1 in a register that sits beside the multipliers. In-window
+// offsets fit in 13 bits, so the tree carries them beside the magnitudes. The
+// window is read three cycles before the track arrives, from the copy that
+// serves the slot's lane.
 module crossbar
   import ztrig_pkg::*;
   import datapath_pkg::*;
@@ -145,19 +147,45 @@ module crossbar
       entry_2[m].segment <= 3'(m);
     end
 
-  // merge tree
-  entry_t [SEGMENTS/2-1:0][1:0] pair_3;
-  entry_t [1:0][1:0]            half_4;
+  // Best two of four entries from all six compares side by side, so that no compare waits
+  // for a select. The order is strict, so this gives the same two as merging the sorted pairs.
+  function automatic entry_t [1:0] best_of_four(entry_t [3:0] entries);
+    logic [3:0][3:0] ahead_of;
+    entry_t [1:0]    best;
+    ahead_of = '0;
+    for (int i = 0; i < 4; i++)
+      for (int j = i + 1; j < 4; j++) begin
+        ahead_of[i][j] = ahead(entries[i], entries[j]);
+        ahead_of[j][i] = !ahead_of[i][j];
+      end
+    best = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] beaten;
+      int         n;
+      n = 0;
+      for (int j = 0; j < 4; j++)
+        if (j != i) begin
+          beaten[n] = ahead_of[j][i];
+          n++;
+        end
+      if (beaten == 3'b000)
+        best[0] |= entries[i];
+      if (beaten == 3'b001 || beaten == 3'b010 || beaten == 3'b100)
+        best[1] |= entries[i];
+    end
+    return best;
+  endfunction
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < SEGMENTS / 2; p++)
-      if (ahead(entry_2[2 * p], entry_2[2 * p + 1]))
-        pair_3[p] <= {entry_2[2 * p + 1], entry_2[2 * p]};
-      else
-        pair_3[p] <= {entry_2[2 * p], entry_2[2 * p + 1]};
+  // merge tree
+  entry_t [1:0][1:0] half_3;
+  entry_t [1:0]      best_4;
+
+  always_ff @(posedge core_clk)
     for (int h = 0; h < 2; h++)
-      half_4[h] <= merge(pair_3[2 * h], pair_3[2 * h + 1]);
-  end
+      half_3[h] <= best_of_four(entry_2[4 * h +: 4]);
+
+  always_ff @(posedge core_clk)
+    best_4 <= merge(half_3[0], half_3[1]);
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic candidate_t as_candidate(entry_t value);
@@ -170,10 +198,8 @@ module crossbar
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge core_clk) begin
-    entry_t [1:0] best;
-    best = merge(half_4[0], half_4[1]);
-    candidate[0] <= as_candidate(best[0]);
-    candidate[1] <= as_candidate(best[1]);
+    candidate[0] <= as_candidate(best_4[0]);
+    candidate[1] <= as_candidate(best_4[1]);
   end
 
 endmodule

@@ -41,12 +41,10 @@ module datapath
   logic [1:0]              write_tag;
   track_t [LANES-1:0]      track;
   logic [LANES-1:0]        track_valid;
-  logic [LANES-1:0][8:0]   track_time;
 
   for (genvar a = 0; a < LANES; a++) begin : g_track
     assign track[a] = unpack_track(aligned.axial[AXIAL_BODY*a +: AXIAL_BODY]);
     assign track_valid[a] = track[a].valid && !aligned.unusable[axial_link_bit(a)];
-    assign track_time[a] = track_valid[a] ? track[a].time_ns : 9'd0;
   end
 
   always_ff @(posedge core_clk) begin
@@ -56,14 +54,37 @@ module datapath
       write_tag <= write_tag + 2'd1;
   end
 
+  // The record is written a cycle after the frame, from a copy of the raw fields taken beside
+  // it. Written straight from aligned, it shared the track decode with the queue, and that
+  // decode was placed between the two, far from both.
+  logic                  record_write;
+  logic [1:0]            record_tag;
+  logic [19:0]           record_frame;
+  logic [ALL_LINKS-1:0]  record_unusable;
+  logic [LANES-1:0]      record_track;
+  logic [LANES-1:0][8:0] record_time;
+
   always_ff @(posedge core_clk) begin
-    if (aligned.valid) begin
+    record_write <= aligned.valid;
+    record_tag <= write_tag;
+    record_frame <= aligned.frame;
+    record_unusable <= aligned.unusable;
+    for (int a = 0; a < LANES; a++) begin
+      record_track[a] <= track[a].valid;
+      record_time[a] <= track[a].time_ns;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (record_write) begin
       frame_record_t entry;
-      entry.frame = aligned.frame;
-      entry.unusable = aligned.unusable;
-      entry.track_valid = track_valid;
-      entry.time_ns = track_time;
-      record[write_tag] <= entry;
+      entry.frame = record_frame;
+      entry.unusable = record_unusable;
+      for (int a = 0; a < LANES; a++) begin
+        entry.track_valid[a] = record_track[a] && !record_unusable[axial_link_bit(a)];
+        entry.time_ns[a] = entry.track_valid[a] ? record_time[a] : 9'd0;
+      end
+      record[record_tag] <= entry;
     end
   end
 

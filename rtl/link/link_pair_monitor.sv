@@ -144,8 +144,12 @@ module link_pair_monitor #(
 
   assign crc_input = first_word ? aligned & 4'b0011 : aligned;
 
+  // The first word of a block drops the running state inside the XOR network. A clear of the
+  // register at the block end would give each pair a set/reset net of its own, and beside the
+  // crowded left edge no nearby tile had room for one, so the register was placed 40 columns
+  // from its logic.
   always_comb begin
-    crc_next = crc_zeros(crc_state, 4);
+    crc_next = first_word ? 16'd0 : crc_zeros(crc_state, 4);
     for (int i = 0; i < 4; i++)
       if (crc_input[i])
         crc_next ^= INJECTION[i];
@@ -155,9 +159,7 @@ module link_pair_monitor #(
 
   always_ff @(posedge clk) begin
     collected <= {collected[31:0], aligned};
-    // The register restarts from zero at the block end instead of masking the first word
-    // inside the XOR network.
-    crc_state <= block_end ? 16'd0 : crc_next;
+    crc_state <= crc_next;
     first_word <= block_end;
     if (block_end) begin
       data <= {collected[33:0], aligned};

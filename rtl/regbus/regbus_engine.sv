@@ -500,6 +500,31 @@ module regbus_engine
   // is complete when the code word comes.
   assign take = now.fetch_pending[3];
 
+  // The loads of the operation registers are registered from the next state, a cycle ahead,
+  // and voted apart from the control state. Decoded from the voted state, the select took
+  // four levels from the control copies to the data copies, most of it routing.
+  typedef struct packed {
+    logic shift;
+    logic response;
+    logic clear;
+  } data_select_t;
+
+  data_select_t data_select;
+  data_select_t data_select_next;
+
+  always_comb begin
+    data_select_next.shift = next.fetch_pending[3] && next.state[E_OP];
+    data_select_next.response = !next.op_write && next.state[E_WAIT] && next.response_good;
+    data_select_next.clear = !next.op_write && next.state[E_CHECK];
+  end
+
+  tmr_load_register #(.WIDTH($bits(data_select_t))) u_data_select (
+    .clk(eth_tx_clk),
+    .rst(eth_tx_rst),
+    .write_data(data_select_next),
+    .voted(data_select)
+  );
+
   logic ip_load;
   logic port_load;
   logic key_load;
@@ -513,14 +538,13 @@ module regbus_engine
     ip_load = take && now.state[E_IP];
     port_load = take && now.state[E_PORT];
     key_load = take && now.state[E_KEY];
-    op_shift = take && now.state[E_OP];
+    op_shift = data_select.shift;
 
     // A read's data register carries its result from the check on, zero unless a response
     // brings one, and its command carries zero data.
-    data_load = op_shift || (!now.op_write && (now.state[E_CHECK]
-                || (now.state[E_WAIT] && response_good)));
-    data_next = op_shift ? {op_data[23:0], now.op_code[7:0]}
-                : now.state[E_WAIT] ? now.response_held[31:0] : '0;
+    data_load = data_select.shift || data_select.response || data_select.clear;
+    data_next = data_select.shift ? {op_data[23:0], now.op_code[7:0]}
+                : data_select.response ? now.response_held[31:0] : '0;
 
     // From the client's slot the lookup keeps its sequence, and its session or, when that
     // matches, its previous session, to carry into the next header.

@@ -784,7 +784,8 @@ then, so the host first waits for it to read locked in ``LINK_LOCKED``, up to
 its training time. The link receivers
 also store them on their own after the first lock, so at bring-up this write
 only repeats them, but after a relock or a link that came back at another
-phase it is what clears ``latency_unverified``. The host reads ``LINK_STATUS``
+phase it is what clears ``latency_unverified``. The scenarios without host
+stores (below) never write this bit. The host reads ``LINK_STATUS``
 and ``STORED_PHASE`` of every link in one request before and after this
 write, after every relock and at the end of the run. Right after a store,
 automatic or written, every locked link must read its arrival phase (0 to
@@ -880,7 +881,15 @@ Scenario                 What it does
 ``three_link_loss``      three data links of one side lose framing together for 24
                          frames and come back 13 bits later
 ``dead_link``            one stereo link dead from power-up, a relock, then a
-                         second link of its side loses framing
+                         second link of its side loses framing, with no host
+                         store
+``dead_left_link``       one left link dead from power-up, a relock, then the
+                         dead link comes alive, with no host store
+``late_timing_link``     the timing link sent only once every data link has
+                         locked, with no host store
+``late_right_link``      one right link dead from power-up, relocks until the
+                         right readings move, then the dead link comes alive,
+                         with no host store
 ``relock_time``          full training sweep, a 20 us reference loss, the relock
                          time converted to the design's waits (``make top-long``)
 =======================  ==========================================================
@@ -925,13 +934,84 @@ later in mid-traffic and goes on sending good frames, so the receiver loses
 framing on its own. In ``three_link_loss`` three data links of one side send
 24 frames without framing and come back 13 bits later. In ``dead_link`` one
 stereo link is dead from power-up, with random bits on its first and third
-pair and a steady line on its second. It is enabled and never locks, so the
-receivers never store the phases on their own, and until the host stores them
-every ``STORED_PHASE`` must keep its reset value 0 and every decision must carry
-``latency_unverified``. The reference is then removed for 5 to 20 us, and
-every other link must train again and decisions resume. Finally a second link
-on the dead link's side loses framing as in ``framing_loss``, and the dead link
-counts in its queue.
+pair and a steady line on its second. It is enabled and never locks. The
+reference is then removed for 5 to 20 us, and every other link must train
+again and decisions resume. Finally a second link on the dead link's side
+sends 24 frames without framing and comes back a whole frame (40 bits) later,
+and the dead link counts in its queue. ``dead_link`` stores no phases from
+the host (below), so its lost link comes back at its stored arrival phase,
+because any other phase would keep ``latency_unverified`` set until a host
+store.
+
+Stores without the host
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``dead_link``, ``dead_left_link``, ``late_timing_link`` and
+``late_right_link`` the host never writes ``LINK_CONTROL`` bit 1, so the
+receivers must store the phases on their own (specification, Arrival phases
+and latency_unverified). Wherever the other scenarios store, these wait for
+the first decision without ``latency_unverified`` and then read the phases of
+every link. A link stored before must read the same ``STORED_PHASE``, a link
+that has locked since must read its arrival phase as stored, and a link that
+has not locked must read 0. The stored flag is not readable, so a link stored
+at phase 0 looks the same as one not stored. A right link that is stored after a relock is
+stored less the common shift of the stored right links, which the testbench
+takes as the arrival less the stored phase of the lowest-numbered stored,
+locked and usable right link. The stored phases are then compared with the
+stimulus as after a host store, which also requires the right links to agree
+within two bits.
+
+The wait is timed from what started it: power-up at bring-up, the
+reference's return after a relock, the return of a lost link's sender, or
+the start of a link that was dead or held. It must end within the recovery
+limit of 50 ms, scaled to the testbench. Each wait that the testbench
+shortens is taken off the limit by what it saves:
+
+===========================  ==============  ==============  ==========
+Wait                         Testbench       Design          Taken off
+===========================  ==============  ==============  ==========
+clock unit and PLL lock      see relock_time                 16.041 ms
+training round               29,124 frames   78,516 frames   3.951 ms
+bring-up deadline            60,000 frames   160,000 frames  8.000 ms
+===========================  ==============  ==============  ==========
+
+This leaves 22.008 ms, which the runs meet easily. The tighter check is the
+deadline itself. At bring-up the first unflagged decision must come no later
+than the testbench's deadline (4.8 ms) and 64 frames after the first decision
+with the timing link usable, and, while a link is dead, no earlier than 64
+frames before the deadline. The wait gives up, and the run fails, after twice
+the training round and the deadline.
+
+``dead_link`` and ``dead_left_link`` run with ``+pll_keep_phase``, as
+``relock_time`` does, because a relock at a new PLL phase can move the left
+grid by two bits, which only a host store accepts. Every scenario with a link
+dead at power-up waits 4.8 ms for the deadline, so these runs simulate 7 to
+8.4 ms (``runs/top-level.md``).
+
+In ``dead_left_link`` a stereo link of the left side or an axial link is dead
+from power-up, as in ``dead_link``. The other links must be stored at the
+deadline and the dead link must read 0. After a relock of 5 to 20 us the
+stored phases must be unchanged and the decisions unflagged again. The dead
+link then starts to send good frames and must lock within two of its turns
+and be stored with its arrival phase.
+
+In ``late_timing_link`` the timing link's three pairs send a steady line from
+power-up until every data link reads locked in ``LINK_LOCKED``, which the data
+links reach on their own framing. Every ``STORED_PHASE`` must still read 0
+then. The timing link is then sent, must lock within two of its turns, and the
+phases stored must be the ones read once it is locked. The data links' arrival
+phases before that count from a free-running frame phase, so a store taken
+then would also fail the stimulus comparison.
+
+In ``late_right_link`` a right stereo link is dead from power-up. After
+bring-up the reference is removed for 5 to 20 us, up to twelve times, until a
+relock leaves every stored left link within a bit of its stored phase and
+moves the right readings by a common shift other than 0. Most relocks miss one
+of the two, so each is judged once the timing link and the lowest-numbered
+stored right link are locked again, and only one that passes is trained to the
+end and checked on every link. The decisions must then be unflagged, and the
+dead link comes alive and must be stored with its arrival phase less the
+common shift.
 
 ``relock_time`` trains with the reset values (16 frames a tap, step 1),
 removes the reference for 20 us and measures at the pins the time from its

@@ -12,10 +12,13 @@ extra=()
 
 all_tests="empty one_track full physics sparse skew late_link slot_compare link_errors
 framing_loss drift train_empty train_random_phase reference_loss relock_random_phase domain_reset
-config readout tx_phase_sweep one_link_loss three_link_loss dead_link"
+config readout tx_phase_sweep one_link_loss three_link_loss dead_link dead_left_link late_timing_link
+late_right_link"
 
 # relock_time runs outside CI, with --tests (make top-long). Its PLLs keep their phase
-# through the relock, as PLLs with feedback do.
+# through the relock, as PLLs with feedback do. So do those of dead_link and dead_left_link,
+# because a relock at a new phase can move the left grid by two bits, which only a host store
+# accepts, and these two must clear latency_unverified without one.
 
 usage() {
   echo "usage: $0 [--coverage | --xcheck] [--jobs N] [--tests 'a b'] [--list] [-- plusargs]" >&2
@@ -167,10 +170,11 @@ run_one() {
 # reach every phase a build can give.
 sweep_delays="0 100 500 1000 1500 2000 2500 3000 3500 3900"
 
-# Runs start longest first: the full training sweeps, then the relocks and link losses, the
-# phase sweep and the rest, so that no long run starts near the end.
-long_first="train_random_phase train_empty relock_random_phase domain_reset dead_link reference_loss
-three_link_loss one_link_loss tx_phase_sweep link_errors"
+# Runs start longest first: the runs with a link dead at power-up, which wait for the bring-up
+# deadline, the full training sweeps, then the relocks and link losses, the phase sweep and the
+# rest, so that no long run starts near the end.
+long_first="late_right_link dead_left_link dead_link train_random_phase train_empty relock_random_phase
+domain_reset reference_loss late_timing_link three_link_loss one_link_loss tx_phase_sweep link_errors"
 
 runs=()
 add_runs() {
@@ -179,7 +183,7 @@ add_runs() {
     for delay in $sweep_delays; do
       runs+=("$test ${test}_$delay +eclkbridgecs_delay_ps=$delay")
     done
-  elif [ "$test" = relock_time ]; then
+  elif [ "$test" = relock_time ] || [ "$test" = dead_link ] || [ "$test" = dead_left_link ]; then
     runs+=("$test $test +pll_keep_phase")
   else
     runs+=("$test $test")

@@ -158,12 +158,22 @@ module ztrig_tb #(
   // stored phase and relock checks
   int inject_phase_bits = 0;
   int inject_retrain = -1;
-  bit inject_store = 0;
   longint relock_limit_us = 50000;
   longint pll_lock_ps = 50_000_000;
   string want_right_phase = "";
   bit worst_lead = 0;
   bit timing_phase_given = 0;
+
+  // phase stores without the host
+  bit host_store = 1;
+  bit timing_held = 0;
+  longint unaided_from_ps = 0;
+  string unaided_event = "power-up";
+  bit was_stored [ALL_LINKS];
+  localparam int DESIGN_TRAINING_FRAMES = 78516;
+  localparam longint DESIGN_STORE_DEADLINE = 160000;
+  // the STORE_DEADLINE given to ztrig_top above
+  localparam longint TB_STORE_DEADLINE = 60000;
 
   int unsigned rng_state;
 
@@ -465,6 +475,27 @@ module ztrig_tb #(
         kind_mode = KIND_PHYSICS;
         randomize_links(1, 2, 200, 0);
         dead_link = random_range(0, 7);
+        host_store = 0;
+      end
+      "dead_left_link": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        dead_link = random_range(0, 7);
+        if (dead_link >= 4)
+          dead_link += 4;
+        host_store = 0;
+      end
+      "late_timing_link": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        timing_held = 1;
+        host_store = 0;
+      end
+      "late_right_link": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        dead_link = random_range(4, 7);
+        host_store = 0;
       end
       "relock_time": begin
         kind_mode = KIND_PHYSICS;
@@ -589,6 +620,8 @@ module ztrig_tb #(
       if (l == dead_link)
         for (int p = 0; p < link_pairs(l); p++)
           blocks = put_block(blocks, p, p % 2 == 0 ? {8'(random_next()), 32'(random_next())} : 40'd0);
+      if (l == TIMING_LINK && timing_held)
+        blocks = '0;
       tx_blocks[slot][l] = blocks;
     end
 
@@ -1476,30 +1509,18 @@ module ztrig_tb #(
 
   // Right after a store every locked link reads its arrival phase back as stored. The
   // receivers store on their own only once every link is locked, so a link that is not locked
-  // at the read has lost its lock since, and the read is repeated until it is back. With a
-  // dead link there is no automatic store, so every STORED_PHASE keeps its reset value and
-  // every decision carries latency_unverified until the host stores.
+  // at the read has lost its lock since, and the read is repeated until it is back. Scenarios
+  // without host stores check the automatic store in check_unaided_store instead.
   task automatic check_store(input string when, input bit automatic_store);
     bit complete;
     bit all_locked;
     longint deadline = current_index() + training_frames();
+    if (!host_store)
+      return;
     do begin
       read_phases(when, complete);
       if (!complete)
         return;
-      if (automatic_store && dead_link >= 0 && inject_store) begin
-        write_register(REG_LINK_CONTROL, 32'h2);
-        read_phases(when, complete);
-      end
-      if (automatic_store && dead_link >= 0) begin
-        for (int l = 0; l < ALL_LINKS; l++)
-          if (read_stored[l] != 0)
-            mismatch($sformatf("link %0d STORED_PHASE %0d with link %0d never locked", l, read_stored[l], dead_link));
-        if (last_latency_unverified < current_index() - 20)
-          mismatch($sformatf("latency_unverified clear with link %0d never locked, last set in frame %0d", dead_link,
-                             last_latency_unverified));
-        return;
-      end
       all_locked = 1;
       for (int l = 0; l < ALL_LINKS; l++)
         if (!read_locked[l] && !never_usable(l))
@@ -1548,10 +1569,239 @@ module ztrig_tb #(
   endtask
 
   // The host confirms the arrival phases that the receivers report (LINK_CONTROL bit 1), which
-  // clears latency_unverified.
+  // clears latency_unverified. Without host stores the same call sites wait for the receivers'
+  // own store instead.
   task automatic store_phases();
+    if (!host_store) begin
+      check_unaided_store();
+      return;
+    end
     write_register(REG_LINK_CONTROL, 32'h2);
     check_store("after the host store", 0);
+  endtask
+
+  // phase stores without the host
+
+  // The recovery limit in testbench time. Each wait the testbench shortens (the clock unit's
+  // waits, the PLL lock, the training bound and the bring-up deadline) is taken off the limit by
+  // what it saves, so a run within this figure would be within the limit at the design's waits.
+  function automatic longint recovery_limit_ps();
+    longint cycle_ps = 40000;
+    longint tb_reference = TB_GOOD_WINDOWS * 1024 > TB_PLL_RESET_MIN ? TB_GOOD_WINDOWS * 1024 : TB_PLL_RESET_MIN;
+    longint design_reference = (DESIGN_GOOD_WINDOWS + 1) * 1024 > DESIGN_PLL_RESET_MIN ?
+                               (DESIGN_GOOD_WINDOWS + 1) * 1024 : DESIGN_PLL_RESET_MIN;
+    longint clock_waits = (design_reference - tb_reference) * cycle_ps + (64'd15_000_000_000 - pll_lock_ps) +
+                          longint'(DESIGN_LOCK_STABLE - TB_LOCK_STABLE) * cycle_ps +
+                          longint'(DESIGN_RESET_WAIT - TB_RESET_WAIT) * cycle_ps;
+    longint training = (longint'(DESIGN_TRAINING_FRAMES) - longint'(training_frames())) * FRAME_PS;
+    longint deadline = (DESIGN_STORE_DEADLINE - TB_STORE_DEADLINE) * FRAME_PS;
+    return longint'(relock_limit_us) * 1_000_000 - clock_waits - training - deadline;
+  endfunction
+
+  function automatic int phase_distance(bit [5:0] a, bit [5:0] b);
+    int difference = (int'(a) - int'(b) + 60) % 40 - 20;
+    return difference < 0 ? -difference : difference;
+  endfunction
+
+  // The lowest-numbered right link that is stored, locked and usable gives the common shift.
+  function automatic int right_reference();
+    for (int l = 4; l < 8; l++)
+      if (was_stored[l] && read_locked[l] && !never_usable(l))
+        return l;
+    return -1;
+  endfunction
+
+  function automatic int right_shift();
+    int reference = right_reference();
+    if (reference < 0)
+      return 0;
+    return (int'(read_arrival[reference]) - int'(read_stored[reference]) + 60) % 40 - 20;
+  endfunction
+
+  // The last decision, which must be recent, had the timing link usable and no flag.
+  function automatic bit unflagged_now();
+    return last_decision_index >= current_index() - 20 && last_decision_index > last_latency_unverified;
+  endfunction
+
+  task automatic wait_unaided_unflagged(input longint from_ps, input string from);
+    longint give_up = current_index() + 2 * training_frames() + TB_STORE_DEADLINE;
+    longint taken_ps;
+    while (!unflagged_now() && current_index() < give_up)
+      wait_frames(1);
+    taken_ps = longint'($time) - from_ps;
+    if (!unflagged_now()) begin
+      mismatch($sformatf("decisions still carry latency_unverified %.1f us after %s", real'(taken_ps) / 1.0e6, from));
+      return;
+    end
+    $display("decisions without latency_unverified %.1f us after %s, limit %.3f ms", real'(taken_ps) / 1.0e6, from,
+             real'(recovery_limit_ps()) / 1.0e9);
+    if (taken_ps > recovery_limit_ps())
+      mismatch($sformatf("latency_unverified cleared %.3f ms after %s, limit %.3f ms", real'(taken_ps) / 1.0e9, from,
+                         real'(recovery_limit_ps()) / 1.0e9));
+  endtask
+
+  // Once the decisions are unflagged, a link stored before keeps its stored phase, a link that
+  // locked since is stored (a right link less the common shift), and a link that has not locked
+  // is not stored, which reads as 0. The first store is the bring-up store, which must come by
+  // the deadline after the timing link is first usable.
+  task automatic check_unaided_store();
+    longint from_ps = unaided_from_ps;
+    string from = unaided_event;
+    string when;
+    bit complete;
+    bit first = 1;
+    int shift;
+    bit [5:0] expected;
+    longint since_timing_ps;
+
+    if (reference_return_ps > from_ps) begin
+      from_ps = reference_return_ps;
+      from = "the reference came back";
+    end
+    if (loss_frame >= 0 && frame_start_ps(loss_frame + loss_frames) > from_ps &&
+        frame_start_ps(loss_frame + loss_frames) <= longint'($time)) begin
+      from_ps = frame_start_ps(loss_frame + loss_frames);
+      from = "the lost links came back";
+    end
+    wait_unaided_unflagged(from_ps, from);
+    when = {"once unflagged after ", from};
+
+    for (int l = 0; l < ALL_LINKS; l++)
+      if (was_stored[l])
+        first = 0;
+    if (first && first_timing_usable >= 0) begin
+      since_timing_ps = longint'($time) - (last_timing_bit_ps(first_timing_usable) + LATENCY_PS);
+      $display("bring-up store seen %.1f us after the first decision with the timing link usable, deadline %.1f us",
+               real'(since_timing_ps) / 1.0e6, real'(TB_STORE_DEADLINE * FRAME_PS) / 1.0e6);
+      if (since_timing_ps > TB_STORE_DEADLINE * FRAME_PS + 64 * FRAME_PS)
+        mismatch($sformatf("bring-up store seen %.1f us after the timing link was usable, deadline %.1f us",
+                           real'(since_timing_ps) / 1.0e6, real'(TB_STORE_DEADLINE * FRAME_PS) / 1.0e6));
+      if (dead_link >= 0 && since_timing_ps < TB_STORE_DEADLINE * FRAME_PS - 64 * FRAME_PS)
+        mismatch($sformatf("bring-up store seen %.1f us after the timing link was usable with link %0d dead, deadline %.1f us",
+                           real'(since_timing_ps) / 1.0e6, dead_link, real'(TB_STORE_DEADLINE * FRAME_PS) / 1.0e6));
+    end
+
+    read_phases(when, complete);
+    if (!complete)
+      return;
+    shift = right_shift();
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      if (was_stored[l]) begin
+        if (read_stored[l] != kept_stored[l])
+          mismatch($sformatf("link %0d STORED_PHASE %0d %s, %0d when it was stored", l, read_stored[l], when,
+                             kept_stored[l]));
+      end else if (read_locked[l] && !never_usable(l)) begin
+        expected = on_right_side(l) ? 6'((int'(read_arrival[l]) - shift + 40) % 40) : read_arrival[l];
+        if (read_stored[l] != expected)
+          mismatch($sformatf("link %0d STORED_PHASE %0d %s, expected %0d, its arrival phase %0d less a shift of %0d", l,
+                             read_stored[l], when, expected, read_arrival[l], on_right_side(l) ? shift : 0));
+        was_stored[l] = 1;
+      end else if (read_stored[l] != 0)
+        mismatch($sformatf("link %0d STORED_PHASE %0d %s, though it has not locked", l, read_stored[l], when));
+      kept_stored[l] = read_stored[l];
+      kept_arrival[l] = read_arrival[l];
+      arrival_kept[l] = read_locked[l];
+    end
+    stimulus_when = when;
+    -> stimulus_check;
+  endtask
+
+  // The timing link is held at a steady line until every data link has locked, and then sent.
+  // Nothing may be stored before it has locked.
+  task automatic release_timing_link();
+    bit [31:0] locked_word;
+    bit complete;
+    int timing [$] = '{TIMING_LINK};
+    longint deadline = current_index() + training_frames();
+    disturb(TIMING_LINK);
+    do begin
+      wait_frames(20);
+      read_register(REG_LINK_LOCKED, locked_word);
+    end while (locked_word[DATA_LINKS-1:0] != '1 && current_index() < deadline);
+    if (locked_word[DATA_LINKS-1:0] != '1)
+      mismatch($sformatf("LINK_LOCKED %04h %0d frames after the training restart, with the timing link held",
+                         locked_word[12:0], training_frames()));
+    read_phases("before the timing link is sent", complete);
+    for (int l = 0; l < ALL_LINKS; l++)
+      if (complete && read_stored[l] != 0)
+        mismatch($sformatf("link %0d STORED_PHASE %0d before the timing link was sent", l, read_stored[l]));
+    timing_held = 0;
+    unaided_from_ps = longint'($time);
+    unaided_event = "the timing link was sent";
+    settle(TIMING_LINK, queue_frames(timing));
+    $display("timing link sent from frame %0d, LINK_LOCKED %04h", current_index(), locked_word[12:0]);
+  endtask
+
+  // The dead link starts sending good frames and must lock in its side's queue. The frame of
+  // waiting lets the stimulus comparison of the last store finish while the link still counts as
+  // dead.
+  task automatic revive_dead_link();
+    int link = dead_link;
+    int queue [$] = '{dead_link};
+    wait_frames(1);
+    dead_link = -1;
+    unaided_from_ps = longint'($time);
+    unaided_event = $sformatf("link %0d came alive", link);
+    settle(link, queue_frames(queue));
+    $display("dead link %0d sends from frame %0d", link, current_index());
+    wait_links_ready();
+    store_phases();
+  endtask
+
+  // Relock until the right readings have moved against the stored right links while the left
+  // grid has kept to within a bit. Most relocks miss one or the other, so each is judged as soon
+  // as the timing link and the first stored right link are back, and only a relock that passes
+  // waits for the rest of the training.
+  task automatic shift_right_readings();
+    bit [31:0] locked_word;
+    bit complete;
+    bit left_kept;
+    int episode;
+    int first_right = -1;
+    for (int l = 7; l >= 4; l--)
+      if (was_stored[l])
+        first_right = l;
+    if (first_right < 0) begin
+      mismatch("no right link stored before the relocks");
+      return;
+    end
+    for (int attempt = 1; attempt <= 12; attempt++) begin
+      #(random_range(0, 15999));
+      ref_enable = 1'b0;
+      episode = open_episode(EPISODE_REFERENCE);
+      for (int l = 0; l < ALL_LINKS; l++)
+        disturb(l);
+      #(longint'(random_range(5, 20)) * 1000000);
+      wait (ref_clk == 1'b0);
+      ref_enable = 1'b1;
+      reference_return_ps = longint'($time);
+      $display("relock %0d, reference back at frame %0d", attempt, current_index());
+      wait_reference_good();
+      for (int l = 0; l < ALL_LINKS; l++)
+        settle(l, training_frames());
+
+      do begin
+        wait_frames(20);
+        read_register(REG_LINK_LOCKED, locked_word);
+      end while (!(locked_word[TIMING_LINK] && locked_word[first_right]) && current_index() < ready_by[TIMING_LINK]);
+      read_phases($sformatf("with the timing link and link %0d back after relock %0d", first_right, attempt), complete);
+      left_kept = complete && read_locked[TIMING_LINK] &&
+                  phase_distance(read_arrival[TIMING_LINK], read_stored[TIMING_LINK]) <= 1;
+      if (left_kept && right_shift() != 0) begin
+        wait_links_ready();
+        read_phases($sformatf("after relock %0d", attempt), complete);
+        for (int l = 0; l < ALL_LINKS; l++)
+          if (!on_right_side(l) && was_stored[l] && (!read_locked[l] ||
+              phase_distance(read_arrival[l], read_stored[l]) > 1))
+            left_kept = 0;
+      end
+      episodes[episode].end_ps = longint'($time) + longint'(relock_frames) * FRAME_PS;
+      if (left_kept && right_shift() != 0) begin
+        $display("relock %0d moved the right readings by %0d bits and kept the left grid", attempt, right_shift());
+        return;
+      end
+    end
+    mismatch("twelve relocks gave no right shift with the left grid kept");
   endtask
 
   // scenario actions
@@ -1713,6 +1963,10 @@ module ztrig_tb #(
       loss_frames = 0;
       loss_slip = random_range(5, 9);
     end
+    // A whole frame of slip brings the link back at its stored arrival phase, which it must
+    // reach without a host store.
+    if (name == "dead_link")
+      loss_slip = 40;
     void'($value$plusargs("loss_slip=%d", loss_slip));
     loss_frame = current_index() + 4;
     foreach (lost[k])
@@ -1873,6 +2127,17 @@ module ztrig_tb #(
           store_phases();
         end
       end
+      "dead_left_link",
+      "late_right_link": begin
+        if (name == "dead_left_link")
+          remove_reference(random_range(5, 20));
+        else begin
+          shift_right_readings();
+          check_kept("after the relock");
+          store_phases();
+        end
+        revive_dead_link();
+      end
       "relock_random_phase":
         for (int k = 0; k < 2; k++) begin
           remove_reference(random_range(5, 20));
@@ -1954,7 +2219,6 @@ module ztrig_tb #(
     void'($value$plusargs("eclkbridgecs_delay_ps=%d", bridge_delay_ps));
     void'($value$plusargs("inject_phase_bits=%d", inject_phase_bits));
     void'($value$plusargs("inject_retrain=%d", inject_retrain));
-    inject_store = $test$plusargs("inject_store");
     void'($value$plusargs("relock_limit_us=%d", relock_limit_us));
     void'($value$plusargs("pll_lock_ps=%d", pll_lock_ps));
     verbose = $test$plusargs("verbose");
@@ -1992,6 +2256,8 @@ module ztrig_tb #(
     void'(open_episode(EPISODE_REFERENCE));
 
     bring_up_host();
+    if (timing_held)
+      release_timing_link();
     wait_links_ready();
     episodes[0].end_ps = longint'($time);
     check_store("after the automatic store", 1);

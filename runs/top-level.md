@@ -100,6 +100,59 @@ way. With the four-frame trials and the centring, `train_empty`, `train_random_p
 scenarios check 62,799 and 63,046 frames without a mismatch), and the other 14 scenarios were not
 run again on those commits.
 
+## Phase stores without the host
+
+`dead_link`, `dead_left_link`, `late_timing_link` and `late_right_link` store no phases from the
+host and wait for the receivers' own stores (`doc/testbench.rst`, Stores without the host). They
+ran in the whole-set run below on the tree of main fc8366b, which has the bring-up deadline
+(`STORE_DEADLINE` 60,000 frames in the testbench). The first unflagged decision came at these
+times, against the recovery limit of 22.008 ms scaled to the testbench:
+
+| Scenario | After power-up | After the relock | After the late link or lost link | Bring-up store after the timing link was usable |
+|---|---|---|---|---|
+| `dead_link` | 5022.3 us | 1415.0 us | 217.0 us (lost link back) | 4799.5 us |
+| `dead_left_link` | 5021.5 us | 1276.9 us | 112.8 us (link 8 alive) | 4799.5 us |
+| `late_timing_link` | 43.0 us after the timing link was sent | | | 0.2 us |
+| `late_right_link` | 5019.5 us | 1421.0 us | 249.2 us (link 5 alive) | 4799.5 us |
+
+In `late_right_link` relocks 1 to 5 were turned down, either because the timing link came back
+two or three bits off its stored phase or because right link 4 read its stored phase again.
+Relock 6 moved the right readings by one bit with the left grid kept. Dead link 5 then read 9
+and was stored as 8:
+
+    relock 6 moved the right readings by 1 bits and kept the left grid
+    phases once unflagged after link 5 came alive at frame 104902, ... arrival/stored:  5/5  5/5  5/5  4/4  9/8  9/8  9/9  7/6  3/3  5/5  5/5  5/5  3/3
+
+The right-shift check was seen to fail once. A copy of the testbench that expected the late right
+link's raw reading as its stored phase ran `late_right_link` on the same tree and stopped with
+
+    MISMATCH t=8392324243 link 5 STORED_PHASE 8 once unflagged after link 5 came alive, expected 9, its arrival phase 9 less a shift of 1
+
+and the copy was discarded. The `dead_link +inject_store` row of the table above belongs to the
+old rule, under which nothing was stored while a link was dead. That check and its plusarg are
+gone.
+
+The whole CI set, `tb/top/run.sh --jobs 7` on main fc8366b with these scenarios, passed 25 of 25
+(every `tx_phase_sweep` step included). The build took 493 s and the runs 29 minutes, on a
+machine with a load of about 30 on 15 cores, so the wall times are about twice those of a quiet
+machine. The set ran with seven jobs rather than eight because the planted run used the eighth.
+Verilator's CPU time for the longest runs:
+
+| Scenario | Sim | CPU |
+|---|---|---|
+| `train_random_phase` | 5 ms | 399 s |
+| `train_empty` | 5 ms | 318 s |
+| `dead_link` | 7 ms | 402 s |
+| `dead_left_link` | 7 ms | 410 s |
+| `late_right_link` | 8.4 ms | 524 s |
+| `late_timing_link` | 2 ms | 90 s |
+
+Every scenario with a link dead at power-up spends 4.8 ms on the bring-up deadline, so these are
+longer than the training scenarios. `late_right_link` is the longest run of the set, about a
+third longer than `train_random_phase`, because of the deadline and its five turned-down relocks.
+After this run `tb/top/run.sh` was changed to start the three runs with a dead link first, and
+two comments of the testbench were reworded. The set was not run again after those edits.
+
 ## What was not run
 
 The times above were not measured again on the tree with the shared training engines, the

@@ -216,12 +216,28 @@ on, and checks that every repair finds its error, that no write of a bin
 falls on or right after a host read of it, and that every bin ends clean
 and exact. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
 the datapath does, repairs a planted table error and races host writes
-against the table scrubber, both in upper halves (tables 9 and 11). ``tb_ecc_counters.sv`` drives
+against the table scrubber, both in upper halves (tables 9 and 11). Its last
+part drives the core frame timing (``frame_start`` every ten core cycles,
+``frame_number``, ``timing_locked`` and ``revolution_marker``) and keeps the
+slot code each frame number should carry. It first sends 264 taken frames
+before any marker and reads ``BUNCH_COUNTERS`` at 0xFE after 254 of them and
+at 0xFF at the end, and then sends markers 3 and 4 frames apart, about 600
+of them, so that ``missing_marker`` and ``other_length`` pass 255 as well and
+the register reads 0xFFFFFF. After a core reset it presets per-bunch words
+through the RAM arrays with their Hsiao check bits (``secded_encode``) and
+sends frames in revolutions of 120 frames. Word 57 (slot 3, coarse bin 9)
+starts at 2^24 - 3 and gets four lanes of one frame, and two more a
+revolution later. Word 1,615 (slot 100, coarse bin 15, in RAMs 85 and 87)
+starts at 2^24 - 1 and gets one lane. Both must read 16,777,215 over the host
+port with bits 30 and 31 clear, the stored halves of word 57 must be 0xFFF, the word
+beside 1,615 must keep its count, and ``REVOLUTION`` must read 0x178.
+``tb_ecc_counters.sv`` drives
 scrubber events of every table unit and stream events of every unit, and
 checks every count, the last failure among streams of one cycle and of two
 cycles, a clear in the cycle of a table step and the saturation of a table
 and a stream counter. ``check_mutants.py`` removes each rule once
-and requires the testbench to fail.
+and requires the testbench to fail, among them the saturation of the
+per-bunch count and of the three bunch counters.
 
 Register bus
 ------------
@@ -1198,8 +1214,12 @@ fails on a wider RAM. A 64-bit read once cut the top 8 bits of the 72-bit
 stereo deskew rows, so an upset there looked repaired at the next edge.
 Nothing in the testbench names a register or a RAM by hand, apart
 from the ECC counters, the top-level clock and lock signals and the port
-strobes of the two histogram units (``u_z`` and ``u_time``), which are read
-as observation points. The testbench stops at its start when the list holds
+strobes of the two histogram units (``u_z`` and ``u_time``) and of the
+per-bunch pair in ``u_z``, which are read as observation points. The
+tool takes the write port of a histogram RAM from its scope two levels up,
+which for the per-bunch RAMs is a generate block without a port, so
+``tb/fault/bunch_targets.py`` rewrites their four write probes in the
+include to the pair's own port and fails unless it finds exactly four. The testbench stops at its start when the list holds
 a histogram RAM of another unit. The list follows the RTL as it changes, and
 the run record gives its size at the time of the run. Bit counts are always all
 three copies together, so one protected register bit gives three injections.
@@ -1210,9 +1230,12 @@ Stimulus
 The links carry physics frames from the model's generator
 (``zt_generate_frame``), encoded by ``zt_encode_link``. All 13 links send in
 step on the 2 ns bit grid, starting 88 ns after time zero. The timing link
-sends the frame number, a revolution marker every 128 frames and, from frame
+sends the frame number, a revolution marker every 80 frames and, from frame
 1000 on, an accept of the frame five back in every 40th frame, so the history
-and the readout buffer are written and read. The register bus gets no
+and the readout buffer are written and read. With revolutions of 80 frames
+the taken frames fall into bunch slots 0 to 79, so the per-bunch words 0 to
+1,279, in both EBRs of each pair, are read, incremented and written back
+during the run as well as swept. The register bus gets no
 traffic, and the PHY receive clock runs at 125 MHz with ``eth_rx_ctl`` low.
 
 The supervisor waits are cut through the top-level parameters below. The
@@ -1320,6 +1343,22 @@ write port at that write (``written=1``). Every other histogram upset, and
 a read first in particular, needs exactly one count, and a check line
 without these fields fails.
 
+Every RAM check line also carries the first ECC event of the histograms
+seen from the upset until the counts are read (``events``, ``event_ram``,
+``event_address``). For a word of the per-bunch histogram the testbench
+logs the word ``w`` (0 to 2,047) and its half ``h`` (0 for count bits 11:0,
+1 for bits 23:12) as ``bunch_word`` and ``bunch_half``. The judge then
+requires the event to name RAM 84 + 2h + w / 1,024 at address w mod 1,024
+whenever an event was seen, and an event whenever the upset was counted.
+For example an upset in the high half of word 1,100 (slot 68, coarse bin
+12) must be reported as RAM 87, address 76. Other RAMs log
+``bunch_word=-1``. ``bunch_location`` in the testbench takes ``h`` from the
+pair (``g_bunch.g_word[h]``) and the top bit of ``w`` from the EBR of the
+pair (``g_half``). The per-bunch words are read on the read edges of the
+z0 engine (``start``) for frames with a slot (``frame_bunch``) and written
+through the pair's own port (``port_write_bunch``, ``port_address_bunch``),
+and the testbench keeps its in-flight counts over all 2,048 words.
+
 Comparing the outputs
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1345,7 +1384,7 @@ RAM. It shares the upsets among ``PROCESSES`` injection processes (5 by
 default, so six simulations run with the reference), and all of them compare
 against one reference run. A RAM whose first word was not repaired within the
 time-out gets no second upset. ``make -C tb/fault smoke`` injects every 21st
-flip-flop bit (435 bits on the current list) and one word in one RAM of each
+flip-flop bit (449 bits on the list of d03ecf6) and one word in one RAM of each
 kind except the register bus, whose reply RAM sweep takes 4.7 ms. Both print
 ``N passed, N failed`` and write ``summary.txt`` into ``build/fault/run`` or
 ``build/fault/smoke``.

@@ -18,8 +18,9 @@ $(BUILD)/tree/Vztrig_top.tree.json: $(SOURCES) $(PRIMITIVES)
 	verilator --json-only -Wno-fatal -Wno-lint -Wno-style --top-module ztrig_top -Mdir $(BUILD)/tree \
 	    -y $(ROOT)/sim/primitives $(SOURCES) > $(BUILD)/tree.log 2>&1
 
-$(BUILD)/fault_targets.svh: $(BUILD)/tree/Vztrig_top.tree.json $(ROOT)/tools/fault_list.py
+$(BUILD)/fault_targets.svh: $(BUILD)/tree/Vztrig_top.tree.json $(ROOT)/tools/fault_list.py bunch_targets.py
 	python3 $(ROOT)/tools/fault_list.py $< --list $(BUILD)/fault_list.json --svh $@ > $(BUILD)/fault_list.txt
+	python3 bunch_targets.py $@
 	tail -n 1 $(BUILD)/fault_list.txt
 
 list: $(BUILD)/fault_targets.svh

@@ -105,8 +105,11 @@ module fault_tb #(
 
   // link stimulus
   // Every link sends a data block on each of its pairs every frame, all links in step. The
-  // timing link carries an accept of the frame five back every 40th frame.
+  // timing link marks a revolution of 80 frames, so the per-bunch histogram is hit in slots 0 to
+  // 79 of both halves of the EBR pairs, and carries an accept of the frame five back every 40th
+  // frame.
   localparam longint ORIGIN_PS = 88_000;
+  localparam int REVOLUTION = 80;
 
   function automatic bit [89:0] link_body(input int link, input bit [207:0] axial, input bit [719:0] stereo,
                                           input bit [19:0] number);
@@ -118,9 +121,9 @@ module fault_tb #(
       body[51:0] = axial[52 * (link - 8) +: 52];
     else if (number % 40 == 0 && number >= 1000) begin
       accepted = number - 20'd5;
-      body[13:0] = {number % 128 == 0, 1'b1, accepted[11:0]};
+      body[13:0] = {number % REVOLUTION == 0, 1'b1, accepted[11:0]};
     end else
-      body[13:0] = {number % 128 == 0, 1'b0, number[19:8]};
+      body[13:0] = {number % REVOLUTION == 0, 1'b0, number[19:8]};
     return body;
   endfunction
 
@@ -213,12 +216,14 @@ module fault_tb #(
   // The fault list gives the histograms' writes only. The judge also needs their reads, and which
   // of them met a bin whose earlier update was still in flight. Such a read takes the pipeline's
   // count instead of the RAM word and counts nothing (specification, Scrubber, Histograms).
-  int histogram_in_flight [2][64];
+  int histogram_in_flight [3][2048];
 
   function automatic int histogram_unit(input int ram);
     string name = ram_name(ram);
     if (ram_kind(ram) != "histogram")
       return -1;
+    if (name.len() > 37 && name.substr(0, 36) == "u_registers.u_histograms.u_z.g_bunch.")
+      return 2;
     if (name.len() > 32 && name.substr(0, 31) == "u_registers.u_histograms.u_time.")
       return 0;
     if (name.len() > 29 && name.substr(0, 28) == "u_registers.u_histograms.u_z.")
@@ -242,6 +247,15 @@ module fault_tb #(
   `HISTOGRAM_MONITOR(dut.u_registers.u_histograms.u_time, 0)
   `HISTOGRAM_MONITOR(dut.u_registers.u_histograms.u_z, 1)
 
+  // Per-bunch words are read on the z0 engine's read edges, for frames with a slot only, and
+  // written back from their own port.
+  always @(posedge dut.u_registers.u_histograms.u_z.core_clk) begin
+    if (dut.u_registers.u_histograms.u_z.start && dut.u_registers.u_histograms.u_z.g_bunch.frame_bunch)
+      histogram_in_flight[2][dut.u_registers.u_histograms.u_z.g_bunch.port_address_bunch]++;
+    if (dut.u_registers.u_histograms.u_z.g_bunch.result_write)
+      histogram_in_flight[2][dut.u_registers.u_histograms.u_z.g_bunch.port_address_bunch]--;
+  end
+
   // Port access of the next core edge. Port A reads on every edge without a write, but only a read
   // that the read-modify-write or the sweep takes into its pipeline is checked, so only those are
   // reads here.
@@ -259,9 +273,33 @@ module fault_tb #(
       return ""; \
     end
 
+  `define BUNCH_ACCESS(WORD, HALF) \
+    begin \
+      int word = 1024 * HALF + address; \
+      data = dut.u_registers.u_histograms.u_z.g_bunch.g_word[WORD].g_half[HALF].u_ram.port_a_write_data; \
+      if (dut.u_registers.u_histograms.u_z.host_read && dut.u_registers.u_histograms.u_z.host_bunch \
+          && int'(dut.u_registers.u_histograms.u_z.host_address) == word) \
+        return "host_read"; \
+      if (dut.u_registers.u_histograms.u_z.g_bunch.port_write_bunch \
+          && int'(dut.u_registers.u_histograms.u_z.g_bunch.port_address_bunch) == word) \
+        return dut.u_registers.u_histograms.u_z.g_bunch.result_write ? "rmw_write" \
+               : dut.u_registers.u_histograms.u_z.g_bunch.sweep_write_bunch ? "sweep_write" : "clear_write"; \
+      if (dut.u_registers.u_histograms.u_z.start && dut.u_registers.u_histograms.u_z.g_bunch.frame_bunch \
+          && int'(dut.u_registers.u_histograms.u_z.g_bunch.port_address_bunch) == word) \
+        return "rmw_read"; \
+      if (dut.u_registers.u_histograms.u_z.sweep_read \
+          && int'(dut.u_registers.u_histograms.u_z.g_bunch.port_address_bunch) == word) \
+        return "sweep_read"; \
+      return ""; \
+    end
+
   function automatic string histogram_access(input int ram, input int address, output logic [17:0] data);
     data = '0;
     case (ram_name(ram))
+      "u_registers.u_histograms.u_z.g_bunch.g_word[0].g_half[0].u_ram.memory": `BUNCH_ACCESS(0, 0)
+      "u_registers.u_histograms.u_z.g_bunch.g_word[0].g_half[1].u_ram.memory": `BUNCH_ACCESS(0, 1)
+      "u_registers.u_histograms.u_z.g_bunch.g_word[1].g_half[0].u_ram.memory": `BUNCH_ACCESS(1, 0)
+      "u_registers.u_histograms.u_z.g_bunch.g_word[1].g_half[1].u_ram.memory": `BUNCH_ACCESS(1, 1)
       "u_registers.u_histograms.u_time.g_word[0].u_ram.memory": `HISTOGRAM_ACCESS(dut.u_registers.u_histograms.u_time, 0)
       "u_registers.u_histograms.u_time.g_word[1].u_ram.memory": `HISTOGRAM_ACCESS(dut.u_registers.u_histograms.u_time, 1)
       "u_registers.u_histograms.u_z.g_word[0].u_ram.memory": `HISTOGRAM_ACCESS(dut.u_registers.u_histograms.u_z, 0)
@@ -270,11 +308,31 @@ module fault_tb #(
     endcase
   endfunction
 
+  // Word of the per-bunch histogram held by a histogram RAM word, and its half (0 for count bits
+  // 11:0, 1 for bits 23:12), or -1 for the z0 and track-time RAMs. g_word is the half of the count
+  // and g_half the EBR of the pair, address bit 10.
+  function automatic int bunch_location(input int ram, input int address, output int half);
+    half = -1;
+    case (ram_name(ram))
+      "u_registers.u_histograms.u_z.g_bunch.g_word[0].g_half[0].u_ram.memory": begin half = 0; return address; end
+      "u_registers.u_histograms.u_z.g_bunch.g_word[0].g_half[1].u_ram.memory": begin half = 0; return 1024 + address; end
+      "u_registers.u_histograms.u_z.g_bunch.g_word[1].g_half[0].u_ram.memory": begin half = 1; return address; end
+      "u_registers.u_histograms.u_z.g_bunch.g_word[1].g_half[1].u_ram.memory": begin half = 1; return 1024 + address; end
+      default: return -1;
+    endcase
+  endfunction
+
   // bin that the read-modify-write reads on the next core edge, or -1
   `define HISTOGRAM_READ(UNIT) \
     return UNIT.start ? int'(UNIT.port_address) : -1;
 
   function automatic int histogram_rmw_read(input int ram);
+    int half;
+    int word = bunch_location(ram, 0, half);
+    if (word >= 0)
+      return dut.u_registers.u_histograms.u_z.start && dut.u_registers.u_histograms.u_z.g_bunch.frame_bunch
+             && int'(dut.u_registers.u_histograms.u_z.g_bunch.port_address_bunch[10]) == word / 1024
+             ? int'(dut.u_registers.u_histograms.u_z.g_bunch.port_address_bunch[9:0]) : -1;
     case (histogram_unit(ram))
       0: `HISTOGRAM_READ(dut.u_registers.u_histograms.u_time)
       1: `HISTOGRAM_READ(dut.u_registers.u_histograms.u_z)
@@ -287,6 +345,22 @@ module fault_tb #(
   initial
     if ($test$plusargs("block_histogram_count"))
       force dut.u_registers.histogram_events = '0;
+
+  // First ECC event of the histograms after an upset, with the RAM number and address it reports.
+  // check_ram clears it at the upset.
+  int histogram_event_ram = -1;
+  int histogram_event_address = -1;
+  int histogram_event_count = 0;
+
+  always @(posedge dut.u_registers.u_histograms.core_clk)
+    for (int stream = 0; stream < $size(dut.u_registers.histogram_events); stream++)
+      if (dut.u_registers.histogram_events[stream].corrected || dut.u_registers.histogram_events[stream].uncorrectable) begin
+        if (histogram_event_count == 0) begin
+          histogram_event_ram = int'(dut.u_registers.histogram_events[stream].ram);
+          histogram_event_address = int'(dut.u_registers.histogram_events[stream].address);
+        end
+        histogram_event_count++;
+      end
 
   // random numbers, independent of the design
   int unsigned random_state;
@@ -372,12 +446,18 @@ module fault_tb #(
     bit clean = 0;
     int writes = bank_write(ram, address);
     int unit = histogram_unit(ram);
-    int earlier = unit >= 0 ? histogram_in_flight[unit][address] : 0;
+    int bunch_half;
+    int bunch_word = bunch_location(ram, address, bunch_half);
+    int bin = bunch_word >= 0 ? bunch_word : address;
+    int earlier = unit >= 0 ? histogram_in_flight[unit][bin] : 0;
     int stale = 0;
     string first_access = unit >= 0 ? "none" : "-";
     logic [17:0] write_data;
     logic [17:0] written_word = '0;
     bit overwritten = 0;
+    histogram_event_ram = -1;
+    histogram_event_address = -1;
+    histogram_event_count = 0;
     ram_flip(ram, address, bit_index);
     $fdisplay(log_file, "I %0d %0d ram %s %0d %0d %s", index, $time, ram_name(ram), address, bit_index, ram_kind(ram));
     while (!clean && longint'($time) - injected < ram_timeout_ps) begin
@@ -387,7 +467,7 @@ module fault_tb #(
       // read does neither, and a read of a bin with an update in flight counts nothing.
       if (first_access == "none") begin
         string access = histogram_access(ram, address, write_data);
-        if ((access == "rmw_read" || access == "sweep_read") && histogram_in_flight[unit][address] > 0)
+        if ((access == "rmw_read" || access == "sweep_read") && histogram_in_flight[unit][bin] > 0)
           stale++;
         else if (access != "" && access != "host_read") begin
           first_access = access;
@@ -404,11 +484,12 @@ module fault_tb #(
 
     // Counts cross from core_clk to ctrl_clk and are summed there, so wait a few frames.
     #(8 * FRAME_PS);
-    $fdisplay(log_file, "C %0d %0d repaired=%0d restored=%0d wait_ps=%0d corrected=%0d uncorrectable=%0d unused=%0d writes=%0d first=%s earlier=%0d stale=%0d written=%0d",
+    $fdisplay(log_file, "C %0d %0d repaired=%0d restored=%0d wait_ps=%0d corrected=%0d uncorrectable=%0d unused=%0d writes=%0d first=%s earlier=%0d stale=%0d written=%0d bunch_word=%0d bunch_half=%0d events=%0d event_ram=%0d event_address=%0d",
               index, $time, clean, clean && final_word == original, longint'($time) - injected - 8 * FRAME_PS,
               corrected_total() - corrected_before, uncorrectable_total() - uncorrectable_before,
               ram_kind(ram) == "deskew" && address % 8 >= ram_used_rows(ram), writes, first_access, earlier, stale,
-              clean && overwritten && final_word == 128'(written_word));
+              clean && overwritten && final_word == 128'(written_word), bunch_word, bunch_half,
+              histogram_event_count, histogram_event_ram, histogram_event_address);
     $fflush(log_file);
   endtask
 

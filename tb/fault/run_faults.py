@@ -17,6 +17,10 @@ COUNTED_ONCE = ("table", "histogram")
 # Access that decides the count of a histogram upset, as the testbench logs it
 HISTOGRAM_ACCESSES = ("rmw_read", "sweep_read", "rmw_write", "sweep_write", "clear_write", "none")
 
+# RAM number of the low halves of per-bunch words 0 to 1,023. Word w of half h (0 low, 1 high) is
+# reported as RAM 84 + 2 h + w / 1,024 at address w mod 1,024.
+BUNCH_RAM_BASE = 84
+
 
 # Simulated time a RAM sample is expected to take, for the length of the reference run. Tables are
 # sampled as the scrubber passes, so all of them take one 3.9 ms pass at most.
@@ -205,7 +209,27 @@ def judge(injection, check):
         problems.append("clean again without a write of the word")
     elif writes == 2 and corrected != 1:
         problems.append("repaired by the sweep, corrected count moved by %d, expected 1" % corrected)
+    problems += bunch_problems(check)
     return problems
+
+
+def bunch_problems(check):
+    """RAM number and address of the event of a per-bunch upset. Other RAMs log bunch_word=-1."""
+    word = int(check.get("bunch_word", "-1"))
+    if word < 0:
+        return []
+    if "bunch_half" not in check or "events" not in check:
+        return ["per-bunch word %d without its half or its events logged" % word]
+    if int(check["events"]) == 0:
+        if int(check.get("corrected", "0")) > 0:
+            return ["per-bunch word %d counted without an event of the histograms" % word]
+        return []
+    ram = BUNCH_RAM_BASE + 2 * int(check["bunch_half"]) + word // 1024
+    address = word % 1024
+    if int(check["event_ram"]) != ram or int(check["event_address"]) != address:
+        return ["per-bunch word %d half %s reported as RAM %s address %s, expected RAM %d address %d"
+                % (word, check["bunch_half"], check["event_ram"], check["event_address"], ram, address)]
+    return []
 
 
 def main():

@@ -12,7 +12,8 @@ PACKAGE = ["rtl/pkg/ztrig_pkg.sv"]
 DECISION = ["rtl/datapath/zhist.sv", "rtl/datapath/event_time.sv", "rtl/datapath/decision.sv"]
 CONTROL = sorted("rtl/control/" + name for name in os.listdir(os.path.join(ROOT, "rtl", "control"))
                  if name.endswith(".sv"))
-TMR = ["rtl/common/tmr_vote.sv", "rtl/common/tmr_copy.sv", "rtl/common/tmr_register.sv", "rtl/common/tmr_load_register.sv"]
+TMR = ["rtl/common/tmr_vote.sv", "rtl/common/tmr_copy.sv", "rtl/common/tmr_register.sv", "rtl/common/tmr_load_register.sv",
+       "rtl/common/kept_register.sv"]
 COMMON = TMR + ["rtl/common/tmr_sample_register.sv", "rtl/common/ecc_table_ram.sv"]
 HISTOGRAM = TMR + ["rtl/control/ctrl_phase.sv", "rtl/control/histogram_ram.sv", "rtl/control/histogram_rmw.sv"]
 ECC = TMR + ["rtl/control/ctrl_phase.sv", "rtl/control/tmr_counter.sv", "rtl/control/ecc_counters.sv"]
@@ -55,6 +56,12 @@ MUTANTS = [
     ("host read not held before a write", "rtl/control/histogram_rmw.sv",
      [("                  || (tag[2].valid && !tag[2].sweep && tag[2].bin == host_address[5:0])\n", "")],
      "tb_histogram", PACKAGE + HISTOGRAM),
+    ("per-bunch count wraps instead of saturating", "rtl/control/histogram_rmw.sv",
+     [("computed_count = incremented[23:0] | {24{incremented[24]}};", "computed_count = incremented[23:0];")],
+     "tb_register_file", PACKAGE + COMMON + CONTROL),
+    ("bunch counters wrap instead of saturating", "rtl/control/bunch_slot.sv",
+     [("sum[7:0] | {8{sum[8]}}", "sum[7:0]")],
+     "tb_register_file", PACKAGE + COMMON + CONTROL),
 ]
 
 

@@ -293,6 +293,70 @@ module tb_register_file;
     repeat (8) @(posedge core_clk);
   endtask
 
+  // Core frame timing for the bunch slots: frame_start every ten core cycles while bunch_timing
+  // is set, a marker every marker_interval frames (0 for none). slot_of keeps the slot code each
+  // frame number should carry, by the slot rules for a counter without a measured length.
+  bit         bunch_timing = 1'b0;
+  int         marker_interval = 0;
+  int         since_marker = -1;
+  int         timing_cycle = 0;
+  logic [7:0] slot_of [16];
+
+  always @(posedge core_clk) begin
+    frame_start <= 1'b0;
+    revolution_marker <= 1'b0;
+    if (bunch_timing) begin
+      timing_cycle <= (timing_cycle + 1) % 10;
+      if (timing_cycle == 0) begin
+        logic marker;
+        marker = marker_interval != 0 && (since_marker < 0 || since_marker + 1 == marker_interval);
+        frame_start <= 1'b1;
+        frame_number <= frame_number + 4'd1;
+        revolution_marker <= marker;
+        since_marker = marker ? 0 : since_marker < 0 ? -1 : since_marker + 1;
+        slot_of[frame_number + 4'd1] = since_marker >= 0 && since_marker < 128 ? 8'(since_marker) : 8'h80;
+      end
+    end
+  end
+
+  // a frame result with the given z0 on the lanes set in the mask
+  function automatic frame_result_t bunch_frame(logic [19:0] number, logic [LANES-1:0] lanes, int z0);
+    frame_result_t result;
+    result = '0;
+    result.valid = 1'b1;
+    result.frame = number;
+    for (int lane = 0; lane < LANES; lane++) begin
+      result.lane[lane].track_valid = lanes[lane];
+      result.lane[lane].fit_valid = lanes[lane];
+      result.lane[lane].z0 = 16'(z0);
+      result.lane[lane].time_ns = 9'd120;
+    end
+    return result;
+  endfunction
+
+  // Per-bunch word preset between edges, low half in RAM 84 or 85, high half in RAM 86 or 87
+  task automatic set_bunch_word(int word, int count);
+    @(negedge core_clk);
+    if (word < 1024) begin
+      dut.u_histograms.u_z.g_bunch.g_word[0].g_half[0].u_ram.memory[word] = secded_encode(12'(count));
+      dut.u_histograms.u_z.g_bunch.g_word[1].g_half[0].u_ram.memory[word] = secded_encode(12'(count >> 12));
+    end else begin
+      dut.u_histograms.u_z.g_bunch.g_word[0].g_half[1].u_ram.memory[word - 1024] = secded_encode(12'(count));
+      dut.u_histograms.u_z.g_bunch.g_word[1].g_half[1].u_ram.memory[word - 1024] = secded_encode(12'(count >> 12));
+    end
+  endtask
+
+  // waits for the frame timing of the slot, then sends the frame's result two frames later
+  task automatic send_in_slot(int slot, logic [LANES-1:0] lanes, int z0);
+    logic [3:0] number;
+    do
+      @(posedge core_clk);
+    while (!(frame_start && slot_of[frame_number] == 8'(slot)));
+    number = frame_number;
+    repeat (20) @(posedge core_clk);
+    send_frame(bunch_frame(20'(number), lanes, z0), 1'b1);
+  endtask
+
   function automatic frame_result_t random_frame();
     frame_result_t result;
     result = '0;
@@ -692,6 +756,58 @@ module tb_register_file;
     read_register(16'h0048, value);
     check(value[15:0] < 16'd6, $sformatf("%0d write-backs counted in six races", value[15:0]));
     $display("scrubber races: %0d of 6 write-backs landed before the host write", value[15:0]);
+
+    // BUNCH_COUNTERS saturate at 255: taken frames without a slot while the slot count has no
+    // marker, then markers 3 and 4 frames apart, each at another position and every second one
+    // after a wrap without a marker
+    write_register(16'h0060, 32'h2);
+    do
+      read_register(16'h0060, value);
+    while (value[1]);
+    write_register(16'h0060, 32'h1);
+    timing_locked <= 1'b1;
+    bunch_timing = 1'b1;
+    for (int frame = 0; frame < 254; frame++)
+      send_frame(random_frame(), 1'b1);
+    expect_register(16'h0063, 32'h0000_00FE);
+    expect_register(16'h0062, 32'h0);
+    for (int frame = 0; frame < 10; frame++)
+      send_frame(random_frame(), 1'b1);
+    expect_register(16'h0063, 32'h0000_00FF);
+    for (int pair = 0; pair < 300; pair++) begin
+      marker_interval = 3;
+      repeat (30) @(posedge core_clk);
+      marker_interval = 4;
+      repeat (40) @(posedge core_clk);
+    end
+    expect_register(16'h0063, 32'h00FF_FFFF);
+
+    // Per-bunch counts saturate at 2^24 - 1: word 57 (slot 3, coarse bin 9) from 2^24 - 3 with
+    // four lanes of one frame, then two more lanes a revolution later, and word 1615 (slot 100,
+    // coarse bin 15) held at 2^24 - 1. A core reset restarts the slot count with no length.
+    marker_interval = 0;
+    core_rst <= 1'b1;
+    repeat (4) @(posedge core_clk);
+    core_rst <= 1'b0;
+    since_marker = -1;
+    repeat (4) @(posedge ctrl_clk);
+    write_register(16'h0060, 32'h1);
+    set_bunch_word(57, 32'hFF_FFFD);
+    set_bunch_word(1615, 32'hFF_FFFF);
+    set_bunch_word(1614, 32'hFF_FFF0);
+    marker_interval = 120;
+    send_in_slot(3, 4'b1111, 300);
+    expect_register(16'h0839, 32'h00FF_FFFF);
+    send_in_slot(3, 4'b0101, 400);
+    expect_register(16'h0839, 32'h00FF_FFFF);
+    send_in_slot(100, 4'b0010, 2000);
+    expect_register(16'h0E4F, 32'h00FF_FFFF);
+    expect_register(16'h0E4E, 32'h00FF_FFF0);
+    check(dut.u_histograms.u_z.g_bunch.g_word[0].g_half[0].u_ram.memory[57] == secded_encode(12'hFFF)
+          && dut.u_histograms.u_z.g_bunch.g_word[1].g_half[0].u_ram.memory[57] == secded_encode(12'hFFF),
+          "per-bunch word 57 not stored as 2^24 - 1");
+    expect_register(16'h0062, 32'h0000_0178);
+    bunch_timing = 1'b0;
 
     if (failures == 0 && checks > 0)
       $display("PASS tb_register_file: %0d checks", checks);

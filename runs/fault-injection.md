@@ -3,10 +3,120 @@
 The fault list, the testbench and the driver are described in
 `doc/testbench.rst` (Fault injection). The RTL changed between runs, and each
 build takes the list from the RTL of its time. The first section below is the
-full run on the current RTL with the present histogram judge, the second the
-run on ec76310, and the third the first run of the shared driver. The
+full run on d03ecf6 with the per-bunch histogram, the second the run on
+3f434ee with the present histogram judge, the third the run on ec76310, and
+the fourth the first run of the shared driver. The
 sections marked "earlier RTL" were made on older builds with a smaller list
 and other testbench settings, and their figures hold for those builds only.
+
+## Full run on d03ecf6, with the per-bunch histogram and the phase store
+
+The run was made on main at d03ecf6, which holds the per-bunch z histogram and the arrival
+phase store with its bring-up deadline. The core_clk and ctrl_clk hand-over of the register file
+was still being reworked, so this is not the final RTL of that change. The timing link now marks
+a revolution of 80 frames, and the taken frames fall into slots 0 to 79, so both EBRs of every
+per-bunch pair are read, incremented and written back during the run.
+
+| Tree | Copy sets | Flip-flop bits | RAM arrays |
+|---|---|---|---|
+| 0e0cbb3, before both changes | 233 | 9,129 | 117 |
+| 7b9e0df, phase store | 248 | 9,267 | 117 |
+| d03ecf6, phase store and per-bunch histogram | 250 | 9,411 | 121 |
+
+The phase store replaces the 79-bit `u_receivers.stored_copies` by a 7-bit stored set per link
+(`g_stored[0..12].stored_copies`, stored flag and phase, 91 bits), the bring-up deadline count
+(`deadline_copies`, 19 bits), the store enables (`store_enable_copies`, 14 bits) and
+`brought_up_copies` (1 bit), 375 bits over three copies against 237 before. The per-bunch
+histogram adds the slot state `u_histograms.u_slots.u_state` (19 bits: synced, wrapped,
+suspect, position, length), the three counters `u_slots.u_counters` (24 bits), and widens the
+clear state from 8 to 13 bits, 144 bits over three copies. The four RAMs
+`u_z.g_bunch.g_word[h].g_half[e].u_ram.memory` (1,024 x 18) are listed with kind `histogram`.
+The slot ring is single and is not in the list.
+
+```
+make -C tb/fault run        (python3 run_faults.py ... --stride 1 --ram-samples 2 --processes 5)
+runs 5, wall time 975 s
+flip-flop bits injected 9411, masked and healed 9411, not masked 0, not healed 0
+RAM kind          RAMs injected   masked  repaired restored    swept  counted   failed  median us
+deskew unused       13       13       13        13       13        -       13        0        2.3
+deskew used         13       13       13        13        3        -        2        0        0.3
+histogram            8       16       16        16       12       11       16        0        1.9
+history             53      106      106       106       31        0        0        0       20.0
+readout_buffer      14       28       28        28       20       18       18        0       89.5
+register_bus         3        6        6         6        6        -        6        0     1936.8
+table               30       60       60        60       60        -       60        0        0.9
+histogram first access after the upset: rmw_read 5, sweep_read 11
+simulated time: reference to 9406800000 ps, latest injection log to 9385468514 ps, past 2^32 ps
+clock or link lock changes after the injection start: 0
+9653 passed, 0 failed
+```
+
+`u_registers` now has 2,370 flip-flop bits and `u_receivers` 1,974, all masked and healed. The
+run took 975 s, against 618 s for the run on 7b9e0df (9,267 bits, 117 RAMs, 9,501 passed, 0
+failed) and 466 s on 3f434ee. The per-bunch words wait up to 89 us for a sweep, against under
+1 us for the 64-bin RAMs, and the share that holds them sets the wall time.
+
+The eight per-bunch upsets were all counted once and reported as the rule asks:
+
+| Upset | RAM | Word, half | First access | Reported |
+|---|---|---|---|---|
+| 9515 | `g_word[0].g_half[0]` | 917, low | rmw_read | RAM 84, address 917 |
+| 9516 | `g_word[0].g_half[0]` | 0, low | sweep_read | RAM 84, address 0 |
+| 9649 | `g_word[0].g_half[1]` | 1,401, low | sweep_read | RAM 85, address 377 |
+| 9650 | `g_word[0].g_half[1]` | 1,043, low | rmw_read | RAM 85, address 19 |
+| 9443 | `g_word[1].g_half[0]` | 861, high | sweep_read | RAM 86, address 861 |
+| 9444 | `g_word[1].g_half[0]` | 37, high | sweep_read | RAM 86, address 37 |
+| 9481 | `g_word[1].g_half[1]` | 1,346, high | sweep_read | RAM 87, address 322 |
+| 9482 | `g_word[1].g_half[1]` | 1,080, high | rmw_read | RAM 87, address 56 |
+
+`make -C tb/fault window` on the same build upsets four words of each of the eight histogram
+RAMs, the per-bunch ones included, just after and just before a read-modify-write read:
+
+```
+window_after   histogram  8 RAMs  32 injected  32 repaired  0 counted   first: rmw_write 32   37 passed, 0 failed
+window_before  histogram  8 RAMs  32 injected  32 repaired  32 counted  first: rmw_read 32    37 passed, 0 failed
+```
+
+`make fault-smoke` gave 449 flip-flop bits and 5 RAM words, 454 passed, 0 failed, in 95 s.
+
+### The RAM number and address seen to fail
+
+The judge was first run over edited check lines of a `window_before` log on 7b9e0df (a z0 or
+track-time event given per-bunch fields). It failed an event at the wrong RAM and a count
+without an event, and passed the two correct lines:
+
+```
+FAIL 4 ... histogram: per-bunch word 46 half 0 reported as RAM 82 address 46, expected RAM 84 address 46
+FAIL 7 ... histogram: per-bunch word 1068 counted without an event of the histograms
+17 passed, 2 failed                                                     (exit 1)
+```
+
+On d03ecf6 a short run of the slot state and the per-bunch RAMs (`--only u_slots --stride 4
+--ram-only g_bunch --ram-samples 2`, 41 passed) was judged again with `BUNCH_RAM_BASE` set to
+85 in `run_faults.py`. Every one of the eight per-bunch upsets failed, for example:
+
+```
+FAIL 33 ram u_registers.u_histograms.u_z.g_bunch.g_word[0].g_half[0].u_ram.memory 917 12 histogram: per-bunch word 917 half 0 reported as RAM 84 address 917, expected RAM 85 address 917
+FAIL 39 ram u_registers.u_histograms.u_z.g_bunch.g_word[1].g_half[1].u_ram.memory 322 13 histogram: per-bunch word 1346 half 1 reported as RAM 87 address 322, expected RAM 88 address 322
+33 passed, 8 failed                                                     (exit 1)
+```
+
+With the value set back to 84 the same logs give 41 passed, 0 failed.
+
+### Not covered
+
+* The bring-up deadline count of the phase store runs through the whole injection phase, since
+  the testbench keeps `STORE_DEADLINE` at 160,000 frames and every link locks at about 600 us.
+  Its bits were upset while counting, but the store at the deadline and the late store of a link
+  locking after it were not reached.
+* The register bus carries no request, so no host read of a per-bunch word and no clear of the
+  2,048 words occurred, as for the other histograms.
+* Only single-bit upsets are made, so the uncorrectable report of a per-bunch word (RAM and
+  address of the read) was not checked.
+* `missing_marker` and `other_length` stay zero, because every marker comes where it is
+  expected. Their upsets were masked, but no counter step met an upset.
+* `tools/fault_list.py` gives the per-bunch RAMs a write probe at a scope without a port, which
+  `tb/fault/bunch_targets.py` rewrites after it. The tool itself should learn the pair.
 
 ## Full run on 3f434ee
 

@@ -1,9 +1,8 @@
 # Unit testbench runs
 
 The unit testbenches are described in `doc/testbench.rst`. This record keeps the figures of
-particular runs of the link, training, register bus and datapath testbenches and the checks seen
-to fail on them. Every figure names its commit. Only the datapath's Icarus target was run again
-for this record.
+particular runs of the link, training, register bus, register file and datapath testbenches and
+the checks seen to fail on them. Every figure names its commit.
 
 ## Link receivers and transmitters
 
@@ -98,6 +97,32 @@ first answered frame at cycle 55).
 On commit a9d063e, with the window rounded to the nearest cycle instead (59 at 7600 and 8000 ps),
 the point with the first edges at 1000 and 3900 ps failed, because a frame at cycle 59 was
 answered.
+
+## Per-bunch saturation in the register file testbench
+
+On commit d03ecf6 the last part of `tb_register_file` (doc/testbench.rst, Register file and
+decision) passed, and the whole testbench gave `PASS tb_register_file: 41220 checks`. The
+per-bunch words 57 and 1,615 read `00ffffff` over the host port after their increments, and
+`BUNCH_COUNTERS` read `000000fe`, `000000ff` and then `00ffffff`.
+
+Two planted faults were added to `check_mutants.py` and each was built against the testbench
+with the rest of `rtl/control` unchanged, in `build/ctl/planted`:
+
+| Planted fault | Result | First lines |
+|---|---|---|
+| per-bunch count wraps instead of saturating (`histogram_rmw.sv`) | 4 failures of 41,220 | `register 0839 reads 00000001, expected 00ffffff`, `register 0e4f reads 00000000, expected 00ffffff` |
+| bunch counters wrap instead of saturating (`bunch_slot.sv`) | 2 failures of 41,220 | `register 0063 reads 00000008, expected 000000ff`, `register 0063 reads 00562b08, expected 00ffffff` |
+
+With the wrap, word 57 went from 2^24 - 3 to 1 after four lanes and to 3 after two more, and
+word 1,615 went from 2^24 - 1 to 0. With the counters wrapping, 264 frames without a slot left
+8, and the marker pattern left `other_length` at 0x56 and `missing_marker` at 0x2B, so both
+had passed 255. Both mutants failed at their first check past the limit, after the checks at
+0xFE had passed.
+
+`check_mutants.py` listed the `rtl/common` files without `kept_register.sv`, so every mutant
+built against `tb_register_file`, `tb_histogram` or `tb_ecc_counters` stopped at the build
+(`NOT BUILT`, module `kept_register` not found). The file is now in its list. The full
+`make -C tb/unit/control mutants` was not run for this record.
 
 ## Readout unit
 

@@ -883,6 +883,18 @@ Scenario                 What it does
                          second link of its side loses framing
 ``relock_time``          full training sweep, a 20 us reference loss, the relock
                          time converted to the design's waits (``make top-long``)
+``bunch_slots``          revolutions of 120 frames from a known marker, tracks in
+                         ten chosen slots for three revolutions
+``bunch_alignment``      as ``bunch_slots`` with ``ALIGNMENT_POINT`` at 45
+``bunch_marker_loss``    a marker lost to a CRC error, then two revolutions of 136
+                         frames and revolutions of 100
+``bunch_relock``         the timing link loses framing for 24 frames and retrains,
+                         frames with tracks before the first marker, and a first
+                         marker 37 frames off the old count
+``bunch_clear``          revolutions of 8 frames with tracks in every frame, reads
+                         while frames are taken, and a clear in mid-traffic
+``bunch_reset``          a core reset with tracks on the links, revolutions of 140
+                         frames after it, then a ctrl units reset
 =======================  ==========================================================
 
 The simulated and wall times of the scenarios are in ``runs/top-level.md``.
@@ -1029,6 +1041,97 @@ frames from two before the request to twelve after its reply may follow
 either configuration. Earlier frames must follow the old one and later frames
 the new one.
 
+Per-bunch histogram scenarios
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``bunch_`` scenarios compare the per-bunch z histogram (specification,
+Per-bunch z histogram) with the model's ``BunchMonitor`` through the register
+bus. For every frame it sends, the testbench notes the timing link's state as
+the image must see it (locked, a good timing block, the marker bit). The model
+steps once per frame in frame order (``zt_bunch_step``), and every frame that
+the monitoring histograms take goes to ``zt_bunch_take`` with its sent bodies
+and the ``link_unusable`` mask that the decision check expects. The model runs
+20 frames behind the frame grid and catches up before each comparison. All
+data links are sent without skew.
+
+After bring-up the timing link still sets its marker every 128 frames. Each
+scenario first clears the histograms, checks ``REVOLUTION`` (0x180) and
+``BUNCH_COUNTERS`` (zero), and then starts revolutions of its own length at
+the next marker. Frames in slots 0, 1, 2, 17, 63, 64, 65, 100, 118 and 119
+carry one track, four tracks or the physics mix, drawn at random, and the
+other frames are empty. A comparison reads all 16 bins of 16 slots (the
+chosen slots, the empty slots 3, 16, 62, 66 and 101 beside them, and 127) and
+``REVOLUTION`` and ``BUNCH_COUNTERS``. Every word must equal the model's
+count, with bits 30 and 31 clear.
+
+The pins do not show which frame a write of ``HISTOGRAM_CONTROL``, a clear, a
+reset or a lock change falls on, so the stimulus makes that choice
+irrelevant. Frames are empty from 18 frames before such a request until its
+reply. A frame enters the monitoring histograms 7 to 15 frames after its
+start (``frame_result`` comes ``alignment_point + 45`` core cycles after the
+frame's phase 0), so every frame sent before the empty ones has been taken by
+then. An empty frame may or may not be taken, and the windows are placed so
+that either all of them or none have a slot. No marker is due, and no wrap,
+marker or lock change comes, near a read of ``REVOLUTION`` or
+``BUNCH_COUNTERS``. Comparisons are made with accumulation off. At each stop
+``HISTOGRAM_FRAMES`` must lie between the frames known to be taken since the
+last clear and that number plus the empty frames around the writes. Where
+those empty frames have no slot, the difference says how many of them count
+in ``no_slot``, and the model takes that many empty frames without a slot.
+
+``bunch_alignment`` writes ``ALIGNMENT_POINT`` = 45 after the clear, before
+the tracks start, and reads it back. The specification asks for no wait after
+the write. A slot counter read at the histogram would then label frames one
+or two frames off, which the neighbouring slots show. The latency budget has
+3 cycles of slack, so at 45 a decision can miss its launch. The links
+therefore count as disturbed until 30 is written back, and must then be usable
+again within 50 frames.
+
+In ``bunch_marker_loss`` one bit of the timing block body of the third
+revolution's marker frame is flipped, and the model's link decoder must report
+a CRC error for it. The link keeps its lock, the wrap gives the frame slot 0,
+and ``missing_marker`` counts one. Two revolutions of 136 frames follow, the
+first measured across a wrap (another missing marker, then ``other_length``),
+and then revolutions of 100. Frames 128, 131 and 135 of a long revolution
+carry tracks but have no slot. The counters are also read 30 frames into the
+revolution after each change.
+
+``bunch_relock`` stops the accumulation and then sends 24 frames without
+framing on the timing link, starting 10 to 60 frames into a revolution. Its
+markers stop there, and the model sees no lock from that frame on. Once the
+link is usable again it must read locked in ``LINK_LOCKED``, and the host
+stores the phases. ``REVOLUTION`` must keep the length without the synced
+bit. Accumulation then runs for about 60 frames with tracks in every frame,
+none of which has a slot. After that the first marker comes 37 frames off the
+old count, and the slots of the next two revolutions are compared.
+
+``bunch_clear`` runs revolutions of 8 frames with tracks in every frame and
+reads the 16 bins of each of the 8 slots in a request of their own while
+frames are taken, once before and once after the clear. Each value must be
+one that the model's count of that word held after some frame that may have
+entered the histograms between the request and the reply (from 16 frames
+before the request to 6 before the reply, about 180 frames in all). The run fails if no read fell on a count that moved in its window.
+The clear is written under empty frames, in one request with reads of
+``HISTOGRAM_CONTROL`` (bit 1 set), a per-bunch word, ``BUNCH_COUNTERS``,
+``Z_HISTOGRAM_32`` and ``TIME_HISTOGRAM_32``, which must all read zero. The
+model is cleared after the last frame sent before the request, and the frames
+stay empty until bit 1 reads zero.
+
+``bunch_reset`` builds up counts with one lost marker, stops the
+accumulation, stops the markers and sends tracks in every frame. A core reset
+follows, as in ``domain_reset``. The request that sets it reads a per-bunch
+word, ``REVOLUTION`` and ``BUNCH_COUNTERS``, which must answer in reset, and
+``TABLE_ADDRESS`` and ``IDENT``, which must not. The release request carries
+the same three reads right behind the release. Each may be refused or
+answered, and an answered read must give the kept count, and zero for
+``REVOLUTION`` and ``BUNCH_COUNTERS``. ``HISTOGRAM_CONTROL`` must still read
+0, and ``HISTOGRAM_FRAMES`` as read then is the base of the next count. The
+first marker must then read as synced with length 0, and the second sets the
+length to 140 without counting ``other_length``. Slots 128, 131, 135 and 139
+carry tracks, which go only into ``no_slot``. Finally the ctrl units domain is
+reset with the same reads, which must all be answered with the model's values
+during the reset and right after it, while ``TABLE_ADDRESS`` answers in reset.
+
 Running
 ~~~~~~~
 
@@ -1156,6 +1259,12 @@ Open points
 
 The result part of the readout records is not compared, because the model
 offers no lane results through its DPI layer.
+
+No per-bunch count reaches 4,096, so a read that mixed the two 12-bit halves of
+a count across an increment would not show. The reads of ``bunch_clear`` only
+show that every value read is one the count held in its window, and that
+window is about 180 frames long, so a read taken up to about 40 frames off its
+true time still passes (``runs/top-level.md``).
 
 The latency window of 799 to 801 ns is nearly used up by the measured spread of the scenarios
 (``runs/top-level.md``). Part of it comes from where the chosen DELAYF tap puts the sampling

@@ -12,7 +12,8 @@ extra=()
 
 all_tests="empty one_track full physics sparse skew late_link slot_compare link_errors
 framing_loss drift train_empty train_random_phase reference_loss relock_random_phase domain_reset
-config readout tx_phase_sweep one_link_loss three_link_loss dead_link"
+config readout tx_phase_sweep one_link_loss three_link_loss dead_link
+bunch_slots bunch_alignment bunch_marker_loss bunch_relock bunch_clear bunch_reset"
 
 # relock_time runs outside CI, with --tests (make top-long). Its PLLs keep their phase
 # through the relock, as PLLs with feedback do.

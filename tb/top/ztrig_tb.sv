@@ -381,6 +381,17 @@ module ztrig_tb #(
   function automatic bit configure(string name);
     defaults();
     case (name)
+      "bunch_slots",
+      "bunch_alignment",
+      "bunch_marker_loss",
+      "bunch_relock",
+      "bunch_clear",
+      "bunch_reset": begin
+        kind_mode = KIND_PHYSICS;
+        bunch_test = 1;
+        run_frames = 200;
+        randomize_links(0, 2, 200, 0);
+      end
       "empty": begin
         kind_mode = KIND_EMPTY;
         randomize_links(0, 2, 200, 0);
@@ -491,7 +502,9 @@ module ztrig_tb #(
   endfunction
 
   // frame content
-  function automatic int frame_kind();
+  function automatic int frame_kind(longint index);
+    if (bunch_content)
+      return bunch_kind(index);
     if (kind_mode == 4)
       return (random_next() & 1) ? KIND_ONE_TRACK : KIND_EMPTY;
     return kind_mode;
@@ -501,7 +514,7 @@ module ztrig_tb #(
   // 256 frames that the 8-bit link frame field covers.
   function automatic bit [13:0] timing_body(longint index);
     bit [19:0] number = frame_number(index);
-    bit revolution = (index % revolution_frames) == 0;
+    bit revolution = marker_at(index);
     int age;
     if (accept_period > 0 && index > 500 && random_range(1, accept_period) == 1) begin
       age = random_range(1, 450);
@@ -546,7 +559,7 @@ module ztrig_tb #(
     bit [119:0] blocks;
     int error_link = -1;
 
-    zt_generate_frame(seed, int'(number), frame_kind(), axial, stereo);
+    zt_generate_frame(seed, int'(number), frame_kind(index), axial, stereo);
     sent_axial[slot] = axial;
     sent_stereo[slot] = stereo;
     sent_index[slot] = index;
@@ -601,6 +614,9 @@ module ztrig_tb #(
               pair_offset[p] += loss_slip;
           settle(l, loss_budget > 0 ? loss_budget : training_frames());
         end
+
+    if (bunch_test)
+      bunch_produce(index);
   endfunction
 
   // Frames are produced two frames ahead of their start, so a sender that skips
@@ -1828,6 +1844,13 @@ module ztrig_tb #(
 
   task automatic run_scenario(string name);
     case (name)
+      "bunch_slots",
+      "bunch_alignment",
+      "bunch_marker_loss",
+      "bunch_relock",
+      "bunch_clear",
+      "bunch_reset":
+        run_bunch(name);
       "link_errors": begin
         error_every = 6;
         wait_frames(run_frames);
@@ -1889,6 +1912,795 @@ module ztrig_tb #(
     endcase
   endtask
 
+  // per-bunch z histogram
+  localparam bit [15:0] REG_ALIGNMENT_POINT = 16'h0018;
+  localparam bit [15:0] REG_HISTOGRAM_FRAMES = 16'h0061;
+  localparam bit [15:0] REG_REVOLUTION = 16'h0062;
+  localparam bit [15:0] REG_BUNCH_COUNTERS = 16'h0063;
+  localparam bit [15:0] REG_Z_HISTOGRAM = 16'h0200;
+  localparam bit [15:0] REG_TIME_HISTOGRAM = 16'h0240;
+  localparam bit [15:0] REG_BUNCH_HISTOGRAM = 16'h0800;
+  localparam int BUNCH_BINS = 16;
+  localparam int NO_SLOT = 8'h80;
+
+  // A frame enters the monitoring histograms between these many frames after its start: phase 0
+  // about two frames after the start, frame_result alignment_point + 45 cycles later (7.5 frames
+  // at 30, 9 at 45 in bunch_alignment) and the read-modify-write within a frame of that.
+  localparam int TAKE_EARLIEST = 7;
+  localparam int TAKE_LATEST = 15;
+
+  // From frame from on the timing link sets its marker in frames first + k * length, and in
+  // none when length is 0. A plan with markers starts at its first marker, and the one before
+  // runs until then. Before the first plan the bring-up markers (every 128 frames) run.
+  typedef struct {
+    longint from;
+    longint first;
+    int length;
+  } plan_t;
+
+  typedef enum int {TAKE_NO, TAKE_YES, TAKE_MAYBE} take_t;
+
+  bit bunch_test = 0;
+  bit bunch_content = 0;
+  plan_t plans [$];
+  longint plan_first = -1;
+  bit track_position [256];
+  bit tracks_everywhere = 0;
+  bit bunch_quiet = 0;
+  bit accumulating = 1;
+  bit model_locked = 1;
+  longint dropped_markers [$];
+  longint timing_loss_from = -1;
+  int timing_loss_frames = 24;
+
+  // timing link state and take of every frame, as produced
+  bit frame_locked [STORE];
+  bit frame_good [STORE];
+  bit frame_marker [STORE];
+  bit [12:0] frame_unusable [STORE];
+  take_t frame_take [STORE];
+  longint produced_last = -1;
+
+  // Model progress. frames_known counts the taken frames since the last clear that the model
+  // has applied, and the maybe counts the empty frames around a write that may have been taken.
+  longint model_next = 0;
+  bit model_hold = 0;
+  longint frames_known = 0;
+  longint maybe_slotted = 0;
+  longint maybe_unslotted = 0;
+
+  longint bunch_words = 0;
+  longint bunch_nonzero = 0;
+  longint live_reads = 0;
+  longint live_moving = 0;
+
+  function automatic int plan_at(longint index);
+    int found = -1;
+    foreach (plans[k])
+      if (plans[k].from <= index)
+        found = k;
+    return found;
+  endfunction
+
+  function automatic bit marker_at(longint index);
+    int k = plan_at(index);
+    if (k < 0)
+      return (index % revolution_frames) == 0;
+    if (plans[k].length == 0 || index < plans[k].first)
+      return 0;
+    return (index - plans[k].first) % plans[k].length == 0;
+  endfunction
+
+  // position in the revolution of the plan, -1 where the plan has no marker yet
+  function automatic int plan_position(longint index);
+    int k = plan_at(index);
+    if (k < 0 || plans[k].length == 0 || index < plans[k].first)
+      return -1;
+    return int'((index - plans[k].first) % plans[k].length);
+  endfunction
+
+  function automatic void add_plan(longint first, int length);
+    plan_t plan;
+    plan.from = length > 0 ? first : produced_last + 1;
+    plan.first = first;
+    plan.length = length;
+    if (plan.from <= produced_last)
+      mismatch($sformatf("revolution plan starts at frame %0d, already sent", first));
+    plans.push_back(plan);
+    $display("revolution of %0d frames from frame %0d, first marker in frame %0d", length, plan.from, first);
+  endfunction
+
+  function automatic int bunch_kind(longint index);
+    int position = plan_position(index);
+    bit tracks = tracks_everywhere || (position >= 0 && track_position[position]);
+    if (bunch_quiet || !tracks)
+      return KIND_EMPTY;
+    case (random_next() % 4)
+      0: return KIND_ONE_TRACK;
+      1: return KIND_FULL;
+      default: return KIND_PHYSICS;
+    endcase
+  endfunction
+
+  // Timing link faults of the scenario and the record of the frame for the model. A dropped
+  // marker is a CRC error in the body of the marker frame's timing block.
+  function automatic void bunch_produce(longint index);
+    int slot = int'(index % STORE);
+    bit [119:0] blocks = tx_blocks[slot][TIMING_LINK];
+    bit lost = timing_loss_from >= 0 && index >= timing_loss_from && index < timing_loss_from + timing_loss_frames;
+    bit dropped = 0;
+    foreach (dropped_markers[k])
+      if (dropped_markers[k] == index)
+        dropped = 1;
+
+    if (dropped) begin
+      bit [39:0] block = get_block(blocks, 0);
+      bit [89:0] body;
+      int frame;
+      int status;
+      int position = random_range(0, 29);
+      block[position] = ~block[position];
+      blocks = put_block(blocks, 0, block);
+      status = zt_decode_link(blocks, 1, frame, body);
+      if ((status & DECODE_HEADERS_VALID) == 0 || (status & DECODE_CRC_GOOD) != 0)
+        mismatch($sformatf("timing block of frame %0d with bit %0d flipped decodes with status %0d", index,
+                           position, status));
+      expectation[slot][TIMING_LINK] = EXPECT_UNUSABLE;
+      $display("marker of frame %0d dropped, timing block bit %0d flipped", index, position);
+    end
+    if (lost) begin
+      blocks = put_block(blocks, 0, {2'b00, 6'(random_next()), 32'(random_next())});
+      expectation[slot][TIMING_LINK] = EXPECT_UNUSABLE;
+    end
+    tx_blocks[slot][TIMING_LINK] = blocks;
+
+    frame_locked[slot] = model_locked && !lost;
+    frame_good[slot] = !dropped && !lost;
+    frame_marker[slot] = marker_at(index);
+    for (int l = 0; l < ALL_LINKS; l++)
+      frame_unusable[slot][l] = expectation[slot][l] == EXPECT_UNUSABLE;
+    if (bunch_quiet)
+      frame_take[slot] = TAKE_MAYBE;
+    else
+      frame_take[slot] = accumulating ? TAKE_YES : TAKE_NO;
+    produced_last = index;
+  endfunction
+
+  // One model step per frame, and the frame's take when the histograms take it
+  function automatic void bunch_model_until(longint last);
+    if (last > produced_last)
+      last = produced_last;
+    for (; model_next <= last; model_next++) begin
+      int slot = int'(model_next % STORE);
+      bit [7:0] code;
+      if (sent_index[slot] != model_next) begin
+        mismatch($sformatf("frame %0d left the store before the model took it", model_next));
+        continue;
+      end
+      code = 8'(zt_bunch_step(int'(frame_locked[slot]), int'(frame_good[slot]), int'(frame_marker[slot])));
+      if (verbose)
+        $display("bunch frame %0d locked %0d good %0d marker %0d take %s slot code %02h", model_next,
+                 frame_locked[slot], frame_good[slot], frame_marker[slot], frame_take[slot].name(), code);
+      case (frame_take[slot])
+        TAKE_YES: begin
+          zt_bunch_take(int'(code), sent_axial[slot], sent_stereo[slot], int'(frame_unusable[slot]));
+          frames_known++;
+        end
+        TAKE_MAYBE:
+          if (code[7])
+            maybe_unslotted++;
+          else
+            maybe_slotted++;
+        default: ;
+      endcase
+    end
+  endfunction
+
+  initial begin : bunch_follower
+    wait (started);
+    forever begin
+      wait_frames(1);
+      if (bunch_test && !model_hold)
+        bunch_model_until(current_index() - 20);
+    end
+  end
+
+  function automatic void note_frame(string what);
+    $display("%s at frame %0d, plan position %0d", what, current_index(), plan_position(current_index()));
+  endfunction
+
+  task automatic wait_until_frame(longint index);
+    if (current_index() < index)
+      wait_frames(index - current_index());
+  endtask
+
+  // Frames are empty from the next one produced, and every frame produced before is in the
+  // histograms (or left out) before the wait ends.
+  task automatic quiet_begin();
+    bunch_quiet = 1;
+    wait_frames(TAKE_LATEST + 3);
+  endtask
+
+  task automatic quiet_end();
+    bunch_quiet = 0;
+    wait_frames(3);
+  endtask
+
+  // HISTOGRAM_CONTROL[0], written under empty frames
+  task automatic set_accumulate(bit on);
+    quiet_begin();
+    write_register(REG_HISTOGRAM_CONTROL, 32'(on));
+    accumulating = on;
+    quiet_end();
+    note_frame(on ? "accumulation on" : "accumulation off");
+  endtask
+
+  // With accumulation off, HISTOGRAM_FRAMES tells how many of the empty frames around the
+  // writes were taken. That decides the no_slot count when all of them had no slot.
+  task automatic resolve_taken();
+    bit [31:0] frames;
+    longint extra;
+    longint unslotted;
+    bit [207:0] no_axial = '0;
+    bit [719:0] no_stereo = '0;
+    bunch_model_until(current_index());
+    read_register(REG_HISTOGRAM_FRAMES, frames);
+    extra = longint'(frames) - frames_known;
+    $display("HISTOGRAM_FRAMES %0d: %0d frames known taken, %0d of %0d slotted and %0d unslotted empty frames taken",
+             frames, frames_known, extra, maybe_slotted, maybe_unslotted);
+    if (extra < 0 || extra > maybe_slotted + maybe_unslotted)
+      mismatch($sformatf("HISTOGRAM_FRAMES %0d, expected %0d to %0d", frames, frames_known,
+                         frames_known + maybe_slotted + maybe_unslotted));
+    else if (maybe_slotted > 0 && maybe_unslotted > 0 && extra != 0 && extra != maybe_slotted + maybe_unslotted)
+      mismatch($sformatf("%0d of %0d empty frames taken around a write, slotted and unslotted ones mixed", extra,
+                         maybe_slotted + maybe_unslotted));
+    else begin
+      unslotted = maybe_slotted == 0 ? extra : extra == 0 ? 0 : maybe_unslotted;
+      repeat (unslotted)
+        zt_bunch_take(NO_SLOT, no_axial, no_stereo, 0);
+    end
+    frames_known = frames;
+    maybe_slotted = 0;
+    maybe_unslotted = 0;
+  endtask
+
+  function automatic void check_word(int word, int status, bit [31:0] value, string when);
+    bit [31:0] expected = 32'(zt_bunch_count(word / BUNCH_BINS, word % BUNCH_BINS));
+    bunch_words++;
+    if (expected != 0)
+      bunch_nonzero++;
+    if (status != STATUS_OK)
+      mismatch($sformatf("read of BUNCH_HISTOGRAM slot %0d bin %0d %s returned status %0d", word / BUNCH_BINS,
+                         word % BUNCH_BINS, when, status));
+    else if (value != expected)
+      mismatch($sformatf("BUNCH_HISTOGRAM slot %0d bin %0d reads %08h %s, model %08h", word / BUNCH_BINS,
+                         word % BUNCH_BINS, value, when, expected));
+  endfunction
+
+  // every bin of the listed slots, 64 words a request
+  task automatic compare_slots(int slots [$], string when);
+    int words [$];
+    int batch [$];
+    bit done;
+    longint nonzero = bunch_nonzero;
+    foreach (slots[k])
+      for (int b = 0; b < BUNCH_BINS; b++)
+        words.push_back(BUNCH_BINS * slots[k] + b);
+    bunch_model_until(current_index());
+    while (words.size() > 0) begin
+      batch = {};
+      while (batch.size() < 64 && words.size() > 0)
+        batch.push_back(words.pop_front());
+      foreach (batch[k])
+        host.add_op(host.OP_READ, REG_BUNCH_HISTOGRAM + 16'(batch[k]), 0);
+      host.transact(done);
+      if (!done || host.reply_packet_status() != 0) begin
+        mismatch($sformatf("no reply to the per-bunch read %s", when));
+        return;
+      end
+      foreach (batch[k])
+        check_word(batch[k], host.reply_status(k), host.reply_data(k), when);
+    end
+    $display("per-bunch counts %s: %0d slots compared, %0d nonzero words", when, slots.size(), bunch_nonzero - nonzero);
+  endtask
+
+  task automatic compare_bunch_status(string when);
+    bit done;
+    bit [31:0] revolution, counters;
+    bunch_model_until(current_index());
+    host.add_op(host.OP_READ, REG_REVOLUTION, 0);
+    host.add_op(host.OP_READ, REG_BUNCH_COUNTERS, 0);
+    host.transact(done);
+    if (!done || host.reply_packet_status() != 0 || host.reply_status(0) != STATUS_OK ||
+        host.reply_status(1) != STATUS_OK) begin
+      mismatch($sformatf("REVOLUTION and BUNCH_COUNTERS read %s failed", when));
+      return;
+    end
+    revolution = host.reply_data(0);
+    counters = host.reply_data(1);
+    $display("REVOLUTION %03h BUNCH_COUNTERS %06h %s, frame %0d", revolution, counters, when, current_index());
+    if (revolution != 32'(zt_bunch_revolution()))
+      mismatch($sformatf("REVOLUTION %03h %s, model %03h", revolution, when, zt_bunch_revolution()));
+    if (counters != 32'(zt_bunch_counters()))
+      mismatch($sformatf("BUNCH_COUNTERS %06h %s, model %06h", counters, when, zt_bunch_counters()));
+  endtask
+
+  // Reads while frames are taken. Each count must be one the model had after some frame that
+  // may have entered the histograms between the request and the reply.
+  task automatic read_live(int words [$], string when);
+    int seen [64][$];
+    longint first, last;
+    bit done;
+    bit [31:0] value;
+    bit found;
+    model_hold = 1;
+    first = current_index() - TAKE_LATEST - 1;
+    bunch_model_until(first);
+    foreach (words[k]) begin
+      seen[k] = {};
+      seen[k].push_back(zt_bunch_count(words[k] / BUNCH_BINS, words[k] % BUNCH_BINS));
+      host.add_op(host.OP_READ, REG_BUNCH_HISTOGRAM + 16'(words[k]), 0);
+    end
+    host.transact(done);
+    last = current_index() - TAKE_EARLIEST + 1;
+    while (model_next <= last) begin
+      bunch_model_until(model_next);
+      foreach (words[k]) begin
+        int count = zt_bunch_count(words[k] / BUNCH_BINS, words[k] % BUNCH_BINS);
+        if (count != seen[k][$])
+          seen[k].push_back(count);
+      end
+    end
+    model_hold = 0;
+    if (!done || host.reply_packet_status() != 0) begin
+      mismatch($sformatf("no reply to the per-bunch read %s", when));
+      return;
+    end
+    foreach (words[k]) begin
+      value = host.reply_data(k);
+      found = 0;
+      foreach (seen[k][n])
+        if (value == 32'(seen[k][n]))
+          found = 1;
+      live_reads++;
+      if (seen[k].size() > 1)
+        live_moving++;
+      if (host.reply_status(k) != STATUS_OK)
+        mismatch($sformatf("read of BUNCH_HISTOGRAM slot %0d bin %0d %s returned status %0d", words[k] / BUNCH_BINS,
+                           words[k] % BUNCH_BINS, when, host.reply_status(k)));
+      else if (!found)
+        mismatch($sformatf("BUNCH_HISTOGRAM slot %0d bin %0d reads %08h %s, model %p from frame %0d to %0d",
+                           words[k] / BUNCH_BINS, words[k] % BUNCH_BINS, value, when, seen[k], first, last));
+    end
+  endtask
+
+  // The clear goes in one request with reads that must see it: HISTOGRAM_CONTROL[1] still set, and
+  // a per-bunch word, the counters and a bin of the z0 and track-time histograms, all zero. Frames
+  // stay empty until the clear has finished.
+  task automatic clear_histograms(int probe_word);
+    bit done;
+    bit [31:0] control;
+    longint sent;
+    int polls = 0;
+    quiet_begin();
+    model_hold = 1;
+    sent = current_index();
+    host.add_op(host.OP_WRITE, REG_HISTOGRAM_CONTROL, 32'(accumulating) | 32'h2);
+    host.add_op(host.OP_READ, REG_HISTOGRAM_CONTROL, 0);
+    host.add_op(host.OP_READ, REG_BUNCH_HISTOGRAM + 16'(probe_word), 0);
+    host.add_op(host.OP_READ, REG_BUNCH_COUNTERS, 0);
+    host.add_op(host.OP_READ, REG_Z_HISTOGRAM + 16'd32, 0);
+    host.add_op(host.OP_READ, REG_TIME_HISTOGRAM + 16'd32, 0);
+    host.transact(done);
+
+    // Frames produced before the request are in the histograms before the clear or never.
+    bunch_model_until(sent);
+    zt_bunch_clear();
+    frames_known = 0;
+    maybe_slotted = 0;
+    maybe_unslotted = 0;
+    model_hold = 0;
+    note_frame("histograms cleared");
+
+    if (!done || host.reply_packet_status() != 0) begin
+      mismatch("no reply to the histogram clear");
+      return;
+    end
+    for (int k = 0; k < 6; k++)
+      if (host.reply_status(k) != STATUS_OK)
+        mismatch($sformatf("operation %0d of the histogram clear request returned status %0d", k,
+                           host.reply_status(k)));
+    if (host.reply_data(1) != (32'(accumulating) | 32'h2))
+      mismatch($sformatf("HISTOGRAM_CONTROL reads %08h right after the clear was written", host.reply_data(1)));
+    if (host.reply_data(2) != 0)
+      mismatch($sformatf("BUNCH_HISTOGRAM slot %0d bin %0d reads %08h after the clear", probe_word / BUNCH_BINS,
+                         probe_word % BUNCH_BINS, host.reply_data(2)));
+    if (host.reply_data(3) != 0)
+      mismatch($sformatf("BUNCH_COUNTERS reads %06h after the clear", host.reply_data(3)));
+    if (host.reply_data(4) != 0 || host.reply_data(5) != 0)
+      mismatch($sformatf("Z_HISTOGRAM_32 %08h and TIME_HISTOGRAM_32 %08h after the clear", host.reply_data(4),
+                         host.reply_data(5)));
+    do begin
+      read_register(REG_HISTOGRAM_CONTROL, control);
+      polls++;
+    end while (control[1] && polls < 20);
+    if (control[1])
+      mismatch("HISTOGRAM_CONTROL[1] still set 20 reads after the clear");
+    quiet_end();
+  endtask
+
+  function automatic void choose_track_slots(int length, int extra [$]);
+    int chosen [10] = '{0, 1, 2, 17, 63, 64, 65, 100, 118, 119};
+    foreach (track_position[p])
+      track_position[p] = 0;
+    foreach (chosen[k])
+      if (chosen[k] < length)
+        track_position[chosen[k]] = 1;
+    foreach (extra[k])
+      track_position[extra[k]] = 1;
+  endfunction
+
+  // the slots with tracks, a neighbour of each group, and slot 127, which only bunch_reset reaches
+  function automatic void compare_list(output int slots [$]);
+    slots = '{0, 1, 2, 3, 16, 17, 62, 63, 64, 65, 66, 100, 101, 118, 119, 127};
+  endfunction
+
+  // Bring-up leaves the markers every 128 frames. The histograms are cleared under empty frames,
+  // and the revolution becomes length frames long from the next marker on, in plan_first.
+  task automatic bunch_start(int length);
+    longint from;
+    bunch_content = 1;
+    bunch_step(BUNCH_CLEAR, "", BUNCH_BINS * 64 + 8);
+    bunch_step(BUNCH_STATUS, "after the clear");
+    from = produced_last + 1;
+    plan_first = ((from + revolution_frames - 1) / revolution_frames) * revolution_frames;
+    add_plan(plan_first, length);
+  endtask
+
+  // A core or ctrl units reset with per-bunch reads beside it: in the request that sets the
+  // reset (answered in reset for a core register), and right behind the release.
+  task automatic bunch_reset_domain(int domain);
+    int word = BUNCH_BINS * 17 + 8;
+    int episode = -1;
+    bit done;
+    int status;
+    bit [31:0] expected;
+    bit [31:0] control;
+    string name = domain == 0 ? "core" : "ctrl units";
+    if (domain == 0) begin
+      episode = open_episode(EPISODE_CORE);
+      for (int l = 0; l < ALL_LINKS; l++)
+        disturb(l);
+    end
+    bunch_model_until(current_index());
+    expected = 32'(zt_bunch_count(word / BUNCH_BINS, word % BUNCH_BINS));
+
+    host.add_op(host.OP_WRITE, REG_SOFT_RESET, 32'(1) << domain);
+    host.add_op(host.OP_READ, REG_BUNCH_HISTOGRAM + 16'(word), 0);
+    host.add_op(host.OP_READ, REG_REVOLUTION, 0);
+    host.add_op(host.OP_READ, REG_BUNCH_COUNTERS, 0);
+    host.add_op(host.OP_READ, REG_TABLE_ADDRESS, 0);
+    host.add_op(host.OP_READ, REG_IDENT, 0);
+    host.transact(done);
+    if (domain == 0) begin
+      bunch_model_until(current_index());
+      zt_bunch_reset();
+    end
+    note_frame($sformatf("domain %s in reset", name));
+    if (!done || host.reply_packet_status() != 0)
+      mismatch($sformatf("no reply to the reset request of domain %s", name));
+    else begin
+      if (host.reply_status(0) != STATUS_OK)
+        mismatch($sformatf("SOFT_RESET write for domain %s returned status %0d", name, host.reply_status(0)));
+      for (int k = 1; k <= 3; k++)
+        if (host.reply_status(k) != (domain == 0 ? STATUS_IN_RESET : STATUS_OK))
+          mismatch($sformatf("per-bunch register read %0d with domain %s in reset returned status %0d", k, name,
+                             host.reply_status(k)));
+      if (domain == 1) begin
+        if (host.reply_data(1) != expected)
+          mismatch($sformatf("BUNCH_HISTOGRAM slot 17 bin 8 reads %08h in the ctrl units reset, model %08h",
+                             host.reply_data(1), expected));
+        if (host.reply_data(2) != 32'(zt_bunch_revolution()) || host.reply_data(3) != 32'(zt_bunch_counters()))
+          mismatch($sformatf("REVOLUTION %03h BUNCH_COUNTERS %06h in the ctrl units reset, model %03h %06h",
+                             host.reply_data(2), host.reply_data(3), zt_bunch_revolution(), zt_bunch_counters()));
+      end
+      if (host.reply_status(4) != (domain == 1 ? STATUS_IN_RESET : STATUS_OK))
+        mismatch($sformatf("TABLE_ADDRESS read with domain %s in reset returned status %0d", name,
+                           host.reply_status(4)));
+      if (host.reply_status(5) != STATUS_OK || host.reply_data(5) != IDENT_VALUE)
+        mismatch($sformatf("IDENT read beside the reset of domain %s returned status %0d data %08h", name,
+                           host.reply_status(5), host.reply_data(5)));
+    end
+
+    wait_frames(40);
+
+    host.add_op(host.OP_WRITE, REG_SOFT_RESET, 0);
+    host.add_op(host.OP_READ, REG_BUNCH_HISTOGRAM + 16'(word), 0);
+    host.add_op(host.OP_READ, REG_REVOLUTION, 0);
+    host.add_op(host.OP_READ, REG_BUNCH_COUNTERS, 0);
+    host.transact(done);
+    note_frame($sformatf("domain %s released", name));
+    if (!done || host.reply_packet_status() != 0)
+      mismatch($sformatf("no reply to the release request of domain %s", name));
+    else if (host.reply_status(0) != STATUS_OK)
+      mismatch($sformatf("SOFT_RESET release of domain %s returned status %0d", name, host.reply_status(0)));
+    else begin
+      // The first access may still be refused after a core reset, never after a ctrl units reset.
+      status = host.reply_status(1);
+      if (status != STATUS_OK && !(domain == 0 && status == STATUS_IN_RESET))
+        mismatch($sformatf("per-bunch read right after the release of domain %s returned status %0d", name, status));
+      else if (status == STATUS_OK && host.reply_data(1) != expected)
+        mismatch($sformatf("BUNCH_HISTOGRAM slot 17 bin 8 reads %08h right after the release of domain %s, model %08h",
+                           host.reply_data(1), name, expected));
+      if (status == STATUS_IN_RESET)
+        $display("note: first access after the reset of domain %s was refused", name);
+      for (int k = 2; k <= 3; k++)
+        if (host.reply_status(k) != STATUS_OK)
+          mismatch($sformatf("per-bunch register read %0d after the release of domain %s returned status %0d", k,
+                             name, host.reply_status(k)));
+      if (host.reply_data(2) != 32'(zt_bunch_revolution()) || host.reply_data(3) != 32'(zt_bunch_counters()))
+        mismatch($sformatf("REVOLUTION %03h BUNCH_COUNTERS %06h after the release of domain %s, model %03h %06h",
+                           host.reply_data(2), host.reply_data(3), name, zt_bunch_revolution(), zt_bunch_counters()));
+    end
+
+    if (domain == 0) begin
+      for (int l = 0; l < ALL_LINKS; l++)
+        settle(l, relock_frames);
+      episodes[episode].end_ps = longint'($time) + longint'(relock_frames) * FRAME_PS;
+      wait_links_ready();
+
+      // Accumulation stays off, and HISTOGRAM_FRAMES as read here is the base for the next count.
+      read_register(REG_HISTOGRAM_CONTROL, control);
+      if (control != 0)
+        mismatch($sformatf("HISTOGRAM_CONTROL reads %0d after the core reset, 0 was written", control));
+      read_register(REG_HISTOGRAM_FRAMES, control);
+      $display("HISTOGRAM_FRAMES %0d after the core reset, %0d before", control, frames_known);
+      frames_known = control;
+    end
+  endtask
+
+  // Markers stop with the loss, away from the next expected one, and the timing link retrains
+  // on its own. The model sees no lock from the loss on.
+  task automatic lose_timing_link();
+    bit [31:0] value;
+    int links [$] = '{TIMING_LINK};
+    while (plan_position(produced_last + 1) < 10 || plan_position(produced_last + 1) > 60)
+      wait_frames(1);
+    timing_loss_from = produced_last + 1;
+    add_plan(0, 0);
+    model_locked = 0;
+    disturb(TIMING_LINK);
+    $display("timing link loses framing from frame %0d for %0d frames", timing_loss_from, timing_loss_frames);
+    wait_until_frame(timing_loss_from + timing_loss_frames + 2);
+    settle(TIMING_LINK, queue_frames(links));
+    wait_links_ready();
+    read_register(REG_LINK_LOCKED, value);
+    if (!value[TIMING_LINK])
+      mismatch($sformatf("LINK_LOCKED %04h after the timing link came back", value));
+    check_kept("after the timing link relock");
+    store_phases();
+  endtask
+
+  // The steps run in one process of their own, because Verilator copies a task with timing into
+  // every place that calls it.
+  typedef enum int {BUNCH_FREEZE, BUNCH_THAW, BUNCH_COMPARE, BUNCH_STATUS, BUNCH_CLEAR, BUNCH_RESET, BUNCH_LIVE,
+                    BUNCH_WRITE, BUNCH_READ, BUNCH_TIMING_LOSS} bunch_step_t;
+
+  bunch_step_t step_code;
+  string step_text;
+  int step_value;
+  bit [15:0] step_address;
+  int step_list [$];
+  bit [31:0] step_result;
+  int steps_asked = 0;
+  int steps_done = 0;
+
+  initial begin : bunch_steps
+    forever begin
+      wait (steps_asked != steps_done);
+      case (step_code)
+        BUNCH_FREEZE: begin
+          set_accumulate(0);
+          resolve_taken();
+        end
+        BUNCH_THAW:
+          set_accumulate(1);
+        BUNCH_COMPARE: begin
+          if (step_list.size() == 0)
+            compare_list(step_list);
+          compare_slots(step_list, step_text);
+          compare_bunch_status(step_text);
+        end
+        BUNCH_STATUS:
+          compare_bunch_status(step_text);
+        BUNCH_CLEAR:
+          clear_histograms(step_value);
+        BUNCH_RESET:
+          bunch_reset_domain(step_value);
+        BUNCH_LIVE:
+          read_live(step_list, step_text);
+        BUNCH_WRITE:
+          write_register(step_address, 32'(step_value));
+        BUNCH_READ:
+          read_register(step_address, step_result);
+        BUNCH_TIMING_LOSS:
+          lose_timing_link();
+        default: ;
+      endcase
+      step_list = {};
+      steps_done++;
+    end
+  end
+
+  task automatic bunch_step(bunch_step_t code, string text = "", int value = 0, bit [15:0] address = 0);
+    step_code = code;
+    step_text = text;
+    step_value = value;
+    step_address = address;
+    steps_asked++;
+    wait (steps_done == steps_asked);
+  endtask
+
+  function automatic bit [31:0] step_read_value();
+    return step_result;
+  endfunction
+
+  task automatic run_bunch(string name);
+    int slots [$];
+    int none [$];
+    longint index;
+    case (name)
+      "bunch_slots": begin
+        bunch_start(120);
+        choose_track_slots(120, none);
+        wait_until_frame(plan_first + 3 * 120 + 10);
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "after three revolutions");
+      end
+
+      // The alignment point moves the frame results by a frame and a half against the frame
+      // timing. Decisions miss their launch at 45, so the links are not checked until it is 30 again.
+      "bunch_alignment": begin
+        bunch_start(120);
+        bunch_quiet = 1;
+        wait_frames(TAKE_LATEST + 3);
+        for (int l = 0; l < ALL_LINKS; l++)
+          disturb(l);
+        bunch_step(BUNCH_WRITE, "", 45, REG_ALIGNMENT_POINT);
+        bunch_step(BUNCH_READ, "", 0, REG_ALIGNMENT_POINT);
+        if (step_read_value() != 45)
+          mismatch($sformatf("ALIGNMENT_POINT reads %0d after writing 45", step_read_value()));
+        bunch_quiet = 0;
+        choose_track_slots(120, none);
+        wait_until_frame(current_index() + 3 * 120 + 10);
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "after three revolutions at alignment point 45");
+        bunch_step(BUNCH_WRITE, "", 30, REG_ALIGNMENT_POINT);
+        for (int l = 0; l < ALL_LINKS; l++)
+          settle(l, relock_frames);
+      end
+
+      // The marker of the third revolution is lost. The fourth and fifth revolutions are 136
+      // frames long, measured across a wrap, and the rest 100. Frames 128 to 135 of a long
+      // revolution have no slot, and 128, 131 and 135 carry tracks.
+      "bunch_marker_loss": begin
+        bunch_start(120);
+        slots = '{128, 131, 135};
+        choose_track_slots(136, slots);
+        dropped_markers.push_back(plan_first + 2 * 120);
+        wait_until_frame(plan_first + 2 * 120 + 30);
+        bunch_step(BUNCH_STATUS, "after the lost marker");
+        index = plan_first + 3 * 120;
+        add_plan(index, 136);
+        wait_until_frame(index + 136 + 30);
+        bunch_step(BUNCH_STATUS, "after the first long revolution");
+        add_plan(index + 2 * 136, 100);
+        wait_until_frame(index + 2 * 136 + 3 * 100 + 10);
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "after the lost marker and the changes of length");
+      end
+
+      "bunch_relock": begin
+        bunch_start(120);
+        choose_track_slots(120, none);
+        wait_until_frame(plan_first + 2 * 120 + 20);
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "before the timing link loss");
+        bunch_step(BUNCH_TIMING_LOSS);
+        bunch_step(BUNCH_STATUS, "after the timing link relock");
+
+        // frames without a slot before the first marker, with tracks and accumulation on
+        bunch_step(BUNCH_THAW);
+        tracks_everywhere = 1;
+        wait_frames(60);
+        tracks_everywhere = 0;
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "after the frames before the first marker");
+
+        // the first marker restarts the count, 37 frames off the old one
+        index = produced_last + 20;
+        while ((index - plan_first) % 120 != 37)
+          index++;
+        model_locked = 1;
+        add_plan(index, 120);
+        wait_until_frame(index + 3);
+        bunch_step(BUNCH_THAW);
+        wait_until_frame(index + 2 * 120 + 20);
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "two revolutions after the relock");
+      end
+
+      "bunch_clear": begin
+        bunch_start(8);
+        tracks_everywhere = 1;
+        wait_until_frame(plan_first + 120);
+        for (int k = 0; k < 16; k++) begin
+          if (k == 8) begin
+            bunch_step(BUNCH_CLEAR, "", BUNCH_BINS * 2 + 8);
+            wait_frames(160);
+          end
+          for (int b = 0; b < BUNCH_BINS; b++)
+            step_list.push_back(BUNCH_BINS * (k % 8) + b);
+          bunch_step(BUNCH_LIVE, k < 8 ? "while frames are taken" : "while frames are taken after the clear");
+        end
+        tracks_everywhere = 0;
+        bunch_step(BUNCH_FREEZE);
+        for (int s = 0; s < 9; s++)
+          step_list.push_back(s);
+        step_list.push_back(64);
+        step_list.push_back(127);
+        bunch_step(BUNCH_COMPARE, "after the clear in traffic");
+      end
+
+      // Core reset with accumulation off, tracks on the links and no markers, then revolutions
+      // of 140 frames whose last 12 frames have no slot, then a ctrl units reset.
+      "bunch_reset": begin
+        bunch_start(120);
+        choose_track_slots(120, none);
+        dropped_markers.push_back(plan_first + 2 * 120);
+        wait_until_frame(plan_first + 3 * 120 + 20);
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "before the core reset");
+
+        add_plan(0, 0);
+        tracks_everywhere = 1;
+        wait_frames(10);
+        bunch_step(BUNCH_RESET, "", 0);
+        tracks_everywhere = 0;
+        bunch_step(BUNCH_COMPARE, "after the core reset");
+
+        // Accumulation starts right after the second marker, so the empty frames around the
+        // write all have a slot.
+        index = produced_last + 10;
+        add_plan(index, 140);
+        wait_until_frame(index + 20);
+        bunch_step(BUNCH_STATUS, "after the first marker");
+        slots = '{128, 131, 135, 139};
+        choose_track_slots(140, slots);
+        wait_until_frame(index + 140 + 3);
+        bunch_step(BUNCH_THAW);
+        wait_until_frame(index + 3 * 140 + 20);
+        bunch_step(BUNCH_FREEZE);
+        bunch_step(BUNCH_COMPARE, "after the core reset and two revolutions of 140");
+
+        bunch_step(BUNCH_RESET, "", 1);
+        bunch_step(BUNCH_COMPARE, "after the ctrl units reset");
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic void bunch_final_checks();
+    if (!bunch_test)
+      return;
+    if (bunch_words == 0 || bunch_nonzero == 0)
+      mismatch($sformatf("%0d per-bunch words compared, %0d of them nonzero", bunch_words, bunch_nonzero));
+    if (test_name == "bunch_clear" && live_moving == 0)
+      mismatch($sformatf("none of %0d reads during accumulation fell on a changing count", live_reads));
+    $display("per-bunch words compared %0d, %0d nonzero; reads during accumulation %0d, %0d of them while the count moved",
+             bunch_words, bunch_nonzero, live_reads, live_moving);
+  endfunction
+
   // run control
   function automatic int default_seed(string name);
     int hash = 17;
@@ -1906,6 +2718,8 @@ module ztrig_tb #(
       figures = {figures, $sformatf(" resume_us=%0d", resume_design_ps / 1_000_000)};
     if (relock_design_ps >= 0)
       figures = {figures, $sformatf(" relock_us=%0d", relock_design_ps / 1_000_000)};
+    if (bunch_test)
+      figures = {figures, $sformatf(" bunch_words=%0d bunch_nonzero=%0d", bunch_words, bunch_nonzero)};
     return figures;
   endfunction
 
@@ -1936,6 +2750,7 @@ module ztrig_tb #(
     end
     if (tolerated_flag_blocks > 0)
       $display("note: %0d reference-lost blocks were sent during domain resets", tolerated_flag_blocks);
+    bunch_final_checks();
   endfunction
 
   initial begin : main

@@ -15,6 +15,16 @@ package ztrig_tb_pkg;
                                          input bit [719:0] stereo, input int unusable,
                                          input int flags, output bit [51:0] body);
 
+  // per-bunch z histogram of the model
+  import "DPI-C" function int zt_bunch_step(input int timing_locked, input int good_block, input int marker);
+  import "DPI-C" function void zt_bunch_take(input int slot_code, input bit [207:0] axial,
+                                             input bit [719:0] stereo, input int unusable);
+  import "DPI-C" function int zt_bunch_count(input int slot, input int bin);
+  import "DPI-C" function int zt_bunch_counters();
+  import "DPI-C" function int zt_bunch_revolution();
+  import "DPI-C" function void zt_bunch_clear();
+  import "DPI-C" function void zt_bunch_reset();
+
   // timing
   localparam longint BIT_PS = 2000;
   localparam longint FRAME_PS = 80000;

@@ -100,6 +100,83 @@ way. With the four-frame trials and the centring, `train_empty`, `train_random_p
 scenarios check 62,799 and 63,046 frames without a mismatch), and the other 14 scenarios were not
 run again on those commits.
 
+## Per-bunch histogram scenarios
+
+The six `bunch_` scenarios ran against the per-bunch RTL and model of commit d03ecf6, with the
+testbench changes of this record on top, six at a time (`tb/top/run.sh --jobs 6 --tests
+'bunch_...'`). All six passed. The simulated time is Verilator's speed times its CPU time, and the
+wall time is that of six runs at once on a loaded machine.
+
+| Scenario | Result line (figures) | Sim | CPU | Wall |
+|---|---|---|---|---|
+| `bunch_slots` | checked=20759 bunch_words=256 bunch_nonzero=25 | 1.91 ms | 111 s | 217 s |
+| `bunch_alignment` | checked=16019 bunch_words=256 bunch_nonzero=23 | 1.73 ms | 100 s | 205 s |
+| `bunch_marker_loss` | checked=20253 bunch_words=256 bunch_nonzero=33 | 1.84 ms | 106 s | 214 s |
+| `bunch_relock` | checked=24344 bunch_words=768 bunch_nonzero=63 | 2.23 ms | 125 s | 233 s |
+| `bunch_clear` | checked=21021 bunch_words=176 bunch_nonzero=112 | 1.90 ms | 105 s | 215 s |
+| `bunch_reset` | checked=30654 bunch_words=1024 bunch_nonzero=114 | 2.68 ms | 149 s | 258 s |
+
+Some of the values read in those runs, each equal to the model's:
+
+```
+bunch_marker_loss  REVOLUTION 178 BUNCH_COUNTERS 010100 after the lost marker
+bunch_marker_loss  REVOLUTION 188 BUNCH_COUNTERS 020200 after the first long revolution
+bunch_marker_loss  REVOLUTION 164 BUNCH_COUNTERS 030208 after the lost marker and the changes of length
+bunch_relock       REVOLUTION 078 BUNCH_COUNTERS 010000 after the timing link relock
+bunch_relock       HISTOGRAM_FRAMES 634: 568 frames known taken, 66 of 0 slotted and 132 unslotted empty frames taken
+bunch_relock       REVOLUTION 078 BUNCH_COUNTERS 010081 after the frames before the first marker
+bunch_reset        REVOLUTION 000 BUNCH_COUNTERS 000000 after the core reset
+bunch_reset        REVOLUTION 100 BUNCH_COUNTERS 000000 after the first marker
+bunch_reset        REVOLUTION 18c BUNCH_COUNTERS 000018 after the core reset and two revolutions of 140
+bunch_clear        reads during accumulation 256, 109 of them while the count moved
+```
+
+In `bunch_reset` the per-bunch read right behind the release of the core reset was answered with
+the kept count, not refused. Before the per-bunch RTL existed (commit 0e0cbb3) the same
+scenarios failed at their first read, `REVOLUTION 000 after the clear, model 180`, while
+`config`, run beside `bunch_slots` on the same build, passed.
+
+### Checks seen to fail
+
+Each check was run once with a planted fault in a copy of the testbench, built apart from the
+tree, and the plants were not kept. The first lines of each run:
+
+| Check | Plant | Scenario | First mismatch |
+|---|---|---|---|
+| per-bunch counts | model called with the slot one higher | `bunch_slots` | slot 0 bin 7 reads 00000004 after three revolutions, model 00000000 (35 mismatches) |
+| per-bunch counts at alignment point 45 | the same | `bunch_alignment` | slot 0 bin 7 reads 00000001 after three revolutions at alignment point 45, model 00000000 (30) |
+| `REVOLUTION` and `BUNCH_COUNTERS` | the model skips the marker 120 frames after the first of the plan | `bunch_marker_loss` | REVOLUTION 178 after the lost marker, model 180 (23) |
+| reads during accumulation | window moved 200 frames earlier | `bunch_clear` | slot 0 bin 2 reads 00000002 while frames are taken, model '{'h0} from frame 18336 to 18513 (78) |
+| `HISTOGRAM_FRAMES` range | 300 frames added to the known count | `bunch_slots` | HISTOGRAM_FRAMES 593, expected 453 to 654 (on 7b9e0df, before the per-bunch RTL) |
+
+The window of the reads during accumulation is wide. Moved by 40 frames it still passed
+`bunch_clear`, because a request of 16 reads takes about 170 frames and the window covers all of
+it.
+
+### Whole set with the per-bunch scenarios
+
+`tb/top/run.sh --jobs 8` on commit d03ecf6 with the same testbench ran all 28 scenarios (37
+runs with the ten sweep steps) in 17 min 29 s of wall time, the build included, on a machine
+with a load average of 13 to 16 on its 15 cores. Every scenario passed:
+
+```
+PASS train_random_phase: checked=62853 latency=1217 lost=851 events=6 mismatches=0 latency_ps=799037..799037
+PASS domain_reset: checked=41476 latency=26230 lost=851 events=64 mismatches=0 latency_ps=799477..799477
+PASS tx_phase_sweep: 10 bridge delays, 0 to 3900 ps
+PASS bunch_slots: checked=20759 latency=4085 lost=851 events=10 mismatches=0 latency_ps=799551..799551 bunch_words=256 bunch_nonzero=25
+PASS bunch_alignment: checked=16019 latency=1437 lost=851 events=13 mismatches=0 latency_ps=800283..800283 bunch_words=256 bunch_nonzero=23
+PASS bunch_marker_loss: checked=20253 latency=4760 lost=851 events=11 mismatches=0 latency_ps=800896..800896 bunch_words=256 bunch_nonzero=33
+PASS bunch_relock: checked=24344 latency=9834 lost=851 events=22 mismatches=0 latency_ps=800193..800193 bunch_words=768 bunch_nonzero=63
+PASS bunch_clear: checked=21021 latency=6319 lost=851 events=16 mismatches=0 latency_ps=800872..800872 bunch_words=176 bunch_nonzero=112
+PASS bunch_reset: checked=30654 latency=11597 lost=851 events=35 mismatches=0 latency_ps=800005..800005 bunch_words=1024 bunch_nonzero=114
+28 passed, 0 failed
+```
+
+The runs took 4,772 s of CPU time in all, 733 s of it in the six `bunch_` scenarios (117 to
+161 s each). The longest run is still `train_random_phase` (373 s of CPU, 550 s of wall time),
+so the new scenarios fit beside it. The 9 minutes of `make top-test` with `TOP_JOBS=10` were not
+measured again, and on an idle machine the six add about 73 s of CPU time for each of ten jobs.
+
 ## What was not run
 
 The times above were not measured again on the tree with the shared training engines, the

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Checks in a placed or routed nextpnr JSON that every copy cell of a triplicated register sits in
-its own copy region: the unit boxes of flow/copy_regions.py (--boxes), or else the row stripes of
-flow/tmr_regions.py."""
+its own copy region: the boxes of flow/copy_regions.py and flow/copy_split.py or the window bands of
+flow/copy_windows.py (--boxes), or else the row stripes of flow/tmr_regions.py. With --legality it
+also checks, on a routed JSON, the logic tile rules that a move of placed cells can break."""
 import argparse
 import importlib.util
 import json
@@ -10,6 +11,7 @@ import re
 import sys
 
 BEL_PATTERN = re.compile(r"^X(\d+)/Y(\d+)/")
+SLICE_BEL = re.compile(r"^X(\d+)/Y(\d+)/SLICE([A-D])\.(FF|K)([01])$")
 COPY_PATTERN = re.compile(r"^(.*?)\.?g_copy\[([0-2])\]\.u_copy\.")
 
 
@@ -26,6 +28,7 @@ def unit_boxes(path):
         record = json.load(handle)
     boxes = record["boxes"]
     group_of = record.get("registers", {})
+    window_of = record.get("cells")
     for unit, copies in boxes.items():
         if len(copies) != 3:
             raise SystemExit(f"check_tmr_sites: {unit} has {len(copies)} boxes")
@@ -37,7 +40,10 @@ def unit_boxes(path):
     # the longest unit name that prefixes a register owns it
     order = sorted(boxes, key=len, reverse=True)
 
-    def region(register, k):
+    def region(register, k, name):
+        if window_of is not None:
+            window = window_of.get(name)
+            return (window, boxes[window][k]) if window in boxes else (None, None)
         if group_of:
             group = group_of.get(register)
             return (group, boxes[group][k]) if group in boxes else (None, None)
@@ -46,7 +52,74 @@ def unit_boxes(path):
                 return unit, boxes[unit][k]
         return None, None
 
-    return region, "the copy boxes of %s (%d groups)" % (path, len(boxes))
+    kind = "window bands" if window_of is not None else "copy boxes"
+    return region, "the %s of %s (%d %s)" % (kind, path, len(boxes), "windows" if window_of is not None else "groups")
+
+
+def tile_rules(top):
+    """A tile takes one clock and set/reset, a slice one enable, a flip-flop fed through DI sits
+    beside its LUT, and a carry chain runs from K0 to K1, slice A to D, then into the next column."""
+    cells = top["cells"]
+    driver = {}
+    places = {}
+    for name, cell in cells.items():
+        match = SLICE_BEL.match(cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if match:
+            places[name] = (int(match.group(1)), int(match.group(2)), "ABCD".index(match.group(3)),
+                            match.group(4), int(match.group(5)))
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    driver[bit] = (name, port)
+    if not driver:
+        return 0, ["no connections in the netlist, so the tile rules cannot be checked"]
+    errors = []
+    tiles = {}
+    slices = {}
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        if name not in places:
+            errors.append("%s is not at a slice flip-flop" % name)
+            continue
+        x, y, index, _, half = places[name]
+        connections = cell.get("connections", {})
+        values = cell.get("parameters", {})
+        control = (tuple(connections.get("CLK", [])), tuple(connections.get("LSR", [])), values.get("CLKMUX"),
+                   values.get("LSRMUX"), values.get("SRMODE"), values.get("GSR"))
+        tiles.setdefault((x, y), {}).setdefault(control, []).append(name)
+        slices.setdefault((x, y, index), {}).setdefault((tuple(connections.get("CE", [])), values.get("CEMUX")), []).append(name)
+        data = connections.get("DI", [])
+        if data and data[0] in driver:
+            source, port = driver[data[0]]
+            if cells[source]["type"] == "TRELLIS_COMB" and places.get(source) != (x, y, index, "K", half):
+                errors.append("%s takes DI from %s, which is not beside it" % (name, source))
+    for (x, y), sets in sorted(tiles.items()):
+        if len(sets) > 1:
+            errors.append("tile X%d/Y%d holds %d clock and set/reset pairs" % (x, y, len(sets)))
+    for (x, y, index), sets in sorted(slices.items()):
+        if len(sets) > 1:
+            errors.append("slice X%d/Y%d/%s holds %d clock enables" % (x, y, "ABCD"[index], len(sets)))
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_COMB":
+            continue
+        bits = cell.get("connections", {}).get("FCI", [])
+        if not bits or bits[0] not in driver or driver[bits[0]][1] != "FCO":
+            continue
+        source = driver[bits[0]][0]
+        here, there = places.get(name), places.get(source)
+        if here is None or there is None:
+            errors.append("carry cell %s or %s is not at a slice LUT" % (name, source))
+            continue
+        if there[4] == 0:
+            expected = there[:3] + ("K", 1)
+        elif there[2] < 3:
+            expected = (there[0], there[1], there[2] + 1, "K", 0)
+        else:
+            expected = (there[0] + 1, there[1], 0, "K", 0)
+        if here != expected:
+            errors.append("carry chain broken from %s to %s" % (source, name))
+    return len(tiles), errors
 
 
 def main():
@@ -54,6 +127,8 @@ def main():
     parser.add_argument("placed_json")
     parser.add_argument("--boxes", help="copy boxes written by flow/copy_regions.py")
     parser.add_argument("--top", help="top module name, default: the only module with cells")
+    parser.add_argument("--legality", action="store_true",
+                        help="also check tile control sets, slice enables, DI pairs and carry chains (routed JSON)")
     arguments = parser.parse_args()
 
     with open(arguments.placed_json) as handle:
@@ -87,7 +162,7 @@ def main():
             continue
         x, y = int(site.group(1)), int(site.group(2))
         if arguments.boxes:
-            unit, box = region_of(register, k)
+            unit, box = region_of(register, k, name)
             if box is None:
                 errors.append("%s belongs to no unit with boxes" % name)
             elif not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
@@ -99,6 +174,11 @@ def main():
 
     print("check_tmr_sites: %d, %d and %d cells of copies 0, 1 and 2 checked against %s"
           % (counts[0], counts[1], counts[2], described))
+    if arguments.legality:
+        checked, problems = tile_rules(top)
+        print("check_tmr_sites: %d logic tiles checked for one clock and set/reset, one enable per slice, "
+              "DI pairs and carry chains, %d errors" % (checked, len(problems)))
+        errors = problems + errors
     if min(counts) == 0:
         errors.append("no cells found for at least one copy index")
     for error in errors[:20]:

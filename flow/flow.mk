@@ -6,7 +6,8 @@ BUILD_CLK ?= build/clk
 SEED ?= 3
 # Copies of triplicated registers in three boxes per group of registers: 1 cuts the boxes from
 # each seed's own placement (flow/copy_split.py), lock binds the copies in boxes taken from a
-# first placement (flow/copy_regions.py), which the router has never finished, and 0 leaves them out
+# first placement (flow/copy_regions.py), which the router has never finished, windows puts each
+# copy in its own band of a small window (flow/copy_windows.py), and 0 leaves them out
 COPY_REGIONS ?= 1
 # The floorplan regions of flow/floorplan.py are off by default, because the static placer has
 # never finished legalising them (runs 10, 11e and netlist 11). FLOORPLAN=1 turns them on.
@@ -64,7 +65,7 @@ synth:
 
 # The floorplan alone, placed once; with COPY_REGIONS=lock every seed takes its copy regions from it
 PNR_SCRIPTS := flow/pnr.sh flow/nextpnr_items.py flow/check_globals.py flow/release_boxes.py flow/ram_sites.py flow/floorplan.py flow/copy_regions.py \
-    flow/stray_flops.py flow/copy_split.py flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/crossings.py \
+    flow/stray_flops.py flow/copy_split.py flow/copy_windows.py flow/placement_dump.py flow/post_route.py flow/check_routing.py flow/clock_paths.py flow/crossings.py \
     flow/ties.py flow/check_tmr_sites.py flow/region_nets.py \
     flow/report.py flow/placement.py
 PNR_INPUTS := $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(PNR_SCRIPTS) $(RAM_SITES)
@@ -79,7 +80,7 @@ floorplan: synth
 pnr: synth $(if $(filter lock,$(COPY_REGIONS)),floorplan)
 	$(STAGE) pnr-$(SEED) --stamp $(FULL)/seed$(SEED)/pnr.stage $(addprefix --input ,$(PNR_INPUTS)) \
 	    $(if $(filter lock,$(COPY_REGIONS)),--input $(COPY_SEED)) --output $(FULL)/seed$(SEED)/image.bit \
-	    -- env FLOORPLAN=$(FLOORPLAN) RAM_SITES=$(RAM_SITES) $(if $(filter 1,$(COPY_REGIONS)),COPY_SPLIT=1) \
+	    -- env FLOORPLAN=$(FLOORPLAN) RAM_SITES=$(RAM_SITES) $(if $(filter 1,$(COPY_REGIONS)),COPY_SPLIT=1) $(if $(filter windows,$(COPY_REGIONS)),COPY_WINDOWS=1) \
 	    $(if $(filter lock,$(COPY_REGIONS)),COPY_SEED=$(COPY_SEED)) \
 	    flow/pnr.sh $(FULL)/$(FULL_TOP).json constraints/ztrig.lpf $(FULL)/seed$(SEED) $(SEED)
 

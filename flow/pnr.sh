@@ -27,6 +27,11 @@ if [ "${COPY_SPLIT:-0}" = 1 ]; then
     export COPY_BOXES="$out/copy_boxes.json"
     route_hooks+=(--pre-route "$FLOW_DIR/copy_split.py")
 fi
+# or bands of small windows, each copy in its own band (COPY_WINDOWS=1)
+if [ "${COPY_WINDOWS:-0}" = 1 ]; then
+    export COPY_BOXES="$out/copy_boxes.json"
+    route_hooks+=(--pre-route "$FLOW_DIR/copy_windows.py")
+fi
 if [ -n "${PRE_PLACE:-}" ]; then
     region_hooks+=(--pre-place "$PRE_PLACE" --pre-route "$PRE_PLACE")
 fi
@@ -51,7 +56,7 @@ timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
 nextpnr_status=$?
 [ "$nextpnr_status" -eq 124 ] && echo "pnr.sh: nextpnr stopped after ${PNR_TIMEOUT:-5400} s" >&2
-grep -E "^(check_globals|release_boxes|ram_sites|floorplan|copy_regions|tmr_regions|stray_flops|copy_split|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
+grep -E "^(check_globals|release_boxes|ram_sites|floorplan|copy_regions|tmr_regions|stray_flops|copy_split|copy_windows|placement_dump|check_routing|clock_paths|post_route):" "$out/nextpnr.out"
 grep -E "^ERROR" "$out/nextpnr.out" >&2
 
 # A run that fails timing still writes its routed design and report, so the checks and the
@@ -74,8 +79,11 @@ else
         failed=1
     fi
 fi
-if [ -n "${COPY_SEED:-}" ] || [ "${COPY_SPLIT:-0}" = 1 ]; then
-    python3 "$FLOW_DIR/check_tmr_sites.py" "$placed" --boxes "$out/copy_boxes.json" > "$out/copy_sites.txt" || failed=1
+# the tile rules need the routed netlist's connections, so a placement alone gets the site check only
+if [ -n "${COPY_SEED:-}" ] || [ "${COPY_SPLIT:-0}" = 1 ] || [ "${COPY_WINDOWS:-0}" = 1 ]; then
+    legality=()
+    [ "$placed" = "$out/routed.json" ] && legality=(--legality)
+    python3 "$FLOW_DIR/check_tmr_sites.py" "$placed" --boxes "$out/copy_boxes.json" "${legality[@]}" > "$out/copy_sites.txt" || failed=1
     tail -3 "$out/copy_sites.txt"
 fi
 [ -s "$placed" ] && python3 "$FLOW_DIR/placement.py" "$placed" "$out/placement.png"

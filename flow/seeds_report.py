@@ -3,7 +3,12 @@
 import argparse
 import json
 import os
+import re
 import sys
+
+# the copy hooks' summaries before routing
+COPY_MOVES = (re.compile(r"^copy_windows: (\d+) copy cells moved \(largest move (\d+) tiles\).*, (\d+) copy cells outside their band"),
+              re.compile(r"^copy_split: .*, (\d+) moved to free sites, (\d+) swaps, (\d+) outside after them"))
 
 
 def last_line(path, prefix):
@@ -33,6 +38,15 @@ def seed_row(folder):
     else:
         row["problems"].append("no report")
     row["bitstream"] = os.path.exists(os.path.join(folder, "image.bit"))
+    row["moves"] = None
+    output = os.path.join(folder, "nextpnr.out")
+    if os.path.exists(output):
+        for line in open(output):
+            windows, split = (pattern.match(line) for pattern in COPY_MOVES)
+            if windows:
+                row["moves"] = f"{int(windows.group(1)):,} moved (up to {windows.group(2)} tiles), {int(windows.group(3)):,} outside"
+            elif split:
+                row["moves"] = f"{int(split.group(1)) + int(split.group(2)):,} moves, {int(split.group(3)):,} outside"
     return row
 
 
@@ -63,7 +77,9 @@ def main():
         target = next(row["fmax"][clock][1] for row in rows if clock in row["fmax"])
         lines.append(f"| {clock} ({target:g} MHz) | " + " | ".join(cells) + " |")
     lines.append("| checks after routing | " + " | ".join(row["post_route"] for row in rows) + " |")
-    lines.append("| copy cells in their boxes | " + " | ".join(row["copies"] for row in rows) + " |")
+    if any(row["moves"] for row in rows):
+        lines.append("| copy cells before routing | " + " | ".join(row["moves"] or "-" for row in rows) + " |")
+    lines.append("| copy cells in their regions | " + " | ".join(row["copies"] for row in rows) + " |")
     lines.append("| bitstream | " + " | ".join("yes" if row["bitstream"] else "no" for row in rows) + " |")
     for name, row in zip(names, rows):
         for problem in row["problems"]:

@@ -4,11 +4,11 @@
 
 BUILD_CLK ?= build/clk
 SEED ?= 3
-# Copies of triplicated registers in three boxes per group of registers: 1 cuts the boxes from
-# each seed's own placement (flow/copy_split.py), lock binds the copies in boxes taken from a
-# first placement (flow/copy_regions.py), which the router has never finished, windows puts each
-# copy in its own band of a small window (flow/copy_windows.py), and 0 leaves them out
-COPY_REGIONS ?= 1
+# Copies of triplicated registers in separate regions: windows puts each copy in its own band of
+# a small window of the seed's placement (flow/copy_windows.py), the only method whose placements
+# have routed; 1 cuts three boxes per group of registers (flow/copy_split.py), lock binds the
+# copies in boxes taken from a first placement (flow/copy_regions.py), and 0 leaves them out
+COPY_REGIONS ?= windows
 # The floorplan regions of flow/floorplan.py are off by default, because the static placer has
 # never finished legalising them (runs 10, 11e and netlist 11). FLOORPLAN=1 turns them on.
 FLOORPLAN ?= 0

@@ -131,10 +131,10 @@ def main():
 
     # floorplan and copy regions on every full-size run
     flow = read("flow/flow.mk")
-    if "COPY_SPLIT=1" not in flow or "COPY_REGIONS ?= 1" not in flow:
+    if "COPY_WINDOWS=1" not in flow or "COPY_REGIONS ?= windows" not in flow:
         problems.append("flow/flow.mk: place and route without the copy regions")
-    if '"$FLOW_DIR/copy_split.py"' not in read("flow/pnr.sh"):
-        problems.append("flow/pnr.sh: place and route without the copy split")
+    if '"$FLOW_DIR/copy_windows.py"' not in read("flow/pnr.sh"):
+        problems.append("flow/pnr.sh: place and route without the copy windows")
     if '"$FLOW_DIR/floorplan.py"' not in read("flow/pnr.sh"):
         problems.append("flow/pnr.sh: place and route without the floorplan")
 

@@ -53,7 +53,17 @@ excess is its protection, about two LUT4 a protected bit for the voter and the l
 the receivers keep a monitor, a deskew RAM and triplicated tap, slip, offset and lock state per
 pair.
 
-## Copy regions and floorplan regions
+## Copy cells outside their regions
+
+The copy windows (`flow/copy_windows.py`, `runs/copy-windows.md`) are the first copy method whose
+placements route on every seed (runs 28e to 28l on netlist 22, 1,000 to 1,850 s), but they leave
+160 to 673 of 17,625 copy cells outside their bands. On seed 3 the committed hook, run alone,
+leaves 98 receiver pairs with no tile of their control set in the band, 34 clock supervision chain
+cells outside their group's window and 28 other pairs and flip-flops. Four receiver cells cannot be
+fixed by moving cells, because a shared carry chain (`u_receivers.upper_ahead.write_data`) feeds
+flip-flops of all three copies through DI; the packer must feed them another way, or the RTL must
+register the sum per copy. The account of the earlier methods follows.
+
 
 `flow/copy_regions.py` gathers the triplicated registers of each unit into groups of neighbouring
 registers, gives each group three adjacent boxes from an unconstrained placement, and binds and
@@ -293,7 +303,19 @@ group of history, readout and register bus is still far above its estimate of 4,
 (`runs/ooc-readout.md`). The banks' held registers are kept apart per bank since f9fce81; before,
 synthesis had merged them into one register driving every bank.
 
-## Clock crossings
+## Hold between `core_clk` and `ctrl_clk`
+
+`flow/crossings.py` now times setup and hold of all 732 pins between `core_clk` and `ctrl_clk`
+from the routed pip delays and the Trellis cell delays, with 1.0 ns of assumed skew between the two
+clocks (`runs/timing-bounds.md`). On seeds 3 to 6 of netlist 22 hold fails by 0.39 to 0.61 ns on
+312 to 332 pins, and on seed 4 the histogram EBR's port B enable misses setup by 0.24 ns. The
+hand-off registers (ECC counts, stored and arrival phases, qualified configuration copies) launch
+on the shared edge, and the same edge can capture them, so the design tolerates about 0.4 ns of
+skew. `u_ctrl_phase.sampled`, which finds the shared edge, fails hold too. Launching the hand-offs
+and taking the qualified values on the core edge between two ctrl edges gives 8 ns of margin both
+ways; that rework is being built and has not landed. Until then every routed seed fails its
+checks after routing, and `make full` fails. The account of the earlier crossing check follows.
+
 
 `flow/crossings.py` passes after routing on every routed run since netlist 16, with 2,763 to 2,767
 crossing flops in 49 groups and no bare group (runs 22e, 23e, 26b and 27a to 27t,
@@ -354,12 +376,18 @@ timing). The `sclk` figures of the same logic moved between 143.9 and 173.3 MHz 
 one seed says little about them. The worst paths of that run are a deskew row's syndrome into its
 correction and a link's lock flag into the reset of the deskew writer's slot flags.
 
-## A dead link and the phase store
+## Stored-phase flag not readable
 
-An enabled link that never locks stops the automatic phase store, so the host must store the phases
-of the running links or clear the dead link's enable bit before decisions lose the
-`latency_unverified` flag. The settle count behind the flag restarts whenever the set of usable
-links changes, so a dead link no longer keeps the flag set after a store (`dead_link` passes).
+Since 93e13ba the receivers store the arrival phases without the host: at bring-up when every
+enabled link is locked or at the deadline (160,000 frames, 12.8 ms, after the timing link locks),
+and each late link when it first locks, a late right link less the common shift of the stored
+right links (specification, Arrival phases and latency_unverified). Each link has a triplicated
+stored flag, but the register map does not show it, so a link that is not stored reads
+`STORED_PHASE` 0, as does a link stored at phase 0. Every top-level scenario with a dead link waits
+out the testbench's 60,000-frame deadline (4.8 ms), so `late_right_link`, `dead_link` and
+`dead_left_link` are the longest CI scenarios after `train_random_phase`. The settle count behind
+the flag is a single register, and `latency_unverified` is set for one cycle, not 63, when the set
+of usable links changes (`runs/top-level.md`, Phase stores without the host).
 
 ## First settle of a pair's sweep
 
@@ -393,7 +421,32 @@ because Icarus 13 cannot elaborate the table file names, which are string parame
 carry, the run passed. The target is not part of `make test` (`runs/unit-tests.md`, Datapath under
 Icarus).
 
-## Per-bunch z-histogram counters
+## Per-bunch budget
 
-The requirements name per-bunch z-histogram counters as the later change. They are not built, and
-no floorplan region is taken for them.
+The per-bunch z histogram is built and tested in simulation. Its whole-netlist cost is +903 LUT4
+equivalents, +850 flip-flops and 4 EBR (56,994 to 57,897 LUT4 equivalents, 126 to 130 EBR) against
+a budget of 600 LUT4 equivalents and 6 EBR (`runs/per-bunch-budget.md`). One round of cuts (the
+EBRs of a pair joined by an OR, slot-only compares for sweep kills and host hold-backs, two bypass
+stages instead of three) saved about 10. The cost lies in the host read of a third RAM pair
+(about 110), the slot ring read and write (111), the slot state and counters with their votes
+(about 140), the increment and bypass (98), the per-bunch check (97) and the encoders and partial
+syndromes (about 70). Sharing the host decoder of the track-time histogram with the z0 one (about
+120) and other layouts are not yet tried. The register file out of context was not measured,
+because the static placer stayed 52 minutes in its first refinement step on a loaded machine.
+
+## Fault list and per-bunch RAMs
+
+`tools/fault_list.py` generates a write probe for the per-bunch RAMs at a point with no port, so
+`tb/fault/bunch_targets.py`, run from `tb/fault/Makefile`, rewrites those four probes and fails
+unless it finds exactly four. The fault run drives a revolution of 80 frames with every marker in
+place, so `missing_marker` and `other_length` stay at zero; the bring-up store deadline is never
+reached; no host read or clear runs during it; and the slot ring, single flip-flops, is not
+injected (`runs/fault-injection.md`).
+
+## Per-bunch tests
+
+The top-level per-bunch scenarios judge a read made during accumulation against every count the
+model held between the request and the reply, a window of about 180 frames, so a plant moving it
+40 frames early passed. No count reaches 4,096, so a read mixing the two 12-bit halves would not
+show. A clear in flight restarted by a core reset, and `HISTOGRAM_FRAMES` across a core reset, are
+not checked, and the unit test does not cover the slot rules (`runs/top-level.md`).

@@ -116,3 +116,23 @@ address choice. None of them has been timed.
 - The schedule assertions in `histogram_rmw` (a frame loaded while the previous one is still
   being read, entries of two frames in one bypass compare) fired when a scratch testbench gave
   frames six cycles apart, and stayed silent at ten. That testbench is not in the repository.
+
+## After integration
+
+The slot state later gained two triplicated bits (`wrapped` and `suspect`, the specification's
+rules for a longer revolution and for a stray marker), and a histogram read during a clear is now
+answered at once with zero. The tree of a72974c, which also holds the phase store and the
+timing-margin changes, was synthesized with `make synth BUILD_CLK=build/clk25` (md5 762e5ba2) and
+counted with `tools/hierarchy_area.py --depth 1`:
+
+| Unit | LUT4 eq., netlist 22 | a72974c | FF, netlist 22 | a72974c | EBR |
+|---|---|---|---|---|---|
+| `u_registers` | 9,794 | 10,604 | 4,338 | 5,183 | 4 to 8 |
+| Image | 56,994 | 58,179 | 55,668 | 56,144 | 126 to 130 |
+
+`u_registers` holds the per-bunch change and nothing of the other two, and it grew by 810 LUT4
+equivalents, against 952 in the measurement above; the difference is within the spread of ABC's
+mapping between runs of nearly the same netlist, so the per-bunch cost stays at about 900 and over
+the 600 of the budget. The image figure also holds the phase store (about +290) and the margin
+changes, so it does not measure the per-bunch change. The second and third attempts at the budget
+(sharing the host decoder of the track-time histogram, other EBR layouts) have not been made.

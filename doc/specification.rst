@@ -1025,16 +1025,20 @@ ctrl_clk               sclk_left, sclk_right, sclk_tx  training settings, retrai
                                                        resets
 sclk_tx                ctrl_clk                        domain reset state                             synchronizer  16 ns
 core_clk               sclk_tx                         transmit ring entries (flip-flops)             ring or RAM   12 ns
-ctrl_clk               core_clk                        configuration and retrain copies, histogram    qualified     16 ns
-                                                       host access, register bus ECC address
-ctrl_clk               core_clk                        link enables, phase store, soft reset, ctrl    synchronizer  8 ns
-                                                       phase toggle
+ctrl_clk               core_clk                        configuration and retrain copies, link         qualified     16 ns
+                                                       enables, phase store, alignment point,
+                                                       histogram request and read data, register bus
+                                                       ECC observations, all on the mid edge
+ctrl_clk               core_clk                        soft reset, ctrl phase toggle (falling edge,   synchronizer  8 ns
+                                                       timed for 4 ns)
 ctrl_clk               core_clk                        ctrl_rst into the stored phases                reset         8 ns
-core_clk               ctrl_clk                        core reset, skipped count,                     synchronizer  16 ns
-                                                       latency_unverified, ECC failure and alarm
-core_clk               ctrl_clk                        arrival and stored phases, ECC and frame       related       7 ns
-                                                       handovers, histogram reply, readout status,
-                                                       table landing
+core_clk               ctrl_clk                        core reset, latency_unverified, and mid edge   synchronizer  16 ns
+                                                       handover bits of that structure (ECC alarm,
+                                                       histogram done)
+core_clk               ctrl_clk                        mid edge handovers: arrival and stored         related       7 ns
+                                                       phases, ECC counts and failure, frame counts,
+                                                       histogram reply, clear done, revolution and
+                                                       readout status, table landing
 ctrl_clk               eth_rx_clk, eth_tx_clk          MAC and IP address bits, FIFO side states      synchronizer  8 ns
 eth_rx_clk             eth_tx_clk                      event FIFO storage                             FIFO storage  16 ns
 eth_tx_clk             ctrl_clk                        command FIFO storage                           FIFO storage  32 ns
@@ -1045,23 +1049,34 @@ Ethernet, ctrl         each other                      FIFO side states, eth_rx_
 =====================  ==============================  =============================================  ============  ==========
 
 The ``core_clk`` to ``ctrl_clk`` group takes core values on every ctrl edge without an enable of
-its own. The two clocks rise together, so a path launched on the core edge between two ctrl
-edges has one core period, and the ``related`` rule takes the assumed skew below off it. These
-paths, and the ``ctrl_clk`` values that the core side takes on shared edges, work only while the
-edges stay aligned, so ``flow/crossings.py`` also times every path between the two clocks for
-setup and hold, whatever rule it matched. EBR inputs are included, because the histogram RAMs
-read on ``ctrl_clk`` with an address and enable from ``core_clk`` (Core copies and crossings).
+its own, and the ``related`` rule bounds its route by one core period less the assumed skew
+below. Every value between the two clocks changes or is sampled on the mid edge, the core edge
+between two ctrl edges (Core copies and crossings), so each path has half a ctrl period on
+either side. That holds only while the rising edges stay aligned, so ``flow/crossings.py`` also
+times every path between the two clocks for setup and hold, whatever rule it matched. EBR inputs
+are included.
 
-===========================  ==================================================  ===========
-Check                        Launch and capture edges                            Requirement
-===========================  ==================================================  ===========
-setup                        core edge between two ctrl edges to the next ctrl   8 ns
-                             edge, or ctrl edge to the next core edge
-setup, qualified data into   ctrl edge to the next shared edge                   16 ns
-``core_clk``
-hold                         a shared edge to the same edge                      0 ns
-===========================  ==================================================  ===========
+The check works on a 16 ns cycle in which ``ctrl_clk`` rises at 0 and ``core_clk`` rises at 0
+and 8 ns and falls at 4 and 12 ns. A ``core_clk`` flop changes or samples on the mid edge (8 ns)
+alone when its enable is off whenever the mid edge phase flops (``mid_edge`` in the name) are
+low, and on the shared edge (0) alone when it is off whenever they are high. The enable is
+evaluated through its LUTs with the phase flops held at 0 or at 1 and every other input free. A
+launching flop's synchronous reset must be off in the same way (the handovers are reset on the
+mid edge only), and a flop with an asynchronous reset can change at any time.
+Setup is checked against the first sampling edge after a launch, and hold against the last
+sampling edge at or before it:
 
+==============================================  ======================  ======  =====
+Path                                            Launch and sample       Setup   Hold
+==============================================  ======================  ======  =====
+``ctrl_clk`` into a mid edge ``core_clk`` flop  0 to 8 ns               8 ns    8 ns
+mid edge ``core_clk`` flop into ``ctrl_clk``    8 to 16 ns              8 ns    8 ns
+ctrl toggle into the falling ``core_clk``       0 to 4 ns, 12 to 16 ns  4 ns    4 ns
+sample
+any other ``core_clk`` flop, either way         a shared edge           8 ns    0 ns
+==============================================  ======================  ======  =====
+
+The last row is what a path without the mid edge gets, and with the assumed skew it fails on hold.
 The arrival is the launching flop's clock route, its clock to output, and the routes and LUTs on
 the way, all at their longest for setup and at their shortest for hold. The capturing pin's setup
 or hold and its own clock route are then added. Routes are summed from nextpnr's pip delays, and
@@ -1079,13 +1094,24 @@ skew taken off setup and off hold        1.0
 =======================================  =====
 
 Neither part was read from the device data sheet, which was not available, and the same skew is
-assumed for the local PLL's outputs during a loss. The check fails on a negative slack, and when
-the ``related`` group or either direction has no path. The handoff registers on both sides are
-launched on a shared edge and taken by the other clock one cycle later, so a short route between
-two flops has a hold slack of only a few tenths of a nanosecond before the skew. On each routed
-seed of netlist 22, between 312 and 332 of the 732 pins fail, all but one on hold, so the check
-fails (``runs/timing-bounds.md``). The phase results reach ``osc_clk`` one cycle before the
-release done flag, so they have settled when it is seen.
+assumed for the local PLL's outputs during a loss. A mid edge path has 8 ns less its delays on
+either side, so it tolerates a skew of several nanoseconds (the routed figures are in
+``runs/timing-bounds.md``).
+
+Two kinds of pin are left to their route bound in the first table and are not timed for hold. The
+first flop of a two-flop synchronizer may go metastable by design, and its second flop gives the
+level a whole cycle to settle. It is taken as one only when its name ends in ``_meta``, ``_sync``
+or ``_status`` and its structure agrees: no enable, at most one LUT from the other clock, and a
+single load that is the second flop's direct data input, which itself takes nothing from another
+clock. A flop with such a name and any other structure is timed like the rest. A reset pin driven
+straight from the output flop of a reset bridge of the other clock (a flop set asynchronously)
+is left to the reset rule, because the bridge holds it for many cycles, and a release seen one
+core edge early or late only moves the end of the reset by that cycle.
+
+The check fails on a negative slack, when a timed pin has no routed delay or cell data, when no
+mid edge phase flop is found, and when the ``related`` group or either direction has no path.
+The phase results reach ``osc_clk`` one cycle before the release done flag, so they have settled
+when it is seen.
 
 Pins, floorplan and flow
 ------------------------
@@ -2410,8 +2436,8 @@ output_trim                    out          ctrl_clk    signed
 z_window, thresholds           out          ctrl_clk
 mac_address, ip_address        out          ctrl_clk    48 and 32 bits
 ecc_alarm                      out          ctrl_clk
-core_ctrl_edge                 out          core_clk    high in the core cycle ending on a shared edge
-core_* configuration copies    out          core_clk    sampled on shared edges
+core_mid_edge                  out          core_clk    high in the core cycle ending on a mid edge
+core_* configuration copies    out          core_clk    sampled on mid edges
 core_link_retrain              out          core_clk    one core cycle per retrain
 aligned_valid                  in           core_clk    valid of aligned_frame_t, times the table writes
 table_port, table_read_data    out, in      ctrl_clk    the 60 table RAM ports, package numbering
@@ -2532,8 +2558,8 @@ register arrives about 4 ns after the edge.
 
 A histogram read returns the corrected count in [23:0], bit 30 when a bit
 was corrected and bit 31 when the word is uncorrectable. The read itself is
-made by the core side on a shared edge through the EBR port clocked by
-``ctrl_clk``. It is held back and yields to a pending write-back as
+let through by the core side on a shared edge through the EBR port clocked by
+``ctrl_clk`` (Core copies and crossings). It is held back and yields to a pending write-back as
 Histograms (Scrubber) gives, and it never writes back.
 
 A frame is accumulated when ``HISTOGRAM_CONTROL[0]`` is set and no clear is
@@ -2790,37 +2816,80 @@ word or histogram bin is listed once, under Where requests meet in
 Core copies and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The datapath and the receivers get ``core_`` copies of the configuration on
-``core_clk``. They are sampled only on core edges that coincide with a
-``ctrl_clk`` edge, which ``ctrl_phase`` finds from a triplicated ``ctrl_clk``
-toggle, and ``core_ctrl_edge`` is high in the core cycle that ends on such an
-edge. ``core_link_retrain`` is high for one core cycle per retrain. The ctrl
-copies are the voted outputs themselves.
+``core_clk`` and ``ctrl_clk`` rise together every 16 ns (the shared edges), and we call the core
+edge between two shared edges the mid edge. Every value that passes between the two clocks is
+handed over or taken on the mid edge, so the edge that samples it comes 8 ns after the value
+changed and 8 ns before it changes again. For example, with shared edges at 0 and 16 ns, a ctrl
+register written on the edge at 0 is taken by its core copy at 8 ns and cannot change before
+16 ns, and a core handover loaded at 8 ns is taken by its ctrl flop at 16 ns and does not change
+before 24 ns. A skew between the clocks comes off these 8 ns, not off a few tenths of a
+nanosecond of routing as it would if both ends used the shared edge (Clock crossings).
 
-A multi-bit value or a pulse from ``ctrl_clk`` reaches a ``core_clk`` flop
-only at its data pin, with ``core_ctrl_edge`` on the flop's enable. Single
-levels (link enables, soft resets, the phase store) pass a two-flop
-synchronizer instead. The core copies of the retrain pulse and of the
-histogram clear request are triplicated as well (``tmr_sample_register``).
-Each copy there keeps its own value between two shared edges instead of
-taking back the vote, so an upset lasts until the next shared edge at most.
-The retrain pulse is the voted sample, gated off in the cycle in which
-``core_ctrl_edge`` is high, so it comes in the core cycle after the shared
-edge. A histogram read takes its bin and the choice of histogram from the
-bus address on the same shared edge as the request, and the transmitters
-take ``core_output_trim``. The readout clear is sampled on the shared edge as
-well and leaves as a core pulse one cycle later, and the register bus ECC
-observations become a core event in the cycle after the shared edge. The
-core reset reaches the board registers through a two-flop synchronizer in
-``ctrl_clk``, as the domain resets reach the register file.
+``ctrl_phase`` finds the mid edge from a triplicated ``ctrl_clk`` toggle. The toggle is sampled
+on the falling edge of ``core_clk``, 4 ns from either ctrl edge, so the sample never races the
+toggle. Its copy on the rising edge then changes on mid edges only, and ``core_mid_edge`` is high
+in the core cycle that starts on a shared edge and ends on the mid edge. Units with many flops on
+the phase keep a local copy (``u_mid_edge``), the inverted phase registered once, which has the
+same timing and a short route. The histograms derive their shared edge cycle from the phase
+registered without the inversion.
 
-Events from ``core_clk`` (ECC events, accumulated frames) are collected over
-the two core cycles of each ``ctrl_clk`` cycle and handed over as counts, so
-an event on either core cycle is counted once. The core side registers the
-handover on the shared edge and the ctrl side takes it one ``ctrl_clk``
-cycle later. Status inputs that change rarely (locks, taps, phases) are read
-directly into the reply register, so a read during training can mix old and
-new bits of one word.
+The datapath and the receivers get ``core_`` copies of the configuration on ``core_clk``. A
+multi-bit value or a pulse from ``ctrl_clk`` reaches a ``core_clk`` flop only at its data pin,
+with ``core_mid_edge`` (or a local copy) on the flop's enable. This covers the configuration
+copies, the link enables, the phase store and the alignment point in the receivers, the
+histogram request, the register bus ECC observations and the histogram read data. The alignment
+point is limited to 79 in a register after its sample, so the limit is not on the crossing. The
+soft resets still pass a two-flop synchronizer. The core copies of the retrain pulse and of the
+histogram clear request are triplicated as well (``tmr_sample_register``). Each copy keeps its
+own value between two mid edges instead of taking back the vote, so an upset lasts until the next
+mid edge at most. The retrain pulse is the voted sample, gated off in the cycle in which
+``core_mid_edge`` is high, so it comes in the core cycle after the mid edge. A histogram read
+takes its bin and the choice of histogram from the bus address on the same mid edge as the
+request, and the transmitters take ``core_output_trim``. The readout clear is sampled on the mid
+edge as well and leaves as a core pulse one cycle later, and the register bus ECC observations
+become a core event in the cycle after the mid edge. The core reset reaches the board registers
+through a two-flop synchronizer in ``ctrl_clk``, as the domain resets reach the register file.
+
+Events from ``core_clk`` (ECC events, accumulated frames) are collected over the two core cycles
+of each ``ctrl_clk`` cycle and handed over as counts, so an event on either core cycle is counted
+once. The core side loads the handover on the mid edge, its reset included, and the ctrl side
+takes it on the next ctrl edge. Core status that the ctrl side reads (arrival and stored phases,
+the readout's skipped count and waiting events, the revolution status and bunch counters, the
+clear done flag) is held in registers loaded on mid edges and read from there. The table port's
+landing phase is registered on mid edges, which gives the ctrl side the value it would see from
+a register loaded every core edge. Status that changes rarely (locks, taps, phases) is still
+read directly into the reply register, so a read during training can mix old and new bits of
+one word.
+
+A histogram host read uses the EBR port B, which is clocked by ``ctrl_clk``. The port reads on
+every ctrl edge while the register file waits for a histogram word, with the enable and address
+formed on ``ctrl_clk`` from the held bus request, so its inputs do not cross at all. The core
+side decides as before which shared edge the read is let through on, and takes that edge's word
+three core edges later, on a mid edge, 8 ns after the ctrl flop that holds it changed. The word is
+decoded on ``ctrl_clk`` before that flop, so only the choice of histogram is left in front of the
+core flops. The revolution status likewise passes a ``ctrl_clk`` register before the read
+multiplexer.
+``host_done`` and the result change on mid edges only. The reads on the other edges are not
+used, and one that meets a port A write of the same word returns an undefined word but does not
+disturb the write.
+
+The handovers moved by whole core cycles against the earlier shared edge design:
+
+===================================================  ================================================
+Handover                                             Change
+===================================================  ================================================
+``core_`` configuration copies, retrain pulse,       one core cycle earlier (taken on the mid edge
+histogram request, readout clear, register bus ECC   after the ctrl edge, not the shared edge after it)
+events
+alignment point in the receivers                     one core cycle later (a register after the sample)
+ECC counts and accumulated frames to ``ctrl_clk``    one core cycle earlier
+arrival and stored phases, readout status, clear     up to one ``ctrl_clk`` cycle later (a register on
+done flag, revolution status                         the mid edge in front of the ctrl flop)
+end of ``host_done`` after the request drops         up to one core cycle later
+table landing phase, histogram read data             unchanged
+===================================================  ================================================
+
+None of them is on the frame path, and the decision latencies are unchanged.
 
 Decision
 ~~~~~~~~
@@ -2961,7 +3030,7 @@ the histograms and the scrubber) is not triplicated.
 Not triplicated, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The ``core_`` copies of configuration are resampled on every shared edge,
+* The ``core_`` copies of configuration are resampled on every mid edge,
   so an upset there lasts at most two core cycles and can cost one frame.
 * The reply registers (``read_data``, ``error``), the registered domain check,
   the read selects and the registered clears hold one access for one cycle. An

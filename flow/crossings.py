@@ -17,8 +17,10 @@
 #                  ctrl_clk): one period of the faster clock, less RELATED_SKEW_NS
 #
 # Anything else is a bare crossing and fails. The list is written to CROSSINGS_LIST when set.
-# Every path between core_clk and ctrl_clk, whatever its rule, is then timed for setup and hold
-# from the two clocks' edges, nextpnr's delays and an assumed skew (RELATED_LIST when set).
+# Every path between core_clk and ctrl_clk is then timed for setup and hold from the edges on
+# which its ends can change or sample, nextpnr's delays and an assumed skew (RELATED_LIST when
+# set). Only the first flop of a named two-flop synchronizer and a reset pin driven straight from
+# a reset bridge are left to their route bound above.
 import json
 import os
 import re
@@ -245,13 +247,146 @@ if path:
             handle.write(f"{source_domain}\t{domain}\t{rule}\t{delay:.2f}\t"
                          f"{'' if limit is None else f'{limit:.2f}'}\t{levels}\t{source}\t{name}\t{port}\n")
 
-# Setup and hold between core_clk and ctrl_clk. Every ctrl_clk edge is also a core_clk edge, so
-# hold is checked against the same edge and setup against the next edge of the receiving clock,
-# 8 ns after the launch at worst in both directions. A qualified ctrl_clk value is only taken on
-# the shared edges, so its data has 16 ns. Routes are summed from nextpnr's pip delays, minimum
-# and maximum, and cells take the speed grade 8 data that nextpnr's own timing is built from.
+# Setup and hold between core_clk and ctrl_clk. Both repeat every 16 ns, with ctrl_clk rising at
+# 0 and core_clk at 0 and 8 (the mid edge), falling at 4 and 12. A core flop whose enable is off
+# whenever the mid edge phase flops are low changes or samples on the mid edge alone, and one
+# whose enable is off whenever they are high on the shared edge alone. The enable is evaluated
+# through its LUTs with the phase flops held at 0 or 1 and every other input free. A launching
+# flop's synchronous reset must be off in the same way, and an asynchronous one can change it at
+# any time. Setup is checked against the first sampling edge
+# after a launch and hold against the last one at or before it. Routes are summed from
+# nextpnr's pip delays, minimum and maximum, and cells take the speed grade 8 data that
+# nextpnr's own timing is built from.
 RELATED_PAIR = ("core_clk", "ctrl_clk")
+RELATED_CYCLE_NS = 16.0
+CLOCK_EDGES_NS = {"core_clk": (0.0, 8.0), "ctrl_clk": (0.0,)}
+PHASE_NAMES = re.compile(os.environ.get("RELATED_PHASE_NAMES", r"mid_edge"))
+MID_EDGE_NS = 8.0
+# A synchronizer's first flop may go metastable by design, so it is bounded by its route alone,
+# but only when its name says so and its structure agrees.
+SYNCHRONIZER_NAMES = re.compile(os.environ.get("RELATED_SYNCHRONIZER_NAMES", r"(_meta|_sync|_status)(_TRELLIS|$)"))
 related_failures = []
+
+
+def cell_params(name):
+    return {str(entry.first): str(entry.second).strip() for entry in items(cells[name].params)}
+
+
+def inverted_clock(name):
+    return cell_params(name).get("CLKMUX") == "INV"
+
+
+def clock_edges(name, clock):
+    edges = CLOCK_EDGES_NS[clock]
+    if inverted_clock(name):
+        half = RELATED_CYCLE_NS / (2 * len(edges))
+        edges = tuple((edge + half) % RELATED_CYCLE_NS for edge in edges)
+    return edges
+
+
+phase_flops = {name for name, cell in cells.items()
+               if str(cell.type) == "TRELLIS_FF" and PHASE_NAMES.search(name)
+               and domain_of(name) == "core_clk" and not inverted_clock(name)}
+forced_values = {}
+
+
+def lut_output(name, inputs):
+    init = cell_params(name).get("INITVAL", "")
+    if re.fullmatch(r"[01]{16}", init):
+        table = int(init, 2)
+    elif re.fullmatch(r"\d+", init):
+        table = int(init)
+    else:
+        return None
+    free = [index for index, value in enumerate(inputs) if value is None]
+    seen = set()
+    for choice in range(1 << len(free)):
+        bits = list(inputs)
+        for position, index in enumerate(free):
+            bits[index] = (choice >> position) & 1
+        seen.add((table >> (bits[0] | bits[1] << 1 | bits[2] << 2 | bits[3] << 3)) & 1)
+    return seen.pop() if len(seen) == 1 else None
+
+
+def forced(net, phase, depth=0):
+    """Value of a net while every phase flop reads phase, or None when it is not fixed."""
+    key = (str(net.name), phase)
+    if key in forced_values:
+        return forced_values[key]
+    driver = net.driver.cell
+    value = None
+    if driver is not None:
+        name = str(driver.name)
+        kind = str(driver.type)
+        if kind == "TRELLIS_FF":
+            value = phase if name in phase_flops else None
+        elif kind in ("GND", "VCC"):
+            value = 1 if kind == "VCC" else 0
+        elif (kind == "TRELLIS_COMB" and cell_modes.get(name, "LOGIC") == "LOGIC" and str(net.driver.port) == "F"
+              and depth < 8):
+            inputs = []
+            for port in ("A", "B", "C", "D"):
+                source = cell_ports[name].get(port)
+                inputs.append(0 if source is None else forced(source, phase, depth + 1))
+            value = lut_output(name, inputs)
+    forced_values[key] = value
+    return value
+
+
+def active_edges(name, clock, launching):
+    """Edges in the 16 ns cycle on which a flop samples, or when launching, changes."""
+    edges = clock_edges(name, clock)
+    if clock != "core_clk" or inverted_clock(name):
+        return edges
+    params = cell_params(name)
+    enable = cell_ports[name].get("CE")
+    if enable is None or params.get("CEMUX") != "CE":
+        return edges
+    reset = cell_ports[name].get("LSR") if launching else None
+    if reset is not None and params.get("SRMODE") == "ASYNC":
+        return edges
+    for phase, edge in ((0, MID_EDGE_NS), (1, 0.0)):
+        if forced(enable, phase) == 0 and (reset is None or forced(reset, phase) == 0):
+            return (edge,)
+    return edges
+
+
+def relations(launch_edges, capture_edges):
+    """Setup and hold requirements: launch to the next sampling edge, last sampling edge to launch."""
+    setup = min((capture - launch) % RELATED_CYCLE_NS or RELATED_CYCLE_NS
+                for launch in launch_edges for capture in capture_edges)
+    hold = min((launch - capture) % RELATED_CYCLE_NS for launch in launch_edges for capture in capture_edges)
+    return setup, hold
+
+
+def synchronizer_first(name, port, launch):
+    """A named first flop of a two-flop synchronizer: no enable, one level in, one flop out."""
+    if port not in ("DI", "M") or not SYNCHRONIZER_NAMES.search(name):
+        return False
+    clock = domain_of(name)
+    if cell_params(name).get("CEMUX") == "CE" and cell_ports[name].get("CE") is not None:
+        return False
+    sources = arrival(cell_ports[name][port])
+    if launch not in sources or sources[launch][1] > 1:
+        return False
+    output = cell_ports[name].get("Q")
+    users = items(output.users) if output is not None else []
+    if len(users) != 1 or str(users[0].cell.type) != "TRELLIS_FF" or str(users[0].port) != "M":
+        return False
+    second = str(users[0].cell.name)
+    if domain_of(second) != clock or inverted_clock(second) != inverted_clock(name):
+        return False
+    return all(same_clock(source, clock) for source in arrival(cell_ports[second]["M"]))
+
+
+def bridge_reset(name, port, launch):
+    """A reset pin driven straight from the output flop of a reset bridge of the other clock."""
+    if port != "LSR":
+        return False
+    driver = cell_ports[name]["LSR"].driver.cell
+    if driver is None or str(driver.type) != "TRELLIS_FF" or domain_of(str(driver.name)) != launch:
+        return False
+    return cell_params(str(driver.name)).get("SRMODE") == "ASYNC"
 
 
 def pin_class(pin):
@@ -392,14 +527,20 @@ def timed_arrival(net, active=frozenset()):
     if kind == "TRELLIS_FF":
         low, high = timing["clock to out"]["Q"]
         early, late = clock_arrival(driver, "CLK")
-        merge(domain_of(name), late + high, name, early + low, name)
+        domain = domain_of(name)
+        if domain in RELATED_PAIR:
+            domain = (domain, active_edges(name, domain, True))
+        merge(domain, late + high, name, early + low, name)
     elif kind == "DP16KD":
         side = "A" if str(net.driver.port).startswith("DOA") else "B"
         clock = cell_ports[name].get("CLK" + side)
         if clock is not None:
             low, high = timing["ram out"]["DO"]
             early, late = clock_arrival(driver, "CLK" + side)
-            merge(str(clock.name), late + high, name, early + low, name)
+            domain = str(clock.name)
+            if domain in RELATED_PAIR:
+                domain = (domain, CLOCK_EDGES_NS[domain])
+            merge(domain, late + high, name, early + low, name)
     elif kind == "TRELLIS_COMB" and cell_modes.get(name, "LOGIC") in ("LOGIC", "CCU2"):
         if key not in active:
             for input_port, input_net in cell_ports[name].items():
@@ -446,6 +587,7 @@ def endpoint_pins(name, cell):
 
 
 related_rows = []
+related_exempt = []
 try:
     timing = load_timing()
 except (OSError, KeyError, ValueError) as error:
@@ -457,6 +599,8 @@ if timing is not None:
     cell_modes = {name: str(dict((str(entry.first), entry.second) for entry in items(cell.params)).get("MODE", "LOGIC")).strip()
                   for name, cell in cells.items() if str(cell.type) == "TRELLIS_COMB"}
     rules = {(name, source_domain): rule for source_domain, domain, rule, _, _, _, _, name, _ in crossings}
+    if not phase_flops:
+        related_failures.append(f"no core_clk flop named as a mid edge phase ({PHASE_NAMES.pattern})")
     endpoints = [name for name, cell in cells.items() if str(cell.type) in ("TRELLIS_FF", "DP16KD")]
     for name in endpoints:
         cell = cells[name]
@@ -465,30 +609,48 @@ if timing is not None:
                 continue
             launch = RELATED_PAIR[1] if capture == RELATED_PAIR[0] else RELATED_PAIR[0]
             net = cell_ports[name][port]
-            times = timed_arrival(net).get(launch, "none")
-            if times == "none":
-                continue
-            hop = route_range(net, cell, port)
-            if times is None or hop is None or constraint is None:
-                related_failures.append(f"{launch} -> {name}.{port}: no routed delay or no cell data")
+            sources = {key: times for key, times in timed_arrival(net).items()
+                       if isinstance(key, tuple) and key[0] == launch or key == launch}
+            if not sources:
                 continue
             rule = rules.get((name, launch), "RAM input" if str(cell.type) == "DP16KD" else "none")
-            relation = 16.0 if rule == "qualified" and port in ("DI", "M") and capture == "core_clk" else 8.0
+            if str(cell.type) == "TRELLIS_FF" and (
+                    (rule == "synchronizer" and synchronizer_first(name, port, launch))
+                    or (rule == "reset" and bridge_reset(name, port, launch))):
+                related_exempt.append((launch, capture, rule, name, port))
+                continue
+            hop = route_range(net, cell, port)
+            if any(times is None or not isinstance(key, tuple) for key, times in sources.items()) \
+                    or hop is None or constraint is None:
+                related_failures.append(f"{launch} -> {name}.{port}: no routed delay or no cell data")
+                continue
+            if str(cell.type) == "TRELLIS_FF":
+                capture_edges = active_edges(name, capture, False)
+            else:
+                capture_edges = CLOCK_EDGES_NS[capture]
             setup, hold = constraint
             capture_early, capture_late = clock_arrival(cell, clock_pin)
-            setup_slack = relation + capture_early - (times[0] + hop[1] + setup) - RELATED_SKEW_NS
-            hold_slack = times[2] + hop[0] - hold - capture_late - RELATED_SKEW_NS
-            related_rows.append((launch, capture, str(cell.type), rule, name, port, relation,
-                                 setup_slack, times[1], hold_slack, times[3]))
+            for (_, launch_edges), times in sources.items():
+                setup_relation, hold_relation = relations(launch_edges, capture_edges)
+                setup_slack = setup_relation + capture_early - (times[0] + hop[1] + setup) - RELATED_SKEW_NS
+                hold_slack = times[2] + hop[0] + hold_relation - hold - capture_late - RELATED_SKEW_NS
+                related_rows.append((launch, capture, str(cell.type), rule, name, port, setup_relation,
+                                     setup_slack, times[1], hold_slack, times[3], hold_relation))
 
     spans = ", ".join(f"{clock} {clock_spans[clock][1]:.2f} to {clock_spans[clock][2]:.2f} ns"
                       for clock in RELATED_PAIR if clock in clock_spans)
     parts = ("set directly" if "RELATED_SKEW_NS" in os.environ
              else f"PLL outputs {RELATED_PLL_SKEW_NS:.2f}, clock tree allowance {RELATED_TREE_NS:.2f}")
     print(f"crossings: related clock routes from the PLL outputs in nextpnr: {spans or 'none'}; assumed skew "
-          f"{RELATED_SKEW_NS:.2f} ns ({parts})")
+          f"{RELATED_SKEW_NS:.2f} ns ({parts}); {len(phase_flops)} mid edge phase flops")
     for launch, capture in (RELATED_PAIR, RELATED_PAIR[::-1]):
         rows = [row for row in related_rows if row[0] == launch and row[1] == capture]
+        exempt = [row for row in related_exempt if row[0] == launch and row[1] == capture]
+        if exempt:
+            kinds = ", ".join(f"{sum(1 for row in exempt if row[2] == rule)} {rule}"
+                              for rule in sorted({row[2] for row in exempt}))
+            print(f"crossings: related {launch} -> {capture}, route bound only: {kinds} pins "
+                  f"({', '.join(sorted({row[3] for row in exempt})[:6])})")
         if not rows:
             related_failures.append(f"no path from {launch} to {capture} found")
             continue
@@ -497,12 +659,17 @@ if timing is not None:
         worst_setup = min(rows, key=lambda row: row[7])
         worst_hold = min(rows, key=lambda row: row[9])
         verdict = "ok" if worst_setup[7] >= 0 and worst_hold[9] >= 0 else "FAIL"
-        failing = sum(1 for row in rows if row[7] < 0 or row[9] < 0)
+        failing = len({(row[4], row[5]) for row in rows if row[7] < 0 or row[9] < 0})
+        pins = len({(row[4], row[5]) for row in rows})
         tolerated = min(worst_setup[7], worst_hold[9]) + RELATED_SKEW_NS
-        print(f"crossings: related {launch} -> {capture}, {flops} flops and {rams} RAMs, {len(rows)} pins, "
+        relations_seen = ", ".join(f"{count} at {setup:.0f}/{hold:.0f} ns" for (setup, hold), count in sorted(
+            {(row[6], row[11]): sum(1 for other in rows if (other[6], other[11]) == (row[6], row[11]))
+             for row in rows}.items()))
+        print(f"crossings: related {launch} -> {capture}, {flops} flops and {rams} RAMs, {pins} pins "
+              f"(setup/hold requirement: {relations_seen}), "
               f"worst setup slack {worst_setup[7]:.2f} ns ({worst_setup[8]} -> {worst_setup[4]}.{worst_setup[5]}, "
               f"{worst_setup[3]}, {worst_setup[6]:.0f} ns), worst hold slack {worst_hold[9]:.2f} ns "
-              f"({worst_hold[10]} -> {worst_hold[4]}.{worst_hold[5]}), {failing} pins failing, "
+              f"({worst_hold[10]} -> {worst_hold[4]}.{worst_hold[5]}, {worst_hold[11]:.0f} ns), {failing} pins failing, "
               f"skew tolerated {tolerated:.2f} ns {verdict}")
         for row in rows:
             if row[7] < 0:
@@ -515,10 +682,12 @@ if timing is not None:
     path = os.environ.get("RELATED_LIST")
     if path:
         with open(path, "w") as handle:
-            handle.write("launch\tcapture\tcell\trule\tendpoint\tpin\trelation ns\tsetup slack ns\tlatest source\t"
-                         "hold slack ns\tearliest source\n")
+            handle.write("launch\tcapture\tcell\trule\tendpoint\tpin\tsetup requirement ns\tsetup slack ns\t"
+                         "latest source\thold slack ns\tearliest source\thold requirement ns\n")
             for row in sorted(related_rows):
                 handle.write("\t".join(f"{value:.3f}" if isinstance(value, float) else str(value) for value in row) + "\n")
+            for launch, capture, rule, name, port in sorted(related_exempt):
+                handle.write(f"{launch}\t{capture}\tTRELLIS_FF\t{rule}\t{name}\t{port}\troute bound only\n")
 failures += [f"related {failure}" for failure in related_failures]
 
 if not crossings:

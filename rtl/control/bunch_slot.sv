@@ -37,17 +37,40 @@ module bunch_slot (
   logic        missing_marker;
   logic        other_length;
 
+  // The wrap compare and the measured length are formed a cycle ahead from the voted state,
+  // because the two adders and the compare in front of the state and the counters did not meet
+  // core_clk in one cycle. The state only changes on frame starts, which are ten cycles apart
+  // while the frame phase runs on.
+  logic       expected;
+  logic [7:0] measured;
+  logic [8:0] ahead_next;
+
+  always_comb begin
+    logic [8:0] following;
+    logic [8:0] across;
+
+    following = {1'b0, state.position} + 9'd1;
+    across = following + (state.wrapped ? {1'b0, state.length} : 9'd0);
+    ahead_next = {state.length != 8'd0 && following == {1'b0, state.length},
+                  across[8] ? 8'd255 : across[7:0]};
+  end
+
+  tmr_load_register #(
+    .WIDTH(9)
+  ) u_ahead (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_data(ahead_next),
+    .voted({expected, measured})
+  );
+
   // slot step
   always_comb begin
     logic [8:0] following;
     logic [7:0] stepped;
-    logic [8:0] across;
-    logic       expected;
 
     following = {1'b0, state.position} + 9'd1;
     stepped = following[8] ? 8'd255 : following[7:0];
-    across = following + (state.wrapped ? {1'b0, state.length} : 9'd0);
-    expected = state.length != 8'd0 && following == {1'b0, state.length};
 
     state_next = state;
     missing_marker = 1'b0;
@@ -68,7 +91,7 @@ module bunch_slot (
           if (state.wrapped && state.suspect)
             state_next.length = 8'd0;
         end else if (state.synced) begin
-          state_next.length = across[8] ? 8'd255 : across[7:0];
+          state_next.length = measured;
           state_next.suspect = 1'b0;
           other_length = state.length != 8'd0;
         end else begin
@@ -95,10 +118,21 @@ module bunch_slot (
   assign length = state.length;
 
   // counters: no slot, missing marker, other length
+  // The marker events are counted a cycle late, for the same reason as the compare above.
+  logic [1:0]      marker_events;
   logic [2:0]      step;
   logic [23:0]     counters_next;
 
-  assign step = {other_length, missing_marker, no_slot_event};
+  tmr_load_register #(
+    .WIDTH(2)
+  ) u_marker_events (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_data({other_length, missing_marker}),
+    .voted(marker_events)
+  );
+
+  assign step = {marker_events, no_slot_event};
 
   // A clear in the cycle of an event leaves that event counted.
   always_comb
@@ -116,6 +150,18 @@ module bunch_slot (
     .write_data(counters_next),
     .voted(counters)
   );
+
+`ifndef SYNTHESIS
+  // The compare formed a cycle ahead is only right if the state did not change in the cycle
+  // before a frame start.
+  logic previous_start;
+
+  always_ff @(posedge core_clk) begin
+    previous_start <= frame_start && !core_rst;
+    if (!core_rst && frame_start && previous_start && state.synced)
+      $error("bunch_slot: frame starts in neighbouring cycles");
+  end
+`endif
 
   // slot ring, flip-flops
   logic [15:0][7:0] ring;

@@ -12,7 +12,7 @@ module ecc_counters
 ) (
   input  logic                         core_clk,
   input  logic                         core_rst,
-  input  logic                         ctrl_edge,
+  input  logic                         mid_edge,
   input  ecc_event_t [STREAMS-1:0]     core_events,
 
   input  logic                         ctrl_clk,
@@ -28,13 +28,13 @@ module ecc_counters
   output logic                         alarm
 );
 
-  // Local copy of the ctrl phase. It alternates every cycle, so the inverted
-  // input registered one cycle later has the same timing and a short route.
-  // Kept apart, because synthesis merged the equal copies of several units
-  // into one flop that then lay across the die from most of its loads.
-  logic shared_edge;
+  // Local copy of the mid edge phase. It alternates every cycle, so the
+  // inverted input registered one cycle later has the same timing and a short
+  // route. Kept apart, because synthesis merged the equal copies of several
+  // units into one flop that then lay across the die from most of its loads.
+  logic local_mid_edge;
 
-  kept_register u_shared_edge (.clk(core_clk), .set(1'b0), .d(!ctrl_edge), .q(shared_edge));
+  kept_register u_mid_edge (.clk(core_clk), .set(1'b0), .d(!mid_edge), .q(local_mid_edge));
 
   typedef struct packed {
     logic       valid;
@@ -188,7 +188,9 @@ module ecc_counters
     alarm_counted <= alarm_chosen;
   end
 
-  // first core cycle held, second added on the shared edge
+  // First core cycle held, second added on the mid edge. The handoff changes
+  // on mid edges only, its reset included, so the ctrl edge between two of
+  // them takes it 8 ns after it changed and 8 ns before it changes again.
   logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] corrected_held;
   logic [CORE_UNITS-1:0][STEP_WIDTH-1:0] uncorrectable_held;
   failure_t                              failure_held;
@@ -204,22 +206,19 @@ module ecc_counters
       uncorrectable_held <= '0;
       failure_held <= '0;
       alarm_held <= 1'b0;
-      corrected_handoff <= '0;
-      uncorrectable_handoff <= '0;
-      failure_handoff <= '0;
-      alarm_handoff <= 1'b0;
-    end else if (shared_edge) begin
-      for (int unit = 0; unit < CORE_UNITS; unit++) begin
-        corrected_handoff[unit] <= corrected_held[unit] + corrected_now[unit];
-        uncorrectable_handoff[unit] <= uncorrectable_held[unit] + uncorrectable_now[unit];
-      end
-      failure_handoff <= failure_counted.valid ? failure_counted : failure_held;
-      alarm_handoff <= alarm_counted || alarm_held;
-    end else begin
+    end else if (!local_mid_edge) begin
       corrected_held <= corrected_now;
       uncorrectable_held <= uncorrectable_now;
       failure_held <= failure_counted;
       alarm_held <= alarm_counted;
+    end
+    if (local_mid_edge) begin
+      for (int unit = 0; unit < CORE_UNITS; unit++) begin
+        corrected_handoff[unit] <= core_rst ? '0 : corrected_held[unit] + corrected_now[unit];
+        uncorrectable_handoff[unit] <= core_rst ? '0 : uncorrectable_held[unit] + uncorrectable_now[unit];
+      end
+      failure_handoff <= core_rst ? '0 : failure_counted.valid ? failure_counted : failure_held;
+      alarm_handoff <= !core_rst && (alarm_counted || alarm_held);
     end
   end
 

@@ -18,7 +18,7 @@ module histogram_ram
   input  logic                    ctrl_clk,
   input  logic                    port_b_enable,
   input  logic [ADDRESS_BITS-1:0] port_b_address,
-  output logic [17:0]             port_b_read_data
+  output secded_result_t          port_b_read_data
 );
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
@@ -61,9 +61,10 @@ module histogram_ram
     end
   end
 
-  // Port B runs on ctrl_clk although the core side drives it on shared
-  // edges. On core_clk the two ports would be one clock domain, and synthesis
-  // then doubles the RAM to model reads during a write on the other port.
+  // Port B runs on ctrl_clk and is driven from the register file's own
+  // request. On core_clk the two ports would be one clock domain, and
+  // synthesis then doubles the RAM to model reads during a write on the other
+  // port.
   logic [17:0] port_b_word;
   logic        port_b_read;
 
@@ -71,10 +72,11 @@ module histogram_ram
     if (port_b_enable)
       port_b_word <= memory[port_b_address];
 
-  // The host takes the word one ctrl cycle after the read, while it is held.
+  // The word is decoded on ctrl_clk, and the core side takes the result one
+  // ctrl cycle after the read, on a mid edge, with only its selects in front.
   always_ff @(posedge ctrl_clk) begin
     port_b_read <= !SHARED || port_b_enable;
-    port_b_read_data <= port_b_read ? port_b_word : '0;
+    port_b_read_data <= port_b_read ? secded_decode(port_b_word) : '0;
   end
 
 endmodule

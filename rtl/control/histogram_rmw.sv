@@ -5,6 +5,9 @@
 // repairs bins in idle edges unless the datapath touched them, and host reads
 // wait while their bin is about to be written, as in the scrubber model.
 // Every port A access is chosen one cycle ahead and driven from registers.
+// Port B reads on every ctrl edge while the register file waits for a host
+// read, from its own request, and the core side takes the word of the ctrl
+// edge on which it let the read through.
 // With BUNCH set, a second RAM pair counts the same entries per bunch slot and
 // coarse bin on the same edges, with its own increment, checks and ports.
 module histogram_rmw
@@ -16,7 +19,7 @@ module histogram_rmw
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst,
-  input  logic                  ctrl_edge,
+  input  logic                  mid_edge,
   input  logic                  ctrl_clk,
 
   input  logic                  frame_take,
@@ -40,6 +43,13 @@ module histogram_rmw
   input  logic                  host_select_bunch,
   input  logic [10:0]           host_address,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // the register file's own host read, ctrl_clk
+  input  logic                  ctrl_host_request,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  ctrl_host_select_bunch,
+  input  logic [10:0]           ctrl_host_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  host_done,
   output logic [23:0]           host_count,
   output logic                  host_corrected,
@@ -53,13 +63,16 @@ module histogram_rmw
   // The sweep runs over the per-bunch words and repairs the bin of its low bits beside them.
   localparam int SWEEP_BITS = BUNCH ? 11 : 6;
 
-  // Local copy of the ctrl phase. It alternates every cycle, so the inverted
-  // input registered one cycle later has the same timing and a short route.
-  // Kept apart, because synthesis merged the equal copies of several units
-  // into one flop that then lay across the die from most of its loads.
+  // Local copies of the ctrl phase. mid_edge alternates every cycle, so it
+  // registered once gives the cycle that ends on a shared edge, and inverted
+  // it gives its own timing with a short route. Kept apart, because synthesis
+  // merged the equal copies of several units into one flop that then lay
+  // across the die from most of its loads.
   logic shared_edge;
+  logic local_mid_edge;
 
-  kept_register u_shared_edge (.clk(core_clk), .set(1'b0), .d(!ctrl_edge), .q(shared_edge));
+  kept_register u_shared_edge (.clk(core_clk), .set(1'b0), .d(mid_edge), .q(shared_edge));
+  kept_register u_mid_edge (.clk(core_clk), .set(1'b0), .d(!mid_edge), .q(local_mid_edge));
 
   // The clear hold is registered here. Nothing starts in the extra cycle that
   // a clear would not wait for, because the clear waits for idle.
@@ -448,25 +461,24 @@ module histogram_rmw
     port_write_data[1] = secded_encode(write_count[23:12]);
   end
 
-  // host read result, three core edges after the read
+  // Host read result, three core edges after the read, which is a mid edge.
+  // host_done and the result change on mid edges only, its reset included,
+  // because the ctrl side reads them directly.
   logic [2:0] host_stage;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       host_stage <= '0;
       host_busy <= 1'b0;
-      host_done <= 1'b0;
     end else begin
       host_stage <= {host_stage[1:0], host_read};
       if (host_read)
         host_busy <= 1'b1;
       else if (!host_request)
         host_busy <= 1'b0;
-      if (host_stage[2])
-        host_done <= 1'b1;
-      else if (!host_request)
-        host_done <= 1'b0;
     end
+    if (local_mid_edge)
+      host_done <= !core_rst && (host_stage[2] || (host_done && host_request));
   end
 
   // ECC events: repairs when written, uncorrectable words when read
@@ -488,7 +500,7 @@ module histogram_rmw
                 && !result[0].valid && !result[1].valid && !result[2].valid && host_stage == '0;
 
   // RAMs
-  logic [1:0][17:0] host_word;
+  secded_result_t [1:0] host_word;
 
   for (genvar word = 0; word < 2; word++) begin : g_word
     histogram_ram u_ram (
@@ -500,22 +512,22 @@ module histogram_rmw
       .port_a_read_data(core_read_word[word]),
       .port_a_partial(core_partial[word]),
       .ctrl_clk,
-      .port_b_enable(host_read && !host_bunch),
-      .port_b_address(host_address[5:0]),
+      .port_b_enable(ctrl_host_request && !(BUNCH && ctrl_host_select_bunch)),
+      .port_b_address(ctrl_host_address[5:0]),
       .port_b_read_data(host_word[word])
     );
   end
 
   // host data, decoded without write-back
-  logic [1:0][17:0] bunch_host_word;
-  secded_result_t   host_decoded [2];
+  secded_result_t [1:0] bunch_host_word;
+  secded_result_t       host_decoded [2];
 
   always_comb
     for (int word = 0; word < 2; word++)
-      host_decoded[word] = secded_decode(host_bunch ? bunch_host_word[word] : host_word[word]);
+      host_decoded[word] = host_bunch ? bunch_host_word[word] : host_word[word];
 
   always_ff @(posedge core_clk) begin
-    if (host_stage[2]) begin
+    if (host_stage[2] && local_mid_edge) begin
       host_count <= {host_decoded[1].data, host_decoded[0].data};
       host_corrected <= host_decoded[0].corrected || host_decoded[1].corrected;
       host_uncorrectable <= host_decoded[0].uncorrectable || host_decoded[1].uncorrectable;
@@ -691,7 +703,7 @@ module histogram_rmw
       end
 
     // RAMs 84 to 87
-    logic [1:0][1:0][17:0] host_bunch_word;
+    secded_result_t [1:0][1:0] host_bunch_word;
 
     for (genvar word = 0; word < 2; word++) begin : g_word
       for (genvar high = 0; high < 2; high++) begin : g_half
@@ -707,8 +719,8 @@ module histogram_rmw
           .port_a_read_data(read_word[word][high]),
           .port_a_partial(read_partial[word][high]),
           .ctrl_clk,
-          .port_b_enable(host_read && host_bunch && host_address[10] == 1'(high)),
-          .port_b_address(host_address[9:0]),
+          .port_b_enable(ctrl_host_request && ctrl_host_select_bunch && ctrl_host_address[10] == 1'(high)),
+          .port_b_address(ctrl_host_address[9:0]),
           .port_b_read_data(host_bunch_word[word][high])
         );
       end

@@ -10,7 +10,7 @@ module monitor_histograms
 (
   input  logic              core_clk,
   input  logic              core_rst,
-  input  logic              ctrl_edge,
+  input  logic              mid_edge,
   input  logic              ctrl_clk,
   /* verilator lint_off UNUSEDSIGNAL */
   input  frame_result_t     frame_result,
@@ -37,7 +37,13 @@ module monitor_histograms
   output logic              host_done,
   output logic [23:0]       host_count,
   output logic              host_corrected,
-  output logic              host_uncorrectable
+  output logic              host_uncorrectable,
+
+  // the register file's own host read, for the EBR read ports on ctrl_clk
+  input  logic              ctrl_host_request,
+  input  logic              ctrl_host_select_time,
+  input  logic              ctrl_host_select_bunch,
+  input  logic [10:0]       ctrl_host_address
 );
 
   localparam logic [7:0] Z_RAM_BASE = 8'd80;
@@ -179,7 +185,7 @@ module monitor_histograms
   ) u_z (
     .core_clk,
     .core_rst,
-    .ctrl_edge,
+    .mid_edge,
     .ctrl_clk,
     .frame_take(take),
     .lane_valid(z_valid),
@@ -196,6 +202,9 @@ module monitor_histograms
     .host_count(z_count),
     .host_corrected(z_corrected),
     .host_uncorrectable(z_uncorrectable),
+    .ctrl_host_request(ctrl_host_request && (ctrl_host_select_bunch || !ctrl_host_select_time)),
+    .ctrl_host_select_bunch,
+    .ctrl_host_address,
     .ecc_events(ecc_events[3:0]),
     .bunch_events(ecc_events[11:8])
   );
@@ -205,7 +214,7 @@ module monitor_histograms
   ) u_time (
     .core_clk,
     .core_rst,
-    .ctrl_edge,
+    .mid_edge,
     .ctrl_clk,
     .frame_take(take),
     .lane_valid(time_valid),
@@ -222,6 +231,9 @@ module monitor_histograms
     .host_count(time_count),
     .host_corrected(time_corrected),
     .host_uncorrectable(time_uncorrectable),
+    .ctrl_host_request(ctrl_host_request && ctrl_host_select_time && !ctrl_host_select_bunch),
+    .ctrl_host_select_bunch(1'b0),
+    .ctrl_host_address,
     .ecc_events(ecc_events[7:4]),
     .bunch_events()
   );

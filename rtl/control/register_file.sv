@@ -3,7 +3,7 @@
 // check the domain of the address, execute the access in the next cycle and
 // acknowledge it one cycle later, or later for table and histogram words.
 // Configuration, counters and the access state are triplicated, and the
-// datapath gets copies sampled on core edges shared with ctrl_clk.
+// datapath gets copies sampled on the core edges between two ctrl edges.
 module register_file
   import ztrig_pkg::*;
 #(
@@ -58,7 +58,7 @@ module register_file
   output logic                              ecc_alarm,
 
   // configuration on core_clk
-  output logic                              core_ctrl_edge,
+  output logic                              core_mid_edge,
   output logic [ALL_LINKS-1:0]              core_link_enable,
   output logic [ALL_LINKS-1:0]              core_link_retrain,
   output logic [4:0]                        core_frames_per_tap,
@@ -167,7 +167,7 @@ module register_file
     .ctrl_clk,
     .ctrl_rst,
     .core_clk,
-    .ctrl_edge(core_ctrl_edge)
+    .mid_edge(core_mid_edge)
   );
 
   // synchronizers for levels from other clocks
@@ -406,6 +406,7 @@ module register_file
     .READ_PHASES(TABLE_READ_PHASES)
   ) u_table_access (
     .core_clk,
+    .mid_edge(core_mid_edge),
     .aligned_valid,
     .ctrl_clk,
     .ctrl_rst(ctrl_rst || in_reset[UNITS]),
@@ -446,15 +447,23 @@ module register_file
     .voted(clear_request), .mismatch()
   );
 
+  // The clear state changes on any core edge, so it is held over each ctrl
+  // edge from the mid edge before.
+  logic core_clear_done_held;
+
+  always_ff @(posedge core_clk)
+    if (core_mid_edge)
+      core_clear_done_held <= core_clear_done;
+
   always_ff @(posedge ctrl_clk) begin
-    clear_done <= core_clear_done;
+    clear_done <= core_clear_done_held;
     histogram_done <= core_histogram_done;
   end
 
   monitor_histograms u_histograms (
     .core_clk,
     .core_rst,
-    .ctrl_edge(core_ctrl_edge),
+    .mid_edge(core_mid_edge),
     .ctrl_clk,
     .frame_result,
     .enable(core_histogram_enable),
@@ -476,7 +485,11 @@ module register_file
     .host_address(core_histogram_address),
     .host_count(histogram_count),
     .host_corrected(histogram_corrected),
-    .host_uncorrectable(histogram_uncorrectable)
+    .host_uncorrectable(histogram_uncorrectable),
+    .ctrl_host_request(state == HISTOGRAM_WAIT),
+    .ctrl_host_select_time(request.address[6]),
+    .ctrl_host_select_bunch(request.address[11]),
+    .ctrl_host_address(request.address[10:0])
   );
 
   // link and frame counters
@@ -498,7 +511,7 @@ module register_file
   ) u_event_crossing (
     .core_clk,
     .core_rst,
-    .ctrl_edge(core_ctrl_edge),
+    .mid_edge(core_mid_edge),
     .core_event(frame_taken),
     .ctrl_clk,
     .ctrl_count(event_step)
@@ -535,7 +548,7 @@ module register_file
   ) u_ecc_counters (
     .core_clk,
     .core_rst,
-    .ctrl_edge(core_ctrl_edge),
+    .mid_edge(core_mid_edge),
     .core_events({histogram_events, ecc_events}),
     .ctrl_clk,
     .ctrl_rst,
@@ -616,14 +629,18 @@ module register_file
         link_select[link][word] <= link_page && high_nibble[link] && low_nibble[LINK_OFFSET[word]];
   end
 
-  // The revolution status and bunch counters are taken over on shared edges
-  // and then stay for a whole ctrl cycle, so the reply register reads them
-  // directly.
+  // The revolution status and bunch counters are taken over on mid edges and
+  // registered on ctrl_clk before the read multiplexer, which is too long for
+  // the 8 ns from a mid edge.
+  logic [32:0] core_bunch_status;
   logic [32:0] bunch_status;
 
   always_ff @(posedge core_clk)
-    if (core_ctrl_edge)
-      bunch_status <= {revolution_synced, revolution_length, bunch_counters};
+    if (core_mid_edge)
+      core_bunch_status <= {revolution_synced, revolution_length, bunch_counters};
+
+  always_ff @(posedge ctrl_clk)
+    bunch_status <= core_bunch_status;
 
   // values of the words
   logic [PLAIN_WORDS-1:0][31:0]               plain_value;
@@ -686,9 +703,9 @@ module register_file
     end
   end
 
-  // core copies, sampled on shared edges
+  // core copies, sampled on mid edges
   always_ff @(posedge core_clk) begin
-    if (core_ctrl_edge) begin
+    if (core_mid_edge) begin
       core_link_enable <= link_enable;
       core_frames_per_tap <= frames_per_tap;
       core_tap_step <= tap_step;
@@ -709,21 +726,21 @@ module register_file
   // Pulses and the clear request are triplicated on the core side as well,
   // because a stray one-cycle value there would retrain a link or wipe the
   // histograms. The retrain copy is high for the one core cycle after a
-  // shared edge.
+  // mid edge.
   logic [ALL_LINKS-1:0] core_retrain_sample;
 
   tmr_sample_register #(.WIDTH(ALL_LINKS)) u_core_retrain (
     .clk(core_clk), .rst(core_rst),
-    .sample(core_ctrl_edge),
+    .sample(core_mid_edge),
     .write_data(link_retrain),
     .voted(core_retrain_sample)
   );
 
-  assign core_link_retrain = core_ctrl_edge ? '0 : core_retrain_sample;
+  assign core_link_retrain = core_mid_edge ? '0 : core_retrain_sample;
 
   tmr_sample_register #(.WIDTH(1)) u_core_clear_request (
     .clk(core_clk), .rst(core_rst),
-    .sample(core_ctrl_edge),
+    .sample(core_mid_edge),
     .write_data(clear_request),
     .voted(core_clear_request)
   );

@@ -10,6 +10,7 @@ module table_access
   parameter logic [TABLE_RAMS-1:0][9:0] READ_PHASES = '0
 ) (
   input  logic                          core_clk,
+  input  logic                          mid_edge,
   input  logic                          aligned_valid,
 
   input  logic                          ctrl_clk,
@@ -76,11 +77,13 @@ module table_access
 
   // A port write launched from the ctrl edge after next lands on the core
   // edge that ends cycle + 5 of the frame, counted from the cycle in which
-  // this phase is registered.
+  // this phase is registered. It is registered on mid edges only, so the ctrl
+  // edge between two of them takes it with 8 ns on either side.
   logic [3:0] landing;
 
   always_ff @(posedge core_clk)
-    landing <= cycle >= 4'd5 ? cycle - 4'd5 : cycle + 4'd5;
+    if (mid_edge)
+      landing <= cycle >= 4'd5 ? cycle - 4'd5 : cycle + 4'd5;
 
   logic [3:0] landing_ctrl;
 

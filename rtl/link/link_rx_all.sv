@@ -30,6 +30,8 @@ module link_rx_all
   input  logic                  config_rst,
   input  logic                  ctrl_clk,
   input  logic                  ctrl_rst,
+  // core cycle that ends between two ctrl edges, from the register file
+  input  logic                  core_mid_edge,
 
   // registers, ctrl_clk
   input  logic [12:0]           link_enable,
@@ -167,16 +169,26 @@ module link_rx_all
     .target_pulse(retrain_right)
   );
 
-  // registers into core_clk
+  // Registers into core_clk, taken on mid edges 8 ns from either ctrl edge. The alignment
+  // point is limited after the sample, so only the sample's data pins see ctrl_clk. The phase
+  // alternates every cycle, so a local copy of its inverse has its timing and a short route.
+  logic mid_edge;
+
+  kept_register u_mid_edge (.clk(core_clk), .set(1'b0), .d(!core_mid_edge), .q(mid_edge));
+
   logic [12:0] enable_core;
+  logic [6:0] alignment_sample;
   logic [6:0] alignment_core;
   logic store_core;
   logic store_previous;
 
   always_ff @(posedge core_clk) begin
-    enable_core <= link_enable;
-    alignment_core <= (alignment_point > 7'd79) ? 7'd79 : alignment_point;
-    store_core <= phase_store;
+    if (mid_edge) begin
+      enable_core <= link_enable;
+      alignment_sample <= alignment_point;
+      store_core <= phase_store;
+    end
+    alignment_core <= (alignment_sample > 7'd79) ? 7'd79 : alignment_sample;
     store_previous <= store_core;
   end
 
@@ -645,13 +657,18 @@ module link_rx_all
 
   // The start is formed a cycle ahead from the phase the count will have, because the compare of
   // the voted phase in front of the thirteen copies set the worst core_clk path of a full-size run.
-  // A start in the first cycle of a core reset reaches only logic held by that reset.
+  // The voted phase is compared with the phase before the alignment phase, so no increment lies
+  // behind the vote. A start in the first cycle of a core reset reaches only logic held by that
+  // reset.
   logic [3:0] phase_after;
+  logic [3:0] alignment_before;
 
   assign phase_after = (core_rst || marker_valid || phase_count >= 4'd9) ? 4'd0 : phase_count + 4'd1;
 
-  always_ff @(posedge core_clk)
-    read_start_next <= !core_rst && phase_after == alignment_phase;
+  always_ff @(posedge core_clk) begin
+    alignment_before <= alignment_phase == 4'd0 ? 4'd9 : alignment_phase - 4'd1;
+    read_start_next <= !core_rst && (marker_valid ? alignment_phase == 4'd0 : phase_count == alignment_before);
+  end
 
   // Phase 0 cycle of each core frame, and whether the good timing block that loaded the count
   // carries the revolution marker
@@ -662,16 +679,17 @@ module link_rx_all
 
   // The frame to read is formed a cycle ahead from the count's next value, reset and marker load
   // included, so that no adder lies in front of the thirteen copies' long routes. The increment
-  // and the alignment frames are folded into one registered offset, so one adder remains.
+  // and the alignment frames are folded into one registered offset, chosen a cycle ahead from the
+  // phase the count will have, so one adder remains and it takes the voted count directly.
   logic [19:0] behind;
-  logic [19:0] behind_wrap;
+  logic [19:0] behind_step;
 
   always_ff @(posedge core_clk) begin
     behind <= 20'd0 - 20'(alignment_frames);
-    behind_wrap <= 20'd1 - 20'(alignment_frames);
+    behind_step <= phase_after == 4'd9 ? 20'd1 - 20'(alignment_frames) : 20'd0 - 20'(alignment_frames);
     read_frame_next <= core_rst ? behind
                      : marker_valid ? {upper_bits, marker_frame} + behind
-                     : frame_count + (phase_count >= 4'd9 ? behind_wrap : behind);
+                     : frame_count + behind_step;
   end
 
   // Each link reads with its own copy of the start and frame, because one register for all of
@@ -1000,12 +1018,24 @@ module link_rx_all
     .target_pulse({header_error_right, crc_error_right})
   );
 
+  // The phases change on any core edge, so they are held over each ctrl edge from the mid edge
+  // before.
+  logic [5:0] arrival_held [LINKS];
+  logic [5:0] stored_held [LINKS];
+
+  always_ff @(posedge core_clk)
+    if (mid_edge)
+      for (int l = 0; l < LINKS; l++) begin
+        arrival_held[l] <= arrival[l];
+        stored_held[l] <= stored[l];
+      end
+
   always_ff @(posedge ctrl_clk) begin
     header_error <= header_error_left | header_error_right;
     crc_error <= crc_error_left | crc_error_right;
     for (int l = 0; l < LINKS; l++) begin
-      arrival_phase[l] <= arrival[l];
-      stored_phase[l] <= stored[l];
+      arrival_phase[l] <= arrival_held[l];
+      stored_phase[l] <= stored_held[l];
     end
     latency_unverified_status <= latency_unverified;
   end

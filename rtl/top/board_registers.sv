@@ -3,7 +3,7 @@ module board_registers (
   input  logic        ctrl_clk,
   input  logic        ctrl_rst,
   input  logic        core_clk,
-  input  logic        core_ctrl_edge,
+  input  logic        core_mid_edge,
   input  logic        core_in_reset,
 
   input  logic        req,
@@ -148,7 +148,7 @@ module board_registers (
     end
   end
 
-  // readout settings to core_clk on shared edges
+  // readout settings to core_clk on mid edges
   logic skipped_clear_request;
   logic [15:0] skipped_count;
   logic [4:0] events_waiting;
@@ -156,25 +156,36 @@ module board_registers (
   always_ff @(posedge ctrl_clk)
     skipped_clear_request <= write_strobe && address == READOUT_CLEAR && write_data[0];
 
-  // The clear is taken on the shared edge like the window, and the core pulse is made from the
+  // The clear is taken on the mid edge like the window, and the core pulse is made from the
   // held sample, so the request only reaches a data pin. It comes one core cycle later than the
   // sample.
   logic skipped_clear_sample;
 
   always_ff @(posedge core_clk) begin
-    if (core_ctrl_edge) begin
+    if (core_mid_edge) begin
       core_window_before <= window[1:0];
       core_window_after <= window[3:2];
       skipped_clear_sample <= skipped_clear_request;
     end
     if (core_in_reset)
       skipped_clear_sample <= 1'b0;
-    core_skipped_clear <= skipped_clear_sample && !core_ctrl_edge;
+    core_skipped_clear <= skipped_clear_sample && !core_mid_edge;
   end
 
+  // The readout status changes on any core edge, so it is held over each ctrl edge from the
+  // mid edge before.
+  logic [15:0] skipped_count_held;
+  logic [4:0] events_waiting_held;
+
+  always_ff @(posedge core_clk)
+    if (core_mid_edge) begin
+      skipped_count_held <= core_skipped_count;
+      events_waiting_held <= core_events_waiting;
+    end
+
   always_ff @(posedge ctrl_clk) begin
-    skipped_count <= core_skipped_count;
-    events_waiting <= core_events_waiting;
+    skipped_count <= skipped_count_held;
+    events_waiting <= events_waiting_held;
   end
 
   // read back

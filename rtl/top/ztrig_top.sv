@@ -129,7 +129,7 @@ module ztrig_top
   logic [31:0]               ip_address;
   logic                      ecc_alarm, latency_unverified_status;
 
-  logic                      core_ctrl_edge;
+  logic                      core_mid_edge;
   logic signed [7:0]         core_output_trim;
   logic [15:0]               core_z_window;
   logic [2:0]                core_inside_threshold, core_outside_threshold;
@@ -165,7 +165,7 @@ module ztrig_top
     .edge_left_bank6, .edge_left_bank7, .sclk_left, .sclk_left_rst,
     .edge_right, .sclk_right, .sclk_right_rst, .link_rst,
     .core_clk, .core_rst, .left_divider_reset, .left_bridge_set, .config_rst(ctrl_rst),
-    .ctrl_clk, .ctrl_rst(units_rst),
+    .ctrl_clk, .ctrl_rst(units_rst), .core_mid_edge,
     .link_enable, .retrain_request(link_retrain),
     .frames_per_tap, .tap_step, .alignment_point, .phase_store,
     .locked(link_locked), .pair_tap, .pair_offset, .header_error, .crc_error,
@@ -253,21 +253,21 @@ module ztrig_top
   );
 
   // Register bus RAM observations are on ctrl_clk and held for two core cycles. They are
-  // sampled on the shared edge, and the event is a core pulse in the cycle after it.
+  // sampled on the mid edge, and the event is a core pulse in the cycle after it.
   logic regbus_corrected_core, regbus_uncorrectable_core;
   logic [7:0] regbus_ram_core;
   logic [9:0] regbus_address_core;
 
   always_ff @(posedge core_clk)
-    if (core_ctrl_edge) begin
+    if (core_mid_edge) begin
       regbus_corrected_core <= regbus_corrected;
       regbus_uncorrectable_core <= regbus_uncorrectable;
       regbus_ram_core <= 8'(8'd200 + 8'(regbus_ram));
       regbus_address_core <= regbus_address[9:0];
     end
 
-  assign regbus_ecc = '{corrected: regbus_corrected_core && !core_ctrl_edge,
-                        uncorrectable: regbus_uncorrectable_core && !core_ctrl_edge,
+  assign regbus_ecc = '{corrected: regbus_corrected_core && !core_mid_edge,
+                        uncorrectable: regbus_uncorrectable_core && !core_mid_edge,
                         ram: regbus_ram_core, address: regbus_address_core};
 
   register_file #(
@@ -286,7 +286,7 @@ module ztrig_top
     .link_enable, .link_retrain, .frames_per_tap, .tap_step, .alignment_point, .phase_store,
     .output_trim(), .z_window(), .inside_threshold(), .outside_threshold(),
     .mac_address, .ip_address, .ecc_alarm,
-    .core_ctrl_edge, .core_link_enable(), .core_link_retrain(), .core_frames_per_tap(),
+    .core_mid_edge, .core_link_enable(), .core_link_retrain(), .core_frames_per_tap(),
     .core_tap_step(), .core_alignment_point(), .core_output_trim,
     .core_z_window, .core_inside_threshold, .core_outside_threshold, .core_ecc_alarm,
     .aligned_valid(aligned.valid), .table_port, .table_read_data,
@@ -307,7 +307,7 @@ module ztrig_top
   logic [15:0] mdio_write_data, mdio_read_data;
 
   board_registers u_board_registers (
-    .ctrl_clk, .ctrl_rst, .core_clk, .core_ctrl_edge, .core_in_reset(domain_reset[0]),
+    .ctrl_clk, .ctrl_rst, .core_clk, .core_mid_edge, .core_in_reset(domain_reset[0]),
     .req(board_req), .write(bus_write), .address(bus_address[7:0]), .write_data(bus_write_data),
     .ack(board_ack), .read_data(board_read_data), .error(board_error),
     .clock_status,

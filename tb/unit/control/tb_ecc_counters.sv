@@ -26,7 +26,7 @@ module tb_ecc_counters;
   logic core_rst = 1'b1;
 
   // DUT
-  logic                        ctrl_edge;
+  logic                        mid_edge;
   ecc_event_t [STREAMS-1:0]    core_events = '0;
   ecc_event_t                  scrub_event = '0;
   logic                        clear = 1'b0;
@@ -42,7 +42,7 @@ module tb_ecc_counters;
     .ctrl_clk,
     .ctrl_rst,
     .core_clk,
-    .ctrl_edge
+    .mid_edge
   );
 
   ecc_counters #(

@@ -7,7 +7,7 @@ module tb_histogram;
   logic ctrl_clk = 1'b0;
   logic core_rst = 1'b1;
   logic ctrl_rst = 1'b1;
-  logic ctrl_edge;
+  logic mid_edge;
 
   initial forever #4 core_clk = ~core_clk;
 
@@ -25,7 +25,7 @@ module tb_histogram;
     .ctrl_clk,
     .ctrl_rst,
     .core_clk,
-    .ctrl_edge
+    .mid_edge
   );
 
   logic                  frame_take = 1'b0;
@@ -43,7 +43,7 @@ module tb_histogram;
   histogram_rmw dut (
     .core_clk,
     .core_rst,
-    .ctrl_edge,
+    .mid_edge,
     .ctrl_clk,
     .frame_take,
     .lane_valid,
@@ -60,6 +60,9 @@ module tb_histogram;
     .host_count,
     .host_corrected,
     .host_uncorrectable,
+    .ctrl_host_request(host_request),
+    .ctrl_host_select_bunch(1'b0),
+    .ctrl_host_address(11'(host_address)),
     .ecc_events,
     .bunch_events()
   );
@@ -135,7 +138,7 @@ module tb_histogram;
       host_edge[host_address] = edge_count;
       check(!(dut.port_write && dut.port_address == host_address),
             $sformatf("host read of bin %0d meets a write", host_address));
-      check(ctrl_edge, "host read on an unshared edge");
+      check(!mid_edge, "host read on an unshared edge");
     end
   end
 

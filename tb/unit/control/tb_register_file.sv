@@ -76,7 +76,7 @@ module tb_register_file;
   logic [47:0]                 mac_address;
   logic [31:0]                 ip_address;
   logic                        ecc_alarm;
-  logic                        core_ctrl_edge;
+  logic                        core_mid_edge;
   logic [ALL_LINKS-1:0]        core_link_enable;
   logic [ALL_LINKS-1:0]        core_link_retrain;
   logic [4:0]                  core_frames_per_tap;

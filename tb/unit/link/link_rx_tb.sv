@@ -243,6 +243,12 @@ module link_rx_tb;
   logic [5:0] timing_lead;
   logic latency_unverified;
 
+  // high over the core edge between two ctrl edges, as the register file's mid edge phase
+  logic core_mid_edge = 1'b0;
+
+  always @(negedge core_clk)
+    core_mid_edge <= ctrl_clk;
+
   link_rx_all dut (
     .timing_rx(pins[32]),
     .axial_rx(pins[31:24]),
@@ -262,6 +268,7 @@ module link_rx_tb;
     .config_rst,
     .ctrl_clk,
     .ctrl_rst,
+    .core_mid_edge,
     .link_enable,
     .retrain_request,
     .frames_per_tap,

@@ -154,6 +154,12 @@ module link_tx_tb;
   logic signed [7:0] output_trim = 0;
   logic reference_good = 1;
 
+  // high over the core edge between two ctrl edges, as the register file's mid edge phase
+  logic core_mid_edge = 1'b0;
+
+  always @(negedge core_clk)
+    core_mid_edge <= ctrl_clk;
+
   link_rx_all receivers (
     .timing_rx(timing_pin),
     .axial_rx('0),
@@ -173,6 +179,7 @@ module link_tx_tb;
     .config_rst,
     .ctrl_clk,
     .ctrl_rst,
+    .core_mid_edge,
     .link_enable(13'h1000),
     .retrain_request('0),
     .frames_per_tap(5'd12),

@@ -134,3 +134,92 @@ the same skew. Paths from `core_clk` or `ctrl_clk` into distributed RAM, I/O log
 would fail the check as having no cell data, and none was found. The related check takes the
 worst LUT delay of a cell's mode when the database has no arc for a pin pair. The seeds were not
 routed again, so the figures are those of the release run's routing.
+
+## Mid edge crossing
+
+The hold failures above came from the structure of the crossing, so the crossing was changed.
+Every value between the two clocks now changes or is sampled on the mid edge, the core edge
+between two ctrl edges, which leaves 8 ns on either side of the edge that takes it
+(`doc/specification.rst`, Core copies and crossings):
+
+- The handovers to `ctrl_clk` (ECC counts, accumulated frames, the revolution status, the table
+  landing phase, `host_done` and the histogram result) are loaded on mid edges only, their reset
+  included. The arrival and stored phases, the readout status and the clear done flag pass a
+  register loaded on mid edges in front of the ctrl flop.
+- Every `core_clk` flop that takes a `ctrl_clk` value has the mid edge phase on its enable. The
+  receivers take the link enables, the phase store and the alignment point that way, and limit
+  the alignment point in a register after the sample.
+- `ctrl_phase` samples the ctrl toggle on the falling edge of `core_clk`, 4 ns from either ctrl
+  edge, and its output `core_mid_edge` is high in the core cycle that ends on the mid edge.
+- The histogram EBRs' port B is driven from the register file's held request on `ctrl_clk`, so its
+  address and enable no longer cross. The core side takes the word of the edge it let through on
+  a mid edge.
+
+`flow/crossings.py` now finds, for every flop, the edges of the 16 ns cycle on which it changes
+or samples. A `core_clk` flop works on the mid edge alone when its enable, evaluated through its
+LUTs with the phase flops (`mid_edge` in the name) held low and every other input free, is off,
+and for a launching flop its synchronous reset must be off as well. Falling edge flops get the
+edges at 4 and 12 ns. Setup is taken to the first sampling edge after a launch and hold from the
+last one at or before it, so a mid edge path has 8 ns for both and the toggle sample 4 ns. The
+first flop of a named two-flop synchronizer (name ending in `_meta`, `_sync` or `_status`, no
+enable, one LUT at most in front, one load that is the direct data input of a second flop of its
+clock) and a reset pin driven straight from a reset bridge's output flop are left to their route
+bounds, because a synchronizer's first flop may go metastable by design. Before, both were timed
+for hold as well, which counted 237 reset pins of the stored phases and four synchronizers among
+the timed pins.
+
+### Routed result
+
+We placed and routed the merged tree (main a72974c with these changes) once without copy regions,
+`make pnr SEED=3 COPY_REGIONS=0 RAM_SITES= BUILD_CLK=build/clk`. `RAM_SITES` was left empty
+because `constraints/ram_sites.json` has no sites for the four per-bunch EBRs and the flow stops on
+them. The check ran after routing in `flow/pnr.sh`:
+
+```
+crossings: related core_clk -> ctrl_clk, route bound only: 3 synchronizer pins (u_board_registers.core_reset_sync_TRELLIS_FF_Q, u_receivers.latency_unverified_status_TRELLIS_FF_Q, u_registers.domain_reset_meta_TRELLIS_FF_Q)
+crossings: related core_clk -> ctrl_clk, 292 flops and 0 RAMs, 292 pins (setup/hold requirement: 292 at 8/8 ns), worst setup slack 0.83 ns (u_registers.bunch_status_TRELLIS_FF_Q_26 -> u_registers.read_data_TRELLIS_FF_Q_6.DI, related, 8 ns), worst hold slack 7.39 ns (u_registers.u_ecc_counters.corrected_handoff_TRELLIS_FF_Q_1 -> u_registers.u_ecc_counters.corrected_step_TRELLIS_FF_Q_7.M, 8 ns), 0 pins failing, skew tolerated 1.83 ns ok
+crossings: related ctrl_clk -> core_clk, route bound only: 276 reset, 1 synchronizer pins (u_core_soft.soft_sync_TRELLIS_FF_Q, ...)
+crossings: related ctrl_clk -> core_clk, 179 flops and 0 RAMs, 179 pins (setup/hold requirement: 1 at 4/4 ns, 178 at 8/8 ns), worst setup slack -1.94 ns (u_registers.u_histograms.u_z.g_bunch.g_word[1].g_half[0].u_ram.port_b_read_data_TRELLIS_FF_Q_2 -> u_registers.u_histograms.u_z.host_uncorrectable_TRELLIS_FF_Q.DI, qualified, 8 ns), worst hold slack 3.61 ns (u_registers.u_ctrl_phase.u_toggle.g_copy[1].u_copy.q_TRELLIS_FF_Q -> u_registers.u_ctrl_phase.falling_sample_TRELLIS_FF_Q.DI, 4 ns), 4 pins failing, skew tolerated -0.94 ns FAIL
+crossings: FAIL core_clk -> ctrl_clk related: u_registers.bunch_status_TRELLIS_FF_Q_1 -> u_registers.read_data_TRELLIS_FF_Q_1.DI, 8.39 ns, limit 7.00 ns
+```
+
+Every hold requirement is met with the 1.0 ns skew, the smallest slack being 7.39 ns on the mid
+edge paths and 3.61 ns at the toggle's falling sample. Two things still failed. The histogram
+result was decoded (SECDED) on the core side between the port B register and the result flops,
+which does not fit in 8 ns, and the revolution status went through the whole read multiplexer
+into the reply register, which met the setup check (0.83 ns) but not the cruder 7 ns route bound
+of the `related` rule. The word is now decoded on `ctrl_clk` before the port B register (16 ns
+after the EBR clock, so only the histogram select is left on the crossing), and the revolution
+status is registered on `ctrl_clk` before the read multiplexer.
+
+| Figure | Netlist 22, seed 3 | This run, seed 3 |
+|---|---|---|
+| core to ctrl, worst setup slack | 0.28 ns | 0.83 ns |
+| core to ctrl, worst hold slack | -0.61 ns | 7.39 ns |
+| ctrl to core, worst setup slack | 2.57 ns | -1.94 ns (histogram result, now changed) |
+| ctrl to core, worst hold slack | -0.47 ns | 3.61 ns (4 ns path), 8 ns paths more |
+| skew tolerated, core to ctrl | 0.39 ns | 1.83 ns |
+| pins timed, failing | 732, 315 | 471, 4 |
+| pins left to their route bound | none | 4 synchronizers, 276 reset pins |
+
+The 2.57 ns of netlist 22 was measured against a 16 ns requirement for the qualified data, which
+no longer applies, because every ctrl value is now taken 8 ns after its edge.
+
+nextpnr's own figures on this run: `ctrl_clk` 69.50 MHz (62.5 required), `sclk_left` 146.01,
+`sclk_right` 136.13, `sclk_tx` 155.71, `eth_rx_clk` 140.75, `osc_clk` 120.90 and the reference
+425.53 MHz pass. `core_clk` reached 88.08 MHz and `eth_tx_clk` 116.82 MHz, both below their
+125 MHz. The `core_clk` critical path is the per-bunch slot counter's state update
+(`u_registers.u_histograms.u_slots`, `rtl/control/bunch_slot.sv`), and the `eth_tx_clk` one is in
+the register bus engine's control copies, neither of them on the crossing.
+
+### Checks seen to fail
+
+| Run | Settings | related timing |
+|---|---|---|
+| netlist 22, seed 3 (shared edge design) | defaults | FAIL, hold -0.61 ns, 203 and 113 pins, no mid edge phase flop |
+| netlist 22, seed 3 | `RELATED_SYNCHRONIZER_NAMES` also matching `_step`, `ctrl_count`, `failure` and `landing_ctrl` | FAIL as above, the same 4 synchronizers left to their route bound, the renamed flops still timed |
+| this run, seed 3 | `RELATED_PHASE_NAMES=shared_edge` (the wrong phase flops) | FAIL, every mid edge path back to a 0 ns hold requirement, 185 and 97 pins |
+
+The second run is the case of a plain flop pair named as a synchronizer. The step and count
+registers end in a synchronizer's name there, but each feeds an adder or several loads, so the
+structure test keeps them timed. The runs used `flow/recheck.sh` on the routed designs.

@@ -1508,8 +1508,8 @@ The latency budget
 
 The 100 core cycles from the last bit of the timing block at the pin to the first bit of the
 decision block at the pin are spent as below. The example is the worst lead the receiver can
-report (18 bits, with ``sclk_left`` 1.4 ns after ``core_clk`` in the link testbench). The two steps
-at the pins together take 10 cycles there, and the lead and the ``sclk`` phase only move the split.
+report, 18 bits, with ``sclk_left`` rising 1.4 ns after ``core_clk``. The two steps at the pins
+together take 10 cycles there, and the lead and the ``sclk`` phase only move the split.
 
 =========================================================  ======
 Step                                                        Cycles
@@ -1609,9 +1609,7 @@ locked two rounds (157,032 frames) after its side starts. The count only starts 
 has locked, after its side started, so ``ztrig_top`` sets ``STORE_DEADLINE`` to 160,000 frames
 (12.8 ms). When no store has been taken yet, as at power-up, the bring-up store then comes at most
 16.13 ms (Supervisor) plus 0.32 ms plus 12.8 ms, about 29.3 ms, after the reference returns, within
-the 50 ms recovery limit. The top-level testbench trains with ``frames_per_tap`` 16 and
-``tap_step`` 8, where the same bound gives 29,124 frames a round, and sets ``STORE_DEADLINE`` to
-60,000 frames (two rounds, 58,248 frames, rounded up). The count has ``ceil(log2(STORE_DEADLINE))``
+the 50 ms recovery limit. The count has ``ceil(log2(STORE_DEADLINE))``
 bits and a top bit above them, 19 bits in all at 160,000 frames. It starts at that power of two
 less ``STORE_DEADLINE`` and stops when the top bit is set, so the deadline is one voted bit.
 
@@ -1812,8 +1810,9 @@ When a combination of offsets has passed the first lock check, the engine sweeps
 once more, pair 0 first, with every offset held. The sweep takes steps of ``tap_step`` but at
 least 8 taps (16 points at the reset values). At each point it waits for two frame boundaries
 after the last move and then counts the link's settled strobes. The first two may still hold
-words from before the move and are not judged. In the testbench's DELAYF and gearing model the
-move reaches the pair's words 4 cycles after the engine's command, a block takes 10 cycles, a
+words from before the move and are not judged. With the DELAYF and gearing models of
+``sim/primitives`` (Primitive models in ``doc/testbench.rst``) a tap move reaches the pair's words
+4 cycles after the engine's command. A block takes 10 cycles, a
 pair may end 6 cycles before the last pair and the strobe needs 6 cycles to the engine, so the
 first frame whose blocks all follow the move reaches the engine up to 26 cycles after it. The
 settle ends at least 11 cycles after the last move, so the third strobe comes at least 31 cycles
@@ -1939,8 +1938,7 @@ is bounded by::
     21 (ceil(128 / tap_step) (frames_per_tap + 5)
         + 2 ceil(128 / max(8, tap_step)) (frames_per_tap + 8) + 60) + 9 x 520   frames
 
-which is 21 x 3,516 + 4,680 = 78,516 frames (6.28 ms) at the reset values. The testbenches use
-this bound as the training deadline of a link.
+which is 21 x 3,516 + 4,680 = 78,516 frames (6.28 ms) at the reset values.
 
 A link that drops while the others run waits at most for one turn of every other link of its
 side. With 3,516 frames a pair and 520 a link, a left stereo link waits for three stereo links,

@@ -107,7 +107,8 @@ sent meanwhile must be no-trigger blocks with every ``link_unusable`` bit set an
 ``aligned.valid`` and requires three cycles of slack at every lead. It derives its SCLK through
 the CLKDIVF model, as the clock tree does, and releases that divider from a falling-edge flop, so
 it uses the same ``TX_TARGET_BITS`` as the top level (specification, Transmitters and the
-latency). ``link_ring_tb`` sweeps the edge clock phase in steps of 250 ps with release routes of
+latency). Its ``sclk_left`` rises 1.4 ns after ``core_clk``, the phase of the example in the
+specification (The latency budget). ``link_ring_tb`` sweeps the edge clock phase in steps of 250 ps with release routes of
 0, 1.5 and 3.5 ns, releasing from the falling edge whenever the rising edge fails the phase
 check, and requires the same ring latency in every case. The receive ring that carries the timing
 marker is covered by the transmit testbench, which releases its divider both ways.
@@ -756,11 +757,10 @@ still set in its second half or if no frame had its latency checked.
 The mask is checked per link against what the scenario did. After anything
 that retrains a link (the training restart at bring-up, a framing loss, a
 relock, a receive domain reset) the link is left unchecked for two frames and
-then must be usable within its training time. Each side trains one link at a
-time, so a link may wait for one turn of every other link of its side, and
-the time is that of a whole left round (specification, Training time). With the bring-up settings that is 29,124 frames
-(2.33 ms), and the two training scenarios with the full sweep use the
-bound at the reset values given there. Inside an episode (bring-up, a reference loss, a
+then must be usable within a whole left round of training (specification,
+Training time). With the bring-up settings (``frames_per_tap`` 16,
+``tap_step`` 8) a round is 29,124 frames (2.33 ms), and the two training
+scenarios with the full sweep use the bound at the reset values. Inside an episode (bring-up, a reference loss, a
 core or tx reset) the mask is not checked, but a usable link counts as trained,
 so the waits end as soon as every link works. A late link must be
 unusable in every frame. Frames in which the timing link is unusable are not
@@ -982,26 +982,29 @@ the first decision without ``latency_unverified`` and then read the phases of
 every link. A link stored before must read the same ``STORED_PHASE``, a link
 that has locked since must read its arrival phase as stored, and a link that
 has not locked must read 0. The stored flag is not readable, so a link stored
-at phase 0 looks the same as one not stored. A right link that is stored after a relock is
-stored less the common shift of the stored right links, which the testbench
-takes as the arrival less the stored phase of the lowest-numbered stored,
-locked and usable right link. The stored phases are then compared with the
+at phase 0 looks the same as one not stored. A right link that is stored
+after a relock is stored less the common shift of the right links
+(specification, Arrival phases and latency_unverified), and the testbench
+forms that shift from the arrival, less the stored phase, of the
+lowest-numbered stored, locked and usable right link. The stored phases are then compared with the
 stimulus as after a host store, which also requires the right links to agree
 within two bits.
 
-The wait is timed from what started it: power-up at bring-up, the
+The testbench gives ``ztrig_top`` a ``STORE_DEADLINE`` of 60,000 frames,
+two rounds at the bring-up settings (58,248 frames) rounded up. The wait is
+timed from what started it: power-up at bring-up, the
 reference's return after a relock, the return of a lost link's sender, or
 the start of a link that was dead or held. It must end within the recovery
 limit of 50 ms, scaled to the testbench. Each wait that the testbench
 shortens is taken off the limit by what it saves:
 
-===========================  ==============  ==============  ==========
-Wait                         Testbench       Design          Taken off
-===========================  ==============  ==============  ==========
-clock unit and PLL lock      see relock_time                 16.041 ms
-training round               29,124 frames   78,516 frames   3.951 ms
-bring-up deadline            60,000 frames   160,000 frames  8.000 ms
-===========================  ==============  ==============  ==========
+===========================  ===============  ==============  ==========
+Wait                         Testbench        Design          Taken off
+===========================  ===============  ==============  ==========
+clock unit and PLL lock      see relock_time                  16.041 ms
+training round               29,124 frames    78,516 frames   3.951 ms
+bring-up deadline            60,000 frames    160,000 frames  8.000 ms
+===========================  ===============  ==============  ==========
 
 This leaves 22.008 ms, which the runs meet easily. The tighter check is the
 deadline itself. At bring-up the first unflagged decision must come no later

@@ -2204,7 +2204,7 @@ index and the points. For masks
 1011 and 1101, ``r`` is 3 and ``c3`` is a group bit, and the missing
 superlayer's choice is 0.
 
-As an example, take the directed test case ``selection example``. Two tracks
+As an example, two tracks
 come from z = 40 cm with phi0 150 units apart, and two extra segments sit near
 lane 0's prediction at z = 5 cm in superlayers 0 and 2. For lane 0 the
 candidates are (z in z units, 32 per cm):
@@ -2535,20 +2535,18 @@ Monitoring histograms
 Two histograms accumulate the frame results: z0 in the 64 bins of the frame
 histogram and the track time in the 64 bins of 8 ns. Each bin is a 24-bit
 saturating count in two EBRs (low 12 bits in RAM 80 or 82, high 12 bits in
-RAM 81 or 83). The core side reads the lanes' bins on four consecutive core
-edges, starting on an edge shared with ``ctrl_clk``, and writes each
-incremented bin four edges after its read. A second entry of the same bin
-takes the newer count from the pipeline. A sweep in idle port A edges
-scrubs the bins that are never hit, by the rules of Histograms (Scrubber),
-and a pass takes about 64 frames. The schedule (reads on core phases 0 to 3 from a shared edge, writes four edges
-later, phases 8 and 9 quiet) holds only while frame results come every ten
+RAM 81 or 83). The core side reads the lanes' bins on core phases 0 to 3,
+starting on an edge shared with ``ctrl_clk``, and writes each incremented bin
+four edges after its read, so phases 8 and 9 are quiet. The
+read-modify-write, and a sweep in idle port A edges that scrubs the bins that
+are never hit, follow the rules of Histograms (Scrubber). A sweep pass takes
+about 64 frames. This schedule holds only while frame results come every ten
 core cycles, and frames closer together are not handled.
 
 Every port A access (read, incremented write, sweep read or write-back,
 clear write) is chosen one core cycle ahead and held in registers that drive
 the EBR address, write enable and data select. It lands on the same edge as
-it would if chosen in its own cycle, so the schedule above is the one in the
-scrubber model. The frame entries are registered once more on the way in,
+it would if chosen in its own cycle, so the schedule above is unchanged. The frame entries are registered once more on the way in,
 which delays the reads to the next shared edge at most. The EBR output feeds
 the data register and partial syndromes only (three XORs of at most four
 bits per syndrome bit), because the array output without the EBR output
@@ -2711,7 +2709,7 @@ Size and storage
 ^^^^^^^^^^^^^^^^
 
 A count is held as two 12-bit halves in two 18-bit SECDED words (SECDED words), and a DP16KD holds
-1,024 such words. The change may take at most 6 EBR, which is 6,144 words or 3,072 counts.
+1,024 such words. The 6 EBR of the budget (Protection and budget) hold 6,144 words or 3,072 counts.
 
 ==============================  ======  =====  ===
 Layout                          Counts  Words  EBR
@@ -2763,24 +2761,22 @@ never meet.
 Clear
 ^^^^^
 
-``HISTOGRAM_CONTROL[1]`` clears the z0, track-time and per-bunch histograms as one clear
-(Monitoring histograms). Frames stop being taken, the pipelines drain, and every word of the three
-histograms is written zero, which takes 2,048 core cycles for the per-bunch words. ``no_slot``,
-``missing_marker`` and ``other_length`` are zeroed in the first cycle of the clear, and a counter
-event in that same cycle leaves its counter at 1. ``synced``, ``position`` and ``length`` are not
-changed by a clear. Frames that arrive during a clear are not taken.
+The per-bunch words are cleared with the z0 and track-time bins, as one clear (Monitoring
+histograms), and their 2,048 words set its length. ``no_slot``, ``missing_marker`` and
+``other_length`` are zeroed in the first cycle of the clear, and a counter event in that same
+cycle leaves its counter at 1. ``synced``, ``position`` and ``length`` are not changed by a clear.
 
 A host read of any histogram word while ``HISTOGRAM_CONTROL[1]`` reads one is answered at once
 with zero, the value every word holds when the clear ends, and does not reach the core side. The
-clear takes about 2,100 core cycles, 1,050 ``ctrl_clk`` cycles (17 us), and the register master
+clear takes about 1,050 ``ctrl_clk`` cycles (17 us), and the register master
 gives up after 256 (Register master), so a read that waited for the clear would be answered
 timeout, and its late acknowledge could end the host's next access without executing it.
 
 Resets
 ^^^^^^
 
-A reset of ``core_clk``'s domain alone clears the slot state and the three counters and keeps the
-counts in the RAMs. A host read in flight is answered in-reset, as every core register is, and a
+A reset of ``core_clk``'s domain alone keeps the counts in the RAMs, while the slot state and the
+three counters are cleared (Bunch slot). A host read in flight is answered in-reset, as every core register is, and a
 clear in flight stops. The register file keeps its clear request on ``ctrl_clk``, so the clear runs
 again from the first word once the core domain has left reset, as it does for the z0 and
 track-time histograms.
@@ -4768,9 +4764,9 @@ loads the tables from ``ZTRIG_TABLES`` when ``zt_load_tables`` was not called.
 
 ``zt_bunch_step`` takes any non-zero argument as set, and its marker counts
 only with ``good_block`` set. The model has one per-bunch state, which
-``zt_bunch_step`` moves once per core frame. The testbench keeps the slot code
-of each frame, as the ring does, and passes it to ``zt_bunch_take`` when that
-frame is taken.
+``zt_bunch_step`` moves once per core frame, so the caller keeps the slot
+code of each frame, as the ring does, and passes it to ``zt_bunch_take`` when
+that frame is taken.
 
 A bad table file, a ``pairs`` value outside 1 to 3, a ``kind`` outside 0 to
 3, a slot code outside 0 to 255 or a slot or bin out of range prints the

@@ -180,7 +180,7 @@ testbenches against ``dp_reference.py``, a Python rendering of the
 specification's datapath formulas that reads the same table hex files.
 
 ``tb_datapath`` sends the directed cases (empty frame, one point, two points,
-the selection example, identical segments tying on offset and score, two
+the ``selection example`` of the specification's Candidate selection, identical segments tying on offset and score, two
 segments at equal distance either side of the prediction, offsets that wrap
 past zero in both directions, a saturated ``cot_theta``, masked stereo and
 axial links, and a frame with every lane and segment busy) and 300 random
@@ -553,7 +553,10 @@ start of every frame, and the history and readout ports leave the last two
 edges of every frame idle. Its read-modify-write writes four edges after
 its read, so a pipeline with another schedule, for example one that merges a
 frame's entries per bin and writes three edges after the read, needs its own
-run of the model.
+run of the model. The RTL's histograms keep the model's schedule, because
+their port A accesses, though chosen a core cycle ahead, land on the edges
+they would take if chosen in their own cycle (specification, Monitoring
+histograms).
 
 The history and readout sweep of the readout unit differs from the history model
 (``KIND=3``) in three ways.
@@ -565,8 +568,8 @@ The history and readout sweep of the readout unit differs from the history model
 * The model leaves the last two edges of every frame idle on both ports.
   Here the owners of the history have no idle phase, and the sweep instead
   waits for a cycle in which its bank has no owner traffic at all. In the
-  buffer the sender's reads land on steps 0 to 3 and the sweep's commands
-  only on steps 4 to 9.
+  buffer it keeps off the steps of the sender's reads (specification,
+  Scrubbing under Input history and readout).
 * The model blocks a write-back only on a readout read of the same word or
   a datapath write. Here any owner read or write of the bank blocks it.
 
@@ -1148,8 +1151,9 @@ Per-bunch z histogram) with the model's ``BunchMonitor`` through the register
 bus. For every frame it sends, the testbench notes the timing link's state as
 the image must see it (locked, a good timing block, the marker bit). The model
 steps once per frame in frame order (``zt_bunch_step``), and every frame that
-the monitoring histograms take goes to ``zt_bunch_take`` with its sent bodies
-and the ``link_unusable`` mask that the decision check expects. The model runs
+the monitoring histograms take goes to ``zt_bunch_take`` with its sent bodies,
+the ``link_unusable`` mask that the decision check expects and its slot code,
+which the testbench keeps for every frame as the ring does. The model runs
 20 frames behind the frame grid and catches up before each comparison. All
 data links are sent without skew.
 

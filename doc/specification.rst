@@ -706,7 +706,7 @@ Bits  ``status``
 15:8  relock count, wraps at 256
 ====  ====================================================================
 
-The parameters only exist to shorten simulations. Their defaults are the design values, except
+The parameters are the supervisor's waits. Their defaults are the design values, except
 that ``ztrig_top`` sets ``RESET_WAIT`` to 2500 (100 us), 20 us longer than the default that the
 recovery budget below counts.
 
@@ -948,7 +948,7 @@ moves only while its ECLKSYNCB is stopped. ``ctrl_clk`` and ``core_clk`` rise to
 nextpnr does not time the 250 MHz edge clock paths or any path between clocks, and its
 ``set_false_path`` does nothing. ``flow/clock_paths.py`` and ``flow/crossings.py`` therefore bound
 these paths from the routed design after every routing (``flow/post_route.py``). Every limit can be
-lowered through the environment to see a check fail (``runs/full-size.md``, Checks seen to fail).
+set through the environment.
 ``flow/reset_paths.py`` bounds the sets of the domain bridges (Resets).
 ``flow/clock_paths.py`` checks the clock unit's own paths:
 
@@ -1157,8 +1157,7 @@ IO_TYPE, LVDS off banks 2, 3, 6 and 7, LVDS on a complement ball, an LVDS output
 3.3 V pins outside banks 0 and 1 (bank 8 for the flash only), a ball or a complement ball used
 twice, mixed or contradicting bank voltages, an unknown LPF statement, a constraint for a port
 that does not exist, the reference off the ULC input, the oscillator or PHY clock off a PCLK pin,
-a missing clock frequency, and a link on the wrong side. ``--self-test DIR`` writes fifteen broken
-copies of the LPF and requires each to fail with its own message.
+a missing clock frequency, and a link on the wrong side.
 
 Floorplan
 ~~~~~~~~~

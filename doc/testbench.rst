@@ -846,7 +846,8 @@ set about 140 us after start and the links are trained and checked from about
 180 us on. The reference check window itself (1024 ``osc_clk`` cycles, 41 us)
 and the 50 us lock time of the PLL model are left as they are.
 
-The design values are those of the specification (Module clock_unit).
+The clock unit's parameters exist only to shorten simulations, and their
+design values are those of the specification (Module clock_unit).
 
 ==================  ===========  =========================
 Parameter           Testbench    Testbench time
@@ -1663,3 +1664,14 @@ What it leaves out
   holds the first difference, and the slots before it must be looked at too.
 * Restarted runs draw table addresses again, because they follow the
   scrubber's position at the new time.
+
+Flow checks
+-----------
+
+``tools/check_pins.py --self-test DIR`` writes fifteen broken copies of the
+LPF and requires each to fail with its own message. Every limit of the routed
+bounds of ``flow/clock_paths.py`` and ``flow/crossings.py`` (specification,
+Clock crossings) can be lowered through the environment to see its check
+fail, and ``flow/recheck.sh`` repeats the checks on a routed design written
+earlier, so no routing is needed for it. The limits lowered and the failures
+seen are in ``runs/full-size.md`` (Checks seen to fail).

@@ -801,8 +801,8 @@ host stores the arrival phases with ``LINK_CONTROL`` bit 1. A late link is
 never usable and, with one link trained at a time, may still be training
 then, so the host first waits for it to read locked in ``LINK_LOCKED``, up to
 its training time. The link receivers
-also store them on their own after the first lock, so at bring-up this write
-only repeats them, but after a relock or a link that came back at another
+also store them on their own after the first lock (specification, Arrival
+phases and latency_unverified), so at bring-up this write only repeats them, but after a relock or a link that came back at another
 phase it is what clears ``latency_unverified``. The scenarios without host
 stores (below) never write this bit. The host reads ``LINK_STATUS``
 and ``STORED_PHASE`` of every link in one request before and after this
@@ -822,8 +822,8 @@ whole bits around that arrival, with the range widened by the link's wander
 and 250 ps of tap placement. For example, a link whose latest pair has an
 offset of 2 bits and a phase of -300 ps arrives 1.85 bits after the timing
 link and, with 200 ps of wander, may read 1, 2 or 3 more than the timing
-link. The right links are measured against a core cycle and share a common
-shift, so each may lie up to a cycle and a bit (5 bits, plus the same
+link. The right links are coarse to a core cycle and share a common shift
+(specification, Arrival phases and latency_unverified), so each may lie up to a cycle and a bit (5 bits, plus the same
 widening) from its arrival, and they must agree with each other to within
 two bits plus twice the largest widening among them.
 
@@ -935,8 +935,8 @@ normal decisions must resume. Between the removal and the end of the relock the
 decision link may be silent or broken for at most eight blocks at each clock
 switch, and every block it does send must be a valid reference-lost block or
 a correct decision. The relock ends once every link has trained again. Until
-the timing link locks the image has no frame timing and sends no-trigger
-blocks with every ``link_unusable`` bit set, as at bring-up. The data links keep sending
+the timing link locks, the image sends its no-trigger blocks, as at bring-up
+(specification, Transmitters and the latency). The data links keep sending
 throughout.
 
 In ``framing_loss`` the link comes back at another arrival phase, so
@@ -1088,8 +1088,8 @@ measured relock times are in ``runs/top-level.md``.
 ``full``, ``empty`` and ``one_track`` reach the corners of the latency budget.
 After ``reference_good`` at bring-up the testbench measures where ``sclk_right``
 rises in the frame grid's 8 ns. The right divider starts on either of two
-``edge_right`` edges, which puts it in the first or the second half and moves
-every right arrival phase by 2 bits. When the half is not the one the scenario
+``edge_right`` edges (specification, Reference loss, relock and the review
+cases), which puts it in the first or the second half. When the half is not the one the scenario
 asks for (the first in ``one_track``, the second in ``full`` and ``empty``),
 the testbench removes the reference for 5 us and lets the image relock, at
 most eight times, since the PLL model starts at a new phase each time. Against
@@ -1122,9 +1122,9 @@ its own links, and the links of the other side must stay usable.
 ``core_clk`` through the delay hook of the ECLKBRIDGECS model. In a build both
 clocks come from one VCO edge, so their phase is the difference between the
 insertion delays of the two trees, which nextpnr does not report. Whatever it
-is, ``divider_release`` accepts only an ``sclk_tx`` that rises in the first
-half of the ``core_clk`` cycle and moves the divider by one edge clock period
-otherwise, so a build can give any phase from just after 0 to 4 ns. The edge
+is, ``divider_release`` keeps only an ``sclk_tx`` that rises in the first
+half of the ``core_clk`` cycle (specification, Reference loss, relock and the
+review cases), so a build can give any phase from just after 0 to 4 ns. The edge
 clock repeats every 4 ns, so the bridge delays 0, 0.1, 0.5, 1, 1.5, 2, 2.5, 3,
 3.5 and 3.9 ns reach that whole range. Each is a run of its own with the same
 seeds. The testbench measures the time from every ``core_clk`` rising edge to
@@ -1172,8 +1172,7 @@ The pins do not show which frame a write of ``HISTOGRAM_CONTROL``, a clear, a
 reset or a lock change falls on, so the stimulus makes that choice
 irrelevant. Frames are empty from 18 frames before such a request until its
 reply. A frame enters the monitoring histograms 7 to 15 frames after its
-start (``frame_result`` comes ``alignment_point + 45`` core cycles after the
-frame's phase 0), so every frame sent before the empty ones has been taken by
+start (specification, Slot travel with the frame), so every frame sent before the empty ones has been taken by
 then. An empty frame may or may not be taken, and the windows are placed so
 that either all of them or none have a slot. No marker is due, and no wrap,
 marker or lock change comes, near a read of ``REVOLUTION`` or
@@ -1527,9 +1526,8 @@ written back (``port_write`` with ``port_from_result``). At the upset it
 logs how many the bin has (``earlier``). It then logs the first access of
 the word that could repair it or count its error (``first``), one of
 ``rmw_read``, ``sweep_read``, ``rmw_write``, ``sweep_write`` and
-``clear_write``. A read that meets a bin with an update in flight takes the
-pipeline's count instead of the RAM word and counts nothing (specification,
-Scrubber, Histograms), so such reads are logged as ``stale`` and do not
+``clear_write``. A read that meets a bin with an update in flight counts
+nothing (specification, Scrubber, Histograms), so such reads are logged as ``stale`` and do not
 decide. Host reads on port B never repair or count, and do not decide
 either. Port A reads on every edge without a write, and only a read that
 the read-modify-write or the sweep takes into its pipeline is a read here.
@@ -1546,7 +1544,7 @@ seen from the upset until the counts are read (``events``, ``event_ram``,
 logs the word ``w`` (0 to 2,047) and its half ``h`` (0 for count bits 11:0,
 1 for bits 23:12) as ``bunch_word`` and ``bunch_half``. The judge then
 requires the event to name RAM 84 + 2h + w / 1,024 at address w mod 1,024
-whenever an event was seen, and an event whenever the upset was counted.
+(specification, Size and storage) whenever an event was seen, and an event whenever the upset was counted.
 For example an upset in the high half of word 1,100 (slot 68, coarse bin
 12) must be reported as RAM 87, address 76. Other RAMs log
 ``bunch_word=-1``. ``bunch_location`` in the testbench takes ``h`` from the

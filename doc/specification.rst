@@ -3916,8 +3916,7 @@ In synthesis every EBR is a ``DP16KD`` instance with its output register in
 use (``REGMODE_B = "OUTREG"``). Memory inference leaves that register out,
 and without it the EBR's 4.3 ns from clock to data leaves too little of the
 6 ns at 167 MHz for the route to the next register. ``read_slang`` gets the
-primitive's ports from ``rtl/readout/dp16kd_blackbox.sv``. Simulation uses
-a behavioural model of the same two-register read instead. The unit's
+primitive's ports from ``rtl/readout/dp16kd_blackbox.sv``. The unit's
 out-of-context runs are in ``runs/ooc-readout.md``.
 
 Accepts
@@ -4086,8 +4085,8 @@ shows that 16 event slots are enough at 30 kHz (Input history and readout in
 Scrubbing
 ~~~~~~~~~
 
-The history and the buffer each have one sweep, which keeps the history
-rules of the scrubber model in a stricter form. The sweep has one word in
+The history and the buffer each have one sweep, which keeps the rules of
+History and readout buffer (Scrubber) in a stricter form. The sweep has one word in
 flight and visits banks 0 to 13 in turn, every address of each. It reads in
 a cycle in which the owner (the part writers and the copy for the history,
 the copy and the sender for the buffer) neither reads nor writes that bank,

@@ -11,7 +11,7 @@ cores), and our runs were held to four cores, so the wall times are long.
 `make top-long` runs `relock_time` with a time-out of four hours. The links train at the reset
 values (16 frames a tap, step 1), the reference is removed for 20 us, and the time from its return
 to the first decision without `latency_unverified` is converted to the design's waits
-(`doc/specification.rst`, Top-level testbench). The limit is 50 ms.
+(`doc/testbench.rst`, Top-level testbench). The limit is 50 ms.
 
 | Step | Result |
 |---|---|
@@ -46,7 +46,7 @@ about 22.4 ms (Shared link training), so the measured relock is inside it. The l
 ns equals the 800.88 ns of 3ba197f and is still inside the window of 799 to 801 ns.
 
 The limit check itself was seen to fail on 5742da4 with `+relock_limit_us=10000`
-(`doc/specification.rst`, the table of planted inputs), and was not planted again here.
+(`runs/top-level.md`, Checks seen to fail), and was not planted again here.
 
 ## Four-state run under Icarus
 

@@ -1,8 +1,8 @@
 # Murphi model runs
 
-The models of the scrubber, the register protocol and the request FIFO sweep are described with
-the design in `doc/specification.rst` (Scrubber, Model; Register bus, Model; Input history and
-readout, Scrubbing). They are run outside CI with rumur through `formal/murphi/check.sh`, three threads
+The models of the scrubber, the register protocol and the request FIFO sweep are described in
+`doc/testbench.rst` (Murphi models), and the rules they check in `doc/specification.rst`
+(Scrubber; Repeats and Protection of the register bus; Input history and readout, Scrubbing). They are run outside CI with rumur through `formal/murphi/check.sh`, three threads
 unless `MUR_THREADS` says otherwise.
 
 ## Run on 3f434ee

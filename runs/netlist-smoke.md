@@ -8,7 +8,7 @@ models (`common_sim.vh`, `ccu2c_sim.vh`) and our models of DP16KD, MULT18X18D an
 mapping because the mapping is where synthesis and simulation can part: block RAM packing and
 initial values, multiplier registers, LUT contents and flip-flop set and reset values. Verilator
 runs it, because the testbench calls the model through DPI, which Icarus does not offer.
-`doc/specification.rst` (Top-level testbench, Running) describes the script.
+`doc/testbench.rst` (Top-level testbench, Running) describes the script.
 
 The netlist differs from the CI netlist in one respect. A netlist keeps no parameters, so it is
 synthesized again with the testbench's five lock waits (`GOOD_WINDOWS` 1, `LOCK_STABLE` 100,

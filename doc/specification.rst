@@ -1222,7 +1222,7 @@ already written its report and routed design by then. ``flow/pnr.sh`` therefore 
 summary (``flow/report.py``), the copy site check and the placement picture in every case, packs
 a bitstream only when nextpnr and every check passed, and otherwise fails with the record left in
 the run's folder. ``flow/recheck.sh`` repeats the checks after routing on a routed design written
-earlier, for example with a limit lowered to see a check fail.
+earlier (Flow checks in ``doc/testbench.rst``).
 
 The EBR sites are fixed because the image fills 126 of the 208 EBR sites, below the static
 placer's fixed target of 70 %. The placer then pads its RAM group with spacers, and when the
@@ -3456,10 +3456,9 @@ again with a new threshold, again with sequence 1. With sequence numbers
 alone, the second write would match the saved reply and be dropped while the
 script is told it succeeded. The new session makes it a new request.
 
-Each slot also keeps the client's previous session, and a request of that
-session is answered stale. A delayed request of a finished program that
-arrives after the next program on the same address and port has started is
-therefore ignored. The protocol assumes only that the network holds no
+Each slot also keeps the client's previous session for rule 2, so a delayed
+request of a finished program that arrives after the next program on the same
+address and port has started is ignored. The protocol assumes only that the network holds no
 packet across two restarts of a program, because a request of the session
 before the previous one is taken for a new session and executed.
 

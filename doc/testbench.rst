@@ -526,8 +526,7 @@ accesses, the datapath port, and the stalls and bypasses of the specification (S
   state can still reach one in which no word holds an error.
 
 The model is run once for each RAM kind (``make -f formal/murphi/model.mk
-model``), and all three find no error. Their state counts and times are in
-``runs/murphi.md``.
+model``), and all three find no error.
 
 Each rule was removed once (``make -f formal/murphi/model.mk model-mutants``)
 and the model then fails.

@@ -1382,7 +1382,6 @@ upset in turn, and a sample of words in every RAM gets one upset each, data
 and check bits alike. An upset passes when the output pins stay exactly as in
 a run without upsets, the three copies agree again (flip-flops), and the word
 is a clean code word again and counted as the specification says (RAMs, Scrubber).
-The datapath registers and the other single registers are not injected.
 
 Fault list
 ~~~~~~~~~~

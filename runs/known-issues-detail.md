@@ -400,18 +400,28 @@ the fix.
 
 ## Specification length
 
-`doc/specification.rst` was 4,394 lines and is 4,390. Its run history and accounts of earlier
+`doc/specification.rst` was 4,394 lines and then 4,390. Its run history and accounts of earlier
 designs moved to `runs/design-history.md`, four rules stated twice are kept once, and its test
-narrative is in `doc/testbench.rst`. A few test remarks are still in it:
+narrative is in `doc/testbench.rst`. It has since grown with the phase stores, the crossing bounds
+and the per-bunch z histogram to 4,850 lines (287,271 bytes). A second pass moved the remaining
+test remarks to `doc/testbench.rst`: the testbenches' use of the training round, the top-level
+`STORE_DEADLINE`, the directed case behind the candidate selection example, the histogram schedule
+of the scrubber model, the slot codes that the testbench keeps, the self-test of
+`tools/check_pins.py` and the lowered limits of the routed bounds (a new Flow checks section), the
+link testbench's `sclk_left` phase in the latency budget example and the purpose of the clock
+unit's parameters. The clear, the read-modify-write bypass, the per-bunch EBR budget, the
+per-bunch core reset and the previous-session rule are each stated once. The specification is
+now 4,841 lines (286,377 bytes). Left in it, as assumptions of the design rather than test
+narrative:
 
-- the clock unit's parameters that only exist to shorten simulations (Module clock_unit),
-- the limits of the routed bounds that can be lowered to see a check fail (Clock crossings),
-- the testbenches' use of the left round as their training deadline (Training time),
-- the directed test case behind the candidate selection example (Candidate selection),
-- the histogram schedule as the scrubber model has it (Monitoring histograms),
-- the self-test of `tools/check_pins.py` (Pins and banks), the testbench's DELAYF and gearing
-  delays behind the centring settle (Centring a pair) and the link testbench's `sclk_left` phase
-  in the latency budget example (The latency budget).
+- the DELAYF and gearing delays of the primitive models behind the centring settle (Centring a
+  pair),
+- the queue model behind the 16 event slots (Readout bandwidth),
+- `MARKER_TO_FRAME`, taken from the RTL and not measured separately (Core frame timing and the
+  alignment point),
+- the remark that the per-bunch registers have not been through synthesis (Triplicated
+  registers), although `runs/per-bunch-budget.md` has `check_tmr` counting 46 more bits on the
+  synthesized image, where the specification adds 48.
 
 ## Datapath testbench under Icarus
 

@@ -521,6 +521,13 @@ synthesis check fails on any LUT RAM cell (Flow).
      - 4
      - core read-modify-write, ctrl read
      - inside the read-modify-write and an idle-cycle sweep (Monitoring histograms)
+   * - per-bunch z histogram
+     - 4
+     - 1,024 words
+     - 12
+     - 4
+     - core read-modify-write, ctrl read
+     - with the z0 histogram's sweep, widened to 2,048 words (Per-bunch z histogram)
    * - input history
      - 53
      - 512 frames
@@ -544,9 +551,9 @@ synthesis check fails on any LUT RAM cell (Flow).
      - reply RAM swept while idle, request FIFO swept outside its live window
        (Register bus, Memories)
 
-The table RAMs sit two to an EBR (Table RAMs, Shared EBRs). That is 126 EBR
+The table RAMs sit two to an EBR (Table RAMs, Shared EBRs). That is 130 EBR
 of the device's 208, against 118 in the requirements' unit estimate and about
-141 in the plan. The difference is the deskew RAMs, which
+141 in the plan, the four per-bunch EBRs included. The difference is the deskew RAMs, which
 read three rows of four words from two EBRs per stereo link to meet the
 latency budget, and the history, whose 106 words a frame need 53 EBRs.
 
@@ -2621,9 +2628,18 @@ otherwise the frame has no slot. The slot travels as the 8-bit code ``{no_slot, 
 low seven bits of a code with ``no_slot`` set carry no meaning, and the model gives 0x80.
 
 A reset of ``core_clk``'s domain clears ``synced``, ``position``, ``length``, ``wrapped``, ``suspect`` and the three
-counters. A loss of timing-link lock clears ``synced`` alone. Frames after a reset or a relock
+counters. A loss of timing-link lock clears ``synced``, ``wrapped`` and ``suspect`` (rule 1) and keeps
+``position`` and ``length``. Frames after a reset or a relock
 therefore have no slot until the first marker, which restarts the slots, and after a relock
 ``length`` is kept. A marker lost to a CRC error costs no slot.
+
+The compare ``position + 1 = length`` and the measured length are formed in the cycle before the
+step from the voted state and held in a triplicated register of their own, and ``missing_marker``
+and ``other_length`` count one cycle after the step. The two adders and the compare do not meet
+``core_clk`` in the cycle of the step. This is exact because the state changes only on frame
+starts, which are ten cycles apart while the frame phase runs on. Two frame starts in neighbouring
+cycles can only come from a timing block that moves the frame phase, and the RTL asserts in
+simulation that they never meet while ``synced`` is set.
 
 The table below follows revolutions of 120 frames from a reset. Frames are counted from the first
 marker after the timing link locked, and the machine changes to revolutions of 100 frames after
@@ -2789,14 +2805,16 @@ Protection and budget
 ^^^^^^^^^^^^^^^^^^^^^
 
 The slot state (19 bits) and the three counters (24 bits) are triplicated, and the clear address
-in the triplicated clear state grows from 6 to 11 bits. At about 7 LUT4 a protected bit (Cost),
-these 48 bits cost about 340 LUT4. They are listed under Triplicated registers. The ring, the
+in the triplicated clear state grows from 6 to 11 bits. The wrap compare and the measured length
+(9 bits) and the two marker events (2 bits) are formed a cycle ahead and are triplicated as well
+(Bunch slot). At about 7 LUT4 a protected bit (Cost), these 59 bits cost
+about 410 LUT4. They are listed under Triplicated registers. The ring, the
 pipelines, the sweep and the host read data stay single, as in the z0 engine.
 
 The whole change may take at most 600 LUT4 equivalents (LUT4 plus two for each CCU2C) and 6 EBR.
 Both are measured on the whole netlist before and after the change and on the unit out of context,
-and the figures are kept in ``runs/per-bunch-budget.md``. The protected state takes about 340 of
-the 600, which leaves about 260 for the incrementer, the encoders and checks, the ring with its read
+and the figures are kept in ``runs/per-bunch-budget.md``. The protected state takes about 410 of
+the 600, which leaves about 190 for the incrementer, the encoders and checks, the ring with its read
 multiplexer and the bypass compares.
 
 Concurrent requests
@@ -2959,9 +2977,8 @@ Triplicated registers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The list below is what ``tools/check_tmr.py`` reports on the synthesized
-register file (70 registers, 742 bits), with the per-bunch z histogram's
-registers added from its design. They bring the total to 790 bits and have
-not been through synthesis yet.
+register file (74 registers, 801 bits on the netlist of this revision). The
+per-bunch z histogram adds the last four rows and widens the clear state.
 
 =====================================  =====  ========  =======================================
 Register                               Bits   Domain    Notes
@@ -2993,7 +3010,9 @@ histogram clear request, core copy     1      core_clk
 histogram clear state                  13     core_clk  clearing, done, word address (11 bits)
 bunch slot state                       19     core_clk  synced, position, length, wrapped, suspect
 bunch counters                         24     core_clk  no_slot, missing_marker, other_length
-Total                                  790
+bunch step, a cycle ahead              9      core_clk  wrap compare, measured length
+bunch marker events                    2      core_clk  missing_marker and other_length steps
+Total                                  801
 =====================================  =====  ========  =======================================
 
 Cost

@@ -113,8 +113,8 @@ specification (The latency budget). ``link_ring_tb`` sweeps the edge clock phase
 check, and requires the same ring latency in every case. The receive ring that carries the timing
 marker is covered by the transmit testbench, which releases its divider both ways.
 
-``link_rx_tb`` trains at 12 frames and a step of 15 taps and waits 1,388 us for the left round of
-17,343 frames (specification, Training time). Every pair must sample at least 350 ps from a
+``link_rx_tb`` trains at 12 frames and a step of 15 taps and waits 1,388 us for the left round,
+which takes 16,713 frames (1,337 us) by the specification's Training time. Every pair must sample at least 350 ps from a
 transition. Through the soft reset of ``sclk_left`` the core frame count must never jump and the
 right links must stay usable.
 
@@ -954,10 +954,10 @@ usable again within the time of its side's queue, counted from the frame at
 which its sender is back. That is the turn that may be running then plus one
 turn for every link in the queue, because a link that fails its turn goes to
 the back.
-A turn sweeps every pair of the link and checks the lock once, which takes up
-to ``pairs * ceil(128 / TAP_STEP) * (FRAMES_PER_TAP + 5) + 260`` frames. For
-three stereo links at the bring-up settings that is 4 x 1268 = 5072 frames
-(406 us). Receivers that train every link on its own come back much sooner,
+A turn sweeps every pair of the link and checks the lock once, and the
+testbench takes its length from the specification's Training time
+(``turn_frames``), 4,012 frames for a stereo link at the bring-up settings, so
+a queue of four stereo turns is 16,048 frames. Receivers that train every link on its own come back much sooner,
 and the bound holds for both.
 
 In ``one_link_loss`` the sender of one data link moves its blocks 5 to 9 bits
@@ -1435,8 +1435,8 @@ traffic, and the PHY receive clock runs at 125 MHz with ``eth_rx_ctl`` low.
 The supervisor waits are cut through the top-level parameters below. The
 reference is good at 152 us. The register bus carries no request, so the
 testbench forces ``FRAMES_PER_TAP`` to 4 and ``TAP_STEP`` to 15 at the top
-level. At the reset values the left links would train for about 4.6 ms, past
-the PLL model's wrap at 4.29 ms.
+level. At the reset values the left links would train for more than 5 ms
+(specification, Training time), past the PLL model's wrap at 4.29 ms.
 
 ================  =======  =============================
 Parameter         Value    Wait at 25 MHz

@@ -433,7 +433,7 @@ module link_rx_tb;
     // Training on empty frames. The left side trains its 21 pairs one after the other, each
     // over 9 sweep points of 17 frames, up to two centring sweeps of 9 points of 20 frames and
     // two moves of up to 30 frames, and runs two lock checks of up to 260 frames for each of
-    // its nine links, 17343 frames (1388 us) in all.
+    // its nine links, 16713 frames (1337 us) in all. The wait gives it 1388 us.
     wait_locked('1, 1388, "all links lock on empty frames");
     begin
       int worst = 2000;

@@ -115,6 +115,9 @@ on the safe side, but the other scenarios, the sweep and `train_random_phase` we
 Two later runs were recorded by their total time only. The CI run of 690f16a took 708 s. The test
 command `make -k -j6 test JOBS=2 TOP_JOBS=10` passed every target on the tree of a711fdd (RTL of
 3f434ee) in 9 minutes 4 seconds, synthesis included, while eight nextpnr runs shared the machine.
+`.ci/run` itself, run with an empty `HOME` on a clean clone of 9cf650e (the per-bunch histogram,
+the phase store without the host and 31 top-level scenarios), passed in 1,102 s, with a synthesis
+and up to eight simulation and nextpnr jobs of other work on the machine from its third minute.
 
 ## Not done
 

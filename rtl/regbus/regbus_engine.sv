@@ -2,10 +2,10 @@
 // the header code, answers ARP, and for a register request looks up the client's saved reply:
 // a repeat is answered from it, a stale request gets a stale reply, and anything else is
 // executed one operation at a time, each checked against its own code just before it is sent
-// to the register master. Control state is triplicated, the next state being computed from the
-// voted copies. The saved headers of the clients live in a header RAM, two banks a slot, and
-// a lookup reads them all through a triplicated SECDED check. Idle cycles sweep the reply and
-// header RAMs and write back corrected words.
+// to the register master. Control state is triplicated and its next value computed from the
+// voted copies, while the check codes and the checksum sum are single. The saved headers live
+// in a header RAM, two banks a slot, read by the lookup through a triplicated SECDED check, and
+// idle cycles sweep the reply and header RAMs.
 module regbus_engine
   import ztrig_pkg::*;
   import regbus_pkg::*;
@@ -131,31 +131,13 @@ module regbus_engine
     logic [3:0]            take_left;
     logic [3:0]            fetch_pending;
     logic                  fetched;
-    logic                  feed;
-    logic [7:0]            taken;
-    logic [3:0]            nibble;
-    logic                  marked;
-    logic                  record_broken;
     record_kind_t          kind;
     logic [6:0]            op_count;
-    logic [11:0]           header_check;
-    logic [11:0]           header_code;
-    logic                  header_match;
     logic [6:0]            op_index;
     logic [ADDRESS_BITS:0] record_end;
     logic [ADDRESS_BITS-1:0] op_words;
     logic                  last_op;
     logic                  op_write;
-    logic [11:0]           op_code;
-    logic [11:0]           check_head;
-    logic [11:0]           check_address;
-    logic [11:0]           check_data_high;
-    logic [11:0]           check_data_low;
-    logic [11:0]           check_body;
-    logic                  code_match;
-    logic                  command_address_parity;
-    logic [1:0]            command_data_parity;
-    logic                  command_parity;
     logic                  refused;
     logic [2:0]            op_status;
     logic [2:0]            store_byte;
@@ -164,11 +146,8 @@ module regbus_engine
     logic                  waited;
     logic [2:0]            reply_status;
     logic [6:0]            reply_count;
-    logic [6:0]            udp_length_high;
     logic [23:0]           entries_sum;
-    logic [23:0]           reply_sum;
     logic [15:0]           term_select;
-    logic [15:0]           term_value;
     logic [15:0]           store_word;
     logic                  store_valid;
     logic                  store_header;
@@ -188,8 +167,6 @@ module regbus_engine
     logic                  is_stale;
     logic                  is_busy;
     logic [1:0]            take_slot;
-    logic                  response_seen;
-    logic                  response_ok;
     logic                  response_good;
     logic [34:0]           response_held;
     logic [6:0]            scan_issue;
@@ -223,6 +200,47 @@ module regbus_engine
     logic [SLOTS-1:0]      slot_bad;
   } control_t;
 
+  // Check state, single. An upset here can only fail a check, so the record is dropped, the
+  // operation refused or the reply's checksum spoiled, while the fields that are checked stay
+  // voted. The byte register counts with the request FIFO's read registers, because each byte
+  // is used in the cycle after its take, and the write flag is covered by the operation code.
+  typedef struct packed {
+    // fetched byte
+    logic [7:0]  taken;
+    logic [3:0]  nibble;
+    logic        marked;
+    logic        feed;
+    logic        record_broken;
+
+    // header code
+    logic [11:0] header_check;
+    logic [11:0] header_code;
+    logic        header_match;
+
+    // operation code
+    logic [11:0] op_code;
+    logic [11:0] check_head;
+    logic [11:0] check_address;
+    logic [11:0] check_data_high;
+    logic [11:0] check_data_low;
+    logic [11:0] check_body;
+    logic        code_match;
+
+    // command parity
+    logic        command_address_parity;
+    logic [1:0]  command_data_parity;
+    logic        command_parity;
+
+    // reply checksum
+    logic [6:0]  udp_length_high;
+    logic [23:0] reply_sum;
+    logic [15:0] term_value;
+
+    // response checks
+    logic        response_seen;
+    logic        response_ok;
+  } single_t;
+
   // Saved replies, kept through eth_tx_clk resets so that a repeat is never executed twice.
   // The flags and hold times are triplicated here. Each slot's header (client, session,
   // previous session, sequence, count and entry sum) is in the reply RAM, in the bank that
@@ -252,6 +270,8 @@ module regbus_engine
 
   control_t now;
   control_t next;
+  single_t  single;
+  single_t  single_next;
 
   // Fields held between the loads of one request. Each copy takes the vote back while it
   // holds, so an upset copy heals in the next cycle.
@@ -305,6 +325,12 @@ module regbus_engine
     .write_data(next),
     .voted(now)
   );
+
+  always_ff @(posedge eth_tx_clk)
+    if (eth_tx_rst)
+      single <= '0;
+    else
+      single <= single_next;
 
   tmr_load_register #(
     .WIDTH(SAVED_BITS),
@@ -450,7 +476,7 @@ module regbus_engine
 
   assign command_tag = tag + 4'd1;
   assign command_valid = now.state[E_ISSUE] && now.ctrl_alive;
-  assign command_data = {command_tag, now.command_parity, now.op_write, op_address, op_data};
+  assign command_data = {command_tag, single.command_parity, now.op_write, op_address, op_data};
   assign response_ready = 1'b1;
   assign response_good = now.response_good;
 
@@ -478,8 +504,8 @@ module regbus_engine
     sum_terms[2] = client_ip[31:16];
     sum_terms[3] = client_ip[15:0];
     sum_terms[4] = FIXED_SUM;
-    sum_terms[5] = {6'd0, now.udp_length_high, 3'd0};
-    sum_terms[6] = {6'd0, now.udp_length_high, 3'd0};
+    sum_terms[5] = {6'd0, single.udp_length_high, 3'd0};
+    sum_terms[6] = {6'd0, single.udp_length_high, 3'd0};
     sum_terms[7] = client_port;
     sum_terms[8] = session[31:16];
     sum_terms[9] = session[15:0];
@@ -543,7 +569,7 @@ module regbus_engine
     // A read's data register carries its result from the check on, zero unless a response
     // brings one, and its command carries zero data.
     data_load = data_select.shift || data_select.response || data_select.clear;
-    data_next = data_select.shift ? {op_data[23:0], now.op_code[7:0]}
+    data_next = data_select.shift ? {op_data[23:0], single.op_code[7:0]}
                 : data_select.response ? now.response_held[31:0] : '0;
 
     // From the client's slot the lookup keeps its sequence, and its session or, when that
@@ -687,7 +713,7 @@ module regbus_engine
   always_comb
     for (int k = 0; k < 12; k++) begin
       head_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
-                         & {now.header_code, 2'd0, now.op_index[5:0], 6'd0, now.op_write,
+                         & {single.header_code, 2'd0, now.op_index[5:0], 6'd0, now.op_write,
                             !now.op_write, 56'd0});
       address_parity[k] = ^(CHECK_MASKS[k * CHECK_INPUT +: CHECK_INPUT]
                             & {36'd0, op_address, 32'd0});
@@ -699,6 +725,7 @@ module regbus_engine
 
   always_comb begin
     next = now;
+    single_next = single;
     {tag_next, slot_valid_next, slot_done_next, slot_previous_valid_next, slot_bank_next,
      slot_hold_next} = saved;
     next.send = 1'b0;
@@ -708,7 +735,7 @@ module regbus_engine
     // is never decoded from the count's next value.
     next.fetch_pending = {now.fetch_pending[2:0], now.reading};
     next.fetched = take && now.take_left == 4'd1;
-    next.feed = take && (now.state[E_MAC] || now.state[E_IP] || now.state[E_PORT]
+    single_next.feed = take && (now.state[E_MAC] || now.state[E_IP] || now.state[E_PORT]
                          || now.state[E_KEY] || now.state[E_COUNT]);
     if (now.reading) begin
       next.fetch_pointer = now.fetch_pointer + 1'b1;
@@ -716,25 +743,25 @@ module regbus_engine
       next.reading = now.issue_left != 4'd1;
     end
     if (take) begin
-      next.taken = frame_word[7:0];
-      next.nibble = frame_word[11:8];
-      next.header_match = frame_word == now.header_check;
+      single_next.taken = frame_word[7:0];
+      single_next.nibble = frame_word[11:8];
+      single_next.header_match = frame_word == single.header_check;
       if (now.state[E_OP])
-        next.op_code[7:0] = frame_word[7:0];
+        single_next.op_code[7:0] = frame_word[7:0];
       if (now.take_left == 4'd7)
-        next.marked = frame_word[8];
+        single_next.marked = frame_word[8];
       next.take_left = now.take_left - 4'd1;
       if (frame_uncorrectable)
-        next.record_broken = 1'b1;
+        single_next.record_broken = 1'b1;
     end
-    if (now.feed)
-      next.header_check = check_byte(now.header_check, now.taken);
+    if (single.feed)
+      single_next.header_check = check_byte(single.header_check, single.taken);
 
     // comparisons and sums a cycle ahead of the states that use them
     next.waited = (now.state[E_WAIT] || now.state[E_SEND_WAIT]) && now.wait_cycles == 12'(WAIT_LIMIT - 1);
     next.last_op = now.op_index + 7'd1 == now.op_count;
     next.op_words = {now.op_count, 3'd0} - {3'd0, now.op_count};
-    next.udp_length_high = 7'd3 + now.reply_count;
+    single_next.udp_length_high = 7'd3 + now.reply_count;
 
     // A new client takes a free slot, or else one whose hold time has run out. A slot whose
     // header did not read back is free as well.
@@ -755,7 +782,7 @@ module regbus_engine
     next.newer_sequence = 1'(32'(hit_sequence - sequence_number) >> 31);
 
     // Checksum terms and reply entries are registered before they are summed.
-    next.term_value = sum_term;
+    single_next.term_value = sum_term;
     if (now.state[E_SAVE] || now.state[E_CLOSE]) begin
       next.store_word = {8'd0, now.scan_expected};
       next.store_valid = 1'b1;
@@ -839,9 +866,9 @@ module regbus_engine
 
     // Responses are taken every cycle and looked at two cycles later. The parity is checked on
     // the way, so only its result is kept.
-    next.response_seen = response_arrived;
+    single_next.response_seen = response_arrived;
     next.response_held = response_word[34:0];
-    next.response_ok = !(^response_word);
+    single_next.response_ok = !(^response_word);
 
     // A response with good parity and the current tag is marked as it is taken. The tag moves
     // only when the issue state hands over a command, so the compare is made with the tag that
@@ -852,15 +879,15 @@ module regbus_engine
     // The address and data parts see the registers as they stand in the last cycle of the
     // fetch, the same as in the check state, so the received code is folded in with them and
     // the compare is an equality.
-    next.check_head = head_parity;
-    next.check_address = address_parity;
-    next.check_data_high = data_high_parity;
-    next.check_data_low = data_low_parity;
-    next.check_body = now.check_address ^ now.check_data_high ^ now.check_data_low ^ now.op_code;
-    next.code_match = now.check_head == now.check_body;
-    next.command_address_parity = ^op_address;
-    next.command_data_parity = {^op_data[31:16], ^op_data[15:0]};
-    next.command_parity = now.command_address_parity ^ (^now.command_data_parity) ^ now.op_write
+    single_next.check_head = head_parity;
+    single_next.check_address = address_parity;
+    single_next.check_data_high = data_high_parity;
+    single_next.check_data_low = data_low_parity;
+    single_next.check_body = single.check_address ^ single.check_data_high ^ single.check_data_low ^ single.op_code;
+    single_next.code_match = single.check_head == single.check_body;
+    single_next.command_address_parity = ^op_address;
+    single_next.command_data_parity = {^op_data[31:16], ^op_data[15:0]};
+    single_next.command_parity = single.command_address_parity ^ (^single.command_data_parity) ^ now.op_write
                           ^ (^command_tag);
 
     // hold time
@@ -890,8 +917,8 @@ module regbus_engine
       now.state[E_IDLE]:
         if (frame_available) begin
           next.fetch_pointer = frame_head;
-          next.record_broken = 1'b0;
-          next.header_check = CHECK_START;
+          single_next.record_broken = 1'b0;
+          single_next.header_check = CHECK_START;
           next.issue_left = 4'd1;
           next.reading = 1'b1;
           next.take_left = 4'd1;
@@ -904,7 +931,7 @@ module regbus_engine
           next.reading = 1'b1;
           next.take_left = 4'd6;
           next.state = to(E_MAC);
-          case (now.taken)
+          case (single.taken)
             KIND_ARP: next.kind = K_ARP;
             KIND_REQUEST: next.kind = K_REQUEST;
             KIND_MALFORMED: next.kind = K_MALFORMED;
@@ -941,7 +968,7 @@ module regbus_engine
           next.record_end = now.fetch_pointer;
           next.reply_status = 3'(PACKET_EXECUTED);
           next.reply_count = '0;
-          if (now.record_broken || !now.header_match)
+          if (single.record_broken || !single.header_match)
             next.state = to(E_ABANDON);
           else
             next.state = to(E_SEND);
@@ -965,7 +992,7 @@ module regbus_engine
 
       now.state[E_COUNT]:
         if (now.fetched) begin
-          next.op_count = now.taken[6:0];
+          next.op_count = single.taken[6:0];
           next.issue_left = 4'd1;
           next.reading = 1'b1;
           next.take_left = 4'd1;
@@ -976,15 +1003,15 @@ module regbus_engine
       // flushed and the host repeats whatever it had queued.
       now.state[E_HEADER_CODE]:
         if (now.fetched) begin
-          next.header_code = {now.nibble, now.taken};
+          single_next.header_code = {single.nibble, single.taken};
           next.record_end = now.kind == K_MALFORMED ? now.fetch_pointer
                             : now.fetch_pointer + (ADDRESS_BITS + 1)'(now.op_words);
           next.reply_status = 3'(PACKET_MALFORMED);
           next.reply_count = '0;
           next.entries_sum = '0;
-          next.reply_sum = '0;
+          single_next.reply_sum = '0;
           next.term_select = 16'd1;
-          if (now.record_broken || !now.header_match)
+          if (single.record_broken || !single.header_match)
             next.state = to(E_ABANDON);
           else if (now.kind == K_MALFORMED)
             next.state = to(E_SUM);
@@ -1029,7 +1056,7 @@ module regbus_engine
 
       // The lookup left the saved count and sum in the reply registers, kept only for a repeat.
       now.state[E_DECIDE]: begin
-        next.reply_sum = '0;
+        single_next.reply_sum = '0;
         next.term_select = 16'd1;
         if (!(now.is_repeat && now.hit_done)) begin
           next.entries_sum = '0;
@@ -1078,11 +1105,11 @@ module regbus_engine
 
       now.state[E_OP]:
         if (now.fetched) begin
-          next.op_write = now.marked;
-          next.op_code[11:8] = now.nibble;
+          next.op_write = single.marked;
+          single_next.op_code[11:8] = single.nibble;
           next.store_byte = '0;
           next.store_select = 8'd1;
-          if (now.record_broken)
+          if (single.record_broken)
             next.state = to(E_ABANDON);
           else
             next.state = to(E_CHECK);
@@ -1098,7 +1125,7 @@ module regbus_engine
       // A failed code refuses this operation and every later one of the request, because a
       // later write may depend on an earlier one (a table load through the auto-increment).
       now.state[E_VERIFY]:
-        if (now.refused || !now.code_match) begin
+        if (now.refused || !single.code_match) begin
           next.refused = 1'b1;
           next.op_status = OP_REFUSED;
           next.state = to(E_STORE);
@@ -1123,7 +1150,7 @@ module regbus_engine
       // A response with an older tag is a repeat shown by a FIFO upset and is dropped.
       now.state[E_WAIT]: begin
         next.wait_cycles = now.wait_cycles + 12'd1;
-        if (now.response_seen && !now.response_ok) begin
+        if (single.response_seen && !single.response_ok) begin
           next.op_status = OP_ABORTED;
           next.state = to(E_STORE);
         end else if (response_good) begin
@@ -1169,7 +1196,7 @@ module regbus_engine
       // in, and an upset there only spoils the checksum, which the host then sees.
       now.state[E_SUM]: begin
         if (!now.term_select[0])
-          next.reply_sum = now.reply_sum + 24'(now.term_value);
+          single_next.reply_sum = single.reply_sum + 24'(single.term_value);
         next.term_select = {now.term_select[14:0], 1'b0};
         if (now.term_select[15])
           next.state = to(E_SEND);
@@ -1237,7 +1264,7 @@ module regbus_engine
     send_slot = now.slot;
     send_count = now.reply_count;
     send_status = {5'd0, now.reply_status};
-    send_checksum = now.reply_sum;
+    send_checksum = single.reply_sum;
   end
 
   // events of the request FIFO reads, a cycle late

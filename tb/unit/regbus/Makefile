@@ -60,18 +60,19 @@ $(OUT)/obj/Vregbus_top: $(RTL) $(MODELS) regbus_fault_top.sv tb_regbus.cpp $(FAU
 sim: $(OUT)/obj/Vregbus_top
 	$(OUT)/obj/Vregbus_top $(CASES)
 
-# Every flip-flop bit at eight points of a request, in four processes, then 1,024 request
+# Every flip-flop bit at eight points of a request, in JOBS processes, then 1,024 request
 # FIFO words and 736 upsets in the 92 reply RAM words in use
 faults: $(OUT)/obj/Vregbus_top
+	rm -f $(OUT)/faults_*.log
 	count=$$(sed -n 's/.*FAULT_TARGETS = \([0-9]*\);/\1/p' $(FAULT)/regbus_fault_targets.h); \
-	quarter=$$(( (count + 3) / 4 )); \
-	for part in 0 1 2 3; do \
-	    $(OUT)/obj/Vregbus_top +faults=$$((part * quarter)),$$((part * quarter + quarter - 1)),1,all \
+	share=$$(( (count + $(JOBS) - 1) / $(JOBS) )); \
+	for part in $$(seq 0 $$(( $(JOBS) - 1 ))); do \
+	    $(OUT)/obj/Vregbus_top +faults=$$((part * share)),$$((part * share + share - 1)),1,all \
 	        > $(OUT)/faults_$$part.log 2>&1 & \
 	done; wait
 	$(OUT)/obj/Vregbus_top +faults=0,-1,1 +fifo_words=1024 +reply_words=736 > $(OUT)/faults_ram.log 2>&1; true
-	grep -h "^faults:" $(OUT)/faults_[0-3].log $(OUT)/faults_ram.log
-	test $$(grep -h "^faults:.* 0 failed$$" $(OUT)/faults_[0-3].log $(OUT)/faults_ram.log | wc -l) -eq 5
+	grep -h "^faults:" $(OUT)/faults_*.log
+	test $$(grep -h "^faults:.* 0 failed$$" $(OUT)/faults_*.log | wc -l) -eq $$(( $(JOBS) + 1 ))
 
 xcheck: $(RTL) $(MODELS) tb_regbus_xcheck.sv
 	mkdir -p $(OUT)

@@ -3675,10 +3675,9 @@ the master's copy of the command) take the vote back while they hold, so an
 upset copy heals in the next cycle. Holding by the flip-flop enable instead
 would save the load multiplexer, but an upset copy would then stay different
 until the end of the request. The engine shifts each field into its own voted register as
-its bytes are taken, feeds its running header code from its voted byte
-register and compares it with the stored header code before the client
-lookup. A record that fails is dropped without a reply and the FIFO
-is flushed, because the record's length and the reply address are then in
+its bytes are taken, feeds its running header code from its byte register
+and compares it with the stored header code before the client lookup. A
+record that fails is dropped without a reply and the FIFO is flushed, because the record's length and the reply address are then in
 doubt, and the host repeats. For every operation the engine computes the
 code again from its voted command registers (write flag, address, data,
 operation number and header code) and compares it in the three cycles
@@ -3738,8 +3737,88 @@ engine is idle, so the sweep must never put an old byte over a new one:
 A dead word is written again before anyone reads it, so the sweep's purpose
 is to count and clear upsets in the FIFO while it carries no traffic.
 
+Protected state
+^^^^^^^^^^^^^^^
+
+A register of the unit is protected state when one upset in it could make an
+access that the host did not ask for or an altered one, make a reply wrong in
+a way that the host accepts, stop the unit until a reset, or lose what is
+saved for a repeat. Protected state is triplicated. A register whose upset
+can only make a check fail may be single, because the fields it checks are
+voted. The upset then ends in a dropped record, a refused or aborted
+operation or a reply that fails its UDP checksum, and the host repeats. For
+a single check register to pass something it should refuse, the data it
+checks would have to be wrong as well, which takes a second upset.
+
+The engine keeps its protected state in ``control_t`` and its check state in
+``single_t``, a plain register cleared by the eth_tx_clk reset. The check
+state is:
+
+===================================================  ====  ====================================================
+Fields                                               Bits  An upset ends at worst in
+===================================================  ====  ====================================================
+``taken``, ``nibble``, ``marked``, ``feed``,         15    the same as an upset in the request FIFO's read
+``record_broken``                                          registers, because each byte is used in the cycle
+                                                           after its take. A wrong write flag fails the
+                                                           operation code, and a false broken flag drops the
+                                                           record.
+``header_check``, ``header_code``, ``header_match``  25    a failed header compare, so the record is dropped,
+                                                           or the refusal of every later operation
+``op_code``, ``check_head``, ``check_address``,      73    a refused operation. The low byte of ``op_code``
+``check_data_high``, ``check_data_low``,                   also carries the operation bytes into the command
+``check_body``, ``code_match``                             registers, and a wrong byte there fails the code.
+``command_address_parity``,                          4     a command that the master refuses
+``command_data_parity``, ``command_parity``
+``udp_length_high``, ``term_value``, ``reply_sum``   47    a reply that fails its UDP checksum. The repeat
+                                                           forms the sum again.
+``response_seen``, ``response_ok``                   2     an aborted operation, at once or after the wait
+                                                           of 4,095 cycles
+Total                                                166
+===================================================  ====  ====================================================
+
+A one-bit change of a checksum term or of the 24-bit sum always changes the
+folded ones' complement sum, and the transmitter sends 0xFFFF in place of a
+zero checksum, so such a reply is never taken for one without a checksum.
+
+Everything else in ``control_t`` (355 bits) stays triplicated:
+
+=================================================  ===============================================================
+Fields                                             Why they are protected
+=================================================  ===============================================================
+``state``, the fetch counters and pointer,         A wrong step drops, repeats or shifts words, which the codes
+``record_end``, ``op_words``                       catch only with probability 1 - 2^-12, and a wrong release
+                                                   pointer misaligns the request FIFO. A one-hot state left
+                                                   with no bit set would stop the engine until a reset.
+``kind``, ``op_count``, ``op_index``,              They decide the command, the entry address and the length of
+``last_op``, ``op_write``, ``refused``,            the reply after the code was checked. The command parity is
+``ctrl_alive``                                     formed from ``op_write``, so a flip a cycle before the
+                                                   handover would reach the master with a good parity.
+``op_status`` and the ``store_`` fields            An entry is written and summed from the same register, so a
+                                                   wrong byte would be saved with a matching checksum.
+``entries_sum``                                    It is saved with the header. A wrong sum fails the checksum of
+                                                   every repeat, and the request is never answered.
+``reply_count``, ``reply_status``                  They set the length of the frame after the sum is formed, so
+                                                   the checksum catches a change only by chance.
+``term_select``, ``wait_cycles``, ``waited``,      An empty term select never ends the sum, and an early end of
+``send``                                           the send wait hands the transmitter's descriptor and read port
+                                                   to the next request in mid-frame.
+``response_good``, ``response_held``               They are taken as the operation's status and read data in the
+                                                   cycle after their parity check.
+the lookup (``scan_`` fields, ``client_ok``,       They decide between a repeat, a stale, a busy and a new
+``session_ok``, ``previous_ok``, ``slot_bad``),    request and pick the header bytes that are saved. A wrong
+the classification, ``slot``, ``take_slot``,       decision runs a repeat again.
+``header_select``
+=================================================  ===============================================================
+
+The engine's other triplicated registers stay as they were, because each of
+them feeds an access, the lookup or a write into the reply and header RAMs:
+the held request fields, the saved flags and hold times, the reply RAM
+sweep, the decision enables, the loads of the command registers and the
+header check. So does the register master's state.
+
 Single flip-flops of the unit, and why they may stay single:
 
+* The engine's check state, as listed above.
 * The parser, the event FIFO and the request FIFO's pointers and read
   pipeline are covered by the check codes, so an upset there ends in a
   refused operation or a dropped record.

@@ -326,7 +326,8 @@ Test                      What it does
                           fault injection below
 ========================  ====================================================
 
-``make -C tb/unit/regbus faults`` runs the fault injection in four processes.
+``make -C tb/unit/regbus faults`` runs the fault injection in ``JOBS`` processes
+(three unless given).
 One upset, in one bit of one flip-flop below regbus_core or of one RAM word,
 lands while a request of six operations with a zero UDP checksum passes
 through the unit, at one of eight points spread over the time from the frame
@@ -341,6 +342,12 @@ stale, without a write. The RAM words upset are the request FIFO's and the
 48 entry words and 44 used header words of the request's slot. The DDR I/O registers around regbus_core are left out, because
 their models mix both kinds of assignment and Verilator cannot write into
 them; an upset there spoils the FCS of the frame.
+
+Note that an upset lands at eight points only, so a register that does harm in
+one or two cycles of a request is rarely hit. With the engine's
+``response_held`` moved into its single check state, 0 of 1,608 trials of
+that register failed, although a flip in the cycle after a response arrives
+would change the status or read data that the reply reports.
 
 The model's counterexamples are replayed from ``tests/cases/murphi_*.txt``.
 A case file is a list of host steps, one a line, and a line that cannot be

@@ -395,3 +395,48 @@ DP16KD, and its fourteen triplicated registers hold 875 bits. `eth_tx_clk` misse
 but meets 125 MHz with about 17 % to spare (146.3 to 152.3 MHz over four placements). Its
 remaining paths are about five LUT levels each, mostly routing. The header RAM replaced 696
 triplicated bits that were loaded every cycle (Saved headers in RAM above).
+
+## Check state single
+
+With the copies placed by windows (`runs/copy-windows.md`), the full image loses `eth_tx_clk` on paths that leave a copy of the engine's state, pass the vote and the next-state logic and cross between the three copy bands several times in one cycle. Every protected bit adds three flip-flops and a voter to those bands. Of the unit's 938 protected bits, 521 were the engine's control state, and 166 of those only ever feed a check: the running and received header codes, the operation code with its four recomputed parts and the compare, the command parity, the UDP length, terms and sum of the reply checksum, the response flags and the fetch's byte register. An upset in one of them can only fail a check, because the fields it checks stay voted, so the record is dropped, the operation refused or the reply dropped by the host. The rule and the reason for each field are in the specification (Protection of the register bus, Protected state). These fields moved into `single_t`, a plain register beside `control_t` with the same next-state assignments, so no cycle count of the engine changed.
+
+Both netlists were made with `flow/ooc.sh` and the file list of the runs before (`rtl/pkg/ztrig_pkg.sv`, `rtl/readout/dp16kd_blackbox.sv`, `rtl/common/tmr_*.sv`, `rtl/regbus/*.sv` without the top and the RGMII cells). Seeds 2 and 3 were placed from the same netlists with the nextpnr command of `flow/ooc.sh` and `--seed` changed.
+
+| | Commit | LUT4 | Carry cells | TRELLIS_COMB | FF | DP16KD | eth_rx_clk | eth_tx_clk | ctrl_clk |
+|---|---|---|---|---|---|---|---|---|---|
+| before, seed 1 | 1d95153 | 5,159 | 644 | 6,925 | 5,692 | 4 | 179.3 MHz | 161.4 MHz | 189.5 MHz |
+| before, seed 2 | 1d95153 | | | | | | 200.1 MHz | 167.4 MHz | 181.1 MHz |
+| before, seed 3 | 1d95153 | | | | | | 189.5 MHz | 165.3 MHz | 184.0 MHz |
+| after, seed 1 | 9ce12a4 | 4,951 | 644 | 6,717 | 5,360 | 4 | 185.9 MHz | 161.5 MHz | 183.3 MHz |
+| after, seed 2 | 9ce12a4 | | | | | | 187.3 MHz | 158.7 MHz | 182.7 MHz |
+| after, seed 3 | 9ce12a4 | | | | | | 174.1 MHz | 168.3 MHz | 172.9 MHz |
+
+```
+Info: Max frequency for clock 'eth_rx_clk': 185.91 MHz (PASS at 167.00 MHz)
+ERROR: Max frequency for clock 'eth_tx_clk': 161.52 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock   'ctrl_clk': 183.25 MHz (PASS at 167.00 MHz)
+check_tmr: 15 triplicated registers, 772 bits, 2316 flip-flops
+check_tmr: PASS
+```
+
+Before the cut `check_tmr.py` found 15 triplicated registers, 938 bits and 2,814 flip-flops on the same kind of netlist. The unit lost 332 flip-flops, two copies of each moved bit, and 208 LUT4, most of them the voters of the moved bits.
+
+The whole image was synthesized on both commits with `make synth BUILD_CLK=build/clk` (the run before in a copy of 1d95153) and checked with `check_tmr.py`:
+
+| | Commit | LUT4 | Carry cells | FF | Triplicated bits | in `u_regbus.u_core` | in `u_engine.u_control` |
+|---|---|---|---|---|---|---|---|
+| before | 1d95153 | 48,796 | 4,779 | 56,371 | 3,095 | 938 | 521 |
+| after | 9ce12a4 | 48,640 | 4,772 | 56,039 | 2,929 | 772 | 355 |
+
+`eth_tx_clk` moved from 161.4 to 167.4 MHz over the three seeds before and from 158.7 to 168.3 MHz after, so the cut neither gained nor lost speed out of context beyond the spread of the placement. The worst paths stayed where they were: before, the header select through the header pick into `scan_expected` (seed 1), the saved sequence into `same_sequence` (seed 2) and the term select into `term_value` (seed 3); after, the session through the header pick into `scan_expected` (seed 1), the response register through its parity into the response load of the data registers (seed 2) and the operation state into `issue_left` (seed 3). Only the path of seed 3 before touched a moved field, and `term_value` is now a plain flip-flop at its end. The cut does not touch the saved state (`u_saved`), whose hold-time counters carry the full-size paths of `runs/copy-windows.md`, and no full-size place and route was made with it.
+
+### Checks on 9ce12a4
+
+| Check | Result |
+|---|---|
+| `make lint` (whole image) | no error, 319 warnings, the same list as on 1d95153 |
+| `make unit-regbus` (lint, sim, xcheck) | lint clean, 184 of 184 passed, xcheck 1 passed |
+| `make -C tb/unit/regbus faults JOBS=2` | 5,548 bits, 44,384 trials, 0 failed; RAM words 1,760 trials, 0 failed (`runs/regbus-faults.md`) |
+| `tb/top/run.sh --jobs 2 --tests 'config domain_reset'` | 2 passed, 0 failed, mismatches 0 in each |
+| `check_tmr.py` on the out-of-context netlist | 15 triplicated registers, 772 bits, 2,316 flip-flops, pass |
+| `make synth BUILD_CLK=build/clk`, then `check_tmr.py` on the full netlist | 243 triplicated registers, 2,929 bits, 8,787 flip-flops, pass; 772 bits in `u_regbus.u_core`, 355 in `u_engine.u_control` |

@@ -66,3 +66,28 @@ The Murphi mutants (`make -f formal/murphi/model.mk model-mutants`, commit 3c2a7
 - The DDR I/O registers around regbus_core (Verilator cannot write into their models).
 - Each upset lands between two clock edges at one of eight points, and its place within the cycle was not varied.
 - The whole-image fault injection (`make -C tb/fault`) was not run after the change; its list now holds the register bus copies.
+
+## Check state single
+
+The engine's check state (header and operation codes, the command parity, the reply checksum's length, terms and sum, the response flags and the fetch's byte register, 166 bits) moved out of its triplicated control state into a single register (`runs/ooc-regbus.md`, Check state single). The fault injection was run on the RTL before and after with the same targets and arguments, in two processes (`make -C tb/unit/regbus faults JOBS=2`, which now splits the flip-flop targets over `JOBS` processes instead of four). The run before used a copy of 1d95153 with the new Makefile.
+
+| | Commit | Targets | Trials | As without the upset | Caught | Failed |
+|---|---|---|---|---|---|---|
+| before | 1d95153 | 5,880 flip-flop bits (2,922 in triplicated copies, 2,958 single), 8 points each | 47,040 | 46,180 | 860 | 0 |
+| before | 1d95153 | 1,024 request FIFO words and 736 upsets in the reply and header RAM words in use | 1,760 | 1,760 | 0 | 0 |
+| after | 9ce12a4 | 5,548 flip-flop bits (2,424 in triplicated copies, 3,124 single), 8 points each | 44,384 | 43,354 | 1,030 | 0 |
+| after | 9ce12a4 | the same RAM words | 1,760 | 1,760 | 0 | 0 |
+| after, check state alone | 9ce12a4 | the 166 bits of `single_t`, 8 points each | 1,328 | 1,158 | 170 | 0 |
+
+The 170 caught trials of the check state account for the whole rise in caught trials. In every one of them the next request, its repeat and the stale first request were then answered correctly, as the trial requires.
+
+### Checks seen to fail
+
+Two protected fields were moved into the single register in copies of the tree, and the check state alone was upset there (`+faults=62,62,1,all`, not kept):
+
+| Field moved | Trials | Caught | Failed |
+|---|---|---|---|
+| `entries_sum` | 1,520 | 186 | 80, every one "no reply in four tries" |
+| `response_held` | 1,608 | 170 | 0 |
+
+With `entries_sum` single a wrong sum is saved with the header, and every repeat of the reply fails its checksum. The whole `make -C tb/unit/regbus faults JOBS=2` on that tree failed as it should (80 of 30,568 trials in the first process, exit status 2). `response_held` is used only in the cycle after a response arrives, and none of the eight points falls in that cycle, so the injection cannot tell it from a check register. It stays triplicated on the reasoning in the specification, and so does any field whose hazard lasts a cycle or two.

@@ -428,7 +428,7 @@ The whole image was synthesized on both commits with `make synth BUILD_CLK=build
 | before | 1d95153 | 48,796 | 4,779 | 56,371 | 3,095 | 938 | 521 |
 | after | 9ce12a4 | 48,640 | 4,772 | 56,039 | 2,929 | 772 | 355 |
 
-`eth_tx_clk` moved from 161.4 to 167.4 MHz over the three seeds before and from 158.7 to 168.3 MHz after, so the cut neither gained nor lost speed out of context beyond the spread of the placement. The worst paths stayed where they were: before, the header select through the header pick into `scan_expected` (seed 1), the saved sequence into `same_sequence` (seed 2) and the term select into `term_value` (seed 3); after, the session through the header pick into `scan_expected` (seed 1), the response register through its parity into the response load of the data registers (seed 2) and the operation state into `issue_left` (seed 3). Only the path of seed 3 before touched a moved field, and `term_value` is now a plain flip-flop at its end. The cut does not touch the saved state (`u_saved`), whose hold-time counters carry the full-size paths of `runs/copy-windows.md`, and no full-size place and route was made with it.
+`eth_tx_clk` moved from 161.4 to 167.4 MHz over the three seeds before and from 158.7 to 168.3 MHz after, so the cut neither gained nor lost speed out of context beyond the spread of the placement. The worst paths are of the same kinds as before. Before the cut they ran from the header select through the header pick into `scan_expected` (seed 1), from the saved sequence into `same_sequence` (seed 2) and from the term select into `term_value` (seed 3). After it they run from the session through the header pick into `scan_expected` (seed 1), from the response register through its parity into the response load of the data registers (seed 2) and from the operation state into `issue_left` (seed 3). Only the path of seed 3 before touched a moved field, and `term_value` is now a plain flip-flop at its end. The cut does not touch the saved state (`u_saved`), whose next-state logic carries the full-size paths of `runs/copy-windows.md`, and no full-size place and route was made with it.
 
 ### Checks on 9ce12a4
 
@@ -436,7 +436,7 @@ The whole image was synthesized on both commits with `make synth BUILD_CLK=build
 |---|---|
 | `make lint` (whole image) | no error, 319 warnings, the same list as on 1d95153 |
 | `make unit-regbus` (lint, sim, xcheck) | lint clean, 184 of 184 passed, xcheck 1 passed |
-| `make -C tb/unit/regbus faults JOBS=2` | 5,548 bits, 44,384 trials, 0 failed; RAM words 1,760 trials, 0 failed (`runs/regbus-faults.md`) |
+| `make -C tb/unit/regbus faults JOBS=2` | 5,548 bits in 44,384 trials and 1,760 RAM word trials, 0 failed (`runs/regbus-faults.md`) |
 | `tb/top/run.sh --jobs 2 --tests 'config domain_reset'` | 2 passed, 0 failed, mismatches 0 in each |
 | `check_tmr.py` on the out-of-context netlist | 15 triplicated registers, 772 bits, 2,316 flip-flops, pass |
-| `make synth BUILD_CLK=build/clk`, then `check_tmr.py` on the full netlist | 243 triplicated registers, 2,929 bits, 8,787 flip-flops, pass; 772 bits in `u_regbus.u_core`, 355 in `u_engine.u_control` |
+| `make synth BUILD_CLK=build/clk`, then `check_tmr.py` on the full netlist | 243 triplicated registers, 2,929 bits, 8,787 flip-flops, pass, with 772 bits in `u_regbus.u_core` and 355 in `u_engine.u_control` |

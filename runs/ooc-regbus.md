@@ -436,7 +436,14 @@ The whole image was synthesized on both commits with `make synth BUILD_CLK=build
 |---|---|
 | `make lint` (whole image) | no error, 319 warnings, the same list as on 1d95153 |
 | `make unit-regbus` (lint, sim, xcheck) | lint clean, 184 of 184 passed, xcheck 1 passed |
+| `make -C tb/unit/regbus reset-sweep` | all twelve points pass, 16 checks each |
 | `make -C tb/unit/regbus faults JOBS=2` | 5,548 bits in 44,384 trials and 1,760 RAM word trials, 0 failed (`runs/regbus-faults.md`) |
 | `tb/top/run.sh --jobs 2 --tests 'config domain_reset'` | 2 passed, 0 failed, mismatches 0 in each |
 | `check_tmr.py` on the out-of-context netlist | 15 triplicated registers, 772 bits, 2,316 flip-flops, pass |
 | `make synth BUILD_CLK=build/clk`, then `check_tmr.py` on the full netlist | 243 triplicated registers, 2,929 bits, 8,787 flip-flops, pass, with 772 bits in `u_regbus.u_core` and 355 in `u_engine.u_control` |
+
+### Not done
+
+- No full-size place and route was made with the cut, so its effect on the `eth_tx_clk` paths between the copy bands is not known. Those paths run through the saved state, which the cut leaves triplicated.
+- `eth_tx_clk` still misses 167 MHz out of context on two of three seeds. Only the static placer was run.
+- The whole-image fault injection (`make -C tb/fault`), `make fault-smoke` and the top-level scenarios other than `config` and `domain_reset` were not run.

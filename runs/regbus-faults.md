@@ -90,4 +90,4 @@ Two protected fields were moved into the single register in copies of the tree, 
 | `entries_sum` | 1,520 | 186 | 80, every one "no reply in four tries" |
 | `response_held` | 1,608 | 170 | 0 |
 
-With `entries_sum` single a wrong sum is saved with the header, and every repeat of the reply fails its checksum. The whole `make -C tb/unit/regbus faults JOBS=2` on that tree failed as it should (80 of 30,568 trials in the first process, exit status 2). `response_held` is used only in the cycle after a response arrives, and none of the eight points falls in that cycle, so the injection cannot tell it from a check register. It stays triplicated on the reasoning in the specification, and so does any field whose hazard lasts a cycle or two.
+With `entries_sum` single a wrong sum is saved with the header, and every repeat of the reply fails its checksum. The whole `make -C tb/unit/regbus faults JOBS=2` on that tree failed as it should (80 of 30,568 trials in the first process, exit status 2). `response_held` does harm only in the cycle after a response arrives, which the eight points of the trial did not hit, so the injection cannot tell it from a check register. It stays triplicated on the reasoning in the specification, and so does any field whose hazard lasts a cycle or two.

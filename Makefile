@@ -2,6 +2,7 @@
 # make test   runs everything that CI runs
 # make full   synthesis, place and route on four seeds, bitstream and reports
 # make model  the Murphi models
+# make release  make full and every other run outside CI
 
 SHELL := /bin/bash
 JOBS ?= 4
@@ -119,3 +120,25 @@ netlist-smoke:
 	tb/netlist/run.sh --jobs $(JOBS) --tests "$(NETLIST_TESTS)"
 
 # Full-size runs, outside CI: make full and make pnr SEED=n in flow/flow.mk
+
+# Every run outside CI that a release needs, side by side from one checkout. Results stay in
+# build/ and their records in runs/ are written from them. make model needs rumur.
+.PHONY: release physics faults-full xcheck regbus-reset-sweep
+RELEASE_PARALLEL ?= 6
+
+physics:
+	$(MAKE) -C model physics
+
+faults-full:
+	$(MAKE) -C tb/fault run
+
+xcheck:
+	tb/top/run.sh --xcheck
+
+regbus-reset-sweep:
+	$(MAKE) -C tb/unit/regbus reset-sweep
+
+release:
+	$(MAKE) -k -j$(RELEASE_PARALLEL) full model physics faults-full coverage netlist-smoke top-long \
+	    xcheck regbus-reset-sweep
+

@@ -2866,9 +2866,11 @@ every ctrl edge while the register file waits for a histogram word, with the ena
 formed on ``ctrl_clk`` from the held bus request, so its inputs do not cross at all. The core
 side decides as before which shared edge the read is let through on, and takes that edge's word
 three core edges later, on a mid edge, 8 ns after the ctrl flop that holds it changed. The word is
-decoded on ``ctrl_clk`` before that flop, so only the choice of histogram is left in front of the
-core flops. The revolution status likewise passes a ``ctrl_clk`` register before the read
-multiplexer.
+decoded on ``ctrl_clk`` before that flop, so nothing is left in front of the core flops. The port B
+output of every histogram EBR is reset to zero on a ctrl edge without a read of it. The four words
+of each half of the count (RAMs 80, 82, 84 and 85 for the low half) are therefore joined by an OR,
+and one decoder for each half serves the z0, track-time and per-bunch histograms. The revolution status likewise passes a
+``ctrl_clk`` register before the read multiplexer.
 ``host_done`` and the result change on mid edges only. The reads on the other edges are not
 used, and one that meets a port A write of the same word returns an undefined word but does not
 disturb the write.

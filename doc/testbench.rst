@@ -214,7 +214,9 @@ the bin whose write-back waits, on the edge of core phase 8 of every frame.
 A random run then plants single-bit upsets while frames and host reads go
 on, and checks that every repair finds its error, that no write of a bin
 falls on or right after a host read of it, and that every bin ends clean
-and exact. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
+and exact. The testbench decodes the raw port B words itself, as
+``monitor_histograms`` does, and checks that they are zero after every ctrl
+edge without a read, which the shared decoder needs. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
 the datapath does, repairs a planted table error and races host writes
 against the table scrubber, both in upper halves (tables 9 and 11). Its last
 part drives the core frame timing (``frame_start`` every ten core cycles,
@@ -237,7 +239,8 @@ checks every count, the last failure among streams of one cycle and of two
 cycles, a clear in the cycle of a table step and the saturation of a table
 and a stream counter. ``check_mutants.py`` removes each rule once
 and requires the testbench to fail, among them the saturation of the
-per-bunch count and of the three bunch counters.
+per-bunch count and of the three bunch counters and the zero word of an
+idle histogram port B.
 
 Register bus
 ------------

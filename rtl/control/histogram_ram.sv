@@ -18,7 +18,7 @@ module histogram_ram
   input  logic                    ctrl_clk,
   input  logic                    port_b_enable,
   input  logic [ADDRESS_BITS-1:0] port_b_address,
-  output secded_result_t          port_b_read_data
+  output logic [17:0]             port_b_read_data
 );
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
@@ -64,19 +64,13 @@ module histogram_ram
   // Port B runs on ctrl_clk and is driven from the register file's own
   // request. On core_clk the two ports would be one clock domain, and
   // synthesis then doubles the RAM to model reads during a write on the other
-  // port.
-  logic [17:0] port_b_word;
-  logic        port_b_read;
-
+  // port. The output is reset through the EBR reset pin whenever the port
+  // is not enabled, so the words of all histogram EBRs share one decoder
+  // behind an OR.
   always_ff @(posedge ctrl_clk)
     if (port_b_enable)
-      port_b_word <= memory[port_b_address];
-
-  // The word is decoded on ctrl_clk, and the core side takes the result one
-  // ctrl cycle after the read, on a mid edge, with only its selects in front.
-  always_ff @(posedge ctrl_clk) begin
-    port_b_read <= !SHARED || port_b_enable;
-    port_b_read_data <= port_b_read ? secded_decode(port_b_word) : '0;
-  end
+      port_b_read_data <= memory[port_b_address];
+    else
+      port_b_read_data <= '0;
 
 endmodule

@@ -6,8 +6,9 @@
 // wait while their bin is about to be written, as in the scrubber model.
 // Every port A access is chosen one cycle ahead and driven from registers.
 // Port B reads on every ctrl edge while the register file waits for a host
-// read, from its own request, and the core side takes the word of the ctrl
-// edge on which it let the read through.
+// read, from its own request. The raw words leave for a decoder shared with
+// the other histogram, and host_load marks the core edge that takes the word
+// of the ctrl edge on which the read was let through.
 // With BUNCH set, a second RAM pair counts the same entries per bunch slot and
 // coarse bin on the same edges, with its own increment, checks and ports.
 module histogram_rmw
@@ -51,9 +52,9 @@ module histogram_rmw
   input  logic [10:0]           ctrl_host_address,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  host_done,
-  output logic [23:0]           host_count,
-  output logic                  host_corrected,
-  output logic                  host_uncorrectable,
+  output logic                  host_load,
+  // zero unless a RAM of this histogram was read, ctrl_clk
+  output logic [1:0][17:0]      ctrl_host_word,
 
   // word 0 and 1: repairs in [1:0], uncorrectable reads in [3:2]
   output ecc_event_t [3:0]      ecc_events,
@@ -461,9 +462,9 @@ module histogram_rmw
     port_write_data[1] = secded_encode(write_count[23:12]);
   end
 
-  // Host read result, three core edges after the read, which is a mid edge.
-  // host_done and the result change on mid edges only, its reset included,
-  // because the ctrl side reads them directly.
+  // Host read done three core edges after the read, which is a mid edge.
+  // host_done and the word it takes change on mid edges only, its reset
+  // included, because the ctrl side reads them directly.
   logic [2:0] host_stage;
 
   always_ff @(posedge core_clk) begin
@@ -500,7 +501,7 @@ module histogram_rmw
                 && !result[0].valid && !result[1].valid && !result[2].valid && host_stage == '0;
 
   // RAMs
-  secded_result_t [1:0] host_word;
+  logic [1:0][17:0] host_word;
 
   for (genvar word = 0; word < 2; word++) begin : g_word
     histogram_ram u_ram (
@@ -518,21 +519,11 @@ module histogram_rmw
     );
   end
 
-  // host data, decoded without write-back
-  secded_result_t [1:0] bunch_host_word;
-  secded_result_t       host_decoded [2];
+  // host data, decoded without write-back by the caller
+  logic [1:0][17:0] bunch_host_word;
 
-  always_comb
-    for (int word = 0; word < 2; word++)
-      host_decoded[word] = host_bunch ? bunch_host_word[word] : host_word[word];
-
-  always_ff @(posedge core_clk) begin
-    if (host_stage[2] && local_mid_edge) begin
-      host_count <= {host_decoded[1].data, host_decoded[0].data};
-      host_corrected <= host_decoded[0].corrected || host_decoded[1].corrected;
-      host_uncorrectable <= host_decoded[0].uncorrectable || host_decoded[1].uncorrectable;
-    end
-  end
+  assign host_load = host_stage[2] && local_mid_edge;
+  assign ctrl_host_word = host_word | bunch_host_word;
 
   // Per-bunch data path. It follows the z0 entries above and counts each at
   // word {slot, bin[5:2]} of four EBRs: word 0 (count bits 11:0) in the first
@@ -703,7 +694,7 @@ module histogram_rmw
       end
 
     // RAMs 84 to 87
-    secded_result_t [1:0][1:0] host_bunch_word;
+    logic [1:0][1:0][17:0] host_bunch_word;
 
     for (genvar word = 0; word < 2; word++) begin : g_word
       for (genvar high = 0; high < 2; high++) begin : g_half

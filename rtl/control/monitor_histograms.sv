@@ -169,14 +169,12 @@ module monitor_histograms
   );
 
   // histograms
-  logic [23:0] z_count;
-  logic        z_corrected;
-  logic        z_uncorrectable;
-  logic        z_done;
-  logic [23:0] time_count;
-  logic        time_corrected;
-  logic        time_uncorrectable;
-  logic        time_done;
+  logic             z_done;
+  logic             z_load;
+  logic [1:0][17:0] z_word;
+  logic             time_done;
+  logic             time_load;
+  logic [1:0][17:0] time_word;
 
   histogram_rmw #(
     .RAM_BASE(Z_RAM_BASE),
@@ -199,9 +197,8 @@ module monitor_histograms
     .host_select_bunch,
     .host_address,
     .host_done(z_done),
-    .host_count(z_count),
-    .host_corrected(z_corrected),
-    .host_uncorrectable(z_uncorrectable),
+    .host_load(z_load),
+    .ctrl_host_word(z_word),
     .ctrl_host_request(ctrl_host_request && (ctrl_host_select_bunch || !ctrl_host_select_time)),
     .ctrl_host_select_bunch,
     .ctrl_host_address,
@@ -228,9 +225,8 @@ module monitor_histograms
     .host_select_bunch(1'b0),
     .host_address,
     .host_done(time_done),
-    .host_count(time_count),
-    .host_corrected(time_corrected),
-    .host_uncorrectable(time_uncorrectable),
+    .host_load(time_load),
+    .ctrl_host_word(time_word),
     .ctrl_host_request(ctrl_host_request && ctrl_host_select_time && !ctrl_host_select_bunch),
     .ctrl_host_select_bunch(1'b0),
     .ctrl_host_address,
@@ -238,16 +234,22 @@ module monitor_histograms
     .bunch_events()
   );
 
+  // One decoder for the host reads of all three histograms. Only the EBR
+  // that was read has a word on its port B output, the others hold zero.
+  secded_result_t [1:0] host_decoded;
+
+  always_ff @(posedge ctrl_clk)
+    for (int word = 0; word < 2; word++)
+      host_decoded[word] <= secded_decode(z_word[word] | time_word[word]);
+
+  always_ff @(posedge core_clk)
+    if (z_load || time_load) begin
+      host_count <= {host_decoded[1].data, host_decoded[0].data};
+      host_corrected <= host_decoded[0].corrected || host_decoded[1].corrected;
+      host_uncorrectable <= host_decoded[0].uncorrectable || host_decoded[1].uncorrectable;
+    end
+
   // the selects are held by the register file for the access
-  logic time_selected;
-
-  assign time_selected = host_select_time && !host_select_bunch;
-
-  always_comb begin
-    host_done = time_selected ? time_done : z_done;
-    host_count = time_selected ? time_count : z_count;
-    host_corrected = time_selected ? time_corrected : z_corrected;
-    host_uncorrectable = time_selected ? time_uncorrectable : z_uncorrectable;
-  end
+  assign host_done = host_select_time && !host_select_bunch ? time_done : z_done;
 
 endmodule

@@ -35,9 +35,9 @@ module tb_histogram;
   logic                  host_request = 1'b0;
   logic [5:0]            host_address = '0;
   logic                  host_done;
+  logic                  host_load;
+  logic [1:0][17:0]      host_word;
   logic [23:0]           host_count;
-  logic                  host_corrected;
-  logic                  host_uncorrectable;
   ecc_event_t [3:0]      ecc_events;
 
   histogram_rmw dut (
@@ -57,15 +57,38 @@ module tb_histogram;
     .host_select_bunch(1'b0),
     .host_address(11'(host_address)),
     .host_done,
-    .host_count,
-    .host_corrected,
-    .host_uncorrectable,
+    .host_load,
+    .ctrl_host_word(host_word),
     .ctrl_host_request(host_request),
     .ctrl_host_select_bunch(1'b0),
     .ctrl_host_address(11'(host_address)),
     .ecc_events,
     .bunch_events()
   );
+
+  // the decoder that monitor_histograms shares between the histograms
+  secded_result_t [1:0] host_decoded;
+
+  always_ff @(posedge ctrl_clk)
+    for (int word = 0; word < 2; word++)
+      host_decoded[word] <= secded_decode(host_word[word]);
+
+  always_ff @(posedge core_clk)
+    if (host_load)
+      host_count <= {host_decoded[1].data, host_decoded[0].data};
+
+  // The shared decoder relies on a zero word after every ctrl edge without a read.
+  logic read_enabled = 1'b0;
+  int   quiet_edges = 0;
+
+  always @(posedge ctrl_clk) begin
+    if (!read_enabled) begin
+      quiet_edges++;
+      if (host_word != '0)
+        check(1'b0, $sformatf("host word %h after a ctrl edge without a read", host_word));
+    end
+    read_enabled <= host_request;
+  end
 
   int failures = 0;
   int checks = 0;
@@ -291,6 +314,8 @@ module tb_histogram;
             $sformatf("bin %0d holds %0d, expected %0d", bin, {high.data, low.data}, reference[bin]));
     end
     $display("%0d upsets planted, %0d repairs counted", planted, repairs);
+    $display("%0d ctrl edges without a read, host word zero after each", quiet_edges);
+    check(quiet_edges > 0, "no ctrl edge without a read");
 
     if (failures == 0 && checks > 0)
       $display("PASS tb_histogram: %0d checks", checks);

@@ -3073,7 +3073,10 @@ ECC
 ECC events (``ecc_event_t``) arrive on ``core_clk`` from any number of
 streams. They are registered, sorted into units 3 to 7 by RAM number and
 summed over the two core cycles of every ``ctrl_clk`` cycle, then counted in
-16-bit saturating counters. The table scrubber counts its own events on
+16-bit saturating counters. The twelve streams of the monitoring histograms
+only carry RAMs 80 to 87, which all lie in unit 4, so they go to that unit
+without a compare and the counts of units 3 and 5 to 7 leave them out. A
+simulation assertion stops the run if one of them reports another RAM. The table scrubber counts its own events on
 ``ctrl_clk`` in units 0 to 2. A stream event of a table is never counted and
 the scrubber only sees tables, so no counter takes both kinds of step. The
 scrubber reports at most one event a cycle, and the six table counters share

@@ -234,13 +234,14 @@ starts at 2^24 - 1 and gets one lane. Both must read 16,777,215 over the host
 port with bits 30 and 31 clear, the stored halves of word 57 must be 0xFFF, the word
 beside 1,615 must keep its count, and ``REVOLUTION`` must read 0x178.
 ``tb_ecc_counters.sv`` drives
-scrubber events of every table unit and stream events of every unit, and
+scrubber events of every table unit and stream events of every unit, its
+highest stream only with RAMs of unit 4 as the histogram streams are, and
 checks every count, the last failure among streams of one cycle and of two
 cycles, a clear in the cycle of a table step and the saturation of a table
 and a stream counter. ``check_mutants.py`` removes each rule once
 and requires the testbench to fail, among them the saturation of the
-per-bunch count and of the three bunch counters and the zero word of an
-idle histogram port B.
+per-bunch count and of the three bunch counters, the zero word of an idle
+histogram port B and the unit of a histogram ECC stream.
 
 Register bus
 ------------

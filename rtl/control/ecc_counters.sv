@@ -7,6 +7,9 @@ module ecc_counters
   import ztrig_pkg::*;
 #(
   parameter int STREAMS = 20,
+  // the highest FIXED_STREAMS streams only carry RAMs of FIXED_UNIT
+  parameter int FIXED_STREAMS = 0,
+  parameter int FIXED_UNIT = 4,
   localparam int UNITS = 8,
   localparam int STEP_WIDTH = $clog2(2 * STREAMS + 1)
 ) (
@@ -60,6 +63,12 @@ module ecc_counters
     if (ram < 8'd200)
       return 6;
     return 7;
+  endfunction
+
+  // A stream of a fixed unit needs no compare of its RAM number, and the
+  // counts of the other units leave it out altogether.
+  function automatic int stream_unit(int stream, logic [7:0] ram);
+    return stream >= STREAMS - FIXED_STREAMS ? FIXED_UNIT : unit_of(ram);
   endfunction
 
   function automatic failure_t failure_of(ecc_event_t event_value);
@@ -125,9 +134,9 @@ module ecc_counters
   always_ff @(posedge core_clk) begin
     for (int unit = 0; unit < CORE_UNITS; unit++)
       for (int stream = 0; stream < STREAMS; stream++) begin
-        uncorrectable_mask[unit][stream] <= !core_rst && unit_of(events[stream].ram) == CORE_UNIT + unit
+        uncorrectable_mask[unit][stream] <= !core_rst && stream_unit(stream, events[stream].ram) == CORE_UNIT + unit
                                             && events[stream].uncorrectable;
-        corrected_mask[unit][stream] <= !core_rst && unit_of(events[stream].ram) == CORE_UNIT + unit
+        corrected_mask[unit][stream] <= !core_rst && stream_unit(stream, events[stream].ram) == CORE_UNIT + unit
                                         && events[stream].corrected && !events[stream].uncorrectable;
       end
     for (int group = 0; group < GROUPS; group++)
@@ -139,6 +148,13 @@ module ecc_counters
       if (events[stream].uncorrectable && !core_rst)
         alarm_now <= 1'b1;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    for (int stream = STREAMS - FIXED_STREAMS; stream < STREAMS; stream++)
+      if ((events[stream].corrected || events[stream].uncorrectable) && unit_of(events[stream].ram) != FIXED_UNIT)
+        $error("ecc_counters: stream %0d reports RAM %0d outside unit %0d", stream, events[stream].ram, FIXED_UNIT);
+`endif
 
   // Counts of one core cycle in two steps, slices of six streams and then
   // their sum, because one cycle was too short. The failure and alarm wait

@@ -543,8 +543,11 @@ module register_file
   logic [7:0]                 last_ram;
   logic [9:0]                 last_address;
 
+  // The histogram streams are the highest twelve, and their RAMs (80 to 87) all lie in unit 4.
   ecc_counters #(
-    .STREAMS(ECC_STREAMS + 12)
+    .STREAMS(ECC_STREAMS + 12),
+    .FIXED_STREAMS(12),
+    .FIXED_UNIT(4)
   ) u_ecc_counters (
     .core_clk,
     .core_rst,

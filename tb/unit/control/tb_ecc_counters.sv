@@ -3,6 +3,8 @@ module tb_ecc_counters;
   import ztrig_pkg::*;
 
   localparam int STREAMS = 12;
+  // the highest stream stands for the histogram streams, whose RAMs all lie in unit 4
+  localparam int FIXED_UNIT = 4;
   localparam int UNITS = 8;
   localparam int LIMIT = 65535;
 
@@ -46,7 +48,9 @@ module tb_ecc_counters;
   );
 
   ecc_counters #(
-    .STREAMS(STREAMS)
+    .STREAMS(STREAMS),
+    .FIXED_STREAMS(1),
+    .FIXED_UNIT(FIXED_UNIT)
   ) dut (.*);
 
   int failures = 0;
@@ -133,7 +137,7 @@ module tb_ecc_counters;
         ecc_event_t event_value;
         event_value = '0;
         if ($urandom_range(0, 3) == 0) begin
-          event_value.ram = 8'($urandom_range(0, 255));
+          event_value.ram = stream == STREAMS - 1 ? 8'($urandom_range(80, 119)) : 8'($urandom_range(0, 255));
           event_value.address = 10'($urandom);
           event_value.uncorrectable = $urandom_range(0, 3) == 0;
           event_value.corrected = !event_value.uncorrectable;
@@ -212,10 +216,12 @@ module tb_ecc_counters;
     scrub_event <= '0;
     for (int cycle = 0; cycle < 2 * LIMIT / STREAMS + 40; cycle++) begin
       @(posedge core_clk);
-      for (int stream = 0; stream < STREAMS; stream++) begin
+      for (int stream = 0; stream < STREAMS - 1; stream++) begin
         core_events[stream] <= '{corrected: 1'b0, uncorrectable: 1'b1, ram: 8'd150, address: 10'd7};
         uncorrectable[6]++;
       end
+      core_events[STREAMS - 1] <= '{corrected: 1'b0, uncorrectable: 1'b1, ram: 8'd90, address: 10'd7};
+      uncorrectable[FIXED_UNIT]++;
     end
     @(posedge core_clk);
     core_events <= '0;

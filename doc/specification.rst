@@ -2869,7 +2869,9 @@ three core edges later, on a mid edge, 8 ns after the ctrl flop that holds it ch
 decoded on ``ctrl_clk`` before that flop, so nothing is left in front of the core flops. The port B
 output of every histogram EBR is reset to zero on a ctrl edge without a read of it. The four words
 of each half of the count (RAMs 80, 82, 84 and 85 for the low half) are therefore joined by an OR,
-and one decoder for each half serves the z0, track-time and per-bunch histograms. The revolution status likewise passes a
+and one decoder for each half serves the z0, track-time and per-bunch histograms. Like the check
+of the read-modify-write, it reads its flags from a table of the 64 syndromes, which keeps the EBR
+output, the OR and the decoder to a few LUT levels. The revolution status likewise passes a
 ``ctrl_clk`` register before the read multiplexer.
 ``host_done`` and the result change on mid edges only. The reads on the other edges are not
 used, and one that meets a port A write of the same word returns an undefined word but does not

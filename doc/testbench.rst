@@ -216,7 +216,9 @@ on, and checks that every repair finds its error, that no write of a bin
 falls on or right after a host read of it, and that every bin ends clean
 and exact. The testbench decodes the raw port B words itself, as
 ``monitor_histograms`` does, and checks that they are zero after every ctrl
-edge without a read, which the shared decoder needs. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
+edge without a read, which the shared decoder needs. It first compares the
+table decoder of the package (``secded_correct``) with ``secded_decode`` on
+all 2^18 words. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
 the datapath does, repairs a planted table error and races host writes
 against the table scrubber, both in upper halves (tables 9 and 11). Its last
 part drives the core frame timing (``frame_start`` every ten core cycles,

@@ -160,32 +160,13 @@ module histogram_rmw
 
   // SECDED check from the stored word and its partial syndromes, which the
   // RAM wrapper registers beside the data. It gives the same result as
-  // secded_decode. The flags are read from a table of the 64 syndromes, which
-  // keeps synthesis from chaining them behind the bit corrections.
-  function automatic logic [63:0] single_errors();
-    logic [63:0] table_bits;
-    for (int syndrome = 0; syndrome < 64; syndrome++) begin
-      table_bits[syndrome] = $countones(6'(syndrome)) == 1;
-      for (int k = 0; k < 12; k++)
-        if (6'(syndrome) == hsiao_column(k))
-          table_bits[syndrome] = 1'b1;
-    end
-    return table_bits;
-  endfunction
-
-  localparam logic [63:0] SINGLE_ERROR = single_errors();
-
+  // secded_decode.
   function automatic secded_result_t check_word(logic [17:0] word, logic [5:0][2:0] partial);
-    secded_result_t outcome;
-    logic [5:0]     syndrome;
+    logic [5:0] syndrome;
 
     for (int row = 0; row < 6; row++)
       syndrome[row] = ^partial[row];
-    for (int k = 0; k < 12; k++)
-      outcome.data[k] = word[k] ^ (syndrome == hsiao_column(k));
-    outcome.corrected = SINGLE_ERROR[syndrome];
-    outcome.uncorrectable = !SINGLE_ERROR[syndrome] && syndrome != 6'd0;
-    return outcome;
+    return secded_correct(word, syndrome);
   endfunction
 
   // The entries shift down as their reads are chosen, so the read of the

@@ -239,8 +239,11 @@ module monitor_histograms
   secded_result_t [1:0] host_decoded;
 
   always_ff @(posedge ctrl_clk)
-    for (int word = 0; word < 2; word++)
-      host_decoded[word] <= secded_decode(z_word[word] | time_word[word]);
+    for (int word = 0; word < 2; word++) begin
+      logic [17:0] joined;
+      joined = z_word[word] | time_word[word];
+      host_decoded[word] <= secded_correct(joined, joined[17:12] ^ secded_check(joined[11:0]));
+    end
 
   always_ff @(posedge core_clk)
     if (z_load || time_load) begin

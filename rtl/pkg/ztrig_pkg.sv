@@ -274,4 +274,30 @@ package ztrig_pkg;
     return result;
   endfunction
 
+  // one bit per syndrome, set for the syndromes of a single-bit error
+  function automatic logic [63:0] secded_single_errors();
+    logic [63:0] table_bits;
+    for (int syndrome = 0; syndrome < 64; syndrome++) begin
+      table_bits[syndrome] = $countones(6'(syndrome)) == 1;
+      for (int k = 0; k < 12; k++)
+        if (6'(syndrome) == hsiao_column(k))
+          table_bits[syndrome] = 1'b1;
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] SECDED_SINGLE_ERROR = secded_single_errors();
+
+  // The result of secded_decode from the word and its syndrome. The flags are
+  // read from the table, which keeps synthesis from chaining them behind the
+  // bit corrections and a count of ones.
+  function automatic secded_result_t secded_correct(logic [17:0] word, logic [5:0] syndrome);
+    secded_result_t outcome;
+    for (int k = 0; k < 12; k++)
+      outcome.data[k] = word[k] ^ (syndrome == hsiao_column(k));
+    outcome.corrected = SECDED_SINGLE_ERROR[syndrome];
+    outcome.uncorrectable = !SECDED_SINGLE_ERROR[syndrome] && syndrome != 6'd0;
+    return outcome;
+  endfunction
+
 endpackage

@@ -200,6 +200,16 @@ module tb_histogram;
     host_edge = '{default: -100};
     for (int bin = 0; bin < 64; bin++)
       flipped[bin] = '{0, 0};
+    // the table decoder of the RMW checks and the shared host decoder, on every word
+    begin
+      int differ;
+      differ = 0;
+      for (int word = 0; word < 1 << 18; word++)
+        if (secded_correct(18'(word), 6'(word >> 12) ^ secded_check(12'(word))) != secded_decode(18'(word)))
+          differ++;
+      check(differ == 0, $sformatf("secded_correct differs from secded_decode on %0d words", differ));
+    end
+
     repeat (4) @(posedge core_clk);
     core_rst <= 1'b0;
     ctrl_rst <= 1'b0;

@@ -103,16 +103,17 @@ per-bunch histogram, the phase store and the margin changes together.
 | The bitstream packs | `make synth-check` packs in CI, runs 27c and 27t wrote bitstreams |
 | Murphi models of the register protocol and the scrubber | pass, `make model` in about four minutes (`runs/murphi.md`) |
 | Planted faults in CI, one in constraints or flow settings | three drawn faults, each caught by a check that passes on the design (`tests/mutations.csv`) |
-| Per-bunch z-histogram counters, the later change | built and met in simulation: 128 bunch slots of 16 bins of 8 cm in 4 EBRs (RAMs 84 to 87), slot rules and ring in the specification (Per-bunch z histogram), six top-level scenarios and a saturation unit test against the model (`runs/top-level.md`, `runs/unit-tests.md`). The budget is not met: +903 LUT4 equivalents and 4 EBR against 600 and 6 (`runs/per-bunch-budget.md`, issue 27) |
+| Per-bunch z-histogram counters, the later change | built and met in simulation: 128 bunch slots of 16 bins of 8 cm in 4 EBRs (RAMs 84 to 87), slot rules and ring in the specification (Per-bunch z histogram), six top-level scenarios and a saturation unit test against the model (`runs/top-level.md`, `runs/unit-tests.md`). The budget is not met: +754 to +832 LUT4 equivalents, measured against the same tree without the per-bunch parts, and 4 EBR against 600 and 6 (`runs/per-bunch-budget.md`, issue 27) |
 | Release 1.0 from a clean checkout | tagged `v1.0` without 125 MHz through the copy regions. From clean checkouts, `make full` on eb482a1 took 95 minutes and failed (one seed routed, at 69.5 MHz), and `make full COPY_REGIONS=0` on 31651f0 passed in 31 minutes with bitstreams of seeds 3 and 6 (`runs/full-size.md`, Release runs). The outside-CI targets (model, physics, full fault injection, coverage, netlist smoke, four-state run, reset sweep) ran on the RTL and testbenches of 3f434ee in the working checkout, not in clean clones |
 
 Out of context at 167 MHz, the crossbar, segment phi, candidate selection,
-track fit, phi prediction, decision path, peripherals, training engine alone,
-monitoring histograms and register file core side meet timing. The link
-receivers as a whole, the readout unit, the whole datapath (132.9 to 162.0
-MHz over three seeds after the tables share EBRs, `runs/ooc-datapath.md`) and the register bus's
-`eth_tx_clk` miss it (issues 5, 22). The clocking trial routed and packed on
-the real balls with every clock met on four seeds (`runs/clocking-trial.md`).
+track fit, phi prediction, decision path, peripherals and training engine
+alone meet timing. The link receivers as a whole, the readout unit, the whole
+datapath (132.9 to 162.0 MHz over three seeds after the tables share EBRs,
+`runs/ooc-datapath.md`), the register bus's `eth_tx_clk` and, since the
+per-bunch change, the monitoring histograms (165.8 MHz) and the register file
+(153.3 MHz, `runs/per-bunch-budget.md`) miss it (issues 5, 22). The clocking
+trial routed and packed on the real balls with every clock met on four seeds (`runs/clocking-trial.md`).
 
 ### Known issues
 
@@ -141,9 +142,11 @@ title.
    and the worst `sclk_right` phase is only reached by chance
    (`runs/top-level.md`).
 5. **Units below 167 MHz out of context.** The readout unit (151.5 MHz on
-   seed 2), the whole datapath (132.9 MHz on seed 3) and the register bus's
-   `eth_tx_clk` (161.9 MHz), limited mostly by routing. All exceed 125 MHz
-   alone (`runs/ooc-readout.md`, `runs/ooc-datapath.md`, `runs/ooc-regbus.md`).
+   seed 2), the whole datapath (132.9 MHz on seed 3), the register bus's
+   `eth_tx_clk` (161.9 MHz) and the register file (153.3 MHz, without its
+   copy bands), limited mostly by routing. All exceed 125 MHz
+   alone (`runs/ooc-readout.md`, `runs/ooc-datapath.md`, `runs/ooc-regbus.md`,
+   `runs/per-bunch-budget.md`).
 6. **Cost of the ring and deskew protection.** Rings and the readout queue in
    flip-flops and the unused-row check raised the image to 61,042 LUT4
    equivalents and 57,285 flip-flops (286834c), not yet placed. The 167 MHz
@@ -219,12 +222,13 @@ title.
 26. **Datapath testbench under Icarus.** `make -C tb/unit/datapath
     test-icarus` fails, because Icarus 13 cannot elaborate the table file
     names built with `$sformatf` (`runs/unit-tests.md`). It is not in CI.
-27. **Per-bunch budget.** The change measures +903 LUT4 equivalents and
-    4 EBR against 600 and 6. One attempt of cuts (OR-joined EBR pairs,
-    slot-only compares, two bypass stages) saved about 10. The cost is the
-    host read of a third RAM pair, the ring read, the per-bunch check and
-    incrementer and the 48 protected bits (`runs/per-bunch-budget.md`). The
-    register file out of context was not measured (the placer stalled).
+27. **Per-bunch budget.** The change costs +754 to +832 LUT4 equivalents and
+    4 EBR against 600 and 6, measured against the same tree without it. One
+    host decoder for all histograms and the histogram ECC streams fixed to
+    unit 4 gained 449 in the image. The cost is the per-bunch check,
+    increment and encoders, the ring read, the slot unit and the four ECC
+    streams (`runs/per-bunch-budget.md`). The banded out-of-context run of
+    the register file stalls in the placer's refinement.
 28. **Fault list and per-bunch RAMs.** `tools/fault_list.py` places the write
     probe of the per-bunch RAMs where there is no port, and
     `tb/fault/bunch_targets.py` rewrites the four probes after it. The fault

@@ -423,16 +423,21 @@ Icarus).
 
 ## Per-bunch budget
 
-The per-bunch z histogram is built and tested in simulation. Its whole-netlist cost is +903 LUT4
-equivalents, +850 flip-flops and 4 EBR (56,994 to 57,897 LUT4 equivalents, 126 to 130 EBR) against
-a budget of 600 LUT4 equivalents and 6 EBR (`runs/per-bunch-budget.md`). One round of cuts (the
-EBRs of a pair joined by an OR, slot-only compares for sweep kills and host hold-backs, two bypass
-stages instead of three) saved about 10. The cost lies in the host read of a third RAM pair
-(about 110), the slot ring read and write (111), the slot state and counters with their votes
-(about 140), the increment and bypass (98), the per-bunch check (97) and the encoders and partial
-syndromes (about 70). Sharing the host decoder of the track-time histogram with the z0 one (about
-120) and other layouts are not yet tried. The register file out of context was not measured,
-because the static placer stayed 52 minutes in its first refinement step on a loaded machine.
+The per-bunch z histogram is built and tested in simulation. The first measurement of the change
+came to +903 LUT4 equivalents, and one round of cuts (the EBRs of a pair joined by an OR,
+slot-only compares, two bypass stages) saved about 10. Two more attempts followed on 1d95153. One
+decoder now serves the host reads of all eight histogram EBRs, whose port B outputs are reset
+while not read (about 300 in the image), and the twelve histogram ECC streams go to unit 4
+without a RAM compare (about 140, of which only part is on the per-bunch streams). The decoder
+then took its flags from the syndrome table, which shortened the `ctrl_clk` path and left the
+area as it was. Measured against the same tree with the per-bunch parts taken out, the change
+still costs +754 to +832 LUT4 equivalents and 4 EBR against a budget of 600 and 6. The cost lies in
+the per-bunch check, increment, encoders and partial syndromes, the slot ring read, the slot unit
+with its triplicated state and counters, and the four ECC streams (`runs/per-bunch-budget.md`).
+A 2,048 x 9 layout of the per-bunch EBRs (about 35) and a ring in an EBR would change what the
+specification and the host see. The banded out-of-context run of the register file stalls in the
+first iteration of the placer's refinement with either placer, and the figures are from the
+unbanded `flow/ooc.sh` (`core_clk` 153.3 MHz, `ctrl_clk` 88.9 MHz).
 
 ## Fault list and per-bunch RAMs
 

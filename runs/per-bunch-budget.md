@@ -252,7 +252,8 @@ units for the eight other core streams, which would cut logic that is not part o
   its word when not read fails `tb_histogram` ("host word 0000193ea after a ctrl edge without a
   read"), and a fixed stream counted in unit 5 fails `tb_ecc_counters` ("unit 4 corrected 1319,
   expected 2054"). With RAMs 120 to 135 on its fixed stream, `tb_ecc_counters` stops at the new
-  assertion ("stream 11 reports RAM 123 outside unit 4"). The whole `mutants` target was not run.
+  assertion ("stream 11 reports RAM 123 outside unit 4"). `make -C tb/unit/control mutants` on
+  f580a31: 14 caught, 0 not caught.
 - `tb/top/run.sh --tests 'bunch_slots bunch_alignment bunch_marker_loss bunch_relock bunch_clear
   bunch_reset'` with two jobs on the two attempts and one on the table decoder (the other slots
   held place and route and synthesis): 6 passed on each tree, `mismatches=0` in every scenario,

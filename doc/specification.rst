@@ -2877,9 +2877,13 @@ every ctrl edge while the register file waits for a histogram word, with the ena
 formed on ``ctrl_clk`` from the held bus request, so its inputs do not cross at all. The core
 side decides as before which shared edge the read is let through on, and takes that edge's word
 three core edges later, on a mid edge, 8 ns after the ctrl flop that holds it changed. The word is
-decoded on ``ctrl_clk`` before that flop, so only the choice of histogram is left in front of the
-core flops. The revolution status likewise passes a ``ctrl_clk`` register before the read
-multiplexer.
+decoded on ``ctrl_clk`` before that flop, so nothing is left in front of the core flops. The port B
+output of every histogram EBR is reset to zero on a ctrl edge without a read of it. The four words
+of each half of the count (RAMs 80, 82, 84 and 85 for the low half) are therefore joined by an OR,
+and one decoder for each half serves the z0, track-time and per-bunch histograms. Like the check
+of the read-modify-write, it reads its flags from a table of the 64 syndromes, which keeps the EBR
+output, the OR and the decoder to a few LUT levels. The revolution status likewise passes a
+``ctrl_clk`` register before the read multiplexer.
 ``host_done`` and the result change on mid edges only. The reads on the other edges are not
 used, and one that meets a port A write of the same word returns an undefined word but does not
 disturb the write.
@@ -3083,7 +3087,10 @@ ECC
 ECC events (``ecc_event_t``) arrive on ``core_clk`` from any number of
 streams. They are registered, sorted into units 3 to 7 by RAM number and
 summed over the two core cycles of every ``ctrl_clk`` cycle, then counted in
-16-bit saturating counters. The table scrubber counts its own events on
+16-bit saturating counters. The twelve streams of the monitoring histograms
+only carry RAMs 80 to 87, which all lie in unit 4, so they go to that unit
+without a compare and the counts of units 3 and 5 to 7 leave them out. A
+simulation assertion stops the run if one of them reports another RAM. The table scrubber counts its own events on
 ``ctrl_clk`` in units 0 to 2. A stream event of a table is never counted and
 the scrubber only sees tables, so no counter takes both kinds of step. The
 scrubber reports at most one event a cycle, and the six table counters share

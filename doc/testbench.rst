@@ -215,7 +215,11 @@ the bin whose write-back waits, on the edge of core phase 8 of every frame.
 A random run then plants single-bit upsets while frames and host reads go
 on, and checks that every repair finds its error, that no write of a bin
 falls on or right after a host read of it, and that every bin ends clean
-and exact. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
+and exact. The testbench decodes the raw port B words itself, as
+``monitor_histograms`` does, and checks that they are zero after every ctrl
+edge without a read, which the shared decoder needs. It first compares the
+table decoder of the package (``secded_correct``) with ``secded_decode`` on
+all 2^18 words. ``tb_register_file.sv`` builds its table RAMs two to an EBR, as
 the datapath does, repairs a planted table error and races host writes
 against the table scrubber, both in upper halves (tables 9 and 11). Its last
 part drives the core frame timing (``frame_start`` every ten core cycles,
@@ -233,12 +237,14 @@ starts at 2^24 - 1 and gets one lane. Both must read 16,777,215 over the host
 port with bits 30 and 31 clear, the stored halves of word 57 must be 0xFFF, the word
 beside 1,615 must keep its count, and ``REVOLUTION`` must read 0x178.
 ``tb_ecc_counters.sv`` drives
-scrubber events of every table unit and stream events of every unit, and
+scrubber events of every table unit and stream events of every unit, its
+highest stream only with RAMs of unit 4 as the histogram streams are, and
 checks every count, the last failure among streams of one cycle and of two
 cycles, a clear in the cycle of a table step and the saturation of a table
 and a stream counter. ``check_mutants.py`` removes each rule once
 and requires the testbench to fail, among them the saturation of the
-per-bunch count and of the three bunch counters.
+per-bunch count and of the three bunch counters, the zero word of an idle
+histogram port B and the unit of a histogram ECC stream.
 
 Register bus
 ------------

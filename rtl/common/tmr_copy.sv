@@ -36,6 +36,8 @@ module tmr_copy #(
     assign next = write_enable ? write_data : vote;
   end else if (RULE == "load") begin : g_load
     assign next = write_data;
+  end else if (RULE == "add") begin : g_add
+    assign next = write_data + WIDTH'(write_enable);
   end else if (RULE == "sample") begin : g_sample
     assign next = write_enable ? write_data : q;
   end else if (RULE == "toggle") begin : g_toggle

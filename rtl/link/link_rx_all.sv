@@ -604,10 +604,11 @@ module link_rx_all
   // count will have after the next edge are formed a cycle ahead, from phase 8 or 9, because the
   // increment and compare in front of the load multiplexer were the worst core_clk path of the
   // unit alone. Two markers never come in neighbouring cycles, so no load falls between.
-  tmr_load_register #(.WIDTH(12)) upper_ahead (
+  tmr_increment_register #(.WIDTH(12)) upper_ahead (
     .clk(core_clk),
     .rst(core_rst),
-    .write_data(frame_count[19:8] + 12'(phase_count >= 4'd8 && frame_count[7:0] == 8'hFF)),
+    .write_data(frame_count[19:8]),
+    .increment(phase_count >= 4'd8 && frame_count[7:0] == 8'hFF),
     .voted(upper_following)
   );
 

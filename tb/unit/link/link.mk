@@ -2,7 +2,7 @@
 LINK_BUILD ?= build/link2
 LINK_PRIMITIVES ?= sim/primitives
 LINK_JOBS ?= 2
-LINK_COMMON := $(addprefix rtl/common/,kept_register.sv tmr_vote.sv tmr_copy.sv tmr_register.sv tmr_toggle_register.sv tmr_load_register.sv \
+LINK_COMMON := $(addprefix rtl/common/,kept_register.sv tmr_vote.sv tmr_copy.sv tmr_register.sv tmr_toggle_register.sv tmr_load_register.sv tmr_increment_register.sv \
   tmr_modulo_counter.sv tmr_modulo_ahead.sv tmr_frame_counter.sv)
 LINK_RTL := rtl/pkg/ztrig_pkg.sv $(LINK_COMMON) rtl/link/link_pkg.sv \
   $(filter-out rtl/link/link_pkg.sv,$(sort $(wildcard rtl/link/*.sv)))

@@ -4,6 +4,7 @@ rtl/common/tmr_vote.sv
 rtl/common/tmr_copy.sv
 rtl/common/tmr_toggle_register.sv
 rtl/common/tmr_load_register.sv
+rtl/common/tmr_increment_register.sv
 rtl/link/link_pair_monitor.sv
 rtl/link/link_monitor.sv
 rtl/link/link_training_engine.sv

@@ -6,6 +6,7 @@ rtl/common/tmr_copy.sv
 rtl/common/tmr_register.sv
 rtl/common/tmr_toggle_register.sv
 rtl/common/tmr_load_register.sv
+rtl/common/tmr_increment_register.sv
 rtl/common/tmr_modulo_counter.sv
 rtl/common/tmr_modulo_ahead.sv
 rtl/common/tmr_frame_counter.sv

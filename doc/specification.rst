@@ -2947,17 +2947,19 @@ state machine, every triplicated register of the image is built from the
 same copy module, ``tmr_copy`` in ``rtl/common``. Its ``RULE`` parameter
 gives the next value of a copy:
 
-==========  ================================================  ========================
+==========  ================================================  ==========================
 Rule        Next value of a copy                              Wrapper
-==========  ================================================  ========================
+==========  ================================================  ==========================
 ``hold``    the write data when enabled, else the vote        ``tmr_register``
 ``load``    the write data on every cycle                     ``tmr_load_register``
+``add``     the write data plus the increment bit, on every   ``tmr_increment_register``
+            cycle
 ``sample``  the write data when enabled, else its own value   ``tmr_sample_register``
 ``toggle``  the vote XOR the toggle vector                    ``tmr_toggle_register``
 ``modulo``  the load value, else the vote counted on          ``tmr_modulo_counter``
 ``frame``   the load value, else the phase counted on, with   ``tmr_frame_counter``
             the frame number counted from its own state
-==========  ================================================  ========================
+==========  ================================================  ==========================
 
 The wrappers name their copies ``g_copy[i].u_copy``, which is what
 ``tools/check_tmr.py``, the fault list and the placement scripts look for.

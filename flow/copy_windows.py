@@ -30,6 +30,10 @@ MIN_COPIES = 30
 SEARCH = 400
 FANOUT = 12
 PASSES = 6
+SPILL = int(os.environ.get("COPY_SPILL", "6"))
+REBALANCE = int(os.environ.get("COPY_REBALANCE", "8"))
+CROWDED = 8
+RELAY = int(os.environ.get("COPY_RELAY", "14"))
 # A band is sized for MARGIN spare tiles per control set of its copies, because a set with no
 # tile in the band only gets one by emptying a tile, and a band of one row seldom has one to empty.
 MARGIN = int(os.environ.get("COPY_MARGIN", "2"))
@@ -437,25 +441,28 @@ def need_tiles(members, k):
 
 
 ORDERS = [(0, 1, 2), (0, 2, 1), (1, 0, 2), (1, 2, 0), (2, 0, 1), (2, 1, 0)]
-short_windows = []
-for window in windows:
-    if not window["groups"]:
-        continue
-    members = [name for root in window["groups"] for name in groups[root]]
-    window["members"] = members
+
+
+def members_of(window):
+    return [name for root in window["groups"] for name in groups[root]]
+
+
+def split_rows(window, members):
     width = window["columns"][1] - window["columns"][0] + 1
     window_rows = window["rows"]
     needs = [need_tiles(members, k) for k in range(3)]
-    window["flops"] = [need[1] for need in needs]
     # weights[k][i]: copy k's cells in row i of the window
     weights = [[0] * len(window_rows) for _ in range(3)]
     for name in members:
         key = site[name][0]
         if window["columns"][0] <= key[0] <= window["columns"][1] and key[1] in window_rows:
             weights[copy_of[name][1]][window_rows.index(key[1])] += 3 if name in fixed else 1
+    # A band of one or two rows seldom has a tile to empty for a control set, so every band
+    # takes at least a third of the rows (rounded down).
+    least = max(1, len(window_rows) // 3)
     best = None
-    for first in range(1, len(window_rows) - 1):
-        for second in range(first + 1, len(window_rows)):
+    for first in range(least, len(window_rows) - 2 * least + 1):
+        for second in range(first + least, len(window_rows) - least + 1):
             spans = ((0, first), (first, second), (second, len(window_rows)))
             for order in ORDERS:
                 inside = sum(sum(weights[k][start:end]) for k, (start, end) in zip(order, spans))
@@ -463,12 +470,52 @@ for window in windows:
                 choice = (short, -inside, order, spans)
                 if best is None or choice < best:
                     best = choice
+    return best, needs
+
+
+def gap_to(window, point):
+    x0, x1 = window["columns"]
+    y0, y1 = window["rows"][0], window["rows"][-1]
+    return max(x0 - point[0], 0, point[0] - x1) + max(y0 - point[1], 0, point[1] - y1)
+
+
+# A window whose copies need more tiles than its bands hold hands groups to a neighbour that
+# still fits with them, the groups nearest that neighbour first. Groups with a chain stay.
+handed = 0
+for index, window in enumerate(windows):
+    if not window["groups"] or not split_rows(window, members_of(window))[0][0]:
+        continue
+    options = sorted((gap_to(windows[other], centres[root]), root, other)
+                     for root in window["groups"] if not any(name in fixed for name in groups[root])
+                     for other in range(len(windows))
+                     if other != index and gap_to(windows[other], centres[root]) <= REBALANCE)
+    for _, root, other in options:
+        if root not in window["groups"]:
+            continue
+        receiver = windows[other]
+        if split_rows(receiver, members_of(receiver) + groups[root])[0][0]:
+            continue
+        window["groups"].remove(root)
+        receiver["groups"].append(root)
+        group_window[root] = other
+        handed += 1
+        if not split_rows(window, members_of(window))[0][0]:
+            break
+
+short_windows = []
+for window in windows:
+    if not window["groups"]:
+        continue
+    members = members_of(window)
+    window["members"] = members
+    best, needs = split_rows(window, members)
+    window["flops"] = [need[1] for need in needs]
     short, _, order, spans = best
     if short:
         short_windows.append(window["name"])
     window["bands"] = [None, None, None]
     for k, (start, end) in zip(order, spans):
-        window["bands"][k] = window_rows[start:end]
+        window["bands"][k] = window["rows"][start:end]
 
 window_of = {}
 band_of = {}
@@ -573,6 +620,23 @@ def relocate_within(unit, index, avoid):
     for key in options[:SEARCH * 4]:
         if free_for(unit, key) and home_ok(unit, key) and move_unit(unit, key):
             return True
+    return spill(unit, avoid)
+
+
+# A full window sends a unit that holds no copy cell to the nearest free site outside it, up to
+# SPILL tiles away, so that a band can still get a tile of its control set.
+def spill(unit, avoid):
+    if any(name in window_of for name in units[unit].values()):
+        return False
+    here = unit_key(unit)
+    options = [key for x in range(here[0] - SPILL, here[0] + SPILL + 1) for y in range(here[1] - SPILL, here[1] + SPILL + 1)
+               if (x, y) in tile_halves and (x, y) not in avoid and abs(x - here[0]) + abs(y - here[1]) <= SPILL
+               for key in tile_halves[(x, y)]]
+    options.sort(key=lambda key: (abs(key[0] - here[0]) + abs(key[1] - here[1]), key))
+    for key in options:
+        if free_for(unit, key) and move_unit(unit, key):
+            spilled.add(unit)
+            return True
     return False
 
 
@@ -636,6 +700,73 @@ def tile_reserved(shifted, wanted):
     return any(reserved.get(target[:2], wanted) != wanted for target in shifted.values())
 
 
+def run_gain(source, target):
+    """Copy cells that enter their band less those that leave it when the tiles at source and
+    target change places; a chain cell taken out of its band rules the exchange out."""
+    gain = 0
+    for tiles, others in ((source, target), (target, source)):
+        for tile, other in zip(tiles, others):
+            for name in tile_cells(tile):
+                if name in window_of:
+                    key = site[name][0]
+                    change = in_band(name, (other[0], other[1], key[2], key[3])) - in_band(name)
+                    if change < 0 and name in fixed:
+                        return None
+                    gain += change
+    return gain
+
+
+def carry_run(start, end, row, index, k):
+    """Exchanges the run of whole tiles that holds a chain with a run of the same length in a row
+    of the band, each run widened until no chain crosses its ends."""
+    while (start - 1, row) in links:
+        start -= 1
+    while (end, row) in links:
+        end += 1
+    length = end - start
+    source = [(x, row) for x in range(start, end + 1)]
+    if any(tile not in tile_halves or any(name in locked for name in tile_cells(tile)) for tile in source):
+        return False
+    box = band_box(index, k)
+    best = None
+    for target_row in windows[index]["bands"][k]:
+        for target_start in range(box[0], box[2] - length + 1):
+            target = [(target_start + offset, target_row) for offset in range(length + 1)]
+            if set(target) & set(source) or (target_start - 1, target_row) in links \
+                    or (target_start + length, target_row) in links:
+                continue
+            if any(tile not in tile_halves or tile in reserved or any(name in locked for name in tile_cells(tile))
+                   for tile in target):
+                continue
+            gain = run_gain(source, target)
+            if gain is not None and gain > 0 and (best is None or gain > best[0]):
+                best = (gain, target)
+    if best is None:
+        return False
+    target = best[1]
+    moves = {}
+    for tiles, others in ((source, target), (target, source)):
+        for tile, other in zip(tiles, others):
+            for name in tile_cells(tile):
+                key, role = site[name]
+                moves[name] = ((other[0], other[1], key[2], key[3]), role)
+    if not place(moves):
+        return False
+    inner = [(x, row) in links for x in range(start, end)]
+    inner_target = [(x, target[0][1]) in links for x in range(target[0][0], target[0][0] + length)]
+    for offset in range(length):
+        links.discard((start + offset, row))
+        links.discard((target[0][0] + offset, target[0][1]))
+    for offset in range(length):
+        if inner[offset]:
+            links.add((target[0][0] + offset, target[0][1]))
+        if inner_target[offset]:
+            links.add((start + offset, row))
+    return True
+
+
+spilled = set()
+chains_carried = 0
 chain_moves = 0
 chains_transplanted = 0
 chain_left = {}
@@ -664,6 +795,8 @@ for index, window in enumerate(windows):
             if len(chain_rows) != 1 or start < box[0] or end > box[2] or min(chain_rows) not in window["rows"]:
                 if transplant(whole, index, k):
                     chains_transplanted += 1
+                elif len(chain_rows) == 1 and carry_run(start, end, min(chain_rows), index, k):
+                    chains_carried += 1
                 else:
                     chain_left["outside the window"] = chain_left.get("outside the window", 0) + len(chain)
                 continue
@@ -690,6 +823,8 @@ for index, window in enumerate(windows):
             if best is None or not swap_rows(best[1][0], best[1][1], row, best[2]):
                 if transplant(whole, index, k):
                     chains_transplanted += 1
+                elif carry_run(start, end, row, index, k):
+                    chains_carried += 1
                 else:
                     chain_left["no free run in the band"] = chain_left.get("no free run in the band", 0) + len(chain)
                 continue
@@ -791,10 +926,57 @@ def grow(index, k, wanted):
                 best = (gain, tile, other)
     if best is not None and swap_tiles(best[1], best[2]):
         return "exchanged"
+    # else a band tile without copies of the band changes places whole with a tile nearby that
+    # holds no flip-flop of another set and has half its sites free
+    box = band_box(index, k)
+    best = None
+    for tile in band_tiles:
+        if tile in reserved or not tile_free_to_move(tile) or any(name in window_of and in_band(name) for name in tile_cells(tile)):
+            continue
+        for x in range(tile[0] - RELAY, tile[0] + RELAY + 1):
+            for y in range(tile[1] - RELAY, tile[1] + RELAY + 1):
+                other = (x, y)
+                distance = abs(x - tile[0]) + abs(y - tile[1])
+                if other not in tile_halves or distance > RELAY or other in reserved or box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                    continue
+                if any(value != wanted for value in tile_sets.get(other, {})) or not tile_free_to_move(other):
+                    continue
+                room = sum(1 for key in tile_halves[other] if (key, "lut") not in occupant and (key, "ff") not in occupant)
+                if room < 4:
+                    continue
+                gain = run_gain([tile], [other])
+                if gain is None or gain < 0:
+                    continue
+                if best is None or (distance, -room) < best[0]:
+                    best = ((distance, -room), tile, other)
+    if best is not None and swap_tiles(best[1], best[2]):
+        reserved[best[1]] = wanted
+        return "relayed"
+    # last, a tile of a set the band needs, if all its flip-flops find room on other tiles
+    crowded = []
+    for tile in band_tiles:
+        sets = tile_sets.get(tile, {})
+        if tile in reserved or not sets or wanted in sets:
+            continue
+        flops = flop_units(tile)
+        if not any(unit_fixed(unit) for unit in flops):
+            crowded.append((len(flops), tile))
+    for size, tile in sorted(crowded)[:CROWDED]:
+        done = []
+        for unit in flop_units(tile):
+            previous = unit_key(unit)
+            if not relocate_within(unit, index, {tile}):
+                break
+            done.append((unit, previous))
+        if not tile_sets.get(tile):
+            reserved[tile] = wanted
+            return "emptied"
+        for unit, previous in reversed(done):
+            move_unit(unit, previous)
     return None
 
 
-grown = {"spare": 0, "emptied": 0, "exchanged": 0, None: 0}
+grown = {"spare": 0, "emptied": 0, "exchanged": 0, "relayed": 0, None: 0}
 for index, window in enumerate(windows):
     if not window["groups"]:
         continue
@@ -890,6 +1072,33 @@ for step in range(PASSES):
     if failed == 0 or failed == len(pending):
         break
 
+# Last, a tile that holds copy units outside their band changes places whole with a tile of the
+# band, from wherever it lies, when more copy cells enter their band than leave it. A whole tile
+# keeps its control set, enables and DI pairs, and tiles with chain cells stay.
+exchanged_tiles = 0
+for step in range(PASSES):
+    gained = 0
+    for name in sorted(copy_of):
+        if not misplaced(name) or name in fixed:
+            continue
+        tile = site[name][0][:2]
+        if not tile_free_to_move(tile) or tile in reserved:
+            continue
+        index = window_of[name]
+        k = copy_of[name][1]
+        best = None
+        for other in sorted({key[:2] for key in band_halves(index, k)}):
+            if other == tile or other in reserved or not tile_free_to_move(other):
+                continue
+            gain = run_gain([tile], [other])
+            if gain is not None and gain > 0 and (best is None or gain > best[0]):
+                best = (gain, other)
+        if best is not None and swap_tiles(tile, best[1]):
+            exchanged_tiles += 1
+            gained += 1
+    if not gained:
+        break
+
 # every carry link must still run to the next LUT of its chain
 broken = 0
 for name in sorted(fixed - locked):
@@ -939,18 +1148,28 @@ if path:
 
 active = sum(1 for window in windows if window["groups"])
 print(f"copy_windows: {len(copy_of)} copy cells in {len(groups)} tied groups, {active} of {len(windows)} windows "
-      f"(hop limit {HOP_LIMIT} tiles, {merged} groups from small windows merged), {len(short_windows)} windows short of tiles")
+      f"(hop limit {HOP_LIMIT} tiles, {merged} groups from small windows merged, {handed} handed to a neighbour), "
+      f"{len(short_windows)} windows short of tiles")
 print(f"copy_windows: {before} copy cells outside their band after placement, {chain_moves} chains moved with their tiles, "
-      f"{chains_transplanted} into emptied slices "
+      f"{chains_transplanted} into emptied slices, {chains_carried} with their run of tiles "
       f"(chain cells left: {', '.join(f'{number} {reason}' for reason, number in sorted(chain_left.items())) or 'none'}), "
       f"tiles for a control set: {grown['spare']} empty, {grown['emptied']} emptied, "
-      f"{grown['exchanged']} exchanged, {grown.get('late', 0)} of them late, {grown[None]} not found")
+      f"{grown['exchanged']} exchanged, {grown['relayed']} exchanged with a tile nearby, {grown.get('late', 0)} of them late, "
+      f"{grown[None]} not found")
 print(f"copy_windows: units placed {outcome['free']} on free sites, {outcome['swap']} by exchange, {outcome['evict']} by eviction, "
       f"{outcome['enable']} beside a flip-flop moved for its enable, "
       f"{outcome[None]} left after {step + 1} passes")
 print(f"copy_windows: {len(copies_moved)} copy cells moved (largest move {largest} tiles), {len(moved) - len(copies_moved)} other cells moved "
       f"(largest {others_largest} tiles), {len(outside)} copy cells outside their band, {len(unassigned)} without a window, "
       f"{len(invalid)} moved cells at invalid sites, {time.time() - started:.0f} s")
+kinds = {}
+for name in outside:
+    kind = "chain" if name in fixed else "pair" if len(units[unit_of[name]]) == 2 else site[name][1]
+    entry = kinds.setdefault(kind, [0, 0])
+    entry[0] += 1
+    entry[1] += not in_window(windows[window_of[name]], original[name][0])
+print(f"copy_windows: {exchanged_tiles} whole tiles exchanged into a band, {len(spilled)} units moved out of a full window; outside their band: "
+      + (", ".join(f"{number} {kind} cells ({far} from another window)" for kind, (number, far) in sorted(kinds.items())) or "none"))
 for name, number in sorted(stuck.items(), key=lambda entry: -entry[1])[:8]:
     print(f"copy_windows: {name}: {number} copy units found no site in their band")
 if invalid:

@@ -738,8 +738,9 @@ def carry_run(start, end, row, index, k):
             if any(tile not in tile_halves or tile in reserved or any(name in locked for name in tile_cells(tile))
                    for tile in target):
                 continue
+            # copy cells that leave their band here are settled by the passes below
             gain = run_gain(source, target)
-            if gain is not None and gain > 0 and (best is None or gain > best[0]):
+            if gain is not None and (best is None or gain > best[0]):
                 best = (gain, target)
     if best is None:
         return False

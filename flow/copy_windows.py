@@ -36,7 +36,7 @@ CROWDED = 8
 RELAY = int(os.environ.get("COPY_RELAY", "14"))
 # A band is sized for MARGIN spare tiles per control set of its copies, because a set with no
 # tile in the band only gets one by emptying a tile, and a band of one row seldom has one to empty.
-MARGIN = int(os.environ.get("COPY_MARGIN", "2"))
+MARGIN = int(os.environ.get("COPY_MARGIN", "3"))
 MOVABLE = (STRENGTH_WEAK, STRENGTH_STRONG)
 CHAIN_PORTS = ("FCI", "FCO", "FXA", "FXB", "OFX")
 started = time.time()

@@ -263,3 +263,140 @@ The picture is run 28i (seed 3, the routed run closest to every clock) before ro
 0, 1 and 2 in red, green and blue, with the bands of each window as runs of one colour.
 
 ![Placement of run 28i before routing](placement/copy-windows-netlist22.png)
+
+## Copy cells outside their band on the current netlist
+
+The runs below are the netlist of this RTL (`ztrig_top.json`, md5 1fb02bde), in which
+`u_receivers.upper_ahead` is a `tmr_increment_register`. Each copy of that register now adds the
+increment with its own carry chain (`RULE("add")` of `tmr_copy`), so no shared adder feeds
+flip-flops of all three copies through DI. Every other setting is that of `make pnr` with
+`COPY_REGIONS=windows`.
+
+### EBR sites
+
+Without an EBR site file the static placer did not legalise the RAMs. With `RAM_SITES=` the
+RAM overlap stayed at 17.7 % (seed 3) and 18.5 % (seed 4) for about 20 minutes of global
+placement, the stall that `flow/ram_sites.py` was written for, and we stopped both runs.
+`constraints/ram_sites.json` held sites for 126 of the 130 DP16KD, all but the four EBRs of the
+per-bunch z histogram. We added those four at the free EBR sites nearest the other histogram
+EBRs (X69/Y46, X62/Y46, X51/Y46 and X49/Y46), and with every EBR bound each seed placed in about
+12 minutes. The four sites come from no placement that legalised on its own.
+
+### Causes
+
+The hook of runs 28i to 28l (with one change, below) left 215, 141 and 125 copy cells outside on
+seeds 3, 4 and 5. A listing of every cell left outside, with its band's tiles and control sets,
+gave four causes:
+
+- Overfull windows. Windows of the register bus engine on `eth_tx_clk` (W11, W12, W31, W50)
+  hold up to 110 flip-flops of one set per copy, more than a band of three rows of six tiles
+  can take, and the band split only records such a window as short.
+- Bands of one or two rows. The split chose them when they kept the most cells in place (on
+  seed 3 copy 2 of W90 got row 69 alone), and such a band has no tile to spare for a set.
+- Full bands with no tile of the set. Receiver windows at the left edge (W70, W90, W108, W127)
+  need one tile for each pair's `tap_copies.rst`, while their band tiles are full of flip-flops
+  without a set/reset that are not copies. Emptying a tile failed because its flip-flops found
+  no room in the window.
+- Chains of the clock supervision copies (`u_clocks.supervision.g_copy[k]`). A chain that lay
+  outside its window, or whose band had no free run of the same columns, found no slices to be
+  moved into (18 to 28 cells a seed).
+
+### Fixes
+
+| Step | What changed |
+|---|---|
+| spill | a unit that holds no copy cell leaves a full window for the nearest free site up to 6 tiles away |
+| hand over | a window short of tiles hands the groups nearest a neighbour (gap up to 8 tiles) to it, if the neighbour still fits; groups with a chain stay |
+| third | every band takes at least a third of the window's rows |
+| relay | a band tile without copies of that band changes places whole with a tile up to 14 tiles away that holds no flip-flop of another set and has four free slice halves |
+| crowded | last, a tile of a set the band needs is emptied if all its flip-flops find room elsewhere |
+| chain run | a chain's run of whole tiles, widened until no chain crosses its ends, changes places with a run in its band from anywhere, as long as no chain cell leaves its band; copy cells it displaces are settled by the passes |
+| whole tile | after the passes, a tile holding copies outside their band changes places whole with a band tile when more copy cells enter their band than leave |
+| margin 3 | three spare tiles per control set in the band split instead of two |
+
+Moving whole tiles keeps every tile rule, because a tile's control set, its slice enables and
+its DI pairs go along. Tiles with chain cells only move as a chain run.
+
+### Runs
+
+Runs 29a to 29c placed seeds 3 to 5 with the hook of runs 28i to 28l plus the spill step (29c
+stopped before routing). Runs 29d and 29e are seeds 3 and 4 with the hook of ca68cc4. The
+placement before the hook was saved on runs 29a to 29c and the hook was run alone on it as
+described above. Run 29e gave the same counts as the hook alone on seed 4's saved placement, and the stray
+flip-flop counts of runs 29d and 29e match those of 29a and 29b, so the static placement repeats
+for a seed.
+
+Copy cells outside their band:
+
+| Hook | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|
+| 28i to 28l with spill (runs 29a, 29b, 29c) | 215 | 141 | 125 |
+| with hand over | | | 148 |
+| with chain runs from outside the window and whole tiles | | | 97 |
+| with relay over 10 tiles | 77 | | 29 |
+| with thirds, relay over 10 tiles | 28 | | |
+| with thirds, relay over 14 tiles (commit 30f9214) | 20 | 13 | |
+| with chain runs for every chain (ca68cc4, runs 29d and 29e) | 12 | 5 | |
+| with margin 3 (hook alone only) | 2 | 2 | 32 |
+
+Before routing (hook as run):
+
+| Run | Seed | Copy cells moved | Largest move | Other cells moved | Largest | Units spilled | Copy cells outside |
+|---|---|---|---|---|---|---|---|
+| 29a | 3 | 11,911 | 28 | 4,937 | 17 | 1,201 | 215 |
+| 29b | 4 | 12,046 | 24 | 5,303 | 20 | 892 | 141 |
+| 29c | 5 | 11,928 | 34 | 4,805 | 19 | 882 | 125 |
+| 29d | 3 | 12,335 | 31 | 5,417 | 19 | 906 | 12 |
+| 29e | 4 | 12,422 | 29 | 5,600 | 24 | 1,406 | 5 |
+| margin 3, alone | 3 | 12,578 | 31 | 5,511 | 18 | 925 | 2 |
+| margin 3, alone | 4 | 12,548 | 25 | 5,741 | 19 | 1,601 | 2 |
+
+The largest moves stay within the 24 to 34 tiles of the earlier runs. The moves of other cells
+grow by a few hundred, and their largest move from 17 to 24 tiles.
+
+Routed:
+
+| Run | Seed | Routing | core_clk | sclk_left | sclk_right | eth_tx_clk | sclk_tx | eth_rx_clk | ctrl_clk | Hold |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 29a | 3 | 4,038 s | **119.6** | **115.5** | **124.9** | **118.9** | 134.6 | 157.0 | 70.8 | 0 |
+| 29b | 4 | 1,600 s | **121.6** | 126.4 | 128.9 | 126.6 | 163.3 | 158.1 | 71.2 | 0 |
+| 29e | 4 | 1,255 s | **120.6** | **121.1** | **124.0** | **123.8** | 162.8 | 160.5 | 66.8 | 0 |
+
+(MHz, failing clocks in bold.)
+
+Run 29b passed the checks after routing (`post_route: PASS`) and the tile rules of
+`check_tmr_sites.py --legality` on 10,292 tiles with no error, and failed the copy check on its
+141 cells. Run 29e passed the checks after routing and the tile rules on 10,268 tiles with no
+error, and failed the copy check on its five cells:
+
+```
+check_tmr_sites: 10268 logic tiles checked for one clock and set/reset, one enable per slice, DI pairs and carry chains, 0 errors
+check_tmr_sites: u_receivers.g_link[8].receiver.g_pair[1].pair.offset_copies.g_copy[1].u_copy.next_LUT4_Z_2 of copy 1 sits at X8/Y55 outside X2-8/Y47-49 of W70_X2-8_Y47-57
+check_tmr_sites: FAIL, 5 errors
+```
+
+The vote routes keep the window bound. A group is handed over whole, so its three copies still
+lie in one window of at most 16 tiles half perimeter, and `check_tmr_sites.py` tests every copy
+cell against its band inside that window.
+
+### The cells still outside
+
+With margin 3, seed 3 leaves two lone flip-flops of `u_regbus.u_core.u_engine.u_sweep.g_copy[1]`
+in W31. Their band of three rows needs 98 flip-flops of (`eth_tx_clk`, `eth_tx_rst_copies[1]`),
+13 tiles, and holds 12 tiles of the set and four of flip-flops without a set/reset, which no step
+could empty. Handing over groups from up to 12 tiles away left the same two. Seed 4 leaves one
+pair of `g_link[7]...offset_copies.g_copy[2]` (set `link_rst[7]`) in W145 and one unit in W34.
+Seed 5 leaves 32, more than the 29 of the version with relay over 10 tiles and no thirds, so the
+later steps were tuned on seeds 3 and 4 and do not carry over to every seed. The cells left on
+seed 5 were not broken down.
+
+### What failed or was not checked
+
+No routed run has every copy cell in its band, so `check_tmr_sites.py` and `make full` still fail
+on every seed. Margin 3, the last step, was run only as the hook alone on the saved placements of
+seeds 3 to 5 (2, 2 and 32 cells outside), not placed and routed. Run 29d (seed 3) had not finished
+routing when this record was written. No seed met every clock, and the windows still cost
+`core_clk` 3 to 5 MHz. The wire demand of these runs was not measured. The four new EBR sites were
+chosen by distance, not taken from a placement. The development scripts (the dump of the
+placement before the hooks, the binding hook, a listing of the cells left outside) are not part
+of the flow.

@@ -2,16 +2,18 @@
 # into windows whose half perimeter keeps a vote's longest route within the hop that routed runs
 # of netlist 22 fitted into the clock (runs/copy-windows.md). Every tied group (the three copies
 # of one register bit with their carry chains and LUT and flip-flop pairs) belongs to the window
-# that holds its centroid, and each window holds three bands of rows, one per copy. Carry chains
-# run along rows, so a band never splits a chain.
+# that holds its centroid, or to a neighbour when its own window is overfull, and each window
+# holds three bands of rows, one per copy. Carry chains run along rows, so a band never splits
+# a chain.
 #
 # A logic tile takes one clock and one set/reset net and each slice one clock enable, so the
 # copies move into tiles of their own control set: each band first gets enough such tiles, by
 # moving other flip-flops out of them inside the window, then every copy cell outside its band
 # takes a free site there or changes places with a cell of the same shape and control set. A
 # copy chain in the wrong band moves with its whole tiles to a row of its band, or else with the
-# flip-flops it feeds into slices emptied for it. No displaced cell leaves its window. The bands
-# and the window of every copy cell go to COPY_BOXES for flow/check_tmr_sites.py.
+# flip-flops it feeds into slices emptied for it. Cells that are not copies may leave a full
+# window for a site nearby. The bands and the window of every copy cell go to COPY_BOXES for
+# flow/check_tmr_sites.py.
 import json
 import os
 import re

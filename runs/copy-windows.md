@@ -360,13 +360,15 @@ Routed:
 |---|---|---|---|---|---|---|---|---|---|---|
 | 29a | 3 | 4,038 s | **119.6** | **115.5** | **124.9** | **118.9** | 134.6 | 157.0 | 70.8 | 0 |
 | 29b | 4 | 1,600 s | **121.6** | 126.4 | 128.9 | 126.6 | 163.3 | 158.1 | 71.2 | 0 |
+| 29d | 3 | 1,838 s | **124.98** | **122.5** | **119.8** | **116.9** | 136.3 | 153.5 | 67.8 | 0 |
 | 29e | 4 | 1,255 s | **120.6** | **121.1** | **124.0** | **123.8** | 162.8 | 160.5 | 66.8 | 0 |
 
 (MHz, failing clocks in bold.)
 
 Run 29b passed the checks after routing (`post_route: PASS`) and the tile rules of
 `check_tmr_sites.py --legality` on 10,292 tiles with no error, and failed the copy check on its
-141 cells. Run 29e passed the checks after routing and the tile rules on 10,268 tiles with no
+141 cells. Run 29d passed the checks after routing and the tile rules on 10,278 tiles with no
+error, and failed the copy check on its 12 cells. Run 29e passed the checks after routing and the tile rules on 10,268 tiles with no
 error, and failed the copy check on its five cells:
 
 ```
@@ -394,9 +396,8 @@ seed 5 were not broken down.
 
 No routed run has every copy cell in its band, so `check_tmr_sites.py` and `make full` still fail
 on every seed. Margin 3, the last step, was run only as the hook alone on the saved placements of
-seeds 3 to 5 (2, 2 and 32 cells outside), not placed and routed. Run 29d (seed 3) had not finished
-routing when this record was written. No seed met every clock, and the windows still cost
-`core_clk` 3 to 5 MHz. The wire demand of these runs was not measured. The four new EBR sites were
+seeds 3 to 5 (2, 2 and 32 cells outside), not placed and routed. No seed met every clock. Run 29d missed `core_clk` by 0.001 ns but `eth_tx_clk` by
+0.55 ns, and run 29e missed four clocks by 0.06 to 0.30 ns where 29b had missed one. The wire demand of these runs was not measured. The four new EBR sites were
 chosen by distance, not taken from a placement. The development scripts (the dump of the
 placement before the hooks, the binding hook, a listing of the cells left outside) are not part
 of the flow.

@@ -18,8 +18,8 @@ rtl/common/ecc_table_ram.sv
 rtl/common/kept_register.sv
 rtl/common/tmr_copy.sv
 rtl/common/tmr_frame_counter.sv
-rtl/common/tmr_load_register.sv
 rtl/common/tmr_increment_register.sv
+rtl/common/tmr_load_register.sv
 rtl/common/tmr_modulo_ahead.sv
 rtl/common/tmr_modulo_counter.sv
 rtl/common/tmr_register.sv

@@ -1640,6 +1640,48 @@ bus engine's write data crosses its three boxes in four hops of 1 to 2.2 ns (`et
 Before 31651f0, `make full` failed whenever any seed failed, so the first run without copy regions
 (a711fdd) ended with an error although its table passed. It now takes its verdict from the table.
 
+## Release 1.1 runs
+
+Release 1.1 adds the per-bunch z histogram, the phase store without the host, the mid edge
+crossing between `core_clk` and `ctrl_clk` (`runs/timing-bounds.md`), the register bus check
+state cut (`runs/ooc-regbus.md`) and the copy windows as the default of `make full`
+(`runs/copy-windows.md`). Three batches were run in the working checkout before the release
+run, four seeds side by side with other place and route, simulation and synthesis jobs on the
+machine (load 10 to 17 on 15 cores).
+
+| Batch | Netlist | Settings | Result |
+|---|---|---|---|
+| A | be7305f9 (the mid edge crossing, no check state cut) | `make full RAM_SITES=` (copy windows) | seeds 3, 4 and 6 stalled in global placement with the RAM overlap at 17.7, 18.5 and 16.2 %, seed 5 placed and had 127,000 of 266,000 arcs left after 3,244 s of routing, stopped |
+| B | be7305f9 | copy windows, EBR sites taken from A's seed 5 | 197 to 275 copy cells outside their bands; 35,000 to 43,000 arcs left after 4,300 s of routing, stopped |
+| C | 298058ee (tree of 420fc98, with the check state cut) | `make full COPY_REGIONS=0`, EBR sites as B | seeds 4 and 5 routed in 2,150 and 1,987 s; `core_clk` 110.2 and 99.3 MHz, every other clock met; seeds 3 and 6 stopped with 34,000 arcs left |
+
+The stall of batch A is the one `flow/ram_sites.py` was written for (Netlist 19): without the
+file the static placer does not legalise 130 EBRs. The sites of batch B came from a placement
+that had not been routed, and moved 122 of the 126 EBRs of release 1.0 from their proven
+sites. Routing took three to four times as long as on netlist 22 in both B and C, with or
+without the copy windows, so the file was made again from release 1.0's sites with the four
+per-bunch EBRs added beside the other histogram EBRs, which the release run uses.
+
+Batch C's seed 5 passed every check after routing (`post_route: PASS`), among them the new
+crossing bound. Its `core_clk` paths are in the crossbar, with a 1.67 ns hop from a candidate
+register to the next stage. Seed 4's `core_clk` path is the per-bunch path of the z0 engine's
+control, from the frame's per-bunch flag through the host hold-back compare, the host read and
+sweep conditions into the per-bunch port A write, nine LUT levels in 9.07 ns:
+
+```
+0.40  clk-to-q (88,61) u_registers.u_histograms.u_z.g_bunch.frame_bunch_TRELLIS_FF_Q
+1.15  route    (88,61) -> (89,56) ... five LUTs in (89,56) to (90,57) ...
+1.07  route    (90,57) -> (90,62) u_registers.u_histograms.u_z.start_LUT4_C_D[2]
+1.06  route    (88,64) -> (78,68) ...port_write_bunch_TRELLIS_FF_Q_DI_LUT4_Z_D[2]
+```
+
+That path was not shortened before the release run. The per-bunch hold-back compare (the
+frame's slot against the host address) could be registered, because the frame's first write-back
+comes several edges after its load, but the host address can change in the cycle of a host read,
+so it needs its own argument and test.
+
+![Placement of batch C, seed 5, without copy regions](placement/netlist-298058ee-seed5.png)
+
 ## What was not run
 
 No run meets every clock with the copy regions, so the release bitstreams (seeds 3 and 6 of

@@ -212,6 +212,25 @@ nextpnr's own figures on this run: `ctrl_clk` 69.50 MHz (62.5 required), `sclk_l
 (`u_registers.u_histograms.u_slots`, `rtl/control/bunch_slot.sv`), and the `eth_tx_clk` one is in
 the register bus engine's control copies, neither of them on the crossing.
 
+### Routed result after the fixes
+
+The decode on `ctrl_clk` and the registered revolution status were then routed on netlist
+298058ee (the tree of 420fc98: this crossing, the slot compare a cycle ahead, the read start
+change and the register bus check state cut), `make full COPY_REGIONS=0` with the EBR sites of
+that time. Seed 5 finished routing and ran every check after routing:
+
+```
+crossings: core_clk -> ctrl_clk, related, 314 flops, worst 6.23 ns (limit 7.00 ns) ok
+crossings: related core_clk -> ctrl_clk, 325 flops and 0 RAMs, 325 pins (setup/hold requirement: 325 at 8/8 ns), worst setup slack 1.84 ns (u_registers.core_histogram_select_bunch_TRELLIS_FF_Q -> u_registers.read_data_TRELLIS_FF_Q_9.DI, related, 8 ns), worst hold slack 7.39 ns (u_receivers.arrival_held[0]_TRELLIS_FF_Q_46 -> u_receivers.arrival_phase_TRELLIS_FF_Q_45.M, 8 ns), 0 pins failing, skew tolerated 2.84 ns ok
+crossings: related ctrl_clk -> core_clk, 179 flops and 0 RAMs, 179 pins (setup/hold requirement: 1 at 4/4 ns, 178 at 8/8 ns), worst setup slack 1.48 ns (u_registers.u_ctrl_phase.u_toggle.g_copy[2].u_copy.q_TRELLIS_FF_Q -> u_registers.u_ctrl_phase.falling_sample_TRELLIS_FF_Q.DI, synchronizer, 4 ns), worst hold slack 3.62 ns (...falling_sample_TRELLIS_FF_Q.DI, 4 ns), 0 pins failing, skew tolerated 2.48 ns ok
+post_route: PASS
+```
+
+Every pin between the two clocks now meets setup and hold with the assumed 1.0 ns of skew, and
+the design tolerates 2.48 ns, set by the falling-edge sample of the ctrl toggle. The reset set
+bounds passed as well (worst 3.82 ns against 8 ns). The seed itself failed on `core_clk` (99.3
+MHz, `runs/full-size.md`, Release 1.1 runs), which is not on the crossing.
+
 ### Checks seen to fail
 
 | Run | Settings | related timing |

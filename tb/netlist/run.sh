@@ -34,7 +34,7 @@ cells=$(yosys-config --datdir)/ecp5
 parameters=""
 while read -r name value; do
   case $value in
-    [0-9]*) ;;
+    [0-9]*) value=${value//_/} ;;
     *) value=$(sed -n "s/^ *localparam int $value = \([0-9]*\);.*/\1/p" tb/top/ztrig_tb.sv) ;;
   esac
   [[ $value =~ ^[0-9]+$ ]] || fail "cannot read the value of $name in the ztrig_top instance of tb/top/ztrig_tb.sv"

@@ -252,8 +252,8 @@ nothing bound`) when the fix of 28b was taken out again and the hook run alone o
 ## What failed or was not checked
 
 No run has every copy cell in its band, so no run passes `flow/check_tmr_sites.py` or the seed
-table, and no run with the windows met every clock. The default stays `COPY_REGIONS ?= 1`.
-`make full COPY_REGIONS=windows` itself was not run: the runs called `flow/pnr.sh` directly with
+table, and no run with the windows met every clock. At the time of these runs the default was
+`COPY_REGIONS ?= 1`, and `make full COPY_REGIONS=windows` itself was not run: the runs called `flow/pnr.sh` directly with
 the netlist copied from the release build, with the hook of each batch, and `flow/seeds_report.py`
 was run on their folders. The hold figures are nextpnr's count only. The routing times are only
 a rough comparison with the release runs, because other place and route jobs shared the machine.

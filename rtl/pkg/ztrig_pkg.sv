@@ -293,8 +293,11 @@ package ztrig_pkg;
   // bit corrections and a count of ones.
   function automatic secded_result_t secded_correct(logic [17:0] word, logic [5:0] syndrome);
     secded_result_t outcome;
+    logic [11:0]    data;
+    // Icarus takes no variable bit select of a struct member, so the bits are collected first.
     for (int k = 0; k < 12; k++)
-      outcome.data[k] = word[k] ^ (syndrome == hsiao_column(k));
+      data[k] = word[k] ^ (syndrome == hsiao_column(k));
+    outcome.data = data;
     outcome.corrected = SECDED_SINGLE_ERROR[syndrome];
     outcome.uncorrectable = !SECDED_SINGLE_ERROR[syndrome] && syndrome != 6'd0;
     return outcome;

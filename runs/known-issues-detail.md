@@ -126,16 +126,15 @@ a route from one unit's output register into the next unit's multiplier, `runs/o
 tables per EBR) and the register bus's `eth_tx_clk` (161.9 and 162.7 MHz over two seeds,
 `runs/ooc-regbus.md`). All are above 125 MHz alone.
 
-## Cost of the ring and deskew protection
+## EBR sites by hand
 
-The transmit and timing-marker rings and the transmit readout queue moved from 54 `TRELLIS_DPR16X4`
-cells to flip-flops, and the deskew check of unused rows added a sweep, a repair path and 13 merge
-entries. The whole image synthesized from commit 286834c has no distributed RAM (`make synth-check`
-passes), but it takes 61,042 LUT4 equivalents (51,294 LUT4 and 4,874 carry cells) and 57,285
-flip-flops against 58,905 and 55,319 on netlist 8, and nextpnr packs it into 64,564 of 83,640 logic
-cells (77 %). Synthesized alone against commit 83b7402, `link_tx` grew by 567 LUT4 and 738
-flip-flops and `link_rx_all` by 1,547 LUT4 and 1,227 flip-flops. The image was not placed or routed
-with these changes, and the 167 MHz figures of the link blocks in `runs/ooc-link.md` predate them.
+`flow/ram_sites.py` binds every DP16KD before placement, because without it the static placer
+pads its RAM group to 70 % and its overlap stays above the 15 % at which it legalises the RAMs
+(seeds 3, 4 and 6 of the first release 1.1 batch stalled at 16.2 to 18.5 %). The file holds the
+sites of run 24c (netlist 19) and four sites for the per-bunch EBRs, picked beside the other
+histogram EBRs by hand. A file made from an unrouted placement of the new netlist moved 122 of the
+126 EBRs and made routing three to four times slower (`runs/full-size.md`, Release 1.1 runs), so
+the file must be made again from a placement that routed well whenever the EBRs change.
 
 ## Register bus
 
@@ -187,6 +186,15 @@ checksum, the request FIFO is swept, and the three open repeat cases are settled
   changed.
 - The saved replies survive an `eth_tx_clk` reset, so a reset after a clock fault that spoiled all
   three copies of a slot would not clear it.
+
+The check state cut of release 1.1 made 166 bits of the engine's control single (check code
+accumulators, checksum parts, response flags and the fetch byte register), each of which can
+only make a check fail, and the register bus fault injection then passed 44,384 trials with
+1,030 caught and none failed (`runs/regbus-faults.md`). That injection upsets each bit at eight
+points of a request, so it misses one-cycle hazards: with `response_held` made single in a
+scratch copy, 0 of 1,608 trials failed although an upset in the cycle after a response arrives
+would change what the host takes. `response_held` stays triplicated on that reasoning, and a field
+with a short hazard is not shown safe by a pass of this injection.
 
 ## Static placer and DP16KD
 
@@ -263,6 +271,11 @@ tb/unit/regbus reset-sweep`, outside CI). At offset clocks it counts the window'
 cycles as whole eth_rx_clk cycles rounded down. The recovery limit of the 15 % clock-offset burst
 (requests of up to 15 writes) is still measured, not derived.
 
+The top-level check accepts reference-lost blocks on the decision link while a core or transmit
+reset runs, and `domain_reset` allows them, but the specification (Resets) says that none of these
+resets sets `reference_lost`, and `link_tx_tb` requires none. The top-level check is weaker than
+the rule.
+
 ## Divider release path
 
 The ring release fix relies on a routed bound of the left and transmit divider releases (4 ns),
@@ -303,34 +316,16 @@ group of history, readout and register bus is still far above its estimate of 4,
 (`runs/ooc-readout.md`). The banks' held registers are kept apart per bank since f9fce81; before,
 synthesis had merged them into one register driving every bank.
 
-## Hold between `core_clk` and `ctrl_clk`
+## Slot step formed a cycle ahead
 
-`flow/crossings.py` now times setup and hold of all 732 pins between `core_clk` and `ctrl_clk`
-from the routed pip delays and the Trellis cell delays, with 1.0 ns of assumed skew between the two
-clocks (`runs/timing-bounds.md`). On seeds 3 to 6 of netlist 22 hold fails by 0.39 to 0.61 ns on
-312 to 332 pins, and on seed 4 the histogram EBR's port B enable misses setup by 0.24 ns. The
-hand-off registers (ECC counts, stored and arrival phases, qualified configuration copies) launch
-on the shared edge, and the same edge can capture them, so the design tolerates about 0.4 ns of
-skew. `u_ctrl_phase.sampled`, which finds the shared edge, fails hold too. Launching the hand-offs
-and taking the qualified values on the core edge between two ctrl edges gives 8 ns of margin both
-ways; that rework is being built and has not landed. Until then every routed seed fails its
-checks after routing, and `make full` fails. The account of the earlier crossing check follows.
-
-
-`flow/crossings.py` passes after routing on every routed run since netlist 16, with 2,763 to 2,767
-crossing flops in 49 groups and no bare group (runs 22e, 23e, 26b and 27a to 27t,
-`runs/full-size.md`), except runs 26n to 26p, where the register bus reset copies bound beside the
-RGMII pins lay 9.1 to 9.3 ns from the local PLL's lock against the reset rule's 8 ns. On netlist 22
-the copies are set from the bridge's first flop, which is bound halfway to the PLL (5.85 ns on run
-27c), and the route on to the copies is an `eth_tx_clk` path that nextpnr times. The `core_clk` to
-`ctrl_clk` group (277 flops) passes under the `related` rule, which assumes a skew of at most 1 ns
-between the two outputs of the main PLL; nextpnr does not report that skew, and hold between the two
-clocks is not checked. The check judges each flip-flop alone, so a multi-bit value whose bits each
-reach a flop of their own clock within one LUT passes as synchronizer bits (three bits of the output
-trim and the register bus ECC address on 5445b92). It takes a fixed 0.45 ns a LUT level instead of
-nextpnr's delays, takes the clock periods from a table in the script, and knows Gray code, FIFO
-storage and ring entries only by name. The clock unit's reset requests still reach their bridges'
-asynchronous set from the supervisor's vote.
+The bunch slot's wrap compare and measured length are formed in the cycle before the step from
+the voted state and held in a triplicated register, because the two adders and the compare did
+not meet `core_clk` in one cycle (115.7 MHz out of context before, 177.6 MHz after). They are
+exact while the state does not change in the cycle before a frame start, that is while frame
+starts are at least two cycles apart. They are ten apart while the frame phase runs on, and
+`bunch_slot.sv` asserts in simulation that two frame starts never meet in neighbouring cycles
+while `synced` is set. No proof covers a timing block that moves the frame phase by one cycle
+without a loss of lock.
 
 ## Region edges not registered
 
@@ -389,14 +384,14 @@ out the testbench's 60,000-frame deadline (4.8 ms), so `late_right_link`, `dead_
 the flag is a single register, and `latency_unverified` is set for one cycle, not 63, when the set
 of usable links changes (`runs/top-level.md`, Phase stores without the host).
 
-## First settle of a pair's sweep
+## Unit area figures
 
-When a pair's sweep followed another pair, its first `SETTLE` cycle still saw the settle count of 2
-left by the previous pair's `POSITION_SETTLE`, so the first tap of that sweep was watched without
-the two-frame settle wait of the specification (about half of the sweep starts). The unit testbench
-now checks every settle wait, failed on the old engine and passes since f559cf9
-(`runs/ooc-link-training.md`), and the training scenarios pass on it. Netlists 14 and later include
-the fix.
+`tools/hierarchy_area.py` and `tools/unit_area.py` sort flattened cells by their names, which
+are those of the nets they drive. Logic on the border of two units can therefore be counted in
+either, about 250 LUT4 of the register file's read multiplexer are counted in the histograms,
+and units without an RTL change move by up to about 90 LUT4 equivalents between runs of nearly
+the same netlist. Only image totals and the difference of two whole netlists are firm
+(`runs/per-bunch-budget.md`, `runs/area.md`).
 
 ## Specification length
 
@@ -465,3 +460,63 @@ model held between the request and the reply, a window of about 180 frames, so a
 40 frames early passed. No count reaches 4,096, so a read mixing the two 12-bit halves would not
 show. A clear in flight restarted by a core reset, and `HISTOGRAM_FRAMES` across a core reset, are
 not checked, and the unit test does not cover the slot rules (`runs/top-level.md`).
+
+## Four-state run
+
+XCHECK_DETAIL
+
+## Resolved
+
+These items left the list. The hold failures between `core_clk` and `ctrl_clk` were removed by the
+mid edge crossing, which passes setup and hold after routing (`runs/timing-bounds.md`). The cost of
+the ring and deskew protection is part of the area record of release 1.1 (`runs/area.md`). The
+sweep's first settle was fixed in f559cf9. Their text is kept as it stood.
+
+### Cost of the ring and deskew protection
+
+The transmit and timing-marker rings and the transmit readout queue moved from 54 `TRELLIS_DPR16X4`
+cells to flip-flops, and the deskew check of unused rows added a sweep, a repair path and 13 merge
+entries. The whole image synthesized from commit 286834c has no distributed RAM (`make synth-check`
+passes), but it takes 61,042 LUT4 equivalents (51,294 LUT4 and 4,874 carry cells) and 57,285
+flip-flops against 58,905 and 55,319 on netlist 8, and nextpnr packs it into 64,564 of 83,640 logic
+cells (77 %). Synthesized alone against commit 83b7402, `link_tx` grew by 567 LUT4 and 738
+flip-flops and `link_rx_all` by 1,547 LUT4 and 1,227 flip-flops. The image was not placed or routed
+with these changes, and the 167 MHz figures of the link blocks in `runs/ooc-link.md` predate them.
+
+### Hold between `core_clk` and `ctrl_clk`
+
+`flow/crossings.py` now times setup and hold of all 732 pins between `core_clk` and `ctrl_clk`
+from the routed pip delays and the Trellis cell delays, with 1.0 ns of assumed skew between the two
+clocks (`runs/timing-bounds.md`). On seeds 3 to 6 of netlist 22 hold fails by 0.39 to 0.61 ns on
+312 to 332 pins, and on seed 4 the histogram EBR's port B enable misses setup by 0.24 ns. The
+hand-off registers (ECC counts, stored and arrival phases, qualified configuration copies) launch
+on the shared edge, and the same edge can capture them, so the design tolerates about 0.4 ns of
+skew. `u_ctrl_phase.sampled`, which finds the shared edge, fails hold too. Launching the hand-offs
+and taking the qualified values on the core edge between two ctrl edges gives 8 ns of margin both
+ways; that rework is being built and has not landed. Until then every routed seed fails its
+checks after routing, and `make full` fails. The account of the earlier crossing check follows.
+
+
+`flow/crossings.py` passes after routing on every routed run since netlist 16, with 2,763 to 2,767
+crossing flops in 49 groups and no bare group (runs 22e, 23e, 26b and 27a to 27t,
+`runs/full-size.md`), except runs 26n to 26p, where the register bus reset copies bound beside the
+RGMII pins lay 9.1 to 9.3 ns from the local PLL's lock against the reset rule's 8 ns. On netlist 22
+the copies are set from the bridge's first flop, which is bound halfway to the PLL (5.85 ns on run
+27c), and the route on to the copies is an `eth_tx_clk` path that nextpnr times. The `core_clk` to
+`ctrl_clk` group (277 flops) passes under the `related` rule, which assumes a skew of at most 1 ns
+between the two outputs of the main PLL; nextpnr does not report that skew, and hold between the two
+clocks is not checked. The check judges each flip-flop alone, so a multi-bit value whose bits each
+reach a flop of their own clock within one LUT passes as synchronizer bits (three bits of the output
+trim and the register bus ECC address on 5445b92). It takes a fixed 0.45 ns a LUT level instead of
+nextpnr's delays, takes the clock periods from a table in the script, and knows Gray code, FIFO
+storage and ring entries only by name. The clock unit's reset requests still reach their bridges'
+asynchronous set from the supervisor's vote.
+
+### First settle of a pair's sweep
+
+When a pair's sweep followed another pair, its first `SETTLE` cycle still saw the settle count of 2
+left by the previous pair's `POSITION_SETTLE`, so the first tap of that sweep was watched without
+the two-frame settle wait of the specification (about half of the sweep starts). The unit testbench
+now checks every settle wait, failed on the old engine and passes since f559cf9
+(`runs/ooc-link-training.md`), and the training scenarios pass on it. Netlists 14 and later include
+the fix.

@@ -1682,10 +1682,18 @@ so it needs its own argument and test.
 
 ![Placement of batch C, seed 5, without copy regions](placement/netlist-298058ee-seed5.png)
 
+The release run itself, `make release` from a clean clone of 09d6cb6 with those EBR sites, placed
+and routed all four seeds with the copy windows in 2,300 to 2,671 s of routing each, and every
+check after routing passed on every seed. No seed met every clock (`core_clk` 105.8 to 124.3 MHz,
+`sclk_right` 104.1 to 119.2 MHz), with or without the copy regions, and seed 5 had every copy
+cell in its band after routing. The tables, paths and checks are in `runs/release-1.1.md`.
+
+![Placement of the release run with the copy windows, seed 5](placement/release-1.1-seed5.png)
+
 ## What was not run
 
-No run meets every clock with the copy regions, so the release bitstreams (seeds 3 and 6 of
-netlist 22) are made without them. Only seed 6 of the release runs with copy regions has routed (on a711fdd and again on
+No run meets every clock with the copy regions. The release 1.0 bitstreams (seeds 3 and 6 of
+netlist 22) were made without them, and release 1.1 has none. Only seed 6 of the release runs with copy regions has routed (on a711fdd and again on
 eb482a1), and its copy cells were not all in their boxes. No run with the
 floorplan regions was placed. No bitstream was loaded on a device. Netlist 8 does not hold the
 zero start of the register bus RAMs (29fc265), which only changes their initial contents.

@@ -39,6 +39,16 @@ Three full-size attempts after the floorplan was written missed the target befor
 router2 diverged on every placement it was tried on (netlists 3 to 5 and 12), and the heap placer
 cannot place the divider release boxes.
 
+In release 1.1 (09d6cb6, `runs/release-1.1.md`) `make full` placed and routed all four seeds with
+the copy windows and every check after routing passed, but no seed met every clock: `core_clk`
+105.8 to 124.3 MHz, `sclk_right` 104.1 to 119.2 MHz, `eth_tx_clk` 119.4 to 128.7 MHz. Without copy
+regions no seed met every clock either (`core_clk` 111.3 to 130.1 MHz). The limits are the history
+sweep's and the right training engine's votes and next states crossing between bands, a 5.9 ns
+route from candidate selection to a track fit multiplier on seed 4 in both runs, and the per-bunch
+path of the z0 engine's control (nine LUT levels into `port_write_bunch`). The plan's next step,
+the cut of triplicated state, was made in the register bus (938 to 772 bits) and is in the
+netlist of these runs.
+
 ## Device fuller than the plan
 
 Netlist 19 (RTL of 219bee5) takes 56,776 LUT4 (47,608 logic and 9,168 carry), 55,377 flip-flops, 126
@@ -100,6 +110,13 @@ reach 65 columns, and seeds 3 to 5 were stopped with 44,100 to 93,100 arcs left
 about 10,000 cells move and the voters reach into three boxes, which the router cannot absorb at 72
 % of the logic cells. `tools/check_tmr.py` shows three distinct flip-flops for every protected bit
 after synthesis.
+
+In the release run seed 5 passed `flow/check_tmr_sites.py` after routing, with 17,565 copy cells
+in their bands and no tile rule broken. Seeds 3, 4 and 6 left 2, 16 and 2 cells outside: two LUTs
+of the register bus header check whose window's bands hold up to 110 flip-flops of one control set
+per copy, and a carry chain of the clock supervision at the left edge, where the bands are full of
+receiver flip-flops without a reset (`runs/copy-windows.md`, Copy cells outside their band on the
+current netlist).
 
 ## Latency margin
 
@@ -460,6 +477,11 @@ model held between the request and the reply, a window of about 180 frames, so a
 40 frames early passed. No count reaches 4,096, so a read mixing the two 12-bit halves would not
 show. A clear in flight restarted by a core reset, and `HISTOGRAM_FRAMES` across a core reset, are
 not checked, and the unit test does not cover the slot rules (`runs/top-level.md`).
+
+The shared host decoder ORs the port B outputs of all histogram EBRs and relies on each idle EBR
+resetting its output to zero. `tb_histogram` checks this on the RTL model after every ctrl edge
+without a read, but no DP16KD simulation model is used and the netlist run does not read a
+histogram, so the reset pin's behaviour on the device is assumed.
 
 ## Four-state run
 

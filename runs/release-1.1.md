@@ -91,5 +91,6 @@ request, 2.4 and 2.2 ns hops between X26 and X48.
 - The netlist run did not start on 09d6cb6, a script fault fixed in 193fe72.
 - `secded_correct` of 09d6cb6 set single bits of a struct member in a loop, which Icarus cannot
   elaborate, so the register bus four-state run (`make unit-regbus`, part of CI) fails on
-  09d6cb6. It was rewritten in 3c32975 without changing its function; CI was run on that commit.
+  09d6cb6. It was rewritten in 3c32975 without changing its function, and the synthesis of 3c32975
+  in its CI run gave the same netlist, md5 2b5cb7ac, so the full-size figures hold for it too.
 - The machine was shared, so the wall times are rough.

@@ -118,6 +118,10 @@ command `make -k -j6 test JOBS=2 TOP_JOBS=10` passed every target on the tree of
 `.ci/run` itself, run with an empty `HOME` on a clean clone of 9cf650e (the per-bunch histogram,
 the phase store without the host and 31 top-level scenarios), passed in 1,102 s, with a synthesis
 and up to eight simulation and nextpnr jobs of other work on the machine from its third minute.
+The same command on a clean clone of 420fc98 passed in 1,672 s beside eight nextpnr runs, and on
+3c32975 (release 1.1's RTL and flow) in 1,100 s beside four nextpnr runs, the coverage run and the
+netlist run. No run was made on an idle machine, so the 20-minute aim is met only as far as these
+loaded runs show.
 
 ## Not done
 

@@ -97,7 +97,7 @@ changes only the netlist script. The test command passed every target on
 | 125 MHz, setup and hold, committed seed and one of three others, `make full` with the copy regions | **not met** (known issue 1). With the copy windows the best seed reaches `core_clk` 124.3 MHz (seed 6), and seed 5, with every copy in its band, 105.8 MHz `core_clk` and 104.1 MHz `sclk_right`; the checks after routing pass on every seed (`runs/release-1.1.md`). Without copy regions no seed meets every clock either: `core_clk` 130.1, 112.2, 111.3 and 121.3 MHz on seeds 3 to 6 (`runs/full-size.md`, Release 1.1 runs) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed of 09d6cb6: the domain resets' set paths and setup and hold of every pin between `core_clk` and `ctrl_clk` (mid edge crossing, 1.0 ns of assumed skew, 2.48 ns tolerated on the first routed run) pass `flow/post_route.py` (`runs/timing-bounds.md`) |
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
-| 90 % line coverage | COVERAGE |
+| 90 % line coverage | 94.8 % (4,433 of 4,677 lines) on 09d6cb6, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
 | Smoke test on the synthesized netlist | `one_track` passes (193fe72, `runs/netlist-smoke.md`) |
 | Four-state run, no unknown control output after reset | **fails** on 09d6cb6: the ECC alarm LED is unknown after 1,400 us (known issue 30) |
 | The bitstream packs | `make synth-check` packs in CI; no seed of 09d6cb6 met every clock, so `make full` wrote no bitstream |
@@ -143,8 +143,9 @@ title.
    assumed without the data sheet (`runs/timing-bounds.md`).
 10. **Fault injection.** Two words a RAM, no register bus traffic, and the
     history sweep's repair is never reached (`runs/fault-injection.md`).
-11. **Coverage and the netlist run.** No testbench reaches the board
-    registers, and the netlist run covers `one_track` only, with zero delays.
+11. **Coverage and the netlist run.** `tb_histogram` does not build under
+    line coverage, no testbench reaches the board registers, and the netlist
+    run covers `one_track` only, with zero delays.
 12. **Physics figures.** They rest on assumed detector figures and event mix.
 13. **Testbench weak points.** Right-link phases are checked to a core cycle
     and a bit, `relock_time` runs with `+pll_keep_phase`, and a
@@ -188,4 +189,8 @@ title.
 29. **Per-bunch tests.** A read during accumulation is judged within about
     180 frames, no count reaches 4,096, and the EBR port B reset that the
     shared host decoder relies on is checked in RTL simulation only.
-30. **Four-state run.** XCHECK_ISSUE
+30. **Four-state run.** On 09d6cb6 the ECC alarm LED is unknown after
+    reset. `core_clear_done_held`, added with the mid edge crossing, has no
+    reset and loads only on mid edges, which stop while `ctrl_rst` holds the
+    ctrl toggle, so an unknown clear request reaches the histograms
+    (`runs/long-runs.md`).

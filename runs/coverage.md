@@ -3,6 +3,42 @@
 `make coverage` runs the unit testbenches and the top-level testbench with Verilator line coverage
 (`tools/coverage.py`) and merges their coverage files.
 
+## Run on 09d6cb6 (release 1.1)
+
+`make coverage` ran inside `make release` on a clean clone of 09d6cb6 (`runs/release-1.1.md`),
+with `JOBS=3`, which gives the top-level testbench one job; it took 6,607 s beside the full-size
+runs.
+
+```
+FAIL unit testbenches (make unit-test): 795 s
+PASS top-level testbench (tb/top/run.sh --coverage): 6607 s
+coverage: 4433 of 4677 lines, 94.8 %, table in build/coverage/summary.md
+coverage: unit testbenches (make unit-test) failed, see build/coverage/units.log
+```
+
+The target failed, because two unit testbenches did not build. `tb_histogram` does not build under
+`--coverage-line`: Verilator 5.046 writes C++ that names an undeclared fork synchronisation
+variable (`__Vfork_2__sync`). It builds and passes without coverage, as in CI, and the testbench of
+9cf650e builds with coverage; moving the new loop over every SECDED word into a function did not
+help, and the construct that triggers it was not found. The register bus four-state testbench did
+not build under Icarus because of `secded_correct` in the package, which was fixed in 3c32975. So
+the 94.8 % holds the top-level testbench and the unit suites that built, and the histogram files
+are reached by the top level alone (`histogram_rmw.sv` 97.1 %). Files below 90 %:
+
+| File | Lines | Hit | Percent |
+|---|---:|---:|---:|
+| `rtl/control/table_access.sv` | 124 | 71 | 57.3 % |
+| `rtl/readout/readout_history.sv` | 36 | 26 | 72.2 % |
+| `rtl/link/link_monitor.sv` | 151 | 110 | 72.8 % |
+| `rtl/common/ecc_table_ram.sv` | 30 | 22 | 73.3 % |
+| `rtl/readout/readout_buffer.sv` | 43 | 33 | 76.7 % |
+| `rtl/readout/readout_sender.sv` | 138 | 112 | 81.2 % |
+| `rtl/top/board_registers.sv` | 57 | 47 | 82.5 % |
+| `rtl/link/link_pair_monitor.sv` | 54 | 45 | 83.3 % |
+| `rtl/readout/readout_copy.sv` | 126 | 105 | 83.3 % |
+| `rtl/control/register_file.sv` | 123 | 105 | 85.4 % |
+| `rtl/control/ecc_counters.sv` | 116 | 104 | 89.7 % |
+
 ## Run on 3f434ee
 
 `make coverage JOBS=3` on the RTL and testbenches of 3f434ee, under `nice -n 10` and held to four

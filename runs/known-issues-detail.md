@@ -256,6 +256,10 @@ histogram clears never met an upset. CI upsets a sample of 435 bits and five RAM
 
 ## Coverage and the netlist run
 
+`make coverage` on 09d6cb6 reached 94.8 % of lines, but `tb_histogram` does not build under
+Verilator's line coverage (an undeclared fork synchronisation variable in the generated C++), so
+the target fails and the histogram files count only the top-level testbench (`runs/coverage.md`).
+
 Line coverage is 95.6 % on the RTL of 3f434ee (`runs/coverage.md`). Most of the 197 lines not
 reached are functions that only run while the design is elaborated. No testbench accesses the board
 registers, and the readout copy never sees a frame age out of the history. The register bus figures
@@ -485,7 +489,18 @@ histogram, so the reset pin's behaviour on the device is assumed.
 
 ## Four-state run
 
-XCHECK_DETAIL
+The four-state run (`make xcheck`) of release 1.1 (09d6cb6) fails: `led[2]`, the ECC alarm, is
+unknown in all 20,000 samples after 1,400 us. `core_clear_done_held` in `register_file.sv`, added
+with the mid edge crossing, has no reset and loads only when `core_mid_edge` is high. While
+`ctrl_rst` is asserted the ctrl toggle stands still, so no mid edge comes and the flop keeps its
+unknown power-up value. When `ctrl_rst` ends, the clear request register takes it as its write
+enable and stores an unknown request, which after `core_rst` ends reaches the clear state, the
+sweep and the ECC streams of RAMs 80 to 83 (`runs/long-runs.md`). On the device the flop powers up
+at zero, so the fault is in the reset behaviour the requirements ask to show, not seen in two-state
+simulation. Other flops that hold a core value for the ctrl side and load only on mid edges
+(`skipped_count_held`, `events_waiting_held`, `landing`, `arrival_held`, `stored_held`) are also
+unknown until the first mid edge after `ctrl_rst` ends, and the run only checks outputs, so it
+cannot show whether they reach stored state. `led[1]` is unknown at 50 and 60 us.
 
 ## Resolved
 

@@ -6,6 +6,24 @@ train through the shared training engines, one link of a side at a time, with th
 machine was shared with several place-and-route and simulation runs (load average 13 to 26 on 15
 cores), and our runs were held to four cores, so the wall times are long.
 
+## Release 1.1 (09d6cb6)
+
+Both runs were made by `make release` on a clean clone of 09d6cb6 (`runs/release-1.1.md`).
+
+```
+PASS relock_time: checked=125366 latency=1653 lost=2431 events=2 mismatches=0 latency_ps=800884..800884 resume_us=21343 relock_us=21343
+FAIL xcheck: RESULT xcheck FAIL samples=20000 unknown=20000
+```
+
+The relock takes 21.343 ms at the design's waits against 50 ms. The four-state run fails: `led[2]`,
+the ECC alarm, is unknown in every sample (`led 0x01`). The cause is `core_clear_done_held` in
+`register_file.sv`, which came with the mid edge crossing. It has no reset and loads only on mid
+edges, and there are none while `ctrl_rst` stops the ctrl toggle, so `clear_done` is unknown when
+the clear request register leaves reset and takes it as its write enable. After `core_rst` ends
+(about 1,102.6 us) the unknown request reaches the histogram clear state, the sweep and the ECC
+streams of RAMs 80 to 83. The cause was found with hierarchical probes in a scratch copy of the
+testbench, run to 250 us and to 1,400 us.
+
 ## Relock time
 
 `make top-long` runs `relock_time` with a time-out of four hours. The links train at the reset

@@ -20,7 +20,7 @@ The netlist run failed at its start on 09d6cb6 (below), and was made again from 
 | `make netlist-smoke` | 193fe72 | `one_track` passes on the synthesized netlist, 16,894 checks, 0 mismatches, latency 799.15 ns; synthesis 485 s, testbench 2,133 s | `runs/netlist-smoke.md` |
 | `make full` | 09d6cb6 | **fails the target**: no seed meets every clock; checks after routing pass on all four seeds; every copy cell in its band on seed 5, 2, 16 and 2 outside on seeds 3, 4 and 6; no bitstream. 73 minutes from synthesis to the table | `runs/full-size.md` |
 | `make full COPY_REGIONS=0` | 09d6cb6 | no seed meets every clock either, checks after routing pass on all four | `runs/full-size.md` |
-| `make coverage` | 09d6cb6 | COVERAGE_ROW | `runs/coverage.md` |
+| `make coverage` | 09d6cb6 | **fails**: 94.8 % of lines (4,433 of 4,677), but the unit testbenches did not all build under coverage (`tb_histogram` under Verilator's line coverage, and the register bus four-state testbench of 09d6cb6 under Icarus) | `runs/coverage.md` |
 
 ## make full
 

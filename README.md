@@ -77,10 +77,11 @@ versions. `rumur` is only needed for `make model`.
 
 ## Status
 
-Release 1.1 is commit 09d6cb6. Its runs outside CI were made from clean
-clones (`runs/release-1.1.md`), and the netlist run from 193fe72, which
-changes only the netlist script. The test command passed every target on
-420fc98 in 1,672 s on a loaded machine (`runs/ci-time.md`).
+Release 1.1 (tag `v1.1`) has the RTL and flow of 3c32975. Its runs outside
+CI were made from clean clones of 09d6cb6, which synthesizes to the same
+netlist (md5 2b5cb7ac), and the netlist run from 193fe72, which changes only
+its script (`runs/release-1.1.md`). The test command passed every target on
+3c32975 in 1,100 s on a loaded machine (`runs/ci-time.md`).
 
 | Requirement | State |
 |---|---|

@@ -448,8 +448,11 @@ module register_file
   );
 
   // The clear state changes on any core edge, so it is held over each ctrl
-  // edge from the mid edge before.
-  logic core_clear_done_held;
+  // edge from the mid edge before. It powers up at zero, because no mid
+  // edge comes while ctrl_rst holds the ctrl toggle, and clear_done would
+  // otherwise load u_clear_request with an unknown value after the release.
+  // A reset on core_rst would let it change on shared edges.
+  logic core_clear_done_held = 1'b0;
 
   always_ff @(posedge core_clk)
     if (core_mid_edge)

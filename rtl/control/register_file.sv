@@ -448,14 +448,17 @@ module register_file
   );
 
   // The clear state changes on any core edge, so it is held over each ctrl
-  // edge from the mid edge before. It powers up at zero, because no mid
-  // edge comes while ctrl_rst holds the ctrl toggle, and clear_done would
-  // otherwise load u_clear_request with an unknown value after the release.
-  // A reset on core_rst would let it change on shared edges.
-  logic core_clear_done_held = 1'b0;
+  // edge from the mid edge before. The hold is enabled from a local copy of
+  // the inverted phase, which stays high while ctrl_rst stops the ctrl toggle.
+  // The flop then follows the reset clear state up to the release, and
+  // clear_done never loads u_clear_request with its power-up value.
+  logic clear_mid_edge;
+  logic core_clear_done_held;
+
+  kept_register u_clear_mid_edge (.clk(core_clk), .set(1'b0), .d(!core_mid_edge), .q(clear_mid_edge));
 
   always_ff @(posedge core_clk)
-    if (core_mid_edge)
+    if (clear_mid_edge)
       core_clear_done_held <= core_clear_done;
 
   always_ff @(posedge ctrl_clk) begin

@@ -110,3 +110,58 @@ On the RTL of 219bee5 (the tables in shared EBRs, netlist 19) the run took about
 of wall time beside six nextpnr runs, the coverage build and the netlist run:
 
     RESULT xcheck PASS samples=20000 unknown=0
+
+### Unknown ECC alarm on d3a9814
+
+On d3a9814 the run failed on every sample, with `led[2]` (the ECC alarm) unknown:
+
+    unknown control output at 1400020000: decision_tx 10 readout_tx 11 eth_txc 1 eth_tx_ctl 0 eth_txd 0000 led 0x01 eth_mdc 0 eth_reset_n 1 flash_cs_n 1 flash_mosi 0
+    RESULT xcheck FAIL samples=20000 unknown=20000
+
+We traced it with `$display` probes in a copy of the testbench. The unknown starts in
+`core_clear_done_held` of `register_file`, which came with the mid edge crossing (1d95153). It
+has no reset and loads only on `core_mid_edge`. While `ctrl_rst` is high the ctrl toggle of
+`ctrl_phase` stands still, so no mid edge comes and the flop keeps its power-up unknown. When
+`ctrl_rst` falls at 45.323 us, `clear_done` stays unknown until 45.371 us, and
+`u_clear_request` is already out of reset. Its write enable is `clear_done`, so at 45.339 us the
+clear request is stored as unknown, and nothing writes it again in this run. Before 1d95153
+`clear_done` took the reset clear state straight from the core side and was known.
+
+The core side holds it off until `core_rst` falls at about 1102.6 us. On the next mid edge
+`u_core_clear_request` samples the unknown request, and the voted clear state of
+`monitor_histograms` is unknown at 1102.616 us. From there it reaches `clearing`, the sweep state
+and port A addresses of both `histogram_rmw` units (1102.632 us), their read tags and checked
+words, and at 1102.640 us the `ecc_events` of RAMs 80 to 83, which make `alarm_now` in
+`ecc_counters` unknown. The histogram RAMs are behavioural memories in the elaborated Verilog, so
+the block RAM model of `tb/top/xcheck_cells.v` plays no part. No probed word of RAM 82 held an
+unknown before 1103 us.
+
+On the device the flop powers up at zero, so this is a reset gap of the RTL and not a
+modelling gap. A synchronous reset on `core_rst` would let the flop change on shared edges,
+which the mid edge crossing rules out. A power-up value of zero (6a4cf5a) was not enough either,
+because `core_mid_edge` itself starts unknown and the flop took an unknown again on the first
+core edges. The hold is now enabled from `u_clear_mid_edge`, a kept copy of the inverted phase
+as `histogram_rmw` and `ecc_counters` use. It equals `core_mid_edge` once the toggle runs, and it
+is high while `ctrl_rst` stops the toggle, so the flop follows the reset clear state up to the
+release. With it a short probe run shows `core_clear_done_held` at 0 from 192 ns,
+`clear_done` at 0 from 200 ns and `clear_request` known through the release of `ctrl_rst`.
+
+The full run on 660f999 took about 25 minutes of wall time beside the top-level testbench and
+other simulations on the machine:
+
+    RESULT xcheck PASS samples=20000 unknown=0
+
+| Commit | Result | Unknown samples | `led` at 1400.02 us |
+|---|---|---:|---|
+| d3a9814 | FAIL | 20000 of 20000 | `0x01` |
+| 660f999 | PASS | 0 of 20000 | known |
+
+On 660f999 `make lint` gave no error and 320 warnings (321 on 6a4cf5a, whose extra one was the
+PROCASSINIT of the power-up value), `make unit-control` passed
+4 of 4 and `tb/top/run.sh --jobs 2 --tests 'empty bunch_clear domain_reset'` passed 3 of 3.
+The crossing check of `flow/crossings.py` needs a routed netlist and was not run. Other flops
+that hold a core value for the ctrl side and load on `core_mid_edge` alone (in
+`board_registers`, `table_access` and `link_rx_all`) also keep their power-up unknown until the
+first mid edge after the release of `ctrl_rst`. The run checks outputs only, so it does not show
+whether any of them reaches stored state. Note that `led[1]` is still unknown at 50 and 60 us on
+both commits and known again well before 1400 us.

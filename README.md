@@ -82,6 +82,7 @@ CI were made from clean clones of 09d6cb6, which synthesizes to the same
 netlist (md5 2b5cb7ac), and the netlist run from 193fe72, which changes only
 its script (`runs/release-1.1.md`). The test command passed every target on
 3c32975 in 1,100 s on a loaded machine (`runs/ci-time.md`).
+Main after the release adds only the four-state fix (c02066a).
 
 | Requirement | State |
 |---|---|
@@ -100,7 +101,7 @@ its script (`runs/release-1.1.md`). The test command passed every target on
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
 | 90 % line coverage | 94.8 % (4,433 of 4,677 lines) on 09d6cb6, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
 | Smoke test on the synthesized netlist | `one_track` passes (193fe72, `runs/netlist-smoke.md`) |
-| Four-state run, no unknown control output after reset | **fails** on 09d6cb6: the ECC alarm LED is unknown after 1,400 us (known issue 30) |
+| Four-state run, no unknown control output after reset | **fails** in release 1.1: the ECC alarm LED is unknown after 1,400 us (known issue 30). Fixed after the release on main (c02066a), where it passes (20,000 samples, none unknown) |
 | The bitstream packs | `make synth-check` packs in CI; no seed of 09d6cb6 met every clock, so `make full` wrote no bitstream |
 | Murphi models of the register protocol and the scrubber | pass (09d6cb6, `runs/murphi.md`) |
 | Planted faults in CI, one in constraints or flow settings | three drawn faults, each caught (`tests/mutations.csv`) |
@@ -194,4 +195,5 @@ title.
     reset. `core_clear_done_held`, added with the mid edge crossing, has no
     reset and loads only on mid edges, which stop while `ctrl_rst` holds the
     ctrl toggle, so an unknown clear request reaches the histograms
-    (`runs/long-runs.md`).
+    (`runs/long-runs.md`). Fixed on main after the release (c02066a); other
+    mid edge hold registers are still unknown until the first mid edge.

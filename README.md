@@ -155,8 +155,9 @@ title.
     specification's reset rules do not allow.
 14. **Divider release path.** The right release failed its 8 ns bound once
     (8.43 ns) and passes through two flops of its own.
-15. **Repeated code.** `duplicates` lists 60 pairs against e4a417f, among
-    them `flow/copy_windows.py` repeating `flow/copy_split.py`.
+15. **Repeated code.** `duplicates --change --base e4a417f` lists 87 pairs,
+    most of them declarations of the same shape; `flow/copy_windows.py`
+    repeats its tile emptying and parts of `flow/copy_split.py`.
 16. **Region crossings.** Frame phase, frame number and `timing_lead` cross
     planned region edges with logic at their arrival.
 17. **Readout banks.** Port B's output during a repair write is assumed

@@ -321,6 +321,12 @@ them the DP16KD model twice in the testbenches (`tb/netlist/netlist_cells.v`,
 repeat their port connections three times (the phi, arc and reciprocal tables of `phi_predict` and
 `track_fit`), and the ten flow hooks now take their list helper from `flow/nextpnr_items.py`.
 
+At the end of release 1.1 work, `duplicates --change --base e4a417f` listed 87 pairs with one side
+added since e4a417f, 85 of them by shape alone (port lists, struct declarations and register
+blocks that share a shape with other units). The ones worth folding are the tile emptying loop
+that `flow/copy_windows.py` has twice (lines 907 to 917 and 968 to 978), its start, which repeats
+`flow/copy_split.py`, and the path walk that `flow/crossings.py` repeats for the related timing.
+
 ## Region crossings
 
 The frame path has its two arrival registers (`aligned_arrived`, `decision_arrived` in `ztrig_top`),

@@ -122,6 +122,8 @@ The same command on a clean clone of 420fc98 passed in 1,672 s beside eight next
 3c32975 (release 1.1's RTL and flow) in 1,100 s beside four nextpnr runs, the coverage run and the
 netlist run. No run was made on an idle machine, so the 20-minute aim is met only as far as these
 loaded runs show.
+The last run, on 8b8ebcd (main after release 1.1, with the four-state fix), passed in 1,302 s
+beside a four-state run.
 
 ## Not done
 

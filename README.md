@@ -101,7 +101,7 @@ Main after the release adds only the four-state fix (c02066a).
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
 | 90 % line coverage | 94.8 % (4,433 of 4,677 lines) on 09d6cb6, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
 | Smoke test on the synthesized netlist | `one_track` passes (193fe72, `runs/netlist-smoke.md`) |
-| Four-state run, no unknown control output after reset | **fails** in release 1.1: the ECC alarm LED is unknown after 1,400 us (known issue 30). Fixed after the release on main (c02066a); the run passes with the same fix on 660f999, 20,000 samples, none unknown (`runs/long-runs.md`) |
+| Four-state run, no unknown control output after reset | **fails** in release 1.1: the ECC alarm LED is unknown after 1,400 us (known issue 30). Fixed after the release on main (c02066a): `make xcheck` passes on a clean clone of c02066a's tree, 20,000 samples, none unknown (`runs/long-runs.md`) |
 | The bitstream packs | `make synth-check` packs in CI; no seed of 09d6cb6 met every clock, so `make full` wrote no bitstream |
 | Murphi models of the register protocol and the scrubber | pass (09d6cb6, `runs/murphi.md`) |
 | Planted faults in CI, one in constraints or flow settings | three drawn faults, each caught (`tests/mutations.csv`) |

@@ -25,7 +25,7 @@ streams of RAMs 80 to 83. The cause was found with hierarchical probes in a scra
 testbench, run to 250 us and to 1,400 us.
 
 The fix (c02066a, on main after the release) was run again by `make xcheck` on a clean clone of
-main at 4ff1d6b, whose RTL is that of c02066a: `PASS xcheck: samples=20000 unknown=0`.
+main at 9147d4b, whose RTL is that of c02066a: `PASS xcheck: samples=20000 unknown=0`.
 
 ## Relock time
 

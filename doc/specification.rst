@@ -1431,7 +1431,12 @@ the launch cycle, and its two low bits delay the output stream by 0 to 3 bits.
 ``TX_TARGET_BITS = 359`` holds the fixed chain (ring, builder, gearing) and was calibrated on the
 full top level with the clock tree and the models in ``sim/primitives``, so it must be checked
 again whenever those models or the clock tree change. The offset only moves with the lead or the
-trim, and its division into frames and phase is spread over a few registers.
+trim, and its division into frames, phase and shift is spread over a few registers that settle
+one after the other. The launch reads a copy of all three, loaded together once the lead and the
+trim have held for four cycles, and the target takes its shift with it, so a target and its
+launch always come from one offset. Across a change each frame therefore leaves in its slot at
+the old offset or at the new one. A frame whose slots have both passed at the change gets the
+builder's block, and one whose slots both lie ahead can leave twice, once in each.
 
 The constant depends on when the receive gearing hands its word to ``sclk_left``, which in
 simulation follows the primitive models (Primitive models in ``doc/testbench.rst``). The device's
@@ -1447,14 +1452,26 @@ directly, and also into the entry registers that the ring repeats until the next
 ``decision_valid`` can come as late as the cycle before the launch,
 ``(TX_TARGET_BITS - timing_lead + output_trim) / 4 - 1`` cycles after phase 0 of the frame.
 
-Launches need frame timing. The core frame count has it from the first lock of the timing link
-after a core reset, and keeps it until the next core reset, because the count runs on with the
-reference while the timing link retrains and ``timing_lead`` holds its last value. Decisions
+Launches need frame timing. The core frame count has it from its first load by a good timing
+block after a core reset (``count_loaded`` from the receivers), and keeps it until the next core
+reset, because the count runs on with the reference while the timing link retrains and
+``timing_lead`` holds its last value. Decisions
 therefore leave on the same grid through a loss of the timing link or a reset of ``sclk_left``,
 with the timing link's ``link_unusable`` bit and ``latency_unverified`` set. Without frame timing
 no entry is launched, and the builder sends its own blocks. The frame-timing flag is a
-``tmr_register``, because a single flop cleared by an upset while the timing link retrains
-would stop every launch until the timing link locked again.
+``tmr_register``, because a single flop cleared by an upset would stop every launch until the
+next core reset.
+
+No word formed or targeted on the count before that first load is launched. When the flag is
+set, every waiting word is dropped, and a target taken before it is never launched. The
+decisions of frames read before the load still reach the buffer for about five frames, numbered
+on the old count. With each load the receivers pass on ``stale_read_frame``, the frame that the
+reads had reached on the old count, and the reads in flight lie at most seven frames below it.
+Decisions in those eight frames are dropped until the first one outside them arrives, which
+belongs to the loaded count, because the datapath keeps the order of its frames. The first
+decision to leave is then the first one of the loaded count whose slot is still ahead, exactly on
+the grid. A decision of the loaded count that falls in the range by chance is dropped too, and its
+slot gets the builder's block.
 
 The builder on ``sclk_tx`` counts frames of its own (triplicated) and sends a block from every
 phase 0. An entry from the ring marks phase 0, and one that arrives at another phase or with
@@ -4576,14 +4593,17 @@ because the reset may have cut a transaction in the middle.
    ======  ===========================================================  ===================
    Master  Recovery                                                     Time
    ======  ===========================================================  ===================
-   I2C     nine bit cells with SDA released, then a stop                42 quarters, 106 us
-                                                                        (28 us fast)
+   I2C     half a cell with SCL high, nine bit cells with SDA           44 quarters, 111 us
+           released, then a stop                                        (30 us fast)
    SPI     ``flash_cs_n`` high for the 16-cycle gap                     256 ns
    MDIO    one frame length of MDC with MDIO released                   27 us
    ======  ===========================================================  ===================
 
 The nine I2C cells clock out a slave that was sending a read byte, and the
 released ninth bit is a nack, so the slave lets go of SDA before the stop. The
+recovery starts in the SCL high half of a cell, so the first of the nine cells
+gets its SCL pulse from that half's end, as every later cell does, and a reset
+shorter than the high time still leaves SCL high long enough before it. The
 MDIO flush lets a PHY that was inside a read finish it while nothing drives
 against it. A PHY that was inside a write completes it with the ones of the
 flush as data, which no master can prevent once the frame has been cut.

@@ -61,6 +61,8 @@ module link_rx_all
   output logic                  frame_start,
   output logic                  revolution_marker,
   output logic                  timing_locked,
+  output logic                  count_loaded,
+  output logic [7:0]            stale_read_frame,
   output logic [5:0]            timing_lead,
   output logic                  latency_unverified
 );
@@ -676,6 +678,15 @@ module link_rx_all
   always_ff @(posedge core_clk) begin
     frame_start <= !core_rst && phase_after == 4'd0;
     revolution_marker <= !core_rst && marker_valid && marker_data && marker_body.revolution;
+  end
+
+  // Count loads for the transmitters, with the frame that the reads had reached on the count
+  // before the load. Reads started before a load that moves the count are still in the datapath
+  // then, and their frames lie at most seven below that one.
+  always_ff @(posedge core_clk) begin
+    count_loaded <= !core_rst && marker_valid;
+    if (marker_valid)
+      stale_read_frame <= read_frame_next[7:0];
   end
 
   // The frame to read is formed a cycle ahead from the count's next value, reset and marker load

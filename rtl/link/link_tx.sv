@@ -25,7 +25,8 @@ module link_tx
   input  logic [3:0]        frame_phase,
   input  logic [7:0]        frame_number,
   input  logic [5:0]        timing_lead,
-  input  logic              timing_locked,
+  input  logic              count_loaded,
+  input  logic [7:0]        stale_read_frame,
   input  logic              readout_valid,
   input  logic [51:0]       readout_body,
 
@@ -40,8 +41,10 @@ module link_tx
     trim_core <= output_trim;
 
   // Launch offset in bits after phase 0 of the frame. These values only move when the lead or the
-  // trim does, and then settle within a few cycles, so the division by ten is spread over
-  // registers. The target frame is picked two cycles ahead of the launch and checked one ahead.
+  // trim does, so the division by ten is spread over registers. The stages settle one after the
+  // other, and a launch that took its phase from one offset and its frames from the other would
+  // send a decision in the slot of its neighbour. The launch therefore reads a copy of all three
+  // fields, loaded together once every stage has settled.
   // floor(x / 10) is (205 x) >> 11 for every x below 1029
   function automatic logic [15:0] times_205(logic [7:0] x);
     return {1'b0, x, 7'd0} + {2'd0, x, 6'd0} + {5'd0, x, 3'd0} + {6'd0, x, 2'd0} + {8'd0, x};
@@ -53,7 +56,13 @@ module link_tx
   logic [7:0] ahead_count;
   logic [3:0] ahead_frames;
   logic [3:0] ahead_phase;
-  logic [3:0] early_phase;
+  logic [1:0] ahead_shift [2];
+  logic [5:0] lead_before;
+  logic signed [7:0] trim_before;
+  logic [3:0] steady;
+  logic [3:0] live_frames;
+  logic [3:0] live_phase;
+  logic [1:0] live_shift;
 
   always_ff @(posedge core_clk) begin
     launch_bits <= 10'(TX_TARGET_BITS) - 10'(timing_lead) + 10'($signed(trim_core));
@@ -62,24 +71,95 @@ module link_tx
     ahead_count <= ahead_cycles;
     ahead_frames <= 4'(times_205(ahead_cycles) >> 11);
     ahead_phase <= 4'(ahead_count - {ahead_frames, 3'd0} - {ahead_frames, 1'b0});
-    early_phase <= (ahead_phase >= 4'd9) ? 4'd0 : ahead_phase + 4'd1;
+    ahead_shift[0] <= launch_shift;
+    ahead_shift[1] <= ahead_shift[0];
   end
 
-  // finished words waiting for their launch, indexed by frame
+  // The inputs must have held for four cycles, a shift register of compares rather than a count,
+  // so that the four-state run clears it without a reset.
+  always_ff @(posedge core_clk) begin
+    lead_before <= timing_lead;
+    trim_before <= trim_core;
+    steady <= {steady[2:0], lead_before == timing_lead && trim_before == trim_core};
+    if (&steady) begin
+      live_frames <= ahead_frames;
+      live_phase <= ahead_phase;
+      live_shift <= ahead_shift[1];
+    end
+  end
+
+  // The frame count has timing from its first load by a good timing block after a core reset.
+  // It keeps it while the timing link retrains, because the count runs on with the reference, so
+  // decisions go on leaving on the same grid with the timing link flagged unusable. The flag is
+  // triplicated, because an upset that cleared it would silence the decision link until the next
+  // core reset.
+  logic frame_timing;
+  logic load_arrived;
+  logic [7:0] stale_arrived;
+  logic gaining;
+
+  always_ff @(posedge core_clk) begin
+    load_arrived <= count_loaded;
+    stale_arrived <= stale_read_frame;
+  end
+
+  assign gaining = load_arrived && !frame_timing;
+
+  tmr_register #(.WIDTH(1)) frame_timing_register (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_enable(gaining),
+    .write_data(1'b1),
+    .voted(frame_timing),
+    .mismatch()
+  );
+
+  // Decisions of frames read before the count gained timing reach the buffer for a few frames
+  // after it, numbered on the old count. They all lie in the eight frames below the stale read
+  // frame and come before the first decision of the loaded count, so decisions in that range are
+  // dropped until one outside it arrives. A decision of the loaded count that happens to fall in
+  // the range is dropped too, and its slot gets a no-trigger block.
+  logic dropping;
+  logic [7:0] stale_frame;
+  logic [7:0] stale_distance;
+  logic stale;
+  logic accepted;
+
+  assign stale_distance = (gaining ? stale_arrived : stale_frame) - decision_frame;
+  assign stale = (gaining || dropping) && stale_distance < 8'd8;
+  assign accepted = decision_valid && !stale;
+
+  always_ff @(posedge core_clk) begin
+    if (gaining)
+      stale_frame <= stale_arrived;
+    if (core_rst)
+      dropping <= 1'b0;
+    else if (gaining)
+      dropping <= 1'b1;
+    else if (decision_valid && !stale)
+      dropping <= 1'b0;
+  end
+
+  // finished words waiting for their launch, indexed by frame, all dropped when timing is gained
   logic [76:0] waiting [8];
   logic [75:0] built;
 
   assign built = tx_link_word(decision_frame, decision_body);
 
   always_ff @(posedge core_clk)
-    if (core_rst)
+    if (core_rst || gaining)
       for (int i = 0; i < 8; i++)
         waiting[i][76] <= 1'b0;
-    else if (decision_valid)
+    else if (accepted)
       waiting[decision_frame[2:0]] <= {1'b1, built};
 
-  // target frame and hit, a decision in the cycle before the launch included
+  // The target is taken at the live phase and launched two cycles later with the shift taken
+  // beside it, so a target and its launch always come from one offset. The hit is checked in
+  // between, a decision arriving in that very cycle included. A target taken before the count
+  // gained timing is never launched.
   logic [7:0] target;
+  logic [1:0] target_shift;
+  logic taken;
   logic launching;
   logic hit;
   logic [8:0] stored;
@@ -88,28 +168,15 @@ module link_tx
 
   assign stored = waiting[target[2:0]][76:68];
   assign stored_hit = stored[8] && stored[7:0] == target;
-  assign arriving = decision_valid && decision_frame[2:0] == target[2:0];
-
-  // The frame count has timing once the timing link has locked after a core reset. It keeps it
-  // while the timing link retrains, because the count runs on with the reference, so decisions
-  // go on leaving on the same grid with the timing link flagged unusable. The flag is triplicated,
-  // because an upset that cleared it while the timing link retrains would silence the decision
-  // link until the timing link locks again.
-  logic frame_timing;
-
-  tmr_register #(.WIDTH(1)) frame_timing_register (
-    .clk(core_clk),
-    .rst(core_rst),
-    .write_enable(timing_locked),
-    .write_data(1'b1),
-    .voted(frame_timing),
-    .mismatch()
-  );
+  assign arriving = accepted && decision_frame[2:0] == target[2:0];
 
   always_ff @(posedge core_clk) begin
-    if (frame_phase == ahead_phase)
-      target <= frame_number - 8'(ahead_frames);
-    launching <= !core_rst && frame_timing && frame_phase == early_phase;
+    if (frame_phase == live_phase) begin
+      target <= frame_number - 8'(live_frames);
+      target_shift <= live_shift;
+    end
+    taken <= !core_rst && frame_phase == live_phase;
+    launching <= !core_rst && frame_timing && taken;
     hit <= arriving ? decision_frame == target : stored_hit;
   end
 
@@ -126,7 +193,7 @@ module link_tx
   assign take = launching && hit;
   assign next_toggle = entry_toggle ^ take;
   assign next_word = take ? waiting[target[2:0]][75:0] : entry_word;
-  assign next_shift = take ? launch_shift : entry_shift;
+  assign next_shift = take ? target_shift : entry_shift;
 
   // The ring's read pointer is reset from the divider reset, not from sclk_tx_rst, so that a
   // soft reset of the transmit domain alone cannot change the ring latency.

@@ -90,11 +90,14 @@ module periph_i2c_master
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      // The recovery starts in the SCL high half of a cell before bit 0, whose end pulls SCL
+      // low as every cell end does, so the first recovery cell has its SCL pulse and the bus
+      // has a whole high time before it.
       mode <= MODE_RUN;
       sequence_kind <= SEQUENCE_BYTE;
       recovering <= 1'b1;
-      step <= 2'd0;
-      bit_index <= 4'd0;
+      step <= 2'd2;
+      bit_index <= 4'd15;
       count <= quarter;
       transmit <= '1;
       scl_low <= 1'b0;

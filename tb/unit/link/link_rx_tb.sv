@@ -290,6 +290,8 @@ module link_rx_tb;
     .frame_phase,
     .frame_number,
     .timing_locked,
+    .count_loaded(),
+    .stale_read_frame(),
     .timing_lead,
     .latency_unverified
   );

@@ -149,6 +149,8 @@ module link_tx_tb;
   logic [3:0] frame_phase;
   logic [19:0] frame_number;
   logic timing_locked;
+  logic count_loaded;
+  logic [7:0] stale_read_frame;
   logic [5:0] timing_lead;
   logic latency_unverified;
   logic signed [7:0] output_trim = 0;
@@ -201,6 +203,8 @@ module link_tx_tb;
     .frame_phase,
     .frame_number,
     .timing_locked,
+    .count_loaded,
+    .stale_read_frame,
     .timing_lead,
     .latency_unverified
   );
@@ -312,7 +316,8 @@ module link_tx_tb;
     .frame_phase,
     .frame_number(frame_number[7:0]),
     .timing_lead,
-    .timing_locked,
+    .count_loaded,
+    .stale_read_frame,
     .readout_valid,
     .readout_body,
     .decision_tx,

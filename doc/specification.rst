@@ -2256,21 +2256,22 @@ constant driver for the whole device.
 Table RAMs
 ~~~~~~~~~~
 
-The 60 table RAMs carry the package's table numbers and sit two to an EBR in
-30 ``ecc_table_ram`` instances. Their addresses are the raw two's-complement
+The 60 table RAMs are numbered as in the table below, for lane ``k``,
+superlayer ``j`` and phi word ``w``, and sit two to an EBR in 30
+``ecc_table_ram`` instances. Their addresses are the raw two's-complement
 bits of the omega fields (``omega[13:5]`` for phi and arc, ``omega[13:6]`` for
 the window), and the reciprocal address is ``mantissa - 512``, which is
 ``mantissa[8:0]``.
 
-=============  =======  =====  =========================  =========================
-RAMs           Numbers  Depth  File                       Read edge (lane ``k``)
-=============  =======  =====  =========================  =========================
-phi            0-31     512    ``phi_sl{j}_word{w}.hex``  ``1 + k``
-window copy 0  32 + 2j  256    ``window_sl{j}.hex``       4 (lane 0) and 5 (lane 1)
-window copy 1  33 + 2j  256    ``window_sl{j}.hex``       6 (lane 2) and 7 (lane 3)
-arc length     40-55    512    ``arc_sl{j}.hex``          ``9 + k``
-reciprocal     56-59    512    ``recip.hex``              ``20 + k``
-=============  =======  =====  =========================  =========================
+=============  =================  =====  =========================  =========================
+RAMs           Number             Depth  File                       Read edge (lane ``k``)
+=============  =================  =====  =========================  =========================
+phi            ``8 k + 2 j + w``  512    ``phi_sl{j}_word{w}.hex``  ``1 + k``
+window copy 0  ``32 + 2 j``       256    ``window_sl{j}.hex``       4 (lane 0) and 5 (lane 1)
+window copy 1  ``33 + 2 j``       256    ``window_sl{j}.hex``       6 (lane 2) and 7 (lane 3)
+arc length     ``40 + 4 k + j``   512    ``arc_sl{j}.hex``          ``9 + k``
+reciprocal     ``56 + k``         512    ``recip.hex``              ``20 + k``
+=============  =================  =====  =========================  =========================
 
 The read edge is the ``core_clk`` rising edge that ends the given cycle, with
 ``aligned.valid`` high in cycle 0, and it is the only edge at which the
@@ -2444,7 +2445,7 @@ core_mid_edge                  out          core_clk    high in the core cycle e
 core_* configuration copies    out          core_clk    sampled on mid edges
 core_link_retrain              out          core_clk    one core cycle per retrain
 aligned_valid                  in           core_clk    valid of aligned_frame_t, times the table writes
-table_port, table_read_data    out, in      ctrl_clk    the 60 table RAM ports, package numbering
+table_port, table_read_data    out, in      ctrl_clk    the 60 table RAM ports, numbered as in Table RAMs
 ecc_events[ECC_STREAMS]        in           core_clk    datapath and deskew ECC events, any number
 frame_result                   in           core_clk    for the monitoring histograms
 =============================  ===========  ==========  ================================================
@@ -2509,8 +2510,8 @@ read of a table still sets the alarm and ``ECC_LAST``. Deskew events are counted
 Table window
 ~~~~~~~~~~~~
 
-``TABLE_SELECT`` picks one of the 60 table RAMs by the package numbering and
-``TABLE_ADDRESS`` a word in it. A read of ``TABLE_DATA`` returns the stored
+``TABLE_SELECT`` picks one of the 60 table RAMs by its number in Table RAMs
+(Track datapath) and ``TABLE_ADDRESS`` a word in it. A read of ``TABLE_DATA`` returns the stored
 18-bit word without correction, and a write stores the 18 bits as given, so
 the host writes encoded words (as in the init files) and can plant errors on
 purpose. With auto-increment set, ``TABLE_ADDRESS`` steps by one after every

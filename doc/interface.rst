@@ -208,7 +208,7 @@ Address    Name                  Width  Access  Reset        Domain      Content
 0x0013     TAP_STEP              4      RW      1                        DELAYF taps between training points
 0x0014     LINK_CONTROL          2      W1P                              [0] clears link error counters, [1] stores the usable links' arrival phases
 0x0018     ALIGNMENT_POINT       7      RW      30           core        core cycles from frame phase 0
-0x0019     OUTPUT_TRIM           8 s    RW      0            tx          decision output trim in bits
+0x0019     OUTPUT_TRIM           8 s    RW      0            tx          decision output trim in bits, reads sign-extended to 32 bits
 0x0020     Z_WINDOW              16     RW      320          core        half width in z units (10 cm)
 0x0021     INSIDE_THRESHOLD      3      RW      1            core        fits inside the window for z_track
 0x0022     OUTSIDE_THRESHOLD     3      RW      2            core        fits outside for beam_gas_veto, 0 turns it off
@@ -219,7 +219,7 @@ Address    Name                  Width  Access  Reset        Domain      Content
 0x0041     ECC_LAST              32     RO      0                        [31] valid, [30] uncorrectable, [17:10] RAM, [9:0] address
 0x0048+u   ECC_COUNT_u           32     RO      0                        unit u (0 to 7): [31:16] uncorrectable, [15:0] corrected
 0x0050     TABLE_SELECT          9      RW      0            ctrl units  [5:0] table RAM, [8] auto-increment
-0x0051     TABLE_ADDRESS         10     RW      0            ctrl units  word address
+0x0051     TABLE_ADDRESS         10     RW      0            ctrl units  word address, which must stay below the selected table's depth
 0x0052     TABLE_DATA            18     RW                   ctrl units  raw 18-bit word, check bits included
 0x0060     HISTOGRAM_CONTROL     2      RW      1            core        [0] accumulate, [1] clear
 0x0061     HISTOGRAM_FRAMES      32     RO      0            core        frames accumulated, saturating

@@ -2516,8 +2516,8 @@ Table window
 the host writes encoded words (as in the init files) and can plant errors on
 purpose. With auto-increment set, ``TABLE_ADDRESS`` steps by one after every
 ``TABLE_DATA`` access, so a table is loaded with one address write followed
-by a stream of data writes. A table number above 59 reads zero and writes
-nothing.
+by a stream of data writes. The address must stay below the selected table's
+depth. A table number above 59 reads zero and writes nothing.
 
 The port is shared with the table scrubber, which walks every word of the 60
 RAMs (256 words in the window tables, 512 in the others) with one word in

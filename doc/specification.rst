@@ -1879,8 +1879,9 @@ on the 16 good frames of Receiving and training.
 A locked link keeps the good or bad state of its last 15 frames, which with the current frame
 make the 16-frame window of the loss rule (Receiving and training). When the rule is met, the link
 leaves lock and asks for training. The deskew writer stops marking
-its slots complete from that frame on, so the link is unusable from the next frame boundary. A
-retrain request or a cleared enable bit acts at once.
+its slots complete from that frame on. The link is unusable in every frame read after it leaves
+lock, including frames that arrived whole before. A retrain request or a cleared enable bit acts
+at once.
 
 Register stages beside the links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2604,10 +2605,10 @@ bit counts only in such a block. Each step follows the first of these rules that
    but not used, and the frame has no slot.
 #. A good timing block with the marker set, while ``synced`` is set, ``length`` is not zero and
    ``position + 1 = length``. This is the expected marker, and ``position`` becomes 0. If
-   ``wrapped`` is set the marker is late by whole lengths, and ``suspect`` is set. If ``suspect``
-   was already set, the length is taken to be a part of the revolution (after a stray marker, for
-   example), so ``length`` becomes 0 and is measured again at the next marker, and ``suspect`` is
-   cleared.
+   ``wrapped`` is set and ``suspect`` is clear, ``suspect`` is set. If both are set, the length is
+   taken to be a part of the revolution (after a stray marker, for example), so ``length``
+   becomes 0 and is measured again at the next marker, and ``suspect`` is cleared. Without
+   ``wrapped``, ``suspect`` is cleared.
 #. Any other good timing block with the marker set while ``synced`` is set. The marker came at
    another position, so ``length`` takes the measured length, ``other_length`` counts one if
    ``length`` was not zero before, and ``position`` becomes 0. The measured length is the number

@@ -3913,6 +3913,28 @@ whose tag does not match the frame asked for is treated as absent.
              (52)
    ========  =========================================  ====  =====
 
+In the link part, axial link ``a`` sits at ``axial[52 a +: 52]`` and stereo
+link ``l`` at ``stereo[90 l +: 90]``, as in ``aligned_frame_t``, so axial link
+3 and stereo link 7 are at the top of their fields, each body as received.
+The result part holds four lanes of 55 bits, lane 3 at the top, and each lane
+holds the fields of ``lane_result_t``, from the top:
+
+.. table:: Lane of the result part
+
+   =================  ======  =================================================
+   Field              Bits    Contents
+   =================  ======  =================================================
+   ``track_valid``    1       a valid track on a usable axial link
+   ``time_ns``        9       track time in ns, zero without a track
+   ``fit_valid``      1       the lane has a fit
+   ``z0``             16 s    z units, zero without a fit
+   ``cot_theta``      12 s    1/256 units, zero without a fit
+   ``hit_mask``       4       bit ``j`` for superlayer ``j``
+   ``segment_index``  4 x 3   index ``m`` of the segment chosen in each
+                              superlayer, superlayer 3 at the top, zero for a
+                              superlayer outside the hit mask
+   =================  ======  =================================================
+
 Each part is padded with zeros to whole words. Word ``w`` of a part with
 ``W`` words holds bits ``12 (W - w) - 1`` down to ``12 (W - w - 1)``, so word
 0 is the tag word. A frame brings 1,233 bits of content, which take 106

@@ -1557,8 +1557,8 @@ a frame. Each valid flips a toggle and holds the body. Toggle and body cross in 
 next to the decision entry. The builder pushes each body whose toggle it sees into a four-entry
 queue and takes one at phase 8 of a frame count of its own, which never loads. The readout block
 then leaves from the next phase 0 with the data header and the body, or as an idle block when the
-queue is empty. Its frame field counts the readout blocks modulo 256, which the specification
-leaves open, so a receiver can tell a missing block from an idle frame.
+queue is empty. Its frame field counts every readout block, idle blocks included, modulo 256,
+which the specification leaves open, so a receiver can tell a missing block from an idle frame.
 
 The readout link needs no fixed latency. A body leaves within about two frames of
 ``readout_valid``, depending on the phase, plus a frame for every body queued ahead of it. It is not

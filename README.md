@@ -150,9 +150,9 @@ title.
     run covers `one_track` only, with zero delays.
 12. **Physics figures.** They rest on assumed detector figures and event mix.
 13. **Testbench weak points.** Right-link phases are checked to a core cycle
-    and a bit, `relock_time` runs with `+pll_keep_phase`, and a
-    reference-lost block during a core reset is accepted, which the
-    specification's reset rules do not allow.
+    and a bit, `relock_time`, `dead_link` and `dead_left_link` run with
+    `+pll_keep_phase`, and a reference-lost block during a core reset is
+    accepted, which the specification's reset rules do not allow.
 14. **Divider release path.** The right release failed its 8 ns bound once
     (8.43 ns) and passes through two flops of its own.
 15. **Repeated code.** `duplicates --change --base e4a417f` lists 87 pairs,

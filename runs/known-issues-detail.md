@@ -286,7 +286,8 @@ that every link trains on its own, while the loss scenarios count a side's queue
 starts at a new phase at every relock unless `+pll_keep_phase` is given, and a new phase moves the
 timing lead and every left arrival phase, so `latency_unverified` then stays set until the host
 stores the phases: `relock_time` without `+pll_keep_phase` had no unflagged decision 5,896 frames
-after the relock (commit 5742da4). It runs with the flag, as a PLL with feedback keeps its phase.
+after the relock (commit 5742da4). It runs with the flag, and so do `dead_link` and `dead_left_link`,
+as a PLL with feedback keeps its phase.
 The register bus reset-window sweep now runs at twelve clock offsets and phases (`make -C
 tb/unit/regbus reset-sweep`, outside CI). At offset clocks it counts the window's 32 eth_tx_clk
 cycles as whole eth_rx_clk cycles rounded down. The recovery limit of the 15 % clock-offset burst

@@ -1574,8 +1574,8 @@ a frame. Each valid flips a toggle and holds the body. Toggle and body cross in 
 next to the decision entry. The builder pushes each body whose toggle it sees into a four-entry
 queue and takes one at phase 8 of a frame count of its own, which never loads. The readout block
 then leaves from the next phase 0 with the data header and the body, or as an idle block when the
-queue is empty. Its frame field counts the readout blocks modulo 256, which the specification
-leaves open, so a receiver can tell a missing block from an idle frame.
+queue is empty. Its frame field counts every readout block, idle blocks included, modulo 256,
+which the specification leaves open, so a receiver can tell a missing block from an idle frame.
 
 The readout link needs no fixed latency. A body leaves within about two frames of
 ``readout_valid``, depending on the phase, plus a frame for every body queued ahead of it. It is not
@@ -1896,8 +1896,9 @@ on the 16 good frames of Receiving and training.
 A locked link keeps the good or bad state of its last 15 frames, which with the current frame
 make the 16-frame window of the loss rule (Receiving and training). When the rule is met, the link
 leaves lock and asks for training. The deskew writer stops marking
-its slots complete from that frame on, so the link is unusable from the next frame boundary. A
-retrain request or a cleared enable bit acts at once.
+its slots complete from that frame on. The link is unusable in every frame read after it leaves
+lock, including frames that arrived whole before. A retrain request or a cleared enable bit acts
+at once.
 
 Register stages beside the links
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2273,21 +2274,22 @@ constant driver for the whole device.
 Table RAMs
 ~~~~~~~~~~
 
-The 60 table RAMs carry the package's table numbers and sit two to an EBR in
-30 ``ecc_table_ram`` instances. Their addresses are the raw two's-complement
+The 60 table RAMs are numbered as in the table below, for lane ``k``,
+superlayer ``j`` and phi word ``w``, and sit two to an EBR in 30
+``ecc_table_ram`` instances. Their addresses are the raw two's-complement
 bits of the omega fields (``omega[13:5]`` for phi and arc, ``omega[13:6]`` for
 the window), and the reciprocal address is ``mantissa - 512``, which is
 ``mantissa[8:0]``.
 
-=============  =======  =====  =========================  =========================
-RAMs           Numbers  Depth  File                       Read edge (lane ``k``)
-=============  =======  =====  =========================  =========================
-phi            0-31     512    ``phi_sl{j}_word{w}.hex``  ``1 + k``
-window copy 0  32 + 2j  256    ``window_sl{j}.hex``       4 (lane 0) and 5 (lane 1)
-window copy 1  33 + 2j  256    ``window_sl{j}.hex``       6 (lane 2) and 7 (lane 3)
-arc length     40-55    512    ``arc_sl{j}.hex``          ``9 + k``
-reciprocal     56-59    512    ``recip.hex``              ``20 + k``
-=============  =======  =====  =========================  =========================
+=============  =================  =====  =========================  =========================
+RAMs           Number             Depth  File                       Read edge (lane ``k``)
+=============  =================  =====  =========================  =========================
+phi            ``8 k + 2 j + w``  512    ``phi_sl{j}_word{w}.hex``  ``1 + k``
+window copy 0  ``32 + 2 j``       256    ``window_sl{j}.hex``       4 (lane 0) and 5 (lane 1)
+window copy 1  ``33 + 2 j``       256    ``window_sl{j}.hex``       6 (lane 2) and 7 (lane 3)
+arc length     ``40 + 4 k + j``   512    ``arc_sl{j}.hex``          ``9 + k``
+reciprocal     ``56 + k``         512    ``recip.hex``              ``20 + k``
+=============  =================  =====  =========================  =========================
 
 The read edge is the ``core_clk`` rising edge that ends the given cycle, with
 ``aligned.valid`` high in cycle 0, and it is the only edge at which the
@@ -2461,7 +2463,7 @@ core_mid_edge                  out          core_clk    high in the core cycle e
 core_* configuration copies    out          core_clk    sampled on mid edges
 core_link_retrain              out          core_clk    one core cycle per retrain
 aligned_valid                  in           core_clk    valid of aligned_frame_t, times the table writes
-table_port, table_read_data    out, in      ctrl_clk    the 60 table RAM ports, package numbering
+table_port, table_read_data    out, in      ctrl_clk    the 60 table RAM ports, numbered as in Table RAMs
 ecc_events[ECC_STREAMS]        in           core_clk    datapath and deskew ECC events, any number
 frame_result                   in           core_clk    for the monitoring histograms
 =============================  ===========  ==========  ================================================
@@ -2526,14 +2528,14 @@ read of a table still sets the alarm and ``ECC_LAST``. Deskew events are counted
 Table window
 ~~~~~~~~~~~~
 
-``TABLE_SELECT`` picks one of the 60 table RAMs by the package numbering and
-``TABLE_ADDRESS`` a word in it. A read of ``TABLE_DATA`` returns the stored
+``TABLE_SELECT`` picks one of the 60 table RAMs by its number in Table RAMs
+(Track datapath) and ``TABLE_ADDRESS`` a word in it. A read of ``TABLE_DATA`` returns the stored
 18-bit word without correction, and a write stores the 18 bits as given, so
 the host writes encoded words (as in the init files) and can plant errors on
 purpose. With auto-increment set, ``TABLE_ADDRESS`` steps by one after every
 ``TABLE_DATA`` access, so a table is loaded with one address write followed
-by a stream of data writes. A table number above 59 reads zero and writes
-nothing.
+by a stream of data writes. The address must stay below the selected table's
+depth. A table number above 59 reads zero and writes nothing.
 
 The port is shared with the table scrubber, which walks every word of the 60
 RAMs (256 words in the window tables, 512 in the others) with one word in
@@ -2620,10 +2622,10 @@ bit counts only in such a block. Each step follows the first of these rules that
    but not used, and the frame has no slot.
 #. A good timing block with the marker set, while ``synced`` is set, ``length`` is not zero and
    ``position + 1 = length``. This is the expected marker, and ``position`` becomes 0. If
-   ``wrapped`` is set the marker is late by whole lengths, and ``suspect`` is set. If ``suspect``
-   was already set, the length is taken to be a part of the revolution (after a stray marker, for
-   example), so ``length`` becomes 0 and is measured again at the next marker, and ``suspect`` is
-   cleared.
+   ``wrapped`` is set and ``suspect`` is clear, ``suspect`` is set. If both are set, the length is
+   taken to be a part of the revolution (after a stray marker, for example), so ``length``
+   becomes 0 and is measured again at the next marker, and ``suspect`` is cleared. Without
+   ``wrapped``, ``suspect`` is cleared.
 #. Any other good timing block with the marker set while ``synced`` is set. The marker came at
    another position, so ``length`` takes the measured length, ``other_length`` counts one if
    ``length`` was not zero before, and ``position`` becomes 0. The measured length is the number
@@ -3927,6 +3929,28 @@ whose tag does not match the frame asked for is treated as absent.
    decision  present, ``frame[19:9]``, ``decision_t``   64    6
              (52)
    ========  =========================================  ====  =====
+
+In the link part, axial link ``a`` sits at ``axial[52 a +: 52]`` and stereo
+link ``l`` at ``stereo[90 l +: 90]``, as in ``aligned_frame_t``, so axial link
+3 and stereo link 7 are at the top of their fields, each body as received.
+The result part holds four lanes of 55 bits, lane 3 at the top, and each lane
+holds the fields of ``lane_result_t``, from the top:
+
+.. table:: Lane of the result part
+
+   =================  ======  =================================================
+   Field              Bits    Contents
+   =================  ======  =================================================
+   ``track_valid``    1       a valid track on a usable axial link
+   ``time_ns``        9       track time in ns, zero without a track
+   ``fit_valid``      1       the lane has a fit
+   ``z0``             16 s    z units, zero without a fit
+   ``cot_theta``      12 s    1/256 units, zero without a fit
+   ``hit_mask``       4       bit ``j`` for superlayer ``j``
+   ``segment_index``  4 x 3   index ``m`` of the segment chosen in each
+                              superlayer, superlayer 3 at the top, zero for a
+                              superlayer outside the hit mask
+   =================  ======  =================================================
 
 Each part is padded with zeros to whole words. Word ``w`` of a part with
 ``W`` words holds bits ``12 (W - w) - 1`` down to ``12 (W - w - 1)``, so word

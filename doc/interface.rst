@@ -208,7 +208,7 @@ Address    Name                  Width  Access  Reset        Domain      Content
 0x0013     TAP_STEP              4      RW      1                        DELAYF taps between training points
 0x0014     LINK_CONTROL          2      W1P                              [0] clears link error counters, [1] stores the usable links' arrival phases
 0x0018     ALIGNMENT_POINT       7      RW      30           core        core cycles from frame phase 0
-0x0019     OUTPUT_TRIM           8 s    RW      0            tx          decision output trim in bits, reads sign-extended to 32 bits
+0x0019     OUTPUT_TRIM           8 s    RW      0            tx          decision output trim in bits, reads sign-extended to 32 bits, below -13 decisions can miss their launch
 0x0020     Z_WINDOW              16     RW      320          core        half width in z units (10 cm)
 0x0021     INSIDE_THRESHOLD      3      RW      1            core        fits inside the window for z_track
 0x0022     OUTSIDE_THRESHOLD     3      RW      2            core        fits outside for beam_gas_veto, 0 turns it off

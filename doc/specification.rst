@@ -837,6 +837,12 @@ itself can start on the other ``edge_right`` edge, which moves every right arriv
 by the same 2 bits, so the latency check compares the right links only with each other (Arrival
 phases and latency_unverified).
 
+**PLL phase after a relock.** The main PLL is assumed to relock at its earlier phase against
+``ref_clk``, as a PLL with internal feedback does. A relock at another phase moves
+``timing_lead`` and every left arrival phase and leaves ``latency_unverified`` set until a host
+store. The right PLL may relock at any phase, because the latency check compares the right links
+only with each other.
+
 Resets
 ~~~~~~
 
@@ -1451,6 +1457,9 @@ included. In the launch cycle the word, its shift and a flipped toggle go into t
 directly, and also into the entry registers that the ring repeats until the next launch. So
 ``decision_valid`` can come as late as the cycle before the launch,
 ``(TX_TARGET_BITS - timing_lead + output_trim) / 4 - 1`` cycles after phase 0 of the frame.
+A trim below -13 bits can make every decision miss its launch, which then sends no-trigger
+blocks. The budget's 3 cycles of slack are 13 bits at the worst lead of 18 bits, because that
+launch lies one bit into its cycle.
 
 Launches need frame timing. The core frame count has it from its first load by a good timing
 block after a core reset (``count_loaded`` from the receivers), and keeps it until the next core

@@ -1343,7 +1343,8 @@ Plusarg                        Meaning
 ``+eclkbridgecs_delay_ps=N``   ECLKBRIDGECS output delay (primitive model), set
                                by run.sh for the steps of ``tx_phase_sweep``
 ``+pll_keep_phase``            PLLs relock at their first phase (primitive
-                               model), set by run.sh for ``relock_time``
+                               model), set by run.sh for ``relock_time``,
+                               ``dead_link`` and ``dead_left_link``
 ``+pll_lock_ps=N``             PLL model lock time, also used by the relock time
 ``+timing_phase_ps=N``         timing link phase, in place of the worst lead
 ``+right_phase=early|late``    ``sclk_right`` half asked for at bring-up

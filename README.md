@@ -90,7 +90,7 @@ Main after the release adds only the four-state fix (c02066a).
 | Efficiency, z0 resolution, beam-gas rejection from a bit-exact model | 0.9932, 0.672 cm and 0.9982 on assumed detector figures (09d6cb6, `runs/physics.md`) |
 | Decision exactly 800 ns after its frame's last word, three frames of skew | 799.04 to 800.88 ns of the 799 to 801 ns window (`runs/top-level.md`), 799.15 ns in `one_track` on the netlist (193fe72) |
 | LVDS on the left and right banks at 2.5 V, RGMII, flash and monitors at 3.3 V, every port with its pin and standard | met (`make check-pins` in CI, `doc/pins.csv`) |
-| Reference loss: flagged no-trigger output, relock within 50 ms without the host | met in simulation: `reference_loss` in CI, `relock_time` 21.3 ms at the design's waits (09d6cb6), PLL lock time assumed (known issue 9). A dead or late link needs no host store (`dead_link`, `dead_left_link`, `late_timing_link`, `late_right_link`) |
+| Reference loss: flagged no-trigger output, relock within 50 ms without the host | met in simulation: `reference_loss` in CI, `relock_time` 21.3 ms at the design's waits (09d6cb6), PLL lock time assumed, and the main PLL assumed to relock at its earlier phase against `ref_clk`, since a relock at another phase leaves `latency_unverified` set until a host store (known issue 9). A dead or late link needs no host store (`dead_link`, `dead_left_link`, `late_timing_link`, `late_right_link`) |
 | A link that loses framing is masked and retrained alone | met in simulation (`one_link_loss`, `three_link_loss`, `dead_link`, `framing_loss`) |
 | Triplicated control, three copies through synthesis | met (`tools/check_tmr.py` in CI) |
 | Copies in separate regions | met on one routed seed: seed 5 of the release run has every copy cell in its band after routing, with no tile rule broken (`flow/check_tmr_sites.py`); seeds 3, 4 and 6 leave 2, 16 and 2 outside (known issue 3, `runs/release-1.1.md`) |
@@ -142,7 +142,9 @@ title.
    the divider release boxes (`runs/full-size.md`).
 9. **Clocking assumptions.** PLL lock time (15 ms), DELAYF tap (25 ps),
    DCSC switching and 1.0 ns of skew between `core_clk` and `ctrl_clk` are
-   assumed without the data sheet (`runs/timing-bounds.md`).
+   assumed without the data sheet (`runs/timing-bounds.md`). The main PLL is
+   assumed to relock at its earlier phase against `ref_clk`; a relock at
+   another phase leaves `latency_unverified` set until a host store.
 10. **Fault injection.** Two words a RAM, no register bus traffic, and the
     history sweep's repair is never reached (`runs/fault-injection.md`).
 11. **Coverage and the netlist run.** `tb_histogram` does not build under

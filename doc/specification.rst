@@ -1476,10 +1476,12 @@ set, every waiting word is dropped, and a target taken before it is never launch
 decisions of frames read before the load still reach the buffer for about five frames, numbered
 on the old count. With each load the receivers pass on ``stale_read_frame``, the frame that the
 reads had reached on the old count, and the reads in flight lie at most seven frames below it.
-Decisions in those eight frames are dropped until the first one outside them arrives, which
-belongs to the loaded count, because the datapath keeps the order of its frames. The first
-decision to leave is then the first one of the loaded count whose slot is still ahead, exactly on
-the grid. A decision of the loaded count that falls in the range by chance is dropped too, and its
+Decisions whose 20-bit frame number lies in the group of eight that holds it (equal bits 19 to
+3) or in the group below, which together cover those frames, are dropped until the first one
+outside them arrives. That one belongs to the loaded count, because the datapath keeps the order
+of its frames, so the first decision to leave is the first one of the loaded count whose slot is
+still ahead, exactly on the grid. A decision of the loaded count falls in the two groups only if
+the two counts happen to lie within 16 frames of each other, and it is then dropped too, and its
 slot gets the builder's block.
 
 The builder on ``sclk_tx`` counts frames of its own (triplicated) and sends a block from every

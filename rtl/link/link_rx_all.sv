@@ -62,7 +62,7 @@ module link_rx_all
   output logic                  revolution_marker,
   output logic                  timing_locked,
   output logic                  count_loaded,
-  output logic [7:0]            stale_read_frame,
+  output logic [19:0]           stale_read_frame,
   output logic [5:0]            timing_lead,
   output logic                  latency_unverified
 );
@@ -686,7 +686,7 @@ module link_rx_all
   always_ff @(posedge core_clk) begin
     count_loaded <= !core_rst && marker_valid;
     if (marker_valid)
-      stale_read_frame <= read_frame_next[7:0];
+      stale_read_frame <= read_frame_next;
   end
 
   // The frame to read is formed a cycle ahead from the count's next value, reset and marker load

@@ -20,13 +20,13 @@ module link_tx
   // core_clk
   input  logic signed [7:0] output_trim,
   input  logic              decision_valid,
-  input  logic [7:0]        decision_frame,
+  input  logic [19:0]       decision_frame,
   input  decision_t         decision_body,
   input  logic [3:0]        frame_phase,
   input  logic [7:0]        frame_number,
   input  logic [5:0]        timing_lead,
   input  logic              count_loaded,
-  input  logic [7:0]        stale_read_frame,
+  input  logic [19:0]       stale_read_frame,
   input  logic              readout_valid,
   input  logic [51:0]       readout_body,
 
@@ -94,16 +94,13 @@ module link_tx
   // triplicated, because an upset that cleared it would silence the decision link until the next
   // core reset.
   logic frame_timing;
-  logic load_arrived;
-  logic [7:0] stale_arrived;
   logic gaining;
+  logic [19:0] stale_arrived;
 
   always_ff @(posedge core_clk) begin
-    load_arrived <= count_loaded;
+    gaining <= count_loaded && !frame_timing;
     stale_arrived <= stale_read_frame;
   end
-
-  assign gaining = load_arrived && !frame_timing;
 
   tmr_register #(.WIDTH(1)) frame_timing_register (
     .clk(core_clk),
@@ -115,43 +112,52 @@ module link_tx
   );
 
   // Decisions of frames read before the count gained timing reach the buffer for a few frames
-  // after it, numbered on the old count. They all lie in the eight frames below the stale read
-  // frame and come before the first decision of the loaded count, so decisions in that range are
-  // dropped until one outside it arrives. A decision of the loaded count that happens to fall in
-  // the range is dropped too, and its slot gets a no-trigger block.
+  // after it, numbered on the old count. They lie in the eight frames below the stale read frame,
+  // which the group of eight frames that holds it and the group below it cover, and they all come
+  // before the first decision of the loaded count. Decisions in those groups are dropped until one
+  // outside them arrives. The groups are compared on the whole 20-bit frame number, so a decision
+  // of the loaded count falls in them only by a rare chance, and is then dropped too. The compare
+  // only reaches registers: a stale word is written like any other and its valid bit cleared on
+  // the next edge, and a hit on it is cancelled meanwhile.
   logic dropping;
-  logic [7:0] stale_frame;
-  logic [7:0] stale_distance;
+  logic [16:0] stale_group [2];
   logic stale;
-  logic accepted;
+  logic stale_written;
+  logic [2:0] stale_index;
 
-  assign stale_distance = (gaining ? stale_arrived : stale_frame) - decision_frame;
-  assign stale = (gaining || dropping) && stale_distance < 8'd8;
-  assign accepted = decision_valid && !stale;
+  assign stale = dropping && (decision_frame[19:3] == stale_group[0] || decision_frame[19:3] == stale_group[1]);
 
   always_ff @(posedge core_clk) begin
-    if (gaining)
-      stale_frame <= stale_arrived;
+    if (gaining) begin
+      stale_group[0] <= stale_arrived[19:3];
+      stale_group[1] <= stale_arrived[19:3] - 17'd1;
+    end
     if (core_rst)
       dropping <= 1'b0;
     else if (gaining)
       dropping <= 1'b1;
     else if (decision_valid && !stale)
       dropping <= 1'b0;
+    stale_written <= decision_valid && stale;
+    stale_index <= decision_frame[2:0];
   end
 
   // finished words waiting for their launch, indexed by frame, all dropped when timing is gained
   logic [76:0] waiting [8];
   logic [75:0] built;
 
-  assign built = tx_link_word(decision_frame, decision_body);
+  assign built = tx_link_word(decision_frame[7:0], decision_body);
 
   always_ff @(posedge core_clk)
-    if (core_rst || gaining)
+    if (core_rst || gaining) begin
       for (int i = 0; i < 8; i++)
         waiting[i][76] <= 1'b0;
-    else if (accepted)
-      waiting[decision_frame[2:0]] <= {1'b1, built};
+    end else begin
+      if (stale_written)
+        waiting[stale_index][76] <= 1'b0;
+      if (decision_valid)
+        waiting[decision_frame[2:0]] <= {1'b1, built};
+    end
 
   // The target is taken at the live phase and launched two cycles later with the shift taken
   // beside it, so a target and its launch always come from one offset. The hit is checked in
@@ -162,13 +168,14 @@ module link_tx
   logic taken;
   logic launching;
   logic hit;
+  logic hit_stale;
   logic [8:0] stored;
   logic stored_hit;
   logic arriving;
 
   assign stored = waiting[target[2:0]][76:68];
-  assign stored_hit = stored[8] && stored[7:0] == target;
-  assign arriving = accepted && decision_frame[2:0] == target[2:0];
+  assign stored_hit = stored[8] && stored[7:0] == target && !(stale_written && stale_index == target[2:0]);
+  assign arriving = decision_valid && decision_frame[2:0] == target[2:0];
 
   always_ff @(posedge core_clk) begin
     if (frame_phase == live_phase) begin
@@ -177,7 +184,8 @@ module link_tx
     end
     taken <= !core_rst && frame_phase == live_phase;
     launching <= !core_rst && frame_timing && taken;
-    hit <= arriving ? decision_frame == target : stored_hit;
+    hit <= arriving ? decision_frame[7:0] == target : stored_hit;
+    hit_stale <= arriving && stale;
   end
 
   // The ring takes the entry in the launch cycle itself, not a cycle later from the entry
@@ -190,7 +198,7 @@ module link_tx
   logic [75:0] next_word;
   logic [1:0] next_shift;
 
-  assign take = launching && hit;
+  assign take = launching && hit && !hit_stale;
   assign next_toggle = entry_toggle ^ take;
   assign next_word = take ? waiting[target[2:0]][75:0] : entry_word;
   assign next_shift = take ? target_shift : entry_shift;

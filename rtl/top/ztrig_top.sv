@@ -158,7 +158,7 @@ module ztrig_top
   logic           revolution_marker;
   logic           timing_locked;
   logic           count_loaded;
-  logic [7:0]     stale_read_frame;
+  logic [19:0]    stale_read_frame;
   logic [5:0]     timing_lead;
   logic           latency_unverified;
 
@@ -221,12 +221,12 @@ module ztrig_top
   );
 
   logic       decision_arrived;
-  logic [7:0] decision_frame_arrived;
+  logic [19:0] decision_frame_arrived;
   decision_t  decision_body_arrived;
 
   always_ff @(posedge core_clk) begin
     decision_arrived <= decision_valid;
-    decision_frame_arrived <= decision_frame[7:0];
+    decision_frame_arrived <= decision_frame;
     decision_body_arrived <= decision_body;
   end
 

@@ -150,7 +150,7 @@ module link_tx_tb;
   logic [19:0] frame_number;
   logic timing_locked;
   logic count_loaded;
-  logic [7:0] stale_read_frame;
+  logic [19:0] stale_read_frame;
   logic [5:0] timing_lead;
   logic latency_unverified;
   logic signed [7:0] output_trim = 0;
@@ -217,7 +217,7 @@ module link_tx_tb;
   int decision_delay = 43;
   int deadline_shift = 0;
   logic decision_valid = 0;
-  logic [7:0] decision_frame = '0;
+  logic [19:0] decision_frame = '0;
   decision_t decision_body = '0;
   int skip_frame = -1;
   int deadline = -1;
@@ -268,7 +268,7 @@ module link_tx_tb;
       fire = 1;
     end
     decision_valid <= fire;
-    decision_frame <= number[7:0];
+    decision_frame <= number;
     decision_body <= body_for(number);
     core_cycle <= core_cycle + 1;
   end

@@ -28,7 +28,7 @@ cable and connector jitter and ISI *(assumed)*  -300
 IDDRX2F setup plus hold window *(assumed)*      -300
 eye at the capture register                     1200
 half eye on each side of a centred tap          600
-tap step at ``tap_step`` 1 *(assumed tap)*      -25
+tap placement *(assumed tap)*                   -25
 drift after training, each way *(assumed)*      -250
 margin on each side                             325
 ==============================================  =========

@@ -1425,7 +1425,19 @@ The decision blocks leave at the fixed latency given in ``doc/interface.rst`` (L
 pins), so they are aligned to the timing link's block boundaries, 10 frames later. The receiver reports the timing block's end
 as ``timing_lead``, the number of bits from the start of that last bit to the start of the strobe
 cycle. A DELAYF delay of 80 taps or more, one bit at the assumed 25 ps a tap, moves the pin position
-one bit earlier. On ``core_clk`` the launch offset is
+one bit earlier.
+
+This step only sits in the right place when the tap is the middle of the eye. Take a timing link
+whose bits move later against the receive grid. The centred tap falls by one every 25 ps and the
+latency falls with the bits, until the tap passes from 80 to 79 and the pin position moves one bit
+later, where the latency steps from 799 ns back to 801 ns. It therefore covers exactly the one bit
+that the 2 ns grid allows. A tap that is ``d`` taps off the middle moves the step by ``d`` times
+25 ps, past an end of the window, which is why the centring finds the ends of its run to one tap
+(Centring a pair). In simulation the step lies between 799.000 and 800.999 ns
+(``runs/top-level.md``), so ``TX_TARGET_BITS`` and the step at tap 80 keep the window centred on
+800 ns.
+
+On ``core_clk`` the launch offset is
 ``TX_TARGET_BITS - timing_lead + output_trim`` bits after phase 0 of frame N. Its upper bits give
 the launch cycle, and its two low bits delay the output stream by 0 to 3 bits.
 ``TX_TARGET_BITS = 359`` holds the fixed chain (ring, builder, gearing) and was calibrated on the
@@ -1609,14 +1621,14 @@ three read 12, 24 and 33. When link 7 is connected and reads 17, it is stored as
 
 The deadline is ``STORE_DEADLINE`` frames after the timing link locks. The frame phase runs free
 until the timing link loads it, so the count starts again whenever the timing link is unlocked or
-the core is reset. A whole left round of training takes at most 78,516 frames at the reset values
+the core is reset. A whole left round of training takes at most 86,202 frames at the reset values
 (Training time), and a link that fails its turn waits for the next round, so every live link is
-locked two rounds (157,032 frames) after its side starts. The count only starts when the timing link
-has locked, after its side started, so ``ztrig_top`` sets ``STORE_DEADLINE`` to 160,000 frames
-(12.8 ms). When no store has been taken yet, as at power-up, the bring-up store then comes at most
-16.13 ms (Supervisor) plus 0.32 ms plus 12.8 ms, about 29.3 ms, after the reference returns, within
+locked two rounds (172,404 frames) after its side starts. The count only starts when the timing link
+has locked, after its side started, so ``ztrig_top`` sets ``STORE_DEADLINE`` to 175,000 frames
+(14.0 ms). When no store has been taken yet, as at power-up, the bring-up store then comes at most
+16.13 ms (Supervisor) plus 0.35 ms plus 14.0 ms, about 30.5 ms, after the reference returns, within
 the 50 ms recovery limit. The count has ``ceil(log2(STORE_DEADLINE))``
-bits and a top bit above them, 19 bits in all at 160,000 frames. It starts at that power of two
+bits and a top bit above them, 19 bits in all at 175,000 frames. It starts at that power of two
 less ``STORE_DEADLINE`` and stops when the top bit is set, so the deadline is one voted bit.
 
 ``latency_unverified`` is set until the stored links match, and only links that are both stored
@@ -1690,7 +1702,7 @@ Module                    Contents
                           triplicated lock state, loss history, last pair and end position,
                           and the register stage of the engine's commands and reports
 ``link_training_engine``  one side: triplicated queue and turn state, survivor, run, best and
-                          trial masks, sweep bookkeeping, lock check and centring
+                          trial masks, sweep bookkeeping, lock check, centring and its probes
 ``tmr_toggle_register``   triplicated register written by toggles, copies ``g_copy[i].u_copy``
                           of ``tmr_copy`` (both in ``rtl/common``)
 ``tmr_load_register``     triplicated register loaded with its next value in every cycle, with
@@ -1813,8 +1825,8 @@ not depend on what the frames carry. With the offset held, moving the tap across
 shifts the stream by one bit, and then the header and CRC check fails on any frame.
 
 When a combination of offsets has passed the first lock check, the engine sweeps each pair of the link
-once more, pair 0 first, with every offset held. The sweep takes steps of ``tap_step`` but at
-least 8 taps (16 points at the reset values). At each point it waits for two frame boundaries
+once more, pair 0 first, with every offset held. This sweep takes steps of 8 taps whatever
+``tap_step`` is, so it has 16 points (0 to 120). At each point it waits for two frame boundaries
 after the last move and then counts the link's settled strobes. The first two may still hold
 words from before the move and are not judged. With the DELAYF and gearing models of
 ``sim/primitives`` (Primitive models in ``doc/testbench.rst``) a tap move reaches the pair's words
@@ -1823,20 +1835,41 @@ pair may end 6 cycles before the last pair and the strobe needs 6 cycles to the 
 first frame whose blocks all follow the move reaches the engine up to 26 cycles after it. The
 settle ends at least 11 cycles after the last move, so the third strobe comes at least 31 cycles
 after it. The point is clean when the next ``frames_per_tap`` frames are all good. Clean points form runs
-as in the sweep, without masks, and the pair settles on the middle of the widest run.
+as in the sweep, without masks, and the widest run is kept, the first on a tie.
 
 The clean taps of one offset lie within one bit period of the delay, 80 taps at 25 ps, so they
 form one run that only the ends of the 128-tap range can cut. A run that reaches tap 0 or the
 last point and spans less than 64 taps may be the smaller part of a cut eye, while the eye of
 the next bit position, on the other side of the edge, spans at least 64 taps. The engine then
 sweeps the pair again with its offset moved by one towards that eye (up when the run reaches tap
-0, down when it reaches the top) and keeps the wider of the two runs, the first on a tie. If the
-first run wins, the offset is written back. Of the eyes of two neighbouring bit positions one is
-always at least 64 taps wide, and its middle is found within half a step. A pair therefore
-settles at least ``(64 - step - 1) / 2`` taps from an edge, 27 taps at a step of 8 and 24 at 15,
-less the taps next to the edge that give bit errors. For example, with eye edges at taps 34 and
-114 and a step of 8, a first run of 0 to 32 reaches tap 0 and spans 32 taps, so the pair is swept
-again one offset up, finds 40 to 112 and settles at tap 76.
+0, down when it reaches the top) and keeps the run with more points, the first on a tie. If the
+first run wins, the offset is written back.
+
+The middle of a run of 8-tap points can lie up to 4 taps from the middle of the clean taps. When
+that middle is near tap 80, the tap can land on the other side of 80 and the pin position a bit
+off (Transmitters and the latency). So before the pair settles, the engine finds both ends of the
+kept run to one tap. It probes single
+taps with the kept offset in force, and each probe is judged like a centring point:
+
+* Below the run it starts 7 taps under the first point (at tap 0 if that is closer) and moves up
+  one tap at a time until a probe is clean or the next tap would be the first point. The first
+  clean probe becomes the run's first tap.
+* Above the run it probes the taps after the last point one at a time for as long as they are
+  clean, at most 7 and never past tap 127. The last clean probe becomes the run's last tap.
+
+The probes only move the DELAYF up, so the refinement needs no load after its first probe. The
+first clean tap from below is the lower end because the clean taps form one run. The pair then
+settles on ``(first + last) / 2``, rounded down, which lies within half a tap of the middle of the
+clean taps whatever ``tap_step`` is. A refinement takes at most 14 probes.
+
+Of the eyes of two neighbouring bit positions one always spans at least 64 taps, which hold 8
+points, so the kept run spans at least 57 taps where no tap near an edge gives bit errors, and
+the pair settles at least 28 taps from either end of its clean taps. For example, take eye edges
+at taps 34 and 114, where the tap at an edge and the tap beside it inside the eye give bit
+errors. A first run of 0 to 32 reaches tap 0 with 5 points, so the pair is swept again one offset
+up and finds 40 to 112 with 10 points, which is kept. The probes at 33, 34 and 35 fail and 36 is
+clean, and the probe at 113 fails, so the run is 36 to 112 and the pair settles at tap 74. The
+middle of the points alone would have been tap 76.
 
 After the last pair the second lock check starts with the offsets in force. Its first 24 cycles
 of strobes are not judged, for the same reason as the first two strobes of a point. A bad frame
@@ -1908,52 +1941,52 @@ Training time
 A sweep point takes its tap moves (``tap_step`` moves at one every second cycle, at most 30
 cycles), two frame boundaries, a partial frame, ``frames_per_tap`` frames and two passes, so at
 most ``frames_per_tap + 5`` frames. The move to the chosen tap takes a load and up to 127 moves
-(254 cycles) and two boundaries, 30 frames at most. A centring point takes its moves (at most 30
-cycles), two boundaries, up to a frame to the first strobe, two unjudged strobes and
-``frames_per_tap`` judged ones, so at most ``frames_per_tap + 8`` frames. A centring sweep has
-``ceil(128 / max(8, tap_step))`` points, one or two sweeps a pair, and one more move to the tap.
-The first lock check takes 20 frames when its first trial is good (a pass, three frames until the
-pairs are settled, 16 good frames), the second about 19, and each takes at most 260 frames
-before the turn fails. At the reset values (16 frames, step 1, 16 centring points of at most 24
-frames) that gives:
+(254 cycles) and two boundaries, 30 frames at most. A centring point or a probe takes its moves (at
+most 30 cycles), two boundaries, up to a frame to the first strobe, two unjudged strobes and
+``frames_per_tap`` judged ones, so at most ``frames_per_tap + 8`` frames. A centring sweep has 16
+points, one or two sweeps a pair, and the refinement up to 14 probes. The probes start from a
+load and move the DELAYF up by at most 127 taps in all, which we count as one more move of 30
+frames, and the pair then moves to its centred tap. The first lock check takes 20 frames when its
+first trial is good (a pass, three frames until the pairs are settled, 16 good frames), the
+second about 19, and each takes at most 260 frames before the turn fails. At the reset values
+(16 frames, step 1, centring points and probes of at most 24 frames) that gives:
 
 ==============================  ==================================  ==================
 Item                            Frames                              Time
 ==============================  ==================================  ==================
 one pair, sweep and move        128 x 21 + 30 = 2,718               217 us
-one pair, centring and move     16 x 24 + 30 = 414, or 798 with a   33 or 64 us
-                                second sweep
-left side, 21 pairs             65,772 to 73,836                    5.26 to 5.91 ms
+one pair, centring, probes and  16 x 24 + 14 x 24 + 60 = 780, or    62 or 93 us
+moves                           1,164 with a second sweep
+left side, 21 pairs             73,458 to 81,522                    5.88 to 6.52 ms
 left lock checks, 9 links       351 to 4,680                        28 to 374 us
-right side, 12 pairs            37,584 to 42,192                    3.01 to 3.38 ms
+right side, 12 pairs            41,976 to 46,584                    3.36 to 3.73 ms
 right lock checks, 4 links      156 to 2,080                        12 to 166 us
 ==============================  ==================================  ==================
 
-The two sides run in parallel, so all links are trained at most about 6.3 ms after their side
+The two sides run in parallel, so all links are trained at most about 6.9 ms after their side
 starts. A relock then reaches ``reference_good`` in the time given under Supervisor and adds at
-most about 6.3 ms of training, with the timing link trained in the first 0.32 ms of it, about
-22.4 ms of the 50 ms recovery limit. The stored phases are kept through a relock, so the relocked
+most about 6.9 ms of training, with the timing link trained in the first 0.35 ms of it, about
+23.0 ms of the 50 ms recovery limit. The stored phases are kept through a relock, so the relocked
 links are checked against them as they lock. With no store taken yet, a link that does not lock
-holds the bring-up store back to its deadline, about 29.3 ms after the reference returns (Arrival
-phases and latency_unverified). The centring adds at most 1.3 ms to the left side and the second
-lock checks 0.19 ms.
+holds the bring-up store back to its deadline, about 30.5 ms after the reference returns (Arrival
+phases and latency_unverified). The centring with its probes adds at most 1.9 ms to the left
+side and the second lock checks 0.19 ms.
 
-A whole left round, every pair with a second centring sweep and every lock check at its longest,
-is bounded by::
+A whole left round, every pair with a second centring sweep, 14 probes and every lock check at
+its longest, is bounded by::
 
-    21 (ceil(128 / tap_step) (frames_per_tap + 5)
-        + 2 ceil(128 / max(8, tap_step)) (frames_per_tap + 8) + 60) + 9 x 520   frames
+    21 (ceil(128 / tap_step) (frames_per_tap + 5) + 46 (frames_per_tap + 8) + 90) + 9 x 520   frames
 
-which is 21 x 3,516 + 4,680 = 78,516 frames (6.28 ms) at the reset values.
+which is 21 x 3,882 + 4,680 = 86,202 frames (6.90 ms) at the reset values.
 
 A link that drops while the others run waits at most for one turn of every other link of its
-side. With 3,516 frames a pair and 520 a link, a left stereo link waits for three stereo links,
-four axial links and the timing link, 18 pairs and eight links, at most 18 x 3,516 + 8 x 520 =
-67,448 frames (5.4 ms). An axial link waits for 19 pairs, 70,964 frames (5.7 ms). The timing link
-waits at most for the turn in progress, 3 x 3,516 + 520 = 11,068 frames (0.89 ms). A right link
-waits for 9 pairs and three links, 33,204 frames (2.7 ms). With a dead link on the side, each
+side. With 3,882 frames a pair and 520 a link, a left stereo link waits for three stereo links,
+four axial links and the timing link, 18 pairs and eight links, at most 18 x 3,882 + 8 x 520 =
+74,036 frames (5.9 ms). An axial link waits for 19 pairs, 77,918 frames (6.2 ms). The timing link
+waits at most for the turn in progress, 3 x 3,882 + 520 = 12,166 frames (0.97 ms). A right link
+waits for 9 pairs and three links, 36,498 frames (2.9 ms). With a dead link on the side, each
 round costs one more pair sweep. A link that fails its turn waits a whole round for the next one,
-so a relock in which one link fails its first turn takes about 29 ms.
+so a relock in which one link fails its first turn takes about 30 ms.
 
 Protection of the link state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1978,8 +2011,8 @@ selected link, per side         4 left, 2 right      3
 selected pair, per side         2                    3
 queue pointer, per side         4 left, 2 right      3
 timing link first, left         1                    3       also built on the right, never set
-centring and second sweep,      2                    3
-per side
+centring, second sweep and      3                    3
+refinement, per side
 stored phase and flag, per      7                    3       reset only by ``config_rst``
 link
 bring-up store taken            1                    3       reset only by ``config_rst``
@@ -1989,12 +2022,12 @@ store enables                   14                   3       one per link and on
 settle count                    6                    1       an upset can bring a store of
                                                              locked links forward by up to 62
                                                              cycles, or delay it
-masks, run and sweep            about 490 per side   1       rebuilt by every sweep, an upset
+masks, run, sweep and probes    about 570 per side   1       rebuilt by every sweep, an upset
                                                              costs one turn
 loss history, per link          15                   1       an upset moves the count of one frame
                                                              for at most 15 frames
-single step, link, pair and     10 left, 8 right     1       loaded from the next state every
-centring copies, per side                                    cycle, never address a link
+single step, link, pair and     13 left, 11 right    1       loaded from the next state every
+flag copies, per side                                        cycle, never address a link
 slip and block phase, per pair  6                    1       loaded from the voted offset every
                                                              cycle
 lock flag, per link             1                    1       loaded from the next state every
@@ -2008,8 +2041,8 @@ tap carries, per pair           7                    1       loaded from the vot
 command and report stages       about 30 per link    1       refreshed every cycle
 ==============================  ===================  ======  =====================================
 
-That is 13 protected bits a pair and 2 a link, 455 bits for the 33 pairs and 13 links, and 17
-and 13 bits for the left and right engines. The phase store adds 125 bits at the design's
+That is 13 protected bits a pair and 2 a link, 455 bits for the 33 pairs and 13 links, and 18
+and 14 bits for the left and right engines. The phase store adds 125 bits at the design's
 ``STORE_DEADLINE``. The DELAYF's own tap counter sits in the I/O cell and
 cannot be triplicated. An upset there shows up as bit errors and, if they persist, as a retrain.
 

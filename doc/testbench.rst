@@ -149,7 +149,10 @@ power-up with link 0 dead (no transitions)          every live link locked withi
                                                     link 0 not locked
 turn order at power-up                              8 first, then 0 to 7 in order
 taps after every lock                               at least 24 taps (600 ps) from an eye edge,
-                                                    tap copies equal to the DELAYF model
+                                                    tap copies equal to the DELAYF model, every
+                                                    tap within half a tap of the middle of its
+                                                    clean taps, and some pair whose middle of
+                                                    8-tap points is more than a tap off
 data frames on the locked links                     every good frame as sent, no error pulse,
                                                     no loss of lock
 link 0 comes alive                                  link 0 locks within a round
@@ -165,8 +168,8 @@ Runs s1 to s4 sweep 16 points of 8 frames, c5 and c6 take 9 points of 12 frames 
 testbench does, and f7 runs the full sweep at the reset values with sharp eye edges. Every run
 prints the lengths of the lock check trials and how many pairs took a second centring sweep.
 ``+trace_pair=N`` prints the sweep points of one pair. ``make -C tb/unit/link_train broken`` builds
-one copy of the engine whose pointer never moves after a turn and one without the timing link's
-priority, and passes only if both fail.
+one copy of the engine whose pointer never moves after a turn, one without the timing link's
+priority and one without the probes of the run ends, and passes only if all three fail.
 
 A link whose cable comes up during its own turn has dead points at the start of its sweep and
 may lock off-centre, so the testbench retrains link 0 once before it judges its taps. The results
@@ -774,7 +777,7 @@ that retrains a link (the training restart at bring-up, a framing loss, a
 relock, a receive domain reset) the link is left unchecked for two frames and
 then must be usable within a whole left round of training (specification,
 Training time). With the bring-up settings (``frames_per_tap`` 16,
-``tap_step`` 8) a round is 29,124 frames (2.33 ms), and the two training
+``tap_step`` 8) a round is 36,810 frames (2.94 ms), and the two training
 scenarios with the full sweep use the bound at the reset values. Inside an episode (bring-up, a reference loss, a
 core or tx reset) the mask is not checked, but a usable link counts as trained,
 so the waits end as soon as every link works. A late link must be
@@ -969,8 +972,8 @@ turn for every link in the queue, because a link that fails its turn goes to
 the back.
 A turn sweeps every pair of the link and checks the lock once, and the
 testbench takes its length from the specification's Training time
-(``turn_frames``), 4,012 frames for a stereo link at the bring-up settings, so
-a queue of four stereo turns is 16,048 frames. Receivers that train every link on its own come back much sooner,
+(``turn_frames``), 5,110 frames for a stereo link at the bring-up settings, so
+a queue of four stereo turns is 20,440 frames. Receivers that train every link on its own come back much sooner,
 and the bound holds for both.
 
 In ``one_link_loss`` the sender of one data link moves its blocks 5 to 9 bits
@@ -1006,8 +1009,8 @@ lowest-numbered stored, locked and usable right link. The stored phases are then
 stimulus as after a host store, which also requires the right links to agree
 within two bits.
 
-The testbench gives ``ztrig_top`` a ``STORE_DEADLINE`` of 60,000 frames,
-two rounds at the bring-up settings (58,248 frames) rounded up. The wait is
+The testbench gives ``ztrig_top`` a ``STORE_DEADLINE`` of 75,000 frames,
+two rounds at the bring-up settings (73,620 frames) rounded up. The wait is
 timed from what started it: power-up at bring-up, the
 reference's return after a relock, the return of a lost link's sender, or
 the start of a link that was dead or held. It must end within the recovery
@@ -1018,13 +1021,13 @@ shortens is taken off the limit by what it saves:
 Wait                         Testbench        Design          Taken off
 ===========================  ===============  ==============  ==========
 clock unit and PLL lock      see relock_time                  16.041 ms
-training round               29,124 frames    78,516 frames   3.951 ms
-bring-up deadline            60,000 frames    160,000 frames  8.000 ms
+training round               36,810 frames    86,202 frames   3.951 ms
+bring-up deadline            75,000 frames    175,000 frames  8.000 ms
 ===========================  ===============  ==============  ==========
 
 This leaves 22.008 ms, which the runs meet easily. The tighter check is the
 deadline itself. At bring-up the first unflagged decision must come no later
-than the testbench's deadline (4.8 ms) and 64 frames after the first decision
+than the testbench's deadline (6.0 ms) and 64 frames after the first decision
 with the timing link usable, and, while a link is dead, no earlier than 64
 frames before the deadline. The wait gives up, and the run fails, after twice
 the training round and the deadline.
@@ -1032,8 +1035,8 @@ the training round and the deadline.
 ``dead_link`` and ``dead_left_link`` run with ``+pll_keep_phase``, as
 ``relock_time`` does, because a relock at a new PLL phase can move the left
 grid by two bits, which only a host store accepts. Every scenario with a link
-dead at power-up waits 4.8 ms for the deadline, so these runs simulate 7 to
-8.4 ms (``runs/top-level.md``).
+dead at power-up waits 6.0 ms for the deadline, so these runs simulate about
+8 to 10 ms (``runs/top-level.md``).
 
 In ``dead_left_link`` a stereo link of the left side or an axial link is dead
 from power-up, as in ``dead_link``. The other links must be stored at the
@@ -1381,9 +1384,11 @@ show that every value read is one the count held in its window, and that
 window is about 180 frames long, so a read taken up to about 40 frames off its
 true time still passes (``runs/top-level.md``).
 
-The latency window of 799 to 801 ns is nearly used up by the measured spread of the scenarios
-(``runs/top-level.md``). Part of it comes from where the chosen DELAYF tap puts the sampling
-point within the bit, and part from a step of one bit between seeds that is not explained yet.
+The latency fills the window of 799 to 801 ns by design. The timing link's bits can sit at any
+phase of the receive grid, which the PLL phase of each run sets, and the latency steps from one
+end of the window to the other where the timing pair's tap passes 80 (specification, Transmitters
+and the latency). A latency near an end of the window is therefore normal, and one outside it
+means a tap off the middle of its eye or a changed clock tree (``runs/top-level.md``).
 
 Fault injection
 ---------------

@@ -9,7 +9,7 @@ module link_rx_all
   import link_pkg::*;
 #(
   // frames from the timing link's lock to the store of the links locked by then
-  parameter int STORE_DEADLINE = 160_000
+  parameter int STORE_DEADLINE = 175_000
 ) (
   input  logic                  timing_rx,
   input  logic [7:0]            axial_rx,

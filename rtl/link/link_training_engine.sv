@@ -2,9 +2,10 @@
 // a time, the timing link first after it drops and the others in round-robin order. A turn
 // sweeps the DELAYF taps of the link's pairs one pair after the other, keeps each pair's best
 // offset mask, and then tries the offset combinations until one gives 16 good frames. With those
-// offsets held, each pair is swept again and centred on the taps where every frame is good, and
-// a second lock check locks the link. The engine watches the selected pair's word stream, which
-// reaches it two cycles after the pair sees it, so its own frame phase runs two cycles late.
+// offsets held, each pair is swept again in steps of 8 taps, both ends of its widest run of good
+// taps are found to one tap, and the pair is centred between them. A second lock check then locks
+// the link. The engine watches the selected pair's word stream, which reaches it two cycles after
+// the pair sees it, so its own frame phase runs two cycles late.
 module link_training_engine #(
   parameter int LINKS = 9,
   parameter logic [LINKS-1:0][1:0] PAIR_COUNTS = '0,
@@ -69,6 +70,8 @@ module link_training_engine #(
   logic centring_next;
   (* keep *) logic shifting;
   logic shifting_next;
+  (* keep *) logic refining;
+  logic refining_next;
   (* keep *) logic [3:0] step_bits;
 
   tmr_load_register #(.WIDTH(4)) step_copies (
@@ -122,6 +125,13 @@ module link_training_engine #(
     .voted(shifting)
   );
 
+  tmr_load_register #(.WIDTH(1)) refining_copies (
+    .clk,
+    .rst,
+    .write_data(refining_next),
+    .voted(refining)
+  );
+
   // Single copies of the state for the mask, sweep and multiplexer paths, loaded from the next
   // state so that they hold the voted value without the vote in their timing paths. An upset
   // in one of them disturbs a cycle of the turn at most.
@@ -130,6 +140,7 @@ module link_training_engine #(
   logic [1:0] pair_now;
   logic centring_now;
   logic shifting_now;
+  logic refining_now;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -138,12 +149,14 @@ module link_training_engine #(
       pair_now <= '0;
       centring_now <= 1'b0;
       shifting_now <= 1'b0;
+      refining_now <= 1'b0;
     end else begin
       step_now <= step_next;
       link_now <= link_next;
       pair_now <= pair_next;
       centring_now <= centring_next;
       shifting_now <= shifting_next;
+      refining_now <= refining_next;
     end
 
   // inputs of the selected link
@@ -468,10 +481,18 @@ module link_training_engine #(
   // A centred run that reaches an end of the tap range and spans less than half of it may be
   // the smaller part of an eye cut by the range. The eye of the next bit position then lies on
   // the other side, so the pair is swept once more with its offset moved by one towards it, and
-  // the wider of the two runs is kept. Flags are registered at DECIDE and used at POSITION_LOAD.
-  logic [3:0] centre_increment;
+  // the run with more points is kept. Flags are registered at DECIDE and used at POSITION_LOAD.
+  localparam logic [3:0] CENTRE_STEP = 4'd8;
+
+  logic [6:0] run_first;
+  logic [6:0] run_last;
+  logic [6:0] run_probe;
+  logic [6:0] run_limit;
   logic [7:0] first_length;
-  logic [6:0] first_centre;
+  logic [6:0] first_start;
+  logic [6:0] first_last;
+  logic [6:0] first_probe;
+  logic [6:0] first_limit;
   logic reaches_bottom;
   logic reaches_end;
   logic wider;
@@ -483,24 +504,85 @@ module link_training_engine #(
   always_ff @(posedge clk) begin
     if (decide) begin
       reaches_bottom <= chosen_tap == 7'd0 && best_end < 7'd64;
-      reaches_end <= (chosen_tap == 7'd0 && best_end < 7'd64)
-                     || (chosen_tap > 7'd63 && 8'(best_end) + 8'(centre_increment) > 8'd127);
+      reaches_end <= !refining_now && ((chosen_tap == 7'd0 && best_end < 7'd64)
+                                       || (chosen_tap > 7'd63 && best_end > 7'd127 - 7'(CENTRE_STEP)));
       wider <= best_length > first_length;
     end
     if (shift_offset) begin
       first_length <= best_length;
-      first_centre <= chosen_tap;
+      first_start <= run_first;
+      first_last <= run_last;
+      first_probe <= run_probe;
+      first_limit <= run_limit;
     end
   end
+
+  // Ends of the kept run to one tap. The taps below its first point are probed upwards from 7
+  // below it, so the DELAYF only moves up, and the first clean one is the new first tap. The taps
+  // above its last point are probed upwards for as long as they stay clean, 7 at most.
+  // The probe flags are registered from the probe state, which changes only at a probe's end,
+  // frames before the next one reads them. The first probe of each run is formed at DECIDE.
+  logic [6:0] probe_tap;
+  logic [6:0] probe_limit;
+  logic [6:0] probe_following;
+  logic [6:0] above_run;
+  logic keep_first_run;
+  logic refine_begin;
+  logic probe_done;
+  logic probe_end;
+  logic below_run;
+  logic next_to_run;
+  logic at_limit;
+  logic run_at_top;
+  logic probe_jump;
+  logic probe_finish;
+
+  assign keep_first_run = shifting_now && !wider;
+  assign refine_begin = step_now == POSITION_LOAD && centring_now && !refining_now && !shift_offset;
+  assign probe_end = step_now == MEASURE && probe_done;
+  assign probe_jump = below_run && (frames_clean || next_to_run);
+  assign probe_finish = probe_jump ? run_at_top : !below_run && (!frames_clean || at_limit);
+
+  always_ff @(posedge clk) begin
+    below_run <= probe_tap < run_first;
+    next_to_run <= probe_tap + 7'd1 == run_first;
+    at_limit <= probe_tap == probe_limit;
+    run_at_top <= run_last == 7'd127;
+    above_run <= (run_last == 7'd127) ? 7'd127 : run_last + 7'd1;
+    probe_following <= probe_tap + 7'd1;
+  end
+
+  always_ff @(posedge clk)
+    if (decide && !refining_now) begin
+      run_first <= chosen_tap;
+      run_last <= best_end;
+      if (chosen_tap == 7'd0)
+        run_probe <= (best_end == 7'd127) ? 7'd127 : best_end + 7'd1;
+      else
+        run_probe <= (chosen_tap > 7'd7) ? chosen_tap - 7'd7 : 7'd0;
+      run_limit <= (best_end > 7'd120) ? 7'd127 : best_end + 7'd7;
+    end else if (refine_begin) begin
+      if (keep_first_run) begin
+        run_first <= first_start;
+        run_last <= first_last;
+      end
+      probe_tap <= keep_first_run ? first_probe : run_probe;
+      probe_limit <= keep_first_run ? first_limit : run_limit;
+    end else if (probe_end) begin
+      if (below_run && frames_clean)
+        run_first <= probe_tap;
+      if (!below_run && frames_clean)
+        run_last <= probe_tap;
+      probe_tap <= probe_jump ? above_run : probe_following;
+    end
 
   always_ff @(posedge clk)
     if (sweep_start) begin
       run_length <= '0;
       best_length <= '0;
     end else if (decide)
-      chosen_tap <= 7'(({1'b0, chosen_tap} + {1'b0, best_end}) >> 1);
-    else if (restore_offset)
-      chosen_tap <= first_centre;
+      chosen_tap <= refining_now ? 7'(({1'b0, run_first} + {1'b0, run_last}) >> 1)
+                                 : 7'(({1'b0, chosen_tap} + {1'b0, best_end}) >> 1);
     else if (point_end) begin
       if (extend) begin
         run_length <= run_length + 8'd1;
@@ -533,7 +615,7 @@ module link_training_engine #(
   logic loading;
 
   assign loading = step_now == LOAD || step_now == POSITION_LOAD;
-  assign target_tap = (step_now == POSITION_SETTLE) ? chosen_tap : sweep_tap[6:0];
+  assign target_tap = (step_now == POSITION_SETTLE) ? chosen_tap : refining_now ? probe_tap : sweep_tap[6:0];
   assign moving = in_settle && settle_started && move_slot && need_move;
 
   always_ff @(posedge clk) begin
@@ -560,10 +642,7 @@ module link_training_engine #(
 
   assign frames_needed = (frames_per_tap == 5'd0) ? 5'd1 : frames_per_tap;
   assign tap_increment = (tap_step == 4'd0) ? 4'd1 : tap_step;
-  // The centring sweep takes steps of at least 8 taps, which keeps it to 16 points and still
-  // finds the middle of an eye within half a step.
-  assign centre_increment = (tap_increment < 4'd8) ? 4'd8 : tap_increment;
-  assign sweep_tap_next = sweep_tap + 8'(centring_now ? centre_increment : tap_increment);
+  assign sweep_tap_next = sweep_tap + 8'(centring_now ? CENTRE_STEP : tap_increment);
   assign measure_clear = step_now == MEASURE && measured_frames == 6'd0;
   assign measure_enable = step_now == MEASURE && measured_frames != 6'd0;
 
@@ -580,7 +659,8 @@ module link_training_engine #(
     end else if (point_end) begin
       sweep_tap <= sweep_tap_next;
       never_clean <= never_clean && !point_clean;
-    end
+    end else if (refine_begin)
+      never_clean <= 1'b0;
 
     if (!in_settle)
       settle_count <= '0;
@@ -712,9 +792,10 @@ module link_training_engine #(
     pass_pointer <= scan_look_next && request != '0;
     last_pair <= pair_now == pair_count - 2'd1;
     own_pointer <= link_now == pointer;
-    measure_done <= measured_frames == measure_target;
+    measure_done <= measured_frames == measure_target && !refining_now;
+    probe_done <= measured_frames == measure_target && refining_now;
     measure_exit <= measured_frames == measure_target && (centring_now || phase_early == 4'd0);
-    sweep_ends <= sweep_tap_next > 8'd127;
+    sweep_ends <= refining_now ? probe_finish : sweep_tap_next > 8'd127;
   end
 
   // A retrain request of the link in turn starts its turn again, and a link that no longer
@@ -732,6 +813,7 @@ module link_training_engine #(
     timing_first_next = timing_first || timing_rise;
     centring_next = centring;
     shifting_next = shifting;
+    refining_next = refining;
 
     case (step)
       SCAN:
@@ -744,6 +826,7 @@ module link_training_engine #(
           pair_next = '0;
           centring_next = 1'b0;
           shifting_next = 1'b0;
+          refining_next = 1'b0;
           step_next = LOAD;
         end else if (pass_pointer)
           pointer_next = following(pointer);
@@ -759,8 +842,13 @@ module link_training_engine #(
         if (centring && !shifting && reaches_end) begin
           shifting_next = 1'b1;
           step_next = LOAD;
+        end else if (centring && !refining) begin
+          shifting_next = 1'b0;
+          refining_next = 1'b1;
+          step_next = SETTLE;
         end else begin
           shifting_next = 1'b0;
+          refining_next = 1'b0;
           step_next = POSITION_SETTLE;
         end
       POSITION_SETTLE:
@@ -797,6 +885,7 @@ module link_training_engine #(
         pair_next = '0;
         centring_next = 1'b0;
         shifting_next = 1'b0;
+        refining_next = 1'b0;
         step_next = LOAD;
       end else if (!selected_request)
         step_next = FINISH;

@@ -16,7 +16,7 @@ module ztrig_top
   parameter int RESET_WAIT = 2500,
 
   // frames from the timing link's lock to the bring-up phase store; a testbench may shorten it
-  parameter int STORE_DEADLINE = 160_000
+  parameter int STORE_DEADLINE = 175_000
 ) (
   input  logic        ref_clk,
   input  logic [7:0]  axial_rx,

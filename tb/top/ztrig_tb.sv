@@ -47,7 +47,7 @@ module ztrig_tb #(
 
   ztrig_top #(
     .TABLE_DIR     (TABLE_DIR),
-    .STORE_DEADLINE(60_000),
+    .STORE_DEADLINE(75_000),
     .GOOD_WINDOWS  (TB_GOOD_WINDOWS),
     .LOCK_STABLE   (TB_LOCK_STABLE),
     .LOCK_TIMEOUT  (5000),
@@ -170,10 +170,10 @@ module ztrig_tb #(
   longint unaided_from_ps = 0;
   string unaided_event = "power-up";
   bit was_stored [ALL_LINKS];
-  localparam int DESIGN_TRAINING_FRAMES = 78516;
-  localparam longint DESIGN_STORE_DEADLINE = 160000;
+  localparam int DESIGN_TRAINING_FRAMES = 86202;
+  localparam longint DESIGN_STORE_DEADLINE = 175000;
   // the STORE_DEADLINE given to ztrig_top above
-  localparam longint TB_STORE_DEADLINE = 60000;
+  localparam longint TB_STORE_DEADLINE = 75000;
 
   int unsigned rng_state;
 
@@ -258,27 +258,23 @@ module ztrig_tb #(
 
   // Each side trains one link at a time, so a link may wait for one turn of every other link
   // of its side. The left side is the longer: 21 pairs, each swept at its points of
-  // frames_per_tap + 5 frames, centred in one or two sweeps of points of frames_per_tap + 8
-  // frames and a step of at least 8, and moved to its tap twice (30 frames each), and two lock
-  // checks of up to 260 frames for each of nine links.
-  function automatic int training_frames();
-    int step;
-    int frames;
-    step = fast_training ? tap_step : 1;
-    frames = fast_training ? frames_per_tap : 16;
-    return 21 * (((127 + step) / step) * (frames + 5) + 2 * ((127 + (step < 8 ? 8 : step)) / (step < 8 ? 8 : step))
-                 * (frames + 8) + 60) + 9 * 520;
-  endfunction
-
-  // One turn of a side's training engine: every pair of the link swept, centred in up to two
-  // sweeps and moved twice, and two lock checks, as in training_frames.
-  function automatic int turn_frames(int link);
+  // frames_per_tap + 5 frames, centred in one or two sweeps of 16 points and up to 14 probes
+  // of frames_per_tap + 8 frames, with three moves of 30 frames (to the swept tap, through the
+  // probes and to the centred tap), and two lock checks of up to 260 frames for each of nine links.
+  function automatic int pair_frames();
     int step = fast_training ? tap_step : 1;
     int frames = fast_training ? frames_per_tap : 16;
-    int centre_step = step < 8 ? 8 : step;
-    int sweep = ((127 + step) / step) * (frames + 5);
-    int centre = 2 * ((127 + centre_step) / centre_step) * (frames + 8);
-    return link_pairs(link) * (sweep + centre + 60) + 520;
+    return ((127 + step) / step) * (frames + 5) + 46 * (frames + 8) + 90;
+  endfunction
+
+  function automatic int training_frames();
+    return 21 * pair_frames() + 9 * 520;
+  endfunction
+
+  // One turn of a side's training engine: every pair of the link swept, centred and moved, and
+  // two lock checks, as in training_frames.
+  function automatic int turn_frames(int link);
+    return link_pairs(link) * pair_frames() + 520;
   endfunction
 
   // Links retrained from the same queue: the turn that is running when they return, and then

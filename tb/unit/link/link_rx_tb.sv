@@ -431,10 +431,10 @@ module link_rx_tb;
     end
 
     // Training on empty frames. The left side trains its 21 pairs one after the other, each
-    // over 9 sweep points of 17 frames, up to two centring sweeps of 9 points of 20 frames and
-    // two moves of up to 30 frames, and runs two lock checks of up to 260 frames for each of
-    // its nine links, 16713 frames (1337 us) in all. The wait gives it 1388 us.
-    wait_locked('1, 1388, "all links lock on empty frames");
+    // over 9 sweep points of 17 frames, up to two centring sweeps of 16 points and 14 probes of
+    // 20 frames each and three moves of up to 30 frames, and runs two lock checks of up to 260
+    // frames for each of its nine links, 29103 frames (2328 us) in all. The wait gives it 2380 us.
+    wait_locked('1, 2380, "all links lock on empty frames");
     begin
       int worst = 2000;
       for (int p = 0; p < 33; p++) begin
@@ -630,7 +630,7 @@ module link_rx_tb;
       wait_frames(4);
       check((locked & ~right_mask) == '0 && (locked & right_mask) == right_mask,
             "left reset drops the left links only");
-      wait_locked('1, 1388, "left links lock again after their reset");
+      wait_locked('1, 2380, "left links lock again after their reset");
       wait_frames(4);
       right_unusable = 0;
       for (int l = 4; l < 8; l++)

@@ -53,14 +53,16 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
-# A copy whose queue pointer never moves on after a turn keeps retrying the dead link, and a copy
-# without the timing link's priority serves link 0 first. Both must fail the test.
+# A copy whose queue pointer never moves on after a turn keeps retrying the dead link, a copy
+# without the timing link's priority serves link 0 first, and a copy without the probes keeps the
+# coarse middle of each run. All three must fail the test.
 broken:
 	mkdir -p $(BUILD)/broken
-	for fault in pointer priority; do \
+	for fault in pointer priority probes; do \
 	  case $$fault in \
 	    pointer) edit='s/if (own_pointer)/if (1'"'"'b0)/';; \
 	    priority) edit='s/if (take_timing)/if (1'"'"'b0)/';; \
+	    probes) edit='s/else if (centring \&\& !refining)/else if (1'"'"'b0)/';; \
 	  esac; \
 	  sed -e "$$edit" $(ROOT)/rtl/link/link_training_engine.sv > $(BUILD)/broken/link_training_engine.sv; \
 	  if cmp -s $(ROOT)/rtl/link/link_training_engine.sv $(BUILD)/broken/link_training_engine.sv; then \

@@ -417,19 +417,14 @@ module link_train_tb;
   endtask
 
   // A link may wait for one turn of every other link. A pair takes its sweep points of
-  // frames_per_tap + 5 frames, one or two centring sweeps of frames_per_tap + 8 frames a point at
-  // a step of at least 8, and two moves to its tap (30 frames each). A link takes a lock check
-  // before and one after the centring, at most 260 frames each. A whole round is the bound for
-  // any link.
+  // frames_per_tap + 5 frames, one or two centring sweeps of 16 points and up to 14 probes of
+  // frames_per_tap + 8 frames each, and three moves of 30 frames (to the swept tap, through the
+  // probes and to the centred tap). A link takes a lock check before and one after the
+  // centring, at most 260 frames each. A whole round is the bound for any link.
   function automatic int round_frames();
     int points;
-    int centre_step;
-    int centre_points;
     points = (127 + int'(tap_step)) / int'(tap_step);
-    centre_step = (tap_step < 8) ? 8 : int'(tap_step);
-    centre_points = (127 + centre_step) / centre_step;
-    return PAIRS * (points * (int'(frames_per_tap) + 5) + 2 * centre_points * (int'(frames_per_tap) + 8) + 60)
-           + LINKS * 520;
+    return PAIRS * (points * (int'(frames_per_tap) + 5) + 46 * (int'(frames_per_tap) + 8) + 90) + LINKS * 520;
   endfunction
 
   task automatic wait_locked(logic [LINKS-1:0] mask, int frames, string what);
@@ -466,9 +461,46 @@ module link_train_tb;
       if (int'(taps[p]) != tap[p])
         check(0, $sformatf("pair %0d tap copies %0d follow the DELAYF at %0d", p, taps[p], tap[p]));
     end
-    // A centred tap lies about 40 taps from both edges, less half a sweep step, and a partial
-    // eye at the end of the range still leaves 30. 24 taps is 600 ps.
+    // A centred tap lies about 40 taps from both edges, and a partial eye at the end of the
+    // range still leaves 28. 24 taps is 600 ps.
     check(smallest >= 24, $sformatf("taps at least 24 taps from an eye edge (%0d) %s", smallest, what));
+    check_centres(what);
+  endtask
+
+  // Every locked pair must sit in the middle of the clean taps around its tap, to within half a
+  // tap. A tap is clean from noise_taps after an eye edge to noise_taps before the next one (the
+  // last tap before it when the edges are sharp). The model has no edges outside the range, so
+  // the eyes at its ends are clean up to tap 0 and tap 127. A centring sweep of 8 taps alone
+  // would miss the middle by up to 4 taps, so some pair of every run must have its coarse middle
+  // more than a tap off.
+  task automatic check_centres(string what);
+    int off_centre;
+    int coarse_off;
+    off_centre = 0;
+    coarse_off = 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      int edge_tap;
+      int low;
+      int high;
+      int coarse;
+      if (dead[link_of_pair(p)] || !locked[link_of_pair(p)])
+        continue;
+      edge_tap = boundary[p] - 80;
+      while (edge_tap + 80 <= int'(taps[p]))
+        edge_tap += 80;
+      low = (edge_tap < 0) ? 0 : edge_tap + noise_taps;
+      high = (edge_tap + 80 > 127) ? 127 : edge_tap + 80 - ((noise_taps > 1) ? noise_taps : 1);
+      coarse = (8 * ((low + 7) / 8) + 8 * (high / 8)) / 2;
+      if (2 * coarse - (low + high) > 2 || (low + high) - 2 * coarse > 2)
+        coarse_off++;
+      if (2 * int'(taps[p]) - (low + high) > 1 || (low + high) - 2 * int'(taps[p]) > 1) begin
+        off_centre++;
+        $display("pair %0d tap %0d, clean taps %0d to %0d", p, taps[p], low, high);
+      end
+    end
+    check(off_centre == 0, $sformatf("every tap within half a tap of the middle of its clean taps (%0d off) %s",
+                                     off_centre, what));
+    check(coarse_off > 0, $sformatf("some coarse middles more than a tap off (%0d pairs) %s", coarse_off, what));
   endtask
 
   function automatic string turn_list();

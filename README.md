@@ -169,8 +169,8 @@ title.
     on netlist 8 are not registered at both ends.
 20. **Floorplan regions of an old netlist.** No later netlist was given
     regions, because none with them was placed.
-21. **Training margin and time.** Centring lengthens a left round to 6.28 ms
-    and a relock to about 22.4 ms (`runs/ooc-link-training.md`).
+21. **Training margin and time.** Centring and its one-tap probes lengthen a
+    left round to 6.90 ms and a relock to about 23.0 ms (`runs/ooc-link-training.md`).
 22. **Receiver timing.** `link_rx_all` reaches 157.2 to 164.6 MHz against
     167 MHz out of context; the deskew repair request and the right
     training engine's step limit the full-size runs.

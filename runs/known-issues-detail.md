@@ -128,7 +128,10 @@ measure 799.15 ns (commit 3ba197f). Across the other scenarios the latency spans
 of the 799 to 801 ns window. The worst-lead placement rests on a map of one PLL seed and is checked
 in each run, not derived. The worst `sclk_right` phase for the right synchronizer (a rise just after
 `core_clk`) is only reached by chance (346 ps after it in `full`), and the alignment point was not
-lowered at these corners to measure its margin.
+lowered at these corners to measure its margin. The 799 to 801 ns window itself is filled by
+design, because the timing link's bits can sit at any phase of the receive grid. With the taps
+centred to one tap the latency steps from 799.000 to 800.999 ns where the timing pair's tap passes
+80 (`runs/top-level.md`, Latency across the timing link's phase), so no run leaves the window.
 
 ## Units below 167 MHz out of context
 
@@ -373,16 +376,20 @@ bits around the header hide an edge from the moved/held vote. Each pair is now c
 first lock check on the eye of its locked offset, judged by the header and CRC of whole frames
 (`doc/specification.rst`, Centring a pair), which fixed `link_rx_tb` seed 2 (50 ps before, 764 ps
 now) and the `link_train` runs s4, c5 and c6. What is left:
-- The centring costs time. At the reset values a left round is at most 78,516 frames (6.28 ms)
-  against 59,418, and a relock about 22.4 ms against 21 ms (21.3 ms measured by `relock_time`,
-  `runs/long-runs.md`). At the coarse settings of the unit testbenches (12 frames, step 15) the
-  training about doubles: `link_rx_tb` locks after 664 to 853 us against 344 us.
+- The centring costs time. At the reset values a left round is at most 86,202 frames (6.90 ms)
+  against 59,418, of which the one-tap probes of the run ends take up to 7,686, and a relock about
+  23.0 ms against 21 ms (21.3 ms measured by `relock_time` before the centring, `runs/long-runs.md`).
+  Two rounds no longer fit in the old bring-up deadline, so `STORE_DEADLINE` is 175,000 frames
+  (14.0 ms) and the bring-up store can come about 30.5 ms after the reference returns. At the
+  coarse settings of the unit testbenches (12 frames, step 15) `link_rx_tb` locks after 1,162 to
+  1,300 us, against 664 to 853 us with the centring alone and 344 us without it.
 - A centring point judges `frames_per_tap` frames, so a tap whose error rate is low but not zero can
   pass as clean, and the run then reaches closer to the edge than the eye. The testbenches' eye
   model has no such taps.
-- The rule that picks a second sweep assumes a bit of 80 taps (25 ps taps, itself an assumed figure,
-  Clocking assumptions). At a step of 15 the derived margin is exactly the 24 taps that `link_train`
-  checks.
+- The rule that picks a second sweep and the pin position's one-bit step at tap 80 both assume a
+  bit of 80 taps (25 ps taps, itself an assumed figure, Clocking assumptions). With another tap
+  size the latency would step away from the ends of the 799 to 801 ns window. The derived margin
+  is 28 taps at every step, against the 24 that `link_train` checks.
 - A trial of the lock check now takes four frames, so 255 frames hold about 63 trials. Best masks
   with more combinations than that can still run a link out of its lock check on empty frames.
 - A link whose cable comes up during its own turn keeps the tap of a partial sweep until a loss or a
@@ -401,12 +408,12 @@ correction and a link's lock flag into the reset of the deskew writer's slot fla
 ## Stored-phase flag not readable
 
 Since 93e13ba the receivers store the arrival phases without the host: at bring-up when every
-enabled link is locked or at the deadline (160,000 frames, 12.8 ms, after the timing link locks),
+enabled link is locked or at the deadline (175,000 frames, 14.0 ms, after the timing link locks),
 and each late link when it first locks, a late right link less the common shift of the stored
 right links (specification, Arrival phases and latency_unverified). Each link has a triplicated
 stored flag, but the register map does not show it, so a link that is not stored reads
 `STORED_PHASE` 0, as does a link stored at phase 0. Every top-level scenario with a dead link waits
-out the testbench's 60,000-frame deadline (4.8 ms), so `late_right_link`, `dead_link` and
+out the testbench's 75,000-frame deadline (6.0 ms), so `late_right_link`, `dead_link` and
 `dead_left_link` are the longest CI scenarios after `train_random_phase`. The settle count behind
 the flag is a single register, and `latency_unverified` is set for one cycle, not 63, when the set
 of usable links changes (`runs/top-level.md`, Phase stores without the host).

@@ -343,3 +343,56 @@ LUT4 equivalents and 55,575 flip-flops, with 16,986 and 19,669 in `u_receivers`
   training side alone (`link_training_left`) was not run again after the centring.
 - Runs 5 to 8 were not repeated on other seeds, and the whole image was not synthesized with
   these changes.
+
+## Centring to one tap
+
+The centring sweep settled a pair on the middle of its widest run of points, taken every
+`max(8, tap_step)` taps, so the tap could lie up to half that step from the middle of the clean
+taps. `link_rx_all` takes a bit off a link's pin position at tap 80 and above, so a timing pair
+whose eye middle lies near tap 80 could be given the wrong pin position, and every decision then
+left a whole bit early or late. The engine now sweeps at 8 taps whatever `tap_step` is, and then
+finds both ends of the kept run to one tap with up to 7 single-tap probes on each side, each
+judged like a centring point (`doc/specification.rst`, Centring a pair). The lower probes climb
+from 7 taps below the run, so the DELAYF only moves up. A triplicated `refining` flag joins the
+engine's control state, and the probe bookkeeping is kept in single registers that are rebuilt
+with every run. The probe flags are registered from the probe state, because a first version
+that decoded the first probe and the kept run in the `POSITION_LOAD` cycle ran at 145 to 153 MHz
+alone (step decode, restore multiplexer and two carry chains into `probe_tap`).
+
+The engine alone (`tests/cases/link_training_ooc/link_training_engine_left.sv`, file list
+`engine.f`) and the training side (`link_training_left`) were timed with `flow/ooc.sh` (seed 1) and
+the same netlists placed again on seeds 2 and 3, before on 695df9a and after on 2bc3b1e:
+
+| Unit | Before, seeds 1 / 2 / 3 | After, seeds 1 / 2 / 3 |
+|---|---|---|
+| `link_training_engine_left` | 179.69 / 180.15 / 181.32 MHz | 178.19 / 183.89 / 178.83 MHz |
+| `link_training_left` | 172.15 / 168.49 / 174.83 MHz | 172.24 / 171.70 / 171.67 MHz |
+
+    before: Info: Max frequency for clock 'clk': 179.69 MHz (PASS at 167.00 MHz)
+    after:  Info: Max frequency for clock 'clk': 178.19 MHz (PASS at 167.00 MHz)
+
+The means are the same (180.4 and 180.3 MHz alone, 171.8 and 171.9 MHz for the side), within
+the spread of the placer. Before, the engine's worst path ran through `point_end` into the enable
+of `chosen_tap` (alone) and through the lock check's trial masks into `lowest` (side). After, it
+runs into `lowest` on seeds 1 and 2 alone and into the step copies on seed 3. On seed 1 of the
+side the step copies' path passes the `refining` vote (six LUT levels), and on seeds 2 and 3 the
+worst path lies in a link monitor.
+
+| Engine alone | LUT4 | CCU2C | LUT4 eq. | FF |
+|---|---|---|---|---|
+| before | 581 | 67 | 715 | 695 |
+| after | 696 | 95 | 886 | 781 |
+
+Each engine grows by about 170 LUT4 equivalents and 86 flip-flops, about 340 and 170 for the
+two. `tools/check_tmr.py` on the engine's netlist: `7 triplicated registers, 17 bits, 51
+flip-flops` before and `8 triplicated registers, 18 bits, 54 flip-flops` after, `PASS`.
+
+`make -C tb/unit/link_train test` passes 217 checks in 7 runs. Its new check compares each
+locked pair's tap with the middle of the clean taps around it and requires some coarse middle
+in every run to be more than a tap off, so the refinement is exercised. The old engine fails it
+with 15 to 18 of 20 pairs off (seeds 1 and 5). The full-sweep run f7 locks every live link after
+62,605 frames against 59,060. `make -C tb/unit/link test` passes 227 checks, and `link_rx_tb`
+locks after 1,300 and 1,162 us (seeds 1 and 2) with smallest sampling margins of 777 and 767 ps.
+
+Not run: the whole image was neither synthesized nor placed, so the routed `sclk` figures and the
+image's area were not measured again, and the fault injection was not run on the new flag.

@@ -230,6 +230,61 @@ The runs took 4,772 s of CPU time in all, 733 s of it in the six `bunch_` scenar
 so the new scenarios fit beside it. The 9 minutes of `make top-test` with `TOP_JOBS=10` were not
 measured again, and on an idle machine the six add about 73 s of CPU time for each of ten jobs.
 
+## Latency across the timing link's phase
+
+With the pairs centred to one tap (2bc3b1e, `runs/ooc-link-training.md`, Centring to one tap) the
+latency was measured over the timing link's phase with `+timing_phase_ps`, and the old engine
+(695df9a) at the same phases where stated. To keep each run short, a copy of `ztrig_tb.sv` that
+is not in the tree added four plusargs and printed the timing pair's tap. The plusargs set the
+reference's first rising edge (5 ns), `LINK_ENABLE` (timing link and axial link 0 only),
+`FRAMES_PER_TAP` 4 and `TAP_STEP` 15 written before `reference_good`, and a timing link whose
+edges alternate 200 ps early and late (used only where stated). Every run is `physics`.
+
+| PLL seed | Timing phases | Runs | Latency, lowest and highest |
+|---|---|---|---|
+| 35 | -1,000 to 980 ps in 20 ps steps, 637 to 647 ps in 1 ps steps | 111 | 799.000 to 800.999 ns |
+| 2 | -1,000 to 950 ps in 50 ps steps, -1,110 to -1,070 ps in 2 ps steps | 61 | 799.001 to 800.999 ns |
+
+The latency falls by 1 ps for every ps the timing link moves later and steps back up by one bit
+where the timing pair's tap passes from 80 to 79, between 640 and 641 ps at seed 35
+(799.000 and 800.999 ns) and between -1,090 and -1,088 ps at seed 2 (799.001 and 800.999 ns).
+The window of 799 to 801 ns is therefore centred, and `TX_TARGET_BITS` and the step at tap 80
+stay as they are.
+
+The testbench's eye is sharp and exactly 80 taps wide, and there the old engine's middle of 15-tap
+points steps across tap 80 at the same phase, so its latencies at seed 35 equal the new ones at
+the six phases run on both (567 and 617 to 657 ps, tap 82 and 799.073 ns at 567 ps on both). With the timing link's edges
+200 ps early and late in turn, the eye is 64 taps wide and the old engine leaves the middle:
+
+| Phase | Before, tap and latency | After, tap and latency |
+|---|---|---|
+| 620 ps | 82, 799.020 ns | 80, 799.020 ns |
+| 640 ps | 82, 799.000 ns | 80, 799.000 ns |
+| 650 ps | 82, 798.990 ns (fails) | 79, 800.990 ns |
+| 710 ps | 82, 798.930 ns (fails) | 77, 800.930 ns |
+| 720 ps | 75, 800.920 ns | 76, 800.920 ns |
+
+Before, phases 650 to 710 ps fail the latency check, and after, all 30 phases from 500 to 790 ps
+pass, with the step between 640 and 642 ps (799.000 and 800.998 ns).
+
+The eight scenarios below passed on 2bc3b1e (`tb/top/run.sh --jobs 4 --tests
+'train_empty train_random_phase framing_loss one_link_loss dead_link relock_random_phase empty
+one_track'`). `dead_link` waits for the 75,000-frame deadline and simulated 8.5 ms.
+
+```
+PASS train_empty: checked=65095 latency=1217 lost=851 events=4 mismatches=0 latency_ps=800095..800095
+PASS train_random_phase: checked=66900 latency=1217 lost=851 events=4 mismatches=0 latency_ps=799037..799037
+PASS framing_loss: checked=23151 latency=4713 lost=851 events=14 mismatches=0 latency_ps=799154..799154
+PASS one_link_loss: checked=23555 latency=4096 lost=851 events=12 mismatches=0 latency_ps=799123..799123
+PASS dead_link: checked=99874 latency=4957 lost=2493 events=130 mismatches=0 latency_ps=800983..800983
+PASS relock_random_phase: checked=58140 latency=2084 lost=3870 events=6 mismatches=0 latency_ps=799624..799949
+PASS empty: checked=19539 latency=1217 lost=851 events=1 mismatches=0 latency_ps=799150..799150
+PASS one_track: checked=19653 latency=1218 lost=851 events=2 mismatches=0 latency_ps=799150..799150
+8 passed, 0 failed
+```
+
+The other 23 scenarios, `relock_time` and the four-state run were not run on this change.
+
 ## What was not run
 
 The times above were not measured again on the tree with the shared training engines, the

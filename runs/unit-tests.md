@@ -22,6 +22,7 @@ blocks off the grid, which is the check seen to fail.
 | c73d667, before the centring | 1, 2 | 344 us on both | | 405 ps, 50 ps | seed 2 fails the 350 ps margin |
 | eeef005 | 1, 2 | 695, 683 us | 691, 674 us | 767, 764 ps | pass |
 | ad01f43, by hand | 3 to 6 | 664 to 853 us | | 757 to 848 ps | pass |
+| 2bc3b1e | 1, 2 | 1,300, 1,162 us | 1,226, 1,161 us | 777, 767 ps | pass |
 
 With the marker ring a cycle shorter than now, links 1 and 6, which end exactly three frames
 after the timing link (1 on the left, 6 on the right), were usable down to an alignment point of
@@ -43,6 +44,8 @@ the second check fails the same way (seed 1, 4 rows not zero).
 | 8a7ec17, single-pass lock check alone | 48 runs, seeds 1 to 24 in the s and c settings | 19 fail the tap margin |
 | eeef005, with the centring | the seven listed runs | pass, 22 checks each, 154 in all |
 | eeef005 | 48 runs, seeds 1 to 24 in the s and c settings | pass |
+| 2bc3b1e | the seven listed runs | pass, 31 checks each, 217 in all |
+| 2bc3b1e | 48 runs, seeds 1 to 24 in the s and c settings | pass |
 
 On the failing runs of c73d667 the bits around the last pair's header did not change over the
 frames of a sweep point, so the survivor run spanned the eye edge. The centring was added for
@@ -55,6 +58,15 @@ frames (4.12 ms) on `main` before the centring.
 Both broken copies of `make -C tb/unit/link_train broken` fail: the first locks only the timing
 link, the second trains link 0 first. Their edits were brought up to date with the engine's
 registered queue decisions (`own_pointer`, `timing_waiting`), which they no longer matched.
+
+With the ends of each kept run found to one tap, the seven runs add two checks at every tap
+check: every locked pair within half a tap of the middle of its clean taps, and some pair in
+every run whose middle of 8-tap points is more than a tap off. The engine before the change
+fails the first in every check of seeds 1 and 5 (15 to 18 of 20 pairs off). In the 48 runs
+322 of 1,776 centred pairs (18 %) took a second sweep and no pair came closer than 24 taps to
+an edge. Run f7 locks every live link after 62,605 frames against 59,060. All three broken copies
+fail, the third (no probes) with 11 pairs off the middle and links 6, 7 and 8 never locking,
+because a pair whose first run is kept goes to the middle of the second one.
 
 ## Register bus reset sweeps
 

@@ -231,6 +231,26 @@ seeds 2 and 3 (`nextpnr-ecp5` with the options of `flow/ooc.sh` and `--timing-al
 The full image was not placed and routed again with this change, so the gain on the netlist 13
 seeds is not known. Each word enable still has 52 loads, as before.
 
+## Launch from frame timing and a whole launch offset
+
+`link_tx` now gains frame timing at the first load of the count, drops decisions of frames read
+before it, and launches from a copy of the launch offset taken whole. It was timed alone as
+above (`flow/ooc.sh`, 167 MHz, seed 1, ODDRX2F replaced by a fabric register in a copy that
+differs from `rtl/link/link_tx.sv` only there), against the same copy of 695df9a.
+
+| Version | core_clk | sclk_tx | Worst core_clk path |
+|---|---|---|---|
+| 695df9a | 191.1 MHz | 162.6 MHz | |
+| stale decisions dropped by an 8-bit distance (not committed alone) | 114.3 MHz | 161.7 MHz | frame-timing vote, stale frame mux, subtract and compare into the LSR of the buffer's valid bits, 8.75 ns |
+| dropped by 8-bit groups of eight (b57655c) | 131.7 MHz | 154.2 MHz | the group compare, mapped as a chain of five LUTs, into 616 write enables, 7.59 ns |
+| compare ends at registers, gaining registered (286932d) | 193.1 MHz | 156.2 MHz | |
+
+The first two forms put the stale compare in front of the buffer's write enables. In the last one
+a stale word is written like any other and its valid bit cleared on the next edge, while a
+registered flag cancels a hit on it, so the compare only reaches registers. The `sclk_tx` logic
+(`link_tx_builder`) did not change, and its 162.6 to 154.2 MHz spread is that of the placement.
+Only seed 1 was run.
+
 ## Not done or not checked
 
 - The deskew was timed with 3 pairs only (two EBRs). The axial and timing versions keep one EBR

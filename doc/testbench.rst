@@ -448,10 +448,12 @@ and drive ``periph_top`` through behavioural ``BB`` and ``USRMCLK`` models.
    =======  ==========================================================================
    Test     Checks
    =======  ==========================================================================
-   tb_i2c   register write and read with repeated start in both modes, nack from an
-            absent address, clock stretching, every timing limit of the specification,
-            watchdog on a held bus and on an upset idle master, reset during a read
-            with the slave holding SDA low, command in the first cycle after reset
+   tb_i2c   bus clear after reset (nine SCL pulses with SDA released, then a stop and
+            nothing else), register write and read with repeated start in both modes,
+            nack from an absent address, clock stretching, every timing limit of the
+            specification, watchdog on a held bus and on an upset idle master, reset
+            during a read with the slave holding SDA low, command in the first cycle
+            after reset
    tb_spi   JEDEC ID (0x9F), read status (0x05), write enable and disable with
             dividers 0, 1 and 6, SCK period, chip select setup, hold and deselect
             time, MOSI setup and hold, watchdog, upset chip select, reset during a

@@ -88,15 +88,65 @@ module tb_i2c;
     #1;
   endtask
 
+  // Bus clear after reset, seen at the pins: SCL pulses (low, then high) with SDA high, then
+  // a stop. A pulse counts only if SDA stays high from its rising edge until SCL falls, and
+  // SCL high from the reset itself is no pulse.
+  bit  clear_watching = 0;
+  bit  clear_stopped = 0;
+  bit  clear_high = 0;
+  bit  clear_sda_low = 0;
+  int  clear_pulses = 0;
+  int  clear_starts = 0;
+  int  clear_late_pulses = 0;
+
+  always @(posedge i2c_scl)
+    if (clear_watching) begin
+      if (clear_stopped)
+        clear_late_pulses++;
+      clear_high = 1;
+      clear_sda_low = i2c_sda !== 1'b1;
+    end
+
+  always @(negedge i2c_scl)
+    if (clear_watching) begin
+      if (clear_high && !clear_stopped && !clear_sda_low)
+        clear_pulses++;
+      clear_high = 0;
+    end
+
+  always @(i2c_sda)
+    if (clear_watching && i2c_scl === 1'b1) begin
+      if (i2c_sda === 1'b0) begin
+        clear_starts++;
+        clear_sda_low = 1;
+      end else if (i2c_sda === 1'b1 && !clear_stopped) begin
+        if (clear_high && !clear_sda_low)
+          clear_pulses++;
+        clear_stopped = 1;
+      end
+    end
+
   initial begin
     // reset and bus recovery
     wait_cycles(4);
     check(i2c_busy, "not busy in reset");
     check_released("in reset");
+    clear_watching = 1;
     ctrl_rst = 1'b0;
     #1 check(i2c_busy, "not busy during recovery");
     wait_idle();
     check(slave.stops == 1 && slave.starts == 0, "recovery did not end with one stop");
+
+    // nine clocks with SDA released and nothing but the stop after them
+    wait_cycles(400);
+    clear_watching = 0;
+    $display("bus clear after reset: %0d SCL pulses with SDA released, stop %0s", clear_pulses,
+             clear_stopped ? "seen" : "missing");
+    check(clear_pulses == 9, $sformatf("bus clear gave %0d SCL pulses with SDA released before the stop, expected 9",
+                                       clear_pulses));
+    check(clear_stopped, "no stop after the bus clear");
+    check(clear_starts == 0 && clear_late_pulses == 0,
+          $sformatf("bus clear: %0d starts, %0d SCL pulses after the stop", clear_starts, clear_late_pulses));
 
     // standard mode
     register_write(8'h10, 8'ha5, 8'h3c);

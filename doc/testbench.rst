@@ -810,7 +810,8 @@ Every scenario starts the same way. The host reads ``IDENT`` until it gets
 ``reference_good`` is set and no domain is in reset. It then writes
 ``FRAMES_PER_TAP`` = 16 and ``TAP_STEP`` = 8 and retrains all links with
 ``LINK_RETRAIN`` = ``0x1FFF``, so the sweep has 16 points instead of 128. The two training scenarios keep the
-reset values and train with the full sweep. Once every link is usable, the
+reset values and train with the full sweep. A scenario that uses only some of the links writes
+``LINK_ENABLE`` before the retrain. Once every link is usable, the
 host stores the arrival phases with ``LINK_CONTROL`` bit 1. A late link is
 never usable and, with one link trained at a time, may still be training
 then, so the host first waits for it to read locked in ``LINK_LOCKED``, up to
@@ -844,9 +845,9 @@ two bits plus twice the largest widening among them.
 Between stores the stored phases must not change, even
 through a relock or a domain reset, and a link that was not disturbed must
 keep its lock and its arrival phase. In ``framing_loss`` the lost link must
-come back at an arrival phase other than its stored one. The host writes no
-``ALIGNMENT_POINT`` or ``OUTPUT_TRIM``, so the latency check runs on their
-reset values.
+come back at an arrival phase other than its stored one. Apart from
+``bunch_alignment`` and ``trim_change`` the host writes no ``ALIGNMENT_POINT``
+or ``OUTPUT_TRIM``, so the latency check runs on their reset values.
 
 Scenarios
 ~~~~~~~~~
@@ -938,6 +939,11 @@ Scenario                 What it does
                          while frames are taken, and a clear in mid-traffic
 ``bunch_reset``          a core reset with tracks on the links, revolutions of 140
                          frames after it, then a ctrl units reset
+``timing_regain``        the timing link and axial link 0 only. Four times the timing
+                         link is disabled and the core reset, and the timing link is
+                         enabled again 100 to 120 frames after the release
+``trim_change``          24 writes of ``OUTPUT_TRIM`` among 0, 43, 90, 127, -8, 5,
+                         47 and 60, the first two 43 and 0
 =======================  ==========================================================
 
 The simulated and wall times of the scenarios are in ``runs/top-level.md``.
@@ -1158,6 +1164,61 @@ frames from two before the request to twelve after its reply may follow
 either configuration. Earlier frames must follow the old one and later frames
 the new one.
 
+Decision slots
+^^^^^^^^^^^^^^
+
+``timing_regain`` and ``trim_change`` hold every block of the decision link
+against its slot. The slot of frame ``i`` starts 800 ns plus the output trim
+(2 ns a bit) after the start of the last bit of frame ``i``'s timing block,
+and a block is in it when it starts within the latency window of 1 ns. Every
+block must be in a slot, carry that slot's frame number in its frame field and
+have valid framing. A block must also start at most a frame and three bits (86
+ns) after the one before it, because the builder starts a block at every phase
+0 of its own count and an entry that moves the count delays its block by at
+most three bits. A longer gap hides a second broken block, which the decision
+monitor does not hand over while it looks for a new lock. The monitor does
+hand over the first of the two blocks it locks on again, so no valid block
+after a broken one goes unchecked. A block that passes goes on to the usual
+checks, with the latency taken less the trim. The builder has a grid of its
+own until the core first has frame timing (specification, Transmitters and the
+latency), so the watch starts at the first block that is neither a no-trigger
+block nor a reference-lost block. In ``timing_regain`` that is the first
+decision at bring-up, which carries ``latency_unverified``.
+
+``timing_regain`` enables the timing link and axial link 0 only and trains
+with 4 frames a tap. After bring-up one request writes ``LINK_ENABLE`` with
+bit 8 alone and sets the core reset, and 20 frames later the core is released
+at a random point of the frame. The core then counts frames without frame
+timing and the datapath decides them, but nothing may be launched, so the
+builder's no-trigger blocks must go on in the slots, with its own count as the
+frame number. 100 to 120 frames after the release the timing link is enabled
+again, and once it has locked the first decision and every block after it
+must leave in its own slot. Where the restarted count falls against the timing
+link's frames depends on the cycle of the release, so the sequence runs four
+times (``+regain_rounds``). The reset is an episode as in ``domain_reset``, so
+a reference-lost block there is counted and reported, but it must still be in
+its slot.
+
+``trim_change`` enables the timing link, stereo links 0 and 4 and axial link
+0, trains with 4 frames a tap, and writes ``OUTPUT_TRIM`` 43, then 0, then 22
+more values drawn from the scenario seed among 0, 43, 90, 127, -8, 5, 47 and
+60, each other than the one before. Each write is made at a random point of a
+frame, and the next follows 12 to 24 frames after its reply. A block that
+starts before the request must be in a slot of the old trim, and one that
+starts eight frames after the reply or later in a slot of the new trim. In
+between, the pins do not show when the new trim reaches the launch, so a slot
+of either trim counts. The largest change, 135 bits, moves the slots by
+3.4 frames, which the eight frames cover. Two more things are allowed in that
+window. A block there may be a no-trigger block, because a decision whose slot
+has passed when the new trim takes effect can no longer leave in it
+(specification, Decision block). One block there may be broken, because an
+entry that arrives at another phase starts its block at once and cuts the
+block being sent (specification, Transmitters and the latency). A frame can
+therefore leave twice, in a slot of each trim, or not at all, but every block
+carries the frame due in its own slot. Outside the windows the usual mask
+check applies, so a decision that misses its launch at a trim of -8 fails the
+run.
+
 Per-bunch histogram scenarios
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1348,6 +1409,7 @@ Plusarg                        Meaning
                                model), set by run.sh for ``relock_time``
 ``+pll_lock_ps=N``             PLL model lock time, also used by the relock time
 ``+timing_phase_ps=N``         timing link phase, in place of the worst lead
+``+regain_rounds=N``           rounds of ``timing_regain``, 4 by default
 ``+right_phase=early|late``    ``sclk_right`` half asked for at bring-up
 ``+relock_limit_us=N``         relock limit of ``relock_time``, 50000 by default
 ``+loss_link=N``,              a data link that loses framing from frame F for

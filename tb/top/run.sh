@@ -13,7 +13,8 @@ extra=()
 all_tests="empty one_track full physics sparse skew late_link slot_compare link_errors
 framing_loss drift train_empty train_random_phase reference_loss relock_random_phase domain_reset
 config readout tx_phase_sweep one_link_loss three_link_loss dead_link dead_left_link late_timing_link
-late_right_link bunch_slots bunch_alignment bunch_marker_loss bunch_relock bunch_clear bunch_reset"
+late_right_link bunch_slots bunch_alignment bunch_marker_loss bunch_relock bunch_clear bunch_reset
+timing_regain trim_change"
 
 # relock_time runs outside CI, with --tests (make top-long). Its PLLs keep their phase
 # through the relock, as PLLs with feedback do. So do those of dead_link and dead_left_link,

@@ -7,6 +7,9 @@ module tb_link_monitor (
   received_t queue[$];
   int alignment_losses = 0;
   bit locked = 0;
+  // Also hand over the first of the two blocks that a new lock is found on, so that no valid
+  // block is missed after a cut one.
+  bit keep_first = 0;
 
   localparam int MAX_SKEW = 16;
   localparam int DEPTH = 128;
@@ -71,7 +74,11 @@ module tb_link_monitor (
       locked = 1;
       skew = d;
       lock_phase = int'(count % 40);
-      emit(end0, end1, 1);
+      if (keep_first) begin
+        emit(end0 + 40, end1 + 40, 1);
+        emit(end0, end1, 0);
+      end else
+        emit(end0, end1, 1);
       return;
     end
   endfunction

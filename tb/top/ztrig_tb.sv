@@ -97,6 +97,7 @@ module ztrig_tb #(
   localparam bit [15:0] REG_LINK_LOCKED = 16'h0003;
   localparam bit [15:0] REG_LINK_MASKED = 16'h0004;
   localparam bit [15:0] REG_SOFT_RESET = 16'h0005;
+  localparam bit [15:0] REG_LINK_ENABLE = 16'h0010;
   localparam bit [15:0] REG_LINK_RETRAIN = 16'h0011;
   localparam bit [15:0] REG_FRAMES_PER_TAP = 16'h0012;
   localparam bit [15:0] REG_TAP_STEP = 16'h0013;
@@ -154,6 +155,9 @@ module ztrig_tb #(
   int loss_others [$];
   int dead_link = -1;
   bit ref_enable = 1'b1;
+
+  // links enabled at bring-up
+  bit [12:0] link_enabled = '1;
 
   // stored phase and relock checks
   int inject_phase_bits = 0;
@@ -316,7 +320,7 @@ module ztrig_tb #(
   endfunction
 
   function automatic bit never_usable(int link);
-    return always_late(link) || link == dead_link;
+    return always_late(link) || link == dead_link || !link_enabled[link];
   endfunction
 
   function automatic bit [12:0] never_usable_mask();
@@ -512,6 +516,20 @@ module ztrig_tb #(
         kind_mode = KIND_PHYSICS;
         fast_training = 0;
         randomize_links(1, 2, 100, 0);
+      end
+      "timing_regain": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        link_enabled = 13'h1100;
+        frames_per_tap = 4;
+        slot_watch = 1;
+      end
+      "trim_change": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        link_enabled = 13'h1111;
+        frames_per_tap = 4;
+        trim_test = 1;
       end
       "one_link_loss",
       "three_link_loss",
@@ -886,12 +904,117 @@ module ztrig_tb #(
     return body;
   endfunction
 
+  // Decision slots. From the write of OUTPUT_TRIM until eight frames after its reply the slots
+  // of the old trim count too, a no-trigger block is allowed, and one block may be cut by the
+  // move of the grid.
+  bit slot_watch = 0;
+  bit slot_armed = 0;
+  bit trim_test = 0;
+  int trim_now = 0;
+  int trim_before = 0;
+  longint trim_from_ps = -1;
+  longint trim_until_ps = -1;
+  int change_cuts = 0;
+  longint slot_last_ps = -1;
+  longint slot_blocks = 0;
+  longint slot_cut_blocks = 0;
+  longint slot_no_trigger = 0;
+
+  localparam bit [51:0] NO_TRIGGER_BODY = 52'h1fff << 13;
+
+  function automatic longint slot_latency_ps(int trim);
+    return LATENCY_PS + longint'(trim) * BIT_PS;
+  endfunction
+
+  // the slot of one trim's grid nearest to a block start, and the block's offset from it
+  function automatic longint slot_index(longint start_ps, int trim, output longint offset_ps);
+    longint index = (start_ps - slot_latency_ps(trim) - last_timing_bit_ps(0) + FRAME_PS / 2) / FRAME_PS;
+    offset_ps = start_ps - last_timing_bit_ps(index) - slot_latency_ps(trim);
+    return index;
+  endfunction
+
+  function automatic void slot_trims(longint start_ps, output int trims [$]);
+    trims = {};
+    if (trim_from_ps < 0 || start_ps >= trim_until_ps)
+      trims.push_back(trim_now);
+    else if (start_ps < trim_from_ps)
+      trims.push_back(trim_before);
+    else begin
+      trims.push_back(trim_now);
+      trims.push_back(trim_before);
+    end
+  endfunction
+
+  // Before frame timing the builder sends its own blocks on a grid of its own, so the watch
+  // starts at the first block that carries anything else.
+  localparam int DECODE_GOOD_DATA = DECODE_HEADERS_VALID | DECODE_DATA | DECODE_CRC_GOOD;
+
+  function automatic bit slot_taken(received_t item);
+    if (!slot_watch)
+      return 0;
+    if (!slot_armed) begin
+      if ((item.status & DECODE_GOOD_DATA) != DECODE_GOOD_DATA || item.body[51:0] == NO_TRIGGER_BODY ||
+          item.body[51:0] == 52'd1 << BODY_REFERENCE_LOST)
+        return 0;
+      slot_armed = 1;
+      $display("decision slots checked from the block at %0t, frame field %0d body %s", item.start_ps, item.frame,
+               hex52(item.body[51:0]));
+    end
+    return 1;
+  endfunction
+
+  // Returns 1 when the block goes on to the usual checks, with the latency of its slot.
+  function automatic bit check_slot(received_t item, output longint latency_ps);
+    bit valid = (item.status & (DECODE_HEADERS_VALID | DECODE_CRC_GOOD)) == (DECODE_HEADERS_VALID | DECODE_CRC_GOOD);
+    bit changing = trim_from_ps >= 0 && item.start_ps >= trim_from_ps && item.start_ps < trim_until_ps;
+    int trims [$];
+    longint index, offset;
+    string slots = "";
+    latency_ps = LATENCY_PS;
+    slot_blocks++;
+    // The builder starts a block at every phase 0 of its count, and an entry that moves the count
+    // delays its block by at most three bits, so a longer gap hides a block that was not sent or
+    // not valid, which the monitor does not hand over while it looks for a new lock.
+    if (slot_last_ps >= 0 && item.start_ps - slot_last_ps > FRAME_PS + 3 * BIT_PS + BIT_PS / 2)
+      mismatch($sformatf("no valid decision block from %0t to %0t", slot_last_ps + FRAME_PS, item.start_ps));
+    slot_last_ps = item.start_ps;
+    slot_trims(item.start_ps, trims);
+    foreach (trims[k]) begin
+      index = slot_index(item.start_ps, trims[k], offset);
+      if (offset >= -latency_tolerance_ps && offset < latency_tolerance_ps) begin
+        if (!valid && changing && change_cuts == 0) begin
+          change_cuts++;
+          slot_cut_blocks++;
+          return 0;
+        end
+        if (valid && item.frame == int'(8'(frame_number(index)))) begin
+          latency_ps = slot_latency_ps(trims[k]);
+          if (changing && item.body[51:0] == NO_TRIGGER_BODY) begin
+            slot_no_trigger++;
+            return 0;
+          end
+          return 1;
+        end
+      end
+      slots = {slots, $sformatf(", frame %0d (field %0d) due at trim %0d, %0d ps from its slot", index,
+                                8'(frame_number(index)), trims[k], offset)};
+    end
+    if (valid)
+      mismatch($sformatf("decision block at %0t frame field %0d body %s%s", item.start_ps, item.frame,
+                         hex52(item.body[51:0]), slots));
+    else
+      mismatch($sformatf("broken decision block at %0t status %0d%s", item.start_ps, item.status, slots));
+    return 0;
+  endfunction
+
   function automatic void check_decision(received_t item);
     int episode = episode_at(item.start_ps);
     bit [51:0] body = item.body[51:0];
     bit [51:0] expected;
     bit [12:0] unusable;
     longint estimate, index, latency;
+    longint slot_latency = LATENCY_PS;
+    bit in_slots;
     int slot;
 
     if (verbose)
@@ -900,8 +1023,12 @@ module ztrig_tb #(
 
     // One block every frame on a steady bit grid, except across a clock switch or a
     // transmit reset.
-    if (last_block_ps >= 0 && item.start_ps - last_block_ps != FRAME_PS && first_timing_usable >= 0 &&
-        !(episode >= 0 && episodes[episode].kind != EPISODE_CORE))
+    in_slots = slot_taken(item);
+    if (in_slots) begin
+      if (!check_slot(item, slot_latency))
+        return;
+    end else if (last_block_ps >= 0 && item.start_ps - last_block_ps != FRAME_PS && first_timing_usable >= 0 &&
+                 !(episode >= 0 && episodes[episode].kind != EPISODE_CORE))
       mismatch($sformatf("decision blocks at %0t and %0t are not one frame apart", last_block_ps, item.start_ps));
     last_block_ps = item.start_ps;
 
@@ -934,7 +1061,7 @@ module ztrig_tb #(
 
     // frame index from the block time and its frame field
     unusable = body_unusable(body);
-    estimate = (item.start_ps - LATENCY_PS - last_timing_bit_ps(0) + FRAME_PS / 2) / FRAME_PS;
+    estimate = (item.start_ps - slot_latency - last_timing_bit_ps(0) + FRAME_PS / 2) / FRAME_PS;
     index = estimate + longint'($signed(8'(item.frame - int'(frame_number(estimate)))));
     // Frames without the timing link are not compared, so the frame sequence starts again after them.
     if (unusable[TIMING_LINK]) begin
@@ -950,7 +1077,7 @@ module ztrig_tb #(
     if (index != estimate && !(episode >= 0 && body[BODY_LATENCY_UNVERIFIED]))
       mismatch($sformatf("decision frame field %0d belongs to frame %0d but left at the time of frame %0d",
                          item.frame, index, estimate));
-    if (last_decision_index >= 0 && index != last_decision_index + 1 && !item.resync && episode < 0)
+    if (last_decision_index >= 0 && index != last_decision_index + 1 && !item.resync && episode < 0 && !in_slots)
       mismatch($sformatf("decision for frame %0d follows frame %0d", index, last_decision_index));
     last_decision_index = index;
 
@@ -960,8 +1087,8 @@ module ztrig_tb #(
       return;
     end
 
-    // latency, first bit of the decision against the start of the last timing bit
-    latency = item.start_ps - last_timing_bit_ps(index) - inject_latency_ps;
+    // latency, first bit of the decision against the start of the last timing bit, less the trim
+    latency = item.start_ps - last_timing_bit_ps(index) - inject_latency_ps - (slot_latency - LATENCY_PS);
     // In the sweep the pins follow the sclk_tx grid, so the latency moves by its phase and by
     // nothing else. A slip of the ring shows as a whole cycle, a wrong divider edge as 4 ns.
     if (test_name == "tx_phase_sweep" && episode < 0) begin
@@ -1286,6 +1413,8 @@ module ztrig_tb #(
         disturb(l);
       write_register(REG_FRAMES_PER_TAP, frames_per_tap);
       write_register(REG_TAP_STEP, tap_step);
+      if (link_enabled != '1)
+        write_register(REG_LINK_ENABLE, 32'(link_enabled));
       write_register(REG_LINK_RETRAIN, 32'h1fff);
     end
     for (int l = 0; l < ALL_LINKS; l++)
@@ -1508,8 +1637,11 @@ module ztrig_tb #(
     if (right_high - right_low > 2.0 + 2.0 * right_margin)
       mismatch($sformatf("right links' STORED_PHASE %s spread over %.2f bits against their arrivals", when,
                          right_high - right_low));
-    $display("stored phases %s match the stimulus, right links off by %.2f to %.2f bits", when, right_low,
-             right_high);
+    if (right_high >= right_low)
+      $display("stored phases %s match the stimulus, right links off by %.2f to %.2f bits", when, right_low,
+               right_high);
+    else
+      $display("stored phases %s match the stimulus, no right link compared", when);
   endfunction
 
   // The comparison runs in a process of its own, because Verilator would copy its unrolled
@@ -2096,8 +2228,77 @@ module ztrig_tb #(
       mismatch($sformatf("Z_WINDOW reads %0d after writing %0d", value, config_now[0]));
   endtask
 
+  // Where the restarted core count falls against the timing link's frames depends on the cycle of
+  // the release, so the release comes at a random point of a frame, in each of several rounds.
+  int regain_rounds = 4;
+
+  task automatic regain_timing();
+    int episode;
+    bit done;
+    for (int round = 1; round <= regain_rounds; round++) begin
+      episode = open_episode(EPISODE_CORE);
+      for (int l = 0; l < ALL_LINKS; l++)
+        disturb(l);
+      host.add_op(host.OP_WRITE, REG_LINK_ENABLE, 32'(link_enabled) & ~(32'(1) << TIMING_LINK));
+      host.add_op(host.OP_WRITE, REG_SOFT_RESET, 32'h1);
+      host.transact(done);
+      if (!done || host.reply_packet_status() != 0 || host.reply_status(0) != STATUS_OK ||
+          host.reply_status(1) != STATUS_OK)
+        mismatch("the request that disables the timing link and resets the core was not executed");
+      $display("round %0d: timing link disabled and core in reset at frame %0d", round, current_index());
+      wait_frames(20);
+      #(random_range(0, int'(FRAME_PS) - 1));
+      write_register(REG_SOFT_RESET, 0);
+      $display("round %0d: core released at frame %0d", round, current_index());
+
+      wait_frames(random_range(100, 120));
+      write_register(REG_LINK_ENABLE, 32'(link_enabled));
+      $display("round %0d: timing link enabled again at frame %0d", round, current_index());
+      for (int l = 0; l < ALL_LINKS; l++)
+        settle(l, training_frames());
+      wait_links_ready();
+      episodes[episode].end_ps = longint'($time) + longint'(relock_frames) * FRAME_PS;
+      check_kept("after the timing link came back");
+      store_phases();
+      wait_frames(relock_frames);
+    end
+  endtask
+
+  // 24 writes of OUTPUT_TRIM, the first two 43 and 0, each at a random point of a frame
+  task automatic change_trims();
+    int values [8] = '{0, 43, 90, 127, -8, 5, 47, 60};
+    int next;
+    longint offset_ps;
+    slot_watch = 1;
+    for (int change = 0; change < 24; change++) begin
+      if (change < 2)
+        next = change == 0 ? 43 : 0;
+      else
+        do
+          next = values[random_range(0, 7)];
+        while (next == trim_now);
+      wait_frames(1);
+      offset_ps = random_range(0, int'(FRAME_PS) - 1);
+      #(offset_ps);
+      trim_before = trim_now;
+      trim_now = next;
+      trim_from_ps = longint'($time);
+      trim_until_ps = NEVER;
+      change_cuts = 0;
+      write_register(REG_OUTPUT_TRIM, 32'(8'(next)));
+      trim_until_ps = longint'($time) + 8 * FRAME_PS;
+      $display("OUTPUT_TRIM %0d to %0d written %0d ps into frame %0d, replied at frame %0d", trim_before, next,
+               offset_ps, (trim_from_ps - origin_ps) / FRAME_PS, current_index());
+      wait_frames(random_range(12, 24));
+    end
+  endtask
+
   task automatic run_scenario(string name);
     case (name)
+      "timing_regain":
+        regain_timing();
+      "trim_change":
+        change_trims();
       "bunch_slots",
       "bunch_alignment",
       "bunch_marker_loss",
@@ -2985,6 +3186,9 @@ module ztrig_tb #(
       figures = {figures, $sformatf(" relock_us=%0d", relock_design_ps / 1_000_000)};
     if (bunch_test)
       figures = {figures, $sformatf(" bunch_words=%0d bunch_nonzero=%0d", bunch_words, bunch_nonzero)};
+    if (slot_watch)
+      figures = {figures, $sformatf(" slots=%0d cut=%0d no_trigger=%0d", slot_blocks, slot_cut_blocks,
+                                    slot_no_trigger)};
     return figures;
   endfunction
 
@@ -3013,6 +3217,8 @@ module ztrig_tb #(
         mismatch($sformatf("sclk_tx phase %0d ps, expected %0d ps from the bridge delay", tx_phase_high_ps,
                            bridge_delay_ps % EDGE_PERIOD_PS));
     end
+    if (slot_watch && slot_blocks == 0)
+      mismatch("no decision block was checked against its slot");
     if (tolerated_flag_blocks > 0)
       $display("note: %0d reference-lost blocks were sent during domain resets", tolerated_flag_blocks);
     bunch_final_checks();
@@ -3047,6 +3253,8 @@ module ztrig_tb #(
     void'($value$plusargs("frames=%d", run_frames));
     void'($value$plusargs("frames_per_tap=%d", frames_per_tap));
     void'($value$plusargs("tap_step=%d", tap_step));
+    void'($value$plusargs("regain_rounds=%d", regain_rounds));
+    decision_rx.keep_first = slot_watch || trim_test;
     timing_phase_given = $value$plusargs("timing_phase_ps=%d", timing_phase_ps);
     link_phase[TIMING_LINK] = timing_phase_ps;
     void'($value$plusargs("right_phase=%s", want_right_phase));

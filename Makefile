@@ -64,7 +64,7 @@ test-top-smoke:
 # Top-level scenarios too long for CI
 .PHONY: top-long
 top-long:
-	ZTRIG_TB_TIMEOUT=14400 tb/top/run.sh --jobs $(JOBS) --tests "relock_time"
+	ZTRIG_TB_TIMEOUT=14400 tb/top/run.sh --jobs $(JOBS) --tests "relock_time latency_sweep"
 
 # Upsets in a sample of protected flip-flops and RAM words, against a fault-free run
 fault-smoke:

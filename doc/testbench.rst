@@ -811,7 +811,8 @@ Every scenario starts the same way. The host reads ``IDENT`` until it gets
 ``FRAMES_PER_TAP`` = 16 and ``TAP_STEP`` = 8 and retrains all links with
 ``LINK_RETRAIN`` = ``0x1FFF``, so the sweep has 16 points instead of 128. The two training scenarios keep the
 reset values and train with the full sweep. A scenario that uses only some of the links writes
-``LINK_ENABLE`` before the retrain. Once every link is usable, the
+``LINK_ENABLE`` before the retrain, and ``coarse_tap_step`` and ``latency_sweep`` write their
+settings as soon as ``IDENT`` answers and keep their first training. Once every link is usable, the
 host stores the arrival phases with ``LINK_CONTROL`` bit 1. A late link is
 never usable and, with one link trained at a time, may still be training
 then, so the host first waits for it to read locked in ``LINK_LOCKED``, up to
@@ -944,6 +945,12 @@ Scenario                 What it does
                          enabled again 100 to 120 frames after the release
 ``trim_change``          24 writes of ``OUTPUT_TRIM`` among 0, 43, 90, 127, -8, 5,
                          47 and 60, the first two 43 and 0
+``coarse_tap_step``      ``FRAMES_PER_TAP`` 4 and ``TAP_STEP`` 15 before
+                         ``reference_good``, the timing link 567 ps off the bit
+                         grid, a retrain of the timing link at ``TAP_STEP`` 9 and
+                         a core reset
+``latency_sweep``        the start of ``coarse_tap_step`` at tap steps 1, 8, 9 and
+                         15 and 47 timing link phases (``make top-long``)
 =======================  ==========================================================
 
 The simulated and wall times of the scenarios are in ``runs/top-level.md``.
@@ -1219,6 +1226,32 @@ carries the frame due in its own slot. Outside the windows the usual mask
 check applies, so a decision that misses its launch at a trim of -8 fails the
 run.
 
+``coarse_tap_step`` checks the latency where a coarse tap step leaves the
+timing pair's sampling point away from the middle of the bit. It enables the
+timing link and axial link 0 only, starts ``ref_clk`` with a rising edge at 5
+ns and sends the timing link 567 ps after the 2 ns bit grid of the other links
+(``+timing_phase_ps``). run.sh gives it the PLL seed 11, whose start phase
+puts the receivers' sampling edges 1,054 ps before the timing link's bit
+edges, modulo 2 ns. The host writes ``FRAMES_PER_TAP`` 4 and ``TAP_STEP`` 15
+as soon as ``IDENT`` answers, before ``reference_good``, so the first training
+already runs with them. It then writes ``TAP_STEP`` 9, retrains the timing
+link alone with ``LINK_RETRAIN`` bit 12 and stores the phases, and finally
+resets the core as in ``domain_reset``. At a step of 9 the timing pair settles
+at tap 81, just past the 80 taps at which the pin position moves by a bit
+(specification, Transmitters and the latency). The chosen tap is read from
+``PAIR_ALIGNMENT`` after each training and reported as ``timing_tap``. Every
+decision without ``latency_unverified`` outside the episodes must meet the
+usual latency check of 799 to 801 ns from the start of the timing block's last
+bit to the first bit of the decision block at the pins.
+
+``latency_sweep`` runs the same bring-up without the retrain and the reset,
+for 150 frames, once for each tap step of 1, 8, 9 and 15 and each timing link
+phase from 0 to 7.82 ns in steps of 170 ps (``+tap_step``,
+``+timing_phase_ps``), 188 runs. The phases fall on 47 points of the 2 ns bit,
+about 43 ps apart, and on every lead of the timing link. Its result line gives
+the span of the latency over all runs as ``latency_ps=LOW..HIGH`` and fails if
+any run fails, a latency outside 799 to 801 ns included.
+
 Per-bunch histogram scenarios
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1332,10 +1365,12 @@ or zero checked frames. ``--tests 'a b'`` runs a subset, and arguments after
 ``--`` go to every simulation. Logs are in ``build/tb/logs/NAME.log``.
 The steps of ``tx_phase_sweep`` are scheduled like scenarios, with logs named
 ``tx_phase_sweep_DELAY.log``. The sweep gets one result line, which fails if
-any step fails, and the steps are listed indented below it. ``relock_time`` is
-not in the default list. It runs by name (``make top-long`` does so with a
-time-out of four hours), and run.sh gives it ``+pll_keep_phase``. A result
-line carries the latency range as ``latency_ps=LOW..HIGH`` and, for
+any step fails, and the steps are listed indented below it. ``latency_sweep``
+is scheduled and reported in the same way, with logs named
+``latency_sweep_STEP_PHASE.log``. ``relock_time`` and ``latency_sweep`` are not
+in the default list. They run by name (``make top-long`` runs both with a
+time-out of four hours), and run.sh gives ``relock_time`` ``+pll_keep_phase``.
+A result line carries the latency range as ``latency_ps=LOW..HIGH`` and, for
 ``relock_time``, the converted times in microseconds (``resume_us`` and
 ``relock_us``).
 
@@ -1395,7 +1430,8 @@ Plusarg                        Meaning
 ``+frames=N``                  frames after the scenario's own part
 ``+tables=DIR``                table directory for the model, else ``ZTRIG_TABLES``
 ``+frames_per_tap=N``          training frames per tap written at bring-up
-``+tap_step=N``                tap step written at bring-up
+``+tap_step=N``                tap step written at bring-up, set by run.sh for the
+                               steps of ``latency_sweep``
 ``+full_training``             keep the reset training values
 ``+latency_tolerance_ps=N``    half width of the latency window, 1000 by default
 ``+inject_mismatch=N``         flip the trigger bit of the N-th expected body
@@ -1408,7 +1444,9 @@ Plusarg                        Meaning
 ``+pll_keep_phase``            PLLs relock at their first phase (primitive
                                model), set by run.sh for ``relock_time``
 ``+pll_lock_ps=N``             PLL model lock time, also used by the relock time
-``+timing_phase_ps=N``         timing link phase, in place of the worst lead
+``+timing_phase_ps=N``         timing link phase, in place of the worst lead or the
+                               567 ps of ``coarse_tap_step``, set by run.sh for the
+                               steps of ``latency_sweep``
 ``+regain_rounds=N``           rounds of ``timing_regain``, 4 by default
 ``+right_phase=early|late``    ``sclk_right`` half asked for at bring-up
 ``+relock_limit_us=N``         relock limit of ``relock_time``, 50000 by default

@@ -14,9 +14,11 @@ all_tests="empty one_track full physics sparse skew late_link slot_compare link_
 framing_loss drift train_empty train_random_phase reference_loss relock_random_phase domain_reset
 config readout tx_phase_sweep one_link_loss three_link_loss dead_link dead_left_link late_timing_link
 late_right_link bunch_slots bunch_alignment bunch_marker_loss bunch_relock bunch_clear bunch_reset
-timing_regain trim_change"
+timing_regain trim_change coarse_tap_step"
 
-# relock_time runs outside CI, with --tests (make top-long). Its PLLs keep their phase
+# relock_time and latency_sweep run outside CI, with --tests (make top-long). The sweep runs
+# once for every pair of tap step and timing link place in latency_steps and latency_places.
+# The PLLs of relock_time keep their phase
 # through the relock, as PLLs with feedback do. So do those of dead_link and dead_left_link,
 # because a relock at a new phase can move the left grid by two bits, which only a host store
 # accepts, and these two must clear latency_unverified without one.
@@ -145,8 +147,9 @@ run_one() {
   shift 2
   local log=$logs/$label.log result=$logs/$label.result
   local limit=${ZTRIG_TB_TIMEOUT:-1800}
-  local pll_seed=$(( $(printf '%s' "$test" | cksum | cut -d' ' -f1) % 1000000 ))
-  timeout "$limit" "$obj/ztrig_tb" +test="$test" +tables="$tables" +pll_seed=$pll_seed \
+  local pll_seed=+pll_seed=$(( $(printf '%s' "$test" | cksum | cut -d' ' -f1) % 1000000 ))
+  case " $* " in *" +pll_seed="*) pll_seed="" ;; esac
+  timeout "$limit" "$obj/ztrig_tb" +test="$test" +tables="$tables" $pll_seed \
     +verilator+coverage+file+"$logs/$label.dat" "$@" "${extra[@]}" >"$log" 2>&1
   local status=$?
   local line
@@ -171,6 +174,11 @@ run_one() {
 # reach every phase a build can give.
 sweep_delays="0 100 500 1000 1500 2000 2500 3000 3500 3900"
 
+# The timing link is moved from 0 to 7.82 ns against the bit grid of the other links in steps of
+# 170 ps, which fall at 47 different points of the 2 ns bit, about 43 ps apart.
+latency_steps="1 8 9 15"
+latency_places=$(seq 0 170 7820)
+
 # Runs start longest first: the runs with a link dead at power-up, which wait for the bring-up
 # deadline, the full training sweeps, then the relocks and link losses, the phase sweep and the
 # rest, so that no long run starts near the end.
@@ -184,6 +192,16 @@ add_runs() {
     for delay in $sweep_delays; do
       runs+=("$test ${test}_$delay +eclkbridgecs_delay_ps=$delay")
     done
+  elif [ "$test" = latency_sweep ]; then
+    for step in $latency_steps; do
+      for place in $latency_places; do
+        runs+=("$test ${test}_${step}_$place +tap_step=$step +timing_phase_ps=$place")
+      done
+    done
+  elif [ "$test" = coarse_tap_step ]; then
+    # The PLL start phase of seed 11 puts the receivers' sampling edges 1,054 ps before the
+    # timing link's bit edges, modulo 2 ns, where a tap step of 9 settles the timing pair at 81.
+    runs+=("$test $test +pll_seed=11")
   elif [ "$test" = relock_time ] || [ "$test" = dead_link ] || [ "$test" = dead_left_link ]; then
     runs+=("$test $test +pll_keep_phase")
   else
@@ -230,6 +248,34 @@ if echo " $tests " | grep -q ' tx_phase_sweep '; then
   fi
 fi
 
+# one line for the latency sweep, with the span of every step's latency
+if echo " $tests " | grep -q ' latency_sweep '; then
+  steps=0
+  bad=""
+  low=""
+  high=""
+  for step in $latency_steps; do
+    for place in $latency_places; do
+      steps=$((steps + 1))
+      result=$logs/latency_sweep_${step}_$place.result
+      grep -q '^PASS' "$result" || bad="$bad ${step}/$place"
+      span=$(grep -o 'latency_ps=[-0-9]*\.\.[-0-9]*' "$result")
+      if [ -n "$span" ]; then
+        span=${span#latency_ps=}
+        if [ -z "$low" ] || [ "${span%..*}" -lt "$low" ]; then low=${span%..*}; fi
+        if [ -z "$high" ] || [ "${span#*..}" -gt "$high" ]; then high=${span#*..}; fi
+      fi
+    done
+  done
+  if [ -z "$bad" ]; then
+    echo "PASS latency_sweep: $steps runs, tap steps $latency_steps, latency_ps=$low..$high" \
+      >"$logs/latency_sweep.result"
+  else
+    echo "FAIL latency_sweep: $steps runs, latency_ps=${low:-none}..${high:-none}, failed (tap step/place ps):$bad" \
+      >"$logs/latency_sweep.result"
+  fi
+fi
+
 passed=0
 failed=0
 for test in $tests; do
@@ -237,6 +283,13 @@ for test in $tests; do
   if [ "$test" = tx_phase_sweep ]; then
     for delay in $sweep_delays; do
       sed 's/^/  /' "$logs/tx_phase_sweep_$delay.result"
+    done
+  fi
+  if [ "$test" = latency_sweep ]; then
+    for step in $latency_steps; do
+      for place in $latency_places; do
+        sed 's/^/  /' "$logs/latency_sweep_${step}_$place.result"
+      done
     done
   fi
   if grep -q '^PASS' "$logs/$test.result"; then

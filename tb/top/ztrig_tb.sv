@@ -156,8 +156,12 @@ module ztrig_tb #(
   int dead_link = -1;
   bit ref_enable = 1'b1;
 
-  // links enabled at bring-up
+  // links enabled at bring-up, training settings written before reference_good, and the first
+  // rising edge of ref_clk
   bit [12:0] link_enabled = '1;
+  bit early_training = 0;
+  longint ref_first_ps = REF_PERIOD_PS / 2;
+  int timing_tap = -1;
 
   // stored phase and relock checks
   int inject_phase_bits = 0;
@@ -531,6 +535,18 @@ module ztrig_tb #(
         frames_per_tap = 4;
         trim_test = 1;
       end
+      "coarse_tap_step",
+      "latency_sweep": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        link_enabled = 13'h1100;
+        early_training = 1;
+        frames_per_tap = 4;
+        tap_step = 15;
+        ref_first_ps = 5000;
+        timing_phase_ps = 567;
+        run_frames = name == "latency_sweep" ? 150 : 400;
+      end
       "one_link_loss",
       "three_link_loss",
       "reference_loss",
@@ -742,9 +758,11 @@ module ztrig_tb #(
 
   // clocks
   initial begin
+    wait (started);
+    #(ref_first_ps);
     forever begin
-      #(REF_PERIOD_PS / 2);
       ref_clk = ref_enable ? ~ref_clk : 1'b0;
+      #(REF_PERIOD_PS / 2);
     end
   end
 
@@ -1400,6 +1418,14 @@ module ztrig_tb #(
       return;
     end
     $display("register bus up at %0t, frame %0d", $time, current_index());
+
+    // The receivers leave reset shortly before reference_good, so settings written now are in
+    // force for their first training, which is then not restarted.
+    if (early_training) begin
+      write_register(REG_FRAMES_PER_TAP, frames_per_tap);
+      write_register(REG_TAP_STEP, tap_step);
+      write_register(REG_LINK_ENABLE, 32'(link_enabled));
+    end
     wait_reference_good();
     if (want_right_phase != "")
       reach_right_phase();
@@ -1408,7 +1434,7 @@ module ztrig_tb #(
 
     // Training is shortened through the registers and restarted, so every link is retrained
     // with the short sweep whatever the reset sweep had reached.
-    if (fast_training) begin
+    if (fast_training && !early_training) begin
       for (int l = 0; l < ALL_LINKS; l++)
         disturb(l);
       write_register(REG_FRAMES_PER_TAP, frames_per_tap);
@@ -2293,12 +2319,43 @@ module ztrig_tb #(
     end
   endtask
 
+  // chosen tap of the timing pair (PAIR_ALIGNMENT of the timing link)
+  task automatic read_timing_tap(input string when);
+    bit [31:0] value;
+    read_register(REG_LINK_BASE + 16'(16 * TIMING_LINK) + 16'h4, value);
+    timing_tap = int'(value[6:0]);
+    $display("timing pair at tap %0d, offset %0d bits, %s", value[6:0], value[13:8], when);
+  endtask
+
+  task automatic retrain_timing_link(input int step);
+    int links [$] = '{TIMING_LINK};
+    tap_step = step;
+    disturb(TIMING_LINK);
+    write_register(REG_TAP_STEP, tap_step);
+    write_register(REG_LINK_RETRAIN, 32'(1) << TIMING_LINK);
+    $display("timing link retrained at a tap step of %0d from frame %0d", tap_step, current_index());
+    settle(TIMING_LINK, queue_frames(links));
+    wait_links_ready();
+    check_kept("after the timing link retrain");
+    store_phases();
+    wait_frames(settle_frames);
+  endtask
+
   task automatic run_scenario(string name);
     case (name)
       "timing_regain":
         regain_timing();
       "trim_change":
         change_trims();
+      "coarse_tap_step",
+      "latency_sweep": begin
+        read_timing_tap($sformatf("after bring-up at a tap step of %0d", tap_step));
+        if (name == "coarse_tap_step") begin
+          retrain_timing_link(9);
+          read_timing_tap("after the retrain at a tap step of 9");
+          reset_domain(0);
+        end
+      end
       "bunch_slots",
       "bunch_alignment",
       "bunch_marker_loss",
@@ -3186,6 +3243,8 @@ module ztrig_tb #(
       figures = {figures, $sformatf(" relock_us=%0d", relock_design_ps / 1_000_000)};
     if (bunch_test)
       figures = {figures, $sformatf(" bunch_words=%0d bunch_nonzero=%0d", bunch_words, bunch_nonzero)};
+    if (timing_tap >= 0)
+      figures = {figures, $sformatf(" timing_tap=%0d", timing_tap)};
     if (slot_watch)
       figures = {figures, $sformatf(" slots=%0d cut=%0d no_trigger=%0d", slot_blocks, slot_cut_blocks,
                                     slot_no_trigger)};

@@ -64,7 +64,7 @@ Outside CI:
 | `make -C tb/fault window` | histogram upsets just before and after a read-modify-write read | a targeted check beside the full run |
 | `make coverage` | line coverage of `rtl/`, in `build/coverage/summary.md` | 67 minutes with `JOBS=3` |
 | `make netlist-smoke` | `one_track` on the synthesized netlist | 35 minutes (`runs/netlist-smoke.md`) |
-| `make top-long` | `relock_time` at the design's training settings | a time-out of four hours |
+| `make top-long` | `relock_time` at the design's training settings, and `latency_sweep` over tap steps and timing link phases | a time-out of four hours, and 188 runs in the sweep (11 minutes with `JOBS=5`) |
 | `make -C tb/unit/regbus reset-sweep` | register bus reset sweeps at twelve clock points | CI runs them once |
 | `tb/top/run.sh --xcheck` | four-state run under Icarus | about 10 minutes |
 | `tools/equiv_units.sh REV UNIT ...` | equivalence of units against a revision | checks a change, not the tree |

@@ -451,10 +451,12 @@ and drive ``periph_top`` through behavioural ``BB`` and ``USRMCLK`` models.
    =======  ==========================================================================
    Test     Checks
    =======  ==========================================================================
-   tb_i2c   register write and read with repeated start in both modes, nack from an
-            absent address, clock stretching, every timing limit of the specification,
-            watchdog on a held bus and on an upset idle master, reset during a read
-            with the slave holding SDA low, command in the first cycle after reset
+   tb_i2c   bus clear after reset (nine SCL pulses with SDA released, then a stop and
+            nothing else), register write and read with repeated start in both modes,
+            nack from an absent address, clock stretching, every timing limit of the
+            specification, watchdog on a held bus and on an upset idle master, reset
+            during a read with the slave holding SDA low, command in the first cycle
+            after reset
    tb_spi   JEDEC ID (0x9F), read status (0x05), write enable and disable with
             dividers 0, 1 and 6, SCK period, chip select setup, hold and deselect
             time, MOSI setup and hold, watchdog, upset chip select, reset during a
@@ -811,7 +813,9 @@ Every scenario starts the same way. The host reads ``IDENT`` until it gets
 ``reference_good`` is set and no domain is in reset. It then writes
 ``FRAMES_PER_TAP`` = 16 and ``TAP_STEP`` = 8 and retrains all links with
 ``LINK_RETRAIN`` = ``0x1FFF``, so the sweep has 16 points instead of 128. The two training scenarios keep the
-reset values and train with the full sweep. Once every link is usable, the
+reset values and train with the full sweep. A scenario that uses only some of the links writes
+``LINK_ENABLE`` before the retrain, and ``coarse_tap_step`` and ``latency_sweep`` write their
+settings as soon as ``IDENT`` answers and keep their first training. Once every link is usable, the
 host stores the arrival phases with ``LINK_CONTROL`` bit 1. A late link is
 never usable and, with one link trained at a time, may still be training
 then, so the host first waits for it to read locked in ``LINK_LOCKED``, up to
@@ -845,9 +849,9 @@ two bits plus twice the largest widening among them.
 Between stores the stored phases must not change, even
 through a relock or a domain reset, and a link that was not disturbed must
 keep its lock and its arrival phase. In ``framing_loss`` the lost link must
-come back at an arrival phase other than its stored one. The host writes no
-``ALIGNMENT_POINT`` or ``OUTPUT_TRIM``, so the latency check runs on their
-reset values.
+come back at an arrival phase other than its stored one. Apart from
+``bunch_alignment`` and ``trim_change`` the host writes no ``ALIGNMENT_POINT``
+or ``OUTPUT_TRIM``, so the latency check runs on their reset values.
 
 Scenarios
 ~~~~~~~~~
@@ -939,6 +943,17 @@ Scenario                 What it does
                          while frames are taken, and a clear in mid-traffic
 ``bunch_reset``          a core reset with tracks on the links, revolutions of 140
                          frames after it, then a ctrl units reset
+``timing_regain``        the timing link and axial link 0 only. Four times the timing
+                         link is disabled and the core reset, and the timing link is
+                         enabled again 100 to 120 frames after the release
+``trim_change``          24 writes of ``OUTPUT_TRIM`` among 0, 43, 90, 127, -8, 5,
+                         47 and 60, the first two 43 and 0
+``coarse_tap_step``      ``FRAMES_PER_TAP`` 4 and ``TAP_STEP`` 15 before
+                         ``reference_good``, the timing link 567 ps off the bit
+                         grid, a retrain of the timing link at ``TAP_STEP`` 9 and
+                         a core reset
+``latency_sweep``        the start of ``coarse_tap_step`` at tap steps 1, 8, 9 and
+                         15 and 47 timing link phases (``make top-long``)
 =======================  ==========================================================
 
 The simulated and wall times of the scenarios are in ``runs/top-level.md``.
@@ -1159,6 +1174,87 @@ frames from two before the request to twelve after its reply may follow
 either configuration. Earlier frames must follow the old one and later frames
 the new one.
 
+Decision slots
+^^^^^^^^^^^^^^
+
+``timing_regain`` and ``trim_change`` hold every block of the decision link
+against its slot. The slot of frame ``i`` starts 800 ns plus the output trim
+(2 ns a bit) after the start of the last bit of frame ``i``'s timing block,
+and a block is in it when it starts within the latency window of 1 ns. Every
+block must be in a slot, carry that slot's frame number in its frame field and
+have valid framing. A block must also start at most a frame and three bits (86
+ns) after the one before it, because the builder starts a block at every phase
+0 of its own count and an entry that moves the count delays its block by at
+most three bits. A longer gap hides a second broken block, which the decision
+monitor does not hand over while it looks for a new lock. The monitor does
+hand over the first of the two blocks it locks on again, so no valid block
+after a broken one goes unchecked. A block that passes goes on to the usual
+checks, with the latency taken less the trim. The builder has a grid of its
+own until the core first has frame timing (specification, Transmitters and the
+latency), so the watch starts at the first block that is neither a no-trigger
+block nor a reference-lost block. In ``timing_regain`` that is the first
+decision at bring-up, which carries ``latency_unverified``.
+
+``timing_regain`` enables the timing link and axial link 0 only and trains
+with 4 frames a tap. After bring-up one request writes ``LINK_ENABLE`` with
+bit 8 alone and sets the core reset, and 20 frames later the core is released
+at a random point of the frame. The core then counts frames without frame
+timing and the datapath decides them, but nothing may be launched, so the
+builder's no-trigger blocks must go on in the slots, with its own count as the
+frame number. 100 to 120 frames after the release the timing link is enabled
+again, and once it has locked the first decision and every block after it
+must leave in its own slot. Where the restarted count falls against the timing
+link's frames depends on the cycle of the release, so the sequence runs four
+times (``+regain_rounds``). The reset is an episode as in ``domain_reset``, so
+a reference-lost block there is counted and reported, but it must still be in
+its slot.
+
+``trim_change`` enables the timing link, stereo links 0 and 4 and axial link
+0, trains with 4 frames a tap, and writes ``OUTPUT_TRIM`` 43, then 0, then 22
+more values drawn from the scenario seed among 0, 43, 90, 127, -8, 5, 47 and
+60, each other than the one before. Each write is made at a random point of a
+frame, and the next follows 12 to 24 frames after its reply. A block that
+starts before the request must be in a slot of the old trim, and one that
+starts eight frames after the reply or later in a slot of the new trim. In
+between, the pins do not show when the new trim reaches the launch, so a slot
+of either trim counts. The largest change, 135 bits, moves the slots by
+3.4 frames, which the eight frames cover. Two more things are allowed in that
+window. A block there may be a no-trigger block, because a decision whose slot
+has passed when the new trim takes effect can no longer leave in it
+(specification, Decision block). One block there may be broken, because an
+entry that arrives at another phase starts its block at once and cuts the
+block being sent (specification, Transmitters and the latency). A frame can
+therefore leave twice, in a slot of each trim, or not at all, but every block
+carries the frame due in its own slot. Outside the windows the usual mask
+check applies, so a decision that misses its launch at a trim of -8 fails the
+run.
+
+``coarse_tap_step`` checks the latency where a coarse tap step leaves the
+timing pair's sampling point away from the middle of the bit. It enables the
+timing link and axial link 0 only, starts ``ref_clk`` with a rising edge at 5
+ns and sends the timing link 567 ps after the 2 ns bit grid of the other links
+(``+timing_phase_ps``). run.sh gives it the PLL seed 11, whose start phase
+puts the receivers' sampling edges 1,054 ps before the timing link's bit
+edges, modulo 2 ns. The host writes ``FRAMES_PER_TAP`` 4 and ``TAP_STEP`` 15
+as soon as ``IDENT`` answers, before ``reference_good``, so the first training
+already runs with them. It then writes ``TAP_STEP`` 9, retrains the timing
+link alone with ``LINK_RETRAIN`` bit 12 and stores the phases, and finally
+resets the core as in ``domain_reset``. At a step of 9 the timing pair settles
+at tap 81, just past the 80 taps at which the pin position moves by a bit
+(specification, Transmitters and the latency). The chosen tap is read from
+``PAIR_ALIGNMENT`` after each training and reported as ``timing_tap``. Every
+decision without ``latency_unverified`` outside the episodes must meet the
+usual latency check of 799 to 801 ns from the start of the timing block's last
+bit to the first bit of the decision block at the pins.
+
+``latency_sweep`` runs the same bring-up without the retrain and the reset,
+for 150 frames, once for each tap step of 1, 8, 9 and 15 and each timing link
+phase from 0 to 7.82 ns in steps of 170 ps (``+tap_step``,
+``+timing_phase_ps``), 188 runs. The phases fall on 47 points of the 2 ns bit,
+about 43 ps apart, and on every lead of the timing link. Its result line gives
+the span of the latency over all runs as ``latency_ps=LOW..HIGH`` and fails if
+any run fails, a latency outside 799 to 801 ns included.
+
 Per-bunch histogram scenarios
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1272,10 +1368,12 @@ or zero checked frames. ``--tests 'a b'`` runs a subset, and arguments after
 ``--`` go to every simulation. Logs are in ``build/tb/logs/NAME.log``.
 The steps of ``tx_phase_sweep`` are scheduled like scenarios, with logs named
 ``tx_phase_sweep_DELAY.log``. The sweep gets one result line, which fails if
-any step fails, and the steps are listed indented below it. ``relock_time`` is
-not in the default list. It runs by name (``make top-long`` does so with a
-time-out of four hours), and run.sh gives it ``+pll_keep_phase``. A result
-line carries the latency range as ``latency_ps=LOW..HIGH`` and, for
+any step fails, and the steps are listed indented below it. ``latency_sweep``
+is scheduled and reported in the same way, with logs named
+``latency_sweep_STEP_PHASE.log``. ``relock_time`` and ``latency_sweep`` are not
+in the default list. They run by name (``make top-long`` runs both with a
+time-out of four hours), and run.sh gives ``relock_time`` ``+pll_keep_phase``.
+A result line carries the latency range as ``latency_ps=LOW..HIGH`` and, for
 ``relock_time``, the converted times in microseconds (``resume_us`` and
 ``relock_us``).
 
@@ -1335,7 +1433,8 @@ Plusarg                        Meaning
 ``+frames=N``                  frames after the scenario's own part
 ``+tables=DIR``                table directory for the model, else ``ZTRIG_TABLES``
 ``+frames_per_tap=N``          training frames per tap written at bring-up
-``+tap_step=N``                tap step written at bring-up
+``+tap_step=N``                tap step written at bring-up, set by run.sh for the
+                               steps of ``latency_sweep``
 ``+full_training``             keep the reset training values
 ``+latency_tolerance_ps=N``    half width of the latency window, 1000 by default
 ``+inject_mismatch=N``         flip the trigger bit of the N-th expected body
@@ -1349,7 +1448,10 @@ Plusarg                        Meaning
                                model), set by run.sh for ``relock_time``,
                                ``dead_link`` and ``dead_left_link``
 ``+pll_lock_ps=N``             PLL model lock time, also used by the relock time
-``+timing_phase_ps=N``         timing link phase, in place of the worst lead
+``+timing_phase_ps=N``         timing link phase, in place of the worst lead or the
+                               567 ps of ``coarse_tap_step``, set by run.sh for the
+                               steps of ``latency_sweep``
+``+regain_rounds=N``           rounds of ``timing_regain``, 4 by default
 ``+right_phase=early|late``    ``sclk_right`` half asked for at bring-up
 ``+relock_limit_us=N``         relock limit of ``relock_time``, 50000 by default
 ``+loss_link=N``,              a data link that loses framing from frame F for

@@ -1690,6 +1690,42 @@ cell in its band after routing. The tables, paths and checks are in `runs/releas
 
 ![Placement of the release run with the copy windows, seed 5](placement/release-1.1-seed5.png)
 
+## Launch and centring runs
+
+The launch changes of `link_tx` (frame timing from the first count load, stale decisions
+dropped, the launch offset taken whole), the one-tap centring of the training engines and the
+I2C recovery were laid out once more, by `make full` from a clean clone of 679a4b4 with an empty
+`HOME` (netlist md5 89518b49, 58,203 LUT4 equivalents, 56,055 flip-flops, 130 EBR, 95
+multipliers), beside the other release targets (load 5 to 17 on 15 cores). It took 78 minutes
+from synthesis to the table, with 1,962 to 2,501 s of routing a seed.
+
+| | seed 3 | seed 4 | seed 5 | seed 6 |
+|---|---|---|---|---|
+| core_clk (125) | 110.9 | 112.9 | 119.5 | 103.0 |
+| ctrl_clk (62.5) | 68.5 | 68.9 | 69.4 | 64.8 |
+| eth_rx_clk (125) | 144.4 | 134.5 | 153.5 | 140.2 |
+| eth_tx_clk (125) | 109.2 | 119.9 | 116.7 | 117.7 |
+| sclk_left (125) | 117.4 | 116.6 | 107.7 | 96.3 |
+| sclk_right (125) | 127.5 | 108.0 | 127.9 | 110.5 |
+| sclk_tx (125) | 144.9 | 144.4 | 141.1 | 151.3 |
+| checks after routing | pass | pass | pass | pass |
+| copy cells moved before routing (largest move, tiles) | 12,072 (39) | 12,189 (30) | 12,199 (33) | 12,114 (30) |
+| copy cells outside their band after routing | 26 | 16 | 20 | 2 |
+
+No seed meets every clock and no bitstream was written. `sclk_left` fell from 121.4 to 126.3 MHz
+on release 1.1's seeds 3 to 5 to 96.3 to 117.4 MHz. On seeds 3, 4 and 6 its worst path is the
+left training engine's step copies through their vote and next state back into the copies (8.5
+to 10.4 ns, three quarters routing), the engine that gained the one-tap probes and a triplicated
+`refining` flag; on seed 5 it is a pair's offset copies into the block end position. The other
+limits are those of release 1.1: the monitoring histograms' sweep write (`core_clk`, seeds 3 and
+5), the readout sender's state copies (`core_clk`, seeds 4 and 6), the register bus engine's
+control copies (`eth_tx_clk`) and the right training engine's step (`sclk_right`). The cells
+left outside their bands are mostly receiver tap and offset copies (seeds 3 and 5) and the
+register bus engine (seeds 4 and 6). The clock path, reset path and crossing checks after
+routing pass on every seed.
+
+![Placement of the launch and centring run, seed 5](placement/launch-centring-seed5.png)
+
 ## What was not run
 
 No run meets every clock with the copy regions. The release 1.0 bitstreams (seeds 3 and 6 of

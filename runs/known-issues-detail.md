@@ -441,7 +441,8 @@ of the scrubber model, the slot codes that the testbench keeps, the self-test of
 link testbench's `sclk_left` phase in the latency budget example and the purpose of the clock
 unit's parameters. The clear, the read-modify-write bypass, the per-bunch EBR budget, the
 per-bunch core reset and the previous-session rule are each stated once. The specification is
-now 4,841 lines (286,377 bytes). Left in it, as assumptions of the design rather than test
+then 4,841 lines (286,377 bytes), and the launch changes, the one-tap centring and the closed
+documentation gaps took it to 5,036 lines. Left in it, as assumptions of the design rather than test
 narrative:
 
 - the DELAYF and gearing delays of the primitive models behind the centring settle (Centring a
@@ -515,6 +516,37 @@ simulation. Other flops that hold a core value for the ctrl side and load only o
 (`skipped_count_held`, `events_waiting_held`, `landing`, `arrival_held`, `stored_held`) are also
 unknown until the first mid edge after `ctrl_rst` ends, and the run only checks outputs, so it
 cannot show whether they reach stored state. `led[1]` is unknown at 50 and 60 us.
+
+## Launch tests
+
+The tests of the launch changes were written from the documents and run on the RTL before and
+after (`runs/launch-and-centring.md`). Their weak points:
+- The testbench's eye is sharp and exactly 80 taps wide. With it the coarse middle of the old
+  centring crossed tap 80 at the same phase as the exact middle at `TAP_STEP` 15, so that case
+  passed on the old RTL over 34 PLL seeds and fine phase scans. `coarse_tap_step` therefore trains
+  at step 15, then retrains the timing link at step 9 and resets the core, which failed on the old
+  RTL (tap 81, 798.946 ns) with PLL seed 11. If the clock models change, its failing case can
+  move; `latency_sweep` (steps 1, 8, 9 and 15, 188 runs) is the broader check.
+- `timing_regain` meets the stale block only when the core reset ends in the right part of the
+  frame, which 2 of its 4 rounds did on the old RTL.
+- In `trim_change` a register write is answered about 49 frames after its request, so each change
+  window is wide. Its rule of at most 86 ns between blocks could miss a second broken block when
+  the grid moves by 6 ns or less.
+- `timing_regain` accepts a reference-lost block during the core reset, as the other scenarios do
+  (Testbench weak points).
+
+## Stale decisions by frame number
+
+When the count gains timing, `link_tx` drops decisions whose 20-bit frame number lies in the
+group of eight frames that holds `stale_read_frame` or in the group below, until the first one
+outside them (`doc/specification.rst`, Transmitters and the latency). That rests on the
+datapath delivering its decisions in frame order, one a frame, which the top-level scenarios
+show but no assertion or proof checks. A decision of the loaded count is dropped as well when
+the free-running count and the loaded count lie within 16 frames of each other, and its slot
+gets a no-trigger block. With a trim below -13 bits every decision misses its launch, so no
+decision of the loaded count overwrites a stale word before its target is taken; the stale words
+are still cleared, because the check does not depend on the trim. The dropping flag and the
+stale groups are single registers; an upset in them can drop one decision.
 
 ## Resolved
 

@@ -47,7 +47,7 @@ flow settings, packs for the device and runs the planted faults of
 long simulations, and only the constraint fault waits for it. `JOBS` is the
 number of jobs each target runs, sized with `-j6` for the machine's 15 cores,
 and the top-level testbench gets `TOP_JOBS=10` for its two long training
-scenarios. CI runs took 708 to 1,672 s, the longer ones beside other jobs
+scenarios. CI runs took 708 to 1,854 s, the longer ones beside other jobs
 (`runs/ci-time.md`). Every check that CI ran before still runs in it.
 
 Outside CI:
@@ -168,7 +168,10 @@ title.
     (8.43 ns) and passes through two flops of its own.
 15. **Repeated code.** `duplicates --change --base e4a417f` lists 87 pairs,
     most of them declarations of the same shape; `flow/copy_windows.py`
-    repeats its tile emptying and parts of `flow/copy_split.py`.
+    repeats its tile emptying and parts of `flow/copy_split.py`. Since
+    695df9a it lists 16 pairs: the settings of the new scenarios, which
+    share the shape of the others, and the port lists of the engine's
+    out-of-context wrapper.
 16. **Region crossings.** Frame phase, frame number and `timing_lead` cross
     planned region edges with logic at their arrival.
 17. **Readout banks.** Port B's output during a repair write is assumed

@@ -122,8 +122,12 @@ The same command on a clean clone of 420fc98 passed in 1,672 s beside eight next
 3c32975 (release 1.1's RTL and flow) in 1,100 s beside four nextpnr runs, the coverage run and the
 netlist run. No run was made on an idle machine, so the 20-minute aim is met only as far as these
 loaded runs show.
-The last run, on 8b8ebcd (main after release 1.1, with the four-state fix), passed in 1,302 s
-beside a four-state run.
+The run on 8b8ebcd (main after release 1.1, with the four-state fix) passed in 1,302 s
+beside a four-state run. On a clean clone of fdedcb3 (the launch changes, the one-tap centring
+and 34 top-level scenarios) `.ci/run` passed in 1,854 s, with 34 top-level scenarios and every
+unit suite passing, beside `make coverage`, `make top-long` and, for its first minutes, two
+other simulations (load about 9 to 17 on 15 cores). That is over the 20-minute aim on a loaded
+machine; no idle run was made.
 
 ## Not done
 

@@ -59,7 +59,8 @@ layout and the other runs (load 5 to 17 on 15 cores).
 | `make coverage` | fdedcb3 | COVERAGE_RESULT |
 
 619e1fa and 679a4b4 have the same RTL, and fdedcb3 adds only the new scenarios and their
-documents. The test command of `.ci/run` was run on a clean clone of fdedcb3: CI_RESULT
+documents. `.ci/run` passed on a clean clone of fdedcb3 with an empty `HOME` in 1,854 s beside the coverage
+and long runs (`runs/ci-time.md`).
 
 ## Not run
 

@@ -27,6 +27,20 @@ testbench, run to 250 us and to 1,400 us.
 The fix (c02066a, on main after the release) was run again by `make xcheck` on a clean clone of
 main at 9147d4b, whose RTL is that of c02066a: `PASS xcheck: samples=20000 unknown=0`.
 
+## Launch and centring (619e1fa, fdedcb3)
+
+`make top-long` on a clean clone of fdedcb3 and `make xcheck` on a clean clone of 619e1fa, whose
+RTL is the same (`runs/launch-and-centring.md`):
+
+```
+PASS relock_time: checked=133572 latency=1653 lost=2529 events=2 mismatches=0 latency_ps=800884..800884 resume_us=21714 relock_us=21714
+PASS latency_sweep: 188 runs, tap steps 1 8 9 15, latency_ps=799038..800998
+PASS xcheck: samples=20000 unknown=0
+```
+
+The relock takes 21.714 ms, 0.37 ms more than in release 1.1, which the one-tap probes of the
+centring account for.
+
 ## Relock time
 
 `make top-long` runs `relock_time` with a time-out of four hours. The links train at the reset

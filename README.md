@@ -106,7 +106,7 @@ and fdedcb3 (same RTL, the new scenarios added), all collected in
 | 125 MHz, setup and hold, committed seed and one of three others, `make full` with the copy regions | **not met** (known issue 1). On 679a4b4 with the copy windows no seed meets every clock: `core_clk` 110.9, 112.9, 119.5 and 103.0 MHz and `sclk_left` 117.4, 116.6, 107.7 and 96.3 MHz on seeds 3 to 6, and `eth_tx_clk` is missed on all four; the checks after routing pass on every seed (`runs/full-size.md`, Launch and centring runs). Release 1.1 (09d6cb6) reached `core_clk` 124.3 MHz at best with the windows and 130.1 MHz without them, no seed meeting every clock |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed of 679a4b4 and 09d6cb6: the domain resets' set paths and setup and hold of every pin between `core_clk` and `ctrl_clk` (mid edge crossing, 1.0 ns of assumed skew, 2.48 ns tolerated on the first routed run) pass `flow/post_route.py` (`runs/timing-bounds.md`) |
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
-| 90 % line coverage | 94.8 % (4,433 of 4,677 lines) on 09d6cb6, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
+| 90 % line coverage | 94.9 % (4,508 of 4,752 lines) on fdedcb3, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
 | Smoke test on the synthesized netlist | `one_track` passes on the netlist of 619e1fa, 799.15 ns (`runs/launch-and-centring.md`) |
 | Four-state run, no unknown control output after reset | met: `make xcheck` passes on a clean clone of 619e1fa, 20,000 samples, none unknown. It failed in release 1.1 (known issue 30) |
 | The bitstream packs | `make synth-check` packs in CI; no seed of 679a4b4 or 09d6cb6 met every clock, so `make full` wrote no bitstream |

@@ -3,6 +3,22 @@
 `make coverage` runs the unit testbenches and the top-level testbench with Verilator line coverage
 (`tools/coverage.py`) and merges their coverage files.
 
+## Run on fdedcb3 (launch and centring)
+
+`make coverage JOBS=28` on a clean clone of fdedcb3, after a first run with `JOBS=4` (two jobs for
+the top level) was stopped at its top-level stage to finish in time:
+
+```
+FAIL unit testbenches (make unit-test): 491 s
+PASS top-level testbench (tb/top/run.sh --coverage): 1916 s
+coverage: 4508 of 4752 lines, 94.9 %, table in build/coverage/summary.md
+```
+
+The unit stage failed on `tb_histogram` again (`__Vfork_2__sync` not declared), so the control
+suite's files count the top level's hits alone. The changed files: `link_tx.sv` 72 of 72 lines,
+`link_training_engine.sv` 346 of 352, `link_rx_all.sv` 162 of 164 and `periph_i2c_master.sv` 112
+of 113. The files below 90 % are those of the table below, with the same counts.
+
 ## Run on 09d6cb6 (release 1.1)
 
 `make coverage` ran inside `make release` on a clean clone of 09d6cb6 (`runs/release-1.1.md`),

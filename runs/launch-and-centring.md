@@ -56,7 +56,7 @@ layout and the other runs (load 5 to 17 on 15 cores).
 | `make xcheck` | 619e1fa | `PASS xcheck: samples=20000 unknown=0` |
 | `make regbus-reset-sweep` | 619e1fa | all twelve points pass, 16 checks each |
 | `make top-long` | fdedcb3 | `relock_time` passes, 21.714 ms at the design's waits against 50 ms (21.343 ms in release 1.1, the probes add about 0.4 ms); `latency_sweep` passes, 188 runs, 799.038 to 800.998 ns |
-| `make coverage` | fdedcb3 | COVERAGE_RESULT |
+| `make coverage` | fdedcb3 | **fails**: 94.9 % of lines (4,508 of 4,752), top level 1,916 s, but `tb_histogram` does not build under line coverage, as in release 1.1 (`runs/coverage.md`) |
 
 619e1fa and 679a4b4 have the same RTL, and fdedcb3 adds only the new scenarios and their
 documents. `.ci/run` passed on a clean clone of fdedcb3 with an empty `HOME` in 1,854 s beside the coverage

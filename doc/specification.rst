@@ -1403,6 +1403,37 @@ The read of frame N starts one cycle after phase ``alignment_point mod 10`` of c
 phase 0 of frame N (38 cycles at the reset value, phase 8 of frame ``N + 3``). The read ends before
 the next read starts, so one frame number is in flight. Values above 79 are clamped to 79.
 
+Two rules keep one frame a frame period downstream, because a deskew read restarts on a new start
+and the monitoring histograms take one frame every ten cycles. A read starts only if the previous
+start lies at least ten cycles back, and otherwise it is skipped and its frame is not read. A read
+also counts only for a frame newer than the last frame read. Its result is then dropped at the end
+of the read, so ``aligned.valid`` stays low and no frame is read twice. The second rule is kept by
+a credit instead of a frame compare: the alignment frames of the last counted read plus the frame
+boundaries since then, where a count load is one boundary. A read is newer when the credit and its
+own boundary exceed its alignment frames. The credit is a 4-bit ``tmr_register`` that saturates at
+15, because one upset in a single register could hold back up to eight frames. The ten-cycle gap
+is a single counter, because an upset there can only skip one start.
+
+A new ``alignment_point`` reaches the start phase and the read offset on one edge, three cycles
+after its sample, so no read takes its time from one point and its frame from the other. Raising
+the point therefore reads every frame once, and the reads simply come later. Lowering it by ``d``
+cycles leaves the ``ceil(d / 10)`` frames after the last one read at the old point unread, and
+their slots get the builder's no-trigger block. From 33 to 30, for example, frame N is read at
+phase 3 of frame ``N + 3``, the read of frame ``N + 1`` would follow 7 cycles later and is
+skipped, and frame ``N + 2`` is read at phase 0 of frame ``N + 5``. From 33 to 20, frames ``N + 1``
+and ``N + 2`` are not read.
+
+Reads need frame timing. The count has it from its first load by a good timing block after a core
+reset (the triplicated ``frame_timing`` flag) and keeps it until the next core reset, because it
+runs on with the reference while the timing link retrains. A read started before that load is
+numbered on the free-running count, so its result is dropped like a frame read twice, and no frame
+of the free-running count reaches the datapath, the history or the monitoring histograms. Which
+side of the load a frame lies on is therefore set by when it was read, never by its number. The
+load itself is one boundary of the credit, and the ten-cycle gap still applies, so after a load by
+the timing block of frame L every frame from ``L + 1 - alignment_point / 10`` on is read, and
+frame ``L - alignment_point / 10`` is read unless a read of the free-running count started fewer
+than ten cycles before its start.
+
 The reset value 30 is the smallest one that still catches a data link whose frame N ends three
 frames (120 bits) after the timing link's, counted for the worst bit phase and the worst phase of
 ``sclk_right``:
@@ -1473,28 +1504,14 @@ A trim below -13 bits can make every decision miss its launch, which then sends 
 blocks. The budget's 3 cycles of slack are 13 bits at the worst lead of 18 bits, because that
 launch lies one bit into its cycle.
 
-Launches need frame timing. The core frame count has it from its first load by a good timing
-block after a core reset (``count_loaded`` from the receivers), and keeps it until the next core
-reset, because the count runs on with the reference while the timing link retrains and
-``timing_lead`` holds its last value. Decisions
+Launches need frame timing, the receivers' ``frame_timing`` flag (Core frame timing and the
+alignment point). The count keeps it until the next core reset, because it runs on with the
+reference while the timing link retrains and ``timing_lead`` holds its last value. Decisions
 therefore leave on the same grid through a loss of the timing link or a reset of ``sclk_left``,
 with the timing link's ``link_unusable`` bit and ``latency_unverified`` set. Without frame timing
-no entry is launched, and the builder sends its own blocks. The frame-timing flag is a
-``tmr_register``, because a single flop cleared by an upset would stop every launch until the
-next core reset.
-
-No word formed or targeted on the count before that first load is launched. When the flag is
-set, every waiting word is dropped, and a target taken before it is never launched. The
-decisions of frames read before the load still reach the buffer for about five frames, numbered
-on the old count. With each load the receivers pass on ``stale_read_frame``, the frame that the
-reads had reached on the old count, and the reads in flight lie at most seven frames below it.
-Decisions whose 20-bit frame number lies in the group of eight that holds it (equal bits 19 to
-3) or in the group below, which together cover those frames, are dropped until the first one
-outside them arrives. That one belongs to the loaded count, because the datapath keeps the order
-of its frames, so the first decision to leave is the first one of the loaded count whose slot is
-still ahead, exactly on the grid. A decision of the loaded count falls in the two groups only if
-the two counts happen to lie within 16 frames of each other, and it is then dropped too, and its
-slot gets the builder's block.
+no target is taken, and the builder sends its own blocks. Every decision comes from a frame read
+with frame timing, so the first decision to leave after a load is the first one of the loaded
+count whose slot is still ahead, exactly on the grid.
 
 The builder on ``sclk_tx`` counts frames of its own (triplicated) and sends a block from every
 phase 0. An entry from the ring marks phase 0, and one that arrives at another phase or with
@@ -2609,8 +2626,9 @@ starting on an edge shared with ``ctrl_clk``, and writes each incremented bin
 four edges after its read, so phases 8 and 9 are quiet. The
 read-modify-write, and a sweep in idle port A edges that scrubs the bins that
 are never hit, follow the rules of Histograms (Scrubber). A sweep pass takes
-about 64 frames. This schedule holds only while frame results come every ten
-core cycles, and frames closer together are not handled.
+about 64 frames. This schedule needs frame results at least ten core cycles
+apart, which the receivers' read rules give whatever the alignment point does
+(Core frame timing and the alignment point).
 
 Every port A access (read, incremented write, sweep read or write-back,
 clear write) is chosen one core cycle ahead and held in registers that drive

@@ -61,8 +61,7 @@ module link_rx_all
   output logic                  frame_start,
   output logic                  revolution_marker,
   output logic                  timing_locked,
-  output logic                  count_loaded,
-  output logic [19:0]           stale_read_frame,
+  output logic                  frame_timing,
   output logic [5:0]            timing_lead,
   output logic                  latency_unverified
 );
@@ -637,11 +636,14 @@ module link_rx_all
   end
 
   // Alignment point in frames and cycles. The division by ten takes two stages, the tens by
-  // compares and then the remainder, because in one cycle it does not meet core_clk. The point
-  // only changes with its register, so the extra cycle costs nothing.
+  // compares and then the remainder, because in one cycle it does not meet core_clk. The start
+  // phase and the read offset then switch on one edge, so no read takes its time from one point
+  // and its frame from the other.
   logic [6:0] alignment_held;
   logic [3:0] alignment_phase;
   logic [2:0] alignment_frames;
+  logic [2:0] alignment_frames_held;
+  logic [2:0] frames_applied;
 
   function automatic logic [2:0] tens(logic [6:0] value);
     tens = 3'd0;
@@ -654,6 +656,7 @@ module link_rx_all
     alignment_held <= alignment_core;
     alignment_frames <= tens(alignment_core);
     alignment_phase <= 4'(alignment_held - {alignment_frames, 3'b000} - {3'b000, alignment_frames, 1'b0});
+    alignment_frames_held <= alignment_frames;
     read_start <= read_start_next;
     read_frame <= read_frame_next;
   end
@@ -668,25 +671,90 @@ module link_rx_all
 
   assign phase_after = (core_rst || marker_valid || phase_count >= 4'd9) ? 4'd0 : phase_count + 4'd1;
 
+  logic alignment_zero;
+  logic start_due;
+  logic start_open;
+  logic starting;
+
+  assign start_due = marker_valid ? alignment_zero : phase_count == alignment_before;
+  assign starting = !core_rst && start_open && start_due;
+
   always_ff @(posedge core_clk) begin
     alignment_before <= alignment_phase == 4'd0 ? 4'd9 : alignment_phase - 4'd1;
-    read_start_next <= !core_rst && (marker_valid ? alignment_phase == 4'd0 : phase_count == alignment_before);
+    alignment_zero <= alignment_phase == 4'd0;
+    frames_applied <= alignment_frames_held;
+    read_start_next <= starting;
   end
+
+  // Reads start at least ten cycles apart, because a deskew read restarts on a new start and the
+  // monitoring histograms take one frame a frame period. A lower alignment point or a count load
+  // that moves the phase would otherwise bring the next start closer, so that start is skipped
+  // and its frame is not read. The gap is single, because an upset in it can only skip one start.
+  logic [3:0] start_gap;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      start_gap <= 4'd15;
+    else if (read_start_next)
+      start_gap <= 4'd1;
+    else if (start_gap != 4'd15)
+      start_gap <= start_gap + 4'd1;
+    start_open <= !starting && !read_start_next && start_gap >= 4'd8;
+  end
+
+  // A read counts only for a frame newer than the last frame read, so a higher alignment point
+  // never reads a frame twice, and only once the count has frame timing. The credit is the
+  // alignment frames of the last counted read plus the frame boundaries since, and a read is newer
+  // when the credit and its own boundary exceed its alignment frames. Both are judged a cycle
+  // after the start from registered copies, and the read's result is dropped at its end if it
+  // does not count. A count load is one boundary, so the first read on a moved count counts.
+  logic boundary_before;
+  logic [2:0] frames_before;
+  logic [3:0] read_credit;
+  logic [3:0] credit_next;
+  logic read_newer;
+  logic read_counts;
+
+  assign read_newer = read_credit + 4'(boundary_before) > 4'(frames_before);
+  assign credit_next = (read_start_next && read_newer) ? 4'(frames_before)
+                     : (read_credit + 4'(boundary_before) > 4'd14) ? 4'd15
+                     : read_credit + 4'(boundary_before);
+
+  always_ff @(posedge core_clk) begin
+    boundary_before <= phase_after == 4'd0;
+    frames_before <= frames_applied;
+    if (read_start_next)
+      read_counts <= read_newer && frame_timing;
+  end
+
+  tmr_register #(.WIDTH(4), .RESET_VALUE(4'd15)) credit_register (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_enable(1'b1),
+    .write_data(credit_next),
+    .voted(read_credit),
+    .mismatch()
+  );
+
+  // The count has frame timing from its first load by a good timing block after a core reset. It
+  // keeps it while the timing link retrains, because the count runs on with the reference. Frames
+  // read before that load are numbered on the free-running count, so they never reach the
+  // datapath, and the transmitters launch nothing before it. The flag is triplicated, because an
+  // upset that cleared it would stop every frame until the next core reset.
+  tmr_register #(.WIDTH(1)) frame_timing_register (
+    .clk(core_clk),
+    .rst(core_rst),
+    .write_enable(marker_valid),
+    .write_data(1'b1),
+    .voted(frame_timing),
+    .mismatch()
+  );
 
   // Phase 0 cycle of each core frame, and whether the good timing block that loaded the count
   // carries the revolution marker
   always_ff @(posedge core_clk) begin
     frame_start <= !core_rst && phase_after == 4'd0;
     revolution_marker <= !core_rst && marker_valid && marker_data && marker_body.revolution;
-  end
-
-  // Count loads for the transmitters, with the frame that the reads had reached on the count
-  // before the load. Reads started before a load that moves the count are still in the datapath
-  // then, and their frames lie at most seven below that one.
-  always_ff @(posedge core_clk) begin
-    count_loaded <= !core_rst && marker_valid;
-    if (marker_valid)
-      stale_read_frame <= read_frame_next;
   end
 
   // The frame to read is formed a cycle ahead from the count's next value, reset and marker load
@@ -697,8 +765,8 @@ module link_rx_all
   logic [19:0] behind_step;
 
   always_ff @(posedge core_clk) begin
-    behind <= 20'd0 - 20'(alignment_frames);
-    behind_step <= phase_after == 4'd9 ? 20'd1 - 20'(alignment_frames) : 20'd0 - 20'(alignment_frames);
+    behind <= 20'd0 - 20'(alignment_frames_held);
+    behind_step <= phase_after == 4'd9 ? 20'd1 - 20'(alignment_frames_held) : 20'd0 - 20'(alignment_frames_held);
     read_frame_next <= core_rst ? behind
                      : marker_valid ? {upper_bits, marker_frame} + behind
                      : frame_count + behind_step;
@@ -735,7 +803,7 @@ module link_rx_all
   );
 
   always_comb begin
-    aligned.valid = read_done;
+    aligned.valid = read_done && read_counts;
     aligned.frame = aligned_frame_number;
     aligned.unusable = ~read_usable;
     for (int l = 0; l < 8; l++)

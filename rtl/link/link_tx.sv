@@ -20,13 +20,12 @@ module link_tx
   // core_clk
   input  logic signed [7:0] output_trim,
   input  logic              decision_valid,
-  input  logic [19:0]       decision_frame,
+  input  logic [7:0]        decision_frame,
   input  decision_t         decision_body,
   input  logic [3:0]        frame_phase,
   input  logic [7:0]        frame_number,
   input  logic [5:0]        timing_lead,
-  input  logic              count_loaded,
-  input  logic [19:0]       stale_read_frame,
+  input  logic              frame_timing,
   input  logic              readout_valid,
   input  logic [51:0]       readout_body,
 
@@ -88,93 +87,35 @@ module link_tx
     end
   end
 
-  // The frame count has timing from its first load by a good timing block after a core reset.
-  // It keeps it while the timing link retrains, because the count runs on with the reference, so
-  // decisions go on leaving on the same grid with the timing link flagged unusable. The flag is
-  // triplicated, because an upset that cleared it would silence the decision link until the next
-  // core reset.
-  logic frame_timing;
-  logic gaining;
-  logic [19:0] stale_arrived;
-
-  always_ff @(posedge core_clk) begin
-    gaining <= count_loaded && !frame_timing;
-    stale_arrived <= stale_read_frame;
-  end
-
-  tmr_register #(.WIDTH(1)) frame_timing_register (
-    .clk(core_clk),
-    .rst(core_rst),
-    .write_enable(gaining),
-    .write_data(1'b1),
-    .voted(frame_timing),
-    .mismatch()
-  );
-
-  // Decisions of frames read before the count gained timing reach the buffer for a few frames
-  // after it, numbered on the old count. They lie in the eight frames below the stale read frame,
-  // which the group of eight frames that holds it and the group below it cover, and they all come
-  // before the first decision of the loaded count. Decisions in those groups are dropped until one
-  // outside them arrives. The groups are compared on the whole 20-bit frame number, so a decision
-  // of the loaded count falls in them only by a rare chance, and is then dropped too. The compare
-  // only reaches registers: a stale word is written like any other and its valid bit cleared on
-  // the next edge, and a hit on it is cancelled meanwhile.
-  logic dropping;
-  logic [16:0] stale_group [2];
-  logic stale;
-  logic stale_written;
-  logic [2:0] stale_index;
-
-  assign stale = dropping && (decision_frame[19:3] == stale_group[0] || decision_frame[19:3] == stale_group[1]);
-
-  always_ff @(posedge core_clk) begin
-    if (gaining) begin
-      stale_group[0] <= stale_arrived[19:3];
-      stale_group[1] <= stale_arrived[19:3] - 17'd1;
-    end
-    if (core_rst)
-      dropping <= 1'b0;
-    else if (gaining)
-      dropping <= 1'b1;
-    else if (decision_valid && !stale)
-      dropping <= 1'b0;
-    stale_written <= decision_valid && stale;
-    stale_index <= decision_frame[2:0];
-  end
-
-  // finished words waiting for their launch, indexed by frame, all dropped when timing is gained
+  // finished words waiting for their launch, indexed by frame
   logic [76:0] waiting [8];
   logic [75:0] built;
 
-  assign built = tx_link_word(decision_frame[7:0], decision_body);
+  assign built = tx_link_word(decision_frame, decision_body);
 
   always_ff @(posedge core_clk)
-    if (core_rst || gaining) begin
+    if (core_rst) begin
       for (int i = 0; i < 8; i++)
         waiting[i][76] <= 1'b0;
-    end else begin
-      if (stale_written)
-        waiting[stale_index][76] <= 1'b0;
-      if (decision_valid)
-        waiting[decision_frame[2:0]] <= {1'b1, built};
+    end else if (decision_valid) begin
+      waiting[decision_frame[2:0]] <= {1'b1, built};
     end
 
   // The target is taken at the live phase and launched two cycles later with the shift taken
   // beside it, so a target and its launch always come from one offset. The hit is checked in
-  // between, a decision arriving in that very cycle included. A target taken before the count
-  // gained timing is never launched.
+  // between, a decision arriving in that very cycle included. Decisions only come from frames
+  // read with frame timing, and a target taken before the count had it is never launched.
   logic [7:0] target;
   logic [1:0] target_shift;
   logic taken;
   logic launching;
   logic hit;
-  logic hit_stale;
   logic [8:0] stored;
   logic stored_hit;
   logic arriving;
 
   assign stored = waiting[target[2:0]][76:68];
-  assign stored_hit = stored[8] && stored[7:0] == target && !(stale_written && stale_index == target[2:0]);
+  assign stored_hit = stored[8] && stored[7:0] == target;
   assign arriving = decision_valid && decision_frame[2:0] == target[2:0];
 
   always_ff @(posedge core_clk) begin
@@ -182,10 +123,9 @@ module link_tx
       target <= frame_number - 8'(live_frames);
       target_shift <= live_shift;
     end
-    taken <= !core_rst && frame_phase == live_phase;
-    launching <= !core_rst && frame_timing && taken;
-    hit <= arriving ? decision_frame[7:0] == target : stored_hit;
-    hit_stale <= arriving && stale;
+    taken <= !core_rst && frame_timing && frame_phase == live_phase;
+    launching <= !core_rst && taken;
+    hit <= arriving ? decision_frame == target : stored_hit;
   end
 
   // The ring takes the entry in the launch cycle itself, not a cycle later from the entry
@@ -198,7 +138,7 @@ module link_tx
   logic [75:0] next_word;
   logic [1:0] next_shift;
 
-  assign take = launching && hit && !hit_stale;
+  assign take = launching && hit;
   assign next_toggle = entry_toggle ^ take;
   assign next_word = take ? waiting[target[2:0]][75:0] : entry_word;
   assign next_shift = take ? target_shift : entry_shift;

@@ -157,8 +157,7 @@ module ztrig_top
   logic           frame_start;
   logic           revolution_marker;
   logic           timing_locked;
-  logic           count_loaded;
-  logic [19:0]    stale_read_frame;
+  logic           frame_timing;
   logic [5:0]     timing_lead;
   logic           latency_unverified;
 
@@ -173,8 +172,8 @@ module ztrig_top
     .locked(link_locked), .pair_tap, .pair_offset, .header_error, .crc_error,
     .arrival_phase, .stored_phase, .latency_unverified_status,
     .aligned, .ecc_event(deskew_ecc), .accept_valid, .accept_frame,
-    .frame_phase, .frame_number, .frame_start, .revolution_marker, .timing_locked, .count_loaded,
-    .stale_read_frame, .timing_lead,
+    .frame_phase, .frame_number, .frame_start, .revolution_marker, .timing_locked, .frame_timing,
+    .timing_lead,
     .latency_unverified
   );
 
@@ -221,12 +220,12 @@ module ztrig_top
   );
 
   logic       decision_arrived;
-  logic [19:0] decision_frame_arrived;
+  logic [7:0]  decision_frame_arrived;
   decision_t  decision_body_arrived;
 
   always_ff @(posedge core_clk) begin
     decision_arrived <= decision_valid;
-    decision_frame_arrived <= decision_frame;
+    decision_frame_arrived <= decision_frame[7:0];
     decision_body_arrived <= decision_body;
   end
 
@@ -236,7 +235,7 @@ module ztrig_top
     .decision_valid(decision_arrived), .decision_frame(decision_frame_arrived),
     .decision_body(decision_body_arrived),
     .readout_valid, .readout_body,
-    .frame_phase, .frame_number(frame_number[7:0]), .timing_lead, .count_loaded, .stale_read_frame,
+    .frame_phase, .frame_number(frame_number[7:0]), .timing_lead, .frame_timing,
     .decision_tx, .readout_tx
   );
 

@@ -290,8 +290,7 @@ module link_rx_tb;
     .frame_phase,
     .frame_number,
     .timing_locked,
-    .count_loaded(),
-    .stale_read_frame(),
+    .frame_timing(),
     .timing_lead,
     .latency_unverified
   );

@@ -149,8 +149,7 @@ module link_tx_tb;
   logic [3:0] frame_phase;
   logic [19:0] frame_number;
   logic timing_locked;
-  logic count_loaded;
-  logic [19:0] stale_read_frame;
+  logic frame_timing;
   logic [5:0] timing_lead;
   logic latency_unverified;
   logic signed [7:0] output_trim = 0;
@@ -203,8 +202,7 @@ module link_tx_tb;
     .frame_phase,
     .frame_number,
     .timing_locked,
-    .count_loaded,
-    .stale_read_frame,
+    .frame_timing,
     .timing_lead,
     .latency_unverified
   );
@@ -311,13 +309,12 @@ module link_tx_tb;
     .reference_good,
     .output_trim,
     .decision_valid,
-    .decision_frame,
+    .decision_frame(decision_frame[7:0]),
     .decision_body,
     .frame_phase,
     .frame_number(frame_number[7:0]),
     .timing_lead,
-    .count_loaded,
-    .stale_read_frame,
+    .frame_timing,
     .readout_valid,
     .readout_body,
     .decision_tx,

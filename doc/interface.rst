@@ -353,4 +353,16 @@ Delayed request of the previous program on the  Answered stale and not executed,
 same address and port                           previous session is closed (protocol model).
 A fifth client while four were active in the    Answered busy and not executed until a slot has been
 last second                                     unused for a second (protocol model, three hosts).
+``ALIGNMENT_POINT`` write and the frame reads   The new point applies on one core edge. Reads stay at
+                                                least ten core cycles apart and no frame is read twice,
+                                                so a higher point reads every frame once, and a point
+                                                lower by ``d`` cycles leaves ``ceil(d / 10)`` frames
+                                                unread, whose slots get the no-trigger block of the
+                                                transmit builder.
+Core frame count load and the frame reads       Frames read before the first load by a good timing
+                                                block after a core reset never reach the datapath, the
+                                                history or the monitoring histograms, whatever their
+                                                numbers. After a load by the block of frame ``L``,
+                                                every frame from ``L + 1 - ALIGNMENT_POINT / 10`` on
+                                                is read and gets its decision in its own slot.
 ==============================================  ==========================================================

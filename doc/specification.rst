@@ -2062,6 +2062,10 @@ refinement, per side
 stored phase and flag, per      7                    3       reset only by ``config_rst``
 link
 bring-up store taken            1                    3       reset only by ``config_rst``
+frame timing, core              1                    3       set by the first count load
+read credit, core               4                    3       alignment frames and boundaries
+                                                             since the last counted read
+read gap, core                  4                    1       an upset can skip one read
 bring-up deadline count         19                   3       loaded every cycle from the vote
 store enables                   14                   3       one per link and one for the
                                                              bring-up flag, loaded every cycle
@@ -2087,8 +2091,8 @@ tap carries, per pair           7                    1       loaded from the vot
 command and report stages       about 30 per link    1       refreshed every cycle
 ==============================  ===================  ======  =====================================
 
-That is 13 protected bits a pair and 2 a link, 455 bits for the 33 pairs and 13 links, and 18
-and 14 bits for the left and right engines. The phase store adds 125 bits at the design's
+That is 13 protected bits a pair and 2 a link, 455 bits for the 33 pairs and 13 links, 18
+and 14 bits for the left and right engines, and 5 bits of core read state. The phase store adds 125 bits at the design's
 ``STORE_DEADLINE``. The DELAYF's own tap counter sits in the I/O cell and
 cannot be triplicated. An upset there shows up as bit errors and, if they persist, as a retrain.
 

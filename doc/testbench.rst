@@ -1199,7 +1199,7 @@ decision at bring-up, which carries ``latency_unverified``.
 with 4 frames a tap. After bring-up one request writes ``LINK_ENABLE`` with
 bit 8 alone and sets the core reset, and 20 frames later the core is released
 at a random point of the frame. The core then counts frames without frame
-timing and the datapath decides them, but nothing may be launched, so the
+timing, which the receivers keep from the datapath, so nothing may be launched and the
 builder's no-trigger blocks must go on in the slots, with its own count as the
 frame number. 100 to 120 frames after the release the timing link is enabled
 again, and once it has locked the first decision and every block after it

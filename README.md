@@ -223,7 +223,3 @@ title.
     seed 11. `timing_regain` meets the stale block in 2 of its 4
     rounds, and `trim_change` judges windows of about 57 frames around each
     change (`runs/launch-and-centring.md`).
-32. **Stale decisions by frame number.** When the count gains timing,
-    decisions are told apart by their frame numbers and by the datapath
-    keeping frame order, which simulation shows but no proof. A decision of
-    the loaded count is dropped when both counts lie within 16 frames.

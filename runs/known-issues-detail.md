@@ -535,25 +535,14 @@ after (`runs/launch-and-centring.md`). Their weak points:
 - `timing_regain` accepts a reference-lost block during the core reset, as the other scenarios do
   (Testbench weak points).
 
-## Stale decisions by frame number
-
-When the count gains timing, `link_tx` drops decisions whose 20-bit frame number lies in the
-group of eight frames that holds `stale_read_frame` or in the group below, until the first one
-outside them (`doc/specification.rst`, Transmitters and the latency). That rests on the
-datapath delivering its decisions in frame order, one a frame, which the top-level scenarios
-show but no assertion or proof checks. A decision of the loaded count is dropped as well when
-the free-running count and the loaded count lie within 16 frames of each other, and its slot
-gets a no-trigger block. With a trim below -13 bits every decision misses its launch, so no
-decision of the loaded count overwrites a stale word before its target is taken; the stale words
-are still cleared, because the check does not depend on the trim. The dropping flag and the
-stale groups are single registers; an upset in them can drop one decision.
-
 ## Resolved
 
 These items left the list. The hold failures between `core_clk` and `ctrl_clk` were removed by the
 mid edge crossing, which passes setup and hold after routing (`runs/timing-bounds.md`). The cost of
 the ring and deskew protection is part of the area record of release 1.1 (`runs/area.md`). The
-sweep's first settle was fixed in f559cf9. Their text is kept as it stood.
+sweep's first settle was fixed in f559cf9. Frames read before the count gains timing are no
+longer told apart by their numbers, because the receivers stop them before the datapath (Core frame
+timing and the alignment point in the specification). Their text is kept as it stood.
 
 ### Cost of the ring and deskew protection
 
@@ -603,3 +592,16 @@ the two-frame settle wait of the specification (about half of the sweep starts).
 now checks every settle wait, failed on the old engine and passes since f559cf9
 (`runs/ooc-link-training.md`), and the training scenarios pass on it. Netlists 14 and later include
 the fix.
+
+### Stale decisions by frame number
+
+When the count gains timing, `link_tx` drops decisions whose 20-bit frame number lies in the
+group of eight frames that holds `stale_read_frame` or in the group below, until the first one
+outside them (`doc/specification.rst`, Transmitters and the latency). That rests on the
+datapath delivering its decisions in frame order, one a frame, which the top-level scenarios
+show but no assertion or proof checks. A decision of the loaded count is dropped as well when
+the free-running count and the loaded count lie within 16 frames of each other, and its slot
+gets a no-trigger block. With a trim below -13 bits every decision misses its launch, so no
+decision of the loaded count overwrites a stale word before its target is taken; the stale words
+are still cleared, because the check does not depend on the trim. The dropping flag and the
+stale groups are single registers; an upset in them can drop one decision.

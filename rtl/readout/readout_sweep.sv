@@ -117,9 +117,20 @@ module readout_sweep
     end
   end
 
+  // The kill flag is also kept in a plain register loaded with its next
+  // value, so the move and the repair choice come from registers and the
+  // votes of the two stage flags alone. The stage and the move both use it,
+  // so they stay consistent when that register is upset.
+  logic killed_before;
+
+  always_ff @(posedge core_clk)
+    killed_before <= !core_rst && state_next.killed;
+
   // sweep steps
   logic free;
   logic killed_now;
+  logic decide_moves;
+  logic repair_moves;
   logic move;
   logic repair;
   logic report_uncorrectable;
@@ -127,11 +138,11 @@ module readout_sweep
   always_comb begin
     free = !bank_busy && owner_quiet;
     killed_now = state.killed || written;
-    move = (state.deciding && !(repair_wanted && !killed_now))
-           || (state.repairing && (state.killed || free));
+    decide_moves = !repair_wanted || killed_before || written;
+    repair_moves = killed_before || free;
+    move = (state.deciding && decide_moves) || (state.repairing && repair_moves);
     state_next = state;
-    if (state.stage > STAGE_READ)
-      state_next.killed = killed_now;
+    state_next.killed = state.stage > STAGE_READ && killed_now;
     if (move) begin
       state_next.bank = next_bank;
       state_next.address = next_address;
@@ -141,10 +152,7 @@ module readout_sweep
     report_uncorrectable = 1'b0;
 
     case (state.stage)
-      STAGE_SETTLE_1: begin
-        state_next.killed = 1'b0;
-        state_next.stage = STAGE_SETTLE_2;
-      end
+      STAGE_SETTLE_1: state_next.stage = STAGE_SETTLE_2;
       STAGE_SETTLE_2: state_next.stage = STAGE_READ;
       STAGE_READ: begin
         if (free) begin
@@ -160,27 +168,26 @@ module readout_sweep
       STAGE_WAIT_6: state_next.stage = STAGE_CHECK;
       STAGE_CHECK: state_next.stage = STAGE_DECIDE;
       STAGE_DECIDE: begin
-        if (repair_wanted && !state_next.killed) begin
-          state_next.stage = STAGE_REPAIR;
-        end else begin
-          report_uncorrectable = checked_uncorrectable && !state_next.killed;
-          state_next.stage = STAGE_SETTLE_1;
-        end
+        if (decide_moves)
+          report_uncorrectable = checked_uncorrectable && !killed_before && !written;
       end
       default: begin
-        if (state.killed) begin
-          state_next.stage = STAGE_SETTLE_1;
+        if (killed_before) begin
+          repair = 1'b0;
         end else if (free) begin
           repair = 1'b1;
-          state_next.stage = STAGE_SETTLE_1;
         end
       end
     endcase
 
     // DECIDE follows CHECK only, and REPAIR holds until the move.
     state_next.deciding = state.stage == STAGE_CHECK;
-    state_next.repairing = (state.deciding && repair_wanted && !killed_now)
-                           || (state.repairing && !state.killed && !free);
+    state_next.repairing = (state.deciding && !decide_moves) || (state.repairing && !repair_moves);
+
+    // The decide and repair stages leave on their flags, which keeps the
+    // stage decode out of the choice.
+    if (state.deciding || state.repairing)
+      state_next.stage = state_next.repairing ? STAGE_REPAIR : STAGE_SETTLE_1;
   end
 
   tmr_load_register #(

@@ -264,15 +264,67 @@ module readout_sender
     .voted(copied)
   );
 
+  // The state only changes on step 8, so the conditions and increments that
+  // come from the state itself are registered a cycle or more before and
+  // the next state reads them from plain registers. Only the holds and the
+  // compares with the copied pointer still pass through a vote.
+  logic       step_eight;
+  mode_t      fetch_mode;
+  mode_t      send_mode;
+  logic       first_send_block;
+  logic       last_block;
+  logic       window_ends;
+  logic [4:0] compared_pointer;
+  logic [4:0] block_following;
+  logic [2:0] record_following;
+  logic [4:0] pointer_following;
+  logic [7:0] event_following;
+  logic       block_uncorrectable;
+
+  // The registers take the values of the reset state during a reset, so
+  // that a step 8 right after a short reset finds them ready.
+  always_ff @(posedge core_clk) begin
+    step_eight <= next_step == 4'd8;
+    if (core_rst) begin
+      fetch_mode <= SEND_IDLE;
+      send_mode <= SEND_IDLE;
+      first_send_block <= 1'b1;
+      last_block <= 1'b0;
+      window_ends <= 1'b0;
+      compared_pointer <= '0;
+      block_following <= 5'd1;
+      record_following <= 3'd1;
+      pointer_following <= 5'd1;
+      event_following <= 8'd1;
+    end else begin
+      fetch_mode <= state.fetch.mode;
+      send_mode <= state.send.mode;
+      first_send_block <= state.send.block == '0;
+      last_block <= int'(state.fetch.block) == LAST_BLOCK;
+      window_ends <= int'(state.fetch.block) == LAST_BLOCK
+                     && state.fetch.record == 3'(state.fetch_before) + 3'(state.fetch_after);
+      compared_pointer <= fetch_mode == SEND_IDLE ? state.fetch_pointer : pointer_following;
+      block_following <= state.fetch.block + 1'b1;
+      record_following <= state.fetch.record + 1'b1;
+      pointer_following <= state.fetch_pointer + 1'b1;
+      event_following <= state.event_number + 1'b1;
+    end
+    block_uncorrectable <= core_rst || state.send.block == '0 ? |staged_uncorrectable[2:0]
+                                                              : |(staged_uncorrectable & word_valid);
+  end
+
   // next fetch position and block assembly on step 8
   logic [READOUT_BODY-1:0] block;
+  logic                    copy_waiting;
+
+  assign copy_waiting = compared_pointer != copied;
 
   always_comb begin
     state_next = state;
 
-    case (state.fetch.mode)
+    case (fetch_mode)
       SEND_IDLE: begin
-        if (state.fetch_pointer != copied)
+        if (copy_waiting)
           state_next.fetch.mode = SEND_HEADER;
       end
       SEND_HEADER: begin
@@ -283,25 +335,24 @@ module readout_sender
                              record: 3'd0, block: 5'd0};
       end
       SEND_RECORD: begin
-        state_next.fetch.block = state.fetch.block + 1'b1;
-        if (int'(state.fetch.block) == LAST_BLOCK) begin
+        state_next.fetch.block = block_following;
+        if (last_block) begin
           state_next.fetch.block = '0;
-          state_next.fetch.record = state.fetch.record + 1'b1;
-          if (state.fetch.record == 3'(state.fetch_before) + 3'(state.fetch_after))
+          state_next.fetch.record = record_following;
+          if (window_ends)
             state_next.fetch.mode = SEND_TRAILER;
         end
       end
       default: begin
-        state_next.fetch_pointer = state.fetch_pointer + 1'b1;
-        state_next.fetch.mode = state.fetch_pointer + 5'd1 != copied ? SEND_HEADER
-                                                                           : SEND_IDLE;
+        state_next.fetch_pointer = pointer_following;
+        state_next.fetch.mode = copy_waiting ? SEND_HEADER : SEND_IDLE;
       end
     endcase
 
     state_next.send = state.fetch;
-    state_next.loaded = state.send.mode != SEND_IDLE;
+    state_next.loaded = send_mode != SEND_IDLE;
     block = '0;
-    case (state.send.mode)
+    case (send_mode)
       SEND_IDLE: ;
       SEND_HEADER: begin
         block = {KIND_HEADER, descriptor_frame, state.fetch_before, state.fetch_after,
@@ -311,22 +362,20 @@ module readout_sender
         state_next.uncorrectable = descriptor_bad;
       end
       SEND_RECORD: begin
-        if (state.send.block == '0) begin
+        state_next.uncorrectable = state.uncorrectable || block_uncorrectable;
+        if (first_send_block) begin
           block = {KIND_FRAME, record_frame, present, state.send.record, 22'd0};
           state_next.present = present;
-          state_next.uncorrectable = state.uncorrectable || |staged_uncorrectable[2:0];
         end else begin
           block[51:48] = data_kind;
           for (int index = 0; index < 4; index++)
             if (word_valid[index])
               block[47 - 12 * index -: 12] = staged[index];
-          state_next.uncorrectable = state.uncorrectable
-                                     || |(staged_uncorrectable & word_valid);
         end
       end
       default: begin
         block = {KIND_TRAILER, state.frame, state.event_number, state.uncorrectable, 19'd0};
-        state_next.event_number = state.event_number + 1'b1;
+        state_next.event_number = event_following;
       end
     endcase
   end
@@ -340,8 +389,8 @@ module readout_sender
   ) u_pulses (
     .clk(core_clk),
     .rst(core_rst),
-    .write_data({step == 4'd7 && state.send.mode == SEND_TRAILER,
-                 step == 4'd7 && state.send.mode == SEND_HEADER}),
+    .write_data({step == 4'd7 && send_mode == SEND_TRAILER,
+                 step == 4'd7 && send_mode == SEND_HEADER}),
     .voted(pulses)
   );
 
@@ -352,7 +401,7 @@ module readout_sender
   ) u_state (
     .clk(core_clk),
     .rst(core_rst),
-    .write_data(step == 4'd8 ? state_next : state),
+    .write_data(step_eight ? state_next : state),
     .voted(state)
   );
 

@@ -172,29 +172,45 @@ module histogram_rmw
   // The entries shift down as their reads are chosen, so the read of the
   // next edge always comes from entry 0. Each lane keeps its own edge, and
   // an empty lane leaves its edge to the sweep.
-  logic load;
-  logic shift;
-  logic start;
-  logic start_next;
+  logic             load;
+  logic             shift;
+  logic [LANES-1:0] pending_next;
+  logic             issuing_next;
+  logic             start_ready;
+  logic             start;
+  logic             start_next;
 
   assign load = take && !clearing;
   assign shift = issuing || !shared_edge;
-  assign start_next = !core_rst && !load && shift && pending[0];
+
+  always_comb begin
+    pending_next = pending;
+    issuing_next = issuing;
+    if (core_rst) begin
+      pending_next = '0;
+      issuing_next = 1'b0;
+    end else if (load) begin
+      pending_next = take_valid;
+      issuing_next = 1'b0;
+    end else if (shift) begin
+      pending_next = pending >> 1;
+      issuing_next = issuing ? slot != 2'd3 : pending != '0;
+    end
+  end
+
+  // The shift and entry 0 of the next edge are registered ahead, so a frame
+  // load is the only late term of the start. The shared edge of the next
+  // cycle is this cycle's mid_edge.
+  assign start_next = !core_rst && !load && start_ready;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      pending <= '0;
-      issuing <= 1'b0;
+    pending <= pending_next;
+    issuing <= issuing_next;
+    start_ready <= (issuing_next || !mid_edge) && pending_next[0];
+    if (core_rst || load)
       slot <= '0;
-    end else if (load) begin
-      pending <= take_valid;
-      issuing <= 1'b0;
-      slot <= '0;
-    end else if (shift) begin
-      pending <= pending >> 1;
-      issuing <= issuing ? slot != 2'd3 : pending != '0;
+    else if (shift)
       slot <= issuing ? slot + 2'd1 : 2'd0;
-    end
     if (load)
       pending_bin <= take_bin;
     else if (shift)
@@ -318,8 +334,6 @@ module histogram_rmw
   logic                  sweep_fix;
   logic                  all_killed;
   logic                  sweep_advance;
-  logic                  write_hits_sweep;
-  logic                  start_hits_sweep;
   logic                  kill_now;
   logic                  sweep_stop;
   logic                  sweep_idle_next;
@@ -329,21 +343,21 @@ module histogram_rmw
 
   assign sweep_repairable = (checked[0].corrected || checked[1].corrected)
                             && !checked[0].uncorrectable && !checked[1].uncorrectable;
-  assign sweep_checked = state == SWEEP_READING && sweep_age == 3'd3;
   assign sweep_fix = sweep_repairable || (BUNCH && bunch_fix);
   assign all_killed = killed && (!BUNCH || bunch_killed);
   assign sweep_advance = (sweep_checked && !sweep_fix)
                          || (state == SWEEP_PENDING && (all_killed || sweep_write));
   assign sweep_stop = core_rst || clearing;
 
-  // The bin comparisons are registered a cycle early. The sweep bin only
-  // changes on the way back to idle, where a kill no longer matters.
+  // The kills are registered a cycle early from the write and start of the
+  // next edge. The sweep bin only changes on the way back to idle, where a
+  // kill no longer matters. The check of a sweep read is due two edges
+  // after the read, unless the sweep stops.
   always_ff @(posedge core_clk) begin
-    write_hits_sweep <= tag[2].bin == sweep_word;
-    start_hits_sweep <= pending_bin[0] == sweep_word;
+    sweep_checked <= !sweep_stop && state == SWEEP_READING && sweep_age == 3'd2;
+    kill_now <= (write_next && tag[2].bin == sweep_word)
+                || (start_next && pending_bin[0] == sweep_word);
   end
-
-  assign kill_now = (write_now && write_hits_sweep) || (start && start_hits_sweep);
 
   assign sweep_idle_next = sweep_stop || (state == SWEEP_IDLE && !sweep_read) || sweep_advance;
   assign sweep_ready_next = !sweep_stop && !killed && !kill_now
@@ -404,20 +418,25 @@ module histogram_rmw
                              && !(state == SWEEP_PENDING && !killed);
 
   // port A access of the next edge, registered
+  logic host_clear;
+  logic port_free;
+  logic sweep_go;
+  logic bunch_go;
   logic sweep_read_next;
-  logic sweep_write_next;
 
-  assign sweep_read_next = sweep_idle_next && !core_rst && !clear_hold && !write_next && !start_next;
-  assign sweep_write_next = (sweep_ready_next || bunch_ready_next) && !clear_hold && !write_next
-                            && !start_next && !host_blocks_sweep && !bunch_blocks_sweep;
+  assign host_clear = !host_blocks_sweep && !bunch_blocks_sweep;
+  assign port_free = !clear_hold && !write_next && !start_next;
+  assign sweep_go = sweep_ready_next && port_free && host_clear;
+  assign bunch_go = bunch_ready_next && port_free && host_clear;
+  assign sweep_read_next = sweep_idle_next && !core_rst && port_free;
 
   // An idle edge reads the sweep bin whether or not the sweep takes it, which
   // keeps the sweep state off the address path.
   always_ff @(posedge core_clk) begin
-    port_write <= !core_rst && (clear_write || write_next || (sweep_write_next && (!BUNCH || sweep_ready_next)));
+    port_write <= !core_rst && (clear_write || write_next || sweep_go);
     sweep_read <= !clear_write && sweep_read_next;
-    sweep_write <= !core_rst && !clear_write && sweep_write_next;
-    sweep_write_z <= !core_rst && !clear_write && sweep_write_next && (!BUNCH || sweep_ready_next);
+    sweep_write <= !core_rst && !clear_write && (sweep_go || bunch_go);
+    sweep_write_z <= !core_rst && !clear_write && sweep_go;
     port_from_result <= !clear_write && write_next;
     port_from_sweep <= !clear_write && !write_next;
     if (clear_write)
@@ -515,15 +534,16 @@ module histogram_rmw
     logic [7:0]  take_code;
     logic [6:0]  frame_slot;
     logic        frame_bunch;
+    logic [6:0]  frame_slot_next;
+    logic        frame_bunch_next;
+
+    assign frame_slot_next = load ? take_code[6:0] : frame_slot;
+    assign frame_bunch_next = !core_rst && (load ? !take_code[7] : frame_bunch);
 
     always_ff @(posedge core_clk) begin
       take_code <= frame_code;
-      if (load)
-        frame_slot <= take_code[6:0];
-      if (core_rst)
-        frame_bunch <= 1'b0;
-      else if (load)
-        frame_bunch <= !take_code[7];
+      frame_slot <= frame_slot_next;
+      frame_bunch <= frame_bunch_next;
     end
 
     // read pipeline: address of each read, then the EBR of the pair
@@ -596,6 +616,11 @@ module histogram_rmw
 
     assign slot_hits_sweep = frame_bunch && frame_slot == sweep_bin[10:4];
 
+    // The kill is registered a cycle early, like the kill above.
+    always_ff @(posedge core_clk)
+      bunch_kill_now <= frame_bunch_next && frame_slot_next == sweep_bin[10:4]
+                        && (write_next || start_next);
+
     always_comb begin
       bunch_in_flight = 1'b0;
       for (int age = 0; age < 3; age++)
@@ -603,7 +628,6 @@ module histogram_rmw
           bunch_in_flight = slot_hits_sweep;
     end
 
-    assign bunch_kill_now = slot_hits_sweep && (write_now || start);
     assign bunch_fix = (checked_bunch[0].corrected || checked_bunch[1].corrected)
                        && !checked_bunch[0].uncorrectable && !checked_bunch[1].uncorrectable;
 
@@ -633,10 +657,9 @@ module histogram_rmw
     logic [1:0][17:0] write_data;
 
     always_ff @(posedge core_clk) begin
-      port_write_bunch <= !core_rst && (clear_write || (write_next && frame_bunch)
-                                        || (sweep_write_next && bunch_ready_next));
+      port_write_bunch <= !core_rst && (clear_write || (write_next && frame_bunch) || bunch_go);
       result_write <= !core_rst && !clear_write && write_next && frame_bunch;
-      sweep_write_bunch <= !core_rst && !clear_write && sweep_write_next && bunch_ready_next;
+      sweep_write_bunch <= !core_rst && !clear_write && bunch_go;
       from_result <= !clear_write && write_next;
       from_sweep <= !clear_write && !write_next;
       if (clear_write)

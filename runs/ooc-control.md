@@ -322,3 +322,76 @@ With one box per copy and unit, netlist 8 gave 63 copy regions, against 579 for 
 register. The static placer never legalised them on the whole image (`runs/full-size.md`, runs
 10a to 10q), and the boxes are now made per group of registers and locked to sites
 (`runs/full-size.md`, Copy boxes by group).
+
+## Histogram sweep write-back and frame start ahead of the port
+
+The launch and centring layout of `runs/full-size.md` lost `core_clk` on
+seeds 3 and 5 in the monitoring histograms' sweep write, and release 1.1 on
+seeds 5 and 6 without copy regions in the per-bunch path from the frame's
+slot or `frame_taken` through the start, host hold-back and sweep terms into
+`port_write_bunch`. In the whole image of 4284592 the sweep state reached
+`port_write` and `port_write_bunch` through nine LUT levels, with 53 and 59
+registers and ports in their fan-in.
+
+Several of those terms are known a cycle ahead, and are now registered from
+the values of the next edge:
+
+- the datapath kills of the sweep, from the next edge's result write and
+  frame start with their bin compares (the per-bunch kill with its slot
+  compare, taken from the slot and flag being loaded),
+- the check of a sweep read, which comes two edges after it unless the sweep
+  stops,
+- the shift and entry 0 of the frame reads, from the next entries and
+  `mid_edge`, so a frame load is the only late term of the start.
+
+The sweep's readiness, the port's other users (clear, result write, start)
+and the host hold-backs are then joined once for each port register. Every
+port A access lands on the same edge as before, so the specification and
+the scrubber model did not change. The host hold-backs still compare the
+host address in the cycle of the read, because the address can change in
+that cycle, and they are the longest term left (six LUT levels in the worst
+path of seed 3 below).
+
+The unit was `monitor_histograms`, timed with `flow/ooc.sh` (static placer,
+every clock at 167 MHz, no bands) and seeds 2 and 3 with the same nextpnr
+command on the same netlist. Level and fan-in counts come from the
+synthesized netlists, as in `runs/ooc-readout.md`, and the whole image was
+synthesized from 4284592 and 8478a80 and not placed.
+
+| | 4284592 | 8478a80 |
+|---|---|---|
+| `monitor_histograms`, core_clk MHz (seeds 1, 2, 3) | 165.8, 166.6, 165.9 | 172.1, 163.3, 160.2 |
+| COMB, FF | 1,859, 1,379 | 1,897, 1,382 |
+| levels, sweep state to `port_write`, `port_write_bunch`, alone | 7, 7 | 7, 7 |
+| levels, the same in the whole image | 9, 9 | 7, 7 |
+| levels, take and frame slot to `port_write`, `port_write_bunch`, whole image | 4, 6 | 5, 5 |
+| levels, sweep state to `port_address`, `port_address_bunch`, whole image | 7, 6 | 7, 7 |
+| fan-in of `port_write`, `port_write_bunch`, alone | 66, 66 | 48, 49 |
+| fan-in of the same, whole image | 53, 59 | 47, 48 |
+
+The unit alone is limited by the EBR output into the partial syndromes
+(4.10 ns clock to output) on seed 1 before and after, so its figure does not
+show the change. Seed 3 after is limited by the host hold-back:
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_z.sweep_bin_TRELLIS_FF_Q_5.Q
+Info:    routing  0.92  1.31 Net u_z.sweep_bin[6] (54,37) -> (55,35)
+Info:    routing  0.66  5.94 Net u_z.port_from_result_TRELLIS_FF_Q_DI_LUT4_D_Z[3] (57,38) -> (59,38)
+Info:      setup  0.00  6.24 Source u_z.g_bunch.port_write_bunch_TRELLIS_FF_Q.DI
+Info: 1.65 ns logic, 4.59 ns routing
+ERROR: Max frequency for clock 'core_clk': 160.23 MHz (FAIL at 167.00 MHz)
+```
+
+Alone the levels did not drop, because synthesis maps paths that are not
+critical up to the depth of the deepest one (the SECDED checks, seven
+levels) and a reordering of unrelated lines moved these counts by one. The
+fan-in fell by a quarter, and in the whole image the sweep's write paths
+lost two levels. `make unit-control` passes (4 testbenches), the 14 planted
+faults of `check_mutants.py` are caught, and `tools/check_tmr.py` passes on
+the unit netlist (5 triplicated registers, 67 bits) and on the whole image.
+
+Not run: the whole image was not placed and routed, so the paths of seeds 3
+and 5 were not seen again, and the banded `ooc-register-file` target was not
+run. The monitoring histograms' clear state was not changed. Its path from
+the copies into the registered clear write went from six to seven levels in
+the whole image with the same logic, which is the same effect of synthesis.

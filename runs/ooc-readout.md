@@ -229,3 +229,92 @@ register bus (3,808 in this netlist) is still about twice its estimate of
   one read address register, and banks written alike share their write
   address and repair registers. The command registers beside each bank's
   EBRs that the specification describes exist only where the inputs differ.
+
+## Sender and history sweep ahead of their votes
+
+The launch and centring layout of `runs/full-size.md` lost `core_clk` on
+seeds 4 and 6 in the readout sender's state copies, and release 1.1 lost it
+on seed 5 in the history sweep's state (9.45 ns, two hops of 1.2 ns between
+bands). Both are `tmr_load_register` loops. A copy goes through its vote and
+the next-state logic back into the three copies, which the flow puts in three
+bands, so every LUT on the way adds a route. In the whole image of 4284592
+the sender's next state took up to ten LUT levels after the copies and the
+history sweep's eight.
+
+The sender's state changes only on step 8. Its modes, block and window ends,
+the increments of block, record, pointer and event number, and the pointer
+that is compared with the copied pointer all come from the state itself, so
+they are now formed a cycle or more ahead and the next state reads them from
+registers. Step 8 itself is a registered flag. The mode flags (one a mode)
+and the two pointers are triplicated in a register of their own, because an
+upset there would put the sender out of step with the queue. The block
+position terms and the block's uncorrectable term are single registers, like
+the staged words they come from, and an upset in them spoils one event. All
+of them take the reset state's values during a reset.
+
+The sweep moved its bank and address on a decode of the voted decide and
+repair flags, the voted kill flag and three registered conditions. The kill
+flag is now also kept in a single register loaded with its next value, so
+the move and the repair choice come from registers and the votes of the two
+stage flags. The decide and repair stages leave on their flags instead of
+the stage decode. The kill flag is now cleared in every stage up to the
+read, where it was held, which is the same value because the first settle
+stage clears it. An upset in the single kill register can let one write-back
+through after an owner write, as an upset in the registered `written` flag
+already could.
+
+Every change gives the same value on the same edge as before, so the unit
+tests and the specification stand as they were. The units were timed alone
+with `flow/ooc.sh` (static placer, 167 MHz), the history sweep through a
+wrapper with the history's parameters (latency 7, `owner_quiet` tied high)
+that is not kept in the repository, and seeds 2 and 3 with the same
+nextpnr command on the same netlist. The LUT levels were counted on the
+synthesized netlists by a script kept with the build products, which counts
+LUT4 and the A/B inputs of CCU2C as one level each. The whole image was
+synthesized from 4284592 and 8478a80 with `flow/synth.tcl` and not placed.
+
+| | 4284592 | 8478a80 |
+|---|---|---|
+| `readout_sender` alone, MHz (seeds 1, 2, 3) | 187.7, 189.5, 184.2 | 217.1, 200.8, 223.7 |
+| COMB, FF | 571, 476 | 634, 551 |
+| levels, sender copies to state copies, alone | 6 | 4 |
+| levels, the same in the whole image | 10 | 5 |
+| levels, copied pointer copies into the fetch mode, alone | 5 | 5 |
+| levels, the same in the whole image | 6 | 6 |
+| history sweep alone, MHz (seeds 1, 2, 3) | 215.2, 205.7, 211.1 | 218.3, 220.1, 218.8 |
+| COMB, FF | 400, 155 | 413, 156 |
+| levels, state copies to state copies, alone | 5 | 4 (stage), 3 (the rest) |
+| levels, the same in the whole image | 8 | 4 (stage), 3 (the rest) |
+| levels, buffer sweep state, whole image | 6 | 4 |
+
+```
+4284592 readout_sender, seed 1
+Info:   clk-to-q  0.40  0.40 Source u_state.g_copy[0].u_copy.q_TRELLIS_FF_Q_49.Q
+Info:      setup  0.00  5.33 Source u_state.g_copy[0].u_copy.q_TRELLIS_FF_Q_62.M
+Info: 1.76 ns logic, 3.57 ns routing
+8478a80 readout_sender, seed 1
+Info:   clk-to-q  0.40  0.40 Source u_state.g_copy[0].u_copy.q_TRELLIS_FF_Q_35.Q
+Info:      setup  0.00  4.61 Source word_valid_TRELLIS_FF_Q.DI
+Info: 1.85 ns logic, 2.75 ns routing
+```
+
+Alone, the sender's worst path is no longer in its state loop on any seed,
+and the history sweep's is the registered `word_written` gather behind the
+bank multiplexer, as before. The whole image grew by 86 LUT4 equivalents and 80
+flip-flops (58,203 to 58,289, and 56,055 to 56,135), and
+`tools/check_tmr.py` passes on it (246 triplicated registers, 2,949 bits)
+and on each unit netlist. `make unit-readout` passes (14 tests), and the
+nine planted faults of `mutants.txt` are still caught.
+
+The compare of the fetch pointer with the copied pointer is left in the
+sender's next state, because the copied pointer can change in the cycle
+before step 8. It is now the deepest path into the sender's state (six
+levels in the whole image, from the copies of the copied pointer).
+
+Not run: the whole image was not placed and routed, so the 9.45 ns path and
+the seeds 4 and 6 paths were not seen again. Synthesis fills paths that are
+not critical up to the depth of the deepest path, so the level counts move
+by one between netlists that differ in unrelated places. The `readout` unit
+with the heap placer (`make -C tb/unit/readout ooc`) was not run. The
+specification's list of single readout registers does not yet name the
+sender's block position terms or the sweep's kill register.

@@ -300,8 +300,9 @@ module readout_sender
     ahead_next.send_header = state.send.mode == SEND_HEADER;
     ahead_next.send_record = state.send.mode == SEND_RECORD;
     ahead_next.send_trailer = state.send.mode == SEND_TRAILER;
-    ahead_next.compared_pointer = ahead.fetch_trailer ? ahead.pointer_following : state.fetch_pointer;
     ahead_next.pointer_following = state.fetch_pointer + 1'b1;
+    ahead_next.compared_pointer = state.fetch.mode == SEND_TRAILER ? ahead_next.pointer_following
+                                                                   : state.fetch_pointer;
   end
 
   tmr_load_register #(

@@ -390,6 +390,16 @@ lost two levels. `make unit-control` passes (4 testbenches), the 14 planted
 faults of `check_mutants.py` are caught, and `tools/check_tmr.py` passes on
 the unit netlist (5 triplicated registers, 67 bits) and on the whole image.
 
+A lockstep Verilator testbench, not kept in the repository, ran the
+`histogram_rmw` of 4284592 beside the new one for 2 million core cycles,
+with and without the per-bunch pair. It had frames every ten cycles, random
+lanes, slots, clears, host requests aimed at the sweep bin, resets and the
+same RAM upsets planted in both, and compared the outputs and the port A
+address, write enable and data of both pairs on every cycle. It found no
+difference (per-bunch run: 480,737 port writes, 43,915 repairs, 14,351
+per-bunch repairs, 48,619 upsets). A planted change in the z0 kill and in
+the per-bunch kill was found by it.
+
 Not run: the whole image was not placed and routed, so the paths of seeds 3
 and 5 were not seen again, and the banded `ooc-register-file` target was not
 run. The monitoring histograms' clear state was not changed. Its path from

@@ -264,7 +264,13 @@ through after an owner write, as an upset in the registered `written` flag
 already could.
 
 Every change gives the same value on the same edge as before, so the unit
-tests and the specification stand as they were. The units were timed alone
+tests and the specification stand as they were. The sender's terms are
+formed from the state one cycle after it moves, which holds while the frame
+phase runs on. A reload of the core frame phase that brings step 7 or 8
+back within two cycles of a step 8, which the first count load or a relock
+can do, makes the sender take that step on terms of the frame before. The
+state does not move while the sender is idle, so this only matters with an
+event in flight. The units were timed alone
 with `flow/ooc.sh` (static placer, 167 MHz), the history sweep through a
 wrapper with the history's parameters (latency 7, `owner_quiet` tied high)
 that is not kept in the repository, and seeds 2 and 3 with the same
@@ -275,7 +281,7 @@ synthesized from 4284592 and 8478a80 with `flow/synth.tcl` and not placed.
 
 | | 4284592 | 8478a80 |
 |---|---|---|
-| `readout_sender` alone, MHz (seeds 1, 2, 3) | 187.7, 189.5, 184.2 | 217.1, 200.8, 223.7 |
+| `readout_sender` alone, MHz (seeds 1, 2, 3) | 187.7, 189.5, 184.2 | 223.2, 216.5, 206.7 |
 | COMB, FF | 571, 476 | 634, 551 |
 | levels, sender copies to state copies, alone | 6 | 4 |
 | levels, the same in the whole image | 10 | 5 |
@@ -298,6 +304,10 @@ Info:      setup  0.00  4.61 Source word_valid_TRELLIS_FF_Q.DI
 Info: 1.85 ns logic, 2.75 ns routing
 ```
 
+The unit figures of the sender are those of 068e61e, which forms the
+compared pointer from the voted state in one step. Its levels are the same
+as on 8478a80, on which the whole image was synthesized.
+
 Alone, the sender's worst path is no longer in its state loop on any seed,
 and the history sweep's is the registered `word_written` gather behind the
 bank multiplexer, as before. The whole image grew by 86 LUT4 equivalents and 80
@@ -306,12 +316,33 @@ flip-flops (58,203 to 58,289, and 56,055 to 56,135), and
 and on each unit netlist. `make unit-readout` passes (14 tests), and the
 nine planted faults of `mutants.txt` are still caught.
 
+Two lockstep Verilator testbenches, not kept in the repository, ran the
+sender and the sweep of 4284592 beside the new ones for 2 million cycles
+each, with random descriptors, words, syndromes, copy pointer steps, owner
+traffic aimed at the sweep's word and short resets, and compared every
+output on every cycle. The sweep ran with the history's and the buffer's
+parameters.
+
+| Run | Differences | Activity |
+|---|---|---|
+| sender, output phase 3 | 0 | 198,062 blocks, 8,588 events, 86 resets |
+| sender, frame phase reloaded to 0 about every 5,000 cycles | 0 | 198,257 blocks |
+| sender, output phase 4, reloads about every 300 cycles | 1,755,163 | step 8 twice in a row |
+| sender, output phase 5, reloads about every 300 cycles | 1,287 | step 7 right after step 8 |
+| history sweep | 0 | 174,989 reads, 19,950 write-backs |
+| buffer sweep | 0 | 181,015 reads, 20,875 write-backs |
+
+A planted change in each new part (the block's uncorrectable term, the kill
+by an owner write) was found by them. The two runs with differences are the
+reload case above.
+
 The compare of the fetch pointer with the copied pointer is left in the
 sender's next state, because the copied pointer can change in the cycle
 before step 8. It is now the deepest path into the sender's state (six
 levels in the whole image, from the copies of the copied pointer).
 
-Not run: the whole image was not placed and routed, so the 9.45 ns path and
+Not run: the top-level scenarios with relocks were not run on this change.
+The whole image was not placed and routed, so the 9.45 ns path and
 the seeds 4 and 6 paths were not seen again. Synthesis fills paths that are
 not critical up to the depth of the deepest path, so the level counts move
 by one between netlists that differ in unrelated places. The `readout` unit

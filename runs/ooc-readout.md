@@ -263,14 +263,16 @@ stage clears it. An upset in the single kill register can let one write-back
 through after an owner write, as an upset in the registered `written` flag
 already could.
 
-Every change gives the same value on the same edge as before, so the unit
-tests and the specification stand as they were. The sender's terms are
-formed from the state one cycle after it moves, which holds while the frame
-phase runs on. A reload of the core frame phase that brings step 7 or 8
-back within two cycles of a step 8, which the first count load or a relock
-can do, makes the sender take that step on terms of the frame before. The
-state does not move while the sender is idle, so this only matters with an
-event in flight. The units were timed alone
+While the frame phase runs on, every change gives the same value on the
+same edge as before, so the unit tests and the specification stand as they
+were. The sender's terms are ready one cycle after the state moves. A
+reload of the core frame phase that brings step 7 or 8 back within two
+cycles of a step 8, which the first count load or a relock can do, makes the
+sender take that step on terms of the frame before, where it used the state
+itself. The state does not move while the sender is idle, so this only
+matters with an event in flight.
+
+The units were timed alone
 with `flow/ooc.sh` (static placer, 167 MHz), the history sweep through a
 wrapper with the history's parameters (latency 7, `owner_quiet` tied high)
 that is not kept in the repository, and seeds 2 and 3 with the same
@@ -279,7 +281,7 @@ synthesized netlists by a script kept with the build products, which counts
 LUT4 and the A/B inputs of CCU2C as one level each. The whole image was
 synthesized from 4284592 and 8478a80 with `flow/synth.tcl` and not placed.
 
-| | 4284592 | 8478a80 |
+| | 4284592 | after |
 |---|---|---|
 | `readout_sender` alone, MHz (seeds 1, 2, 3) | 187.7, 189.5, 184.2 | 223.2, 216.5, 206.7 |
 | COMB, FF | 571, 476 | 634, 551 |

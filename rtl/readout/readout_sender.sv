@@ -264,145 +264,71 @@ module readout_sender
     .voted(copied)
   );
 
-  // The state only changes on step 8, so the conditions and increments that
-  // come from the state itself are formed a cycle or more before, and the
-  // next state takes them from registers. The mode flags and the pointers,
-  // whose upset would put the sender out of step with the queue, are
-  // triplicated in a register of their own. The block position terms are
-  // single, because an upset there spoils one event. All of them take the
-  // values of the reset state during a reset, so that a step 8 right after a
-  // short reset finds them ready. Only the holds and the compare with the
-  // copied pointer pass through the state's vote.
-  typedef struct packed {
-    logic       fetch_waiting;
-    logic       fetch_header;
-    logic       fetch_record;
-    logic       fetch_trailer;
-    logic       send_busy;
-    logic       send_header;
-    logic       send_record;
-    logic       send_trailer;
-    logic [4:0] compared_pointer;
-    logic [4:0] pointer_following;
-  } ahead_t;
-
-  localparam ahead_t AHEAD_RESET = '{fetch_waiting: 1'b1, pointer_following: 5'd1, default: '0};
-
-  ahead_t ahead;
-  ahead_t ahead_next;
-
-  always_comb begin
-    ahead_next.fetch_waiting = state.fetch.mode == SEND_IDLE || state.fetch.mode == SEND_TRAILER;
-    ahead_next.fetch_header = state.fetch.mode == SEND_HEADER;
-    ahead_next.fetch_record = state.fetch.mode == SEND_RECORD;
-    ahead_next.fetch_trailer = state.fetch.mode == SEND_TRAILER;
-    ahead_next.send_busy = state.send.mode != SEND_IDLE;
-    ahead_next.send_header = state.send.mode == SEND_HEADER;
-    ahead_next.send_record = state.send.mode == SEND_RECORD;
-    ahead_next.send_trailer = state.send.mode == SEND_TRAILER;
-    ahead_next.pointer_following = state.fetch_pointer + 1'b1;
-    ahead_next.compared_pointer = state.fetch.mode == SEND_TRAILER ? ahead_next.pointer_following
-                                                                   : state.fetch_pointer;
-  end
-
-  tmr_load_register #(
-    .WIDTH($bits(ahead_t)),
-    .RESET_VALUE(AHEAD_RESET)
-  ) u_ahead (
-    .clk(core_clk),
-    .rst(core_rst),
-    .write_data(ahead_next),
-    .voted(ahead)
-  );
-
-  logic       step_eight;
-  logic       first_send_block;
-  logic       last_block;
-  logic       window_ends;
-  logic [4:0] block_following;
-  logic [2:0] record_following;
-  logic [7:0] event_following;
-  logic       block_uncorrectable;
-
-  always_ff @(posedge core_clk) begin
-    step_eight <= next_step == 4'd8;
-    if (core_rst) begin
-      first_send_block <= 1'b1;
-      last_block <= 1'b0;
-      window_ends <= 1'b0;
-      block_following <= 5'd1;
-      record_following <= 3'd1;
-      event_following <= 8'd1;
-    end else begin
-      first_send_block <= state.send.block == '0;
-      last_block <= int'(state.fetch.block) == LAST_BLOCK;
-      window_ends <= int'(state.fetch.block) == LAST_BLOCK
-                     && state.fetch.record == 3'(state.fetch_before) + 3'(state.fetch_after);
-      block_following <= state.fetch.block + 1'b1;
-      record_following <= state.fetch.record + 1'b1;
-      event_following <= state.event_number + 1'b1;
-    end
-    block_uncorrectable <= state.send.block == '0 ? |staged_uncorrectable[2:0]
-                                                  : |(staged_uncorrectable & word_valid);
-  end
-
-  // next fetch position and block assembly on step 8, on one mode flag each
+  // next fetch position and block assembly on step 8
   logic [READOUT_BODY-1:0] block;
-  logic                    copy_waiting;
-
-  assign copy_waiting = ahead.compared_pointer != copied;
 
   always_comb begin
     state_next = state;
 
-    if (ahead.fetch_waiting) begin
-      if (ahead.fetch_trailer)
-        state_next.fetch_pointer = ahead.pointer_following;
-      state_next.fetch.mode = copy_waiting ? SEND_HEADER : SEND_IDLE;
-    end
-    if (ahead.fetch_header) begin
-      state_next.fetch_before = fetched.frames_before;
-      state_next.fetch_after = fetched.frames_after;
-      state_next.fetch_miss = fetched_miss;
-      state_next.fetch = '{mode: fetched_miss ? SEND_TRAILER : SEND_RECORD,
-                           record: 3'd0, block: 5'd0};
-    end
-    if (ahead.fetch_record) begin
-      state_next.fetch.block = block_following;
-      if (last_block) begin
-        state_next.fetch.block = '0;
-        state_next.fetch.record = record_following;
-        if (window_ends)
-          state_next.fetch.mode = SEND_TRAILER;
+    case (state.fetch.mode)
+      SEND_IDLE: begin
+        if (state.fetch_pointer != copied)
+          state_next.fetch.mode = SEND_HEADER;
       end
-    end
+      SEND_HEADER: begin
+        state_next.fetch_before = fetched.frames_before;
+        state_next.fetch_after = fetched.frames_after;
+        state_next.fetch_miss = fetched_miss;
+        state_next.fetch = '{mode: fetched_miss ? SEND_TRAILER : SEND_RECORD,
+                             record: 3'd0, block: 5'd0};
+      end
+      SEND_RECORD: begin
+        state_next.fetch.block = state.fetch.block + 1'b1;
+        if (int'(state.fetch.block) == LAST_BLOCK) begin
+          state_next.fetch.block = '0;
+          state_next.fetch.record = state.fetch.record + 1'b1;
+          if (state.fetch.record == 3'(state.fetch_before) + 3'(state.fetch_after))
+            state_next.fetch.mode = SEND_TRAILER;
+        end
+      end
+      default: begin
+        state_next.fetch_pointer = state.fetch_pointer + 1'b1;
+        state_next.fetch.mode = state.fetch_pointer + 5'd1 != copied ? SEND_HEADER
+                                                                           : SEND_IDLE;
+      end
+    endcase
 
     state_next.send = state.fetch;
-    state_next.loaded = ahead.send_busy;
+    state_next.loaded = state.send.mode != SEND_IDLE;
     block = '0;
-    if (ahead.send_header) begin
-      block = {KIND_HEADER, descriptor_frame, state.fetch_before, state.fetch_after,
-               state.fetch_miss, 1'b0, state.event_number, 6'd0, blocks_following};
-      state_next.frames_before = state.fetch_before;
-      state_next.frame = descriptor_frame;
-      state_next.uncorrectable = descriptor_bad;
-    end
-    if (ahead.send_record) begin
-      state_next.uncorrectable = state.uncorrectable || block_uncorrectable;
-      if (first_send_block) begin
-        block = {KIND_FRAME, record_frame, present, state.send.record, 22'd0};
-        state_next.present = present;
-      end else begin
-        block[51:48] = data_kind;
-        for (int index = 0; index < 4; index++)
-          if (word_valid[index])
-            block[47 - 12 * index -: 12] = staged[index];
+    case (state.send.mode)
+      SEND_IDLE: ;
+      SEND_HEADER: begin
+        block = {KIND_HEADER, descriptor_frame, state.fetch_before, state.fetch_after,
+                 state.fetch_miss, 1'b0, state.event_number, 6'd0, blocks_following};
+        state_next.frames_before = state.fetch_before;
+        state_next.frame = descriptor_frame;
+        state_next.uncorrectable = descriptor_bad;
       end
-    end
-    if (ahead.send_trailer) begin
-      block = {KIND_TRAILER, state.frame, state.event_number, state.uncorrectable, 19'd0};
-      state_next.event_number = event_following;
-    end
+      SEND_RECORD: begin
+        if (state.send.block == '0) begin
+          block = {KIND_FRAME, record_frame, present, state.send.record, 22'd0};
+          state_next.present = present;
+          state_next.uncorrectable = state.uncorrectable || |staged_uncorrectable[2:0];
+        end else begin
+          block[51:48] = data_kind;
+          for (int index = 0; index < 4; index++)
+            if (word_valid[index])
+              block[47 - 12 * index -: 12] = staged[index];
+          state_next.uncorrectable = state.uncorrectable
+                                     || |(staged_uncorrectable & word_valid);
+        end
+      end
+      default: begin
+        block = {KIND_TRAILER, state.frame, state.event_number, state.uncorrectable, 19'd0};
+        state_next.event_number = state.event_number + 1'b1;
+      end
+    endcase
   end
 
   // The hand-over pulses for the queue are registered from step 7, on which
@@ -414,8 +340,8 @@ module readout_sender
   ) u_pulses (
     .clk(core_clk),
     .rst(core_rst),
-    .write_data({step == 4'd7 && ahead.send_trailer,
-                 step == 4'd7 && ahead.send_header}),
+    .write_data({step == 4'd7 && state.send.mode == SEND_TRAILER,
+                 step == 4'd7 && state.send.mode == SEND_HEADER}),
     .voted(pulses)
   );
 
@@ -426,7 +352,7 @@ module readout_sender
   ) u_state (
     .clk(core_clk),
     .rst(core_rst),
-    .write_data(step_eight ? state_next : state),
+    .write_data(step == 4'd8 ? state_next : state),
     .voted(state)
   );
 

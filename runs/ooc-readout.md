@@ -272,6 +272,12 @@ sender take that step on terms of the frame before, where it used the state
 itself. The state does not move while the sender is idle, so this only
 matters with an event in flight.
 
+That case can send an event with blocks built on the wrong frame's terms, so
+the sender change was not merged: `rtl/readout/readout_sender.sv` stays as it
+was on 4284592, and only the two sweeps and the histogram change below are in
+the design. The sender figures below are those of commits 3fc5137, 8478a80
+and 068e61e, kept for a later change that also covers the reload.
+
 The units were timed alone
 with `flow/ooc.sh` (static placer, 167 MHz), the history sweep through a
 wrapper with the history's parameters (latency 7, `owner_quiet` tied high)
@@ -312,7 +318,7 @@ as on 8478a80, on which the whole image was synthesized.
 
 Alone, the sender's worst path is no longer in its state loop on any seed,
 and the history sweep's is the registered `word_written` gather behind the
-bank multiplexer, as before. The whole image grew by 86 LUT4 equivalents and 80
+bank multiplexer, as before. With the sender change the whole image grew by 86 LUT4 equivalents and 80
 flip-flops (58,203 to 58,289, and 56,055 to 56,135), and
 `tools/check_tmr.py` passes on it (246 triplicated registers, 2,949 bits)
 and on each unit netlist. `make unit-readout` passes (14 tests), and the

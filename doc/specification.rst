@@ -4465,7 +4465,10 @@ block being built are single, like the EBRs' own address registers. An upset
 there costs at most the words of one frame in one event, or one word written
 to a wrong address. The same holds for the copy's precomputed frame numbers
 and step flags. An upset in the sweep's precomputed next address only skips
-or reorders words of one pass. The sweep
+or reorders words of one pass. Each sweep also keeps a single copy of its
+kill flag, loaded with the flag's next value, from which it moves and
+chooses its repair. An upset there can let one write-back through after an
+owner write, as an upset in its registered owner-write flag can. The sweep
 keeps the word it will write back as a code word, so an upset in that
 register only leaves a correctable word behind.
 

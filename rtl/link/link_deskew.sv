@@ -37,7 +37,6 @@ module link_deskew
   input  logic [7:0]           read_frame,
   input  logic                 read_enable,
   output logic                 read_last,
-  output logic                 read_done,
   output logic [BODY_BITS-1:0] read_body,
   output logic                 read_usable,
   output ecc_event_t           ecc_event
@@ -380,7 +379,6 @@ module link_deskew
   assign read_last = stage_valid[3] && stage_order[3] == 3'(ROWS - 1);
 
   always_ff @(posedge read_clk) begin
-    read_done <= read_last && !read_rst;
     if (stage_valid[3] && !read_last) begin
       held <= HELD_BITS'({held, row_plain});
       clean <= (stage_order[3] == 3'd0 || clean) && !row_uncorrectable;

@@ -202,7 +202,6 @@ module link_rx_all
   logic [7:0] link_read_frame [LINKS];
   logic [12:0] read_usable;
   logic read_last;
-  logic read_done;
   logic [STEREO_BODY-1:0] stereo_body [8];
   logic [AXIAL_BODY-1:0] axial_body [4];
   ecc_event_t link_ecc [LINKS];
@@ -440,7 +439,6 @@ module link_rx_all
     logic frame_data;
     logic [3:0] strobe_phase;
     logic last;
-    logic done;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [5:0] pin_end_link;
 
@@ -528,15 +526,13 @@ module link_rx_all
       .read_frame(link_read_frame[l]),
       .read_enable(enable_core[l] && locked_core[l]),
       .read_last(last),
-      .read_done(done),
       .read_body,
       .read_usable(read_usable[l]),
       .ecc_event(link_ecc[l])
     );
 
-    if (l == 0) begin : g_done
+    if (l == 0) begin : g_last
       assign read_last = last;
-      assign read_done = done;
     end
 
     if (l < 8) begin : g_stereo_body
@@ -785,14 +781,18 @@ module link_rx_all
 
   // The deskew blocks hold the bodies and usable flags in their output registers, so the aligned
   // frame is wired straight from them and only the frame number is held here.
+  // The valid is a register of its own, because it goes to the history as well, and a gate of
+  // the read's count on a done flag set the worst core_clk path of a full-size run.
   logic [19:0] read_frame_held;
   logic [19:0] aligned_frame_number;
+  logic aligned_valid;
 
   always_ff @(posedge core_clk) begin
     if (read_start)
       read_frame_held <= read_frame;
     if (read_last)
       aligned_frame_number <= read_frame_held;
+    aligned_valid <= read_last && read_counts && !core_rst;
   end
 
   link_sync #(.WIDTH(13)) locked_core_sync (
@@ -803,7 +803,7 @@ module link_rx_all
   );
 
   always_comb begin
-    aligned.valid = read_done && read_counts;
+    aligned.valid = aligned_valid;
     aligned.frame = aligned_frame_number;
     aligned.unusable = ~read_usable;
     for (int l = 0; l < 8; l++)

@@ -708,13 +708,14 @@ module link_rx_all
   logic [2:0] frames_before;
   logic [3:0] read_credit;
   logic [3:0] credit_next;
+  logic [4:0] credit_counted;
   logic read_newer;
   logic read_counts;
 
-  assign read_newer = read_credit + 4'(boundary_before) > 4'(frames_before);
+  assign credit_counted = 5'(read_credit) + 5'(boundary_before);
+  assign read_newer = credit_counted > 5'(frames_before);
   assign credit_next = (read_start_next && read_newer) ? 4'(frames_before)
-                     : (read_credit + 4'(boundary_before) > 4'd14) ? 4'd15
-                     : read_credit + 4'(boundary_before);
+                     : credit_counted[4] ? 4'd15 : credit_counted[3:0];
 
   always_ff @(posedge core_clk) begin
     boundary_before <= phase_after == 4'd0;

@@ -159,14 +159,21 @@ module link_training_engine #(
       refining_now <= refining_next;
     end
 
+  // end of the step and its target, registered a cycle ahead
+  logic step_done;
+  logic step_change;
+  step_t step_target;
+  logic pair_advance;
+  logic position_load;
+
   // inputs of the selected link
   logic [3:0] word;
   logic strobe;
   logic good;
   logic settled_frame;
   logic [LINKS-1:0] request;
-  logic selected_request;
   logic selected_restart;
+  logic selected_stop;
   logic [3:0] phase_early;
   logic [3:0] word_phase;
   logic word_phase_zero;
@@ -177,8 +184,8 @@ module link_training_engine #(
     good <= goods[link_now];
     settled_frame <= settleds[link_now];
     request <= rst ? '0 : requests;
-    selected_request <= !rst && requests[link_now];
     selected_restart <= !rst && restarts[link_now];
+    selected_stop <= rst || (!requests[link_now] && !restarts[link_now]);
     phase_early <= phase;
     word_phase <= phase_early;
     word_phase_zero <= phase_early == 4'd0;
@@ -203,6 +210,8 @@ module link_training_engine #(
   logic [3:0] lock_count;
   logic sweep_closing;
   logic lock_closing;
+  logic sweep_closing_ahead;
+  logic lock_closing_ahead;
 
   assign group = (word_phase == 4'd0) ? 4'd9 : word_phase - 4'd1;
   assign sweep_pass = step_now == EVALUATE || step_now == UPDATE;
@@ -210,14 +219,16 @@ module link_training_engine #(
   assign pass_cycle = lock_pass || (sweep_pass && (word_phase == 4'd1 || pass_running));
   assign pass_first = lock_pass ? lock_count == 4'd0 : pass_cycle && word_phase == 4'd1;
   assign pass_last = lock_pass ? lock_closing : sweep_pass && sweep_closing;
+  assign sweep_closing_ahead = !rst && sweep_pass && pass_cycle && !word_phase_zero && phase_early == 4'd0;
+  assign lock_closing_ahead = !rst && lock_pass && !pass_last && lock_count == 4'd8;
 
   // The last cycle of a pass is known a cycle ahead, from the phase and the pass count. The
   // next-state logic takes these flags alone, because the voted step already says which pass runs.
   always_ff @(posedge clk) begin
     pass_running <= !rst && sweep_pass && pass_cycle && !word_phase_zero;
-    sweep_closing <= !rst && sweep_pass && pass_cycle && !word_phase_zero && phase_early == 4'd0;
+    sweep_closing <= sweep_closing_ahead;
     lock_count <= (lock_pass && !pass_last) ? lock_count + 4'd1 : 4'd0;
-    lock_closing <= !rst && lock_pass && !pass_last && lock_count == 4'd8;
+    lock_closing <= lock_closing_ahead;
   end
 
   logic measure_clear;
@@ -328,7 +339,6 @@ module link_training_engine #(
   logic point_clean;
   logic frames_clean;
   logic measure_done;
-  logic measure_exit;
 
   assign point_end = (pass_update && pass_last) || (step_now == MEASURE && centring_now && measure_done);
   assign point_clean = centring_now ? frames_clean : any_clean;
@@ -476,12 +486,12 @@ module link_training_engine #(
   logic never_clean;
 
   assign sweep_start = step_now == LOAD;
-  assign decide = step_now == DECIDE;
 
   // A centred run that reaches an end of the tap range and spans less than half of it may be
   // the smaller part of an eye cut by the range. The eye of the next bit position then lies on
   // the other side, so the pair is swept once more with its offset moved by one towards it, and
-  // the run with more points is kept. Flags are registered at DECIDE and used at POSITION_LOAD.
+  // the run with more points is kept. The choices of POSITION_LOAD (second sweep, probes or
+  // settle) are registered at DECIDE, so that the voted flags stay out of the step's next state.
   localparam logic [3:0] CENTRE_STEP = 4'd8;
 
   logic [6:0] run_first;
@@ -494,18 +504,25 @@ module link_training_engine #(
   logic [6:0] first_probe;
   logic [6:0] first_limit;
   logic reaches_bottom;
-  logic reaches_end;
+  logic shift_wanted;
+  logic refine_wanted;
+  logic position_shift;
+  logic position_refine;
   logic wider;
 
-  assign shift_offset = step_now == POSITION_LOAD && centring_now && !shifting_now && reaches_end;
+  assign shift_offset = step_now == POSITION_LOAD && position_shift;
   assign shift_up = reaches_bottom;
   assign restore_offset = step_now == POSITION_LOAD && shifting_now && !wider;
+  assign shift_wanted = centring_now && !shifting_now && !refining_now
+                        && ((chosen_tap == 7'd0 && best_end < 7'd64)
+                            || (chosen_tap > 7'd63 && best_end > 7'd127 - 7'(CENTRE_STEP)));
+  assign refine_wanted = centring_now && !refining_now;
 
   always_ff @(posedge clk) begin
     if (decide) begin
       reaches_bottom <= chosen_tap == 7'd0 && best_end < 7'd64;
-      reaches_end <= !refining_now && ((chosen_tap == 7'd0 && best_end < 7'd64)
-                                       || (chosen_tap > 7'd63 && best_end > 7'd127 - 7'(CENTRE_STEP)));
+      position_shift <= shift_wanted;
+      position_refine <= refine_wanted && !shift_wanted;
       wider <= best_length > first_length;
     end
     if (shift_offset) begin
@@ -528,7 +545,6 @@ module link_training_engine #(
   logic [6:0] above_run;
   logic keep_first_run;
   logic refine_begin;
-  logic probe_done;
   logic probe_end;
   logic below_run;
   logic next_to_run;
@@ -538,8 +554,7 @@ module link_training_engine #(
   logic probe_finish;
 
   assign keep_first_run = shifting_now && !wider;
-  assign refine_begin = step_now == POSITION_LOAD && centring_now && !refining_now && !shift_offset;
-  assign probe_end = step_now == MEASURE && probe_done;
+  assign refine_begin = position_load && position_refine;
   assign probe_jump = below_run && (frames_clean || next_to_run);
   assign probe_finish = probe_jump ? run_at_top : !below_run && (!frames_clean || at_limit);
 
@@ -652,6 +667,12 @@ module link_training_engine #(
   assign centre_strobe = step_now == MEASURE && centring_now && strobe && settled_frame;
   assign settle_step = settle_started && !need_move && word_phase_zero && settle_count != 2'd3;
 
+  // settle_count == 2 in the next cycle. The flag is raised in a settle step only, because
+  // in_settle and the count lag the step by a cycle. A LOAD straight after a settle (the next
+  // pair, or a retrain request) would otherwise end the new SETTLE in its first cycle.
+  assign settled = in_settle && (step_now == SETTLE || step_now == POSITION_SETTLE)
+                   && settle_count == (settle_step ? 2'd1 : 2'd2);
+
   always_ff @(posedge clk) begin
     if (sweep_start) begin
       sweep_tap <= '0;
@@ -666,12 +687,6 @@ module link_training_engine #(
       settle_count <= '0;
     else if (settle_step)
       settle_count <= settle_count + 2'd1;
-
-    // settle_count == 2, registered with the count. The flag is raised in a settle step only,
-    // because in_settle and the count lag the step by a cycle. A LOAD straight after a settle
-    // (the next pair, or a retrain request) would otherwise end the new SETTLE in its first cycle.
-    settled <= in_settle && (step_now == SETTLE || step_now == POSITION_SETTLE)
-               && settle_count == (settle_step ? 2'd1 : 2'd2);
 
     if (step_now != MEASURE)
       measured_frames <= '0;
@@ -697,6 +712,7 @@ module link_training_engine #(
   logic hold_over;
   logic check_full;
   logic trial_passed;
+  logic trial_passed_ahead;
   logic trial_failed;
   logic check_done;
 
@@ -704,6 +720,9 @@ module link_training_engine #(
   assign bad_trial = strobe_counted && !good;
   assign check_passed = strobe_counted && good && good_run == 5'd15;
   assign lock_now = check_passed && centring_now;
+  assign trial_passed_ahead = !rst && check_passed && !centring_now;
+  assign trial_failed = !rst && bad_trial;
+  assign check_done = !rst && (check_passed || (step_now == CHECK && strobe && check_full));
 
   always_ff @(posedge clk) begin
     write_offsets <= !rst && ((pass_last && lock_pass) || shift_offset || restore_offset);
@@ -723,9 +742,6 @@ module link_training_engine #(
     // The turn acts on a judged frame one cycle after it arrives, to keep the frame checks out of
     // the voted state's next-state logic. Strobes come ten cycles apart, so none is missed.
     check_full <= check_frames == 8'd255;
-    trial_passed <= !rst && check_passed;
-    trial_failed <= !rst && bad_trial;
-    check_done <= !rst && (check_passed || (step_now == CHECK && strobe && check_full));
 
     if (!(step_now == CHECK || step_now == ADVANCE)) begin
       good_run <= '0;
@@ -742,12 +758,13 @@ module link_training_engine #(
   logic [2:0] finish_count;
   logic finish_done;
 
+  assign finish_done = step_now == FINISH && finish_count == 3'd6;
+
   always_ff @(posedge clk) begin
     if (step_now != FINISH)
       finish_count <= '0;
     else
       finish_count <= finish_count + 3'd1;
-    finish_done <= step_now == FINISH && finish_count == 3'd6;
   end
 
   // queue and turn sequence
@@ -777,118 +794,157 @@ module link_training_engine #(
   logic scan_look;
   logic scan_look_next;
   logic take_turn;
+  logic take_turn_ahead;
   logic take_timing;
-  logic pass_pointer;
+  logic pointer_move;
   logic last_pair;
-  logic own_pointer;
+  logic measure_exit;
   logic sweep_ends;
 
   assign scan_look_next = !rst && step_now == SCAN && !scan_look;
+  assign take_turn_ahead = scan_look_next && (((timing_first || timing_rise) && timing_request) || request[pointer]);
+  assign last_pair = pair_now == pair_count - 2'd1;
+  assign measure_exit = measured_frames == measure_target && (centring_now || phase_early == 4'd0);
+  assign sweep_ends = refining_now ? probe_finish : sweep_tap_next > 8'd127;
 
   always_ff @(posedge clk) begin
     scan_look <= scan_look_next;
-    take_turn <= scan_look_next && (((timing_first || timing_rise) && timing_request) || request[pointer]);
+    take_turn <= take_turn_ahead;
     take_timing <= (timing_first || timing_rise) && timing_request;
-    pass_pointer <= scan_look_next && request != '0;
-    last_pair <= pair_now == pair_count - 2'd1;
-    own_pointer <= link_now == pointer;
+    pointer_move <= (scan_look_next && request != '0 && !take_turn_ahead)
+                    || (finish_done && link_now == pointer);
     measure_done <= measured_frames == measure_target && !refining_now;
-    probe_done <= measured_frames == measure_target && refining_now;
-    measure_exit <= measured_frames == measure_target && (centring_now || phase_early == 4'd0);
-    sweep_ends <= refining_now ? probe_finish : sweep_tap_next > 8'd127;
+  end
+
+  // End of the step in force and the step that follows, registered from the single copies. A
+  // step that waits on a condition never ends in its first cycle, so step_done is held low in
+  // the cycle after every change of step, and the flag then belongs to the voted step as well.
+  // DECIDE and POSITION_LOAD last one cycle each and always end, so step_target holds the step
+  // after them from the cycle before they start. DECIDE ends the turn when no point of a first
+  // sweep was clean, which the last point decides in that cycle.
+  always_ff @(posedge clk) begin
+    step_done <= 1'b0;
+    step_target <= step_now;
+    case (step_now)
+      SCAN: begin
+        step_done <= take_turn_ahead;
+        step_target <= LOAD;
+      end
+      SETTLE: begin
+        step_done <= settled;
+        step_target <= MEASURE;
+      end
+      MEASURE: begin
+        step_done <= measure_exit;
+        step_target <= !centring_now ? EVALUATE : sweep_ends ? DECIDE : SETTLE;
+      end
+      EVALUATE: begin
+        step_done <= sweep_closing_ahead;
+        step_target <= UPDATE;
+      end
+      UPDATE: begin
+        step_done <= sweep_closing_ahead;
+        step_target <= sweep_ends ? DECIDE : SETTLE;
+      end
+      POSITION_SETTLE: begin
+        step_done <= settled;
+        step_target <= !last_pair ? LOAD : centring_now ? CHECK : RELOAD;
+      end
+      RELOAD, ADVANCE: begin
+        step_done <= lock_closing_ahead;
+        step_target <= CHECK;
+      end
+      CHECK: begin
+        step_done <= trial_passed_ahead || check_done || trial_failed;
+        step_target <= trial_passed_ahead ? LOAD : check_done ? FINISH : ADVANCE;
+      end
+      DECIDE: step_target <= shift_wanted ? LOAD : refine_wanted ? SETTLE : POSITION_SETTLE;
+      FINISH: begin
+        step_done <= finish_done;
+        step_target <= SCAN;
+      end
+      default: ;
+    endcase
+    if (step_done && step_target == DECIDE)
+      step_target <= (never_clean && !(point_end && point_clean) && !shifting_now) ? FINISH : POSITION_LOAD;
+    if (rst || step_done || step_change)
+      step_done <= 1'b0;
+
+    trial_passed <= trial_passed_ahead && !step_done && !step_change;
+    pair_advance <= !rst && step_now == POSITION_SETTLE && settled && !last_pair
+                    && !step_done && !step_change;
+    position_load <= !rst && step_now == DECIDE && step_target == POSITION_LOAD && !step_change;
+    decide <= !rst && step_done && step_target == DECIDE && !step_change;
+    probe_end <= !rst && step_now == MEASURE && measured_frames == measure_target && refining_now
+                 && !step_done && !step_change;
   end
 
   // A retrain request of the link in turn starts its turn again, and a link that no longer
   // wants training (disabled) ends it. The first cycle of a turn is left out, because the
   // selected link's flags follow a cycle later.
-  logic turn_running;
+  // turn_running and step_held are kept as nets, so that the step decode stays one LUT behind
+  // the votes and the retrain and disable override one LUT in front of the copies.
+  (* keep *) logic turn_running;
+  logic turn_restart;
 
   assign turn_running = step != SCAN && step != FINISH && step != LOAD;
+  assign turn_restart = turn_running && selected_restart;
+  assign step_change = step_now != SCAN && step_now != FINISH && step_now != LOAD
+                       && (selected_restart || selected_stop);
 
+  (* keep *) step_t step_held;
+
+  // next step
+  always_comb
+    if (step_done)
+      step_held = step_target;
+    else
+      case (step)
+        LOAD: step_held = SETTLE;
+        DECIDE, POSITION_LOAD: step_held = step_target;
+        SCAN, SETTLE, MEASURE, EVALUATE, UPDATE, POSITION_SETTLE, RELOAD, CHECK, ADVANCE, FINISH:
+          step_held = step;
+        default: step_held = FINISH;
+      endcase
+
+  assign step_next = turn_restart ? LOAD : (turn_running && selected_stop) ? FINISH : step_held;
+
+  // The flags below are raised in their own step only (take_turn in SCAN, trial_passed in CHECK,
+  // pair_advance in POSITION_SETTLE, position_load in POSITION_LOAD, pointer_move in SCAN or
+  // FINISH), so the next values of the link, pair, pointer and flags need no step decode.
   always_comb begin
-    step_next = step;
     link_next = link;
-    pair_next = pair;
-    pointer_next = pointer;
     timing_first_next = timing_first || timing_rise;
+    if (take_turn) begin
+      if (take_timing) begin
+        link_next = INDEX_BITS'(TIMING_INDEX);
+        timing_first_next = 1'b0;
+      end else
+        link_next = pointer;
+    end
+
+    pointer_next = pointer_move ? following(pointer) : pointer;
+
+    pair_next = pair;
+    if (take_turn || trial_passed || turn_restart)
+      pair_next = '0;
+    else if (pair_advance)
+      pair_next = pair + 2'd1;
+
     centring_next = centring;
+    if (take_turn || turn_restart)
+      centring_next = 1'b0;
+    else if (trial_passed)
+      centring_next = 1'b1;
+
     shifting_next = shifting;
     refining_next = refining;
-
-    case (step)
-      SCAN:
-        if (take_turn) begin
-          if (take_timing) begin
-            link_next = INDEX_BITS'(TIMING_INDEX);
-            timing_first_next = 1'b0;
-          end else
-            link_next = pointer;
-          pair_next = '0;
-          centring_next = 1'b0;
-          shifting_next = 1'b0;
-          refining_next = 1'b0;
-          step_next = LOAD;
-        end else if (pass_pointer)
-          pointer_next = following(pointer);
-      LOAD: step_next = SETTLE;
-      SETTLE: if (settled) step_next = MEASURE;
-      MEASURE:
-        if (measure_exit)
-          step_next = !centring ? EVALUATE : sweep_ends ? DECIDE : SETTLE;
-      EVALUATE: if (sweep_closing) step_next = UPDATE;
-      UPDATE: if (sweep_closing) step_next = sweep_ends ? DECIDE : SETTLE;
-      DECIDE: step_next = (never_clean && !shifting) ? FINISH : POSITION_LOAD;
-      POSITION_LOAD:
-        if (centring && !shifting && reaches_end) begin
-          shifting_next = 1'b1;
-          step_next = LOAD;
-        end else if (centring && !refining) begin
-          shifting_next = 1'b0;
-          refining_next = 1'b1;
-          step_next = SETTLE;
-        end else begin
-          shifting_next = 1'b0;
-          refining_next = 1'b0;
-          step_next = POSITION_SETTLE;
-        end
-      POSITION_SETTLE:
-        if (settled) begin
-          if (last_pair)
-            step_next = centring ? CHECK : RELOAD;
-          else begin
-            pair_next = pair + 2'd1;
-            step_next = LOAD;
-          end
-        end
-      RELOAD: if (lock_closing) step_next = CHECK;
-      CHECK:
-        if (trial_passed && !centring) begin
-          centring_next = 1'b1;
-          pair_next = '0;
-          step_next = LOAD;
-        end else if (check_done)
-          step_next = FINISH;
-        else if (trial_failed)
-          step_next = ADVANCE;
-      ADVANCE: if (lock_closing) step_next = CHECK;
-      FINISH:
-        if (finish_done) begin
-          if (own_pointer)
-            pointer_next = following(pointer);
-          step_next = SCAN;
-        end
-      default: step_next = FINISH;
-    endcase
-
-    if (turn_running) begin
-      if (selected_restart) begin
-        pair_next = '0;
-        centring_next = 1'b0;
-        shifting_next = 1'b0;
-        refining_next = 1'b0;
-        step_next = LOAD;
-      end else if (!selected_request)
-        step_next = FINISH;
+    if (take_turn || turn_restart) begin
+      shifting_next = 1'b0;
+      refining_next = 1'b0;
+    end else if (position_load) begin
+      shifting_next = position_shift;
+      refining_next = position_refine;
     end
   end
 

@@ -60,9 +60,9 @@ broken:
 	mkdir -p $(BUILD)/broken
 	for fault in pointer priority probes; do \
 	  case $$fault in \
-	    pointer) edit='s/if (own_pointer)/if (1'"'"'b0)/';; \
+	    pointer) edit='s/|| (finish_done \&\& link_now == pointer)//';; \
 	    priority) edit='s/if (take_timing)/if (1'"'"'b0)/';; \
-	    probes) edit='s/else if (centring \&\& !refining)/else if (1'"'"'b0)/';; \
+	    probes) edit='s/assign refine_wanted = centring_now \&\& !refining_now;/assign refine_wanted = 1'"'"'b0;/';; \
 	  esac; \
 	  sed -e "$$edit" $(ROOT)/rtl/link/link_training_engine.sv > $(BUILD)/broken/link_training_engine.sv; \
 	  if cmp -s $(ROOT)/rtl/link/link_training_engine.sv $(BUILD)/broken/link_training_engine.sv; then \

@@ -703,6 +703,7 @@ module link_training_engine #(
   // offsets now in force, so the first such frame is judged. Strobes that left the link before
   // the offset write reached it are still in flight for five cycles after the write.
   logic [4:0] good_run;
+  logic good_run_full;
   logic [7:0] check_frames;
   logic [4:0] hold;
   logic strobe_counted;
@@ -718,7 +719,7 @@ module link_training_engine #(
 
   assign strobe_counted = step_now == CHECK && strobe && settled_frame && !write_offsets && hold_over;
   assign bad_trial = strobe_counted && !good;
-  assign check_passed = strobe_counted && good && good_run == 5'd15;
+  assign check_passed = strobe_counted && good && good_run_full;
   assign lock_now = check_passed && centring_now;
   assign trial_passed_ahead = !rst && check_passed && !centring_now;
   assign trial_failed = !rst && bad_trial;
@@ -743,14 +744,18 @@ module link_training_engine #(
     // the voted state's next-state logic. Strobes come ten cycles apart, so none is missed.
     check_full <= check_frames == 8'd255;
 
+    // good_run_full is good_run == 15, registered with the count
     if (!(step_now == CHECK || step_now == ADVANCE)) begin
       good_run <= '0;
+      good_run_full <= 1'b0;
       check_frames <= '0;
     end else if (strobe) begin
       if (check_frames != 8'd255)
         check_frames <= check_frames + 8'd1;
-      if (strobe_counted)
+      if (strobe_counted) begin
         good_run <= good ? good_run + 5'd1 : 5'd0;
+        good_run_full <= good && good_run == 5'd14;
+      end
     end
   end
 
@@ -856,7 +861,7 @@ module link_training_engine #(
       end
       CHECK: begin
         step_done <= trial_passed_ahead || check_done || trial_failed;
-        step_target <= trial_passed_ahead ? LOAD : check_done ? FINISH : ADVANCE;
+        step_target <= check_passed ? (centring_now ? FINISH : LOAD) : (strobe && check_full) ? FINISH : ADVANCE;
       end
       DECIDE: step_target <= shift_wanted ? LOAD : refine_wanted ? SETTLE : POSITION_SETTLE;
       FINISH: begin

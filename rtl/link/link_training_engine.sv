@@ -826,7 +826,8 @@ module link_training_engine #(
   // the cycle after every change of step, and the flag then belongs to the voted step as well.
   // DECIDE and POSITION_LOAD last one cycle each and always end, so step_target holds the step
   // after them from the cycle before they start. DECIDE ends the turn when no point of a first
-  // sweep was clean, which the last point decides in that cycle.
+  // sweep was clean. The last point of a sweep ends in the cycle before DECIDE, so its own result
+  // is taken without point_end. After the probes never_clean is low.
   always_ff @(posedge clk) begin
     step_done <= 1'b0;
     step_target <= step_now;
@@ -871,7 +872,7 @@ module link_training_engine #(
       default: ;
     endcase
     if (step_done && step_target == DECIDE)
-      step_target <= (never_clean && !(point_end && point_clean) && !shifting_now) ? FINISH : POSITION_LOAD;
+      step_target <= (never_clean && !point_clean && !shifting_now) ? FINISH : POSITION_LOAD;
     if (rst || step_done || step_change)
       step_done <= 1'b0;
 

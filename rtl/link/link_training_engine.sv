@@ -132,9 +132,10 @@ module link_training_engine #(
     .voted(refining)
   );
 
-  // Single copies of the state for the mask, sweep and multiplexer paths, loaded from the next
-  // state so that they hold the voted value without the vote in their timing paths. An upset
-  // in one of them disturbs a cycle of the turn at most.
+  // Single copies of the state for the mask, sweep, multiplexer and turn condition paths, loaded
+  // from the next state so that they hold the voted value without the vote in their timing paths.
+  // An upset in one of them is gone in the next cycle, but through the step's end and target it
+  // can disturb the turn in force.
   step_t step_now;
   logic [INDEX_BITS-1:0] link_now;
   logic [1:0] pair_now;
@@ -829,52 +830,31 @@ module link_training_engine #(
   // sweep was clean. The last point of a sweep ends in the cycle before DECIDE, so its own result
   // is taken without point_end. After the probes never_clean is low.
   always_ff @(posedge clk) begin
-    step_done <= 1'b0;
+    // Each condition is raised in its own step only, so no step decode is needed here.
+    step_done <= !rst && !step_done && !step_change
+                 && (take_turn_ahead || settled || (step_now == MEASURE && measure_exit)
+                     || sweep_closing_ahead || lock_closing_ahead || check_done || trial_failed
+                     || finish_done);
+
+    // A lock check ends on a strobe, so the verdict is taken from the strobe's own flags.
     step_target <= step_now;
     case (step_now)
-      SCAN: begin
-        step_done <= take_turn_ahead;
-        step_target <= LOAD;
-      end
-      SETTLE: begin
-        step_done <= settled;
-        step_target <= MEASURE;
-      end
-      MEASURE: begin
-        step_done <= measure_exit;
-        step_target <= !centring_now ? EVALUATE : sweep_ends ? DECIDE : SETTLE;
-      end
-      EVALUATE: begin
-        step_done <= sweep_closing_ahead;
-        step_target <= UPDATE;
-      end
-      UPDATE: begin
-        step_done <= sweep_closing_ahead;
-        step_target <= sweep_ends ? DECIDE : SETTLE;
-      end
-      POSITION_SETTLE: begin
-        step_done <= settled;
-        step_target <= !last_pair ? LOAD : centring_now ? CHECK : RELOAD;
-      end
-      RELOAD, ADVANCE: begin
-        step_done <= lock_closing_ahead;
-        step_target <= CHECK;
-      end
-      CHECK: begin
-        step_done <= trial_passed_ahead || check_done || trial_failed;
-        step_target <= check_passed ? (centring_now ? FINISH : LOAD) : (strobe && check_full) ? FINISH : ADVANCE;
-      end
+      SCAN: step_target <= LOAD;
+      SETTLE: step_target <= MEASURE;
+      MEASURE: step_target <= !centring_now ? EVALUATE : sweep_ends ? DECIDE : SETTLE;
+      EVALUATE: step_target <= UPDATE;
+      UPDATE: step_target <= sweep_ends ? DECIDE : SETTLE;
       DECIDE: step_target <= shift_wanted ? LOAD : refine_wanted ? SETTLE : POSITION_SETTLE;
-      FINISH: begin
-        step_done <= finish_done;
-        step_target <= SCAN;
-      end
+      POSITION_SETTLE: step_target <= !last_pair ? LOAD : centring_now ? CHECK : RELOAD;
+      RELOAD, ADVANCE: step_target <= CHECK;
+      CHECK:
+        step_target <= (settled_frame && !write_offsets && hold_over && good && good_run_full)
+                       ? (centring_now ? FINISH : LOAD) : check_full ? FINISH : ADVANCE;
+      FINISH: step_target <= SCAN;
       default: ;
     endcase
     if (step_done && step_target == DECIDE)
       step_target <= (never_clean && !point_clean && !shifting_now) ? FINISH : POSITION_LOAD;
-    if (rst || step_done || step_change)
-      step_done <= 1'b0;
 
     trial_passed <= trial_passed_ahead && !step_done && !step_change;
     pair_advance <= !rst && step_now == POSITION_SETTLE && settled && !last_pair

@@ -339,9 +339,7 @@ module link_training_engine #(
   logic point_end;
   logic point_clean;
   logic frames_clean;
-  logic measure_done;
 
-  assign point_end = (pass_update && pass_last) || (step_now == MEASURE && centring_now && measure_done);
   assign point_clean = centring_now ? frames_clean : any_clean;
   assign continues = run_length != 8'd0 && (centring_now || (any_common && !balance[5]));
   assign extend = point_clean && continues;
@@ -819,7 +817,6 @@ module link_training_engine #(
     take_timing <= (timing_first || timing_rise) && timing_request;
     pointer_move <= (scan_look_next && request != '0 && !take_turn_ahead)
                     || (finish_done && link_now == pointer);
-    measure_done <= measured_frames == measure_target && !refining_now;
   end
 
   // End of the step in force and the step that follows, registered from the single copies. A
@@ -861,6 +858,11 @@ module link_training_engine #(
                     && !step_done && !step_change;
     position_load <= !rst && step_now == DECIDE && step_target == POSITION_LOAD && !step_change;
     decide <= !rst && step_done && step_target == DECIDE && !step_change;
+    // end of a sweep point: the last cycle of an update pass, or the last frame while centring
+    point_end <= !rst && !step_done && !step_change
+                 && ((step_now == UPDATE && sweep_closing_ahead)
+                     || (step_now == MEASURE && centring_now && !refining_now
+                         && measured_frames == measure_target));
     probe_end <= !rst && step_now == MEASURE && measured_frames == measure_target && refining_now
                  && !step_done && !step_change;
   end

@@ -537,7 +537,8 @@ module link_training_engine #(
   // below it, so the DELAYF only moves up, and the first clean one is the new first tap. The taps
   // above its last point are probed upwards for as long as they stay clean, 7 at most.
   // The probe flags are registered from the probe state, which changes only at a probe's end,
-  // frames before the next one reads them. The first probe of each run is formed at DECIDE.
+  // frames before the next one reads them, so next_to_run can take a second cycle through
+  // probe_following. The first probe of each run is formed at DECIDE.
   logic [6:0] probe_tap;
   logic [6:0] probe_limit;
   logic [6:0] probe_following;
@@ -559,7 +560,7 @@ module link_training_engine #(
 
   always_ff @(posedge clk) begin
     below_run <= probe_tap < run_first;
-    next_to_run <= probe_tap + 7'd1 == run_first;
+    next_to_run <= probe_following == run_first;
     at_limit <= probe_tap == probe_limit;
     run_at_top <= run_last == 7'd127;
     above_run <= (run_last == 7'd127) ? 7'd127 : run_last + 7'd1;

@@ -2057,6 +2057,10 @@ loss history, per link          15                   1       an upset moves the 
                                                              for at most 15 frames
 single step, link, pair and     13 left, 11 right    1       loaded from the next state every
 flag copies, per side                                        cycle, never address a link
+end and target of the engine    5                    1       formed every cycle from the single
+step, per side                                               copies, an upset in the cycle that
+                                                             ends a step can send the turn to
+                                                             another step and disturbs that turn
 slip and block phase, per pair  6                    1       loaded from the voted offset every
                                                              cycle
 lock flag, per link             1                    1       loaded from the next state every

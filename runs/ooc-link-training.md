@@ -396,3 +396,118 @@ locks after 1,300 and 1,162 us (seeds 1 and 2) with smallest sampling margins of
 
 Not run: the whole image was neither synthesized nor placed, so the routed `sclk` figures and the
 image's area were not measured again, and the fault injection was not run on the new flag.
+
+## Step next state after the centring
+
+The full-size layout of 679a4b4 gave `sclk_left` 96.3 to 117.4 MHz, and on seeds 3, 4 and 6 its
+worst path ran from the left engine's step copies through their vote and next state back into
+the copies (`runs/full-size.md`, Launch and centring runs). In the whole-image netlist of that RTL
+the left engine's step copies sit ten LUT levels behind their own outputs and the right engine's
+eight. The centring had put the voted `refining` flag into the `POSITION_LOAD` branch beside
+`centring`, `shifting` and `reaches_end`, and every step that waits on a condition still decoded
+the voted step in front of its registered flag, so the next state took the vote, the step decode
+and up to 17 flags.
+
+The engine now registers the end of the step in force and the step that follows it:
+
+- `step_done` and `step_target` are formed in the cycle before, from the single copies and from
+  the inputs of the old condition registers. A step that waits on a condition never ends in its
+  first cycle, so `step_done` is held low in the cycle after every change of step, and in any
+  other cycle it belongs to the voted step as well. Each condition is raised in its own step
+  only, so `step_done` is their OR without a step decode.
+- `DECIDE` and `POSITION_LOAD` last one cycle each. `step_target` holds the step after them from the
+  cycle before they start, so the choice of a second sweep, the probes or the settle is made at
+  `DECIDE` and no voted flag reaches the step copies.
+- The link, pair, pointer, centring, shifting and refining copies load from flags that are raised
+  in their own step only (`take_turn`, `trial_passed`, `pair_advance`, `position_load`,
+  `pointer_move`), so they need no step decode either.
+- The end of a sweep point, the end of a probe, the start of the refinement and `DECIDE` are
+  registered the same way, which takes the step decode off the enables of the run registers and
+  of `run_first`, `run_last` and `probe_tap`. `good_run == 15` is a flag loaded with the count, and
+  `next_to_run` compares the registered `probe_following`, a cycle later than before, which the
+  probes allow because their state changes frames before a flag is read.
+- `turn_running` and `step_held` are kept as nets, so synthesis leaves the retrain and disable
+  override as one LUT in front of the copies.
+
+Each new flag equals the term it replaces in every cycle in which it is read, so no transition
+moves. We checked this with a copy of `link_train_tb` (not committed) that runs the engine of
+4284592 and the new one on the same inputs and compares their outputs and the voted step, link,
+pair, pointer and flags in every cycle. Runs s1 to s4, c5, c6 and f7 and seeds 8 to 19 (17 to 19
+at 12 frames and tap step 15) gave 0 mismatching cycles on 0ecc87a and on each commit before it.
+
+LUT levels from the step copies' outputs through the vote into their inputs, counted in the
+synthesized netlist flattened after `synth_ecp5`, with the vote as a level (most levels, then the
+number of the 12 step copy bits at that count):
+
+| Netlist | Before 2bc3b1e | 4284592 | 0ecc87a |
+|---|---|---|---|
+| engine alone | 6 (12) | 6 (12) | 5 (3), 4 (9) |
+| training side | | 6 (12) | 5 (3), 4 (9) |
+| whole image, left engine | | 10 (3), 8 (6), 7 (3) | 5 (3), 4 (9) |
+| whole image, right engine | | 8 (9), 7 (3) | 5 (3), 4 (9) |
+
+In the engine alone the other copies stay at five levels at most, and the pointer, link and
+timing-first copies drop from 6, 4 and 4 levels to 3, 2 and 3. The enables of `run_first`,
+`run_last` and `run_start` drop from 6, 6 and 5 levels to 3. The new `step_target` and `step_done`
+take 6, as many as the deepest registers of the engine before (`lowest`, `found`). In the whole
+image they take 8 in the left engine and 9 in the right, where 9 was already the most before
+(`lowest`, `multiple`).
+
+The engine alone (`tests/cases/link_training_ooc/link_training_engine_left.sv`, `engine.f`) and
+the training side (`link_training_left`) were timed with `flow/ooc.sh` (seed 1) and the same
+netlists placed again on seeds 2 and 3:
+
+| Unit | 4284592, seeds 1 / 2 / 3 | 0ecc87a, seeds 1 / 2 / 3 |
+|---|---|---|
+| `link_training_engine_left` | 178.19 / 183.89 / 178.83 MHz | 196.43 / 191.53 / 184.20 MHz |
+| `link_training_left` | 172.24 / 171.70 / 171.67 MHz | 176.27 / 175.59 / 177.21 MHz |
+
+    before: Info: Max frequency for clock 'clk': 178.83 MHz (PASS at 167.00 MHz)
+    after:  Info: Max frequency for clock 'clk': 184.20 MHz (PASS at 167.00 MHz)
+
+Before, the worst path of the engine alone ran from `step_now` into `lowest` on seeds 1 and 2 and
+from the step copies back into the step copies on seed 3 (five LUTs, 1.29 ns logic and 4.30 ns
+routing). On seed 1 of the side it ran from the step copies into the step copies (six LUTs, 1.48
+ns logic and 4.33 ns routing), and on seeds 2 and 3 from a pair's offset copies into a link
+monitor's `end_position`. After, the engine alone is limited by the lock pass into `lowest`
+(seeds 2 and 3) and by the step copies into the `select` outputs (seed 1, six LUTs at 196.43 MHz),
+and all three seeds of the side by a pair's offset copies into `end_position` (nine or ten LUTs,
+about 2.2 ns logic and 3.5 ns routing). No path of the step copies' next state, the probes or
+`refining` is the worst of any run.
+
+Intermediate commits were timed as well. On 1cca555 the engine alone reached 171.17 MHz on seed 1
+through `point_end` into the enable of `run_start`, and on 451b529 191.61 MHz on seed 2 through
+`probe_tap`'s increment into `next_to_run`. These two are the reason for the last two commits.
+
+`tools/check_tmr.py` on the engine's netlist gives `8 triplicated registers, 18 bits, 54
+flip-flops`, `PASS`, as before, and on the whole image `245 triplicated registers, 2931 bits,
+8793 flip-flops`, `PASS`, as on 4284592. The engine alone has 698 LUT4, 94 CCU2C and 782
+flip-flops against 696, 95 and 781. The new registers are single, like the flags they replace.
+The end and target of the step can redirect the voted step, so the specification's table lists
+them.
+
+On 0ecc87a `make unit-link_train JOBS=3` passed 217 checks in 7 runs, `make unit-link JOBS=3`
+passed 227 with `link_rx_tb` at smallest sampling margins of 777 and 767 ps as on 2bc3b1e, and
+`make -C tb/unit/link_train lint` passed. `make -C tb/unit/link_train broken` fails all three
+copies with the same failed checks as on 4284592. Its pointer and probe edits name their new
+lines, because the lines they edited are gone.
+
+The seven top-level training scenarios (`tb/top/run.sh --jobs 3 --tests 'train_empty
+train_random_phase one_link_loss three_link_loss dead_link relock_random_phase coarse_tap_step'`)
+passed on 982afb4, the first two commits of this change. The lines of `train_empty`,
+`train_random_phase`, `one_link_loss`, `dead_link` and `relock_random_phase` equal those recorded
+for 2bc3b1e (`runs/top-level.md`) figure for figure, and `coarse_tap_step` gives the same
+`latency_ps=800946 timing_tap=77` as on 2bc3b1e:
+
+    PASS three_link_loss: checked=26590 latency=4136 lost=851 events=18 mismatches=0 latency_ps=800024..800024
+    PASS coarse_tap_step: checked=3024 latency=2102 lost=851 events=4 mismatches=0 latency_ps=800946..800946 timing_tap=77
+    7 passed, 0 failed
+
+The whole image of 5424b70, with the same step copies' next state, was laid out on seed 3 with
+`make pnr SEED=3` (copy windows, static placer, router1) while the last commits were made. It had
+not finished routing when this record was written, so no routed `sclk` figure of this change is
+known.
+
+Not run: the top-level scenarios were not repeated on the four commits after 982afb4, which the
+side-by-side unit runs cover, and the other top-level scenarios, `relock_time`, the four-state
+run and the fault injection were not run. The LUT levels are counts, not delays.

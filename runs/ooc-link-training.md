@@ -503,10 +503,23 @@ for 2bc3b1e (`runs/top-level.md`) figure for figure, and `coarse_tap_step` gives
     PASS coarse_tap_step: checked=3024 latency=2102 lost=851 events=4 mismatches=0 latency_ps=800946..800946 timing_tap=77
     7 passed, 0 failed
 
-The whole image of 5424b70, with the same step copies' next state, was laid out on seed 3 with
-`make pnr SEED=3` (copy windows, static placer, router1) while the last commits were made. It had
-not finished routing when this record was written, so no routed `sclk` figure of this change is
-known.
+The whole image of 5424b70, whose step copies have the same next state as 0ecc87a, was laid out
+once with `make pnr SEED=3` (copy windows, static placer, router1, 60 minutes beside other jobs).
+No RTL outside the engine changed since 679a4b4, so its seed 3 of `runs/full-size.md` is the
+comparison. On both sides the worst path is no longer the engine's step:
+
+| Clock (125 MHz) | 679a4b4, seed 3 | 5424b70, seed 3 | Worst path of 5424b70 |
+|---|---|---|---|
+| `sclk_left` | 117.4 | 112.2 | link 0's pair 0 offset copies into `end_position`, 8 LUTs, 2.14 ns logic, 6.78 ns routing |
+| `sclk_right` | 127.5 | 123.4 | right engine, `step_now` into the enable of `lowest` (lock pass), 7 LUTs, 1.65 ns logic, 6.45 ns routing |
+| `core_clk` | 110.9 | 116.3 | |
+| `eth_tx_clk` | 109.2 | 116.6 | |
+
+The checks after routing passed, and 16 copy cells were left outside their bands (26 on
+679a4b4). Neither `sclk` clock meets 125 MHz on this seed, and one seed says
+little about the spread, which was 96.3 to 117.4 MHz on `sclk_left` over the four seeds of
+679a4b4. The monitor's `end_position` path was already the worst of seed 5 there. No bitstream
+was written, and the other seeds were not run.
 
 Not run: the top-level scenarios were not repeated on the four commits after 982afb4, which the
 side-by-side unit runs cover, and the other top-level scenarios, `relock_time`, the four-state

@@ -494,7 +494,7 @@ lines, because the lines they edited are gone.
 
 The seven top-level training scenarios (`tb/top/run.sh --jobs 3 --tests 'train_empty
 train_random_phase one_link_loss three_link_loss dead_link relock_random_phase coarse_tap_step'`)
-passed on 982afb4, the first two commits of this change. The lines of `train_empty`,
+passed on 982afb4 and again on 0ecc87a, with the same lines. Those of `train_empty`,
 `train_random_phase`, `one_link_loss`, `dead_link` and `relock_random_phase` equal those recorded
 for 2bc3b1e (`runs/top-level.md`) figure for figure, and `coarse_tap_step` gives the same
 `latency_ps=800946 timing_tap=77` as on 2bc3b1e:
@@ -521,6 +521,5 @@ little about the spread, which was 96.3 to 117.4 MHz on `sclk_left` over the fou
 679a4b4. The monitor's `end_position` path was already the worst of seed 5 there. No bitstream
 was written, and the other seeds were not run.
 
-Not run: the top-level scenarios were not repeated on the four commits after 982afb4, which the
-side-by-side unit runs cover, and the other top-level scenarios, `relock_time`, the four-state
-run and the fault injection were not run. The LUT levels are counts, not delays.
+Not run: the other top-level scenarios, `relock_time`, `latency_sweep`, the four-state run and
+the fault injection. The LUT levels are counts, not delays.

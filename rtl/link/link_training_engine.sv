@@ -132,9 +132,10 @@ module link_training_engine #(
     .voted(refining)
   );
 
-  // Single copies of the state for the mask, sweep and multiplexer paths, loaded from the next
-  // state so that they hold the voted value without the vote in their timing paths. An upset
-  // in one of them disturbs a cycle of the turn at most.
+  // Single copies of the state for the mask, sweep, multiplexer and turn condition paths, loaded
+  // from the next state so that they hold the voted value without the vote in their timing paths.
+  // An upset in one of them is gone in the next cycle, but through the step's end and target it
+  // can disturb the turn in force.
   step_t step_now;
   logic [INDEX_BITS-1:0] link_now;
   logic [1:0] pair_now;
@@ -159,14 +160,21 @@ module link_training_engine #(
       refining_now <= refining_next;
     end
 
+  // end of the step and its target, registered a cycle ahead
+  logic step_done;
+  logic step_change;
+  step_t step_target;
+  logic pair_advance;
+  logic position_load;
+
   // inputs of the selected link
   logic [3:0] word;
   logic strobe;
   logic good;
   logic settled_frame;
   logic [LINKS-1:0] request;
-  logic selected_request;
   logic selected_restart;
+  logic selected_stop;
   logic [3:0] phase_early;
   logic [3:0] word_phase;
   logic word_phase_zero;
@@ -177,8 +185,8 @@ module link_training_engine #(
     good <= goods[link_now];
     settled_frame <= settleds[link_now];
     request <= rst ? '0 : requests;
-    selected_request <= !rst && requests[link_now];
     selected_restart <= !rst && restarts[link_now];
+    selected_stop <= rst || (!requests[link_now] && !restarts[link_now]);
     phase_early <= phase;
     word_phase <= phase_early;
     word_phase_zero <= phase_early == 4'd0;
@@ -203,6 +211,8 @@ module link_training_engine #(
   logic [3:0] lock_count;
   logic sweep_closing;
   logic lock_closing;
+  logic sweep_closing_ahead;
+  logic lock_closing_ahead;
 
   assign group = (word_phase == 4'd0) ? 4'd9 : word_phase - 4'd1;
   assign sweep_pass = step_now == EVALUATE || step_now == UPDATE;
@@ -210,14 +220,16 @@ module link_training_engine #(
   assign pass_cycle = lock_pass || (sweep_pass && (word_phase == 4'd1 || pass_running));
   assign pass_first = lock_pass ? lock_count == 4'd0 : pass_cycle && word_phase == 4'd1;
   assign pass_last = lock_pass ? lock_closing : sweep_pass && sweep_closing;
+  assign sweep_closing_ahead = !rst && sweep_pass && pass_cycle && !word_phase_zero && phase_early == 4'd0;
+  assign lock_closing_ahead = !rst && lock_pass && !pass_last && lock_count == 4'd8;
 
   // The last cycle of a pass is known a cycle ahead, from the phase and the pass count. The
   // next-state logic takes these flags alone, because the voted step already says which pass runs.
   always_ff @(posedge clk) begin
     pass_running <= !rst && sweep_pass && pass_cycle && !word_phase_zero;
-    sweep_closing <= !rst && sweep_pass && pass_cycle && !word_phase_zero && phase_early == 4'd0;
+    sweep_closing <= sweep_closing_ahead;
     lock_count <= (lock_pass && !pass_last) ? lock_count + 4'd1 : 4'd0;
-    lock_closing <= !rst && lock_pass && !pass_last && lock_count == 4'd8;
+    lock_closing <= lock_closing_ahead;
   end
 
   logic measure_clear;
@@ -327,10 +339,7 @@ module link_training_engine #(
   logic point_end;
   logic point_clean;
   logic frames_clean;
-  logic measure_done;
-  logic measure_exit;
 
-  assign point_end = (pass_update && pass_last) || (step_now == MEASURE && centring_now && measure_done);
   assign point_clean = centring_now ? frames_clean : any_clean;
   assign continues = run_length != 8'd0 && (centring_now || (any_common && !balance[5]));
   assign extend = point_clean && continues;
@@ -476,12 +485,12 @@ module link_training_engine #(
   logic never_clean;
 
   assign sweep_start = step_now == LOAD;
-  assign decide = step_now == DECIDE;
 
   // A centred run that reaches an end of the tap range and spans less than half of it may be
   // the smaller part of an eye cut by the range. The eye of the next bit position then lies on
   // the other side, so the pair is swept once more with its offset moved by one towards it, and
-  // the run with more points is kept. Flags are registered at DECIDE and used at POSITION_LOAD.
+  // the run with more points is kept. The choices of POSITION_LOAD (second sweep, probes or
+  // settle) are registered at DECIDE, so that the voted flags stay out of the step's next state.
   localparam logic [3:0] CENTRE_STEP = 4'd8;
 
   logic [6:0] run_first;
@@ -494,18 +503,25 @@ module link_training_engine #(
   logic [6:0] first_probe;
   logic [6:0] first_limit;
   logic reaches_bottom;
-  logic reaches_end;
+  logic shift_wanted;
+  logic refine_wanted;
+  logic position_shift;
+  logic position_refine;
   logic wider;
 
-  assign shift_offset = step_now == POSITION_LOAD && centring_now && !shifting_now && reaches_end;
+  assign shift_offset = step_now == POSITION_LOAD && position_shift;
   assign shift_up = reaches_bottom;
   assign restore_offset = step_now == POSITION_LOAD && shifting_now && !wider;
+  assign shift_wanted = centring_now && !shifting_now && !refining_now
+                        && ((chosen_tap == 7'd0 && best_end < 7'd64)
+                            || (chosen_tap > 7'd63 && best_end > 7'd127 - 7'(CENTRE_STEP)));
+  assign refine_wanted = centring_now && !refining_now;
 
   always_ff @(posedge clk) begin
     if (decide) begin
       reaches_bottom <= chosen_tap == 7'd0 && best_end < 7'd64;
-      reaches_end <= !refining_now && ((chosen_tap == 7'd0 && best_end < 7'd64)
-                                       || (chosen_tap > 7'd63 && best_end > 7'd127 - 7'(CENTRE_STEP)));
+      position_shift <= shift_wanted;
+      position_refine <= refine_wanted && !shift_wanted;
       wider <= best_length > first_length;
     end
     if (shift_offset) begin
@@ -521,14 +537,14 @@ module link_training_engine #(
   // below it, so the DELAYF only moves up, and the first clean one is the new first tap. The taps
   // above its last point are probed upwards for as long as they stay clean, 7 at most.
   // The probe flags are registered from the probe state, which changes only at a probe's end,
-  // frames before the next one reads them. The first probe of each run is formed at DECIDE.
+  // frames before the next one reads them, so next_to_run can take a second cycle through
+  // probe_following. The first probe of each run is formed at DECIDE.
   logic [6:0] probe_tap;
   logic [6:0] probe_limit;
   logic [6:0] probe_following;
   logic [6:0] above_run;
   logic keep_first_run;
   logic refine_begin;
-  logic probe_done;
   logic probe_end;
   logic below_run;
   logic next_to_run;
@@ -538,14 +554,13 @@ module link_training_engine #(
   logic probe_finish;
 
   assign keep_first_run = shifting_now && !wider;
-  assign refine_begin = step_now == POSITION_LOAD && centring_now && !refining_now && !shift_offset;
-  assign probe_end = step_now == MEASURE && probe_done;
+  assign refine_begin = position_load && position_refine;
   assign probe_jump = below_run && (frames_clean || next_to_run);
   assign probe_finish = probe_jump ? run_at_top : !below_run && (!frames_clean || at_limit);
 
   always_ff @(posedge clk) begin
     below_run <= probe_tap < run_first;
-    next_to_run <= probe_tap + 7'd1 == run_first;
+    next_to_run <= probe_following == run_first;
     at_limit <= probe_tap == probe_limit;
     run_at_top <= run_last == 7'd127;
     above_run <= (run_last == 7'd127) ? 7'd127 : run_last + 7'd1;
@@ -652,6 +667,12 @@ module link_training_engine #(
   assign centre_strobe = step_now == MEASURE && centring_now && strobe && settled_frame;
   assign settle_step = settle_started && !need_move && word_phase_zero && settle_count != 2'd3;
 
+  // settle_count == 2 in the next cycle. The flag is raised in a settle step only, because
+  // in_settle and the count lag the step by a cycle. A LOAD straight after a settle (the next
+  // pair, or a retrain request) would otherwise end the new SETTLE in its first cycle.
+  assign settled = in_settle && (step_now == SETTLE || step_now == POSITION_SETTLE)
+                   && settle_count == (settle_step ? 2'd1 : 2'd2);
+
   always_ff @(posedge clk) begin
     if (sweep_start) begin
       sweep_tap <= '0;
@@ -666,12 +687,6 @@ module link_training_engine #(
       settle_count <= '0;
     else if (settle_step)
       settle_count <= settle_count + 2'd1;
-
-    // settle_count == 2, registered with the count. The flag is raised in a settle step only,
-    // because in_settle and the count lag the step by a cycle. A LOAD straight after a settle
-    // (the next pair, or a retrain request) would otherwise end the new SETTLE in its first cycle.
-    settled <= in_settle && (step_now == SETTLE || step_now == POSITION_SETTLE)
-               && settle_count == (settle_step ? 2'd1 : 2'd2);
 
     if (step_now != MEASURE)
       measured_frames <= '0;
@@ -688,6 +703,7 @@ module link_training_engine #(
   // offsets now in force, so the first such frame is judged. Strobes that left the link before
   // the offset write reached it are still in flight for five cycles after the write.
   logic [4:0] good_run;
+  logic good_run_full;
   logic [7:0] check_frames;
   logic [4:0] hold;
   logic strobe_counted;
@@ -697,13 +713,17 @@ module link_training_engine #(
   logic hold_over;
   logic check_full;
   logic trial_passed;
+  logic trial_passed_ahead;
   logic trial_failed;
   logic check_done;
 
   assign strobe_counted = step_now == CHECK && strobe && settled_frame && !write_offsets && hold_over;
   assign bad_trial = strobe_counted && !good;
-  assign check_passed = strobe_counted && good && good_run == 5'd15;
+  assign check_passed = strobe_counted && good && good_run_full;
   assign lock_now = check_passed && centring_now;
+  assign trial_passed_ahead = !rst && check_passed && !centring_now;
+  assign trial_failed = !rst && bad_trial;
+  assign check_done = !rst && (check_passed || (step_now == CHECK && strobe && check_full));
 
   always_ff @(posedge clk) begin
     write_offsets <= !rst && ((pass_last && lock_pass) || shift_offset || restore_offset);
@@ -723,18 +743,19 @@ module link_training_engine #(
     // The turn acts on a judged frame one cycle after it arrives, to keep the frame checks out of
     // the voted state's next-state logic. Strobes come ten cycles apart, so none is missed.
     check_full <= check_frames == 8'd255;
-    trial_passed <= !rst && check_passed;
-    trial_failed <= !rst && bad_trial;
-    check_done <= !rst && (check_passed || (step_now == CHECK && strobe && check_full));
 
+    // good_run_full is good_run == 15, registered with the count
     if (!(step_now == CHECK || step_now == ADVANCE)) begin
       good_run <= '0;
+      good_run_full <= 1'b0;
       check_frames <= '0;
     end else if (strobe) begin
       if (check_frames != 8'd255)
         check_frames <= check_frames + 8'd1;
-      if (strobe_counted)
+      if (strobe_counted) begin
         good_run <= good ? good_run + 5'd1 : 5'd0;
+        good_run_full <= good && good_run == 5'd14;
+      end
     end
   end
 
@@ -742,12 +763,13 @@ module link_training_engine #(
   logic [2:0] finish_count;
   logic finish_done;
 
+  assign finish_done = step_now == FINISH && finish_count == 3'd6;
+
   always_ff @(posedge clk) begin
     if (step_now != FINISH)
       finish_count <= '0;
     else
       finish_count <= finish_count + 3'd1;
-    finish_done <= step_now == FINISH && finish_count == 3'd6;
   end
 
   // queue and turn sequence
@@ -777,118 +799,141 @@ module link_training_engine #(
   logic scan_look;
   logic scan_look_next;
   logic take_turn;
+  logic take_turn_ahead;
   logic take_timing;
-  logic pass_pointer;
+  logic pointer_move;
   logic last_pair;
-  logic own_pointer;
+  logic measure_exit;
   logic sweep_ends;
 
   assign scan_look_next = !rst && step_now == SCAN && !scan_look;
+  assign take_turn_ahead = scan_look_next && (((timing_first || timing_rise) && timing_request) || request[pointer]);
+  assign last_pair = pair_now == pair_count - 2'd1;
+  assign measure_exit = measured_frames == measure_target && (centring_now || phase_early == 4'd0);
+  assign sweep_ends = refining_now ? probe_finish : sweep_tap_next > 8'd127;
 
   always_ff @(posedge clk) begin
     scan_look <= scan_look_next;
-    take_turn <= scan_look_next && (((timing_first || timing_rise) && timing_request) || request[pointer]);
+    take_turn <= take_turn_ahead;
     take_timing <= (timing_first || timing_rise) && timing_request;
-    pass_pointer <= scan_look_next && request != '0;
-    last_pair <= pair_now == pair_count - 2'd1;
-    own_pointer <= link_now == pointer;
-    measure_done <= measured_frames == measure_target && !refining_now;
-    probe_done <= measured_frames == measure_target && refining_now;
-    measure_exit <= measured_frames == measure_target && (centring_now || phase_early == 4'd0);
-    sweep_ends <= refining_now ? probe_finish : sweep_tap_next > 8'd127;
+    pointer_move <= (scan_look_next && request != '0 && !take_turn_ahead)
+                    || (finish_done && link_now == pointer);
+  end
+
+  // End of the step in force and the step that follows, registered from the single copies. A
+  // step that waits on a condition never ends in its first cycle, so step_done is held low in
+  // the cycle after every change of step, and the flag then belongs to the voted step as well.
+  // DECIDE and POSITION_LOAD last one cycle each and always end, so step_target holds the step
+  // after them from the cycle before they start. DECIDE ends the turn when no point of a first
+  // sweep was clean. The last point of a sweep ends in the cycle before DECIDE, so its own result
+  // is taken without point_end. After the probes never_clean is low.
+  always_ff @(posedge clk) begin
+    // Each condition is raised in its own step only, so no step decode is needed here.
+    step_done <= !rst && !step_done && !step_change
+                 && (take_turn_ahead || settled || (step_now == MEASURE && measure_exit)
+                     || sweep_closing_ahead || lock_closing_ahead || check_done || trial_failed
+                     || finish_done);
+
+    // A lock check ends on a strobe, so the verdict is taken from the strobe's own flags.
+    step_target <= step_now;
+    case (step_now)
+      SCAN: step_target <= LOAD;
+      SETTLE: step_target <= MEASURE;
+      MEASURE: step_target <= !centring_now ? EVALUATE : sweep_ends ? DECIDE : SETTLE;
+      EVALUATE: step_target <= UPDATE;
+      UPDATE: step_target <= sweep_ends ? DECIDE : SETTLE;
+      DECIDE: step_target <= shift_wanted ? LOAD : refine_wanted ? SETTLE : POSITION_SETTLE;
+      POSITION_SETTLE: step_target <= !last_pair ? LOAD : centring_now ? CHECK : RELOAD;
+      RELOAD, ADVANCE: step_target <= CHECK;
+      CHECK:
+        step_target <= (settled_frame && !write_offsets && hold_over && good && good_run_full)
+                       ? (centring_now ? FINISH : LOAD) : check_full ? FINISH : ADVANCE;
+      FINISH: step_target <= SCAN;
+      default: ;
+    endcase
+    if (step_done && step_target == DECIDE)
+      step_target <= (never_clean && !point_clean && !shifting_now) ? FINISH : POSITION_LOAD;
+
+    trial_passed <= trial_passed_ahead && !step_done && !step_change;
+    pair_advance <= !rst && step_now == POSITION_SETTLE && settled && !last_pair
+                    && !step_done && !step_change;
+    position_load <= !rst && step_now == DECIDE && step_target == POSITION_LOAD && !step_change;
+    decide <= !rst && step_done && step_target == DECIDE && !step_change;
+    // end of a sweep point: the last cycle of an update pass, or the last frame while centring
+    point_end <= !rst && !step_done && !step_change
+                 && ((step_now == UPDATE && sweep_closing_ahead)
+                     || (step_now == MEASURE && centring_now && !refining_now
+                         && measured_frames == measure_target));
+    probe_end <= !rst && step_now == MEASURE && measured_frames == measure_target && refining_now
+                 && !step_done && !step_change;
   end
 
   // A retrain request of the link in turn starts its turn again, and a link that no longer
   // wants training (disabled) ends it. The first cycle of a turn is left out, because the
   // selected link's flags follow a cycle later.
-  logic turn_running;
+  // turn_running and step_held are kept as nets, so that the step decode stays one LUT behind
+  // the votes and the retrain and disable override one LUT in front of the copies.
+  (* keep *) logic turn_running;
+  logic turn_restart;
 
   assign turn_running = step != SCAN && step != FINISH && step != LOAD;
+  assign turn_restart = turn_running && selected_restart;
+  assign step_change = step_now != SCAN && step_now != FINISH && step_now != LOAD
+                       && (selected_restart || selected_stop);
 
+  (* keep *) step_t step_held;
+
+  // next step
+  always_comb
+    if (step_done)
+      step_held = step_target;
+    else
+      case (step)
+        LOAD: step_held = SETTLE;
+        DECIDE, POSITION_LOAD: step_held = step_target;
+        SCAN, SETTLE, MEASURE, EVALUATE, UPDATE, POSITION_SETTLE, RELOAD, CHECK, ADVANCE, FINISH:
+          step_held = step;
+        default: step_held = FINISH;
+      endcase
+
+  assign step_next = turn_restart ? LOAD : (turn_running && selected_stop) ? FINISH : step_held;
+
+  // The flags below are raised in their own step only (take_turn in SCAN, trial_passed in CHECK,
+  // pair_advance in POSITION_SETTLE, position_load in POSITION_LOAD, pointer_move in SCAN or
+  // FINISH), so the next values of the link, pair, pointer and flags need no step decode.
   always_comb begin
-    step_next = step;
     link_next = link;
-    pair_next = pair;
-    pointer_next = pointer;
     timing_first_next = timing_first || timing_rise;
+    if (take_turn) begin
+      if (take_timing) begin
+        link_next = INDEX_BITS'(TIMING_INDEX);
+        timing_first_next = 1'b0;
+      end else
+        link_next = pointer;
+    end
+
+    pointer_next = pointer_move ? following(pointer) : pointer;
+
+    pair_next = pair;
+    if (take_turn || trial_passed || turn_restart)
+      pair_next = '0;
+    else if (pair_advance)
+      pair_next = pair + 2'd1;
+
     centring_next = centring;
+    if (take_turn || turn_restart)
+      centring_next = 1'b0;
+    else if (trial_passed)
+      centring_next = 1'b1;
+
     shifting_next = shifting;
     refining_next = refining;
-
-    case (step)
-      SCAN:
-        if (take_turn) begin
-          if (take_timing) begin
-            link_next = INDEX_BITS'(TIMING_INDEX);
-            timing_first_next = 1'b0;
-          end else
-            link_next = pointer;
-          pair_next = '0;
-          centring_next = 1'b0;
-          shifting_next = 1'b0;
-          refining_next = 1'b0;
-          step_next = LOAD;
-        end else if (pass_pointer)
-          pointer_next = following(pointer);
-      LOAD: step_next = SETTLE;
-      SETTLE: if (settled) step_next = MEASURE;
-      MEASURE:
-        if (measure_exit)
-          step_next = !centring ? EVALUATE : sweep_ends ? DECIDE : SETTLE;
-      EVALUATE: if (sweep_closing) step_next = UPDATE;
-      UPDATE: if (sweep_closing) step_next = sweep_ends ? DECIDE : SETTLE;
-      DECIDE: step_next = (never_clean && !shifting) ? FINISH : POSITION_LOAD;
-      POSITION_LOAD:
-        if (centring && !shifting && reaches_end) begin
-          shifting_next = 1'b1;
-          step_next = LOAD;
-        end else if (centring && !refining) begin
-          shifting_next = 1'b0;
-          refining_next = 1'b1;
-          step_next = SETTLE;
-        end else begin
-          shifting_next = 1'b0;
-          refining_next = 1'b0;
-          step_next = POSITION_SETTLE;
-        end
-      POSITION_SETTLE:
-        if (settled) begin
-          if (last_pair)
-            step_next = centring ? CHECK : RELOAD;
-          else begin
-            pair_next = pair + 2'd1;
-            step_next = LOAD;
-          end
-        end
-      RELOAD: if (lock_closing) step_next = CHECK;
-      CHECK:
-        if (trial_passed && !centring) begin
-          centring_next = 1'b1;
-          pair_next = '0;
-          step_next = LOAD;
-        end else if (check_done)
-          step_next = FINISH;
-        else if (trial_failed)
-          step_next = ADVANCE;
-      ADVANCE: if (lock_closing) step_next = CHECK;
-      FINISH:
-        if (finish_done) begin
-          if (own_pointer)
-            pointer_next = following(pointer);
-          step_next = SCAN;
-        end
-      default: step_next = FINISH;
-    endcase
-
-    if (turn_running) begin
-      if (selected_restart) begin
-        pair_next = '0;
-        centring_next = 1'b0;
-        shifting_next = 1'b0;
-        refining_next = 1'b0;
-        step_next = LOAD;
-      end else if (!selected_request)
-        step_next = FINISH;
+    if (take_turn || turn_restart) begin
+      shifting_next = 1'b0;
+      refining_next = 1'b0;
+    end else if (position_load) begin
+      shifting_next = position_shift;
+      refining_next = position_refine;
     end
   end
 

@@ -763,6 +763,8 @@ mask                   a clean link that was usable stays usable, a clean link
 reference lost         during a loss the body is ``reference_lost`` alone and
                        the frame fields count up by one
 alarm                  ``ecc_alarm`` is never set, since no upset is injected
+read spacing           ``aligned.valid`` and ``frame_result.valid`` of ``ztrig_top``
+                       are at least ten ``core_clk`` cycles apart, from power-up on
 =====================  ==========================================================
 
 The latency is taken from the start of the last bit of the timing block, as
@@ -954,6 +956,14 @@ Scenario                 What it does
                          a core reset
 ``latency_sweep``        the start of ``coarse_tap_step`` at tap steps 1, 8, 9 and
                          15 and 47 timing link phases (``make top-long``)
+``wrap_reload``          the timing link, stereo links 0 and 4 and axial link 0. The
+                         core is released from a reset while the timing link carries
+                         frame 0xFFFFB, and again at frame 0x001FB
+``alignment_change``     40 writes of ``ALIGNMENT_POINT`` among 30 to 33, the first two
+                         33 and 30, with revolutions of 9 to 28 frames and the
+                         histograms accumulating
+``alignment_drop``       as ``alignment_change`` with ten writes from 33 to 20, each
+                         at another core phase and followed by a write of 33
 =======================  ==========================================================
 
 The simulated and wall times of the scenarios are in ``runs/top-level.md``.
@@ -1229,6 +1239,55 @@ carries the frame due in its own slot. Outside the windows the usual mask
 check applies, so a decision that misses its launch at a trim of -8 fails the
 run.
 
+Frame reads
+^^^^^^^^^^^
+
+``wrap_reload``, ``alignment_change`` and ``alignment_drop`` also watch the frame reads of the
+receivers. The testbench samples ``aligned.valid`` and ``aligned.frame`` of ``ztrig_top`` on the
+falling edge of ``core_clk``. The read of frame N raises ``aligned.valid`` ``alignment_point + 8``
+cycles after phase 0 of core frame N (specification, Core frame timing and the alignment point),
+and phase 0 keeps its place against the timing block of frame N, so the time of a read tells the
+point it was read at. The first read after the scenario starts fixes that place, and every later
+read must fall within half a cycle of it at the point in force. Reads must come in frame order and
+each frame once. After a write of ``ALIGNMENT_POINT`` the reads may stay at the old point until the
+first read at the new one, which must come within two frames of the reply. A raise leaves no frame
+unread. A lowering by d cycles leaves exactly ceil(d / 10) frames unread, and they must be the
+frames right after the last read at the old point. No other frame may be left out, apart from the
+frames around a core reset in ``wrap_reload``.
+
+The decision slots are checked as in ``timing_regain``, and in addition a frame that was read must
+carry its decision, compared with the model as usual, while a frame that was not read must carry
+the builder's no-trigger block. Accepts are not sent in these three scenarios.
+
+``wrap_reload`` enables the same links as ``trim_change`` and trains with 4 frames a tap. Its frame
+base puts frame 0xFFFFB at frame index 6,500, about a thousand frames after the scenario starts. The
+host sets the core reset 150 frames before that frame and takes the time from the request to the
+rise of ``core_rst``. The release request goes out that long before the middle of the timing block
+of frame 0xFFFFB, and the run fails if ``core_rst`` falls outside that block. The core count
+restarts three frames below zero (0xFFFFD), among the real frame numbers of the timing link. No
+frame may be read between the release and the first count load, which the testbench sees as the
+first step of ``frame_number`` and ``frame_phase`` other than one cycle on. If L is the frame
+loaded there and a the whole frames of the alignment point (3 at 30), every frame from L + 1 - a
+on must be read and must leave in its own slot with the model's decision and its latency in the
+window, and every enabled link must be usable from that frame on. From 12 frames before the reset
+request up to that frame a slot may carry either the builder's block or the frame's correct
+decision. The second round does the same with the release at frame 0x001FB, 512 frames later and
+far from the wrap.
+
+``alignment_change`` and ``alignment_drop`` enable every link and send the physics mix, one track
+or four tracks in every frame. After bring-up the histograms are cleared as in ``bunch_clear``,
+and from then on the timing link sets its marker every 9 to 28 frames, drawn for each revolution.
+Each write goes out at a random point of a frame, 10 to 40 frames after the reply to the one
+before (30 to 60 frames in ``alignment_drop``), and a write takes about 50 frames to be
+answered. ``alignment_drop`` writes 33 first and then 20 and 33 in turn ten times. The drops go
+out 0, 8, 16 and so on up to 72 ns into the frame, each with a random part of a cycle added, so
+they fall at every core phase, and each must leave exactly two frames unread. At the end the
+accumulation is stopped, and ``HISTOGRAM_FRAMES``, ``REVOLUTION``, ``BUNCH_COUNTERS`` and the
+per-bunch words of slots 0 to 27 and 127 are compared with the model as in the per-bunch
+scenarios below. The model takes exactly the frames that were read, so a frame counted twice, or
+one counted that was never read, fails the comparison. Both runs must also leave some frame
+unread.
+
 ``coarse_tap_step`` checks the latency where a coarse tap step leaves the
 timing pair's sampling point away from the middle of the bit. It enables the
 timing link and axial link 0 only, starts ``ref_clk`` with a rising edge at 5
@@ -1364,7 +1423,10 @@ one line per scenario and a total, and exits non-zero on any failure. Build and 
     17 passed, 2 failed
 
 A scenario fails on a mismatch, a crash or missing result line, a time-out,
-or zero checked frames. ``--tests 'a b'`` runs a subset, and arguments after
+or zero checked frames. It also fails on a line of Verilator's ``$error`` output
+(``%Error``) in its log, which is then given as the reason, so an assertion of the
+RTL, such as the frame order check of ``histogram_rmw``, fails the run. Verilator
+stops the simulation at the first one. ``--tests 'a b'`` runs a subset, and arguments after
 ``--`` go to every simulation. Logs are in ``build/tb/logs/NAME.log``.
 The steps of ``tx_phase_sweep`` are scheduled like scenarios, with logs named
 ``tx_phase_sweep_DELAY.log``. The sweep gets one result line, which fails if

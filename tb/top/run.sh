@@ -14,7 +14,7 @@ all_tests="empty one_track full physics sparse skew late_link slot_compare link_
 framing_loss drift train_empty train_random_phase reference_loss relock_random_phase domain_reset
 config readout tx_phase_sweep one_link_loss three_link_loss dead_link dead_left_link late_timing_link
 late_right_link bunch_slots bunch_alignment bunch_marker_loss bunch_relock bunch_clear bunch_reset
-timing_regain trim_change coarse_tap_step"
+timing_regain trim_change coarse_tap_step wrap_reload alignment_change alignment_drop"
 
 # relock_time and latency_sweep run outside CI, with --tests (make top-long). The sweep runs
 # once for every pair of tap step and timing link place in latency_steps and latency_places.
@@ -152,10 +152,14 @@ run_one() {
   timeout "$limit" "$obj/ztrig_tb" +test="$test" +tables="$tables" $pll_seed \
     +verilator+coverage+file+"$logs/$label.dat" "$@" "${extra[@]}" >"$log" 2>&1
   local status=$?
-  local line
+  local line error
   line=$(grep -m1 '^RESULT ' "$log")
+  # An assertion of the design ($error) fails the run, whatever the checks found.
+  error=$(grep -m1 '%Error' "$log")
   if [ $status = 124 ]; then
     echo "FAIL $label: time-out after ${limit}s" >"$result"
+  elif [ -n "$error" ]; then
+    echo "FAIL $label: $error" >"$result"
   elif [ -z "$line" ]; then
     echo "FAIL $label: no result line, exit status $status" >"$result"
   elif echo "$line" | grep -q ' PASS ' && [ $status = 0 ]; then

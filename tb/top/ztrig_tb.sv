@@ -531,6 +531,28 @@ module ztrig_tb #(
         frames_per_tap = 4;
         trim_test = 1;
       end
+      "wrap_reload": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        link_enabled = 13'h1111;
+        frames_per_tap = 4;
+        slot_watch = 1;
+        read_watch = 1;
+        accept_period = 0;
+        frame_base = WRAP_NUMBER - 20'(WRAP_INDEX);
+      end
+      "alignment_change",
+      "alignment_drop": begin
+        kind_mode = KIND_PHYSICS;
+        randomize_links(1, 2, 200, 0);
+        bunch_test = 1;
+        bunch_content = 1;
+        tracks_everywhere = 1;
+        slot_watch = 1;
+        read_watch = 1;
+        accept_period = 0;
+        run_frames = 200;
+      end
       "coarse_tap_step",
       "latency_sweep": begin
         kind_mode = KIND_PHYSICS;
@@ -624,6 +646,7 @@ module ztrig_tb #(
     sent_axial[slot] = axial;
     sent_stereo[slot] = stereo;
     sent_index[slot] = index;
+    frame_reads[slot] = 0;
 
     if (error_every > 0 && random_range(1, error_every) == 1)
       error_link = pick_error_link(index);
@@ -1021,6 +1044,196 @@ module ztrig_tb #(
     return 0;
   endfunction
 
+  // Frame reads of the receivers and frame results of the datapath come at least ten core cycles
+  // apart. The pulses are sampled on the falling edge, where they are stable.
+  localparam int READ_SPACING = 10;
+  localparam longint CORE_PS = 8000;
+  int aligned_gap = READ_SPACING;
+  int result_gap = READ_SPACING;
+
+  always @(negedge dut.core_clk) begin
+    if (aligned_gap < READ_SPACING)
+      aligned_gap++;
+    if (result_gap < READ_SPACING)
+      result_gap++;
+    if (dut.aligned.valid) begin
+      if (aligned_gap < READ_SPACING)
+        mismatch($sformatf("aligned.valid of frame %05h %0d core cycles after the one before", dut.aligned.frame,
+                           aligned_gap));
+      aligned_gap = 0;
+    end
+    if (dut.frame_result.valid) begin
+      if (result_gap < READ_SPACING)
+        mismatch($sformatf("frame_result.valid of frame %05h %0d core cycles after the one before",
+                           dut.frame_result.frame, result_gap));
+      result_gap = 0;
+    end
+  end
+
+  // Read watch. The read of frame N gives aligned.valid alignment_point + 8 core cycles after phase 0
+  // of core frame N, and phase 0 keeps its place against N's timing block, so the time of a read
+  // tells the point it was read at. Reads must come in frame order, each frame once, and a frame
+  // is left out only where a lower point or a core reset allows it.
+  bit read_watch = 0;
+  bit read_armed = 0;
+  bit read_calibrated = 0;
+  longint read_from = -1;
+  longint read_place_ps = 0;
+  longint last_read = -1;
+  int frame_reads [STORE];
+  longint frames_read = 0;
+  longint frames_unread = 0;
+  longint unread_untaken = 0;
+  longint unread_slots = 0;
+
+  // alignment point in force, the one before the last write, and that write's window
+  int point_now = 30;
+  int point_before = 30;
+  longint point_from_ps = -1;
+  longint point_until_ps = -1;
+  bit point_moved = 1;
+
+  // core reset of wrap_reload: the release, the first count load after it (frame loaded_number),
+  // the first frame that must be read and decided, and the frames that may get either block
+  longint core_release_ps = -1;
+  bit load_seen = 1;
+  bit [19:0] loaded_number;
+  longint loaded_ps = -1;
+  longint decide_from = -1;
+  longint either_from = NEVER;
+  longint either_until = NEVER;
+
+  function automatic longint read_offset_ps(longint place_ps, int point);
+    int effective = point > 79 ? 79 : point;
+    return place_ps - read_place_ps - longint'(effective + 8) * CORE_PS;
+  endfunction
+
+  function automatic string frame_text(longint index);
+    return $sformatf("frame %0d (%05h)", index, frame_number(index));
+  endfunction
+
+  function automatic void note_read(bit [19:0] number);
+    longint index = index_of(number);
+    longint place_ps = longint'($time) - last_timing_bit_ps(index);
+    longint offset_now, offset_before;
+    bit at_before = 0;
+    longint missing = 0;
+    longint allowed = 0;
+    int slot = int'(index % STORE);
+
+    if (!read_calibrated) begin
+      read_calibrated = 1;
+      read_place_ps = place_ps - longint'(point_now + 8) * CORE_PS;
+      read_from = index;
+      last_read = index;
+      frame_reads[slot]++;
+      frames_read++;
+      $display("reads watched from %s, aligned.valid %0d ps after the start of its last timing bit", frame_text(index),
+               place_ps);
+      return;
+    end
+
+    if (core_release_ps >= 0 && !load_seen) begin
+      mismatch($sformatf("%s read at %0t, after the core reset and before the first count load", frame_text(index),
+                         $time));
+      return;
+    end
+
+    offset_now = read_offset_ps(place_ps, point_now);
+    offset_before = read_offset_ps(place_ps, point_before);
+    if (offset_now < -CORE_PS / 2 || offset_now >= CORE_PS / 2) begin
+      if (!point_moved && point_until_ps > longint'($time) && offset_before >= -CORE_PS / 2 &&
+          offset_before < CORE_PS / 2)
+        at_before = 1;
+      else begin
+        mismatch($sformatf("%s read %0d ps off its place at alignment point %0d", frame_text(index), offset_now,
+                           point_now));
+        return;
+      end
+    end
+
+    if (index <= last_read) begin
+      mismatch($sformatf("%s read again, after %s", frame_text(index), frame_text(last_read)));
+      return;
+    end
+    missing = index - last_read - 1;
+
+    // A lower point leaves ceil(d / 10) frames unread after the last read at the old point.
+    if (!at_before && !point_moved) begin
+      point_moved = 1;
+      if (point_before > point_now)
+        allowed = (point_before - point_now + 9) / 10;
+      if (missing != allowed)
+        mismatch($sformatf("alignment point %0d to %0d: %0d frames unread before %s, expected %0d", point_before,
+                           point_now, missing, frame_text(index), allowed));
+      else if (verbose || allowed > 0)
+        $display("alignment point %0d to %0d: first read at the new point %s, %0d frames unread", point_before,
+                 point_now, frame_text(index), missing);
+    end else if (missing > 0) begin
+      // After a core reset every frame from decide_from on is read.
+      if (index - 1 >= either_until || last_read + 1 < either_from || index > decide_from)
+        mismatch($sformatf("%s to %s not read", frame_text(last_read + 1), frame_text(index - 1)));
+    end
+    frames_unread += missing;
+    last_read = index;
+    frame_reads[slot]++;
+    frames_read++;
+  endfunction
+
+  // The first load after a core reset shows as a step of the core frame count other than one
+  // cycle on. The count restarts well away from the timing link's frame, so the load always moves
+  // it. After a load by the timing block of frame L, every frame from L + 1 - alignment_point / 10
+  // on is read.
+  bit count_followed = 0;
+  bit [19:0] count_number;
+  bit [3:0] count_phase;
+
+  always @(negedge dut.core_clk) begin
+    if (read_armed && core_release_ps >= 0 && !load_seen) begin
+      if (count_followed && (dut.frame_phase != (count_phase == 4'd9 ? 4'd0 : count_phase + 4'd1) ||
+                             dut.frame_number != (count_phase == 4'd9 ? count_number + 20'd1 : count_number))) begin
+        load_seen = 1;
+        loaded_number = dut.frame_number;
+        loaded_ps = longint'($time);
+        decide_from = index_of(loaded_number) + 1 - point_now / 10;
+        either_until = decide_from;
+        $display("first count load after the core reset at %0t: count %05h phase %0d to %05h phase %0d, every frame read from %s",
+                 $time, count_number, count_phase, dut.frame_number, dut.frame_phase, frame_text(decide_from));
+      end
+      count_followed = 1;
+      count_number = dut.frame_number;
+      count_phase = dut.frame_phase;
+    end
+    if (read_armed && dut.aligned.valid)
+      note_read(dut.aligned.frame);
+  end
+
+  longint core_reset_ps = -1;
+
+  always @(posedge dut.core_rst)
+    core_reset_ps = longint'($time);
+
+  always @(negedge dut.core_rst)
+    if (read_armed)
+      core_release_ps = longint'($time);
+
+  // A watched frame that was read leaves with its decision in its own slot, and one that was not
+  // read leaves with the builder's no-trigger block. Around a core reset either may come.
+  function automatic bit check_read_block(longint index, bit [51:0] body);
+    bit builder = body == NO_TRIGGER_BODY;
+    bit read = sent_index[int'(index % STORE)] == index && frame_reads[int'(index % STORE)] > 0;
+    bit either = index >= either_from && index < either_until;
+    if (!read_armed || !read_calibrated || index < read_from)
+      return 0;
+    if (builder && read && !either)
+      mismatch($sformatf("%s was read but its slot carries the builder's no-trigger block", frame_text(index)));
+    else if (!builder && !read && !either)
+      mismatch($sformatf("%s was not read but its slot carries the body %s", frame_text(index), hex52(body)));
+    if (builder)
+      unread_slots++;
+    return builder;
+  endfunction
+
   function automatic void check_decision(received_t item);
     int episode = episode_at(item.start_ps);
     bit [51:0] body = item.body[51:0];
@@ -1077,6 +1290,8 @@ module ztrig_tb #(
     unusable = body_unusable(body);
     estimate = (item.start_ps - slot_latency - last_timing_bit_ps(0) + FRAME_PS / 2) / FRAME_PS;
     index = estimate + longint'($signed(8'(item.frame - int'(frame_number(estimate)))));
+    if (in_slots && check_read_block(estimate, body))
+      return;
     // Frames without the timing link are not compared, so the frame sequence starts again after them.
     if (unusable[TIMING_LINK]) begin
       if (first_timing_usable >= 0)
@@ -2315,6 +2530,134 @@ module ztrig_tb #(
     end
   endtask
 
+  // Core reset released while the timing link carries a chosen frame. The frame base puts frame
+  // WRAP_NUMBER well after the bring-up, so the count restarts three frames below zero among the
+  // real frame numbers.
+  localparam bit [19:0] WRAP_NUMBER = 20'hffffb;
+  localparam int WRAP_INDEX = 6500;
+
+  task automatic reload_at(input bit [19:0] number);
+    longint index = current_index() + longint'(20'(number - frame_number(current_index())));
+    longint request_ps, delay_ps, aim_ps, carried, loaded_index;
+    int episode;
+    if (index < current_index() + 160 || index > current_index() + 2000) begin
+      mismatch($sformatf("frame %05h comes at frame %0d, too far from frame %0d for the core reset", number, index,
+                         current_index()));
+      return;
+    end
+    wait_until_frame(index - 150);
+
+    episode = open_episode(EPISODE_CORE);
+    for (int l = 0; l < ALL_LINKS; l++)
+      disturb(l);
+    either_from = current_index() - 12;
+    either_until = NEVER;
+    decide_from = -1;
+    load_seen = 0;
+    count_followed = 0;
+    core_release_ps = -1;
+    core_reset_ps = -1;
+    request_ps = longint'($time);
+    write_register(REG_SOFT_RESET, 32'h1);
+    if (core_reset_ps < 0) begin
+      mismatch("core_rst not set by the reply to the SOFT_RESET write");
+      return;
+    end
+    delay_ps = core_reset_ps - request_ps;
+
+    // The release takes as long as the set, so the request goes out that much before the middle
+    // of the frame's timing block.
+    aim_ps = last_timing_bit_ps(index) - FRAME_PS / 2 - delay_ps;
+    if (aim_ps <= longint'($time)) begin
+      mismatch($sformatf("release of the core reset for frame %05h due at %0t, already past", number, aim_ps));
+      return;
+    end
+    #(aim_ps - longint'($time));
+    write_register(REG_SOFT_RESET, 32'h0);
+    if (core_release_ps < 0) begin
+      mismatch("core_rst still set after the reply to the SOFT_RESET release");
+      return;
+    end
+    carried = (core_release_ps - origin_ps - timing_phase_ps) / FRAME_PS;
+    episodes[episode].end_ps = core_release_ps;
+    $display("core reset at %0t, %0d ps after its request, released at %0t while the timing link carries %s",
+             core_reset_ps, delay_ps, core_release_ps, frame_text(carried));
+    if (carried != index)
+      mismatch($sformatf("core released during %s, aimed at %s", frame_text(carried), frame_text(index)));
+
+    wait_frames(4);
+    if (!load_seen) begin
+      mismatch("no count load within four frames of the core release");
+      return;
+    end
+    loaded_index = index_of(loaded_number);
+    if (loaded_ps < last_timing_bit_ps(loaded_index) || loaded_ps > last_timing_bit_ps(loaded_index) + 2 * FRAME_PS)
+      mismatch($sformatf("count loaded with %s at %0t, more than two frames after its timing block", frame_text(loaded_index),
+                         loaded_ps));
+    for (int l = 0; l < ALL_LINKS; l++) begin
+      clean_from[l] = decide_from;
+      ready_by[l] = decide_from;
+    end
+    wait_frames(relock_frames);
+  endtask
+
+  // One write of ALIGNMENT_POINT at a point of the frame. Reads at the old point may come until
+  // two frames after the reply.
+  task automatic write_alignment(input int value, input longint offset_ps);
+    wait_frames(1);
+    #(offset_ps);
+    point_before = point_now;
+    point_now = value;
+    point_from_ps = longint'($time);
+    point_until_ps = NEVER;
+    point_moved = 0;
+    write_register(REG_ALIGNMENT_POINT, 32'(value));
+    point_until_ps = longint'($time) + 2 * FRAME_PS;
+    $display("ALIGNMENT_POINT %0d to %0d written %0d ps into frame %0d, replied at frame %0d", point_before, value,
+             offset_ps, (point_from_ps - origin_ps) / FRAME_PS, current_index());
+  endtask
+
+  // Forty writes among 30 to 33, the first two 33 and 30, or ten drops from 33 to 20 at phases
+  // 8 ns apart, each followed by a return to 33. The histograms are compared at the end.
+  task automatic change_alignment(input string name);
+    int next;
+    read_armed = 1;
+    wait_frames(4);
+    bunch_step(BUNCH_CLEAR, "", BUNCH_BINS * 5 + 8);
+    random_markers_from = produced_last + 3;
+    random_marker_next = random_markers_from;
+    $display("revolutions of %0d to %0d frames from frame %0d", REVOLUTION_SHORTEST, REVOLUTION_LONGEST,
+             random_markers_from);
+    wait_frames(30);
+    if (name == "alignment_change")
+      for (int change = 0; change < 40; change++) begin
+        if (change < 2)
+          next = change == 0 ? 33 : 30;
+        else
+          do
+            next = random_range(30, 33);
+          while (next == point_now);
+        write_alignment(next, random_range(0, int'(FRAME_PS) - 1));
+        wait_frames(random_range(10, 40));
+      end
+    else begin
+      write_alignment(33, random_range(0, int'(FRAME_PS) - 1));
+      for (int drop = 0; drop < 10; drop++) begin
+        wait_frames(random_range(30, 60));
+        write_alignment(20, longint'(drop) * CORE_PS + random_range(0, int'(CORE_PS) - 1));
+        wait_frames(random_range(30, 60));
+        write_alignment(33, random_range(0, int'(FRAME_PS) - 1));
+      end
+    end
+    wait_frames(20);
+    bunch_step(BUNCH_FREEZE);
+    for (int s = 0; s < REVOLUTION_LONGEST; s++)
+      step_list.push_back(s);
+    step_list.push_back(127);
+    bunch_step(BUNCH_COMPARE, "after the changes of the alignment point");
+    $display("%0d unread frames left out of the model", unread_untaken);
+  endtask
+
   // chosen tap of the timing pair (PAIR_ALIGNMENT of the timing link)
   task automatic read_timing_tap(input string when);
     bit [31:0] value;
@@ -2343,6 +2686,16 @@ module ztrig_tb #(
         regain_timing();
       "trim_change":
         change_trims();
+      "wrap_reload": begin
+        read_armed = 1;
+        wait_frames(10);
+        reload_at(WRAP_NUMBER);
+        wait_frames(100);
+        reload_at(WRAP_NUMBER + 20'h200);
+      end
+      "alignment_change",
+      "alignment_drop":
+        change_alignment(name);
       "coarse_tap_step",
       "latency_sweep": begin
         read_timing_tap($sformatf("after bring-up at a tap step of %0d", tap_step));
@@ -2461,6 +2814,12 @@ module ztrig_tb #(
 
   bit bunch_test = 0;
   bit bunch_content = 0;
+
+  // Revolutions of random length from random_markers_from on, the next marker in random_marker_next
+  localparam int REVOLUTION_SHORTEST = 9;
+  localparam int REVOLUTION_LONGEST = 28;
+  longint random_markers_from = -1;
+  longint random_marker_next = -1;
   plan_t plans [$];
   longint plan_first = -1;
   bit track_position [256];
@@ -2503,6 +2862,11 @@ module ztrig_tb #(
 
   function automatic bit marker_at(longint index);
     int k = plan_at(index);
+    if (random_markers_from >= 0 && index >= random_markers_from) begin
+      while (index > random_marker_next)
+        random_marker_next += random_range(REVOLUTION_SHORTEST, REVOLUTION_LONGEST);
+      return index == random_marker_next;
+    end
     if (k < 0)
       return (index % revolution_frames) == 0;
     if (plans[k].length == 0 || index < plans[k].first)
@@ -2600,6 +2964,12 @@ module ztrig_tb #(
       if (verbose)
         $display("bunch frame %0d locked %0d good %0d marker %0d take %s slot code %02h", model_next,
                  frame_locked[slot], frame_good[slot], frame_marker[slot], frame_take[slot].name(), code);
+      // A frame that the receivers never read has no result to take.
+      if (read_watch && read_from >= 0 && model_next >= read_from && frame_reads[slot] == 0 &&
+          frame_take[slot] != TAKE_NO) begin
+        unread_untaken++;
+        continue;
+      end
       case (frame_take[slot])
         TAKE_YES: begin
           zt_bunch_take(int'(code), sent_axial[slot], sent_stereo[slot], int'(frame_unusable[slot]));
@@ -3244,6 +3614,8 @@ module ztrig_tb #(
     if (slot_watch)
       figures = {figures, $sformatf(" slots=%0d cut=%0d no_trigger=%0d", slot_blocks, slot_cut_blocks,
                                     slot_no_trigger)};
+    if (read_watch)
+      figures = {figures, $sformatf(" read=%0d unread=%0d builder=%0d", frames_read, frames_unread, unread_slots)};
     return figures;
   endfunction
 
@@ -3274,6 +3646,11 @@ module ztrig_tb #(
     end
     if (slot_watch && slot_blocks == 0)
       mismatch("no decision block was checked against its slot");
+    if (read_watch && frames_read == 0)
+      mismatch("no frame read was watched");
+    if (test_name == "alignment_change" || test_name == "alignment_drop")
+      if (frames_unread == 0)
+        mismatch("no lower alignment point left a frame unread");
     if (tolerated_flag_blocks > 0)
       $display("note: %0d reference-lost blocks were sent during domain resets", tolerated_flag_blocks);
     bunch_final_checks();

@@ -763,9 +763,11 @@ mask                   a clean link that was usable stays usable, a clean link
 reference lost         during a loss the body is ``reference_lost`` alone and
                        the frame fields count up by one
 alarm                  ``ecc_alarm`` is never set, since no upset is injected
-read spacing           ``aligned.valid`` and ``frame_result.valid`` of ``ztrig_top``
-                       are at least ten ``core_clk`` cycles apart, from power-up on
 =====================  ==========================================================
+
+Besides the blocks, every scenario watches the frame reads and the frame results of
+``ztrig_top`` from power-up on. Two ``aligned.valid`` pulses, or two ``frame_result.valid``
+pulses, less than ten ``core_clk`` cycles apart are a mismatch, whatever the host has written.
 
 The latency is taken from the start of the last bit of the timing block, as
 ``doc/interface.rst`` defines it (Link timing at the pins), so a block that
@@ -852,8 +854,9 @@ Between stores the stored phases must not change, even
 through a relock or a domain reset, and a link that was not disturbed must
 keep its lock and its arrival phase. In ``framing_loss`` the lost link must
 come back at an arrival phase other than its stored one. Apart from
-``bunch_alignment`` and ``trim_change`` the host writes no ``ALIGNMENT_POINT``
-or ``OUTPUT_TRIM``, so the latency check runs on their reset values.
+``bunch_alignment``, ``trim_change``, ``alignment_change`` and ``alignment_drop`` the host
+writes no ``ALIGNMENT_POINT`` or ``OUTPUT_TRIM``, so the latency check runs on their reset
+values.
 
 Scenarios
 ~~~~~~~~~
@@ -1275,18 +1278,18 @@ decision. The second round does the same with the release at frame 0x001FB, 512 
 far from the wrap.
 
 ``alignment_change`` and ``alignment_drop`` enable every link and send the physics mix, one track
-or four tracks in every frame. After bring-up the histograms are cleared as in ``bunch_clear``,
-and from then on the timing link sets its marker every 9 to 28 frames, drawn for each revolution.
-Each write goes out at a random point of a frame, 10 to 40 frames after the reply to the one
-before (30 to 60 frames in ``alignment_drop``), and a write takes about 50 frames to be
-answered. ``alignment_drop`` writes 33 first and then 20 and 33 in turn ten times. The drops go
+or four tracks in every frame. After bring-up the histograms are cleared under empty frames, as in
+the per-bunch scenarios below, and from then on the timing link sets its marker every 9 to 28
+frames, drawn for each revolution. Each write goes out at a random point of a frame, 10 to 40
+frames after the reply to the one before (30 to 60 frames in ``alignment_drop``), and a write
+takes about 50 frames to be answered. ``alignment_drop`` writes 33 first and then 20 and 33 in turn ten times. The drops go
 out 0, 8, 16 and so on up to 72 ns into the frame, each with a random part of a cycle added, so
 they fall at every core phase, and each must leave exactly two frames unread. At the end the
-accumulation is stopped, and ``HISTOGRAM_FRAMES``, ``REVOLUTION``, ``BUNCH_COUNTERS`` and the
-per-bunch words of slots 0 to 27 and 127 are compared with the model as in the per-bunch
-scenarios below. The model takes exactly the frames that were read, so a frame counted twice, or
-one counted that was never read, fails the comparison. Both runs must also leave some frame
-unread.
+accumulation is stopped, and ``REVOLUTION``, ``BUNCH_COUNTERS`` and the per-bunch words of slots 0
+to 27 and 127 are compared with the model as in the per-bunch scenarios below, with
+``HISTOGRAM_FRAMES`` checked against the frames known to be taken. The model takes exactly the
+frames that were read, so a frame counted twice, or one counted that was never read, fails the
+comparison. Both runs must also leave some frame unread.
 
 ``coarse_tap_step`` checks the latency where a coarse tap step leaves the
 timing pair's sampling point away from the middle of the bit. It enables the

@@ -1171,7 +1171,10 @@ module ztrig_tb #(
                  point_now, frame_text(index), missing);
     end else if (missing > 0) begin
       // After a core reset every frame from decide_from on is read.
-      if (index - 1 >= either_until || last_read + 1 < either_from || index > decide_from)
+      if (decide_from >= 0 && index > decide_from && last_read < decide_from)
+        mismatch($sformatf("%s to %s not read after the count load with frame %05h", frame_text(decide_from),
+                           frame_text(index - 1), loaded_number));
+      else if (index - 1 >= either_until || last_read + 1 < either_from || index > decide_from)
         mismatch($sformatf("%s to %s not read", frame_text(last_read + 1), frame_text(index - 1)));
     end
     frames_unread += missing;

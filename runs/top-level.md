@@ -285,6 +285,75 @@ PASS one_track: checked=19653 latency=1218 lost=851 events=2 mismatches=0 latenc
 
 The other 23 scenarios, `relock_time` and the four-state run were not run on this change.
 
+## Frame reads around a count load and an alignment point change
+
+`wrap_reload`, `alignment_change` and `alignment_drop` and the read spacing check of every
+scenario (`doc/testbench.rst`, Frame reads) were run with the testbench of this change on two
+designs: the RTL of 4284592, and the read rework of 39bcc49 with the same testbench
+commits picked on top. Each pair of runs used the same seeds and PLL seeds.
+
+On 4284592 all three fail. `wrap_reload` releases the core at 520.127 us while the timing link
+carries frame 0xFFFFB. The count is loaded with 0xFFFFA 36 ns later, every frame is read from
+0xFFFF8 on, and the eight frames 0xFFFF8 to 0xFFFFF are read but leave the builder's block:
+
+```
+first count load after the core reset at 520163358: count 00000 phase 3 to ffffa phase 0, every frame read from frame 6497 (ffff8)
+MISMATCH t=520810000 frame 6497 (ffff8) was read but its slot carries the builder's no-trigger block
+...
+MISMATCH t=521370000 frame 6504 (fffff) was read but its slot carries the builder's no-trigger block
+```
+
+The second round, released at 0x001FB, passes every check on 4284592. The two alignment scenarios
+stop at the assertion of `histogram_rmw`, after the read checks have failed:
+
+```
+alignment_change  MISMATCH t=1960467669 alignment point 33 to 30: 0 frames unread before frame 24499 (4fe35), expected 1
+alignment_change  MISMATCH t=1960467669 aligned.valid of frame 4fe35 7 core cycles after the one before
+alignment_change  MISMATCH t=1992970000 frame 24899 body d0485ac000000 expected d0585ac000000
+alignment_change  [2030295669] %Error: histogram_rmw.sv:721: Assertion failed in ztrig_tb.dut.u_registers.u_histograms.u_z.g_bunch: histogram_rmw: frame loaded while the previous frame is still being read
+alignment_drop    MISMATCH t=1720894381 frame 21504 (f910e) read again, after frame 21504 (f910e)
+alignment_drop    MISMATCH t=1741990381 alignment point 33 to 20: 1 frames unread before frame 21769 (f9217), expected 2
+alignment_drop    MISMATCH t=1750070381 frame 21869 (f927b) read -24000 ps off its place at alignment point 33
+alignment_drop    [1757098381] %Error: histogram_rmw.sv:721: Assertion failed in ztrig_tb.dut.u_registers.u_histograms.u_z.g_bunch: histogram_rmw: frame loaded while the previous frame is still being read
+```
+
+With `+verilator+error+limit+100000` the two runs go on to the histogram comparison, which fails
+too (74 and 94 mismatches in all), for example `BUNCH_HISTOGRAM slot 9 bin 1 reads 00000000 after
+the changes of the alignment point, model 00000003`. `HISTOGRAM_FRAMES` stayed within its range
+there, 86 and 96 of the 340 empty frames around the writes of `HISTOGRAM_CONTROL`, so only the
+per-bunch words show the lost counts. `physics` on 4284592 fails the read spacing check at the first
+count load of the bring-up, `aligned.valid of frame 68b4a 6 core cycles after the one before`, so
+on that RTL any scenario can fail it there.
+
+On 39bcc49 the whole set ran (`tb/top/run.sh --jobs 8`, 37 min 10 s of wall time on a loaded
+machine, the build 1,058 s of it), and 36 of 37 scenarios passed, every old one included.
+`wrap_reload` fails. After the load with 0xFFFFA the first read is of 0xFFFFA itself, so 0xFFFF8
+and 0xFFFF9 are never read and leave the builder's block, where the rule asks for their
+decisions. The round far from the wrap shows the same two frames (load with 0x001FA):
+
+```
+first count load after the core reset at 520163358: count 00000 phase 3 to ffffa phase 0, every frame read from frame 6497 (ffff8)
+MISMATCH t=520467358 frame 6497 (ffff8) to frame 6498 (ffff9) not read after the count load with frame ffffa
+FAIL wrap_reload: checked=4890 latency=2554 lost=853 events=0 mismatches=2 ... read=2058 unread=238 builder=248 reason=frame 6497 (ffff8) to frame 6498 (ffff9) not read after the count load with frame ffffa
+PASS alignment_change: checked=29062 latency=8401 lost=853 events=0 mismatches=0 latency_ps=799669..799669 bunch_words=464 bunch_nonzero=283 slots=29085 cut=0 no_trigger=0 read=7816 unread=20 builder=20
+PASS alignment_drop: checked=24612 latency=7303 lost=853 events=0 mismatches=0 latency_ps=800381..800381 bunch_words=464 bunch_nonzero=248 slots=24634 cut=0 no_trigger=0 read=6718 unread=20 builder=20
+```
+
+Every lowering in the two alignment scenarios left exactly ceil(d / 10) frames unread there (20
+lowerings of one frame in `alignment_change`, ten of two frames in `alignment_drop`).
+
+| Scenario | Sim | CPU on 39bcc49 |
+|---|---|---|
+| `wrap_reload` | 617 us | 30 s |
+| `alignment_change` | 2.6 ms | 148 s |
+| `alignment_drop` | 2.2 ms | 129 s |
+
+The check that no frame is read between a core release and the first count load was not seen to
+fail, because on both designs the load came 4.5 cycles after the release. The read spacing
+check and the read order, the unread counts, the read places, the blocks of read frames and the
+histogram comparison were seen to fail on 4284592 as above, and the unread frames after a load on
+39bcc49.
+
 ## What was not run
 
 The times above were not measured again on the tree with the shared training engines, the

@@ -1267,7 +1267,8 @@ base puts frame 0xFFFFB at frame index 6,500, about a thousand frames after the 
 host sets the core reset 150 frames before that frame and takes the time from the request to the
 rise of ``core_rst``. The release request goes out that long before the middle of the timing block
 of frame 0xFFFFB, and the run fails if ``core_rst`` falls outside that block. The core count
-restarts three frames below zero (0xFFFFD), among the real frame numbers of the timing link. No
+restarts just below zero, so until the load its numbers lie among the real frame numbers of the
+timing link (it reads 0x00000 just before the load in the recorded runs). No
 frame may be read between the release and the first count load, which the testbench sees as the
 first step of ``frame_number`` and ``frame_phase`` other than one cycle on. If L is the frame
 loaded there and a the whole frames of the alignment point (3 at 30), every frame from L + 1 - a

@@ -2534,8 +2534,8 @@ module ztrig_tb #(
   endtask
 
   // Core reset released while the timing link carries a chosen frame. The frame base puts frame
-  // WRAP_NUMBER well after the bring-up, so the count restarts three frames below zero among the
-  // real frame numbers.
+  // WRAP_NUMBER well after the bring-up, so the count that restarts just below zero runs among the
+  // real frame numbers until the load.
   localparam bit [19:0] WRAP_NUMBER = 20'hffffb;
   localparam int WRAP_INDEX = 6500;
 

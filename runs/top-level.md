@@ -339,6 +339,10 @@ PASS alignment_change: checked=29062 latency=8401 lost=853 events=0 mismatches=0
 PASS alignment_drop: checked=24612 latency=7303 lost=853 events=0 mismatches=0 latency_ps=800381..800381 bunch_words=464 bunch_nonzero=248 slots=24634 cut=0 no_trigger=0 read=6718 unread=20 builder=20
 ```
 
+The whole set ran again on 104a5f9, the same read logic with a reworked `histogram_rmw` and
+`readout_sweep`, in 29 min 10 s (`ZTRIG_TB_OUT` apart, `--jobs 8`), with the same 36 passes, the
+same figures in every result line and the same `wrap_reload` failure.
+
 Every lowering in the two alignment scenarios left exactly ceil(d / 10) frames unread there (20
 lowerings of one frame in `alignment_change`, ten of two frames in `alignment_drop`).
 

@@ -343,6 +343,15 @@ The whole set ran again on 104a5f9, the same read logic with a reworked `histogr
 `readout_sweep`, in 29 min 10 s (`ZTRIG_TB_OUT` apart, `--jobs 8`), with the same 36 passes, the
 same figures in every result line and the same `wrap_reload` failure.
 
+On 1455998, with the read credit widened (3141205), the whole set passed, 37 of 37, in 26 min 17 s
+(`--jobs 10`), and `wrap_reload` passes. The reads after each load
+start at L - 2 again (0xFFFF8 and 0x001F8), and those two frames of each round now leave their
+decisions, four builder blocks fewer than before:
+
+```
+RESULT wrap_reload PASS checked=4894 latency=2554 lost=853 events=0 mismatches=0 latency_ps=799358..799358 slots=5141 cut=0 no_trigger=0 read=2064 unread=232 builder=244
+```
+
 Every lowering in the two alignment scenarios left exactly ceil(d / 10) frames unread there (20
 lowerings of one frame in `alignment_change`, ten of two frames in `alignment_drop`).
 

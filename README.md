@@ -82,56 +82,61 @@ CI were made from clean clones of 09d6cb6, which synthesizes to the same
 netlist (md5 2b5cb7ac), and the netlist run from 193fe72, which changes only
 its script (`runs/release-1.1.md`). The test command passed every target on
 3c32975 in 1,100 s on a loaded machine (`runs/ci-time.md`).
-Main after the release adds the four-state fix (c02066a) and a new layout
-of the launch changes (frame timing from the first load of the count,
-decisions of frames read before it dropped, the launch offset taken whole),
-the one-tap centring of every receive pair and the I2C recovery of nine
-cells. Its figures below name their commits: `make full` ran on a clean clone
-of 679a4b4, the other runs outside CI on clean clones of 619e1fa (same RTL)
-and fdedcb3 (same RTL, the new scenarios added), all collected in
-`runs/launch-and-centring.md`.
+Main after the release adds the four-state fix (c02066a), the launch changes
+(frame timing from the first load of the count, the launch offset taken whole),
+the one-tap centring of every receive pair, the I2C recovery of nine cells, and
+the read rules of the receivers: frames read before the first count load never
+reach the datapath, reads start at least ten cycles apart and never read a
+frame twice, and a new alignment point applies on one edge. The same change
+registers the training engines' step ahead of its copies and shortens the
+history sweep and histogram sweep paths. Its figures below name their commits:
+`make full` and the other runs outside CI were made on clean clones of 1455998,
+and `.ci/run` and the long runs on clean clones of 65f8761, which adds only the
+three new scenarios and their records to it (`runs/read-rules.md`,
+`runs/full-size.md`, Read rules runs). `.ci/run` passed on 65f8761 in 1,602 s
+on a loaded machine (`runs/ci-time.md`).
 
 | Requirement | State |
 |---|---|
-| Function: tracks and segments from twelve links, phi prediction, 128-way crossbar, z fit, z0 histogram and window counts, event time, decisions, readout, register bus | met in simulation: the 34 top-level scenarios agree bit for bit with the model, no listed misses (`tests/known_misses.txt`) |
-| Efficiency, z0 resolution, beam-gas rejection from a bit-exact model | 0.9932, 0.672 cm and 0.9982 on assumed detector figures (619e1fa, `runs/physics.md`) |
-| Decision exactly 800 ns after its frame's last word, three frames of skew | 799.038 to 800.998 ns of the 799 to 801 ns window in `latency_sweep` (188 runs over tap steps 1, 8, 9 and 15 and timing link phases, fdedcb3), every block in its slot through gains of frame timing and trim changes (`timing_regain`, `trim_change`), 799.15 ns in `one_track` on the netlist (619e1fa) |
+| Function: tracks and segments from twelve links, phi prediction, 128-way crossbar, z fit, z0 histogram and window counts, event time, decisions, readout, register bus | met in simulation: the 37 top-level scenarios agree bit for bit with the model, no listed misses (`tests/known_misses.txt`), 65f8761 |
+| Efficiency, z0 resolution, beam-gas rejection from a bit-exact model | 0.9932, 0.672 cm and 0.9982 on assumed detector figures (1455998, `runs/physics.md`) |
+| Decision exactly 800 ns after its frame's last word, three frames of skew | 799.038 to 800.998 ns in `latency_sweep` on fdedcb3 (188 runs over tap steps 1, 8, 9 and 15 and timing link phases), every block in its slot through gains of frame timing, trim changes, a core reset near the frame number wrap and changes of the alignment point (`timing_regain`, `trim_change`, `wrap_reload`, `alignment_change`, `alignment_drop`, 65f8761), 799.15 ns in `one_track` on the netlist (1455998). A point lowered by `d` cycles leaves `ceil(d / 10)` frames unread, whose slots get no-trigger blocks |
 | LVDS on the left and right banks at 2.5 V, RGMII, flash and monitors at 3.3 V, every port with its pin and standard | met (`make check-pins` in CI, `doc/pins.csv`) |
 | Reference loss: flagged no-trigger output, relock within 50 ms without the host | met in simulation: `reference_loss` in CI, `relock_time` 21.7 ms at the design's waits (fdedcb3), PLL lock time assumed, and the main PLL assumed to relock at its earlier phase against `ref_clk`, since a relock at another phase leaves `latency_unverified` set until a host store (known issue 9). A dead or late link needs no host store (`dead_link`, `dead_left_link`, `late_timing_link`, `late_right_link`) |
 | A link that loses framing is masked and retrained alone | met in simulation (`one_link_loss`, `three_link_loss`, `dead_link`, `framing_loss`) |
 | Triplicated control, three copies through synthesis | met (`tools/check_tmr.py` in CI) |
-| Copies in separate regions | **not met** on the layout of 679a4b4: seeds 3 to 6 leave 26, 16, 20 and 2 copy cells outside their bands after routing (known issue 3, `runs/full-size.md`). Seed 5 of release 1.1 (09d6cb6) had every copy cell in its band, with no tile rule broken (`flow/check_tmr_sites.py`, `runs/release-1.1.md`) |
+| Copies in separate regions | met on seed 6 of 1455998, every copy cell in its band after routing; seeds 3 to 5 leave 11, 10 and 6 outside (known issue 3, `runs/full-size.md`) |
 | SECDED on every RAM, scrubbed within 10 ms, counts reported | met in simulation, no distributed RAM (`tools/check_lutram.py` in CI), every upset word clean within 10 ms in the full fault run |
-| Every single upset in protected state masked, shown by fault injection | met in simulation on 619e1fa: 9,203 upsets of protected flip-flop bits and RAM words, none failed (`runs/launch-and-centring.md`, `runs/fault-injection.md`) |
-| 125 MHz, setup and hold, committed seed and one of three others, `make full` with the copy regions | **not met** (known issue 1). On 679a4b4 with the copy windows no seed meets every clock: `core_clk` 110.9, 112.9, 119.5 and 103.0 MHz and `sclk_left` 117.4, 116.6, 107.7 and 96.3 MHz on seeds 3 to 6, and `eth_tx_clk` is missed on all four; the checks after routing pass on every seed (`runs/full-size.md`, Launch and centring runs). Release 1.1 (09d6cb6) reached `core_clk` 124.3 MHz at best with the windows and 130.1 MHz without them, no seed meeting every clock |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed of 679a4b4 and 09d6cb6: the domain resets' set paths and setup and hold of every pin between `core_clk` and `ctrl_clk` (mid edge crossing, 1.0 ns of assumed skew, 2.48 ns tolerated on the first routed run) pass `flow/post_route.py` (`runs/timing-bounds.md`) |
+| Every single upset in protected state masked, shown by fault injection | met in simulation on 1455998: 9,215 upsets of protected flip-flop bits (8,973) and RAM words (242), none failed (`runs/read-rules.md`, `runs/fault-injection.md`) |
+| 125 MHz, setup and hold, committed seed and one of three others, `make full` with the copy regions | **not met** (known issue 1). On 1455998 no seed meets every clock: `core_clk` 112.0, 121.1, 108.8 and 109.8 MHz on seeds 3 to 6, `eth_tx_clk` missed on seeds 3 to 5 and `sclk_left` on seed 6. The best seed's slowest clock is 121.1 MHz (seed 4), against 119.2 MHz in release 1.1; the checks after routing pass on every seed (`runs/full-size.md`, Read rules runs) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed of 1455998 and 09d6cb6: the domain resets' set paths and setup and hold of every pin between `core_clk` and `ctrl_clk` (mid edge crossing, 1.0 ns of assumed skew) pass `flow/post_route.py` (`runs/timing-bounds.md`) |
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
 | 90 % line coverage | 94.9 % (4,508 of 4,752 lines) on fdedcb3, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
-| Smoke test on the synthesized netlist | `one_track` passes on the netlist of 619e1fa, 799.15 ns (`runs/launch-and-centring.md`) |
-| Four-state run, no unknown control output after reset | met: `make xcheck` passes on a clean clone of 619e1fa, 20,000 samples, none unknown. It failed in release 1.1 (known issue 30) |
-| The bitstream packs | `make synth-check` packs in CI; no seed of 679a4b4 or 09d6cb6 met every clock, so `make full` wrote no bitstream |
-| Murphi models of the register protocol and the scrubber | pass (619e1fa, `runs/launch-and-centring.md`) |
+| Smoke test on the synthesized netlist | `one_track` passes on the netlist of 1455998, 799.15 ns |
+| Four-state run, no unknown control output after reset | met: `make xcheck` passes on a clean clone of 1455998, 20,000 samples, none unknown |
+| The bitstream packs | `make synth-check` packs in CI; no seed of 1455998 or 09d6cb6 met every clock, so `make full` wrote no bitstream |
+| Murphi models of the register protocol and the scrubber | the eight configurations pass (1455998) |
 | Planted faults in CI, one in constraints or flow settings | three drawn faults, each caught (`tests/mutations.csv`) |
 | Per-bunch z-histogram counters within a tenth of the histogram and readout units | built and met in simulation: 128 slots of 16 bins of 8 cm in 4 EBRs, six top-level scenarios against the model. The budget is **not met** after three attempts: +754 to +832 LUT4 equivalents and 4 EBR against 600 and 6 (known issue 27) |
-| Area by unit against the requirements' table | 58,203 LUT4 equivalents, 130 EBR and 95 multipliers against 52,700, 118 and 96 (netlist 89518b49 of 679a4b4, `runs/launch-and-centring.md`) |
+| Area by unit against the requirements' table | 58,124 LUT4 equivalents, 130 EBR and 95 multipliers against 52,700, 118 and 96 (netlist 93a8545e of 1455998) |
 
 ### Known issues
 
 The detail of each item is in `runs/known-issues-detail.md` under the same
 title.
 
-1. **125 MHz through `make full` with the copy regions.** No seed of 679a4b4 meets every clock with the copy windows (`core_clk` 103.0 to 119.5 MHz, `sclk_left` 96.3 to 117.4 MHz, `eth_tx_clk` 109.2 to 119.9 MHz), nor did any of 09d6cb6 with or without them (`core_clk` 105.8 to 130.1 MHz). With the windows, votes and next-state logic cross between bands in one cycle (training engines, readout sender, register bus engine, histogram sweep).
+1. **125 MHz through `make full` with the copy regions.** No seed of 1455998 meets every clock with the copy windows (`core_clk` 108.8 to 121.1 MHz, `eth_tx_clk` 113.8 to 130.9 MHz, `sclk_left` 119.1 to 131.3 MHz), nor did any of 09d6cb6 with or without them (`core_clk` 105.8 to 130.1 MHz). With the windows, votes and next-state logic cross between bands in one cycle (the read credit, the readout sender, the register bus engine). On 1455998 `core_clk` is limited by a different path on each seed: `decision_frame_arrived` into the transmitters' hit, the read credit, the track fit's z into `z0`, and the readout sender's state.
    The recurring `core_clk` limits are the per-bunch path of the z0
    engine's control (frame slot and host hold-back into the per-bunch port
    A write, nine LUT levels) and a 5.9 ns route from candidate selection
    to a track fit multiplier. The window method and the cut of triplicated
    state (register bus check state, 938 to 772 bits) were both run at full
    size (`runs/full-size.md`, `runs/copy-windows.md`).
-2. **Device fuller than the plan.** 58,203 LUT4 equivalents and 130 EBR
+2. **Device fuller than the plan.** 58,124 LUT4 equivalents and 130 EBR
    against 52,700 and 118 (the one-tap centring added about 340); the copies and voters take 9,419 against 5,400,
    and the receivers and the history, readout and register bus group carry
    their SECDED words, rings and sweeps (`runs/area.md`).
-3. **Copy cells outside their regions.** The layout of 679a4b4 leaves 26, 16, 20 and 2 copy cells outside their bands on seeds 3 to 6 (receiver tap and offset copies, the register bus engine). Seed 5 of release 1.1 had every copy in its band, and the hook's later steps were tuned on two seeds (`runs/copy-windows.md`, `runs/full-size.md`).
+3. **Copy cells outside their regions.** The layout of 1455998 leaves 11, 10 and 6 copy cells outside their bands on seeds 3 to 5 (the register bus engine, a receiver pair's tap copies), and seed 6 has every copy in its band, as seed 5 of release 1.1 had, and the hook's later steps were tuned on two seeds (`runs/copy-windows.md`, `runs/full-size.md`).
 4. **Latency margin.** 3 cycles of slack, so a trim below -13 bits can
    make every decision miss its launch. The measured 799.038 to 800.998 ns
    fills the window, whose ends are those of the bit grid, and rests on the
@@ -188,15 +193,16 @@ title.
     `relock_time`), and the bring-up store deadline to 175,000 frames
     (`runs/ooc-link-training.md`).
 22. **Receiver timing.** `link_rx_all` reaches 157.2 to 164.6 MHz against
-    167 MHz out of context. On the layout of 679a4b4 the left training
-    engine's step copies, which gained the one-tap probes, limit
-    `sclk_left` to 96.3 to 117.4 MHz on three seeds, and the right engine's
-    step `sclk_right` on two.
+    167 MHz out of context on earlier commits, and `core_clk` 140.1 MHz on
+    1455998 (seed 1, a 4.38 ns route of a link enable). On the layout of
+    1455998 the engines' step copies limit no clock. `sclk_left` is missed
+    on seed 6 only (119.1 MHz, the left engine's `step_now` into `lowest`,
+    a path older than the centring).
 23. **Stored-phase flag not readable.** A link that is not stored reads
     `STORED_PHASE` 0, as does a link stored at phase 0.
 24. **Unit area figures.** Cells are named after the nets they drive, so
     unit rows move by up to about 90 LUT4 equivalents between runs.
-25. **Specification length.** `doc/specification.rst` is 5,036 lines.
+25. **Specification length.** `doc/specification.rst` is 5,065 lines.
 26. **Datapath testbench under Icarus.** `make -C tb/unit/datapath
     test-icarus` fails on the table file names. It is not in CI.
 27. **Per-bunch budget.** +754 to +832 LUT4 equivalents and 4 EBR against
@@ -223,3 +229,18 @@ title.
     seed 11. `timing_regain` meets the stale block in 2 of its 4
     rounds, and `trim_change` judges windows of about 57 frames around each
     change (`runs/launch-and-centring.md`).
+32. **Read credit path.** The receivers' read credit, a triplicated 4-bit
+    register, limits `core_clk` on seed 4 of 1455998 (8.26 ns, 121.1 MHz):
+    its vote, sum, compare and choice lie in one loop across the copy bands.
+    Forming the sum and the compare a cycle ahead was not built
+    (`runs/read-rules.md`).
+33. **Readout sender path.** The sender's state copies limit `core_clk` on
+    seed 6 of 1455998 (9.10 ns). A version with its conditions formed a
+    cycle ahead was timed alone (223 MHz against 188 MHz) but not merged,
+    because after a reload of the core frame phase with an event in flight
+    it builds a step on the terms of the frame before (`runs/ooc-readout.md`).
+34. **Read rule tests.** `wrap_reload`'s check that nothing is read
+    between a core release and the first count load was never seen to fail,
+    the load is found as a step of the count, `HISTOGRAM_FRAMES` is only
+    range-checked, and no scenario has accepts around a count load
+    (`runs/top-level.md`).

@@ -128,6 +128,10 @@ and 34 top-level scenarios) `.ci/run` passed in 1,854 s, with 34 top-level scena
 unit suite passing, beside `make coverage`, `make top-long` and, for its first minutes, two
 other simulations (load about 9 to 17 on 15 cores). That is over the 20-minute aim on a loaded
 machine; no idle run was made.
+On a clean clone of 65f8761 (the read rules, 37 top-level scenarios) `.ci/run` passed in
+1,602 s at `nice -n 5`, beside three nextpnr runs and the end of the fault and netlist runs of
+the same change (load about 6 to 16 on 15 cores), with every unit suite and 37 of 37 top-level
+scenarios passing.
 
 ## Not done
 

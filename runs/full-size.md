@@ -1726,6 +1726,67 @@ routing pass on every seed.
 
 ![Placement of the launch and centring run, seed 5](placement/launch-centring-seed5.png)
 
+## Read rules runs
+
+Two layouts were made by `make full` from clean clones with an empty `HOME`, beside the unit and
+top-level runs of the same change (load 6 to 22 on 15 cores).
+
+The first, of bf27b61 (the read rules alone, netlist md5 921e825d, 58,130 LUT4 equivalents,
+55,995 flip-flops), routed only seeds 3 and 6. Seeds 4 and 5 reached the 5,400 s limit of
+`flow/pnr.sh` with 19,479 and 13,848 arcs left, on a machine at load 22 for part of the run.
+Seed 3 gave `core_clk` 110.8, `sclk_left` 114.5 and `eth_tx_clk` 114.1 MHz, seed 6 109.5, 109.0
+and 122.6 MHz. On both seeds the left training engine's step copies still limited `sclk_left`
+(8.73 ns on seed 3, 1.65 ns of logic), and on seed 3 the read's count gated into
+`aligned.valid` limited `core_clk` (9.02 ns into the history's link writer), which fb4ac37 moved
+into a register of its own (`runs/read-rules.md`).
+
+The second, of 1455998 (the read rules with the credit fix and the registered valid, the
+training engines' step registered ahead, the sweep and histogram paths of
+`runs/ooc-readout.md` and `runs/ooc-control.md`), is the layout of this change. Netlist md5
+93a8545e, 58,124 LUT4 equivalents, 56,003 flip-flops, 130 EBR, 95 multipliers. It took 81 minutes
+from synthesis to the table, with 2,137 to 3,160 s of routing a seed.
+
+| | seed 3 | seed 4 | seed 5 | seed 6 |
+|---|---|---|---|---|
+| core_clk (125) | 112.0 | 121.1 | 108.8 | 109.8 |
+| ctrl_clk (62.5) | 69.5 | 69.2 | 72.6 | 71.3 |
+| eth_rx_clk (125) | 161.9 | 163.0 | 167.8 | 162.4 |
+| eth_tx_clk (125) | 123.7 | 124.8 | 113.8 | 130.9 |
+| sclk_left (125) | 131.3 | 125.8 | 127.4 | 119.1 |
+| sclk_right (125) | 127.9 | 128.0 | 130.2 | 138.6 |
+| sclk_tx (125) | 149.3 | 152.1 | 144.7 | 144.1 |
+| checks after routing | pass | pass | pass | pass |
+| copy cells moved before routing (largest move, tiles) | 12,171 (27) | 12,211 (23) | 11,897 (38) | 12,014 (29) |
+| copy cells outside their band after routing | 11 | 10 | 6 | 0 |
+| routing (router1) | 3,160 s | 2,137 s | 2,236 s | 2,907 s |
+
+No seed meets every clock and no bitstream was written. Against release 1.1 (seeds 3 to 6 of
+09d6cb6) the best seed's slowest clock rose from 119.2 MHz (seed 6) to 121.1 MHz (seed 4),
+`sclk_right` from 104.1 to 119.2 MHz to 127.9 to 138.6 MHz, and seed 6 has every copy cell in
+its band, as seed 5 of release 1.1 had. `core_clk` spans 108.8 to 121.1 MHz against 105.8 to 124.3,
+`sclk_left` 119.1 to 131.3 MHz against 121.4 to 126.3, and `eth_tx_clk` 113.8 to 130.9 MHz against
+119.4 to 128.7, so the highest `core_clk` of release 1.1 and the lowest `sclk_left` and
+`eth_tx_clk` are not reached.
+
+The limiting paths, read from each seed's report:
+
+| Seed | Clock | Path |
+|---|---|---|
+| 3 | core_clk | `decision_frame_arrived` into the transmitters' `hit`, 8.93 ns (6.74 ns routing) |
+| 4 | core_clk | the receivers' read credit: a copy, its vote, the sum and compare and back into the copies, 8.26 ns (5.57 ns routing) |
+| 5 | core_clk | the track fit's shifted z into `z0`, 9.19 ns (7.43 ns routing) |
+| 6 | core_clk | the readout sender's state copies, 9.10 ns (7.27 ns routing) |
+| 3 | sclk_left | a pair's slip into its monitor's `checksum_loaded`, 7.62 ns |
+| 6 | sclk_left | the left engine's `step_now` into the enable of `lowest`, 8.39 ns, a path older than the centring |
+| 3, 4, 5 | eth_tx_clk | the register bus engine's saved reply and header check copies into its control copies |
+
+The engines' step copies limit no clock on any seed. The read credit, which this change adds,
+limits `core_clk` on seed 4. Of the cells left outside their bands, the check prints the first two of
+each seed: register bus engine copies on seeds 3 and 4 (`u_data_select`, `u_sweep`, `u_control`)
+and a receiver pair's tap copies on seed 5.
+
+![Placement of the read rules run, seed 4](placement/read-rules-seed4.png)
+
 ## What was not run
 
 No run meets every clock with the copy regions. The release 1.0 bitstreams (seeds 3 and 6 of

@@ -535,6 +535,40 @@ after (`runs/launch-and-centring.md`). Their weak points:
 - `timing_regain` accepts a reference-lost block during the core reset, as the other scenarios do
   (Testbench weak points).
 
+## Read credit path
+
+The read credit (`link_rx_all`, `credit_register`) is loaded in every cycle from the sum of its
+vote and the boundary flag, saturated at 15, or from the alignment frames when a newer start
+counts. The compare with the alignment frames decides that choice, so the vote, a five-bit sum,
+the compare and the choice lie between the copies. On seed 4 of 1455998 that loop is the worst
+`core_clk` path, 8.26 ns with 2.68 ns of logic and 5.57 ns of routing between the copy bands. The
+sum and the compare only change with registered inputs, so they can be formed a cycle ahead and
+leave a vote and a multiplexer in the loop. That version was not built.
+
+## Readout sender path
+
+The sender's state only changes on step 8, and a version that formed its mode flags, block and
+window ends, increments and compared pointer a cycle ahead cut the levels from its copies back to
+them from ten to five in the whole image (`runs/ooc-readout.md`). Its terms are ready one cycle
+after the state moves. A load of the core count that brings step 7 or 8 back within two cycles of
+a step 8, with an event in flight, makes it take that step on the terms of the frame before, which
+a side-by-side run against the old sender showed. It was therefore not merged, and the sender's
+state copies limit `core_clk` on seed 6 of 1455998 (9.10 ns, 7.27 ns of routing).
+
+## Read rule tests
+
+The tests of the read rules were written from the documents (`runs/top-level.md`). Their weak
+points:
+- The check that no frame is read between a core release and the first count load never fired,
+  because in both rounds the load came 4.5 cycles after the release.
+- The testbench finds the first load as a step of `frame_number` and `frame_phase`, which holds
+  only while the restarted count differs from the timing link's.
+- `HISTOGRAM_FRAMES` is checked within a range of about 86 of 340 frames around the writes of
+  `HISTOGRAM_CONTROL`, and only the per-bunch words are compared exactly.
+- `alignment_drop` lowers the point ten times in one run, because a single change at a random
+  phase misses the old fault about 30 % of the time.
+- No scenario has accepts in flight around a count load or a change of the point.
+
 ## Resolved
 
 These items left the list. The hold failures between `core_clk` and `ctrl_clk` were removed by the

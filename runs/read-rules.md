@@ -94,6 +94,26 @@ routing across the copy bands. The credit changes only at boundaries and counted
 sum and the compare can be formed a cycle ahead from registers, which leaves a vote and a
 multiplexer in the loop. That was not built or laid out here.
 
+## Sign-off runs
+
+`make -k -j6 model physics faults-full netlist-smoke xcheck regbus-reset-sweep JOBS=2` on a clean
+clone of 1455998 with an empty `HOME` passed every target in 54 minutes, beside the layout:
+
+| Target | Result |
+|---|---|
+| `make model` | the eight Murphi configurations pass, the largest 7,257,088 states (`request_fifo_4`) and 5,312,234 (`regproto_channel3`, 254 s) |
+| `make physics` | efficiency 0.9932, beam-gas rejection 0.9982, z0 resolution 0.672 cm, as before |
+| `make faults-full` | 9,215 passed, 0 failed: 8,973 protected flip-flop bits (1,995 of them in the receivers) and 242 RAM upsets |
+| `make netlist-smoke` | `one_track` passes on the synthesized netlist, 19,492 checks, 799.15 ns |
+| `make xcheck` | 20,000 samples, none unknown |
+| `make regbus-reset-sweep` | all twelve points pass, 16 checks each |
+
+```
+PASS one_track: checked=19492 latency=1218 lost=851 events=2 mismatches=0 latency_ps=799150..799150
+PASS xcheck: samples=20000 unknown=0
+9215 passed, 0 failed
+```
+
 ## Not run
 
 `make top-long` and `make coverage` on this change are recorded in `runs/long-runs.md` and

@@ -176,7 +176,9 @@ title.
     repeats its tile emptying and parts of `flow/copy_split.py`. Since
     695df9a it lists 16 pairs: the settings of the new scenarios, which
     share the shape of the others, and the port lists of the engine's
-    out-of-context wrapper.
+    out-of-context wrapper. Since 4284592 it lists 4 pairs: the read watch's
+    declarations in the top-level testbench and three declaration lists of
+    the same shape as others in the link units.
 16. **Region crossings.** Frame phase, frame number and `timing_lead` cross
     planned region edges with logic at their arrival.
 17. **Readout banks.** Port B's output during a repair write is assumed

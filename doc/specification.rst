@@ -1403,15 +1403,16 @@ The read of frame N starts one cycle after phase ``alignment_point mod 10`` of c
 phase 0 of frame N (38 cycles at the reset value, phase 8 of frame ``N + 3``). The read ends before
 the next read starts, so one frame number is in flight. Values above 79 are clamped to 79.
 
-Two rules keep one frame a frame period downstream, because a deskew read restarts on a new start
-and the monitoring histograms take one frame every ten cycles. A read starts only if the previous
+Two rules keep frame results at least ten cycles apart, because a deskew read restarts on a new
+start and the monitoring histograms take one frame every ten cycles. A read starts only if the previous
 start lies at least ten cycles back, and otherwise it is skipped and its frame is not read. A read
 also counts only for a frame newer than the last frame read. Its result is then dropped at the end
 of the read, so ``aligned.valid`` stays low and no frame is read twice. The second rule is kept by
 a credit instead of a frame compare: the alignment frames of the last counted read plus the frame
 boundaries since then, where a count load is one boundary. A read is newer when the credit and its
-own boundary exceed its alignment frames. The credit is a 4-bit ``tmr_register`` that saturates at
-15, because one upset in a single register could hold back up to eight frames. The ten-cycle gap
+own boundary exceed its alignment frames. The credit is a 4-bit ``tmr_register`` that leaves reset at
+15 and saturates there. It is triplicated because one upset in a single register could hold back
+up to eight frames. The ten-cycle gap
 is a single counter, because an upset there can only skip one start.
 
 A new ``alignment_point`` reaches the start phase and the read offset on one edge, three cycles

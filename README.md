@@ -100,9 +100,9 @@ on a loaded machine (`runs/ci-time.md`).
 |---|---|
 | Function: tracks and segments from twelve links, phi prediction, 128-way crossbar, z fit, z0 histogram and window counts, event time, decisions, readout, register bus | met in simulation: the 37 top-level scenarios agree bit for bit with the model, no listed misses (`tests/known_misses.txt`), 65f8761 |
 | Efficiency, z0 resolution, beam-gas rejection from a bit-exact model | 0.9932, 0.672 cm and 0.9982 on assumed detector figures (1455998, `runs/physics.md`) |
-| Decision exactly 800 ns after its frame's last word, three frames of skew | 799.038 to 800.998 ns in `latency_sweep` on fdedcb3 (188 runs over tap steps 1, 8, 9 and 15 and timing link phases), every block in its slot through gains of frame timing, trim changes, a core reset near the frame number wrap and changes of the alignment point (`timing_regain`, `trim_change`, `wrap_reload`, `alignment_change`, `alignment_drop`, 65f8761), 799.15 ns in `one_track` on the netlist (1455998). A point lowered by `d` cycles leaves `ceil(d / 10)` frames unread, whose slots get no-trigger blocks |
+| Decision exactly 800 ns after its frame's last word, three frames of skew | 799.038 to 800.998 ns in `latency_sweep` on 65f8761 (188 runs over tap steps 1, 8, 9 and 15 and timing link phases), every block in its slot through gains of frame timing, trim changes, a core reset near the frame number wrap and changes of the alignment point (`timing_regain`, `trim_change`, `wrap_reload`, `alignment_change`, `alignment_drop`, 65f8761), 799.15 ns in `one_track` on the netlist (1455998). A point lowered by `d` cycles leaves `ceil(d / 10)` frames unread, whose slots get no-trigger blocks |
 | LVDS on the left and right banks at 2.5 V, RGMII, flash and monitors at 3.3 V, every port with its pin and standard | met (`make check-pins` in CI, `doc/pins.csv`) |
-| Reference loss: flagged no-trigger output, relock within 50 ms without the host | met in simulation: `reference_loss` in CI, `relock_time` 21.7 ms at the design's waits (fdedcb3), PLL lock time assumed, and the main PLL assumed to relock at its earlier phase against `ref_clk`, since a relock at another phase leaves `latency_unverified` set until a host store (known issue 9). A dead or late link needs no host store (`dead_link`, `dead_left_link`, `late_timing_link`, `late_right_link`) |
+| Reference loss: flagged no-trigger output, relock within 50 ms without the host | met in simulation: `reference_loss` in CI, `relock_time` 21.7 ms at the design's waits (65f8761), PLL lock time assumed, and the main PLL assumed to relock at its earlier phase against `ref_clk`, since a relock at another phase leaves `latency_unverified` set until a host store (known issue 9). A dead or late link needs no host store (`dead_link`, `dead_left_link`, `late_timing_link`, `late_right_link`) |
 | A link that loses framing is masked and retrained alone | met in simulation (`one_link_loss`, `three_link_loss`, `dead_link`, `framing_loss`) |
 | Triplicated control, three copies through synthesis | met (`tools/check_tmr.py` in CI) |
 | Copies in separate regions | met on seed 6 of 1455998, every copy cell in its band after routing; seeds 3 to 5 leave 11, 10 and 6 outside (known issue 3, `runs/full-size.md`) |

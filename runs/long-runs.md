@@ -41,6 +41,19 @@ PASS xcheck: samples=20000 unknown=0
 The relock takes 21.714 ms, 0.37 ms more than in release 1.1, which the one-tap probes of the
 centring account for.
 
+## Read rules (65f8761)
+
+`make top-long JOBS=7` on a clean clone of 65f8761, whose RTL is that of 1455998
+(`runs/read-rules.md`), in 20 minutes beside `make coverage`:
+
+```
+PASS relock_time: checked=133572 latency=1653 lost=2529 events=2 mismatches=0 latency_ps=800884..800884 resume_us=21714 relock_us=21714
+PASS latency_sweep: 188 runs, tap steps 1 8 9 15, latency_ps=799038..800998
+```
+
+Both figures are those of fdedcb3, so neither the read rules nor the engine's step registered
+ahead moved the relock or the latency window.
+
 ## Relock time
 
 `make top-long` runs `relock_time` with a time-out of four hours. The links train at the reset

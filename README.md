@@ -111,7 +111,7 @@ on a loaded machine (`runs/ci-time.md`).
 | 125 MHz, setup and hold, committed seed and one of three others, `make full` with the copy regions | **not met** (known issue 1). On 1455998 no seed meets every clock: `core_clk` 112.0, 121.1, 108.8 and 109.8 MHz on seeds 3 to 6, `eth_tx_clk` missed on seeds 3 to 5 and `sclk_left` on seed 6. The best seed's slowest clock is 121.1 MHz (seed 4), against 119.2 MHz in release 1.1; the checks after routing pass on every seed (`runs/full-size.md`, Read rules runs) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every routed seed of 1455998 and 09d6cb6: the domain resets' set paths and setup and hold of every pin between `core_clk` and `ctrl_clk` (mid edge crossing, 1.0 ns of assumed skew) pass `flow/post_route.py` (`runs/timing-bounds.md`) |
 | A timing budget for each external interface, assumed figures marked | written (`doc/io_timing.rst`) |
-| 90 % line coverage | 94.9 % (4,508 of 4,752 lines) on fdedcb3, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
+| 90 % line coverage | 94.9 % (4,493 of 4,736 lines) on 65f8761, but `make coverage` fails: `tb_histogram` does not build under Verilator's line coverage (known issue 11, `runs/coverage.md`) |
 | Smoke test on the synthesized netlist | `one_track` passes on the netlist of 1455998, 799.15 ns |
 | Four-state run, no unknown control output after reset | met: `make xcheck` passes on a clean clone of 1455998, 20,000 samples, none unknown |
 | The bitstream packs | `make synth-check` packs in CI; no seed of 1455998 or 09d6cb6 met every clock, so `make full` wrote no bitstream |

@@ -3,6 +3,16 @@
 `make coverage` runs the unit testbenches and the top-level testbench with Verilator line coverage
 (`tools/coverage.py`) and merges their coverage files.
 
+## Run on 65f8761 (read rules)
+
+`make coverage JOBS=7` on a clean clone of 65f8761 with an empty `HOME`, beside `make top-long`,
+took 54 minutes and fails as on fdedcb3: `tb_histogram` does not build under Verilator's line
+coverage (`make -C .../build/ctl/tb_histogram` exits with 2), so the control suite fails. Every
+other unit testbench and all 37 top-level scenarios passed under coverage. The total is **94.9 %**
+(4,493 of 4,736 lines). The changed files: `link_rx_all.sv` 178 of 180, `link_tx.sv` 53 of 53,
+`link_training_engine.sv` 329 of 335, `histogram_rmw.sv` 242 of 249 and `readout_sweep.sv` 65 of
+65.
+
 ## Run on fdedcb3 (launch and centring)
 
 `make coverage JOBS=28` on a clean clone of fdedcb3, after a first run with `JOBS=4` (two jobs for

@@ -116,5 +116,7 @@ PASS xcheck: samples=20000 unknown=0
 
 ## Not run
 
-`make top-long` and `make coverage` on this change are recorded in `runs/long-runs.md` and
-`runs/coverage.md` as far as they ran. No run made accepts arrive around a count load.
+`make top-long` passed on 65f8761 (`runs/long-runs.md`), and `make coverage` gave 94.9 % of lines
+there but fails on the `tb_histogram` build, as before (`runs/coverage.md`). No run made accepts
+arrive around a count load, and the whole image with the read credit formed a cycle ahead was not
+built.
